@@ -1,0 +1,538 @@
+Zarasai-JRX interface
+=====================
+
+Zarasai-JRX receives one JESD204C link of four lanes in 64b/66b FEC mode and
+drives the converter bus of an 8-channel, 16-bit DAC. This note gives what is
+seen at the ports and in the registers, fully enough to build a testbench or a
+driver from it. The plan (``doc/spec.rst``) gives how it is built.
+
+All times in cycles are ``core_clk`` cycles unless a register-port cycle is
+named. An "edge" is a rising edge of ``core_clk``.
+
+Ports of ``jrx_top``
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     -
+     - 133.33 MHz core clock (25 MHz in scan shift)
+   * - ``core_rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``reg_clk``
+     - in
+     -
+     - 50 MHz register-port clock, asynchronous to ``core_clk``
+   * - ``reg_rst_n``
+     - in
+     - async
+     - register-port reset, active low
+   * - ``laneN_sd_data[131:0]``
+     - in
+     - core
+     - two 66-bit blocks from the SerDes of lane N (N = 0 to 3), bit 0 first in time
+   * - ``laneN_sd_ready``
+     - in
+     - core
+     - the SerDes of lane N delivers valid data
+   * - ``laneN_sd_reset``
+     - out
+     - core
+     - reset request to the SerDes of lane N
+   * - ``laneN_sd_polarity``
+     - out
+     - core
+     - polarity inversion request to the SerDes of lane N
+   * - ``sysref``
+     - in
+     - core
+     - SYSREF, sampled on ``core_clk``
+   * - ``dac_data[511:0]``
+     - out
+     - core
+     - converter bus; converter ``c``, sample ``k`` is ``dac_data[64c + 16k +: 16]``
+   * - ``dac_valid``
+     - out
+     - core
+     - ``dac_data`` carries released samples
+   * - ``reg_req``, ``reg_we``
+     - in
+     - reg
+     - request level and write enable
+   * - ``reg_addr[11:0]``, ``reg_wdata[31:0]``
+     - in
+     - reg
+     - byte address and write data, stable while ``reg_req`` is high
+   * - ``reg_ack``
+     - out
+     - reg
+     - acknowledge level
+   * - ``reg_rdata[31:0]``
+     - out
+     - reg
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``scan_en``, ``test_mode``
+     - in
+     -
+     - scan shift enable and test mode; both 0 in functional mode
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - in, out
+     -
+     - scan chains: 4l to 4l+3 in lane l, 16 to 18 on ``core_clk`` at the top, 19 on ``reg_clk``
+
+Outputs are driven from registers. ``dac_data`` is zero in every cycle in
+which ``dac_valid`` is low.
+
+Lane stream
+-----------
+
+Each cycle ``laneN_sd_data`` carries 132 bits, bit 0 first in time. The lane
+finds the 66-bit block boundary itself, at any of the 132 bit positions.
+
+A block is bits ``b[0]`` to ``b[65]`` in arrival order. ``b[0]`` and ``b[1]``
+are the sync header and ``b[2 + i]`` is payload bit ``i`` (i = 0 to 63). The
+header ``b[0] b[1] = 0 1`` carries a 1 in the sync-header stream and ``1 0``
+carries a 0. The headers ``0 0`` and ``1 1`` are invalid. The receiver takes
+``b[1]`` as the stream bit of any header, so that a parity bit in a header
+with one bit in error can still be corrected.
+
+A multiblock is 32 blocks. Its sync-header stream bits ``h[0]`` to ``h[31]``
+come from blocks 0 to 31 and are laid out as follows in FEC mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream bits
+     - Content
+   * - ``h[0]`` to ``h[25]``
+     - FEC parity ``p[0]`` to ``p[25]`` of the previous multiblock
+   * - ``h[26]``
+     - EoEMB: 1 in the last multiblock of an extended multiblock
+   * - ``h[27]`` to ``h[31]``
+     - pilot ``0 0 0 0 1``
+
+This layout is the one that the JESD204C standard (clause on the 64B/66B sync
+header stream, FEC configuration) is taken to define. The standard's table was
+not at hand when it was written, so it is an assumption to be confirmed
+against that table. The command channel and CRC-12 are not supported.
+
+The payload of a multiblock is 2048 bits, ``d[k]`` with ``k = 64 j + i`` for
+payload bit ``i`` of block ``j``, in transmission order. An extended
+multiblock is E multiblocks (E = 1 to 8, register ``LINK``).
+
+Scrambling
+~~~~~~~~~~
+
+The payload is scrambled by the self-synchronous scrambler 1 + x^39 + x^58,
+running over payload bits only, across block and multiblock boundaries:
+``s[k] = d[k] ^ s[k-39] ^ s[k-58]``. Sync headers are not scrambled. The
+receiver descrambles with ``d[k] = s[k] ^ s[k-39] ^ s[k-58]``.
+
+FEC code
+~~~~~~~~
+
+Each multiblock's 2048 scrambled payload bits and the 26 parity bits that
+follow in the next multiblock's sync-header stream form one codeword of the
+shortened cyclic (2074, 2048) code with generator
+g(x) = x^26 + x^21 + x^17 + x^9 + x^4 + 1.
+
+Codeword bit ``c[j]`` (j = 0 to 2073) is ``s[j]`` for ``j < 2048`` and
+``p[j - 2048]`` after that, and it is the coefficient of x^(2073 - j). The
+first bit sent is the highest-degree coefficient. The parity is
+p(x) = x^26 m(x) mod g(x), with m(x) the sum of ``s[j]`` x^(2047 - j), and
+``p[i]`` is the coefficient of x^(25 - i). Every codeword is a multiple of
+g(x).
+
+The receiver corrects one burst per codeword: an error e(x) = x^i B(x) with
+B(x) of degree 8 or less and B(0) = 1, lying inside the codeword. In terms of
+bits, the burst flips ``c[2073 - i - t]`` for each ``t`` with a 1 in B(x), so
+it covers at most 9 consecutive codeword bits. Any other non-zero syndrome, and
+any burst that would reach before ``c[0]``, is uncorrectable: that multiblock
+is passed on uncorrected and counted. A corrected burst that lies only in the
+parity bits changes no payload bit.
+
+Lane stream, timing
+~~~~~~~~~~~~~~~~~~~
+
+A lane reaches header lock after 64 consecutive valid headers. While it is
+not locked it slips by one bit after each invalid header. A locked lane loses
+header lock when 16 of 64 consecutive headers are invalid, and while
+``laneN_sd_ready`` is low it is held out of lock.
+
+Multiblock lock needs the pilot in 4 consecutive multiblocks at 32-block
+spacing, and is lost after 4 consecutive multiblocks without it. Extended
+multiblock lock needs EoEMB to recur every E multiblocks, and to be absent
+between, for two whole extended multiblocks after the first one seen. It is
+lost after two consecutive extended multiblocks in which EoEMB was not where
+the lock expects it, or was also elsewhere. A single wrong EoEMB bit changes
+nothing. A lane is locked when it holds all three locks, and loses lock when
+it loses any of them.
+
+Only a locked lane reports an extended-multiblock start. The start is the
+multiblock that follows one with EoEMB set.
+
+Samples
+-------
+
+Each cycle a released lane delivers 128 payload bits, the descrambled and
+corrected payload of two blocks. These hold 8 samples of 16 bits: lane slot
+``8l + s`` (lane ``l``, s = 0 to 7) is payload bits ``16 s`` to ``16 s + 15``
+of the two-block word, counted from the first block, and the first bit
+received is the sample's most significant bit.
+
+The crossbar maps lane slots to output slots. Output slot ``4c + k``
+(converter ``c``, sample ``k``) appears on ``dac_data[64c + 16k +: 16]``.
+Sample ``k = 0`` is the earliest in time. Each output slot has a 5-bit select
+that names its lane slot, held in ``XBAR_SEL``. The reset map is the
+two-converters-per-lane map, in which lane ``l`` carries converters ``2l`` and
+``2l + 1`` in alternating samples: output slot ``4c + k`` takes lane slot
+``8 (c / 2) + 2k + (c mod 2)``.
+
+With the build parameter ``XBAR_SLOTS = 16`` the crossbar switches converter
+pairs together. The select of converter ``2p`` sample ``k`` then names an even
+lane slot ``S``, and converter ``2p + 1`` sample ``k`` takes lane slot
+``S + 1``. The delivered design has ``XBAR_SLOTS = 32``.
+
+Release and latency
+-------------------
+
+SYSREF and the LEMC
+~~~~~~~~~~~~~~~~~~~
+
+``sysref`` is sampled on every edge. A SYSREF edge is a 0 sample followed by
+a 1 sample. After a core reset the block takes ``sysref`` as having been 1, so
+SYSREF must be sampled low before its next rising edge counts. If edge ``n``
+is the first edge that samples ``sysref`` high, the edge is accepted at edge
+``n + 2``, which is the edge at which the local extended-multiblock counter
+(LEMC) takes the value 0 when the edge loads it. The LEMC counts 0 to
+16E - 1, one step per edge, and wraps.
+
+An accepted SYSREF edge agrees with the LEMC when the LEMC takes 0 at that
+edge anyway.
+
+- While ``STATUS.LEMC_ALIGNED`` is 0, the first accepted SYSREF edge loads the
+  LEMC and sets ``LEMC_ALIGNED``, whatever ``CTRL.REALIGN_EN`` holds.
+- While it is 1, an edge that disagrees loads the LEMC if ``REALIGN_EN`` is
+  1, sets ``EVENT.REALIGNED``, stops the output and arms a new release. With
+  ``REALIGN_EN`` at 0 it only sets ``EVENT.SYSREF_MISMATCH``.
+- Core reset and any write that changes ``LINK.EMB_LEN`` clear
+  ``LEMC_ALIGNED``. A write of E stops the output and arms a new release, and
+  a SYSREF edge accepted in the same cycle as such a write is ignored.
+
+Release
+~~~~~~~
+
+Each enabled and locked lane keeps the newest extended-multiblock start in its
+buffer whose FEC decision is made, and reports when a newer one is made. The
+LEMC value in the cycle of that report is the lane's decision phase, readable
+in ``PHASE``. All phases are measured from the programmed reference phase
+``R`` (``RELEASE.REF_PHASE``): lane ``l`` has ``d_l = (phase_l - R) mod 16E``
+and the offset ``O`` (``RELEASE.OFFSET``) has ``o = (O - R) mod 16E``. ``R``
+must lie after the latest lane's previous decision and at or before the
+earliest lane's decision, which is how software tells which lane is early.
+
+The release happens at the first edge at which the LEMC takes the value ``O``
+while all of the following hold: ``LEMC_ALIGNED`` is 1, the output is
+stopped, at least one lane is enabled, and every enabled lane is locked and
+has a valid decision phase. The offset is in the window when ``o`` is greater
+than every ``d_l`` or smaller than every ``d_l``; that is, the release lies
+after the latest lane's decision and before the earliest lane's next one. In
+the window the release is issued and each enabled lane starts from its newest
+decided start. Out of the window no release is issued, ``EVENT.ALIGN_ERR`` is
+set, and the check repeats when the LEMC next takes ``O``. An ``O`` of 16E or
+more is never reached.
+
+The release edge is cycle 0. The first released word of every lane is on
+``dac_data`` with ``dac_valid`` high from edge 6, so the release latency is 6
+cycles on every lane. From then on one word per lane leaves every cycle, in
+order and without gaps, until the output stops.
+
+The output stops, and a new release is armed, on any of:
+
+- an accepted SYSREF edge that realigns the LEMC;
+- an enabled lane losing lock;
+- an overrun of an enabled lane's buffer;
+- a write that changes ``CTRL.LANE_EN`` or ``LINK.EMB_LEN``.
+
+When the output stops at edge ``t``, ``dac_valid`` is last high in the cycle
+before edge ``t + 6``. A decision phase becomes invalid on a realignment, on a
+change of E and while its lane is not locked.
+
+A disabled lane is held in reset with its clock stopped. Its slots read zero,
+it drives ``laneN_sd_reset`` high, and when it is enabled again it starts
+without old lock or buffer state.
+
+Crossbar commit
+~~~~~~~~~~~~~~~
+
+Writes to ``XBAR_SEL`` change only the shadow selects. Writing 1 to
+``XBAR_COMMIT.COMMIT`` copies all 32 shadow selects to the active selects at
+once, on one cycle, and then clears the bit:
+
+- while the output runs, the first word of the next extended multiblock of the
+  output (the word released at an LEMC value of ``O`` and every 16E words
+  after it) is the first word mapped by the new selects;
+- while the output is stopped, the copy happens within 2 cycles, and a commit
+  that is pending when the output stops is copied then.
+
+Shadow writes made while a commit is pending are included in the copy if
+they come before it.
+
+Register port
+-------------
+
+The port runs on ``reg_clk``. Inputs are sampled, and outputs change, on its
+rising edge. A transfer is a four-phase level handshake:
+
+1. The host sets ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises
+   ``reg_req``, and holds them until ``reg_ack`` rises.
+2. The block performs the access in the core domain and raises ``reg_ack``.
+   After a read, ``reg_rdata`` holds the data while ``reg_ack`` is high.
+3. The host lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The host raises ``reg_req`` again only
+   after ``reg_ack`` is low.
+
+``reg_ack`` rises within 4 ``reg_clk`` plus 4 ``core_clk`` cycles of
+``reg_req``, and falls within the same time after ``reg_req`` falls.
+Addresses are byte addresses. Bits 1 and 0 of ``reg_addr`` are ignored. An
+unmapped address reads 0, ignores writes and is acknowledged.
+
+Registers
+---------
+
+Every register lives in the core domain and takes its reset value on a core
+reset. RW fields read back as written. Bits not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - 0x000
+     - ``ID``
+     - [31:0]
+     - RO
+     - 0x4A525843
+     - block identifier
+   * - 0x004
+     - ``CTRL``
+     - [3:0] ``LANE_EN``
+     - RW
+     - 0
+     - lane enables
+   * -
+     -
+     - [8] ``REALIGN_EN``
+     - RW
+     - 0
+     - a disagreeing SYSREF edge realigns the LEMC
+   * - 0x008
+     - ``LINK``
+     - [2:0] ``EMB_LEN``
+     - RW
+     - 0
+     - E - 1, multiblocks per extended multiblock
+   * - 0x00C
+     - ``RELEASE``
+     - [6:0] ``OFFSET``
+     - RW
+     - 0
+     - release offset ``O``
+   * -
+     -
+     - [22:16] ``REF_PHASE``
+     - RW
+     - 0
+     - reference phase ``R``
+   * - 0x010
+     - ``SERDES``
+     - [3:0] ``POLARITY``
+     - RW
+     - 0
+     - drives ``laneN_sd_polarity`` of enabled lanes
+   * -
+     -
+     - [11:8] ``SD_RESET``
+     - RW
+     - 0
+     - drives ``laneN_sd_reset`` of enabled lanes
+   * - 0x014
+     - ``STATUS``
+     - [0] ``LEMC_ALIGNED``
+     - RO
+     - 0
+     - the LEMC is aligned to SYSREF
+   * -
+     -
+     - [1] ``RUNNING``
+     - RO
+     - 0
+     - a release was issued and the output has not stopped
+   * -
+     -
+     - [7:4] ``HEADER_LOCK``
+     - RO
+     - 0
+     - per lane
+   * -
+     -
+     - [11:8] ``MB_LOCK``
+     - RO
+     - 0
+     - per lane
+   * -
+     -
+     - [15:12] ``EMB_LOCK``
+     - RO
+     - 0
+     - per lane; a lane is locked when this is 1
+   * - 0x018
+     - ``EVENT``
+     - [0] ``ALIGN_ERR``
+     - W1C
+     - 0
+     - a release offset was out of the window
+   * -
+     -
+     - [1] ``REALIGNED``
+     - W1C
+     - 0
+     - SYSREF realigned the LEMC
+   * -
+     -
+     - [2] ``SYSREF_MISMATCH``
+     - W1C
+     - 0
+     - a SYSREF edge disagreed and did not realign
+   * -
+     -
+     - [7:4] ``OVERRUN``
+     - W1C
+     - 0
+     - per lane, buffer overrun
+   * -
+     -
+     - [11:8] ``LOCK_LOSS``
+     - W1C
+     - 0
+     - per lane, an enabled lane lost lock
+   * -
+     -
+     - [15:12] ``UNCORRECTABLE``
+     - W1C
+     - 0
+     - per lane, an uncorrectable multiblock
+   * -
+     -
+     - [19:16] ``CORRECTED``
+     - W1C
+     - 0
+     - per lane, a corrected multiblock
+   * - 0x020 + 4l
+     - ``PHASE`` l
+     - [6:0] ``PHASE``
+     - RO
+     - 0
+     - decision phase of lane l
+   * -
+     -
+     - [31] ``PHASE_VALID``
+     - RO
+     - 0
+     - the phase is valid
+   * - 0x030 + 4l
+     - ``FEC_COUNT`` l
+     - [15:0] ``CORRECTED``
+     - RW0
+     - 0
+     - corrected multiblocks of lane l, saturating
+   * -
+     -
+     - [31:16] ``UNCORRECTABLE``
+     - RW0
+     - 0
+     - uncorrectable multiblocks of lane l, saturating
+   * - 0x040
+     - ``XBAR_COMMIT``
+     - [0] ``COMMIT``
+     - RW1S
+     - 0
+     - copy the shadow selects; reads 1 until copied
+   * - 0x080 + 4c
+     - ``XBAR_SEL`` c
+     - [8k + 4 : 8k]
+     - RW
+     - see Samples
+     - shadow select of output slot ``4c + k`` (k = 0 to 3)
+
+W1C bits clear where a 1 is written. RW0 registers clear to 0 on any write.
+RW1S bits set where a 1 is written and ignore a 0. With ``XBAR_SLOTS = 16``
+only the registers of even ``c`` exist, the lowest bit of each select reads 0,
+and the odd registers read 0.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+- An event and a write that clears it in the same cycle: the bit stays set.
+- A count and a write that clears it in the same cycle: the count reads 0
+  afterwards and that increment is lost.
+- A commit write and the copy of an earlier commit in the same cycle: the bit
+  stays set and a second copy follows.
+- A SYSREF edge and a write that changes E in the same cycle: the write wins,
+  as stated above.
+- A read of ``PHASE`` while a lane reports: either the old or the new phase is
+  returned; the order is free.
+- Register writes and hardware events on different bits never interfere.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are asserted asynchronously and released
+through a two-stage synchronizer in their own domain. Each must stay low for
+at least 60 ns in functional mode and 120 ns in shift mode, which is three
+``reg_clk`` cycles and at least eight ``core_clk`` cycles. The two resets may
+be asserted in any order and overlap.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+Every register, the LEMC and its aligned flag, the release state, all lanes
+(held in reset, since ``LANE_EN`` clears) and the crossbar return to their
+reset values. ``dac_valid`` and ``dac_data`` go to 0 while the reset is
+asserted. SRAM contents are not reset. The register side accepts no request
+while the core is in reset, and holds one that arrives until the core reset
+has ended.
+
+A transfer that the core reset cuts is performed after the core reset ends
+and then acknowledged: a write takes effect on the reset state, whether or not
+it also took effect before, and a read returns a value from after the reset.
+
+Register reset alone
+~~~~~~~~~~~~~~~~~~~~
+
+Only the register side returns to idle, with ``reg_ack`` low. The core domain,
+the configuration and the output are unaffected. A transfer that the register
+reset cuts is never acknowledged. A write is either performed whole or not
+performed, a read has no effect, and no access is ever performed with a
+mixture of old and new address or data. After the reset the register side
+accepts the first request as soon as the core side has returned to idle,
+within 4 ``reg_clk`` plus 4 ``core_clk`` cycles.
+
+Test mode
+~~~~~~~~~
+
+In shift mode (``scan_en`` = 1, ``test_mode`` = 1, both clocks at 25 MHz) the
+resets are held inactive inside the block and every flip-flop shifts. Scan
+outputs are low in functional mode.
