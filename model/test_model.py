@@ -1,0 +1,467 @@
+#!/usr/bin/env python3
+import argparse
+import random
+import sys
+import time
+import traceback
+from pathlib import Path
+
+# keep bytecode caches out of the checkout
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import gen_cases  # noqa: E402
+import jrx_model as model  # noqa: E402
+
+
+# FAULT INJECTION
+def inject_fault(name):
+    if name == "decoder":
+        model.FIELD_LOG[0x0A5] = (model.FIELD_LOG[0x0A5] + 1) % model.FIELD_PERIOD
+    elif name == "parity":
+        encoder = model.parity_bits
+
+        def faulty(scrambled):
+            parity = encoder(scrambled)
+            parity[7] ^= 1
+            return parity
+        model.parity_bits = faulty
+
+
+def check(condition, message):
+    if not condition:
+        raise AssertionError(message)
+
+
+# FEC CODE
+def test_field_tables():
+    check(sorted(model.FIELD_ANTILOG) == list(range(1, 512)), "x^9 + x^4 + 1 is not primitive in the table")
+    for element in range(1, 512):
+        check(model.FIELD_ANTILOG[model.FIELD_LOG[element]] == element, f"log table wrong at {element:#x}")
+    check(model.poly_mod(model.GENERATOR, model.CYCLIC_FACTOR) == 0, "x^17 + 1 does not divide g(x)")
+    check(model.poly_mod(model.GENERATOR, model.FIELD_FACTOR) == 0, "x^9 + x^4 + 1 does not divide g(x)")
+    return "511 field elements"
+
+
+def test_burst_round_trip():
+    rng = random.Random(1)
+    trials = 0
+    failures = []
+    parity_only = 0
+    for length in range(1, model.MAX_BURST + 1):
+        for position in range(model.CODEWORD_BITS - length + 1):
+            if position % 64 == 0:
+                payload = [rng.getrandbits(1) for _ in range(model.MULTIBLOCK_PAYLOAD_BITS)]
+                parity = model.parity_bits(payload)
+            pattern = gen_cases.random_pattern(rng, length)
+            received = payload + parity
+            for index in model.burst_bits(position, pattern):
+                received[index] ^= 1
+            scrambled = received[:model.MULTIBLOCK_PAYLOAD_BITS]
+            decision = model.decode(model.syndrome(scrambled, received[model.MULTIBLOCK_PAYLOAD_BITS:]))
+            trials += 1
+            parity_only += scrambled == payload
+            if decision != model.Decision("corrected", position, pattern) or model.correct(scrambled, decision) != payload:
+                failures.append((length, position, pattern, decision))
+    check(not failures, f"{len(failures)} of {trials} bursts not corrected, first {failures[:3]}")
+    return f"{trials} bursts corrected, {parity_only} of them in the parity only"
+
+
+def spread_error(rng, kind):
+    # two bursts, or two to eight scattered bits, never within one burst span
+    error = 0
+    while error.bit_length() - (error & -error).bit_length() < model.MAX_BURST:
+        error = 0
+        if kind == "two bursts":
+            for _ in range(2):
+                length = rng.randint(1, model.MAX_BURST)
+                error ^= gen_cases.random_pattern(rng, length) << rng.randrange(model.CODEWORD_BITS - length + 1)
+        else:
+            for _ in range(rng.randint(2, 8)):
+                error ^= 1 << rng.randrange(model.CODEWORD_BITS)
+    return error
+
+
+def test_uncorrectable_counted():
+    # A Fire code miscorrects many of these, because the x^17 + 1 remainder
+    # of a few scattered bits often looks like one burst. Only the decoder's
+    # consistency is checked and the counts are reported.
+    rng = random.Random(2)
+    report = []
+    for kind in ("two bursts", "scattered bits"):
+        counts = {"clean": 0, "corrected": 0, "uncorrectable": 0}
+        for _ in range(2000):
+            error = spread_error(rng, kind)
+            value = model.poly_mod(error, model.GENERATOR)
+            decision = model.decode(value)
+            counts[decision.status] += 1
+            if decision.status == "corrected":
+                burst = decision.pattern << decision.position
+                check(model.poly_mod(burst, model.GENERATOR) == value, f"decoded burst does not give syndrome {value:#x}")
+                check(burst >> model.CODEWORD_BITS == 0, "decoded burst outside the codeword")
+                check(burst != error, "a spread error taken for a single burst")
+        report.append(f"{kind}: {counts['uncorrectable']} uncorrectable, {counts['corrected']} miscorrected, "
+                      f"{counts['clean']} undetected")
+    return "2000 each, " + ", ".join(report)
+
+
+def test_shortened_check():
+    rng = random.Random(3)
+    trials = 0
+    for length in (1, 9):
+        pattern = gen_cases.random_pattern(rng, length)
+        first_outside = model.CODEWORD_BITS - length + 1
+        for position in range(first_outside, model.CODE_PERIOD - length + 1):
+            decision = model.decode(model.poly_mod(pattern << position, model.GENERATOR))
+            check(decision.status == "uncorrectable", f"burst {pattern:#x} at {position} accepted: {decision}")
+            trials += 1
+    return f"{trials} bursts outside the shortened code refused"
+
+
+def test_fec_cases_file():
+    path = gen_cases.CASES / "fec_cases.txt"
+    check(path.exists(), f"{path} is missing")
+    lines = path.read_text().splitlines()
+    check(lines[0].startswith(gen_cases.GENERATED), "fec_cases.txt has no generated header")
+    for line in lines[1:]:
+        syndrome_hex, status, position, pattern = line.split()
+        decision = model.decode(int(syndrome_hex, 16))
+        check(decision == model.Decision(status, int(position), int(pattern, 16)), f"case '{line}' decodes as {decision}")
+    return f"{len(lines) - 1} cases agree"
+
+
+# SCRAMBLER
+def test_scrambler():
+    rng = random.Random(4)
+    data = [rng.getrandbits(1) for _ in range(20000)]
+    scrambled = model.Scrambler().run(data)
+    check(model.Descrambler().run(scrambled) == data, "descrambler does not invert the scrambler")
+    check(scrambled != data, "scrambler passes data unchanged")
+    recovered = model.Descrambler(rng.getrandbits(58)).run(scrambled)
+    check(recovered[58:] == data[58:], "descrambler does not synchronize itself within 58 bits")
+    return "20000 bits round trip, self-synchronized after 58 bits"
+
+
+# TRANSMITTER VECTORS
+def reference_stream(payload_words, emb_length):
+    # A bit-serial encoder written apart from the model, with the parity
+    # from a division register that shifts in the message first bit first.
+    state = [0] * 58
+    previous_parity = [0] * 26
+    serial = []
+    for number in range(len(payload_words) // 16):
+        scrambled = []
+        for word in payload_words[16 * number:16 * number + 16]:
+            for bit in range(128):
+                value = ((word >> bit) & 1) ^ state[38] ^ state[57]
+                state = [value] + state[:-1]
+                scrambled.append(value)
+        register = [0] * 26  # register[d] is the coefficient of x^d
+        taps = (0, 4, 9, 17, 21)
+        for value in scrambled:
+            feedback = value ^ register[25]
+            register = [0] + register[:-1]
+            if feedback:
+                for tap in taps:
+                    register[tap] ^= 1
+        parity = [register[25 - index] for index in range(26)]
+        headers = previous_parity + [1 if number % emb_length == emb_length - 1 else 0, 0, 0, 0, 0, 1]
+        previous_parity = parity
+        for block in range(32):
+            serial += [1 - headers[block], headers[block]] + scrambled[64 * block:64 * block + 64]
+    return [sum(bit << index for index, bit in enumerate(serial[start:start + 132])) for start in range(0, len(serial), 132)]
+
+
+def test_transmitter_vectors():
+    files = gen_cases.contents()
+    for name, lines in files.items():
+        path = gen_cases.CASES / name
+        check(path.exists(), f"{path} is missing")
+        check(path.read_text().splitlines() == lines, f"{path} differs from a fresh generation")
+    payload = [int(line, 16) for line in files["tx_e2_payload.hex"][1:]]
+    stream = [int(line, 16) for line in files["tx_e2_stream.hex"][1:]]
+    check(len(payload) == 128 and len(stream) == 128, "vector files do not hold 128 words")
+    check(all(len(line) == 32 for line in files["tx_e2_payload.hex"][1:]), "payload lines are not 32 digits")
+    check(all(len(line) == 33 for line in files["tx_e2_stream.hex"][1:]), "stream lines are not 33 digits")
+    check(reference_stream(payload, 2) == stream, "stream vectors differ from the bit-serial encoder")
+    return "3 files current, stream equal to a bit-serial encoder"
+
+
+def test_clean_syndrome():
+    rng = random.Random(5)
+    table = {}
+
+    def payload(lane, word):
+        return table.setdefault((lane, word), rng.getrandbits(128))
+
+    words = model.lane_stream(0, model.LaneSetup(offset=37, skew=1), 3, 30, payload)
+    lane = model.LaneReceiver(3).receive(words)
+    statuses = [multiblock.decision.status for multiblock in lane.multiblocks]
+    check(len(statuses) >= 20, f"only {len(statuses)} multiblocks decoded")
+    check(set(statuses) == {"clean"}, f"syndromes not all zero on clean data: {statuses}")
+    first = next(word for (_, word), value in table.items() if value == lane.words[16])
+    check(all(lane.words[index] == table[(0, first - 16 + index)] for index in range(16, len(lane.words))),
+          "received payload differs from the transmitted one")
+    return f"{len(statuses)} multiblocks with zero syndrome, payload equal"
+
+
+# CROSSBAR
+def test_crossbar():
+    lane_words = [model.payload_word(lane, 5) for lane in range(model.LANES)]
+    data = model.crossbar(lane_words, model.reset_selects())
+    for converter in range(8):
+        for sample in range(4):
+            value = (data >> (64 * converter + 16 * sample)) & 0xFFFF
+            lane = converter // 2
+            slot = 2 * sample + converter % 2
+            check(value == model.sample_value(lane, 5, slot), f"reset map wrong at converter {converter} sample {sample}")
+
+    rng = random.Random(6)
+    selects = [rng.randrange(32) for _ in range(32)]
+    paired = model.active_selects(selects, 16)
+    for converter in range(0, 8, 2):
+        for sample in range(4):
+            even = paired[4 * converter + sample]
+            check(even % 2 == 0 and paired[4 * converter + 4 + sample] == even + 1, "pairing wrong at 16 slots")
+    check(model.active_selects(model.reset_selects(), 16) == model.reset_selects(), "reset map is not paired")
+    return "reset map and 16-slot pairing"
+
+
+# END TO END
+EMB_LENGTH = 2
+PERIOD = 16 * EMB_LENGTH
+SETUPS = [
+    model.LaneSetup(offset=5, skew=0, bursts=[(17, 2073, 1)]),
+    model.LaneSetup(offset=70, skew=3, bursts=[(18, 1000, 0x1A5)]),
+    model.LaneSetup(offset=131, skew=1, bursts=[(19, 10, 0x0F)]),
+    model.LaneSetup(offset=66, skew=6),
+]
+# lane 3 also gets b[1] of the header carrying parity bit 3 of multiblock 20
+SETUPS[3].stream_flips = [((32 * 21 + 3) * 66) + 1]
+EXPECTED_CORRECTED = [1, 1, 1, 1]
+
+
+def link_lanes(multiblocks, emb_length=EMB_LENGTH):
+    return [model.LaneReceiver(emb_length).receive(model.lane_stream(lane, SETUPS[lane], emb_length, multiblocks))
+            for lane in range(model.LANES)]
+
+
+def check_output(top, config, sysref_edges):
+    # Every valid word must hold the same transmitted word on every enabled
+    # lane, start an extended multiblock and follow the release by 6 edges.
+    period = 16 * config.emb_length
+    selects = model.active_selects(config.selects, config.xbar_slots)
+    enabled = [(config.lane_enable >> lane) & 1 for lane in range(model.LANES)]
+    release_edges = [edge for edge, _ in top.releases]
+    checked = 0
+    previous = None
+    for edge, valid in enumerate(top.valid):
+        if not valid:
+            check(top.data[edge] == 0, f"dac_data not zero at edge {edge} while dac_valid is low")
+            previous = None
+            continue
+        slots = [(top.data[edge] >> (16 * slot)) & 0xFFFF for slot in range(32)]
+        word = next(slots[slot] & 0x7FF for slot in range(32) if enabled[selects[slot] // 8])
+        for slot, select in enumerate(selects):
+            lane, lane_slot = divmod(select, 8)
+            expected = model.sample_value(lane, word, lane_slot) if enabled[lane] else 0
+            check(slots[slot] == expected, f"edge {edge} slot {slot}: {slots[slot]:#06x}, expected {expected:#06x}")
+        if previous is None:
+            check(edge - model.RELEASE_LATENCY in release_edges, f"first word at edge {edge} follows no release")
+            check(top.lemc[edge - model.RELEASE_LATENCY] == config.release_offset, "release away from the offset")
+            check(word % period == 0, f"first word {word} does not start an extended multiblock")
+        else:
+            check(word == (previous + 1) % 2048, f"edge {edge}: word {word} after {previous}")
+        previous = word
+        checked += 1
+    for first_high in sysref_edges:
+        check(top.lemc[first_high + 2] == 0, f"LEMC not 0 two edges after SYSREF at {first_high}")
+    return checked
+
+
+def window_for(lanes, sysref_first, edges, emb_length=EMB_LENGTH):
+    period = 16 * emb_length
+    probe = model.run_top(model.LinkConfig(emb_length, release_offset=period), lanes,
+                          model.sysref_pulses(edges, [(sysref_first, 4)]), edges)
+    check(all(phase is not None for phase in probe.phases), f"lanes report no decision phase: {probe.phases}")
+    earliest = model.earliest_phase(probe.phases, period)
+    latest = max((phase - earliest) % period for phase in probe.phases)
+    check(latest < period // 2, f"decision phases spread over {latest} cycles")
+    return probe.phases, earliest, latest
+
+
+def test_end_to_end():
+    edges = 520
+    lanes = link_lanes(36)
+    counts = [(lane.corrected, lane.uncorrectable) for lane in lanes]
+    check(counts == [(count, 0) for count in EXPECTED_CORRECTED], f"corrected and uncorrectable per lane: {counts}")
+    sysref_first = 40
+    sysref = model.sysref_pulses(edges, [(sysref_first, 4)])
+    phases, earliest, latest = window_for(lanes, sysref_first, edges)
+
+    # offsets at both edges of the window and one inside, from R at the earliest lane
+    released = 0
+    for offset in (latest + 1, PERIOD - 1, latest + 5):
+        config = model.LinkConfig(EMB_LENGTH, release_offset=(earliest + offset) % PERIOD, ref_phase=earliest)
+        top = model.run_top(config, lanes, sysref, edges)
+        check(len(top.releases) == 1, f"offset {offset} from R: {len(top.releases)} releases, events {top.events}")
+        released = check_output(top, config, [sysref_first])
+        check(released >= 100, f"only {released} words released")
+
+    # R before the earliest lane and the offset before every lane
+    ref_phase = (earliest - 3) % PERIOD
+    config = model.LinkConfig(EMB_LENGTH, release_offset=(earliest - 1) % PERIOD, ref_phase=ref_phase)
+    top = model.run_top(config, lanes, sysref, edges)
+    check(len(top.releases) == 1, f"offset before every lane: events {top.events}")
+    check_output(top, config, [sysref_first])
+
+    # offsets on a decision phase are out of the window
+    for offset in (0, latest):
+        config = model.LinkConfig(EMB_LENGTH, release_offset=(earliest + offset) % PERIOD, ref_phase=earliest)
+        top = model.run_top(config, lanes, sysref, edges)
+        check(not top.releases and any(name == "ALIGN_ERR" for _, name, _ in top.events),
+              f"offset {offset} on a decision phase released")
+        check(not any(top.valid), "output valid without a release")
+
+    # lane 2 disabled, and a paired crossbar map
+    rng = random.Random(7)
+    selects = [rng.randrange(0, 32, 2) for _ in range(32)]
+    for lane_enable, xbar_slots in ((0b1011, 32), (0b1111, 16)):
+        config = model.LinkConfig(EMB_LENGTH, release_offset=(earliest + latest + 2) % PERIOD, ref_phase=earliest,
+                                  lane_enable=lane_enable, selects=selects if xbar_slots == 16 else model.reset_selects(),
+                                  xbar_slots=xbar_slots)
+        top = model.run_top(config, lanes, sysref, edges)
+        check(len(top.releases) == 1, f"lane enable {lane_enable:#x}: events {top.events}")
+        check_output(top, config, [sysref_first])
+    return f"phases {phases}, R {earliest}, {released} aligned words per run, corrections {counts}"
+
+
+def test_realignment():
+    edges = 600
+    lanes = link_lanes(40)
+    sysref_first = 40
+    phases, earliest, latest = window_for(lanes, sysref_first, edges)
+    offset = (earliest + latest + 3) % PERIOD
+
+    # a second SYSREF that disagrees by 9 cycles
+    second = sysref_first + 10 * PERIOD + 9
+    sysref = model.sysref_pulses(edges, [(sysref_first, 4), (second, 4)])
+    config = model.LinkConfig(EMB_LENGTH, release_offset=offset, ref_phase=earliest, realign_enable=True)
+    top = model.run_top(config, lanes, sysref, edges)
+    names = [name for _, name, _ in top.events]
+    check(names == ["REALIGNED"] and len(top.releases) == 2, f"realignment: events {top.events}, releases {top.releases}")
+    check(top.stops == [second + 2], f"output stopped at {top.stops}, not at {second + 2}")
+    check(top.valid[second + 2 + model.RELEASE_LATENCY - 1] and not top.valid[second + 2 + model.RELEASE_LATENCY],
+          "dac_valid not last high in the cycle before stop + 6")
+    check(top.releases[1][0] - model.RELEASE_LATENCY > second, "second release too early")
+    words = check_output(top, config, [sysref_first, second])
+
+    # the same edge with realignment off only counts a mismatch
+    config = model.LinkConfig(EMB_LENGTH, release_offset=offset, ref_phase=earliest)
+    top = model.run_top(config, lanes, sysref, edges)
+    names = [name for _, name, _ in top.events]
+    check(names == ["SYSREF_MISMATCH"] and len(top.releases) == 1, f"mismatch: events {top.events}")
+    check_output(top, config, [sysref_first])
+
+    # periodic SYSREF that agrees changes nothing
+    pulses = [(sysref_first + PERIOD * count, 4) for count in range(edges // PERIOD - 2)]
+    config = model.LinkConfig(EMB_LENGTH, release_offset=offset, ref_phase=earliest, realign_enable=True)
+    top = model.run_top(config, lanes, model.sysref_pulses(edges, pulses), edges)
+    check(not top.events and len(top.releases) == 1, f"periodic SYSREF: events {top.events}")
+    check_output(top, config, [first for first, _ in pulses])
+    return f"{words} aligned words over two releases, stop at edge {second + 2}"
+
+
+def test_other_lengths():
+    summary = []
+    for emb_length, multiblocks in ((1, 30), (8, 60)):
+        period = 16 * emb_length
+        edges = 16 * multiblocks - 40
+        lanes = link_lanes(multiblocks, emb_length)
+        phases, earliest, latest = window_for(lanes, 40, edges, emb_length)
+        config = model.LinkConfig(emb_length, release_offset=(earliest + latest + 1) % period, ref_phase=earliest)
+        top = model.run_top(config, lanes, model.sysref_pulses(edges, [(40, 4)]), edges)
+        check(len(top.releases) == 1, f"E = {emb_length}: events {top.events}")
+        summary.append(f"E = {emb_length}: {check_output(top, config, [40])} words")
+    return ", ".join(summary)
+
+
+# LOCK
+def header_bit(multiblock, block, bit):
+    return (model.BLOCKS_PER_MULTIBLOCK * multiblock + block) * model.BLOCK_BITS + bit
+
+
+def test_lock_rules():
+    def receive(flips, multiblocks=36):
+        setup = model.LaneSetup(offset=20, skew=2, stream_flips=flips)
+        return model.LaneReceiver(EMB_LENGTH).receive(model.lane_stream(1, setup, EMB_LENGTH, multiblocks))
+
+    # a single wrong EoEMB bit in a valid header
+    lane = receive([header_bit(18, model.EOEMB_BIT, 0), header_bit(18, model.EOEMB_BIT, 1)])
+    check(len(lane.lock_intervals) == 1, f"wrong EoEMB: lock {lane.lock_intervals}")
+    starts = [lane.reports[index + 1][1] - lane.reports[index][1] for index in range(len(lane.reports) - 1)]
+    check(set(starts) == {PERIOD}, f"starts not one extended multiblock apart: {starts}")
+
+    # 15 invalid headers keep the lock, 16 lose it
+    lane = receive([header_bit(18, block, 1) for block in range(15)])
+    check(len(lane.lock_intervals) == 1, f"15 invalid headers: lock {lane.lock_intervals}")
+    lane = receive([header_bit(30, 2 * block, 1) for block in range(16)], 60)
+    check(len(lane.lock_intervals) == 2, f"16 invalid headers in 31: lock {lane.lock_intervals}")
+
+    # the output stops at the loss and restarts aligned after the lane locks again
+    lanes = link_lanes(60)
+    lanes[1] = lane
+    edges = 900
+    sysref = model.sysref_pulses(edges, [(40, 4)])
+    phases, earliest, latest = window_for(lanes, 40, edges)
+    config = model.LinkConfig(EMB_LENGTH, release_offset=(earliest + latest + 3) % PERIOD, ref_phase=earliest)
+    top = model.run_top(config, lanes, sysref, edges)
+    loss = lane.lock_intervals[0][1]
+    check([(edge, name) for edge, name, _ in top.events] == [(loss, "LOCK_LOSS")], f"events {top.events}")
+    check(len(top.releases) == 2 and top.stops == [loss], f"releases {top.releases}, stops {top.stops}")
+    words = check_output(top, config, [40])
+    return f"lock lost at edge {loss} and regained at {lane.lock_intervals[1][0]}, {words} aligned words"
+
+
+TESTS = [
+    test_field_tables,
+    test_scrambler,
+    test_crossbar,
+    test_burst_round_trip,
+    test_uncorrectable_counted,
+    test_shortened_check,
+    test_fec_cases_file,
+    test_transmitter_vectors,
+    test_clean_syndrome,
+    test_end_to_end,
+    test_realignment,
+    test_other_lengths,
+    test_lock_rules,
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--self-check-fault", choices=["decoder", "parity"],
+                        help="corrupt one discrete-log entry or one parity bit; the run must fail")
+    arguments = parser.parse_args()
+    if arguments.self_check_fault:
+        inject_fault(arguments.self_check_fault)
+        print(f"fault injected: {arguments.self_check_fault}")
+
+    failed = 0
+    for test in TESTS:
+        begin = time.time()
+        try:
+            summary = test()
+            print(f"PASS {test.__name__}: {summary} ({time.time() - begin:.1f} s)")
+        except Exception as error:
+            failed += 1
+            print(f"FAIL {test.__name__}: {error}")
+            if not isinstance(error, AssertionError):
+                traceback.print_exc()
+    print(f"{len(TESTS) - failed} of {len(TESTS)} passed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
