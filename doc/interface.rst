@@ -4,7 +4,7 @@ Zarasai-JRX interface
 Zarasai-JRX receives one JESD204C link of four lanes in 64b/66b FEC mode and
 drives the converter bus of an 8-channel, 16-bit DAC. This note gives what is
 seen at the ports and in the registers, fully enough to build a testbench or a
-driver from it. The plan (``doc/spec.rst``) gives how it is built.
+driver from it. *Zarasai-JRX specification* gives how it is built.
 
 All times in cycles are ``core_clk`` cycles unless a register-port cycle is
 named. An "edge" is a rising edge of ``core_clk``.
@@ -263,8 +263,10 @@ The output stops, and a new release is armed, on any of:
 - a write that changes ``CTRL.LANE_EN`` or ``LINK.EMB_LEN``.
 
 When the output stops at edge ``t``, ``dac_valid`` is last high in the cycle
-before edge ``t + 6``. A decision phase becomes invalid on a realignment, on a
-change of E and while its lane is not locked.
+before edge ``t + 6``. A decision phase becomes invalid whenever SYSREF loads
+the LEMC (the first alignment as well as a realignment), on a change of E and
+while its lane is not locked, so that no phase measured against an earlier
+LEMC count is ever checked.
 
 A disabled lane is held in reset with its clock stopped. Its slots read zero,
 it drives ``laneN_sd_reset`` high, and when it is enabled again it starts
@@ -295,12 +297,13 @@ rising edge. A transfer is a four-phase level handshake:
 1. The host sets ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises
    ``reg_req``, and holds them until ``reg_ack`` rises.
 2. The block performs the access in the core domain and raises ``reg_ack``.
-   After a read, ``reg_rdata`` holds the data while ``reg_ack`` is high.
+   After a read, ``reg_rdata`` holds the data while ``reg_ack`` is high. At
+   all other times ``reg_rdata`` is 0.
 3. The host lowers ``reg_req``.
 4. The block lowers ``reg_ack``. The host raises ``reg_req`` again only
    after ``reg_ack`` is low.
 
-``reg_ack`` rises within 4 ``reg_clk`` plus 4 ``core_clk`` cycles of
+``reg_ack`` rises within 6 ``reg_clk`` plus 4 ``core_clk`` cycles of
 ``reg_req``, and falls within the same time after ``reg_req`` falls.
 Addresses are byte addresses. Bits 1 and 0 of ``reg_addr`` are ignored. An
 unmapped address reads 0, ignores writes and is acknowledged.
@@ -502,8 +505,8 @@ Resets
 ``core_rst_n`` and ``reg_rst_n`` are asserted asynchronously and released
 through a two-stage synchronizer in their own domain. Each must stay low for
 at least 60 ns in functional mode and 120 ns in shift mode, which is three
-``reg_clk`` cycles and at least eight ``core_clk`` cycles. The two resets may
-be asserted in any order and overlap.
+``reg_clk`` cycles in either mode and eight ``core_clk`` cycles in functional
+mode. The two resets may be asserted in any order and overlap.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -528,7 +531,7 @@ reset cuts is never acknowledged. A write is either performed whole or not
 performed, a read has no effect, and no access is ever performed with a
 mixture of old and new address or data. After the reset the register side
 accepts the first request as soon as the core side has returned to idle,
-within 4 ``reg_clk`` plus 4 ``core_clk`` cycles.
+within 6 ``reg_clk`` plus 4 ``core_clk`` cycles.
 
 Test mode
 ~~~~~~~~~

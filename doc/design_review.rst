@@ -1,0 +1,162 @@
+Zarasai-JRX design review
+=========================
+
+The plan of Zarasai-JRX was reviewed before design work by readers who had no
+part in it and worked concrete cases through it: area and pin counts against
+the floorplan, budgets across the boundary and the corners, the clock and
+power plans, and the design's own hazards. Only faults shown by a failing case
+were kept. DR-1 to DR-9 are the first review's cases. R2-1 to R2-6 come from a
+second review of the plan with those fixes in it.
+
+The last column names the testbench run or layout run that exercises each
+case. Testbench runs are named as in the testbench, and the layout runs are
+recorded in runs/. The table states no result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 38 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - The gearbox kept 65 bits (offsets 0 to 65), so lock fixed the block
+       phase. A lane whose pilot ended in the first block of a word spread
+       each multiblock over 17 entries. Every syndrome then mixed two
+       multiblocks, and the lane's samples landed 4 slots away from the other
+       lanes. All four lanes lined up only 1 time in 16.
+     - high
+     - The gearbox keeps 131 bits and shifts by 0 to 131. Multiblock
+       alignment moves the offset by 66 when the pilot ends in the first block
+       of a word.
+     - ``offsets`` (each lane at its own bit offset, above and below 66),
+       ``fec``
+   * - DR-2
+     - A release did not say which extended multiblock each lane starts from.
+       With E = 2 and 10 cycles of skew, a release after a realignment took
+       extended multiblock k+1 on lane 0 and k on lane 3, 32 cycles apart. At
+       E = 1 with 15 cycles of skew only 1 offset in 16 worked.
+     - high
+     - Each lane starts from its newest start whose decision is made and
+       reports the LEMC phase of that decision. The controller releases only
+       when the offset lies in the window, and otherwise flags an alignment
+       error.
+     - ``window_e1``, ``window_e8``
+   * - DR-3
+     - A release waited only for ready lanes and the offset. After a core
+       reset alone the LEMC restarted when the reset ended, so the output came
+       out up to one extended multiblock away from its timing before the
+       reset, or later when SYSREF disagreed.
+     - high
+     - An LEMC-aligned flag, cleared by core reset and set by the first SYSREF
+       edge after it whatever the realignment enable holds, is part of the
+       release condition and readable as status.
+     - ``core_reset``
+   * - DR-4
+     - A new crossbar map takes five or six register writes of about 125 ns,
+       so an extended-multiblock boundary fell between them. After a swap of
+       converters 0 and 1, converter 1 played two channels for one extended
+       multiblock.
+     - medium
+     - Shadow selects inside the crossbar and a commit bit written last. All
+       selects change at the next extended-multiblock boundary of the output,
+       and the bit then clears.
+     - ``remap``
+   * - DR-5
+     - A core reset alone cleared the read data and the acknowledge while the
+       acknowledge was in the register side's synchronizer, so ``reg_ack``
+       could complete a read with zero or mixed bits. A register reset alone
+       cleared address and data while the request was in the core's
+       synchronizer, so the core could write mixed data to a mixed address.
+     - high
+     - The holding registers have no reset. The specification states what each
+       reset does to a transfer that it cuts, and the register side accepts no
+       request while the core is in reset.
+     - ``reset_cut``, ``core_reset``, ``reg_reset``
+   * - DR-6
+     - The priming read of the entry before the start needed a command at
+       cycle -2 that the lane never received. Priming at cycle 1 instead made
+       the latency exactly 7, with no room left for a second bus station.
+     - medium
+     - An armed lane reads the entry before its start every cycle, so the
+       first released word is descrambled correctly and the latency stays at
+       6 cycles.
+     - first released word checked in every run, after reset in
+       ``core_reset`` and after realignment in ``realign``
+   * - DR-7
+     - The SerDes side's 2.35 ns was split between partition and top without
+       a reference point. With the clock entering at the north, a lane's
+       ``sd_reset`` left about 1.3 ns after the top's clock and missed by up to
+       0.75 ns when that delay was charged to the port.
+     - medium
+     - Budgets count from the mean clock arrival at each level's registers,
+       port registers sit within the skew limit of that mean, and the top's
+       tree delivers each partition's clock pin early by the partition's
+       insertion delay. The ``out_`` output budget dropped to 4.5 ns.
+     - lane placement run and top placement run (port budgets, insertion
+       delay and skew across levels), then flat timing
+   * - DR-8
+     - The 930 by 1,030 um partition put the gearbox, locks, syndrome unit,
+       decoder and correction table in a south region of 190 to 230 um, about
+       248,000 um2 of cells in 214,000 um2, while the bands and columns stayed
+       nearly empty.
+     - high
+     - The decoder and the correction table moved to band B (now about
+       130 um) and the syndrome unit to the columns beside SRAM 3. Every
+       region is sized for at most 70% local density, with 10 um halos set in
+       the floorplan.
+     - lane placement run (density by region, global-route overflow)
+   * - DR-9
+     - A 230 um strip gave about 958 east-west tracks on Metal3 and Metal5 at
+       the crossbar's centre line, where at least 512 nets cross before local
+       wiring, a load of 56 to 75% over about 1.8 mm.
+     - medium
+     - The strip is about 300 um (top about 3,900 by 1,370 um), and the
+       shadow selects sit inside the crossbar.
+     - top placement run (congestion map, global-route overflow)
+   * - R2-1
+     - Writing E after the first SYSREF edge left the LEMC counting at a phase
+       that depended on when E was written, so the output timing did too.
+     - high
+     - Any write that changes E clears the aligned flag, stops the output and
+       arms a new release.
+     - ``realign``
+   * - R2-2
+     - Decision phases alone cannot show which lane is early, since they wrap
+       every extended multiblock. Lanes could therefore be released one
+       extended multiblock apart.
+     - high
+     - A programmed reference phase R. Phases and the offset are counted from
+       R modulo 16E, which fixes the order of the lanes.
+     - ``window_e1``, ``window_e8``
+   * - R2-3
+     - A lane enabled while the output ran was never released, yet
+       ``dac_valid`` stayed high. A lane disabled and enabled again played out
+       old samples.
+     - high
+     - A disabled lane is held in reset, and every change of a lane enable
+       stops the output and arms a new release.
+     - ``lanes``
+   * - R2-4
+     - SYSREF high when a reset ended was taken as an edge and misaligned the
+       LEMC.
+     - high
+     - The SYSREF sampling and edge registers reset to 1, so SYSREF must be
+       seen low before an edge counts.
+     - ``core_reset``
+   * - R2-5
+     - A crossbar commit never completed while the output was stopped, so
+       software polling the bit waited forever.
+     - medium
+     - While the output is stopped a commit takes effect at once, and so does
+       one that is pending when the output stops.
+     - ``remap``
+   * - R2-6
+     - One corrupted EoEMB bit before the release misaligned a lane for good.
+     - high
+     - Extended-multiblock lock needs EoEMB to recur every E multiblocks, and
+       to be absent between, over two extended multiblocks. The check goes on
+       after the release, and repeated mismatches count as loss of lock.
+     - ``emb_error``

@@ -1,0 +1,1083 @@
+Zarasai-JRX specification
+=========================
+
+Zarasai-JRX is the receive link and transport layer of a JESD204C interface
+for an 8-channel, 16-bit RF DAC in IHP SG13G2. Four lanes of 17.6 Gb/s arrive
+from their SerDes as two 66-bit blocks per core cycle. The block finds the
+block and multiblock boundaries, corrects one burst per multiblock,
+descrambles, lines the four lanes up on SYSREF and drives a 512-bit sample bus
+with valid to the DAC cores every cycle, without stall (68.3 Gb/s). The core
+clock ``core_clk`` is 133.33 MHz (7.5 ns), the DAC clock divided by four. The
+register port has its own 50 MHz clock ``reg_clk``.
+
+The design has two levels. The lane partition ``jrx_lane`` is hardened once and
+placed four times, as ``u_lane0`` to ``u_lane3``. The top ``jrx_top`` holds the
+partitions, SYSREF capture, the local extended-multiblock counter (LEMC), the
+release controller, the crossbar and the register block. What is seen at the
+ports and in the registers is defined in *Zarasai-JRX interface*, and this note
+does not repeat it. Here we say how the block is built and derive its main
+sizes and margins.
+
+Throughout, E is the number of multiblocks in an extended multiblock (1 to 8).
+One extended multiblock is 32E blocks, 16E buffer entries and 16E cycles. An
+entry is one 128-bit buffer word, the payload of two blocks.
+
+Lane partition
+--------------
+
+Data path
+~~~~~~~~~
+
+Each lane takes one 132-bit word per cycle and moves it through these stages:
+
+#. Port registers at the south edge capture ``sd_data`` and ``sd_ready``.
+#. The gearbox shifts the word to the block boundary and emits two aligned
+   66-bit blocks.
+#. Sync-header lock, multiblock alignment and extended-multiblock lock read
+   the two headers of the word.
+#. The payloads (128 bits) are written, still scrambled, to the elastic buffer.
+   The syndrome unit reads the same payloads and the sync-header stream.
+#. The FEC decoder turns each multiblock's syndrome into a decision, kept in
+   the correction table.
+#. On release, entries are read, corrected with a mask built from the table,
+   descrambled and registered on ``out_data``.
+
+Gearbox and block phase
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The gearbox keeps the last 131 bits of the previous word beside the new 132
+and selects 132 bits starting at an offset of 0 to 131. An offset of 131 needs
+bits 131 to 262 of this 263-bit window, which is why 131 bits are kept. Every
+bit position of a word is reachable, so any block boundary can be found at
+either of two offsets, ``o`` and ``o + 66`` modulo 132. We call the choice
+between them the block phase. It decides whether a given block leaves as the
+first or the second block of a word.
+
+The block phase is fixed by multiblock alignment. When the pilot ends in the
+first block of a word, the offset moves by 66 (it adds 66 below 66 and
+subtracts 66 otherwise). The following multiblock then starts in the first
+block of a word, so every multiblock fills exactly 16 entries and each syndrome
+step sees one multiblock only. The move drops or repeats one block, which is
+harmless because the lane is not yet in multiblock lock.
+
+Sync-header lock
+~~~~~~~~~~~~~~~~
+
+Header lock follows the standard's 64b/66b sync-header state machine, with the
+thresholds of *Zarasai-JRX interface* (Lane stream, timing). Two headers are
+checked each cycle, and we fix the following details:
+
+- While unlocked, a count of consecutive valid headers runs. A word with one or
+  two invalid headers clears the count and slips the offset by one bit, so the
+  lane slips at most once a cycle. Both headers of a word sit at the same
+  offset, which makes a second slip in the same cycle meaningless.
+- Lock is declared when the count reaches 64 (32 cycles).
+- While locked, the lane keeps the invalid flags of the last 64 headers, a
+  window that slides by two headers a cycle. Lock is lost, and the offset
+  slips, when 16 of them are invalid.
+- ``sd_ready`` low clears header lock and holds it clear.
+- After a slip or a rise of ``sd_ready``, headers are judged again only once
+  the gearbox output holds data taken after the event.
+
+Multiblock alignment
+~~~~~~~~~~~~~~~~~~~~
+
+The lane keeps the last 32 bits of the sync-header stream. The header
+``b[0] b[1] = 0 1`` carries a 1 and ``1 0`` carries a 0, and ``b[1]`` is taken
+as the stream bit of an invalid header too. Each cycle both new bits are
+checked for the pilot ``0 0 0 0 1`` ending there.
+
+- Hunting, the first pilot found becomes the candidate position. If it ends in
+  the first block of a word, the block phase moves first (see above).
+- The candidate must recur exactly 32 blocks later. Multiblock lock is declared
+  when it has been seen in 4 consecutive multiblocks. A multiblock without it
+  drops the candidate and hunting resumes.
+- Locked, a multiblock without the pilot at the locked position counts as a
+  miss, and a multiblock with it clears the count. Lock is lost after 4
+  consecutive misses. Pilots elsewhere are ignored.
+
+In FEC mode the pilot pattern also appears in parity bits, about once in 32
+positions of random data. A false candidate survives its three checks with a
+probability of 2^-15, and a false lock is then lost within a few multiblocks
+because its pilot misses at a rate of 31 in 32.
+
+At multiblock lock the lane loads its multiblock counter, so the write address
+of an entry is the multiblock count modulo 16 (bits 7 to 4) and the word within
+the multiblock (bits 3 to 0). A multiblock fills entries ``16k`` to
+``16k + 15``, and its correction-table slot is bits 7 to 4 of any of its
+addresses.
+
+Extended-multiblock lock
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+EoEMB is ``h[26]`` of each multiblock. Extended-multiblock lock is built from
+its recurrence, so that one corrupted bit can neither create nor move the
+boundary:
+
+- Hunting, a multiblock with EoEMB set is taken as the end of a candidate
+  extended multiblock.
+- The candidate is confirmed when the next 2E multiblocks match it exactly
+  (EoEMB set in every E-th multiblock and clear in all others). Any mismatch
+  restarts the hunt, with the mismatching multiblock as the new candidate if
+  its EoEMB is set.
+- Locked, each extended multiblock is checked against the expected pattern.
+  One that has EoEMB missing where expected, or set elsewhere, is bad. Two
+  consecutive bad extended multiblocks lose the lock, and a good one clears the
+  count. The check runs during release as well.
+- A write that changes E restarts the hunt in every lane. Since this clears
+  ``EMB_LOCK``, an enabled lane that held it sets ``LOCK_LOSS``.
+
+The start of an extended multiblock is the multiblock after the expected
+boundary, as the locked state machine places it, not as the raw bit of that
+multiblock shows it. Only a lane that holds header, multiblock and
+extended-multiblock lock reports starts.
+
+Sync-header stream in FEC mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We take the 32-bit stream of a multiblock to carry the FEC parity of the
+previous multiblock in ``h[0]`` to ``h[25]``, EoEMB in ``h[26]`` and the pilot
+in ``h[27]`` to ``h[31]``, as listed in *Zarasai-JRX interface* (Lane stream).
+This is meant to be the layout of JEDEC JESD204C, *Serial Interface for Data
+Converters*, in its clause on the 64B/66B sync header stream for the forward
+error correction configuration. The standard's table was not available while
+this note was written, so the layout is a plain assumption until it is checked
+against that table. A different layout changes the syndrome unit's parity
+collector and the positions read by the pilot and EoEMB logic, not the buffer,
+decoder or release.
+
+FEC code and syndrome
+~~~~~~~~~~~~~~~~~~~~~
+
+The code and its bit order are defined in *Zarasai-JRX interface* (FEC code).
+Codeword bit ``c[j]`` is the coefficient of x^(2073 - j), so the first bit
+received carries the highest degree. In the buffer, word bit ``w`` of the
+multiblock's entry ``n`` (n = 0 to 15) is ``c[128n + w]``, and bit 0 is the
+first received. The parity bits ``c[2048]`` to ``c[2073]`` are never stored.
+
+The syndrome unit takes the scrambled payload of one word per cycle, with its
+bits weighted as above, and keeps a 26-bit remainder:
+
+- For the 16 payload words of a multiblock, ``A <- (A x^128 + W(x)) mod g(x)``.
+  After the last word, ``A = m(x) mod g(x)`` is moved to a holding register and
+  the accumulator starts on the next multiblock.
+- A parity collector gathers ``h[0]`` to ``h[25]`` from the next multiblock's
+  first 13 words, two bits a word. Counted from the multiblock's own first
+  word, these are words 16 to 28.
+- The syndrome is ``S = (x^26 A + p(x)) mod g(x)``, with p(x) built from the
+  received parity. S is zero for a clean codeword.
+
+Each step of the accumulator is a fixed XOR matrix of 26 outputs, each over
+about 77 of its 154 inputs, which is seven XOR levels (about 1.8 ns at the slow
+corner) and fits one cycle.
+
+The last parity bit is in block 57, the second block of word 28. The syndrome
+is therefore complete 58 blocks after the multiblock started, plus the
+registers of the syndrome unit.
+
+FEC decoder
+~~~~~~~~~~~
+
+The generator splits as g(x) = (x^17 + 1)(x^9 + x^4 + 1), and x^9 + x^4 + 1 is
+primitive (x has order 511 modulo it). The code is a Fire code of period
+17 x 511 = 8,687 that corrects one burst of up to 9 bits. For an error
+e(x) = x^i B(x), with B(0) = 1 and B of degree 8 or less, the decoder works as
+follows:
+
+#. ``S1 = S mod (x^17 + 1)`` and ``S2 = S mod (x^9 + x^4 + 1)``.
+#. Among the 17 rotations of S1 (S1 times x^(17 - r) modulo x^17 + 1, for
+   r = 0 to 16), exactly one has bit 0 set and bits 9 to 16 clear when S comes
+   from a burst. That rotation is B, and ``i mod 17 = r``.
+#. ``i mod 511 = log(S2) - log(B)``, with discrete logarithms to base x in
+   GF(2^9) modulo x^9 + x^4 + 1 (B has degree 8 or less, so it is its own
+   residue).
+#. ``i = (511 a + 8177 b) mod 8687``, with ``a = i mod 17`` and
+   ``b = i mod 511`` (the Chinese remainder theorem).
+#. The burst is accepted when ``i + deg B <= 2073``, so that it lies inside
+   the codeword.
+
+S = 0 is clean. A non-zero S with no valid rotation, with S2 = 0, or with a
+burst that would reach before ``c[0]`` is uncorrectable. A short Python check
+of these steps, run while this note was written, decoded 4,000 random bursts at
+random positions exactly, and flagged every one of the 1,538 bursts that reach
+before ``c[0]``.
+
+The decision for a multiblock is written to its correction-table slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - status
+     - 2
+     - clean, corrected or uncorrectable
+   * - ``z``
+     - 12
+     - position of the last flipped bit, ``2073 - i``
+   * - ``B``
+     - 9
+     - burst pattern, bit 0 always set
+
+A corrected multiblock flips ``c[z - t]`` for every ``t`` with ``B[t]`` set.
+A burst that lies only in the parity bits (``z - deg B >= 2048``) is counted
+as corrected and changes no payload bit. An uncorrectable multiblock is passed
+on unchanged.
+
+The decoder makes one decision every 16 cycles, so it can reuse its tables and
+adders over several cycles. It takes L_dec cycles (see the RTL freeze
+figures), counted from the write of word 28 of the multiblock (the word that
+holds block 57) to the cycle in which the release controller records the
+lane's report. We budget ``L_dec`` at no more than 16 cycles, one multiblock,
+which puts every decision at most ``D = 28 + 16 = 44`` cycles after the
+multiblock's first entry is written. The buffer alone would allow 98 (see
+Buffer budget and lane skew).
+
+Elastic buffer and read path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer is four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` SRAMs side by side in
+width, behind the ``jrx_sram_2p_256x32`` wrapper. One 256-entry by 128-bit
+memory holds 512 blocks. Port A writes every cycle at the write address above,
+and port B reads. SRAM 0 holds word bits 0 to 31, up to SRAM 3 with bits 96 to
+127. The BIST inputs are tied off and ``A_DLY`` and ``B_DLY`` tied to 1, as the
+datasheet requires.
+
+The correction table has 16 slots, one per multiblock that the buffer holds.
+For the entry about to be read, the 128-bit mask is built a cycle ahead from
+the slot named by address bits 7 to 4. Bit ``w`` of word ``n`` is set when the
+slot is corrected and ``0 <= z - (128n + w) <= 8`` with that bit of ``B`` set.
+A burst touches at most two entries.
+
+The corrected word goes through the descrambler ``d[k] = s[k] ^ s[k-39] ^
+s[k-58]``, with the last 58 corrected bits of the previous entry as history.
+The lane output register then holds the 8 samples of the word, with sample
+``s`` on ``out_data[16s +: 16]`` and the first received bit as its most
+significant bit, so payload bit ``16s + b`` lands on ``out_data[16s + 15 - b]``.
+
+Release and the armed state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane keeps a start pointer, the entry of its newest extended-multiblock
+start whose decision is made. It moves when the next decision of a start is
+made, in the cycle in which ``sts_start`` pulses.
+
+While ``rel_run`` is low and the lane is enabled, the lane is armed. It reads
+the entry before its start pointer every cycle, so the descrambler history is
+valid for the first released word without a priming command and without an
+extra cycle. When ``rel_run`` rises, the lane reads from its start pointer and
+then every following entry, one per cycle. When it falls, the lane stops
+issuing reads and returns to the armed state. Reads already issued still
+complete.
+
+While the output runs, the lane reports an overrun (``sts_overrun``) when the
+writer would overwrite an entry that is still to be read, that is when the
+count of entries written and not read would reach 256. Within the budgets
+below this never happens in normal operation, and it can follow only a fault
+upstream. An armed lane reports none, because its start pointer is refreshed
+by every new start while it is locked and is not used while it is not.
+
+Lane ports
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Edge
+     - Function
+   * - ``sd_data[131:0]``, ``sd_ready``
+     - in
+     - south
+     - SerDes word and ready
+   * - ``sd_reset``, ``sd_polarity``
+     - out
+     - south
+     - SerDes requests, with ``sd_reset`` at 1 while the lane is in reset
+   * - ``out_data[127:0]``
+     - out
+     - north
+     - released samples, zero in reset
+   * - ``rel_run``
+     - in
+     - north
+     - release level from the top
+   * - ``cfg_enable``, ``cfg_emb_len[2:0]``, ``cfg_polarity``, ``cfg_sd_reset``
+     - in
+     - north
+     - configuration from the register block
+   * - ``sts_header_lock``, ``sts_mb_lock``, ``sts_emb_lock``
+     - out
+     - north
+     - lock levels
+   * - ``sts_start``, ``sts_corrected``, ``sts_uncorrectable``, ``sts_overrun``
+     - out
+     - north
+     - one-cycle event pulses
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en``, ``test_mode``
+     - in, out
+     - north
+     - four scan chains and test controls
+   * - ``core_clk``, ``rst_n``
+     - in
+     - north
+     - clock and asynchronous reset
+
+The lane gates its own clock with one ``jrx_clock_gate`` at its root, enabled
+by ``cfg_enable`` and forced open by ``scan_en``. The SRAMs are clocked behind
+it.
+
+Top
+---
+
+SYSREF and the LEMC
+~~~~~~~~~~~~~~~~~~~
+
+``sysref`` is sampled by two registers at the west pin, and a third register
+keeps the previous sample for the edge detector. All three reset to 1, so a
+SYSREF that is high when core reset ends is not taken as an edge. It must be
+seen low first. The edge found between the second and third registers loads
+the LEMC at the edge after, which is edge ``n + 2`` in the terms of *Zarasai-JRX
+interface* (SYSREF and the LEMC).
+
+The LEMC is a 7-bit counter that counts 0 to 16E - 1 and wraps. An LEMC-aligned
+flag (``STATUS.LEMC_ALIGNED``) is cleared by core reset and by any write that
+changes E, and set by the first accepted SYSREF edge after that, whatever
+``REALIGN_EN`` holds. A release needs the flag set, so the output timing never
+depends on when a reset ended or when E was written. A write that changes E
+also stops the output and arms a new release. A SYSREF edge in the same cycle
+as that write is ignored.
+
+Release controller
+~~~~~~~~~~~~~~~~~~
+
+The controller records, for each lane, the LEMC value in the cycle in which
+the lane's ``sts_start`` pulse reaches it. That value is the lane's decision
+phase, read as ``PHASE``. The report pipeline is the same for every lane, so
+phase differences are the lanes' arrival skew.
+
+Phases alone cannot show which lane is early, because they wrap every 16E
+cycles. The programmed reference phase R settles it. Phases and the offset are
+taken modulo 16E from R:
+
+- ``d_l = (phase_l - R) mod 16E`` for each enabled lane,
+- ``o = (O - R) mod 16E`` for the release offset O.
+
+R is chosen at or before the earliest lane's decision and after the latest
+lane's previous one. The spread ``sigma = max d_l - min d_l`` is then the true
+skew, and the release lies in the window when ``o > max d_l`` (after every
+decision of this extended multiblock) or ``o < min d_l`` (before every decision
+of the next one). Counting the offsets, the window holds ``16E - 1 - sigma`` of
+the 16E values. Equal values are excluded because a report and a release in
+the same cycle have no defined order.
+
+When the LEMC takes O while the output is stopped, the LEMC is aligned, at
+least one lane is enabled and every enabled lane is locked with a valid phase,
+the controller checks the window. Inside it, ``rel_run`` rises for all four
+lanes on that edge (cycle 0) and every lane starts from its start pointer.
+Outside it, ``EVENT.ALIGN_ERR`` is set, nothing is released, and the check
+repeats when the LEMC next takes O.
+
+For example, with E = 2 (32 cycles) and phases 5, 9, 12 and 7 after R,
+sigma = 7 and the window is o = 13 to 31 and o = 0 to 4, which is 24 offsets.
+
+``rel_run`` stays high until one of these stops the output:
+
+- an accepted SYSREF edge that realigns the LEMC,
+- an enabled lane losing lock,
+- an overrun of an enabled lane,
+- a write that changes ``CTRL.LANE_EN`` or ``LINK.EMB_LEN``.
+
+A phase becomes invalid on a realignment, on a change of E and while its lane
+is not locked. ``dac_valid`` is ``rel_run`` delayed by the six stages of the
+release path, so it falls six edges after ``rel_run`` falls.
+
+Lane enables
+~~~~~~~~~~~~
+
+A disabled lane is held in reset with its clock stopped. The top drives each
+lane's ``rst_n`` from a register that is low while core reset is asserted or
+the lane's ``LANE_EN`` bit is 0. When a lane is enabled, ``cfg_enable`` opens
+its clock gate first and ``rst_n`` rises two cycles later, so the lane sees
+clock edges under reset and starts with no lock or buffer state. A disable
+asserts ``rst_n`` on the next edge. A disabled lane's slots read zero, and it
+drives ``laneN_sd_reset`` high.
+
+Every change of a lane enable stops the output and arms a new release. This
+keeps a newly enabled lane from running unreleased while ``dac_valid`` is high,
+and a re-enabled lane from playing out old samples.
+
+Release latency
+~~~~~~~~~~~~~~~
+
+The release path is six registers from the release register to the converter
+output, the same on every lane because the four lanes are one layout. It does
+not depend on reset history or SYSREF phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register that changes
+     - Place
+   * - 0
+     - release register (``rel_run``) sets
+     - top, release controller
+   * - 1
+     - read-issue registers drive the start address
+     - lane, bands A and B
+   * - 2
+     - SRAM samples the address
+     - lane SRAMs
+   * - 3
+     - read data register captures ``B_DOUT`` (5.32 ns after edge 2)
+     - lane, at the SRAM pins
+   * - 4
+     - output register holds the corrected, descrambled word
+     - lane, band A
+   * - 5
+     - bus station registers the word at the crossbar
+     - top, strip centre
+   * - 6
+     - converter output register, ``dac_valid`` high
+     - top, north edge
+
+Six of the seven allowed cycles are used. The armed lane's reads of the entry
+before its start cost no cycle. The spare cycle is kept for a second bus
+station, should flat timing need one.
+
+Crossbar
+~~~~~~~~
+
+The crossbar maps 32 lane slots of 16 bits to 32 output slots in one registered
+cycle, from the bus stations to the converter output registers. Each output
+slot has a 5-bit select, so every input fans out to all 32 outputs. The
+parameter ``XBAR_SLOTS`` (16 or 32) is the block's sizing parameter. At 16,
+converter pairs switch together, and the delivered design has 32. Slot
+numbering and the reset map are given in *Zarasai-JRX interface* (Samples).
+
+Register writes reach 32 shadow selects inside the crossbar. The commit bit
+copies all of them to the active selects on one cycle and then clears:
+
+- While the output runs, the active selects change at the edge at which the
+  bus stations take the first word of the next extended multiblock of the
+  output, so that word is the first that the new selects map. The crossbar
+  counts output words modulo 16E from the release.
+- While the output is stopped, the copy happens within 2 cycles. A commit that
+  is pending when the output stops is copied then, so a commit never waits on
+  a release.
+
+Register block
+~~~~~~~~~~~~~~
+
+The register block answers the port on ``reg_clk``. Every configuration and
+status register lives in the core domain, with the map of *Zarasai-JRX
+interface* (Registers). A request crosses to ``core_clk`` by a four-phase level
+handshake:
+
+- The register side holds address, write enable and write data in registers
+  without reset, and raises its request level.
+- The core side sees the level through a ``jrx_sync_2ff``, performs the access
+  on the next edge, loads read data into a holding register without reset, and
+  raises its acknowledge level.
+- The acknowledge crosses back through a ``jrx_sync_2ff``, and the register
+  side raises ``reg_ack``. The levels fall in the same order.
+
+The holding registers never change while the other side can sample them, and
+a reset of either domain alone never changes them. The register side learns of
+a core reset through a ``jrx_reset_sync`` on ``reg_clk`` fed by ``core_rst_n``,
+which asserts at once. While it is asserted the register side completes no
+transfer and raises no new request level. Its acknowledge synchronizer is
+reset only by the register reset, to 1, so that after a register reset the
+core counts as busy until its acknowledge is seen low.
+
+Buffer budget and lane skew
+---------------------------
+
+Each lane writes one entry per cycle without pause, and while running reads one
+per cycle, so the number of entries between writer and reader stays fixed from
+the release on. The budget is the largest number of entries held at the
+release, which must stay below 256.
+
+Take a lane whose start entry is written in cycle ``t_w``. The release
+controller records its decision at ``t_d = t_w + D``, with ``D <= 44``. The
+window puts the release edge ``t_r`` within one extended multiblock after that,
+``1 <= t_r - t_d <= 16E - 1``, whether the offset lies after every decision
+(``o > max d_l``) or before the next ones (``o < min d_l``). The armed lane
+last reads the entry before its start at edge ``t_r + 1``. That entry was
+written at ``t_w - 1``, so it is at most ``D + 16E + 1`` cycles old when it is
+last read, and this age is the worst occupancy. The writer returns to an entry
+256 cycles after writing it, so the age must stay below 256.
+
+Lane skew does not add to this. The early lane waits longest, but the window
+ends before its next decision, so its wait for the release point already
+contains the skew. Skew is limited by the window alone, which must keep at
+least one offset, ``sigma <= 16E - 2`` cycles. That is always less than one
+extended multiblock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - E
+     - Extended multiblock (cycles)
+     - Largest skew (cycles / blocks)
+     - Worst occupancy (entries)
+     - Spare (entries / blocks)
+   * - 1
+     - 16
+     - 14 / 28
+     - 61
+     - 195 / 390
+   * - 2
+     - 32
+     - 30 / 60
+     - 77
+     - 179 / 358
+   * - 3
+     - 48
+     - 46 / 92
+     - 93
+     - 163 / 326
+   * - 4
+     - 64
+     - 62 / 124
+     - 109
+     - 147 / 294
+   * - 5
+     - 80
+     - 78 / 156
+     - 125
+     - 131 / 262
+   * - 6
+     - 96
+     - 94 / 188
+     - 141
+     - 115 / 230
+   * - 7
+     - 112
+     - 110 / 220
+     - 157
+     - 99 / 198
+   * - 8
+     - 128
+     - 126 / 252
+     - 173
+     - 83 / 166
+
+At E = 8 the buffer holds one extended multiblock (256 blocks), the decision
+(88 blocks) and the priming entry, and leaves 166 blocks spare. ``D`` could
+grow to 126 cycles (``L_dec`` to 98) before the age reached 255 at E = 8, so
+the 16-cycle budget for ``L_dec`` leaves room.
+
+The correction table is reused every 256 entries. A slot is rewritten
+``256 + D`` cycles after its multiblock's first entry was written, while the
+last entry of that multiblock is read at most ``15 + D + 16E + 2`` cycles after
+it. The slot is therefore always read before it is rewritten.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are asserted asynchronously and released
+through a ``jrx_reset_sync`` in their own domain. The top distributes the
+synchronized core reset to each lane's ``rst_n`` through a register per lane,
+which is itself reset asynchronously, so assertion reaches every lane at once.
+The lanes stay in reset afterwards, because a core reset clears ``LANE_EN``.
+In shift mode (``test_mode`` = 1) the synchronizers hold the resets inactive,
+so scan shift never resets a flop. SRAM contents are never reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+Every core register returns to its reset value, the configuration included.
+``LANE_EN`` clears, so all lanes are held in reset with their clocks stopped.
+The LEMC restarts and its aligned flag clears. The SYSREF registers go to 1.
+The release stops, ``dac_valid`` and ``dac_data`` go to 0, and the crossbar
+takes its reset map.
+
+The register side holds a request that is in flight or that arrives during the
+reset, and forwards it once the core is out of reset. The access is then
+performed on the reset state and acknowledged, and a read returns a value from
+after the reset. A write that was performed before the reset is performed
+again. The core's acknowledge level drops when the reset asserts, and a reset
+of the minimum length lasts until that low has passed the register side's
+acknowledge synchronizer. An acknowledge from before the reset is therefore
+never taken for the new one.
+
+Register reset alone
+~~~~~~~~~~~~~~~~~~~~
+
+Only the register side returns to idle, with ``reg_ack`` and its request level
+low. The core, the configuration and the output are unaffected. A transfer cut
+by the reset is never acknowledged. Because the holding registers keep their
+values, the core performs it whole or not at all, and never with a mixture of
+old and new address or data. After the reset the register side treats the
+core as busy until a sample of the core's acknowledge, taken after the reset,
+has passed its synchronizer and shows idle. By then the core has
+seen the request level low and finished or dropped the cut transfer. The next
+request is accepted within 6 ``reg_clk`` plus 4 ``core_clk`` cycles of the
+reset ending.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Assertion is asynchronous in both domains, so any pulse that reaches the flops
+of its own domain resets them. The length is set by the crossings:
+
+- Core reset. The core's acknowledge level drops at once, but the register
+  side's acknowledge synchronizer keeps its contents. A stale acknowledge must
+  leave both stages before the register side's view of the core reset
+  releases. Flushing takes up to three ``reg_clk`` edges after assertion (two
+  stages and one for a first stage that goes metastable on the edge at which
+  the level changes), and the release comes at least one ``reg_clk`` period
+  after ``core_rst_n`` rises. The reset must therefore last at least two
+  ``reg_clk`` periods.
+- Register reset. The request level drops at once, and the core must sample it
+  low to finish or drop a cut transfer, which takes three ``core_clk`` edges.
+  The register side then waits for a fresh idle acknowledge, which comes only
+  after the core has done so, so the register reset needs no length of its
+  own.
+
+*Zarasai-JRX interface* (Resets) states three ``reg_clk`` periods for both
+resets, which keeps one period of margin over the core reset's need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Needed
+     - Stated
+     - In ``core_clk`` cycles
+   * - func
+     - 40 ns (2 x 20 ns)
+     - 60 ns (3 x 20 ns)
+     - 8 (7.5 ns)
+   * - shift
+     - 80 ns (2 x 40 ns)
+     - 120 ns (3 x 40 ns)
+     - 3 (40 ns)
+
+In shift mode the resets, the register side's view of the core reset
+included, are held inactive inside the block. The shift figure matters only
+for a reset applied with ``test_mode`` low at the shift clock rate.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func`` period
+     - ``shift`` period
+     - Setup / hold uncertainty
+     - Registers
+   * - ``core_clk``
+     - 7.5 ns
+     - 40 ns
+     - 0.25 / 0.05 ns
+     - lanes, SYSREF, LEMC, release, crossbar, all registers
+   * - ``reg_clk``
+     - 20 ns
+     - 40 ns
+     - 0.6 / 0.05 ns
+     - register side of the port
+
+The two clocks are asynchronous to each other. The modes are ``func`` and
+``shift`` (``scan_en`` = 1, ``test_mode`` = 1, both clocks at 25 MHz). There is
+no at-speed capture mode. Each lane has one clock gate (``sg13g2_slgcp_1``
+inside ``jrx_clock_gate``) at its root, with its test enable on ``scan_en``.
+Crossings between the clocks exist only in the register block, through the
+synchronizer wrappers.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The partition's tree runs from its ``core_clk`` pin through the clock gate to
+about 2,500 flops and 8 SRAM clock pins. The kit's fanout limit of 8 holds on
+clock nets too, so the tree has four buffer levels below the root buffer
+(8^4 = 4,096 sinks at most). Five buffers of about 0.22 ns each at the slow
+corner with their wire, and about 0.2 ns in the gate, add up to 1.3 ns. That
+is the target insertion delay, at the slow corner, from the partition's pin to
+the mean arrival at its registers. The value that the top uses is taken from
+the partition's own timing view.
+
+The top's tree delivers each partition's ``core_clk`` pin 1.3 ns before the
+mean arrival at the top's own registers, so the flops of both levels share one
+mean in the flat design. The top's registers reach 1.95 mm east and west from
+the clock pin at the north centre, and its tree needs about 2.1 ns of
+insertion. The partition pins then see the clock at about 0.8 ns, which a
+buffered route of 1.75 mm to the outer partitions allows.
+
+Timing budgets
+--------------
+
+Every budget counts from the mean clock arrival at the level's registers.
+Port registers must sit within the sign-off skew limit of that mean (2% of the
+period or 300 ps, 3% or 500 ps with macros). At 7.5 ns with 0.25 ns of setup
+uncertainty, 7.25 ns are shared between the two sides of each boundary.
+
+Top ports
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside delay
+     - Left inside
+     - Consequence
+   * - SerDes data in, control out
+     - 4.9 ns
+     - 2.35 ns
+     - port registers in the partition at the south pins, one buffer in front
+   * - Converter bus out
+     - 3.4 ns
+     - 3.85 ns
+     - output registers under the north pins
+   * - SYSREF in
+     - 3.0 ns
+     - 4.25 ns
+     - first SYSREF register at the west pin
+   * - Register port in and out
+     - 9 ns
+     - 10.4 ns (20 ns clock, 0.6 ns uncertainty)
+     - register side at the west end
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+One set of budgets holds for all four positions, since the four partitions are
+one layout. A partition's input budget is the time its pin may be reached after
+the mean clock edge, and its output budget is the time the outside needs before
+the next edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Partition's share
+     - Top's share
+   * - ``sd_`` in
+     - 5.2 ns input
+     - 2.05 ns, pin to port register
+     - 0.3 ns, port buffer and about 30 um of wire
+   * - ``sd_`` out
+     - 5.2 ns output
+     - 2.05 ns, clock to pin
+     - 0.3 ns, wire and port buffer
+   * - ``out_``
+     - 4.5 ns output
+     - 2.75 ns, band A to the north pins
+     - 4.5 ns, up to 2.2 mm to the bus station
+   * - ``rel_``, ``cfg_``, ``rst_n``
+     - 4.5 ns input
+     - 2.75 ns, north pins to the first register (recovery for ``rst_n``)
+     - 4.5 ns from the top's register
+   * - ``sts_``
+     - 4.5 ns output
+     - 2.75 ns, clock to pin
+     - 4.5 ns to the release controller and register block
+   * - ``scan_``, ``scan_en``, ``test_mode``
+     - 20 ns in and out, ``shift`` only
+     - half the 40 ns shift period
+     - half the shift period
+
+The ``sd_`` budget is the SerDes' 4.9 ns plus the top's 0.3 ns, and the
+partition keeps 7.25 - 5.2 = 2.05 ns. For ``out_``, 2.75 ns pays for the
+clock-to-output of the band A register (about 0.45 ns) and a buffered route of
+about 0.6 mm across band A and up a side column. The top keeps 4.5 ns, about
+4.1 ns after the bus station's setup and the 5% derate, for up to 2.2 mm of
+buffered wire from the outer lanes. The ``rel_`` and ``cfg_`` nets come from
+the strip. The longest runs from the register block at the west end to lane 3,
+about 3.4 mm, which 4.5 ns allows with buffering. Flat timing across both
+levels with extracted parasitics is the final judge of all of these.
+
+Inside paths
+~~~~~~~~~~~~
+
+- The SRAM read path has 7.25 - 5.32 = 1.93 ns after the access, about 1.5 ns
+  after setup and the 5% derate, so the read data register sits at the SRAM
+  pins with no logic in front.
+- From the read data register to the output register, the mask XOR and the
+  descrambler are three XOR levels (about 0.75 ns). From band B this path
+  runs about 0.6 mm through a side column.
+- The crossbar cycle is a 32-to-1 multiplexer per output bit (two mux4 levels
+  and a mux2, about 1.5 ns), the fanout of each input to 32 outputs, and up to
+  1.95 mm of wire to the output register, about 3.5 ns of 7.25.
+
+Floorplan
+---------
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top is about 3,900 by 1,370 um (2.85:1):
+
+- Width: four partitions of 930 um, three channels of 40 um and 30 um at
+  each end, 4 x 930 + 3 x 40 + 2 x 30 = 3,900 um.
+- Height: 20 um at the south edge for the SerDes port buffers, 1,030 um of
+  partition, a 20 um channel and a 300 um strip, 1,370 um in all.
+
+The partitions stand along the south edge in lane order, lane 0 at the west,
+each under its own SerDes pins. The strip above them holds the top logic. The
+bus stations and the crossbar sit in the middle of the strip, the converter
+output registers along the north edge under their pins, and the register block
+and the SYSREF logic at the west end next to their pins. The outer lanes'
+128-bit buses run along the strip to the centre and never cross a partition.
+
+At the crossbar's centre line at least 512 nets cross from east to west, on
+Metal3 and Metal5 only, since TopMetal1 runs north to south. Counted at the
+platform's track pitch of 0.48 um (the technology allows 0.42 um), 300 um give
+2 x 625 = 1,250 tracks. The crossing nets take 41% of them, and about 43 to 58%
+with the local wiring.
+
+The top holds about 17,000 cells. At an average of about 20 um2 they take
+about 340,000 um2 of the strip's 1,170,000 um2 (29%), so the strip is sized by
+its tracks, not its cells.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+Each partition is about 930 by 1,030 um. The four SRAMs, each 702.83 by
+136.97 um, form one column in the middle, in two facing pairs with their pins
+(all on the bottom edge in R0, on Metal2) facing a logic band. From the north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height (um)
+     - Contents
+   * - Pin strip
+     - 30
+     - north pins and their buffers
+   * - Halo
+     - 10
+     - none
+   * - SRAM 0, R0
+     - 136.97
+     - pins face band A
+   * - Band A
+     - 100
+     - read and write registers of SRAMs 0 and 1, correction mask,
+       descrambler, output register, read control
+   * - SRAM 1, MX
+     - 136.97
+     - pins face band A
+   * - Gap
+     - 10
+     - none, SRAMs back to back
+   * - SRAM 2, R0
+     - 136.97
+     - pins face band B
+   * - Band B
+     - 130
+     - read and write registers of SRAMs 2 and 3, FEC decoder, correction
+       table
+   * - SRAM 3, MX
+     - 136.97
+     - pins face band B
+   * - Halo
+     - 10
+     - none
+   * - South region
+     - 192
+     - port registers at the edge, gearbox, locks and alignment, write
+       control
+
+The side columns beside the SRAMs are (930 - 702.83) / 2 - 10 = 103.6 um wide
+after a 10 um halo. They carry all north-south signals: write data up to bands
+A and B, read data from band B to band A, and the output bus to the north pins.
+Each column has about 200 such nets against about 430 tracks on Metal2 and
+Metal4 (0.48 um pitch). The columns also hold logic. The syndrome unit sits
+beside SRAM 3, between the south region that feeds it and band B where the
+decoder takes its syndrome. No signal route crosses an SRAM, because the SRAMs
+block Metal1 to Metal4 and Metal5 over them carries the grid.
+
+Halos are about 10 um on the SRAM edges without pins, and none on the pin
+edges, so that the read and write registers sit at the pins. They are set in
+the floorplan script rather than left at the platform's 40 um.
+
+Area
+~~~~
+
+The core is 930 x 1,030 = 957,900 um2 and the four SRAMs take
+4 x 96,266.6 = 385,067 um2, which leaves 572,833 um2. At 52% utilization that
+holds 297,900 um2 of standard cells, about 21 um2 a cell for the 14,000-cell
+estimate. A lane is flop-heavy (the scan flop with reset is 63.5 um2), which
+sets the average.
+
+Each region is sized for at most 70% local density. A uniform 52% would not
+fit, because the write path crowds the south region while the columns are kept
+light for routing. The split below is an estimate by unit, made before the
+first synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Area (um2)
+     - Cells (um2)
+     - Density
+   * - Pin strip
+     - 27,900
+     - 5,000
+     - 18%
+   * - Columns beside SRAM 0
+     - 30,400
+     - 4,000
+     - 13%
+   * - Band A
+     - 93,000
+     - 54,000
+     - 58%
+   * - Columns beside SRAMs 1 and 2
+     - 58,800
+     - 8,000
+     - 14%
+   * - Band B
+     - 120,900
+     - 84,000
+     - 69%
+   * - Columns beside SRAM 3 (syndrome)
+     - 30,400
+     - 21,000
+     - 69%
+   * - South region
+     - 178,700
+     - 122,000
+     - 68%
+   * - Total
+     - 540,100
+     - 298,000
+     - 55% (52% of core less macros)
+
+The columns beside SRAMs 1 and 2 stay light for the north-south buses, and
+are where band B or the south region can spill first. Utilization is measured
+by the project's own script as standard-cell area (buffers and clock tree
+included, fill, decap and taps excluded) over core area less macro area.
+Channels between partitions, skew and insertion delay are measured by the
+project's own scripts as well.
+
+Pins
+~~~~
+
+- Partition: ``sd_`` ports on the south edge, under the south region. All
+  other ports on the north edge, with ``out_data[63:0]`` above the west column
+  and ``out_data[127:64]`` above the east column, which carry them, and the
+  clock, reset, configuration, release, status and scan pins between them.
+  ``core_clk`` is at the centre of the north edge.
+- Top: the lane ports on the south edge under their partitions, the converter
+  bus on the north edge in channel order from west to east, ``core_clk`` at
+  the north centre, and SYSREF, the register port, ``reg_clk``, the resets and
+  the test ports on the west edge within the strip.
+
+Pin orders are listed in *Zarasai-JRX integration notes*.
+
+Power grid
+----------
+
+Partitions route signals on Metal1 to Metal5 and use Metal5 and TopMetal1 for
+their grid:
+
+- Metal1 rails along the rows. - TopMetal1 vertical straps, one VDD and VSS pair
+  every 100 um, 5 um wide, with via stacks down to every rail they cross. These
+  straps are the partition's supply pins. - Metal5 horizontal straps over the
+  SRAM rows only, 3 um wide, one pair about every 20 um, crossing the SRAMs'
+  Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and joined to
+  TopMetal1. ``VDD!`` and ``VDDARRAY!`` both connect to VDD. Keeping Metal5
+  straps off the bands and the south region leaves Metal5 there for signals.
+
+The top routes signals up to TopMetal1 and adds TopMetal2 horizontal straps
+over the whole die, one pair every 100 um, 10 um wide. Where they cross a
+partition's TopMetal1 pins they join them with TopVia2 arrays (the macro grid).
+In the strip the top has its own Metal1 rails and TopMetal1 straps, one pair
+about every 150 um, which keeps the via stacks from blocking many of the
+crossbar's Metal3 and Metal5 tracks.
+
+Static IR drop is shared as 1.5% per rail in a partition, from its TopMetal1
+pins down, and 1.5% at the top, from its TopMetal2 pins to the partition pins
+and its own cells, because the drops add. At the typical corner's 1.20 V each
+share is 18 mV.
+
+The estimate below shows that both shares are met with a wide margin, so the
+strap pitches are set by routing and by the SRAM pins, not by drop. The SRAM
+energies are from their typical Liberty, with a write and a read every cycle
+in each SRAM. The logic figures are estimates from cell counts and an activity
+of 0.25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Current at 1.20 V
+   * - Four SRAMs of a lane (33.4 pJ write, 26.0 pJ read, each cycle)
+     - 31.7 mW
+     - 26 mA
+   * - Lane logic and clock tree
+     - about 15 mW
+     - 13 mA
+   * - One partition
+     - about 47 mW
+     - 39 mA
+   * - Top logic, buses and clock tree
+     - about 40 mW
+     - 33 mA
+   * - Block
+     - about 230 mW
+     - 190 mA
+
+A Metal1 rail at 70% local density, fed by stacks 100 um apart, drops about
+0.05 mV. A Metal5 strap over an SRAM carries about 1 mA and drops under
+0.1 mV between TopMetal1 straps. Both are far inside 18 mV. The larger drop
+lies along the TopMetal2 straps if the chip feeds them only at their west and
+east ends (about 10 mV at mid-die for 190 mA), which belongs to the chip's
+budget, since sign-off feeds the block over its pins.
+
+Scan
+----
+
+Scan is full, with chains that stay within one partition and one clock domain
+and never end on a synchronizer's first stage. Shift runs at 25 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Domain
+     - Flops (estimate)
+   * - Lane ``l``, four chains
+     - ``scan_in[4l +: 4]``, ``scan_out[4l +: 4]``
+     - lane ``core_clk``
+     - about 620 each
+   * - Top core, three chains
+     - ``scan_in[18:16]``, ``scan_out[18:16]``
+     - ``core_clk``
+     - about 550 each
+   * - Top register side, one chain
+     - ``scan_in[19]``, ``scan_out[19]``
+     - ``reg_clk``
+     - about 90
+
+A load therefore takes about 620 shift cycles (25 us). Each lane's chains reach
+its north scan pins from the west-edge ports through the strip. The clock gates
+open on ``scan_en``, and ``test_mode`` holds every reset inactive. The scan
+outputs are low in functional mode.
+
+RTL freeze
+----------
+
+RTL freeze has not been declared. At freeze the partition outline is set from
+the placed standard-cell area at 52% utilization, and it joins the locked
+sign-off limits with the other frozen figures. Until then the outline above is
+the plan. The figures that depend on the RTL are filled in at freeze:
+
+- ``L_dec``, the decoder latency in cycles (at most 16).
+- The partition and top cell counts from synthesis, against the estimates of
+  14,000 and 17,000.
+- The partition's measured insertion delay, against the 1.3 ns target.
