@@ -82,7 +82,8 @@ checked each cycle, and we fix the following details:
 Multiblock alignment
 ~~~~~~~~~~~~~~~~~~~~
 
-The lane keeps the last 32 bits of the sync-header stream. The header
+The lane keeps the last few bits of the sync-header stream, enough for the
+pilot check. The header
 ``b[0] b[1] = 0 1`` carries a 1 and ``1 0`` carries a 0, and ``b[1]`` is taken
 as the stream bit of an invalid header too. Each cycle both new bits are
 checked for the pilot ``0 0 0 0 1`` ending there.
@@ -272,8 +273,10 @@ issuing reads and returns to the armed state. Reads already issued still
 complete.
 
 While the output runs, the lane reports an overrun (``sts_overrun``) when the
-writer would overwrite an entry that is still to be read, that is when the
-count of entries written and not read would reach 256. Within the budgets
+writer is about to write word 0 of the multiblock slot that the reader is
+in, that is when it has lapped the reader and is 241 to 256 entries ahead. The
+check works per slot because every multiblock starts on an entry whose low
+four address bits are 0. Within the budgets
 below this never happens in normal operation, and it can follow only a fault
 upstream. An armed lane reports none, because its start pointer is refreshed
 by every new start while it is locked and is not used while it is not.
