@@ -1,0 +1,14 @@
+// Bus station for one lane's sample word, placed at the crossbar.
+module jrx_bus_station (
+    input  logic         clk,
+    input  logic [127:0] in_data,
+    output logic [127:0] out_data
+);
+
+    // No reset: the lane drives zeros while it is in reset or holds no
+    // released word, and the clock runs through every core reset.
+    always_ff @(posedge clk) begin
+        out_data <= in_data;
+    end
+
+endmodule

@@ -1,0 +1,137 @@
+// Sample crossbar from 32 lane slots to the converter output register.
+module jrx_xbar #(
+    parameter int XBAR_SLOTS = 32
+) (
+    input  logic             clk,
+    input  logic             rst_n,
+
+    // BUS STATIONS
+    input  logic [511:0]     lane_slots,
+    input  logic             word_valid,
+    input  logic [2:0]       emb_len,
+
+    // REGISTER BLOCK
+    input  logic [7:0]       sel_write,
+    input  logic [31:0]      sel_data,
+    input  logic             commit_set,
+    output logic             commit,
+    output logic [7:0][31:0] sel_word,
+
+    // CONVERTER BUS
+    output logic [511:0]     dac_data
+);
+
+    localparam int SELECT_BITS = (XBAR_SLOTS == 16) ? 4 : 5;
+
+    logic [6:0]                             word_count;
+    logic                                   word_start;
+    logic                                   copy;
+    logic [XBAR_SLOTS-1:0][SELECT_BITS-1:0] shadow;
+    logic [XBAR_SLOTS-1:0][SELECT_BITS-1:0] active;
+    logic [511:0]                           mapped;
+
+    // Two converters per lane: output slot 4c+k takes lane slot
+    // 8(c/2) + 2k + c mod 2. Paired selects name the even slot, halved.
+    function automatic logic [XBAR_SLOTS-1:0][SELECT_BITS-1:0] reset_map();
+        for (int index = 0; index < XBAR_SLOTS; index++) begin
+            if (XBAR_SLOTS == 16) begin
+                reset_map[index] = SELECT_BITS'(index);
+            end else begin
+                reset_map[index] = SELECT_BITS'(8 * (index / 8) + 2 * (index % 4) + (index / 4) % 2);
+            end
+        end
+    endfunction
+
+    // OUTPUT EXTENDED MULTIBLOCKS
+    // Released words enter the stations without a gap until the output stops,
+    // and a new release always follows at least one empty cycle.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_count <= 7'd0;
+        end else if (!word_valid || word_count == {emb_len, 4'hf}) begin
+            word_count <= 7'd0;
+        end else begin
+            word_count <= word_count + 7'd1;
+        end
+    end
+
+    assign word_start = word_valid & (word_count == 7'd0);
+
+    // COMMIT
+    // While words flow, the copy waits for the first word of an extended
+    // multiblock to enter the stations. Otherwise it is taken on the next edge.
+    assign copy = commit & (~word_valid | word_start);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            commit <= 1'b0;
+        end else begin
+            commit <= commit_set | (commit & ~copy);
+        end
+    end
+
+    // SELECTS
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shadow <= reset_map();
+            active <= reset_map();
+        end else begin
+            for (int c = 0; c < 8; c++) begin
+                for (int k = 0; k < 4; k++) begin
+                    if (XBAR_SLOTS == 16) begin
+                        if (sel_write[c] && c % 2 == 0) begin
+                            shadow[2 * c + k] <= sel_data[8 * k + 1 +: SELECT_BITS];
+                        end
+                    end else begin
+                        if (sel_write[c]) begin
+                            shadow[4 * c + k] <= sel_data[8 * k +: SELECT_BITS];
+                        end
+                    end
+                end
+            end
+
+            if (copy) begin
+                active <= shadow;
+            end
+        end
+    end
+
+    always_comb begin
+        sel_word = '0;
+        for (int c = 0; c < 8; c++) begin
+            for (int k = 0; k < 4; k++) begin
+                if (XBAR_SLOTS == 16) begin
+                    if (c % 2 == 0) begin
+                        sel_word[c][8 * k + 1 +: SELECT_BITS] = shadow[2 * c + k];
+                    end
+                end else begin
+                    sel_word[c][8 * k +: SELECT_BITS] = shadow[4 * c + k];
+                end
+            end
+        end
+    end
+
+    // MULTIPLEXERS
+    // Each output slot reads its lane slot by index, so that synthesis builds
+    // one balanced tree per output bit.
+    always_comb begin
+        for (int index = 0; index < XBAR_SLOTS; index++) begin
+            if (XBAR_SLOTS == 16) begin
+                mapped[128 * (index / 4) + 16 * (index % 4) +: 16]      = lane_slots[32 * active[index] +: 16];
+                mapped[128 * (index / 4) + 16 * (index % 4) + 64 +: 16] = lane_slots[32 * active[index] + 16 +: 16];
+            end else begin
+                mapped[16 * index +: 16] = lane_slots[16 * active[index] +: 16];
+            end
+        end
+    end
+
+    // CONVERTER OUTPUT REGISTER
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dac_data <= 512'd0;
+        end else begin
+            dac_data <= mapped;
+        end
+    end
+
+endmodule
