@@ -1,0 +1,116 @@
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+
+PROJECT := $(CURDIR)
+BUILD := $(PROJECT)/build
+JOBS := 8
+export PROJECT JOBS
+
+include tools/tools.mk
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+        $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+
+.PHONY: all versions lane-synth lane-floorplan lane-place lane-eq clean-lane
+.PHONY: do-lane-synth do-lane-floorplan do-lane-place do-lane-eq
+all: lane-place
+
+# STAGES
+# A stage runs again only when the content of its inputs has changed since
+# its last good run. Its stamp holds the hash of those inputs.
+define staged
+@mkdir -p $(dir $(1))
+@hash=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+if [ "$$hash" = "$$(cat $(1) 2>/dev/null)" ]; then \
+    echo "$(patsubst do-%,%,$(3)): inputs unchanged, kept"; \
+else \
+    rm -f $(1) && $(MAKE) --no-print-directory $(3) && echo "$$hash" > $(1); \
+fi
+endef
+
+# The tools' versions count as an input of every stage.
+VERSIONS := $(BUILD)/versions.txt
+versions:
+	@mkdir -p $(BUILD)
+	@$(tool_versions) >$(VERSIONS).new 2>&1
+	@cmp -s $(VERSIONS).new $(VERSIONS) && rm $(VERSIONS).new || mv $(VERSIONS).new $(VERSIONS)
+
+# constraint check: design, top, SDC, mode (empty for the flow's own), log
+check_constraints = CHECK_DESIGN=$(1) CHECK_TOP=$(2) CHECK_SDC=$(3) CHECK_LIBS="$(SLOW_LIBS)" \
+    CHECK_LEFS="$(LEFS)" $(if $(strip $(4)),SIGNOFF_MODE=$(strip $(4))) $(call router,$(PROJECT)/flow/check_constraints.tcl) \
+    >$(5) 2>&1 || { tail -20 $(5); exit 1; }
+MODES := func shift
+
+# LANE PARTITION
+LANE := $(BUILD)/jrx_lane
+LANE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
+LANE_SDC := constraints/jrx_lane.sdc
+LANE_CONFIG := flow/jrx_lane/config.mk
+LANE_RESULTS := $(LANE)/results
+LANE_NETLIST := $(LANE)/synth/jrx_lane.v
+LANE_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/$(LANE_CONFIG) \
+    WORK_HOME=$(LANE) RESULTS_DIR=$(LANE_RESULTS) LOG_DIR=$(LANE)/logs REPORTS_DIR=$(LANE)/reports \
+    OBJECTS_DIR=$(LANE)/objects NUM_CORES=$(JOBS) NETLIST=$(LANE_NETLIST) $(ORFS_TOOLS)
+COMMON_INPUTS := Makefile tools/tools.mk $(VERSIONS)
+FLOOR_INPUTS := $(LANE_CONFIG) $(wildcard flow/jrx_lane/*.tcl) flow/tracks.tcl flow/fastroute.tcl \
+    flow/scan_swap.tcl flow/check_macros.tcl flow/check_supply.tcl
+PLACE_INPUTS := flow/scan_stitch.tcl flow/repair_place.tcl flow/write_views.tcl flow/check_constraints.tcl \
+    flow/report_density.tcl flow/picture.tcl scripts/check_floorplan.tcl
+LANE_UTILIZATION := 52
+
+lane-synth: versions
+	$(call staged,$(LANE)/synth.stamp,$(COMMON_INPUTS) tools/synth.tcl $(LANE_RTL) $(LANE_SDC) \
+	    $(SLOW_LIBS) $(LEFS) flow/check_constraints.tcl,do-lane-synth)
+
+do-lane-synth:
+	rm -rf $(LANE)/synth
+	mkdir -p $(LANE)/synth
+	$(call synthesize,jrx_lane,$(LANE)/synth,$(PROJECT)/$(LANE_SDC),$(addprefix $(PROJECT)/,$(LANE_RTL))) \
+	    2>&1 | tee $(LANE)/synth/synth.log
+	$(foreach mode,flow $(MODES),$(call check_constraints,$(LANE_NETLIST),jrx_lane,$(PROJECT)/$(LANE_SDC),\
+	    $(filter-out flow,$(mode)),$(LANE)/synth/check_$(mode).log);)
+
+lane-floorplan: lane-synth
+	$(call staged,$(LANE)/floorplan.stamp,$(COMMON_INPUTS) $(FLOOR_INPUTS) $(LANE_NETLIST) $(LANE_SDC),do-lane-floorplan)
+
+do-lane-floorplan:
+	rm -rf $(LANE)/results $(LANE)/logs $(LANE)/reports $(LANE)/objects
+	mkdir -p $(LANE_RESULTS)
+	cp $(LANE_NETLIST) $(LANE_RESULTS)/1_2_yosys.v
+	cp $(LANE_NETLIST) $(LANE_RESULTS)/1_synth.v
+	cp $(LANE_SDC) $(LANE_RESULTS)/1_2_yosys.sdc
+	$(LANE_FLOW) do-1_synth do-floorplan
+
+lane-place: lane-floorplan
+	$(call staged,$(LANE)/place.stamp,$(COMMON_INPUTS) $(LANE_CONFIG) $(PLACE_INPUTS) $(LANE_SDC) \
+	    $(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc,do-lane-place)
+
+do-lane-place:
+	rm -f $(LANE_RESULTS)/3_* $(LANE)/jrx_lane_placed*
+	$(LANE_FLOW) do-place
+	VIEW_DB=$(LANE_RESULTS)/3_place.odb VIEW_DIR=$(LANE) VIEW_NAME=jrx_lane_placed \
+	    $(call router,$(PROJECT)/flow/write_views.tcl) >$(LANE)/views.log
+	$(foreach mode,flow $(MODES),$(call check_constraints,$(LANE_RESULTS)/3_place.odb,jrx_lane,$(PROJECT)/$(LANE_SDC),\
+	    $(filter-out flow,$(mode)),$(LANE)/check_$(mode).log);)
+	REPORT_DB=$(LANE_RESULTS)/3_place.odb REPORT_SDC=$(LANE_RESULTS)/3_place.sdc \
+	    REPORT_SLOW="$(SLOW_LIBS)" REPORT_RC=$(PLATFORM)/setRC.tcl \
+	    $(call router,$(PROJECT)/flow/report_density.tcl) | tee $(LANE)/placement.rpt
+	PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(LANE)/jrx_lane_placed.def PICTURE_PNG=$(LANE)/jrx_lane_placed.png \
+	    PICTURE_RESOLUTION=1.0 $(call viewer,$(PROJECT)/flow/picture.tcl) >$(LANE)/picture.log
+	tclsh scripts/check_floorplan.tcl $(LANE)/jrx_lane_placed.def $(LANE_UTILIZATION) $(LANE_CONFIG)
+
+lane-eq: lane-place
+	$(call staged,$(LANE)/eq.stamp,$(COMMON_INPUTS) tools/equivalence.sh $(LANE)/jrx_lane_placed_func.v \
+	    $(LANE_RTL),do-lane-eq)
+
+do-lane-eq:
+	$(call equivalence,jrx_lane,$(LANE)/eq,$(LANE)/jrx_lane_placed_func.v,$(LANE)/synth/stages,core_clk,\
+	    $(addprefix $(PROJECT)/,$(LANE_RTL)))
+
+clean-lane:
+	rm -rf $(LANE)

@@ -1,0 +1,79 @@
+# MODE
+# The timer names the mode in SIGNOFF_MODE (func or shift). The flow leaves it
+# unset and times the functional clock with test_mode and scan_en free, so
+# that repair also sees the shift paths.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+set period [dict get {func 7.5 shift 40.0 flow 7.5} $mode]
+
+# CORE CLOCK
+create_clock -name core_clk -period $period [get_ports core_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST CONTROLS
+if {$mode eq "func"} {
+    # Functional mode holds both test inputs low, so the clock gate follows
+    # cfg_enable alone and the test bypass of the reset is off.
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+}
+if {$mode eq "shift"} {
+    # Shift holds both high. There is no at-speed capture, and a capture
+    # pulse at the shift clock is covered by the func mode at 7.5 ns.
+    set_case_analysis 1 [get_ports {test_mode scan_en}]
+}
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# BUDGETS
+# Every budget counts from the mean clock arrival at this level's registers,
+# and the same set holds for all four lane positions.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# SERDES
+set serdes_in [get_ports {sd_data[*] sd_ready}]
+set serdes_out [get_ports {sd_reset sd_polarity}]
+set_input_delay {*}$outside -max 5.2 $serdes_in
+set_input_delay {*}$outside -min 0.0 $serdes_in
+set_output_delay {*}$outside -max 5.2 $serdes_out
+set_output_delay {*}$outside -min 0.0 $serdes_out
+
+# SAMPLE BUS AND STATUS
+set north_out [get_ports {out_data[*] sts_*}]
+set_output_delay {*}$outside -max 4.5 $north_out
+set_output_delay {*}$outside -min 0.0 $north_out
+
+# RELEASE, CONFIGURATION AND RESET
+set north_in [get_ports {rel_* cfg_* rst_n}]
+set_input_delay {*}$outside -max 4.5 $north_in
+set_input_delay {*}$outside -min 0.0 $north_in
+
+# SCAN
+# The chains and test controls get half the period on each side of the
+# partition boundary, 20 ns in shift. The same share of the functional period
+# covers what func still times (scan_in to the first flop's scan input). The
+# flow's own mode leaves the test controls free, and gives them the whole
+# cycle, since they change only between scan operations and would otherwise
+# bound the test_mode to scan_out feedthrough at two half periods.
+set scan_budget [expr {$period / 2.0}]
+set control_budget [expr {$mode eq "flow" ? 0.0 : $scan_budget}]
+set scan_in [get_ports {scan_in[*]}]
+set scan_out [get_ports {scan_out[*]}]
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max $scan_budget $scan_in
+set_input_delay {*}$outside -min 0.0 $scan_in
+set_output_delay {*}$outside -max $scan_budget $scan_out
+set_output_delay {*}$outside -min 0.0 $scan_out
+set_input_delay {*}$outside -max $control_budget $test_controls
+set_input_delay {*}$outside -min 0.0 $test_controls

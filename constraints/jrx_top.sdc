@@ -1,0 +1,126 @@
+# MODE
+# The timer names the mode in SIGNOFF_MODE (func or shift). The flow leaves it
+# unset and times the functional clocks with test_mode and scan_en free, so
+# that repair also sees the shift paths.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+set core_period [dict get {func 7.5 shift 40.0 flow 7.5} $mode]
+set reg_period [dict get {func 20.0 shift 40.0 flow 20.0} $mode]
+
+# CORE CLOCK
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# REGISTER CLOCK
+create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
+set_clock_uncertainty -setup 0.6 [get_clocks reg_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks reg_clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST CONTROLS
+if {$mode eq "func"} {
+    # Functional mode holds both test inputs low, so the clock gates follow
+    # their enables alone and the test bypass of the reset synchronizers is
+    # off.
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+}
+if {$mode eq "shift"} {
+    # Shift holds both high. There is no at-speed capture, and a capture
+    # pulse at the shift clocks is covered by the func mode.
+    set_case_analysis 1 [get_ports {test_mode scan_en}]
+}
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# CLOCK CROSSINGS
+# The register port crosses between the two clocks by a four-phase handshake
+# through two-stage synchronizers, with address and data held stable while
+# the request is up. Each crossing path is bounded to one core period, so a
+# level reaches its synchronizer within one core cycle whatever the tree
+# delays, and has no hold check between the unrelated clocks.
+set_max_delay 7.5 -from [get_clocks core_clk] -to [get_clocks reg_clk] -ignore_clock_latency
+set_max_delay 7.5 -from [get_clocks reg_clk] -to [get_clocks core_clk] -ignore_clock_latency
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+
+# RESETS
+# Both resets are asserted asynchronously and released through a two-stage
+# synchronizer in their own domain, so the inputs carry no port budget. Their
+# paths are bounded to one core period and have no hold check.
+set resets [get_ports {core_rst_n reg_rst_n}]
+set_max_delay 7.5 -from $resets -ignore_clock_latency
+set_false_path -hold -from $resets
+
+# BUDGETS
+# Every budget counts from the mean clock arrival at this level's registers.
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set reg_outside [at_mean_arrival reg_clk]
+
+# SERDES
+set serdes_in [get_ports {lane*_sd_data[*] lane*_sd_ready}]
+set serdes_out [get_ports {lane*_sd_reset lane*_sd_polarity}]
+set_input_delay {*}$core_outside -max 4.9 $serdes_in
+set_input_delay {*}$core_outside -min 0.0 $serdes_in
+set_output_delay {*}$core_outside -max 4.9 $serdes_out
+set_output_delay {*}$core_outside -min 0.0 $serdes_out
+
+# CONVERTER BUS
+set converter [get_ports {dac_data[*] dac_valid}]
+set_output_delay {*}$core_outside -max 3.4 $converter
+set_output_delay {*}$core_outside -min 0.0 $converter
+
+# SYSREF
+set_input_delay {*}$core_outside -max 3.0 [get_ports sysref]
+set_input_delay {*}$core_outside -min 0.0 [get_ports sysref]
+
+# REGISTER PORT
+set register_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set register_out [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$reg_outside -max 9.0 $register_in
+set_input_delay {*}$reg_outside -min 0.0 $register_in
+set_output_delay {*}$reg_outside -max 9.0 $register_out
+set_output_delay {*}$reg_outside -min 0.0 $register_out
+
+# SCAN
+# Chains 0 to 18 shift on core_clk and chain 19 on reg_clk. The top's scan
+# ports take a quarter of the period, which leaves another quarter for the
+# wires to the lanes' chain pins, whose own budgets are half the period.
+set core_chains {}
+for {set chain 0} {$chain < 19} {incr chain} {
+    lappend core_chains $chain
+}
+set core_scan_in [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
+set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
+set reg_scan_in [get_ports {scan_in[19]}]
+set reg_scan_out [get_ports {scan_out[19]}]
+set core_scan_budget [expr {$core_period / 4.0}]
+set reg_scan_budget [expr {$reg_period / 4.0}]
+set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_in
+set_input_delay {*}$core_outside -min 0.0 $core_scan_in
+set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+set_input_delay {*}$reg_outside -max $reg_scan_budget $reg_scan_in
+set_input_delay {*}$reg_outside -min 0.0 $reg_scan_in
+set_output_delay {*}$reg_outside -max $reg_scan_budget $reg_scan_out
+set_output_delay {*}$reg_outside -min 0.0 $reg_scan_out
+
+# The test controls reach registers on both clocks. The flow's own mode
+# gives them the whole cycle, as in the lanes.
+set core_control_budget [expr {$mode eq "flow" ? 0.0 : $core_scan_budget}]
+set reg_control_budget [expr {$mode eq "flow" ? 0.0 : $reg_scan_budget}]
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max $core_control_budget $test_controls
+set_input_delay {*}$core_outside -min 0.0 $test_controls
+set_input_delay {*}$reg_outside -max $reg_control_budget -add_delay $test_controls
+set_input_delay {*}$reg_outside -min 0.0 -add_delay $test_controls
