@@ -1,0 +1,423 @@
+Zarasai-JRX testbench
+=====================
+
+The top-level testbench ``jrx_top_tb`` checks ``jrx_top`` at its ports, from
+*Zarasai-JRX interface* alone. It sends four lanes from its own JESD204C
+transmitters, drives SYSREF and the register port, and compares the converter
+bus with what it sent on every cycle. It never looks inside the design, so
+every release, stop and crossbar change is predicted from what the testbench
+itself drove and programmed. The lane partition is tested where it stands in
+the top, by the same runs.
+
+Structure
+---------
+
+The bench is plain SystemVerilog with classes, and runs in Verilator
+(``--binary --timing``) and in the team's four-state simulator (*Tools*,
+Steps).
+
+- ``jrx_tb_pkg`` holds the register map, the sample values, the crossbar's
+  reset map, the FEC arithmetic, error counting and the bench's own random
+  number generator, so that every simulator draws the same values for a seed.
+- ``jrx_tb_transmitter_pkg`` is the transmitter of one lane.
+- ``jrx_tb_scoreboard_pkg`` checks the converter bus.
+- ``jrx_tb_reg_driver`` is the host side of the register port, with its
+  protocol checks.
+- ``jrx_top_tb`` holds the clocks and resets, the SYSREF generator, the LEMC
+  prediction, a small SerDes model, the register mirror and the twelve runs.
+- ``tb/cells/sg13g2_slgcp_1.v`` is a functional model of the kit's clock gate
+  (latch open while the clock is low, output the clock AND the latch). The
+  kit's own model drives its function from timing-check signals, which a
+  simulation without timing checks leaves unknown.
+
+Inputs change at the falling edge of their clock and outputs are sampled
+there, half a cycle after the edge that launched them. Edges of ``core_clk``
+are counted from the start, and every prediction is stated in those numbers.
+``core_clk`` takes its period from ``+period_ns`` and ``reg_clk`` runs at
+20 ns, starting 3.3 ns later.
+
+Transmitter
+-----------
+
+Each lane has its own transmitter object, as *Zarasai-JRX interface* (Lane
+stream) describes it.
+
+- The sample in lane slot ``s`` of word ``w`` on lane ``l`` is a mixing
+  function of ``(w, l, s)``, so every sample on the bus can be traced back to
+  its lane, slot and word.
+- The scrambler runs over payload bits only, across block and multiblock
+  boundaries, and its state is 58 bits.
+- The FEC parity of each multiblock is divided out bit by bit, 128 steps a
+  cycle, and sent in ``h[0]`` to ``h[25]`` of the next multiblock. ``h[26]`` is
+  EoEMB and ``h[27]`` to ``h[31]`` the pilot.
+- Extended multiblocks are counted from word 0 of the transmitter, which is
+  the transmitter's own LEMC. SYSREF is generated from the same count, as in a
+  subclass 1 link. A change of E takes effect at a multiblock that is a
+  multiple of both lengths.
+- The line stage delays each lane by a bit offset of 0 to 131 and then by a
+  skew in whole cycles, and may swap the polarity of the pins.
+- Channel errors flip chosen codeword bits of a chosen multiblock: payload
+  bits below 2048, and ``b[1]`` of the next multiblock's parity headers above.
+  A header with the wrong EoEMB can also be sent. For an error that the
+  receiver cannot correct, the expected output carries the error and its two
+  descrambler copies 39 and 58 bits later.
+
+The transmitter is held against the reference model in the ``workload`` run.
+The run reads ``tests/cases/tx_e2_payload.hex`` and ``tx_e2_stream.hex`` (128
+words at E = 2 from the first block of an extended multiblock, scrambler state
+zero, no bit offset), encodes the payload and requires the same 132-bit words.
+It fails when either file is missing or short.
+
+SYSREF and the LEMC
+-------------------
+
+SYSREF pulses are four cycles wide. The generator places the edge so that the
+LEMC takes 0 a chosen number of cycles (the SYSREF phase) before a transmitted
+extended multiblock is sampled. It sends one pulse or a pulse every one, two
+or four extended multiblocks, and can hold SYSREF high.
+
+The testbench predicts the LEMC from the SYSREF edges it drove, by the rule in
+*Zarasai-JRX interface* (SYSREF and the LEMC). The first sample high after a
+low one at edge ``n`` loads the LEMC at ``n + 2``. During core reset and the two
+edges of the reset synchronizer, SYSREF counts as high. A disagreeing edge
+with ``REALIGN_EN`` set reloads the prediction and predicts a stop at that edge.
+A write that changes E clears the prediction until the next accepted edge.
+
+Release prediction
+------------------
+
+A bring-up parks ``OFFSET`` where no release can happen, at 127 for E below 8,
+programs E and the lane enables, and waits for SYSREF, lock and a valid
+``PHASE`` on every enabled lane. Phases are read only after one extended
+multiblock has passed since the LEMC was loaded. At E = 8 every offset is
+reached, so ``window_e8`` first learns the phases in a bring-up that is not
+judged, and afterwards parks the offset on a lane's own phase, which is
+outside the window.
+
+Phases wrap every 16E cycles, so they cannot show which lane is early. The
+testbench knows each lane's delay on the line (skew and bit offset), and takes
+the earliest and latest lanes from that. The window is the free arc from the
+latest lane's phase to the earliest lane's, and ``REF_PHASE`` is put in its
+middle. The offset is placed at the window's low edge, its high edge or a
+quarter of the way in. Whether an offset lies in the window is decided by the
+contract's rule, with ``d_l`` and ``o`` counted from ``REF_PHASE``.
+
+``RELEASE`` is then written just after an edge at which the LEMC took the new
+offset, so that the release edge is the first edge with that LEMC value after
+the write. For E of 2 and more the write ends before the next such edge, and
+the release edge is predicted exactly. At E = 1 the write can take longer than
+16 cycles, and the prediction is the set of such edges during the write.
+
+When ``dac_valid`` rises, the release edge is the latest edge before it at
+which the predicted LEMC took the offset. It must lie in the prediction, and
+``dac_valid`` must rise 6 edges after it.
+
+Checks
+------
+
+The scoreboard checks ``dac_valid`` and ``dac_data`` on every cycle.
+
+- While ``dac_valid`` is low, ``dac_data`` is zero. Unknown bits fail.
+- At each release, every enabled lane's slots are traced back to a transmitted
+  word. All lanes must carry the same word, and it must start an extended
+  multiblock. The difference between the lanes' words is the spread.
+- From then on every output slot must equal the transmitted sample that the
+  active map selects for it, word after word without gaps. A disabled lane's
+  slots are zero.
+- The transmitter-to-bus latency (the edge of a word on the bus less the edge
+  that sampled it at a lane without skew) is kept for each release and
+  compared across resets, realignments and lane changes.
+- A fall of ``dac_valid`` is allowed only after a cause that the test created.
+  After a realignment at edge ``t``, ``dac_valid`` must be high in the cycle
+  before edge ``t + 6`` and low after it.
+- A crossbar commit written while the output runs must take effect at the
+  first word released at an edge where the LEMC takes ``OFFSET`` after the
+  write, on all 32 slots at once. A commit while the output is stopped takes
+  effect at the next release.
+
+Other outputs are checked on every cycle as well.
+
+- ``scan_out`` is zero (``scan_in`` carries a pseudo-random pattern).
+- ``laneN_sd_reset`` is high for a disabled lane and follows ``SD_RESET`` for an
+  enabled one. ``laneN_sd_polarity`` follows ``POLARITY`` for an enabled lane.
+- ``dac_valid`` is low from the second edge after core reset asserts.
+
+The register driver checks every transfer.
+
+- ``reg_rdata`` is zero at every ``reg_clk`` edge outside the acknowledge of a
+  read, and stays put while that acknowledge is high.
+- ``reg_ack`` never rises without a request, and is never unknown.
+- ``reg_ack`` rises and falls within the contract's 6 ``reg_clk`` plus 4
+  ``core_clk`` cycles.
+
+A register read is compared with the register mirror, or with a value that the
+test expects, under a mask.
+
+Runs
+----
+
+Each run starts from power-on reset with both resets at 120 ns. Every later
+reset lasts the minimum of 60 ns, asserted at a random point inside a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 24 16
+
+   * - Run
+     - Stimulus
+     - Checks beyond the scoreboard
+     - Review case
+   * - ``workload``
+     - Reference-model cross-check. Reset values of every register, field
+       widths of ``LINK``, ``RELEASE``, ``SERDES`` and ``XBAR_SEL``, writes to
+       read-only registers, unmapped addresses, address bits 1 and 0, a
+       commit while stopped. E = 4, bit offsets
+       0, 45, 66 and 127, skews up to 5, SYSREF every two extended
+       multiblocks. About 4,000 cycles of traffic with status reads.
+     - Transmitter equals the model. Throughput. No events, FEC counts zero.
+     - DR-6
+   * - ``offsets``
+     - Two sets of bit offsets, (0, 37, 66, 103) and (65, 131, 1, 67), with
+       a core reset between them. Clean data.
+     - FEC counts and events zero after release and after 600 cycles.
+     - DR-1
+   * - ``fec``
+     - Bursts at the first codeword bits, the last payload bits, 9 bits
+       across a word boundary, parity only, from payload into parity, the
+       last codeword bits, one bit, nine ones, and 9 bits from the last
+       payload bit. Three uncorrectable errors (two bits 1,400 apart, two
+       bits 20 apart, the first and last codeword bits), each checked against
+       every correctable burst.
+     - Corrected data equals sent data, the uncorrectable multiblocks pass
+       uncorrected, exact ``FEC_COUNT`` values, ``CORRECTED`` and
+       ``UNCORRECTABLE`` bits, clearing by write.
+     - DR-1
+   * - ``window_e1``, ``window_e8``
+     - Phases learned in a first bring-up. Then at the largest spread,
+       16E - 2 cycles (one offset in the window), with phases in order: the
+       window offset, and the late lane's own phase. Then two cycles less,
+       with the phases across the LEMC wrap: the low edge, and the early
+       lane's own phase before the high edge.
+     - Phases equal after each core reset. Offset outside: no release,
+       ``ALIGN_ERR`` set and set again, ``RUNNING`` low, then release when
+       the offset moves in. Both edges of one window start from the same
+       extended multiblock (latencies ``gap - 1`` apart).
+     - DR-2, R2-2
+   * - ``core_reset``
+     - Core reset alone in mid-traffic with one SYSREF pulse, then with
+       SYSREF held high across the end of the reset, then with periodic
+       SYSREF. A write in the first ``reg_clk`` cycle after each reset.
+     - Equal transmitter-to-bus latency before and after. ``LEMC_ALIGNED``
+       stays low while SYSREF stays high after the reset.
+     - DR-3, DR-5, DR-6, R2-4
+   * - ``reg_reset``
+     - Register reset alone, asserted in each ``reg_clk`` cycle of a write and
+       of a read while the output runs, and a write in the first cycle after
+       it.
+     - Cut write performed whole or not at all, cut read without effect,
+       no access with mixed address or data (all eight select registers
+       read back), no acknowledge of the cut transfer, output running,
+       configuration unchanged.
+     - DR-5
+   * - ``reset_cut``
+     - Core reset alone in each ``reg_clk`` cycle of a write and of a read.
+       Then both resets together at the minimum length from random points in
+       traffic, with reads on the port.
+     - A cut write is performed on the reset state, a cut read returns the
+       value after the reset, and every cut transfer is acknowledged. Equal
+       latency after both resets.
+     - DR-5
+   * - ``realign``
+     - With ``REALIGN_EN`` set, SYSREF moved by 5 cycles and back. With it
+       clear, moved by 3 cycles and back. Then E written from 2 to 4 at a
+       random time with SYSREF off, twice.
+     - Stop at the predicted edge, ``REALIGNED``, new release, latency moved by
+       5 and back. ``SYSREF_MISMATCH`` without a stop. After a change of E,
+       ``LEMC_ALIGNED`` low and no release until SYSREF, and equal latency
+       for both write times.
+     - DR-6, R2-1
+   * - ``remap``
+     - New map in the shadow registers, commit just after an output boundary,
+       one more shadow write before the boundary. Commit while stopped. Commit
+       pending when the output stops.
+     - Map unchanged before the boundary, all 32 slots change on one word at
+       the boundary, ``COMMIT`` reads 1 until then and 0 after. Commits while
+       stopped read 0 at once and hold at the next release.
+     - DR-4, R2-5
+   * - ``lanes``
+     - Lanes 2 and 3 with swapped pins and ``POLARITY`` set. Lane 3 disabled,
+       then enabled while the others run. Lane 1 disabled and enabled again.
+       ``SD_RESET`` on lane 0. ``sd_ready`` low on lane 2 for a while.
+     - Disabled lane's slots zero and ``sd_reset`` high, a stop and a new
+       release at each change, no old samples, ``LOCK_LOSS`` for the lane that
+       lost lock, lane held out of lock while ``sd_ready`` is low, equal
+       latency.
+     - R2-3
+   * - ``emb_error``
+     - E = 4. Single wrong EoEMB bits on each lane while the lanes lock and
+       after lock before any SYSREF, one while running, then wrong EoEMB in
+       two extended multiblocks in a row on lane 0.
+     - Locks kept and release aligned after single errors. Loss of lock,
+       ``LOCK_LOSS``, new release with equal latency after repeated ones.
+     - R2-6
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Printed by
+     - Meaning
+   * - ``FIGURE throughput_gbps``
+     - ``workload``
+     - 512 bits for every cycle with ``dac_valid`` high over the time from the
+       first to the last such cycle of the traffic phase, in Gb/s
+   * - ``FIGURE release_latency_cycles``
+     - every run that releases
+     - the largest release latency measured, in cycles. The run fails if the
+       latencies within it differ, or differ from 6.
+   * - ``FIGURE lane_latency_spread_cycles``
+     - every run that releases
+     - the largest difference between the words that lanes carry on the first
+       cycle of a release, in cycles
+
+Running
+-------
+
+A run is selected with ``+test=NAME`` and a seed for the random choices with
+``+seed=N`` (default 1). Every run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a
+watchdog ends it at 400 us of simulated time. Runs start from the project
+root, because the cross-check reads ``tests/cases``.
+
+The design's files are ``rtl/common``, ``rtl/lane`` and ``rtl/top``, with the
+kit's SRAM model (``RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v`` and
+``RM_IHPSG13_2P_256x32_c2_bm_bist.v`` with ``FUNCTIONAL`` defined). In
+Verilator, with ``FILES.f`` listing those, the clock gate model and the bench
+files in the order above::
+
+    verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps \
+        --top-module jrx_top_tb -f FILES.f --Mdir build/bench/obj -o jrx_top_tb
+    build/bench/obj/jrx_top_tb +test=workload +period_ns=7.5
+
+Building takes about eight minutes on two threads, and the twelve runs take a
+few seconds together.
+
+Readings of the interface
+-------------------------
+
+Where *Zarasai-JRX interface* leaves a point open, we read it as follows.
+
+- The acknowledge limit counts from the ``reg_clk`` edge that samples
+  ``reg_req`` and is rounded up to the next ``reg_clk`` edge, because
+  ``reg_ack`` changes only there. If a core reset falls into a transfer, the
+  count starts three ``reg_clk`` cycles after ``core_rst_n`` rises. The first
+  transfer after a register reset may take twice the limit, once for the
+  register side to return to idle and once for the transfer.
+- A transfer counts as cut by a core reset when the reset asserts before the
+  ``reg_clk`` edge on which ``reg_ack`` rises.
+- The host is reset with the register side, so it lowers ``reg_req`` when
+  ``reg_rst_n`` falls and abandons the transfer.
+- A disabled lane drives ``laneN_sd_polarity`` low, as a lane held in reset.
+- ``laneN_sd_reset`` and ``laneN_sd_polarity`` follow a register write within
+  8 edges of its acknowledge, and a core reset within 4 edges.
+- When a lane is disabled while the output runs, the words still on their way
+  out (at most 6) may carry zero or the lane's samples in its slots.
+- ``dac_valid`` is low from the second edge after core reset asserts, and
+  ``dac_data`` is held to zero whenever ``dac_valid`` is low.
+- ``EVENT.LOCK_LOSS`` is not set for a lane that software disables, since it is
+  no longer an enabled lane.
+- FEC counts and events stay zero on clean data from reset on, before lock
+  included.
+- The largest skew is the one that *Zarasai-JRX specification* (Buffer budget
+  and lane skew) derives, a spread of decision phases of 16E - 2 cycles. The
+  testbench reaches it by changing the late lane's skew after it has measured
+  the phases.
+
+Status
+------
+
+On the RTL as it stood when the bench was written (the top level of commit
+7be658d and the lane with its later changes), all twelve runs pass from a zero
+start state. Verilator runs the twelve in 2.4 s together, and the four-state
+simulator passes them with seeds 1 to 7. Every run prints a release latency of
+6 cycles, a lane spread of 0, and ``workload`` a throughput of 68.267 Gb/s.
+
+From a random start state (Verilator with ``+verilator+rand+reset+2``, and the
+four-state simulator with a random two-state start) the runs fail after the
+power-on reset, which *Zarasai-JRX interface* (Resets) requires to return every
+register and output to its reset value.
+
+- ``dac_data`` is not zero while ``dac_valid`` is low, for about 90 cycles.
+- ``STATUS`` shows lock bits, and ``EVENT`` and ``FEC_COUNT`` count, for lanes
+  that were never enabled.
+- A disabled lane can drive ``laneN_sd_reset`` low or ``laneN_sd_polarity``
+  high.
+
+The runs in the run list start from zeros in Verilator, so these faults stay
+hidden there until a random start is added to one of them.
+
+Each check was seen to fail on a bad input. Port-level faults were placed
+between the bench and a copy of the design kept outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - First failure
+   * - one cycle of extra output latency
+     - ``workload``
+     - latency 7 instead of 6
+   * - SYSREF one cycle late into the design
+     - ``workload``
+     - latency 7 instead of 6
+   * - converters 0 and 1 swapped
+     - ``workload``
+     - lane 0 carries no transmitted word
+   * - lane 2's slots one word late
+     - ``offsets``
+     - lane 2 carries no transmitted word
+   * - one ``dac_data`` bit stuck at 1
+     - ``workload``
+     - lane 0 carries no transmitted word
+   * - ``dac_data`` held while ``dac_valid`` is low
+     - ``core_reset``
+     - ``dac_data`` not zero while ``dac_valid`` is low
+   * - last nonzero read data held on ``reg_rdata``
+     - ``workload``
+     - ``reg_rdata`` changes during a read acknowledge and is not zero
+       outside one
+   * - ``reg_ack`` eight ``reg_clk`` cycles late
+     - ``workload``
+     - acknowledge later than the limit
+   * - ``sd_reset`` held low
+     - ``workload``
+     - ``lane0_sd_reset`` low on a disabled lane
+   * - ``scan_in`` driven onto ``scan_out``
+     - ``workload``
+     - ``scan_out`` not zero
+   * - one bit error on lane 1 every 500 cycles
+     - ``offsets``, ``workload``
+     - ``FEC_COUNT`` and ``EVENT.CORRECTED`` not zero
+
+The transmitter cross-check failed with the reference files missing and with
+one digit of the stream file changed.
+
+Limits
+------
+
+- The release edge is found from the latest edge at which the LEMC took the
+  offset, so a latency of 6 plus a whole number of extended multiblocks would
+  pass the latency check. The predicted release edge, the first-word check and
+  the transmitter-to-bus latency bound it instead.
+- Buffer overrun (``EVENT.OVERRUN``), a SYSREF edge in the same cycle as a
+  write of E, a commit in the same cycle as an earlier copy, and counter
+  saturation are not exercised.
+- Shift mode and ``XBAR_SLOTS = 16`` are not part of this bench.
+- The SerDes model is ideal apart from ``sd_ready``, polarity and the line
+  delays. It has no jitter or slips, and keeps sending data during a SerDes
+  reset.
+- Core reset cuts are tried at one random point in each ``reg_clk`` cycle, not
+  at every ``core_clk`` phase.
