@@ -37,6 +37,7 @@ module jrx_lane (
 
     logic         clk;
     logic         reset_n;
+    logic         sd_reset_n_q;
     logic [131:0] sd_data_q;
     logic         sd_ready_q;
     logic [2:0]   emb_len;
@@ -92,17 +93,23 @@ module jrx_lane (
         sd_data_q <= sd_data;
     end
 
+    // The SerDes reset request is stored inverted so that its reset state is
+    // 0. A lane disabled from power-up has no clock, and a simulator that
+    // starts every register at 0 then shows the request high without a
+    // reset edge, as the hardware does.
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            sd_ready_q  <= 1'b0;
-            sd_reset    <= 1'b1;
-            sd_polarity <= 1'b0;
+            sd_ready_q    <= 1'b0;
+            sd_reset_n_q  <= 1'b0;
+            sd_polarity   <= 1'b0;
         end else begin
-            sd_ready_q  <= sd_ready;
-            sd_reset    <= cfg_sd_reset;
-            sd_polarity <= cfg_polarity;
+            sd_ready_q    <= sd_ready;
+            sd_reset_n_q  <= ~cfg_sd_reset;
+            sd_polarity   <= cfg_polarity;
         end
     end
+
+    assign sd_reset = ~sd_reset_n_q;
 
     // CONFIGURATION
     always_ff @(posedge clk or negedge reset_n) begin

@@ -57,6 +57,7 @@ module jrx_top #(
     logic [31:0]       rd_data;
 
     logic [3:0]        lane_en;
+    logic [3:0]        lane_clock_en;
     logic              realign_en;
     logic [2:0]        emb_len;
     logic [6:0]        offset;
@@ -120,6 +121,11 @@ module jrx_top #(
         .lane_en    (lane_en),
         .lane_rst_n (lane_rst_n)
     );
+
+    // Every lane clock runs while the core reset is asserted, so that a
+    // disabled lane is also reset by clock edges and never keeps a state
+    // from before the reset.
+    assign lane_clock_en = lane_en | {4{~core_rst_sync_n}};
 
     // REGISTER PORT AND BLOCK
     jrx_reg_port u_reg_port (
@@ -236,7 +242,7 @@ module jrx_top #(
         .sd_ready          (lane0_sd_ready),
         .sd_reset          (lane0_sd_reset),
         .sd_polarity       (lane0_sd_polarity),
-        .cfg_enable        (lane_en[0]),
+        .cfg_enable        (lane_clock_en[0]),
         .cfg_emb_len       (emb_len),
         .cfg_polarity      (polarity[0]),
         .cfg_sd_reset      (sd_reset[0]),
@@ -262,7 +268,7 @@ module jrx_top #(
         .sd_ready          (lane1_sd_ready),
         .sd_reset          (lane1_sd_reset),
         .sd_polarity       (lane1_sd_polarity),
-        .cfg_enable        (lane_en[1]),
+        .cfg_enable        (lane_clock_en[1]),
         .cfg_emb_len       (emb_len),
         .cfg_polarity      (polarity[1]),
         .cfg_sd_reset      (sd_reset[1]),
@@ -288,7 +294,7 @@ module jrx_top #(
         .sd_ready          (lane2_sd_ready),
         .sd_reset          (lane2_sd_reset),
         .sd_polarity       (lane2_sd_polarity),
-        .cfg_enable        (lane_en[2]),
+        .cfg_enable        (lane_clock_en[2]),
         .cfg_emb_len       (emb_len),
         .cfg_polarity      (polarity[2]),
         .cfg_sd_reset      (sd_reset[2]),
@@ -314,7 +320,7 @@ module jrx_top #(
         .sd_ready          (lane3_sd_ready),
         .sd_reset          (lane3_sd_reset),
         .sd_polarity       (lane3_sd_polarity),
-        .cfg_enable        (lane_en[3]),
+        .cfg_enable        (lane_clock_en[3]),
         .cfg_emb_len       (emb_len),
         .cfg_polarity      (polarity[3]),
         .cfg_sd_reset      (sd_reset[3]),
