@@ -16,3 +16,13 @@ viewer = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $
 # EQUIVALENCE
 # equivalence: top, work folder, netlist, stages folder, clocks, sources
 equivalence = bash $(PROJECT)/tools/equivalence.sh $(1) $(2) $(3) $(4) "$(5)" $(6)
+
+# LOG EXCERPTS
+# The last line of each kind: congestion after the first global route, any
+# edge left over its adjusted capacity after the repairs (GRT-9010, while
+# GRT-1279 says that the last incremental route left none), and the antenna
+# diodes added there.
+global_route_excerpt = $(foreach kind,'^Total[[:space:]]' GRT-9010 GRT-1279 GRT-0015,grep -E $(kind) $(1) | tail -1 || true;)
+# Router markers after the last pass, antennas and the kept round of repair
+# on extracted wires.
+detailed_route_excerpt = $(foreach kind,'Number.of.violations' ANT-0002 'RCX-091[01]',grep -E $(kind) $(1) | tail -1 || true;)
