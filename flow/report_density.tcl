@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
 puts [format "cells %d, standard-cell area %.0f um2, utilization %.1f%% of the core less the SRAMs" \
     [expr {[llength $cells] / 3}] $cell_area [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
-puts [format "slow corner after placement: WNS %.3f ns, TNS %.3f ns" [worst_slack -max] [total_negative_slack -max]]
+puts [format "slow corner on wires estimated from the placement: WNS %.3f ns, TNS %.3f ns" [worst_slack -max] [total_negative_slack -max]]
 report_checks -path_delay max -group_path_count 1 -format end
 
 # REGIONS

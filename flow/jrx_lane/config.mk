@@ -17,13 +17,45 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export ADDITIONAL_LEFS = $(KIT)/sg13g2_sram/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 
-# FLOORPLAN
-# The core is 1895 sites by 267 rows, which fits the SRAM column of the plan
-# (1007.9 um from the pin strip to the south region) and about 103 um of
-# column on each side. The margins are whole sites and whole rows, since the
-# rows start on a multiple of their height.
-export DIE_AREA = 0 0 929.76 1031.94
-export CORE_AREA = 10.08 11.34 919.68 1020.60
+# OUTLINE
+# The core is the plan's SRAM column (702.83 by 136.97 um an SRAM) with a
+# side column on each side. From the north it holds the pin strip, SRAM 0,
+# band A, SRAMs 1 and 2 back to back, band B, SRAM 3 and the south region.
+# It is sized from the first routed run, at 910 by 1009 um, which had
+# 208,000 um2 of standard cells after the tree and repair.
+# - Utilization 52% asks for 400,000 um2 of core less SRAMs, or a core of
+#   785,000 um2. The SRAM halos take 76,000 um2 of the free area, so the
+#   cells fill the rows that are left to about 64% on average.
+# - The placer fills the two bands about 5% over its target, drawn by the
+#   SRAM pins, and the hold buffers of the SRAM inputs come on top after the
+#   tree. Band A (106 um) and band B (at least 111 um) have 76 and 81 um of
+#   rows between the 15 um pin-side halos, which holds both under 70%.
+# - The side columns carry the north-south buses. At 66 um the global routes
+#   overflowed on 625 edges, mostly Metal2 beside SRAMs 1 and 2, and at 81 um
+#   on 4. At 83 um, with Metal2 adjusted as in fastroute.tcl, they route with
+#   no overflow.
+# - The south region takes the rest. At 106 um the core is 869.28 by
+#   910.98 um with 406,830 um2 free, which gives 51.2% after routing. At
+#   100 um (51.7%) two edges stayed over capacity after the global routes.
+# Widths round up to whole sites and heights to whole rows, band B taking
+# the rounding. The margins are whole sites and whole rows too, since the
+# rows start on a multiple of their height. floorplan.tcl places the SRAMs
+# from the same figures.
+export LANE_PIN_STRIP = 30
+export LANE_BAND_A = 106
+export LANE_PAIR_GAP = 10
+export LANE_BAND_B = 111
+export LANE_SOUTH_REGION = 106
+LANE_COLUMN = 83
+LANE_OUTLINE := $(shell awk -v column=$(LANE_COLUMN) -v pin_strip=$(LANE_PIN_STRIP) -v band_a=$(LANE_BAND_A) \
+    -v pair_gap=$(LANE_PAIR_GAP) -v band_b=$(LANE_BAND_B) -v south=$(LANE_SOUTH_REGION) 'BEGIN { \
+        width = 2 * column + 702.83; height = pin_strip + 4 * 136.97 + band_a + pair_gap + band_b + south; \
+        sites = int(width / 0.48); if (sites * 0.48 < width) sites++; \
+        rows = int(height / 3.78); if (rows * 3.78 < height) rows++; \
+        printf "%.2f %.2f %.2f %.2f", 10.08 + sites * 0.48, 11.34 + rows * 3.78, 20.16 + sites * 0.48, 22.68 + rows * 3.78 \
+    }')
+export CORE_AREA = 10.08 11.34 $(word 1,$(LANE_OUTLINE)) $(word 2,$(LANE_OUTLINE))
+export DIE_AREA = 0 0 $(word 3,$(LANE_OUTLINE)) $(word 4,$(LANE_OUTLINE))
 export MAKE_TRACKS = $(PROJECT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT)/flow/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
@@ -36,8 +68,41 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
-# The placer spreads cells to 65%, under the 70% local density that every
-# region of the floorplan is sized for.
-export PLACE_DENSITY = 0.65
+# The placer spreads the cells as evenly as the rows allow (it raises a
+# target under that to the uniform density, about 0.62), because it packs
+# the bands over its target and every region must stay under 70%.
+export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/repair_place.tcl
+
+# CLOCK TREE
+# The tree is built below the lane's clock gate, which stays its root. Leaf
+# clusters of 8 keep the kit's fanout limit on clock nets too. The skew bound
+# stops the tree builder from spending skew on timing, which would move the
+# port registers away from the mean arrival that the budgets count from.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8
+export CTS_MAX_SKEW = 0.15
+export CLOCK_ROOT_CELL = sg13g2_slgcp_1
+export PRE_CTS_TCL = $(PROJECT)/tools/clock_tree.tcl
+
+# Timing is repaired behind the tree against the budgets as they then stand.
+# Hold into the SRAMs needs about 0.1 ns over what the timer reports.
+export TIMING_SDC = $(PROJECT)/constraints/jrx_lane.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT)/flow/repair_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+# The router gets more rounds than the flow's 30 to clear the last edges
+# over the adjusted capacity. Hold into the SRAMs lost up to 0.1 ns from the
+# global-route estimate to extraction, so timing is repaired once more on the
+# extracted wires, with 0.05 ns kept for the lower capacitance of the fast
+# corner's extraction at sign-off.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/tree_constraints.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+export ROUTED_HOLD_MARGIN = 0.05
+export POST_DETAIL_ROUTE_TCL = $(PROJECT)/tools/repair_routed.tcl
+
+# FILL
+# Fill cells alone, since the kit's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,15 +1,18 @@
 # PLAN
-# Heights from the north edge of the core, in um: pin strip, band A and the
-# gap between the back-to-back pair. The south region is measured from the
-# south edge, and band B takes what is left between SRAM 2 and SRAM 3.
-set pin_strip 30.0
-set band_a 100.0
-set pair_gap 10.0
-set south_region 190.0
+# Heights in um, set with the outline in the flow settings: from the north
+# edge of the core the pin strip, band A and the gap between the
+# back-to-back pair, and from the south edge the south region. Band B takes
+# what is left between SRAM 2 and SRAM 3.
+set pin_strip $::env(LANE_PIN_STRIP)
+set band_a $::env(LANE_BAND_A)
+set pair_gap $::env(LANE_PAIR_GAP)
+set south_region $::env(LANE_SOUTH_REGION)
 
 # Halos in um, as {left bottom right top} of an SRAM in R0, whose pins all
-# lie on the bottom edge. They turn with the macro.
-set sram_halo {10.0 20.0 10.0 10.0}
+# lie on the bottom edge. They turn with the macro. The pin side keeps 15 um
+# for the routes that leave the pins, since every um more is taken from the
+# rows of a logic band.
+set sram_halo {10.0 15.0 10.0 10.0}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -48,8 +51,8 @@ set sram1_y [expr {$sram0_y - $band_a - $sram_height}]
 set sram2_y [expr {$sram1_y - $pair_gap - $sram_height}]
 set sram3_y [expr {$core_lly + $south_region}]
 set band_b [expr {$sram2_y - $sram3_y - $sram_height}]
-if {$band_b < 100.0} {
-    error "floorplan: band B is only $band_b um; the core is too low"
+if {$band_b < $::env(LANE_BAND_B) - 0.01} {
+    error "floorplan: band B is only $band_b um, under $::env(LANE_BAND_B); the core is too low"
 }
 
 # SRAM 0 and 2 face their pins south, SRAM 1 and 3 (mirrored) north, so each
@@ -104,8 +107,9 @@ set south_ports [concat [bus sd_data 132] sd_ready sd_reset sd_polarity]
 set south_pitch [expr {floor(($core_urx - $core_llx) / [llength $south_ports] / $track) * $track}]
 place_row $south_ports [expr {$core_llx + $south_pitch / 2.0}] $south_pitch 0.0 $track
 
+# Three tracks a bit where the column is wide enough, else two.
 set column_width [expr {$sram_x - $core_llx}]
-set bus_pitch [expr {3 * $track}]
+set bus_pitch [expr {min(3, int($column_width / 64 / $track)) * $track}]
 set west_half [bus out_data 128]
 set east_half [lrange $west_half 64 end]
 set west_half [lrange $west_half 0 63]
@@ -126,6 +130,30 @@ set control_ports [concat [ports_like cfg_*] [ports_like rel_*] rst_n test_mode 
 set control_pitch [expr {8 * $track}]
 set control_x [expr {($core_llx + $core_urx) / 2.0 - [lsearch $control_ports core_clk] * $control_pitch}]
 place_row $control_ports $control_x $control_pitch $die_ury $track
+
+# CLOCK GATE
+# The lane's clock gate is the root of its tree. It is fixed in the top row
+# of the pin strip under core_clk, so that the port reaches it without
+# crossing SRAM 0.
+set gates [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(CLOCK_ROOT_CELL)} continue
+    set inst
+}]
+if {[llength $gates] != 1} {
+    error "floorplan: expected one clock gate, found [llength $gates]"
+}
+set gate [lindex $gates 0]
+set top_row [lindex [lsort -integer -index 0 [lmap row [$block getRows] {
+    list [lindex [$row getOrigin] 1] $row
+}]] end 1]
+set clock_pin [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set gate_width [[$gate getMaster] getWidth]
+set site [[$top_row getSite] getWidth]
+set row_x [lindex [$top_row getOrigin] 0]
+set gate_x [expr {$row_x + (([$clock_pin xMin] + [$clock_pin xMax] - $gate_width) / 2 - $row_x) / $site * $site}]
+$gate setOrient [$top_row getOrient]
+$gate setLocation $gate_x [lindex [$top_row getOrigin] 1]
+$gate setPlacementStatus FIRM
 
 set unplaced [lmap bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] ne "NONE"} continue
