@@ -79,7 +79,7 @@ lane-floorplan: lane-synth
 	$(call staged,$(LANE)/floorplan.stamp,$(COMMON_INPUTS) $(FLOOR_INPUTS) $(LANE_NETLIST) $(LANE_SDC),do-lane-floorplan)
 
 do-lane-floorplan:
-	rm -rf $(LANE)/results $(LANE)/logs $(LANE)/reports $(LANE)/objects
+	rm -rf $(LANE)/results $(LANE)/logs $(LANE)/reports $(LANE)/objects $(LANE)/place.stamp $(LANE_BACKEND_STAMPS)
 	mkdir -p $(LANE_RESULTS)
 	cp $(LANE_NETLIST) $(LANE_RESULTS)/1_2_yosys.v
 	cp $(LANE_NETLIST) $(LANE_RESULTS)/1_synth.v
@@ -91,7 +91,7 @@ lane-place: lane-floorplan
 	    $(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc,do-lane-place)
 
 do-lane-place:
-	rm -f $(LANE_RESULTS)/3_* $(LANE)/jrx_lane_placed*
+	rm -f $(LANE_RESULTS)/3_* $(LANE)/jrx_lane_placed* $(LANE_BACKEND_STAMPS)
 	$(LANE_FLOW) do-place
 	VIEW_DB=$(LANE_RESULTS)/3_place.odb VIEW_DIR=$(LANE) VIEW_NAME=jrx_lane_placed \
 	    $(call router,$(PROJECT)/flow/write_views.tcl) >$(LANE)/views.log
@@ -114,3 +114,7 @@ do-lane-eq:
 
 clean-lane:
 	rm -rf $(LANE)
+
+include flow/jrx_lane/backend.mk
+include flow/jrx_top/top.mk
+include ci.mk

@@ -56,8 +56,13 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # RESETS
 # Both resets are asserted asynchronously and released through a two-stage
 # synchronizer in their own domain, so the inputs carry no port budget. Their
-# paths are bounded to one core period and have no hold check.
+# paths are bounded to one core period and have no hold check. The zero
+# input delays only name each reset's own clock, so that the ports count as
+# constrained, and the bound above them covers core_rst_n into the register
+# side's view of the core reset on reg_clk as well.
 set resets [get_ports {core_rst_n reg_rst_n}]
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock reg_clk 0.0 [get_ports reg_rst_n]
 set_max_delay 7.5 -from $resets -ignore_clock_latency
 set_false_path -hold -from $resets
 

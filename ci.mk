@@ -1,0 +1,22 @@
+# CONTINUOUS INTEGRATION
+# The checks of every landing: the model's self-test, the function checks of
+# both levels, the lane through global placement with its equivalence proof
+# and floorplan check, and the early sign-off of both levels.
+CI := $(BUILD)/ci
+
+.PHONY: ci ci-model ci-function ci-flow ci-early
+
+ci: ci-model ci-function ci-flow ci-early
+
+ci-model:
+	python3 model/test_model.py
+
+ci-function:
+	signoff run signoff/jrx_top.toml --only lock,design,bench,mutants --out $(CI)/jrx_top.function
+	signoff run signoff/jrx_lane.toml --only lock,design,bench,mutants --out $(CI)/jrx_lane.function
+
+ci-flow: lane-place lane-eq
+
+ci-early: lane-place top-synth
+	signoff run signoff/jrx_lane.toml --early $(LANE)/jrx_lane_placed.def
+	signoff run signoff/jrx_top.toml --early $(TOP_NETLIST)

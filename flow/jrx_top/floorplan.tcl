@@ -1,0 +1,278 @@
+# PLAN
+set north_band 30.0     ;# converter output registers under their pins, um
+set region_density 0.5  ;# the register block and bus stations are sized for it
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+foreach {name value} [list core_llx [$core xMin] core_lly [$core yMin] core_urx [$core xMax] core_ury [$core yMax] \
+        die_urx [$die xMax] die_ury [$die yMax]] {
+    set $name [expr {$value / double($dbu)}]
+}
+set row [lindex [$block getRows] 0]
+set site_width [expr {[[$row getSite] getWidth] / double($dbu)}]
+set row_height [expr {[[$row getSite] getHeight] / double($dbu)}]
+
+proc microns {box} {
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($::dbu)}}
+}
+
+# PARTITIONS
+# u_lane0 to u_lane3 stand west to east at the origins that outline.tcl
+# derived from the partition's LEF, unturned, so that each one's sd_ pins
+# face its SerDes on the south edge. The rows stop short of them by the
+# partition halo (rows.tcl).
+set lanes [lsort -dictionary [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "jrx_lane"} continue
+    $inst getName
+}]]
+if {$lanes ne {u_lane0 u_lane1 u_lane2 u_lane3}} {
+    error "floorplan: expected the partitions u_lane0 to u_lane3, found {$lanes}"
+}
+foreach name $lanes {x y} $::env(LANE_ORIGINS) {
+    place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+    [$block findInst $name] setPlacementStatus LOCKED
+}
+set lane_master [$db findMaster jrx_lane]
+
+# The strip starts on the first row above the partitions' channel.
+set strip_bottom [expr {$core_lly + ceil(($::env(STRIP_BOTTOM) - $core_lly) / $row_height) * $row_height}]
+set band_bottom [expr {$core_lly + floor(($core_ury - $north_band - $core_lly) / $row_height) * $row_height}]
+
+# PINS
+set vertical_track 0.48
+set horizontal_track 0.42
+proc bus {name first last} {
+    set bits {}
+    for {set i $first} {$i <= $last} {incr i} {
+        lappend bits "$name\[$i\]"
+    }
+    return $bits
+}
+proc downward {name width} {
+    lreverse [bus $name 0 [expr {$width - 1}]]
+}
+
+# South: each SerDes port straight under the partition's own sd_ pin, so
+# that the package lane order is the partition's pin order.
+foreach name $lanes {
+    set inst [$block findInst $name]
+    set lane_x [lindex [microns [$inst getBBox]] 0]
+    regexp {(\d+)$} $name -> index
+    foreach mterm [$lane_master getMTerms] {
+        if {![string match sd_* [$mterm getName]]} continue
+        lassign [microns [$mterm getBBox]] pin_llx - pin_urx
+        set x [expr {$lane_x + ($pin_llx + $pin_urx) / 2.0}]
+        place_pin -pin_name "lane${index}_[$mterm getName]" -layer Metal4 -location [list $x 0.0] -force_to_die_boundary
+    }
+}
+
+# North: the converter bus in channel order, with dac_valid and the clock
+# between the two halves and core_clk at the centre of the edge.
+set north_ports [concat [bus dac_data 0 255] dac_valid core_clk [bus dac_data 256 511]]
+set north_pitch [expr {floor(($core_urx - $core_llx) / [llength $north_ports] / $vertical_track) * $vertical_track}]
+set x [expr {round(($die_urx / 2.0 - [lsearch $north_ports core_clk] * $north_pitch) / $vertical_track) * $vertical_track}]
+foreach port $north_ports {
+    place_pin -pin_name $port -layer Metal4 -location [list $x $die_ury] -force_to_die_boundary
+    set x [expr {$x + $north_pitch}]
+}
+
+# West: within the strip, from its top down.
+set west_ports [concat core_rst_n sysref reg_clk reg_rst_n reg_req reg_we [downward reg_addr 12] \
+    [downward reg_wdata 32] reg_ack [downward reg_rdata 32] scan_en test_mode [downward scan_in 20] \
+    [downward scan_out 20]]
+set west_pitch [expr {floor(($core_ury - $strip_bottom) / [llength $west_ports] / $horizontal_track) * $horizontal_track}]
+set y [expr {round(($core_ury - $west_pitch / 2.0) / $horizontal_track) * $horizontal_track}]
+foreach port $west_ports {
+    place_pin -pin_name $port -layer Metal3 -location [list 0.0 $y] -force_to_die_boundary
+    set y [expr {$y - $west_pitch}]
+}
+
+set unplaced [lmap bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] ne "NONE"} continue
+    $bterm getName
+}]
+if {[llength $unplaced]} {
+    error "floorplan: ports without a place: $unplaced"
+}
+source [file join [file dirname [info script]] serdes_ports.tcl]
+
+# REGIONS
+# Placement follows the data flow. The converter output registers take a
+# band along the north edge under their pins. The four bus stations sit at
+# the centre of the strip below it, and the crossbar spreads along the strip
+# as one column of multiplexers per converter, in channel order, four on
+# each side of the stations. Each station bit then runs east and west once
+# past all eight columns (trunks.tcl), and each column's outputs run up to
+# their own converter's pins. Packed at 50% into the middle 1.5 mm, the
+# same crossbar left five times the global-route overflow (3,141 against
+# 646) and 1 ns less slack into the converter registers. A column also
+# holds the active and shadow selects of its converter. The register block,
+# its port and the SYSREF logic take a region at the west end next to their
+# pins. The release controller, the lane resets, logic that serves more
+# than one column and the core reset synchronizer are left to the placer;
+# held at the west end, the synchronizer's recovery paths to the east end of
+# the crossbar kept only 0.27 ns.
+#
+# Only registers carry the names of their modules, so a group takes
+# registers by name or by where they drive, and the logic in front of their
+# D pins by tracing back to the next register or port.
+proc is_register {inst} {
+    expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL"}
+}
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Logic in front of the D pins of the registers, and the registers that it
+# starts from, as {cells leaves}.
+proc fan_in {registers} {
+    set cone {}
+    set leaves {}
+    set work [lmap inst $registers {$inst findITerm D}]
+    while {[llength $work]} {
+        set work [lassign $work iterm]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set inst [driver $net]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        if {[is_register $inst]} {
+            dict set leaves [$inst getName] $inst
+            continue
+        }
+        if {[dict exists $cone [$inst getName]]} continue
+        dict set cone [$inst getName] $inst
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                lappend work $input
+            }
+        }
+    }
+    list [dict values $cone] [dict values $leaves]
+}
+proc area {insts} {
+    set total 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set total [expr {$total + [$master getWidth] * [$master getHeight] / double($::dbu) / $::dbu}]
+    }
+    return $total
+}
+proc registers_like {patterns} {
+    lmap inst [$::block getInsts] {
+        if {![is_register $inst]} continue
+        set name [$inst getName]
+        if {![llength [lmap pattern $patterns {if {[string match $pattern $name]} {set pattern} else continue}]]} continue
+        set inst
+    }
+}
+
+# Converter output registers drive dac_data and dac_valid through buffers
+# at most. Converter c has dac_data[64c +: 64].
+set converter_registers {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^dac_(data\[(\d+)\]|valid)$} [$bterm getName] -> - bit]} continue
+    set inst [driver [$bterm getNet]]
+    while {$inst ne "NULL" && ![is_register $inst]} {
+        set inst [driver [[$inst findITerm A] getNet]]
+    }
+    if {$inst eq "NULL"} {
+        error "floorplan: [$bterm getName] is not driven by a register"
+    }
+    lappend converter_registers $inst
+    if {$bit ne ""} {
+        dict lappend converter_outputs [expr {$bit / 64}] $inst
+    }
+}
+
+# A column takes the multiplexers in front of its converter's registers,
+# the select registers that only it reads (active), and the logic and
+# registers that only those read (the copy from the shadow selects).
+set claims {}
+set seen {}
+for {set converter 0} {$converter < 8} {incr converter} {
+    lassign [fan_in [dict get $converter_outputs $converter]] cells leaves
+    lassign [fan_in $leaves] copy_cells copy_leaves
+    set candidates [concat $cells $leaves $copy_cells $copy_leaves]
+    foreach inst $candidates {
+        dict lappend claims [$inst getName] $converter
+    }
+    dict set column_candidates $converter $candidates
+}
+set stations [registers_like {u_station*}]
+foreach inst $stations {
+    dict lappend claims [$inst getName] station
+}
+for {set converter 0} {$converter < 8} {incr converter} {
+    set members {}
+    foreach inst [dict get $column_candidates $converter] {
+        if {[llength [lsort -unique [dict get $claims [$inst getName]]]] == 1 &&
+            ![dict exists $seen [$inst getName]]} {
+            dict set seen [$inst getName] 1
+            lappend members $inst
+        }
+    }
+    dict set columns $converter $members
+}
+
+set register_block_registers [registers_like {u_regs.* u_reg_port.* u_lemc.* u_reg_reset.*}]
+set register_block_logic [lmap inst [lindex [fan_in $register_block_registers] 0] {
+    if {[dict exists $claims [$inst getName]]} continue
+    set inst
+}]
+set register_block [concat $register_block_registers $register_block_logic]
+
+proc make_region {name box members} {
+    lassign $box llx lly urx ury
+    set region [odb::dbRegion_create $::block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($llx * $::dbu)}] [expr {round($lly * $::dbu)}] \
+        [expr {round($urx * $::dbu)}] [expr {round($ury * $::dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts [format "floorplan: region %s, %.0f x %.0f um at (%.0f, %.0f), %d cells, %.0f um2, %.0f%%" $name \
+        [expr {$urx - $llx}] [expr {$ury - $lly}] $llx $lly [llength $members] [area $members] \
+        [expr {100.0 * [area $members] / (($urx - $llx) * ($ury - $lly))}]]
+}
+
+# The register block and the bus stations are sized by their cell area at
+# the region density, in whole sites; the stations are centred on the die.
+# The columns share the rest of the strip evenly, so that each lies under or
+# near its own converter's pins.
+proc width_for {members height} {
+    set width [expr {[area $members] / $::region_density / $height}]
+    expr {ceil($width / $::site_width) * $::site_width}
+}
+proc snap {x} {
+    expr {round($x / $::site_width) * $::site_width}
+}
+set strip_height [expr {$band_bottom - $strip_bottom}]
+set register_block_east [expr {$core_llx + [width_for $register_block $strip_height]}]
+make_region register_block [list $core_llx $strip_bottom $register_block_east $band_bottom] $register_block
+
+set station_width [width_for $stations $strip_height]
+set station_west [snap [expr {($die_urx - $station_width) / 2.0}]]
+set station_east [expr {$station_west + $station_width}]
+make_region bus_stations [list $station_west $strip_bottom $station_east $band_bottom] $stations
+
+foreach first {0 4} from [list $register_block_east $station_east] to [list $station_west $core_urx] {
+    set pitch [expr {($to - $from) / 4.0}]
+    for {set index 0} {$index < 4} {incr index} {
+        set converter [expr {$first + $index}]
+        set llx [snap [expr {$from + $index * $pitch}]]
+        set urx [expr {$index == 3 ? $to : [snap [expr {$from + ($index + 1) * $pitch}]]}]
+        make_region crossbar_$converter [list $llx $strip_bottom $urx $band_bottom] [dict get $columns $converter]
+    }
+}
+make_region converter_registers [list $core_llx $band_bottom $core_urx $core_ury] $converter_registers
+
+source [file join [file dirname [info script]] trunks.tcl]

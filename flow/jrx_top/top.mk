@@ -1,0 +1,130 @@
+include tools/top.mk
+
+.PHONY: lane-abstract top-synth top-floorplan top-place top-eq clean-top
+.PHONY: do-lane-abstract do-top-synth do-top-floorplan do-top-place do-top-eq
+
+# LANE ABSTRACT
+# The placed partition as a block for the top: its LEF with the pins as
+# placed and the supply pins on TopMetal1, and a timing view per corner,
+# each written in a session of its own.
+LANE_ABSTRACT := $(BUILD)/jrx_lane_abstract
+LANE_LEF := $(LANE_ABSTRACT)/jrx_lane.lef
+CORNER_LIBS_slow := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+CORNER_LIBS_typ := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                   $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+CORNER_LIBS_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+ABSTRACT_CORNERS := slow typ fast
+
+# Every stage of the top runs on at most six threads.
+TOP_STAGES := lane-abstract do-lane-abstract top-synth do-top-synth top-floorplan do-top-floorplan \
+    top-place do-top-place top-eq do-top-eq
+$(TOP_STAGES): JOBS := 6
+
+lane-abstract: lane-place
+	$(call staged,$(BUILD)/jrx_top/abstract.stamp,$(COMMON_INPUTS) flow/jrx_top/top.mk flow/abstract_lane.tcl \
+	    $(LANE_RESULTS)/3_place.odb $(LANE_SDC) $(PLATFORM)/setRC.tcl \
+	    $(foreach corner,$(ABSTRACT_CORNERS),$(CORNER_LIBS_$(corner))),do-lane-abstract)
+
+do-lane-abstract:
+	rm -rf $(LANE_ABSTRACT)
+	mkdir -p $(LANE_ABSTRACT)
+	$(foreach corner,$(ABSTRACT_CORNERS),ABSTRACT_CORNER=$(corner) ABSTRACT_LIBS="$(CORNER_LIBS_$(corner))" \
+	    ABSTRACT_DB=$(LANE_RESULTS)/3_place.odb ABSTRACT_SDC=$(PROJECT)/$(LANE_SDC) ABSTRACT_RC=$(PLATFORM)/setRC.tcl \
+	    ABSTRACT_DIR=$(LANE_ABSTRACT) $(if $(filter slow,$(corner)),ABSTRACT_LEF=$(LANE_LEF)) \
+	    $(call router,$(PROJECT)/flow/abstract_lane.tcl) >$(LANE_ABSTRACT)/$(corner).log 2>&1 \
+	    || { tail -20 $(LANE_ABSTRACT)/$(corner).log; exit 1; };)
+
+# TOP LEVEL
+TOP := $(BUILD)/jrx_top
+TOP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_SDC := constraints/jrx_top.sdc
+TOP_CONFIG := flow/jrx_top/config.mk
+TOP_RESULTS := $(TOP)/results
+TOP_NETLIST := $(TOP)/synth/jrx_top.v
+TOP_OUTLINE := $(TOP)/outline.mk
+TOP_SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_ABSTRACT)/jrx_lane_slow.lib
+TOP_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(LANE_LEF)
+TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/$(TOP_CONFIG) \
+    WORK_HOME=$(TOP) RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP)/logs REPORTS_DIR=$(TOP)/reports \
+    OBJECTS_DIR=$(TOP)/objects NUM_CORES=$(JOBS) NETLIST=$(TOP_NETLIST) OUTLINE=$(TOP_OUTLINE) \
+    LANE_ABSTRACT_DIR=$(LANE_ABSTRACT) $(ORFS_TOOLS)
+TOP_FLOOR_INPUTS := $(TOP_CONFIG) $(addprefix flow/jrx_top/,outline.tcl floorplan.tcl serdes_ports.tcl trunks.tcl \
+    rows.tcl pdn.tcl post_pdn.tcl fastroute.tcl) flow/tracks.tcl flow/scan_swap.tcl flow/check_macros.tcl flow/check_supply.tcl
+TOP_PLACE_INPUTS := $(TOP_CONFIG) flow/scan_stitch.tcl flow/repair_place.tcl flow/write_views.tcl \
+    flow/check_constraints.tcl flow/top_check_constraints.tcl \
+    $(addprefix flow/jrx_top/,post_global_place.tcl report_place.tcl picture.tcl check_floorplan.tcl)
+
+# a setting of the top's flow configuration
+top_setting = $(strip $(shell sed -n 's/^export $(1) *= *//p' $(TOP_CONFIG)))
+
+# constraint check of the top: design, mode (empty for the flow's own), log
+top_check_constraints = CHECK_DESIGN=$(1) CHECK_TOP=jrx_top CHECK_SDC=$(PROJECT)/$(TOP_SDC) \
+    CHECK_LIBS="$(TOP_SLOW_LIBS)" CHECK_LEFS="$(TOP_LEFS)" CHECK_MODEL_NOTES="$(model_tie_note)" \
+    $(if $(strip $(2)),SIGNOFF_MODE=$(strip $(2))) $(call router,$(PROJECT)/flow/top_check_constraints.tcl) \
+    >$(3) 2>&1 || { tail -20 $(3); exit 1; }
+
+top-synth: lane-abstract
+	$(call staged,$(TOP)/synth.stamp,$(COMMON_INPUTS) flow/jrx_top/top.mk tools/top.mk tools/synth_top.tcl \
+	    $(TOP_RTL) $(TOP_SDC) $(TOP_SLOW_LIBS) $(TOP_LEFS) flow/check_constraints.tcl \
+	    flow/top_check_constraints.tcl flow/jrx_top/report_cells.tcl,do-top-synth)
+
+do-top-synth:
+	rm -rf $(TOP)/synth
+	mkdir -p $(TOP)/synth
+	$(call synthesize_top,jrx_top,$(TOP)/synth,$(PROJECT)/$(TOP_SDC),$(LANE_ABSTRACT)/jrx_lane_slow.lib,\
+	    $(LANE_LEF),$(addprefix $(PROJECT)/,$(TOP_RTL))) 2>&1 | tee $(TOP)/synth/synth.log
+	$(foreach mode,flow $(MODES),$(call top_check_constraints,$(TOP_NETLIST),$(filter-out flow,$(mode)),\
+	    $(TOP)/synth/check_$(mode).log);)
+	REPORT_DESIGN=$(TOP_NETLIST) REPORT_LIBS="$(TOP_SLOW_LIBS)" REPORT_LEFS="$(TOP_LEFS)" \
+	    $(call router,$(PROJECT)/flow/jrx_top/report_cells.tcl) | tee $(TOP)/synth/own_cells.rpt
+
+top-floorplan: top-synth
+	$(call staged,$(TOP)/floorplan.stamp,$(COMMON_INPUTS) flow/jrx_top/top.mk $(TOP_FLOOR_INPUTS) \
+	    $(TOP_NETLIST) $(TOP_SDC) $(LANE_LEF) $(LANE_ABSTRACT)/jrx_lane_slow.lib \
+	    $(LANE_ABSTRACT)/jrx_lane_fast.lib,do-top-floorplan)
+
+do-top-floorplan:
+	rm -rf $(TOP)/results $(TOP)/logs $(TOP)/reports $(TOP)/objects
+	mkdir -p $(TOP_RESULTS)
+	OUTLINE_TECH_LEF=$(PLATFORM)/lef/sg13g2_tech.lef OUTLINE_CELL_LEF=$(PLATFORM)/lef/sg13g2_stdcell.lef \
+	    OUTLINE_LANE_LEF=$(LANE_LEF) OUTLINE_MK=$(TOP_OUTLINE) \
+	    $(call router,$(PROJECT)/flow/jrx_top/outline.tcl) >$(TOP)/outline.log 2>&1 || { tail $(TOP)/outline.log; exit 1; }
+	tail -1 $(TOP)/outline.log
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_synth.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) do-1_synth do-floorplan
+
+top-place: top-floorplan
+	$(call staged,$(TOP)/place.stamp,$(COMMON_INPUTS) flow/jrx_top/top.mk $(TOP_PLACE_INPUTS) $(TOP_SDC) \
+	    $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc,do-top-place)
+
+do-top-place:
+	rm -f $(TOP_RESULTS)/3_* $(TOP)/jrx_top_placed*
+	$(TOP_FLOW) do-place
+	VIEW_DB=$(TOP_RESULTS)/3_place.odb VIEW_DIR=$(TOP) VIEW_NAME=jrx_top_placed \
+	    $(call router,$(PROJECT)/flow/write_views.tcl) >$(TOP)/views.log
+	$(foreach mode,flow $(MODES),$(call top_check_constraints,$(TOP_RESULTS)/3_place.odb,$(filter-out flow,$(mode)),\
+	    $(TOP)/check_$(mode).log);)
+	REPORT_DB=$(TOP_RESULTS)/3_place.odb REPORT_SDC=$(TOP_RESULTS)/3_place.sdc REPORT_LIBS="$(TOP_SLOW_LIBS)" \
+	    REPORT_RC=$(PLATFORM)/setRC.tcl REPORT_FASTROUTE=$(PROJECT)/flow/jrx_top/fastroute.tcl \
+	    MIN_ROUTING_LAYER=$(call top_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call top_setting,MAX_ROUTING_LAYER) \
+	    REPORT_CONGESTION=$(TOP)/congestion.rpt \
+	    $(call router,$(PROJECT)/flow/jrx_top/report_place.tcl) | tee $(TOP)/placement.rpt
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP)/jrx_top_placed.def PICTURE_PNG=$(TOP)/jrx_top_placed.png \
+	    PICTURE_RESOLUTION=2.0 \
+	    $(call viewer,$(PROJECT)/flow/jrx_top/picture.tcl) >$(TOP)/picture.log
+	tclsh flow/jrx_top/check_floorplan.tcl $(TOP)/jrx_top_placed.def $(LANE_LEF)
+
+top-eq: top-place
+	$(call staged,$(TOP)/eq.stamp,$(COMMON_INPUTS) flow/jrx_top/top.mk tools/top.mk tools/equivalence_top.sh \
+	    $(TOP)/jrx_top_placed_func.v $(LANE_ABSTRACT)/jrx_lane_slow.lib $(TOP_RTL),do-top-eq)
+
+do-top-eq:
+	$(call equivalence_top,$(TOP)/eq,$(TOP)/jrx_top_placed_func.v,$(TOP)/synth/stages,$(LANE_ABSTRACT)/jrx_lane_slow.lib,\
+	    $(addprefix $(PROJECT)/,$(TOP_RTL)))
+
+clean-top:
+	rm -rf $(TOP) $(LANE_ABSTRACT)
