@@ -19,4 +19,4 @@ ci-flow: lane-place lane-eq
 
 ci-early: lane-place top-synth
 	signoff run signoff/jrx_lane.toml --early $(LANE)/jrx_lane_placed.def
-	signoff run signoff/jrx_top.toml --early $(TOP_NETLIST)
+	signoff run signoff/jrx_top.toml --early $(TOP_NETLIST) -D lane_views=$(LANE_ABSTRACT)

@@ -2,10 +2,13 @@ include = "signoff/jrx_top.limits.toml"
 design = "designs/jrx_top.json"
 patience = 4
 
+[vars]
+lane_views = "build/jrx_lane/views"
+
 [files]
-synth = "build/jrx_top/results/1_synth.v"
-def = "build/jrx_top/final/6_final.def"
-gds = "build/jrx_top/final/6_final.gds"
+synth = "build/jrx_top/synth/jrx_top.v"
+def = "build/jrx_top/final/jrx_top.def"
+gds = "build/jrx_top/final/jrx_top.gds"
 
 [[mode]]
 name = "func"
@@ -18,12 +21,64 @@ sdc = ["constraints/jrx_top.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The routed partition's views; CI's early run points lane_views at the
+# abstract of the placed partition.
 [[macro]]
 name = "jrx_lane"
-lef = "build/jrx_lane/views/jrx_lane.lef"
-gds = "build/jrx_lane/final/6_final.gds"
-lib = { slow = "build/jrx_lane/views/jrx_lane_slow.lib", typical = "build/jrx_lane/views/jrx_lane_typ.lib", fast = "build/jrx_lane/views/jrx_lane_fast.lib" }
+lef = "$lane_views/jrx_lane.lef"
+gds = "build/jrx_lane/final/jrx_lane.gds"
+lib = { slow = "$lane_views/jrx_lane_slow.lib", typical = "$lane_views/jrx_lane_typ.lib", fast = "$lane_views/jrx_lane_fast.lib" }
 
+# SHIFT MODE PORTS
+# The functional budgets of the specification, kept in shift mode.
+[[timing.port]]
+name = "lane*_sd_*"
+modes = ["shift"]
+input_ns = [0.0, 4.9]
+output_ns = [0.0, 4.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "dac_*"
+modes = ["shift"]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "sysref"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# SCAN PORTS
+# A quarter of the period on each side of the block.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.875]
+output_ns = [0.0, 1.875]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# CROSSINGS
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
@@ -33,7 +88,17 @@ reason = "asynchronous resets from outside, released through two-stage synchroni
 [[crossing]]
 scheme = "synchroniser"
 from = ["sysref"]
-reason = "SYSREF is sampled on core_clk by two registers; its phase is resolved to one cycle, which the LEMC alignment allows"
+reason = "SYSREF is sampled on core_clk by two registers; the LEMC alignment allows its one-cycle uncertainty"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_level", "u_reg_port.ack_level"]
+reason = "request and acknowledge levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_we", "u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_reg_port.rd_hold"]
+reason = "holding registers, stable while the synchronized request or acknowledge level that qualifies them is up"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
