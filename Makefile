@@ -118,3 +118,4 @@ clean-lane:
 include flow/jrx_lane/backend.mk
 include flow/jrx_top/top.mk
 include ci.mk
+include doc/pictures.mk

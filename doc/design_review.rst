@@ -6,7 +6,9 @@ part in it and worked concrete cases through it: area and pin counts against
 the floorplan, budgets across the boundary and the corners, the clock and
 power plans, and the design's own hazards. Only faults shown by a failing case
 were kept. DR-1 to DR-9 are the first review's cases. R2-1 to R2-6 come from a
-second review of the plan with those fixes in it.
+second review of the plan with those fixes in it. R3-1 to R3-4 were found while
+the specification, the RTL and the layouts were written, and R3-2 changes the
+top's floorplan.
 
 The last column names the testbench run or layout run that exercises each
 case. Testbench runs are named as in the testbench, and the layout runs are
@@ -160,3 +162,37 @@ recorded in runs/. The table states no result.
        to be absent between, over two extended multiblocks. The check goes on
        after the release, and repeated mismatches count as loss of lock.
      - ``emb_error``
+   * - R3-1
+     - The plan's skew figure for E = 8 (about 170 blocks) counted the lane
+       skew twice. The release window already ends before the early lane's
+       next decision, so the early lane's wait includes the skew. Worst
+       occupancy is D + 16E + 1 entries (173 at E = 8) of 256, and the window
+       alone bounds the skew to 16E - 2 cycles.
+     - low
+     - The specification derives the skew from the window and the buffer
+       budget from the occupancy.
+     - ``window_e8`` at a phase spread of 16E - 2
+   * - R3-2
+     - With the crossbar packed at the centre of the strip, the top's global
+       route overflowed 108,916 gcell edges (16.5% of the die over
+       capacity). Centred with trunks it still overflowed 3,141.
+     - medium
+     - The bus stations stay at the centre and the crossbar is split into one
+       column per converter under its own pins, fed by trunks from the
+       stations. 1,101 edges remain over capacity in columns 1 to 3.
+     - top placement run (runs/top-place-1.rst); open until the top routes
+   * - R3-3
+     - A lane disabled since power-up has its clock stopped, so its
+       registers never saw a reset edge in simulation: ``laneN_sd_reset``
+       read 0 and lock bits and FEC counts appeared for lanes never enabled.
+     - medium
+     - Every lane clock runs while the core reset is asserted, and the
+       SerDes reset request is stored active low.
+     - every testbench run; the random-start runs of the testbench
+   * - R3-4
+     - A decision phase measured against the free-running LEMC before the
+       first SYSREF edge stayed valid after it, so the first release could
+       check the window against a stale phase.
+     - medium
+     - A decision phase becomes invalid whenever SYSREF loads the LEMC.
+     - ``core_reset``, ``window_e1``, ``window_e8``

@@ -1,0 +1,61 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner for
+setup and at the fast corner for hold, in ns. Placement rows use ideal clocks.
+Overflow is the count of global-route gcell edges over capacity, and DRC the
+router's markers. Area is standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - lane-place-1
+     - jrx_lane
+     - placement, 929.76 x 1,031.94 um
+     - +0.454
+     - 0
+     - not run
+     - not run
+     - not run
+     - 198,630
+     - lane-place-1.rst
+   * - lane-route-1
+     - jrx_lane
+     - routed and extracted, 929.76 x 1,031.94 um
+     - +0.599
+     - 0
+     - +0.051
+     - 1
+     - 0
+     - 210,340
+     - lane-route.rst
+   * - lane-route-2
+     - jrx_lane
+     - routed, GDS, views, 889.44 x 933.66 um
+     - +0.568
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 208,233
+     - lane-route.rst
+   * - top-place-1
+     - jrx_top
+     - placement on the placed lane's abstract
+     - +0.536
+     - 0
+     - not run
+     - 1,101
+     - not run
+     - 367,734
+     - top-place-1.rst
