@@ -118,4 +118,5 @@ clean-lane:
 include flow/jrx_lane/backend.mk
 include flow/jrx_top/top.mk
 include ci.mk
+include scripts/checks.mk
 include doc/pictures.mk

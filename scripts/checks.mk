@@ -1,0 +1,144 @@
+include tools/checks.mk
+
+# PROJECT CHECKS
+# Each target brings the lane's own stages up to date first, and its do-
+# target runs on the files that are there. The top's routed files come from
+# the top's flow, which these targets do not start.
+.PHONY: checks scan-shift-lane scan-shift-top xcheck partition-checks
+.PHONY: do-scan-shift-lane do-scan-shift-top do-xcheck do-partition-checks
+.PHONY: do-partition-utilization do-partition-channels do-partition-clocks
+
+CHECKS := $(BUILD)/checks
+CHECK_RUNS := $(addprefix do-,scan-shift-lane scan-shift-top xcheck partition-checks partition-utilization \
+    partition-channels partition-clocks)
+$(CHECK_RUNS): JOBS := 4
+
+TOP_FINAL := $(BUILD)/jrx_top/final
+LANE_VIEW_LEF := $(LANE_VIEWS)/jrx_lane.lef
+TOP_CHECK_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(LANE_VIEW_LEF)
+
+# need: files that a check reads
+need = @for file in $(1); do test -s $$file || { echo "$@: $$file is missing" >&2; exit 1; }; done
+# passed: log, the line that a passing run prints
+passed = grep -qE '$(2)' $(1) || { echo "$@: no '$(2)' in $(1)" >&2; exit 1; }
+
+checks: scan-shift-lane scan-shift-top xcheck partition-checks
+
+# SIMULATION MODELS
+# The SRAMs' own models, the testbench's clock-gate model and the cells'
+# models from their Liberty.
+CELL_MODELS := $(CHECKS)/cells/sg13g2_stdcell.v
+SIM_MODELS := +define+FUNCTIONAL $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $(KIT)/sg13g2_sram/verilog/$(SRAM).v $(PROJECT)/tb/cells/sg13g2_slgcp_1.v
+
+$(CELL_MODELS): $(firstword $(SLOW_LIBS)) tools/checks.mk
+	mkdir -p $(@D)
+	$(call cell_models,$<,$@)
+
+# SCAN SHIFT
+# The chains are traced in the DEF, and the simulation of the netlist must
+# find each chain's flop count as its shift delay.
+# trace_chains: LEFs, DEF, chain lengths of the blocks inside (or none), output
+trace_chains = CHAIN_LEFS="$(1)" CHAIN_DEF=$(2) CHAIN_BLOCK_LENGTHS=$(3) CHAIN_OUT=$(4) \
+    $(call router,$(PROJECT)/scripts/scan_chains.tcl) >$(4).log 2>&1 || { tail -20 $(4).log; exit 1; }; \
+    grep -E '^(FAIL|chain|scan chains)' $(4).log
+
+SCAN_LANE := $(CHECKS)/scan_shift_lane
+SCAN_TOP := $(CHECKS)/scan_shift_top
+
+scan-shift-lane: lane-final
+	@$(MAKE) --no-print-directory do-scan-shift-lane
+
+do-scan-shift-lane: $(CELL_MODELS)
+	$(call need,$(LANE_FINAL)/jrx_lane.def $(LANE_FINAL)/jrx_lane.v)
+	rm -rf $(SCAN_LANE)
+	mkdir -p $(SCAN_LANE)
+	$(call trace_chains,$(LEFS),$(LANE_FINAL)/jrx_lane.def,,$(SCAN_LANE)/chains.txt)
+	printf '%s\n' $(SIM_MODELS) $(CELL_MODELS) $(LANE_FINAL)/jrx_lane.v \
+	    $(addprefix $(PROJECT)/scripts/,scan_shift_check.sv scan_shift_lane_tb.sv) >$(SCAN_LANE)/files.f
+	$(call simulate,$(SCAN_LANE)/files.f,scan_shift_lane_tb,$(SCAN_LANE)/shift.log,+chains=$(SCAN_LANE)/chains.txt)
+	cat $(SCAN_LANE)/shift.log
+	$(call passed,$(SCAN_LANE)/shift.log,^SCAN SHIFT PASS)
+
+# The top's netlist holds the lanes as instances of the routed lane's
+# netlist, so its lane chains run through the partitions.
+scan-shift-top: lane-views
+	@$(MAKE) --no-print-directory do-scan-shift-top
+
+do-scan-shift-top: $(CELL_MODELS)
+	$(call need,$(LANE_FINAL)/jrx_lane.def $(LANE_FINAL)/jrx_lane.v $(LANE_VIEW_LEF) \
+	    $(TOP_FINAL)/jrx_top.def $(TOP_FINAL)/jrx_top.v)
+	rm -rf $(SCAN_TOP)
+	mkdir -p $(SCAN_TOP)
+	$(call trace_chains,$(LEFS),$(LANE_FINAL)/jrx_lane.def,,$(SCAN_TOP)/lane_chains.txt)
+	$(call trace_chains,$(TOP_CHECK_LEFS),$(TOP_FINAL)/jrx_top.def,$(SCAN_TOP)/lane_chains.txt,$(SCAN_TOP)/chains.txt)
+	printf '%s\n' $(SIM_MODELS) $(CELL_MODELS) $(LANE_FINAL)/jrx_lane.v $(TOP_FINAL)/jrx_top.v \
+	    $(addprefix $(PROJECT)/scripts/,scan_shift_check.sv scan_shift_top_tb.sv) >$(SCAN_TOP)/files.f
+	$(call simulate,$(SCAN_TOP)/files.f,scan_shift_top_tb,$(SCAN_TOP)/shift.log,+chains=$(SCAN_TOP)/chains.txt)
+	cat $(SCAN_TOP)/shift.log
+	$(call passed,$(SCAN_TOP)/shift.log,^SCAN SHIFT PASS)
+
+# FOUR-STATE RUN AFTER RESET
+# The RTL top first, then the same top with the four lanes as the
+# synthesized lane netlist.
+XCHECK := $(CHECKS)/xcheck
+XCHECK_TOP_RTL := $(addprefix $(PROJECT)/,$(TOP_RTL))
+XCHECK_LANE_RTL := $(addprefix $(PROJECT)/,$(filter-out $(TOP_RTL),$(LANE_RTL)))
+
+xcheck: lane-synth
+	@$(MAKE) --no-print-directory do-xcheck
+
+do-xcheck: $(CELL_MODELS)
+	$(call need,$(LANE_NETLIST))
+	rm -rf $(XCHECK)
+	mkdir -p $(XCHECK)
+	printf '%s\n' $(SIM_MODELS) $(XCHECK_TOP_RTL) $(XCHECK_LANE_RTL) $(PROJECT)/scripts/xcheck_tb.sv >$(XCHECK)/rtl.f
+	$(call simulate,$(XCHECK)/rtl.f,xcheck_tb,$(XCHECK)/rtl.log)
+	cat $(XCHECK)/rtl.log
+	$(call passed,$(XCHECK)/rtl.log,^XCHECK PASS)
+	printf '%s\n' $(SIM_MODELS) $(CELL_MODELS) $(LANE_NETLIST) $(XCHECK_TOP_RTL) \
+	    $(PROJECT)/scripts/xcheck_tb.sv >$(XCHECK)/lane_netlist.f
+	$(call simulate,$(XCHECK)/lane_netlist.f,xcheck_tb,$(XCHECK)/lane_netlist.log)
+	cat $(XCHECK)/lane_netlist.log
+	$(call passed,$(XCHECK)/lane_netlist.log,^XCHECK PASS)
+
+# PARTITION FIGURES
+# Each figure is measured even when another fails or cannot run yet.
+PARTITION := $(CHECKS)/partition
+
+partition-checks: lane-views
+	@$(MAKE) --no-print-directory do-partition-checks
+
+do-partition-checks:
+	rm -rf $(PARTITION)
+	mkdir -p $(PARTITION)
+	$(MAKE) --no-print-directory -k do-partition-utilization do-partition-channels do-partition-clocks
+
+# The specification's 52% with one point above it and no less than 45%.
+do-partition-utilization:
+	mkdir -p $(PARTITION)
+	$(call need,$(LANE_FINAL)/jrx_lane.def)
+	AREA_LEFS="$(LEFS)" AREA_DEF=$(LANE_FINAL)/jrx_lane.def AREA_TARGET=$(LANE_UTILIZATION) AREA_ABOVE=1 \
+	    AREA_LOWEST=45 $(call router,$(PROJECT)/scripts/utilization.tcl) >$(PARTITION)/utilization.log 2>&1 \
+	    || { tail -5 $(PARTITION)/utilization.log; exit 1; }
+	grep '^utilization' $(PARTITION)/utilization.log
+
+# At most the specification's 40 um between partitions.
+do-partition-channels:
+	mkdir -p $(PARTITION)
+	$(call need,$(TOP_FINAL)/jrx_top.def $(LANE_VIEW_LEF))
+	CHANNEL_LEFS="$(TOP_CHECK_LEFS)" CHANNEL_DEF=$(TOP_FINAL)/jrx_top.def CHANNEL_MASTER=jrx_lane CHANNEL_COUNT=4 \
+	    CHANNEL_WIDEST=40 $(call router,$(PROJECT)/scripts/channels.tcl) >$(PARTITION)/channels.log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(PARTITION)/channels.log || tail -5 $(PARTITION)/channels.log; exit 1; }
+	grep '^channel' $(PARTITION)/channels.log
+
+do-partition-clocks:
+	mkdir -p $(PARTITION)
+	$(call need,$(LANE_FINAL)/jrx_lane.v $(LANE_FINAL)/jrx_lane.spef $(TOP_FINAL)/jrx_top.v $(TOP_FINAL)/jrx_top.spef)
+	CLOCK_SLOW_LIBS="$(SLOW_LIBS)" CLOCK_FAST_LIBS="$(FAST_LIBS)" \
+	    CLOCK_NETLISTS="$(LANE_FINAL)/jrx_lane.v $(TOP_FINAL)/jrx_top.v" CLOCK_TOP=jrx_top CLOCK_PERIOD=7.5 \
+	    CLOCK_PARTITIONS="u_lane0 u_lane1 u_lane2 u_lane3" CLOCK_SPEF=$(TOP_FINAL)/jrx_top.spef \
+	    CLOCK_PARTITION_SPEF=$(LANE_FINAL)/jrx_lane.spef \
+	    $(call router,$(PROJECT)/scripts/clock_levels.tcl) >$(PARTITION)/clocks.log 2>&1 \
+	    || { grep -E '^(FAIL|clock |Error)' $(PARTITION)/clocks.log || tail -5 $(PARTITION)/clocks.log; exit 1; }
+	grep '^clock' $(PARTITION)/clocks.log

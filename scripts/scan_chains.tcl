@@ -1,0 +1,157 @@
+# LAYOUT
+foreach lef $::env(CHAIN_LEFS) {
+    read_lef $lef
+}
+read_def $::env(CHAIN_DEF)
+set block [ord::get_db_block]
+
+# CHAINS OF THE BLOCKS INSIDE
+# Lines as this script writes them: chain number, flop count, and 1 where
+# the chain inverts.
+set block_lengths {}
+if {[info exists ::env(CHAIN_BLOCK_LENGTHS)] && $::env(CHAIN_BLOCK_LENGTHS) ne ""} {
+    set file [open $::env(CHAIN_BLOCK_LENGTHS)]
+    foreach line [split [read $file] \n] {
+        if {[string trim $line] eq ""} continue
+        if {![regexp {^chain (\d+) (\d+) ([01])$} $line -> number length inverting]} {
+            error "scan chains: unreadable line '$line' in $::env(CHAIN_BLOCK_LENGTHS)"
+        }
+        dict set block_lengths $number [list $length $inverting]
+    }
+    close $file
+}
+
+proc is_scan_flop {inst} {
+    expr {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"}
+}
+
+# STEPS ALONG A CHAIN
+# The next chain element seen from a net is a scan data pin, a block's
+# scan_in pin or a scan_out port. Buffers, delay cells, inverters and the
+# AND gate in front of scan_out are walked through, with the parity of the
+# inverters kept, since repair can put a pair of inverters behind a flop.
+proc successors {net} {
+    set found {}
+    set pending [list $net 0]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net parity]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[string match {scan_out\[*\]} [$bterm getName]]} {
+                lappend found [list port $parity [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pin [[$iterm getMTerm] getName]
+            if {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+                lappend found [list block $parity $inst $index]
+            } elseif {$pin eq "SCD" && [is_scan_flop $inst]} {
+                lappend found [list flop $parity $inst]
+            } elseif {[regexp {^sg13g2_(buf_|dlygate|and2_|inv_)} [$master getName]]} {
+                set through [expr {[string match sg13g2_inv_* [$master getName]] ? !$parity : $parity}]
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet] $through
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# TRACE
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst]} {
+        incr scan_flops
+    }
+}
+
+set numbers [lsort -integer [lmap bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> number]} continue
+    set number
+}]]
+if {![llength $numbers]} {
+    error "scan chains: no scan_in ports in $::env(CHAIN_DEF)"
+}
+
+set on_chain {}
+set faults 0
+set report [open $::env(CHAIN_OUT) w]
+foreach number $numbers {
+    set net [[$block findBTerm "scan_in\[$number\]"] getNet]
+    set flops 0
+    set inside 0
+    set inverting 0
+    set end ""
+    while {$end eq ""} {
+        set next [successors $net]
+        if {[llength $next] != 1} {
+            set end "fork or break after $flops flops: [llength $next] successors"
+            break
+        }
+        set next [lindex $next 0]
+        set inverting [expr {$inverting ^ [lindex $next 1]}]
+        switch [lindex $next 0] {
+            port {
+                set end [lindex $next 2]
+            }
+            flop {
+                set inst [lindex $next 2]
+                if {[dict exists $on_chain [$inst getName]]} {
+                    set end "[$inst getName] is already on chain [dict get $on_chain [$inst getName]]"
+                    break
+                }
+                dict set on_chain [$inst getName] $number
+                incr flops
+                set net [[$inst findITerm Q] getNet]
+                if {$net eq "NULL"} {
+                    set end "[$inst getName] has no Q net"
+                }
+            }
+            block {
+                lassign $next - - inst index
+                if {![dict exists $block_lengths $index]} {
+                    set end "no length for chain $index of [$inst getName]"
+                    break
+                }
+                lassign [dict get $block_lengths $index] length block_inverting
+                incr inside $length
+                set inverting [expr {$inverting ^ $block_inverting}]
+                set net [[$inst findITerm "scan_out\[$index\]"] getNet]
+                if {$net eq "NULL"} {
+                    set end "[$inst getName] scan_out\[$index\] is open"
+                }
+            }
+        }
+    }
+    if {[string match {scan_out\[*\]} $end] && $end ne "scan_out\[$number\]"} {
+        set end "ends at $end"
+    }
+    if {$end ne "scan_out\[$number\]"} {
+        puts "FAIL chain $number: $end"
+        incr faults
+        continue
+    }
+    set length [expr {$flops + $inside}]
+    puts [format "chain %2d: %4d flops (%d in this layout, %d inside blocks)%s" $number $length $flops $inside \
+        [expr {$inverting ? ", inverting" : ""}]]
+    puts $report "chain $number $length $inverting"
+}
+close $report
+
+# Full scan: no scan flop is left off the chains.
+if {[dict size $on_chain] != $scan_flops} {
+    puts "FAIL [expr {$scan_flops - [dict size $on_chain]}] of $scan_flops scan flops are on no chain"
+    incr faults
+}
+if {$faults} {
+    error "scan chains: $faults faults"
+}
+puts "scan chains: [llength $numbers] chains hold all $scan_flops scan flops of the layout"
