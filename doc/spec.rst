@@ -841,6 +841,13 @@ The top holds about 17,000 cells. At an average of about 20 um2 they take
 about 340,000 um2 of the strip's 1,170,000 um2 (29%), so the strip is sized by
 its tracks, not its cells.
 
+As placed, the top follows the partition's outline: 3,737.76 by 1,273.86 um
+(2.93:1) with channels of 39.84 um on the 889.44 by 933.66 um partition. The
+bus stations stay at the centre, but the crossbar is split into eight columns,
+one per converter under its own pins, fed by trunks from the stations, because
+the packed crossbar overflowed global routing five times more (design review
+R3-2, run top-place-1).
+
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
@@ -964,6 +971,12 @@ by the project's own script as standard-cell area (buffers and clock tree
 included, fill, decap and taps excluded) over core area less macro area.
 Channels between partitions, skew and insertion delay are measured by the
 project's own scripts as well.
+
+As routed (run lane-route-2) the partition is 889.44 by 933.66 um. Routing,
+not cells, set the side columns at 83 um (at 66 um global routing overflowed
+625 edges), and the south region at 106 um. The standard cells take
+208,233 um2 of the 406,830 um2 left by the SRAMs, 51.2%, and every region
+stays between 62 and 68% after routing.
 
 Pins
 ~~~~
