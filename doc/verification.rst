@@ -22,13 +22,21 @@ Steps).
 - ``jrx_tb_transmitter_pkg`` is the transmitter of one lane.
 - ``jrx_tb_scoreboard_pkg`` checks the converter bus.
 - ``jrx_tb_reg_driver`` is the host side of the register port, with its
-  protocol checks.
+  protocol checks. One process in it performs every transfer, taking requests
+  from a small queue. A test submits a request and waits until it is served.
 - ``jrx_top_tb`` holds the clocks and resets, the SYSREF generator, the LEMC
-  prediction, a small SerDes model, the register mirror and the twelve runs.
+  prediction, a small SerDes model and the register mirror. The class
+  ``test_sequencer`` inside it holds every timed step and the twelve runs.
 - ``tb/cells/sg13g2_slgcp_1.v`` is a functional model of the kit's clock gate
   (latch open while the clock is low, output the clock AND the latch). The
   kit's own model drives its function from timing-check signals, which a
   simulation without timing checks leaves unknown.
+
+The timed steps are class methods, not module tasks, because Verilator
+copies a module task into every place that calls it. With the runs nested
+through bring-up, release and register access, that made one coroutine of
+about 220,000 lines of C++, which took nine minutes to compile. A class method
+is compiled once and called.
 
 Inputs change at the falling edge of their clock and outputs are sampled
 there, half a cycle after the edge that launched them. Edges of ``core_clk``
@@ -60,7 +68,14 @@ stream) describes it.
   bits below 2048, and ``b[1]`` of the next multiblock's parity headers above.
   A header with the wrong EoEMB can also be sent. For an error that the
   receiver cannot correct, the expected output carries the error and its two
-  descrambler copies 39 and 58 bits later.
+  descrambler copies 39 and 58 bits later. Errors are kept for the next 256
+  words, and a test that places errors so far ahead that they would overwrite
+  unsent ones fails.
+- Framing errors leave the payload and the FEC parity alone. An invalid header
+  flips ``b[0]`` and keeps the stream bit ``b[1]``, on every n-th block of a
+  run of blocks. The pilot can be left out of a run of multiblocks or of every
+  n-th multiblock, and an extra EoEMB can be sent in multiblock 1 of every n-th
+  extended multiblock.
 
 The transmitter is held against the reference model in the ``workload`` run.
 The run reads ``tests/cases/tx_e2_payload.hex`` and ``tx_e2_stream.hex`` (128
@@ -127,9 +142,10 @@ The scoreboard checks ``dac_valid`` and ``dac_data`` on every cycle.
 - The transmitter-to-bus latency (the edge of a word on the bus less the edge
   that sampled it at a lane without skew) is kept for each release and
   compared across resets, realignments and lane changes.
-- A fall of ``dac_valid`` is allowed only after a cause that the test created.
-  After a realignment at edge ``t``, ``dac_valid`` must be high in the cycle
-  before edge ``t + 6`` and low after it.
+- A fall of ``dac_valid`` is allowed only after a cause that the test created
+  after the release that the fall ends. After a realignment at edge ``t``,
+  ``dac_valid`` must be high in the cycle before edge ``t + 6`` and low after
+  it.
 - A crossbar commit written while the output runs must take effect at the
   first word released at an edge where the LEMC takes ``OFFSET`` after the
   write, on all 32 slots at once. A commit while the output is stopped takes
@@ -140,7 +156,12 @@ Other outputs are checked on every cycle as well.
 - ``scan_out`` is zero (``scan_in`` carries a pseudo-random pattern).
 - ``laneN_sd_reset`` is high for a disabled lane and follows ``SD_RESET`` for an
   enabled one. ``laneN_sd_polarity`` follows ``POLARITY`` for an enabled lane.
-- ``dac_valid`` is low from the second edge after core reset asserts.
+- While ``core_rst_n`` is low, ``dac_valid`` is low, ``dac_data`` is zero, and
+  every lane drives ``sd_reset`` high and ``sd_polarity`` low, from the first
+  sample after the reset falls.
+
+Every output is judged from the fall of the power-on reset on, whatever the
+design's state before it.
 
 The register driver checks every transfer.
 
@@ -149,6 +170,9 @@ The register driver checks every transfer.
 - ``reg_ack`` never rises without a request, and is never unknown.
 - ``reg_ack`` rises and falls within the contract's 6 ``reg_clk`` plus 4
   ``core_clk`` cycles.
+- While the host holds ``reg_req`` high after the acknowledge, ``reg_ack``
+  stays high and ``reg_rdata`` does not change. Requests are held in this way
+  for 1 to 4 cycles in the ``workload`` run.
 
 A register read is compared with the register mirror, or with a value that the
 test expects, under a mask.
@@ -156,8 +180,11 @@ test expects, under a mask.
 Runs
 ----
 
-Each run starts from power-on reset with both resets at 120 ns. Every later
-reset lasts the minimum of 60 ns, asserted at a random point inside a cycle.
+Each run starts from power-on reset. Both resets are driven high for 3 ns,
+fall together and stay low for 120 ns, twice the contract's minimum, so the
+reset begins with a real falling edge whatever level the ports start at.
+Every later reset lasts the minimum of 60 ns, asserted at a random point
+inside a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -173,8 +200,10 @@ reset lasts the minimum of 60 ns, asserted at a random point inside a cycle.
        read-only registers, unmapped addresses, address bits 1 and 0, a
        commit while stopped. E = 4, bit offsets
        0, 45, 66 and 127, skews up to 5, SYSREF every two extended
-       multiblocks. About 4,000 cycles of traffic with status reads.
+       multiblocks. About 4,000 cycles of traffic with status reads, whose
+       requests are held for 0 to 4 cycles after the acknowledge.
      - Transmitter equals the model. Throughput. No events, FEC counts zero.
+       ``reg_ack`` held while the request is.
      - DR-6
    * - ``offsets``
      - Two sets of bit offsets, (0, 37, 66, 103) and (65, 131, 1, 67), with
@@ -187,7 +216,10 @@ reset lasts the minimum of 60 ns, asserted at a random point inside a cycle.
        last codeword bits, one bit, nine ones, and 9 bits from the last
        payload bit. Three uncorrectable errors (two bits 1,400 apart, two
        bits 20 apart, the first and last codeword bits), each checked against
-       every correctable burst.
+       every correctable burst. Six parity errors on each lane whose
+       syndrome is that of a burst reaching 2 to 9 bits before ``c[0]``.
+       Then 128 multiblocks in a row with random errors on every lane: a
+       burst of 1 to 9 bits in five of eight, an uncorrectable error in one.
      - Corrected data equals sent data, the uncorrectable multiblocks pass
        uncorrected, exact ``FEC_COUNT`` values, ``CORRECTED`` and
        ``UNCORRECTABLE`` bits, clearing by write.
@@ -197,11 +229,13 @@ reset lasts the minimum of 60 ns, asserted at a random point inside a cycle.
        16E - 2 cycles (one offset in the window), with phases in order: the
        window offset, and the late lane's own phase. Then two cycles less,
        with the phases across the LEMC wrap: the low edge, and the early
-       lane's own phase before the high edge.
+       lane's own phase before the high edge. Then random FEC errors in 16E
+       multiblocks at the high edge, where each lane's reader lags its writer
+       most.
      - Phases equal after each core reset. Offset outside: no release,
        ``ALIGN_ERR`` set and set again, ``RUNNING`` low, then release when
        the offset moves in. Both edges of one window start from the same
-       extended multiblock (latencies ``gap - 1`` apart).
+       extended multiblock (latencies ``gap - 1`` apart). Exact FEC counts.
      - DR-2, R2-2
    * - ``core_reset``
      - Core reset alone in mid-traffic with one SYSREF pulse, then with
@@ -248,17 +282,27 @@ reset lasts the minimum of 60 ns, asserted at a random point inside a cycle.
      - Lanes 2 and 3 with swapped pins and ``POLARITY`` set. Lane 3 disabled,
        then enabled while the others run. Lane 1 disabled and enabled again.
        ``SD_RESET`` on lane 0. ``sd_ready`` low on lane 2 for a while.
-     - Disabled lane's slots zero and ``sd_reset`` high, a stop and a new
-       release at each change, no old samples, ``LOCK_LOSS`` for the lane that
-       lost lock, lane held out of lock while ``sd_ready`` is low, equal
-       latency.
+     - Disabled lane's slots zero, ``sd_reset`` high, no lock bits and no
+       valid phase. A stop and a new release at each change, no old samples,
+       ``LOCK_LOSS`` for the lane that lost lock, lane held out of lock while
+       ``sd_ready`` is low, equal latency.
      - R2-3
    * - ``emb_error``
      - E = 4. Single wrong EoEMB bits on each lane while the lanes lock and
        after lock before any SYSREF, one while running, then wrong EoEMB in
-       two extended multiblocks in a row on lane 0.
+       two extended multiblocks in a row on lane 0. While running, on every
+       lane: 15 invalid headers on every other block, then 31 on the second
+       block of each word and 31 on the first; the pilot left out of 3
+       multiblocks in a row, then of 4; one extra EoEMB, then one in each of
+       two extended multiblocks in a row. With the lanes enabled again: one
+       invalid header in 60, the pilot left out of every fourth multiblock,
+       an extra EoEMB in every other extended multiblock, then in every
+       third.
      - Locks kept and release aligned after single errors. Loss of lock,
-       ``LOCK_LOSS``, new release with equal latency after repeated ones.
+       ``LOCK_LOSS`` on every lane that lost it, new release with equal
+       latency after repeated ones. No header lock, no multiblock lock and no
+       extended-multiblock lock under the three patterns that forbid them,
+       and lock kept under the last.
      - R2-6
 
 Figures
@@ -297,12 +341,16 @@ kit's SRAM model (``RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v`` and
 Verilator, with ``FILES.f`` listing those, the clock gate model and the bench
 files in the order above::
 
-    verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps \
+    verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
+        --x-initial unique --x-assign unique \
         --top-module jrx_top_tb -f FILES.f --Mdir build/bench/obj -o jrx_top_tb
     build/bench/obj/jrx_top_tb +test=workload +period_ns=7.5
 
-Building takes about eight minutes on two threads, and the twelve runs take a
-few seconds together.
+Building takes about 12 s on four threads, against about 6 s for the design
+with a bench that only toggles its inputs, and the twelve runs take about 5 s
+together. A random start state is selected at run time with
+``+verilator+rand+reset+2 +verilator+seed+N``, or all ones with
+``+verilator+rand+reset+1``.
 
 Readings of the interface
 -------------------------
@@ -321,15 +369,48 @@ Where *Zarasai-JRX interface* leaves a point open, we read it as follows.
   ``reg_rst_n`` falls and abandons the transfer.
 - A disabled lane drives ``laneN_sd_polarity`` low, as a lane held in reset.
 - ``laneN_sd_reset`` and ``laneN_sd_polarity`` follow a register write within
-  8 edges of its acknowledge, and a core reset within 4 edges.
+  8 edges of its acknowledge. A core reset clears ``LANE_EN`` and is asserted
+  asynchronously, so every lane drives ``sd_reset`` high and ``sd_polarity``
+  low from the first sample after ``core_rst_n`` falls.
 - When a lane is disabled while the output runs, the words still on their way
   out (at most 6) may carry zero or the lane's samples in its slots.
-- ``dac_valid`` is low from the second edge after core reset asserts, and
-  ``dac_data`` is held to zero whenever ``dac_valid`` is low.
+- The core reset is asserted asynchronously, so ``dac_valid`` and
+  ``dac_data`` are zero from the first sample after ``core_rst_n`` falls
+  until a release. ``dac_data`` is zero whenever ``dac_valid`` is low.
+- A reset has acted once it has fallen. Power-on reset is the first fall of
+  both resets, and from then on every output is judged, so no value from a
+  random or all-ones start is ever judged, and none may remain after the
+  fall. The register side is idle from the fall of ``reg_rst_n`` (``reg_ack``
+  low, ``reg_rdata`` zero).
+- The host may hold ``reg_req`` high for some cycles after ``reg_ack`` rises.
+  ``reg_ack`` stays high until ``reg_req`` falls, because the contract has
+  the block lower it only after the host has lowered the request.
+- A disabled lane is held in reset, so its ``STATUS`` lock bits are 0 and its
+  ``PHASE_VALID`` is 0 while it is disabled.
 - ``EVENT.LOCK_LOSS`` is not set for a lane that software disables, since it is
   no longer an enabled lane.
 - FEC counts and events stay zero on clean data from reset on, before lock
-  included.
+  included. They also stay zero while invalid headers, missing pilots or
+  extra EoEMB bits make a lane lose lock and lock again, since none of these
+  touches a codeword.
+- Header lock is judged from both sides of its rule, which counts headers in
+  windows of 64 that the testbench cannot see. Fifteen invalid headers on
+  every other block keep it, because no window can hold more than 15.
+  Thirty-one on every other block lose it, because one of the windows they
+  cross holds at least 16. One invalid header in every 60 blocks leaves no 64
+  valid headers in a row, so a lane never reaches header lock under it.
+- Multiblock lock is required to stay off while the pilot is missing from
+  every fourth multiblock. The contract's four pilots in a row are necessary
+  for lock but not shown to be enough while the lane still hunts, since a
+  pilot pattern can also appear in the parity bits. With the pilot missing
+  from every fifth multiblock, lane 2 of the ``emb_error`` run did not lock
+  within about 80 multiblocks while the other three did, so the testbench
+  asks for no lock time.
+- Extended-multiblock lock must stay off while every other extended
+  multiblock carries an extra EoEMB, since two clean ones never follow the
+  first EoEMB seen. With an extra EoEMB in every third it must come and hold,
+  because two clean extended multiblocks follow each disturbed one and a
+  single wrong EoEMB changes nothing once locked.
 - The largest skew is the one that *Zarasai-JRX specification* (Buffer budget
   and lane skew) derives, a spread of decision phases of 16E - 2 cycles. The
   testbench reaches it by changing the late lane's skew after it has measured
@@ -338,25 +419,50 @@ Where *Zarasai-JRX interface* leaves a point open, we read it as follows.
 Status
 ------
 
-On the RTL as it stood when the bench was written (the top level of commit
-7be658d and the lane with its later changes), all twelve runs pass from a zero
-start state. Verilator runs the twelve in 2.4 s together, and the four-state
-simulator passes them with seeds 1 to 7. Every run prints a release latency of
-6 cycles, a lane spread of 0, and ``workload`` a throughput of 68.267 Gb/s.
+On the RTL as it stands, with every lane's clock running while the core reset
+is asserted, all twelve runs pass from a zero start in Verilator. They also
+pass from a random start (``+verilator+rand+reset+2`` with seeds 1 to 3) and
+from all ones, and in the four-state simulator with seeds 1 to 5, with a
+random two-state start of ``jrx_top`` (seeds 1 to 3) and with an all-ones
+two-state start. Every run prints a release latency of 6 cycles, a lane spread
+of 0, and ``workload`` a throughput of 68.267 Gb/s.
 
-From a random start state (Verilator with ``+verilator+rand+reset+2``, and the
-four-state simulator with a random two-state start) the runs fail after the
-power-on reset, which *Zarasai-JRX interface* (Resets) requires to return every
-register and output to its reset value.
+The sign-off gate-level check passes all twelve runs on the synthesized and
+the final netlist, from three random starts and from all ones.
 
-- ``dac_data`` is not zero while ``dac_valid`` is low, for about 90 cycles.
-- ``STATUS`` shows lock bits, and ``EVENT`` and ``FEC_COUNT`` count, for lanes
-  that were never enabled.
-- A disabled lane can drive ``laneN_sd_reset`` low or ``laneN_sd_polarity``
-  high.
+The faults that a random start showed on earlier RTL (lock bits and FEC
+counts on lanes that were never enabled, ``sd_reset`` low on a disabled lane,
+and ``dac_data`` not zero while ``dac_valid`` was low for about 90 cycles) are
+not seen. The sign-off bench check runs from zeros. Its mutants check also
+runs from all ones, and its gate-level check from random states too.
 
-The runs in the run list start from zeros in Verilator, so these faults stay
-hidden there until a random start is added to one of them.
+The sign-off mutants check, with its default draw, gives these results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``jrx_top``
+     - 28 of 30
+     - 19 of 20
+     - the lane clock enable during core reset, the FEC decoder's restart
+       flag, the reset of ``sd_ready_q``
+   * - ``jrx_lane``
+     - 29 of 30
+     - 20 of 20
+     - one case match of extended-multiblock lock
+
+The lane clock enable and ``sd_ready_q`` change no port in any run, because a
+lane under core reset is held in reset whether or not its clock runs, and a
+lane sees clock edges under reset before it leaves reset. The restart flag is
+not reached by errors in every buffer slot of every lane. With the two other
+draws tried (seeds 2 and 3) the check stops before any mutant, because
+``reg_reset`` fails on its instrumented copy of the design with no mutant on.
+There the register reset clears ``reg_ack`` only at the next ``reg_clk``
+edge, while the design itself clears it when ``reg_rst_n`` falls.
 
 Each check was seen to fail on a bad input. Port-level faults were placed
 between the bench and a copy of the design kept outside the repository.
@@ -401,9 +507,26 @@ between the bench and a copy of the design kept outside the repository.
    * - one bit error on lane 1 every 500 cycles
      - ``offsets``, ``workload``
      - ``FEC_COUNT`` and ``EVENT.CORRECTED`` not zero
+   * - three unreset stages ORed into ``dac_valid``
+     - every run, from a random or all-ones start only
+     - ``dac_valid`` high at edge 1, inside power-on reset
+   * - ``dac_valid`` cleared two edges after core reset asserts
+     - ``offsets``, ``window_e1``, ``window_e8``, ``core_reset``,
+       ``reset_cut``
+     - ``dac_valid`` not low during core reset
+   * - ``lane1_sd_reset`` low for two edges after core reset asserts
+     - ``offsets``, ``window_e1``, ``window_e8``, ``core_reset``,
+       ``reset_cut``
+     - ``lane1_sd_reset`` is 0 during core reset
+   * - ``reg_ack`` low after two cycles while ``reg_req`` is still high
+     - ``workload``
+     - ``reg_ack`` fell while ``reg_req`` was still high
 
 The transmitter cross-check failed with the reference files missing and with
-one digit of the stream file changed.
+one digit of the stream file changed. The guard against errors placed too far
+ahead failed when the six rounds of parity errors in ``fec`` were placed at
+once. The framing checks of ``emb_error`` and the random FEC errors were seen
+to fail through the mutants that they catch.
 
 Limits
 ------
@@ -415,6 +538,9 @@ Limits
 - Buffer overrun (``EVENT.OVERRUN``), a SYSREF edge in the same cycle as a
   write of E, a commit in the same cycle as an earlier copy, and counter
   saturation are not exercised.
+- No lock time is bounded, since the contract gives none. A lane that locks
+  more slowly than the design does now passes as long as the timeouts of the
+  bring-up (3,000 cycles and more) are met.
 - Shift mode and ``XBAR_SLOTS = 16`` are not part of this bench.
 - The SerDes model is ideal apart from ``sd_ready``, polarity and the line
   delays. It has no jitter or slips, and keeps sending data during a SerDes
