@@ -168,7 +168,9 @@ header lock when 16 of 64 consecutive headers are invalid, and while
 ``laneN_sd_ready`` is low it is held out of lock.
 
 Multiblock lock needs the pilot in 4 consecutive multiblocks at 32-block
-spacing, and is lost after 4 consecutive multiblocks without it. Extended
+spacing, counted at the final block phase: a lane whose first pilot ends in
+the first block of a word moves by one block and then counts 4 more. Lock is
+lost after 4 consecutive multiblocks without the pilot. Extended
 multiblock lock needs EoEMB to recur every E multiblocks, and to be absent
 between, for two whole extended multiblocks after the first one seen. It is
 lost after two consecutive extended multiblocks in which EoEMB was not where

@@ -89,7 +89,9 @@ as the stream bit of an invalid header too. Each cycle both new bits are
 checked for the pilot ``0 0 0 0 1`` ending there.
 
 - Hunting, the first pilot found becomes the candidate position. If it ends in
-  the first block of a word, the block phase moves first (see above).
+  the first block of a word, the block phase moves first (see above), and the
+  count starts at the next pilot, so such a lane needs the pilot in 5
+  consecutive multiblocks to lock.
 - The candidate must recur exactly 32 blocks later. Multiblock lock is declared
   when it has been seen in 4 consecutive multiblocks. A multiblock without it
   drops the candidate and hunting resumes.
