@@ -240,9 +240,15 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [[$tech findLayer TopMetal1] getRoutingLevel]} {
-            fault "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set wire_kinds [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode ni $wire_kinds} continue
+        set layer [$decoder getLayer]
+        if {[$layer getRoutingLevel] > [$highest getRoutingLevel]} {
+            fault "net [$net getName] is routed on [$layer getName]"
             break
         }
     }
@@ -254,7 +260,8 @@ puts "signal layers: $min_layer to $max_layer"
 # their lane, and back. Chains 16 to 19 run through the top's own scan
 # flops of one clock each (16 to 18 on core_clk, 19 on reg_clk) to their
 # port through the AND with test_mode, and never end on a synchronizer's
-# first stage. Buffers and inverters that the repair put in are passed.
+# first stage. Buffers, inverters and the delay cells of hold repair that
+# the repair put in are passed.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -271,7 +278,7 @@ proc from_port {net port} {
             }
         }
         set driver [driver_of $net]
-        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} [[[$driver getInst] getMaster] getName]]} {
             return 0
         }
         set net [[[$driver getInst] findITerm A] getNet]
@@ -292,7 +299,7 @@ proc successors {net} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SCD"} {
             lappend found [list flop $inst]
-        } elseif {[regexp {^sg13g2_(buf|inv)_} $master] || ([regexp {^sg13g2_and2_} $master] &&
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} $master] || ([regexp {^sg13g2_and2_} $master] &&
                   [from_port [[$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet] test_mode])} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

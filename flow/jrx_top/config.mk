@@ -6,15 +6,18 @@ export SYNTH_NETLIST_FILES = $(NETLIST)
 export SDC_FILE = $(PROJECT)/constraints/jrx_top.sdc
 
 # LIBRARIES
-# The partitions are black boxes, timed by the abstract of the placed lane.
+# The partitions are black boxes. Synthesis and placement time them by the
+# abstract of the placed lane, and every stage from the clock tree on by the
+# views of the routed lane, as LANE_VIEW_DIR names them.
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(LANE_ABSTRACT_DIR)/jrx_lane_slow.lib
+                        $(LANE_VIEW_DIR)/jrx_lane_slow.lib
 export FAST_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(LANE_ABSTRACT_DIR)/jrx_lane_fast.lib
+                        $(LANE_VIEW_DIR)/jrx_lane_fast.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
-export ADDITIONAL_LEFS = $(LANE_ABSTRACT_DIR)/jrx_lane.lef
+export ADDITIONAL_LEFS = $(LANE_VIEW_DIR)/jrx_lane.lef
+export ADDITIONAL_GDS = $(LANE_GDS)
 
 # FLOORPLAN
 # DIE_AREA, CORE_AREA, the partition origins and the foot of the strip are
@@ -40,5 +43,41 @@ export MAX_ROUTING_LAYER = TopMetal1
 # The placer's target density. The crossbar columns hold about 30% on
 # average, so it bounds only local clumps, such as the trunk repeaters.
 export PLACE_DENSITY = 0.55
+# The ports are buffered in the hook before global placement instead, so
+# that each buffer joins the region of its edge.
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/jrx_top/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/jrx_top/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/repair_place.tcl
+
+# CLOCK TREE
+# The lane's own tree comes in from its timing view, so the tree builder
+# delivers each partition's core_clk pin early by that insertion delay and
+# the top's flops and the lanes' flops share one mean arrival. Leaf
+# clusters of 8 keep the kit's fanout limit on clock nets. The skew bound
+# keeps the tree builder from spending skew on timing.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8
+export CTS_MAX_SKEW = 0.15
+export PRE_CTS_TCL = $(PROJECT)/flow/jrx_top/pre_cts.tcl
+
+# Timing is repaired behind the tree against the budgets as they then stand.
+export TIMING_SDC = $(PROJECT)/constraints/jrx_top.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT)/flow/jrx_top/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# ROUTING
+# Each partition input gets a diode before the global route, and the lanes'
+# clock pins are checked once more against the top's flops. The global
+# router gets 100 rounds for the edges over their adjusted capacity, and
+# timing is repaired once more on the extracted wires, with 0.05 ns of hold
+# kept for the lower capacitance of the fast corner's extraction at
+# sign-off.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/jrx_top/pre_global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+export ROUTED_HOLD_MARGIN = 0.05
+export POST_DETAIL_ROUTE_TCL = $(PROJECT)/tools/repair_routed.tcl
+
+# FILL
+# Fill cells alone, since the kit's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

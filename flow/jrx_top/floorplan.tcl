@@ -100,21 +100,23 @@ if {[llength $unplaced]} {
 source [file join [file dirname [info script]] serdes_ports.tcl]
 
 # REGIONS
-# Placement follows the data flow. The converter output registers take a
-# band along the north edge under their pins. The four bus stations sit at
-# the centre of the strip below it, and the crossbar spreads along the strip
-# as one column of multiplexers per converter, in channel order, four on
-# each side of the stations. Each station bit then runs east and west once
-# past all eight columns (trunks.tcl), and each column's outputs run up to
-# their own converter's pins. Packed at 50% into the middle 1.5 mm, the
-# same crossbar left five times the global-route overflow (3,141 against
-# 646) and 1 ns less slack into the converter registers. A column also
-# holds the active and shadow selects of its converter. The register block,
-# its port and the SYSREF logic take a region at the west end next to their
-# pins. The release controller, the lane resets, logic that serves more
-# than one column and the core reset synchronizer are left to the placer;
-# held at the west end, the synchronizer's recovery paths to the east end of
-# the crossbar kept only 0.27 ns.
+# Placement follows the data flow. Each lane's bus station takes a band at
+# the foot of the strip straight over that lane's out_ pins, so that every
+# lane bus rises into the strip and ends there. The crossbar spreads along
+# the strip above the stations as one column of multiplexers per converter,
+# in channel order. Each station bit runs east and west once past the
+# columns (trunks.tcl), and each column's outputs run up to their own
+# converter's pins in a band along the north edge. A column also holds the
+# active and shadow selects of its converter. The register block, its port
+# and the SYSREF logic take a region at the west end next to their pins.
+# The release controller, the lane resets, logic that serves more than one
+# column and the core reset synchronizer are left to the placer; held at
+# the west end, the synchronizer's recovery paths to the east end of the
+# crossbar kept only 0.27 ns.
+#
+# With the stations at the centre of the die, the buses of lanes 0 and 3
+# ran along the strip beside the 512 trunks over three columns on each
+# side, and the global route overflowed 1,101 gcell edges in columns 1 to 3.
 #
 # Only registers carry the names of their modules, so a group takes
 # registers by name or by where they drive, and the logic in front of their
@@ -193,14 +195,17 @@ foreach bterm [$block getBTerms] {
 }
 
 # A column takes the multiplexers in front of its converter's registers,
-# the select registers that only it reads (active), and the logic and
-# registers that only those read (the copy from the shadow selects).
+# the select registers that only it reads (active), the logic and registers
+# that only those read (the copy from the shadow selects), and the logic in
+# front of those (the shadow write). Left out, the shadow write went to the
+# free rows at the foot of the strip.
 set claims {}
 set seen {}
 for {set converter 0} {$converter < 8} {incr converter} {
     lassign [fan_in [dict get $converter_outputs $converter]] cells leaves
     lassign [fan_in $leaves] copy_cells copy_leaves
-    set candidates [concat $cells $leaves $copy_cells $copy_leaves]
+    lassign [fan_in $copy_leaves] write_cells -
+    set candidates [concat $cells $leaves $copy_cells $copy_leaves $write_cells]
     foreach inst $candidates {
         dict lappend claims [$inst getName] $converter
     }
@@ -223,8 +228,37 @@ for {set converter 0} {$converter < 8} {incr converter} {
 }
 
 set register_block_registers [registers_like {u_regs.* u_reg_port.* u_lemc.* u_reg_reset.*}]
+
+# The read multiplexer of the shadow selects is left to the placer, which
+# puts it in the free rows at the foot of the strip under the columns. Held
+# in the register block, it drew all 160 select bits along the strip to the
+# west end, and the global route of the placed top took 44% of the tracks
+# against 37% without it.
+proc fan_out_logic {registers} {
+    set reached {}
+    set work [lmap inst $registers {$inst findITerm Q}]
+    while {[llength $work]} {
+        set work [lassign $work iterm]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            if {[[$inst getMaster] isBlock] || [is_register $inst] || [dict exists $reached [$inst getName]]} continue
+            dict set reached [$inst getName] 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend work $output
+                }
+            }
+        }
+    }
+    return $reached
+}
+set select_readback [fan_out_logic [registers_like {u_xbar.shadow*}]]
+
 set register_block_logic [lmap inst [lindex [fan_in $register_block_registers] 0] {
-    if {[dict exists $claims [$inst getName]]} continue
+    if {[dict exists $claims [$inst getName]] || [dict exists $select_readback [$inst getName]]} continue
     set inst
 }]
 set register_block [concat $register_block_registers $register_block_logic]
@@ -244,10 +278,10 @@ proc make_region {name box members} {
         [expr {100.0 * [area $members] / (($urx - $llx) * ($ury - $lly))}]]
 }
 
-# The register block and the bus stations are sized by their cell area at
-# the region density, in whole sites; the stations are centred on the die.
-# The columns share the rest of the strip evenly, so that each lies under or
-# near its own converter's pins.
+# The stations and the register block are sized by their cell area at the
+# region density, the stations in whole rows and the register block in whole
+# sites. The columns share the rest of the strip evenly, so that each lies
+# under or near its own converter's pins.
 proc width_for {members height} {
     set width [expr {[area $members] / $::region_density / $height}]
     expr {ceil($width / $::site_width) * $::site_width}
@@ -255,23 +289,35 @@ proc width_for {members height} {
 proc snap {x} {
     expr {round($x / $::site_width) * $::site_width}
 }
-set strip_height [expr {$band_bottom - $strip_bottom}]
-set register_block_east [expr {$core_llx + [width_for $register_block $strip_height]}]
-make_region register_block [list $core_llx $strip_bottom $register_block_east $band_bottom] $register_block
 
-set station_width [width_for $stations $strip_height]
-set station_west [snap [expr {($die_urx - $station_width) / 2.0}]]
-set station_east [expr {$station_west + $station_width}]
-make_region bus_stations [list $station_west $strip_bottom $station_east $band_bottom] $stations
+set out_pins [lmap mterm [$lane_master getMTerms] {
+    if {![string match {out_data*} [$mterm getName]]} continue
+    lindex [microns [$mterm getBBox]] 0
+}]
+set out_west [tcl::mathfunc::min {*}$out_pins]
+set out_east [tcl::mathfunc::max {*}$out_pins]
+set station_top $strip_bottom
+foreach name $lanes {
+    regexp {(\d+)$} $name -> index
+    set lane_x [lindex [microns [[$block findInst $name] getBBox]] 0]
+    set llx [snap [expr {$lane_x + $out_west - 2 * $row_height}]]
+    set urx [snap [expr {$lane_x + $out_east + 2 * $row_height}]]
+    set members [registers_like [list "u_station$index.*"]]
+    set height [expr {[area $members] / $region_density / ($urx - $llx)}]
+    set height [expr {max(2, ceil($height / $row_height)) * $row_height}]
+    make_region station_$index [list $llx $strip_bottom $urx [expr {$strip_bottom + $height}]] $members
+    set station_top [expr {max($station_top, $strip_bottom + $height)}]
+}
 
-foreach first {0 4} from [list $register_block_east $station_east] to [list $station_west $core_urx] {
-    set pitch [expr {($to - $from) / 4.0}]
-    for {set index 0} {$index < 4} {incr index} {
-        set converter [expr {$first + $index}]
-        set llx [snap [expr {$from + $index * $pitch}]]
-        set urx [expr {$index == 3 ? $to : [snap [expr {$from + ($index + 1) * $pitch}]]}]
-        make_region crossbar_$converter [list $llx $strip_bottom $urx $band_bottom] [dict get $columns $converter]
-    }
+set column_height [expr {$band_bottom - $station_top}]
+set register_block_east [expr {$core_llx + [width_for $register_block $column_height]}]
+make_region register_block [list $core_llx $station_top $register_block_east $band_bottom] $register_block
+
+set pitch [expr {($core_urx - $register_block_east) / 8.0}]
+for {set converter 0} {$converter < 8} {incr converter} {
+    set llx [snap [expr {$register_block_east + $converter * $pitch}]]
+    set urx [expr {$converter == 7 ? $core_urx : [snap [expr {$register_block_east + ($converter + 1) * $pitch}]]}]
+    make_region crossbar_$converter [list $llx $station_top $urx $band_bottom] [dict get $columns $converter]
 }
 make_region converter_registers [list $core_llx $band_bottom $core_urx $core_ury] $converter_registers
 

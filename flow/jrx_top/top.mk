@@ -19,7 +19,8 @@ ABSTRACT_CORNERS := slow typ fast
 
 # Every stage of the top runs on at most six threads.
 TOP_STAGES := lane-abstract do-lane-abstract top-synth do-top-synth top-floorplan do-top-floorplan \
-    top-place do-top-place top-eq do-top-eq
+    top-place do-top-place top-eq do-top-eq top-cts do-top-cts top-grt do-top-grt top-route do-top-route \
+    top-final do-top-final flat-timing do-flat-timing
 $(TOP_STAGES): JOBS := 6
 
 lane-abstract: lane-place
@@ -46,15 +47,15 @@ TOP_NETLIST := $(TOP)/synth/jrx_top.v
 TOP_OUTLINE := $(TOP)/outline.mk
 TOP_SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_ABSTRACT)/jrx_lane_slow.lib
 TOP_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(LANE_LEF)
-TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/$(TOP_CONFIG) \
+TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/$(TOP_CONFIG) \
     WORK_HOME=$(TOP) RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP)/logs REPORTS_DIR=$(TOP)/reports \
-    OBJECTS_DIR=$(TOP)/objects NUM_CORES=$(JOBS) NETLIST=$(TOP_NETLIST) OUTLINE=$(TOP_OUTLINE) \
-    LANE_ABSTRACT_DIR=$(LANE_ABSTRACT) $(ORFS_TOOLS)
+    OBJECTS_DIR=$(TOP)/objects NUM_CORES=$(JOBS) NETLIST=$(TOP_NETLIST) OUTLINE=$(TOP_OUTLINE) $(ORFS_TOOLS)
+TOP_FLOW := $(TOP_ORFS) LANE_VIEW_DIR=$(LANE_ABSTRACT)
 TOP_FLOOR_INPUTS := $(TOP_CONFIG) $(addprefix flow/jrx_top/,outline.tcl floorplan.tcl serdes_ports.tcl trunks.tcl \
     rows.tcl pdn.tcl post_pdn.tcl fastroute.tcl) flow/tracks.tcl flow/scan_swap.tcl flow/check_macros.tcl flow/check_supply.tcl
 TOP_PLACE_INPUTS := $(TOP_CONFIG) flow/scan_stitch.tcl flow/repair_place.tcl flow/write_views.tcl \
     flow/check_constraints.tcl flow/top_check_constraints.tcl \
-    $(addprefix flow/jrx_top/,post_global_place.tcl report_place.tcl picture.tcl check_floorplan.tcl)
+    $(addprefix flow/jrx_top/,pre_global_place.tcl post_global_place.tcl report_place.tcl picture.tcl check_floorplan.tcl)
 
 # a setting of the top's flow configuration
 top_setting = $(strip $(shell sed -n 's/^export $(1) *= *//p' $(TOP_CONFIG)))
@@ -86,7 +87,7 @@ top-floorplan: top-synth
 	    $(LANE_ABSTRACT)/jrx_lane_fast.lib,do-top-floorplan)
 
 do-top-floorplan:
-	rm -rf $(TOP)/results $(TOP)/logs $(TOP)/reports $(TOP)/objects
+	rm -rf $(TOP)/results $(TOP)/logs $(TOP)/reports $(TOP)/objects $(TOP_BACKEND_STAMPS)
 	mkdir -p $(TOP_RESULTS)
 	OUTLINE_TECH_LEF=$(PLATFORM)/lef/sg13g2_tech.lef OUTLINE_CELL_LEF=$(PLATFORM)/lef/sg13g2_stdcell.lef \
 	    OUTLINE_LANE_LEF=$(LANE_LEF) OUTLINE_MK=$(TOP_OUTLINE) \
@@ -102,7 +103,7 @@ top-place: top-floorplan
 	    $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc,do-top-place)
 
 do-top-place:
-	rm -f $(TOP_RESULTS)/3_* $(TOP)/jrx_top_placed*
+	rm -f $(TOP_RESULTS)/3_* $(TOP)/jrx_top_placed* $(TOP_BACKEND_STAMPS)
 	$(TOP_FLOW) do-place
 	VIEW_DB=$(TOP_RESULTS)/3_place.odb VIEW_DIR=$(TOP) VIEW_NAME=jrx_top_placed \
 	    $(call router,$(PROJECT)/flow/write_views.tcl) >$(TOP)/views.log
@@ -128,3 +129,102 @@ do-top-eq:
 
 clean-top:
 	rm -rf $(TOP) $(LANE_ABSTRACT)
+
+# TOP BACKEND
+# From the clock tree on, the partitions are timed by the routed lane's views
+# and drawn from its LEF and GDS. A stage deletes the databases of the
+# stages after it, so it clears their stamps too.
+.PHONY: top-cts top-grt top-route top-final flat-timing
+.PHONY: do-top-cts do-top-grt do-top-route do-top-final do-flat-timing
+
+TOP_BACKEND_STAMPS := $(addprefix $(TOP)/,cts.stamp grt.stamp route.stamp final.stamp flat.stamp)
+TOP_FINAL := $(TOP)/final
+TOP_BACK_FLOW := $(TOP_ORFS) LANE_VIEW_DIR=$(LANE_VIEWS) LANE_GDS=$(LANE_FINAL)/jrx_lane.gds
+TOP_VIEW_LIBS_slow := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_VIEWS)/jrx_lane_slow.lib
+TOP_VIEW_LIBS_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(LANE_VIEWS)/jrx_lane_fast.lib
+TOP_VIEWS := $(LANE_VIEWS)/jrx_lane.lef $(LANE_VIEWS)/jrx_lane_slow.lib $(LANE_VIEWS)/jrx_lane_fast.lib
+TOP_STAGE_INPUTS := $(COMMON_INPUTS) flow/jrx_top/top.mk $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEWS) \
+    flow/jrx_top/report_stage.tcl flow/jrx_top/lane_clock.tcl flow/tree_constraints.tcl tools/estimate_rules.tcl
+
+# stage report in each mode: database, parasitics (placement, global_routing or a SPEF), report stem
+top_report = $(foreach mode,$(MODES),STAGE_DB=$(1) STAGE_PARASITICS=$(2) STAGE_SDC=$(PROJECT)/$(TOP_SDC) \
+    STAGE_RC=$(PLATFORM)/setRC.tcl STAGE_ESTIMATES=$(PROJECT)/tools/estimate_rules.tcl RCX_RULES=$(PLATFORM)/rcx_patterns.rules \
+    SLOW_LIBS="$(TOP_VIEW_LIBS_slow)" FAST_LIBS="$(TOP_VIEW_LIBS_fast)" \
+    SIGNOFF_MODE=$(mode) $(call router,$(PROJECT)/flow/jrx_top/report_stage.tcl) >$(3)_$(mode).rpt 2>&1 \
+    || { tail -20 $(3)_$(mode).rpt; exit 1; }; grep -E '^(stage|setup|hold|clock|lane|cells)' $(3)_$(mode).rpt;)
+
+top-cts: top-place lane-views
+	$(call staged,$(TOP)/cts.stamp,$(TOP_STAGE_INPUTS) flow/jrx_top/pre_cts.tcl tools/clock_tree_top.tcl \
+	    flow/jrx_top/post_cts.tcl $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc,do-top-cts)
+
+do-top-cts:
+	rm -f $(TOP_RESULTS)/4_* $(wordlist 2,9,$(TOP_BACKEND_STAMPS))
+	$(TOP_BACK_FLOW) do-cts
+	$(call top_report,$(TOP_RESULTS)/4_cts.odb,placement,$(TOP)/cts)
+
+top-grt: top-cts
+	$(call staged,$(TOP)/grt.stamp,$(TOP_STAGE_INPUTS) flow/jrx_top/fastroute.tcl flow/jrx_top/pre_global_route.tcl \
+	    $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc,do-top-grt)
+
+do-top-grt:
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/route.guide $(wordlist 3,9,$(TOP_BACKEND_STAMPS))
+	$(TOP_BACK_FLOW) do-5_1_grt
+	$(call global_route_excerpt,$(TOP)/logs/5_1_grt.log)
+	$(call top_report,$(TOP_RESULTS)/5_1_grt.odb,global_routing,$(TOP)/grt)
+
+top-route: top-grt
+	$(call staged,$(TOP)/route.stamp,$(COMMON_INPUTS) flow/jrx_top/top.mk $(TOP_CONFIG) tools/repair_routed.tcl \
+	    $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc,do-top-route)
+
+do-top-route:
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(wordlist 4,9,$(TOP_BACKEND_STAMPS))
+	$(TOP_BACK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call detailed_route_excerpt,$(TOP)/logs/5_2_route.log)
+
+top-final: top-route
+	$(call staged,$(TOP)/final.stamp,$(TOP_STAGE_INPUTS) flow/jrx_top/picture.tcl flow/jrx_top/check_floorplan.tcl \
+	    $(LANE_FINAL)/jrx_lane.gds \
+	    $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc,do-top-final)
+
+do-top-final:
+	rm -rf $(TOP_FINAL) $(TOP_RESULTS)/6_* $(TOP)/jrx_top_routed.png $(wordlist 5,9,$(TOP_BACKEND_STAMPS))
+	$(TOP_BACK_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TOP_BACK_FLOW) do-gds
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/jrx_top.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/jrx_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/jrx_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/jrx_top.spef
+	$(call top_report,$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL)/jrx_top.spef,$(TOP)/final)
+	tclsh flow/jrx_top/check_floorplan.tcl $(TOP_FINAL)/jrx_top.def $(LANE_VIEWS)/jrx_lane.lef >$(TOP)/check_final.log 2>&1 \
+	    || { tail -20 $(TOP)/check_final.log; exit 1; }
+	tail -1 $(TOP)/check_final.log
+	PICTURE_LEFS="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(LANE_VIEWS)/jrx_lane.lef" \
+	    PICTURE_DEF=$(TOP_FINAL)/jrx_top.def PICTURE_PNG=$(TOP)/jrx_top_routed.png PICTURE_RESOLUTION=2.0 \
+	    $(call viewer,$(PROJECT)/flow/jrx_top/picture.tcl) >$(TOP)/picture_routed.log
+
+# FLAT TIMING
+# Both levels' routed netlists and extracted parasitics in one design, in
+# each mode and at each corner in a session of its own.
+FLAT := $(TOP)/flat
+FLAT_LIBS_slow := $(SLOW_LIBS)
+FLAT_LIBS_fast := $(FAST_LIBS)
+FLAT_INPUTS := $(TOP_FINAL)/jrx_top.v $(TOP_FINAL)/jrx_top.spef $(LANE_FINAL)/jrx_lane.v $(LANE_FINAL)/jrx_lane.spef
+
+# flat session: mode, corner
+flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(FLAT_LIBS_$(2))" \
+    FLAT_TOP=$(TOP_FINAL)/jrx_top.v FLAT_TOP_SPEF=$(TOP_FINAL)/jrx_top.spef \
+    FLAT_LANE=$(LANE_FINAL)/jrx_lane.v FLAT_LANE_SPEF=$(LANE_FINAL)/jrx_lane.spef FLAT_SDC=$(PROJECT)/$(TOP_SDC) \
+    $(call router,$(PROJECT)/scripts/flat_timing.tcl) >$(FLAT)/$(1)_$(2).rpt 2>&1
+
+flat-timing: top-final lane-final
+	$(call staged,$(TOP)/flat.stamp,$(COMMON_INPUTS) flow/jrx_top/top.mk scripts/flat_timing.tcl $(TOP_SDC) \
+	    $(FLAT_INPUTS),do-flat-timing)
+
+do-flat-timing:
+	rm -rf $(FLAT)
+	mkdir -p $(FLAT)
+	status=0; \
+	$(foreach mode,$(MODES),$(foreach corner,slow fast,$(call flat_timing,$(mode),$(corner)) || status=1; \
+	    grep -E '^flat' $(FLAT)/$(mode)_$(corner).rpt || tail -5 $(FLAT)/$(mode)_$(corner).rpt;)) \
+	exit $$status

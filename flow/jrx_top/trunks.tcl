@@ -3,12 +3,12 @@
 # eight crossbar columns. Left to the repair, its 32 loads get a fanout tree
 # whose branches run side by side along the strip, several times the wire of
 # one trunk, and the strip's global route overflows. So each station bit
-# drives one trunk west and one east, with a repeater in every column that
-# serves that column's four loads and hands on to the next column. The
-# repeaters join their column's region and are kept from removal and
-# resizing, since the placer strips every other buffer. Loads that synthesis
-# fed through an odd number of inverters get one inverter of their own in
-# the column.
+# drives one trunk west and one east from over its own lane pin, with a
+# repeater in every column that serves that column's four loads and hands
+# on to the next column. The repeaters join their column's region and are
+# kept from removal and resizing, since the placer strips every other
+# buffer. Loads that synthesis fed through an odd number of inverters get
+# one inverter of their own in the column.
 set trunk_cell sg13g2_buf_4
 set inverter_cell sg13g2_inv_2
 
@@ -50,8 +50,12 @@ set stations [lmap inst [$block getInsts] {
     if {![string match u_station* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
     set inst
 }]
-set west {3 2 1 0}
-set east {4 5 6 7}
+# Column centres from the regions, west to east.
+set column_centres {}
+for {set column 0} {$column < 8} {incr column} {
+    set box [lindex [[[$block findGroup crossbar_$column] getRegion] getBoundaries] 0]
+    lappend column_centres [expr {([$box xMin] + [$box xMax]) / 2}]
+}
 set repeaters 0
 set inverters 0
 foreach station $stations {
@@ -80,7 +84,18 @@ foreach station $stations {
         }
     }
 
-    # West and east chains from the station.
+    # West and east chains from the lane pin that the station bit stands over.
+    set pin [[$block findInst u_lane$lane] findITerm "out_data\[$bit\]"]
+    set pin_x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
+    set west {}
+    set east {}
+    for {set column 0} {$column < 8} {incr column} {
+        if {[lindex $column_centres $column] < $pin_x} {
+            set west [linsert $west 0 $column]
+        } else {
+            lappend east $column
+        }
+    }
     foreach chain [list $west $east] {
         set previous $source
         foreach column $chain {
