@@ -177,10 +177,12 @@ recorded in runs/. The table states no result.
        route overflowed 108,916 gcell edges (16.5% of the die over
        capacity). Centred with trunks it still overflowed 3,141.
      - medium
-     - The bus stations stay at the centre and the crossbar is split into one
-       column per converter under its own pins, fed by trunks from the
-       stations. 1,101 edges remain over capacity in columns 1 to 3.
-     - top placement run (runs/top-place-1.rst); open until the top routes
+     - The crossbar is split into one column per converter under its own
+       pins, and each lane's bus station sits over that lane's pins, with
+       trunks from the stations to the columns. 9 edges stay one track over
+       their adjusted capacity, and the router finished clean.
+     - top placement and routing runs (runs/top-place-1.rst,
+       runs/top-route-1.rst)
    * - R3-3
      - A lane disabled since power-up has its clock stopped, so its
        registers never saw a reset edge in simulation: ``laneN_sd_reset``

@@ -443,8 +443,8 @@ not depend on reset history or SYSREF phase.
      - output register holds the corrected, descrambled word
      - lane, band A
    * - 5
-     - bus station registers the word at the crossbar
-     - top, strip centre
+     - bus station registers the word
+     - top, over the lane's ``out_`` pins
    * - 6
      - converter output register, ``dac_valid`` high
      - top, north edge
@@ -776,7 +776,7 @@ the next edge.
    * - ``out_``
      - 4.5 ns output
      - 2.75 ns, band A to the north pins
-     - 4.5 ns, up to 2.2 mm to the bus station
+     - 4.5 ns, to the bus station over the lane's pins
    * - ``rel_``, ``cfg_``, ``rst_n``
      - 4.5 ns input
      - 2.75 ns, north pins to the first register (recovery for ``rst_n``)
@@ -843,12 +843,16 @@ The top holds about 17,000 cells. At an average of about 20 um2 they take
 about 340,000 um2 of the strip's 1,170,000 um2 (29%), so the strip is sized by
 its tracks, not its cells.
 
-As placed, the top follows the partition's outline: 3,737.76 by 1,273.86 um
+As routed, the top follows the partition's outline: 3,737.76 by 1,273.86 um
 (2.93:1) with channels of 39.84 um on the 889.44 by 933.66 um partition. The
-bus stations stay at the centre, but the crossbar is split into eight columns,
-one per converter under its own pins, fed by trunks from the stations, because
-the packed crossbar overflowed global routing five times more (design review
-R3-2, run top-place-1).
+crossbar is split into eight columns, one per converter under its own pins,
+because the packed crossbar overflowed global routing five times more (run
+top-place-1). Each lane's bus station then moved from the centre to a band
+over that lane's ``out_`` pins, with trunks from each station bit along the
+strip to the columns: the outer lanes' buses no longer ran to the centre
+beside the trunks, and the overflow fell from 1,101 gcell edges to 9 (run
+top-route-1, design review R3-2). The 128-bit buses now stay within their own
+lane's width, and the long wires are the trunks, which start at a register.
 
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~

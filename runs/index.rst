@@ -59,3 +59,13 @@ router's markers. Area is standard-cell area in um2.
      - not run
      - 367,734
      - top-place-1.rst
+   * - top-route-1
+     - jrx_top
+     - routed, GDS, on the routed lane views
+     - +0.738
+     - 0
+     - +0.051
+     - 9
+     - 0
+     - 375,133
+     - top-route-1.rst
