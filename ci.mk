@@ -12,8 +12,8 @@ ci-model:
 	python3 model/test_model.py
 
 ci-function:
-	signoff run signoff/jrx_top.toml --only lock,design,bench,mutants --out $(CI)/jrx_top.function
-	signoff run signoff/jrx_lane.toml --only lock,design,bench,mutants --out $(CI)/jrx_lane.function
+	signoff run signoff/jrx_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/jrx_top.function
+	signoff run signoff/jrx_lane.toml --only lock,design,bench,coverage,mutants --out $(CI)/jrx_lane.function
 
 ci-flow: lane-place lane-eq
 

@@ -229,8 +229,8 @@ as corrected and changes no payload bit. An uncorrectable multiblock is passed
 on unchanged.
 
 The decoder makes one decision every 16 cycles, so it can reuse its tables and
-adders over several cycles. It takes L_dec cycles (see the RTL freeze
-figures), counted from the write of word 28 of the multiblock (the word that
+adders over several cycles. It takes ``L_dec`` cycles (see RTL freeze),
+counted from the write of word 28 of the multiblock (the word that
 holds block 57) to the cycle in which the release controller records the
 lane's report. We budget ``L_dec`` at no more than 16 cycles, one multiblock,
 which puts every decision at most ``D = 28 + 16 = 44`` cycles after the
@@ -1094,12 +1094,38 @@ outputs are low in functional mode.
 RTL freeze
 ----------
 
-RTL freeze has not been declared. At freeze the partition outline is set from
-the placed standard-cell area at 52% utilization, and it joins the locked
-sign-off limits with the other frozen figures. Until then the outline above is
-the plan. The figures that depend on the RTL are filled in at freeze:
+The RTL is frozen at commit d1a1fec, the last change to ``rtl/``. A later
+change to it comes as an ECO: a patch in ``eco/`` that the build applies to a
+copy, with its own sign-off configuration, so that the frozen design still
+rebuilds as it is. The figures that depend on the RTL:
 
-- ``L_dec``, the decoder latency in cycles (at most 16).
-- The partition and top cell counts from synthesis, against the estimates of
-  14,000 and 17,000.
-- The partition's measured insertion delay, against the 1.3 ns target.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - ``L_dec``, the FEC datapath
+     - 6 cycles from word 12 of the next multiblock to the decision
+     - unit run of the FEC datapath
+   * - Start report after the start's first word
+     - 38 cycles (``D`` budget 44)
+     - lane smoke run
+   * - Partition cells, synthesized / routed
+     - 9,251 / 12,090 (estimate 14,000)
+     - lane-route-2
+   * - Top cells of its own, synthesized / routed
+     - 21,481 / 26,547 (estimate 17,000)
+     - top-route-1
+   * - Partition standard-cell area, routed
+     - 208,233 um2
+     - lane-route-2
+   * - Partition insertion delay, slow / fast
+     - 1.46 / 0.64 ns (target about 1.3 ns)
+     - lane-route-2
+
+At 52% the partition's standard cells need 208,233 / 0.52 = 400,448 um2 beside
+the SRAMs' 385,067 um2, a core of 785,515 um2. The partition outline is
+889.44 by 933.66 um (core 791,897 um2, 51.2% utilization), and the top that
+follows from it is 3,737.76 by 1,273.86 um. These two outlines are the ones to
+join the limits.

@@ -1,0 +1,16 @@
+name,figure,value
+jrx_lane,bench_lane_latency_spread_cycles,0
+jrx_lane,bench_release_latency_cycles,6
+jrx_lane,bench_throughput_gbps,68.267
+jrx_lane,cell_area_um2,208233
+jrx_lane,core_area_um2,791897
+jrx_lane,die_area_um2,830435
+jrx_lane,excepted_endpoints,0
+jrx_lane,exceptions,2
+jrx_lane,hold_slack_ns,0.097835
+jrx_lane,period_ns,7.5
+jrx_lane,power_mw,37.9256
+jrx_lane,setup_slack_ns,0.599679
+jrx_lane,synth_cells,9251
+jrx_lane,timed_endpoints,8286
+jrx_lane,wire_length_um,934934
