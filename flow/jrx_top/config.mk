@@ -33,6 +33,8 @@ export POST_MACRO_PLACE_TCL = $(PROJECT)/flow/check_macros.tcl
 # buffers under the partitions shrank to 11 um of rows, and the row cutter
 # removed it whole.
 export PARTITION_HALO = 2.0
+# Rows above a partition start where the strip's TopMetal1 straps do.
+export RAIL_CLEARANCE = 12.0
 export TAPCELL_TCL = $(PROJECT)/flow/jrx_top/rows.tcl
 export PDN_TCL = $(PROJECT)/flow/jrx_top/pdn.tcl
 export POST_PDN_TCL = $(PROJECT)/flow/jrx_top/post_pdn.tcl
