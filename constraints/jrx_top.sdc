@@ -48,8 +48,18 @@ set_load 0.020 [all_outputs]
 # the request is up. Each crossing path is bounded to one core period, so a
 # level reaches its synchronizer within one core cycle whatever the tree
 # delays, and has no hold check between the unrelated clocks.
-set_max_delay 7.5 -from [get_clocks core_clk] -to [get_clocks reg_clk] -ignore_clock_latency
-set_max_delay 7.5 -from [get_clocks reg_clk] -to [get_clocks core_clk] -ignore_clock_latency
+set crossing_bound 7.5
+set into_core_bound $crossing_bound
+if {$mode eq "flow"} {
+    # The flow's timer keeps the capture clock's insertion in a bound that
+    # sign-off takes without it, which gave the register-port read crossing
+    # (hold_addr to rd_hold) 1.6 ns of credit: +0.7 ns in the flow, -0.12 ns
+    # at sign-off. The flow's own mode takes the top's insertion at the slow
+    # corner, about 2.0 ns (runs/top-route-1), off the bound into core_clk.
+    set into_core_bound [expr {$crossing_bound - 2.0}]
+}
+set_max_delay $crossing_bound -from [get_clocks core_clk] -to [get_clocks reg_clk] -ignore_clock_latency
+set_max_delay $into_core_bound -from [get_clocks reg_clk] -to [get_clocks core_clk] -ignore_clock_latency
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 
