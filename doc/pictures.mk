@@ -6,6 +6,7 @@ IMAGES := doc/images
 pictures:
 	mkdir -p $(IMAGES)
 	$(call shrink,$(BUILD)/jrx_top/jrx_top_placed.png,900,$(IMAGES)/jrx_top_placed.png)
+	$(call shrink,$(BUILD)/jrx_top/jrx_top_routed.png,900,$(IMAGES)/jrx_top_routed.png)
 	$(call shrink,$(BUILD)/jrx_lane/jrx_lane_placed.png,500,$(IMAGES)/jrx_lane_placed.png)
 	$(call shrink,$(BUILD)/jrx_lane/jrx_lane_routed.png,500,$(IMAGES)/jrx_lane_routed.png)
 

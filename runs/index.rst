@@ -69,3 +69,13 @@ router's markers. Area is standard-cell area in um2.
      - 0
      - 375,133
      - top-route-1.rst
+   * - top-route-2
+     - jrx_top
+     - routed, GDS, signed off
+     - +0.571
+     - 0
+     - +0.076
+     - 9
+     - 0
+     - 387,572
+     - top-route-2.rst

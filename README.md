@@ -10,48 +10,52 @@ captures SYSREF, releases all lanes on one cycle, maps 32 lane slots to the
 converters through a registered crossbar and drives a 512-bit sample bus with
 valid every cycle. A 50 MHz request/acknowledge port reaches the registers.
 
-![Top level after placement: four lane partitions along the south edge, the top logic in the strip above](doc/images/jrx_top_placed.png)
+![The routed top: four lane partitions along the south edge, the top logic in the strip above](doc/images/jrx_top_routed.png)
 
-**Status: not signed off.** Both levels are placed at full size; the lane is
-routed to GDS with its hand-off views; the top is placed and not yet routed.
-The figures below come from the runs recorded in `runs/`, made on the tree of
-commit 504540d.
+**Status: signed off.** `signoff run` gives SIGNOFF PASS for `jrx_lane` and
+for `jrx_top` (30 checks each, DRC and LVS clean), and the project's own
+checks pass. The figures below come from those runs and the runs recorded in
+`runs/`, on the tree of commit cfb80c5; the sign-off verdict lines are in
+`runs/signoff/`.
 
-| Target (specification) | Limit | Measured | Run |
+| Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Sample bus throughput | 68.26 Gb/s | 68.267 Gb/s | testbench `workload`, sign-off bench check |
-| Release latency | at most 7 cycles, equal on every lane | 6 on every run, lane spread 0 | all twelve testbench runs |
-| Latency change across resets and realignment | 0 cycles | 0 | testbench `core_reset`, `realign` |
-| Lane setup slack, slow corner, 5% OCV, extracted | at least 0 | +0.600 ns | lane sign-off, logic, timing and layout groups |
-| Lane hold slack, fast corner | at least 0 | +0.098 ns | same |
-| Lane utilization | 52% | 51.2% | lane-route-2 |
-| Lane clock insertion (slow) | about 1.3 ns | 1.46 ns (views carry it) | lane-route-2 |
-| Lane static IR drop | 1.5% per rail | 0.18% (fed at its pins) | lane sign-off |
-| Top setup slack, slow | at least 0 | +0.536 ns, ideal clocks, placed | top-place-1 |
-| Channels between partitions | at most 40 um | 39.84 um | top-place-1 |
-| Top routing overflow | 0 | 1,101 gcell edges | top-place-1 |
-| Flat timing across both levels | at least 0 | not run | |
-| DRC and LVS, both levels | clean | not run | |
-| Top cells / lane cells | about 17,000 / 14,000 | 21,481 / 9,251 synthesized | first synthesis |
+| Release latency | at most 7 cycles, equal on every lane | 6 on every release of every run, lane spread 0 | all twelve testbench runs |
+| Latency change across resets and realignment | 0 cycles | 0 | sign-off goal `release_latency_change_cycles` |
+| Setup slack, slow corner, 5% OCV, extracted, both modes | at least 0 | lane +0.600 ns, top +0.026 ns | sign-off slack |
+| Hold slack, fast corner, both modes | at least 0 | lane +0.098 ns, top +0.083 ns | sign-off slack |
+| Flat timing across both levels, both corners and modes | at least 0 | setup +0.571 ns, hold +0.047 ns | `make flat-timing` |
+| Port registers from the mean clock arrival | 3% or 500 ps with macros | lane 56 ps, top 39 ps | sign-off clocks |
+| Partition clocks against the top's mean | 2% of the period or 300 ps | within 48 ps at both corners | `make partition-checks` |
+| Partition utilization | 52% | 51.2% | `make partition-checks` |
+| Channels between partitions | at most 40 um | 39.84 um | `make partition-checks` |
+| Static IR drop | 1.5% per rail at each level | lane 0.18%, top 0.94% | sign-off ir |
+| DRC and LVS | clean | clean at both levels | sign-off drc, lvs |
+| Scan shift through every chain | every chain | 20 chains (16 in the lanes, 4 at the top) | `make checks` |
+| No unknown control output after reset | none | none, RTL and lane netlist | `make checks` |
+| Cells, lane / top | about 14,000 / 17,000 | 12,090 / 28,067 placed (9,251 / 21,458 synthesized) | sign-off size, placement |
 
 `XBAR_SLOTS` is 32: the top's own logic synthesizes to 21,481 cells at 32
-and 12,026 at 16, and 32 is the nearer to the plan's 17,000. The lane is well
-below its estimate of 14,000 at 9,251 synthesized and 12,090 placed cells;
-nothing was added to reach a size.
+and 12,026 at 16, and 32 is the nearer to the plan's 17,000. The lane is
+below its estimate and the top above it; nothing was added or cut to reach a
+size. The top's setup margin of 26 ps at the slow corner is thin: its worst
+path is the release controller's window check (`u_release.phase` to
+`rel_run`, 27 logic levels).
 
 ## Closed and open
 
-Closed: the specification, interface and review table (`doc/`); the Python
-reference model; the RTL of both levels; the self-checking testbench (twelve
-runs, passing in the sign-off bench check); the lane flow from synthesis to
-GDS and views, with sign-off's logic, timing and layout groups passing on the
-routed lane; the top flow through placement; the early sign-off of both
-levels; CI.
+Closed: the specification, interface, integration notes and review table
+(`doc/`); the Python reference model; the RTL of both levels, frozen at
+d1a1fec; the self-checking testbench (twelve runs, 100% line and branch
+coverage, mutants 29/30 and 20/20 at the lane, 28/30 and 19/20 at the top);
+both levels to GDS with their sign-off; flat timing; the project's own
+checks; CI.
 
-Open, listed in `signoff/pending`: mutants and coverage, gate-level
-simulation, the top's clock tree, routing and GDS, flat timing, DRC and LVS of
-both levels, the scan shift simulation and the four-state reset check, and
-RTL freeze.
+Open: the four surviving mutants listed in `doc/verification.rst`; the thin
+top setup margin; metal density fill, which no check here asks for and the
+flow does not insert; the hand-off views target is described in
+`doc/integration.rst`.
 
 ## Use
 
@@ -66,7 +70,8 @@ Test command (what CI runs): `make ci`
 |---|---|
 | `make lane-place`, `make lane-eq` | lane through placement into `build/jrx_lane/`, and its equivalence proof |
 | `make lane-final lane-views` | lane routed, GDS, LEF and Liberty views |
-| `make top-place` | top through placement into `build/jrx_top/` |
+| `make top-final flat-timing` | top routed, GDS, and flat timing across both levels |
+| `make checks` | scan shift, four-state reset check, partition checks |
 | `make pictures` | the layout pictures in `doc/images/` |
 
 `build/` is a scratch folder and is never committed.
