@@ -120,3 +120,4 @@ include flow/jrx_top/top.mk
 include ci.mk
 include scripts/checks.mk
 include doc/pictures.mk
+include flow/handoff.mk

@@ -16,39 +16,116 @@ been declared yet.
 Hand-off views
 --------------
 
-The views will be built from a clean checkout by three make targets.
-``make lane`` builds the partition's views, ``make top`` the block's (building
-the partition first), and ``make views`` collects the hand-off set of both
-levels. None of them has produced a hand-off set yet.
+``make handoff`` collects the hand-off set into ``build/handoff``, with one
+folder for each level. It first brings the routed partition, its views, the
+routed top and the block's views up to date (``lane-final``, ``lane-views``,
+``top-final`` and ``top-views``), so it can start from a clean checkout. The
+block's LEF and timing views are written by ``make top-views`` into
+``build/jrx_top_views``, and the partition's by ``make lane-views``.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - ``jrx_lane``
      - ``jrx_top``
-   * - GDS
+   * - ``NAME.gds``
      - routed partition
-     - whole block, partitions merged
-   * - LEF
-     - abstract with supply pins on TopMetal1
-     - abstract with supply pins on TopMetal2
-   * - Liberty, slow, typical and fast
-     - timing model of the partition
-     - timing model of the block
-   * - Gate netlist
-     - partition
-     - block, with the partitions as instances
-   * - SPEF, per corner
-     - partition
-     - top level
-   * - SDC, ``func`` and ``shift``
-     - partition budgets
-     - block port constraints
+     - whole block, with the partition's GDS merged into its four instances
+   * - ``NAME.lef``
+     - abstract with the pins as placed and the supply pins on TopMetal1.
+       Every layer from Metal1 to TopMetal1 is closed over the partition
+     - abstract with the pins as placed and the supply pins on the TopMetal2
+       straps. Metal1 to TopMetal1 are closed over the block, and TopMetal2
+       only between the straps
+   * - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
+     - timing model of the partition at each corner
+     - timing model of the block at each corner
+   * - ``NAME.v``
+     - routed netlist
+     - routed netlist, with the partitions as instances of ``jrx_lane``
+   * - ``NAME.spef``
+     - parasitics of the routed partition
+     - parasitics of the top level, without the partitions' insides
+   * - ``NAME.sdc``
+     - partition budgets, both modes
+     - block port constraints, both modes
+   * - ``NAME_budgets_func.txt``, ``NAME_budgets_shift.txt``
+     - port budgets of the mode, one row for each port or bus
+     - port constraints of the mode, one row for each port or bus
+   * - ``NAME_pins.txt``
+     - pin order
+     - pin order
 
-The SRAM figures in the timing views rest on the kit's SRAM Liberty. The
-release latency measured by the testbench, the pin
-orders below and the partition budgets are part of the hand-off.
+Beside the two folders, ``signoff.txt`` gives for each level the verdict of
+its last sign-off report and the testbench's release latency, lane latency
+spread and throughput from that report. Its last column says whether the GDS
+and DEF that the report judged are still the ones in the hand-off. The run
+fails when a level has no sign-off report. ``MANIFEST`` lists every file with
+its sha256 in the form that ``sha256sum -c`` reads, and the run checks it
+once after writing it.
+
+Timing views
+~~~~~~~~~~~~
+
+Each corner's view is written in a session that has only that corner's
+libraries loaded, because with several corners loaded the fast model takes
+the slow clock-to-output and hides hold misses at the next level up. The
+partition's view reads the standard cells and the SRAM of the corner, and the
+block's view reads the standard cells and the partition's view of the same
+corner.
+
+- The SDC is read without its ``set_driving_cell`` lines, because the model
+  would otherwise count the port driver into every arc.
+- Clocks are propagated, so the arcs include the insertion delay of the
+  routed tree. The block's clock-tree arcs give the insertion that the chip
+  sees at ``core_clk`` and ``reg_clk``.
+- The views are written in the flow's own mode (``SIGNOFF_MODE`` unset), in
+  which ``scan_en`` and ``test_mode`` are free. A view therefore holds the
+  arcs of functional and shift operation together.
+- Every corner uses the one SPEF of its level, extracted with the platform's
+  extraction rules.
+- The timing model leaves out path exceptions given with ``-through`` or
+  ``-to``. At the top these are the bounds and hold false paths between
+  ``core_clk`` and ``reg_clk``, so a port arc that crosses between the two
+  clocks can be pessimistic.
+- The SRAM figures rest on the kit's SRAM Liberty.
+
+Constraints and budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SDC selects its mode from the environment variable ``SIGNOFF_MODE``
+(``func`` or ``shift``), and with the variable unset it gives the flow's own
+mode. It sources the sign-off command's helper (``/opt/signoff/sdc.tcl``) for
+the mean clock arrival that every budget counts from, so a chip flow without
+that helper must use the budget tables instead.
+
+The budget tables are written from each SDC in each mode with ideal clocks,
+so every delay counts from the clock edge, which stands for the mean clock
+arrival at the level's registers. Each row gives the ports, the direction,
+the clock, the minimum and maximum delay in ns, the driving cell and the
+load in fF. A port without a delay, such as a clock, has a row of its own
+with dashes. Timing exceptions, such as the bounds on the resets, stand only
+in the SDC.
+
+Pin orders
+~~~~~~~~~~
+
+The pin order is generated from the routed DEF of each level. Every signal
+pin has one row with its edge, the position of its centre along that edge
+(x on the north and south edges, y on the west and east edges, in um from the
+die's origin) and its layer. North and south pins are listed west to east,
+west and east pins north to south. The generator stops with an error on a
+pin that touches no edge of the die. The supply pins are given by the LEF.
+
+Whole sign-off
+~~~~~~~~~~~~~~
+
+``make signoff`` builds every level to GDS (``lane-final``, ``lane-views``,
+``top-final`` and ``flat-timing``), runs the sign-off of the partition and
+then that of the top, one after the other, and then the project's own checks
+(``make checks``). It stops at the first failure. It does not collect the
+hand-off set, which ``make handoff`` does from the same build.
 
 Pins
 ----
