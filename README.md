@@ -54,8 +54,9 @@ checks; CI.
 
 Open: the four surviving mutants listed in `doc/verification.rst`; the thin
 top setup margin; metal density fill, which no check here asks for and the
-flow does not insert; the hand-off views target is described in
-`doc/integration.rst`.
+flow does not insert; the hand-off SDC sources the sign-off command's helper
+for the mean clock arrival, so a chip team without it uses the budget tables
+of the hand-off instead.
 
 ## Use
 
@@ -72,6 +73,8 @@ Test command (what CI runs): `make ci`
 | `make lane-final lane-views` | lane routed, GDS, LEF and Liberty views |
 | `make top-final flat-timing` | top routed, GDS, and flat timing across both levels |
 | `make checks` | scan shift, four-state reset check, partition checks |
+| `make top-views handoff` | the top's LEF and Liberty, and the hand-off set of both levels in `build/handoff/` |
+| `make signoff` | every level from a clean checkout to GDS, both sign-offs and the project's own checks |
 | `make pictures` | the layout pictures in `doc/images/` |
 
 `build/` is a scratch folder and is never committed.
