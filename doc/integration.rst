@@ -132,7 +132,12 @@ Pins
 
 All signal ports are on three edges. The lane ports meet their SerDes on the
 south edge in the package's lane order, the converter bus leaves the north
-edge in channel order, and everything else enters from the west.
+edge in channel order, and everything else enters from the west. The tables
+below give the sides and groups. The exact order and position of every pin
+is the one in the pin-order files of the hand-off, generated from the routed
+DEF, which the tables do not repeat: in the routed partition, for example,
+the scan pins stand in pairs at both ends of the north edge, and ``rst_n``,
+``test_mode`` and ``scan_en`` just west of ``core_clk``.
 
 Top
 ~~~
