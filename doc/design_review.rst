@@ -12,7 +12,14 @@ top's floorplan.
 
 The last column names the testbench run or layout run that exercises each
 case. Testbench runs are named as in the testbench, and the layout runs are
-recorded in runs/. The table states no result.
+recorded in runs/. At commit b3fc6a7 every testbench run named here passes
+in the sign-off bench check of both levels, from a zero start and, in the
+gate-level check, from random starts. The layout runs named reached sign-off:
+the partition's regions stay between 62% and 68% density with no overflow
+(runs/lane-route.rst, DR-8), the top routed with 9 gcell edges one track over
+their adjusted capacity and no router violation (runs/top-route-1.rst and
+top-route-2.rst, DR-9, R3-2), and the port, clock and flat timing checks of
+DR-7 pass at both levels.
 
 .. list-table::
    :header-rows: 1
