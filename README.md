@@ -53,7 +53,9 @@ both levels to GDS with their sign-off; flat timing; the project's own
 checks; CI.
 
 Open: the four surviving mutants listed in `doc/verification.rst`; the thin
-top setup margin; metal density fill, which no check here asks for and the
+top setup margin; a per-instance comparison of each partition port's flat
+arrival with its budget, which no script makes yet (flat timing of all four
+instances passes, which is the final judge); metal density fill, which no check here asks for and the
 flow does not insert; the hand-off SDC sources the sign-off command's helper
 for the mean clock arrival, so a chip team without it uses the budget tables
 of the hand-off instead.
