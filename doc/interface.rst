@@ -7,7 +7,10 @@ seen at the ports and in the registers, fully enough to build a testbench or a
 driver from it. *Zarasai-JRX specification* gives how it is built.
 
 All times in cycles are ``core_clk`` cycles unless a register-port cycle is
-named. An "edge" is a rising edge of ``core_clk``.
+named. An "edge" is a rising edge of ``core_clk``. A register access is
+performed at one edge: a write "at edge ``w``" takes effect there, so the
+register reads the new value from edge ``w`` on, and a read performed at edge
+``w`` returns the value from before it.
 
 Ports of ``jrx_top``
 --------------------
@@ -226,69 +229,174 @@ edge anyway.
   1, sets ``EVENT.REALIGNED``, stops the output and arms a new release. With
   ``REALIGN_EN`` at 0 it only sets ``EVENT.SYSREF_MISMATCH``.
 - Core reset and any write that changes ``LINK.EMB_LEN`` clear
-  ``LEMC_ALIGNED``. A write of E stops the output and arms a new release, and
-  a SYSREF edge accepted in the same cycle as such a write is ignored.
+  ``LEMC_ALIGNED``. A write of E stops the output and arms a new release.
+
+For a write that changes E at edge ``w``, the LEMC takes 0 and
+``LEMC_ALIGNED`` clears at edge ``w + 1``, and the LEMC then counts with the
+new E. A SYSREF edge accepted at edge ``w + 1`` is ignored. It sets no event
+and leaves ``LEMC_ALIGNED`` at 0. An edge accepted at edge ``w`` or earlier
+acts with the old E, and the alignment that it made ends at edge ``w + 1``
+while the events that it set stay set. The first edge accepted at edge
+``w + 2`` or later aligns the LEMC with the new E.
 
 Release
 ~~~~~~~
 
 Each enabled and locked lane keeps the newest extended-multiblock start in its
 buffer whose FEC decision is made, and reports when a newer one is made. The
-LEMC value in the cycle of that report is the lane's decision phase, readable
-in ``PHASE``. All phases are measured from the programmed reference phase
-``R`` (``RELEASE.REF_PHASE``): lane ``l`` has ``d_l = (phase_l - R) mod 16E``
-and the offset ``O`` (``RELEASE.OFFSET``) has ``o = (O - R) mod 16E``. ``R``
-must lie after the latest lane's previous decision and at or before the
-earliest lane's decision, which is how software tells which lane is early.
+LEMC value in the cycle of that report is the lane's decision phase. ``PHASE``
+takes it, and ``PHASE_VALID`` is set, at the edge that ends that cycle. A
+locked lane reports once every 16E cycles at the same LEMC value, so a valid
+phase never changes. A phase becomes invalid whenever SYSREF loads the LEMC
+(the first alignment as well as a realignment), on a change of E and when its
+lane loses lock, so that no phase measured against an earlier LEMC count is
+ever checked.
 
-The release happens at the first edge at which the LEMC takes the value ``O``
-while all of the following hold: ``LEMC_ALIGNED`` is 1, the output is
-stopped, at least one lane is enabled, and every enabled lane is locked and
-has a valid decision phase. The offset is in the window when ``o`` is greater
-than every ``d_l`` or smaller than every ``d_l``; that is, the release lies
-after the latest lane's decision and before the earliest lane's next one. In
-the window the release is issued and each enabled lane starts from its newest
-decided start. Out of the window no release is issued, ``EVENT.ALIGN_ERR`` is
-set, and the check repeats when the LEMC next takes ``O``. An ``O`` of 16E or
-more is never reached.
+All phases are measured from the programmed reference phase ``R``
+(``RELEASE.REF_PHASE``): lane ``l`` has ``d_l = (phase_l - R) mod 16E`` and
+the offset ``O`` (``RELEASE.OFFSET``) has ``o = (O - R) mod 16E``. ``R`` must
+lie after the latest lane's previous decision and at or before the earliest
+lane's decision, which is how software tells which lane is early. The offset
+is in the window when ``o`` is greater than every ``d_l`` or smaller than
+every ``d_l``. That is, the release lies after the latest lane's decision and
+before the earliest lane's next one.
+
+A release point is an edge ``t`` at which the LEMC takes the value ``O``. An
+``O`` of 16E or more is never reached. The release is decided in the check
+cycle, from edge ``t - 2`` to edge ``t - 1``, in which the LEMC holds
+``O - 2`` (modulo 16E). The check uses ``PHASE``, ``PHASE_VALID``,
+``RELEASE``, ``LINK.EMB_LEN`` and ``CTRL.LANE_EN`` as they read in the check
+cycle, so it sees every change made at edge ``t - 2`` or earlier and the
+reports of the cycles up to the one in which the LEMC holds ``O - 3``. It is
+made when all of the following hold:
+
+- in the check cycle, at least one lane is enabled and every enabled lane has
+  ``PHASE_VALID`` at 1;
+- in the cycle before edge ``t``, ``LEMC_ALIGNED`` is 1, the output is stopped
+  and every enabled lane still has ``PHASE_VALID`` at 1;
+- no write changes ``LANE_EN`` or E at edge ``t - 1``, and SYSREF does not
+  realign the LEMC at edge ``t``.
+
+In the window the release is issued at edge ``t`` and each enabled lane
+starts from its newest decided start, which may be one reported after the
+check cycle. Out of the window no release is issued, ``EVENT.ALIGN_ERR`` is
+set at edge ``t``, and the check repeats at the next release point. When the
+check is not made, neither happens.
+
+Reports and writes after the check cycle do not change the check. Their
+outcome at the release point ``t`` is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the check cycle
+     - Outcome at edge ``t``
+   * - a report of a lane whose phase was valid
+     - none, since the report repeats the checked phase; a released lane
+       starts from it
+   * - a report that sets ``PHASE_VALID``, with phase ``O - 2``, ``O - 1`` or
+       ``O``
+     - no release and no ``ALIGN_ERR``, because the phase was not valid in the
+       check cycle; the next release point judges it, so such a lane delays
+       the release by one extended multiblock at most
+   * - ``PHASE_VALID`` of an enabled lane falls at edge ``t - 1`` (a LEMC load
+       or a lock loss)
+     - no release and no ``ALIGN_ERR``
+   * - an enabled lane loses lock with ``STATUS.EMB_LOCK`` falling at edge
+       ``t``
+     - the release is issued and the output stops at edge ``t + 1``, so
+       ``dac_valid`` is high in the one cycle after edge ``t + 6``
+   * - a write of ``RELEASE`` at edge ``t - 1`` or ``t``
+     - the point is judged on the values from before the write, and the new
+       values count from the next check cycle
+   * - a write that changes ``LANE_EN`` or E at edge ``t - 1``
+     - no release and no ``ALIGN_ERR``
+   * - a write that changes ``LANE_EN`` or E at edge ``t``
+     - the release is issued on the old values and the output stops at edge
+       ``t + 1``
+   * - a SYSREF edge that loads the LEMC at edge ``t - 1`` or ``t``
+     - no release and no ``ALIGN_ERR``
 
 The release edge is cycle 0. The first released word of every lane is on
 ``dac_data`` with ``dac_valid`` high from edge 6, so the release latency is 6
 cycles on every lane. From then on one word per lane leaves every cycle, in
 order and without gaps, until the output stops.
 
-The output stops, and a new release is armed, on any of:
+The output stops, and a new release is armed, on any of the causes below.
+When the output stops at edge ``u``, ``dac_valid`` is last high in the cycle
+before edge ``u + 6``. A new release needs the output stopped in the cycle
+before its release point, so it comes at edge ``u + 1`` at the earliest.
 
-- an accepted SYSREF edge that realigns the LEMC;
-- an enabled lane losing lock;
-- an overrun of an enabled lane's buffer;
-- a write that changes ``CTRL.LANE_EN`` or ``LINK.EMB_LEN``.
+.. list-table::
+   :header-rows: 1
 
-When the output stops at edge ``t``, ``dac_valid`` is last high in the cycle
-before edge ``t + 6``. A decision phase becomes invalid whenever SYSREF loads
-the LEMC (the first alignment as well as a realignment), on a change of E and
-while its lane is not locked, so that no phase measured against an earlier
-LEMC count is ever checked.
+   * - Cause
+     - The output stops at
+   * - an accepted SYSREF edge that realigns the LEMC at edge ``a`` and sets
+       ``EVENT.REALIGNED``
+     - edge ``a``
+   * - an enabled lane losing lock, with ``STATUS.EMB_LOCK`` falling and
+       ``EVENT.LOCK_LOSS`` set at edge ``u``
+     - edge ``u + 1``
+   * - an overrun of an enabled lane's buffer, with ``EVENT.OVERRUN`` set at
+       edge ``u``
+     - edge ``u``
+   * - a write that changes ``CTRL.LANE_EN`` or ``LINK.EMB_LEN`` at edge ``w``
+     - edge ``w + 1``
 
 A disabled lane is held in reset with its clock stopped. Its slots read zero,
 it drives ``laneN_sd_reset`` high, and when it is enabled again it starts
 without old lock or buffer state.
 
+Buffer overrun
+~~~~~~~~~~~~~~
+
+From the release on, each lane writes and reads one buffer entry per cycle,
+so the distance between its writer and its reader stays what it was at the
+release. A running lane overruns when its writer is about to write the first
+entry of the multiblock (16 entries) that its reader is in, which is when it
+is 241 to 256 entries ahead. Within the skew and decision budgets of
+*Zarasai-JRX specification* (Buffer budget and lane skew) a lane holds far
+fewer entries, so an overrun follows only a fault upstream. An armed lane
+never overruns.
+
+Since the distance is fixed, the writer meets the first entry of a
+multiblock within 16 cycles, and ``EVENT.OVERRUN`` of the lane is set 4 to 19
+cycles after the release edge or not at all during that output. At the edge
+``u`` at which it is set:
+
+- the output of all lanes stops, so ``dac_valid`` is last high in the cycle
+  before edge ``u + 6``;
+- the lane keeps its lock and its decision phase, and returns to the armed
+  state;
+- a new release is armed and the next release point is checked as usual. If
+  the cause remains, every release overruns again in the same way and sets
+  the bit again.
+
+The bit is cleared by writing 1 to it. The release needs no write to resume.
+
 Crossbar commit
 ~~~~~~~~~~~~~~~
 
-Writes to ``XBAR_SEL`` change only the shadow selects. Writing 1 to
-``XBAR_COMMIT.COMMIT`` copies all 32 shadow selects to the active selects at
-once, on one cycle, and then clears the bit:
+Writes to ``XBAR_SEL`` change only the shadow selects. A write of 1 to
+``XBAR_COMMIT.COMMIT`` at edge ``w`` sets the bit, and all 32 shadow selects
+are copied to the active selects at once, at the copy edge ``x``. The copy
+edge is the first edge after ``w`` for which the word that reaches
+``dac_data`` at edge ``x + 1`` is either not valid or the first word of an
+extended multiblock of the output (the word released at an LEMC value of
+``O`` and every 16E words after it). That word is the first that the new
+selects map, and ``COMMIT`` reads 0 from edge ``x`` on.
 
-- while the output runs, the first word of the next extended multiblock of the
-  output (the word released at an LEMC value of ``O`` and every 16E words
-  after it) is the first word mapped by the new selects;
-- while the output is stopped, the copy happens within 2 cycles, and a commit
-  that is pending when the output stops is copied then.
+- While the output runs, the copy waits for the next extended multiblock of
+  the output.
+- While the output is stopped, the copy edge is ``w + 1``. A commit that is
+  pending when the output stops at edge ``u`` is copied at edge ``u + 5`` at
+  the latest, after its last released word.
 
-Shadow writes made while a commit is pending are included in the copy if
-they come before it.
+A write of ``XBAR_SEL`` at an edge before ``x`` is part of the copy, and one
+at edge ``x`` is not. A commit written at the copy edge of an earlier one
+keeps the bit set. The earlier copy is made at that edge, and a second copy
+follows at the next copy edge.
 
 Register port
 -------------
@@ -462,13 +570,13 @@ reset. RW fields read back as written. Bits not listed read 0.
      - [15:0] ``CORRECTED``
      - RW0
      - 0
-     - corrected multiblocks of lane l, saturating
+     - corrected multiblocks of lane l, saturating at 0xFFFF
    * -
      -
      - [31:16] ``UNCORRECTABLE``
      - RW0
      - 0
-     - uncorrectable multiblocks of lane l, saturating
+     - uncorrectable multiblocks of lane l, saturating at 0xFFFF
    * - 0x040
      - ``XBAR_COMMIT``
      - [0] ``COMMIT``
@@ -487,19 +595,41 @@ RW1S bits set where a 1 is written and ignore a 0. With ``XBAR_SLOTS = 16``
 only the registers of even ``c`` exist, the lowest bit of each select reads 0,
 and the odd registers read 0.
 
+FEC counts
+~~~~~~~~~~
+
+Each multiblock that a lane decodes as corrected adds one to its
+``FEC_COUNT.CORRECTED`` and sets ``EVENT.CORRECTED`` of the lane at the same
+edge, and an uncorrectable one does the same for ``UNCORRECTABLE``. A count
+that has reached 0xFFFF stays there, while the event bit is still set by
+every such multiblock. A write of any value to ``FEC_COUNT`` l clears both
+counts of lane l and no other. A read never changes a count.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-- An event and a write that clears it in the same cycle: the bit stays set.
-- A count and a write that clears it in the same cycle: the count reads 0
-  afterwards and that increment is lost.
-- A commit write and the copy of an earlier commit in the same cycle: the bit
-  stays set and a second copy follows.
-- A SYSREF edge and a write that changes E in the same cycle: the write wins,
-  as stated above.
-- A read of ``PHASE`` while a lane reports: either the old or the new phase is
-  returned; the order is free.
-- Register writes and hardware events on different bits never interfere.
+.. list-table::
+   :header-rows: 1
+
+   * - At the same edge
+     - Outcome
+   * - an event and a write of 1 to its ``EVENT`` bit
+     - the bit stays set
+   * - a count and a write to its ``FEC_COUNT`` register
+     - both counts of the lane read 0 afterwards, and that count is lost
+   * - a count and a read of its ``FEC_COUNT`` register
+     - the read returns the value from before the count
+   * - a commit write and the copy of an earlier commit
+     - the copy is made, ``COMMIT`` stays 1 and a second copy follows
+       (Crossbar commit)
+   * - a write of ``XBAR_SEL`` and a copy
+     - the write is not part of that copy
+   * - a SYSREF edge accepted at the edge after a write that changes E
+     - the SYSREF edge is ignored (SYSREF and the LEMC)
+   * - a read of ``PHASE`` and a report of its lane
+     - either the old or the new phase is returned; the order is free
+   * - a register write and a hardware event on different bits
+     - neither affects the other
 
 Resets
 ------

@@ -375,18 +375,40 @@ lane's previous one. The spread ``sigma = max d_l - min d_l`` is then the true
 skew, and the release lies in the window when ``o > max d_l`` (after every
 decision of this extended multiblock) or ``o < min d_l`` (before every decision
 of the next one). Counting the offsets, the window holds ``16E - 1 - sigma`` of
-the 16E values. Equal values are excluded because a report and a release in
-the same cycle have no defined order.
-
-When the LEMC takes O while the output is stopped, the LEMC is aligned, at
-least one lane is enabled and every enabled lane is locked with a valid phase,
-the controller checks the window. Inside it, ``rel_run`` rises for all four
-lanes on that edge (cycle 0) and every lane starts from its start pointer.
-Outside it, ``EVENT.ALIGN_ERR`` is set, nothing is released, and the check
-repeats when the LEMC next takes O.
+the 16E values. Equal values are excluded, so that no decision falls on the
+release edge itself.
 
 For example, with E = 2 (32 cycles) and phases 5, 9, 12 and 7 after R,
 sigma = 7 and the window is o = 13 to 31 and o = 0 to 4, which is 24 offsets.
+
+The window is checked one cycle ahead. In the check cycle, in which the LEMC
+holds O - 2, the controller registers three results: the LEMC takes O two
+edges later, every enabled lane has a valid phase, and the offset is in the
+window of the phases, R, E and lane enables of that cycle. In the last cycle
+these are combined with the LEMC aligned flag, the output stopped, every
+enabled phase still valid, and no realignment or change of lanes or E. Then
+``rel_run`` rises for all four lanes on the release edge (cycle 0) and every
+lane starts from its start pointer. Outside the window ``EVENT.ALIGN_ERR`` is
+set, nothing is released, and the check repeats when the LEMC next takes O.
+
+We moved the check ahead for timing. With the check in the last cycle, the
+top's setup sign-off at the slow corner had its worst path here, at a slack
+of +0.026 ns. It ran from a phase register, which also drives long wires
+across the 3.7 mm top, through the compares to the lane copies of
+``rel_run``, 27 logic levels in all. The compares now end at the check
+registers, and ``rel_run`` is a few gates behind them.
+
+A report that arrives after the check cycle cannot make the check wrong. A
+locked lane reports every 16E cycles on the same LEMC count, because its
+multiblock counters run freely under lock and every load of the LEMC
+invalidates all phases. A report of a valid lane therefore repeats the
+checked phase. Only a lane's first report can change anything. When it
+arrives after the check cycle, the phase was invalid there, so the release
+waits one extended multiblock for it. It waits only once, because the next
+report repeats the phase, so a lane whose phase lies just before O is never
+put off again. A phase that is invalidated after the check cycle cancels the
+release through the valid bits of the last cycle. *Zarasai-JRX interface*
+(Release) lists the cases by edge.
 
 ``rel_run`` stays high until one of these stops the output:
 
@@ -395,9 +417,9 @@ sigma = 7 and the window is o = 13 to 31 and o = 0 to 4, which is 24 offsets.
 - an overrun of an enabled lane,
 - a write that changes ``CTRL.LANE_EN`` or ``LINK.EMB_LEN``.
 
-A phase becomes invalid on a realignment, on a change of E and while its lane
-is not locked. ``dac_valid`` is ``rel_run`` delayed by the six stages of the
-release path, so it falls six edges after ``rel_run`` falls.
+A phase becomes invalid on any load of the LEMC, on a change of E and while
+its lane is not locked. ``dac_valid`` is ``rel_run`` delayed by the six stages
+of the release path, so it falls six edges after ``rel_run`` falls.
 
 Lane enables
 ~~~~~~~~~~~~
@@ -700,15 +722,21 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The partition's tree runs from its ``core_clk`` pin through the clock gate to
-about 2,500 flops and 8 SRAM clock pins. The kit's fanout limit of 8 holds on
-clock nets too, so the tree has four buffer levels below the root buffer
-(8^4 = 4,096 sinks at most). Five buffers of about 0.22 ns each at the slow
-corner with their wire, and about 0.2 ns in the gate, add up to 1.3 ns. That
-is the target insertion delay, at the slow corner, from the partition's pin to
-the mean arrival at its registers. The value that the top uses is taken from
-the partition's own timing view.
+about 1,800 flops and 8 SRAM clock pins. The kit's fanout limit of 8 holds on
+clock nets too, so the tree needs four buffer levels to reach the sinks
+(8^4 = 4,096 at most) and one more at the root. The gate sits in the pin strip
+under the clock pin at the north edge, and the registers of the south region
+lie about 880 um south of it, beyond four SRAMs. The tree builder brings the
+clock down the side columns with two more buffers, so every register sees
+seven buffers behind the gate. At about 0.17 ns a buffer at the slow corner
+with its wire, and about 0.2 ns in the gate, that gives a target of about
+1.4 ns at the slow corner, from the partition's pin to the mean arrival at its
+registers. The first estimate of 1.3 ns counted five buffers and left the
+trunk down the columns out. The routed partition measures 1.40 ns slow and
+0.56 ns fast (run lane-route-3). The value that the top uses is taken from the
+partition's own timing view of each corner.
 
-The top's tree delivers each partition's ``core_clk`` pin 1.3 ns before the
+The top's tree delivers each partition's ``core_clk`` pin 1.4 ns before the
 mean arrival at the top's own registers, so the flops of both levels share one
 mean in the flat design. The top's registers reach 1.95 mm east and west from
 the clock pin at the north centre, and its tree needs about 2.1 ns of

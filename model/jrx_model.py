@@ -530,10 +530,13 @@ class TopResult:
     valid: list = field(default_factory=list)  # per edge
     data: list = field(default_factory=list)
     lemc: list = field(default_factory=list)
+    aligned: list = field(default_factory=list)
     releases: list = field(default_factory=list)  # (edge, start word index per lane)
     stops: list = field(default_factory=list)
     events: list = field(default_factory=list)  # (edge, name, lane)
     phases: list = field(default_factory=list)  # decision phase per lane at the end, or None
+    copies: list = field(default_factory=list)  # copy edges of the crossbar selects
+    commit: list = field(default_factory=list)  # XBAR_COMMIT.COMMIT after each edge
 
 
 def sysref_pulses(edges, pulses):
@@ -545,40 +548,77 @@ def sysref_pulses(edges, pulses):
     return samples
 
 
-def run_top(config, lanes, sysref, edges):
+def check_cycle_state(history):
+    # history holds (phases, registers) after each edge. The check for edge t
+    # sees the registers after edge t - 2 and, since PHASE takes a report at
+    # the edge after it, the reports up to edge t - 3.
+    return history[-3][0], history[-2][1]
+
+
+def in_window(phases, offset, ref_phase, period):
+    distances = [(phase - ref_phase) % period for phase in phases]
+    offset = (offset - ref_phase) % period
+    return all(offset > distance for distance in distances) or all(offset < distance for distance in distances)
+
+
+def run_top(config, lanes, sysref, edges, writes=()):
     # Edge t is the rising edge of core_clk at which laneN_sd_data word t is
     # captured and sysref sample t is taken. The LEMC takes 0 at edge 0.
+    # writes are (edge, register, value), and the register reads the value
+    # from that edge on: RELEASE (offset, ref_phase), LINK E, CTRL the lane
+    # enables, XBAR_SEL (output slot, select) and XBAR_COMMIT.
     result = TopResult()
-    period = 16 * config.emb_length
-    enabled = [(config.lane_enable >> lane) & 1 == 1 for lane in range(LANES)]
-    selects = active_selects(config.selects, config.xbar_slots)
-    reports = [dict(lanes[lane].reports) if enabled[lane] else {} for lane in range(LANES)]
+    registers = {"RELEASE": (config.release_offset, config.ref_phase), "LINK": config.emb_length,
+                 "CTRL": config.lane_enable}
+    writes_at = {}
+    for edge, name, value in writes:
+        writes_at.setdefault(edge, []).append((name, value))
+    reports = [dict(lane.reports) for lane in lanes]
 
-    lemc = period - 1
+    lemc = 16 * config.emb_length - 1
     aligned = False
     previous_sample = 1
     accept_edges = set()
     phases = [None] * LANES
     newest_start = [None] * LANES
     was_locked = [False] * LANES
-    running = None  # (release edge, start words)
-    segments = []  # (release edge, start words, stop edge)
+    running = None  # (release edge, start words, E)
+    segments = []  # (release edge, start words, E, stop edge)
+    stop_edges = set()
+    overruns = {}  # edge -> lanes
+    last_stop = None
+    changed = None  # edge of the last write that changed LANE_EN or E
+    emb_changed = None
+    history = deque(maxlen=3)
 
     def stop(edge):
-        nonlocal running
+        nonlocal running, last_stop
+        last_stop = edge
         if running is not None:
-            segments.append((running[0], running[1], edge))
+            segments.append(running + (edge,))
             result.stops.append(edge)
             running = None
 
     for edge in range(edges):
+        period = 16 * registers["LINK"]
+        enabled = [(registers["CTRL"] >> lane) & 1 == 1 for lane in range(LANES)]
+        aligned_before = aligned
+        phases_before = list(phases)
+
         # SYSREF capture and LEMC
+        # A change of E restarts the LEMC unaligned one edge after the write,
+        # and a SYSREF edge accepted at that edge is ignored.
         sample = sysref[edge] if edge < len(sysref) else 0
         if sample and not previous_sample:
             accept_edges.add(edge + 2)
         previous_sample = sample
         following = (lemc + 1) % period
-        if edge in accept_edges:
+        realigned = False
+        if emb_changed == edge - 1:
+            following = 0
+            aligned = False
+            phases = [None] * LANES
+        elif edge in accept_edges:
             if not aligned:
                 following = 0
                 aligned = True
@@ -586,64 +626,101 @@ def run_top(config, lanes, sysref, edges):
             elif following != 0 and config.realign_enable:
                 following = 0
                 phases = [None] * LANES
+                realigned = True
                 result.events.append((edge, "REALIGNED", None))
                 stop(edge)
             elif following != 0:
                 result.events.append((edge, "SYSREF_MISMATCH", None))
         lemc = following
         result.lemc.append(lemc)
+        result.aligned.append(aligned)
+
+        # stops that follow a cause by one edge, and overruns
+        if edge in stop_edges:
+            stop(edge)
+        for lane in overruns.pop(edge, ()):
+            result.events.append((edge, "OVERRUN", lane))
+            stop(edge)
 
         # lane lock and decision reports
+        # A lane that loses lock shows it at this edge and stops the output at
+        # the next. A locked lane repeats its phase, which the check relies on.
         for lane in range(LANES):
             if not enabled[lane]:
+                phases[lane] = None
+                newest_start[lane] = None
+                was_locked[lane] = False
                 continue
             locked = lanes[lane].locked_at(edge)
             if was_locked[lane] and not locked:
                 result.events.append((edge, "LOCK_LOSS", lane))
-                stop(edge)
+                stop_edges.add(edge + 1)
             was_locked[lane] = locked
             if not locked:
                 phases[lane] = None
                 newest_start[lane] = None
             elif edge in reports[lane]:
+                if phases[lane] is not None and phases[lane] != lemc:
+                    raise ModelError(f"lane {lane} reported phase {lemc} at edge {edge} over valid phase {phases[lane]}")
                 phases[lane] = lemc
                 newest_start[lane] = reports[lane][edge]
 
         # buffer overrun
-        if running is not None:
+        # The writer about to write the first entry of the reader's multiblock
+        # is found in one cycle and reported three edges later.
+        if running is not None and edge > running[0]:
             for lane in range(LANES):
                 if enabled[lane]:
                     reading = running[1][lane] + edge - running[0] - 1
-                    if lanes[lane].newest_arrived(edge) - reading >= BUFFER_WORDS:
-                        result.events.append((edge, "OVERRUN", lane))
-                        stop(edge)
-                        break
+                    writing = lanes[lane].newest_arrived(edge) + 1
+                    ahead = writing - reading
+                    if writing % WORDS_PER_MULTIBLOCK == 0 and BUFFER_WORDS - WORDS_PER_MULTIBLOCK < ahead <= BUFFER_WORDS:
+                        overruns.setdefault(edge + 3, []).append(lane)
 
         # release
-        # A load of the LEMC or a report on this edge counts before the check, so a
-        # release never uses a stale phase and a tie with a phase is out of the window.
-        ready = all(phases[lane] is not None for lane in range(LANES) if enabled[lane])
-        if lemc == config.release_offset and aligned and running is None and any(enabled) and ready:
-            distances = [(phases[lane] - config.ref_phase) % period for lane in range(LANES) if enabled[lane]]
-            offset = (config.release_offset - config.ref_phase) % period
-            if all(offset > distance for distance in distances) or all(offset < distance for distance in distances):
-                running = (edge, list(newest_start))
-                result.releases.append(running)
-            else:
-                result.events.append((edge, "ALIGN_ERR", None))
+        # Phases, RELEASE, E and LANE_EN come from the check cycle. In the last
+        # cycle the LEMC must be aligned, the output stopped and every phase
+        # still valid, with no change of lanes or E at the edge before.
+        if len(history) == 3:
+            check_phases, check_registers = check_cycle_state(history)
+            offset, ref_phase = check_registers["RELEASE"]
+            check_period = 16 * check_registers["LINK"]
+            check_lanes = [lane for lane in range(LANES) if (check_registers["CTRL"] >> lane) & 1]
+            ready = (check_lanes and all(check_phases[lane] is not None and phases_before[lane] is not None
+                                         for lane in check_lanes))
+            if (lemc == offset and ready and aligned_before and running is None and last_stop != edge
+                    and changed != edge - 1 and not realigned):
+                if in_window([check_phases[lane] for lane in check_lanes], offset, ref_phase, check_period):
+                    running = (edge, list(newest_start), check_registers["LINK"])
+                    result.releases.append(running[:2])
+                else:
+                    result.events.append((edge, "ALIGN_ERR", None))
+
+        # register writes
+        for name, value in writes_at.get(edge, ()):
+            if name in ("LINK", "CTRL") and registers[name] != value:
+                changed = edge
+                stop_edges.add(edge + 1)
+                if name == "LINK":
+                    emb_changed = edge
+            if name in registers:
+                registers[name] = value
+        history.append((list(phases), dict(registers)))
 
     if running is not None:
-        segments.append((running[0], running[1], NEVER))
+        segments.append(running + (NEVER,))
 
     # converter bus, RELEASE_LATENCY edges behind the release
     result.valid = [0] * edges
     result.data = [0] * edges
-    for release_edge, starts, stop_edge in segments:
+    first_word = [False] * edges
+    words_at = [None] * edges
+    for release_edge, starts, emb_length, stop_edge in segments:
         for edge in range(release_edge + RELEASE_LATENCY, min(stop_edge + RELEASE_LATENCY, edges)):
             index = edge - release_edge - RELEASE_LATENCY
             words = []
             for lane in range(LANES):
-                if not enabled[lane]:
+                if starts[lane] is None:
                     words.append(None)
                     continue
                 position = starts[lane] + index
@@ -652,9 +729,62 @@ def run_top(config, lanes, sysref, edges):
                     raise ModelError(f"lane {lane} has no decoded word for edge {edge}")
                 words.append(lane_result.words[position])
             result.valid[edge] = 1
-            result.data[edge] = crossbar(words, selects)
+            first_word[edge] = index % (16 * emb_length) == 0
+            words_at[edge] = words
+
+    # crossbar selects
+    # The copy edge is the first after the commit whose next converter word
+    # is not valid or starts an extended multiblock of the output. Writes at
+    # the copy edge itself come after the copy.
+    shadow = list(config.selects)
+    active = list(config.selects)
+    pending = False
+    for edge in range(edges):
+        if words_at[edge] is not None:
+            result.data[edge] = crossbar(words_at[edge], active_selects(active, config.xbar_slots))
+        following = edge + 1
+        if pending and (following >= edges or not result.valid[following] or first_word[following]):
+            active = list(shadow)
+            pending = False
+            result.copies.append(edge)
+        for name, value in writes_at.get(edge, ()):
+            if name == "XBAR_SEL":
+                slot, select = value
+                shadow[slot] = select
+            elif name == "XBAR_COMMIT":
+                pending = True
+        result.commit.append(pending)
     result.phases = phases
     return result
+
+
+# REGISTER BLOCK
+COUNT_LIMIT = 0xFFFF
+
+
+def fec_count(counted, cleared, read, edges):
+    # A read returns the count from before its edge, and a clear wins over a
+    # count at the same edge. The count stays at its limit.
+    value = 0
+    reads = {}
+    for edge in range(edges):
+        if edge in read:
+            reads[edge] = value
+        if edge in cleared:
+            value = 0
+        elif edge in counted and value < COUNT_LIMIT:
+            value += 1
+    return value, reads
+
+
+def event_bit(set_edges, cleared, edges):
+    # A set wins over a clear at the same edge.
+    bit = False
+    history = []
+    for edge in range(edges):
+        bit = edge in set_edges or (bit and edge not in cleared)
+        history.append(bit)
+    return history
 
 
 # SCENARIOS

@@ -25,6 +25,9 @@ def inject_fault(name):
             parity[7] ^= 1
             return parity
         model.parity_bits = faulty
+    elif name == "release":
+        # the check on the phases and registers of the last cycle
+        model.check_cycle_state = lambda history: (history[-1][0], history[-1][1])
 
 
 def check(condition, message):
@@ -407,7 +410,7 @@ def test_lock_rules():
     lane = receive([header_bit(30, 2 * block, 1) for block in range(16)], 60)
     check(len(lane.lock_intervals) == 2, f"16 invalid headers in 31: lock {lane.lock_intervals}")
 
-    # the output stops at the loss and restarts aligned after the lane locks again
+    # the output stops one edge after the loss and restarts aligned after the lane locks again
     lanes = link_lanes(60)
     lanes[1] = lane
     edges = 900
@@ -417,9 +420,233 @@ def test_lock_rules():
     top = model.run_top(config, lanes, sysref, edges)
     loss = lane.lock_intervals[0][1]
     check([(edge, name) for edge, name, _ in top.events] == [(loss, "LOCK_LOSS")], f"events {top.events}")
-    check(len(top.releases) == 2 and top.stops == [loss], f"releases {top.releases}, stops {top.stops}")
+    check(len(top.releases) == 2 and top.stops == [loss + 1], f"releases {top.releases}, stops {top.stops}")
     words = check_output(top, config, [40])
     return f"lock lost at edge {loss} and regained at {lane.lock_intervals[1][0]}, {words} aligned words"
+
+
+# RELEASE CHECK CYCLE
+# Synthetic lanes lock at edge 0, deliver word i at edge i and report a start
+# decided START_AGE words earlier. SYSREF aligns the LEMC to 0 at edge 4.
+START_AGE = 44
+ALIGN_EDGE = 4
+
+
+def synthetic_lane(lane, first_report, edges, start_age=START_AGE, lock_end=model.NEVER):
+    result = model.LaneResult()
+    result.words = [model.payload_word(lane, index) for index in range(edges + 64)]
+    result.arrival_edges = list(range(len(result.words)))
+    result.runs = [0] * len(result.words)
+    result.reports = [(edge, edge - start_age) for edge in range(first_report, min(edges, lock_end), PERIOD)]
+    result.lock_intervals = [(0, lock_end)]
+    return result
+
+
+def edge_of(lemc, after):
+    # first edge at or after `after` at which the LEMC takes the value lemc
+    edge = ALIGN_EDGE + lemc
+    while edge < after:
+        edge += PERIOD
+    return edge
+
+
+def synthetic_top(lanes, offset, ref_phase, edges, writes=()):
+    config = model.LinkConfig(EMB_LENGTH, release_offset=offset, ref_phase=ref_phase)
+    return model.run_top(config, lanes, model.sysref_pulses(edges, [(ALIGN_EDGE - 2, 4)]), edges, writes)
+
+
+def events_named(top, name):
+    return [edge for edge, event, _ in top.events if event == name]
+
+
+def test_release_check_cycle():
+    # Lanes 0 to 2 report at phases 10, 12 and 14 from early on. Lane 3 makes
+    # its first report k cycles before the release point at edge 184, at phase
+    # O - k. O = 20 and R = 8 put every phase but O itself in the window.
+    edges = 400
+    offset = 20
+    ref_phase = 8
+    point = edge_of(offset, 180)
+    summary = []
+    for k in range(6):
+        lanes = [synthetic_lane(lane, edge_of(10 + 2 * lane, 50), edges) for lane in range(3)]
+        lanes.append(synthetic_lane(3, point - k, edges))
+        top = synthetic_top(lanes, offset, ref_phase, edges)
+        releases = [edge for edge, _ in top.releases]
+        errors = events_named(top, "ALIGN_ERR")
+        check(not any(edge < point for edge in releases + errors), f"k = {k}: an event before lane 3 reported")
+        if k >= 3:
+            check(releases == [point] and not errors, f"k = {k}: releases {releases}, errors {errors}")
+            check(top.releases[0][1][3] == point - k - START_AGE, f"k = {k}: lane 3 starts from {top.releases[0][1][3]}")
+        elif k >= 1:
+            check(releases == [point + PERIOD] and not errors, f"k = {k}: releases {releases}, errors {errors}")
+            check(top.releases[0][1][3] == point + PERIOD - k - START_AGE, "lane 3 does not start from its newest start")
+        else:
+            check(not releases and errors and errors[0] == point + PERIOD, f"k = 0: releases {releases}, errors {errors}")
+        check(sum(top.valid) == max(0, edges - (releases + [edges])[0] - model.RELEASE_LATENCY), f"k = {k}: output has gaps")
+        summary.append(f"{k}: {'release ' + str(releases[0] - point) if releases else 'error ' + str(errors[0] - point)}")
+
+    # a valid phase changed by a report cannot happen and is refused
+    lanes = [synthetic_lane(lane, edge_of(10 + 2 * lane, 50), edges) for lane in range(4)]
+    lanes[3].reports.append((edge_of(17, 200), 150))
+    lanes[3].reports.sort()
+    try:
+        synthetic_top(lanes, offset, ref_phase, edges)
+        check(False, "a report that changes a valid phase was accepted")
+    except model.ModelError:
+        pass
+    return "lane 3 first reported k cycles ahead, k " + ", ".join(summary)
+
+
+def test_release_late_changes():
+    # All four lanes report at phases 10 to 16, which first release at edge 88
+    # with O = 20 and R = 8. Writes and lock losses close to that point.
+    edges = 400
+    offset = 20
+    ref_phase = 8
+    point = edge_of(offset, 85)
+
+    def lanes_with(lock_end=model.NEVER):
+        lanes = [synthetic_lane(lane, edge_of(10 + 2 * lane, 50), edges) for lane in range(3)]
+        lanes.append(synthetic_lane(3, edge_of(16, 50), edges, lock_end=lock_end))
+        return lanes
+
+    def run(writes=(), lock_end=model.NEVER, offset=offset):
+        top = synthetic_top(lanes_with(lock_end), offset, ref_phase, edges, writes)
+        return top, [edge for edge, _ in top.releases], events_named(top, "ALIGN_ERR")
+
+    top, releases, errors = run()
+    check(releases == [point] and not errors, f"no write: releases {releases}, errors {errors}")
+
+    # RELEASE parked out of reach: at edge t - 1 the point still releases
+    parked = (127, ref_phase)
+    top, releases, errors = run([(point - 1, "RELEASE", parked)], offset=offset)
+    check(releases == [point], f"RELEASE at t - 1: releases {releases}")
+    top, releases, errors = run([(point - 2, "RELEASE", parked)], offset=offset)
+    check(not releases and not errors, f"RELEASE at t - 2: releases {releases}, errors {errors}")
+
+    # the first release at the new offset needs a check cycle after the write
+    moved = (offset + 2, ref_phase)
+    top, releases, _ = run([(point + 1, "RELEASE", moved)], offset=127)
+    check(releases == [point + 2 + PERIOD], f"RELEASE at t' - 1: releases {releases}")
+    top, releases, _ = run([(point, "RELEASE", moved)], offset=127)
+    check(releases == [point + 2], f"RELEASE at t' - 2: releases {releases}")
+
+    # lane 3 disabled at t - 1 and at t
+    top, releases, errors = run([(point - 1, "CTRL", 0x7)])
+    check(releases == [point + PERIOD] and not errors, f"CTRL at t - 1: releases {releases}, errors {errors}")
+    check(top.releases[0][1][3] is None, "the disabled lane starts")
+    top, releases, _ = run([(point, "CTRL", 0x7)])
+    check(releases == [point, point + PERIOD] and top.stops[0] == point + 1, f"CTRL at t: {releases}, {top.stops}")
+    check(top.valid[point + 6] and not top.valid[point + 7], "the release before a change of lanes is not one word")
+
+    # lane 3 loses lock with EMB_LOCK falling at t - 1 and at t
+    top, releases, errors = run(lock_end=point - 1)
+    check(not releases and not errors, f"lock lost at t - 1: releases {releases}, errors {errors}")
+    top, releases, _ = run(lock_end=point)
+    check(releases == [point] and top.stops == [point + 1], f"lock lost at t: {releases}, stops {top.stops}")
+    check(events_named(top, "LOCK_LOSS") == [point], f"lock loss events {top.events}")
+    check(sum(top.valid) == 1 and top.valid[point + 6], "the release before a lock loss is not one word")
+    return "RELEASE, CTRL and lock loss at t - 1 and t"
+
+
+def test_emb_write_and_sysref():
+    # A write of E at edge w restarts the LEMC at w + 1; a SYSREF edge accepted
+    # there is ignored, one at w + 2 aligns, one at w acts on the old E.
+    edges = 300
+    write = 150
+    summary = []
+    for accepted in (write - 1, write, write + 1, write + 2):
+        sysref = model.sysref_pulses(edges, [(2, 4), (accepted - 2, 4)])
+        config = model.LinkConfig(EMB_LENGTH, lane_enable=0, realign_enable=True)
+        top = model.run_top(config, [model.LaneResult() for _ in range(model.LANES)], sysref, edges,
+                            [(write, "LINK", 4)])
+        check(top.lemc[write + 1] == 0 and not top.aligned[write + 1], f"SYSREF at {accepted}: no restart at w + 1")
+        if accepted == write + 1:
+            check(not top.aligned[write + 40] and not top.events, f"SYSREF at w + 1 not ignored: {top.events}")
+        elif accepted == write + 2:
+            check(top.aligned[accepted] and top.lemc[accepted] == 0 and not top.events, "SYSREF at w + 2 does not align")
+            check(top.lemc[accepted + 64] == 0 and top.lemc[accepted + 63] == 63, "the LEMC does not count with E = 4")
+        else:
+            check(events_named(top, "REALIGNED") == [accepted] and not top.aligned[write + 40],
+                  f"SYSREF at {accepted}: events {top.events}")
+        summary.append(f"{accepted - write:+d} {'aligned' if top.aligned[-1] else 'unaligned'}")
+    return "SYSREF accepted at w " + ", w ".join(summary)
+
+
+def test_overrun():
+    # Every lane starts 235 words back, so at every release its writer is 241
+    # to 256 entries ahead of its reader.
+    edges = 400
+    offset = 20
+    lanes = [synthetic_lane(lane, edge_of(10 + 2 * lane, 240), edges, start_age=235) for lane in range(4)]
+    top = synthetic_top(lanes, offset, 8, edges)
+    releases = [edge for edge, _ in top.releases]
+    overruns = events_named(top, "OVERRUN")
+    check(len(releases) >= 3 and releases == [edge_of(offset, releases[0]) + PERIOD * index for index in range(len(releases))],
+          f"releases {releases} do not repeat every extended multiblock")
+    stops = sorted(set(overruns))
+    check(top.stops == stops[:len(top.stops)] and len(top.stops) == len(releases), f"stops {top.stops}, overruns {overruns}")
+    for release, stop in zip(releases, top.stops):
+        check(4 <= stop - release <= 19, f"overrun {stop - release} cycles after the release")
+        check(sum(top.valid[release:stop + model.RELEASE_LATENCY]) == stop - release, "output not stopped at the overrun")
+    check(all(phase is not None for phase in top.phases), "an overrun invalidated a phase")
+
+    # a lane that holds 240 entries does not overrun
+    lanes = [synthetic_lane(lane, edge_of(10 + 2 * lane, 240), edges, start_age=220) for lane in range(4)]
+    top = synthetic_top(lanes, offset, 8, edges)
+    check(len(top.releases) == 1 and not top.events, f"240 entries: events {top.events}")
+    return f"{len(releases)} releases, each stopped 4 to 19 cycles later by an overrun"
+
+
+def test_crossbar_commit():
+    edges = 500
+    offset = 20
+    lanes = [synthetic_lane(lane, edge_of(10 + 2 * lane, 50), edges) for lane in range(4)]
+    point = edge_of(offset, 70)
+    first = point + model.RELEASE_LATENCY
+    swapped = (5, model.reset_selects()[6])
+
+    # while stopped, the copy edge is w + 1
+    top = synthetic_top(lanes, offset, 8, edges, [(30, "XBAR_SEL", swapped), (40, "XBAR_COMMIT", 1)])
+    check(top.copies == [41] and top.commit[40] and not top.commit[41], f"copies {top.copies}")
+
+    # while running, the next first word of an extended multiblock
+    write = first + 40
+    top = synthetic_top(lanes, offset, 8, edges, [(write - 5, "XBAR_SEL", swapped), (write, "XBAR_COMMIT", 1)])
+    check(top.copies == [first + 2 * PERIOD - 1], f"copies {top.copies}, first word at {first}")
+
+    def slot_source(top, edge):
+        # lane-0 slot that output slot 5 shows at a converter edge
+        word = top.releases[0][1][0] + edge - first
+        value = (top.data[edge] >> (16 * 5)) & 0xFFFF
+        return model.payload_to_samples(lanes[0].words[word]).index(value)
+
+    check(slot_source(top, first + 2 * PERIOD - 1) == 3 and slot_source(top, first + 2 * PERIOD) == 5,
+          "output slot 5 does not change from lane slot 3 to 5 at the copy")
+
+    # a commit and a select write at the copy edge of an earlier commit
+    copy = first + 2 * PERIOD - 1
+    top = synthetic_top(lanes, offset, 8, edges, [(write, "XBAR_COMMIT", 1), (copy, "XBAR_COMMIT", 1),
+                                                   (copy, "XBAR_SEL", swapped)])
+    check(top.copies == [copy, copy + PERIOD] and top.commit[copy] and not top.commit[copy + PERIOD],
+          f"copies {top.copies}, expected {copy} and {copy + PERIOD}")
+    check(slot_source(top, copy + 1) == 3 and slot_source(top, copy + PERIOD + 1) == 5,
+          "a select written at the copy edge is part of that copy")
+    return "copies at w + 1 while stopped, at output word 64 while running, twice on a collision"
+
+
+def test_registers_meet():
+    edges = 70000
+    count, reads = model.fec_count(set(range(edges)), set(), {100}, edges)
+    check(count == model.COUNT_LIMIT and reads[100] == 100, f"count {count:#x}, read {reads}")
+    count, reads = model.fec_count(set(range(10)), {5}, {5, 6}, 20)
+    check(count == 4 and reads == {5: 5, 6: 0}, f"clear with a count: count {count}, reads {reads}")
+    count, _ = model.fec_count(set(range(edges)), {edges - 1}, set(), edges)
+    check(count == 0, "a clear at the limit does not give 0")
+    bits = model.event_bit({3, 8}, {3, 5, 9}, 12)
+    check(bits == [False] * 3 + [True] * 2 + [False] * 3 + [True] + [False] * 3, f"event bit {bits}")
+    return "saturation at 0xFFFF, clear wins over a count, set wins over a clear"
 
 
 TESTS = [
@@ -436,13 +663,20 @@ TESTS = [
     test_realignment,
     test_other_lengths,
     test_lock_rules,
+    test_release_check_cycle,
+    test_release_late_changes,
+    test_emb_write_and_sysref,
+    test_overrun,
+    test_crossbar_commit,
+    test_registers_meet,
 ]
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--self-check-fault", choices=["decoder", "parity"],
-                        help="corrupt one discrete-log entry or one parity bit; the run must fail")
+    parser.add_argument("--self-check-fault", choices=["decoder", "parity", "release"],
+                        help="corrupt one discrete-log entry or one parity bit, or check the release window on the "
+                             "last cycle; the run must fail")
     arguments = parser.parse_args()
     if arguments.self_check_fault:
         inject_fault(arguments.self_check_fault)

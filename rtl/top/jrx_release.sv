@@ -38,7 +38,8 @@ module jrx_release (
 );
 
     logic [6:0] lemc_next;
-    logic       at_offset;
+    logic [6:0] lemc_later;
+    logic       at_point;
     logic [2:0] ref_high;
     logic [6:0] ref_mod;
     logic       offset_past_ref;
@@ -47,6 +48,9 @@ module jrx_release (
     logic [3:0] lane_after;
     logic       in_window;
     logic       all_valid;
+    logic       point_q;         // the LEMC takes OFFSET at the next edge
+    logic       window_q;        // window check of the check cycle
+    logic       ready_q;         // every enabled lane had a valid phase in the check cycle
     logic       stop;
     logic       check;
     logic       release_now;
@@ -86,8 +90,10 @@ module jrx_release (
     end
 
     // RELEASE POINT
-    assign lemc_next = lemc_last ? 7'd0 : lemc + 7'd1;
-    assign at_offset = lemc_next == offset;
+    // The check cycle is the one in which the LEMC holds OFFSET - 2.
+    assign lemc_next  = lemc_last ? 7'd0 : lemc + 7'd1;
+    assign lemc_later = (lemc_next == {emb_len, 4'hf}) ? 7'd0 : lemc_next + 7'd1;
+    assign at_point   = lemc_later == offset;
 
     // WINDOW CHECK
     // Phases and offset count from the reference phase modulo 16E. With all
@@ -114,12 +120,31 @@ module jrx_release (
     assign in_window = (&(lane_before | ~lane_en)) | (&(lane_after | ~lane_en));
     assign all_valid = &(phase_valid | ~lane_en);
 
+    // CHECK CYCLE
+    // The window is judged one cycle ahead and registered, because the phase
+    // compares and the wires to the four rel_run copies do not fit in one
+    // cycle. Point, window and validity come from the same cycle.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            point_q  <= 1'b0;
+            window_q <= 1'b0;
+            ready_q  <= 1'b0;
+        end else begin
+            point_q  <= at_point;
+            window_q <= in_window;
+            ready_q  <= all_valid & (|lane_en);
+        end
+    end
+
     // RELEASE AND STOP
+    // A phase invalidated after the check cycle, by a LEMC load or a lock
+    // loss, cancels the release. A later report cannot change a valid phase,
+    // because a locked lane reports every 16E cycles on the same LEMC count.
     assign stop = realign | config_changed | (|(lane_en & ~emb_lock_q)) | (|(lane_en & overrun_q));
 
-    assign check        = at_offset & aligned & ~running & (|lane_en) & all_valid & ~realign & ~config_changed;
-    assign release_now  = check & in_window;
-    assign align_err    = check & ~in_window;
+    assign check        = point_q & ready_q & all_valid & aligned & ~running & ~realign & ~config_changed;
+    assign release_now  = check & window_q;
+    assign align_err    = check & ~window_q;
     assign running_next = running ? ~stop : release_now;
 
     always_ff @(posedge clk or negedge rst_n) begin
