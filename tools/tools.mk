@@ -23,9 +23,11 @@ equivalence = bash $(PROJECT)/tools/equivalence.sh $(1) $(2) $(3) $(4) "$(5)" $(
 # GRT-1279 says that the last incremental route left none), and the antenna
 # diodes added there.
 global_route_excerpt = $(foreach kind,'^Total[[:space:]]' GRT-9010 GRT-1279 GRT-0015,grep -E $(kind) $(1) | tail -1 || true;)
-# The full route after the repairs (flow/final_global_route.tcl) must leave
-# no edge over its adjusted capacity (GRT-9010) and a congestion total of 0.
-global_route_check = sed -n '/^final global route$$/,$$p' $(1) >$(1).final; \
+# The last full route after the repairs (tools/final_global_route.tcl) must
+# leave no edge over its adjusted capacity (GRT-9010) and a congestion total
+# of 0.
+global_route_check = awk '/^final global route/ { kept = ""; next } { kept = kept $$0 "\n" } END { printf "%s", kept }' \
+    $(1) >$(1).final; \
     grep -q '^Total ' $(1).final || { echo "global route: no final congestion report in $(1)"; exit 1; }; \
     ! grep -E 'GRT-9010' $(1).final || { echo "global route: edges over the adjusted capacity"; exit 1; }; \
     grep '^Total ' $(1).final | tail -1 | awk '{ if ($$NF != 0) { print "global route: congestion total " $$NF; exit 1 } }'
