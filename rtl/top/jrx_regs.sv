@@ -14,6 +14,7 @@ module jrx_regs (
     output logic [3:0]       lane_en,
     output logic             realign_en,
     output logic [2:0]       emb_len,
+    output logic [3:0][2:0]  emb_len_lane,    // copies of E, one for each lane
     output logic [6:0]       offset,
     output logic [6:0]       ref_phase,
     output logic [3:0]       polarity,
@@ -130,6 +131,18 @@ module jrx_regs (
                 polarity <= acc_wdata[3:0];
                 sd_reset <= acc_wdata[11:8];
             end
+        end
+    end
+
+    // Each lane reads a copy of E of its own. The copies carry the same state
+    // as emb_len, and stay apart so that each can be placed beside its
+    // partition, away from the loads of E at the release controller.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            emb_len_lane <= '0;
+        end else if (write && index == ADDR_LINK) begin
+            emb_len_lane <= {4{acc_wdata[2:0]}};
         end
     end
 

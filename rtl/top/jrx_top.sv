@@ -60,6 +60,7 @@ module jrx_top #(
     logic [3:0]        lane_clock_en;
     logic              realign_en;
     logic [2:0]        emb_len;
+    logic [3:0][2:0]   emb_len_lane;
     logic [6:0]        offset;
     logic [6:0]        ref_phase;
     logic [3:0]        polarity;
@@ -159,6 +160,7 @@ module jrx_top #(
         .lane_en           (lane_en),
         .realign_en        (realign_en),
         .emb_len           (emb_len),
+        .emb_len_lane      (emb_len_lane),
         .offset            (offset),
         .ref_phase         (ref_phase),
         .polarity          (polarity),
@@ -243,7 +245,7 @@ module jrx_top #(
         .sd_reset          (lane0_sd_reset),
         .sd_polarity       (lane0_sd_polarity),
         .cfg_enable        (lane_clock_en[0]),
-        .cfg_emb_len       (emb_len),
+        .cfg_emb_len       (emb_len_lane[0]),
         .cfg_polarity      (polarity[0]),
         .cfg_sd_reset      (sd_reset[0]),
         .rel_run           (rel_run[0]),
@@ -269,7 +271,7 @@ module jrx_top #(
         .sd_reset          (lane1_sd_reset),
         .sd_polarity       (lane1_sd_polarity),
         .cfg_enable        (lane_clock_en[1]),
-        .cfg_emb_len       (emb_len),
+        .cfg_emb_len       (emb_len_lane[1]),
         .cfg_polarity      (polarity[1]),
         .cfg_sd_reset      (sd_reset[1]),
         .rel_run           (rel_run[1]),
@@ -295,7 +297,7 @@ module jrx_top #(
         .sd_reset          (lane2_sd_reset),
         .sd_polarity       (lane2_sd_polarity),
         .cfg_enable        (lane_clock_en[2]),
-        .cfg_emb_len       (emb_len),
+        .cfg_emb_len       (emb_len_lane[2]),
         .cfg_polarity      (polarity[2]),
         .cfg_sd_reset      (sd_reset[2]),
         .rel_run           (rel_run[2]),
@@ -321,7 +323,7 @@ module jrx_top #(
         .sd_reset          (lane3_sd_reset),
         .sd_polarity       (lane3_sd_polarity),
         .cfg_enable        (lane_clock_en[3]),
-        .cfg_emb_len       (emb_len),
+        .cfg_emb_len       (emb_len_lane[3]),
         .cfg_polarity      (polarity[3]),
         .cfg_sd_reset      (sd_reset[3]),
         .rel_run           (rel_run[3]),
