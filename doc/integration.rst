@@ -326,3 +326,103 @@ Shift mode is ``scan_en`` = 1 and ``test_mode`` = 1 with both clocks at
 inactive and ``scan_en`` opens the lanes' clock gates. There is no at-speed
 capture mode. ``scan_out`` is low in functional mode, and ``scan_en`` and
 ``test_mode`` must be 0 there.
+
+Release latency measurement
+---------------------------
+
+The top-level testbench measures the release latency of every lane at every
+release. The latency runs from the release edge, at which the LEMC takes
+``RELEASE.OFFSET`` and the release is issued, to the edge at which the lane's
+slots in the converter output register (``dac_data``, with ``dac_valid``
+high) carry its first released word, the start of an extended multiblock.
+
+The testbench does not look inside the block. It predicts the LEMC from the
+SYSREF edges that it drives, by the rule of *Zarasai-JRX interface* (SYSREF
+and the LEMC), and takes as the release edge the latest edge before
+``dac_valid`` rises at which that LEMC took the programmed offset. That edge
+must also lie among the ones that the timing of its ``RELEASE`` write allows.
+Each lane's slots are traced back to the transmitted word that they carry, so
+a lane that started from another word would show another latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - E
+     - Releases on lanes 0, 1, 2, 3
+     - Latency on every lane (cycles)
+     - Between the releases
+   * - ``workload``
+     - 4
+     - 1, 1, 1, 1
+     - 6
+     -
+   * - ``offsets``
+     - 2
+     - 2, 2, 2, 2
+     - 6
+     - core reset, new bit offsets
+   * - ``fec``
+     - 2
+     - 3, 3, 3, 3
+     - 6
+     - lanes disabled and enabled with new skews
+   * - ``window_e1``
+     - 1
+     - 4, 4, 4, 4
+     - 6
+     - core resets, offsets at both edges of the window
+   * - ``window_e8``
+     - 8
+     - 4, 4, 4, 4
+     - 6
+     - core resets, offsets at both edges of the window
+   * - ``core_reset``
+     - 2
+     - 4, 4, 4, 4
+     - 6
+     - core resets with one SYSREF pulse, SYSREF held high and periodic SYSREF
+   * - ``reg_reset``
+     - 2
+     - 1, 1, 1, 1
+     - 6
+     - 18 register resets while the output runs, without a stop
+   * - ``reset_cut``
+     - 2
+     - 3, 3, 3, 3
+     - 6
+     - both resets together, twice
+   * - ``realign``
+     - 2, 4
+     - 9, 9, 9, 9
+     - 6
+     - SYSREF realignment by 5 cycles and back, changes of E
+   * - ``remap``
+     - 4
+     - 4, 4, 4, 4
+     - 6
+     - crossbar commits, lane 3 disabled and enabled
+   * - ``lanes``
+     - 2
+     - 6, 5, 6, 5
+     - 6
+     - lane enables, SerDes resets, ``sd_ready`` low on lane 2
+   * - ``emb_error``
+     - 4
+     - 7, 7, 7, 7
+     - 6
+     - losses of lock
+
+The latency is 6 cycles on every lane at all 48 releases, within the
+specification's limit of 7 and equal on all lanes, with a lane spread of 0.
+It does not change across core reset, register reset or SYSREF realignment.
+After a core reset each transmitted word also reaches the bus at the same
+edge as before (the transmitter-to-bus latency is equal), a register reset
+leaves the output running, and a realignment moves the output by exactly the
+SYSREF move of 5 cycles and back.
+
+``signoff run signoff/jrx_top.toml --only bench`` reproduces the figures as
+``bench_release_latency_cycles`` and ``bench_release_latency_laneN_cycles``.
+Each run's log prints its ``FIGURE release_latency_laneN_cycles`` lines and,
+for each lane, a ``NOTE`` with its number of releases and its smallest and
+largest latency.
