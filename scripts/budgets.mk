@@ -1,0 +1,171 @@
+# PARTITION BUDGETS
+# The lane's port budgets held in each of its four instances of the flat
+# design, the flat sign-off from the hand-off set alone, and the lane's
+# timing model against flat. Each target brings its inputs up to date first,
+# and its do- target runs on the files that are there.
+.PHONY: instance-budgets instance-budgets-selftest handoff-flat model-vs-flat model-vs-flat-selftest
+.PHONY: do-instance-budgets do-instance-budgets-selftest do-handoff-flat do-model-vs-flat
+.PHONY: do-model-vs-flat-selftest
+
+BUDGETS = $(BUILD)/budgets
+BUDGET_RUNS := do-instance-budgets do-instance-budgets-selftest do-handoff-flat do-model-vs-flat \
+    do-model-vs-flat-selftest
+$(BUDGET_RUNS): JOBS := 2
+
+# Setup and hold at both corners, slow with the maximum and fast with the
+# minimum extraction.
+BUDGET_CORNERS := slow fast
+BUDGET_LIBS_slow = $(SLOW_LIBS)
+BUDGET_LIBS_fast = $(FAST_LIBS)
+BUDGET_RC_slow := max
+BUDGET_RC_fast := min
+
+# flat inputs: mode, corner, top netlist, top SPEF, lane netlist, lane SPEF, SDC
+flat_inputs = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(BUDGET_LIBS_$(2))" FLAT_TOP=$(strip $(3)) \
+    FLAT_TOP_SPEF=$(strip $(4)) FLAT_LANE=$(strip $(5)) FLAT_LANE_SPEF=$(strip $(6)) FLAT_SDC=$(strip $(7))
+
+# The routed levels of this build: mode, corner
+built_inputs = $(call flat_inputs,$(1),$(2),$(TOP_FINAL)/jrx_top.v,$(TOP_FINAL)/jrx_top_$(BUDGET_RC_$(2)).spef,\
+    $(LANE_FINAL)/jrx_lane.v,$(LANE_FINAL)/jrx_lane_$(BUDGET_RC_$(2)).spef,$(PROJECT)/$(TOP_SDC))
+
+# budget session: flat inputs, budget table, output without suffix
+instance_budget = $(1) BUDGET_TABLE=$(strip $(2)) BUDGET_OUT=$(strip $(3)).txt \
+    $(call router,$(PROJECT)/scripts/instance_budgets.tcl) >$(strip $(3)).log 2>&1
+
+# lane budget table, written from the lane's constraints: mode, output
+lane_budget_table = BUDGET_MODE=$(1) BUDGET_LIBS="$(SLOW_LIBS)" BUDGET_DB=$(LANE_RESULTS)/6_final.odb \
+    BUDGET_SDC=$(PROJECT)/$(LANE_SDC) BUDGET_OUT=$(2) $(call router,$(PROJECT)/flow/budgets.tcl) \
+    >$(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
+# rows: tables of several sessions under one heading
+budget_rows = awk 'FNR > 1 || NR == 1' $(1)
+
+# BUDGETS PER INSTANCE
+INSTANCE_BUDGETS = $(BUDGETS)/instances
+BUILT_FILES = $(TOP_FINAL)/jrx_top.v $(TOP_FINAL)/jrx_top_max.spef $(TOP_FINAL)/jrx_top_min.spef \
+    $(LANE_FINAL)/jrx_lane.v $(LANE_FINAL)/jrx_lane_max.spef $(LANE_FINAL)/jrx_lane_min.spef
+
+instance-budgets: top-final lane-final
+	@$(MAKE) --no-print-directory do-instance-budgets
+
+do-instance-budgets:
+	$(call need,$(BUILT_FILES) $(LANE_RESULTS)/6_final.odb)
+	rm -rf $(INSTANCE_BUDGETS)
+	mkdir -p $(INSTANCE_BUDGETS)
+	$(foreach mode,$(MODES),$(call lane_budget_table,$(mode),$(INSTANCE_BUDGETS)/jrx_lane_budgets_$(mode).txt);)
+	status=0; \
+	$(foreach mode,$(MODES),$(foreach corner,$(BUDGET_CORNERS),\
+	    $(call instance_budget,$(call built_inputs,$(mode),$(corner)),\
+	    $(INSTANCE_BUDGETS)/jrx_lane_budgets_$(mode).txt,$(INSTANCE_BUDGETS)/$(mode)_$(corner)) || status=1; \
+	    grep -E '^(budgets|FAIL)' $(INSTANCE_BUDGETS)/$(mode)_$(corner).log \
+	    || tail -5 $(INSTANCE_BUDGETS)/$(mode)_$(corner).log;)) \
+	$(call budget_rows,$(foreach mode,$(MODES),$(foreach corner,$(BUDGET_CORNERS),\
+	    $(INSTANCE_BUDGETS)/$(mode)_$(corner).txt))) >$(INSTANCE_BUDGETS)/instance_budgets.txt || status=1; \
+	exit $$status
+
+# A copy of the lane's functional budget table with the out_data bound cut
+# from 4.5 to 0.5 ns, and one without the rst_n row. Each must fail for its
+# own reason, whatever else the design fails.
+BUDGET_SELFTEST = $(BUDGETS)/selftest
+BUDGET_CASES := $(PROJECT)/tests/cases/budgets
+
+instance-budgets-selftest: top-final lane-final
+	@$(MAKE) --no-print-directory do-instance-budgets-selftest
+
+do-instance-budgets-selftest:
+	$(call need,$(BUILT_FILES))
+	rm -rf $(BUDGET_SELFTEST)
+	mkdir -p $(BUDGET_SELFTEST)
+	if $(call instance_budget,$(call built_inputs,func,slow),$(BUDGET_CASES)/out_data_tightened.txt,\
+	    $(BUDGET_SELFTEST)/tightened); then echo "$@: a tightened budget passed" >&2; exit 1; fi
+	grep -E '^FAIL u_lane[0-3] out output setup: [0-9]+ of 128 pins over the budget' $(BUDGET_SELFTEST)/tightened.log
+	if $(call instance_budget,$(call built_inputs,func,slow),$(BUDGET_CASES)/rst_n_missing.txt,\
+	    $(BUDGET_SELFTEST)/missing); then echo "$@: a port without a budget passed" >&2; exit 1; fi
+	grep -E '^FAIL u_lane[0-3]/rst_n has no budget' $(BUDGET_SELFTEST)/missing.log
+	@echo "instance budgets selftest: PASS, both bad tables fail"
+
+# FLAT SIGN-OFF FROM THE HAND-OFF
+# Only the hand-off set and the kit's libraries are read: flat timing and the
+# budgets per instance, both modes at both corners.
+HANDOFF_FLAT = $(BUDGETS)/handoff_flat
+FLAT_HANDOFF_TOP = $(HANDOFF)/jrx_top/jrx_top.v
+FLAT_HANDOFF_TOP_SPEF_slow = $(HANDOFF)/jrx_top/jrx_top_max.spef
+FLAT_HANDOFF_TOP_SPEF_fast = $(HANDOFF)/jrx_top/jrx_top_min.spef
+FLAT_HANDOFF_LANE = $(HANDOFF)/jrx_lane/jrx_lane.v
+FLAT_HANDOFF_LANE_SPEF_slow = $(HANDOFF)/jrx_lane/jrx_lane_max.spef
+FLAT_HANDOFF_LANE_SPEF_fast = $(HANDOFF)/jrx_lane/jrx_lane_min.spef
+flat_handoff_sdc = $(HANDOFF)/jrx_top/jrx_top_$(1)_$(2).sdc
+flat_handoff_table = $(HANDOFF)/jrx_lane/jrx_lane_budgets_$(1).txt
+FLAT_HANDOFF_FILES = $(FLAT_HANDOFF_TOP) $(FLAT_HANDOFF_LANE) \
+    $(foreach corner,$(BUDGET_CORNERS),$(FLAT_HANDOFF_TOP_SPEF_$(corner)) $(FLAT_HANDOFF_LANE_SPEF_$(corner))) \
+    $(foreach mode,$(MODES),$(call flat_handoff_table,$(mode)) \
+    $(foreach corner,$(BUDGET_CORNERS),$(call flat_handoff_sdc,$(mode),$(corner))))
+
+# The hand-off set: mode, corner
+flat_handoff_inputs = $(call flat_inputs,$(1),$(2),$(FLAT_HANDOFF_TOP),$(FLAT_HANDOFF_TOP_SPEF_$(2)),\
+    $(FLAT_HANDOFF_LANE),$(FLAT_HANDOFF_LANE_SPEF_$(2)),$(call flat_handoff_sdc,$(1),$(2)))
+
+handoff-flat: handoff
+	@$(MAKE) --no-print-directory do-handoff-flat
+
+do-handoff-flat:
+	$(call need,$(FLAT_HANDOFF_FILES))
+	rm -rf $(HANDOFF_FLAT)
+	mkdir -p $(HANDOFF_FLAT)
+	status=0; \
+	$(foreach mode,$(MODES),$(foreach corner,$(BUDGET_CORNERS),\
+	    $(call flat_handoff_inputs,$(mode),$(corner)) $(call router,$(PROJECT)/scripts/flat_timing.tcl) \
+	    >$(HANDOFF_FLAT)/flat_$(mode)_$(corner).rpt 2>&1 || status=1; \
+	    grep -E '^(flat|FAIL)' $(HANDOFF_FLAT)/flat_$(mode)_$(corner).rpt \
+	    || tail -5 $(HANDOFF_FLAT)/flat_$(mode)_$(corner).rpt; \
+	    $(call instance_budget,$(call flat_handoff_inputs,$(mode),$(corner)),$(call flat_handoff_table,$(mode)),\
+	    $(HANDOFF_FLAT)/budgets_$(mode)_$(corner)) || status=1; \
+	    grep -E '^(budgets|FAIL)' $(HANDOFF_FLAT)/budgets_$(mode)_$(corner).log \
+	    || tail -5 $(HANDOFF_FLAT)/budgets_$(mode)_$(corner).log;)) \
+	{ $(foreach mode,$(MODES),$(foreach corner,$(BUDGET_CORNERS),\
+	    grep -E '^flat [a-z]+ [a-z]+( setup| hold)?: ' $(HANDOFF_FLAT)/flat_$(mode)_$(corner).rpt; \
+	    grep -E '^budgets [a-z]+ [a-z]+: ' $(HANDOFF_FLAT)/budgets_$(mode)_$(corner).log;)) \
+	    $(call budget_rows,$(foreach mode,$(MODES),$(foreach corner,$(BUDGET_CORNERS),\
+	    $(HANDOFF_FLAT)/budgets_$(mode)_$(corner).txt))); } >$(HANDOFF_FLAT)/handoff_flat.txt || status=1; \
+	exit $$status
+
+# PARTITION MODEL AGAINST FLAT
+# The top with the lane's slow timing model, then flat, at the slow corner
+# in both modes. The selftest gives the fast model as the slow one, which
+# must be kinder than flat.
+MODEL_VS_FLAT = $(BUDGETS)/model_vs_flat
+MODEL_SELFTEST = $(BUDGETS)/model_selftest
+
+# model comparison: mode, model Liberty, output without suffix
+model_vs_flat = for side in model flat; do \
+    $(call built_inputs,$(1),slow) MODEL_SIDE=$$side MODEL_LIB=$(strip $(2)) MODEL_OUT=$(strip $(3)).txt \
+    $(call router,$(PROJECT)/scripts/model_vs_flat.tcl) >$(strip $(3))_$$side.log 2>&1 || break; done
+
+model-vs-flat: top-final lane-final lane-views
+	@$(MAKE) --no-print-directory do-model-vs-flat
+
+do-model-vs-flat:
+	$(call need,$(BUILT_FILES) $(LANE_VIEWS)/jrx_lane_slow.lib)
+	rm -rf $(MODEL_VS_FLAT)
+	mkdir -p $(MODEL_VS_FLAT)
+	status=0; \
+	$(foreach mode,$(MODES),$(call model_vs_flat,$(mode),$(LANE_VIEWS)/jrx_lane_slow.lib,$(MODEL_VS_FLAT)/$(mode)); \
+	    grep -hE '^(model|FAIL)' $(MODEL_VS_FLAT)/$(mode)_model.log $(MODEL_VS_FLAT)/$(mode)_flat.log; \
+	    grep -q '^model flat $(mode) slow: PASS' $(MODEL_VS_FLAT)/$(mode)_flat.log || status=1;) \
+	$(call budget_rows,$(foreach mode,$(MODES),$(MODEL_VS_FLAT)/$(mode).txt)) >$(MODEL_VS_FLAT)/model_vs_flat.txt \
+	    || status=1; \
+	exit $$status
+
+model-vs-flat-selftest: top-final lane-final lane-views
+	@$(MAKE) --no-print-directory do-model-vs-flat-selftest
+
+do-model-vs-flat-selftest:
+	$(call need,$(BUILT_FILES) $(LANE_VIEWS)/jrx_lane_fast.lib)
+	rm -rf $(MODEL_SELFTEST)
+	mkdir -p $(MODEL_SELFTEST)
+	$(call model_vs_flat,func,$(LANE_VIEWS)/jrx_lane_fast.lib,$(MODEL_SELFTEST)/func)
+	grep -q '^model model func slow: PASS' $(MODEL_SELFTEST)/func_model.log
+	if grep -q '^model flat func slow: PASS' $(MODEL_SELFTEST)/func_flat.log; then \
+	    echo "$@: the fast model passed as the slow one" >&2; exit 1; fi
+	grep -E '^FAIL u_lane[0-3] out output setup, register paths: the model is kinder' $(MODEL_SELFTEST)/func_flat.log
+	@echo "model against flat selftest: PASS, the fast model fails"
