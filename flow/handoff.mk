@@ -1,26 +1,31 @@
 # HAND-OFF AND WHOLE SIGN-OFF
-.PHONY: top-views handoff signoff do-top-views do-handoff
+.PHONY: top-views handoff handoff-sdc handoff-sdc-check metal-density signoff
+.PHONY: do-top-views do-handoff do-handoff-sdc do-handoff-sdc-check do-metal-density
 
 HANDOFF_STAGES := top-views do-top-views handoff do-handoff
 $(HANDOFF_STAGES): JOBS := 4
+HANDOFF_TIMING_STAGES := handoff-sdc do-handoff-sdc handoff-sdc-check do-handoff-sdc-check
+$(HANDOFF_TIMING_STAGES): JOBS := 2
 
 # BLOCK VIEWS
 # The routed top as a block for the chip: its LEF with the pins as placed and
 # the supply pins on TopMetal2, and a timing view per corner, each written in
-# a session of its own with the lane's view of that corner.
+# a session of its own with the lane's view of that corner and the top's SPEF
+# of that corner's RC.
 BLOCK_VIEWS := $(BUILD)/jrx_top_views
 VIEW_CORNERS := slow typ fast
 BLOCK_VIEW_LIBS = $(firstword $(CORNER_LIBS_$(1))) $(LANE_VIEWS)/jrx_lane_$(1).lib
+TOP_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(TOP_FINAL)/jrx_top_$(VIEW_RC_$(corner)).spef)
 
 # block view: corner, extra settings
 block_view = VIEW_CORNER=$(1) VIEW_LIBS="$(call BLOCK_VIEW_LIBS,$(1))" VIEW_NAME=jrx_top \
-    VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=$(PROJECT)/$(TOP_SDC) VIEW_SPEF=$(TOP_FINAL)/jrx_top.spef \
+    VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=$(PROJECT)/$(TOP_SDC) VIEW_SPEF=$(TOP_FINAL)/jrx_top_$(VIEW_RC_$(1)).spef \
     VIEW_RC=$(PLATFORM)/setRC.tcl VIEW_DIR=$(BLOCK_VIEWS) $(2) $(call router,$(PROJECT)/flow/top_views.tcl) \
     >$(BLOCK_VIEWS)/$(1).log 2>&1 || { tail -20 $(BLOCK_VIEWS)/$(1).log; exit 1; }
 
 top-views: top-final lane-views
 	$(call staged,$(BLOCK_VIEWS)/views.stamp,$(COMMON_INPUTS) flow/handoff.mk flow/top_views.tcl \
-	    flow/partition_views.tcl $(TOP_SDC) $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/jrx_top.spef \
+	    flow/partition_views.tcl $(TOP_SDC) $(TOP_RESULTS)/6_final.odb $(TOP_SPEFS) \
 	    $(foreach corner,$(VIEW_CORNERS),$(call BLOCK_VIEW_LIBS,$(corner))),do-top-views)
 
 do-top-views:
@@ -31,46 +36,138 @@ do-top-views:
 	$(call block_view,fast)
 	grep '^top_views' $(BLOCK_VIEWS)/slow.log
 
+# HAND-OFF CONSTRAINTS
+# One SDC for each level, mode and corner that a timer reads alone, written
+# from the project's SDC on the routed database with the corner's SPEF. The
+# check times each level twice, once with the project's SDC and once with the
+# written one, and fails where a worst slack, a port's slack or an endpoint's
+# slack differs by more than 1 ps.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LOGS := $(BUILD)/handoff_logs
+HANDOFF_LEVELS := jrx_lane jrx_top
+HANDOFF_MODES := func shift
+LEVEL_DB_jrx_lane = $(LANE_RESULTS)/6_final.odb
+LEVEL_DB_jrx_top = $(TOP_RESULTS)/6_final.odb
+LEVEL_FINAL_jrx_lane = $(LANE_FINAL)
+LEVEL_FINAL_jrx_top = $(TOP_FINAL)
+LEVEL_LIBS_jrx_lane = $(CORNER_LIBS_$(1))
+LEVEL_LIBS_jrx_top = $(call BLOCK_VIEW_LIBS,$(1))
+level_spef = $(LEVEL_FINAL_$(1))/$(1)_$(VIEW_RC_$(2)).spef
+
+# hand-off SDC: level, mode, corner
+handoff_sdc = HANDOFF_NAME=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_LIBS="$(call LEVEL_LIBS_$(1),$(3))" \
+    HANDOFF_DB=$(LEVEL_DB_$(1)) HANDOFF_SPEF=$(call level_spef,$(1),$(3)) HANDOFF_SDC=$(PROJECT)/constraints/$(1).sdc \
+    HANDOFF_OUT=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc $(call router,$(PROJECT)/flow/handoff_sdc.tcl) \
+    >$(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).log; exit 1; }; \
+    grep '^handoff_sdc' $(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).log
+
+# comparison session: level, mode, corner, SDC files, table, table to compare against
+sdc_session = COMPARE_LABEL="$(1) $(2) $(3)" COMPARE_LIBS="$(call LEVEL_LIBS_$(1),$(3))" COMPARE_DB=$(LEVEL_DB_$(1)) \
+    COMPARE_SPEF=$(call level_spef,$(1),$(3)) COMPARE_MODE=$(2) COMPARE_SDC="$(4)" COMPARE_TABLE=$(5) \
+    COMPARE_AGAINST=$(strip $(6)) $(call router,$(PROJECT)/scripts/sdc_compare.tcl) >$(basename $(5)).log 2>&1 \
+    || { grep -E '^(FAIL|sdc_compare)' $(basename $(5)).log || tail -20 $(basename $(5)).log; false; }
+
+# comparison: level, mode, corner
+sdc_compare = $(call sdc_session,$(1),$(2),$(3),$(PROJECT)/constraints/$(1).sdc,$(HANDOFF_LOGS)/check/$(1)_$(2)_$(3)_project.txt) && \
+    $(call sdc_session,$(1),$(2),$(3),$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc,$(HANDOFF_LOGS)/check/$(1)_$(2)_$(3).txt,\
+    $(HANDOFF_LOGS)/check/$(1)_$(2)_$(3)_project.txt) && \
+    grep '^sdc_compare .*largest' $(HANDOFF_LOGS)/check/$(1)_$(2)_$(3).log
+
+handoff-sdc: lane-final lane-views top-final
+	@$(MAKE) --no-print-directory do-handoff-sdc
+
+do-handoff-sdc:
+	mkdir -p $(HANDOFF_LOGS) $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
+	rm -f $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level)_*_*.sdc)
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	    $(call handoff_sdc,$(level),$(mode),$(corner));)))
+
+handoff-sdc-check: handoff-sdc
+	@$(MAKE) --no-print-directory do-handoff-sdc-check
+
+do-handoff-sdc-check:
+	rm -rf $(HANDOFF_LOGS)/check
+	mkdir -p $(HANDOFF_LOGS)/check
+	status=0; \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	    { $(call sdc_compare,$(level),$(mode),$(corner)); } || status=1;))) \
+	exit $$status
+
+# METAL DENSITY
+# Drawn metal of each routing layer over the die and in the kit's density
+# windows, for the chip's fill. The partition carries no TopMetal2.
+DENSITY := $(BUILD)/density
+DENSITY_LAYERS_jrx_lane := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+DENSITY_LAYERS_jrx_top := $(DENSITY_LAYERS_jrx_lane) TopMetal2
+
+# density table: level, its GDS, table
+metal_density = $(or $(PYTHON_EXE),$(error PYTHON_EXE must name a Python with the klayout module)) \
+    $(PROJECT)/scripts/metal_density.py $(2) $(3) $(DENSITY_LAYERS_$(1))
+
+metal-density: lane-final top-final
+	@$(MAKE) --no-print-directory do-metal-density
+
+do-metal-density:
+	rm -rf $(DENSITY)
+	mkdir -p $(DENSITY)
+	$(call metal_density,jrx_lane,$(LANE_FINAL)/jrx_lane.gds,$(DENSITY)/jrx_lane_density.txt)
+	$(call metal_density,jrx_top,$(TOP_FINAL)/jrx_top.gds,$(DENSITY)/jrx_top_density.txt)
+	cat $(DENSITY)/jrx_lane_density.txt $(DENSITY)/jrx_top_density.txt
+
 # HAND-OFF SET
 # What chip integration receives, for each level: GDS, LEF, Liberty per
-# corner, routed netlist, SPEF and SDC, with the port budgets of each mode
-# and the pin order taken from the routed DEF. The testbench's latency
-# figures come from each level's last sign-off report, which must exist.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_MODES := func shift
+# corner, routed netlist, SPEF at each RC corner and the hand-off SDC of each
+# mode and corner, with the port budgets of each mode, the pin order taken
+# from the routed DEF and the metal density. The testbench's latency figures
+# come from each level's last sign-off report, which must exist. The
+# MANIFEST gives the commit, the state of the tree and the run, and the
+# sha256 of every file in the form that sha256sum -c reads.
+HANDOFF_GOALS = $(MAKECMDGOALS)
 TOP_BUDGET_LIBS = $(call BLOCK_VIEW_LIBS,slow)
+SIGNOFF_ROOT := $(PROJECT)
 
 # level files: level, folder of its LEF and Liberty, folder of its routed files
 handoff_level = mkdir -p $(HANDOFF)/$(1) && \
-    cp $(3)/$(1).gds $(3)/$(1).v $(3)/$(1).spef $(2)/$(1).lef $(PROJECT)/constraints/$(1).sdc $(HANDOFF)/$(1)/ && \
+    cp $(3)/$(1).gds $(3)/$(1).v $(foreach rc,max typ min,$(3)/$(1)_$(rc).spef) $(2)/$(1).lef $(HANDOFF)/$(1)/ && \
     cp $(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/ && \
-    tclsh $(PROJECT)/flow/pin_order.tcl $(3)/$(1).def $(HANDOFF)/$(1)/$(1)_pins.txt
+    tclsh $(PROJECT)/flow/pin_order.tcl $(3)/$(1).def $(HANDOFF)/$(1)/$(1)_pins.txt && \
+    $(call metal_density,$(1),$(3)/$(1).gds,$(HANDOFF)/$(1)/$(1)_density.txt)
 
 # budgets: level, libraries, database, mode
 handoff_budgets = BUDGET_MODE=$(4) BUDGET_LIBS="$(2)" BUDGET_DB=$(3) BUDGET_SDC=$(PROJECT)/constraints/$(1).sdc \
     BUDGET_OUT=$(HANDOFF)/$(1)/$(1)_budgets_$(4).txt $(call router,$(PROJECT)/flow/budgets.tcl) \
-    >$(HANDOFF)/budgets_$(1)_$(4).log 2>&1 || { tail -20 $(HANDOFF)/budgets_$(1)_$(4).log; exit 1; }
+    >$(HANDOFF_LOGS)/budgets_$(1)_$(4).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/budgets_$(1)_$(4).log; exit 1; }
 
 handoff: lane-final lane-views top-final top-views
-	@$(MAKE) --no-print-directory do-handoff
+	@$(MAKE) --no-print-directory do-handoff HANDOFF_GOALS="$(MAKECMDGOALS)"
 
 do-handoff:
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
 	$(call handoff_level,jrx_lane,$(LANE_VIEWS),$(LANE_FINAL))
 	$(call handoff_level,jrx_top,$(BLOCK_VIEWS),$(TOP_FINAL))
+	@$(MAKE) --no-print-directory do-handoff-sdc do-handoff-sdc-check
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_budgets,jrx_lane,$(SLOW_LIBS),$(LANE_RESULTS)/6_final.odb,$(mode));)
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_budgets,jrx_top,$(TOP_BUDGET_LIBS),$(TOP_RESULTS)/6_final.odb,$(mode));)
-	rm -f $(HANDOFF)/budgets_*.log
-	tclsh $(PROJECT)/flow/signoff_record.tcl $(PROJECT) $(HANDOFF)/signoff.txt jrx_lane jrx_top
-	cd $(HANDOFF) && find . -type f ! -name MANIFEST -printf '%P\n' | LC_ALL=C sort | xargs sha256sum >MANIFEST
-	cd $(HANDOFF) && sha256sum --quiet -c MANIFEST
+	tclsh $(PROJECT)/flow/signoff_record.tcl $(SIGNOFF_ROOT) $(HANDOFF)/signoff.txt jrx_lane jrx_top
+	cd $(HANDOFF) && { \
+	    changes=$$(git -C $(PROJECT) --no-optional-locks status --porcelain); \
+	    echo "# commit $$(git -C $(PROJECT) rev-parse HEAD)"; \
+	    if [ -z "$$changes" ]; then echo "# tree clean"; else \
+	        echo "# tree with $$(echo "$$changes" | wc -l) uncommitted changes:"; echo "$$changes" | sed 's/^/#   /'; fi; \
+	    echo "# made by make $(HANDOFF_GOALS) on $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
+	    find . -type f ! -name MANIFEST -printf '%P\n' | LC_ALL=C sort | xargs sha256sum; } >MANIFEST
+	cd $(HANDOFF) && sha256sum --quiet --strict -c MANIFEST
 	cat $(HANDOFF)/signoff.txt
 
 # WHOLE SIGN-OFF
 # Every level to GDS, then each level's sign-off, one at a time, and the
-# project's own checks. The first failure stops the run.
-signoff: lane-final lane-views top-final flat-timing
-	signoff run signoff/jrx_lane.toml
-	signoff run signoff/jrx_top.toml
-	@$(MAKE) --no-print-directory checks
+# project's own checks: flat timing, scan shift, the four-state reset check,
+# the partition checks and the budgets in all four instances. Every part
+# runs even when one before it fails, and the run fails if any part did.
+signoff: lane-final lane-views top-final
+	status=0; \
+	signoff run signoff/jrx_lane.toml || status=1; \
+	signoff run signoff/jrx_top.toml || status=1; \
+	$(MAKE) --no-print-directory -k flat-timing checks instance-budgets instance-budgets-selftest || status=1; \
+	exit $$status
