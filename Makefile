@@ -3,7 +3,9 @@ SHELL := bash
 
 PROJECT := $(CURDIR)
 BUILD := $(PROJECT)/build
-JOBS := 8
+# The place-and-route stages repeat exactly only at one thread count, so
+# every stage takes six unless it says otherwise.
+JOBS := 6
 export PROJECT JOBS
 
 include tools/tools.mk
@@ -16,7 +18,7 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
         $(KIT)/sg13g2_sram/lef/$(SRAM).lef
 
-.PHONY: all versions lane-synth lane-floorplan lane-place lane-eq clean-lane
+.PHONY: all versions rc-rules lane-synth lane-floorplan lane-place lane-eq clean-lane
 .PHONY: do-lane-synth do-lane-floorplan do-lane-place do-lane-eq
 all: lane-place
 
@@ -40,6 +42,27 @@ versions:
 	@$(tool_versions) >$(VERSIONS).new 2>&1
 	@cmp -s $(VERSIONS).new $(VERSIONS) && rm $(VERSIONS).new || mv $(VERSIONS).new $(VERSIONS)
 
+# RC CORNERS
+# Extraction rules for the sign-off's corners: slow with maximum capacitance,
+# fast with minimum, typical with the platform's nominal rules. Repair on
+# routed wires, the final extraction and every timing after it use them.
+RC_RULES := $(BUILD)/rc
+RC_NOMINAL := $(PLATFORM)/rcx_patterns.rules
+RC_SCALE_max := 1.12
+RC_SCALE_min := 0.88
+rc-rules: versions
+	@mkdir -p $(RC_RULES)
+	@$(foreach corner,max min,awk -v k=$(RC_SCALE_$(corner)) -f flow/rc_corner.awk $(RC_NOMINAL) >$(RC_RULES)/$(corner).new && \
+	    { cmp -s $(RC_RULES)/$(corner).new $(RC_RULES)/$(corner).rules && rm $(RC_RULES)/$(corner).new || \
+	      mv $(RC_RULES)/$(corner).new $(RC_RULES)/$(corner).rules; };)
+RC_FILES := $(RC_RULES)/max.rules $(RC_RULES)/min.rules
+RC_ENV := RCX_RULES=$(RC_RULES)/max.rules RC_MAX_RULES=$(RC_RULES)/max.rules RC_MIN_RULES=$(RC_RULES)/min.rules
+
+# extraction at the three corners: database, SPEF stem (STEM_max.spef and so on), log
+extract_corners = EXTRACT_DB=$(1) EXTRACT_STEM=$(2) EXTRACT_RULES="max $(RC_RULES)/max.rules typ $(RC_NOMINAL) \
+    min $(RC_RULES)/min.rules" $(call router,$(PROJECT)/flow/extract_corners.tcl) >$(3) 2>&1 || { tail -20 $(3); exit 1; }; \
+    grep '^extract' $(3)
+
 # constraint check: design, top, SDC, mode (empty for the flow's own), log
 check_constraints = CHECK_DESIGN=$(1) CHECK_TOP=$(2) CHECK_SDC=$(3) CHECK_LIBS="$(SLOW_LIBS)" \
     CHECK_LEFS="$(LEFS)" $(if $(strip $(4)),SIGNOFF_MODE=$(strip $(4))) $(call router,$(PROJECT)/flow/check_constraints.tcl) \
@@ -55,15 +78,15 @@ LANE_RESULTS := $(LANE)/results
 LANE_NETLIST := $(LANE)/synth/jrx_lane.v
 LANE_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/$(LANE_CONFIG) \
     WORK_HOME=$(LANE) RESULTS_DIR=$(LANE_RESULTS) LOG_DIR=$(LANE)/logs REPORTS_DIR=$(LANE)/reports \
-    OBJECTS_DIR=$(LANE)/objects NUM_CORES=$(JOBS) NETLIST=$(LANE_NETLIST) $(ORFS_TOOLS)
-COMMON_INPUTS := Makefile tools/tools.mk $(VERSIONS)
+    OBJECTS_DIR=$(LANE)/objects NUM_CORES=$(JOBS) NETLIST=$(LANE_NETLIST) $(RC_ENV) $(ORFS_TOOLS)
+COMMON_INPUTS := Makefile tools/tools.mk flow/rc_corner.awk $(VERSIONS)
 FLOOR_INPUTS := $(LANE_CONFIG) $(wildcard flow/jrx_lane/*.tcl) flow/tracks.tcl flow/fastroute.tcl \
     flow/scan_swap.tcl flow/check_macros.tcl flow/check_supply.tcl
 PLACE_INPUTS := flow/scan_stitch.tcl flow/repair_place.tcl flow/write_views.tcl flow/check_constraints.tcl \
     flow/report_density.tcl flow/picture.tcl scripts/check_floorplan.tcl
 LANE_UTILIZATION := 52
 
-lane-synth: versions
+lane-synth: versions rc-rules
 	$(call staged,$(LANE)/synth.stamp,$(COMMON_INPUTS) tools/synth.tcl $(LANE_RTL) $(LANE_SDC) \
 	    $(SLOW_LIBS) $(LEFS) flow/check_constraints.tcl,do-lane-synth)
 
@@ -119,5 +142,6 @@ include flow/jrx_lane/backend.mk
 include flow/jrx_top/top.mk
 include ci.mk
 include scripts/checks.mk
+include scripts/budgets.mk
 include doc/pictures.mk
 include flow/handoff.mk

@@ -134,11 +134,28 @@ do-partition-channels:
 
 do-partition-clocks:
 	mkdir -p $(PARTITION)
-	$(call need,$(LANE_FINAL)/jrx_lane.v $(LANE_FINAL)/jrx_lane.spef $(TOP_FINAL)/jrx_top.v $(TOP_FINAL)/jrx_top.spef)
+	$(call need,$(LANE_FINAL)/jrx_lane.v $(LANE_FINAL)/jrx_lane_max.spef $(LANE_FINAL)/jrx_lane_min.spef \
+	    $(TOP_FINAL)/jrx_top.v $(TOP_FINAL)/jrx_top_max.spef $(TOP_FINAL)/jrx_top_min.spef)
 	CLOCK_SLOW_LIBS="$(SLOW_LIBS)" CLOCK_FAST_LIBS="$(FAST_LIBS)" \
 	    CLOCK_NETLISTS="$(LANE_FINAL)/jrx_lane.v $(TOP_FINAL)/jrx_top.v" CLOCK_TOP=jrx_top CLOCK_PERIOD=7.5 \
-	    CLOCK_PARTITIONS="u_lane0 u_lane1 u_lane2 u_lane3" CLOCK_SPEF=$(TOP_FINAL)/jrx_top.spef \
-	    CLOCK_PARTITION_SPEF=$(LANE_FINAL)/jrx_lane.spef \
+	    CLOCK_PARTITIONS="u_lane0 u_lane1 u_lane2 u_lane3" \
+	    CLOCK_SPEF_slow=$(TOP_FINAL)/jrx_top_max.spef CLOCK_SPEF_fast=$(TOP_FINAL)/jrx_top_min.spef \
+	    CLOCK_PARTITION_SPEF_slow=$(LANE_FINAL)/jrx_lane_max.spef CLOCK_PARTITION_SPEF_fast=$(LANE_FINAL)/jrx_lane_min.spef \
 	    $(call router,$(PROJECT)/scripts/clock_levels.tcl) >$(PARTITION)/clocks.log 2>&1 \
 	    || { grep -E '^(FAIL|clock |Error)' $(PARTITION)/clocks.log || tail -5 $(PARTITION)/clocks.log; exit 1; }
 	grep '^clock' $(PARTITION)/clocks.log
+
+# TIMING CORRELATION
+# Endpoint slack of each level as its last whole sign-off, the flow's final
+# report and flat timing give it.
+.PHONY: correlation
+CORRELATION := $(BUILD)/correlation
+correlation:
+	$(call need,$(BUILD)/signoff/jrx_lane/report.json $(BUILD)/signoff/jrx_top/report.json \
+	    $(LANE)/final_endpoints.tsv $(TOP)/final_func_endpoints.tsv $(FLAT)/func_slow_endpoints.tsv \
+	    $(FLAT)/func_fast_endpoints.tsv)
+	mkdir -p $(CORRELATION)
+	tclsh scripts/timing_correlation.tcl jrx_lane $(BUILD)/signoff/jrx_lane $(LANE)/final_endpoints.tsv \
+	    $(FLAT)/func_slow_endpoints.tsv $(FLAT)/func_fast_endpoints.tsv $(CORRELATION)/jrx_lane.rst
+	tclsh scripts/timing_correlation.tcl jrx_top $(BUILD)/signoff/jrx_top $(TOP)/final_func_endpoints.tsv \
+	    $(FLAT)/func_slow_endpoints.tsv $(FLAT)/func_fast_endpoints.tsv $(CORRELATION)/jrx_top.rst

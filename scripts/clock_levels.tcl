@@ -19,10 +19,13 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
 # PARASITICS
+# Each corner at its own RC: slow with maximum capacitance, fast with minimum.
 set partitions $::env(CLOCK_PARTITIONS)
-read_spef $::env(CLOCK_SPEF)
-foreach partition $partitions {
-    read_spef -path $partition $::env(CLOCK_PARTITION_SPEF)
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(CLOCK_SPEF_$corner)
+    foreach partition $partitions {
+        read_spef -corner $corner -path $partition $::env(CLOCK_PARTITION_SPEF_$corner)
+    }
 }
 
 # A clock net without parasitics would time as an ideal wire, so every

@@ -184,8 +184,12 @@ foreach {kind check} {setup max hold min} {
         fault [format "%s slack %.3f ns" $kind $wns]
     }
 }
-report_checks -path_delay max -format end -group_path_count 5
-report_checks -path_delay min -format end -group_path_count 5
+if {[info exists ::env(FLAT_ENDPOINTS)]} {
+    source $::env(PROJECT)/flow/endpoint_slack.tcl
+    write_endpoint_slack $::env(FLAT_ENDPOINTS)
+}
+report_checks -path_delay max -format end -group_path_count 10
+report_checks -path_delay min -format end -group_path_count 10
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -fields {slew cap fanout} -digits 3
 

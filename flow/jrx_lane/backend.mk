@@ -14,8 +14,10 @@ TYP_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 
-# stage report: database, parasitics (placement, global_routing or a SPEF), report
+# stage report: database, parasitics (placement, global_routing or extracted), report
 report_stage = STAGE_DB=$(1) STAGE_PARASITICS=$(2) STAGE_SDC=$(PROJECT)/$(LANE_SDC) STAGE_RC=$(PLATFORM)/setRC.tcl \
+    STAGE_SPEF_slow=$(LANE_FINAL)/jrx_lane_max.spef STAGE_SPEF_fast=$(LANE_FINAL)/jrx_lane_min.spef \
+    STAGE_ENDPOINTS=$(basename $(3))_endpoints.tsv \
     SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" CLOCK_ROOT_CELL=sg13g2_slgcp_1 \
     $(call router,$(PROJECT)/flow/report_stage.tcl) >$(3) 2>&1 || { tail -20 $(3); exit 1; }; \
     grep -E '^(stage|setup|hold|clock|cells)' $(3)
@@ -30,17 +32,18 @@ do-lane-cts:
 	$(call report_stage,$(LANE_RESULTS)/4_cts.odb,placement,$(LANE)/cts.rpt)
 
 lane-grt: lane-cts
-	$(call staged,$(LANE)/grt.stamp,$(LANE_STAGE_INPUTS) flow/fastroute.tcl \
+	$(call staged,$(LANE)/grt.stamp,$(LANE_STAGE_INPUTS) flow/fastroute.tcl tools/final_global_route.tcl \
 	    $(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc,do-lane-grt)
 
 do-lane-grt:
 	rm -f $(LANE_RESULTS)/5_* $(LANE_RESULTS)/route.guide $(wordlist 3,9,$(LANE_BACKEND_STAMPS))
 	$(LANE_FLOW) do-5_1_grt
 	$(call global_route_excerpt,$(LANE)/logs/5_1_grt.log)
+	$(call global_route_check,$(LANE)/logs/5_1_grt.log)
 	$(call report_stage,$(LANE_RESULTS)/5_1_grt.odb,global_routing,$(LANE)/grt.rpt)
 
 lane-route: lane-grt
-	$(call staged,$(LANE)/route.stamp,$(COMMON_INPUTS) $(LANE_CONFIG) tools/repair_routed.tcl $(LANE_RESULTS)/5_1_grt.odb \
+	$(call staged,$(LANE)/route.stamp,$(COMMON_INPUTS) $(LANE_CONFIG) tools/repair_routed.tcl $(RC_FILES) $(LANE_RESULTS)/5_1_grt.odb \
 	    $(LANE_RESULTS)/5_1_grt.sdc,do-lane-route)
 
 do-lane-route:
@@ -49,7 +52,7 @@ do-lane-route:
 	$(call detailed_route_excerpt,$(LANE)/logs/5_2_route.log)
 
 lane-final: lane-route
-	$(call staged,$(LANE)/final.stamp,$(LANE_STAGE_INPUTS) flow/picture.tcl flow/report_density.tcl \
+	$(call staged,$(LANE)/final.stamp,$(LANE_STAGE_INPUTS) flow/picture.tcl flow/report_density.tcl flow/extract_corners.tcl \
 	    $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc,do-lane-final)
 
 do-lane-final:
@@ -60,8 +63,8 @@ do-lane-final:
 	cp $(LANE_RESULTS)/6_final.def $(LANE_FINAL)/jrx_lane.def
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_FINAL)/jrx_lane.gds
 	cp $(LANE_RESULTS)/6_final.v $(LANE_FINAL)/jrx_lane.v
-	cp $(LANE_RESULTS)/6_final.spef $(LANE_FINAL)/jrx_lane.spef
-	$(call report_stage,$(LANE_RESULTS)/6_final.odb,$(LANE_FINAL)/jrx_lane.spef,$(LANE)/final.rpt)
+	$(call extract_corners,$(LANE_RESULTS)/6_final.odb,$(LANE_FINAL)/jrx_lane,$(LANE_FINAL)/extract.log)
+	$(call report_stage,$(LANE_RESULTS)/6_final.odb,extracted,$(LANE)/final.rpt)
 	REPORT_DB=$(LANE_RESULTS)/6_final.odb REPORT_SDC=$(LANE_RESULTS)/6_final.sdc \
 	    REPORT_SLOW="$(SLOW_LIBS)" REPORT_RC=$(PLATFORM)/setRC.tcl \
 	    $(call router,$(PROJECT)/flow/report_density.tcl) >$(LANE)/final_density.rpt
@@ -70,15 +73,19 @@ do-lane-final:
 	    PICTURE_RESOLUTION=1.0 $(call viewer,$(PROJECT)/flow/picture.tcl) >$(LANE)/picture_routed.log
 
 # HAND-OFF VIEWS
+# Each corner's view comes from the SPEF of its own RC corner.
+VIEW_RC_slow := max
+VIEW_RC_typ := typ
+VIEW_RC_fast := min
 # view: corner, its libraries, extra settings
 lane_view = VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_NAME=jrx_lane VIEW_DB=$(LANE_RESULTS)/6_final.odb \
-    VIEW_SDC=$(PROJECT)/$(LANE_SDC) VIEW_SPEF=$(LANE_FINAL)/jrx_lane.spef VIEW_RC=$(PLATFORM)/setRC.tcl \
+    VIEW_SDC=$(PROJECT)/$(LANE_SDC) VIEW_SPEF=$(LANE_FINAL)/jrx_lane_$(VIEW_RC_$(1)).spef VIEW_RC=$(PLATFORM)/setRC.tcl \
     VIEW_DIR=$(LANE_VIEWS) $(3) $(call router,$(PROJECT)/flow/partition_views.tcl) >$(LANE_VIEWS)/$(1).log 2>&1 \
     || { tail -20 $(LANE_VIEWS)/$(1).log; exit 1; }
 
 lane-views: lane-final
 	$(call staged,$(LANE)/views.stamp,$(COMMON_INPUTS) $(LANE_SDC) flow/partition_views.tcl \
-	    $(LANE_RESULTS)/6_final.odb $(LANE_FINAL)/jrx_lane.spef,do-lane-views)
+	    $(LANE_RESULTS)/6_final.odb $(foreach corner,max typ min,$(LANE_FINAL)/jrx_lane_$(corner).spef),do-lane-views)
 
 do-lane-views:
 	rm -rf $(LANE_VIEWS)
@@ -86,7 +93,8 @@ do-lane-views:
 	$(call lane_view,slow,$(SLOW_LIBS),VIEW_LEF=1)
 	$(call lane_view,typ,$(TYP_LIBS))
 	$(call lane_view,fast,$(FAST_LIBS))
-	cp $(LANE_FINAL)/jrx_lane.spef $(LANE_FINAL)/jrx_lane.v $(LANE_VIEWS)/
+	cp $(LANE_FINAL)/jrx_lane_max.spef $(LANE_FINAL)/jrx_lane_typ.spef $(LANE_FINAL)/jrx_lane_min.spef \
+	    $(LANE_FINAL)/jrx_lane.v $(LANE_VIEWS)/
 
 # EQUIVALENCE OF THE ROUTED NETLIST
 lane-eq-routed: lane-final

@@ -18,13 +18,18 @@ source $::env(STAGE_RC)
 if {[info exists ::env(STAGE_ESTIMATES)]} {
     source $::env(STAGE_ESTIMATES)
 }
+# Extracted wires come as one SPEF for each corner, at that corner's RC.
 set parasitics $::env(STAGE_PARASITICS)
 if {$parasitics in {placement global_routing}} {
     estimate_parasitics -$parasitics
+    set source $parasitics
 } else {
-    read_spef $parasitics
+    foreach corner $corners {
+        read_spef -corner $corner $::env(STAGE_SPEF_$corner)
+    }
+    set source "[file tail $::env(STAGE_SPEF_slow)] (slow), [file tail $::env(STAGE_SPEF_fast)] (fast)"
 }
-puts "stage [file rootname [file tail $::env(STAGE_DB)]] in $::env(SIGNOFF_MODE), parasitics from [file tail $parasitics]"
+puts "stage [file rootname [file tail $::env(STAGE_DB)]] in $::env(SIGNOFF_MODE), parasitics from $source"
 
 # CELLS
 set block [ord::get_db_block]
@@ -70,7 +75,11 @@ foreach corner $corners {
 }
 
 # WORST PATHS
-report_checks -path_delay max -scene slow -format end -group_path_count 5
-report_checks -path_delay min -scene fast -format end -group_path_count 5
+if {[info exists ::env(STAGE_ENDPOINTS)]} {
+    source $::env(PROJECT)/flow/endpoint_slack.tcl
+    write_endpoint_slack $::env(STAGE_ENDPOINTS)
+}
+report_checks -path_delay max -scene slow -format end -group_path_count 10
+report_checks -path_delay min -scene fast -format end -group_path_count 10
 report_checks -path_delay max -scene slow
 report_checks -path_delay min -scene fast

@@ -49,7 +49,7 @@ TOP_SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(
 TOP_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(LANE_LEF)
 TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/$(TOP_CONFIG) \
     WORK_HOME=$(TOP) RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP)/logs REPORTS_DIR=$(TOP)/reports \
-    OBJECTS_DIR=$(TOP)/objects NUM_CORES=$(JOBS) NETLIST=$(TOP_NETLIST) OUTLINE=$(TOP_OUTLINE) $(ORFS_TOOLS)
+    OBJECTS_DIR=$(TOP)/objects NUM_CORES=$(JOBS) NETLIST=$(TOP_NETLIST) OUTLINE=$(TOP_OUTLINE) $(RC_ENV) $(ORFS_TOOLS)
 TOP_FLOW := $(TOP_ORFS) LANE_VIEW_DIR=$(LANE_ABSTRACT)
 TOP_FLOOR_INPUTS := $(TOP_CONFIG) $(addprefix flow/jrx_top/,outline.tcl floorplan.tcl serdes_ports.tcl trunks.tcl \
     rows.tcl pdn.tcl post_pdn.tcl fastroute.tcl) flow/tracks.tcl flow/scan_swap.tcl flow/check_macros.tcl flow/check_supply.tcl
@@ -143,12 +143,14 @@ TOP_BACK_FLOW := $(TOP_ORFS) LANE_VIEW_DIR=$(LANE_VIEWS) LANE_GDS=$(LANE_FINAL)/
 TOP_VIEW_LIBS_slow := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_VIEWS)/jrx_lane_slow.lib
 TOP_VIEW_LIBS_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(LANE_VIEWS)/jrx_lane_fast.lib
 TOP_VIEWS := $(LANE_VIEWS)/jrx_lane.lef $(LANE_VIEWS)/jrx_lane_slow.lib $(LANE_VIEWS)/jrx_lane_fast.lib
-TOP_STAGE_INPUTS := $(COMMON_INPUTS) flow/jrx_top/top.mk $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEWS) \
+TOP_STAGE_INPUTS := $(COMMON_INPUTS) flow/jrx_top/top.mk $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEWS) $(RC_FILES) \
     flow/jrx_top/report_stage.tcl flow/jrx_top/lane_clock.tcl flow/tree_constraints.tcl tools/estimate_rules.tcl
 
-# stage report in each mode: database, parasitics (placement, global_routing or a SPEF), report stem
+# stage report in each mode: database, parasitics (placement, global_routing or extracted), report stem
 top_report = $(foreach mode,$(MODES),STAGE_DB=$(1) STAGE_PARASITICS=$(2) STAGE_SDC=$(PROJECT)/$(TOP_SDC) \
-    STAGE_RC=$(PLATFORM)/setRC.tcl STAGE_ESTIMATES=$(PROJECT)/tools/estimate_rules.tcl RCX_RULES=$(PLATFORM)/rcx_patterns.rules \
+    STAGE_RC=$(PLATFORM)/setRC.tcl STAGE_ESTIMATES=$(PROJECT)/tools/estimate_rules.tcl RCX_RULES=$(RC_RULES)/max.rules \
+    STAGE_SPEF_slow=$(TOP_FINAL)/jrx_top_max.spef STAGE_SPEF_fast=$(TOP_FINAL)/jrx_top_min.spef \
+    STAGE_ENDPOINTS=$(3)_$(mode)_endpoints.tsv \
     SLOW_LIBS="$(TOP_VIEW_LIBS_slow)" FAST_LIBS="$(TOP_VIEW_LIBS_fast)" \
     SIGNOFF_MODE=$(mode) $(call router,$(PROJECT)/flow/jrx_top/report_stage.tcl) >$(3)_$(mode).rpt 2>&1 \
     || { tail -20 $(3)_$(mode).rpt; exit 1; }; grep -E '^(stage|setup|hold|clock|lane|cells)' $(3)_$(mode).rpt;)
@@ -163,17 +165,18 @@ do-top-cts:
 	$(call top_report,$(TOP_RESULTS)/4_cts.odb,placement,$(TOP)/cts)
 
 top-grt: top-cts
-	$(call staged,$(TOP)/grt.stamp,$(TOP_STAGE_INPUTS) flow/jrx_top/fastroute.tcl flow/jrx_top/pre_global_route.tcl \
+	$(call staged,$(TOP)/grt.stamp,$(TOP_STAGE_INPUTS) flow/jrx_top/fastroute.tcl flow/jrx_top/pre_global_route.tcl tools/final_global_route.tcl \
 	    $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc,do-top-grt)
 
 do-top-grt:
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/route.guide $(wordlist 3,9,$(TOP_BACKEND_STAMPS))
 	$(TOP_BACK_FLOW) do-5_1_grt
 	$(call global_route_excerpt,$(TOP)/logs/5_1_grt.log)
+	$(call global_route_check,$(TOP)/logs/5_1_grt.log)
 	$(call top_report,$(TOP_RESULTS)/5_1_grt.odb,global_routing,$(TOP)/grt)
 
 top-route: top-grt
-	$(call staged,$(TOP)/route.stamp,$(COMMON_INPUTS) flow/jrx_top/top.mk $(TOP_CONFIG) tools/repair_routed.tcl \
+	$(call staged,$(TOP)/route.stamp,$(COMMON_INPUTS) flow/jrx_top/top.mk $(TOP_CONFIG) tools/repair_routed.tcl $(RC_FILES) \
 	    $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc,do-top-route)
 
 do-top-route:
@@ -183,6 +186,7 @@ do-top-route:
 
 top-final: top-route
 	$(call staged,$(TOP)/final.stamp,$(TOP_STAGE_INPUTS) flow/jrx_top/picture.tcl flow/jrx_top/check_floorplan.tcl \
+	    flow/extract_corners.tcl \
 	    $(LANE_FINAL)/jrx_lane.gds \
 	    $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc,do-top-final)
 
@@ -194,8 +198,8 @@ do-top-final:
 	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/jrx_top.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/jrx_top.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/jrx_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/jrx_top.spef
-	$(call top_report,$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL)/jrx_top.spef,$(TOP)/final)
+	$(call extract_corners,$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL)/jrx_top,$(TOP_FINAL)/extract.log)
+	$(call top_report,$(TOP_RESULTS)/6_final.odb,extracted,$(TOP)/final)
 	tclsh flow/jrx_top/check_floorplan.tcl $(TOP_FINAL)/jrx_top.def $(LANE_VIEWS)/jrx_lane.lef >$(TOP)/check_final.log 2>&1 \
 	    || { tail -20 $(TOP)/check_final.log; exit 1; }
 	tail -1 $(TOP)/check_final.log
@@ -205,16 +209,21 @@ do-top-final:
 
 # FLAT TIMING
 # Both levels' routed netlists and extracted parasitics in one design, in
-# each mode and at each corner in a session of its own.
+# each mode and at each corner in a session of its own, slow with the
+# maximum-RC extraction and fast with the minimum.
 FLAT := $(TOP)/flat
 FLAT_LIBS_slow := $(SLOW_LIBS)
 FLAT_LIBS_fast := $(FAST_LIBS)
-FLAT_INPUTS := $(TOP_FINAL)/jrx_top.v $(TOP_FINAL)/jrx_top.spef $(LANE_FINAL)/jrx_lane.v $(LANE_FINAL)/jrx_lane.spef
+FLAT_RC_slow := max
+FLAT_RC_fast := min
+FLAT_INPUTS := $(TOP_FINAL)/jrx_top.v $(LANE_FINAL)/jrx_lane.v \
+    $(foreach corner,max min,$(TOP_FINAL)/jrx_top_$(corner).spef $(LANE_FINAL)/jrx_lane_$(corner).spef)
 
 # flat session: mode, corner
 flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(FLAT_LIBS_$(2))" \
-    FLAT_TOP=$(TOP_FINAL)/jrx_top.v FLAT_TOP_SPEF=$(TOP_FINAL)/jrx_top.spef \
-    FLAT_LANE=$(LANE_FINAL)/jrx_lane.v FLAT_LANE_SPEF=$(LANE_FINAL)/jrx_lane.spef FLAT_SDC=$(PROJECT)/$(TOP_SDC) \
+    FLAT_TOP=$(TOP_FINAL)/jrx_top.v FLAT_TOP_SPEF=$(TOP_FINAL)/jrx_top_$(FLAT_RC_$(2)).spef \
+    FLAT_LANE=$(LANE_FINAL)/jrx_lane.v FLAT_LANE_SPEF=$(LANE_FINAL)/jrx_lane_$(FLAT_RC_$(2)).spef FLAT_SDC=$(PROJECT)/$(TOP_SDC) \
+    FLAT_ENDPOINTS=$(FLAT)/$(1)_$(2)_endpoints.tsv \
     $(call router,$(PROJECT)/scripts/flat_timing.tcl) >$(FLAT)/$(1)_$(2).rpt 2>&1
 
 flat-timing: top-final lane-final
