@@ -61,12 +61,16 @@ set_input_delay {*}$outside -min 0.0 $north_in
 
 # SCAN
 # The chains and test controls get half the period on each side of the
-# partition boundary, 20 ns in shift. The same share of the functional period
-# covers what func still times (scan_in to the first flop's scan input). The
-# flow's own mode leaves the test controls free, and gives them the whole
-# cycle, since they change only between scan operations and would otherwise
-# bound the test_mode to scan_out feedthrough at two half periods.
-set scan_budget [expr {$period / 2.0}]
+# partition boundary, 20 ns in shift. In func the scan ports carry no data,
+# since scan_en is held at 0, and their budget only keeps the paths from
+# scan_in to the first flop's scan input and from the last flop to scan_out
+# constrained. It leaves the partition 2.0 ns of the period and the top the
+# rest, because the top's wires from its west-edge scan ports to the
+# farthest partition take about 3.6 ns.
+# The flow's own mode leaves the test controls free, and gives them the
+# whole cycle, since they change only between scan operations and would
+# otherwise bound the test_mode to scan_out feedthrough at two half periods.
+set scan_budget [expr {$mode eq "shift" ? $period / 2.0 : $period - 2.0}]
 set control_budget [expr {$mode eq "flow" ? 0.0 : $scan_budget}]
 set scan_in [get_ports {scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]

@@ -91,9 +91,14 @@ set_output_delay {*}$core_outside -max 4.9 $serdes_out
 set_output_delay {*}$core_outside -min 0.0 $serdes_out
 
 # CONVERTER BUS
+# The flow's own mode asks 0.1 ns more hold of the bus. In the flat design
+# the lanes' flops, four times as many as the top's, set the mean that the
+# bus counts from, and at the fast corner they lie about 0.06 ns after the
+# top's own flops, which this level's mean alone does not see.
 set converter [get_ports {dac_data[*] dac_valid}]
+set converter_hold [expr {$mode eq "flow" ? -0.1 : 0.0}]
 set_output_delay {*}$core_outside -max 3.4 $converter
-set_output_delay {*}$core_outside -min 0.0 $converter
+set_output_delay {*}$core_outside -min $converter_hold $converter
 
 # SYSREF
 set_input_delay {*}$core_outside -max 3.0 [get_ports sysref]
@@ -108,9 +113,12 @@ set_output_delay {*}$reg_outside -max 9.0 $register_out
 set_output_delay {*}$reg_outside -min 0.0 $register_out
 
 # SCAN
-# Chains 0 to 18 shift on core_clk and chain 19 on reg_clk. The top's scan
-# ports take a quarter of the period, which leaves another quarter for the
-# wires to the lanes' chain pins, whose own budgets are half the period.
+# Chains 0 to 18 shift on core_clk and chain 19 on reg_clk. In shift the
+# top's scan ports take a quarter of the period, which leaves another
+# quarter for the wires to the lanes' chain pins, whose own budgets are half
+# the period. In func the chains carry no data and the budgets only keep the
+# paths constrained: the ports take 1.0 ns and the lanes leave the top all
+# but 2.0 ns, for wires of up to 3.6 mm to the farthest lane.
 set core_chains {}
 for {set chain 0} {$chain < 19} {incr chain} {
     lappend core_chains $chain
@@ -119,8 +127,8 @@ set core_scan_in [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chai
 set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
 set reg_scan_in [get_ports {scan_in[19]}]
 set reg_scan_out [get_ports {scan_out[19]}]
-set core_scan_budget [expr {$core_period / 4.0}]
-set reg_scan_budget [expr {$reg_period / 4.0}]
+set core_scan_budget [expr {$mode eq "shift" ? $core_period / 4.0 : 1.0}]
+set reg_scan_budget [expr {$mode eq "shift" ? $reg_period / 4.0 : 1.0}]
 set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_in
 set_input_delay {*}$core_outside -min 0.0 $core_scan_in
 set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_out

@@ -181,12 +181,14 @@ foreach net [$block getNets] {
 puts "signal layers: $min_layer to $max_layer"
 
 # SCAN CHAINS
-# True if the net comes from the port through buffers alone.
+# True if the net carries the port's own value, through buffers and an even
+# number of inverters, as the repairs leave a buffered control.
 proc from_port {net port} {
+    set inverted 0
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getName] eq $port} {
-                return 1
+                return [expr {!$inverted}]
             }
         }
         set driver NULL
@@ -195,7 +197,13 @@ proc from_port {net port} {
                 set driver $iterm
             }
         }
-        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match sg13g2_buf_* $master]} {
             return 0
         }
         set net [[[$driver getInst] findITerm A] getNet]

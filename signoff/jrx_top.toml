@@ -65,8 +65,8 @@ load_ff = 20
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 1.875]
-output_ns = [0.0, 1.875]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

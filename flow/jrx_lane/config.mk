@@ -21,22 +21,22 @@ export ADDITIONAL_GDS = $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 # The core is the plan's SRAM column (702.83 by 136.97 um an SRAM) with a
 # side column on each side. From the north it holds the pin strip, SRAM 0,
 # band A, SRAMs 1 and 2 back to back, band B, SRAM 3 and the south region.
-# It is sized from the first routed run, at 910 by 1009 um, which had
-# 208,000 um2 of standard cells after the tree and repair.
-# - Utilization 52% asks for 400,000 um2 of core less SRAMs, or a core of
-#   785,000 um2. The SRAM halos take 76,000 um2 of the free area, so the
-#   cells fill the rows that are left to about 64% on average.
+# The specification's 52% utilization of the routed standard-cell area
+# (208,233 um2 in lane-route-2) beside the SRAMs (385,067 um2) gives a die
+# of at most 826,000 um2 with these core margins.
 # - The placer fills the two bands about 5% over its target, drawn by the
 #   SRAM pins, and the hold buffers of the SRAM inputs come on top after the
-#   tree. Band A (106 um) and band B (at least 111 um) have 76 and 81 um of
-#   rows between the 15 um pin-side halos, which holds both under 70%.
+#   tree. Band A (106 um) and band B (at least 114.8 um) have 76 and 85 um
+#   of rows between the 15 um pin-side halos. At 111 um band B reached 70.3%
+#   once the scan ports' functional budget left the partition 1.5 ns, so it
+#   takes a row from the south region.
 # - The side columns carry the north-south buses. At 66 um the global routes
 #   overflowed on 625 edges, mostly Metal2 beside SRAMs 1 and 2, and at 81 um
-#   on 4. At 83 um, with Metal2 adjusted as in fastroute.tcl, they route with
-#   no overflow.
-# - The south region takes the rest. At 106 um the core is 869.28 by
-#   910.98 um with 406,830 um2 free, which gives 51.2% after routing. At
-#   100 um (51.7%) two edges stayed over capacity after the global routes.
+#   on 4. At 82 um, with Metal2 adjusted as in fastroute.tcl, they route
+#   with at most one edge at its adjusted capacity.
+# - The south region takes the rest, 98.4 um, where it holds about 66%.
+#   Before the full global route after the repairs (final_global_route.tcl)
+#   two edges stayed over capacity there at 100 um.
 # Widths round up to whole sites and heights to whole rows, band B taking
 # the rounding. The margins are whole sites and whole rows too, since the
 # rows start on a multiple of their height. floorplan.tcl places the SRAMs
@@ -44,9 +44,9 @@ export ADDITIONAL_GDS = $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 export LANE_PIN_STRIP = 30
 export LANE_BAND_A = 106
 export LANE_PAIR_GAP = 10
-export LANE_BAND_B = 111
-export LANE_SOUTH_REGION = 106
-LANE_COLUMN = 83
+export LANE_BAND_B = 114.78
+export LANE_SOUTH_REGION = 98.44
+LANE_COLUMN = 82
 LANE_OUTLINE := $(shell awk -v column=$(LANE_COLUMN) -v pin_strip=$(LANE_PIN_STRIP) -v band_a=$(LANE_BAND_A) \
     -v pair_gap=$(LANE_PAIR_GAP) -v band_b=$(LANE_BAND_B) -v south=$(LANE_SOUTH_REGION) 'BEGIN { \
         width = 2 * column + 702.83; height = pin_strip + 4 * 136.97 + band_a + pair_gap + band_b + south; \
@@ -96,10 +96,12 @@ export HOLD_SLACK_MARGIN = 0.1
 # The router gets more rounds than the flow's 30 to clear the last edges
 # over the adjusted capacity. Hold into the SRAMs lost up to 0.1 ns from the
 # global-route estimate to extraction, so timing is repaired once more on the
-# extracted wires, with 0.05 ns kept for the lower capacitance of the fast
-# corner's extraction at sign-off.
+# extracted wires, at the sign-off's RC corners, with 0.1 ns of setup and
+# 0.05 ns of hold kept in hand for metal-only changes.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/tree_constraints.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/tools/final_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+export ROUTED_SETUP_MARGIN = 0.1
 export ROUTED_HOLD_MARGIN = 0.05
 export POST_DETAIL_ROUTE_TCL = $(PROJECT)/tools/repair_routed.tcl
 

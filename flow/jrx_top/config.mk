@@ -62,8 +62,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export CTS_MAX_SKEW = 0.15
 export PRE_CTS_TCL = $(PROJECT)/flow/jrx_top/pre_cts.tcl
 
-# Timing is repaired behind the tree against the budgets as they then stand.
+# Timing is repaired behind the tree against the budgets as they then stand,
+# aiming 0.15 ns above the period so that global and detailed routing start
+# with room.
 export TIMING_SDC = $(PROJECT)/constraints/jrx_top.sdc
+export SETUP_SLACK_MARGIN = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/jrx_top/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
@@ -72,11 +75,13 @@ export HOLD_SLACK_MARGIN = 0.03
 # Each partition input gets a diode before the global route, and the lanes'
 # clock pins are checked once more against the top's flops. The global
 # router gets 100 rounds for the edges over their adjusted capacity, and
-# timing is repaired once more on the extracted wires, with 0.05 ns of hold
-# kept for the lower capacitance of the fast corner's extraction at
-# sign-off.
+# timing is repaired once more on the extracted wires, at the sign-off's RC
+# corners, with 0.15 ns of setup and 0.05 ns of hold kept in hand for
+# metal-only changes.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/jrx_top/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/tools/final_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+export ROUTED_SETUP_MARGIN = 0.15
 export ROUTED_HOLD_MARGIN = 0.05
 export POST_DETAIL_ROUTE_TCL = $(PROJECT)/tools/repair_routed.tcl
 

@@ -1,6 +1,7 @@
 # PLAN
 set north_band 30.0     ;# converter output registers under their pins, um
-set region_density 0.5  ;# the register block and bus stations are sized for it
+set region_density 0.5  ;# the register block and the release controller are sized for it
+set station_density 0.3 ;# each station's band also holds the first tracks of its trunks
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -227,7 +228,35 @@ for {set converter 0} {$converter < 8} {incr converter} {
     dict set columns $converter $members
 }
 
-set register_block_registers [registers_like {u_regs.* u_reg_port.* u_lemc.* u_reg_reset.*}]
+# Only SYSREF's first sampling register of the LEMC unit stays in the
+# register block, beside its pin. The LEMC, the release controller and the
+# configuration that they read (E, the offset and the reference phase) sit
+# together at the centre of the strip, equally far from every lane, because
+# each lane's decision phase takes the LEMC's value on that lane's report
+# and the window check reads all four phases. Held at the west end, the LEMC
+# was 3 mm from lane 3's phase registers. The rel_run copies are left out,
+# so that each can stand beside its partition. Each lane's own
+# configuration (its enable, polarity, SerDes reset and copy of E) goes to
+# that lane's station, since its cfg_ pins have 4.5 ns of the period after
+# the mean.
+# The database keeps the escapes of bus indices in instance names.
+set register_block_registers {}
+set release_registers {}
+set lane_registers {}
+foreach inst [registers_like {u_regs.* u_reg_port.* u_lemc.* u_reg_reset.* u_release.*}] {
+    set name [$inst getName]
+    if {[regexp {^u_regs\.(lane_en|polarity|sd_reset|emb_len_lane)\\?\[(\d)} $name -> - index]} {
+        dict lappend lane_registers $index $inst
+    } elseif {[string match {u_release.rel_run*} $name]} {
+        continue
+    } elseif {[string match {u_lemc.sysref_sample*} $name]} {
+        lappend register_block_registers $inst
+    } elseif {[regexp {^(u_lemc\.|u_release\.|u_regs\.(emb_len|offset|ref_phase)\\?\[)} $name]} {
+        lappend release_registers $inst
+    } else {
+        lappend register_block_registers $inst
+    }
+}
 
 # The read multiplexer of the shadow selects is left to the placer, which
 # puts it in the free rows at the foot of the strip under the columns. Held
@@ -278,9 +307,12 @@ proc make_region {name box members} {
         [expr {100.0 * [area $members] / (($urx - $llx) * ($ury - $lly))}]]
 }
 
-# The stations and the register block are sized by their cell area at the
-# region density, the stations in whole rows and the register block in whole
-# sites. The columns share the rest of the strip evenly, so that each lies
+# The stations and the register block are sized by their cell area at their
+# density, the stations in whole rows and the register block in whole sites.
+# Every station bit starts one trunk east and one west, so a station's band
+# carries the first tracks of 256 trunks. At the register block's density the
+# band was 23 um high, and the global route went over capacity on the
+# horizontal edges just above it. The columns share the rest of the strip evenly, so that each lies
 # under or near its own converter's pins.
 proc width_for {members height} {
     set width [expr {[area $members] / $::region_density / $height}]
@@ -302,8 +334,8 @@ foreach name $lanes {
     set lane_x [lindex [microns [[$block findInst $name] getBBox]] 0]
     set llx [snap [expr {$lane_x + $out_west - 2 * $row_height}]]
     set urx [snap [expr {$lane_x + $out_east + 2 * $row_height}]]
-    set members [registers_like [list "u_station$index.*"]]
-    set height [expr {[area $members] / $region_density / ($urx - $llx)}]
+    set members [concat [registers_like [list "u_station$index.*"]] [dict get $lane_registers $index]]
+    set height [expr {[area $members] / $station_density / ($urx - $llx)}]
     set height [expr {max(2, ceil($height / $row_height)) * $row_height}]
     make_region station_$index [list $llx $strip_bottom $urx [expr {$strip_bottom + $height}]] $members
     set station_top [expr {max($station_top, $strip_bottom + $height)}]
@@ -320,5 +352,17 @@ for {set converter 0} {$converter < 8} {incr converter} {
     make_region crossbar_$converter [list $llx $station_top $urx $band_bottom] [dict get $columns $converter]
 }
 make_region converter_registers [list $core_llx $band_bottom $core_urx $core_ury] $converter_registers
+
+# The release region is square, at the region density, in the middle of the
+# strip beside the die's centre line. It starts over the west edge of lane 2,
+# just east of the channel between lanes 1 and 2. The channel's pair of
+# TopMetal1 straps has via stacks down to every rail that close Metal2 and
+# Metal4 over 15 um, and with the region centred over it the region's
+# vertical wiring overflowed there.
+set release_side [expr {ceil(sqrt([area $release_registers] / $region_density) / $row_height) * $row_height}]
+set release_llx [snap [lindex [microns [[$block findInst u_lane2] getBBox]] 0]]
+set release_lly [expr {$station_top + floor(($column_height - $release_side) / 2.0 / $row_height) * $row_height}]
+make_region release [list $release_llx $release_lly [expr {$release_llx + $release_side}] \
+    [expr {$release_lly + $release_side}]] $release_registers
 
 source [file join [file dirname [info script]] trunks.tcl]

@@ -7,7 +7,7 @@ set edge_margin 30.0
 set channel 40.0        ;# at most, between partitions
 set south_band 20.0
 set strip_channel 20.0  ;# between the partitions and the strip
-set strip 300.0
+set strip 303.0
 set core_inset_sites 10
 set core_inset_rows 1
 
