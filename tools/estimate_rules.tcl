@@ -6,3 +6,10 @@
 # balanced against that. Named here, placement and global-route estimates
 # follow the rules of the final extraction.
 set_extraction_rules_file $::env(RCX_RULES)
+
+# Estimates from the global routes with one set of rules, for a figure that
+# needs one corner's RC, such as the lanes' clock arrivals at the fast corner.
+proc estimate_with_rules {rules} {
+    set_extraction_rules_file $rules
+    estimate_parasitics -global_routing
+}
