@@ -95,10 +95,19 @@ proc lane_clock_offsets {corner lane_lib} {
 # with the platform's layer values, the trunks to the top's flops came out
 # 0.3 ns late and this step put 24 buffers in; with the extraction rules
 # (estimate_rules.tcl) the lanes lie within 0.06 ns and it adds none.
+#
+# Each corner's offset is estimated with that corner's RC, maximum at slow and
+# minimum at fast. Estimated with the maximum at both, lanes 2 and 3 looked
+# 0.06 ns early at the fast corner and each got a buffer, and once routed
+# they came out 0.19 ns late at the slow corner.
 proc lane_offsets {lane} {
-    lmap corner {slow fast} {
-        lindex [dict get [lane_clock_offsets $corner [dict get $::lane_libs $corner]] $lane] 3
+    set offsets {}
+    foreach corner {slow fast} rules [list $::env(RC_MAX_RULES) $::env(RC_MIN_RULES)] {
+        estimate_with_rules $rules
+        lappend offsets [lindex [dict get [lane_clock_offsets $corner [dict get $::lane_libs $corner]] $lane] 3]
     }
+    estimate_with_rules $::env(RCX_RULES)
+    return $offsets
 }
 proc balance_lane_clocks {} {
     set delay_cell sg13g2_buf_2
