@@ -37,15 +37,19 @@ set_load 0.020 [all_outputs]
 
 # BUDGETS
 # Every budget counts from the mean clock arrival at this level's registers,
-# and the same set holds for all four lane positions.
+# and the same set holds for all four lane positions. The inputs' hold
+# budget lets data change 0.15 ns before the mean, because the top delivers
+# each partition's clock within 0.15 ns of its own mean, and a partition
+# whose clock comes late sees the top's data early.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
+set input_hold -0.15
 
 # SERDES
 set serdes_in [get_ports {sd_data[*] sd_ready}]
 set serdes_out [get_ports {sd_reset sd_polarity}]
 set_input_delay {*}$outside -max 5.2 $serdes_in
-set_input_delay {*}$outside -min 0.0 $serdes_in
+set_input_delay {*}$outside -min $input_hold $serdes_in
 set_output_delay {*}$outside -max 5.2 $serdes_out
 set_output_delay {*}$outside -min 0.0 $serdes_out
 
@@ -55,9 +59,14 @@ set_output_delay {*}$outside -max 4.5 $north_out
 set_output_delay {*}$outside -min 0.0 $north_out
 
 # RELEASE, CONFIGURATION AND RESET
+# In shift these inputs bring no new data, since every flop takes its scan
+# input, and the top's test controls reach them through the reset bypass
+# with a quarter of the shift period of their own. They get half the shift
+# period, as the scan ports do.
 set north_in [get_ports {rel_* cfg_* rst_n}]
-set_input_delay {*}$outside -max 4.5 $north_in
-set_input_delay {*}$outside -min 0.0 $north_in
+set north_budget [expr {$mode eq "shift" ? $period / 2.0 : 4.5}]
+set_input_delay {*}$outside -max $north_budget $north_in
+set_input_delay {*}$outside -min $input_hold $north_in
 
 # SCAN
 # The chains and test controls get half the period on each side of the

@@ -279,6 +279,32 @@ proc pin_times {pin report others} {
     }
     list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
 }
+# The lane's constraints put a sg13g2_buf_4 in front of every input and add
+# its delay into the pin's load after the budget, so an input's times are
+# taken at the inputs of the cell that drives the pin in the top. Returns
+# {early late} as pin_times does.
+proc driver_input_times {pin others} {
+    upvar 1 $others other_clocks
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set drivers [lmap driver $drivers {if {[get_property $driver is_hierarchical]} continue; set driver}]
+    if {[llength $drivers] != 1} {
+        fault "[get_full_name $pin] has [llength $drivers] drivers in the top"
+        return ""
+    }
+    set inputs [get_pins -of_objects [get_cells -of_objects [lindex $drivers 0]] -filter "direction == input"]
+    set early {}
+    set late {}
+    foreach input $inputs {
+        set times [pin_times $input report_arrival other_clocks]
+        if {$times eq ""} continue
+        lappend early [lindex $times 0]
+        lappend late [lindex $times 1]
+    }
+    if {![llength $late]} {
+        return ""
+    }
+    list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
+}
 proc constant {pin} {
     with_output_to_variable text {report_constant $pin}
     regexp -line {^\S+ [01]\s*$} $text
@@ -290,8 +316,8 @@ proc constant {pin} {
 # from the mean with the derates of the clock: the late mean where the
 # outside launches for setup or captures for hold, the early mean where it
 # launches for hold or captures for setup.
-#   input  setup  latest arrival - late mean                            <= max budget
-#   input  hold   earliest arrival - early mean                         >= min budget
+#   input  setup  latest arrival at the driver - late mean              <= max budget
+#   input  hold   earliest arrival at the driver - early mean           >= min budget
 #   output setup  period - setup uncertainty - (required - early mean)  <= max budget
 #   output hold   late mean + hold uncertainty - earliest required      >= min budget
 set rows {}
@@ -324,7 +350,7 @@ foreach lane $lanes {
         }
         set key [list $lane $group $direction]
         if {$direction eq "input"} {
-            set times [pin_times $pin report_arrival other_clocks]
+            set times [driver_input_times $pin other_clocks]
         } else {
             set times [pin_times $pin report_required other_clocks]
         }

@@ -230,28 +230,29 @@ for {set converter 0} {$converter < 8} {incr converter} {
 
 # Only SYSREF's first sampling register of the LEMC unit stays in the
 # register block, beside its pin. The LEMC, the release controller and the
-# configuration that they read (E, the offset and the reference phase) sit
-# together at the centre of the strip, equally far from every lane, because
-# each lane's decision phase takes the LEMC's value on that lane's report
-# and the window check reads all four phases. Held at the west end, the LEMC
-# was 3 mm from lane 3's phase registers. The rel_run copies are left out,
-# so that each can stand beside its partition. Each lane's own
-# configuration (its enable, polarity, SerDes reset and copy of E) goes to
-# that lane's station, since its cfg_ pins have 4.5 ns of the period after
-# the mean.
+# configuration that they read (E, the offset, the reference phase and the
+# lane enables) sit together at the centre of the strip, equally far from
+# every lane, because each lane's decision phase takes the LEMC's value on
+# that lane's report and the window check reads all four phases. Held at the
+# west end, the LEMC was 3 mm from lane 3's phase registers. The rel_run
+# copies are left out, so that each can stand beside its partition. Each
+# lane's polarity, SerDes reset and copy of E, which only that lane reads,
+# go to its station, since its cfg_ pins have 4.5 ns of the period after the
+# mean. At a station, a lane enable was 1.7 mm from the release controller's
+# stop logic.
 # The database keeps the escapes of bus indices in instance names.
 set register_block_registers {}
 set release_registers {}
 set lane_registers {}
 foreach inst [registers_like {u_regs.* u_reg_port.* u_lemc.* u_reg_reset.* u_release.*}] {
     set name [$inst getName]
-    if {[regexp {^u_regs\.(lane_en|polarity|sd_reset|emb_len_lane)\\?\[(\d)} $name -> - index]} {
+    if {[regexp {^u_regs\.(polarity|sd_reset|emb_len_lane)\\?\[(\d)} $name -> - index]} {
         dict lappend lane_registers $index $inst
     } elseif {[string match {u_release.rel_run*} $name]} {
         continue
     } elseif {[string match {u_lemc.sysref_sample*} $name]} {
         lappend register_block_registers $inst
-    } elseif {[regexp {^(u_lemc\.|u_release\.|u_regs\.(emb_len|offset|ref_phase)\\?\[)} $name]} {
+    } elseif {[regexp {^(u_lemc\.|u_release\.|u_regs\.(emb_len|offset|ref_phase|lane_en)\\?\[)} $name]} {
         lappend release_registers $inst
     } else {
         lappend register_block_registers $inst
