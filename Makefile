@@ -143,5 +143,6 @@ include flow/jrx_top/top.mk
 include ci.mk
 include scripts/checks.mk
 include scripts/budgets.mk
+include tb/bench.mk
 include doc/pictures.mk
 include flow/handoff.mk
