@@ -37,7 +37,7 @@ set_load 0.020 [all_outputs]
 
 # BUDGETS
 # Every budget counts from the mean clock arrival at this level's registers,
-# and the same set holds for all four lane positions. The inputs' hold
+# and the same set holds for all four lane positions. The data inputs' hold
 # budget lets data change 0.15 ns before the mean, because the top delivers
 # each partition's clock within 0.15 ns of its own mean, and a partition
 # whose clock comes late sees the top's data early.
@@ -85,7 +85,7 @@ set scan_in [get_ports {scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]
 set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max $scan_budget $scan_in
-set_input_delay {*}$outside -min 0.0 $scan_in
+set_input_delay {*}$outside -min $input_hold $scan_in
 set_output_delay {*}$outside -max $scan_budget $scan_out
 set_output_delay {*}$outside -min 0.0 $scan_out
 set_input_delay {*}$outside -max $control_budget $test_controls
