@@ -165,9 +165,11 @@ do-handoff:
 # project's own checks: flat timing, scan shift, the four-state reset check,
 # the partition checks and the budgets in all four instances. Every part
 # runs even when one before it fails, and the run fails if any part did.
+# Each sign-off writes its figures to runs/signoff.csv, which is committed
+# with the record of the run.
 signoff: lane-final lane-views top-final
 	status=0; \
-	signoff run signoff/jrx_lane.toml || status=1; \
-	signoff run signoff/jrx_top.toml || status=1; \
+	signoff run signoff/jrx_lane.toml --record || status=1; \
+	signoff run signoff/jrx_top.toml --record || status=1; \
 	$(MAKE) --no-print-directory -k flat-timing checks instance-budgets instance-budgets-selftest || status=1; \
 	exit $$status
