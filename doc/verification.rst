@@ -79,7 +79,8 @@ stream) describes it.
   extended multiblock, and EoEMB can be left out of every n-th multiblock.
 
 The SerDes model raises ``sd_ready`` a few cycles after ``sd_reset`` falls and
-drops it while ``sd_reset`` is high. For the lane comparison of the ``lanes``
+drops it while ``sd_reset`` is high. A test can also hold it low from a chosen
+edge on. For the lane comparison of the ``lanes``
 run it can instead hold ``sd_ready`` high whatever ``sd_reset`` does, give
 every lane the line word of lane 0, and make both headers of the word sampled
 at one chosen edge invalid.
@@ -138,6 +139,60 @@ When ``dac_valid`` rises, the release edge is the latest edge before it at
 which the predicted LEMC took the offset. It must lie in the prediction, and
 ``dac_valid`` must rise 6 edges after it.
 
+Events at a release point
+-------------------------
+
+Some runs place one event in the last cycles before a release point ``t``,
+with the output stopped, ``LEMC_ALIGNED`` set and every lane locked, and
+require the outcome that *Zarasai-JRX interface* (Release) gives for it. The
+testbench knows ``t`` from its LEMC prediction. Where the outcome is a
+release, its edge is predicted exactly and the scoreboard checks the latency
+of 6 on every lane and equal words across the lanes. ``ALIGN_ERR`` is judged
+by ``EVENT`` reads whose access edges lie between two release points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Event
+     - How it is placed
+     - Required outcome
+   * - First report of the late lane with phase ``O - 2``, ``O - 1`` or ``O``
+       (``window_e1``, ``window_e8``)
+     - The lanes lock with SYSREF off. The first alignment at edge ``a`` then
+       makes every phase invalid, and lane ``l`` sets ``PHASE_VALID`` again
+       at edge ``a + phase + 1``. ``OFFSET`` is placed 2, 1 or 0 cycles after
+       the late lane's phase, with ``REF_PHASE`` on the early lane's phase
+       and every other lane reporting before the check cycle.
+     - No release and no ``ALIGN_ERR`` at ``a + O``. At ``a + O + 16E`` the
+       release for ``O - 2`` and ``O - 1``, and ``ALIGN_ERR`` without a
+       release for ``O``.
+   * - ``EMB_LOCK`` of lane 2 falling at ``t - 1`` or ``t`` (``lanes``)
+     - ``sd_ready`` of lane 2 goes low at an edge chosen with the delay to
+       the fall of ``EMB_LOCK``, which the run measures first from the stop
+       that a lock loss causes (3 edges).
+     - At ``t - 1`` no release. At ``t`` the release, with ``dac_valid``
+       high in the one cycle after edge ``t + 6``. ``LOCK_LOSS`` of lane 2
+       and no ``ALIGN_ERR`` in both.
+   * - A SYSREF edge that loads the LEMC at ``t - 1`` or ``t`` (``realign``)
+     - A single pulse with ``REALIGN_EN`` set. A first pulse stops the output
+       with ``OFFSET`` parked, and the offset is then chosen in the window of
+       both the old and the new count.
+     - No release and no ``ALIGN_ERR`` at ``t``, and ``REALIGNED``. The next
+       release comes at the first point of the new count at which every lane
+       has set ``PHASE_VALID`` again, predicted from the phases moved by the
+       load.
+   * - A write that disables lane 3 at ``t - 1`` or ``t`` (``realign``, E = 4)
+     - An aligned request, with the offset chosen in the window so that ``t``
+       falls on the access edge of the request.
+     - At ``t - 1`` no release. At ``t`` a release of all four lanes that
+       stops at ``t + 1``. In both cases the release of lanes 0 to 2 at
+       ``t + 16E``, and no ``ALIGN_ERR``.
+
+At E = 1 a register read takes longer than the 16 cycles between two release
+points, so the first report at ``O``, whose outcome is only ``ALIGN_ERR``,
+is run at E = 8 alone.
+
 Checks
 ------
 
@@ -156,7 +211,8 @@ The scoreboard checks ``dac_valid`` and ``dac_data`` on every cycle.
 - A fall of ``dac_valid`` is allowed only after a cause that the test created
   after the release that the fall ends. After a realignment at edge ``t``,
   ``dac_valid`` must be high in the cycle before edge ``t + 6`` and low after
-  it.
+  it. Where the test predicts that a release stops at once, the fall must
+  come exactly 6 edges after the predicted stop.
 - A crossbar commit written while the output runs must take effect at the
   first word released at an edge where the LEMC takes ``OFFSET`` after the
   write, on all 32 slots at once. A commit while the output is stopped takes
@@ -234,8 +290,9 @@ inside a cycle.
        last codeword bits, one bit, nine ones, and 9 bits from the last
        payload bit. Three uncorrectable errors (two bits 1,400 apart, two
        bits 20 apart, the first and last codeword bits), each checked against
-       every correctable burst. Six parity errors on each lane whose
-       syndrome is that of a burst reaching 2 to 9 bits before ``c[0]``.
+       every correctable burst. Ten parity errors on each lane whose
+       syndrome is that of a burst reaching 1 to 9 bits before ``c[0]``,
+       four of them by only 1 or 2 bits with B(x) of degree 2, 3, 6 and 7.
        Then 128 multiblocks in a row with random errors on every lane: a
        burst of 1 to 9 bits in five of eight, an uncorrectable error in one.
        Then lanes with skews of 0 to 7 cycles, one corrected multiblock at a
@@ -254,18 +311,24 @@ inside a cycle.
        with the phases across the LEMC wrap: the low edge, and the early
        lane's own phase before the high edge. Then random FEC errors in 16E
        multiblocks at the high edge, where each lane's reader lags its writer
-       most.
+       most. Then, after a core reset each, the late lane's first report 2,
+       1 and (at E = 8) 0 cycles before the offset.
      - Phases equal after each core reset. Offset outside: no release,
        ``ALIGN_ERR`` set and set again, ``RUNNING`` low, then release when
        the offset moves in. Both edges of one window start from the same
        extended multiblock (latencies ``gap - 1`` apart). Exact FEC counts.
+       First reports as in Events at a release point.
      - DR-2, R2-2
    * - ``core_reset``
      - Core reset alone in mid-traffic with one SYSREF pulse, then with
        SYSREF held high across the end of the reset, then with periodic
-       SYSREF. A write in the first ``reg_clk`` cycle after each reset.
+       SYSREF. A write in the first ``reg_clk`` cycle after each reset. Then
+       a core reset from E = 2, after which the lanes are enabled at the
+       reset value E = 1 with no write of ``LINK``.
      - Equal transmitter-to-bus latency before and after. ``LEMC_ALIGNED``
-       stays low while SYSREF stays high after the reset.
+       stays low while SYSREF stays high after the reset. Every lane locks
+       and releases at E = 1, so each lane's copy of E takes its reset
+       value.
      - DR-3, DR-5, DR-6, R2-4
    * - ``reg_reset``
      - Register reset alone at the minimum length, asserted before each
@@ -288,18 +351,23 @@ inside a cycle.
        the reset ends. Equal latency after both resets.
      - DR-5
    * - ``realign``
-     - With ``REALIGN_EN`` set, SYSREF moved by 5 cycles and back. With it
-       clear, moved by 3 cycles and back. Then E written from 2 to 4 at a
-       random time with SYSREF off, twice. Then E written from 4 to 2 with
-       ``REALIGN_EN`` clear and one disagreeing SYSREF edge accepted at the
-       write's edge ``w``, at ``w + 1`` and at ``w + 2``.
+     - With ``REALIGN_EN`` set, SYSREF moved by 5 cycles and back, then
+       single SYSREF edges that load the LEMC at the edge before a release
+       point and at the point. With it clear, moved by 3 cycles and back.
+       Then E written from 2 to 4 at a random time with SYSREF off, twice.
+       Then E written from 4 to 2 with ``REALIGN_EN`` clear and one
+       disagreeing SYSREF edge accepted at the write's edge ``w``, at
+       ``w + 1`` and at ``w + 2``. Then, at E = 4, lane 3 disabled by a write
+       at the edge before a release point and at the point.
      - Stop at the predicted edge, ``REALIGNED``, new release, latency moved by
        5 and back. ``SYSREF_MISMATCH`` without a stop. After a change of E,
        ``LEMC_ALIGNED`` low and no release until SYSREF, and equal latency
        for both write times. Edge at ``w``: ``SYSREF_MISMATCH`` and
        ``LEMC_ALIGNED`` low. At ``w + 1``: no event and ``LEMC_ALIGNED`` low.
        At ``w + 2``: ``LEMC_ALIGNED`` high. The run fails if no edge met
-       ``w + 1``.
+       ``w + 1``. Loads and writes at release points as in Events at a
+       release point. Every lane locks and releases after each change of E,
+       so each lane's copy of E follows the writes.
      - DR-6, R2-1
    * - ``remap``
      - New map in the shadow registers, commit just after an output boundary,
@@ -318,7 +386,10 @@ inside a cycle.
    * - ``lanes``
      - Lanes 2 and 3 with swapped pins and ``POLARITY`` set. Lane 3 disabled,
        then enabled while the others run. Lane 1 disabled and enabled again.
-       ``SD_RESET`` on lane 0. ``sd_ready`` low on lane 2 for a while.
+       ``SD_RESET`` on lane 0. ``sd_ready`` low on lane 2 for a while, back
+       28 edges before the access of an aligned ``STATUS`` read, and then low
+       so that ``EMB_LOCK`` falls at the edge before a release point and at
+       the point.
        ``SD_RESET`` and ``POLARITY`` on every lane, and every lane disabled
        with its polarity request high. Then every lane carries lane 0's
        stream, ``sd_ready`` is held high through the lane resets, and all
@@ -330,7 +401,9 @@ inside a cycle.
        ``LOCK_LOSS`` for the lane that lost lock, lane held out of lock while
        ``sd_ready`` is low, equal latency. ``sd_reset`` and ``sd_polarity`` of
        every lane. Lanes with the same input show the same lock bits in
-       every ``STATUS`` read and the same decision phase.
+       every ``STATUS`` read and the same decision phase. No header lock on
+       lane 2 28 edges after ``sd_ready`` rises. Lock losses at release
+       points as in Events at a release point.
      - R2-3
    * - ``emb_error``
      - E = 4. Single wrong EoEMB bits on each lane while the lanes lock and
@@ -346,9 +419,10 @@ inside a cycle.
        then sent in every one.
      - Locks kept and release aligned after single errors. Loss of lock,
        ``LOCK_LOSS`` on every lane that lost it, new release with equal
-       latency after repeated ones. No header lock, no multiblock lock and no
-       extended-multiblock lock under the four patterns that forbid them,
-       and lock under the others.
+       latency after repeated ones. No extended-multiblock lock within two
+       extended multiblocks of a loss by EoEMB errors. No header lock, no
+       multiblock lock and no extended-multiblock lock under the four
+       patterns that forbid them, and lock under the others.
      - R2-6
 
 Figures
@@ -401,7 +475,7 @@ files in the order above::
 
 Building takes about 12 s on four threads, against about 6 s for the design
 with a bench that only toggles its inputs. Under the sign-off bench check the
-twelve runs take about 3 s of simulation together, against its 40 s. A random
+twelve runs take about 3.4 s of simulation together, against its 40 s. A random
 start state is selected at run time with ``+verilator+rand+reset+2
 +verilator+seed+N``, or all ones with ``+verilator+rand+reset+1``.
 
@@ -509,6 +583,26 @@ Where *Zarasai-JRX interface* leaves a point open, we read it as follows.
   against a fixed access edge by the lane's skew and requires the reads to
   change one skew before the writes, which is what the two rules give
   together.
+- A lane needs 64 valid headers, which take 32 cycles, before it reaches
+  header lock. So a ``STATUS`` read performed within 32 edges of the first
+  edge that samples ``sd_ready`` high shows no ``HEADER_LOCK`` for the lane,
+  even when the lane has kept its block position while ``sd_ready`` was low.
+- A lane that loses extended-multiblock lock at edge ``u`` needs EoEMB once
+  more and then two whole extended multiblocks to lock again. So a ``STATUS``
+  read performed before edge ``u + 32E`` shows no ``EMB_LOCK`` for it. The
+  testbench takes ``u`` from the stop at ``u + 1``.
+- ``EMB_LOCK`` of a lane falls a fixed number of edges after its ``sd_ready``
+  is first sampled low. The interface gives no number, so the ``lanes`` run
+  measures it from the stop that such a loss causes at ``u + 1`` and uses it
+  only to aim a loss at an edge.
+- A lane's reports follow its own data, so a LEMC load moves their phases and
+  not their edges. After a load at edge ``a`` the testbench expects lane
+  ``l``'s next report where the new count holds its old phase less the old
+  count's value at ``a``, and a report in the cycle that ends at ``a`` to be
+  lost.
+- A release issued at the edge of a write that disables a lane carries one
+  word, in which the disabled lane's slots may be zero or its samples, as for
+  the words on their way out after a disable.
 - The largest skew is the one that *Zarasai-JRX specification* (Buffer budget
   and lane skew) derives, a spread of decision phases of 16E - 2 cycles. The
   testbench reaches it by changing the late lane's skew after it has measured
@@ -517,8 +611,9 @@ Where *Zarasai-JRX interface* leaves a point open, we read it as follows.
 Status
 ------
 
-On the RTL as it stands, with every lane's clock running while the core reset
-is asserted, all twelve runs pass from a zero start in Verilator. They also
+On the RTL as it stands, with the window check registered in the check cycle
+and a copy of E for each lane, all twelve runs pass from a zero start in
+Verilator. They also
 pass from a random start (``+verilator+rand+reset+2`` with seeds 1 to 3) and
 from all ones, and in the four-state simulator with seeds 1 to 5, with a
 random two-state start of ``jrx_top`` (seeds 1 to 3) and with an all-ones
@@ -530,9 +625,9 @@ sign-off coverage check reaches 100% of lines (690) and branches (276) at
 synthesis gives 49,175 cells for the whole block, and ``bench-saturation``
 passes.
 
-The sign-off gate-level check passes all twelve runs on the synthesized and
-the final netlist of the top, from three random starts and from all ones, in
-62 s.
+The sign-off gate-level check passes all twelve runs on the
+synthesized and the final netlist of the top, from three random starts and
+from all ones, in 54 s.
 
 The faults that a random start showed on earlier RTL (lock bits and FEC
 counts on lanes that were never enabled, ``sd_reset`` low on a disabled lane,
@@ -544,7 +639,7 @@ Mutants
 ~~~~~~~
 
 The sign-off mutants check gives these results. Draws 2 and 3 are
-``--seed 2`` and ``--seed 3`` of the top.
+``--seed 2`` and ``--seed 3``.
 
 .. list-table::
    :header-rows: 1
@@ -569,6 +664,14 @@ The sign-off mutants check gives these results. Draws 2 and 3 are
      - 30 of 30
      - 20 of 20
      -
+   * - ``jrx_lane``, draw 2
+     - 29 of 30
+     - 18 of 20
+     - 7, 90, 98
+   * - ``jrx_lane``, draw 3
+     - 25 of 30, under the 26 that the check asks for
+     - 17 of 20
+     - 0, 2, 10, 11, 26, 98, 99, 100
 
 The default draw's survivor 108 (``sd_ready_q`` of lane 0 without reset) is
 caught by the lane comparison of ``lanes``: with ``sd_ready`` high through the
@@ -577,30 +680,100 @@ reset, lane 0 judges that word, slips and locks later than the other lanes.
 The lane's survivor 23 (a case match of ``good`` in extended-multiblock lock)
 lets a lane lock one extended multiblock early when the first EoEMB that it
 sees falls on the last multiblock of its own count, as it always does at
-E = 1, and is caught by the pattern at E = 1 in ``emb_error``. The per-lane SerDes controls of ``lanes`` catch draw 2's 31
-and 100 and draw 3's 27.
+E = 1, and is caught by the pattern at E = 1 in ``emb_error``. The per-lane
+SerDes controls of ``lanes`` catch the top's draw 2 survivors 31 and 100 and
+draw 3's 27. At the lane, the parity errors that reach 1 or 2 bits before
+``c[0]`` in ``fec`` catch draw 3's 27 (bit 1 of the burst degree stuck at 0),
+the ``STATUS`` read 28 edges after ``sd_ready`` rises in ``lanes`` catches draw
+2's 97 (header lock counted from 16 pairs after ``sd_ready`` returns), and the
+``STATUS`` read after a loss of extended-multiblock lock in ``emb_error``
+catches draw 3's 104 (the lane verifies again instead of hunting after the
+loss).
 
-The other survivors of draws 2 and 3 fall into three groups.
+The draw 3 survivor 21 of earlier runs of the top (``wr_valid`` of lane 3
+stuck at 1 at the write enable of one SRAM) is now set aside by the check as a
+change of a RAM's pins while idle, and another mutant is drawn in its place.
 
-- 10, 22 and 25 change no port in functional mode. 22 is the same term as the
-  default draw's 23, stuck the other way, and 10 is covered by step 5 of that
-  argument, because the one entry that a stale ``wr_valid`` can write at the
-  first edge in reset is written again before it is read. The register of 25
-  (``stage1_clean`` of lane 2's decoder) is read only in the cycle after
-  ``stage4_valid``, four edges after it loads. With the fault it loads the
-  inverted value and then inverts itself at each of the next three edges, so
-  it holds the right value when it is read.
-- 15, 17, 18 and 21 are synchronizer stages without a reset (15 and 17) or the
-  second stage of the register-reset synchronizer (18 and 21). Each moves
-  ``reg_ack`` by at most one ``reg_clk`` cycle, within the limits of the
-  interface: a first acknowledge after a reset a cycle earlier, or
-  ``reg_ack`` falling at the first ``reg_clk`` edge after ``reg_rst_n`` falls
-  instead of at the fall itself.
-- 95 and 104 act only at counts of 0x8000 and more, which ``bench-saturation``
-  reaches and the sign-off runs do not. 94 makes a lane decode the last
-  multiblock before it aligns, and 105 shortens the hold after a block-phase
-  move, so both change only which multiblocks before lock are counted and how
-  soon a lane locks, which the interface does not state.
+The other survivors fall into the groups below. For none of them did we find
+an input sequence within *Zarasai-JRX interface* by which a sign-off run could
+show the fault at a port, so none has a test of its own.
+
+- Changes of no port in functional mode: the top's 10, 22 and 25, the
+  lane's 7 and 90 of draw 2, and the lane's 0, 11, 26, 98, 99 and 100 of
+  draw 3.
+
+  - Top 22 is the same term as the default draw's 23, stuck the other way.
+    Top 10 is covered by step 5 of that argument, because the one entry that
+    a stale ``wr_valid`` can write at the first edge in reset is written
+    again before it is read. Lane 7 (``wr_slot`` without reset) gives a stale
+    slot only up to that edge, while ``wr_valid`` is 0 and nothing uses it.
+  - Lane 90 (the word count of multiblock alignment without reset) is set to
+    0 by the pilot that starts verification. Before that it only decides
+    when the slot number steps while the lane hunts, which moves the buffer
+    slot that each multiblock takes and nothing that leaves the lane.
+  - Lane 0 (the correction table's clear without ``clear_valid``) is the
+    table's part of the default draw's 12, and steps 3 to 5 of that argument
+    cover it. Lane 99 (the FEC restart at words 1 to 15 of a slot instead of
+    word 0) clears each entry one cycle later, while the writer is still in
+    that slot, and the stale-decision check never fires in either design
+    (step 2 of that argument).
+  - The registers of top 25 (``stage1_clean``) and lane 100
+    (``stage1_failed``) in the FEC decoder are read only in the cycle after
+    ``stage4_valid``, four edges after they load. With the fault each loads
+    the inverted value and then inverts itself at each of the next three
+    edges, so it holds the right value when it is read.
+  - Lane 11 changes ``start_slot_next`` only in a cycle with a decision,
+    and only the priming read at a release edge uses it. A decision in the
+    cycle before a release point ``t`` is reported in the cycle in which the
+    LEMC holds ``O``, so it comes from a lane whose phase is ``O``, which is
+    out of the window or not yet valid, and no release is issued at ``t``.
+  - Lane 26 changes a bit of the missing-pilot count while the lane verifies
+    the pilot. The count is read only in the locked state and is cleared on
+    entering it.
+  - Lane 98 of draw 3 inverts the condition under which extended-multiblock
+    lock clears ``wrong`` while it verifies, so ``wrong`` is kept on entering
+    lock and cleared at the other checks. Lock is entered only after a check
+    at which ``good`` was still 0 sets it, that check clears ``wrong``, and
+    ``wrong`` is set only in the locked state. It is therefore 0 on entering
+    lock in both designs.
+
+- Top 15, 17, 18 and 21 are synchronizer stages without a reset (15 and 17) or
+  the second stage of the register-reset synchronizer (18 and 21). 15, 18 and
+  21 move ``reg_ack`` by at most one ``reg_clk`` cycle, within the limits of
+  the interface: a first acknowledge after a reset a cycle earlier, or
+  ``reg_ack`` falling at the first ``reg_clk`` edge after ``reg_rst_n``
+  falls instead of at the fall itself. 17 keeps the request level through a
+  core reset, so a transfer that the reset cut is performed one ``core_clk``
+  edge earlier after the reset ends. The interface has it performed after
+  the reset ends and names no edge.
+- Top 95 and 104 act only at counts of 0x8000 and more, which
+  ``bench-saturation`` reaches and the sign-off runs do not. Top 94 and
+  lane 10 of draw 3 make a lane decode the last multiblock before multiblock
+  lock, which it received whole while it verified the pilot. On clean data
+  that decision is clean. With an error in that multiblock the lane would
+  count it, and the interface does not state which multiblocks before lock
+  a lane decodes.
+- Top 105 of draw 2 leaves out the hold after lane 1 moves its block phase,
+  so that the lane looks for the pilot in stale data for four cycles.
+  Whether that changes anything depends on the data in those cycles. With
+  the fault made in lane 1 of a copy of the design, the lane comparison of
+  ``lanes`` fails from zeros and from the third of three random starts, and
+  passes from all ones, which the mutants check uses. A further comparison
+  with the stream one block later in the word did not change that, so it was
+  not kept.
+- Lane 98 of draw 2 lets header lock come after 56 valid headers instead of
+  64. The lane's own cycles from ``sd_ready`` to its first counted header
+  and from the lock to ``STATUS`` are more than the 4 cycles that this
+  saves, so ``STATUS`` still shows the lock later than 64 headers after
+  ``sd_ready`` rose. A read that told the two apart would have to assume
+  those cycles, which the interface does not give.
+- Lane 2 of draw 3 sets the count of valid header pairs to 2 instead of 0
+  after a slip, so a lane that slips onto its block position locks after 60
+  valid headers instead of 64. A test would have to send an invalid header
+  60 to 63 headers after that slip. The slip that ends the hunt follows an
+  invalid header at a wrong bit position, and the interface states neither
+  the direction of a slip nor the edge at which it takes effect, so a test
+  cannot place it.
 
 Survivors without a port effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -684,7 +857,11 @@ Faults seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
 Each check was seen to fail on a bad input. Port-level faults were placed
-between the bench and a copy of the design kept outside the repository.
+between the bench and a copy of the design kept outside the repository. The
+faults of the release check, of the lanes' copies of E, of header and
+extended-multiblock lock and of the burst degree were made in copies of the RTL files, also kept outside. The
+testbench as it stood before the runs placed events at release points passed
+every run on each of the five faults of the release check.
 
 .. list-table::
    :header-rows: 1
@@ -774,6 +951,48 @@ between the bench and a copy of the design kept outside the repository.
    * - ``XBAR_SLOTS = 16`` with the bench's 32-slot encoding, and the reverse
      - ``workload``, ``remap``
      - ``XBAR_SEL`` reset values, shadow selects and committed maps differ
+   * - a release point checked when every enabled lane has some phase, valid
+       or not, in the check cycle
+     - ``window_e1``, ``window_e8``
+     - release at edge 5895, outside the predicted edges 5911 to 5911
+   * - the phases' validity in the cycle before the release point left out
+       of the check
+     - ``realign``, ``lanes``
+     - release at edge 1393 with latency 5, and ``dac_valid`` rose where no
+       release may happen
+   * - a write of ``LANE_EN`` left out of the check
+     - ``realign``
+     - release at edge 10182, outside the predicted edges 10246 to 10246
+   * - a SYSREF load at the release point left out of the check
+     - ``realign``
+     - release at edge 1874 with latency 4
+   * - the release withheld when a lane's lock falls at the release point
+     - ``lanes``
+     - no release of one word at edge 4147
+   * - lane 2's copy of E never loaded, or loaded one write late
+     - every run but ``window_e1``
+     - lanes did not lock with valid phases
+   * - bit 0 of lane 1's copy of E stuck at 1
+     - ``window_e1``, ``emb_error``
+     - lanes did not lock with valid phases
+   * - bit 2 of lane 3's copy of E stuck at 0
+     - ``window_e8``
+     - lanes did not lock with valid phases
+   * - lane 0's copy of E without reset
+     - ``core_reset``
+     - lanes did not lock with valid phases, ``STATUS`` 0000eff1
+   * - header lock after 32 valid headers once ``sd_ready`` returns
+     - ``lanes``
+     - ``STATUS`` reads 0000bbf1 28 edges after ``sd_ready`` rose on lane 2
+   * - a lane that loses extended-multiblock lock goes back to verifying
+       instead of hunting
+     - ``emb_error``
+     - ``STATUS`` reads 0000fff1 one extended multiblock after lane 0 lost
+       lock
+   * - the degree of a burst taken as 2 less for degrees 2, 3, 6 and 7, so
+       that a burst reaching 1 or 2 bits before ``c[0]`` is corrected
+     - ``fec``
+     - payload bits of word 1344 changed by a parity-only error
 
 The transmitter cross-check failed with the reference files missing and with
 one digit of the stream file changed. The guard against errors placed too far
@@ -788,6 +1007,12 @@ Limits
   offset, so a latency of 6 plus a whole number of extended multiblocks would
   pass the latency check. The predicted release edge, the first-word check and
   the transmitter-to-bus latency bound it instead.
+- Of the outcomes at a release point in *Zarasai-JRX interface* (Release),
+  a write of ``RELEASE`` at ``t - 1`` or ``t``, a write that changes E at
+  ``t - 1`` or ``t``, and a write that enables a lane there are not run. A
+  first report at ``O - 2`` to ``O`` is placed for the late lane alone and
+  only after the first alignment, not after a lane locks. A lock loss is
+  placed only through ``sd_ready``.
 - Buffer overrun (``EVENT.OVERRUN``) is not exercised, because no input
   sequence at the ports reaches it. Writer and reader keep their distance from
   the release on, and at a release the distance is at most D + 16E + 1
