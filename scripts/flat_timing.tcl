@@ -138,7 +138,10 @@ with_output_to_variable annotation {report_parasitic_annotation -report_unannota
 proc has_load {name} {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
-        fault "the annotation report names $name, which is no pin of the design"
+        set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+        fault "the annotation report names $name, which is no pin or port of the design"
         return 1
     }
     set net [get_nets -quiet -of_objects $pin]
