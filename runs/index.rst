@@ -79,3 +79,53 @@ router's markers. Area is standard-cell area in um2.
      - 0
      - 387,572
      - top-route-2.rst
+   * - lane-route-3
+     - jrx_lane
+     - routed, GDS, views, 887.04 x 929.88 um, maximum / minimum RC
+     - +0.320
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 210,539
+     - lane-route-3.rst
+   * - top-route-3
+     - jrx_top
+     - routed, GDS, on lane-route-3's views, maximum / minimum RC
+     - +0.180
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 390,862
+     - top-route-3.rst
+   * - instance-budgets-1
+     - flat
+     - budgets of the four instances on top-route-2
+     - +0.166 (flat)
+     - 0
+     - +0.054 (flat)
+     - not run
+     - not run
+     - not run
+     - instance-budgets.rst
+   * - instance-budgets-2
+     - flat
+     - budgets of the four instances on top-route-3, passed
+     - +0.180 (flat)
+     - 0
+     - +0.049 (flat)
+     - not run
+     - not run
+     - not run
+     - instance-budgets.rst
+   * - signoff-1
+     - both
+     - make signoff from a clean checkout of a7ae919, SIGNOFF PASS at both levels
+     - lane +0.394, top +0.177 (sign-off)
+     - 0
+     - lane +0.111, top +0.069 (sign-off)
+     - 0
+     - 0
+     - see the level rows
+     - signoff-1.rst

@@ -45,9 +45,8 @@ Other changes
 
 - The repaired design is routed once more from scratch after the repairs at
   global route (``tools/final_global_route.tcl``). The incremental routes had
-  left one to four edges one track over their adjusted capacity. In this run
-  the timing-driven full route still left four, and the route without timing
-  that follows left none.
+  left one to four edges one track over their adjusted capacity; in this
+  layout the first full route left none.
 - The lane SDC's scan ports in func now leave the partition 2.0 ns of the
   period, against half the period before. The top's wires from its west-edge
   scan ports to lanes 2 and 3 took up to 3.6 ns, which the old split did not
@@ -58,12 +57,12 @@ Other changes
 Results
 -------
 
-From the final report::
+From the final report of commit a7ae919::
 
-    cells 12059, standard-cell area 209280 um2, utilization 52.1% of 401367 um2 (core less SRAMs)
-    setup slow: WNS 0.181 ns, TNS 0.000 ns
-    hold fast: WNS 0.098 ns, TNS 0.000 ns
-    clock slow: insertion 1.316 ns (mean of 1797 flops), flops 1.267 to 1.349 ns (skew 0.081)
+    cells 12207, standard-cell area 210539 um2, utilization 52.5% of 401367 um2 (core less SRAMs)
+    setup slow: WNS 0.320 ns, TNS 0.000 ns
+    hold fast: WNS 0.101 ns, TNS 0.000 ns
+    clock slow: insertion 1.183 ns (mean of 1797 flops), flops 1.125 to 1.236 ns (skew 0.111)
 
 .. list-table::
    :header-rows: 1
@@ -76,19 +75,22 @@ From the final report::
      - 887.04 x 929.88 = 824,841
    * - Routed cells / area (um2)
      - 12,090 / 208,233
-     - 12,059 / 209,280
+     - 12,207 / 210,539
    * - Utilization
      - 51.2%
-     - 52.1%
-   * - Setup slow / hold fast (ns)
+     - 52.5%
+   * - Setup slow / hold fast in the flow (ns)
      - +0.568 / +0.092 (nominal RC)
-     - +0.181 / +0.098 (maximum / minimum RC)
+     - +0.320 / +0.101 (maximum / minimum RC)
+   * - Setup slow / hold fast at sign-off (ns)
+     - +0.600 / +0.098
+     - +0.394 / +0.111
    * - Insertion slow / fast (ns)
      - 1.459 / 0.636
-     - 1.316 / 0.537
+     - 1.183 / 0.488
    * - Band A, band B, south region density
      - 66.8%, 67.7%, 62.5%
-     - 67.7%, 68.4%, 63.5%
+     - 67.2%, 68.1%, 65.8%
    * - Global-route edges over the adjusted capacity, before detailed routing
      - 1
      - 0
@@ -96,7 +98,10 @@ From the final report::
      - 0 / 0
      - 0 / 0
 
-The worst setup path is now the correction table's mask registers at
-+0.18 ns. A first try of the scan budget left the partition 1.5 ns, and
-scan_out[3] then came out at +0.07 ns, so the split moved to 2.0 ns. The
-sign-off figures of this layout are in runs/signoff-1.rst.
+A first try of the scan budget left the partition 1.5 ns, and scan_out[3]
+then came out at +0.07 ns, so the split moved to 2.0 ns. The inputs' hold
+budget of -0.15 ns (runs/instance-budgets.rst) added about 150 hold cells.
+The insertion delay, which earlier layouts of this outline put between 1.18
+and 1.74 ns by the depth of tree that the builder chose, is 1.18 ns here,
+within the specification's target of about 1.3 ns. The sign-off of this
+layout is in runs/signoff-1.rst.
