@@ -8,18 +8,18 @@ power plans, and the design's own hazards. Only faults shown by a failing case
 were kept. DR-1 to DR-9 are the first review's cases. R2-1 to R2-6 come from a
 second review of the plan with those fixes in it. R3-1 to R3-4 were found while
 the specification, the RTL and the layouts were written, and R3-2 changes the
-top's floorplan.
+top's floorplan. R3-5 and R3-6 came from the top's timing reports after the
+RTL freeze and change the release controller and the register block.
 
 The last column names the testbench run or layout run that exercises each
 case. Testbench runs are named as in the testbench, and the layout runs are
-recorded in runs/. At commit b3fc6a7 every testbench run named here passes
-in the sign-off bench check of both levels, from a zero start and, in the
-gate-level check, from random starts. The layout runs named reached sign-off:
-the partition's regions stay between 62% and 68% density with no overflow
-(runs/lane-route.rst, DR-8), the top routed with 9 gcell edges one track over
-their adjusted capacity and no router violation (runs/top-route-1.rst and
-top-route-2.rst, DR-9, R3-2), and the port, clock and flat timing checks of
-DR-7 pass at both levels.
+recorded in runs/. At commit a7ae919 every testbench run named here passes in
+the sign-off bench check of both levels, from a zero start and, in the
+gate-level check, from random starts, and the layout runs named reached
+sign-off (runs/signoff-1.rst): the partition's regions stay between 63% and
+69% density (DR-8), both levels reach detailed routing with no gcell edge over
+its adjusted capacity and no router violation (DR-9, R3-2), and the port,
+clock, flat timing and per-instance budget checks pass (DR-7).
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +205,22 @@ DR-7 pass at both levels.
      - medium
      - A decision phase becomes invalid whenever SYSREF loads the LEMC.
      - ``core_reset``, ``window_e1``, ``window_e8``
+   * - R3-5
+     - The window check, from the four decision phases through the compares
+       to the rel_run copies, took 27 logic levels and long wires, and the
+       top's sign-off gave it +0.026 ns.
+     - medium
+     - The check, the phases' validity and the release point are registered
+       in the cycle before the last; a lane's first report in the last two
+       cycles defers the release by one extended multiblock, and a report
+       that repeats a valid phase changes nothing.
+     - ``window_e1``, ``window_e8``, ``lanes``, ``realign``; top-route-3
+   * - R3-6
+     - One register of E fed the LEMC, the release controller, the crossbar
+       and all four lanes, and its fanout tree to the lanes drew the window
+       check's logic 1.5 mm from the release controller.
+     - low
+     - Each lane reads a copy of E of its own, loaded on the same write and
+       placed at that lane's station.
+     - ``core_reset``, ``window_e1``, ``window_e8``, ``emb_error``;
+       top-route-3

@@ -2,7 +2,7 @@ Zarasai-JRX integration notes
 =============================
 
 Zarasai-JRX is handed to chip integration as one hard macro, ``jrx_top``,
-about 3,900 by 1,370 um in IHP SG13G2. Inside it the lane partition
+3,728.16 by 1,273.86 um in IHP SG13G2. Inside it the lane partition
 ``jrx_lane`` is placed four times along the south edge, and the top logic
 fills a strip along the north edge. The block runs on ``core_clk`` at
 133.33 MHz and ``reg_clk`` at 50 MHz, from one supply. Its function, ports and
@@ -10,8 +10,8 @@ registers are given in *Zarasai-JRX interface*, and its construction and the
 derivations behind the figures below in *Zarasai-JRX specification*.
 
 These notes list what the chip team receives and how the block is hooked up.
-The outline and the final pin positions are fixed at RTL freeze, which has not
-been declared yet.
+The outline and pin positions are those of the routed block in the hand-off;
+the partition's outline is 887.04 by 929.88 um.
 
 Hand-off views
 --------------
@@ -44,12 +44,17 @@ block's LEF and timing views are written by ``make top-views`` into
    * - ``NAME.v``
      - routed netlist
      - routed netlist, with the partitions as instances of ``jrx_lane``
-   * - ``NAME.spef``
-     - parasitics of the routed partition
-     - parasitics of the top level, without the partitions' insides
-   * - ``NAME.sdc``
-     - partition budgets, both modes
-     - block port constraints, both modes
+   * - ``NAME_max.spef``, ``NAME_typ.spef``, ``NAME_min.spef``
+     - parasitics of the routed partition at maximum RC (capacitance x 1.12),
+       nominal and minimum RC (x 0.88)
+     - the same for the top level, without the partitions' insides
+   * - ``NAME_MODE_CORNER.sdc`` (mode ``func`` or ``shift``, corner ``slow``,
+       ``typ`` or ``fast``)
+     - the partition's constraints for that mode and corner, readable alone
+     - the block's constraints for that mode and corner, readable alone
+   * - ``NAME_density.txt``
+     - metal density of each routing layer
+     - metal density of each routing layer, partitions included
    * - ``NAME_budgets_func.txt``, ``NAME_budgets_shift.txt``
      - port budgets of the mode, one row for each port or bus
      - port constraints of the mode, one row for each port or bus
@@ -63,7 +68,8 @@ spread and throughput from that report. Its last column says whether the GDS
 and DEF that the report judged are still the ones in the hand-off. The run
 fails when a level has no sign-off report. ``MANIFEST`` lists every file with
 its sha256 in the form that ``sha256sum -c`` reads, and the run checks it
-once after writing it.
+once after writing it. ``MANIFEST`` also gives the commit, whether the tree
+was clean, and the make target and date of the run.
 
 Timing views
 ~~~~~~~~~~~~
@@ -83,8 +89,8 @@ corner.
 - The views are written in the flow's own mode (``SIGNOFF_MODE`` unset), in
   which ``scan_en`` and ``test_mode`` are free. A view therefore holds the
   arcs of functional and shift operation together.
-- Every corner uses the one SPEF of its level, extracted with the platform's
-  extraction rules.
+- Each corner's view reads the SPEF of its own RC corner: slow with maximum
+  RC, typical with the platform's nominal rules and fast with minimum RC.
 - The timing model leaves out path exceptions given with ``-through`` or
   ``-to``. At the top these are the bounds and hold false paths between
   ``core_clk`` and ``reg_clk``, so a port arc that crosses between the two
@@ -94,11 +100,21 @@ corner.
 Constraints and budgets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each SDC selects its mode from the environment variable ``SIGNOFF_MODE``
-(``func`` or ``shift``), and with the variable unset it gives the flow's own
-mode. It sources the sign-off command's helper (``/opt/signoff/sdc.tcl``) for
-the mean clock arrival that every budget counts from, so a chip flow without
-that helper must use the budget tables instead.
+The project's SDC selects its mode from ``SIGNOFF_MODE`` and counts every
+budget from the mean clock arrival at the level's registers, through the
+sign-off command's helper, so it stays in the repository. The hand-off
+carries one SDC for each mode and corner instead, written by
+``make handoff-sdc`` on the routed database with that corner's SPEF. It holds
+the clocks, uncertainty, derates, case analysis and exceptions with their
+comments, propagates the clocks, and gives every port delay as a number
+against the clock edge. The number is the budget plus the arrival of the
+register nearest the mean for an input, and less it for an output, late for
+an input's maximum and an output's minimum and early otherwise. An output's
+number also holds the credit that the timer gives its worst path for the
+clock tree that it shares with that register. The numbers hold only for the
+routed layout. ``make handoff-sdc-check`` times each level with both SDCs in
+sessions of their own and fails where the worst setup or hold slack, or the
+slack of any port or endpoint, differs by more than 1 ps.
 
 The budget tables are written from each SDC in each mode with ideal clocks,
 so every delay counts from the clock edge, which stands for the mean clock
@@ -121,11 +137,65 @@ pin that touches no edge of the die. The supply pins are given by the LEF.
 Whole sign-off
 ~~~~~~~~~~~~~~
 
-``make signoff`` builds every level to GDS (``lane-final``, ``lane-views``,
-``top-final`` and ``flat-timing``), runs the sign-off of the partition and
-then that of the top, one after the other, and then the project's own checks
-(``make checks``). It stops at the first failure. It does not collect the
-hand-off set, which ``make handoff`` does from the same build.
+``make signoff`` builds every level to GDS (``lane-final``, ``lane-views``
+and ``top-final``), runs the sign-off of the partition and then that of the
+top, one after the other, and then the project's own checks: flat timing at
+both corners in both modes, scan shift through every chain, the four-state
+reset check, the partition checks (utilization, channels, partition clocks)
+and the budgets in all four instances. Every part runs even when one before
+it fails, and the run fails if any part did. It does not collect the hand-off
+set, which ``make handoff`` does from the same build.
+
+Flat sign-off from the hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-flat`` times the flat design from the hand-off set alone. It
+reads the top's netlist and its maximum and minimum RC SPEF, the partition's
+netlist with its SPEF in each of the four instances, the hand-off SDC of each
+mode and corner, and the kit's libraries. Each mode and corner is a session
+of its own, slow with maximum RC and fast with minimum RC. Each session runs
+flat timing and then the budget check of every instance, and writes its
+result to ``build/budgets/handoff_flat/handoff_flat.txt``.
+
+Budgets per instance
+~~~~~~~~~~~~~~~~~~~~
+
+``make instance-budgets`` holds every pin of every partition instance in the
+flat design to the partition's budget table, counted from the mean clock
+arrival at that instance's own flops, with the clock's derates as the timer
+applies them: the late mean where the outside launches for setup or captures
+for hold, the early mean otherwise. An input's arrival is taken at the
+inputs of the cell that drives the pin, because the partition's constraints
+place a ``sg13g2_buf_4`` in front of every input and count its delay into
+the pin's load after the budget. An output's required time is compared with
+the period less the budget and the 0.25 ns of setup uncertainty, which the
+partition's own output checks charge. Pins that are constant in a mode have
+no figure. The loads that the top puts on the partition's outputs are not
+compared with the 20 fF of the partition's constraints.
+
+Timing model
+~~~~~~~~~~~~
+
+``make model-vs-flat`` compares every path between the top and a partition,
+timed with the partition's slow model and flat. The model must not be kinder
+on any path. With the partitions as models the block's port budgets count
+from a top flop, while in the flat design they count from a partition flop,
+and the model is kinder than flat by up to 0.106 ns on the SerDes and scan
+port paths, and by up to 0.011 ns on register paths, where the model's tables
+stand in for the partition's extracted wires. A chip flow that uses the
+models should allow for these figures, or time the block flat.
+
+Metal density
+~~~~~~~~~~~~~
+
+The block carries no metal fill. ``make metal-density`` measures the drawn
+metal of each routing layer over the die, and its lowest and highest
+coverage in windows of 800 by 800 um stepped by 400 um; the top's figures
+include the partitions. Over the whole top the drawn metal is 26.4% on Metal1,
+17.9% on Metal2, 26.0% on Metal3, 19.8% on Metal4, 21.7% on Metal5, 6.8% on
+TopMetal1 and 20.4% on TopMetal2, with window figures within about 5 points
+of these (runs/signoff-1.rst). The tables in the hand-off give the figures.
+The chip's fill must add metal on every layer, over the block as well.
 
 Pins
 ----
@@ -153,7 +223,7 @@ Top
        ``laneN_sd_data[131]``, ``laneN_sd_ready``, ``laneN_sd_reset``,
        ``laneN_sd_polarity``
      - each group directly under the south pins of partition N, which spans
-       x = 30 + 970N to 960 + 970N um
+       x = 30 + 927N to 917 + 927N um
    * - North
      - ``dac_data[0]`` to ``dac_data[255]``, ``dac_valid``, ``core_clk``,
        ``dac_data[256]`` to ``dac_data[511]``, west to east
@@ -164,7 +234,7 @@ Top
        ``reg_req``, ``reg_we``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``,
        ``reg_ack``, ``reg_rdata[31:0]``, ``scan_en``, ``test_mode``,
        ``scan_in[19:0]``, ``scan_out[19:0]``
-     - within the strip (the northern 300 um), about 2.4 um apart
+     - within the strip (the northern 303 um), about 2.4 um apart
    * - East
      - none
      -
@@ -195,7 +265,11 @@ Partition budgets
 
 One set of budgets holds for all four partition positions. Every budget counts
 from the mean clock arrival at the registers of the level concerned, with a
-7.5 ns period and 0.25 ns of setup uncertainty.
+7.5 ns period and 0.25 ns of setup uncertainty. The maximum delays are in the
+table; every input's minimum delay is -0.15 ns, so a partition whose clock
+the top delivers up to 0.15 ns late still meets hold, and every output's is
+0. ``make instance-budgets`` holds all four instances to them
+(runs/instance-budgets.rst).
 
 .. list-table::
    :header-rows: 1
@@ -210,13 +284,18 @@ from the mean clock arrival at the registers of the level concerned, with a
      - 4.5 ns output delay
      - 2.75 ns
    * - ``rel_``, ``cfg_`` inputs, ``rst_n``
-     - 4.5 ns input delay (recovery for ``rst_n``)
+     - 4.5 ns input delay (recovery for ``rst_n``) in ``func``, 20 ns in
+       ``shift``
      - 2.75 ns
    * - ``sts_`` outputs
      - 4.5 ns output delay
      - 2.75 ns
-   * - ``scan_``, ``scan_en``, ``test_mode``
-     - 20 ns input and output delay, ``shift`` mode only
+   * - ``scan_in``, ``scan_out``
+     - 20 ns input and output delay in ``shift``; 5.5 ns in ``func``, where
+       the chains carry no data
+     - 20 ns in ``shift``, 1.75 ns in ``func``
+   * - ``scan_en``, ``test_mode``
+     - 20 ns input delay in ``shift``; held by case analysis in ``func``
      - 20 ns
 
 The top's own ports carry the chip-level figures: 4.9 ns in and out for the
@@ -234,9 +313,10 @@ west edge. The two are asynchronous, and crossings between them exist only in
 the register block, through two-stage synchronizers. In shift mode both run at
 25 MHz on the same pins.
 
-Each partition's tree has an insertion delay target of 1.3 ns at the slow
-corner, from its ``core_clk`` pin through the lane's clock gate to the mean of
-its registers. The value used at the top is the one in the partition's timing
+Each partition's tree has an insertion delay target of about 1.4 ns at the
+slow corner, from its ``core_clk`` pin through the lane's clock gate to the
+mean of its registers; the routed partition measures 1.32 ns slow and
+0.54 ns fast. The value used at the top is the one in the partition's timing
 view. The top's tree delivers each partition's ``core_clk`` pin early by that
 amount, so that the registers of the partitions and of the top share one mean
 arrival:
@@ -269,10 +349,10 @@ pins are joined to VDD and ``VSS!`` to VSS inside the partitions.
   ends, the straps add about 10 mV at mid-die at the estimated current, which
   falls in the chip's budget.
 
-The estimated load is about 230 mW, 190 mA at 1.20 V, of which the SRAMs draw
-about 127 mW while every lane runs. These are estimates from the kit's SRAM
-Liberty and from cell counts, until a routed run with the testbench's workload
-activity replaces them.
+The sign-off power at the testbench's workload activity is 189.3 mW for the
+top level as its sign-off counts it and 38.0 mW for one partition alone, SRAMs
+included (runs/signoff-1.rst).
+The sign-off's static drop is 0.15% in the partition and 0.93% at the top.
 
 Static IR drop is limited to 3% per rail inside the block, shared as 1.5% in
 each partition (from its TopMetal1 pins down) and 1.5% at the top (from the
@@ -307,19 +387,19 @@ Scan is full, in 20 chains, each with its own port pair:
    * - Chains
      - Ports
      - Clock
-     - Length (estimate)
+     - Length
    * - Lane l (l = 0 to 3), four each
      - ``scan_in[4l +: 4]``, ``scan_out[4l +: 4]``
      - ``core_clk``
-     - about 620 flops
+     - 449 or 450 flops
    * - Top core, three
      - ``scan_in[18:16]``, ``scan_out[18:16]``
      - ``core_clk``
-     - about 550 flops
+     - 556, 556 and 557 flops
    * - Top register side, one
      - ``scan_in[19]``, ``scan_out[19]``
      - ``reg_clk``
-     - about 90 flops
+     - 79 flops
 
 Shift mode is ``scan_en`` = 1 and ``test_mode`` = 1 with both clocks at
 25 MHz, so a full load takes about 25 us. ``test_mode`` holds both resets

@@ -726,17 +726,17 @@ about 1,800 flops and 8 SRAM clock pins. The kit's fanout limit of 8 holds on
 clock nets too, so the tree needs four buffer levels to reach the sinks
 (8^4 = 4,096 at most) and one more at the root. The gate sits in the pin strip
 under the clock pin at the north edge, and the registers of the south region
-lie about 880 um south of it, beyond four SRAMs. The tree builder brings the
-clock down the side columns with two more buffers, so every register sees
-seven buffers behind the gate. At about 0.17 ns a buffer at the slow corner
-with its wire, and about 0.2 ns in the gate, that gives a target of about
-1.4 ns at the slow corner, from the partition's pin to the mean arrival at its
-registers. The first estimate of 1.3 ns counted five buffers and left the
-trunk down the columns out. The routed partition measures 1.40 ns slow and
-0.56 ns fast (run lane-route-3). The value that the top uses is taken from the
-partition's own timing view of each corner.
+lie about 880 um south of it, beyond four SRAMs, so the tree builder may add
+up to two buffers to bring the clock down the side columns. Five to seven
+buffers of about 0.17 ns each at the slow corner with their wire, and about
+0.2 ns in the gate, give 1.05 to 1.4 ns; the target stays at about 1.3 ns at
+the slow corner, from the partition's pin to the mean arrival at its
+registers. The routed partition measures 1.18 ns slow and 0.49 ns fast (run
+lane-route-3); earlier layouts of the same outline came out between 1.18 and
+1.74 ns, by the depth of the tree that the builder chose. The value that the
+top uses is taken from the partition's own timing view of each corner.
 
-The top's tree delivers each partition's ``core_clk`` pin 1.4 ns before the
+The top's tree delivers each partition's ``core_clk`` pin 1.3 ns before the
 mean arrival at the top's own registers, so the flops of both levels share one
 mean in the flat design. The top's registers reach 1.95 mm east and west from
 the clock pin at the north centre, and its tree needs about 2.1 ns of
@@ -871,8 +871,9 @@ The top holds about 17,000 cells. At an average of about 20 um2 they take
 about 340,000 um2 of the strip's 1,170,000 um2 (29%), so the strip is sized by
 its tracks, not its cells.
 
-As routed, the top follows the partition's outline: 3,737.76 by 1,273.86 um
-(2.93:1) with channels of 39.84 um on the 889.44 by 933.66 um partition. The
+As routed, the top follows the partition's outline: 3,728.16 by 1,273.86 um
+(2.93:1) with channels of 39.84 um on the 887.04 by 929.88 um partition, and a
+strip of 303 um. The
 crossbar is split into eight columns, one per converter under its own pins,
 because the packed crossbar overflowed global routing five times more (run
 top-place-1). Each lane's bus station then moved from the centre to a band
@@ -1006,10 +1007,11 @@ included, fill, decap and taps excluded) over core area less macro area.
 Channels between partitions, skew and insertion delay are measured by the
 project's own scripts as well.
 
-As routed (run lane-route-2) the partition is 889.44 by 933.66 um. Routing,
-not cells, set the side columns at 83 um (at 66 um global routing overflowed
-625 edges), and the south region at 106 um. The standard cells take
-208,233 um2 of the 406,830 um2 left by the SRAMs, 51.2%, and every region
+As routed (run lane-route-3) the partition is 887.04 by 929.88 um. Routing,
+not cells, set the side columns at 82 um (at 66 um global routing overflowed
+625 edges), band B at 114.8 um and the south region at 98.4 um. The standard
+cells take 210,539 um2 of the 401,367 um2 left by the SRAMs, 52.5%, and every
+region
 stays between 62 and 68% after routing.
 
 Pins
@@ -1122,10 +1124,13 @@ outputs are low in functional mode.
 RTL freeze
 ----------
 
-The RTL is frozen at commit d1a1fec, the last change to ``rtl/``. A later
-change to it comes as an ECO: a patch in ``eco/`` that the build applies to a
-copy, with its own sign-off configuration, so that the frozen design still
-rebuilds as it is. The figures that depend on the RTL:
+The RTL was frozen at commit d1a1fec. Two changes followed, each with the
+report that called for it named in its commit: the release window check
+registered one cycle ahead (9ab235b, the top's sign-off report at +0.026 ns)
+and a copy of E for each lane (ef44af6, the top's final report at
+-0.07 ns). A later change comes as an ECO: a patch in ``eco/`` that the build
+applies to a copy, with its own sign-off configuration, so that the frozen
+design still rebuilds as it is. The figures that depend on the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -1140,20 +1145,22 @@ rebuilds as it is. The figures that depend on the RTL:
      - 38 cycles (``D`` budget 44)
      - lane smoke run
    * - Partition cells, synthesized / routed
-     - 9,251 / 12,090 (estimate 14,000)
-     - lane-route-2
-   * - Top cells of its own, synthesized / routed
-     - 21,481 / 26,547 (estimate 17,000)
-     - top-route-1
+     - 9,251 / 12,207 (estimate 14,000)
+     - lane-route-3
+   * - Top cells, synthesized / routed
+     - 21,539 / 28,522 (estimate 17,000)
+     - top-route-3
    * - Partition standard-cell area, routed
-     - 208,233 um2
-     - lane-route-2
+     - 210,539 um2
+     - lane-route-3
    * - Partition insertion delay, slow / fast
-     - 1.46 / 0.64 ns (target about 1.3 ns)
-     - lane-route-2
+     - 1.18 / 0.49 ns (target about 1.3 ns)
+     - lane-route-3
 
-At 52% the partition's standard cells need 208,233 / 0.52 = 400,448 um2 beside
-the SRAMs' 385,067 um2, a core of 785,515 um2. The partition outline is
-889.44 by 933.66 um (core 791,897 um2, 51.2% utilization), and the top that
-follows from it is 3,737.76 by 1,273.86 um. These two outlines are the ones to
-join the limits.
+At 52% lane-route-2's standard cells need 208,233 / 0.52 = 400,448 um2
+beside the SRAMs' 385,067 um2, a core of 785,515 um2 and, with the core
+margins, a die of at most 826,000 um2; four such partitions in a row with
+40 um channels and the strip give the top at most 4,762,000 um2. These are the
+outline goals of the limits. The partition is 887.04 by 929.88 um
+(824,841 um2, core 786,434 um2, 52.5% utilization after routing), and the top
+that follows from it 3,728.16 by 1,273.86 um (4,749,154 um2).

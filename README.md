@@ -12,53 +12,67 @@ valid every cycle. A 50 MHz request/acknowledge port reaches the registers.
 
 ![The routed top: four lane partitions along the south edge, the top logic in the strip above](doc/images/jrx_top_routed.png)
 
-**Status: signed off.** `signoff run` gives SIGNOFF PASS for `jrx_lane` and
-for `jrx_top` (30 checks each, DRC and LVS clean), and the project's own
-checks pass. The figures below come from those runs and the runs recorded in
-`runs/`, on the tree of commit cfb80c5; the sign-off verdict lines are in
-`runs/signoff/`.
+**Status: signed off, release 1.0 = commit a7ae919.** One `make signoff` from
+a clean checkout of a7ae919 gave SIGNOFF PASS for `jrx_lane` (28 checks) and
+`jrx_top` (29 checks, DRC and LVS clean at both levels), and the project's own
+checks passed; it took 17.3 minutes (runs/signoff-1.rst). `make handoff` built
+the hand-off set from that build. Every figure below comes from that run
+unless it names another; the verdict lines are in `runs/signoff/` and the
+figures in `runs/signoff.csv`.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Sample bus throughput | 68.26 Gb/s | 68.267 Gb/s | testbench `workload`, sign-off bench check |
-| Release latency | at most 7 cycles, equal on every lane | 6 on every release of every run, lane spread 0 | all twelve testbench runs |
+| Sample bus throughput | 68.26 Gb/s | 68.267 Gb/s | testbench `workload`, sign-off bench |
+| Release latency | at most 7 cycles, equal on every lane | 6 on every lane at all 48 releases, spread 0 | sign-off bench, `doc/integration.rst` |
 | Latency change across resets and realignment | 0 cycles | 0 | sign-off goal `release_latency_change_cycles` |
-| Setup slack, slow corner, 5% OCV, extracted, both modes | at least 0 | lane +0.600 ns, top +0.026 ns | sign-off slack |
-| Hold slack, fast corner, both modes | at least 0 | lane +0.098 ns, top +0.083 ns | sign-off slack |
-| Flat timing across both levels, both corners and modes | at least 0 | setup +0.571 ns, hold +0.047 ns | `make flat-timing` |
-| Port registers from the mean clock arrival | 3% or 500 ps with macros | lane 56 ps, top 39 ps | sign-off clocks |
-| Partition clocks against the top's mean | 2% of the period or 300 ps | within 48 ps at both corners | `make partition-checks` |
-| Partition utilization | 52% | 51.2% | `make partition-checks` |
+| Setup, slow corner, max RC, 5% OCV, both modes | at least 0 | lane +0.394 ns, top +0.177 ns | sign-off slack |
+| Hold, fast corner, min RC, both modes | at least 0 | lane +0.111 ns, top +0.069 ns | sign-off slack |
+| Flat timing, both corners and modes | at least 0 | setup +0.180 ns, hold +0.049 ns | `make flat-timing` |
+| Partition budgets in all four instances | every pin | pass, smallest margin +0.006 ns | `make instance-budgets` |
+| Port registers from the mean clock arrival | 3% or 500 ps with macros | lane 56 ps, top 47 ps | sign-off clocks |
+| Partition clocks against the top's mean | 2% of the period (150 ps) | -91 to +35 ps | `make partition-checks` |
+| Partition utilization | 52% | 52.5% | `make partition-checks` |
+| Outline goals | lane 826,000 um2, top 4,762,000 um2 | 824,841 um2 (887.04 x 929.88 um), 4,749,154 um2 (3,728.16 x 1,273.86 um) | sign-off goals |
 | Channels between partitions | at most 40 um | 39.84 um | `make partition-checks` |
-| Static IR drop | 1.5% per rail at each level | lane 0.18%, top 0.94% | sign-off ir |
-| DRC and LVS | clean | clean at both levels | sign-off drc, lvs |
-| Scan shift through every chain | every chain | 20 chains (16 in the lanes, 4 at the top) | `make checks` |
+| Static IR drop | 1.5% per rail at each level | lane 0.15%, top 0.93% | sign-off ir |
+| Global route before detailed routing | no edge over capacity | 0 at both levels | flow's global-route check |
+| Scan shift through every chain | every chain | 20 chains at the top (16 through the partitions), 4 in the partition alone | `make checks` |
 | No unknown control output after reset | none | none, RTL and lane netlist | `make checks` |
-| Cells, lane / top | about 14,000 / 17,000 | 12,090 / 28,067 placed (9,251 / 21,458 synthesized) | sign-off size, placement |
+| Mutants, default draw | 26 of 30, 14 of 20 | lane 30/30, 20/20; top 28/30, 20/20 | sign-off mutants |
+| Cells, lane / top | about 14,000 / 17,000 | 12,207 / 28,522 placed (9,251 / 21,539 synthesized) | sign-off size, final reports |
 
-`XBAR_SLOTS` is 32: the top's own logic synthesizes to 21,481 cells at 32
-and 12,026 at 16, and 32 is the nearer to the plan's 17,000. The lane is
-below its estimate and the top above it; nothing was added or cut to reach a
-size. The top's setup margin of 26 ps at the slow corner is thin: its worst
-path is the release controller's window check (`u_release.phase` to
-`rel_run`, 27 logic levels).
+`XBAR_SLOTS` is 32, the nearer of 16 and 32 to the plan's 17,000 cells at the
+top; `make bench-xbar16` synthesizes the 16-slot crossbar and runs the
+testbench on it. The lane is below its estimate and the top above it;
+nothing was added or cut to reach a size. The RTL was frozen at d1a1fec; two
+changes followed, each with the report that called for it: the release window
+check registered one cycle ahead (9ab235b) and a copy of E for each lane
+(ef44af6).
 
 ## Closed and open
 
 Closed: the specification, interface, integration notes and review table
-(`doc/`); the Python reference model; the RTL of both levels, frozen at
-d1a1fec; the self-checking testbench (twelve runs, 100% line and branch
-coverage, mutants 29/30 and 20/20 at the lane, 28/30 and 19/20 at the top);
-both levels to GDS with their sign-off; flat timing; the project's own
-checks; CI.
+(`doc/`); the reference model; the RTL of both levels; the self-checking
+testbench (twelve runs, 100% line and branch coverage, reset cuts at every
+edge of a register transfer, the cases where requests meet); both levels to
+GDS at the locked outlines with their sign-off; timing at the sign-off's RC
+corners in the flow, flat timing and the per-instance budget check; the
+hand-off set with SDC readable alone, views per RC corner, and the flat
+timing from the hand-off alone; CI.
 
-Open: the four surviving mutants listed in `doc/verification.rst`; the thin
-top setup margin; a per-instance comparison of each partition port's flat
-arrival with its budget, which no script makes yet (flat timing of all four
-instances passes, which is the final judge); metal density fill, which no check here asks for and the
-flow does not insert; the hand-off SDC sources the sign-off command's helper
-for the mean clock arrival, so a chip team without it uses the budget tables
-of the hand-off instead.
+Open, each in `signoff/pending` with its figure:
+
+- The router's extraction gives the top's long nets much less resistance
+  than sign-off's, so the flow reads up to 0.23 ns kinder than sign-off on
+  the LEMC's counter; sign-off judges every figure above.
+- The lane's timing model is kinder than flat timing by up to 0.011 ns on
+  register paths and 0.106 ns on port paths (`make model-vs-flat`, which
+  fails).
+- Mutant draw 3 is at 25 of 30 at both levels (bar 26); the default draw's
+  two survivors at the top change no port.
+- `EVENT.OVERRUN` is not exercised: no port sequence reaches it.
+- The block carries no metal fill; `make metal-density` gives each layer's
+  density for the chip's fill.
 
 ## Use
 
@@ -72,11 +86,13 @@ Test command (what CI runs): `make ci`
 | Target | Result |
 |---|---|
 | `make lane-place`, `make lane-eq` | lane through placement into `build/jrx_lane/`, and its equivalence proof |
-| `make lane-final lane-views` | lane routed, GDS, LEF and Liberty views |
+| `make lane-final lane-views` | lane routed, GDS, SPEF at three RC corners, LEF and Liberty views |
 | `make top-final flat-timing` | top routed, GDS, and flat timing across both levels |
-| `make checks` | scan shift, four-state reset check, partition checks |
-| `make top-views handoff` | the top's LEF and Liberty, and the hand-off set of both levels in `build/handoff/` |
+| `make checks`, `make instance-budgets` | scan shift, four-state reset check, partition checks; the budgets in all four instances |
+| `make handoff`, `make handoff-flat` | the hand-off set in `build/handoff/`; flat timing from it alone |
+| `make model-vs-flat`, `make metal-density`, `make correlation` | the lane's model against flat; metal density; flow, flat and sign-off side by side |
 | `make signoff` | every level from a clean checkout to GDS, both sign-offs and the project's own checks |
+| `make bench-xbar16`, `make bench-saturation` | the testbench on the 16-slot crossbar; counter saturation |
 | `make pictures` | the layout pictures in `doc/images/` |
 
 `build/` is a scratch folder and is never committed.
@@ -90,7 +106,8 @@ Test command (what CI runs): `make ci`
 | `tb/` | the top-level testbench |
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC of both levels |
-| `flow/` | floorplan, power grid, scan, clock, routing and view scripts |
+| `flow/` | floorplan, power grid, scan, clock, routing, extraction and view scripts |
+| `scripts/` | the project's own checks |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | the table of runs and their records |
