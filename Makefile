@@ -15,6 +15,15 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+# LAYER PARASITICS
+# The flow's stages and every session of the project's own that estimates or
+# extracts take the platform's layer values with the technology LEF's via
+# resistance (flow/via_resistance.tcl).
+export PLATFORM_DIR := $(PLATFORM)
+export TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+LAYER_RC := $(PROJECT)/flow/layer_rc.tcl
+LAYER_RC_FILES := flow/layer_rc.tcl flow/via_resistance.tcl
+
 LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
         $(KIT)/sg13g2_sram/lef/$(SRAM).lef
 
@@ -79,10 +88,10 @@ LANE_NETLIST := $(LANE)/synth/jrx_lane.v
 LANE_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/$(LANE_CONFIG) \
     WORK_HOME=$(LANE) RESULTS_DIR=$(LANE_RESULTS) LOG_DIR=$(LANE)/logs REPORTS_DIR=$(LANE)/reports \
     OBJECTS_DIR=$(LANE)/objects NUM_CORES=$(JOBS) NETLIST=$(LANE_NETLIST) $(RC_ENV) $(ORFS_TOOLS)
-COMMON_INPUTS := Makefile tools/tools.mk flow/rc_corner.awk $(VERSIONS)
+COMMON_INPUTS := Makefile tools/tools.mk flow/rc_corner.awk $(LAYER_RC_FILES) $(VERSIONS)
 FLOOR_INPUTS := $(LANE_CONFIG) $(wildcard flow/jrx_lane/*.tcl) flow/tracks.tcl flow/fastroute.tcl \
     flow/scan_swap.tcl flow/check_macros.tcl flow/check_supply.tcl
-PLACE_INPUTS := flow/scan_stitch.tcl flow/repair_place.tcl flow/write_views.tcl flow/check_constraints.tcl \
+PLACE_INPUTS := flow/scan_stitch.tcl flow/spares.tcl flow/repair_place.tcl flow/write_views.tcl flow/check_constraints.tcl \
     flow/report_density.tcl flow/picture.tcl scripts/check_floorplan.tcl
 LANE_UTILIZATION := 52
 
@@ -121,7 +130,7 @@ do-lane-place:
 	$(foreach mode,flow $(MODES),$(call check_constraints,$(LANE_RESULTS)/3_place.odb,jrx_lane,$(PROJECT)/$(LANE_SDC),\
 	    $(filter-out flow,$(mode)),$(LANE)/check_$(mode).log);)
 	REPORT_DB=$(LANE_RESULTS)/3_place.odb REPORT_SDC=$(LANE_RESULTS)/3_place.sdc \
-	    REPORT_SLOW="$(SLOW_LIBS)" REPORT_RC=$(PLATFORM)/setRC.tcl \
+	    REPORT_SLOW="$(SLOW_LIBS)" REPORT_RC=$(LAYER_RC) \
 	    $(call router,$(PROJECT)/flow/report_density.tcl) | tee $(LANE)/placement.rpt
 	PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(LANE)/jrx_lane_placed.def PICTURE_PNG=$(LANE)/jrx_lane_placed.png \
 	    PICTURE_RESOLUTION=1.0 $(call viewer,$(PROJECT)/flow/picture.tcl) >$(LANE)/picture.log

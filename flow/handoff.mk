@@ -20,7 +20,7 @@ TOP_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(TOP_FINAL)/jrx_top_$(VIEW_RC_$(co
 # block view: corner, extra settings
 block_view = VIEW_CORNER=$(1) VIEW_LIBS="$(call BLOCK_VIEW_LIBS,$(1))" VIEW_NAME=jrx_top \
     VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=$(PROJECT)/$(TOP_SDC) VIEW_SPEF=$(TOP_FINAL)/jrx_top_$(VIEW_RC_$(1)).spef \
-    VIEW_RC=$(PLATFORM)/setRC.tcl VIEW_DIR=$(BLOCK_VIEWS) $(2) $(call router,$(PROJECT)/flow/top_views.tcl) \
+    VIEW_RC=$(LAYER_RC) VIEW_DIR=$(BLOCK_VIEWS) $(2) $(call router,$(PROJECT)/flow/top_views.tcl) \
     >$(BLOCK_VIEWS)/$(1).log 2>&1 || { tail -20 $(BLOCK_VIEWS)/$(1).log; exit 1; }
 
 top-views: top-final lane-views

@@ -10,19 +10,29 @@ foreach lib $::env(FAST_LIBS) {
     read_liberty -corner fast $lib
 }
 read_db $::env(STAGE_DB)
+
+# Extracted wires come as one SPEF for each corner, at that corner's RC. They
+# are read before the constraints as well as after them, as sign-off reads
+# them, because the register that a budget counts from is chosen from the
+# arrivals that stand while the constraints are read.
+set parasitics $::env(STAGE_PARASITICS)
+proc read_extracted {} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(STAGE_SPEF_$corner)
+    }
+}
+if {$parasitics ni {placement global_routing}} {
+    read_extracted
+}
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
 source $::env(STAGE_RC)
-# Extracted wires come as one SPEF for each corner, at that corner's RC.
-set parasitics $::env(STAGE_PARASITICS)
 if {$parasitics in {placement global_routing}} {
     estimate_parasitics -$parasitics
     set source $parasitics
 } else {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(STAGE_SPEF_$corner)
-    }
+    read_extracted
     set source "[file tail $::env(STAGE_SPEF_slow)] (slow), [file tail $::env(STAGE_SPEF_fast)] (fast)"
 }
 puts "stage [file rootname [file tail $::env(STAGE_DB)]], parasitics from $source"

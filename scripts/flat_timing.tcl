@@ -55,13 +55,6 @@ foreach lane $lanes {
     }
 }
 
-# CONSTRAINTS
-# The constraints are those behind the tree, so that the budgets count from
-# the mean arrival at the flops, which now include the lanes' own.
-set ::clock_tree_built 1
-step "reading the constraints" {read_sdc [input_file FLAT_SDC]}
-set_propagated_clock [all_clocks]
-
 # PARASITICS
 # Every net and instance that a SPEF names must be in the design. The
 # timer's own warnings stop after a thousand, so the names are looked up
@@ -131,6 +124,21 @@ foreach lane $lanes {
     read_parasitics $lane_spef -path $lane
 }
 puts "flat $mode $corner parasitics: $diodes antenna diodes of the SPEF files are not in the netlists"
+
+# CONSTRAINTS
+# The constraints are those behind the tree, so that the budgets count from
+# the mean arrival at the flops, which now include the lanes' own. They are
+# read after the parasitics, as sign-off reads them, because the register
+# that a budget counts from is chosen from the arrivals as they stand while
+# the constraints are read. The parasitics are read once more after them,
+# since the timer keeps the net models that the constraints asked for.
+set ::clock_tree_built 1
+step "reading the constraints" {read_sdc [input_file FLAT_SDC]}
+set_propagated_clock [all_clocks]
+read_parasitics $top_spef
+foreach lane $lanes {
+    read_parasitics $lane_spef -path $lane
+}
 
 # Drivers of nets that nothing reads (the unused read data of the SRAMs'
 # write ports) have no wire to extract and are left out of the count.

@@ -1,6 +1,7 @@
 # PARTITION UTILIZATION
 # Standard-cell area, buffers and clock tree included, over the core less the
-# SRAMs. Fill, decap and tap cells do not count.
+# SRAMs. Fill, decap and tap cells do not count. The spare cells count, and
+# the figure without them is given beside it.
 foreach lef $::env(AREA_LEFS) {
     read_lef $lef
 }
@@ -10,6 +11,8 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 set cells 0
 set cell_area 0.0
+set spares 0
+set spare_area 0.0
 set macros 0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -21,6 +24,10 @@ foreach inst [$block getInsts] {
     } elseif {![regexp {^sg13g2_(fill|decap)|tap} [$master getName]]} {
         incr cells
         set cell_area [expr {$cell_area + $area}]
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+            set spare_area [expr {$spare_area + $area}]
+        }
     }
 }
 if {$cells == 0 || $macros == 0} {
@@ -33,6 +40,9 @@ set free [expr {$core_area - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free}]
 puts [format "utilization: %.0f um2 in %d standard cells over %.0f um2 (core %.0f um2 less %d SRAMs of %.0f um2)" \
     $cell_area $cells $free $core_area $macros $macro_area]
+
+puts [format "utilization: %.1f%% with %d spare cells of %.0f um2, %.1f%% without them" $utilization $spares \
+    $spare_area [expr {100.0 * ($cell_area - $spare_area) / $free}]]
 
 set target $::env(AREA_TARGET)
 set highest [expr {$target + $::env(AREA_ABOVE)}]

@@ -15,7 +15,7 @@ FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 
 # stage report: database, parasitics (placement, global_routing or extracted), report
-report_stage = STAGE_DB=$(1) STAGE_PARASITICS=$(2) STAGE_SDC=$(PROJECT)/$(LANE_SDC) STAGE_RC=$(PLATFORM)/setRC.tcl \
+report_stage = STAGE_DB=$(1) STAGE_PARASITICS=$(2) STAGE_SDC=$(PROJECT)/$(LANE_SDC) STAGE_RC=$(LAYER_RC) \
     STAGE_SPEF_slow=$(LANE_FINAL)/jrx_lane_max.spef STAGE_SPEF_fast=$(LANE_FINAL)/jrx_lane_min.spef \
     STAGE_ENDPOINTS=$(basename $(3))_endpoints.tsv \
     SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" CLOCK_ROOT_CELL=sg13g2_slgcp_1 \
@@ -66,7 +66,7 @@ do-lane-final:
 	$(call extract_corners,$(LANE_RESULTS)/6_final.odb,$(LANE_FINAL)/jrx_lane,$(LANE_FINAL)/extract.log)
 	$(call report_stage,$(LANE_RESULTS)/6_final.odb,extracted,$(LANE)/final.rpt)
 	REPORT_DB=$(LANE_RESULTS)/6_final.odb REPORT_SDC=$(LANE_RESULTS)/6_final.sdc \
-	    REPORT_SLOW="$(SLOW_LIBS)" REPORT_RC=$(PLATFORM)/setRC.tcl \
+	    REPORT_SLOW="$(SLOW_LIBS)" REPORT_RC=$(LAYER_RC) \
 	    $(call router,$(PROJECT)/flow/report_density.tcl) >$(LANE)/final_density.rpt
 	grep -A7 '^region' $(LANE)/final_density.rpt
 	PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(LANE_FINAL)/jrx_lane.def PICTURE_PNG=$(LANE)/jrx_lane_routed.png \
@@ -79,7 +79,7 @@ VIEW_RC_typ := typ
 VIEW_RC_fast := min
 # view: corner, its libraries, extra settings
 lane_view = VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_NAME=jrx_lane VIEW_DB=$(LANE_RESULTS)/6_final.odb \
-    VIEW_SDC=$(PROJECT)/$(LANE_SDC) VIEW_SPEF=$(LANE_FINAL)/jrx_lane_$(VIEW_RC_$(1)).spef VIEW_RC=$(PLATFORM)/setRC.tcl \
+    VIEW_SDC=$(PROJECT)/$(LANE_SDC) VIEW_SPEF=$(LANE_FINAL)/jrx_lane_$(VIEW_RC_$(1)).spef VIEW_RC=$(LAYER_RC) \
     VIEW_DIR=$(LANE_VIEWS) $(3) $(call router,$(PROJECT)/flow/partition_views.tcl) >$(LANE_VIEWS)/$(1).log 2>&1 \
     || { tail -20 $(LANE_VIEWS)/$(1).log; exit 1; }
 

@@ -57,6 +57,7 @@ LANE_OUTLINE := $(shell awk -v column=$(LANE_COLUMN) -v pin_strip=$(LANE_PIN_STR
 export CORE_AREA = 10.08 11.34 $(word 1,$(LANE_OUTLINE)) $(word 2,$(LANE_OUTLINE))
 export DIE_AREA = 0 0 $(word 3,$(LANE_OUTLINE)) $(word 4,$(LANE_OUTLINE))
 export MAKE_TRACKS = $(PROJECT)/flow/tracks.tcl
+export LAYER_PARASITICS_FILE = $(PROJECT)/flow/layer_rc.tcl
 export FASTROUTE_TCL = $(PROJECT)/flow/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
 export SCAN_CHAINS = core_clk {0 1 2 3}
@@ -72,7 +73,7 @@ export MAX_ROUTING_LAYER = Metal5
 # target under that to the uniform density, about 0.62), because it packs
 # the bands over its target and every region must stay under 70%.
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/jrx_lane/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/repair_place.tcl
 
 # CLOCK TREE

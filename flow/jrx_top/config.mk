@@ -24,6 +24,7 @@ export ADDITIONAL_GDS = $(LANE_GDS)
 # derived from the partition's LEF before the floorplan (outline.tcl).
 include $(OUTLINE)
 export MAKE_TRACKS = $(PROJECT)/flow/tracks.tcl
+export LAYER_PARASITICS_FILE = $(PROJECT)/flow/layer_rc.tcl
 export FASTROUTE_TCL = $(PROJECT)/flow/jrx_top/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
 export SCAN_CHAINS = core_clk {16 17 18} reg_clk {19}

@@ -293,6 +293,18 @@ set register_block_logic [lmap inst [lindex [fan_in $register_block_registers] 0
 }]
 set register_block [concat $register_block_registers $register_block_logic]
 
+# The release region takes the logic in front of its registers too. Left to
+# the placer, the window check went to the free rows at the foot of the
+# strip over lane 3, 1.3 mm from the registers that it reads and feeds, and
+# missed setup by 0.45 ns on the routed wires (runs/top-route-4.rst).
+set taken [dict create {*}[concat {*}[lmap inst $register_block_logic {list [$inst getName] 1}]]]
+set release_logic [lmap inst [lindex [fan_in $release_registers] 0] {
+    set name [$inst getName]
+    if {[dict exists $claims $name] || [dict exists $select_readback $name] || [dict exists $taken $name]} continue
+    set inst
+}]
+set release [concat $release_registers $release_logic]
+
 proc make_region {name box members} {
     lassign $box llx lly urx ury
     set region [odb::dbRegion_create $::block $name]
@@ -360,10 +372,10 @@ make_region converter_registers [list $core_llx $band_bottom $core_urx $core_ury
 # TopMetal1 straps has via stacks down to every rail that close Metal2 and
 # Metal4 over 15 um, and with the region centred over it the region's
 # vertical wiring overflowed there.
-set release_side [expr {ceil(sqrt([area $release_registers] / $region_density) / $row_height) * $row_height}]
+set release_side [expr {ceil(sqrt([area $release] / $region_density) / $row_height) * $row_height}]
 set release_llx [snap [lindex [microns [[$block findInst u_lane2] getBBox]] 0]]
 set release_lly [expr {$station_top + floor(($column_height - $release_side) / 2.0 / $row_height) * $row_height}]
 make_region release [list $release_llx $release_lly [expr {$release_llx + $release_side}] \
-    [expr {$release_lly + $release_side}]] $release_registers
+    [expr {$release_lly + $release_side}]] $release
 
 source [file join [file dirname [info script]] trunks.tcl]

@@ -28,3 +28,16 @@ foreach group [[ord::get_db_block] getGroups] {
     incr released
 }
 puts "groups: $released inclusive groups released after global placement"
+
+# SPARE CELLS
+# One island beside each part of the top most likely to change: the register
+# port, the event and status registers, the release controller and the SYSREF
+# capture. The configuration registers of the release sit among the last two,
+# where a third island left an edge of the global route over its capacity.
+set ::spare_islands {
+    registers {^u_reg_port\.}
+    events    {^u_regs\.(lane_events|link_events|corrected_q|uncorrectable_q)}
+    release   {^u_release\.(point_q|window_q|ready_q|running|valid_pipe)}
+    sysref    {^u_lemc\.(sysref|aligned)}
+}
+source [file join [file dirname [info script]] .. spares.tcl]

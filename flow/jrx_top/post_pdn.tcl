@@ -38,4 +38,6 @@ foreach name {VDD VSS} {
 }
 puts "strap keep-outs: $kept_out placement blockages under the TopMetal1 straps of the strip"
 
+source [file join [file dirname [info script]] lane_outputs.tcl]
+
 source [file join [file dirname [info script]] .. check_supply.tcl]

@@ -25,14 +25,14 @@ $(TOP_STAGES): JOBS := 6
 
 lane-abstract: lane-place
 	$(call staged,$(BUILD)/jrx_top/abstract.stamp,$(COMMON_INPUTS) flow/jrx_top/top.mk flow/abstract_lane.tcl \
-	    $(LANE_RESULTS)/3_place.odb $(LANE_SDC) $(PLATFORM)/setRC.tcl \
+	    $(LANE_RESULTS)/3_place.odb $(LANE_SDC) $(LAYER_RC) \
 	    $(foreach corner,$(ABSTRACT_CORNERS),$(CORNER_LIBS_$(corner))),do-lane-abstract)
 
 do-lane-abstract:
 	rm -rf $(LANE_ABSTRACT)
 	mkdir -p $(LANE_ABSTRACT)
 	$(foreach corner,$(ABSTRACT_CORNERS),ABSTRACT_CORNER=$(corner) ABSTRACT_LIBS="$(CORNER_LIBS_$(corner))" \
-	    ABSTRACT_DB=$(LANE_RESULTS)/3_place.odb ABSTRACT_SDC=$(PROJECT)/$(LANE_SDC) ABSTRACT_RC=$(PLATFORM)/setRC.tcl \
+	    ABSTRACT_DB=$(LANE_RESULTS)/3_place.odb ABSTRACT_SDC=$(PROJECT)/$(LANE_SDC) ABSTRACT_RC=$(LAYER_RC) \
 	    ABSTRACT_DIR=$(LANE_ABSTRACT) $(if $(filter slow,$(corner)),ABSTRACT_LEF=$(LANE_LEF)) \
 	    $(call router,$(PROJECT)/flow/abstract_lane.tcl) >$(LANE_ABSTRACT)/$(corner).log 2>&1 \
 	    || { tail -20 $(LANE_ABSTRACT)/$(corner).log; exit 1; };)
@@ -52,8 +52,8 @@ TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
     OBJECTS_DIR=$(TOP)/objects NUM_CORES=$(JOBS) NETLIST=$(TOP_NETLIST) OUTLINE=$(TOP_OUTLINE) $(RC_ENV) $(ORFS_TOOLS)
 TOP_FLOW := $(TOP_ORFS) LANE_VIEW_DIR=$(LANE_ABSTRACT)
 TOP_FLOOR_INPUTS := $(TOP_CONFIG) $(addprefix flow/jrx_top/,outline.tcl floorplan.tcl serdes_ports.tcl trunks.tcl \
-    rows.tcl pdn.tcl post_pdn.tcl fastroute.tcl) flow/tracks.tcl flow/scan_swap.tcl flow/check_macros.tcl flow/check_supply.tcl
-TOP_PLACE_INPUTS := $(TOP_CONFIG) flow/scan_stitch.tcl flow/repair_place.tcl flow/write_views.tcl \
+    rows.tcl pdn.tcl post_pdn.tcl lane_outputs.tcl fastroute.tcl) flow/tracks.tcl flow/scan_swap.tcl flow/check_macros.tcl flow/check_supply.tcl
+TOP_PLACE_INPUTS := $(TOP_CONFIG) flow/scan_stitch.tcl flow/spares.tcl flow/repair_place.tcl flow/write_views.tcl \
     flow/check_constraints.tcl flow/top_check_constraints.tcl \
     $(addprefix flow/jrx_top/,pre_global_place.tcl post_global_place.tcl report_place.tcl picture.tcl check_floorplan.tcl)
 
@@ -110,7 +110,7 @@ do-top-place:
 	$(foreach mode,flow $(MODES),$(call top_check_constraints,$(TOP_RESULTS)/3_place.odb,$(filter-out flow,$(mode)),\
 	    $(TOP)/check_$(mode).log);)
 	REPORT_DB=$(TOP_RESULTS)/3_place.odb REPORT_SDC=$(TOP_RESULTS)/3_place.sdc REPORT_LIBS="$(TOP_SLOW_LIBS)" \
-	    REPORT_RC=$(PLATFORM)/setRC.tcl REPORT_FASTROUTE=$(PROJECT)/flow/jrx_top/fastroute.tcl \
+	    REPORT_RC=$(LAYER_RC) REPORT_FASTROUTE=$(PROJECT)/flow/jrx_top/fastroute.tcl \
 	    MIN_ROUTING_LAYER=$(call top_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call top_setting,MAX_ROUTING_LAYER) \
 	    REPORT_CONGESTION=$(TOP)/congestion.rpt \
 	    $(call router,$(PROJECT)/flow/jrx_top/report_place.tcl) | tee $(TOP)/placement.rpt
@@ -148,7 +148,7 @@ TOP_STAGE_INPUTS := $(COMMON_INPUTS) flow/jrx_top/top.mk $(TOP_CONFIG) $(TOP_SDC
 
 # stage report in each mode: database, parasitics (placement, global_routing or extracted), report stem
 top_report = $(foreach mode,$(MODES),STAGE_DB=$(1) STAGE_PARASITICS=$(2) STAGE_SDC=$(PROJECT)/$(TOP_SDC) \
-    STAGE_RC=$(PLATFORM)/setRC.tcl STAGE_ESTIMATES=$(PROJECT)/tools/estimate_rules.tcl RCX_RULES=$(RC_RULES)/max.rules \
+    STAGE_RC=$(LAYER_RC) STAGE_ESTIMATES=$(PROJECT)/tools/estimate_rules.tcl RCX_RULES=$(RC_RULES)/max.rules \
     STAGE_SPEF_slow=$(TOP_FINAL)/jrx_top_max.spef STAGE_SPEF_fast=$(TOP_FINAL)/jrx_top_min.spef \
     STAGE_ENDPOINTS=$(3)_$(mode)_endpoints.tsv \
     SLOW_LIBS="$(TOP_VIEW_LIBS_slow)" FAST_LIBS="$(TOP_VIEW_LIBS_fast)" \

@@ -1,0 +1,13 @@
+# SCAN STITCH
+source [file join [file dirname [info script]] .. scan_stitch.tcl]
+
+# SPARE CELLS
+# One island beside each part of the lane most likely to change: the link
+# state, the FEC status and the write and read pointers of the buffer.
+set ::spare_islands {
+    link  {^u_(header_lock\.(locked|bad_count|good_pairs|hold)|mb_align\.|emb_lock\.)}
+    fec   {^u_fec\.(dec_|u_decoder\.(live|stage))}
+    write {^u_(write_control\.wr_(slot|word|valid)|start_tracker\.)}
+    read  {^u_read_control\.(read_address|read_released|running|overrun)}
+}
+source [file join [file dirname [info script]] .. spares.tcl]
