@@ -38,10 +38,15 @@ do-top-views:
 
 # HAND-OFF CONSTRAINTS
 # One SDC for each level, mode and corner that a timer reads alone, written
-# from the project's SDC on the routed database with the corner's SPEF. The
-# check times each level twice, once with the project's SDC and once with the
-# written one, and fails where a worst slack, a port's slack or an endpoint's
-# slack differs by more than 1 ps.
+# from the project's SDC on the routed design with the corner's SPEF. The
+# partition's is written on its own database. The top's is written flat, with
+# the partition's netlist and SPEF in its four instances, because flat
+# sign-off counts the top's budgets from the mean of the partitions' flops
+# too, and a chip team that times the top on the partition's views must see
+# the same numbers. The check times each level twice, the top flat again,
+# once with the project's SDC and once with the written one, and fails where
+# a worst slack, a port's slack or an endpoint's slack differs by more than
+# 1 ps.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LOGS := $(BUILD)/handoff_logs
 HANDOFF_LEVELS := jrx_lane jrx_top
@@ -51,19 +56,26 @@ LEVEL_DB_jrx_top = $(TOP_RESULTS)/6_final.odb
 LEVEL_FINAL_jrx_lane = $(LANE_FINAL)
 LEVEL_FINAL_jrx_top = $(TOP_FINAL)
 LEVEL_LIBS_jrx_lane = $(CORNER_LIBS_$(1))
-LEVEL_LIBS_jrx_top = $(call BLOCK_VIEW_LIBS,$(1))
+LEVEL_LIBS_jrx_top = $(CORNER_LIBS_$(1))
 level_spef = $(LEVEL_FINAL_$(1))/$(1)_$(VIEW_RC_$(2)).spef
+
+# flat design of a level: prefix of the settings, corner
+LEVEL_FLAT_jrx_lane =
+LEVEL_FLAT_jrx_top = $(1)_NETLIST=$(TOP_FINAL)/jrx_top.v $(1)_PARTITION=jrx_lane \
+    $(1)_PARTITION_NETLIST=$(LANE_FINAL)/jrx_lane.v $(1)_PARTITION_SPEF=$(LANE_FINAL)/jrx_lane_$(VIEW_RC_$(2)).spef
 
 # hand-off SDC: level, mode, corner
 handoff_sdc = HANDOFF_NAME=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_LIBS="$(call LEVEL_LIBS_$(1),$(3))" \
-    HANDOFF_DB=$(LEVEL_DB_$(1)) HANDOFF_SPEF=$(call level_spef,$(1),$(3)) HANDOFF_SDC=$(PROJECT)/constraints/$(1).sdc \
+    HANDOFF_DB=$(LEVEL_DB_$(1)) HANDOFF_SPEF=$(call level_spef,$(1),$(3)) $(call LEVEL_FLAT_$(1),HANDOFF,$(3)) \
+    HANDOFF_SDC=$(PROJECT)/constraints/$(1).sdc \
     HANDOFF_OUT=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc $(call router,$(PROJECT)/flow/handoff_sdc.tcl) \
     >$(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).log; exit 1; }; \
     grep '^handoff_sdc' $(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).log
 
 # comparison session: level, mode, corner, SDC files, table, table to compare against
 sdc_session = COMPARE_LABEL="$(1) $(2) $(3)" COMPARE_LIBS="$(call LEVEL_LIBS_$(1),$(3))" COMPARE_DB=$(LEVEL_DB_$(1)) \
-    COMPARE_SPEF=$(call level_spef,$(1),$(3)) COMPARE_MODE=$(2) COMPARE_SDC="$(4)" COMPARE_TABLE=$(5) \
+    COMPARE_NAME=$(1) COMPARE_SPEF=$(call level_spef,$(1),$(3)) $(call LEVEL_FLAT_$(1),COMPARE,$(3)) \
+    COMPARE_MODE=$(2) COMPARE_SDC="$(4)" COMPARE_TABLE=$(5) \
     COMPARE_AGAINST=$(strip $(6)) $(call router,$(PROJECT)/scripts/sdc_compare.tcl) >$(basename $(5)).log 2>&1 \
     || { grep -E '^(FAIL|sdc_compare)' $(basename $(5)).log || tail -20 $(basename $(5)).log; false; }
 
@@ -73,7 +85,7 @@ sdc_compare = $(call sdc_session,$(1),$(2),$(3),$(PROJECT)/constraints/$(1).sdc,
     $(HANDOFF_LOGS)/check/$(1)_$(2)_$(3)_project.txt) && \
     grep '^sdc_compare .*largest' $(HANDOFF_LOGS)/check/$(1)_$(2)_$(3).log
 
-handoff-sdc: lane-final lane-views top-final
+handoff-sdc: lane-final top-final
 	@$(MAKE) --no-print-directory do-handoff-sdc
 
 do-handoff-sdc:

@@ -39,11 +39,40 @@ set label $::env(COMPARE_LABEL)
 set tolerance 0.001
 
 # DESIGN
+# With COMPARE_PARTITION set, the level is read flat: its netlist, and the
+# partition's netlist and SPEF in every instance of it.
 foreach lib $::env(COMPARE_LIBS) {
     step "reading $lib" {read_liberty [input_file $lib]}
 }
-step "reading the database" {read_db [input_file $::env(COMPARE_DB)]}
-step "reading the parasitics" {read_spef [input_file $::env(COMPARE_SPEF)]}
+if {![info exists ::env(COMPARE_PARTITION)] || $::env(COMPARE_PARTITION) eq ""} {
+    step "reading the database" {read_db [input_file $::env(COMPARE_DB)]}
+    step "reading the parasitics" {read_spef [input_file $::env(COMPARE_SPEF)]}
+} else {
+    set partition $::env(COMPARE_PARTITION)
+    foreach name {COMPARE_NAME COMPARE_NETLIST COMPARE_PARTITION_NETLIST COMPARE_PARTITION_SPEF} {
+        if {![info exists ::env($name)] || $::env($name) eq ""} {
+            fault "$name is not set"
+            finish
+        }
+    }
+    step "reading the netlists" {
+        read_verilog [input_file $::env(COMPARE_NETLIST)]
+        read_verilog [input_file $::env(COMPARE_PARTITION_NETLIST)]
+        link_design $::env(COMPARE_NAME)
+    }
+    set instances [get_cells -quiet -filter "ref_name == $partition" *]
+    if {![llength $instances] || [get_property [lindex $instances 0] is_hierarchical] != 1} {
+        fault "$::env(COMPARE_NAME) has no instance of $partition linked as a netlist"
+        finish
+    }
+    step "reading the parasitics" {read_spef [input_file $::env(COMPARE_SPEF)]}
+    foreach instance $instances {
+        step "reading the parasitics of [get_full_name $instance]" {
+            read_spef -path [get_full_name $instance] [input_file $::env(COMPARE_PARTITION_SPEF)]
+        }
+    }
+    puts "sdc_compare $label: flat, [llength $instances] instances of $partition"
+}
 set ::env(SIGNOFF_MODE) $::env(COMPARE_MODE)
 set ::clock_tree_built 1
 foreach sdc $::env(COMPARE_SDC) {
