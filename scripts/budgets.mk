@@ -130,42 +130,59 @@ do-handoff-flat:
 	exit $$status
 
 # PARTITION MODEL AGAINST FLAT
-# The top with the lane's slow timing model, then flat, at the slow corner
-# in both modes. The selftest gives the fast model as the slow one, which
-# must be kinder than flat.
+# The top as a chip team times it, with the lane's timing view and the top's
+# hand-off SDC of the mode and corner, then flat with the project's SDC, in
+# both modes at both corners. The selftest gives each corner the other
+# corner's view, which must be kinder than flat.
 MODEL_VS_FLAT = $(BUDGETS)/model_vs_flat
 MODEL_SELFTEST = $(BUDGETS)/model_selftest
+model_view = $(LANE_VIEWS)/jrx_lane_$(1).lib
+model_sdc = $(HANDOFF)/jrx_top/jrx_top_$(1)_$(2).sdc
+MODEL_FILES = $(BUILT_FILES) $(foreach corner,$(BUDGET_CORNERS),$(call model_view,$(corner)) \
+    $(foreach mode,$(MODES),$(call model_sdc,$(mode),$(corner))))
 
-# model comparison: mode, model Liberty, output without suffix
+# model comparison: mode, corner, model Liberty, output without suffix
 model_vs_flat = for side in model flat; do \
-    $(call built_inputs,$(1),slow) MODEL_SIDE=$$side MODEL_LIB=$(strip $(2)) MODEL_OUT=$(strip $(3)).txt \
-    $(call router,$(PROJECT)/scripts/model_vs_flat.tcl) >$(strip $(3))_$$side.log 2>&1 || break; done
+    $(call built_inputs,$(1),$(2)) MODEL_SIDE=$$side MODEL_LIB=$(strip $(3)) MODEL_SDC=$(call model_sdc,$(1),$(2)) \
+    MODEL_OUT=$(strip $(4)).txt $(call router,$(PROJECT)/scripts/model_vs_flat.tcl) >$(strip $(4))_$$side.log 2>&1 \
+    || break; done
 
-model-vs-flat: top-final lane-final lane-views
+model-vs-flat: top-final lane-final lane-views handoff-sdc
 	@$(MAKE) --no-print-directory do-model-vs-flat
 
 do-model-vs-flat:
-	$(call need,$(BUILT_FILES) $(LANE_VIEWS)/jrx_lane_slow.lib)
+	$(call need,$(MODEL_FILES))
 	rm -rf $(MODEL_VS_FLAT)
 	mkdir -p $(MODEL_VS_FLAT)
 	status=0; \
-	$(foreach mode,$(MODES),$(call model_vs_flat,$(mode),$(LANE_VIEWS)/jrx_lane_slow.lib,$(MODEL_VS_FLAT)/$(mode)); \
-	    grep -hE '^(model|FAIL)' $(MODEL_VS_FLAT)/$(mode)_model.log $(MODEL_VS_FLAT)/$(mode)_flat.log; \
-	    grep -q '^model flat $(mode) slow: PASS' $(MODEL_VS_FLAT)/$(mode)_flat.log || status=1;) \
-	$(call budget_rows,$(foreach mode,$(MODES),$(MODEL_VS_FLAT)/$(mode).txt)) >$(MODEL_VS_FLAT)/model_vs_flat.txt \
-	    || status=1; \
+	$(foreach mode,$(MODES),$(foreach corner,$(BUDGET_CORNERS),\
+	    $(call model_vs_flat,$(mode),$(corner),$(call model_view,$(corner)),$(MODEL_VS_FLAT)/$(mode)_$(corner)); \
+	    grep -hE '^(model|FAIL)' $(MODEL_VS_FLAT)/$(mode)_$(corner)_model.log $(MODEL_VS_FLAT)/$(mode)_$(corner)_flat.log; \
+	    grep -q '^model flat $(mode) $(corner): PASS' $(MODEL_VS_FLAT)/$(mode)_$(corner)_flat.log || status=1;)) \
+	$(call budget_rows,$(foreach mode,$(MODES),$(foreach corner,$(BUDGET_CORNERS),\
+	    $(MODEL_VS_FLAT)/$(mode)_$(corner).txt))) >$(MODEL_VS_FLAT)/model_vs_flat.txt || status=1; \
 	exit $$status
 
-model-vs-flat-selftest: top-final lane-final lane-views
+# The fast view's clock-to-output is too short for setup at the slow corner,
+# and the slow view's too long for hold at the fast corner.
+SELFTEST_VIEW_slow := fast
+SELFTEST_VIEW_fast := slow
+SELFTEST_FAULT_slow := out output setup
+SELFTEST_FAULT_fast := out output hold
+
+model-vs-flat-selftest: top-final lane-final lane-views handoff-sdc
 	@$(MAKE) --no-print-directory do-model-vs-flat-selftest
 
 do-model-vs-flat-selftest:
-	$(call need,$(BUILT_FILES) $(LANE_VIEWS)/jrx_lane_fast.lib)
+	$(call need,$(MODEL_FILES))
 	rm -rf $(MODEL_SELFTEST)
 	mkdir -p $(MODEL_SELFTEST)
-	$(call model_vs_flat,func,$(LANE_VIEWS)/jrx_lane_fast.lib,$(MODEL_SELFTEST)/func)
-	grep -q '^model model func slow: PASS' $(MODEL_SELFTEST)/func_model.log
-	if grep -q '^model flat func slow: PASS' $(MODEL_SELFTEST)/func_flat.log; then \
-	    echo "$@: the fast model passed as the slow one" >&2; exit 1; fi
-	grep -E '^FAIL u_lane[0-3] out output setup, register paths: the model is kinder' $(MODEL_SELFTEST)/func_flat.log
-	@echo "model against flat selftest: PASS, the fast model fails"
+	$(foreach corner,$(BUDGET_CORNERS),\
+	    $(call model_vs_flat,func,$(corner),$(call model_view,$(SELFTEST_VIEW_$(corner))),$(MODEL_SELFTEST)/func_$(corner)); \
+	    grep -q '^model model func $(corner): PASS' $(MODEL_SELFTEST)/func_$(corner)_model.log \
+	        || { echo "$@: the model session at $(corner) failed" >&2; exit 1; }; \
+	    if grep -q '^model flat func $(corner): PASS' $(MODEL_SELFTEST)/func_$(corner)_flat.log; then \
+	        echo "$@: the $(SELFTEST_VIEW_$(corner)) view passed as the $(corner) one" >&2; exit 1; fi; \
+	    grep -E '^FAIL u_lane[0-3] $(SELFTEST_FAULT_$(corner)), register paths: the model is kinder' \
+	        $(MODEL_SELFTEST)/func_$(corner)_flat.log || exit 1;)
+	@echo "model against flat selftest: PASS, the other corner's view fails at each corner"

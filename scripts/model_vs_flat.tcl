@@ -1,7 +1,8 @@
 # PARTITION MODEL AGAINST FLAT
 # Every path between the top and a lane partition is timed twice, in one
-# mode at one corner: with the partitions as their timing model (MODEL_SIDE
-# model) and flat (MODEL_SIDE flat). The flat session compares its slacks
+# mode at one corner: as a chip team times it, with the partitions as their
+# timing model and the top's hand-off SDC (MODEL_SIDE model), and flat with
+# the project's SDC (MODEL_SIDE flat). The flat session compares its slacks
 # with the model's, path by path, and ends with exit status 1 where the model
 # is kinder, where it leaves out a path that flat times, and on any input
 # that cannot be read.
@@ -73,10 +74,11 @@ if {$side eq "model" && [get_property [get_cells u_lane0] is_hierarchical]} {
     finish
 }
 
-# CONSTRAINTS AND PARASITICS
-set ::clock_tree_built 1
-step "reading the constraints" {read_sdc [input_file FLAT_SDC]}
-set_propagated_clock [all_clocks]
+# PARASITICS AND CONSTRAINTS
+# The parasitics come first, because the project's SDC picks the register
+# nearest the mean clock arrival while it is read, and the hand-off SDC
+# counts from the one that the extracted tree gives. Read before the wires,
+# it picked a register 0.05 ns before the extracted mean at the slow corner.
 set top_spef [input_file FLAT_TOP_SPEF]
 step "reading $top_spef" {read_spef $top_spef}
 if {$side eq "flat"} {
@@ -85,6 +87,14 @@ if {$side eq "flat"} {
         step "reading $lane_spef in $lane" {read_spef -path $lane $lane_spef}
     }
 }
+set ::clock_tree_built 1
+if {$side eq "model"} {
+    set constraints [input_file MODEL_SDC]
+} else {
+    set constraints [input_file FLAT_SDC]
+}
+step "reading $constraints" {read_sdc $constraints}
+set_propagated_clock [all_clocks]
 
 # Only drivers of nets that nothing reads may lack parasitics.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
