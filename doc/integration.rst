@@ -51,7 +51,8 @@ block's LEF and timing views are written by ``make top-views`` into
    * - ``NAME_MODE_CORNER.sdc`` (mode ``func`` or ``shift``, corner ``slow``,
        ``typ`` or ``fast``)
      - the partition's constraints for that mode and corner, readable alone
-     - the block's constraints for that mode and corner, readable alone
+     - the block's constraints for that mode and corner, readable alone,
+       with the budgets resolved on the flat design
    * - ``NAME_density.txt``
      - metal density of each routing layer
      - metal density of each routing layer, partitions included
@@ -86,6 +87,11 @@ corner.
 - Clocks are propagated, so the arcs include the insertion delay of the
   routed tree. The block's clock-tree arcs give the insertion that the chip
   sees at ``core_clk`` and ``reg_clk``.
+- The partition's arcs count from its ``core_clk`` pin and hold its own
+  insertion. They are tables over the transition at that pin, so each
+  instance is timed with the slew and arrival that the top's tree gives it
+  (0.053 to 0.099 ns of slew at slow, 0.022 to 0.041 ns at fast). A view
+  written with the top's slew set on ``core_clk`` is the same to the byte.
 - The views are written in the flow's own mode (``SIGNOFF_MODE`` unset), in
   which ``scan_en`` and ``test_mode`` are free. A view therefore holds the
   arcs of functional and shift operation together.
@@ -104,17 +110,29 @@ The project's SDC selects its mode from ``SIGNOFF_MODE`` and counts every
 budget from the mean clock arrival at the level's registers, through the
 sign-off command's helper, so it stays in the repository. The hand-off
 carries one SDC for each mode and corner instead, written by
-``make handoff-sdc`` on the routed database with that corner's SPEF. It holds
-the clocks, uncertainty, derates, case analysis and exceptions with their
-comments, propagates the clocks, and gives every port delay as a number
-against the clock edge. The number is the budget plus the arrival of the
-register nearest the mean for an input, and less it for an output, late for
-an input's maximum and an output's minimum and early otherwise. An output's
-number also holds the credit that the timer gives its worst path for the
-clock tree that it shares with that register. The numbers hold only for the
-routed layout. ``make handoff-sdc-check`` times each level with both SDCs in
-sessions of their own and fails where the worst setup or hold slack, or the
-slack of any port or endpoint, differs by more than 1 ps.
+``make handoff-sdc`` with that corner's SPEF. It holds the clocks,
+uncertainty, derates, case analysis and exceptions with their comments,
+propagates the clocks, and gives every port delay as a number against the
+clock edge. The number is the budget plus the arrival of the register
+nearest the mean for an input, and less it for an output, late for an
+input's maximum and an output's minimum and early otherwise. The number also
+holds the credit that the timer gives the port's worst path for the clock
+tree that it shares with that register. The numbers hold only for the routed
+layout.
+
+The partition's SDC is written on its routed database. The top's is written
+on the flat design, with the partition's routed netlist and SPEF in each of
+the four instances, because flat timing counts the top's budgets from the
+mean of all the flops. The partitions' flops, four times as many as the
+top's, lie about 0.1 ns before the top's own at slow, so the project's SDC
+read on the top with the partition's views would count the SerDes and scan
+budgets from another register than flat timing. A chip team that times the
+block on the views must therefore use the hand-off SDC. The SPEF is read
+before the SDC, because the helper picks its register while the SDC is read.
+
+``make handoff-sdc-check`` times each level with both SDCs in sessions of
+their own, the top flat again, and fails where the worst setup or hold
+slack, or the slack of any port or endpoint, differs by more than 1 ps.
 
 The budget tables are written from each SDC in each mode with ideal clocks,
 so every delay counts from the clock edge, which stands for the mean clock
@@ -176,14 +194,90 @@ compared with the 20 fF of the partition's constraints.
 Timing model
 ~~~~~~~~~~~~
 
-``make model-vs-flat`` compares every path between the top and a partition,
-timed with the partition's slow model and flat. The model must not be kinder
-on any path. With the partitions as models the block's port budgets count
-from a top flop, while in the flat design they count from a partition flop,
-and the model is kinder than flat by up to 0.106 ns on the SerDes and scan
-port paths, and by up to 0.011 ns on register paths, where the model's tables
-stand in for the partition's extracted wires. A chip flow that uses the
-models should allow for these figures, or time the block flat.
+``make model-vs-flat`` times the top as a chip team would, with the
+partition's view and the top's hand-off SDC of each mode and corner, and then
+flat with the project's SDC, slow with maximum RC and fast with minimum RC.
+It compares every path between the top and a partition, keyed by the
+partition pin and the path's other end, and fails where the model is kinder
+by a picosecond or more, or leaves out a path that flat times. Paths that
+only the model times are listed. These are the partition's ``scan_out``
+pins in ``func`` and ``rst_n`` in ``shift``, which flat holds constant
+through ``test_mode``.
+
+On the release 1.0 layout the model is kinder than flat by up to 0.010 ns,
+and the check fails (runs/model-vs-flat.rst). The view cannot carry the
+partition's boundary wires. Its input pins are capacitances, so the top's
+driver is timed into a lumped load instead of the partition's wire, and the
+view times that wire from an ideal edge at the pin. Its output arcs are
+tables over a lumped load in the same way. Flat, each driver sees the whole
+wire, and its delay and the edge at the far end differ from the lumped
+figures by a few picoseconds. Inputs whose first cell in the partition is a
+hold delay cell (``rel_run``, ``sd_ready``) feel this most. Their edge
+reaches that cell sharper in flat than in the model, and the cell's delay
+falls with its input transition.
+
+A chip flow that times the block on the partition's views must add the
+following to its setup and hold margins, in ns, on the paths through the
+partition pins. They are the worst figures of the four instances in both
+modes. A blank means that the model is nowhere kinder at the picosecond.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - ``sd_`` inputs
+     - 0.001
+     - 0.009
+     - 0.001
+     - 0.006
+   * - ``rel_run``
+     -
+     - 0.010
+     -
+     - 0.008
+   * - ``cfg_`` inputs
+     -
+     - 0.003
+     -
+     - 0.002
+   * - ``rst_n``
+     -
+     -
+     -
+     -
+   * - ``scan_in``
+     -
+     -
+     - 0.001
+     - 0.001
+   * - ``sd_`` outputs
+     -
+     -
+     - 0.001
+     -
+   * - ``out_data``
+     - 0.002
+     - 0.001
+     - 0.001
+     -
+   * - ``sts_`` outputs
+     - 0.004
+     - 0.003
+     - 0.002
+     - 0.001
+   * - ``scan_out`` (``shift``)
+     - 0.001
+     - 0.001
+     - 0.001
+     - 0.001
+
+The figures hold for this layout only. A flow that cannot add a margin per
+group can add 0.010 ns to hold and 0.004 ns to setup throughout, or time the
+block flat.
 
 Metal density
 ~~~~~~~~~~~~~

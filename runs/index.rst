@@ -129,3 +129,14 @@ router's markers. Area is standard-cell area in um2.
      - 0
      - see the level rows
      - signoff-1.rst
+   * - model-vs-flat-1
+     - flat
+     - the lane's views with the top's hand-off SDC against flat on a7ae919,
+       both modes at both corners; kinder by up to 0.010 ns, fails
+     - +0.180 (flat)
+     - 0
+     - +0.053 (flat)
+     - not run
+     - not run
+     - not run
+     - model-vs-flat.rst

@@ -65,9 +65,10 @@ Open, each in `signoff/pending` with its figure:
 - The router's extraction gives the top's long nets much less resistance
   than sign-off's, so the flow reads up to 0.23 ns kinder than sign-off on
   the LEMC's counter; sign-off judges every figure above.
-- The lane's timing model is kinder than flat timing by up to 0.011 ns on
-  register paths and 0.106 ns on port paths (`make model-vs-flat`, which
-  fails).
+- The lane's timing view, with the top's hand-off SDC, is kinder than flat
+  timing by up to 0.010 ns on hold and 0.004 ns on setup, through the lane's
+  boundary wires (`make model-vs-flat`, which fails; the integration notes
+  give the margin for each group of pins).
 - Mutant draw 3 is at 25 of 30 at both levels (bar 26); the default draw's
   two survivors at the top change no port.
 - `EVENT.OVERRUN` is not exercised: no port sequence reaches it.
