@@ -61,11 +61,17 @@ do-instance-budgets:
 	    || tail -5 $(INSTANCE_BUDGETS)/$(mode)_$(corner).log;)) \
 	$(call budget_rows,$(foreach mode,$(MODES),$(foreach corner,$(BUDGET_CORNERS),\
 	    $(INSTANCE_BUDGETS)/$(mode)_$(corner).txt))) >$(INSTANCE_BUDGETS)/instance_budgets.txt || status=1; \
+	$(call budget_rows,$(foreach mode,$(MODES),$(foreach corner,$(BUDGET_CORNERS),\
+	    $(INSTANCE_BUDGETS)/$(mode)_$(corner)_loads.txt))) >$(INSTANCE_BUDGETS)/instance_loads.txt || status=1; \
 	exit $$status
 
-# A copy of the lane's functional budget table with the out_data bound cut
-# from 4.5 to 0.5 ns, and one without the rst_n row. Each must fail for its
-# own reason, whatever else the design fails.
+# Bad inputs, each of which must fail for its own reason, whatever else the
+# design fails: copies of the lane's functional budget table with the
+# out_data bound cut from 4.5 to 0.5 ns, without the rst_n row, with the
+# SerDes outputs' load cut from 20 to 1 fF, which their port buffers alone
+# exceed, and without the sd_reset load; the top's constraints with an
+# arrival on reg_clk at lane 0's sd_ready; and the top's SPEF with its first
+# net renamed. The last two read the table of this build.
 BUDGET_SELFTEST = $(BUDGETS)/selftest
 BUDGET_CASES := $(PROJECT)/tests/cases/budgets
 
@@ -73,16 +79,40 @@ instance-budgets-selftest: top-final lane-final
 	@$(MAKE) --no-print-directory do-instance-budgets-selftest
 
 do-instance-budgets-selftest:
-	$(call need,$(BUILT_FILES))
+	$(call need,$(BUILT_FILES) $(LANE_RESULTS)/6_final.odb)
 	rm -rf $(BUDGET_SELFTEST)
 	mkdir -p $(BUDGET_SELFTEST)
+	$(call lane_budget_table,func,$(BUDGET_SELFTEST)/jrx_lane_budgets_func.txt)
 	if $(call instance_budget,$(call built_inputs,func,slow),$(BUDGET_CASES)/out_data_tightened.txt,\
 	    $(BUDGET_SELFTEST)/tightened); then echo "$@: a tightened budget passed" >&2; exit 1; fi
 	grep -E '^FAIL u_lane[0-3] out output setup: [0-9]+ of 128 pins over the budget' $(BUDGET_SELFTEST)/tightened.log
 	if $(call instance_budget,$(call built_inputs,func,slow),$(BUDGET_CASES)/rst_n_missing.txt,\
 	    $(BUDGET_SELFTEST)/missing); then echo "$@: a port without a budget passed" >&2; exit 1; fi
 	grep -E '^FAIL u_lane[0-3]/rst_n has no budget' $(BUDGET_SELFTEST)/missing.log
-	@echo "instance budgets selftest: PASS, both bad tables fail"
+	if $(call instance_budget,$(call built_inputs,func,slow),$(BUDGET_CASES)/sd_load_tightened.txt,\
+	    $(BUDGET_SELFTEST)/load_tightened); then echo "$@: a tightened load passed" >&2; exit 1; fi
+	grep -E '^FAIL u_lane[0-3] sd output load: 2 of 2 pins over the load of the table' \
+	    $(BUDGET_SELFTEST)/load_tightened.log
+	if $(call instance_budget,$(call built_inputs,func,slow),$(BUDGET_CASES)/sd_load_missing.txt,\
+	    $(BUDGET_SELFTEST)/load_missing); then echo "$@: an output without a load passed" >&2; exit 1; fi
+	grep -E '^FAIL .*: the output sd_reset has no load' $(BUDGET_SELFTEST)/load_missing.log
+	cat $(PROJECT)/$(TOP_SDC) $(BUDGET_CASES)/reg_clk_at_lane.sdc >$(BUDGET_SELFTEST)/reg_clk_at_lane.sdc
+	if $(call instance_budget,$(call flat_inputs,func,slow,$(TOP_FINAL)/jrx_top.v,$(TOP_FINAL)/jrx_top_max.spef,\
+	    $(LANE_FINAL)/jrx_lane.v,$(LANE_FINAL)/jrx_lane_max.spef,$(BUDGET_SELFTEST)/reg_clk_at_lane.sdc),\
+	    $(BUDGET_SELFTEST)/jrx_lane_budgets_func.txt,$(BUDGET_SELFTEST)/reg_clk); then \
+	    echo "$@: an arrival on reg_clk at a lane pin passed" >&2; exit 1; fi
+	grep -E '^FAIL u_lane0/sd_ready is timed from reg_clk, for which the lane has no budget' \
+	    $(BUDGET_SELFTEST)/reg_clk.log
+	awk '!renamed && /^\*D_NET / { $$2 = "renamed_net"; renamed = 1 } 1' \
+	    $(TOP_FINAL)/jrx_top_max.spef >$(BUDGET_SELFTEST)/renamed_net.spef
+	if $(call instance_budget,$(call flat_inputs,func,slow,$(TOP_FINAL)/jrx_top.v,$(BUDGET_SELFTEST)/renamed_net.spef,\
+	    $(LANE_FINAL)/jrx_lane.v,$(LANE_FINAL)/jrx_lane_max.spef,$(PROJECT)/$(TOP_SDC)),\
+	    $(BUDGET_SELFTEST)/jrx_lane_budgets_func.txt,$(BUDGET_SELFTEST)/renamed); then \
+	    echo "$@: a SPEF net that the design lacks passed" >&2; exit 1; fi
+	grep -E '^FAIL \S+ names 1 objects that the design lacks, such as net renamed_net$$' \
+	    $(BUDGET_SELFTEST)/renamed.log
+	rm $(BUDGET_SELFTEST)/renamed_net.spef
+	@echo "instance budgets selftest: PASS, all six bad inputs fail"
 
 # FLAT SIGN-OFF FROM THE HAND-OFF
 # Only the hand-off set and the kit's libraries are read: flat timing and the

@@ -2,9 +2,10 @@
 # Every lane port of the four instances is timed in the flat design, in one
 # mode (FLAT_MODE) at one corner (FLAT_CORNER), and held to the lane's budget
 # from its budget table, counted from the mean clock arrival at that
-# instance's own flops. The session ends with exit status 1 on a pin over
-# its budget, on a port without a budget or group, and on any input or report
-# that cannot be read.
+# instance's own flops, and every lane output's load in the top is held to
+# the load of its row. The session ends with exit status 1 on a pin over its
+# budget or load, on a port without a budget or group, on a pin timed from
+# another clock, and on any input or report that cannot be read.
 set faults {}
 proc fault {text} {
     lappend ::faults $text
@@ -61,7 +62,8 @@ proc group_of {port} {
 
 # BUDGET TABLE
 # One row for each port or bus, as the hand-off writes it from the lane's
-# constraints. A row without delays stands for a clock.
+# constraints. A row without delays stands for a clock. Every output row
+# carries the load in fF that the lane was closed against.
 set table [input_file BUDGET_TABLE]
 set channel [open $table]
 set lines [split [string trimright [read $channel] \n] \n]
@@ -72,16 +74,19 @@ if {![regexp {^mode\s+ports\s+direction\s+clock\s+min_ns\s+max_ns\s+driver\s+loa
 }
 set number {-?[0-9]+(?:\.[0-9]+)?}
 set ports_field {([A-Za-z0-9_]+)(\[[0-9:,]+\])?}
-set row_pattern "^(\\S+)\\s+$ports_field\\s+(input|output)\\s+(\\S+)\\s+($number|-)\\s+($number|-)\\s+\\S+\\s+\\S+$"
+set row_pattern "^(\\S+)\\s+$ports_field\\s+(input|output)\\s+(\\S+)\\s+($number|-)\\s+($number|-)\\s+\\S+\\s+($number|-)$"
 set budgets {}
 foreach line [lrange $lines 1 end] {
-    if {![regexp $row_pattern $line -> row_mode base bits direction clock low high]} {
+    if {![regexp $row_pattern $line -> row_mode base bits direction clock low high load]} {
         fault "$table: unparsed line '$line'"
         continue
     }
     if {$row_mode ne $mode} {
         fault "$table: a row of mode $row_mode in the table of mode $mode"
         continue
+    }
+    if {$direction eq "output" && $load eq "-"} {
+        fault "$table: the output $base$bits has no load"
     }
     set ports $base
     if {[regexp {^\[(\d+):(\d+)\]$} $bits -> first last]} {
@@ -97,11 +102,11 @@ foreach line [lrange $lines 1 end] {
             fault "$table: $port has two rows"
         }
         if {$clock eq "-" && $low eq "-" && $high eq "-"} {
-            dict set budgets $port [list $direction - - -]
+            dict set budgets $port [list $direction - - - $load]
         } elseif {$clock ne "core_clk" || $low eq "-" || $high eq "-"} {
             fault "$table: $port has a budget that is not a min and max delay on core_clk"
         } else {
-            dict set budgets $port [list $direction $clock $low $high]
+            dict set budgets $port [list $direction $clock $low $high $load]
         }
     }
 }
@@ -142,8 +147,139 @@ step "reading the constraints" {read_sdc [input_file FLAT_SDC]}
 set_propagated_clock [all_clocks]
 
 # PARASITICS
+# The routed netlists leave out the physical cells, and with them the
+# antenna diodes that each extraction names. The timer would drop those pins
+# with their wires, and most of them sit on the lanes' outputs, so they are
+# put back into this session, in the top and in every lane, before the SPEF
+# is read. Any other object of a SPEF that the design lacks, and any pin that
+# the design has on another net, is a fault.
+proc spef_name {map token} {
+    if {[regexp {^\*(\d+)$} $token -> index]} {
+        if {![dict exists $map $index]} {
+            return ""
+        }
+        set token [dict get $map $index]
+    }
+    regsub -all {\\(.)} $token {\1} token
+    return $token
+}
+
+# Returns the factor from the file's capacitance unit to fF and a dict of
+# its nets, each with its total capacitance and its connections, a list of
+# {kind name pin direction cell}.
+proc read_spef_nets {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^\*C_UNIT (\S+) (PF|FF)\s*$} $text -> scale unit] || ![string is double -strict $scale]} {
+        error "no capacitance unit in PF or FF"
+    }
+    set to_ff [expr {$scale * ($unit eq "PF" ? 1000.0 : 1.0)}]
+    set map {}
+    set start [string first "\n*NAME_MAP" $text]
+    if {$start >= 0} {
+        set end [string first "\n*D_NET" $text $start]
+        foreach {- index name} [regexp -all -inline -line {^\*(\d+) (\S+)$} [string range $text $start $end]] {
+            dict set map $index $name
+        }
+    }
+    set nets {}
+    set pattern {\n\*D_NET (\S+) (\S+)\n\*CONN\n((?:\*[IP] [^\n]*\n)*)}
+    foreach {- token total connections} [regexp -all -inline $pattern $text] {
+        set name [spef_name $map $token]
+        if {$name eq ""} {
+            error "net $token is not in the name map"
+        }
+        set entries {}
+        foreach line [split [string trimright $connections \n] \n] {
+            if {![regexp {^\*(I|P) (\S+) ([IOB])(?:\s|$)} $line -> kind object direction]} {
+                error "unparsed connection '$line' of net $name"
+            }
+            set cell [expr {[regexp {\*D (\S+)} $line -> master] ? $master : ""}]
+            set pin ""
+            if {$kind eq "I" && ![regexp {^(.+):([^:]+)$} $object -> object pin]} {
+                error "unparsed pin '$object' of net $name"
+            }
+            regsub -all {\\(.)} $pin {\1} pin
+            set object [spef_name $map $object]
+            if {$object eq ""} {
+                error "unparsed connection '$line' of net $name"
+            }
+            lappend entries [list $kind $object $pin $direction $cell]
+        }
+        dict set nets $name [list $total $entries]
+    }
+    set count [regexp -all -line {^\*D_NET } $text]
+    if {$count != [dict size $nets]} {
+        error "[dict size $nets] of $count nets read"
+    }
+    list $to_ff $nets
+}
+
+# Checks every net, instance and pin of one SPEF (named in label) against
+# the design, with prefix before its names, and puts back the cells that
+# have only inputs. Returns the number put back.
+proc check_spef_objects {nets prefix label} {
+    set restored 0
+    set missing {}
+    set elsewhere {}
+    dict for {name entry} $nets {
+        set net [sta::find_net $prefix$name]
+        if {$net eq "NULL"} {
+            lappend missing "net $prefix$name"
+            continue
+        }
+        foreach connection [lindex $entry 1] {
+            lassign $connection kind object pin direction cell
+            if {$kind eq "P"} {
+                if {$prefix eq "" ? ![llength [get_ports -quiet $object]] : [sta::find_pin $prefix$object] eq "NULL"} {
+                    lappend missing "port $prefix$object"
+                }
+                continue
+            }
+            set instance $prefix$object
+            if {[sta::find_instance $instance] eq "NULL"} {
+                set master [expr {$cell eq "" ? "" : [lindex [get_lib_cells -quiet */$cell] 0]}]
+                if {$master eq "" || $direction ne "I"
+                        || [lsort -unique [lmap port [get_lib_pins -of_objects $master] {get_property $port direction}]] ne "input"} {
+                    lappend missing "instance $instance"
+                    continue
+                }
+                make_instance $instance $master
+                connect_pin $net $instance/$pin
+                incr restored
+                continue
+            }
+            set found [sta::find_pin $instance/$pin]
+            if {$found eq "NULL"} {
+                lappend missing "pin $instance/$pin"
+            } elseif {[get_full_name [get_nets -of_objects $found]] ne "$prefix$name"} {
+                lappend elsewhere "$instance/$pin"
+            }
+        }
+    }
+    if {[llength $missing]} {
+        fault "$label names [llength $missing] objects that the design lacks, such as [join [lrange $missing 0 4] {, }]"
+    }
+    if {[llength $elsewhere]} {
+        fault "$label puts [llength $elsewhere] pins on other nets than the design, such as [join [lrange $elsewhere 0 4] {, }]"
+    }
+    return $restored
+}
+
 set top_spef [input_file FLAT_TOP_SPEF]
 set lane_spef [input_file FLAT_LANE_SPEF]
+step "reading the nets of $top_spef" {lassign [read_spef_nets $top_spef] top_to_ff top_nets}
+step "reading the nets of $lane_spef" {lassign [read_spef_nets $lane_spef] - lane_nets}
+step "checking the names of $top_spef" {set restored [check_spef_objects $top_nets "" $top_spef]}
+puts "budgets $mode $corner parasitics: $restored antenna diodes put back in the top"
+foreach lane $lanes {
+    step "checking the names of $lane_spef in $lane" {set restored [check_spef_objects $lane_nets $lane/ "$lane_spef in $lane"]}
+    puts "budgets $mode $corner parasitics: $restored antenna diodes put back in $lane"
+}
+if {[llength $faults]} {
+    finish
+}
 step "reading $top_spef" {read_spef $top_spef}
 foreach lane $lanes {
     step "reading $lane_spef in $lane" {read_spef -path $lane $lane_spef}
@@ -281,8 +417,11 @@ proc pin_times {pin report others} {
 }
 # The lane's constraints put a sg13g2_buf_4 in front of every input and add
 # its delay into the pin's load after the budget, so an input's times are
-# taken at the inputs of the cell that drives the pin in the top. Returns
-# {early late} as pin_times does.
+# taken at the inputs of the cell that drives the pin in the top. A register
+# that drives the pin launches from its clock, and its data inputs start no
+# path to the pin, so its latest time is taken at its output and its
+# earliest at its clock pin, each on the safe side of the buffer's input.
+# Returns {early late} as pin_times does.
 proc driver_input_times {pin others} {
     upvar 1 $others other_clocks
     set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -291,7 +430,13 @@ proc driver_input_times {pin others} {
         fault "[get_full_name $pin] has [llength $drivers] drivers in the top"
         return ""
     }
-    set inputs [get_pins -of_objects [get_cells -of_objects [lindex $drivers 0]] -filter "direction == input"]
+    set driver [lindex $drivers 0]
+    set cell [get_cells -of_objects $driver]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set register [get_property [get_lib_cells -of_objects $cell] is_sequential]
+    if {$register} {
+        set inputs [lmap input $inputs {if {![llength [get_property $input clocks]]} continue; set input}]
+    }
     set early {}
     set late {}
     foreach input $inputs {
@@ -300,7 +445,11 @@ proc driver_input_times {pin others} {
         lappend early [lindex $times 0]
         lappend late [lindex $times 1]
     }
-    if {![llength $late]} {
+    if {$register} {
+        set times [pin_times $driver report_arrival other_clocks]
+        set late [expr {$times eq "" ? {} : [lindex $times 1]}]
+    }
+    if {![llength $early] || ![llength $late]} {
         return ""
     }
     list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
@@ -321,7 +470,6 @@ proc constant {pin} {
 #   output setup  period - setup uncertainty - (required - early mean)  <= max budget
 #   output hold   late mean + hold uncertainty - earliest required      >= min budget
 set rows {}
-set other_clocks {}
 foreach lane $lanes {
     set seen {}
     foreach pin [get_pins $lane/*] {
@@ -349,10 +497,14 @@ foreach lane $lanes {
             continue
         }
         set key [list $lane $group $direction]
+        set other_clocks {}
         if {$direction eq "input"} {
             set times [driver_input_times $pin other_clocks]
         } else {
             set times [pin_times $pin report_required other_clocks]
+        }
+        if {[dict size $other_clocks]} {
+            fault "$lane/$port is timed from [join [dict keys $other_clocks] {, }], for which the lane has no budget"
         }
         if {$times eq ""} {
             if {[constant $pin]} {
@@ -377,9 +529,6 @@ foreach lane $lanes {
             fault "the budget table names $port, which $lane lacks"
         }
     }
-}
-dict for {clock count} $other_clocks {
-    puts "budgets $mode $corner note: $count reports at lane pins name $clock, which the lane budgets leave out"
 }
 
 # ROWS
@@ -424,4 +573,112 @@ foreach key [concat {*}[lmap lane $lanes {
     }
 }
 close $target
+
+# LOADS
+# The load that the top puts on every lane output is the total capacitance
+# of the net in the top's SPEF and the largest capacitance that the corner's
+# Liberty gives each pin that the net drives, the diodes put back included.
+# It is held to the load of the output's row. The SPEF and the design must
+# name the same pins on the net.
+proc pin_load {load} {
+    if {[catch {sta::LibertyPort_capacitance [sta::Pin_liberty_port $load] [sta::cmd_corner] max} farads]
+            || ![string is double -strict $farads] || $farads < 0.0} {
+        return ""
+    }
+    expr {$farads * 1e15}
+}
+set loads {}
+foreach lane $lanes {
+    foreach pin [get_pins $lane/* -filter "direction == output"] {
+        set port [string range [get_full_name $pin] [string length $lane/] end]
+        if {![dict exists $budgets $port]} continue
+        set limit [lindex [dict get $budgets $port] 4]
+        if {![string is double -strict $limit]} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            fault "$lane/$port has no net in the top"
+            continue
+        }
+        set name [get_full_name $net]
+        if {![dict exists $top_nets $name]} {
+            fault "$lane/$port: the top's SPEF has no net $name"
+            continue
+        }
+        lassign [dict get $top_nets $name] total connections
+        if {![string is double -strict $total]} {
+            fault "$lane/$port: unparsed capacitance '$total' of the net $name in the top's SPEF"
+            continue
+        }
+        set spef_loads {}
+        set others {}
+        foreach connection $connections {
+            lassign $connection kind object pin_name direction
+            if {$kind eq "I" && $direction eq "I"} {
+                lappend spef_loads $object/$pin_name
+            } elseif {$kind ne "I" || "$object/$pin_name" ne "$lane/$port"} {
+                lappend others [string trimright $object/$pin_name /]
+            }
+        }
+        set design_loads {}
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set load_name [get_full_name $load]
+            if {[get_property $load is_hierarchical] || [string match $lane/* $load_name]} continue
+            lappend design_loads $load_name
+        }
+        if {[llength $others]} {
+            fault "$lane/$port: the net $name also reaches [join $others {, }], whose load is not read"
+            continue
+        }
+        if {[lsort $spef_loads] ne [lsort $design_loads]} {
+            fault "$lane/$port: the top's SPEF gives the net $name the loads '$spef_loads', the design '$design_loads'"
+            continue
+        }
+        set pins 0.0
+        foreach load_name $design_loads {
+            set capacitance [pin_load [get_pins $load_name]]
+            if {$capacitance eq ""} {
+                fault "$lane/$port: no capacitance of $load_name in the Liberty"
+                set pins ""
+                break
+            }
+            set pins [expr {$pins + $capacitance}]
+        }
+        if {$pins eq ""} continue
+        set wire [expr {$total * $top_to_ff}]
+        set sum [expr {$wire + $pins}]
+        lappend loads [list $lane $port $wire $pins $sum $limit [expr {$limit - $sum}]]
+    }
+}
+
+# LOAD ROWS
+# One row for each lane output, and the five smallest margins in the log.
+set load_format "%-6s %-6s %-8s %-18s %8s %8s %8s %8s %9s"
+proc load_line {row} {
+    set figures [lmap value [lrange $row 2 end] {format %.2f $value}]
+    format $::load_format $::mode $::corner {*}[lrange $row 0 1] {*}$figures
+}
+set heading [format $load_format mode corner instance pin wire_ff pins_ff total_ff limit_ff margin_ff]
+set target [open [file rootname $::env(BUDGET_OUT)]_loads.txt w]
+puts $target $heading
+foreach row $loads {
+    puts $target [load_line $row]
+}
+close $target
+set over [lmap row $loads {if {[lindex $row 6] < 0.0} {set row} else continue}]
+puts "budgets $mode $corner loads: [llength $loads] lane outputs, [llength $over] over the load of their row"
+puts $heading
+foreach row [lrange [lsort -real -index 6 $loads] 0 4] {
+    puts [load_line $row]
+}
+set groups_over {}
+foreach row $over {
+    dict lappend groups_over [list [lindex $row 0] [group_of [lindex $row 1]]] $row
+}
+dict for {key rows_over} $groups_over {
+    lassign $key lane group
+    set worst [lindex [lsort -real -index 6 $rows_over] 0]
+    set outputs [llength [lmap row $loads {if {[lindex $row 0] eq $lane && [group_of [lindex $row 1]] eq $group} {set row} else continue}]]
+    fault [format "%s %s output load: %d of %d pins over the load of the table, worst %s at %.2f fF against %.2f fF" \
+        $lane $group [llength $rows_over] $outputs [lindex $worst 1] [lindex $worst 4] [lindex $worst 5]]
+}
 finish
