@@ -185,11 +185,30 @@ applies them: the late mean where the outside launches for setup or captures
 for hold, the early mean otherwise. An input's arrival is taken at the
 inputs of the cell that drives the pin, because the partition's constraints
 place a ``sg13g2_buf_4`` in front of every input and count its delay into
-the pin's load after the budget. An output's required time is compared with
+the pin's load after the budget. Where that cell is a register, its data
+inputs start no path to the pin, so the latest arrival is taken at its output
+and the earliest at its clock pin. An output's required time is compared with
 the period less the budget and the 0.25 ns of setup uncertainty, which the
 partition's own output checks charge. Pins that are constant in a mode have
-no figure. The loads that the top puts on the partition's outputs are not
-compared with the 20 fF of the partition's constraints.
+no figure. A pin that is timed from any clock other than ``core_clk`` fails
+the check by name.
+
+The check also compares the load on every partition output with the load
+column of the budget table. The load is the total capacitance of the top's
+net in the top's SPEF, coupling included, plus the largest capacitance that
+the corner's Liberty gives each pin on that net: slow with the maximum RC
+extraction and fast with the minimum. The SPEF and the netlist must name the
+same pins on the net, and an output whose load cannot be read fails. The
+rows go to ``build/budgets/instances/instance_loads.txt``.
+
+The routed netlists leave out the physical cells, and with them the antenna
+diodes that both extractions name. In the 1.0 layout these are 1,164 in the
+top (one beside each partition input and each gate that a partition output
+drives, and three from the router's antenna repair) and 3 in the partition.
+The check puts them back into its session before it reads the SPEF, so the
+timer sees their pins and wires. Any other object of a SPEF that the netlist
+lacks fails the check. Flat timing (``make flat-timing``) counts the diodes
+but leaves their loads out.
 
 Timing model
 ~~~~~~~~~~~~
@@ -362,7 +381,10 @@ from the mean clock arrival at the registers of the level concerned, with a
 7.5 ns period and 0.25 ns of setup uncertainty. The maximum delays are in the
 table; every input's minimum delay is -0.15 ns, so a partition whose clock
 the top delivers up to 0.15 ns late still meets hold, and every output's is
-0. ``make instance-budgets`` holds all four instances to them
+0. Every output is closed against a load of 20 fF, which the top must not
+exceed. ``make instance-budgets`` holds all four instances to them. In the
+1.0 layout every timing budget holds, but 474 of the 564 partition outputs
+carry more than 20 fF at the slow corner, up to 238 fF
 (runs/instance-budgets.rst).
 
 .. list-table::
@@ -398,6 +420,15 @@ in and out for the register port on ``reg_clk``. Each is driven or loaded as a
 ``sg13g2_buf_4`` with 20 fF. Port registers sit within the skew limit of the
 mean clock arrival. Flat timing across both levels with extracted parasitics
 is the final check of these budgets.
+
+The partition has no budget on ``reg_clk``. Configuration written on
+``reg_clk`` crosses into ``core_clk`` registers of the register block under
+the top's crossing bound of 7.5 ns, and those registers drive the ``cfg_``
+pins, six of them directly in the 1.0 layout (``cfg_polarity`` of partitions
+0 and 1, ``cfg_sd_reset`` of partitions 0 to 2 and ``cfg_emb_len[0]`` of
+partition 3). The bound ends at those registers, so no ``reg_clk`` path
+reaches a partition pin, and the ``cfg_`` pins take their ``core_clk``
+budget from the table.
 
 Clock delivery
 --------------

@@ -1,5 +1,5 @@
-instance-budgets-1 and -2: the lane budgets in its four instances
-=================================================================
+instance-budgets-1 to -3: the lane budgets in its four instances
+================================================================
 
 The lane is signed off against one set of port budgets, each counted from the
 mean clock arrival at its own flops. The flat design passes at both corners in
@@ -368,3 +368,191 @@ shift. The selftest (``make instance-budgets-selftest``) fails on its two bad
 tables as it must, and ``make handoff-flat`` passes the same check from the
 hand-off set alone. The loads on the lane's outputs are still not compared
 with the 20 fF of its constraints.
+
+
+instance-budgets-3: loads on the lane outputs, reg_clk, antenna diodes
+-----------------------------------------------------------------------
+
+We ran the check again on the routed files of the release 1.0 build (commit
+a7ae919, the layout of instance-budgets-2), unchanged, with three additions
+to ``scripts/instance_budgets.tcl``::
+
+    make do-instance-budgets do-instance-budgets-selftest
+
+All four sessions fail, each with 12 faults and all of them loads. No timing
+row misses its budget, and no pin is timed from ``reg_clk``::
+
+    budgets func slow loads: 564 lane outputs, 474 over the load of their row
+    FAIL u_lane1 out output load: 114 of 128 pins over the load of the table, worst out_data[73] at 112.19 fF against 20.00 fF
+    FAIL u_lane1 scan output load: 1 of 4 pins over the load of the table, worst scan_out[0] at 238.48 fF against 20.00 fF
+    FAIL u_lane0 sts output load: 7 of 7 pins over the load of the table, worst sts_start at 188.28 fF against 20.00 fF
+    budgets func slow: FAIL, 12 faults
+
+The selftest passes: each of its six bad inputs fails for its own reason.
+
+reg_clk at lane pins
+~~~~~~~~~~~~~~~~~~~~
+
+instance-budgets-2 noted "6 reports at lane pins name reg_clk" in every
+session. The six pins are ``cfg_polarity`` of ``u_lane0`` and ``u_lane1``,
+``cfg_sd_reset`` of ``u_lane0`` to ``u_lane2`` and ``cfg_emb_len[0]`` of
+``u_lane3``. Each is driven straight by a ``core_clk`` flop of the register
+block (``u_regs.polarity[0]``, ``u_regs.sd_reset[2]``,
+``u_regs.emb_len_lane[9]`` and so on). The check took the arrivals at every
+input of the driving cell, and at those flops' D pins the write data arrives
+from ``reg_clk`` under the crossing bound. A probe at func slow found no
+timing path from or to ``reg_clk`` through any lane pin, and the changed
+check, which reads every lane pin, finds no other clock in any session.
+Reading every input of a driving flop also gave the small shift margins of
+instance-budgets-2 on ``cfg_`` and ``rst_n`` (+0.014 to +0.025 ns against
+20 ns). The falling edge of the 40 ns clock at the flop's clock pin, 21.6 to
+21.8 ns, was taken as data.
+
+For a register that drives a lane input the check now takes the latest
+arrival at its output and the earliest at its clock pin. A pin timed from any
+clock other than ``core_clk`` is a fault with its name, so a new crossing to
+a lane pin fails. The lane keeps no ``reg_clk`` budget (doc/integration.rst,
+Partition budgets).
+
+Antenna diodes
+~~~~~~~~~~~~~~
+
+Every session warned, up to the timer's limit of 1,000 messages, that the
+top's SPEF names pins that the netlist lacks::
+
+    [WARNING STA-1647] .../jrx_top_max.spef: net reg_clk has no pin ANTENNA_1:A.
+    [WARNING STA-1654] .../jrx_top_max.spef: net _00166_ has no node u_lane0_sts_corrected_gate_diode1:A.
+
+The top's DEF and SPEF hold 1,164 ``sg13g2_antennanp``: 592 beside the lane
+inputs and 569 beside the gates that lane outputs drive, placed before the
+global route, and ``ANTENNA_1`` to ``ANTENNA_3``, which the router's repair
+put on ``reg_clk``, ``core_clk`` and ``reg_addr[5]``. The lane's DEF and SPEF
+hold 3 more. Neither routed netlist has any, so the timer dropped each
+diode's pin (up to 1.89 fF at slow) and the wire at its node. The check now
+puts the diodes back into its session before it reads the SPEF, and fails on
+any other SPEF name that the design lacks. The warnings are gone. The worst
+margins of the groups that the register change does not touch moved by up
+to 6 ps, except ``u_lane1`` ``sts_`` setup at slow, which lost 20 ps
+(+1.371 to +1.351 ns). Flat timing still leaves the diode loads out.
+
+Results
+~~~~~~~
+
+Smallest margin of each group over the four instances in ns, func mode, from
+instance-budgets-2 to -3 (shift is the same except where noted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - ``sd_`` inputs
+     - +0.286 / +0.287
+     - +0.077 / +0.077
+     - +0.274 / +0.274
+     - +0.125 / +0.125
+   * - ``sd_`` outputs
+     - +0.006 / +0.007
+     - +0.315 / +0.319
+     - +0.186 / +0.186
+     - +0.099 / +0.100
+   * - ``out_``
+     - +3.952 / +3.953
+     - +0.216 / +0.221
+     - +4.266 / +4.265
+     - +0.103 / +0.105
+   * - ``sts_``
+     - +1.013 / +1.009
+     - +0.345 / +0.350
+     - +3.269 / +3.267
+     - +0.145 / +0.147
+   * - ``rel_``
+     - +3.226 / +3.228
+     - +0.607 / +0.607
+     - +4.070 / +4.071
+     - +0.285 / +0.285
+   * - ``cfg_`` (shift setup: +0.018 / +16.842 slow, +0.014 / +18.970 fast)
+     - +0.768 / +1.342
+     - +0.152 / +0.152
+     - +0.764 / +3.469
+     - +0.110 / +0.110
+   * - ``rst_n`` (shift setup: +0.025 / +18.544 slow, +0.015 / +19.468 fast)
+     - +0.775 / +3.044
+     - +0.178 / +0.178
+     - +0.765 / +3.968
+     - +0.116 / +0.116
+   * - ``scan_in``
+     - +2.406 / +2.407
+     - +0.168 / +0.168
+     - +3.810 / +3.811
+     - +0.158 / +0.158
+
+Loads on the lane outputs against the 20 fF of the lane's constraints, both
+modes alike. Pins over 20 fF, and the largest load of each group with its
+wire and pin parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Over 20 fF, slow (fast)
+     - Largest, slow
+     - Wire + pins, fF
+     - Largest, fast
+   * - ``out_data`` (4 x 128)
+     - 439 (415)
+     - 112.19 fF, ``u_lane1/out_data[73]``
+     - 107.45 + 4.74
+     - 89.42 fF
+   * - ``sts_`` (4 x 7)
+     - 27 (27)
+     - 188.28 fF, ``u_lane0/sts_start``
+     - 183.75 + 4.54
+     - 149.11 fF
+   * - ``scan_out`` (4 x 4)
+     - 8 (9)
+     - 238.48 fF, ``u_lane1/scan_out[0]``
+     - 234.30 + 4.18
+     - 188.43 fF
+   * - ``sd_reset``, ``sd_polarity`` (4 x 2)
+     - 0 (0)
+     - 6.95 fF, ``u_lane2/sd_reset``
+     - 1.27 + 5.68
+     - 7.02 fF
+
+In all, 474 of the 564 outputs are over at slow and 451 at fast, 475 at one
+corner or both (``u_lane2/scan_out[1]`` only at fast, 20.05 fF, where the
+fast Liberty gives the scan pins more capacitance). Only ``sts_emb_lock`` of
+``u_lane1`` among the status outputs, and 73 of the 512 ``out_data`` pins,
+stay within 20 fF. The loads are wire: ``out_data`` runs from the lanes'
+north edges to the flops of the bus stations (``u_station1.out_data[73]``),
+the status outputs to the top's first repair buffer (``rebuffer3259`` for
+``u_lane0/sts_start``), and ``scan_out`` to the top's scan-out port buffers
+(``output3217`` for ``u_lane1/scan_out[0]``). The SerDes outputs drive only
+their port buffers, and the 98 fF of instance-budgets-1 lie inside the lane.
+
+Flat timing passes with these loads, since it reads the same extraction, but
+the lane's own sign-off closes its outputs against 20 fF. A probe at func
+slow on the same files found no capacitance or slew violation in the flat
+design: the worst output, ``u_lane1/scan_out[0]``, drives 243 fF in all from
+a ``sg13g2_buf_1``, whose limit is 300 fF. The full table is
+``build/budgets/instances/instance_loads.txt``, and each session's log lists
+its five worst pins.
+
+We changed neither the layout nor the flow. The outputs need buffering in the
+top, close to the lane pins, or a lane load figure that covers them.
+
+Not checked
+~~~~~~~~~~~
+
+- The selftest does not exercise the faults for an output whose load cannot
+  be read (no net, no net in the SPEF, an unparsed total, different pins in
+  the SPEF and the netlist), nor the fault for a SPEF pin on another net. A
+  SPEF that lacks a net already fails the annotation check before the loads
+  are read.
+- The loads count coupling capacitance as grounded, which is the SPEF's
+  total, and take each pin's largest Liberty capacitance.
+- The typical corner.
