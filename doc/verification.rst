@@ -387,23 +387,30 @@ inside a cycle.
      - Lanes 2 and 3 with swapped pins and ``POLARITY`` set. Lane 3 disabled,
        then enabled while the others run. Lane 1 disabled and enabled again.
        ``SD_RESET`` on lane 0. ``sd_ready`` low on lane 2 for a while, back
-       28 edges before the access of an aligned ``STATUS`` read, and then low
-       so that ``EMB_LOCK`` falls at the edge before a release point and at
-       the point.
+       28 edges before the access of an aligned ``STATUS`` read. Then
+       ``sd_ready`` of every lane high at 31 edges out of every 33, with an
+       aligned ``STATUS`` read at each of the 33 edges of the pattern. Then
+       ``sd_ready`` of lane 2 low so that ``EMB_LOCK`` falls at the edge
+       before a release point and at the point.
        ``SD_RESET`` and ``POLARITY`` on every lane, and every lane disabled
        with its polarity request high. Then every lane carries lane 0's
        stream, ``sd_ready`` is held high through the lane resets, and all
        lanes are enabled four times, three of them with both headers broken
        in the word sampled one edge before, at and after the end of the
-       lane reset (found from the first enable).
+       lane reset (found from the first enable). Then two more enables, at
+       bit offsets 1 and 67, with the sync-header stream forced so that the
+       pilot of a known multiblock P is the first, ``h[0]`` to ``h[4]`` of
+       P + 1 read ``0 0 0 0 1``, and the parity bits are 1 up to P + 5.
      - Disabled lane's slots zero, ``sd_reset`` high, no lock bits and no
        valid phase. A stop and a new release at each change, no old samples,
        ``LOCK_LOSS`` for the lane that lost lock, lane held out of lock while
        ``sd_ready`` is low, equal latency. ``sd_reset`` and ``sd_polarity`` of
        every lane. Lanes with the same input show the same lock bits in
-       every ``STATUS`` read and the same decision phase. No header lock on
-       lane 2 28 edges after ``sd_ready`` rises. Lock losses at release
-       points as in Events at a release point.
+       every ``STATUS`` read and the same decision phase, and after the forced
+       parity errors the same ``FEC_COUNT`` and FEC event bits. No header
+       lock on lane 2 28 edges after ``sd_ready`` rises, and none on any lane
+       while ``sd_ready`` is high for 31 edges at a time. Lock losses at
+       release points as in Events at a release point.
      - R2-3
    * - ``emb_error``
      - E = 4. Single wrong EoEMB bits on each lane while the lanes lock and
