@@ -645,8 +645,12 @@ runs from all ones, and its gate-level check from random states too.
 Mutants
 ~~~~~~~
 
-The sign-off mutants check gives these results. Draws 2 and 3 are
-``--seed 2`` and ``--seed 3``.
+The sign-off mutants check draws 30 mutants over all modules and 20 more in
+control logic, and asks for 26 and 14 of them caught. Sign-off judges its
+default draw. ``make mutant-draws`` (``tb/bench.mk``) runs draws 2 and 3
+(``--seed 2`` and ``--seed 3``) at both levels outside CI and fails when a
+draw is under either bar. The run record *mutant-draws-1* holds the last
+such run, which gave the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -661,24 +665,31 @@ The sign-off mutants check gives these results. Draws 2 and 3 are
      - 12 and 23, which change no port (below)
    * - ``jrx_top``, draw 2
      - 28 of 30
-     - 18 of 20
-     - 15, 21, 95, 105
+     - 19 of 20
+     - 15, 21, 95
    * - ``jrx_top``, draw 3
-     - 25 of 30, under the 26 that the check asks for
-     - 18 of 20
-     - 10, 17, 18, 22, 25, 94, 104
+     - 25 of 30, under the bar of 26
+     - 19 of 20
+     - 10, 17, 18, 22, 25, 104
    * - ``jrx_lane``, default
      - 30 of 30
      - 20 of 20
      -
    * - ``jrx_lane``, draw 2
      - 29 of 30
-     - 18 of 20
-     - 7, 90, 98
+     - 19 of 20
+     - 7, 90
    * - ``jrx_lane``, draw 3
-     - 25 of 30, under the 26 that the check asks for
+     - 25 of 30, under the bar of 26
      - 17 of 20
      - 0, 2, 10, 11, 26, 98, 99, 100
+
+Draw 3 stays under the all-modules bar at both levels. Of its five
+all-modules survivors at the top, three change no port and two move the
+register port's timing only within the interface's limits. Of the five at the
+lane, three change no port, one differs only in the word from which a slip
+takes effect, and one only in which multiblocks a lane decodes, both of which
+the interface leaves open. Each is given below.
 
 The default draw's survivor 108 (``sd_ready_q`` of lane 0 without reset) is
 caught by the lane comparison of ``lanes``: with ``sd_ready`` high through the
@@ -701,98 +712,138 @@ The draw 3 survivor 21 of earlier runs of the top (``wr_valid`` of lane 3
 stuck at 1 at the write enable of one SRAM) is now set aside by the check as a
 change of a RAM's pins while idle, and another mutant is drawn in its place.
 
-The other survivors fall into the groups below. For none of them did we find
-an input sequence within *Zarasai-JRX interface* by which a sign-off run could
-show the fault at a port, so none has a test of its own.
+Survivors caught by the ``lanes`` run
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-- Changes of no port in functional mode: the top's 10, 22 and 25, the
-  lane's 7 and 90 of draw 2, and the lane's 0, 11, 26, 98, 99 and 100 of
-  draw 3.
+Three survivors of draws 2 and 3 had a port effect that no run reached. The
+``lanes`` run now has a step for each.
 
-  - Top 22 is the same term as the default draw's 23, stuck the other way.
-    Top 10 is covered by step 5 of that argument, because the one entry that
-    a stale ``wr_valid`` can write at the first edge in reset is written
-    again before it is read. Lane 7 (``wr_slot`` without reset) gives a stale
-    slot only up to that edge, while ``wr_valid`` is 0 and nothing uses it.
-  - Lane 90 (the word count of multiblock alignment without reset) is set to
-    0 by the pilot that starts verification. Before that it only decides
-    when the slot number steps while the lane hunts, which moves the buffer
-    slot that each multiblock takes and nothing that leaves the lane.
-  - Lane 0 (the correction table's clear without ``clear_valid``) is the
-    table's part of the default draw's 12, and steps 3 to 5 of that argument
-    cover it. Lane 99 (the FEC restart at words 1 to 15 of a slot instead of
-    word 0) clears each entry one cycle later, while the writer is still in
-    that slot, and the stale-decision check never fires in either design
-    (step 2 of that argument).
-  - The registers of top 25 (``stage1_clean``) and lane 100
-    (``stage1_failed``) in the FEC decoder are read only in the cycle after
-    ``stage4_valid``, four edges after they load. With the fault each loads
-    the inverted value and then inverts itself at each of the next three
-    edges, so it holds the right value when it is read.
-  - Lane 11 changes ``start_slot_next`` only in a cycle with a decision,
-    and only the priming read at a release edge uses it. A decision in the
-    cycle before a release point ``t`` is reported in the cycle in which the
-    LEMC holds ``O``, so it comes from a lane whose phase is ``O``, which is
-    out of the window or not yet valid, and no release is issued at ``t``.
-  - Lane 26 changes a bit of the missing-pilot count while the lane verifies
-    the pilot. The count is read only in the locked state and is cleared on
-    entering it.
-  - Lane 98 of draw 3 inverts the condition under which extended-multiblock
-    lock clears ``wrong`` while it verifies, so ``wrong`` is kept on entering
-    lock and cleared at the other checks. Lock is entered only after a check
-    at which ``good`` was still 0 sets it, that check clears ``wrong``, and
-    ``wrong`` is set only in the locked state. It is therefore 0 on entering
-    lock in both designs.
+- Lane 98 of draw 2 inverts bit 2 of the incremented count of valid header
+  pairs (``good_pairs`` in ``jrx_header_lock``), so that header lock comes
+  after 56 valid headers instead of 64. Headers that arrive while
+  ``sd_ready`` is low are not received, which is the reading behind the read
+  28 edges after ``sd_ready`` rises, so a lane whose ``sd_ready`` is sampled
+  high at 31 edges out of every 33 receives at most 62 headers in a row and
+  never reaches header lock. With the fault every lane shows ``HEADER_LOCK``
+  for one cycle in each window. Aligned ``STATUS`` reads 40 edges apart meet
+  each of the 33 edges of the pattern once, and one of them sees it.
+- Top 105 of draw 2 leaves out the hold after lane 1 moves its block phase
+  (``hold`` in ``jrx_mb_align`` loads 0 instead of 4), so the lane looks for
+  the pilot in stale stream bits for four cycles. The transmitter can now
+  force sync-header stream bits in valid headers. With every lane carrying
+  lane 0's stream, the pilot of an even multiblock P is made the first pilot
+  pattern, ``h[0]`` to ``h[4]`` of P + 1 read ``0 0 0 0 1``, and E = 2 puts
+  EoEMB in P + 5. Bit offsets 1 and 67 give the two block phases. At the one
+  where the pilot ends in the first block of a word, the faulty lane takes the
+  pattern of P + 1 as a candidate, loses a multiblock, misses the EoEMB of
+  P + 5, and shows ``MB_LOCK`` and then ``EMB_LOCK`` later than the other
+  lanes in the ``STATUS`` reads of the lane comparison.
+- Top 94 of draw 3 holds ``run`` of lane 3's syndrome unit at 1, so that the
+  lane also decodes the multiblock whose pilot completed multiblock lock,
+  which it received while it verified the pilot. The same two enables force
+  the parity bits of P - 1 to P + 4 to 1, so the first multiblocks that the
+  lanes decode carry errors. Every lane follows the same rules, so lanes with
+  the same input must report the same ``FEC_COUNT`` and the same
+  ``CORRECTED`` and ``UNCORRECTABLE`` event bits, and the faulty lane counts
+  one more than the others. The design counts one uncorrectable multiblock
+  on every lane at bit offset 1 and none at 67.
 
-- Top 15, 17, 18 and 21 are synchronizer stages without a reset (15 and 17) or
-  the second stage of the register-reset synchronizer (18 and 21). 15, 18 and
-  21 move ``reg_ack`` by at most one ``reg_clk`` cycle, within the limits of
-  the interface: a first acknowledge after a reset a cycle earlier, or
-  ``reg_ack`` falling at the first ``reg_clk`` edge after ``reg_rst_n``
-  falls instead of at the fall itself. 17 keeps the request level through a
-  core reset, so a transfer that the reset cut is performed one ``core_clk``
-  edge earlier after the reset ends. The interface has it performed after
-  the reset ends and names no edge.
-- Top 95 and 104 act only at counts of 0x8000 and more, which
-  ``bench-saturation`` reaches and the sign-off runs do not. Top 94 and
-  lane 10 of draw 3 make a lane decode the last multiblock before multiblock
-  lock, which it received whole while it verified the pilot. On clean data
-  that decision is clean. With an error in that multiblock the lane would
-  count it, and the interface does not state which multiblocks before lock
-  a lane decodes.
-- Top 105 of draw 2 leaves out the hold after lane 1 moves its block phase,
-  so that the lane looks for the pilot in stale data for four cycles.
-  Whether that changes anything depends on the data in those cycles. With
-  the fault made in lane 1 of a copy of the design, the lane comparison of
-  ``lanes`` fails from zeros and from the third of three random starts, and
-  passes from all ones, which the mutants check uses. A further comparison
-  with the stream one block later in the word did not change that, so it was
-  not kept.
-- Lane 98 of draw 2 lets header lock come after 56 valid headers instead of
-  64. The lane's own cycles from ``sd_ready`` to its first counted header
-  and from the lock to ``STATUS`` are more than the 4 cycles that this
-  saves, so ``STATUS`` still shows the lock later than 64 headers after
-  ``sd_ready`` rose. A read that told the two apart would have to assume
-  those cycles, which the interface does not give.
-- Lane 2 of draw 3 sets the count of valid header pairs to 2 instead of 0
-  after a slip, so a lane that slips onto its block position locks after 60
-  valid headers instead of 64. A test would have to send an invalid header
-  60 to 63 headers after that slip. The slip that ends the hunt follows an
-  invalid header at a wrong bit position, and the interface states neither
-  the direction of a slip nor the edge at which it takes effect, so a test
-  cannot place it.
+Each fault was made in a copy of the RTL kept outside the repository (lane 98
+in every lane, 105 in lane 1 alone and 94 in lane 3 alone). Each failed the
+``lanes`` run from zeros, from all ones and from three random starts in
+Verilator: 98 at the ninth read of the windows (``STATUS`` 000000f1), 105 in
+the lane comparison at bit offset 67 (``STATUS`` 00000df1), and 94 in the count
+comparison at both offsets (``FEC_COUNT 3`` 00020000 against 00010000, and
+00010000 against 00000000). The transmitter's refusal to force bits of a multiblock
+already begun, and the check that P is placed for E = 2, failed when the
+forced range was moved onto the current multiblock and the expected E
+changed. The unchanged design passes all twelve runs from zeros, all ones and
+three random starts, and ``lanes`` in the four-state simulator.
+
+The new steps lengthen ``lanes`` from 54 us to 77 us of simulated time, and
+the twelve runs together from 748 us to 771 us. In the sign-off bench check
+of this change the twelve runs took 3.1 s of CPU time together, ``lanes``
+0.25 s of it, against the check's 40 s.
+
+Survivors that no sign-off run can catch
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- Top 95 of draw 2 (lane 1's corrected count not held at 0xFFFF) and top 104
+  of draw 3 (bit 15 of lane 3's uncorrectable count lost at the increment)
+  act only at counts of 0x8000 and more. A run that reached 0x8000 would
+  send 32,768 multiblocks, about 524,000 cycles and 21 s in Verilator, more
+  than half of the bench's 40 s budget on its own. ``bench-saturation``
+  reaches both. With each fault made in a copy of ``jrx_regs.sv``, its run
+  failed in Verilator: 95 with ``FEC_COUNT 1`` reading 00000002 past
+  saturation, 104 with ``FEC_COUNT 3`` reading 7ffe0000 one below it.
+- Top 17 and 18 of draw 3, and 15 and 21 of draw 2, move the register port's
+  timing within the limits of *Zarasai-JRX interface* (Register port, Resets),
+  which a test from the interface cannot tell apart from the design.
+
+  - 17 leaves out the reset of the first stage of the request synchronizer
+    (``u_req_sync.stage1`` in ``jrx_reg_port``). During a core reset the
+    stage keeps following ``req_level``, so a transfer that the reset cut
+    is performed one ``core_clk`` edge earlier once the synchronized reset
+    is released, still after the reset ends, and acknowledged up to one
+    ``reg_clk`` cycle earlier. The interface has a cut transfer performed
+    after the reset ends and names no edge.
+  - 18 and 21 are one mutant, the second stage of the register-reset
+    synchronizer without reset (``u_reg_reset.stage2``). The synchronized
+    register reset then asserts at the first ``reg_clk`` edge after
+    ``reg_rst_n`` falls instead of at once, so ``reg_ack`` and ``reg_rdata``
+    clear at that edge. The port's outputs change only on ``reg_clk`` edges,
+    and the register side is idle from that edge on in both designs. At the
+    edge itself the side may take one more step that the reset then undoes
+    within the same edge, which no ``reg_clk`` edge samples.
+  - 15 leaves out the reset of the first stage of the acknowledge
+    synchronizer (``u_ack_sync.stage1``). During a register reset the stage
+    follows ``ack_level``, which the core side has lowered long before the
+    reset ends, so the register side sees the core side idle one ``reg_clk``
+    edge earlier and accepts its first request up to one cycle earlier,
+    within the 6 ``reg_clk`` plus 4 ``core_clk`` cycles of the interface.
+- Lane 2 of draw 3 loads the count of valid header pairs with 2 instead of 0
+  after a slip (``good_pairs`` in ``jrx_header_lock``). The design judges
+  headers at its new position from the third word after the one whose
+  invalid header caused the slip, and locks after 64 of them, 68 headers
+  after that word. The fault locks after 60, which is 64 headers after that
+  word. The interface gives neither the direction of a slip nor the word
+  from which it takes effect, so at the ports the fault looks like a lane
+  whose slip takes effect at once, and no test from the interface can tell
+  the two apart. Short ``sd_ready`` windows, which catch lane 98 of draw 2,
+  do not help here, because a fall of ``sd_ready`` clears the count in both
+  designs.
+- Lane 10 of draw 3 has the same effect as top 94 (``parity_run`` of the
+  syndrome unit set at the first word 0), in all four lanes, so the lane
+  comparison cannot see it. It would be caught if *Zarasai-JRX interface*
+  (FEC counts) stated that a lane decodes only the multiblocks that it
+  receives after multiblock lock. The two enables with the first pilot at P
+  could then require a count of 1 at one bit offset and 0 at the other,
+  where the fault gives 2 and 1. The interface does not state it, and the
+  specification has the buffer written every cycle, so the runs do not
+  require it.
 
 Survivors without a port effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two survivors of the default draw change no port under any input sequence in
-functional mode (``scan_en`` and ``test_mode`` at 0), so no test can catch
-them. The reasoning follows the RTL.
+These survivors change no port under any input sequence in functional mode
+(``scan_en`` and ``test_mode`` at 0), so no test can catch them. The
+reasoning follows the RTL. Two bounds from
+*Zarasai-JRX specification* (Buffer budget and lane skew) recur below:
 
-Survivor 23 holds lane 2's clock enable at 1 (``~core_rst_sync_n`` stuck at 1
-in ``lane_en | {4{~core_rst_sync_n}}``), so lane 2's clock also runs while the
-lane is disabled. The two designs differ only in clock edges at which lane 2
-is held in reset, and in one edge when it is disabled.
+- While the output runs, every entry that a lane reads, and the entry before
+  its start that it reads last while armed, was written at most D + 16E + 1
+  cycles earlier, 173 at E = 8 with the decision delay D of at most 44. The
+  reader therefore never reads from the slot whose word 0 the writer is
+  writing, since those entries are 241 cycles old or more.
+- A lane's first decided start follows at least 2E + 1 multiblocks of
+  writing after it is aligned, so every entry that an output reads, the
+  primed one included, was written since the lane was last aligned.
+
+Survivor 23 of the default draw holds lane 2's clock enable at 1
+(``~core_rst_sync_n`` stuck at 1 in ``lane_en | {4{~core_rst_sync_n}}``),
+so lane 2's clock also runs while the lane is disabled. The two designs
+differ only in clock edges at which lane 2 is held in reset, and in one edge
+when it is disabled.
 
 1. Every register of the lane that has a reset is held by it, asynchronously,
    while the lane is disabled or the core is in reset, so the extra edges
@@ -817,16 +868,70 @@ is held in reset, and in one edge when it is disabled.
    edge at which the lane's reset asserts, the lane still sees its clock in
    the modified design and takes one more step, which can write one entry.
    After the lane is enabled again, the reader reads only entries written
-   since, because its first start follows at least 2E + 1 multiblocks of
-   writing, and the entry that it primes from is the one before that start.
+   since (the second bound above).
 
 So from the end of each lane reset the two designs hold equal values in every
 register that can reach a port.
 
-Survivor 12 holds lane 3's FEC restart flag at 1 (``restart_valid`` in
-``jrx_fec``). The flag tells the FEC decoder and the correction table that
-word 0 of slot ``wr_slot`` is being written. Held at 1, it names ``wr_slot``
-in every cycle, written or not.
+Top 22 of draw 3 is the same term stuck the other way (``core_rst_sync_n``
+stuck at 1 inside ``~core_rst_sync_n``), so ``lane_clock_en`` follows
+``lane_en`` alone and the lanes see no clock edge during a core reset.
+
+1. While ``core_rst_sync_n`` is low, ``lane_en`` in ``jrx_regs`` and
+   ``lane_rst_n`` in ``jrx_lane_reset`` are held at 0 asynchronously, so
+   every lane is held in reset. Once it is high, ``lane_clock_en`` is
+   ``lane_en`` in both designs.
+2. The designs therefore differ only in clock edges at which every lane is
+   held in reset, and steps 1 to 4 of survivor 23 apply unchanged.
+3. No SRAM entry differs: ``wr_valid`` is reset asynchronously when the core
+   reset asserts, so in the design the edges during the reset write nothing,
+   and in the fault there are none.
+
+Top 10 of draw 3 leaves ``wr_valid`` of lane 3's write control without reset.
+
+1. ``wr_valid`` loads ``aligned`` at every edge of the lane clock, and
+   ``aligned`` is 0 at every edge in reset, because ``header_locked`` and
+   the state of ``jrx_mb_align`` are reset. So the designs differ only from
+   the assertion of the lane's reset to its first clock edge in reset, where
+   the fault can still hold 1.
+2. At that edge, which comes at once under a core reset and at the next
+   enable after a disable, ``wr_valid`` at 1 writes SRAM entry
+   ``{wr_slot, wr_word}``, which the reset holds at 0, with stale data. Every
+   other load of ``wr_valid`` (the syndrome's sequence registers, the
+   decoder's ``live``, the table's valid bits and the overrun register) is
+   held by the same reset, and the syndrome's division registers do not read
+   it.
+3. Entry 0 is read for an output only after it has been written again since
+   the lane was aligned (the second bound above).
+
+Top 25 of draw 3 (``stage1_clean``) and lane 100 of draw 3
+(``stage1_failed``) change a stage-1 register of the FEC decoder that loads
+with ``syndrome_valid`` and otherwise holds.
+
+1. With top 25 the register loads the inverted value and inverts itself at
+   each edge without a load. With lane 100 its output is inverted and its hold
+   path takes that output, so it too inverts at each edge without a load. In
+   both, the value that the decoder sees is wrong in the cycle after the load
+   and right after every odd number of edges since.
+2. The register is read only through ``result_corrected`` and
+   ``result_uncorrectable``, which reach ``dec_corrected``,
+   ``dec_uncorrectable`` and the table's ``write_valid`` only with
+   ``result_valid``, that is in the cycle in which ``stage4_valid`` is high.
+3. ``stage4_valid`` is ``stage1_valid`` three edges later, so the register is
+   read after three edges without a load, when it is right.
+4. ``syndrome_valid`` comes at most once in 16 cycles, because it follows
+   ``wr_word`` 12 within an unbroken run of words, so no load falls between a
+   load and its read. A lane reset clears the valid chain, so a cut load is
+   never read.
+
+Lane 0 of draw 3 holds ``clear_valid`` at 1 in the correction table's
+clear. That is the table's part of the default draw's survivor 12, and steps
+3 to 5 of the argument below cover it.
+
+Survivor 12 of the default draw holds lane 3's FEC restart flag at 1
+(``restart_valid`` in ``jrx_fec``). The flag tells the FEC decoder and the
+correction table that word 0 of slot ``wr_slot`` is being written. Held at 1,
+it names ``wr_slot`` in every cycle, written or not.
 
 1. ``wr_slot`` is the registered slot count of the multiblock alignment. It
    only ever steps by one, at the end of a multiblock or when a pilot is found
@@ -845,11 +950,10 @@ in every cycle, written or not.
    the slot (step 2), and in cycles in which the lane is not aligned and its
    count passes slot ``e``.
 4. An entry matters only when the reader reads it for a released word, or for
-   the priming read before a release. While the output runs, every entry that
-   the reader reads was written at most D + 16E + 1 cycles earlier, 173 at
-   E = 8 with the decision delay D of at most 44 (*Zarasai-JRX
-   specification*, Buffer budget and lane skew), while the lane was aligned,
-   and its decision was written while the writer was in the next two slots. In 173 cycles the writer's count moves by less than 11
+   the priming read before a release. While the output runs, every such entry
+   was written at most 173 cycles earlier (the first bound above), while the
+   lane was aligned, and its decision was written while the writer was in the
+   next two slots. In 173 cycles the writer's count moves by less than 11
    slots, so it does not come back to the entry's slot, and no extra clear
    falls between the decision and the read.
 5. When the lane loses alignment, the output stops within three cycles, and
@@ -859,6 +963,103 @@ in every cycle, written or not.
    and cleared at its word 0 in both designs.
 
 So every mask that reaches a released word is the same in both designs.
+
+Lane 99 of draw 3 inverts ``wr_word == 0`` in ``restart_valid``, so the flag
+names slot ``wr_slot`` at words 1 to 15 of a written multiblock instead of
+word 0.
+
+1. In the decoder the flag is compared with the slot of the decision in the
+   pipeline. That decision is for slot ``s`` while ``wr_slot`` is ``s + 1`` or
+   ``s + 2`` (step 2 of survivor 12), and the flag needs ``wr_valid``, so the
+   compare never matches with or without the fault, and ``live`` and
+   ``result_valid`` are the same.
+2. In the table, entry ``e`` is cleared at word 1 of slot ``e`` instead of
+   word 0, and at the later words again, before its decision is written in
+   the next two slots. The entry differs in word 0 of slot ``e``, where the
+   fault still holds the decision of 16 multiblocks before, and when the
+   lane loses alignment in that word, after which the fault leaves the entry
+   uncleared.
+3. A mask for slot ``e`` in word 0 of slot ``e`` would need the reader in the
+   slot that the writer starts, which the first bound above excludes. An
+   entry left uncleared by a loss of alignment is written again and cleared
+   at word 1 before any output reads it (the second bound).
+
+Lane 11 of draw 3 clears bit 0 of ``dec_slot`` in ``start_slot_next``
+(``decided ? dec_slot : start_slot`` in ``jrx_start_tracker``).
+
+1. ``start_slot_next`` is read only by ``jrx_read_control``, which loads
+   ``read_address`` with ``{start_slot_next - 1, F}``, the priming read,
+   in every cycle with ``rel_run`` low. It differs from the design only in a
+   cycle with ``decided``, and from the next edge on ``start_slot`` holds
+   ``dec_slot`` in both.
+2. The descrambler history (``state``) loads from every word read, so a wrong
+   priming read is undone by the next one. Only the last priming read before
+   a release reaches the output: the address loaded at the release edge
+   ``t``, from ``start_slot_next`` in the cycle before ``t``. At ``t + 1`` the
+   reader takes ``{start_slot, 0}``.
+3. A decision in the cycle before ``t`` pulses ``sts_start`` at ``t``, and
+   ``jrx_release`` records the LEMC of the cycle after ``t`` as the lane's
+   phase. The LEMC takes ``O`` at ``t``, so that report has phase ``O``.
+4. A release at ``t`` needs the lane's ``phase_valid`` in the check cycle and
+   in the cycle before ``t``, with the phase in the window. A valid phase was
+   recorded on the current LEMC count, since every load of the LEMC and every
+   loss of lock clears it, and a locked lane reports every 16E cycles at the
+   same LEMC value. So the lane's valid phase is ``O``, which the window
+   excludes, or the phase is not valid, and no release is issued at ``t``.
+
+Lane 26 of draw 3 inverts bit 1 of ``misses`` in ``jrx_mb_align`` when a
+verified pilot is missing (``last_word & ~pilot_second`` in the VERIFY
+state, which returns to HUNT).
+
+1. ``misses`` is read only in the LOCK state.
+2. The only way into LOCK is from VERIFY with ``hits`` at 3, which sets
+   ``misses`` to 0 in both designs.
+3. The fault acts only in VERIFY, so ``misses`` is equal in every cycle in
+   LOCK.
+
+Lane 98 of draw 3 inverts the condition ``last & good`` of
+``jrx_emb_lock`` in the logic of ``wrong`` only. In VERIFY the fault clears
+``wrong`` at every check that reaches that branch without ``last & good``,
+and keeps it at the check that enters LOCK.
+
+1. ``wrong`` is read only in LOCK. It is set only in LOCK, and is 0 after
+   reset.
+2. Every stay in VERIFY begins in HUNT, which sets ``good`` to 0. ``good``
+   becomes 1 only at a check with ``last`` and ``good`` at 0, which reaches
+   the faulty branch with the condition false, so the fault clears
+   ``wrong`` there.
+3. LOCK is entered only at a later check with ``last & good``, and ``wrong``
+   is not set in between. It is therefore 0 on entering LOCK in both designs.
+
+Lane 7 of draw 2 leaves ``wr_slot`` of the write control without reset.
+
+1. ``wr_slot`` loads the reset ``slot`` at every edge, so from the first edge
+   in reset it is 0 in both designs.
+2. Every lane reset ends after at least one edge in reset: a core reset runs
+   every lane clock, and an enable opens the clock gate two edges before
+   ``lane_rst_n`` rises.
+3. Before that edge ``wr_slot`` reaches only logic held in reset or gated by
+   ``wr_valid`` (the SRAM write, ``restart_valid``, the syndrome's
+   ``in_sequence`` and the overrun check), and ``wr_valid`` is held at 0.
+
+Lane 90 of draw 2 leaves ``word`` of ``jrx_mb_align`` without reset, so it
+counts through a lane reset instead of starting from 0.
+
+1. Out of HUNT, the lane moves only through ``candidate``, which sets
+   ``word`` to 0 in both designs, and from then on both count alike.
+   ``aligned``, and with it ``wr_valid``, extended-multiblock lock and the
+   start tracker's lock, stays 0 until LOCK.
+2. Before the first candidate, ``word`` also reaches ``wr_word``, the
+   syndrome unit and the start tracker, which act on it only with
+   ``wr_valid`` or lock. It changes the lane's state only through
+   ``last_word``, which steps ``slot``, and through the index of
+   ``jrx_emb_lock``. That index is set to ``emb_len`` by the first EoEMB
+   taken in HUNT once the lane is aligned, and used only after that.
+3. So the fault leaves ``slot``, and with it ``wr_slot``, a constant number
+   of slots ahead of the design. Every buffer address, correction-table slot,
+   start slot and overrun compare is taken from the same count, and the
+   output reads only entries written since the lane was aligned (the second
+   bound above), so the slot numbering leaves the lane unseen.
 
 Faults seen to fail
 ~~~~~~~~~~~~~~~~~~~
