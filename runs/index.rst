@@ -140,3 +140,13 @@ router's markers. Area is standard-cell area in um2.
      - not run
      - not run
      - model-vs-flat.rst
+   * - mutant-draws-1
+     - both
+     - mutants check, draws 2 and 3, with draw 3 under the bar at both levels
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - mutant-draws.rst
