@@ -1,0 +1,11 @@
+// Open clock gate for the lane proof, which runs the lane on every core_clk edge.
+module jrx_clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic scan_en,
+    output logic gclk
+);
+
+    assign gclk = clk;
+
+endmodule
