@@ -1208,6 +1208,254 @@ ahead failed when the six rounds of parity errors in ``fec`` were placed at
 once. The framing checks of ``emb_error`` and the random FEC errors were seen
 to fail through the mutants that they catch.
 
+Buffer occupancy
+----------------
+
+The sign-off bench never sees ``EVENT.OVERRUN`` set, and this section shows
+why no input sequence at the ports can set it. The lane's overrun check in
+``jrx_read_control`` fires when a running lane writes word 0 of the slot that
+``read_address`` is in. We define the occupancy of a lane in a cycle in which
+``running`` (inside ``jrx_read_control``) and ``wr_valid`` are both high as
+
+    occupancy = ({wr_slot, wr_word} - read_address) mod 256
+
+which is the age in cycles of the entry being read. The overrun condition is
+an occupancy of 0 or of 241 to 255 with ``wr_word`` at 0. The argument below
+bounds the occupancy to 37 to 16E + 35 entries, 51 at E = 1 and 163 at E = 8,
+so the event cannot be reached.
+
+Cycles are numbered as in the RTL. A signal "in cycle c" holds between two
+edges, and a register loaded at the end of cycle c shows the value in cycle
+c + 1. E is the number of multiblocks in an extended multiblock, one more
+than the 3-bit ``emb_len``.
+
+Writer
+~~~~~~
+
+- ``jrx_mb_align`` counts ``word`` and ``slot`` up by one every cycle. The
+  count jumps only on a pilot candidate, which exists only in the ``HUNT``
+  state.
+- ``jrx_write_control`` registers the count as ``wr_slot`` and ``wr_word`` and
+  sets ``wr_valid`` from ``aligned`` (header lock and multiblock lock) of the
+  cycle before. While ``wr_valid`` stays high the write address steps by one
+  each cycle.
+- Once ``aligned`` falls, multiblock lock needs a new candidate and four
+  pilots, at least 64 cycles, before ``aligned`` and ``wr_valid`` can rise
+  again.
+
+Decisions
+~~~~~~~~~
+
+Take the multiblock in slot ``s`` whose word 0 is written in cycle ``t_w``
+(``wr_valid`` high, ``{wr_slot, wr_word} = {s, 0}``), with the lane aligned
+throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - ``t_w``
+     - word 0 of slot ``s`` written; ``is_start[s]`` was loaded with the
+       extended-multiblock start flag one cycle earlier
+   * - ``t_w + 28``
+     - word 12 of slot ``s + 1`` written, the last parity bits
+   * - ``t_w + 29``
+     - ``syndrome_valid``
+   * - ``t_w + 33``
+     - ``result_valid`` from the fifth decoder stage
+   * - ``t_w + 34``
+     - ``dec_valid``, and ``decided`` in ``jrx_start_tracker`` when the lane
+       is locked and ``is_start[s]`` is set
+   * - ``t_w + 35``
+     - ``start_slot`` is ``s``, ``sts_start`` pulses and the release
+       controller records the lane's phase
+
+In the specification's terms (Buffer budget and lane skew) the decision delay
+is D = 35 cycles, that is ``L_dec`` = 7, against a budget of 44. A start
+multiblock's word 0 is thus 35 entries behind the write address in the cycle
+after its decision.
+
+While ``lane_locked`` (``aligned`` and extended-multiblock lock) holds and E
+does not change, ``index`` in ``jrx_emb_lock`` steps once a multiblock through
+0 to E - 1, so a start comes every 16E cycles and each start is decided
+exactly 34 cycles after its word 0 is written. ``is_start`` is cleared
+whenever the lane is not locked, so a start is decided only if the lane was
+locked from its word 0 to its decision. Extended-multiblock lock alone is lost
+only at the edge after word 13 of a multiblock, while decisions fall in the
+cycle in which ``wr_word`` is 2. Such a loss never removes a decision due in
+the same or the next two cycles.
+
+Release rule
+~~~~~~~~~~~~
+
+The lane needs only two facts about ``rel_run``. For every cycle c in which the
+lane is out of reset and ``rel_run`` is high:
+
+#. The lane pulsed ``sts_start`` in some cycle u <= c - 2, and showed
+   ``sts_emb_lock`` in every cycle from u to c - 2.
+#. ``cfg_emb_len`` held one value over cycles c - 5 to c - 1.
+
+The release controller guarantees both for every lane, whatever the lanes
+report:
+
+- A release in cycle c (``rel_run`` rising) needs ``phase_valid`` of every
+  enabled lane in cycle c - 1, and ``phase_valid`` is set by ``sts_start`` and
+  cleared after any cycle without ``sts_emb_lock``.
+- While running, a cycle without ``sts_emb_lock`` reaches ``emb_lock_q`` one
+  cycle later and ``stop`` lowers ``rel_run`` one cycle after that.
+- A write that changes E sets ``config_changed`` in the first cycle of the new
+  value and clears the LEMC aligned flag. The next release needs an accepted
+  SYSREF edge, which restarts every phase, and then a phase that is valid in
+  both the check cycle (``ready_q``) and the last cycle. That places the
+  release at least five cycles after the change.
+- A lane leaves reset (``lane_rst_n``) two cycles after its ``LANE_EN`` bit
+  rises, and ``config_changed`` lowers ``rel_run`` in the first of those
+  cycles. While the lane was held in reset it showed no lock, so its phase is
+  invalid until it reports a new start.
+
+Fact 1 is the ``reported`` register and fact 2 the ``settled`` term of
+``formal/jrx_release_rule.sv``.
+
+Bound at the release
+~~~~~~~~~~~~~~~~~~~~
+
+Let ``rel_run`` rise in cycle c0, the cycle in which the LEMC holds
+``OFFSET``. At the end of c0 ``read_address`` takes ``{start_slot, 0}`` and
+``running`` is high from c0 + 1. The priming read of c0 is the entry before
+the start, one cycle earlier, so it has the same occupancy as the first
+released read.
+
+- By fact 1 the lane was locked from a decided start up to cycle c0 - 3, and by
+  fact 2 E was constant. By the decision timing, the newest decision made at or
+  before c0 - 1 lies in cycles c0 - 16E to c0 - 1. A lock loss in c0 - 2 or
+  c0 - 1 can remove a due decision only through ``aligned``, and then
+  ``wr_valid`` is low in c0 + 1 and nothing is written for the rest of the run.
+- That decision's start was written in cycle ``t_w`` = (decision cycle) - 34,
+  so the occupancy in c0 + 1 is (c0 + 1) - ``t_w``, between 36 and 16E + 35.
+- The window check never releases on the lane's own phase, because it takes
+  the phase strictly before or after ``OFFSET``. A decision in c0 - 1 would be
+  recorded in c0, at the LEMC value ``OFFSET``, and a locked lane reports
+  every 16E cycles at the same LEMC value. At the top the occupancy is
+  therefore 37 to 16E + 35. The lane proof below, which does not see the
+  window, proves 36 to 16E + 35.
+
+While running
+~~~~~~~~~~~~~
+
+Writer and reader both step by one entry a cycle, so the occupancy of a run is
+the one of its release. If ``aligned`` falls in cycle z, ``wr_valid`` is low
+from z + 1 and ``sts_emb_lock`` from z + 1, so by fact 1 ``rel_run`` is low by
+z + 3 and ``running`` by z + 4, long before multiblock lock can return. A
+lane reset clears ``running``. Every other stop of the release controller only
+ends the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - E
+     - Smallest occupancy at the top (entries)
+     - Largest occupancy, 16E + 35 (entries)
+     - Margin to 241 (entries)
+   * - 1
+     - 37
+     - 51
+     - 190
+   * - 2
+     - 37
+     - 67
+     - 174
+   * - 4
+     - 37
+     - 99
+     - 142
+   * - 8
+     - 37
+     - 163
+     - 78
+
+The specification's budget of 173 entries at E = 8 is the same sum with the
+decision delay taken at its budget of 44 cycles and one entry more for the
+priming read, which it counts at the edge after the release. 163 is the
+figure of the RTL as it stands.
+
+Checker in the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/jrx_tb_occupancy.sv`` holds the checker and a ``bind`` that places it in
+every ``jrx_lane``. In every lane clock cycle with ``reset_n``, ``running``
+and ``wr_valid`` high it computes the occupancy and raises ``$error`` when it
+lies outside 37 to 16E + 35. E comes from the lane's ``emb_len`` register on
+the edge that loads the start entry, so a write of E on the release edge does
+not move the bound. Each time a lane's smallest or largest occupancy changes
+it prints ``FIGURE min_buffer_occupancy_laneN_entries`` or
+``FIGURE max_buffer_occupancy_laneN_entries``, so the last such line of a run
+gives the run's figure. The checker prints nothing at the end of a run,
+because the last line of a run must stay ``BENCH PASS``.
+``+occupancy_limit=N`` and ``+occupancy_floor=N`` replace the bounds and serve
+only its self-test.
+
+The sign-off bench check does not run the checker. Its design check refuses a
+bench that reaches inside the design (item ``bench/inside`` on
+``tb/jrx_tb_occupancy.sv``), so the checker is not in the bench files of
+``designs/jrx_top.json``. The four-state simulator runs it in
+``bench-occupancy`` (the twelve sign-off runs and the self-test),
+``bench-xbar16`` and ``bench-saturation``, all outside CI.
+
+Formal proof
+~~~~~~~~~~~~
+
+``make formal-occupancy`` (``formal/formal.mk``, outside CI) proves the
+argument in two parts, assume-guarantee, with SymbiYosys and its PDR engine.
+The top proof sees the lanes only through their free status outputs, and the
+lane proof sees the top only through the release rule, so the two combine
+without circular reasoning.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Model
+     - Assumed
+     - Proved
+   * - ``jrx_release_guarantee`` ``prove``
+     - ``jrx_top`` with the lanes' status outputs free, the core side of the
+       register port (``acc_*``) free and SYSREF free
+     - core reset in the first cycle, ``test_mode`` low
+     - for each lane, ``lane_rst_n`` and ``rel_run`` high imply the release
+       rule on that lane's ``sts_emb_lock``, ``sts_start`` and
+       ``emb_len_lane``
+   * - ``jrx_lane_occupancy`` ``e1`` to ``e8``
+     - ``jrx_lane`` with the gearbox output (``blocks``), header lock
+       (``header_locked``) and the SRAM read data free, the clock gate open
+     - lane reset in the first cycle, ``test_mode`` and ``scan_en`` low, the
+       release rule, ``cfg_emb_len`` held at E - 1
+     - occupancy 36 to 16E + 35 whenever running and writing, and
+       ``sts_overrun`` never set
+
+The lane property also states where the newest decided start lies while the
+lane stays locked (36 to 16E + 35 entries behind the write counter, with
+``index`` equal to the multiblocks since that start modulo E) and which of
+the last three multiblocks carry ``is_start``. These lemmas are proved in the
+same assertion as the bound, which makes PDR converge several times faster
+than on the bound alone (33 s against 101 s at E = 1).
+
+The free inputs cover every behaviour of the cut units, so the lane proof
+holds for any SerDes data and any header lock history. The open clock gate is
+sound because a lane's clock stops only while ``LANE_EN`` is low, and then
+``lane_rst_n`` holds the lane in reset from the next edge on. The self-tests
+must fail. ``release_guarantee self_test`` asks for E unchanged over six
+cycles instead of five and finds a release at step 10. ``lane_occupancy
+self_test`` checks against 16E + 34 at E = 1 and finds a run at 51 entries at
+step 150, which also shows that the bound is reached.
+
+The lane proofs hold E constant. A change of E while the lane is locked is
+covered by the argument and by the release proof (fact 2), not by a lane
+proof. A lane proof with ``cfg_emb_len`` free ran for 15 minutes without a
+verdict and is not part of the target. Each proof has a time limit of
+10 minutes, except E = 7 and E = 8, which took 8 and 7 minutes and are given
+20. The run record *occupancy-1* gives the times and verdicts.
+
 Limits
 ------
 

@@ -1,4 +1,4 @@
-// Buffer SRAM without contents for the lane proof. The lane proof cuts its read data free.
+// Buffer SRAM without contents, whose read data the lane proof cuts free.
 module jrx_sram_2p_256x32 (
     input  logic        clk,
     input  logic        wr_en,
