@@ -143,6 +143,13 @@ router's markers. Area is standard-cell area in um2.
    * - mutant-draws-1
      - both
      - mutants check, draws 2 and 3, with draw 3 under the bar at both levels
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - mutant-draws.rst
    * - occupancy-1
      - both
      - buffer occupancy in the twelve runs (largest 163 entries at E = 8) and its proof at every E
@@ -152,5 +159,4 @@ router's markers. Area is standard-cell area in um2.
      - not run
      - not run
      - not run
-     - mutant-draws.rst
      - occupancy.rst
