@@ -155,3 +155,4 @@ include scripts/budgets.mk
 include tb/bench.mk
 include doc/pictures.mk
 include flow/handoff.mk
+include formal/formal.mk

@@ -1121,6 +1121,73 @@ its north scan pins from the west-edge ports through the strip. The clock gates
 open on ``scan_en``, and ``test_mode`` holds every reset inactive. The scan
 outputs are low in functional mode.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a later logic
+change can be made in metal alone. They stand in islands beside the logic
+that is most likely to change, each island placed at the median position of
+that logic's cells after global placement. An island that would fall in a
+band between SRAMs goes to the side column at the same height instead,
+because the bands are sized for 70% and have no room for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Island
+     - Beside
+   * - Lane
+     - ``link``
+     - sync-header lock, multiblock alignment, extended-multiblock lock
+   * - Lane
+     - ``fec``
+     - the decoder's status and decision registers
+   * - Lane
+     - ``write``
+     - the write pointer and the start tracker
+   * - Lane
+     - ``read``
+     - the read address and the release state of the read side
+   * - Top
+     - ``registers``
+     - the register port
+   * - Top
+     - ``events``
+     - the event and status registers
+   * - Top
+     - ``release``
+     - the release controller's check and release registers
+   * - Top
+     - ``sysref``
+     - SYSREF capture and the aligned flag
+
+Each island holds the same 19 cells: four ``sg13g2_dfrbp_1`` flops with
+reset, two ``mux2_1``, two ``xor2_1``, three ``nand2_1``, three ``nor2_1``,
+one ``a21oi_1``, one ``o21ai_1``, two ``inv_1`` and one ``buf_2``. With them
+a change can add two register bits with enable and reset (flop and
+multiplexer) and a two-bit counter (two flops, an inverter and an XOR), or a
+few gates in a changed condition. Five ``sg13g2_tielo`` cells tie the inputs,
+at most eight pins each because of the kit's fanout limit. An island takes
+394 um2, so each level carries 96 spare cells of 1,575 um2.
+
+Every input of a spare is tied low and every output is left open. The flops
+are the exception at their clock pin, which joins the clock of the island's
+own registers (the lane's gated clock, the top's ``core_clk`` or, at the
+register port, ``reg_clk``). The tree then balances them with their
+neighbours, so that a metal-only change can use a flop without a new clock
+branch, and the sign-off, which accepts no register without a clock in some
+mode, times them. With the reset tied low a spare flop holds 0, so the
+four-state check and scan shift see no unknown value. The spares join no
+scan chain. The sign-off's structure check passes with them and needs no
+entry for them. The names start with ``spare_`` (instances ``spare_ISLAND_NN_CELL``,
+ties ``spare_ISLAND_tieNN`` and tie nets ``spare_ISLAND_lowNN``), which a
+metal-only change uses to find them.
+
+The utilization of the partition counts the spares, and the partition
+checks print it without them as well. The outlines keep the goals of the
+specification.
+
 RTL freeze
 ----------
 

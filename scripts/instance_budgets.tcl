@@ -139,13 +139,6 @@ if {$instances ne $lanes} {
     finish
 }
 
-# CONSTRAINTS
-# As in flat timing, the constraints behind the tree are read, with clocks
-# propagated.
-set ::clock_tree_built 1
-step "reading the constraints" {read_sdc [input_file FLAT_SDC]}
-set_propagated_clock [all_clocks]
-
 # PARASITICS
 # The routed netlists leave out the physical cells, and with them the
 # antenna diodes that each extraction names. The timer would drop those pins
@@ -283,6 +276,19 @@ if {[llength $faults]} {
 step "reading $top_spef" {read_spef $top_spef}
 foreach lane $lanes {
     step "reading $lane_spef in $lane" {read_spef -path $lane $lane_spef}
+}
+
+# CONSTRAINTS
+# As in flat timing, the constraints behind the tree are read, with clocks
+# propagated, after the parasitics, which are read once more behind them, as
+# sign-off reads them, so that each budget counts from the register that the
+# extracted arrivals put nearest the mean.
+set ::clock_tree_built 1
+step "reading the constraints" {read_sdc [input_file FLAT_SDC]}
+set_propagated_clock [all_clocks]
+step "reading $top_spef again" {read_spef $top_spef}
+foreach lane $lanes {
+    step "reading $lane_spef in $lane again" {read_spef -path $lane $lane_spef}
 }
 
 # Only drivers of nets that nothing reads may lack parasitics.
