@@ -201,6 +201,14 @@ extraction and fast with the minimum. The SPEF and the netlist must name the
 same pins on the net, and an output whose load cannot be read fails. The
 rows go to ``build/budgets/instances/instance_loads.txt``.
 
+The top meets the 20 fF of every output with a fixed ``sg13g2_buf_2`` on the
+free site nearest each partition output that goes on in the top, in the
+eight rows above the partition (556 in all, placed by
+``flow/jrx_top/lane_outputs.tcl``); the largest load is then 16.3 fF. Without them the top's
+wires loaded 475 outputs over 20 fF, up to 240 fF on ``sts_`` and ``scan_out``
+(runs/instance-budgets.rst). A chip that places the partition itself must
+buffer its outputs in the same way, or time the partition with its real loads.
+
 The routed netlists leave out the physical cells, and with them the antenna
 diodes that both extractions name. In the 1.0 layout these are 1,164 in the
 top (one beside each partition input and each gate that a partition output
@@ -531,6 +539,22 @@ Shift mode is ``scan_en`` = 1 and ``test_mode`` = 1 with both clocks at
 inactive and ``scan_en`` opens the lanes' clock gates. There is no at-speed
 capture mode. ``scan_out`` is low in functional mode, and ``scan_en`` and
 ``test_mode`` must be 0 there.
+
+Spare cells
+-----------
+
+Both levels carry islands of spare cells for metal-only changes, four in the
+partition and four in the top, each of four flops with reset, two
+multiplexers, two XOR gates, six NAND and NOR gates, an AOI, an OAI, two
+inverters and a buffer (*Zarasai-JRX specification*, Spare cells). Their
+names start with ``spare_``. Every input is tied low by ``sg13g2_tielo``
+cells and every output is open, except that each flop's clock pin is on the
+clock tree of its island's registers, so a change that uses a spare flop
+needs no new clock branch. A metal-only change reconnects them on the
+routed database (global route from ``-start_incremental`` to
+``-end_incremental``, the touched nets' wires destroyed, detailed route),
+which ``make`` rebuilds exactly from the release commit at the pinned six
+threads; the record of the release gives the checksums of the routed DEF.
 
 Release latency measurement
 ---------------------------

@@ -731,8 +731,8 @@ up to two buffers to bring the clock down the side columns. Five to seven
 buffers of about 0.17 ns each at the slow corner with their wire, and about
 0.2 ns in the gate, give 1.05 to 1.4 ns; the target stays at about 1.3 ns at
 the slow corner, from the partition's pin to the mean arrival at its
-registers. The routed partition measures 1.18 ns slow and 0.49 ns fast (run
-lane-route-3); earlier layouts of the same outline came out between 1.18 and
+registers. The routed partition measures 1.36 ns slow and 0.61 ns fast (run
+top-route-4); earlier layouts of the same outline came out between 1.18 and
 1.74 ns, by the depth of the tree that the builder chose. The value that the
 top uses is taken from the partition's own timing view of each corner.
 
@@ -1007,12 +1007,12 @@ included, fill, decap and taps excluded) over core area less macro area.
 Channels between partitions, skew and insertion delay are measured by the
 project's own scripts as well.
 
-As routed (run lane-route-3) the partition is 887.04 by 929.88 um. Routing,
+As routed (run top-route-4) the partition is 887.04 by 929.88 um. Routing,
 not cells, set the side columns at 82 um (at 66 um global routing overflowed
 625 edges), band B at 114.8 um and the south region at 98.4 um. The standard
-cells take 210,539 um2 of the 401,367 um2 left by the SRAMs, 52.5%, and every
-region
-stays between 62 and 68% after routing.
+cells take 212,640 um2 of the 401,367 um2 left by the SRAMs, 53.0% with the
+1,575 um2 of spare cells and 52.6% without them, and every region stays
+between 43 and 70% after routing.
 
 Pins
 ~~~~
@@ -1212,22 +1212,23 @@ design still rebuilds as it is. The figures that depend on the RTL:
      - 38 cycles (``D`` budget 44)
      - lane smoke run
    * - Partition cells, synthesized / routed
-     - 9,251 / 12,207 (estimate 14,000)
-     - lane-route-3
+     - 9,251 / 12,326 with 96 spare cells (estimate 14,000)
+     - top-route-4
    * - Top cells, synthesized / routed
-     - 21,539 / 28,522 (estimate 17,000)
-     - top-route-3
+     - 21,539 / 28,751 with 96 spare cells and 556 output buffers (estimate 17,000)
+     - top-route-4
    * - Partition standard-cell area, routed
-     - 210,539 um2
-     - lane-route-3
+     - 212,640 um2
+     - top-route-4
    * - Partition insertion delay, slow / fast
-     - 1.18 / 0.49 ns (target about 1.3 ns)
-     - lane-route-3
+     - 1.36 / 0.61 ns (target about 1.3 ns)
+     - top-route-4
 
 At 52% lane-route-2's standard cells need 208,233 / 0.52 = 400,448 um2
 beside the SRAMs' 385,067 um2, a core of 785,515 um2 and, with the core
 margins, a die of at most 826,000 um2; four such partitions in a row with
 40 um channels and the strip give the top at most 4,762,000 um2. These are the
 outline goals of the limits. The partition is 887.04 by 929.88 um
-(824,841 um2, core 786,434 um2, 52.5% utilization after routing), and the top
+(824,841 um2, core 786,434 um2, 53.0% utilization after routing with the spare
+cells), and the top
 that follows from it 3,728.16 by 1,273.86 um (4,749,154 um2).

@@ -482,7 +482,7 @@ files in the order above::
 
 Building takes about 12 s on four threads, against about 6 s for the design
 with a bench that only toggles its inputs. Under the sign-off bench check the
-twelve runs take about 3.4 s of simulation together, against its 40 s. A random
+twelve runs take about 3.1 s of processor time together (run mutant-draws-1), against its 40 s. A random
 start state is selected at run time with ``+verilator+rand+reset+2
 +verilator+seed+N``, or all ones with ``+verilator+rand+reset+1``.
 
@@ -1470,12 +1470,14 @@ Limits
   only after the first alignment, not after a lane locks. A lock loss is
   placed only through ``sd_ready``.
 - Buffer overrun (``EVENT.OVERRUN``) is not exercised, because no input
-  sequence at the ports reaches it. Writer and reader keep their distance from
-  the release on, and at a release the distance is at most D + 16E + 1
-  entries, with a decision delay D of at most 44 cycles (*Zarasai-JRX
-  specification*, Buffer budget and lane skew), since a locked lane reports a
-  decided start every 16E cycles. That is 173 entries at E = 8, where an
-  overrun needs 241.
+  sequence at the ports reaches it. With the RTL as it stands a running
+  lane's occupancy stays between 37 and 16E + 35 entries (163 at E = 8),
+  where an overrun needs 241; the specification's 173 is the same sum with
+  the decision delay at its budget of 44 cycles. ``make formal-occupancy``
+  proves the bound for each E held constant and the release guarantee at the
+  top, and ``make bench-occupancy`` checks it in the twelve runs. A change of
+  E rests on the written argument (Buffer occupancy), since the lane proof
+  with E free did not finish.
 - Counter saturation runs only in ``bench-saturation``, outside CI and the
   sign-off runs. The same-edge cases of counts and accesses run in ``fec``.
 - A commit or a select write aimed at a copy edge relies on the register

@@ -2,13 +2,16 @@
 # The lane's constraints load each output with 20 fF, while the top's wire
 # from an out_ pin to its bus station, or from a sts_ or scan_out pin to the
 # register block or the scan port, came to 110 to 240 fF. Each of these
-# outputs therefore drives one buffer in the first row above its pin, and
-# the buffer drives the top's net. The SerDes outputs go straight down to
+# outputs therefore drives one buffer, on the free site nearest its pin in
+# the eight rows above it (horizontal and vertical distance added), and the
+# buffer drives the top's net. The pins stand about a micron apart in
+# places, so the buffer is a small one, and routed repair buffers the net
+# behind it where it needs more. The SerDes outputs go straight down to
 # their port buffers and keep their own (serdes_ports.tcl). The buffers are
 # placed here, after the grid, since the grid leaves fixed cells without
 # rails, each on a free site nearest its pin and off the strap keep-outs, and
 # they are fixed and kept from removal like the port buffers.
-set output_buffer_cell sg13g2_buf_4
+set output_buffer_cell sg13g2_buf_2
 set block [ord::get_db_block]
 set output_master [[ord::get_db] findMaster $output_buffer_cell]
 set output_width [$output_master getWidth]
@@ -42,13 +45,13 @@ foreach lane [$block getInsts] {
     if {![[$lane getMaster] isBlock]} continue
     set lane_top [[$lane getBBox] yMax]
 
-    # the four lowest rows above the partition, lowest first
+    # the eight lowest rows above the partition, lowest first
     set rows [lsort -integer -index 0 [lmap row [$block getRows] {
         set box [$row getBBox]
         if {[$box yMin] < $lane_top || [$box xMax] <= [[$lane getBBox] xMin] || [$box xMin] >= [[$lane getBBox] xMax]} continue
         list [$box yMin] $row
     }]]
-    set rows [lrange $rows 0 3]
+    set rows [lrange $rows 0 7]
     if {![llength $rows]} {
         error "lane outputs: no row above [$lane getName]"
     }
@@ -69,26 +72,35 @@ foreach lane [$block getInsts] {
         lassign $entry pin_x iterm
         set pin [[$iterm getMTerm] getName]
         set name [string map {[ _ ] {}} [$lane getName]_$pin]_buffer
-        set placed 0
+        set best {}
         foreach row_entry $rows {
-            lassign $row_entry y row
+            lassign $row_entry row_y row
             set origin [[$row getBBox] xMin]
             set start [expr {$origin + ($pin_x - $output_width / 2 - $origin) / $output_site * $output_site}]
+            set rise [expr {$row_y - $lane_top}]
             for {set step 0} {$step <= $search} {incr step $output_site} {
-                foreach x [list [expr {$start + $step}] [expr {$start - $step}]] {
-                    set x1 [expr {$x + $output_width}]
-                    if {$x < [[$row getBBox] xMin] || $x1 > [[$row getBBox] xMax]} continue
-                    if {[overlaps [dict get $taken $row] $x $x1]} continue
-                    set placed 1
+                set found ""
+                foreach candidate [list [expr {$start + $step}] [expr {$start - $step}]] {
+                    set end [expr {$candidate + $output_width}]
+                    if {$candidate < [[$row getBBox] xMin] || $end > [[$row getBBox] xMax]} continue
+                    if {[overlaps [dict get $taken $row] $candidate $end]} continue
+                    set found $candidate
                     break
                 }
-                if {$placed} break
+                if {$found ne ""} {
+                    set cost [expr {abs($found - $start) + $rise}]
+                    if {![llength $best] || $cost < [lindex $best 0]} {
+                        set best [list $cost $found $row_y $row]
+                    }
+                    break
+                }
             }
-            if {$placed} break
         }
-        if {!$placed} {
-            error "lane outputs: no free site within 60 um in four rows of [$lane getName]/$pin"
+        if {![llength $best]} {
+            error "lane outputs: no free site within 60 um in eight rows of [$lane getName]/$pin"
         }
+        lassign $best - x y row
+        set x1 [expr {$x + $output_width}]
         dict lappend taken $row [list $x $x1]
 
         set outer_net [$iterm getNet]
