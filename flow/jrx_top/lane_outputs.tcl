@@ -5,16 +5,16 @@
 # outputs therefore drives one buffer, on the free site nearest its pin in
 # the eight rows above it (horizontal and vertical distance added), and the
 # buffer drives the top's net. The pins stand about a micron apart in
-# places, so the buffer is a small one, and routed repair buffers the net
-# behind it where it needs more. The SerDes outputs go straight down to
+# places, so the buffer of an out_ pin is a small one; the status and scan
+# outputs, whose nets run up to 3.6 mm and load a sg13g2_buf_2 past its
+# 600 fF limit, get a sg13g2_buf_4. The SerDes outputs go straight down to
 # their port buffers and keep their own (serdes_ports.tcl). The buffers are
 # placed here, after the grid, since the grid leaves fixed cells without
 # rails, each on a free site nearest its pin and off the strap keep-outs, and
 # they are fixed and kept from removal like the port buffers.
-set output_buffer_cell sg13g2_buf_2
 set block [ord::get_db_block]
-set output_master [[ord::get_db] findMaster $output_buffer_cell]
-set output_width [$output_master getWidth]
+set bus_master [[ord::get_db] findMaster sg13g2_buf_2]
+set long_master [[ord::get_db] findMaster sg13g2_buf_4]
 set output_site [[[lindex [$block getRows] 0] getSite] getWidth]
 set search [expr {60 * [$block getDbUnitsPerMicron]}]
 
@@ -71,6 +71,8 @@ foreach lane [$block getInsts] {
     foreach entry [lsort -integer -index 0 $pins] {
         lassign $entry pin_x iterm
         set pin [[$iterm getMTerm] getName]
+        set output_master [expr {[string match out_* $pin] ? $bus_master : $long_master}]
+        set output_width [$output_master getWidth]
         set name [string map {[ _ ] {}} [$lane getName]_$pin]_buffer
         set best {}
         foreach row_entry $rows {
@@ -119,4 +121,4 @@ foreach lane [$block getInsts] {
     }
 }
 global_connect
-puts "lane outputs: $buffered output buffers ($output_buffer_cell) above the partitions"
+puts "lane outputs: $buffered output buffers above the partitions"
