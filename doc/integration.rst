@@ -303,7 +303,9 @@ modes. A blank means that the model is nowhere kinder at the picosecond.
      - 0.001
 
 The figures hold for this layout only. A flow that cannot add a margin per
-group can add 0.010 ns to hold and 0.004 ns to setup throughout, or time the
+group can add 0.010 ns to hold and 0.004 ns to setup throughout (0.027 ns to
+hold on the release 1.1 layout, run signoff-2, on ``rel_run`` and the ``sd_``
+inputs), or time the
 block flat.
 
 Metal density

@@ -160,3 +160,23 @@ router's markers. Area is standard-cell area in um2.
      - not run
      - not run
      - occupancy.rst
+   * - top-route-4
+     - both
+     - via resistance of the LEF, spare cells, lane output buffers, release logic in its region
+     - lane +0.150, top +0.522 (flow)
+     - 0
+     - lane +0.057, top +0.066 (flow)
+     - 0
+     - 0
+     - 212,640 / 400,835 um2 cells
+     - top-route-4.rst
+   * - signoff-2
+     - both
+     - make signoff from a clean checkout of 7c15b75, SIGNOFF PASS at both levels
+     - lane +0.223, top +0.570 (sign-off)
+     - 0
+     - lane +0.086, top +0.087 (sign-off)
+     - 0
+     - 0
+     - see the level rows
+     - signoff-2.rst

@@ -6,18 +6,18 @@ jrx_lane,bench_release_latency_lane1_cycles,6
 jrx_lane,bench_release_latency_lane2_cycles,6
 jrx_lane,bench_release_latency_lane3_cycles,6
 jrx_lane,bench_throughput_gbps,68.267
-jrx_lane,cell_area_um2,210539
+jrx_lane,cell_area_um2,212640
 jrx_lane,core_area_um2,786434
 jrx_lane,die_area_um2,824841
 jrx_lane,excepted_endpoints,0
 jrx_lane,exceptions,2
-jrx_lane,hold_slack_ns,0.111299
+jrx_lane,hold_slack_ns,0.085718
 jrx_lane,period_ns,7.5
-jrx_lane,power_mw,37.9875
-jrx_lane,setup_slack_ns,0.394162
+jrx_lane,power_mw,38.0566
+jrx_lane,setup_slack_ns,0.22284
 jrx_lane,synth_cells,9251
 jrx_lane,timed_endpoints,8286
-jrx_lane,wire_length_um,924703
+jrx_lane,wire_length_um,932220
 jrx_top,bench_lane_latency_spread_cycles,0
 jrx_top,bench_release_latency_cycles,6
 jrx_top,bench_release_latency_lane0_cycles,6
@@ -25,17 +25,17 @@ jrx_top,bench_release_latency_lane1_cycles,6
 jrx_top,bench_release_latency_lane2_cycles,6
 jrx_top,bench_release_latency_lane3_cycles,6
 jrx_top,bench_throughput_gbps,68.267
-jrx_top,cell_area_um2,390862
+jrx_top,cell_area_um2,398849
 jrx_top,core_area_um2,4.70881e+06
 jrx_top,die_area_um2,4.74915e+06
 jrx_top,excepted_endpoints,1704
 jrx_top,exceptions,8
-jrx_top,hold_slack_ns,0.068503
+jrx_top,hold_slack_ns,0.087182
 jrx_top,max_delays_ns,7.5
 jrx_top,period_ns,7.5
-jrx_top,power_mw,189.279
+jrx_top,power_mw,190.524
 jrx_top,release_latency_change_cycles,0
-jrx_top,setup_slack_ns,0.176948
-jrx_top,synth_cells,21539
+jrx_top,setup_slack_ns,0.569567
+jrx_top,synth_cells,21415
 jrx_top,timed_endpoints,10461
-jrx_top,wire_length_um,3.66216e+06
+jrx_top,wire_length_um,3.54986e+06
