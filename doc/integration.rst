@@ -201,7 +201,8 @@ extraction and fast with the minimum. The SPEF and the netlist must name the
 same pins on the net, and an output whose load cannot be read fails. The
 rows go to ``build/budgets/instances/instance_loads.txt``.
 
-The top meets the 20 fF of every output with a fixed ``sg13g2_buf_2`` on the
+The top meets the 20 fF of every output with a fixed buffer (``sg13g2_buf_2``
+on ``out_`` pins, ``sg13g2_buf_4`` on the status and scan outputs) on the
 free site nearest each partition output that goes on in the top, in the
 eight rows above the partition (556 in all, placed by
 ``flow/jrx_top/lane_outputs.tcl``); the largest load is then 16.3 fF. Without them the top's

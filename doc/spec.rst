@@ -1215,7 +1215,7 @@ design still rebuilds as it is. The figures that depend on the RTL:
      - 9,251 / 12,326 with 96 spare cells (estimate 14,000)
      - top-route-4
    * - Top cells, synthesized / routed
-     - 21,539 / 28,751 with 96 spare cells and 556 output buffers (estimate 17,000)
+     - 21,539 / 28,747 with 96 spare cells and 556 output buffers (estimate 17,000)
      - top-route-4
    * - Partition standard-cell area, routed
      - 212,640 um2

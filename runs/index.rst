@@ -168,7 +168,7 @@ router's markers. Area is standard-cell area in um2.
      - lane +0.057, top +0.066 (flow)
      - 0
      - 0
-     - 212,640 / 400,835 um2 cells
+     - 212,640 / 398,849 um2 cells
      - top-route-4.rst
    * - signoff-2
      - both

@@ -76,7 +76,9 @@ row, and the make signoff of that version (commit 3ae471e) failed the budget
 check on 24 to 45 ``out_data`` pins per lane, at up to 28.3 fF. Each buffer
 is now a ``sg13g2_buf_2`` (2.5 against 3.5 fF of input) on the free site
 nearest its pin in eight rows, by horizontal plus vertical distance, and the
-largest load is 16.3 fF. With the buffers the global route had left one
+largest load is 16.3 fF. The status and scan outputs, whose nets run up to
+3.6 mm, keep a ``sg13g2_buf_4``: with a ``sg13g2_buf_2`` one of them loaded
+615 fF against its 600 fF limit at sign-off (commit 81683f5). With the buffers the global route had left one
 Metal3 edge a track over beside a strap's via stack; the top's Metal3
 reserve went from 25% to 20%, and the final global route has 0 edges.
 
@@ -108,13 +110,13 @@ Results
      - 1.36 / 0.61 ns
    * - Top setup, slow, max RC
      - +0.180 ns
-     - +0.507 ns
+     - +0.522 ns
    * - Top hold, fast, min RC
      - +0.055 ns
-     - +0.083 ns
+     - +0.066 ns
    * - Top cells, standard-cell area
      - 28,522, 390,862 um2
-     - 28,751, 400,835 um2 (96 spares, 556 output buffers)
+     - 28,747, 398,849 um2 (96 spares, 556 output buffers)
    * - Global route, edges over capacity
      - 0 and 0
      - 0 and 0
