@@ -156,3 +156,4 @@ include tb/bench.mk
 include doc/pictures.mk
 include flow/handoff.mk
 include formal/formal.mk
+include eco/eco.mk

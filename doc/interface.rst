@@ -231,10 +231,18 @@ edge anyway.
 - Core reset and any write that changes ``LINK.EMB_LEN`` clear
   ``LEMC_ALIGNED``. A write of E stops the output and arms a new release.
 
+Every SYSREF edge sets ``EVENT.SYSREF_SEEN`` at the edge at which it is
+accepted, whatever it does there: before ``LEMC_ALIGNED`` is set, in
+agreement with the LEMC, in disagreement with ``REALIGN_EN`` at 0 or 1, and
+at the edge after a write that changes E, where it is otherwise ignored. Once
+the LEMC is aligned, software can clear the bit and read it again later to
+see that SYSREF still arrives. A ``sysref`` that is already high when core
+reset ends sets nothing, since it must be sampled low first.
+
 For a write that changes E at edge ``w``, the LEMC takes 0 and
 ``LEMC_ALIGNED`` clears at edge ``w + 1``, and the LEMC then counts with the
 new E. A SYSREF edge accepted at edge ``w + 1`` is ignored. It sets no event
-and leaves ``LEMC_ALIGNED`` at 0. An edge accepted at edge ``w`` or earlier
+but ``SYSREF_SEEN`` and leaves ``LEMC_ALIGNED`` at 0. An edge accepted at edge ``w`` or earlier
 acts with the old E, and the alignment that it made ends at edge ``w + 1``
 while the events that it set stay set. The first edge accepted at edge
 ``w + 2`` or later aligns the LEMC with the new E.
@@ -553,6 +561,12 @@ reset. RW fields read back as written. Bits not listed read 0.
      - W1C
      - 0
      - per lane, a corrected multiblock
+   * -
+     -
+     - [20] ``SYSREF_SEEN``
+     - W1C
+     - 0
+     - a SYSREF edge was found (SYSREF and the LEMC)
    * - 0x020 + 4l
      - ``PHASE`` l
      - [6:0] ``PHASE``
@@ -615,6 +629,11 @@ Where requests meet
      - Outcome
    * - an event and a write of 1 to its ``EVENT`` bit
      - the bit stays set
+   * - a SYSREF edge and a write of 1 to ``EVENT.SYSREF_SEEN``
+     - the bit stays set, as for every other event bit
+   * - an event and a read of ``EVENT``
+     - the read returns the value from before the event, and the event is
+       seen by the next read
    * - a count and a write to its ``FEC_COUNT`` register
      - both counts of the lane read 0 afterwards, and that count is lost
    * - a count and a read of its ``FEC_COUNT`` register

@@ -537,6 +537,7 @@ class TopResult:
     phases: list = field(default_factory=list)  # decision phase per lane at the end, or None
     copies: list = field(default_factory=list)  # copy edges of the crossbar selects
     commit: list = field(default_factory=list)  # XBAR_COMMIT.COMMIT after each edge
+    sysref_seen: list = field(default_factory=list)  # edges that set EVENT.SYSREF_SEEN
 
 
 def sysref_pulses(edges, pulses):
@@ -614,6 +615,8 @@ def run_top(config, lanes, sysref, edges, writes=()):
         previous_sample = sample
         following = (lemc + 1) % period
         realigned = False
+        if edge in accept_edges:
+            result.sysref_seen.append(edge)
         if emb_changed == edge - 1:
             following = 0
             aligned = False

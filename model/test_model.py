@@ -574,6 +574,31 @@ def test_emb_write_and_sysref():
     return "SYSREF accepted at w " + ", w ".join(summary)
 
 
+def test_sysref_seen():
+    # Every SYSREF edge sets SYSREF_SEEN at the edge at which it is accepted,
+    # the ignored one after a write of E included; SYSREF high when the reset
+    # ends sets nothing.
+    edges = 300
+    write = 150
+    lanes = [model.LaneResult() for _ in range(model.LANES)]
+    for accepted in (write - 1, write, write + 1, write + 2):
+        sysref = model.sysref_pulses(edges, [(2, 4), (accepted - 2, 4)])
+        for realign_enable in (False, True):
+            config = model.LinkConfig(EMB_LENGTH, lane_enable=0, realign_enable=realign_enable)
+            top = model.run_top(config, lanes, sysref, edges, [(write, "LINK", 4)])
+            check(top.sysref_seen == [4, accepted], f"SYSREF at {accepted}: set at {top.sysref_seen}")
+    config = model.LinkConfig(EMB_LENGTH, lane_enable=0)
+    top = model.run_top(config, lanes, model.sysref_pulses(edges, [(0, 10)]), edges)
+    check(not top.sysref_seen and not top.aligned[-1], f"SYSREF high from reset: set at {top.sysref_seen}")
+    pulses = [(2 + PERIOD * count, 4) for count in range(4)]
+    top = model.run_top(config, lanes, model.sysref_pulses(edges, pulses), edges)
+    check(top.sysref_seen == [first + 2 for first, _ in pulses] and not top.events,
+          f"agreeing SYSREF: set at {top.sysref_seen}, events {top.events}")
+    bits = model.event_bit(set(top.sysref_seen), {top.sysref_seen[1], top.sysref_seen[1] + 1}, edges)
+    check(bits[top.sysref_seen[1]] and not bits[top.sysref_seen[1] + 1], "a clear at the edge of a set wins, or a later clear is lost")
+    return f"set at {top.sysref_seen} by agreeing edges, and by the edge ignored after a write of E"
+
+
 def test_overrun():
     # Every lane starts 235 words back, so at every release its writer is 241
     # to 256 entries ahead of its reader.
@@ -666,6 +691,7 @@ TESTS = [
     test_release_check_cycle,
     test_release_late_changes,
     test_emb_write_and_sysref,
+    test_sysref_seen,
     test_overrun,
     test_crossbar_commit,
     test_registers_meet,
