@@ -19,3 +19,90 @@ eco-sources:
 	    || { echo "eco-sources: $(patch) does not apply"; exit 1; };)
 	rm -rf $(ECO_SRC)
 	mv $(ECO_SRC).new $(ECO_SRC)
+
+# BASE LAYERS
+# The change starts from the routed 1.1 top, which the 1.1 sources rebuild
+# exactly at the pinned thread count. Its routed DEFs must equal the ones that
+# release 1.1 signed off (eco/base.sha256). The lane does not change, and the
+# checksums of its hand-off files are kept for the run record.
+.PHONY: eco-base eco-synth eco-route eco-final
+ECO_BASE := $(ECO)/base
+
+eco-base: top-final lane-views
+	mkdir -p $(ECO_BASE)
+	cd $(BUILD) && sha256sum -c $(PROJECT)/eco/base.sha256
+	cd $(BUILD) && sha256sum jrx_lane/final/jrx_lane.gds jrx_lane/final/jrx_lane.def jrx_lane/views/jrx_lane.lef \
+	    jrx_lane/views/jrx_lane_slow.lib jrx_lane/views/jrx_lane_typ.lib jrx_lane/views/jrx_lane_fast.lib \
+	    jrx_top/final/jrx_top.def jrx_top/final/jrx_top.gds >$(ECO_BASE)/checksums.txt
+	cat $(ECO_BASE)/checksums.txt
+
+# RESYNTHESIZED RTL
+# The reference of the equivalence check, synthesized as the 1.1 top was.
+ECO_TOP := $(BUILD)/jrx_top_eco
+ECO_RESULTS := $(ECO_TOP)/results
+ECO_FINAL := $(ECO_TOP)/final
+ECO_NETLIST := $(ECO_TOP)/synth/jrx_top.v
+ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+
+eco-synth: eco-sources lane-abstract
+	$(call staged,$(ECO_TOP)/synth.stamp,$(COMMON_INPUTS) eco/eco.mk tools/top.mk tools/synth_top.tcl \
+	    $(ECO_TOP_RTL) $(TOP_SDC) $(TOP_SLOW_LIBS) $(TOP_LEFS),do-eco-synth)
+
+do-eco-synth:
+	rm -rf $(ECO_TOP)/synth
+	mkdir -p $(ECO_TOP)/synth
+	$(call synthesize_top,jrx_top,$(ECO_TOP)/synth,$(PROJECT)/$(TOP_SDC),$(LANE_ABSTRACT)/jrx_lane_slow.lib,\
+	    $(LANE_LEF),$(ECO_TOP_RTL)) 2>&1 | tee $(ECO_TOP)/synth/synth.log
+
+# SPARE CELLS
+# The change as a netlist of spare cells (eco/sysref_seen.v) is wired into
+# the routed 1.1 top, and only its nets are routed again. The islands are
+# tried in this order where two spares lie equally near.
+ECO_CHANGE := eco/sysref_seen.v
+ECO_ISLANDS := events sysref registers release
+ECO_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/$(TOP_CONFIG) \
+    WORK_HOME=$(ECO_TOP) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO_TOP)/logs REPORTS_DIR=$(ECO_TOP)/reports \
+    OBJECTS_DIR=$(ECO_TOP)/objects NUM_CORES=$(JOBS) NETLIST=$(TOP_NETLIST) OUTLINE=$(TOP_OUTLINE) $(RC_ENV) \
+    $(ORFS_TOOLS) LANE_VIEW_DIR=$(LANE_VIEWS) LANE_GDS=$(LANE_FINAL)/jrx_lane.gds
+ECO_STAGES := eco-synth do-eco-synth eco-route do-eco-route eco-final do-eco-final
+$(ECO_STAGES): JOBS := 6
+
+eco-route: eco-base
+	$(call staged,$(ECO_TOP)/route.stamp,$(COMMON_INPUTS) eco/eco.mk $(ECO_CHANGE) flow/jrx_top/eco_spares.tcl \
+	    flow/jrx_top/fastroute.tcl tools/eco_route.tcl $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/5_route.sdc,do-eco-route)
+
+do-eco-route:
+	rm -rf $(ECO_RESULTS) $(ECO_TOP)/logs $(ECO_TOP)/reports $(ECO_TOP)/objects $(ECO_TOP)/final.stamp
+	mkdir -p $(ECO_RESULTS) $(ECO_TOP)/logs $(ECO_TOP)/reports
+	ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_NETLIST=$(PROJECT)/$(ECO_CHANGE) ECO_ISLANDS="$(ECO_ISLANDS)" \
+	    ECO_REPORT=$(ECO_TOP)/eco.rpt ECO_DRC=$(ECO_TOP)/reports/eco_drc.rpt ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	    FASTROUTE_TCL=$(PROJECT)/flow/jrx_top/fastroute.tcl ECO_ROUTE_TCL=$(PROJECT)/tools/eco_route.tcl MIN_ROUTING_LAYER=$(call top_setting,MIN_ROUTING_LAYER) \
+	    MAX_ROUTING_LAYER=$(call top_setting,MAX_ROUTING_LAYER) \
+	    $(call router,$(PROJECT)/flow/jrx_top/eco_spares.tcl) >$(ECO_TOP)/logs/eco.log 2>&1 \
+	    || { tail -20 $(ECO_TOP)/logs/eco.log; exit 1; }
+	cat $(ECO_TOP)/eco.rpt
+	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+# FINAL FILES
+eco-final: eco-route
+	$(call staged,$(ECO_TOP)/final.stamp,$(TOP_STAGE_INPUTS) eco/eco.mk flow/jrx_top/picture.tcl \
+	    flow/jrx_top/check_floorplan.tcl flow/extract_corners.tcl $(LANE_FINAL)/jrx_lane.gds \
+	    $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc,do-eco-final)
+
+do-eco-final:
+	rm -rf $(ECO_FINAL) $(ECO_RESULTS)/6_final* $(ECO_RESULTS)/6_1_merged.gds $(ECO_TOP)/jrx_top_eco_routed.png
+	$(ECO_FLOW) do-6_final.sdc do-6_report
+	$(ECO_FLOW) do-gds
+	mkdir -p $(ECO_FINAL)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/jrx_top.def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/jrx_top.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/jrx_top.v
+	$(call extract_corners,$(ECO_RESULTS)/6_final.odb,$(ECO_FINAL)/jrx_top,$(ECO_FINAL)/extract.log)
+	$(call top_report,$(ECO_RESULTS)/6_final.odb,extracted,$(ECO_TOP)/final,$(ECO_FINAL))
+	tclsh flow/jrx_top/check_floorplan.tcl $(ECO_FINAL)/jrx_top.def $(LANE_VIEWS)/jrx_lane.lef >$(ECO_TOP)/check_final.log 2>&1 \
+	    || { tail -20 $(ECO_TOP)/check_final.log; exit 1; }
+	tail -1 $(ECO_TOP)/check_final.log
+	PICTURE_LEFS="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(LANE_VIEWS)/jrx_lane.lef" \
+	    PICTURE_DEF=$(ECO_FINAL)/jrx_top.def PICTURE_PNG=$(ECO_TOP)/jrx_top_eco_routed.png PICTURE_RESOLUTION=2.0 \
+	    $(call viewer,$(PROJECT)/flow/jrx_top/picture.tcl) >$(ECO_TOP)/picture_routed.log

@@ -137,6 +137,8 @@ do-metal-density:
 HANDOFF_GOALS = $(MAKECMDGOALS)
 TOP_BUDGET_LIBS = $(call BLOCK_VIEW_LIBS,slow)
 SIGNOFF_ROOT := $(PROJECT)
+# the sign-off reports whose bench figures the set carries
+HANDOFF_RECORDS := jrx_lane jrx_top
 
 # level files: level, folder of its LEF and Liberty, folder of its routed files
 handoff_level = mkdir -p $(HANDOFF)/$(1) && \
@@ -161,7 +163,7 @@ do-handoff:
 	@$(MAKE) --no-print-directory do-handoff-sdc do-handoff-sdc-check
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_budgets,jrx_lane,$(SLOW_LIBS),$(LANE_RESULTS)/6_final.odb,$(mode));)
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_budgets,jrx_top,$(TOP_BUDGET_LIBS),$(TOP_RESULTS)/6_final.odb,$(mode));)
-	tclsh $(PROJECT)/flow/signoff_record.tcl $(SIGNOFF_ROOT) $(HANDOFF)/signoff.txt jrx_lane jrx_top
+	tclsh $(PROJECT)/flow/signoff_record.tcl $(SIGNOFF_ROOT) $(HANDOFF)/signoff.txt $(HANDOFF_RECORDS)
 	cd $(HANDOFF) && { \
 	    changes=$$(git -C $(PROJECT) --no-optional-locks status --porcelain); \
 	    echo "# commit $$(git -C $(PROJECT) rev-parse HEAD)"; \

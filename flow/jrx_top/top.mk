@@ -146,10 +146,11 @@ TOP_VIEWS := $(LANE_VIEWS)/jrx_lane.lef $(LANE_VIEWS)/jrx_lane_slow.lib $(LANE_V
 TOP_STAGE_INPUTS := $(COMMON_INPUTS) flow/jrx_top/top.mk $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEWS) $(RC_FILES) \
     flow/jrx_top/report_stage.tcl flow/jrx_top/lane_clock.tcl flow/tree_constraints.tcl tools/estimate_rules.tcl
 
-# stage report in each mode: database, parasitics (placement, global_routing or extracted), report stem
+# stage report in each mode: database, parasitics (placement, global_routing or extracted), report stem,
+# folder of the extracted SPEF (default the top's final folder)
 top_report = $(foreach mode,$(MODES),STAGE_DB=$(1) STAGE_PARASITICS=$(2) STAGE_SDC=$(PROJECT)/$(TOP_SDC) \
     STAGE_RC=$(LAYER_RC) STAGE_ESTIMATES=$(PROJECT)/tools/estimate_rules.tcl RCX_RULES=$(RC_RULES)/max.rules \
-    STAGE_SPEF_slow=$(TOP_FINAL)/jrx_top_max.spef STAGE_SPEF_fast=$(TOP_FINAL)/jrx_top_min.spef \
+    STAGE_SPEF_slow=$(or $(4),$(TOP_FINAL))/jrx_top_max.spef STAGE_SPEF_fast=$(or $(4),$(TOP_FINAL))/jrx_top_min.spef \
     STAGE_ENDPOINTS=$(3)_$(mode)_endpoints.tsv \
     SLOW_LIBS="$(TOP_VIEW_LIBS_slow)" FAST_LIBS="$(TOP_VIEW_LIBS_fast)" \
     SIGNOFF_MODE=$(mode) $(call router,$(PROJECT)/flow/jrx_top/report_stage.tcl) >$(3)_$(mode).rpt 2>&1 \
