@@ -355,6 +355,15 @@ depends on when a reset ended or when E was written. A write that changes E
 also stops the output and arms a new release. A SYSREF edge in the same cycle
 as that write is ignored.
 
+From release 1.2 every edge that the detector finds also sets
+``EVENT.SYSREF_SEEN``, at the same edge as the LEMC would act on it. The bit
+is set whatever the edge does: before the flag is set, in agreement, in
+disagreement with either ``REALIGN_EN``, and in the cycle of an E write, where
+the LEMC ignores it. Once the LEMC is aligned an edge that agrees sets no
+other bit, so without this one software could not tell that SYSREF still
+arrives. A SYSREF that is high when core reset ends sets nothing, for the
+same reason as above.
+
 Release controller
 ~~~~~~~~~~~~~~~~~~
 
@@ -519,6 +528,13 @@ which asserts at once. While it is asserted the register side completes no
 transfer and raises no new request level. Its acknowledge synchronizer is
 reset only by the register reset, to 1, so that after a register reset the
 core counts as busy until its acknowledge is seen low.
+
+The event bits are set by their hardware events and cleared where a write to
+``EVENT`` has a 1, and an event wins over a clear at the same edge. In release
+1.2 ``SYSREF_SEEN`` (bit 20) follows the same rule. Its set term is the edge
+detector's output itself, ahead of the LEMC's classes, so it has no term in
+the link events. It is 0 after core reset and keeps its value through a
+register reset alone, like every core register.
 
 Buffer budget and lane skew
 ---------------------------
@@ -1188,6 +1204,32 @@ The utilization of the partition counts the spares, and the partition
 checks print it without them as well. The outlines keep the goals of the
 specification.
 
+Release 1.2 uses seven of the top's spares and none of the lane's. The
+change stage takes for each of its cells the free spare of that type nearest
+the pins it joins, so the read-data gates went to the ``registers`` island
+beside the register port and the rest to ``events``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island
+     - Used by 1.2
+     - Left
+   * - ``events``
+     - 2 ``nand2_1``, ``a21oi_1``, ``inv_1``, ``dfrbp_1``
+     - 3 ``dfrbp_1``, 2 ``mux2_1``, 2 ``xor2_1``, ``nand2_1``, 3 ``nor2_1``,
+       ``o21ai_1``, ``inv_1``, ``buf_2`` (14)
+   * - ``registers``
+     - ``nand2_1``, ``inv_1``
+     - 4 ``dfrbp_1``, 2 ``mux2_1``, 2 ``xor2_1``, 2 ``nand2_1``, 3 ``nor2_1``,
+       ``a21oi_1``, ``o21ai_1``, ``inv_1``, ``buf_2`` (17)
+   * - ``release``, ``sysref``
+     - none
+     - all 19 each
+
+The top has 89 of its 96 spares left and the lane all of its own. Only
+``events`` has no ``a21oi_1`` left.
+
 RTL freeze
 ----------
 
@@ -1197,7 +1239,26 @@ registered one cycle ahead (9ab235b, the top's sign-off report at +0.026 ns)
 and a copy of E for each lane (ef44af6, the top's final report at
 -0.07 ns). A later change comes as an ECO: a patch in ``eco/`` that the build
 applies to a copy, with its own sign-off configuration, so that the frozen
-design still rebuilds as it is. The figures that depend on the RTL:
+design still rebuilds as it is.
+
+Release 1.2 is the first such change, a metal revision of the 1.1 top that
+adds ``EVENT.SYSREF_SEEN`` and nothing else. Once the LEMC is aligned, a
+SYSREF edge that agrees with it sets no bit, so a SYSREF lost on the board
+showed only at the next realignment or never. The changes:
+
+- ``eco/sysref_seen.patch`` gives ``jrx_lemc`` an output for every edge
+  that its detector finds, and ``jrx_regs`` the W1C bit and its read at bit
+  20 of ``EVENT``. It applies to a copy of the RTL written by
+  ``make eco-sources``.
+- ``eco/sysref_seen_tb.patch`` gives the testbench the bit in every read of
+  ``EVENT`` and the checks of each case, in its existing runs.
+- ``eco/sysref_seen.v`` is the same change as a netlist of seven spare cells
+  joined to named nets of the routed 1.1 top. The change stage wires it in
+  and routes only the nets that it touches, and the sign-off's equivalence
+  check proves the result equal to the resynthesized 1.2 RTL.
+
+The lane does not change, and its files are those of 1.1. The figures that
+depend on the RTL:
 
 .. list-table::
    :header-rows: 1

@@ -106,3 +106,63 @@ do-eco-final:
 	PICTURE_LEFS="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(LANE_VIEWS)/jrx_lane.lef" \
 	    PICTURE_DEF=$(ECO_FINAL)/jrx_top.def PICTURE_PNG=$(ECO_TOP)/jrx_top_eco_routed.png PICTURE_RESOLUTION=2.0 \
 	    $(call viewer,$(PROJECT)/flow/jrx_top/picture.tcl) >$(ECO_TOP)/picture_routed.log
+
+# CHECKS OF RELEASE 1.2
+# The project's own checks and the hand-off run on the patched top through
+# the targets of 1.1, pointed at its folders. The lane's files are the 1.1
+# lane's. The hand-off set of the release is the 1.2 top's, in the same
+# folder as before; base-handoff still writes the 1.1 top's.
+.PHONY: eco-checks handoff handoff-flat eco-model-vs-flat eco-correlation eco-signoff
+ECO_LEVEL := TOP=$(ECO_TOP) TOP_RESULTS=$(ECO_RESULTS) TOP_FINAL=$(ECO_FINAL) CHECKS=$(ECO_TOP)/checks \
+    BUDGETS=$(ECO_TOP)/budgets BLOCK_VIEWS=$(ECO_TOP)/views XCHECK_TOP_RTL="$(ECO_TOP_RTL)" \
+    HANDOFF_RECORDS="jrx_lane jrx_top_eco"
+
+eco-checks: eco-final lane-views
+	$(MAKE) --no-print-directory -k do-flat-timing do-scan-shift-top do-xcheck do-partition-checks \
+	    do-instance-budgets do-instance-budgets-selftest $(ECO_LEVEL)
+
+handoff: eco-final lane-views
+	$(MAKE) --no-print-directory do-top-views $(ECO_LEVEL)
+	$(MAKE) --no-print-directory do-handoff $(ECO_LEVEL) HANDOFF_GOALS="$(MAKECMDGOALS)"
+
+handoff-flat: handoff
+	$(MAKE) --no-print-directory do-handoff-flat $(ECO_LEVEL)
+
+eco-model-vs-flat: eco-final lane-views
+	$(MAKE) --no-print-directory do-handoff-sdc do-model-vs-flat $(ECO_LEVEL)
+
+eco-correlation:
+	$(call need,$(BUILD)/signoff/jrx_top_eco/report.json $(ECO_TOP)/final_func_endpoints.tsv \
+	    $(ECO_TOP)/flat/func_slow_endpoints.tsv $(ECO_TOP)/flat/func_fast_endpoints.tsv)
+	mkdir -p $(CORRELATION)
+	tclsh scripts/timing_correlation.tcl jrx_top $(BUILD)/signoff/jrx_top_eco $(ECO_TOP)/final_func_endpoints.tsv \
+	    $(ECO_TOP)/flat/func_slow_endpoints.tsv $(ECO_TOP)/flat/func_fast_endpoints.tsv $(CORRELATION)/jrx_top_eco.rst
+
+eco-signoff: eco-final eco-synth lane-views
+	signoff run signoff/jrx_top_eco.toml --record
+
+# SELF-TEST OF THE CHANGE STAGE
+# Two bad changes on the routed 1.1 top, each of which the stage must refuse
+# for its own reason before it routes: three XORs where the events island
+# alone is offered and holds two, and a port bound to an instance that the
+# top lacks.
+.PHONY: eco-selftest
+ECO_SELFTEST := $(ECO_TOP)/selftest
+eco_stage = ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_NETLIST=$(1) ECO_ISLANDS="$(2)" ECO_REPORT=$(3).rpt \
+    ECO_DRC=$(3)_drc.rpt ECO_OUT=$(3).odb FASTROUTE_TCL=$(PROJECT)/flow/jrx_top/fastroute.tcl \
+    ECO_ROUTE_TCL=$(PROJECT)/tools/eco_route.tcl MIN_ROUTING_LAYER=$(call top_setting,MIN_ROUTING_LAYER) \
+    MAX_ROUTING_LAYER=$(call top_setting,MAX_ROUTING_LAYER) \
+    $(call router,$(PROJECT)/flow/jrx_top/eco_spares.tcl) >$(3).log 2>&1
+
+eco-selftest: eco-base
+	rm -rf $(ECO_SELFTEST)
+	mkdir -p $(ECO_SELFTEST)
+	if $(call eco_stage,$(PROJECT)/tests/cases/eco/three_xor.v,events,$(ECO_SELFTEST)/three_xor); then \
+	    echo "$@: three XORs were built in two spares" >&2; exit 1; fi
+	grep -E '^FAIL the change is not metal-only: u_[a-z]+ \(.*\) needs a sg13g2_xor2_1, and the islands events have no free one' \
+	    $(ECO_SELFTEST)/three_xor.rpt
+	if $(call eco_stage,$(PROJECT)/tests/cases/eco/missing_pin.v,$(ECO_ISLANDS),$(ECO_SELFTEST)/missing_pin); then \
+	    echo "$@: a port on a missing instance was accepted" >&2; exit 1; fi
+	grep -E '^FAIL no instance u_regs.no_such_register' $(ECO_SELFTEST)/missing_pin.rpt
+	test ! -e $(ECO_SELFTEST)/three_xor.odb -a ! -e $(ECO_SELFTEST)/missing_pin.odb
+	@echo "eco selftest: PASS, both bad changes refused"

@@ -123,3 +123,20 @@ reason = "scan flops and chains are inserted after the floorplan; the RTL ties t
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[23]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the register port ignores address bits 1 and 0, and no register has a writable field at data bits 23 or 29 to 31 (interface note, Registers)"
+
+# GOALS OF THE METAL REVISION
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

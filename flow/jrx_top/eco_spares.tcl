@@ -232,12 +232,11 @@ while {[dict size $mapped] < [dict size $eco_cells]} {
             set best_points $points
         }
     }
-    lassign [dict get $eco_cells $best] master
-    if {![dict exists $free $master] || ![llength [dict get $free $master]]} {
-        fail "no free $master left in the islands for $best of $module"
-    }
+    lassign [dict get $eco_cells $best] master pins
+    set function "$best ([join [lmap {pin net} $pins {format %s=%s $pin $net}] {, }])"
     set choice ""
-    foreach inst [dict get $free $master] {
+    set candidates [expr {[dict exists $free $master] ? [dict get $free $master] : {}}]
+    foreach inst $candidates {
         regexp {^spare_([a-z]+)_} [$inst getName] -> island
         set rank [lsearch $islands $island]
         if {$rank < 0} continue
@@ -253,7 +252,7 @@ while {[dict size $mapped] < [dict size $eco_cells]} {
         }
     }
     if {$choice eq ""} {
-        fail "no free $master in the islands $islands for $best of $module"
+        fail "the change is not metal-only: $function needs a $master, and the islands $islands have no free one"
     }
     dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $choice]
     dict set mapped $best $choice
