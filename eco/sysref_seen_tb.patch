@@ -307,7 +307,15 @@
              if (value != 0)
                  reg_write(ADDR_EVENT, value);
          endtask
-@@ -1563,6 +1686,7 @@
+@@ -1090,6 +1213,7 @@
+             nine = '{1500, 1501, 1502, 1503, 1504, 1505, 1506, 1507, 1508};
+             inject(3, mb, nine, 1'b1, corrected, uncorrectable);
+             mb = mb + 3;
++            inject(0, mb, '{341, 354, 1301}, 1'b0, corrected, uncorrectable);
+             inject(1, mb, '{300, 1700}, 1'b0, corrected, uncorrectable);
+             inject(2, mb, '{600, 620}, 1'b0, corrected, uncorrectable);
+             inject(3, mb, '{0, 2073}, 1'b0, corrected, uncorrectable);
+@@ -1563,6 +1687,7 @@
              power_on();
              bring_up(2, 4'hF, PLACE_MIDDLE);
              reference = scoreboard.transmit_latency;
@@ -315,7 +323,7 @@
              wait_edges(200 + random_below(100));
  
              // Core reset alone in mid-traffic, then an access in the first
-@@ -1572,6 +1696,7 @@
+@@ -1572,6 +1697,7 @@
              reg_write(ADDR_LINK, 32'd1);
              expect_register(ADDR_LINK, 32'd1, 32'hFFFF_FFFF, "first access after core reset");
              expect_register(ADDR_STATUS, 32'd0, 32'hFFFF_FFFF, "after core reset");
@@ -323,7 +331,7 @@
              bring_up(2, 4'hF, PLACE_MIDDLE);
              expect_transmit_latency(reference, "single SYSREF pulse after core reset");
              wait_edges(150);
-@@ -1587,18 +1712,23 @@
+@@ -1587,18 +1713,23 @@
              scoreboard.release_allowed = 1'b1;
              wait_edges(200);
              expect_register(ADDR_STATUS, 32'd0, 32'h0000_0003, "SYSREF high since before the reset");
@@ -349,7 +357,7 @@
              while (sysref !== 1'b1)
                  wait_edges(1);
              wait_edges(6 + random_below(10));
-@@ -1656,6 +1786,11 @@
+@@ -1656,6 +1787,11 @@
              sysref_phase = 17;
              power_on();
              bring_up(2, 4'hF, PLACE_MIDDLE);
@@ -361,7 +369,7 @@
              expect_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
              length = u_reg_driver.transfer_cycles;
              note($sformatf("a read takes %0d reg_clk cycles from request to acknowledge low", length));
-@@ -1703,7 +1838,7 @@
+@@ -1703,7 +1839,7 @@
              expect_register(ADDR_LINK, 32'd1, 32'hFFFF_FFFF, "LINK after register resets");
              expect_register(ADDR_RELEASE, {9'd0, 7'(cfg_ref_phase), 9'd0, 7'(cfg_offset)}, 32'hFFFF_FFFF, "RELEASE after register resets");
              expect_register(ADDR_STATUS, 32'h0000_F003, 32'h0000_F003, "after register resets");
@@ -370,7 +378,7 @@
          endtask
  
          // RESETS CUTTING TRANSFERS
-@@ -1900,7 +2035,7 @@
+@@ -1900,7 +2036,7 @@
                  else
                      expect_transmit_latency(reference_e4, "second change of E");
                  wait_edges(150);
@@ -379,7 +387,7 @@
              end
  
              // A SYSREF edge against a write of E. The write's edge w shows in
-@@ -1921,7 +2056,7 @@
+@@ -1921,7 +2057,7 @@
                  sysref_mode = SYSREF_OFF;
                  sysref_kind = SYSREF_OFF;
                  wait_edges(16);
@@ -388,7 +396,7 @@
                  request = next_request_edge(edge_count + 16);
                  accept = -1;
                  if (trial > 0) begin
-@@ -1957,7 +2092,8 @@
+@@ -1957,7 +2093,8 @@
                  end
                  expect_register(ADDR_STATUS, 32'(aligned), 32'h0000_0001,
                                  $sformatf("SYSREF edge accepted %0d edges after a write of E", late));
@@ -398,7 +406,7 @@
  
                  sysref_kind = SYSREF_PERIODIC;
                  sysref_period_embs = 1;
-@@ -1966,13 +2102,81 @@
+@@ -1966,13 +2103,81 @@
                  release_at(phase, 4'hF, PLACE_MIDDLE);
                  expect_transmit_latency(reference_e4, "after a write of E against SYSREF");
                  wait_edges(40);
@@ -481,7 +489,7 @@
          // LANE_EN WRITTEN AT A RELEASE POINT
          // Lane 3 is disabled by an aligned write at edge t - 1 or t, for the
          // release point t of an offset in the window, with the output stopped
-@@ -2143,7 +2347,7 @@
+@@ -2143,7 +2348,7 @@
                  sysref_pulse_edge = -1;
                  if (realign_count != count + 1)
                      fail($sformatf("testbench: %s did not realign", what));
@@ -490,7 +498,7 @@
                  for (int l = 0; l < 4; l++)
                      expect_register(ADDR_PHASE + 12'(4 * l), 32'h8000_0000 | 32'(moved[l]), 32'hFFFF_FFFF, what);
                  wait_edges(100);
-@@ -2619,6 +2823,7 @@
+@@ -2619,6 +2824,7 @@
                      fail($sformatf("%s: FEC_COUNT %0d reads %h, lane 0 %h", what, l, count[l], count[0]));
              end
              reg_read(ADDR_EVENT, value);
@@ -498,7 +506,7 @@
              for (int field = EVENT_UNCORRECTABLE / 4; field <= EVENT_CORRECTED / 4; field++)
                  if (value[4 * field +: 4] != 4'h0 && value[4 * field +: 4] != 4'hF)
                      fail($sformatf("%s: EVENT %h, lanes with the same input differ in FEC events", what, value));
-@@ -3044,6 +3249,9 @@
+@@ -3044,6 +3250,9 @@
                  end
              end
          end
@@ -508,7 +516,7 @@
          if (error_count == 0) begin
              $display("BENCH PASS");
              $finish;
-@@ -3110,6 +3318,8 @@
+@@ -3110,6 +3319,8 @@
          sysref_previous = 1'b1;
          core_quiet_edges = 0;
          realign_count = 0;
