@@ -140,3 +140,21 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# FAULTS
+# Each one changes the RTL patch of release 1.2, so make eco-sources builds
+# the faulty copy, and the bench must fail on it.
+[[fault]]
+patch = "tests/cases/faults/sysref_seen_write_wins.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/sysref_seen_ignored_edge.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/sysref_seen_high_at_reset.patch"
+build = "make eco-sources"
+fails = "bench"
