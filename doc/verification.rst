@@ -1456,6 +1456,209 @@ verdict and is not part of the target. Each proof has a time limit of
 10 minutes, except E = 7 and E = 8, which took 8 and 7 minutes and are given
 20. The run record *occupancy-1* gives the times and verdicts.
 
+Release 1.2: SYSREF_SEEN
+------------------------
+
+Release 1.2 adds ``EVENT.SYSREF_SEEN`` (bit 20). The 1.1 testbench in ``tb/``
+stays as it is, and the 1.2 testbench is the patch
+``eco/sysref_seen_tb.patch``, which ``make eco-sources`` applies to a copy of
+``tb/`` after the RTL patch. ``signoff/jrx_top_eco.toml`` runs that copy on the
+patched RTL, with the same twelve runs.
+
+Prediction
+~~~~~~~~~~
+
+The testbench predicts the bit from the SYSREF edges it drives, by the rule
+in *Zarasai-JRX interface* (SYSREF and the LEMC). Every edge that the LEMC
+prediction accepts sets it, whatever the LEMC then does with the edge. A write
+of 1 clears it unless an edge is accepted at the same edge, and core reset
+clears it.
+
+The register driver records for each transfer the ``core_clk`` edges from the
+rise of ``reg_req`` to the ``reg_clk`` edge on which ``reg_ack`` rises, and the
+access lies in that range. The last clear is kept as such a range too. A read
+is judged when every access edge in both ranges gives the same value, and the
+value it returns then settles the range. An aimed request narrows the range to
+its one access edge. Bit 20 is judged in this way in every read of ``EVENT``,
+so every 1.1 check of ``EVENT`` keeps its mask, and the masks of bits 2 to 0
+in ``realign`` take bit 20 as well. Where a step states the value, the
+prediction must give it exactly, or the run fails as a testbench error.
+
+Cases
+~~~~~
+
+Each case of *Zarasai-JRX interface* (SYSREF and the LEMC, Where requests
+meet, Resets) is checked by an ``EVENT`` read in one of the twelve runs. The
+read is named by the text that its failure prints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Case
+     - Run
+     - Read
+   * - The edge that aligns the LEMC, before ``LEMC_ALIGNED`` is set
+     - ``core_reset``
+     - "the one SYSREF edge, which aligned the LEMC", after a bring-up with a
+       single pulse. Also "SYSREF edge accepted 2 edges after a write of E" in
+       ``realign``.
+   * - Agreeing edges
+     - ``core_reset``
+     - "periodic SYSREF in agreement", after the single edge's bit has been
+       cleared
+   * - A disagreeing edge with ``REALIGN_EN`` at 0
+     - ``realign``
+     - "disagreeing SYSREF edge with REALIGN_EN at 0", with SYSREF off before
+       and the output running. Also "SYSREF edge accepted 0 edges after a
+       write of E".
+   * - Disagreeing edges with ``REALIGN_EN`` at 1
+     - ``realign``
+     - "SYSREF loading the LEMC 0 edges before a release point", two single
+       realigning edges after a clear
+   * - An edge accepted at the edge after a write that changes E
+     - ``realign``
+     - "SYSREF edge accepted 1 edges after a write of E", where the edge sets
+       no other event
+   * - SYSREF high at the end of core reset
+     - ``core_reset``
+     - "SYSREF high since before the reset" and "SYSREF fallen, no edge yet",
+       both clear
+   * - A set and a write of 1 at the same edge
+     - ``realign``
+     - "write of EVENT 0 edges after a SYSREF edge is accepted, next read"
+       finds the bit set. With the write one edge after the set, the next read
+       finds it clear.
+   * - A write of 1 with no edge, a write of 0
+     - ``realign``
+     - "SYSREF_SEEN after a write of 1" (clear) and "SYSREF_SEEN after a write
+       of 0" (set), with SYSREF off
+   * - A read at the edge of a set
+     - ``realign``
+     - "read of EVENT 0 edges after a SYSREF edge is accepted" finds the bit
+       clear and its next read finds it set. A read one edge after the set
+       finds it set.
+   * - Register reset alone in mid-traffic
+     - ``reg_reset``
+     - "before register resets" finds the bit set with SYSREF off, and "after
+       register resets" still finds it set after the 18 register resets of the
+       run
+   * - Core reset alone
+     - ``core_reset``
+     - "after core reset" finds the bit clear, where "the one SYSREF edge,
+       which aligned the LEMC" found it set before the reset
+
+The aimed accesses of ``realign`` take the delay from an aligned request to
+its access edge from the stop at ``w + 1`` after an aligned write of E, which
+the run measures first. Each is paired with one at the edge after the set,
+which gives the opposite outcome, so an aim off by one edge either way fails
+one of the pair.
+
+On the 1.2 RTL the default mutant draw at the top holds survivor 97, which
+1.1's draw did not: ``found`` of lane 0's burst search stuck at 1. It takes an
+error that no rotation fits for a burst, and the random errors of ``fec``
+gave lane 0 none that it then took as corrected. The fixed FEC errors of
+``fec`` now give lane 0 three bits (341, 354 and 1301) that the fault takes as
+a burst, and the run fails on it.
+
+Readings
+~~~~~~~~
+
+- "The bit stays set" for a set and a write of 1 at one edge is read as set
+  after that edge, whatever it held before. The ``realign`` steps start from
+  the bit clear.
+- The interface does not name the edge at which ``SYSREF_MISMATCH`` is set,
+  so the aimed reads do not judge it. The reads after them do.
+- The register port takes the same number of edges from an aligned request
+  to its access for ``EVENT`` as for ``LINK``, as in Readings of the
+  interface.
+
+Results
+~~~~~~~
+
+The figures come from ``signoff run signoff/jrx_top_eco.toml --only
+lock,design,bench,coverage,mutants`` on b4208cc, and the faults from
+``--only faults`` on 2b9b84f. ``signoff/jrx_top.toml --only design,bench``
+passes on the 1.1 sources at the same commits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+   * - runs passing
+     - 12 of 12
+   * - simulated time of the twelve runs
+     - 780 us (771 us in 1.1)
+   * - processor time of the twelve runs
+     - 3.6 s, against the check's 40 s
+   * - reads of ``EVENT`` with bit 20 judged
+     - 116, and 2 left free (both in ``window_e1``)
+   * - line and branch coverage at ``jrx_top``
+     - 100% of 696 lines and of 278 branches
+   * - default mutant draw at the top
+     - 28 of 30 and 20 of 20 (19 of 20 before the lane 0 error in ``fec``)
+   * - faults of ``signoff/jrx_top_eco.toml``
+     - 3 of 3 caught
+
+The two survivors of the default draw are 12 and 23, which change no port
+(Survivors without a port effect).
+
+Each fault below failed the bench check. The first three are the
+``[[fault]]`` entries of ``signoff/jrx_top_eco.toml``. The others were made in
+copies of the RTL patch kept outside the repository, and run on the bench of
+b4208cc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - First failure
+   * - a write of 1 wins over a SYSREF edge at the same edge
+     - ``realign``
+     - bit clear after a write of 1 at the edge of a set
+   * - no set by the edge ignored after a write of E
+     - ``realign``
+     - bit clear for the edge accepted 1 edge after a write of E
+   * - an edge detector of its own that resets to 0
+     - ``core_reset``
+     - bit set with SYSREF high since before the reset
+   * - a write of 0 also clears the bit
+     - ``realign``
+     - bit clear after a write of 0
+   * - the bit left out of the core reset
+     - ``core_reset``
+     - bit set after core reset
+   * - a read returns the bit of the same edge
+     - ``realign``
+     - bit set in a read at the edge of a set
+   * - set one edge early, or one edge late
+     - ``realign``
+     - the aimed read or write at the set, or one edge after it
+   * - set only by edges that align, realign or mismatch
+     - every run but ``reg_reset`` and ``reset_cut``
+     - bit clear after agreeing edges
+   * - no set before alignment
+     - ``core_reset``, ``realign``, ``window_e1``, ``window_e8``
+     - bit clear after the aligning edge
+   * - no set by a realigning edge
+     - ``realign``
+     - bit clear after two realigning edges
+   * - no set by a disagreeing edge with ``REALIGN_EN`` at 0
+     - ``realign``
+     - bit clear for the edge accepted at a write of E
+
+Limits
+~~~~~~
+
+- The aimed accesses run once each, at E = 4 with ``REALIGN_EN`` at 0, and
+  the edge agrees or disagrees as the aligned request falls against the LEMC.
+- The register resets of ``reg_reset`` run with SYSREF off, so no edge meets
+  a register reset.
+- No transfer to ``EVENT`` is cut by a reset.
+- The bench has not been run on the 1.2 netlists (gate-level check).
+
 Limits
 ------
 
