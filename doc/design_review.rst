@@ -9,7 +9,10 @@ were kept. DR-1 to DR-9 are the first review's cases. R2-1 to R2-6 come from a
 second review of the plan with those fixes in it. R3-1 to R3-4 were found while
 the specification, the RTL and the layouts were written, and R3-2 changes the
 top's floorplan. R3-5 and R3-6 came from the top's timing reports after the
-RTL freeze and change the release controller and the register block.
+RTL freeze and change the release controller and the register block. R4-1 to
+R4-6 are the cases of release 1.2, in which ``EVENT.SYSREF_SEEN`` meets an
+access or a reset, each settled in *Zarasai-JRX interface*. R4-1 to R4-3
+are also planted as sign-off faults that the bench must catch.
 
 The last column names the testbench run or layout run that exercises each
 case. Testbench runs are named as in the testbench, and the layout runs are
@@ -19,7 +22,10 @@ gate-level check, from random starts, and the layout runs named reached
 sign-off (runs/signoff-1.rst): the partition's regions stay between 63% and
 69% density (DR-8), both levels reach detailed routing with no gcell edge over
 its adjusted capacity and no router violation (DR-9, R3-2), and the port,
-clock, flat timing and per-instance budget checks pass (DR-7).
+clock, flat timing and per-instance budget checks pass (DR-7). The runs
+named for R4-1 to R4-6 pass in the sign-off bench check of
+``signoff/jrx_top_eco.toml`` at b4208cc, from a zero start. They have not
+been run at gate level.
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +230,50 @@ clock, flat timing and per-instance budget checks pass (DR-7).
        placed at that lane's station.
      - ``core_reset``, ``window_e1``, ``window_e8``, ``emb_error``;
        top-route-3
+   * - R4-1
+     - A SYSREF edge accepted at the edge of a write of 1 to
+       ``SYSREF_SEEN`` was lost where the write won. Software that reads the
+       bit and writes back what it read then missed that edge and took SYSREF
+       as stopped.
+     - medium
+     - The set wins, as for every other event bit, so the bit stays set.
+     - ``realign``: a write of 1 aimed at the edge of a set leaves the bit
+       set, and one aimed at the edge after clears it
+   * - R4-2
+     - A detector for the bit that resets to 0 took SYSREF high at the end of
+       a core reset as an edge.
+     - medium
+     - The bit is set by the accepted edge that loads the LEMC, whose sampling
+       registers reset to 1, so SYSREF must be sampled low first.
+     - ``core_reset``: the bit is clear while SYSREF stays high after the
+       reset and after it falls
+   * - R4-3
+     - The edge accepted at the edge after a write that changes E is ignored
+       by the LEMC and sets no other event. A bit set from the LEMC's edge
+       classes missed it.
+     - low
+     - Every accepted edge sets the bit, whatever the LEMC does with it.
+     - ``realign``: the edge accepted 1 edge after a write of E sets the bit
+       alone
+   * - R4-4
+     - A read at the edge of a set could return either value, so software
+       could not tell whether a read and a write-back had cleared that edge.
+     - low
+     - A read returns the value from before the set, and the next read sees
+       it.
+     - ``realign``: an aimed read at the edge of a set finds the bit clear,
+       the next read and a read one edge later find it set
+   * - R4-5
+     - An event bit cleared by a register reset alone lost a SYSREF edge
+       while the link ran.
+     - medium
+     - The bit lives in the core domain, and only core reset clears it.
+     - ``reg_reset``: the bit read set before the register resets in
+       mid-traffic is still set after them, with SYSREF off
+   * - R4-6
+     - A bit kept through a core reset reported an edge from before the reset
+       as SYSREF arriving after it.
+     - low
+     - Core reset clears the bit with every other register.
+     - ``core_reset``: the bit read set before a core reset in mid-traffic is
+       clear after it
