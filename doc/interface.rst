@@ -227,7 +227,8 @@ edge anyway.
   LEMC and sets ``LEMC_ALIGNED``, whatever ``CTRL.REALIGN_EN`` holds.
 - While it is 1, an edge that disagrees loads the LEMC if ``REALIGN_EN`` is
   1, sets ``EVENT.REALIGNED``, stops the output and arms a new release. With
-  ``REALIGN_EN`` at 0 it only sets ``EVENT.SYSREF_MISMATCH``.
+  ``REALIGN_EN`` at 0 it only sets ``EVENT.SYSREF_MISMATCH``. Either bit is
+  set at the edge at which the SYSREF edge is accepted.
 - Core reset and any write that changes ``LINK.EMB_LEN`` clear
   ``LEMC_ALIGNED``. A write of E stops the output and arms a new release.
 
@@ -628,9 +629,9 @@ Where requests meet
    * - At the same edge
      - Outcome
    * - an event and a write of 1 to its ``EVENT`` bit
-     - the bit stays set
+     - the bit is 1 after that edge, whatever it held before
    * - a SYSREF edge and a write of 1 to ``EVENT.SYSREF_SEEN``
-     - the bit stays set, as for every other event bit
+     - the bit is 1 after that edge, as for every other event bit
    * - an event and a read of ``EVENT``
      - the read returns the value from before the event, and the event is
        seen by the next read
@@ -644,7 +645,8 @@ Where requests meet
    * - a write of ``XBAR_SEL`` and a copy
      - the write is not part of that copy
    * - a SYSREF edge accepted at the edge after a write that changes E
-     - the SYSREF edge is ignored (SYSREF and the LEMC)
+     - the SYSREF edge is ignored but sets ``SYSREF_SEEN`` (SYSREF and the
+       LEMC)
    * - a read of ``PHASE`` and a report of its lane
      - either the old or the new phase is returned; the order is free
    * - a register write and a hardware event on different bits
