@@ -180,3 +180,13 @@ router's markers. Area is standard-cell area in um2.
      - 0
      - see the level rows
      - signoff-2.rst
+   * - masks-selftest-1
+     - jrx_top
+     - mask comparison of 1.2 with 1.1 (Metal2 to Metal5 and Via1 to Via4 differ, no base layer) and its self-test, 6 of 6 cases
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - masks-selftest.rst
