@@ -157,3 +157,4 @@ include doc/pictures.mk
 include flow/handoff.mk
 include formal/formal.mk
 include eco/eco.mk
+include scripts/masks.mk

@@ -13,15 +13,22 @@ These notes list what the chip team receives and how the block is hooked up.
 The outline and pin positions are those of the routed block in the hand-off;
 the partition's outline is 887.04 by 929.88 um.
 
+The hand-off is release 1.2, a metal revision of release 1.1 that adds
+``EVENT.SYSREF_SEEN``. Its base layers, pins, outline, clock tree and
+TopMetal2 are those of 1.1, so a chip that placed 1.1 takes 1.2 with new
+masks for Metal2 to Metal5 and Via1 to Via4 only. The partition is the 1.1
+partition, file for file.
+
 Hand-off views
 --------------
 
 ``make handoff`` collects the hand-off set into ``build/handoff``, with one
 folder for each level. It first brings the routed partition, its views, the
-routed top and the block's views up to date (``lane-final``, ``lane-views``,
-``top-final`` and ``top-views``), so it can start from a clean checkout. The
-block's LEF and timing views are written by ``make top-views`` into
-``build/jrx_top_views``, and the partition's by ``make lane-views``.
+routed 1.1 top and the 1.2 top made from it up to date (``lane-final``,
+``lane-views``, ``top-final`` and ``eco-final``), so it can start from a clean
+checkout, and writes the block's LEF and timing views of the 1.2 top into
+``build/jrx_top_eco/views``. The partition's come from ``make lane-views``.
+``make base-handoff`` still collects the set of the 1.1 top.
 
 .. list-table::
    :header-rows: 1
@@ -156,13 +163,16 @@ Whole sign-off
 ~~~~~~~~~~~~~~
 
 ``make signoff`` builds every level to GDS (``lane-final``, ``lane-views``
-and ``top-final``), runs the sign-off of the partition and then that of the
-top, one after the other, and then the project's own checks: flat timing at
-both corners in both modes, scan shift through every chain, the four-state
-reset check, the partition checks (utilization, channels, partition clocks)
-and the budgets in all four instances. Every part runs even when one before
-it fails, and the run fails if any part did. It does not collect the hand-off
-set, which ``make handoff`` does from the same build.
+and ``top-final``), makes the 1.2 top from the 1.1 one (``eco-final``),
+runs the sign-off of the partition, of the 1.1 top and of the 1.2 top, one
+after the other, and then the project's own checks on both tops: flat timing
+at both corners in both modes, scan shift through every chain, the
+four-state reset check, the partition checks (utilization, channels,
+partition clocks) and the budgets in all four instances, with the change
+stage's self-test and the mask comparison of 1.2 against 1.1 and its
+self-test. Every part runs even when one before it fails, and the run fails
+if any part did. It does not collect the hand-off set, which ``make
+handoff`` does from the same build.
 
 Flat sign-off from the hand-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -558,6 +568,12 @@ routed database (global route from ``-start_incremental`` to
 ``-end_incremental``, the touched nets' wires destroyed, detailed route),
 which ``make`` rebuilds exactly from the release commit at the pinned six
 threads; the record of the release gives the checksums of the routed DEF.
+
+Release 1.2 used seven spares of the top (five in ``events``, two in
+``registers``), so 89 of the top's 96 and all of the partition's are left.
+The stage that made it (``make eco-route``, ``flow/jrx_top/eco_spares.tcl``)
+takes the change as a netlist of spare cell types bound to nets of the routed
+database, and can make the next one the same way.
 
 Release latency measurement
 ---------------------------

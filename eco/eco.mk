@@ -86,7 +86,7 @@ do-eco-route:
 
 # FINAL FILES
 eco-final: eco-route
-	$(call staged,$(ECO_TOP)/final.stamp,$(TOP_STAGE_INPUTS) eco/eco.mk flow/jrx_top/picture.tcl \
+	$(call staged,$(ECO_TOP)/final.stamp,$(TOP_STAGE_INPUTS) eco/eco.mk flow/jrx_top/picture.tcl flow/jrx_top/eco_picture.tcl \
 	    flow/jrx_top/check_floorplan.tcl flow/extract_corners.tcl $(LANE_FINAL)/jrx_lane.gds \
 	    $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc,do-eco-final)
 
@@ -106,6 +106,12 @@ do-eco-final:
 	PICTURE_LEFS="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(LANE_VIEWS)/jrx_lane.lef" \
 	    PICTURE_DEF=$(ECO_FINAL)/jrx_top.def PICTURE_PNG=$(ECO_TOP)/jrx_top_eco_routed.png PICTURE_RESOLUTION=2.0 \
 	    $(call viewer,$(PROJECT)/flow/jrx_top/picture.tcl) >$(ECO_TOP)/picture_routed.log
+	PICTURE_LEFS="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(LANE_VIEWS)/jrx_lane.lef" \
+	    PICTURE_DEF=$(ECO_FINAL)/jrx_top.def PICTURE_NETS="$$(sed -n 's/^eco: nets rerouted [0-9]*: //p' $(ECO_TOP)/eco.rpt)" \
+	    PICTURE_CELLS="$(foreach island,$(ECO_ISLANDS),spare_$(island)_*)" PICTURE_AREA="0 950 450 1150" \
+	    PICTURE_RESOLUTION=0.15 PICTURE_PNG=$(ECO_TOP)/jrx_top_eco_change.png \
+	    $(call gui_viewer,$(PROJECT)/flow/jrx_top/eco_picture.tcl) >$(ECO_TOP)/picture_change.log 2>&1 \
+	    || { tail -5 $(ECO_TOP)/picture_change.log; exit 1; }
 
 # CHECKS OF RELEASE 1.2
 # The project's own checks and the hand-off run on the patched top through

@@ -188,5 +188,5 @@ signoff: lane-final lane-views top-final eco-final eco-synth
 	signoff run signoff/jrx_top.toml --record || status=1; \
 	signoff run signoff/jrx_top_eco.toml --record || status=1; \
 	$(MAKE) --no-print-directory -k flat-timing checks instance-budgets instance-budgets-selftest || status=1; \
-	$(MAKE) --no-print-directory -k eco-checks $(RELEASE_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k eco-checks eco-selftest masks masks-selftest || status=1; \
 	exit $$status

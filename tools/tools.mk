@@ -12,6 +12,8 @@ ROUTER = /usr/local/bin/laypnr
 router = $(ROUTER) -exit -no_init -threads $(JOBS) $(1)
 ORFS_TOOLS = OPENROAD_EXE=$(ROUTER)
 viewer = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(JOBS) $(1)
+# Highlights need the viewer's window, so the script ends with exit itself.
+gui_viewer = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(JOBS) $(1) </dev/null
 
 # EQUIVALENCE
 # equivalence: top, work folder, netlist, stages folder, clocks, sources
