@@ -190,3 +190,23 @@ router's markers. Area is standard-cell area in um2.
      - not run
      - not run
      - masks-selftest.rst
+   * - eco-route-1
+     - jrx_top
+     - release 1.2: SYSREF_SEEN in 7 spare cells of the routed 1.1 top, 19 nets routed again, no cell added, removed or moved
+     - +0.522 (flow)
+     - 0
+     - +0.066 (flow)
+     - not run (incremental)
+     - 0
+     - 398,849
+     - eco-route-1.rst
+   * - signoff-3
+     - both
+     - make signoff from a clean checkout of 0c534fa, SIGNOFF PASS for the lane, the 1.1 top and the 1.2 top
+     - lane +0.223, top +0.570 (sign-off)
+     - 0
+     - lane +0.086, top +0.087 (sign-off)
+     - 0
+     - 0
+     - see the level rows
+     - signoff-3.rst

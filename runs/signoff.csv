@@ -39,3 +39,24 @@ jrx_top,setup_slack_ns,0.569567
 jrx_top,synth_cells,21415
 jrx_top,timed_endpoints,10461
 jrx_top,wire_length_um,3.54986e+06
+jrx_top_eco,bench_lane_latency_spread_cycles,0
+jrx_top_eco,bench_release_latency_cycles,6
+jrx_top_eco,bench_release_latency_lane0_cycles,6
+jrx_top_eco,bench_release_latency_lane1_cycles,6
+jrx_top_eco,bench_release_latency_lane2_cycles,6
+jrx_top_eco,bench_release_latency_lane3_cycles,6
+jrx_top_eco,bench_throughput_gbps,68.267
+jrx_top_eco,cell_area_um2,398849
+jrx_top_eco,core_area_um2,4.70881e+06
+jrx_top_eco,die_area_um2,4.74915e+06
+jrx_top_eco,excepted_endpoints,1708
+jrx_top_eco,exceptions,8
+jrx_top_eco,hold_slack_ns,0.087182
+jrx_top_eco,max_delays_ns,7.5
+jrx_top_eco,period_ns,7.5
+jrx_top_eco,power_mw,190.603
+jrx_top_eco,release_latency_change_cycles,0
+jrx_top_eco,setup_slack_ns,0.569524
+jrx_top_eco,synth_cells,21480
+jrx_top_eco,timed_endpoints,10464
+jrx_top_eco,wire_length_um,3.55052e+06
