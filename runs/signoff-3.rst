@@ -156,3 +156,11 @@ working tree at the same sources: draw 2 passes, draw 3 catches 25 of 30
 Not run on this build: ``make formal-occupancy`` and ``make bench-occupancy``
 (the lane and the release controller are unchanged from 1.1), and the
 stricter antenna deck of the closing notes.
+
+Older releases
+--------------
+
+``make top-final`` on fresh clones of the tags ``1.1`` (7c15b75) and ``1.0``
+(a7ae919) ended with exit status 0 after 141 and 145 s. The routed top DEF of
+1.1 is ``4ab63902...`` again; 1.0 recorded no checksum, and its build gave
+``3f7ed3b2...``.
