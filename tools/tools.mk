@@ -12,6 +12,11 @@ ROUTER = /usr/local/bin/laypnr
 router = $(ROUTER) -exit -no_init -threads $(JOBS) $(1)
 ORFS_TOOLS = OPENROAD_EXE=$(ROUTER)
 viewer = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(JOBS) $(1)
+# The final extraction runs in the open tool too, whose extractor is the one
+# that the kit's rules are written for. From the same DEF and rules, laypnr's
+# extraction gave 1.5% more capacitance in all, 8% more on nets under 10 fF
+# (runs/correlation-1.rst).
+extractor = openroad -exit -no_init -no_splash -threads $(JOBS) $(1)
 # Highlights need the viewer's window, so the script ends with exit itself.
 gui_viewer = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(JOBS) $(1) </dev/null
 
