@@ -54,7 +54,10 @@ versions:
 # RC CORNERS
 # Extraction rules for the sign-off's corners: slow with maximum capacitance,
 # fast with minimum, typical with the platform's nominal rules. Repair on
-# routed wires, the final extraction and every timing after it use them.
+# routed wires and the lane's layout extraction use them. The final
+# extraction scales the nominal capacitance of the whole SPEF instead, as
+# sign-off does, which also scales the area and via capacitance that the
+# rules' scaled tables leave alone.
 RC_RULES := $(BUILD)/rc
 RC_NOMINAL := $(PLATFORM)/rcx_patterns.rules
 RC_SCALE_max := 1.12
@@ -67,9 +70,14 @@ rc-rules: versions
 RC_FILES := $(RC_RULES)/max.rules $(RC_RULES)/min.rules
 RC_ENV := RCX_RULES=$(RC_RULES)/max.rules RC_MAX_RULES=$(RC_RULES)/max.rules RC_MIN_RULES=$(RC_RULES)/min.rules
 
-# extraction at the three corners: database, SPEF stem (STEM_max.spef and so on), log
-extract_corners = EXTRACT_DB=$(1) EXTRACT_STEM=$(2) EXTRACT_RULES="max $(RC_RULES)/max.rules typ $(RC_NOMINAL) \
-    min $(RC_RULES)/min.rules" $(call router,$(PROJECT)/flow/extract_corners.tcl) >$(3) 2>&1 || { tail -20 $(3); exit 1; }; \
+# extraction at the three corners: DEF, LEFs, SPEF stem (STEM_max.spef and so on), log
+extract_corners = EXTRACT_DEF=$(1) EXTRACT_LEFS="$(2)" EXTRACT_STEM=$(3) EXTRACT_RULES=$(RC_NOMINAL) \
+    EXTRACT_SCALES="max $(RC_SCALE_max) typ 1 min $(RC_SCALE_min)" $(call extractor,$(PROJECT)/flow/extract_corners.tcl) \
+    >$(4) 2>&1 || { tail -20 $(4); exit 1; }; grep '^extract' $(4)
+
+# the router's own extraction, which the lane's layout views are written from: database, SPEF stem, log
+layout_extract = EXTRACT_DB=$(1) EXTRACT_STEM=$(2) EXTRACT_RULES="max $(RC_RULES)/max.rules typ $(RC_NOMINAL) \
+    min $(RC_RULES)/min.rules" $(call router,$(PROJECT)/flow/extract_layout.tcl) >$(3) 2>&1 || { tail -20 $(3); exit 1; }; \
     grep '^extract' $(3)
 
 # constraint check: design, top, SDC, mode (empty for the flow's own), log

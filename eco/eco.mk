@@ -98,7 +98,7 @@ do-eco-final:
 	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/jrx_top.def
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/jrx_top.gds
 	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/jrx_top.v
-	$(call extract_corners,$(ECO_RESULTS)/6_final.odb,$(ECO_FINAL)/jrx_top,$(ECO_FINAL)/extract.log)
+	$(call extract_corners,$(ECO_FINAL)/jrx_top.def,$(TOP_EXTRACT_LEFS),$(ECO_FINAL)/jrx_top,$(ECO_FINAL)/extract.log)
 	$(call top_report,$(ECO_RESULTS)/6_final.odb,extracted,$(ECO_TOP)/final,$(ECO_FINAL))
 	tclsh flow/jrx_top/check_floorplan.tcl $(ECO_FINAL)/jrx_top.def $(LANE_VIEWS)/jrx_lane.lef >$(ECO_TOP)/check_final.log 2>&1 \
 	    || { tail -20 $(ECO_TOP)/check_final.log; exit 1; }
@@ -118,7 +118,7 @@ do-eco-final:
 # the targets of 1.1, pointed at its folders. The lane's files are the 1.1
 # lane's. The hand-off set of the release is the 1.2 top's, in the same
 # folder as before; base-handoff still writes the 1.1 top's.
-.PHONY: eco-checks handoff handoff-flat eco-model-vs-flat eco-correlation eco-signoff
+.PHONY: eco-checks handoff handoff-flat eco-model-vs-flat eco-signoff
 ECO_LEVEL := TOP=$(ECO_TOP) TOP_RESULTS=$(ECO_RESULTS) TOP_FINAL=$(ECO_FINAL) CHECKS=$(ECO_TOP)/checks \
     BUDGETS=$(ECO_TOP)/budgets BLOCK_VIEWS=$(ECO_TOP)/views XCHECK_TOP_RTL="$(ECO_TOP_RTL)" \
     HANDOFF_RECORDS="jrx_lane jrx_top_eco"
@@ -127,24 +127,17 @@ eco-checks: eco-final lane-views
 	$(MAKE) --no-print-directory -k do-flat-timing do-scan-shift-top do-xcheck do-partition-checks \
 	    do-instance-budgets do-instance-budgets-selftest $(ECO_LEVEL)
 
-handoff: eco-final lane-views
+handoff: eco-final lane-final-views
 	$(MAKE) --no-print-directory do-top-views $(ECO_LEVEL)
 	$(MAKE) --no-print-directory do-handoff $(ECO_LEVEL) HANDOFF_GOALS="$(MAKECMDGOALS)"
 
 handoff-flat: handoff
 	$(MAKE) --no-print-directory do-handoff-flat $(ECO_LEVEL)
 
-eco-model-vs-flat: eco-final lane-views
+eco-model-vs-flat: eco-final lane-final-views
 	$(MAKE) --no-print-directory do-handoff-sdc do-model-vs-flat $(ECO_LEVEL)
 
-eco-correlation:
-	$(call need,$(BUILD)/signoff/jrx_top_eco/report.json $(ECO_TOP)/final_func_endpoints.tsv \
-	    $(ECO_TOP)/flat/func_slow_endpoints.tsv $(ECO_TOP)/flat/func_fast_endpoints.tsv)
-	mkdir -p $(CORRELATION)
-	tclsh scripts/timing_correlation.tcl jrx_top $(BUILD)/signoff/jrx_top_eco $(ECO_TOP)/final_func_endpoints.tsv \
-	    $(ECO_TOP)/flat/func_slow_endpoints.tsv $(ECO_TOP)/flat/func_fast_endpoints.tsv $(CORRELATION)/jrx_top_eco.rst
-
-eco-signoff: eco-final eco-synth lane-views
+eco-signoff: eco-final eco-synth lane-final-views
 	signoff run signoff/jrx_top_eco.toml --record
 
 # SELF-TEST OF THE CHANGE STAGE

@@ -1,12 +1,14 @@
-# RC CORNER EXTRACTION
-# One extraction of the routed database for each corner's rules, written
-# as STEM_CORNER.spef. A net that the extraction reports as faulty stops it.
+# LAYOUT EXTRACTION
+# The router's own extraction of the routed lane for each corner's rules,
+# written as STEM_CORNER.spef. The lane's layout views are written from it,
+# and the top is placed, clocked and repaired against those views, so it
+# stays as the layout was made with (runs/correlation-1.rst).
 read_db $::env(EXTRACT_DB)
 source [file join [file dirname [info script]] via_resistance.tcl]
 set stem $::env(EXTRACT_STEM)
 foreach {corner rules} $::env(EXTRACT_RULES) {
     if {![file isfile $rules]} {
-        error "extract_corners: no rules file $rules for the $corner corner"
+        error "extract_layout: no rules file $rules for the $corner corner"
     }
     extract_parasitics -ext_model_file $rules
     write_spef ${stem}_$corner.spef

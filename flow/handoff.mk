@@ -10,11 +10,11 @@ $(HANDOFF_TIMING_STAGES): JOBS := 2
 # BLOCK VIEWS
 # The routed top as a block for the chip: its LEF with the pins as placed and
 # the supply pins on TopMetal2, and a timing view per corner, each written in
-# a session of its own with the lane's view of that corner and the top's SPEF
-# of that corner's RC.
+# a session of its own with the lane's final view of that corner and the
+# top's SPEF of that corner's RC.
 BLOCK_VIEWS := $(BUILD)/jrx_top_views
 VIEW_CORNERS := slow typ fast
-BLOCK_VIEW_LIBS = $(firstword $(CORNER_LIBS_$(1))) $(LANE_VIEWS)/jrx_lane_$(1).lib
+BLOCK_VIEW_LIBS = $(firstword $(CORNER_LIBS_$(1))) $(LANE_FINAL_VIEWS)/jrx_lane_$(1).lib
 TOP_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(TOP_FINAL)/jrx_top_$(VIEW_RC_$(corner)).spef)
 
 # block view: corner, extra settings
@@ -23,7 +23,7 @@ block_view = VIEW_CORNER=$(1) VIEW_LIBS="$(call BLOCK_VIEW_LIBS,$(1))" VIEW_NAME
     VIEW_RC=$(LAYER_RC) VIEW_DIR=$(BLOCK_VIEWS) $(2) $(call router,$(PROJECT)/flow/top_views.tcl) \
     >$(BLOCK_VIEWS)/$(1).log 2>&1 || { tail -20 $(BLOCK_VIEWS)/$(1).log; exit 1; }
 
-top-views: top-final lane-views
+top-views: top-final lane-final-views
 	$(call staged,$(BLOCK_VIEWS)/views.stamp,$(COMMON_INPUTS) flow/handoff.mk flow/top_views.tcl \
 	    flow/partition_views.tcl $(TOP_SDC) $(TOP_RESULTS)/6_final.odb $(TOP_SPEFS) \
 	    $(foreach corner,$(VIEW_CORNERS),$(call BLOCK_VIEW_LIBS,$(corner))),do-top-views)
@@ -75,7 +75,7 @@ handoff_sdc = HANDOFF_NAME=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_LI
 # comparison session: level, mode, corner, SDC files, table, table to compare against
 sdc_session = COMPARE_LABEL="$(1) $(2) $(3)" COMPARE_LIBS="$(call LEVEL_LIBS_$(1),$(3))" COMPARE_DB=$(LEVEL_DB_$(1)) \
     COMPARE_NAME=$(1) COMPARE_SPEF=$(call level_spef,$(1),$(3)) $(call LEVEL_FLAT_$(1),COMPARE,$(3)) \
-    COMPARE_MODE=$(2) COMPARE_SDC="$(4)" COMPARE_TABLE=$(5) \
+    COMPARE_MODE=$(2) COMPARE_CORNER=$(3) COMPARE_SDC="$(4)" COMPARE_TABLE=$(5) \
     COMPARE_AGAINST=$(strip $(6)) $(call router,$(PROJECT)/scripts/sdc_compare.tcl) >$(basename $(5)).log 2>&1 \
     || { grep -E '^(FAIL|sdc_compare)' $(basename $(5)).log || tail -20 $(basename $(5)).log; false; }
 
@@ -152,13 +152,13 @@ handoff_budgets = BUDGET_MODE=$(4) BUDGET_LIBS="$(2)" BUDGET_DB=$(3) BUDGET_SDC=
     BUDGET_OUT=$(HANDOFF)/$(1)/$(1)_budgets_$(4).txt $(call router,$(PROJECT)/flow/budgets.tcl) \
     >$(HANDOFF_LOGS)/budgets_$(1)_$(4).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/budgets_$(1)_$(4).log; exit 1; }
 
-base-handoff: lane-final lane-views top-final top-views
+base-handoff: lane-final lane-final-views top-final top-views
 	@$(MAKE) --no-print-directory do-handoff HANDOFF_GOALS="$(MAKECMDGOALS)"
 
 do-handoff:
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
-	$(call handoff_level,jrx_lane,$(LANE_VIEWS),$(LANE_FINAL))
+	$(call handoff_level,jrx_lane,$(LANE_FINAL_VIEWS),$(LANE_FINAL))
 	$(call handoff_level,jrx_top,$(BLOCK_VIEWS),$(TOP_FINAL))
 	@$(MAKE) --no-print-directory do-handoff-sdc do-handoff-sdc-check
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_budgets,jrx_lane,$(SLOW_LIBS),$(LANE_RESULTS)/6_final.odb,$(mode));)
@@ -182,7 +182,7 @@ do-handoff:
 # masks that 1.2 changes. Every part runs even when one before it fails, and
 # the run fails if any part did. Each sign-off writes its figures to
 # runs/signoff.csv, which is committed with the record of the run.
-signoff: lane-final lane-views top-final eco-final eco-synth
+signoff: lane-final lane-views lane-final-views top-final eco-final eco-synth
 	status=0; \
 	signoff run signoff/jrx_lane.toml --record || status=1; \
 	signoff run signoff/jrx_top.toml --record || status=1; \

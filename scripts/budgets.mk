@@ -163,10 +163,13 @@ do-handoff-flat:
 # The top as a chip team times it, with the lane's timing view and the top's
 # hand-off SDC of the mode and corner, then flat with the project's SDC, in
 # both modes at both corners. The selftest gives each corner the other
-# corner's view, which must be kinder than flat.
+# corner's view, which must be kinder than flat. MODEL_VIEWS names the views
+# to judge: the final views by default, the layout views with
+# MODEL_VIEWS=$(LANE_VIEWS).
 MODEL_VS_FLAT = $(BUDGETS)/model_vs_flat
 MODEL_SELFTEST = $(BUDGETS)/model_selftest
-model_view = $(LANE_VIEWS)/jrx_lane_$(1).lib
+MODEL_VIEWS = $(LANE_FINAL_VIEWS)
+model_view = $(MODEL_VIEWS)/jrx_lane_$(1).lib
 model_sdc = $(HANDOFF)/jrx_top/jrx_top_$(1)_$(2).sdc
 MODEL_FILES = $(BUILT_FILES) $(foreach corner,$(BUDGET_CORNERS),$(call model_view,$(corner)) \
     $(foreach mode,$(MODES),$(call model_sdc,$(mode),$(corner))))
@@ -177,7 +180,7 @@ model_vs_flat = for side in model flat; do \
     MODEL_OUT=$(strip $(4)).txt $(call router,$(PROJECT)/scripts/model_vs_flat.tcl) >$(strip $(4))_$$side.log 2>&1 \
     || break; done
 
-model-vs-flat: top-final lane-final lane-views handoff-sdc
+model-vs-flat: top-final lane-final lane-final-views handoff-sdc
 	@$(MAKE) --no-print-directory do-model-vs-flat
 
 do-model-vs-flat:
@@ -200,7 +203,7 @@ SELFTEST_VIEW_fast := slow
 SELFTEST_FAULT_slow := out output setup
 SELFTEST_FAULT_fast := out output hold
 
-model-vs-flat-selftest: top-final lane-final lane-views handoff-sdc
+model-vs-flat-selftest: top-final lane-final lane-final-views handoff-sdc
 	@$(MAKE) --no-print-directory do-model-vs-flat-selftest
 
 do-model-vs-flat-selftest:

@@ -1,13 +1,16 @@
 # LANE BACKEND
-.PHONY: lane-cts lane-grt lane-route lane-final lane-views lane-eq-routed
-.PHONY: do-lane-cts do-lane-grt do-lane-route do-lane-final do-lane-views do-lane-eq-routed
+.PHONY: lane-cts lane-grt lane-route lane-final lane-views lane-final-views lane-eq-routed
+.PHONY: do-lane-cts do-lane-grt do-lane-route do-lane-final do-lane-views do-lane-final-views do-lane-eq-routed
 
 # A stage deletes the databases of the stages after it, so it clears their
 # stamps too, or an unchanged input hash would keep them without databases.
-LANE_BACKEND_STAMPS := $(addprefix $(LANE)/,cts.stamp grt.stamp route.stamp final.stamp views.stamp eq_routed.stamp)
+LANE_BACKEND_STAMPS := $(addprefix $(LANE)/,cts.stamp grt.stamp route.stamp final.stamp views.stamp eq_routed.stamp \
+    final_views.stamp)
 
 LANE_FINAL := $(LANE)/final
 LANE_VIEWS := $(LANE)/views
+LANE_LAYOUT_SPEF := $(LANE)/layout_spef
+LANE_FINAL_VIEWS := $(LANE)/final_views
 LANE_STAGE_INPUTS := $(COMMON_INPUTS) $(LANE_CONFIG) $(LANE_SDC) flow/tree_constraints.tcl flow/report_stage.tcl
 TYP_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
             $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
@@ -52,7 +55,7 @@ do-lane-route:
 	$(call detailed_route_excerpt,$(LANE)/logs/5_2_route.log)
 
 lane-final: lane-route
-	$(call staged,$(LANE)/final.stamp,$(LANE_STAGE_INPUTS) flow/picture.tcl flow/report_density.tcl flow/extract_corners.tcl \
+	$(call staged,$(LANE)/final.stamp,$(LANE_STAGE_INPUTS) flow/picture.tcl flow/report_density.tcl flow/extract_corners.tcl flow/extract_layout.tcl \
 	    $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc,do-lane-final)
 
 do-lane-final:
@@ -63,7 +66,9 @@ do-lane-final:
 	cp $(LANE_RESULTS)/6_final.def $(LANE_FINAL)/jrx_lane.def
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_FINAL)/jrx_lane.gds
 	cp $(LANE_RESULTS)/6_final.v $(LANE_FINAL)/jrx_lane.v
-	$(call extract_corners,$(LANE_RESULTS)/6_final.odb,$(LANE_FINAL)/jrx_lane,$(LANE_FINAL)/extract.log)
+	$(call extract_corners,$(LANE_FINAL)/jrx_lane.def,$(LEFS),$(LANE_FINAL)/jrx_lane,$(LANE_FINAL)/extract.log)
+	mkdir -p $(LANE_LAYOUT_SPEF)
+	$(call layout_extract,$(LANE_RESULTS)/6_final.odb,$(LANE_LAYOUT_SPEF)/jrx_lane,$(LANE_LAYOUT_SPEF)/extract.log)
 	$(call report_stage,$(LANE_RESULTS)/6_final.odb,extracted,$(LANE)/final.rpt)
 	REPORT_DB=$(LANE_RESULTS)/6_final.odb REPORT_SDC=$(LANE_RESULTS)/6_final.sdc \
 	    REPORT_SLOW="$(SLOW_LIBS)" REPORT_RC=$(LAYER_RC) \
@@ -72,29 +77,41 @@ do-lane-final:
 	PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(LANE_FINAL)/jrx_lane.def PICTURE_PNG=$(LANE)/jrx_lane_routed.png \
 	    PICTURE_RESOLUTION=1.0 $(call viewer,$(PROJECT)/flow/picture.tcl) >$(LANE)/picture_routed.log
 
-# HAND-OFF VIEWS
-# Each corner's view comes from the SPEF of its own RC corner.
+# TIMING VIEWS
+# Each corner's view comes from the SPEF of its own RC corner. The layout
+# views are written from the router's own extraction, and the top is laid out
+# against them. The final views, which the hand-off and the top's sign-off
+# take, are written from the final extraction that flat timing reads.
 VIEW_RC_slow := max
 VIEW_RC_typ := typ
 VIEW_RC_fast := min
-# view: corner, its libraries, extra settings
+# view: corner, its libraries, extra settings, SPEF stem, folder
 lane_view = VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_NAME=jrx_lane VIEW_DB=$(LANE_RESULTS)/6_final.odb \
-    VIEW_SDC=$(PROJECT)/$(LANE_SDC) VIEW_SPEF=$(LANE_FINAL)/jrx_lane_$(VIEW_RC_$(1)).spef VIEW_RC=$(LAYER_RC) \
-    VIEW_DIR=$(LANE_VIEWS) $(3) $(call router,$(PROJECT)/flow/partition_views.tcl) >$(LANE_VIEWS)/$(1).log 2>&1 \
-    || { tail -20 $(LANE_VIEWS)/$(1).log; exit 1; }
+    VIEW_SDC=$(PROJECT)/$(LANE_SDC) VIEW_SPEF=$(4)_$(VIEW_RC_$(1)).spef VIEW_RC=$(LAYER_RC) \
+    VIEW_DIR=$(5) $(3) $(call router,$(PROJECT)/flow/partition_views.tcl) >$(5)/$(1).log 2>&1 \
+    || { tail -20 $(5)/$(1).log; exit 1; }
+# the three corners' views: SPEF stem, folder
+lane_views = $(call lane_view,slow,$(SLOW_LIBS),VIEW_LEF=1,$(1),$(2)) && $(call lane_view,typ,$(TYP_LIBS),,$(1),$(2)) && \
+    $(call lane_view,fast,$(FAST_LIBS),,$(1),$(2)) && \
+    cp $(1)_max.spef $(1)_typ.spef $(1)_min.spef $(LANE_FINAL)/jrx_lane.v $(2)/
 
 lane-views: lane-final
 	$(call staged,$(LANE)/views.stamp,$(COMMON_INPUTS) $(LANE_SDC) flow/partition_views.tcl \
-	    $(LANE_RESULTS)/6_final.odb $(foreach corner,max typ min,$(LANE_FINAL)/jrx_lane_$(corner).spef),do-lane-views)
+	    $(LANE_RESULTS)/6_final.odb $(foreach corner,max typ min,$(LANE_LAYOUT_SPEF)/jrx_lane_$(corner).spef),do-lane-views)
 
 do-lane-views:
 	rm -rf $(LANE_VIEWS)
 	mkdir -p $(LANE_VIEWS)
-	$(call lane_view,slow,$(SLOW_LIBS),VIEW_LEF=1)
-	$(call lane_view,typ,$(TYP_LIBS))
-	$(call lane_view,fast,$(FAST_LIBS))
-	cp $(LANE_FINAL)/jrx_lane_max.spef $(LANE_FINAL)/jrx_lane_typ.spef $(LANE_FINAL)/jrx_lane_min.spef \
-	    $(LANE_FINAL)/jrx_lane.v $(LANE_VIEWS)/
+	$(call lane_views,$(LANE_LAYOUT_SPEF)/jrx_lane,$(LANE_VIEWS))
+
+lane-final-views: lane-final
+	$(call staged,$(LANE)/final_views.stamp,$(COMMON_INPUTS) $(LANE_SDC) flow/partition_views.tcl \
+	    $(LANE_RESULTS)/6_final.odb $(foreach corner,max typ min,$(LANE_FINAL)/jrx_lane_$(corner).spef),do-lane-final-views)
+
+do-lane-final-views:
+	rm -rf $(LANE_FINAL_VIEWS)
+	mkdir -p $(LANE_FINAL_VIEWS)
+	$(call lane_views,$(LANE_FINAL)/jrx_lane,$(LANE_FINAL_VIEWS))
 
 # EQUIVALENCE OF THE ROUTED NETLIST
 lane-eq-routed: lane-final

@@ -143,6 +143,7 @@ TOP_BACK_FLOW := $(TOP_ORFS) LANE_VIEW_DIR=$(LANE_VIEWS) LANE_GDS=$(LANE_FINAL)/
 TOP_VIEW_LIBS_slow := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_VIEWS)/jrx_lane_slow.lib
 TOP_VIEW_LIBS_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(LANE_VIEWS)/jrx_lane_fast.lib
 TOP_VIEWS := $(LANE_VIEWS)/jrx_lane.lef $(LANE_VIEWS)/jrx_lane_slow.lib $(LANE_VIEWS)/jrx_lane_fast.lib
+TOP_EXTRACT_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(LANE_VIEWS)/jrx_lane.lef
 TOP_STAGE_INPUTS := $(COMMON_INPUTS) flow/jrx_top/top.mk $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEWS) $(RC_FILES) \
     flow/jrx_top/report_stage.tcl flow/jrx_top/lane_clock.tcl flow/tree_constraints.tcl tools/estimate_rules.tcl
 
@@ -199,7 +200,7 @@ do-top-final:
 	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/jrx_top.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/jrx_top.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/jrx_top.v
-	$(call extract_corners,$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL)/jrx_top,$(TOP_FINAL)/extract.log)
+	$(call extract_corners,$(TOP_FINAL)/jrx_top.def,$(TOP_EXTRACT_LEFS),$(TOP_FINAL)/jrx_top,$(TOP_FINAL)/extract.log)
 	$(call top_report,$(TOP_RESULTS)/6_final.odb,extracted,$(TOP)/final)
 	tclsh flow/jrx_top/check_floorplan.tcl $(TOP_FINAL)/jrx_top.def $(LANE_VIEWS)/jrx_lane.lef >$(TOP)/check_final.log 2>&1 \
 	    || { tail -20 $(TOP)/check_final.log; exit 1; }
