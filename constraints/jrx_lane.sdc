@@ -41,22 +41,35 @@ set_load 0.020 [all_outputs]
 # budget lets data change 0.15 ns before the mean, because the top delivers
 # each partition's clock within 0.15 ns of its own mean, and a partition
 # whose clock comes late sees the top's data early.
+#
+# A session of one corner names it in SIGNOFF_CORNER and takes the mean as a
+# number, so that each budget counts from the mean itself. The flow's stages
+# load both corners, whose means lie about 1 ns apart, so they count from
+# the register nearest the mean at both (a reference pin), and the timer then
+# takes that register's early or late arrival instead of the mean: up to
+# 0.19 ns away from it at the top's SerDes outputs (runs/correlation-1.rst).
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival core_clk]
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+    set mean [mean_clock_arrival core_clk]
+    set outside [list -clock core_clk]
+} else {
+    set mean 0.0
+    set outside [at_mean_arrival core_clk]
+}
 set input_hold -0.15
 
 # SERDES
 set serdes_in [get_ports {sd_data[*] sd_ready}]
 set serdes_out [get_ports {sd_reset sd_polarity}]
-set_input_delay {*}$outside -max 5.2 $serdes_in
-set_input_delay {*}$outside -min $input_hold $serdes_in
-set_output_delay {*}$outside -max 5.2 $serdes_out
-set_output_delay {*}$outside -min 0.0 $serdes_out
+set_input_delay {*}$outside -max [expr {5.2 + $mean}] $serdes_in
+set_input_delay {*}$outside -min [expr {$input_hold + $mean}] $serdes_in
+set_output_delay {*}$outside -max [expr {5.2 - $mean}] $serdes_out
+set_output_delay {*}$outside -min [expr {0.0 - $mean}] $serdes_out
 
 # SAMPLE BUS AND STATUS
 set north_out [get_ports {out_data[*] sts_*}]
-set_output_delay {*}$outside -max 4.5 $north_out
-set_output_delay {*}$outside -min 0.0 $north_out
+set_output_delay {*}$outside -max [expr {4.5 - $mean}] $north_out
+set_output_delay {*}$outside -min [expr {0.0 - $mean}] $north_out
 
 # RELEASE, CONFIGURATION AND RESET
 # In shift these inputs bring no new data, since every flop takes its scan
@@ -65,8 +78,8 @@ set_output_delay {*}$outside -min 0.0 $north_out
 # period, as the scan ports do.
 set north_in [get_ports {rel_* cfg_* rst_n}]
 set north_budget [expr {$mode eq "shift" ? $period / 2.0 : 4.5}]
-set_input_delay {*}$outside -max $north_budget $north_in
-set_input_delay {*}$outside -min $input_hold $north_in
+set_input_delay {*}$outside -max [expr {$north_budget + $mean}] $north_in
+set_input_delay {*}$outside -min [expr {$input_hold + $mean}] $north_in
 
 # SCAN
 # The chains and test controls get half the period on each side of the
@@ -84,9 +97,9 @@ set control_budget [expr {$mode eq "flow" ? 0.0 : $scan_budget}]
 set scan_in [get_ports {scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]
 set test_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -max $scan_budget $scan_in
-set_input_delay {*}$outside -min $input_hold $scan_in
-set_output_delay {*}$outside -max $scan_budget $scan_out
-set_output_delay {*}$outside -min 0.0 $scan_out
-set_input_delay {*}$outside -max $control_budget $test_controls
-set_input_delay {*}$outside -min 0.0 $test_controls
+set_input_delay {*}$outside -max [expr {$scan_budget + $mean}] $scan_in
+set_input_delay {*}$outside -min [expr {$input_hold + $mean}] $scan_in
+set_output_delay {*}$outside -max [expr {$scan_budget - $mean}] $scan_out
+set_output_delay {*}$outside -min [expr {0.0 - $mean}] $scan_out
+set_input_delay {*}$outside -max [expr {$control_budget + $mean}] $test_controls
+set_input_delay {*}$outside -min [expr {0.0 + $mean}] $test_controls

@@ -78,17 +78,32 @@ set_false_path -hold -from $resets
 
 # BUDGETS
 # Every budget counts from the mean clock arrival at this level's registers.
+# A session of one corner names it in SIGNOFF_CORNER and takes each mean as a
+# number, so that a budget counts from the mean itself. The flow's stages
+# load both corners and count from the register nearest the mean at both (a
+# reference pin), where the timer takes that register's early or late
+# arrival instead, up to 0.19 ns away from the mean on the SerDes outputs
+# (runs/correlation-1.rst).
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set reg_outside [at_mean_arrival reg_clk]
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+    set core_mean [mean_clock_arrival core_clk]
+    set reg_mean [mean_clock_arrival reg_clk]
+    set core_outside [list -clock core_clk]
+    set reg_outside [list -clock reg_clk]
+} else {
+    set core_mean 0.0
+    set reg_mean 0.0
+    set core_outside [at_mean_arrival core_clk]
+    set reg_outside [at_mean_arrival reg_clk]
+}
 
 # SERDES
 set serdes_in [get_ports {lane*_sd_data[*] lane*_sd_ready}]
 set serdes_out [get_ports {lane*_sd_reset lane*_sd_polarity}]
-set_input_delay {*}$core_outside -max 4.9 $serdes_in
-set_input_delay {*}$core_outside -min 0.0 $serdes_in
-set_output_delay {*}$core_outside -max 4.9 $serdes_out
-set_output_delay {*}$core_outside -min 0.0 $serdes_out
+set_input_delay {*}$core_outside -max [expr {4.9 + $core_mean}] $serdes_in
+set_input_delay {*}$core_outside -min [expr {0.0 + $core_mean}] $serdes_in
+set_output_delay {*}$core_outside -max [expr {4.9 - $core_mean}] $serdes_out
+set_output_delay {*}$core_outside -min [expr {0.0 - $core_mean}] $serdes_out
 
 # CONVERTER BUS
 # The flow's own mode asks 0.1 ns more hold of the bus. In the flat design
@@ -97,20 +112,20 @@ set_output_delay {*}$core_outside -min 0.0 $serdes_out
 # top's own flops, which this level's mean alone does not see.
 set converter [get_ports {dac_data[*] dac_valid}]
 set converter_hold [expr {$mode eq "flow" ? -0.1 : 0.0}]
-set_output_delay {*}$core_outside -max 3.4 $converter
-set_output_delay {*}$core_outside -min $converter_hold $converter
+set_output_delay {*}$core_outside -max [expr {3.4 - $core_mean}] $converter
+set_output_delay {*}$core_outside -min [expr {$converter_hold - $core_mean}] $converter
 
 # SYSREF
-set_input_delay {*}$core_outside -max 3.0 [get_ports sysref]
-set_input_delay {*}$core_outside -min 0.0 [get_ports sysref]
+set_input_delay {*}$core_outside -max [expr {3.0 + $core_mean}] [get_ports sysref]
+set_input_delay {*}$core_outside -min [expr {0.0 + $core_mean}] [get_ports sysref]
 
 # REGISTER PORT
 set register_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set register_out [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay {*}$reg_outside -max 9.0 $register_in
-set_input_delay {*}$reg_outside -min 0.0 $register_in
-set_output_delay {*}$reg_outside -max 9.0 $register_out
-set_output_delay {*}$reg_outside -min 0.0 $register_out
+set_input_delay {*}$reg_outside -max [expr {9.0 + $reg_mean}] $register_in
+set_input_delay {*}$reg_outside -min [expr {0.0 + $reg_mean}] $register_in
+set_output_delay {*}$reg_outside -max [expr {9.0 - $reg_mean}] $register_out
+set_output_delay {*}$reg_outside -min [expr {0.0 - $reg_mean}] $register_out
 
 # SCAN
 # Chains 0 to 18 shift on core_clk and chain 19 on reg_clk. In shift the
@@ -129,21 +144,21 @@ set reg_scan_in [get_ports {scan_in[19]}]
 set reg_scan_out [get_ports {scan_out[19]}]
 set core_scan_budget [expr {$mode eq "shift" ? $core_period / 4.0 : 1.0}]
 set reg_scan_budget [expr {$mode eq "shift" ? $reg_period / 4.0 : 1.0}]
-set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_in
-set_input_delay {*}$core_outside -min 0.0 $core_scan_in
-set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_out
-set_output_delay {*}$core_outside -min 0.0 $core_scan_out
-set_input_delay {*}$reg_outside -max $reg_scan_budget $reg_scan_in
-set_input_delay {*}$reg_outside -min 0.0 $reg_scan_in
-set_output_delay {*}$reg_outside -max $reg_scan_budget $reg_scan_out
-set_output_delay {*}$reg_outside -min 0.0 $reg_scan_out
+set_input_delay {*}$core_outside -max [expr {$core_scan_budget + $core_mean}] $core_scan_in
+set_input_delay {*}$core_outside -min [expr {0.0 + $core_mean}] $core_scan_in
+set_output_delay {*}$core_outside -max [expr {$core_scan_budget - $core_mean}] $core_scan_out
+set_output_delay {*}$core_outside -min [expr {0.0 - $core_mean}] $core_scan_out
+set_input_delay {*}$reg_outside -max [expr {$reg_scan_budget + $reg_mean}] $reg_scan_in
+set_input_delay {*}$reg_outside -min [expr {0.0 + $reg_mean}] $reg_scan_in
+set_output_delay {*}$reg_outside -max [expr {$reg_scan_budget - $reg_mean}] $reg_scan_out
+set_output_delay {*}$reg_outside -min [expr {0.0 - $reg_mean}] $reg_scan_out
 
 # The test controls reach registers on both clocks. The flow's own mode
 # gives them the whole cycle, as in the lanes.
 set core_control_budget [expr {$mode eq "flow" ? 0.0 : $core_scan_budget}]
 set reg_control_budget [expr {$mode eq "flow" ? 0.0 : $reg_scan_budget}]
 set test_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_outside -max $core_control_budget $test_controls
-set_input_delay {*}$core_outside -min 0.0 $test_controls
-set_input_delay {*}$reg_outside -max $reg_control_budget -add_delay $test_controls
-set_input_delay {*}$reg_outside -min 0.0 -add_delay $test_controls
+set_input_delay {*}$core_outside -max [expr {$core_control_budget + $core_mean}] $test_controls
+set_input_delay {*}$core_outside -min [expr {0.0 + $core_mean}] $test_controls
+set_input_delay {*}$reg_outside -max [expr {$reg_control_budget + $reg_mean}] -add_delay $test_controls
+set_input_delay {*}$reg_outside -min [expr {0.0 + $reg_mean}] -add_delay $test_controls

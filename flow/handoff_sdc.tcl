@@ -40,6 +40,7 @@ if {$partition eq ""} {
     }
 }
 set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_CORNER) $corner
 set ::clock_tree_built 1
 read_sdc $sdc
 
@@ -66,13 +67,22 @@ proc name_list {names {width 0}} {
 
 # RECORDER
 # Object queries return their own text, so that the written SDC names objects
-# as the project's does. The helper's at_mean_arrival returns a marker for the
-# port delays below. Each line of the SDC that runs is noted, so that the
-# comments of a branch that this mode skips are left out.
+# as the project's does. In a session of one corner the SDC takes each mean
+# clock arrival as a number, which the recorder asks of this session. Each
+# line of the SDC that runs is noted, so that the comments of a branch that
+# this mode skips are left out.
 set recorder [interp create]
 $recorder eval [list set sdc $sdc]
 $recorder eval [list set helper $helper]
 $recorder eval [list set ::env(SIGNOFF_MODE) $mode]
+$recorder eval [list set ::env(SIGNOFF_CORNER) $corner]
+set means {}
+proc measured_mean {clock} {
+    set value [mean_clock_arrival $clock]
+    dict set ::means $clock $value
+    return $value
+}
+$recorder alias measured_mean measured_mean
 $recorder eval [list proc name_list {names {width 0}} [info body name_list]]
 $recorder eval {
     set queries {get_ports get_pins get_clocks get_cells get_nets get_lib_cells
@@ -125,11 +135,11 @@ $recorder eval {
         if {[file normalize $file] ne $::helper} {
             error "handoff_sdc: the SDC sources $file, which the hand-off can't carry"
         }
-        proc ::at_mean_arrival {clock} {
-            list -clock $clock -reference_pin @mean:$clock
+        proc ::at_mean_arrival {args} {
+            error "handoff_sdc: the SDC names a reference pin in a session of one corner"
         }
-        proc ::mean_clock_arrival {args} {
-            error "handoff_sdc: mean_clock_arrival has no written form"
+        proc ::mean_clock_arrival {clock args} {
+            measured_mean $clock
         }
     }
 
@@ -144,66 +154,7 @@ set ran [$recorder eval {set ran}]
 set tokens [$recorder eval {set tokens}]
 interp delete $recorder
 
-# REFERENCE REGISTERS
-# For each clock that a budget counts from, at_mean_arrival names the
-# register nearest the mean arrival. Its early and late arrival are read at
-# full precision.
-set clocks {}
-foreach entry $recorded {
-    foreach word [lindex $entry 2] {
-        if {[regexp {^@mean:(.+)$} $word -> clock] && $clock ni $clocks} {
-            lappend clocks $clock
-        }
-    }
-}
-set reference {}
-foreach clock $clocks {
-    set words [at_mean_arrival $clock]
-    if {[llength $words] != 4} {
-        error "handoff_sdc: $clock has no register near its mean arrival, so the tree is missing"
-    }
-    set pin [lindex $words 3]
-    with_output_to_variable text {report_arrival -digits 6 $pin}
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        error "handoff_sdc: no rising arrival of $clock at [get_full_name $pin]"
-    }
-    dict set reference $clock [list [get_full_name $pin] $early $late]
-}
-
-# PORT CREDITS
-# An output delay that counts from a register pin gets the common-path credit
-# of the clock tree that its path shares with that register, and a number
-# against the clock edge gets none. Each port's slack is taken with and
-# without the credit, and the difference is folded into that port's number.
-proc port_slacks {} {
-    set found {}
-    foreach port [get_ports *] {
-        dict set found [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
-    }
-    return $found
-}
-proc finite {value} {
-    expr {[string is double -strict $value] && abs($value) < 1e6}
-}
-set credited [port_slacks]
-set ::sta_crpr_enabled 0
-set plain [port_slacks]
-set ::sta_crpr_enabled 1
-set credit {}
-dict for {port slacks} $credited {
-    foreach bound {max min} with [dict get $credited $port] without [dict get $plain $port] {
-        set value 0.0
-        if {[finite $with] && [finite $without]} {
-            set value [expr {$with - $without}]
-        }
-        dict set credit $port $bound $value
-    }
-}
-
-# PORT BUDGETS
-# A budget against the mean becomes a number against the clock edge. An input
-# adds the reference register's arrival and an output takes it off, late for
-# the maximum of an input and the minimum of an output, early for the others.
+# WRITING
 proc render {command words} {
     set text $command
     foreach value $words {
@@ -214,78 +165,6 @@ proc render {command words} {
         }
     }
     return $text
-}
-proc port_list {names} {
-    return "\[get_ports [name_list $names 50]\]"
-}
-set credited_ports {}
-proc resolve {command words} {
-    global reference credit credited_ports
-    set clock ""
-    set mean_clock ""
-    set bounds {}
-    set flags {}
-    set positional {}
-    for {set index 0} {$index < [llength $words]} {incr index} {
-        set word [lindex $words $index]
-        switch -- $word {
-            -clock {set clock [lindex $words [incr index]]}
-            -reference_pin {
-                if {![regexp {^@mean:(.+)$} [lindex $words [incr index]] -> mean_clock]} {
-                    error "handoff_sdc: $command names a reference pin of its own"
-                }
-            }
-            -max - -min {lappend bounds [string range $word 1 end]}
-            -add_delay {lappend flags $word}
-            default {
-                if {[string match -* $word] && ![string is double -strict $word]} {
-                    error "handoff_sdc: $command $word is not resolved by the hand-off"
-                }
-                lappend positional $word
-            }
-        }
-    }
-    if {[llength $positional] != 2 || $clock ne $mean_clock} {
-        error "handoff_sdc: can't read [render $command $words]"
-    }
-    lassign $positional budget token
-    lassign [dict get $reference $clock] pin early late
-    if {![llength $bounds]} {
-        set bounds {max min}
-    }
-    set ports [lsort -dictionary [lmap port [uplevel #0 [string range $token 1 end-1]] {get_full_name $port}]]
-    if {![llength $ports]} {
-        error "handoff_sdc: $token matches no port"
-    }
-
-    set lines {}
-    foreach bound $bounds {
-        if {$command eq "set_input_delay"} {
-            set base [expr {$budget + ($bound eq "max" ? $late : $early)}]
-        } else {
-            set base [expr {$budget - ($bound eq "max" ? $early : $late)}]
-        }
-        set sign [expr {$bound eq "max" ? -1 : 1}]
-        set groups {}
-        foreach port $ports {
-            set value [dict get $credit $port $bound]
-            if {abs($value) > 5e-5} {
-                if {[dict exists $credited_ports $port $bound]} {
-                    error "handoff_sdc: $port has a credit and more than one budget at its $bound bound"
-                }
-                dict set credited_ports $port $bound 1
-            }
-            dict lappend groups [format %.4f [expr {$base + $sign * $value}]] $port
-        }
-        dict for {number members} $groups {
-            set target $token
-            if {[dict size $groups] > 1} {
-                set target [port_list $members]
-            }
-            lappend lines [join [list $command -clock $clock -$bound $number {*}$flags $target]]
-        }
-    }
-    return $lines
 }
 
 # SOURCE LAYOUT
@@ -354,21 +233,16 @@ lappend text "# make handoff-sdc writes it again."
 lappend text "#"
 lappend text "# The project's SDC counts each port budget from the mean clock arrival at"
 if {$partition eq ""} {
-    lappend text "# this level's registers, through the register nearest that mean. Here each"
+    lappend text "# this level's registers. Here each budget is a number against the clock"
 } else {
-    lappend text "# the registers of the flat design, the partitions' included, through the"
-    lappend text "# register nearest that mean, as flat sign-off counts it. Here each"
+    lappend text "# the registers of the flat design, the partitions' included, as flat"
+    lappend text "# sign-off counts it. Here each budget is a number against the clock"
 }
-lappend text "# budget is a number against the clock edge: the budget plus that register's"
-lappend text "# arrival for an input, and less it for an output, with the late arrival for"
-lappend text "# the maximum of an input and the minimum of an output and the early one for"
-lappend text "# the others. An output's number also holds the credit that the timer gives"
-lappend text "# its worst path for the clock tree that it shares with that register. The"
-lappend text "# numbers hold for this routed layout at this corner, with propagated clocks."
-lappend text "# The registers nearest the mean:"
-dict for {clock figures} $reference {
-    lassign $figures pin early late
-    lappend text [format "#   %-9s %s, %.4f ns early, %.4f ns late" $clock $pin $early $late]
+lappend text "# edge: the budget plus that mean for an input, and less it for an output."
+lappend text "# The numbers hold for this routed layout at this corner, with propagated"
+lappend text "# clocks. The means:"
+dict for {clock value} $means {
+    lappend text [format "#   %-9s %.4f ns" $clock $value]
 }
 
 set used {}
@@ -394,11 +268,7 @@ foreach section [concat 0 [lmap heading $headings {lindex $heading 0}]] {
                 lappend text {*}$comment
             }
         }
-        if {[lsearch -glob $words @mean:*] >= 0} {
-            lappend text {*}[resolve $command $words]
-        } else {
-            lappend text [render $command $words]
-        }
+        lappend text [render $command $words]
     }
     if {$section == $last_clock} {
         lappend text "" "# PROPAGATED CLOCKS"
@@ -411,12 +281,12 @@ foreach section [concat 0 [lmap heading $headings {lindex $heading 0}]] {
 # The written file must stand alone.
 foreach line $text {
     if {[string match #* $line]} continue
-    if {[regexp {\$|@mean|-reference_pin|(^|\s)(source|proc)\s|env\(} $line]} {
+    if {[regexp {\$|-reference_pin|(^|\s)(source|proc)\s|env\(} $line]} {
         error "handoff_sdc: the written line '$line' does not stand alone"
     }
 }
 set target [open $out_file w]
 puts $target [join $text \n]
 close $target
-puts "handoff_sdc $name $mode $corner: [llength $recorded] commands, [dict size $credited_ports] ports with a credit,\
+puts "handoff_sdc $name $mode $corner: [llength $recorded] commands, means [join [dict values $means] {, }] ns,\
     written to [file tail $out_file]"

@@ -34,6 +34,7 @@ proc step {text script} {
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_CORNER) $corner
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 
 # DESIGN

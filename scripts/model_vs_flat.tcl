@@ -37,6 +37,7 @@ set side $::env(MODEL_SIDE)
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_CORNER) $corner
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 set output $::env(MODEL_OUT)
 if {$side ni {model flat}} {

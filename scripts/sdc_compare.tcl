@@ -29,7 +29,7 @@ proc input_file {path} {
 }
 
 set label "?"
-foreach name {COMPARE_LABEL COMPARE_LIBS COMPARE_DB COMPARE_SPEF COMPARE_SDC COMPARE_MODE COMPARE_TABLE} {
+foreach name {COMPARE_LABEL COMPARE_LIBS COMPARE_DB COMPARE_SPEF COMPARE_SDC COMPARE_MODE COMPARE_CORNER COMPARE_TABLE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fault "$name is not set"
         finish
@@ -74,6 +74,7 @@ if {![info exists ::env(COMPARE_PARTITION)] || $::env(COMPARE_PARTITION) eq ""} 
     puts "sdc_compare $label: flat, [llength $instances] instances of $partition"
 }
 set ::env(SIGNOFF_MODE) $::env(COMPARE_MODE)
+set ::env(SIGNOFF_CORNER) $::env(COMPARE_CORNER)
 set ::clock_tree_built 1
 foreach sdc $::env(COMPARE_SDC) {
     step "reading $sdc" {read_sdc [input_file $sdc]}
