@@ -3,12 +3,29 @@ design = "designs/jrx_top.json"
 patience = 4
 
 [vars]
-lane_views = "build/jrx_lane/views"
+lane_views = "build/jrx_lane/final_views"
 
 [files]
 synth = "build/jrx_top/synth/jrx_top.v"
 def = "build/jrx_top/final/jrx_top.def"
 gds = "build/jrx_top/final/jrx_top.gds"
+
+# CORNERS
+# The kit's own Liberty of the standard cells (revision 0.1.4), which
+# synthesis, the flow and flat timing read. The flow platform's copy, which
+# sign-off takes by default, is revision 0.1.3 and times the lane's worst
+# paths up to 0.19 ns faster (runs/correlation-1.rst).
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 [[mode]]
 name = "func"

@@ -4,7 +4,7 @@ design = "designs/jrx_top_eco.json"
 patience = 4
 
 [vars]
-lane_views = "build/jrx_lane/views"
+lane_views = "build/jrx_lane/final_views"
 
 # The resynthesized RTL of release 1.2 is the reference of the equivalence
 # check, and the layout is the 1.1 top with the change made in its spares.
@@ -21,6 +21,23 @@ start = "build/jrx_top/final/jrx_top.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal2", "TopVia2"]
 reason = "release 1.2 is a metal revision of 1.1 made in its spare cells"
+
+# CORNERS
+# The kit's own Liberty of the standard cells (revision 0.1.4), which
+# synthesis, the flow and flat timing read. The flow platform's copy, which
+# sign-off takes by default, is revision 0.1.3 and times the lane's worst
+# paths up to 0.19 ns faster (runs/correlation-1.rst).
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 [[mode]]
 name = "func"
