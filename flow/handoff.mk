@@ -179,9 +179,11 @@ do-handoff:
 # made from it in metal, then each sign-off, one at a time, and the project's
 # own checks on both tops: flat timing, scan shift, the four-state reset
 # check, the partition checks, the budgets in all four instances and the
-# masks that 1.2 changes. Every part runs even when one before it fails, and
-# the run fails if any part did. Each sign-off writes its figures to
-# runs/signoff.csv, which is committed with the record of the run.
+# masks that 1.2 changes, and the correlation of the flow's final timing and
+# flat timing with the sign-offs of the lane and the 1.2 top. Every part runs
+# even when one before it fails, and the run fails if any part did. Each
+# sign-off writes its figures to runs/signoff.csv, which is committed with
+# the record of the run.
 signoff: lane-final lane-views lane-final-views top-final eco-final eco-synth
 	status=0; \
 	signoff run signoff/jrx_lane.toml --record || status=1; \
@@ -189,4 +191,5 @@ signoff: lane-final lane-views lane-final-views top-final eco-final eco-synth
 	signoff run signoff/jrx_top_eco.toml --record || status=1; \
 	$(MAKE) --no-print-directory -k flat-timing checks instance-budgets instance-budgets-selftest || status=1; \
 	$(MAKE) --no-print-directory -k eco-checks eco-selftest masks masks-selftest || status=1; \
+	$(MAKE) --no-print-directory correlation || status=1; \
 	exit $$status
