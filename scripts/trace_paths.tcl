@@ -60,8 +60,9 @@ set ::clock_tree_built 1
 read_sdc $::env(TRACE_SDC)
 set_propagated_clock [all_clocks]
 
-# OpenSTA's own settings, as sign-off makes them; laypnr has no such
-# commands and times on-chip variation with common-path credit as it stands.
+# OpenSTA's own settings, as sign-off makes them, where the timer has the
+# commands. Without them it times on-chip variation with common-path credit
+# as it stands.
 if {[info commands sta::set_analysis_type_cmd] ne ""} {
     sta::set_analysis_type_cmd on_chip_variation
     sta::set_recovery_removal_checks_enabled 1
