@@ -25,10 +25,11 @@ Hand-off views
 ``make handoff`` collects the hand-off set into ``build/handoff``, with one
 folder for each level. It first brings the routed partition, its views, the
 routed 1.1 top and the 1.2 top made from it up to date (``lane-final``,
-``lane-views``, ``top-final`` and ``eco-final``), so it can start from a clean
-checkout, and writes the block's LEF and timing views of the 1.2 top into
-``build/jrx_top_eco/views``. The partition's come from ``make lane-views``.
-``make base-handoff`` still collects the set of the 1.1 top.
+``lane-final-views``, ``top-final`` and ``eco-final``), so it can start from a
+clean checkout, and writes the block's LEF and timing views of the 1.2 top
+into ``build/jrx_top_eco/views``. The partition's come from ``make
+lane-final-views``. ``make base-handoff`` still collects the set of the 1.1
+top.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +83,12 @@ was clean, and the make target and date of the run.
 Timing views
 ~~~~~~~~~~~~
 
+The hand-off carries the partition's final views, written from the final
+extraction, which equals sign-off's. The top was laid out against the
+layout views (``make lane-views``), written from the router's own extraction
+of the same routed lane, and those stay in the build so that the layout
+rebuilds as it was made. The two sets differ by a few picoseconds.
+
 Each corner's view is written in a session that has only that corner's
 libraries loaded, because with several corners loaded the fast model takes
 the slow clock-to-output and hides hold misses at the next level up. The
@@ -103,7 +110,11 @@ corner.
   which ``scan_en`` and ``test_mode`` are free. A view therefore holds the
   arcs of functional and shift operation together.
 - Each corner's view reads the SPEF of its own RC corner: slow with maximum
-  RC, typical with the platform's nominal rules and fast with minimum RC.
+  RC, typical with the kit's nominal rules and fast with minimum RC.
+- The standard cells are timed by the kit's own Liberty (revision 0.1.4 in
+  ``libs.ref``), as sign-off is configured to time them. The flow platform
+  carries an older copy (0.1.3), which times long-slew cells faster; a chip
+  flow should read the kit's files.
 - The timing model leaves out path exceptions given with ``-through`` or
   ``-to``. At the top these are the bounds and hold false paths between
   ``core_clk`` and ``reg_clk``, so a port arc that crosses between the two
@@ -120,22 +131,22 @@ carries one SDC for each mode and corner instead, written by
 ``make handoff-sdc`` with that corner's SPEF. It holds the clocks,
 uncertainty, derates, case analysis and exceptions with their comments,
 propagates the clocks, and gives every port delay as a number against the
-clock edge. The number is the budget plus the arrival of the register
-nearest the mean for an input, and less it for an output, late for an
-input's maximum and an output's minimum and early otherwise. The number also
-holds the credit that the timer gives the port's worst path for the clock
-tree that it shares with that register. The numbers hold only for the routed
-layout.
+clock edge: the budget plus the mean clock arrival for an input, and less it
+for an output. Its header gives the means. The project's SDC takes the mean
+as a number in the same way in every session of one corner; only the flow's
+own stages, with both corners loaded, count from a reference register. The
+numbers hold only for the routed layout.
 
 The partition's SDC is written on its routed database. The top's is written
 on the flat design, with the partition's routed netlist and SPEF in each of
 the four instances, because flat timing counts the top's budgets from the
 mean of all the flops. The partitions' flops, four times as many as the
-top's, lie about 0.1 ns before the top's own at slow, so the project's SDC
-read on the top with the partition's views would count the SerDes and scan
-budgets from another register than flat timing. A chip team that times the
+top's, move that mean by a few picoseconds (2.1360 ns against 2.140 ns for
+the top's own flops at slow, 0.9183 against 0.910 ns at fast), so the
+project's SDC read on the top with the partition's views would count the
+budgets from another mean than flat timing. A chip team that times the
 block on the views must therefore use the hand-off SDC. The SPEF is read
-before the SDC, because the helper picks its register while the SDC is read.
+before the SDC, because the mean is measured while the SDC is read.
 
 ``make handoff-sdc-check`` times each level with both SDCs in sessions of
 their own, the top flat again, and fails where the worst setup or hold
@@ -162,16 +173,20 @@ pin that touches no edge of the die. The supply pins are given by the LEF.
 Whole sign-off
 ~~~~~~~~~~~~~~
 
-``make signoff`` builds every level to GDS (``lane-final``, ``lane-views``
-and ``top-final``), makes the 1.2 top from the 1.1 one (``eco-final``),
+``make signoff`` builds every level to GDS (``lane-final``, ``lane-views``,
+``lane-final-views`` and ``top-final``), makes the 1.2 top from the 1.1 one
+(``eco-final``),
 runs the sign-off of the partition, of the 1.1 top and of the 1.2 top, one
 after the other, and then the project's own checks on both tops: flat timing
 at both corners in both modes, scan shift through every chain, the
 four-state reset check, the partition checks (utilization, channels,
 partition clocks) and the budgets in all four instances, with the change
 stage's self-test and the mask comparison of 1.2 against 1.1 and its
-self-test. Every part runs even when one before it fails, and the run fails
-if any part did. It does not collect the hand-off set, which ``make
+self-test, and last ``make correlation``, which holds the flow's final
+timing and flat timing of the lane and the 1.2 top to their sign-offs within
+20 ps on the 100 worst setup and hold endpoints of each mode and corner, or
+to a listed cause. Every part runs even when one before it fails, and the
+run fails if any part did. It does not collect the hand-off set, which ``make
 handoff`` does from the same build.
 
 Flat sign-off from the hand-off
@@ -242,17 +257,17 @@ only the model times are listed. These are the partition's ``scan_out``
 pins in ``func`` and ``rst_n`` in ``shift``, which flat holds constant
 through ``test_mode``.
 
-On the release 1.0 layout the model is kinder than flat by up to 0.010 ns,
-and the check fails (runs/model-vs-flat.rst). The view cannot carry the
-partition's boundary wires. Its input pins are capacitances, so the top's
-driver is timed into a lumped load instead of the partition's wire, and the
-view times that wire from an ideal edge at the pin. Its output arcs are
-tables over a lumped load in the same way. Flat, each driver sees the whole
-wire, and its delay and the edge at the far end differ from the lumped
-figures by a few picoseconds. Inputs whose first cell in the partition is a
-hold delay cell (``rel_run``, ``sd_ready``) feel this most. Their edge
-reaches that cell sharper in flat than in the model, and the cell's delay
-falls with its input transition.
+On release 1.3, with the final views and the hand-off SDC, the model is
+kinder than flat by up to 0.028 ns on hold, and the check fails
+(runs/model-vs-flat-2.rst). The view cannot carry the partition's boundary
+wires. Its input pins are capacitances, so the top's driver is timed into a
+lumped load instead of the partition's wire, and the view times that wire
+from an ideal edge at the pin. Its output arcs are tables over a lumped load
+in the same way. Flat, each driver sees the whole wire as a resistive line.
+The error is large only where the partition's first cells lie far from the
+pin: ``sd_ready`` (616 um), ``cfg_sd_reset``, ``cfg_polarity`` and
+``cfg_emb_len`` (471 to 544 um), ``sd_data[129]`` (474 um) and ``rel_run``
+(238 um). On boundary nets under 150 um the view is at most 2 ps kinder.
 
 A chip flow that times the block on the partition's views must add the
 following to its setup and hold margins, in ns, on the paths through the
@@ -269,55 +284,54 @@ modes. A blank means that the model is nowhere kinder at the picosecond.
      - Hold, fast
    * - ``sd_`` inputs
      - 0.001
-     - 0.009
+     - 0.026
      - 0.001
-     - 0.006
+     - 0.015
    * - ``rel_run``
      -
-     - 0.010
+     - 0.028
      -
-     - 0.008
+     - 0.021
    * - ``cfg_`` inputs
-     -
-     - 0.003
-     -
-     - 0.002
+     - 0.001
+     - 0.012
+     - 0.001
+     - 0.008
    * - ``rst_n``
      -
      -
      -
      -
-   * - ``scan_in``
-     -
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - 0.001
      -
      - 0.001
-     - 0.001
+     -
    * - ``sd_`` outputs
      -
-     -
      - 0.001
+     -
      -
    * - ``out_data``
-     - 0.002
      - 0.001
      - 0.001
-     -
+     - 0.001
+     - 0.001
    * - ``sts_`` outputs
-     - 0.004
-     - 0.003
+     - 0.002
      - 0.002
      - 0.001
-   * - ``scan_out`` (``shift``)
      - 0.001
-     - 0.001
-     - 0.001
-     - 0.001
+   * - ``scan_out``
+     -
+     -
+     -
+     -
 
 The figures hold for this layout only. A flow that cannot add a margin per
-group can add 0.010 ns to hold and 0.004 ns to setup throughout (0.027 ns to
-hold on the release 1.1 layout, run signoff-2, on ``rel_run`` and the ``sd_``
-inputs), or time the
-block flat.
+group can add 0.028 ns to hold and 0.002 ns to setup throughout, or time the
+block flat. The views are up to 0.037 ns more pessimistic than flat on setup
+of ``rel_run`` and 0.031 ns on the ``sd_`` inputs, for the same reason.
 
 Metal density
 ~~~~~~~~~~~~~

@@ -762,9 +762,14 @@ buffered route of 1.75 mm to the outer partitions allows.
 Timing budgets
 --------------
 
-Every budget counts from the mean clock arrival at the level's registers.
-Port registers must sit within the sign-off skew limit of that mean (2% of the
-period or 300 ps, 3% or 500 ps with macros). At 7.5 ns with 0.25 ns of setup
+Every budget counts from the mean clock arrival at the level's registers,
+each flop's arrival taken midway between early and late, with the SRAMs and
+the clock gate left out. A timer counts a budget from that mean as a number.
+Given a register near the mean as a reference pin instead, a timer takes that
+register's early or late arrival, which lay up to 0.19 ns from the mean on
+the SerDes outputs (runs/correlation-1.rst). Port registers must sit within
+the sign-off skew limit of that mean (2% of the period or 300 ps, 3% or
+500 ps with macros). At 7.5 ns with 0.25 ns of setup
 uncertainty, 7.25 ns are shared between the two sides of each boundary.
 
 Top ports

@@ -210,3 +210,33 @@ router's markers. Area is standard-cell area in um2.
      - 0
      - see the level rows
      - signoff-3.rst
+   * - correlation-1
+     - both
+     - causes of the flow's and flat timing's differences from sign-off, traced on the 1.2 layout: the Liberty revision, the reference pin of the port budgets, the extraction engine; make correlation within 3 ps (lane) and 14 ps (top) on 1.3, failing on the 1.2 scripts
+     - lane +0.177, top +0.665 (sign-off 1.3)
+     - 0
+     - lane +0.071, top +0.089 (sign-off 1.3)
+     - not run
+     - not run
+     - see the level rows
+     - correlation-1.rst
+   * - model-vs-flat-2
+     - both
+     - the lane's final views and the hand-off SDC against flat on 1.3: kinder by up to 0.028 ns on hold where the lane's first cells lie 150 to 616 um from the pin; fails
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - model-vs-flat-2.rst
+   * - signoff-4
+     - both
+     - make signoff from a clean checkout of 1f411b8 (release 1.3, the 1.2 layout), SIGNOFF PASS for the lane, the 1.1 top and the 1.2 top, make correlation passing
+     - lane +0.177, top +0.665 (sign-off)
+     - 0
+     - lane +0.071, top +0.089 (sign-off)
+     - 0
+     - 0
+     - see the level rows
+     - signoff-4.rst

@@ -11,10 +11,10 @@ jrx_lane,core_area_um2,786434
 jrx_lane,die_area_um2,824841
 jrx_lane,excepted_endpoints,0
 jrx_lane,exceptions,2
-jrx_lane,hold_slack_ns,0.085718
+jrx_lane,hold_slack_ns,0.070806
 jrx_lane,period_ns,7.5
-jrx_lane,power_mw,38.0566
-jrx_lane,setup_slack_ns,0.22284
+jrx_lane,power_mw,38.3165
+jrx_lane,setup_slack_ns,0.177216
 jrx_lane,synth_cells,9251
 jrx_lane,timed_endpoints,8286
 jrx_lane,wire_length_um,932220
@@ -30,12 +30,12 @@ jrx_top,core_area_um2,4.70881e+06
 jrx_top,die_area_um2,4.74915e+06
 jrx_top,excepted_endpoints,1704
 jrx_top,exceptions,8
-jrx_top,hold_slack_ns,0.087182
+jrx_top,hold_slack_ns,0.088926
 jrx_top,max_delays_ns,7.5
 jrx_top,period_ns,7.5
-jrx_top,power_mw,190.524
+jrx_top,power_mw,191.915
 jrx_top,release_latency_change_cycles,0
-jrx_top,setup_slack_ns,0.569567
+jrx_top,setup_slack_ns,0.66537
 jrx_top,synth_cells,21415
 jrx_top,timed_endpoints,10461
 jrx_top,wire_length_um,3.54986e+06
@@ -51,12 +51,12 @@ jrx_top_eco,core_area_um2,4.70881e+06
 jrx_top_eco,die_area_um2,4.74915e+06
 jrx_top_eco,excepted_endpoints,1708
 jrx_top_eco,exceptions,8
-jrx_top_eco,hold_slack_ns,0.087182
+jrx_top_eco,hold_slack_ns,0.088947
 jrx_top_eco,max_delays_ns,7.5
 jrx_top_eco,period_ns,7.5
-jrx_top_eco,power_mw,190.603
+jrx_top_eco,power_mw,191.995
 jrx_top_eco,release_latency_change_cycles,0
-jrx_top_eco,setup_slack_ns,0.569524
+jrx_top_eco,setup_slack_ns,0.665358
 jrx_top_eco,synth_cells,21480
 jrx_top_eco,timed_endpoints,10464
 jrx_top_eco,wire_length_um,3.55052e+06

@@ -12,45 +12,73 @@ valid every cycle. A 50 MHz request/acknowledge port reaches the registers.
 
 ![The routed top: four lane partitions along the south edge, the top logic in the strip above](doc/images/jrx_top_routed.png)
 
-**Status: signed off, release 1.2 = commit 0c534fa, a metal revision of
-release 1.1.** Release 1.2 adds one event bit, `EVENT.SYSREF_SEEN`, set by
-every SYSREF edge, so that software can see that SYSREF still arrives once
-the LEMC is aligned. It is made in seven spare cells of the routed 1.1 top,
-with the base layers, pins, outline, clock tree and TopMetal2 of 1.1, and
-changes the masks of Metal2 to Metal5 and Via1 to Via4 only. The lane is the
-1.1 lane. One `make signoff` from a clean checkout of 0c534fa rebuilt the 1.1
-base (routed DEFs equal to release 1.1's), made 1.2 from it and gave SIGNOFF
-PASS for `jrx_lane` (29 checks), the 1.1 `jrx_top` (30) and the 1.2 top
-`jrx_top_eco` (32, with `frozen`, the three planted faults and the goals of
-no added, removed, moved or resized cell), and the project's own checks on
-both tops passed, in 54.0 minutes (runs/signoff-3.rst). `make handoff` and
-`make handoff-flat` passed on that build and hand off the 1.2 top. Release
-1.1 (7c15b75, tag `1.1`) and 1.0 (a7ae919, tag `1.0`) stay buildable from
-their tags. The verdict lines are in `runs/signoff/` and the figures in
-`runs/signoff.csv`. The design tools are described in `tools/README.rst`.
+**Status: signed off, release 1.3 = commit 1f411b8, the layout of release
+1.2 with new timing views, flat timing and records.** Release 1.3 makes the
+flow's timing and flat timing agree with sign-off, which they did not by up
+to 0.25 ns (runs/correlation-1.rst). Three causes were traced and fixed
+without touching a stage that writes the layout: sign-off now times the
+standard cells with the kit's own Liberty (revision 0.1.4), as synthesis and
+the flow always did, instead of the flow platform's older copy; every
+session of one corner counts the port budgets from the mean clock arrival as
+a number, where a reference register's early or late arrival had stood for
+it; and the final extraction runs in OpenRCX, the extractor that the kit's
+rules are written for, and equals sign-off's net for net. `make correlation`
+now holds the flow's final timing and flat timing to sign-off within 3 ps on
+the lane and 14 ps on the top, on the 100 worst setup and hold endpoints of
+each mode and corner. One `make signoff` from a clean checkout of 1f411b8 gave
+SIGNOFF PASS for `jrx_lane` (29 checks), the 1.1 `jrx_top` (30) and the 1.2
+top `jrx_top_eco` (32, with `frozen` and its three faults), with every
+project check and the correlation passing, in 59.7 minutes
+(runs/signoff-4.rst). Its routed DEFs equal those of 1.2 to the byte (lane
+a2ce7bee, 1.2 top 83dd8a71). `make handoff` and `make handoff-flat` passed on
+that build and hand off the 1.2 top with the lane's final views. The
+partition's views are still kinder than flat on some hold paths, which stays
+open (below). Release 1.2 (0c534fa, tag `1.2`), 1.1 (7c15b75, tag `1.1`)
+and 1.0 (a7ae919, tag `1.0`) stay buildable from their commits. The verdict
+lines are in `runs/signoff/` and the figures in `runs/signoff.csv`. The
+design tools are described in `tools/README.rst`.
 
-| Target (specification) | Limit | 1.0 (a7ae919) | 1.1 (7c15b75) | 1.2 (0c534fa) | Source |
-|---|---|---|---|---|---|
-| Sample bus throughput | 68.26 Gb/s | 68.267 Gb/s | 68.267 Gb/s | 68.267 Gb/s | testbench `workload`, sign-off bench |
-| Release latency | at most 7 cycles, equal on every lane | 6 on every lane, spread 0 | 6 on every lane, spread 0 | 6 on every lane, spread 0 | sign-off bench, `doc/integration.rst` |
-| Latency change across resets and realignment | 0 cycles | 0 | 0 | 0 | sign-off goal |
-| Setup, slow corner, max RC, 5% OCV, both modes | at least 0 | lane +0.394 ns, top +0.177 ns | lane +0.223 ns, top +0.570 ns | lane +0.223 ns, top +0.570 ns | sign-off slack |
-| Hold, fast corner, min RC, both modes | at least 0 | lane +0.111 ns, top +0.069 ns | lane +0.086 ns, top +0.087 ns | lane +0.086 ns, top +0.087 ns | sign-off slack |
-| Flat timing, both corners and modes | at least 0 | setup +0.180 ns, hold +0.049 ns | setup +0.168 ns, hold +0.062 ns | setup +0.168 ns, hold +0.062 ns | `make flat-timing`, `make eco-checks` |
-| Partition budgets in all four instances | every pin | pass, smallest margin +0.006 ns | pass, smallest margin +0.007 ns; lane output loads at most 16.3 of 20 fF | pass; 564 lane outputs, none over its load | `make instance-budgets`, `make eco-checks` |
-| Port registers from the mean clock arrival | 3% or 500 ps with macros | lane 56 ps, top 47 ps | lane 38 ps, top 42 ps | lane 38 ps, top 42 ps | sign-off clocks |
-| Partition clocks against the top's mean | 2% of the period (150 ps) | -91 to +35 ps | -45 to +38 ps | within 150 ps at both corners | `make partition-checks`, `make eco-checks` |
-| Partition utilization | 52% | 52.5% | 53.0% (52.6% without spare cells) | 53.0% (the 1.1 lane) | `make partition-checks` |
-| Outline goals | lane 826,000 um2, top 4,762,000 um2 | 824,841 um2, 4,749,154 um2 | unchanged: 887.04 x 929.88 um, 3,728.16 x 1,273.86 um | unchanged | sign-off goals |
-| Channels between partitions | at most 40 um | 39.84 um | 39.84 um | 39.84 um | `make partition-checks` |
-| Static IR drop | 1.5% per rail at each level | lane 0.15%, top 0.93% | lane 0.15%, top 0.99% | lane 0.15%, top 0.99% | sign-off ir |
-| Global route before detailed routing | no edge over capacity | 0 at both levels | 0 at both levels | 0; the change routed with 0 router violations | flow's global-route check, `eco.rpt` |
-| Scan shift through every chain | every chain | 20 chains at the top, 4 in the partition | 20 chains at the top, 4 in the partition | 20 chains at the top | `make checks`, `make eco-checks` |
-| No unknown control output after reset | none | none | none, RTL and lane netlist | none, patched RTL and lane netlist | `make checks`, `make eco-checks` |
-| Mutants, default draw | 26 of 30, 14 of 20 | lane 30/30, 20/20; top 28/30, 20/20 | lane 30/30, 20/20; top 28/30, 20/20 | top 28/30, 20/20 | sign-off mutants |
-| Line and branch coverage | 90% | 100% | 100% | 100% (696 lines, 278 branches) | sign-off coverage |
-| Cells, lane / top | about 14,000 / 17,000 | 12,207 / 28,522 placed | 12,326 / 28,747 placed, with 96 spare cells at each level | 12,326 / 28,747, none added, removed, moved or resized | sign-off size, frozen |
-| Power at the workload, lane / top | | 38.0 / 189.3 mW | 38.1 / 190.5 mW | 38.1 / 190.6 mW | sign-off power |
+| Target (specification) | Limit | 1.0 (a7ae919) | 1.1 (7c15b75) | 1.2 (0c534fa) | 1.3 (1f411b8) | Source |
+|---|---|---|---|---|---|---|
+| Sample bus throughput | 68.26 Gb/s | 68.267 Gb/s | 68.267 Gb/s | 68.267 Gb/s | 68.267 Gb/s | testbench `workload`, sign-off bench |
+| Release latency | at most 7 cycles, equal on every lane | 6 on every lane, spread 0 | 6 on every lane, spread 0 | 6 on every lane, spread 0 | 6 on every lane, spread 0 | sign-off bench, `doc/integration.rst` |
+| Latency change across resets and realignment | 0 cycles | 0 | 0 | 0 | 0 | sign-off goal |
+| Setup, slow corner, max RC, 5% OCV, both modes | at least 0 | lane +0.394 ns, top +0.177 ns | lane +0.223 ns, top +0.570 ns | lane +0.223 ns, top +0.570 ns | lane +0.177 ns, top +0.665 ns, with the kit's Liberty and budgets from the mean | sign-off slack |
+| Hold, fast corner, min RC, both modes | at least 0 | lane +0.111 ns, top +0.069 ns | lane +0.086 ns, top +0.087 ns | lane +0.086 ns, top +0.087 ns | lane +0.071 ns, top +0.089 ns | sign-off slack |
+| Flat timing, both corners and modes | at least 0 | setup +0.180 ns, hold +0.049 ns | setup +0.168 ns, hold +0.062 ns | setup +0.168 ns, hold +0.062 ns | setup +0.174 ns, hold +0.071 ns | `make flat-timing`, `make eco-checks` |
+| Flow and flat timing against sign-off, 100 worst setup and hold endpoints, both modes and corners | within 20 ps or a listed cause (project check) | not measured | not measured | up to 0.246 ns without a cause | lane 3 ps, top 14 ps | `make correlation` |
+| Partition views never kinder than flat | none kinder (project check) | kinder by up to 0.010 ns | up to 0.027 ns | up to 0.027 ns | up to 0.028 ns (open) | `make model-vs-flat`, `make eco-model-vs-flat` |
+| Partition budgets in all four instances | every pin | pass, smallest margin +0.006 ns | pass, smallest margin +0.007 ns; lane output loads at most 16.3 of 20 fF | pass; 564 lane outputs, none over its load | pass, smallest margin +0.115 ns | `make instance-budgets`, `make eco-checks` |
+| Port registers from the mean clock arrival | 3% or 500 ps with macros | lane 56 ps, top 47 ps | lane 38 ps, top 42 ps | lane 38 ps, top 42 ps | lane 37 ps, top 42 ps | sign-off clocks |
+| Partition clocks against the top's mean | 2% of the period (150 ps) | -91 to +35 ps | -45 to +38 ps | within 150 ps at both corners | -33 to +46 ps | `make partition-checks`, `make eco-checks` |
+| Partition utilization | 52% | 52.5% | 53.0% (52.6% without spare cells) | 53.0% (the 1.1 lane) | 53.0% (the 1.1 lane) | `make partition-checks` |
+| Outline goals | lane 826,000 um2, top 4,762,000 um2 | 824,841 um2, 4,749,154 um2 | unchanged: 887.04 x 929.88 um, 3,728.16 x 1,273.86 um | unchanged | unchanged | sign-off goals |
+| Channels between partitions | at most 40 um | 39.84 um | 39.84 um | 39.84 um | 39.84 um | `make partition-checks` |
+| Static IR drop | 1.5% per rail at each level | lane 0.15%, top 0.93% | lane 0.15%, top 0.99% | lane 0.15%, top 0.99% | lane 0.16%, top 1.01% | sign-off ir |
+| Global route before detailed routing | no edge over capacity | 0 at both levels | 0 at both levels | 0; the change routed with 0 router violations | the 1.2 layout | flow's global-route check, `eco.rpt` |
+| Scan shift through every chain | every chain | 20 chains at the top, 4 in the partition | 20 chains at the top, 4 in the partition | 20 chains at the top | 20 chains at the top | `make checks`, `make eco-checks` |
+| No unknown control output after reset | none | none | none, RTL and lane netlist | none, patched RTL and lane netlist | none, patched RTL and lane netlist | `make checks`, `make eco-checks` |
+| Mutants, default draw | 26 of 30, 14 of 20 | lane 30/30, 20/20; top 28/30, 20/20 | lane 30/30, 20/20; top 28/30, 20/20 | top 28/30, 20/20 | lane 30/30, 20/20; top 28/30, 20/20 | sign-off mutants |
+| Line and branch coverage | 90% | 100% | 100% | 100% (696 lines, 278 branches) | 100% (696 lines, 278 branches) | sign-off coverage |
+| Cells, lane / top | about 14,000 / 17,000 | 12,207 / 28,522 placed | 12,326 / 28,747 placed, with 96 spare cells at each level | 12,326 / 28,747, none added, removed, moved or resized | the 1.2 layout | sign-off size, frozen |
+| Power at the workload, lane / top | | 38.0 / 189.3 mW | 38.1 / 190.5 mW | 38.1 / 190.6 mW | 38.3 / 192.0 mW | sign-off power |
+
+What moved from 1.2 to 1.3, and why (runs/correlation-1.rst,
+runs/signoff-4.rst):
+
+- Sign-off's standard-cell Liberty is now the kit's revision 0.1.4, which
+  takes 9 to 18 ps longer on each long-slew cell of the lane's
+  correction-table path. The lane's setup slack fell from +0.223 to
+  +0.177 ns, which the flow and flat timing had read all along, and its hold
+  slack from +0.086 to +0.071 ns.
+- Budgets count from the mean itself. The top's worst setup endpoints, the
+  partitions' `sd_data` pins, had taken the SerDes budget from a reference
+  register's late arrival; the top's setup slack rose from +0.570 to
+  +0.665 ns.
+- The final SPEF, the lane's final views, the hand-off SDC (now with the
+  measured means) and flat timing changed by a few picoseconds; flat setup
+  +0.174 ns and hold +0.071 ns.
+- The layout, the lane's layout views and the routed DEFs did not change.
 
 Masks that release 1.2 changes against 1.1 (`make masks`, runs/signoff-3.rst),
 in um2 of difference: Metal2 41.3, Via1 0.26, Via2 1.99, Metal3 113.6, Via3
@@ -99,8 +127,7 @@ Closed: the specification, interface, integration notes and review table
 (`doc/`); the reference model; the RTL of both levels; the self-checking
 testbench (twelve runs, 100% line and branch coverage, reset cuts at every
 edge of a register transfer, the cases where requests meet); both levels to
-GDS at the locked outlines with their sign-off; the flow's extraction and
-repair on the sign-off's resistance and capacitance; flat timing and the
+GDS at the locked outlines with their sign-off; flat timing and the
 per-instance budget check, loads on the lane outputs included; spare cells at
 both levels; the hand-off set with SDC readable alone, the top's resolved on
 the flat design, views per RC corner, and flat timing from the hand-off
@@ -108,20 +135,28 @@ alone; the elastic buffer's occupancy bound, proved for every constant E;
 mutant draw 2 at both levels; CI. Release 1.2: `EVENT.SYSREF_SEEN` in the
 documents and the model, as an RTL patch with its testbench patch and three
 planted faults that the bench catches, made in metal alone on the rebuilt 1.1
-base and signed off, with the masks it changes listed.
+base and signed off, with the masks it changes listed. Release 1.3: the
+causes of the flow's and flat timing's differences from sign-off, traced path
+by path and fixed (the Liberty revision, the reference pin of the port
+budgets, the extraction engine); `make correlation` within 3 ps on the lane
+and 14 ps on the top, with one listed cause (the lane's port-budget paths,
+which flat times through the top), and failing on the files of the 1.2
+scripts. The flow's own stages, with both corners in one session, still
+count the port budgets from a reference register, 111 to 127 ps harsher than
+sign-off on the top's worst SerDes inputs; we keep this as the flow's repair
+margin, since changing it changes the layout.
 
-Open, each in `signoff/pending` with its figure on 1.2:
+Open, each in `signoff/pending` with its figure on 1.3:
 
-- Flow against sign-off (`make eco-correlation`): the flow's extraction
-  matches sign-off's, and the top's worst setup and hold endpoints agree
-  closely, but the flow and flat timing read up to 0.20 ns worse than
-  sign-off on the lane's correction-table paths and 0.13 to 0.19 ns on the
-  top's `rel_run` and SerDes outputs, pessimistic, with the cause not yet
-  found.
-- The lane's timing view, with the top's hand-off SDC, is kinder than flat
-  timing by up to 0.027 ns on hold (`rel_run`, `sd_` inputs) through the
-  lane's boundary wires (`make eco-model-vs-flat`, which fails; the
-  integration notes give the margin to add).
+- The lane's final views, with the top's hand-off SDC, are kinder than flat
+  timing by up to 0.028 ns on hold (`rel_run`, `sd_` and `cfg_` inputs) and
+  up to 0.037 ns more pessimistic on setup, where the lane's first cells lie
+  150 to 616 um from the pin, which a lumped pin capacitance cannot carry.
+  On shorter boundary nets they are at most 2 ps kinder, which the check
+  fails too (`make eco-model-vs-flat`, runs/model-vs-flat-2.rst). Putting
+  the lane's port cells at their pins is a layout change for a full-layer
+  release; until then the integration notes give the margin per group of
+  pins.
 - Mutant draw 3 is under the bar of 26 of 30 at both levels (`make
   mutant-draws`); the default draw's two survivors at the top change no port.
 - `EVENT.OVERRUN` is not exercised; its bound is proved for every constant E,
@@ -144,12 +179,12 @@ Test command (what CI runs): `make ci`
 | Target | Result |
 |---|---|
 | `make lane-place`, `make lane-eq` | lane through placement into `build/jrx_lane/`, and its equivalence proof |
-| `make lane-final lane-views` | lane routed, GDS, SPEF at three RC corners, LEF and Liberty views |
+| `make lane-final lane-views lane-final-views` | lane routed, GDS, SPEF at three RC corners; the layout views that the top is laid out against; the final views of the hand-off |
 | `make top-final flat-timing` | top routed, GDS, and flat timing across both levels |
 | `make checks`, `make instance-budgets` | scan shift, four-state reset check, partition checks; the budgets in all four instances |
 | `make handoff`, `make handoff-flat` | the hand-off set of release 1.2 in `build/handoff/`; flat timing from it alone (`make base-handoff` gives the 1.1 set) |
-| `make model-vs-flat`, `make metal-density`, `make correlation` | the lane's model against flat; metal density; flow, flat and sign-off side by side (`eco-model-vs-flat` and `eco-correlation` on the 1.2 top) |
-| `make signoff` | every level from a clean checkout to GDS, the 1.2 top from the 1.1 one, the three sign-offs and the project's own checks |
+| `make model-vs-flat`, `make metal-density`, `make correlation` | the lane's model against flat (`eco-model-vs-flat` on the 1.2 top); metal density; the flow's final timing and flat timing against the last sign-offs of the lane and the 1.2 top |
+| `make signoff` | every level from a clean checkout to GDS, the 1.2 top from the 1.1 one, the three sign-offs, the project's own checks and the correlation |
 | `make eco-sources`, `make eco-base`, `make eco-route eco-final` | the patched copy of the RTL and testbench; the 1.1 base, checked against its checksums; the 1.2 top |
 | `make eco-checks`, `make masks`, `make eco-selftest`, `make masks-selftest` | the project's checks on the 1.2 top; the masks it changes; the self-tests of the change stage and the mask comparison |
 | `make bench-xbar16`, `make bench-saturation`, `make bench-occupancy` | the testbench on the 16-slot crossbar; counter saturation; the buffer occupancy checker in every run |
@@ -169,7 +204,7 @@ Test command (what CI runs): `make ci`
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC of both levels |
 | `flow/` | floorplan, power grid, scan, clock, routing, extraction and view scripts |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, the timing correlation and the path trace |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | the table of runs and their records |
