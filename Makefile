@@ -164,5 +164,3 @@ include tb/bench.mk
 include doc/pictures.mk
 include flow/handoff.mk
 include formal/formal.mk
-include eco/eco.mk
-include scripts/masks.mk

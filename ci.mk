@@ -1,8 +1,7 @@
 # CONTINUOUS INTEGRATION
 # The checks of every landing: the model's self-test, the function checks of
-# both levels and of the top of release 1.2 on its patched RTL, the lane
-# through global placement with its equivalence proof and floorplan check,
-# and the early sign-off of both levels.
+# both levels, the lane through global placement with its equivalence proof
+# and floorplan check, and the early sign-off of both levels.
 CI := $(BUILD)/ci
 
 .PHONY: ci ci-model ci-function ci-flow ci-early
@@ -12,9 +11,8 @@ ci: ci-model ci-function ci-flow ci-early
 ci-model:
 	python3 model/test_model.py
 
-ci-function: eco-sources
+ci-function:
 	signoff run signoff/jrx_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/jrx_top.function
-	signoff run signoff/jrx_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI)/jrx_top_eco.function
 	signoff run signoff/jrx_lane.toml --only lock,design,bench,coverage,mutants --out $(CI)/jrx_lane.function
 
 ci-flow: lane-place lane-eq

@@ -1,8 +1,8 @@
 # HAND-OFF AND WHOLE SIGN-OFF
-.PHONY: top-views base-handoff handoff-sdc handoff-sdc-check metal-density signoff
+.PHONY: top-views handoff handoff-sdc handoff-sdc-check metal-density signoff
 .PHONY: do-top-views do-handoff do-handoff-sdc do-handoff-sdc-check do-metal-density
 
-HANDOFF_STAGES := top-views do-top-views base-handoff handoff do-handoff
+HANDOFF_STAGES := top-views do-top-views handoff do-handoff
 $(HANDOFF_STAGES): JOBS := 4
 HANDOFF_TIMING_STAGES := handoff-sdc do-handoff-sdc handoff-sdc-check do-handoff-sdc-check
 $(HANDOFF_TIMING_STAGES): JOBS := 2
@@ -152,7 +152,7 @@ handoff_budgets = BUDGET_MODE=$(4) BUDGET_LIBS="$(2)" BUDGET_DB=$(3) BUDGET_SDC=
     BUDGET_OUT=$(HANDOFF)/$(1)/$(1)_budgets_$(4).txt $(call router,$(PROJECT)/flow/budgets.tcl) \
     >$(HANDOFF_LOGS)/budgets_$(1)_$(4).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/budgets_$(1)_$(4).log; exit 1; }
 
-base-handoff: lane-final lane-final-views top-final top-views
+handoff: lane-final lane-final-views top-final top-views
 	@$(MAKE) --no-print-directory do-handoff HANDOFF_GOALS="$(MAKECMDGOALS)"
 
 do-handoff:
@@ -175,21 +175,17 @@ do-handoff:
 	cat $(HANDOFF)/signoff.txt
 
 # WHOLE SIGN-OFF
-# Every level to GDS, the 1.1 top as the base of release 1.2 and the 1.2 top
-# made from it in metal, then each sign-off, one at a time, and the project's
-# own checks on both tops: flat timing, scan shift, the four-state reset
-# check, the partition checks, the budgets in all four instances and the
-# masks that 1.2 changes, and the correlation of the flow's final timing and
-# flat timing with the sign-offs of the lane and the 1.2 top. Every part runs
-# even when one before it fails, and the run fails if any part did. Each
-# sign-off writes its figures to runs/signoff.csv, which is committed with
-# the record of the run.
-signoff: lane-final lane-views lane-final-views top-final eco-final eco-synth
+# Every level to GDS, then each sign-off, one at a time, and the project's
+# own checks: flat timing, scan shift, the four-state reset check, the
+# partition checks, the port cells, the budgets in all four instances, and
+# the correlation of the flow's final timing and flat timing with the
+# sign-offs. Every part runs even when one before it fails, and the run
+# fails if any part did. Each sign-off writes its figures to
+# runs/signoff.csv, which is committed with the record of the run.
+signoff: lane-final lane-views lane-final-views top-final
 	status=0; \
 	signoff run signoff/jrx_lane.toml --record || status=1; \
 	signoff run signoff/jrx_top.toml --record || status=1; \
-	signoff run signoff/jrx_top_eco.toml --record || status=1; \
 	$(MAKE) --no-print-directory -k flat-timing checks instance-budgets instance-budgets-selftest || status=1; \
-	$(MAKE) --no-print-directory -k eco-checks eco-selftest masks masks-selftest || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
 	exit $$status

@@ -3,7 +3,7 @@
 # design, the flat sign-off from the hand-off set alone, and the lane's
 # timing model against flat. Each target brings its inputs up to date first,
 # and its do- target runs on the files that are there.
-.PHONY: instance-budgets instance-budgets-selftest base-handoff-flat model-vs-flat model-vs-flat-selftest
+.PHONY: instance-budgets instance-budgets-selftest handoff-flat model-vs-flat model-vs-flat-selftest
 .PHONY: do-instance-budgets do-instance-budgets-selftest do-handoff-flat do-model-vs-flat
 .PHONY: do-model-vs-flat-selftest
 
@@ -135,7 +135,7 @@ FLAT_HANDOFF_FILES = $(FLAT_HANDOFF_TOP) $(FLAT_HANDOFF_LANE) \
 flat_handoff_inputs = $(call flat_inputs,$(1),$(2),$(FLAT_HANDOFF_TOP),$(FLAT_HANDOFF_TOP_SPEF_$(2)),\
     $(FLAT_HANDOFF_LANE),$(FLAT_HANDOFF_LANE_SPEF_$(2)),$(call flat_handoff_sdc,$(1),$(2)))
 
-base-handoff-flat: base-handoff
+handoff-flat: handoff
 	@$(MAKE) --no-print-directory do-handoff-flat
 
 do-handoff-flat:

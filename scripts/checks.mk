@@ -146,7 +146,7 @@ do-partition-clocks:
 	grep '^clock' $(PARTITION)/clocks.log
 
 # TIMING CORRELATION
-# The release's levels, the lane and the 1.2 top, each timed by the flow's
+# The release's levels, the lane and the top, each timed by the flow's
 # final timing setup in one session a mode and corner and flat, against the
 # last whole sign-off of that level in build/signoff. CORRELATION_CAUSES
 # holds the measured causes of the differences over 20 ps.
@@ -158,13 +158,13 @@ CORRELATION_RC_fast := min
 CORRELATION_LIBS_jrx_lane = $(CORNER_LIBS_$(1))
 CORRELATION_LIBS_jrx_top = $(firstword $(CORNER_LIBS_$(1))) $(LANE_FINAL_VIEWS)/jrx_lane_$(1).lib
 CORRELATION_DB_jrx_lane = $(LANE_RESULTS)/6_final.odb
-CORRELATION_DB_jrx_top = $(ECO_RESULTS)/6_final.odb
+CORRELATION_DB_jrx_top = $(TOP_RESULTS)/6_final.odb
 CORRELATION_SPEF_jrx_lane = $(LANE_FINAL)/jrx_lane_$(CORRELATION_RC_$(1)).spef
-CORRELATION_SPEF_jrx_top = $(ECO_FINAL)/jrx_top_$(CORRELATION_RC_$(1)).spef
+CORRELATION_SPEF_jrx_top = $(TOP_FINAL)/jrx_top_$(CORRELATION_RC_$(1)).spef
 CORRELATION_SDC_jrx_lane = $(LANE_SDC)
 CORRELATION_SDC_jrx_top = $(TOP_SDC)
 CORRELATION_SIGNOFF_jrx_lane = $(BUILD)/signoff/jrx_lane
-CORRELATION_SIGNOFF_jrx_top = $(BUILD)/signoff/jrx_top_eco
+CORRELATION_SIGNOFF_jrx_top = $(BUILD)/signoff/jrx_top
 
 # final timing session: level, mode, corner
 final_timing = TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_LIBS="$(call CORRELATION_LIBS_$(1),$(3))" \
@@ -173,18 +173,18 @@ final_timing = TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_LIBS="$(call CORRELATI
     $(call router,$(PROJECT)/flow/final_timing.tcl) >$(CORRELATION)/flow/$(1)_$(2)_$(3).log 2>&1 \
     || { tail -20 $(CORRELATION)/flow/$(1)_$(2)_$(3).log; exit 1; }; grep '^final timing' $(CORRELATION)/flow/$(1)_$(2)_$(3).log
 
-correlation: lane-final lane-final-views eco-final
-	$(MAKE) --no-print-directory do-flat-timing $(ECO_LEVEL)
+correlation: lane-final lane-final-views top-final
+	$(MAKE) --no-print-directory do-flat-timing
 	$(MAKE) --no-print-directory do-correlation
 
 do-correlation:
 	$(call need,$(CORRELATION_SIGNOFF_jrx_lane)/report.json $(CORRELATION_SIGNOFF_jrx_top)/report.json \
-	    $(foreach mode,$(MODES),$(foreach corner,slow fast,$(ECO_TOP)/flat/$(mode)_$(corner)_endpoints.tsv)))
+	    $(foreach mode,$(MODES),$(foreach corner,slow fast,$(TOP)/flat/$(mode)_$(corner)_endpoints.tsv)))
 	rm -rf $(CORRELATION)
 	mkdir -p $(CORRELATION)/flow
 	$(foreach level,jrx_lane jrx_top,$(foreach mode,$(MODES),$(foreach corner,slow fast,\
 	    $(call final_timing,$(level),$(mode),$(corner));)))
 	status=0; \
 	$(foreach level,jrx_lane jrx_top,tclsh scripts/timing_correlation.tcl $(level) $(CORRELATION_SIGNOFF_$(level)) \
-	    $(CORRELATION)/flow $(ECO_TOP)/flat $(CORRELATION_CAUSES) $(CORRELATION)/$(level) || status=1;) \
+	    $(CORRELATION)/flow $(TOP)/flat $(CORRELATION_CAUSES) $(CORRELATION)/$(level) || status=1;) \
 	exit $$status

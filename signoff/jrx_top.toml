@@ -128,3 +128,18 @@ reason = "scan flops and chains are inserted after the floorplan; the RTL ties t
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[23]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the register port ignores address bits 1 and 0, and no register has a writable field at data bits 23 or 29 to 31 (interface note, Registers)"
+
+# FAULTS
+# Each changes the SYSREF_SEEN logic of the RTL, and the bench must fail on
+# it.
+[[fault]]
+patch = "tests/cases/faults/sysref_seen_write_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/sysref_seen_ignored_edge.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/sysref_seen_high_at_reset.patch"
+fails = "bench"

@@ -11,7 +11,8 @@ module jrx_lemc (
     output logic       aligned,
     output logic       restart,          // LEMC reloaded, decision phases are stale
     output logic       realign,
-    output logic       mismatch
+    output logic       mismatch,
+    output logic       edge_found        // every SYSREF edge, accepted or ignored
 );
 
     logic sysref_sample;
@@ -36,7 +37,8 @@ module jrx_lemc (
         end
     end
 
-    assign accepted = sysref_delay & ~sysref_edge;
+    assign accepted   = sysref_delay & ~sysref_edge;
+    assign edge_found = accepted;
 
     // EDGE CLASSES
     // A change of E in the same cycle wins over the edge.

@@ -35,6 +35,7 @@ module jrx_regs (
     input  logic             align_err,
     input  logic             realign,
     input  logic             mismatch,
+    input  logic             sysref_found,
     input  logic [3:0]       overrun_q,
     input  logic [3:0]       lock_loss,
     input  logic [3:0]       sts_corrected,
@@ -79,6 +80,7 @@ module jrx_regs (
     logic [2:0]  link_events;   // SYSREF_MISMATCH, REALIGNED, ALIGN_ERR
     logic [15:0] lane_events;   // CORRECTED, UNCORRECTABLE, LOCK_LOSS, OVERRUN
     logic [2:0]  link_set;
+    logic        sysref_seen;
     logic [15:0] lane_set;
 
     logic [3:0][15:0] corrected_count;
@@ -191,6 +193,16 @@ module jrx_regs (
         end
     end
 
+    // Every SYSREF edge sets SYSREF_SEEN, including the ones that the LEMC
+    // ignores, so it has no term in link_set.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sysref_seen <= 1'b0;
+        end else begin
+            sysref_seen <= (sysref_seen & ~(write_event & acc_wdata[20])) | sysref_found;
+        end
+    end
+
     // FEC COUNTERS
     // A write clears both counts of the lane and wins over an increment.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -246,6 +258,7 @@ module jrx_regs (
             ADDR_EVENT: begin
                 rd_data[2:0]  = link_events;
                 rd_data[19:4] = lane_events;
+                rd_data[20]   = sysref_seen;
             end
             ADDR_COMMIT: begin
                 rd_data[0] = commit;

@@ -74,6 +74,7 @@ module jrx_top #(
     logic              restart;
     logic              realign;
     logic              mismatch;
+    logic              sysref_found;
 
     logic [3:0]        lane_rst_n;
     logic [3:0]        rel_run;
@@ -177,6 +178,7 @@ module jrx_top #(
         .align_err         (align_err),
         .realign           (realign),
         .mismatch          (mismatch),
+        .sysref_found      (sysref_found),
         .overrun_q         (overrun_q),
         .lock_loss         (lock_loss),
         .sts_corrected     (sts_corrected),
@@ -200,7 +202,8 @@ module jrx_top #(
         .aligned         (aligned),
         .restart         (restart),
         .realign         (realign),
-        .mismatch        (mismatch)
+        .mismatch        (mismatch),
+        .edge_found      (sysref_found)
     );
 
     // RELEASE CONTROLLER

@@ -1,106 +1,0 @@
-{
-  "top": "jrx_top",
-  "files": [
-    "build/eco/src/rtl/common/jrx_clock_gate.sv",
-    "build/eco/src/rtl/common/jrx_reset_sync.sv",
-    "build/eco/src/rtl/common/jrx_sram_2p_256x32.sv",
-    "build/eco/src/rtl/common/jrx_sync_2ff.sv",
-    "build/eco/src/rtl/lane/jrx_correction_table.sv",
-    "build/eco/src/rtl/lane/jrx_descrambler.sv",
-    "build/eco/src/rtl/lane/jrx_emb_lock.sv",
-    "build/eco/src/rtl/lane/jrx_fec.sv",
-    "build/eco/src/rtl/lane/jrx_fec_decoder.sv",
-    "build/eco/src/rtl/lane/jrx_gearbox.sv",
-    "build/eco/src/rtl/lane/jrx_header_lock.sv",
-    "build/eco/src/rtl/lane/jrx_lane.sv",
-    "build/eco/src/rtl/lane/jrx_mb_align.sv",
-    "build/eco/src/rtl/lane/jrx_read_control.sv",
-    "build/eco/src/rtl/lane/jrx_start_tracker.sv",
-    "build/eco/src/rtl/lane/jrx_syndrome.sv",
-    "build/eco/src/rtl/lane/jrx_write_control.sv",
-    "build/eco/src/rtl/top/jrx_bus_station.sv",
-    "build/eco/src/rtl/top/jrx_lane_reset.sv",
-    "build/eco/src/rtl/top/jrx_lemc.sv",
-    "build/eco/src/rtl/top/jrx_reg_port.sv",
-    "build/eco/src/rtl/top/jrx_regs.sv",
-    "build/eco/src/rtl/top/jrx_release.sv",
-    "build/eco/src/rtl/top/jrx_top.sv",
-    "build/eco/src/rtl/top/jrx_xbar.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 7.5,
-      "target_ns": 7.5
-    },
-    {
-      "port": "reg_clk",
-      "period_ns": 20,
-      "target_ns": 20
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "reg_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "jrx_top_tb",
-    "files": [
-      "build/eco/src/tb/cells/sg13g2_slgcp_1.v",
-      "build/eco/src/tb/jrx_tb_pkg.sv",
-      "build/eco/src/tb/jrx_tb_transmitter_pkg.sv",
-      "build/eco/src/tb/jrx_tb_scoreboard_pkg.sv",
-      "build/eco/src/tb/jrx_tb_reg_driver.sv",
-      "build/eco/src/tb/jrx_top_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=offsets",
-      "+test=fec",
-      "+test=window_e1",
-      "+test=window_e8",
-      "+test=core_reset",
-      "+test=reg_reset",
-      "+test=reset_cut",
-      "+test=realign",
-      "+test=remap",
-      "+test=lanes",
-      "+test=emb_error"
-    ]
-  },
-  "spec": "doc/spec.rst",
-  "model": "model/jrx_model.py",
-  "macros": [
-    "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "jrx_lane"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "flow/jrx_top/config.mk",
-    "sdc": [
-      "constraints/jrx_top.sdc"
-    ]
-  },
-  "goal": {
-    "figure": null,
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

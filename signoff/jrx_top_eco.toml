@@ -1,177 +1,0 @@
-include = "signoff/jrx_top.limits.toml"
-name = "jrx_top_eco"
-design = "designs/jrx_top_eco.json"
-patience = 4
-
-[vars]
-lane_views = "build/jrx_lane/final_views"
-
-# The resynthesized RTL of release 1.2 is the reference of the equivalence
-# check, and the layout is the 1.1 top with the change made in its spares.
-[files]
-synth = "build/jrx_top_eco/synth/jrx_top.v"
-def = "build/jrx_top_eco/final/jrx_top.def"
-gds = "build/jrx_top_eco/final/jrx_top.gds"
-
-# METAL-ONLY CHANGE
-# Every cell of 1.1 stays where it was, the spares included, and the pins,
-# the outline, the clock tree and the top power layers are unchanged.
-[frozen]
-start = "build/jrx_top/final/jrx_top.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["TopMetal2", "TopVia2"]
-reason = "release 1.2 is a metal revision of 1.1 made in its spare cells"
-
-# CORNERS
-# The kit's own Liberty of the standard cells (revision 0.1.4), which
-# synthesis, the flow and flat timing read. The flow platform's copy, which
-# sign-off takes by default, is revision 0.1.3 and times the lane's worst
-# paths up to 0.19 ns faster (runs/correlation-1.rst).
-[[corner]]
-name = "slow_1p08V_125C"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-
-[[corner]]
-name = "typ_1p20V_25C"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-
-[[corner]]
-name = "fast_1p32V_m40C"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/jrx_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/jrx_top.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# The routed partition's views; CI's early run points lane_views at the
-# abstract of the placed partition.
-[[macro]]
-name = "jrx_lane"
-lef = "$lane_views/jrx_lane.lef"
-gds = "build/jrx_lane/final/jrx_lane.gds"
-lib = { slow = "$lane_views/jrx_lane_slow.lib", typical = "$lane_views/jrx_lane_typ.lib", fast = "$lane_views/jrx_lane_fast.lib" }
-
-# SHIFT MODE PORTS
-# The functional budgets of the specification, kept in shift mode.
-[[timing.port]]
-name = "lane*_sd_*"
-modes = ["shift"]
-input_ns = [0.0, 4.9]
-output_ns = [0.0, 4.9]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "dac_*"
-modes = ["shift"]
-output_ns = [0.0, 3.4]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "sysref"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "reg_*"
-modes = ["shift"]
-input_ns = [0.0, 9.0]
-output_ns = [0.0, 9.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# SCAN PORTS
-# A quarter of the period on each side of the block.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 1.0]
-output_ns = [0.0, 1.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "asynchronous resets from outside, released through two-stage synchronizers in their own domains"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["sysref"]
-reason = "SYSREF is sampled on core_clk by two registers; the LEMC alignment allows its one-cycle uncertainty"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_port.req_level", "u_reg_port.ack_level"]
-reason = "request and acknowledge levels of the four-phase register handshake"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_port.hold_we", "u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_reg_port.rd_hold"]
-reason = "holding registers, stable while the synchronized request or acknowledge level that qualifies them is up"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are inserted after the floorplan; the RTL ties the scan outputs low"
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[23]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "the register port ignores address bits 1 and 0, and no register has a writable field at data bits 23 or 29 to 31 (interface note, Registers)"
-
-# GOALS OF THE METAL REVISION
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# FAULTS
-# Each one changes the RTL patch of release 1.2, so make eco-sources builds
-# the faulty copy, and the bench must fail on it.
-[[fault]]
-patch = "tests/cases/faults/sysref_seen_write_wins.patch"
-build = "make eco-sources"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/sysref_seen_ignored_edge.patch"
-build = "make eco-sources"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/sysref_seen_high_at_reset.patch"
-build = "make eco-sources"
-fails = "bench"
