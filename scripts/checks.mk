@@ -6,11 +6,12 @@ include tools/checks.mk
 # the top's flow, which these targets do not start.
 .PHONY: checks scan-shift-lane scan-shift-top xcheck partition-checks
 .PHONY: do-scan-shift-lane do-scan-shift-top do-xcheck do-partition-checks
-.PHONY: do-partition-utilization do-partition-channels do-partition-clocks
+.PHONY: do-partition-utilization do-partition-channels do-partition-clocks do-partition-port-cells
+.PHONY: do-port-cells-selftest
 
 CHECKS := $(BUILD)/checks
 CHECK_RUNS := $(addprefix do-,scan-shift-lane scan-shift-top xcheck partition-checks partition-utilization \
-    partition-channels partition-clocks)
+    partition-channels partition-clocks partition-port-cells port-cells-selftest)
 $(CHECK_RUNS): JOBS := 4
 
 TOP_FINAL := $(BUILD)/jrx_top/final
@@ -38,8 +39,11 @@ $(CELL_MODELS): $(firstword $(SLOW_LIBS)) tools/checks.mk
 # SCAN SHIFT
 # The chains are traced in the DEF, and the simulation of the netlist must
 # find each chain's flop count as its shift delay.
+# The spare flops are the only registers off the chains (specification,
+# Spare cells).
+CHAIN_OFF_CHAIN := spare_*
 # trace_chains: LEFs, DEF, chain lengths of the blocks inside (or none), output
-trace_chains = CHAIN_LEFS="$(1)" CHAIN_DEF=$(2) CHAIN_BLOCK_LENGTHS=$(3) CHAIN_OUT=$(4) \
+trace_chains = CHAIN_LEFS="$(1)" CHAIN_DEF=$(2) CHAIN_BLOCK_LENGTHS=$(3) CHAIN_OUT=$(4) CHAIN_OFF_CHAIN="$(CHAIN_OFF_CHAIN)" \
     $(call router,$(PROJECT)/scripts/scan_chains.tcl) >$(4).log 2>&1 || { tail -20 $(4).log; exit 1; }; \
     grep -E '^(FAIL|chain|scan chains)' $(4).log
 
@@ -112,7 +116,8 @@ partition-checks: lane-views
 do-partition-checks:
 	rm -rf $(PARTITION)
 	mkdir -p $(PARTITION)
-	$(MAKE) --no-print-directory -k do-partition-utilization do-partition-channels do-partition-clocks
+	$(MAKE) --no-print-directory -k do-partition-utilization do-partition-channels do-partition-clocks \
+	    do-partition-port-cells do-port-cells-selftest
 
 # The specification's 52% with one point above it and no less than 45%.
 do-partition-utilization:
@@ -122,6 +127,34 @@ do-partition-utilization:
 	    AREA_LOWEST=45 $(call router,$(PROJECT)/scripts/utilization.tcl) >$(PARTITION)/utilization.log 2>&1 \
 	    || { tail -5 $(PARTITION)/utilization.log; exit 1; }
 	grep '^utilization' $(PARTITION)/utilization.log
+
+# One cell at each port but the clock, within the specification's 30 um.
+# port cells: DEF, LEFs, clock ports, table, log
+port_cells = PORT_DEF=$(strip $(1)) PORT_LEFS="$(strip $(2))" PORT_CLOCKS="$(strip $(3))" PORT_FARTHEST=30 \
+    PORT_OUT=$(strip $(4)) $(call router,$(PROJECT)/scripts/port_cells.tcl) >$(strip $(5)) 2>&1
+
+do-partition-port-cells:
+	mkdir -p $(PARTITION)
+	$(call need,$(LANE_FINAL)/jrx_lane.def)
+	$(call port_cells,$(LANE_FINAL)/jrx_lane.def,$(LEFS),core_clk,$(PARTITION)/port_cells.txt,$(PARTITION)/port_cells.log) \
+	    || { grep -E '^(FAIL|Error)' $(PARTITION)/port_cells.log | head -20 || tail -5 $(PARTITION)/port_cells.log; exit 1; }
+	grep '^port cells' $(PARTITION)/port_cells.log
+
+# A case with a far cell, an input that meets two cells and an output that
+# also feeds a cell inside must fail on exactly those three ports.
+PORT_CASE := tests/cases/port_cells/bad_ports.def
+
+do-port-cells-selftest:
+	mkdir -p $(PARTITION)
+	if $(call port_cells,$(PROJECT)/$(PORT_CASE),$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef,clk,\
+	    $(PARTITION)/port_cells_case.txt,$(PARTITION)/port_cells_case.log); then \
+	    echo "$@: $(PORT_CASE) passed" >&2; exit 1; fi
+	test "$$(grep -c '^FAIL' $(PARTITION)/port_cells_case.log)" = 3
+	grep -q '^FAIL in_far: its cell far/A lies 54.85 um from the port, over 30 um' $(PARTITION)/port_cells_case.log
+	grep -q '^FAIL in_two: its net meets 2 cell pins, not one' $(PARTITION)/port_cells_case.log
+	grep -q '^FAIL out_fed: its net meets 2 cell pins, not one' $(PARTITION)/port_cells_case.log
+	grep -q '^port cells: FAIL, 3 faults on 5 ports' $(PARTITION)/port_cells_case.log
+	@echo "port cells selftest: PASS, $(PORT_CASE) fails on its three ports"
 
 # At most the specification's 40 um between partitions.
 do-partition-channels:

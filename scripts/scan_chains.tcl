@@ -146,11 +146,35 @@ foreach number $numbers {
 }
 close $report
 
-# Full scan: no scan flop is left off the chains.
+# Full scan: no scan flop is left off the chains, and every other register
+# is one that the specification keeps off them (CHAIN_OFF_CHAIN, patterns of
+# instance names).
 if {[dict size $on_chain] != $scan_flops} {
     puts "FAIL [expr {$scan_flops - [dict size $on_chain]}] of $scan_flops scan flops are on no chain"
     incr faults
 }
+set kept_off 0
+set stray {}
+foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst] || [$inst findITerm CLK] eq "NULL" || [$inst findITerm GCLK] ne "NULL"} continue
+    if {[$inst findITerm Q] eq "NULL" && [$inst findITerm Q_N] eq "NULL"} continue
+    set allowed 0
+    foreach pattern $::env(CHAIN_OFF_CHAIN) {
+        if {[string match $pattern [$inst getName]]} {
+            set allowed 1
+        }
+    }
+    if {$allowed} {
+        incr kept_off
+    } else {
+        lappend stray [$inst getName]
+    }
+}
+if {[llength $stray]} {
+    puts "FAIL [llength $stray] registers without scan are on no chain, such as [lrange $stray 0 4]"
+    incr faults
+}
+puts "scan chains: $kept_off registers without scan match '$::env(CHAIN_OFF_CHAIN)' and stay off the chains"
 if {$faults} {
     error "scan chains: $faults faults"
 }
