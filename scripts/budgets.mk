@@ -174,9 +174,13 @@ model_sdc = $(HANDOFF)/jrx_top/jrx_top_$(1)_$(2).sdc
 MODEL_FILES = $(BUILT_FILES) $(foreach corner,$(BUDGET_CORNERS),$(call model_view,$(corner)) \
     $(foreach mode,$(MODES),$(call model_sdc,$(mode),$(corner))))
 
+# The view may be more pessimistic than flat by at most this much (ns), and
+# never kinder (specification, Partition timing view).
+MODEL_PESSIMISM := 0.030
+
 # model comparison: mode, corner, model Liberty, output without suffix
 model_vs_flat = for side in model flat; do \
-    $(call built_inputs,$(1),$(2)) MODEL_SIDE=$$side MODEL_LIB=$(strip $(3)) MODEL_SDC=$(call model_sdc,$(1),$(2)) \
+    $(call built_inputs,$(1),$(2)) MODEL_SIDE=$$side MODEL_PESSIMISM=$(MODEL_PESSIMISM) MODEL_LIB=$(strip $(3)) MODEL_SDC=$(call model_sdc,$(1),$(2)) \
     MODEL_OUT=$(strip $(4)).txt $(call router,$(PROJECT)/scripts/model_vs_flat.tcl) >$(strip $(4))_$$side.log 2>&1 \
     || break; done
 
@@ -196,12 +200,15 @@ do-model-vs-flat:
 	    $(MODEL_VS_FLAT)/$(mode)_$(corner).txt))) >$(MODEL_VS_FLAT)/model_vs_flat.txt || status=1; \
 	exit $$status
 
-# The fast view's clock-to-output is too short for setup at the slow corner,
-# and the slow view's too long for hold at the fast corner.
+# The fast view's clock-to-output is too short for setup at the slow corner
+# and too pessimistic for hold there, and the slow view's the reverse at the
+# fast corner.
 SELFTEST_VIEW_slow := fast
 SELFTEST_VIEW_fast := slow
 SELFTEST_FAULT_slow := out output setup
 SELFTEST_FAULT_fast := out output hold
+SELFTEST_HARSH_slow := out output hold
+SELFTEST_HARSH_fast := out output setup
 
 model-vs-flat-selftest: top-final lane-final lane-final-views handoff-sdc
 	@$(MAKE) --no-print-directory do-model-vs-flat-selftest
@@ -217,5 +224,7 @@ do-model-vs-flat-selftest:
 	    if grep -q '^model flat func $(corner): PASS' $(MODEL_SELFTEST)/func_$(corner)_flat.log; then \
 	        echo "$@: the $(SELFTEST_VIEW_$(corner)) view passed as the $(corner) one" >&2; exit 1; fi; \
 	    grep -E '^FAIL u_lane[0-3] $(SELFTEST_FAULT_$(corner)), register paths: the model is kinder' \
+	        $(MODEL_SELFTEST)/func_$(corner)_flat.log || exit 1; \
+	    grep -E '^FAIL u_lane[0-3] $(SELFTEST_HARSH_$(corner)), register paths: the model is more than $(MODEL_PESSIMISM) ns more pessimistic' \
 	        $(MODEL_SELFTEST)/func_$(corner)_flat.log || exit 1;)
-	@echo "model against flat selftest: PASS, the other corner's view fails at each corner"
+	@echo "model against flat selftest: PASS, the other corner's view fails at each corner, kinder and too pessimistic"

@@ -162,17 +162,17 @@ foreach lane $lanes {
 }
 puts "model $side $mode $corner: [dict size $slacks] paths between the top and the partitions"
 
+set target [open $output.$side.paths w]
+dict for {key slack} $slacks {
+    puts $target [list {*}$key [format %.4f $slack]]
+}
+close $target
 if {$side eq "model"} {
-    set target [open $output.paths w]
-    dict for {key slack} $slacks {
-        puts $target [list {*}$key [format %.4f $slack]]
-    }
-    close $target
     finish
 }
 
 # MODEL PATHS
-set model_paths $output.paths
+set model_paths $output.model.paths
 if {![file isfile $model_paths] || [file size $model_paths] == 0} {
     fault "$model_paths, the model's paths, is missing or empty"
     finish
@@ -214,8 +214,10 @@ proc group_of {port} {
 
 # COMPARISON
 # The model is kinder where its slack, to the report's picosecond, is the
-# larger. A path that flat times and the model does not is a fault too; one
-# that only the model times is counted.
+# larger, and too pessimistic where it is smaller by more than
+# MODEL_PESSIMISM ns. A path that flat times and the model does not is a
+# fault too; one that only the model times is counted.
+set pessimism $::env(MODEL_PESSIMISM)
 set rows {}
 proc row_key {key} {
     lassign $key check lane port direction other
@@ -237,10 +239,10 @@ dict for {key slack} $model {
     }
 }
 
-set format "%-6s %-6s %-8s %-6s %-9s %-6s %-8s %6s %7s %9s %9s %9s  %s"
+set format "%-6s %-6s %-8s %-6s %-9s %-6s %-8s %6s %7s %9s %9s %9s %9s  %s"
 set target [open $output w]
 set heading [format $format mode corner instance group direction check top_end paths kinder worst_ns model_ns \
-    flat_ns "worst path (pin, other end)"]
+    flat_ns least_ns "worst path (pin, other end)"]
 puts $target $heading
 puts $heading
 foreach row [lsort -dictionary [dict keys $rows]] {
@@ -250,7 +252,8 @@ foreach row [lsort -dictionary [dict keys $rows]] {
     set flat_only [lsearch -all -inline -exact -index 0 $entries flat_only]
     set model_only [lsearch -all -inline -exact -index 0 $entries model_only]
     set kinder [lmap entry $compared {if {[lindex $entry 2] > 0.0} {set entry} else continue}]
-    lassign {- - - -} worst model_slack flat_slack path
+    set harsh [lmap entry $compared {if {[lindex $entry 2] < -$pessimism - 1e-9} {set entry} else continue}]
+    lassign {- - - - -} worst model_slack flat_slack path least
     if {[llength $compared]} {
         set entry [lindex [lsort -real -decreasing -index 2 $compared] 0]
         lassign $entry - key difference model_slack flat_slack
@@ -258,14 +261,21 @@ foreach row [lsort -dictionary [dict keys $rows]] {
         set model_slack [format %.3f $model_slack]
         set flat_slack [format %.3f $flat_slack]
         set path "[lindex $key 2] [lindex $key 4]"
+        set least [format %+.3f [lindex [lsort -real -increasing -index 2 $compared] 0 2]]
     }
     set line [format $format $mode $corner $lane $group $direction $check $end [llength $compared] \
-        [llength $kinder] $worst $model_slack $flat_slack $path]
+        [llength $kinder] $worst $model_slack $flat_slack $least $path]
     puts $target $line
     puts $line
     if {[llength $kinder]} {
         fault "$lane $group $direction $check, $end paths: the model is kinder than flat on [llength $kinder] of\
             [llength $compared] paths, by up to $worst ns ($path)"
+    }
+    if {[llength $harsh]} {
+        set entry [lindex [lsort -real -increasing -index 2 $harsh] 0]
+        fault "$lane $group $direction $check, $end paths: the model is more than $pessimism ns more pessimistic\
+            than flat on [llength $harsh] of [llength $compared] paths, by up to [format %+.3f [lindex $entry 2]] ns\
+            ([lindex $entry 1 2] [lindex $entry 1 4])"
     }
     if {[llength $flat_only]} {
         fault "$lane $group $direction $check, $end paths: the model leaves out [llength $flat_only] paths\
