@@ -849,6 +849,19 @@ the strip. The longest runs from the register block at the west end to lane 3,
 about 3.4 mm, which 4.5 ns allows with buffering. Flat timing across both
 levels with extracted parasitics is the final judge of all of these.
 
+Partition timing view
+~~~~~~~~~~~~~~~~~~~~~
+
+The partition's timing view at each corner must give, on every path between
+the top and a partition in every instance, both modes and both corners, a
+slack that is never larger than flat timing's and at most 30 ps smaller. Its
+tables, written by the router from the partition's own session, come within
+0.6 ps of flat timing on either side once the port cells stand at the pins.
+Each view therefore carries a guard band of 2 ps: every setup and hold
+constraint grows by 2 ps, and of the early and late arcs that it gives for
+each clock-to-output or through path, the early one comes 2 ps earlier and
+the late one 2 ps later. ``make model-vs-flat`` compares the two.
+
 Inside paths
 ~~~~~~~~~~~~
 
@@ -1049,6 +1062,52 @@ Pins
   the test ports on the west edge within the strip.
 
 Pin orders are listed in *Zarasai-JRX integration notes*.
+
+Port cells
+~~~~~~~~~~
+
+Every partition port but ``core_clk`` meets exactly one cell placed at its
+pin. An input pin drives that cell's input and nothing else, and an output
+pin is driven by that cell's output alone. The partition's timing view then
+describes each boundary net as what it is, one small pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Cell
+     - Reason
+   * - ``sd_data``, ``sd_ready``
+     - ``sg13g2_dlygate4sd3_1``
+     - the inputs may change 0.15 ns before the mean clock edge, so their
+       port registers need about 0.3 ns of delay in front at the fast corner,
+       and the port cell is the first of it
+   * - other inputs
+     - ``sg13g2_buf_2``
+     - they fan out to many registers behind the cell
+   * - outputs
+     - ``sg13g2_buf_2``
+     - drives the 20 fF that the partition's constraints load each output
+       with
+
+The view's input capacitance is the cell's (1.6 fF for the delay, 2.5 fF for
+the buffer) with the few microns of wire to it, 2.8 to 4.3 fF at the slow
+corner. The cells and the nets between them and the pins are kept from
+repair, so that hold delay and resizing go behind them. ``core_clk`` drives
+the partition's clock gate, which is fixed in the pin strip under the pin and
+is the root of the tree.
+
+The input or output pin of the cell must lie within 30 um of the port's pin,
+counted as horizontal plus vertical distance between the pin centres. The
+view times the wire behind the pin from an ideal edge and gives the outside a
+lumped capacitance, where flat timing sees a resistive line. At 30 um on
+Metal2 that wire has about 76 ohm and 5 fF, so its own delay is about 0.4 ps
+and it shields nothing from the top's driver, whose output resistance is in
+the kilohms. The release 1.3 partition, whose first cells lay up to 616 um
+from the pins, was up to 0.028 ns kinder than flat, and under 50 um at most
+1 ps. The north pins stand 11.34 um from the first row, so 30 um leaves about
+four rows for the cells of the ``out_data`` pins, which are 1.44 um apart.
+``make partition-checks`` measures every pin on the routed partition.
 
 Power grid
 ----------

@@ -85,18 +85,24 @@ do-lane-final:
 VIEW_RC_slow := max
 VIEW_RC_typ := typ
 VIEW_RC_fast := min
+# Each view carries a guard band of 2 ps (flow/view_margin.tcl), so that its
+# tables, which come within 0.6 ps of flat timing on either side, are never
+# the kinder (specification, Partition timing view).
+VIEW_MARGIN := 0.002
 # view: corner, its libraries, extra settings, SPEF stem, folder
 lane_view = VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_NAME=jrx_lane VIEW_DB=$(LANE_RESULTS)/6_final.odb \
     VIEW_SDC=$(PROJECT)/$(LANE_SDC) VIEW_SPEF=$(4)_$(VIEW_RC_$(1)).spef VIEW_RC=$(LAYER_RC) \
     VIEW_DIR=$(5) $(3) $(call router,$(PROJECT)/flow/partition_views.tcl) >$(5)/$(1).log 2>&1 \
-    || { tail -20 $(5)/$(1).log; exit 1; }
+    || { tail -20 $(5)/$(1).log; exit 1; }; \
+    tclsh $(PROJECT)/flow/view_margin.tcl $(5)/jrx_lane_$(1).lib $(VIEW_MARGIN) >>$(5)/$(1).log 2>&1 \
+    || { tail -5 $(5)/$(1).log; exit 1; }
 # the three corners' views: SPEF stem, folder
 lane_views = $(call lane_view,slow,$(SLOW_LIBS),VIEW_LEF=1,$(1),$(2)) && $(call lane_view,typ,$(TYP_LIBS),,$(1),$(2)) && \
     $(call lane_view,fast,$(FAST_LIBS),,$(1),$(2)) && \
     cp $(1)_max.spef $(1)_typ.spef $(1)_min.spef $(LANE_FINAL)/jrx_lane.v $(2)/
 
 lane-views: lane-final
-	$(call staged,$(LANE)/views.stamp,$(COMMON_INPUTS) $(LANE_SDC) flow/partition_views.tcl \
+	$(call staged,$(LANE)/views.stamp,$(COMMON_INPUTS) $(LANE_SDC) flow/partition_views.tcl flow/view_margin.tcl \
 	    $(LANE_RESULTS)/6_final.odb $(foreach corner,max typ min,$(LANE_LAYOUT_SPEF)/jrx_lane_$(corner).spef),do-lane-views)
 
 do-lane-views:
@@ -105,7 +111,7 @@ do-lane-views:
 	$(call lane_views,$(LANE_LAYOUT_SPEF)/jrx_lane,$(LANE_VIEWS))
 
 lane-final-views: lane-final
-	$(call staged,$(LANE)/final_views.stamp,$(COMMON_INPUTS) $(LANE_SDC) flow/partition_views.tcl \
+	$(call staged,$(LANE)/final_views.stamp,$(COMMON_INPUTS) $(LANE_SDC) flow/partition_views.tcl flow/view_margin.tcl \
 	    $(LANE_RESULTS)/6_final.odb $(foreach corner,max typ min,$(LANE_FINAL)/jrx_lane_$(corner).spef),do-lane-final-views)
 
 do-lane-final-views:

@@ -73,6 +73,22 @@ export MAX_ROUTING_LAYER = Metal5
 # target under that to the uniform density, about 0.62), because it packs
 # the bands over its target and every region must stay under 70%.
 export PLACE_DENSITY = 0.62
+
+# Each port but the clock meets one cell at its pin (flow/port_cells.tcl),
+# so the flow's own port buffering is off. The output buffer drives the
+# 20 fF that the constraints load each output with. The SerDes inputs, which
+# may change 0.15 ns before the mean clock edge, need about 0.3 ns of delay
+# in front of their port registers at the fast corner, so their port cell is
+# the first of those delays. The other inputs fan out, and get the same
+# buffer as the outputs. The input cell's capacitance (1.6 fF for the delay, 2.5 fF
+# for the buffer) with the few microns of wire to it is the pin capacitance
+# of the timing view.
+export DONT_BUFFER_PORTS = 1
+export PORT_INPUT_CELL = sg13g2_buf_2
+export PORT_OUTPUT_CELL = sg13g2_buf_2
+export PORT_DELAY_CELL = sg13g2_dlygate4sd3_1
+export PORT_DELAY_PORTS = sd_data* sd_ready
+export PORT_CELL_SKIP = core_clk
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/jrx_lane/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/repair_place.tcl
 

@@ -11,3 +11,6 @@ set ::spare_islands {
     read  {^u_read_control\.(read_address|read_released|running|overrun)}
 }
 source [file join [file dirname [info script]] .. spares.tcl]
+
+# PORT CELLS
+source [file join [file dirname [info script]] .. port_cells.tcl]
