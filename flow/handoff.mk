@@ -181,11 +181,14 @@ do-handoff:
 # the correlation of the flow's final timing and flat timing with the
 # sign-offs. Every part runs even when one before it fails, and the run
 # fails if any part did. Each sign-off writes its figures to
-# runs/signoff.csv, which is committed with the record of the run.
+# runs/signoff.csv and its report lines to runs/signoff/NAME.txt, both
+# committed with the record of the run, so neither can stay behind the last
+# whole run.
 signoff: lane-final lane-views lane-final-views top-final
+	mkdir -p runs/signoff
 	status=0; \
-	signoff run signoff/jrx_lane.toml --record || status=1; \
-	signoff run signoff/jrx_top.toml --record || status=1; \
+	signoff run signoff/jrx_lane.toml --record | tee runs/signoff/jrx_lane.txt || status=1; \
+	signoff run signoff/jrx_top.toml --record | tee runs/signoff/jrx_top.txt || status=1; \
 	$(MAKE) --no-print-directory -k flat-timing checks instance-budgets instance-budgets-selftest || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
 	exit $$status
