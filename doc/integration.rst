@@ -13,23 +13,25 @@ These notes list what the chip team receives and how the block is hooked up.
 The outline and pin positions are those of the routed block in the hand-off;
 the partition's outline is 887.04 by 929.88 um.
 
-The hand-off is release 1.2, a metal revision of release 1.1 that adds
-``EVENT.SYSREF_SEEN``. Its base layers, pins, outline, clock tree and
-TopMetal2 are those of 1.1, so a chip that placed 1.1 takes 1.2 with new
-masks for Metal2 to Metal5 and Via1 to Via4 only. The partition is the 1.1
-partition, file for file.
+The hand-off is release 1.4, a full-layer revision of release 1.3. Both
+levels are laid out again from the RTL at the same outlines and pin
+positions. ``EVENT.SYSREF_SEEN``, which release 1.2 added in spare cells, is
+part of the RTL, and its flop is on a scan chain. Every port of the partition
+but ``core_clk`` meets one cell at its pin (*Zarasai-JRX specification*, Port
+cells), which makes the partition's timing views agree with flat timing
+(Timing model, below). A chip that placed release 1.3 takes 1.4 with new
+masks on every layer.
 
 Hand-off views
 --------------
 
 ``make handoff`` collects the hand-off set into ``build/handoff``, with one
-folder for each level. It first brings the routed partition, its views, the
-routed 1.1 top and the 1.2 top made from it up to date (``lane-final``,
-``lane-final-views``, ``top-final`` and ``eco-final``), so it can start from a
-clean checkout, and writes the block's LEF and timing views of the 1.2 top
-into ``build/jrx_top_eco/views``. The partition's come from ``make
-lane-final-views``. ``make base-handoff`` still collects the set of the 1.1
-top.
+folder for each level. It first brings the routed partition, its views and
+the routed top up to date (``lane-final``, ``lane-final-views`` and
+``top-final``), so it can start from a clean checkout, and writes the block's
+LEF and timing views into ``build/jrx_top_views``. The partition's come from
+``make lane-final-views``. The change stage of release 1.2 builds from tag
+``1.2``.
 
 .. list-table::
    :header-rows: 1
@@ -119,6 +121,10 @@ corner.
   ``-to``. At the top these are the bounds and hold false paths between
   ``core_clk`` and ``reg_clk``, so a port arc that crosses between the two
   clocks can be pessimistic.
+- Each view carries a guard band of 2 ps (``flow/view_margin.tcl``): every
+  setup and hold constraint is 2 ps larger, and of the early and late arcs
+  that the view gives for each clock-to-output or through path, the early
+  one is 2 ps earlier and the late one 2 ps later.
 - The SRAM figures rest on the kit's SRAM Liberty.
 
 Constraints and budgets
@@ -174,20 +180,17 @@ Whole sign-off
 ~~~~~~~~~~~~~~
 
 ``make signoff`` builds every level to GDS (``lane-final``, ``lane-views``,
-``lane-final-views`` and ``top-final``), makes the 1.2 top from the 1.1 one
-(``eco-final``),
-runs the sign-off of the partition, of the 1.1 top and of the 1.2 top, one
-after the other, and then the project's own checks on both tops: flat timing
-at both corners in both modes, scan shift through every chain, the
+``lane-final-views`` and ``top-final``), runs the sign-off of the partition
+and of the top, one after the other, and then the project's own checks: flat
+timing at both corners in both modes, scan shift through every chain, the
 four-state reset check, the partition checks (utilization, channels,
-partition clocks) and the budgets in all four instances, with the change
-stage's self-test and the mask comparison of 1.2 against 1.1 and its
-self-test, and last ``make correlation``, which holds the flow's final
-timing and flat timing of the lane and the 1.2 top to their sign-offs within
-20 ps on the 100 worst setup and hold endpoints of each mode and corner, or
-to a listed cause. Every part runs even when one before it fails, and the
-run fails if any part did. It does not collect the hand-off set, which ``make
-handoff`` does from the same build.
+partition clocks, port cells) and the budgets in all four instances, and last
+``make correlation``, which holds the flow's final timing and flat timing of
+both levels to their sign-offs within 20 ps on the 100 worst setup and hold
+endpoints of each mode and corner, or to a listed cause. Each sign-off's
+report lines go to ``runs/signoff/``. Every part runs even when one before it
+fails, and the run fails if any part did. It does not collect the hand-off
+set, which ``make handoff`` does from the same build.
 
 Flat sign-off from the hand-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -230,10 +233,14 @@ The top meets the 20 fF of every output with a fixed buffer (``sg13g2_buf_2``
 on ``out_`` pins, ``sg13g2_buf_4`` on the status and scan outputs) on the
 free site nearest each partition output that goes on in the top, in the
 eight rows above the partition (556 in all, placed by
-``flow/jrx_top/lane_outputs.tcl``); the largest load is then 16.3 fF. Without them the top's
-wires loaded 475 outputs over 20 fF, up to 240 fF on ``sts_`` and ``scan_out``
-(runs/instance-budgets.rst). A chip that places the partition itself must
-buffer its outputs in the same way, or time the partition with its real loads.
+``flow/jrx_top/lane_outputs.tcl``). In release 1.4 the partition's own
+output buffer stands at each pin and drives the 20 fF of the partition's
+constraints. The top's buffers stay, because the wires behind them load 1 to
+174 fF on ``out_data`` and 27 to 419 fF on ``sts_`` and ``scan_out``, up to
+21 times that figure, while the nets from the partition pins to the top's
+buffers load 7.1 to 16.3 fF (runs/port-cells-1.rst). A chip that places the
+partition itself must buffer its outputs in the same way, or time the
+partition with its real loads.
 
 The routed netlists leave out the physical cells, and with them the antenna
 diodes that both extractions name. In the 1.0 layout these are 1,164 in the
@@ -251,28 +258,17 @@ Timing model
 partition's view and the top's hand-off SDC of each mode and corner, and then
 flat with the project's SDC, slow with maximum RC and fast with minimum RC.
 It compares every path between the top and a partition, keyed by the
-partition pin and the path's other end, and fails where the model is kinder
-by a picosecond or more, or leaves out a path that flat times. Paths that
-only the model times are listed. These are the partition's ``scan_out``
-pins in ``func`` and ``rst_n`` in ``shift``, which flat holds constant
-through ``test_mode``.
+partition pin and the path's other end, 9,600 paths over the four instances,
+both modes and both corners. It fails where the model is kinder than flat by
+a picosecond or more, where it is more than 30 ps more pessimistic, or where
+it leaves out a path that flat times. Paths that only the model times are
+listed. These are the partition's ``scan_out`` pins in ``func`` and
+``rst_n`` in ``shift``, which flat holds constant through ``test_mode``.
 
-On release 1.3, with the final views and the hand-off SDC, the model is
-kinder than flat by up to 0.028 ns on hold, and the check fails
-(runs/model-vs-flat-2.rst). The view cannot carry the partition's boundary
-wires. Its input pins are capacitances, so the top's driver is timed into a
-lumped load instead of the partition's wire, and the view times that wire
-from an ideal edge at the pin. Its output arcs are tables over a lumped load
-in the same way. Flat, each driver sees the whole wire as a resistive line.
-The error is large only where the partition's first cells lie far from the
-pin: ``sd_ready`` (616 um), ``cfg_sd_reset``, ``cfg_polarity`` and
-``cfg_emb_len`` (471 to 544 um), ``sd_data[129]`` (474 um) and ``rel_run``
-(238 um). On boundary nets under 150 um the view is at most 2 ps kinder.
-
-A chip flow that times the block on the partition's views must add the
-following to its setup and hold margins, in ns, on the paths through the
-partition pins. They are the worst figures of the four instances in both
-modes. A blank means that the model is nowhere kinder at the picosecond.
+On release 1.4 the check passes in every session. The view is nowhere kinder
+than flat and at most 6 ps more pessimistic, with its guard band of 2 ps
+included. The worst figures of the four instances in both modes, in ns of
+model slack less flat slack (runs/model-vs-flat-3.rst):
 
 .. list-table::
    :header-rows: 1
@@ -283,55 +279,45 @@ modes. A blank means that the model is nowhere kinder at the picosecond.
      - Setup, fast
      - Hold, fast
    * - ``sd_`` inputs
-     - 0.001
-     - 0.026
-     - 0.001
-     - 0.015
-   * - ``rel_run``
-     -
-     - 0.028
-     -
-     - 0.021
-   * - ``cfg_`` inputs
-     - 0.001
-     - 0.012
-     - 0.001
-     - 0.008
+     - -0.001 to -0.002
+     - -0.001 to -0.003
+     - -0.001 to -0.003
+     - -0.001 to -0.003
+   * - ``rel_run``, ``cfg_`` inputs
+     - -0.001 to -0.002
+     - -0.001 to -0.003
+     - -0.001 to -0.002
+     - -0.001 to -0.003
    * - ``rst_n``
-     -
-     -
-     -
-     -
+     - -0.003 to -0.004
+     - -0.002
+     - -0.002 to -0.003
+     - -0.002 to -0.003
    * - ``scan_in``, ``scan_en``, ``test_mode``
-     - 0.001
-     -
-     - 0.001
-     -
-   * - ``sd_`` outputs
-     -
-     - 0.001
-     -
-     -
-   * - ``out_data``
-     - 0.001
-     - 0.001
-     - 0.001
-     - 0.001
-   * - ``sts_`` outputs
-     - 0.002
-     - 0.002
-     - 0.001
-     - 0.001
+     - -0.001 to -0.002
+     - -0.002 to -0.003
+     - -0.001 to -0.002
+     - -0.001 to -0.003
+   * - ``out_data``, ``sts_``, ``sd_`` outputs
+     - -0.001 to -0.004
+     - -0.002 to -0.003
+     - -0.002 to -0.003
+     - -0.001 to -0.003
    * - ``scan_out``
-     -
-     -
-     -
-     -
+     - -0.002 to -0.006
+     - -0.002 to -0.003
+     - -0.002 to -0.003
+     - -0.001 to -0.002
 
-The figures hold for this layout only. A flow that cannot add a margin per
-group can add 0.028 ns to hold and 0.002 ns to setup throughout, or time the
-block flat. The views are up to 0.037 ns more pessimistic than flat on setup
-of ``rel_run`` and 0.031 ns on the ``sd_`` inputs, for the same reason.
+A chip flow that times the block on the partition's views needs no margin of
+its own for them. The figures hold for the layout of the hand-off, with the
+hand-off SDC, and for a top whose nets meet the partition pins as this one's
+do (under 17 fF on every output).
+
+Before release 1.4 the partition's first cells lay up to 616 um from its
+pins, a lumped pin capacitance could not carry that wire, and the views were
+kinder than flat by up to 0.028 ns on hold (runs/model-vs-flat-2.rst). The
+check still fails on those views.
 
 Metal density
 ~~~~~~~~~~~~~
@@ -555,7 +541,7 @@ Scan is full, in 20 chains, each with its own port pair:
    * - Top core, three
      - ``scan_in[18:16]``, ``scan_out[18:16]``
      - ``core_clk``
-     - 556, 556 and 557 flops
+     - 556, 557 and 557 flops
    * - Top register side, one
      - ``scan_in[19]``, ``scan_out[19]``
      - ``reg_clk``
@@ -583,11 +569,11 @@ routed database (global route from ``-start_incremental`` to
 which ``make`` rebuilds exactly from the release commit at the pinned six
 threads; the record of the release gives the checksums of the routed DEF.
 
-Release 1.2 used seven spares of the top (five in ``events``, two in
-``registers``), so 89 of the top's 96 and all of the partition's are left.
-The stage that made it (``make eco-route``, ``flow/jrx_top/eco_spares.tcl``)
-takes the change as a netlist of spare cell types bound to nets of the routed
-database, and can make the next one the same way.
+Release 1.4 places the spares afresh at their full count, 96 at each level.
+Release 1.2 had used seven of the top's for ``EVENT.SYSREF_SEEN``, which is
+now part of the RTL. The stage that made that change builds from tag
+``1.2``, and takes a change as a netlist of spare cell types bound to nets of
+the routed database.
 
 Release latency measurement
 ---------------------------

@@ -1259,7 +1259,10 @@ neighbours, so that a metal-only change can use a flop without a new clock
 branch, and the sign-off, which accepts no register without a clock in some
 mode, times them. With the reset tied low a spare flop holds 0, so the
 four-state check and scan shift see no unknown value. The spares join no
-scan chain. The sign-off's structure check passes with them and needs no
+scan chain, because they carry no function until a change wires them in,
+and they are the only registers that stay off the chains. Scan shift in
+``make checks`` fails on any other register that is on no chain, so a change
+that uses a spare flop must put it on a chain. The sign-off's structure check passes with them and needs no
 entry for them. The names start with ``spare_`` (instances ``spare_ISLAND_NN_CELL``,
 ties ``spare_ISLAND_tieNN`` and tie nets ``spare_ISLAND_lowNN``), which a
 metal-only change uses to find them.
@@ -1268,31 +1271,9 @@ The utilization of the partition counts the spares, and the partition
 checks print it without them as well. The outlines keep the goals of the
 specification.
 
-Release 1.2 uses seven of the top's spares and none of the lane's. The
-change stage takes for each of its cells the free spare of that type nearest
-the pins it joins, so the read-data gates went to the ``registers`` island
-beside the register port and the rest to ``events``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Island
-     - Used by 1.2
-     - Left
-   * - ``events``
-     - 2 ``nand2_1``, ``a21oi_1``, ``inv_1``, ``dfrbp_1``
-     - 3 ``dfrbp_1``, 2 ``mux2_1``, 2 ``xor2_1``, ``nand2_1``, 3 ``nor2_1``,
-       ``o21ai_1``, ``inv_1``, ``buf_2`` (14)
-   * - ``registers``
-     - ``nand2_1``, ``inv_1``
-     - 4 ``dfrbp_1``, 2 ``mux2_1``, 2 ``xor2_1``, 2 ``nand2_1``, 3 ``nor2_1``,
-       ``a21oi_1``, ``o21ai_1``, ``inv_1``, ``buf_2`` (17)
-   * - ``release``, ``sysref``
-     - none
-     - all 19 each
-
-The top has 89 of its 96 spares left and the lane all of its own. Only
-``events`` has no ``a21oi_1`` left.
+Release 1.4 lays both levels out again and places the spares afresh at
+their full count. Release 1.2 had used seven of the top's spares for
+``EVENT.SYSREF_SEEN``, which is now part of the RTL (RTL freeze, below).
 
 RTL freeze
 ----------
@@ -1301,28 +1282,26 @@ The RTL was frozen at commit d1a1fec. Two changes followed, each with the
 report that called for it named in its commit: the release window check
 registered one cycle ahead (9ab235b, the top's sign-off report at +0.026 ns)
 and a copy of E for each lane (ef44af6, the top's final report at
--0.07 ns). A later change comes as an ECO: a patch in ``eco/`` that the build
-applies to a copy, with its own sign-off configuration, so that the frozen
-design still rebuilds as it is.
+-0.07 ns). Release 1.2 then added ``EVENT.SYSREF_SEEN`` as an ECO, a patch
+to a copy of the RTL and a metal-only change of the 1.1 top in its spare
+cells, because once the LEMC is aligned a SYSREF edge that agrees with it
+sets no bit, so a SYSREF lost on the board showed only at the next
+realignment or never. The change stage and its configuration build from tag
+``1.2``.
 
-Release 1.2 is the first such change, a metal revision of the 1.1 top that
-adds ``EVENT.SYSREF_SEEN`` and nothing else. Once the LEMC is aligned, a
-SYSREF edge that agrees with it sets no bit, so a SYSREF lost on the board
-showed only at the next realignment or never. The changes:
+Release 1.4 moves that change into the design for the same reason, so that
+its flop is on a scan chain and the top is full scan again:
 
-- ``eco/sysref_seen.patch`` gives ``jrx_lemc`` an output for every edge
-  that its detector finds, and ``jrx_regs`` the W1C bit and its read at bit
-  20 of ``EVENT``. It applies to a copy of the RTL written by
-  ``make eco-sources``.
-- ``eco/sysref_seen_tb.patch`` gives the testbench the bit in every read of
-  ``EVENT`` and the checks of each case, in its existing runs.
-- ``eco/sysref_seen.v`` is the same change as a netlist of seven spare cells
-  joined to named nets of the routed 1.1 top. The change stage wires it in
-  and routes only the nets that it touches, and the sign-off's equivalence
-  check proves the result equal to the resynthesized 1.2 RTL.
+- ``jrx_lemc`` has an output for every edge that its detector finds, and
+  ``jrx_regs`` the W1C bit and its read at bit 20 of ``EVENT``.
+- The testbench has the bit in every read of ``EVENT`` and the checks of each
+  case, in its existing runs.
+- The three faults that release 1.2 planted in its patch stand as faults of
+  the top's sign-off on the RTL (``tests/cases/faults/``): a write of 1 that
+  wins over an edge at the same edge, an ignored edge that sets no bit, and a
+  bit set by a SYSREF that is high from reset. The bench catches each.
 
-The lane does not change, and its files are those of 1.1. The figures that
-depend on the RTL:
+No other RTL changed. The figures that depend on the RTL and the layout:
 
 .. list-table::
    :header-rows: 1
