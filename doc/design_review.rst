@@ -23,9 +23,10 @@ sign-off (runs/signoff-1.rst): the partition's regions stay between 63% and
 69% density (DR-8), both levels reach detailed routing with no gcell edge over
 its adjusted capacity and no router violation (DR-9, R3-2), and the port,
 clock, flat timing and per-instance budget checks pass (DR-7). The runs
-named for R4-1 to R4-6 pass in the sign-off bench check of
-``signoff/jrx_top_eco.toml`` at b4208cc, from a zero start. They have not
-been run at gate level.
+named for R4-1 to R4-6 passed in the sign-off bench check of release 1.2
+at b4208cc, from a zero start. Release 1.4 makes that change part of the RTL
+and changes no architecture. Every run named here passes in its sign-off
+bench and gate-level checks (runs/signoff-5.rst).
 
 .. list-table::
    :header-rows: 1

@@ -238,7 +238,7 @@ output buffer stands at each pin and drives the 20 fF of the partition's
 constraints. The top's buffers stay, because the wires behind them load 1 to
 174 fF on ``out_data`` and 27 to 419 fF on ``sts_`` and ``scan_out``, up to
 21 times that figure, while the nets from the partition pins to the top's
-buffers load 7.1 to 16.3 fF (runs/port-cells-1.rst). A chip that places the
+buffers load 6.7 to 16.3 fF (runs/port-cells-1.rst). A chip that places the
 partition itself must buffer its outputs in the same way, or time the
 partition with its real loads.
 

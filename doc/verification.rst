@@ -1456,14 +1456,15 @@ verdict and is not part of the target. Each proof has a time limit of
 10 minutes, except E = 7 and E = 8, which took 8 and 7 minutes and are given
 20. The run record *occupancy-1* gives the times and verdicts.
 
-Release 1.2: SYSREF_SEEN
-------------------------
+SYSREF_SEEN
+-----------
 
-Release 1.2 adds ``EVENT.SYSREF_SEEN`` (bit 20). The 1.1 testbench in ``tb/``
-stays as it is, and the 1.2 testbench is the patch
-``eco/sysref_seen_tb.patch``, which ``make eco-sources`` applies to a copy of
-``tb/`` after the RTL patch. ``signoff/jrx_top_eco.toml`` runs that copy on the
-patched RTL, with the same twelve runs.
+Release 1.2 added ``EVENT.SYSREF_SEEN`` (bit 20) as a patch to copies of the
+RTL and of the testbench. Since release 1.4 both are part of ``rtl/`` and
+``tb/``, and ``signoff/jrx_top.toml`` runs the twelve runs on the RTL with
+the bit. Its three ``[[fault]]`` entries plant the first three faults of the
+table below in the RTL (``tests/cases/faults/``), and the bench must fail on
+each.
 
 Prediction
 ~~~~~~~~~~
@@ -1576,10 +1577,12 @@ Readings
 Results
 ~~~~~~~
 
-The figures come from ``signoff run signoff/jrx_top_eco.toml --only
-lock,design,bench,coverage,mutants`` on b4208cc, and the faults from
-``--only faults`` on 2b9b84f. ``signoff/jrx_top.toml --only design,bench``
-passes on the 1.1 sources at the same commits.
+The figures of release 1.2 come from ``signoff run signoff/jrx_top_eco.toml
+--only lock,design,bench,coverage,mutants`` on b4208cc, and the faults from
+``--only faults`` on 2b9b84f. On release 1.4 ``signoff run
+signoff/jrx_top.toml --only lock,design,bench,faults`` passes on the RTL with
+the bit (16 bench items, 3 of 3 faults caught), and the whole sign-off of the
+release gives its figures (runs/signoff-5.rst).
 
 .. list-table::
    :header-rows: 1
@@ -1598,16 +1601,16 @@ passes on the 1.1 sources at the same commits.
      - 100% of 696 lines and of 278 branches
    * - default mutant draw at the top
      - 28 of 30 and 20 of 20 (19 of 20 before the lane 0 error in ``fec``)
-   * - faults of ``signoff/jrx_top_eco.toml``
+   * - faults of the top's sign-off
      - 3 of 3 caught
 
 The two survivors of the default draw are 12 and 23, which change no port
 (Survivors without a port effect).
 
 Each fault below failed the bench check. The first three are the
-``[[fault]]`` entries of ``signoff/jrx_top_eco.toml``. The others were made in
-copies of the RTL patch kept outside the repository, and run on the bench of
-b4208cc.
+``[[fault]]`` entries of the top's sign-off configuration. The others were
+made in copies of the RTL patch of release 1.2 kept outside the repository,
+and run on the bench of b4208cc.
 
 .. list-table::
    :header-rows: 1

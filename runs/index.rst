@@ -240,3 +240,23 @@ router's markers. Area is standard-cell area in um2.
      - 0
      - see the level rows
      - signoff-4.rst
+   * - port-cells-1
+     - jrx_lane
+     - routed: one fixed cell within 21 um of every port but the clock (the 1.3 lane fails the new check on 166 of 288 ports); six cell choices laid out, the delay cell on the SerDes inputs kept; utilization 53.04%, over the check's 53.0%
+     - +0.140 (flow)
+     - 0
+     - +0.072 (flow)
+     - 0
+     - 0
+     - 212,873
+     - port-cells-1.rst
+   * - model-vs-flat-3
+     - both
+     - the 1.4 lane's final views with a 2 ps guard band and the hand-off SDC against flat: never kinder, at most 6 ps more pessimistic; the 1.3 views fail the same check (+0.028, -0.037 ns)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - model-vs-flat-3.rst
