@@ -147,8 +147,8 @@ The partition's SDC is written on its routed database. The top's is written
 on the flat design, with the partition's routed netlist and SPEF in each of
 the four instances, because flat timing counts the top's budgets from the
 mean of all the flops. The partitions' flops, four times as many as the
-top's, move that mean by a few picoseconds (2.1360 ns against 2.140 ns for
-the top's own flops at slow, 0.9183 against 0.910 ns at fast), so the
+top's, move that mean (2.0487 ns against 2.073 ns for the top's own flops
+at slow, 0.8936 against 0.883 ns at fast, in release 1.4), so the
 project's SDC read on the top with the partition's views would count the
 budgets from another mean than flat timing. A chip team that times the
 block on the views must therefore use the hand-off SDC. The SPEF is read
@@ -461,8 +461,8 @@ the register block, through two-stage synchronizers. In shift mode both run at
 
 Each partition's tree has an insertion delay target of about 1.4 ns at the
 slow corner, from its ``core_clk`` pin through the lane's clock gate to the
-mean of its registers; the routed partition measures 1.32 ns slow and
-0.54 ns fast. The value used at the top is the one in the partition's timing
+mean of its registers; the routed partition measures 1.36 ns slow and
+0.60 ns fast. The value used at the top is the one in the partition's timing
 view. The top's tree delivers each partition's ``core_clk`` pin early by that
 amount, so that the registers of the partitions and of the top share one mean
 arrival:
@@ -495,10 +495,10 @@ pins are joined to VDD and ``VSS!`` to VSS inside the partitions.
   ends, the straps add about 10 mV at mid-die at the estimated current, which
   falls in the chip's budget.
 
-The sign-off power at the testbench's workload activity is 189.3 mW for the
-top level as its sign-off counts it and 38.0 mW for one partition alone, SRAMs
-included (runs/signoff-1.rst).
-The sign-off's static drop is 0.15% in the partition and 0.93% at the top.
+The sign-off power at the testbench's workload activity is 192.6 mW for the
+top level as its sign-off counts it and 38.6 mW for one partition alone, SRAMs
+included, and the sign-off's static drop is 0.16% in the partition and 0.79%
+at the top (release 1.4, runs/signoff-5.rst).
 
 Static IR drop is limited to 3% per rail inside the block, shared as 1.5% in
 each partition (from its TopMetal1 pins down) and 1.5% at the top (from the

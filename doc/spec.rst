@@ -785,7 +785,7 @@ Top ports
    * - SerDes data in, control out
      - 4.9 ns
      - 2.35 ns
-     - port registers in the partition at the south pins, one buffer in front
+     - port registers in the partition at the south pins, one port cell in front
    * - Converter bus out
      - 3.4 ns
      - 3.85 ns
@@ -1043,10 +1043,13 @@ project's own scripts as well.
 
 As routed (run top-route-4) the partition is 887.04 by 929.88 um. Routing,
 not cells, set the side columns at 82 um (at 66 um global routing overflowed
-625 edges), band B at 114.8 um and the south region at 98.4 um. The standard
-cells take 212,640 um2 of the 401,367 um2 left by the SRAMs, 53.0% with the
-1,575 um2 of spare cells and 52.6% without them, and every region stays
-between 43 and 70% after routing.
+625 edges), band B at 114.8 um and the south region at 98.4 um. In release
+1.4 the standard cells take 212,873 um2 of the 401,367 um2 left by the SRAMs,
+53.04% with the 1,575 um2 of spare cells and 52.64% without them, and every
+region stays under 70% after routing. The port cells (3,505 um2) took the
+place of the flow's port buffers (2,039 um2) in the same outline, which puts
+the partition 0.04 points over the project's bound of 53%
+(runs/port-cells-1.rst).
 
 Pins
 ~~~~
@@ -1316,23 +1319,23 @@ No other RTL changed. The figures that depend on the RTL and the layout:
      - 38 cycles (``D`` budget 44)
      - lane smoke run
    * - Partition cells, synthesized / routed
-     - 9,251 / 12,326 with 96 spare cells (estimate 14,000)
-     - top-route-4
+     - 9,251 / 12,264 with 96 spare cells and 288 port cells (estimate 14,000)
+     - signoff-5
    * - Top cells, synthesized / routed
-     - 21,539 / 28,747 with 96 spare cells and 556 output buffers (estimate 17,000)
-     - top-route-4
+     - 21,526 / 28,712 with 96 spare cells and 556 output buffers (estimate 17,000)
+     - signoff-5
    * - Partition standard-cell area, routed
-     - 212,640 um2
-     - top-route-4
+     - 212,873 um2
+     - signoff-5
    * - Partition insertion delay, slow / fast
-     - 1.36 / 0.61 ns (target about 1.3 ns)
-     - top-route-4
+     - 1.36 / 0.60 ns (target about 1.3 ns)
+     - signoff-5
 
 At 52% lane-route-2's standard cells need 208,233 / 0.52 = 400,448 um2
 beside the SRAMs' 385,067 um2, a core of 785,515 um2 and, with the core
 margins, a die of at most 826,000 um2; four such partitions in a row with
 40 um channels and the strip give the top at most 4,762,000 um2. These are the
 outline goals of the limits. The partition is 887.04 by 929.88 um
-(824,841 um2, core 786,434 um2, 53.0% utilization after routing with the spare
-cells), and the top
+(824,841 um2, core 786,434 um2, 53.04% utilization after routing with the
+spare and port cells in release 1.4), and the top
 that follows from it 3,728.16 by 1,273.86 um (4,749,154 um2).
