@@ -184,7 +184,8 @@ Whole sign-off
 and of the top, one after the other, and then the project's own checks: flat
 timing at both corners in both modes, scan shift through every chain, the
 four-state reset check, the partition checks (utilization, channels,
-partition clocks, port cells) and the budgets in all four instances, and last
+partition clocks, port cells), the budgets in all four instances, the
+partition's views against flat with its self-test, and last
 ``make correlation``, which holds the flow's final timing and flat timing of
 both levels to their sign-offs within 20 ps on the 100 worst setup and hold
 endpoints of each mode and corner, or to a listed cause. Each sign-off's

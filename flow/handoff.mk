@@ -177,9 +177,10 @@ do-handoff:
 # WHOLE SIGN-OFF
 # Every level to GDS, then each sign-off, one at a time, and the project's
 # own checks: flat timing, scan shift, the four-state reset check, the
-# partition checks, the port cells, the budgets in all four instances, and
-# the correlation of the flow's final timing and flat timing with the
-# sign-offs. Every part runs even when one before it fails, and the run
+# partition checks, the port cells, the budgets in all four instances, the
+# partition's views against flat with its self-test, and the correlation of
+# the flow's final timing and flat timing with the sign-offs. Every part
+# runs even when one before it fails, and the run
 # fails if any part did. Each sign-off writes its figures to
 # runs/signoff.csv and its report lines to runs/signoff/NAME.txt, both
 # committed with the record of the run, so neither can stay behind the last
@@ -190,5 +191,6 @@ signoff: lane-final lane-views lane-final-views top-final
 	signoff run signoff/jrx_lane.toml --record | tee runs/signoff/jrx_lane.txt || status=1; \
 	signoff run signoff/jrx_top.toml --record | tee runs/signoff/jrx_top.txt || status=1; \
 	$(MAKE) --no-print-directory -k flat-timing checks instance-budgets instance-budgets-selftest || status=1; \
+	$(MAKE) --no-print-directory -k model-vs-flat model-vs-flat-selftest || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
 	exit $$status
