@@ -25,3 +25,47 @@ $(foreach run,$(FORMAL_RUNS),$(eval $(call formal_run,$(word 1,$(subst :, ,$(run
 
 formal-occupancy: $(foreach run,$(FORMAL_RUNS),formal-$(subst :,-,$(run)))
 	@echo "formal-occupancy: every proof passed and both self-tests failed as they must"
+
+# MUTANT EQUIVALENCE
+# Survivors of the sign-off's mutant draws that change no port, proved equal
+# to the design module by module. Each mutant is a patch in tests/cases/mutants
+# applied to a copy of rtl/. A proof passes with PASS, and each self-test,
+# built on a change that does reach the ports, must end in FAIL. It is not
+# part of CI.
+.PHONY: formal-mutants
+
+MUTANTS := $(FORMAL)/mutants
+MUTANT_RTL := $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/common/*.sv))
+MUTANT_PATCHES := lane_draw3_26 mb_align_differs lane_draw3_98 emb_lock_differs \
+    top_draw3_25 lane_draw3_100 decoder_differs syndrome_differs
+MUTANT_RUNS := lane_draw3_26 mb_align_differs lane_draw3_98 emb_lock_differs \
+    top_draw3_25 lane_draw3_100 decoder_differs decoder_unspaced syndrome_spacing syndrome_differs
+
+# The patched module is also written under the name MODULE_mutant, so that a
+# harness can hold it beside the design's own.
+$(MUTANTS)/gold.sv: $(MUTANT_RTL)
+	@mkdir -p $(dir $@)
+	cat $(MUTANT_RTL) >$@
+
+$(MUTANTS)/%/mutant.sv $(MUTANTS)/%/renamed.sv: tests/cases/mutants/%.patch $(MUTANT_RTL)
+	rm -rf $(MUTANTS)/$*
+	mkdir -p $(MUTANTS)/$*/tree
+	cp -r rtl $(MUTANTS)/$*/tree/
+	patch -s -p1 -d $(MUTANTS)/$*/tree <$<
+	cat $(addprefix $(MUTANTS)/$*/tree/,$(MUTANT_RTL)) >$@
+	changed=$$(grep -m1 '^+++ ' $< | sed 's,^+++ b/,,'); \
+	    sed 's/^module \(jrx_[a-z0-9_]*\)/module \1_mutant/' $(MUTANTS)/$*/tree/$$changed >$(MUTANTS)/$*/renamed.sv
+
+define mutant_run
+.PHONY: formal-mutant-$(1)
+formal-mutant-$(1): $(MUTANTS)/gold.sv $(foreach patch,$(MUTANT_PATCHES),$(MUTANTS)/$(patch)/mutant.sv $(MUTANTS)/$(patch)/renamed.sv)
+	@sby -f -d $(MUTANTS)/run_$(1) formal/jrx_mutant_equivalence.sby $(1) >$(MUTANTS)/run_$(1).log 2>&1; status=$$$$?; \
+	    grep -E 'summary: (engine|Elapsed clock)|DONE' $(MUTANTS)/run_$(1).log | sed 's/^SBY [0-9:]* //'; \
+	    test $$$$status = 0 && grep -q 'DONE (\(PASS\|FAIL\), rc=0)' $(MUTANTS)/run_$(1).log \
+	    || { echo "mutant $(1): not settled, see $(MUTANTS)/run_$(1).log" >&2; exit 1; }
+endef
+
+$(foreach run,$(MUTANT_RUNS),$(eval $(call mutant_run,$(run))))
+
+formal-mutants: $(addprefix formal-mutant-,$(MUTANT_RUNS))
+	@echo "formal-mutants: every mutant proved equal and every self-test failed as it must"
