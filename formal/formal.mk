@@ -7,7 +7,7 @@
 .PHONY: formal-occupancy
 
 FORMAL := $(BUILD)/formal
-FORMAL_RUNS := release_guarantee:prove release_guarantee:self_test \
+FORMAL_RUNS := release_guarantee:prove release_guarantee:self_test release_guarantee:reset_self_test \
     $(addprefix lane_occupancy:,e1 e2 e3 e4 e5 e6 e7 e8 self_test)
 
 # A self-test ends in FAIL with rc=0, because it expects to fail.
@@ -37,12 +37,14 @@ formal-occupancy: $(foreach run,$(FORMAL_RUNS),formal-$(subst :,-,$(run)))
 MUTANTS := $(FORMAL)/mutants
 MUTANT_RTL := $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/common/*.sv))
 MUTANT_PATCHES := lane_draw3_26 mb_align_differs lane_draw3_98 emb_lock_differs \
-    top_draw3_25 lane_draw3_100 decoder_differs syndrome_differs
+    top_draw3_25 lane_draw3_100 decoder_differs syndrome_differs \
+    top_default_12 lane_draw3_0 lane_draw3_99 table_differs
 MUTANT_RUNS := lane_draw3_26 mb_align_differs lane_draw3_98 emb_lock_differs \
-    top_draw3_25 lane_draw3_100 decoder_differs decoder_unspaced syndrome_spacing syndrome_differs
+    top_draw3_25 lane_draw3_100 decoder_differs decoder_unspaced syndrome_spacing syndrome_differs \
+    top_default_12 lane_draw3_0 table_differs
 
-# The patched module is also written under the name MODULE_mutant, so that a
-# harness can hold it beside the design's own.
+# The patched copy is also written with every module renamed to NAME_mutant,
+# so that a harness can hold it beside the design's own.
 $(MUTANTS)/gold.sv: $(MUTANT_RTL)
 	@mkdir -p $(dir $@)
 	cat $(MUTANT_RTL) >$@
@@ -52,9 +54,8 @@ $(MUTANTS)/%/mutant.sv $(MUTANTS)/%/renamed.sv: tests/cases/mutants/%.patch $(MU
 	mkdir -p $(MUTANTS)/$*/tree
 	cp -r rtl $(MUTANTS)/$*/tree/
 	patch -s -p1 -d $(MUTANTS)/$*/tree <$<
-	cat $(addprefix $(MUTANTS)/$*/tree/,$(MUTANT_RTL)) >$@
-	changed=$$(grep -m1 '^+++ ' $< | sed 's,^+++ b/,,'); \
-	    sed 's/^module \(jrx_[a-z0-9_]*\)/module \1_mutant/' $(MUTANTS)/$*/tree/$$changed >$(MUTANTS)/$*/renamed.sv
+	cat $(addprefix $(MUTANTS)/$*/tree/,$(MUTANT_RTL)) >$(MUTANTS)/$*/mutant.sv
+	sed 's/\<jrx_[a-z0-9_]*/&_mutant/g' $(MUTANTS)/$*/mutant.sv >$(MUTANTS)/$*/renamed.sv
 
 define mutant_run
 .PHONY: formal-mutant-$(1)
@@ -67,5 +68,19 @@ endef
 
 $(foreach run,$(MUTANT_RUNS),$(eval $(call mutant_run,$(run))))
 
-formal-mutants: $(addprefix formal-mutant-,$(MUTANT_RUNS))
+# The FEC proofs assume the write and read order of a lane, which the lane
+# proves for any E under the release rule and the top's reset guarantee.
+GUARANTEE_RUNS := lane_mask:free lane_mask:self_test
+$(foreach run,$(GUARANTEE_RUNS),$(eval $(call formal_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))))))
+
+formal-mutants: $(addprefix formal-mutant-,$(MUTANT_RUNS)) $(foreach run,$(GUARANTEE_RUNS),formal-$(subst :,-,$(run))) \
+    formal-release_guarantee-prove formal-release_guarantee-reset_self_test
 	@echo "formal-mutants: every mutant proved equal and every self-test failed as it must"
+
+# SHIFT MODE
+# The release guarantee in shift mode, from a start of zeros. It fails,
+# because a disabled lane is neither held in reset nor kept from release
+# there, and is not part of formal-mutants.
+.PHONY: formal-release-shift
+$(eval $(call formal_run,release_guarantee,shift))
+formal-release-shift: formal-release_guarantee-shift

@@ -20,10 +20,16 @@ module jrx_release_guarantee_proof (
     end
 
     // ENVIRONMENT
+    // In shift mode the block starts from zeros and test mode holds every
+    // reset inactive, so a lane runs whatever its reset input says.
     always @* begin
+`ifdef PROOF_SHIFT
+        assume (test_mode);
+`else
         if (first)
             assume (!core_rst_n);
         assume (!test_mode);
+`endif
     end
 
     // RULE PER LANE
@@ -37,7 +43,11 @@ module jrx_release_guarantee_proof (
         );
 
         always @* begin
+`ifdef PROOF_SHIFT
+            if (!first && rel_run[l])
+`else
             if (!first && lane_rst_n[l] && rel_run[l])
+`endif
                 assert (allowed[l]);
         end
     end
