@@ -41,7 +41,7 @@ MUTANT_PATCHES := lane_draw3_26 mb_align_differs lane_draw3_98 emb_lock_differs 
     top_default_12 lane_draw3_0 lane_draw3_99 table_differs
 MUTANT_RUNS := lane_draw3_26 mb_align_differs lane_draw3_98 emb_lock_differs \
     top_draw3_25 lane_draw3_100 decoder_differs decoder_unspaced syndrome_spacing syndrome_differs \
-    top_default_12 lane_draw3_0 table_differs
+    top_default_12 lane_draw3_0 table_differs lane_draw3_99 pair_differs
 
 # The patched copy is also written with every module renamed to NAME_mutant,
 # so that a harness can hold it beside the design's own.
@@ -70,7 +70,7 @@ $(foreach run,$(MUTANT_RUNS),$(eval $(call mutant_run,$(run))))
 
 # The FEC proofs assume the write and read order of a lane, which the lane
 # proves for any E under the release rule and the top's reset guarantee.
-GUARANTEE_RUNS := lane_mask:free lane_mask:self_test
+GUARANTEE_RUNS := lane_mask:free lane_mask:pair lane_mask:self_test
 $(foreach run,$(GUARANTEE_RUNS),$(eval $(call formal_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))))))
 
 formal-mutants: $(addprefix formal-mutant-,$(MUTANT_RUNS)) $(foreach run,$(GUARANTEE_RUNS),formal-$(subst :,-,$(run))) \

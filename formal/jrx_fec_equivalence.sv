@@ -27,6 +27,7 @@ module jrx_fec_equivalence (
     logic [127:0] mutant_mask;
     logic [127:0] mutant_out;
     logic [15:0]  fresh;
+    logic [15:0]  fresh_pair;
     logic         rst_n_q;
     logic [3:0]   wr_slot_q;
     logic [1:0]   used_q;                   // mask_used of the last two cycles, [0] the latest
@@ -88,15 +89,16 @@ module jrx_fec_equivalence (
     // ENVIRONMENT
     // jrx_lane_mask_proof proves each of these for the lane: the write slot
     // steps by one at word 0 only, every used mask comes from a slot whose
-    // latest word 0 was written, and a released word used the masks of the
-    // two cycles before it.
+    // latest word 0 was written (words 0 and 1 with PROOF_PAIR), and a
+    // released word used the masks of the two cycles before it.
     jrx_fresh_slots u_fresh (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .wr_valid (wr_valid),
-        .wr_slot  (wr_slot),
-        .wr_word  (wr_word),
-        .fresh    (fresh)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .wr_valid   (wr_valid),
+        .wr_slot    (wr_slot),
+        .wr_word    (wr_word),
+        .fresh      (fresh),
+        .fresh_pair (fresh_pair)
     );
 
     always_ff @(posedge clk) begin
@@ -110,6 +112,10 @@ module jrx_fec_equivalence (
             assume (wr_slot == wr_slot_q || (wr_slot == wr_slot_q + 4'd1 && wr_word == 4'd0));
         if (mask_used)
             assume (fresh[mask_slot]);
+`ifdef PROOF_PAIR
+        if (mask_used)
+            assume (fresh_pair[mask_slot]);
+`endif
         if (released)
             assume (used_q == 2'b11);
     end

@@ -28,6 +28,8 @@ module jrx_lane_mask_proof (
     logic        first;
     logic        allowed;
     logic [15:0] fresh;
+    logic [15:0] fresh_pair;
+    logic        pair_holds;
     logic [4:0]  streak;                 // slots entered in a row with a write of word 0, up to 16
     logic        used;
     logic [1:0]  used_q;                 // [0] one cycle ago
@@ -78,12 +80,13 @@ module jrx_lane_mask_proof (
 
     // FRESH SLOTS
     jrx_fresh_slots u_fresh (
-        .clk      (clk),
-        .rst_n    (reset_n),
-        .wr_valid (wr_valid),
-        .wr_slot  (wr_slot),
-        .wr_word  (wr_word),
-        .fresh    (fresh)
+        .clk        (clk),
+        .rst_n      (reset_n),
+        .wr_valid   (wr_valid),
+        .wr_slot    (wr_slot),
+        .wr_word    (wr_word),
+        .fresh      (fresh),
+        .fresh_pair (fresh_pair)
     );
 
     always_ff @(posedge clk or negedge reset_n) begin
@@ -110,6 +113,19 @@ module jrx_lane_mask_proof (
     assign mask_holds = !used || fresh[mask_slot] && streak == 5'd16;
 `else
     assign mask_holds = !used || fresh[mask_slot];
+`endif
+
+    // Words 0 and 1 of a used slot were written since the writer entered it,
+    // which one of the mutants needs. Its proof has a task of its own.
+`ifdef PROOF_PAIR
+    always @* begin
+        pair_holds = !used || fresh_pair[mask_slot];
+        for (int k = 1; k < 16; k++)
+            if (5'(k) < streak && !fresh_pair[streak_slot - 4'(k)])
+                pair_holds = 1'b0;
+    end
+`else
+    assign pair_holds = 1'b1;
 `endif
 
     assign order_holds = !(reset_n && reset_n_q) || wr_slot == wr_slot_q || (wr_slot == wr_slot_q + 4'd1 && wr_word == 4'd0);
@@ -145,7 +161,7 @@ module jrx_lane_mask_proof (
         if (!first)
             assert (order_holds && mask_holds && (!read_released || used_q == 2'b11)
                     && (reset_n || !sts_emb_lock && !sts_start)
-                    && streak_holds && start_holds && read_holds);
+                    && streak_holds && start_holds && read_holds && pair_holds);
     end
 
 endmodule
