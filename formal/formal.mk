@@ -28,10 +28,11 @@ formal-occupancy: $(foreach run,$(FORMAL_RUNS),formal-$(subst :,-,$(run)))
 
 # MUTANT EQUIVALENCE
 # Survivors of the sign-off's mutant draws that change no port, proved equal
-# to the design module by module. Each mutant is a patch in tests/cases/mutants
-# applied to a copy of rtl/. A proof passes with PASS, and each self-test,
-# built on a change that does reach the ports, must end in FAIL. It is not
-# part of CI.
+# to the design by miters of one module, or of the FEC path under facts that
+# the lane and top proofs below establish. Each mutant is a patch in
+# tests/cases/mutants applied to a copy of rtl/. A proof passes with PASS,
+# and each self-test, built on a change that does reach the ports, must end
+# in FAIL. It is not part of CI.
 .PHONY: formal-mutants
 
 MUTANTS := $(FORMAL)/mutants
@@ -69,8 +70,9 @@ endef
 $(foreach run,$(MUTANT_RUNS),$(eval $(call mutant_run,$(run))))
 
 # The FEC proofs assume the write and read order of a lane, which the lane
-# proves for any E under the release rule and the top's reset guarantee.
-GUARANTEE_RUNS := lane_mask:free lane_mask:pair lane_mask:self_test
+# proves for any E under the release rule and the top's reset guarantee. The
+# lane proof takes the occupancy lemmas as proved by lane_occupancy free.
+GUARANTEE_RUNS := lane_occupancy:free lane_mask:free lane_mask:pair lane_mask:self_test
 $(foreach run,$(GUARANTEE_RUNS),$(eval $(call formal_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))))))
 
 formal-mutants: $(addprefix formal-mutant-,$(MUTANT_RUNS)) $(foreach run,$(GUARANTEE_RUNS),formal-$(subst :,-,$(run))) \
@@ -84,3 +86,13 @@ formal-mutants: $(addprefix formal-mutant-,$(MUTANT_RUNS)) $(foreach run,$(GUARA
 .PHONY: formal-release-shift
 $(eval $(call formal_run,release_guarantee,shift))
 formal-release-shift: formal-release_guarantee-shift
+
+# LANE FLUSH
+# Two lanes from any two states, equal at their ports after two edges of
+# reset and with the same SRAM entries, which top 22 of draw 3 needs. The
+# proof ran out of its hour without a verdict and is not part of
+# formal-mutants.
+.PHONY: formal-lane-flush
+$(eval $(call formal_run,lane_flush,prove))
+$(eval $(call formal_run,lane_flush,self_test))
+formal-lane-flush: formal-lane_flush-prove formal-lane_flush-self_test
