@@ -649,8 +649,9 @@ The sign-off mutants check draws 30 mutants over all modules and 20 more in
 control logic, and asks for 26 and 14 of them caught. Sign-off judges its
 default draw. ``make mutant-draws`` (``tb/bench.mk``) runs draws 2 and 3
 (``--seed 2`` and ``--seed 3``) at both levels outside CI and fails when a
-draw is under either bar. The run record *mutant-draws-1* holds the last
-such run, which gave the figures below.
+draw is under either bar. The run record *mutant-draws-2* holds the default
+draw and draw 3 at both levels on 066cb96, with ``EVENT.SYSREF_SEEN`` in the
+RTL, and draw 2 is from *mutant-draws-1*.
 
 .. list-table::
    :header-rows: 1
@@ -662,8 +663,8 @@ such run, which gave the figures below.
    * - ``jrx_top``, default
      - 28 of 30
      - 20 of 20
-     - 12 and 23, which change no port (below)
-   * - ``jrx_top``, draw 2
+     - 12, 23
+   * - ``jrx_top``, draw 2 (605370d)
      - 28 of 30
      - 19 of 20
      - 15, 21, 95
@@ -675,7 +676,7 @@ such run, which gave the figures below.
      - 30 of 30
      - 20 of 20
      -
-   * - ``jrx_lane``, draw 2
+   * - ``jrx_lane``, draw 2 (605370d)
      - 29 of 30
      - 19 of 20
      - 7, 90
@@ -684,12 +685,73 @@ such run, which gave the figures below.
      - 17 of 20
      - 0, 2, 10, 11, 26, 98, 99, 100
 
-Draw 3 stays under the all-modules bar at both levels. Of its five
-all-modules survivors at the top, three change no port and two move the
-register port's timing only within the interface's limits. Of the five at the
-lane, three change no port, one differs only in the word from which a slip
-takes effect, and one only in which multiblocks a lane decodes, both of which
-the interface leaves open. Each is given below.
+The draw did not move with ``SYSREF_SEEN``. Each survivor of the default
+draw and of draw 3 is caught by a test, proved equal to the design at every
+port in both modes, or left open with its reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Survivor
+     - Change
+     - Outcome
+   * - top default 12
+     - lane 3's FEC restart flag stuck at 1
+     - proved equal in functional mode (Survivors proved equal), open in
+       shift mode
+   * - top default 23
+     - lane 2's clock enabled while the lane is disabled
+     - open, no port effect argued (Survivors without a port effect)
+   * - top draw 3 10
+     - lane 3's ``wr_valid`` without reset
+     - open, no port effect argued
+   * - top draw 3 17, 18
+     - request synchronizer and register-reset synchronizer stages without
+       reset
+     - open, port effect within the interface's register-port timing
+   * - top draw 3 22
+     - lane clocks stopped during core reset
+     - open, no port effect argued
+   * - top draw 3 25
+     - lane 2's ``stage1_clean`` inverted
+     - proved equal in both modes
+   * - top draw 3 104 (control)
+     - bit 15 of lane 3's uncorrectable count lost at the increment
+     - caught by ``bench-saturation``
+   * - lane draw 3 0
+     - the correction table cleared whenever the writer is in a slot
+     - proved equal in functional mode, open in shift mode
+   * - lane draw 3 2
+     - count of valid header pairs 2 after a slip
+     - open, port effect that the interface allows
+   * - lane draw 3 10
+     - the multiblock before multiblock lock decoded
+     - open, port effect that the interface leaves open
+   * - lane draw 3 11
+     - bit 0 of the decided slot lost in the priming read
+     - open, no port effect argued
+   * - lane draw 3 26
+     - missing-pilot count changed in VERIFY
+     - proved equal in both modes
+   * - lane draw 3 98 (control)
+     - ``wrong`` kept on entering lock
+     - proved equal in both modes
+   * - lane draw 3 99 (control)
+     - FEC restart at words 1 to 15
+     - open, its FEC harness passes but the lane guarantee that it needs
+       (``lane_mask`` task ``pair``) ran out of 90 minutes
+   * - lane draw 3 100 (control)
+     - ``stage1_failed`` inverted
+     - proved equal in both modes
+
+Draw 3 stays under the all-modules bar at both levels, and no new test moves
+it. Of the open survivors, top 17 and 18 and lane 2 and 10 have port effects
+that *Zarasai-JRX interface* allows or leaves open, so no test from it can
+catch them. Top 23, 10 and 22 and lane 11 change no port in functional mode
+by the arguments below, which no proof yet covers. Top 12 and lane 0 are
+proved in functional mode and stay open in shift mode. Lane 99 has its FEC
+harness proved, but not the lane guarantee that the harness assumes.
 
 The default draw's survivor 108 (``sd_ready_q`` of lane 0 without reset) is
 caught by the lane comparison of ``lanes``: with ``sd_ready`` high through the
@@ -775,7 +837,10 @@ Survivors that no sign-off run can catch
   than half of the bench's 40 s budget on its own. ``bench-saturation``
   reaches both. With each fault made in a copy of ``jrx_regs.sv``, its run
   failed in Verilator: 95 with ``FEC_COUNT 1`` reading 00000002 past
-  saturation, 104 with ``FEC_COUNT 3`` reading 7ffe0000 one below it.
+  saturation, 104 with ``FEC_COUNT 3`` reading 7ffe0000 one below it. On
+  066cb96 the run ``saturation`` also failed on mutant 104 itself, in the
+  sign-off's own build of draw 3 (``+signoff_mutant=104``), with the same
+  read, and passed without it.
 - Top 17 and 18 of draw 3, and 15 and 21 of draw 2, move the register port's
   timing within the limits of *Zarasai-JRX interface* (Register port, Resets),
   which a test from the interface cannot tell apart from the design.
@@ -822,13 +887,164 @@ Survivors that no sign-off run can catch
   specification has the buffer written every cycle, so the runs do not
   require it.
 
+Survivors proved equal
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make formal-mutants`` (``formal/formal.mk``, outside CI) proves survivors
+equal to the design at every port, with SymbiYosys and its PDR engine. Each
+mutant is a patch in ``tests/cases/mutants``, written from the sign-off's
+description of it and applied to a copy of ``rtl/``. Design and mutant start
+from zeros, as in the sign-off's own proof. From zeros the reset
+synchronizers hold the core and every lane in reset for the first two
+cycles, which is the first-cycle reset that the lane and top proofs assume.
+Shift mode is ``test_mode`` and ``scan_en`` at 1, where the RTL holds every
+reset inactive and opens the lane clock gates.
+
+The proofs are of three kinds.
+
+- Module miters, for lane 26 and lane 98 of draw 3. The module
+  (``jrx_mb_align``, ``jrx_emb_lock``) and its mutant take the same inputs,
+  reset included, and every output is compared in every cycle. A module that
+  equals its mutant under any inputs leaves the lane and the top unchanged
+  in both modes, since shift mode only holds the module's reset inactive.
+- The burst decoder, for top 25 and lane 100 of draw 3. ``jrx_fec_decoder``
+  and its mutant are compared where ``jrx_fec`` reads them: ``result_valid``
+  and ``result_slot`` in every cycle, the two flags with ``result_valid``,
+  and the burst with a corrected result. ``syndrome_valid`` is taken to be
+  never high twice within four cycles, and ``jrx_syndrome_spacing`` proves
+  that of the syndrome unit under any inputs. The inputs are otherwise
+  free, so this too holds in both modes.
+- The FEC datapath and read path, for top 12 of the default draw and lane 0
+  and 99 of draw 3. ``jrx_fec`` and ``jrx_descrambler`` and their mutants
+  take the same inputs, and the decisions and ``out_data`` are compared in
+  every cycle. The harness also proves that the two syndrome units hold the
+  same state, which spares the solver the division's XOR network. It
+  assumes three facts about the lane, which ``jrx_lane_mask`` proves:
+
+  - the write slot steps by at most one, and only to word 0;
+  - a mask that reaches a released word, as itself or through the
+    descrambler history, comes from a slot whose word 0 was written since the
+    writer last entered it, and for 99 words 0 and 1 (task ``pair``);
+  - a released word follows two cycles of such masks.
+
+``jrx_lane_mask`` cuts the lane as the occupancy proof does (Buffer
+occupancy), with ``cfg_emb_len`` free, so a change of E is covered. It
+assumes the release rule and that no lane is released within two cycles of
+its reset ending. The top proof ``jrx_release_guarantee`` now proves that
+second fact as well (``jrx_release_reset_proof``), given that a lane in reset
+shows no lock and no start, which the lane proof asserts. The lane proof
+also takes the occupancy proof's bound and lemmas as assumptions. They are
+proved by the occupancy proof's new task ``free``, the same proof with
+``cfg_emb_len`` free, so the buffer bound now holds for a change of E as
+well. With the lemmas to prove in the same run, the lane proof ran out of
+its hour.
+
+The chain holds in functional mode only. In shift mode a disabled lane runs,
+because test mode holds its reset inactive and ``scan_en`` opens its clock
+gate, and it receives the release level of the enabled lanes without any
+check of its own. ``make formal-release-shift`` runs the release guarantee in
+shift mode from zeros and finds such a release at step 6, with lane 1
+disabled and released with lane 3. Such a lane reads from whatever start it
+holds, outside the order of writes and reads that the FEC proofs assume, so
+12, 0 and 99 stay survivors in shift mode. The specification states no
+function for shift mode beyond the scan outputs, so no test applies there
+either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Proof (make target ``formal-mutant-NAME`` or ``formal-NAME``)
+     - Verdict
+     - Time
+   * - lane draw 3 26
+     - ``lane_draw3_26``, miter of ``jrx_mb_align``
+     - PASS
+     - under 1 s
+   * - lane draw 3 98
+     - ``lane_draw3_98``, miter of ``jrx_emb_lock``
+     - PASS
+     - under 1 s
+   * - top draw 3 25
+     - ``top_draw3_25``, decoder, and ``syndrome_spacing``
+     - PASS, PASS
+     - 20 s, under 1 s
+   * - lane draw 3 100
+     - ``lane_draw3_100``, decoder, and ``syndrome_spacing``
+     - PASS, PASS
+     - 23 s, under 1 s
+   * - top default 12
+     - ``top_default_12``, FEC harness, ``lane_mask-free``,
+       ``lane_occupancy-free`` and ``release_guarantee-prove``
+     - PASS, PASS, PASS, PASS
+     - 108 s, 17 min 37 s, 32 min 26 s, 1 s
+   * - lane draw 3 0
+     - ``lane_draw3_0``, FEC harness, ``lane_mask-free``,
+       ``lane_occupancy-free`` and ``release_guarantee-prove``
+     - PASS, PASS, PASS, PASS
+     - 126 s, 17 min 37 s, 32 min 26 s, 1 s
+   * - lane draw 3 99
+     - ``lane_draw3_99``, FEC harness, ``lane_mask-pair``,
+       ``lane_occupancy-free`` and ``release_guarantee-prove``
+     - PASS, TIMEOUT, PASS, PASS
+     - 140 s, 90 min, 32 min 26 s, 1 s
+
+Each proof was seen to fail on a change that does reach the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Self-test
+     - Change
+     - Verdict
+   * - ``mb_align_differs``
+     - bit 0 of the incremented miss count inverted in LOCK (caught by
+       ``emb_error``)
+     - FAIL
+   * - ``emb_lock_differs``
+     - ``failed`` never set in LOCK (caught by ``emb_error``)
+     - FAIL
+   * - ``decoder_differs``
+     - bit 1 of the burst degree stuck at 0 (caught by ``fec``)
+     - FAIL
+   * - ``decoder_unspaced``
+     - top 25 without the spacing of ``syndrome_valid``
+     - FAIL
+   * - ``syndrome_differs``
+     - a syndrome unit that pulses at words 12 and 13
+     - FAIL
+   * - ``table_differs``, ``pair_differs``
+     - a correction table that never records a burst, with either
+       assumption
+     - FAIL
+   * - ``lane_mask-self_test``
+     - the lane guarantee asked for a streak of 16 written slots at E = 1,
+       which a release soon after lock does not have
+     - FAIL
+   * - ``release_guarantee-reset_self_test``
+     - a lane released only 64 cycles after its reset ends
+     - FAIL, step 10 of a bounded search
+
 Survivors without a port effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These survivors change no port under any input sequence in functional mode
-(``scan_en`` and ``test_mode`` at 0), so no test can catch them. The
-reasoning follows the RTL. Two bounds from
-*Zarasai-JRX specification* (Buffer budget and lane skew) recur below:
+(``scan_en`` and ``test_mode`` at 0), by the arguments below, so no test can
+catch them. The arguments follow the RTL and no proof covers them yet. Top 23,
+22 and 10 rest on the lane forgetting, over the two edges of reset before
+it is released, every register value and SRAM entry from before the reset. A
+proof has to compare two whole lanes from different states through the
+gearbox, the locks and the FEC stages, which the cut lane model of
+``jrx_lane_mask`` leaves out. ``make formal-lane-flush`` is that proof for
+top 22, where the SRAM entries are the same in both designs. It compares two
+uncut lanes from independent states after two edges of reset, and ran out
+of its hour without a verdict. Its self-test, with the SRAMs free to differ,
+had no verdict after 15 minutes either. Top 23 and 10 would also need the SRAM
+entries written before the reset, which differ. Lane 11
+rests on the top's window and the lane's periodic reports together. The
+arguments for 12, 0, 99, 25, 100, 26 and 98, which stood here before, are
+replaced by their proofs. Two bounds from *Zarasai-JRX specification*
+(Buffer budget and lane skew) recur below:
 
 - While the output runs, every entry that a lane reads, and the entry before
   its start that it reads last while armed, was written at most D + 16E + 1
@@ -904,86 +1120,6 @@ Top 10 of draw 3 leaves ``wr_valid`` of lane 3's write control without reset.
 3. Entry 0 is read for an output only after it has been written again since
    the lane was aligned (the second bound above).
 
-Top 25 of draw 3 (``stage1_clean``) and lane 100 of draw 3
-(``stage1_failed``) change a stage-1 register of the FEC decoder that loads
-with ``syndrome_valid`` and otherwise holds.
-
-1. With top 25 the register loads the inverted value and inverts itself at
-   each edge without a load. With lane 100 its output is inverted and its hold
-   path takes that output, so it too inverts at each edge without a load. In
-   both, the value that the decoder sees is wrong in the cycle after the load
-   and right after every odd number of edges since.
-2. The register is read only through ``result_corrected`` and
-   ``result_uncorrectable``, which reach ``dec_corrected``,
-   ``dec_uncorrectable`` and the table's ``write_valid`` only with
-   ``result_valid``, that is in the cycle in which ``stage4_valid`` is high.
-3. ``stage4_valid`` is ``stage1_valid`` three edges later, so the register is
-   read after three edges without a load, when it is right.
-4. ``syndrome_valid`` comes at most once in 16 cycles, because it follows
-   ``wr_word`` 12 within an unbroken run of words, so no load falls between a
-   load and its read. A lane reset clears the valid chain, so a cut load is
-   never read.
-
-Lane 0 of draw 3 holds ``clear_valid`` at 1 in the correction table's
-clear. That is the table's part of the default draw's survivor 12, and steps
-3 to 5 of the argument below cover it.
-
-Survivor 12 of the default draw holds lane 3's FEC restart flag at 1
-(``restart_valid`` in ``jrx_fec``). The flag tells the FEC decoder and the
-correction table that word 0 of slot ``wr_slot`` is being written. Held at 1,
-it names ``wr_slot`` in every cycle, written or not.
-
-1. ``wr_slot`` is the registered slot count of the multiblock alignment. It
-   only ever steps by one, at the end of a multiblock or when a pilot is found
-   while hunting, and a lane reset clears it together with the decoder and the
-   table.
-2. The syndrome of the multiblock in slot ``s`` is complete at word 12 of slot
-   ``s + 1``, and the decoder's result follows five cycles later, while
-   ``wr_slot`` is ``s + 1``, ``s + 2`` or, after a pilot found, ``s + 3``. The
-   decoder's stale-decision check compares ``wr_slot`` with ``s``, so it never
-   fires with or without the fault, and no entry is written in a cycle in
-   which it is cleared.
-3. The table then clears entry ``e`` in every cycle in which ``wr_slot`` is
-   ``e``, where the design clears it only at word 0 of slot ``e`` with
-   ``wr_valid``. The extra clears fall at words 1 to 15 of that slot, when the
-   entry has just been cleared and is not set again before the writer leaves
-   the slot (step 2), and in cycles in which the lane is not aligned and its
-   count passes slot ``e``.
-4. An entry matters only when the reader reads it for a released word, or for
-   the priming read before a release. While the output runs, every such entry
-   was written at most 173 cycles earlier (the first bound above), while the
-   lane was aligned, and its decision was written while the writer was in the
-   next two slots. In 173 cycles the writer's count moves by less than 11
-   slots, so it does not come back to the entry's slot, and no extra clear
-   falls between the decision and the read.
-5. When the lane loses alignment, the output stops within three cycles, and
-   the reads in between are covered by step 4. A new release needs the lane
-   locked again with a new decided start, and every entry that the new output
-   reads, the primed one included, is written after the lane is aligned again
-   and cleared at its word 0 in both designs.
-
-So every mask that reaches a released word is the same in both designs.
-
-Lane 99 of draw 3 inverts ``wr_word == 0`` in ``restart_valid``, so the flag
-names slot ``wr_slot`` at words 1 to 15 of a written multiblock instead of
-word 0.
-
-1. In the decoder the flag is compared with the slot of the decision in the
-   pipeline. That decision is for slot ``s`` while ``wr_slot`` is ``s + 1`` or
-   ``s + 2`` (step 2 of survivor 12), and the flag needs ``wr_valid``, so the
-   compare never matches with or without the fault, and ``live`` and
-   ``result_valid`` are the same.
-2. In the table, entry ``e`` is cleared at word 1 of slot ``e`` instead of
-   word 0, and at the later words again, before its decision is written in
-   the next two slots. The entry differs in word 0 of slot ``e``, where the
-   fault still holds the decision of 16 multiblocks before, and when the
-   lane loses alignment in that word, after which the fault leaves the entry
-   uncleared.
-3. A mask for slot ``e`` in word 0 of slot ``e`` would need the reader in the
-   slot that the writer starts, which the first bound above excludes. An
-   entry left uncleared by a loss of alignment is written again and cleared
-   at word 1 before any output reads it (the second bound).
-
 Lane 11 of draw 3 clears bit 0 of ``dec_slot`` in ``start_slot_next``
 (``decided ? dec_slot : start_slot`` in ``jrx_start_tracker``).
 
@@ -1006,30 +1142,6 @@ Lane 11 of draw 3 clears bit 0 of ``dec_slot`` in ``start_slot_next``
    loss of lock clears it, and a locked lane reports every 16E cycles at the
    same LEMC value. So the lane's valid phase is ``O``, which the window
    excludes, or the phase is not valid, and no release is issued at ``t``.
-
-Lane 26 of draw 3 inverts bit 1 of ``misses`` in ``jrx_mb_align`` when a
-verified pilot is missing (``last_word & ~pilot_second`` in the VERIFY
-state, which returns to HUNT).
-
-1. ``misses`` is read only in the LOCK state.
-2. The only way into LOCK is from VERIFY with ``hits`` at 3, which sets
-   ``misses`` to 0 in both designs.
-3. The fault acts only in VERIFY, so ``misses`` is equal in every cycle in
-   LOCK.
-
-Lane 98 of draw 3 inverts the condition ``last & good`` of
-``jrx_emb_lock`` in the logic of ``wrong`` only. In VERIFY the fault clears
-``wrong`` at every check that reaches that branch without ``last & good``,
-and keeps it at the check that enters LOCK.
-
-1. ``wrong`` is read only in LOCK. It is set only in LOCK, and is 0 after
-   reset.
-2. Every stay in VERIFY begins in HUNT, which sets ``good`` to 0. ``good``
-   becomes 1 only at a check with ``last`` and ``good`` at 0, which reaches
-   the faulty branch with the condition false, so the fault clears
-   ``wrong`` there.
-3. LOCK is entered only at a later check with ``last & good``, and ``wrong``
-   is not set in between. It is therefore 0 on entering LOCK in both designs.
 
 Lane 7 of draw 2 leaves ``wr_slot`` of the write control without reset.
 
@@ -1449,10 +1561,11 @@ cycles instead of five and finds a release at step 10. ``lane_occupancy
 self_test`` checks against 16E + 34 at E = 1 and finds a run at 51 entries at
 step 150, which also shows that the bound is reached.
 
-The lane proofs hold E constant. A change of E while the lane is locked is
-covered by the argument and by the release proof (fact 2), not by a lane
-proof. A lane proof with ``cfg_emb_len`` free ran for 15 minutes without a
-verdict and is not part of the target. Each proof has a time limit of
+The tasks ``e1`` to ``e8`` hold E constant. The task ``free`` leaves
+``cfg_emb_len`` free, so it covers a change of E while the lane is locked as
+well. It ran for 15 minutes without a verdict in *occupancy-1* and passed in
+32 minutes in *mutant-draws-2*. It has an hour and runs in ``make
+formal-mutants``, not in ``formal-occupancy``. Each other proof has a time limit of
 10 minutes, except E = 7 and E = 8, which took 8 and 7 minutes and are given
 20. The run record *occupancy-1* gives the times and verdicts.
 
@@ -1681,9 +1794,9 @@ Limits
   where an overrun needs 241; the specification's 173 is the same sum with
   the decision delay at its budget of 44 cycles. ``make formal-occupancy``
   proves the bound for each E held constant and the release guarantee at the
-  top, and ``make bench-occupancy`` checks it in the twelve runs. A change of
-  E rests on the written argument (Buffer occupancy), since the lane proof
-  with E free did not finish.
+  top, and ``make bench-occupancy`` checks it in the twelve runs. The lane
+  proof with E free, which covers a change of E, passed in 32 minutes and
+  runs in ``make formal-mutants`` (Buffer occupancy).
 - Counter saturation runs only in ``bench-saturation``, outside CI and the
   sign-off runs. The same-edge cases of counts and accesses run in ``fec``.
 - A commit or a select write aimed at a copy edge relies on the register

@@ -260,3 +260,13 @@ router's markers. Area is standard-cell area in um2.
      - not run
      - not run
      - model-vs-flat-3.rst
+   * - mutant-draws-2
+     - both
+     - mutants check, default draw and draw 3 on 066cb96 (28 and 25 of 30 at the top, 30 and 25 at the lane), and make formal-mutants: of 16 survivors 4 proved equal in both modes, 2 in functional mode only, 1 caught by bench-saturation, 9 open
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - mutant-draws-2.rst
