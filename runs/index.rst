@@ -270,3 +270,13 @@ router's markers. Area is standard-cell area in um2.
      - not run
      - not run
      - mutant-draws-2.rst
+   * - signoff-5
+     - both
+     - make signoff from a clean checkout of cc47f18 (release 1.4, laid out afresh), SIGNOFF PASS for the lane and the top, every project check passing but the partition utilization (53.04%), make handoff and make handoff-flat passing, routed DEFs equal to the development build
+     - lane +0.239, top +0.645 (sign-off)
+     - 0
+     - lane +0.079, top +0.111 (sign-off)
+     - 0
+     - 0
+     - see the level rows
+     - signoff-5.rst

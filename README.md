@@ -12,30 +12,31 @@ valid every cycle. A 50 MHz request/acknowledge port reaches the registers.
 
 ![The routed top: four lane partitions along the south edge, the top logic in the strip above](doc/images/jrx_top_routed.png)
 
-**Status: release 1.4, a full-layer revision of 1.3, not signed off whole:
-both levels pass their sign-off, and one project check is over its
-bound.** Release 1.4 lays both levels out again from the RTL at
-the locked outlines and pin positions. Every port of the partition but its
+**Status: release 1.4 = commit cc47f18 (tag `1.4`), a full-layer revision of
+1.3, not signed off whole: both levels pass their sign-off, and one project
+check is over its bound.** Release 1.4 lays both levels out again from the RTL
+at the locked outlines and pin positions. Every port of the partition but its
 clock now meets one cell at its pin (runs/port-cells-1.rst), so the
 partition's timing views agree with flat timing: never kinder, at most 6 ps
 more pessimistic, on every path between the top and a partition in all four
-instances, both modes and both corners, with a guard band of 2 ps written
-into each view (runs/model-vs-flat-3.rst). `EVENT.SYSREF_SEEN`, made in spare
-cells in 1.2, is part of the RTL and its flop is on a scan chain, so the top
-is full scan again; the three faults of 1.2 are sign-off faults of the top.
-The spares are placed afresh at their full count. The figures of the 1.4
-column come from a build of commit 8715f1c, whose layout and views this
-commit keeps: `make signoff` there gave SIGNOFF PASS for `jrx_lane` (29
-checks) and `jrx_top` (31) and failed only on the partition utilization. The
-partition's utilization is 53.04%, over the project's bound of the
-specification's 52% plus one point by 0.04 points (below). Releases 1.3
-(1f411b8), 1.2 (0c534fa), 1.1 (7c15b75) and 1.0 (a7ae919) stay buildable
-from their tags; the tag 1.3 rebuilds its three routed DEFs byte-equal. The
-verdict lines are in `runs/signoff/`, written by `make signoff`, and the
-figures in `runs/signoff.csv`. The design tools are described in
-`tools/README.rst`.
+instances, both modes and both corners, with a guard band of 2 ps written into
+each view (runs/model-vs-flat-3.rst). `EVENT.SYSREF_SEEN`, made in spare cells
+in 1.2, is part of the RTL and its flop is on a scan chain, so the top is full
+scan again; the three faults of 1.2 are sign-off faults of the top. The spares
+are placed afresh at their full count. One `make signoff` from a clean
+checkout of cc47f18 gave SIGNOFF PASS for `jrx_lane` (29 checks) and `jrx_top`
+(31), with every project check passing but the partition utilization, in 27.6
+minutes, and `make handoff` and `make handoff-flat` passed on that build
+(runs/signoff-5.rst). Its routed DEFs (lane dc27a50a, top 81d864c6) equal
+those of an earlier build of the same layout. The partition's utilization is
+53.04%, over the project's bound of the specification's 52% plus one point by
+0.04 points (below). Releases 1.3 (1f411b8), 1.2 (0c534fa), 1.1 (7c15b75) and
+1.0 (a7ae919) stay buildable from their tags; the tag 1.3 rebuilds its three
+routed DEFs byte-equal. The verdict lines are in `runs/signoff/`, written by
+`make signoff`, and the figures in `runs/signoff.csv`. The design tools are
+described in `tools/README.rst`.
 
-| Target (specification) | Limit | 1.3 (1f411b8) | 1.4 (build of 8715f1c) | Source |
+| Target (specification) | Limit | 1.3 (1f411b8) | 1.4 (cc47f18) | Source |
 |---|---|---|---|---|
 | Sample bus throughput | 68.26 Gb/s | 68.267 Gb/s | 68.267 Gb/s | testbench `workload`, sign-off bench |
 | Release latency | at most 7 cycles, equal on every lane | 6 on every lane, spread 0 | 6 on every lane, spread 0 | sign-off bench, `doc/integration.rst` |
@@ -62,7 +63,7 @@ figures in `runs/signoff.csv`. The design tools are described in
 | Power at the workload, lane / top | | 38.3 / 192.0 mW | 38.6 / 192.6 mW | sign-off power |
 
 What moved from 1.3 to 1.4, and why (runs/port-cells-1.rst,
-runs/model-vs-flat-3.rst, runs/mutant-draws-2.rst):
+runs/model-vs-flat-3.rst, runs/signoff-5.rst):
 
 - Each partition port meets one fixed cell at its pin: a
   `sg13g2_dlygate4sd3_1` on the SerDes inputs, whose hold budget needs a
