@@ -159,6 +159,7 @@ include flow/jrx_lane/backend.mk
 include flow/jrx_top/top.mk
 include ci.mk
 include scripts/checks.mk
+include scripts/area.mk
 include scripts/budgets.mk
 include tb/bench.mk
 include doc/pictures.mk
