@@ -280,3 +280,13 @@ router's markers. Area is standard-cell area in um2.
      - 0
      - see the level rows
      - signoff-5.rst
+   * - area-1
+     - jrx_lane
+     - the routed 1.4 lane's standard-cell area by origin, adding up to the utilization's 212,873 um2 (53.04%), and the slack of each added group on placement estimates (the scan swap costs 26,084 um2, hold delay buys 0.41 ns of hold for 0.33 ns of setup, and the 76 hold cells before output ports buy none that is needed)
+     - +0.116 (estimates)
+     - 0
+     - +0.094 (estimates)
+     - not run
+     - not run
+     - 212,873
+     - area-1.rst
