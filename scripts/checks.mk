@@ -119,11 +119,12 @@ do-partition-checks:
 	$(MAKE) --no-print-directory -k do-partition-utilization do-partition-channels do-partition-clocks \
 	    do-partition-port-cells do-port-cells-selftest
 
-# The specification's 52% with one point above it and no less than 45%.
+# At most the specification's 52%, and no less than the 45% under which the
+# outline would be sized again (specification, Area).
 do-partition-utilization:
 	mkdir -p $(PARTITION)
 	$(call need,$(LANE_FINAL)/jrx_lane.def)
-	AREA_LEFS="$(LEFS)" AREA_DEF=$(LANE_FINAL)/jrx_lane.def AREA_TARGET=$(LANE_UTILIZATION) AREA_ABOVE=1 \
+	AREA_LEFS="$(LEFS)" AREA_DEF=$(LANE_FINAL)/jrx_lane.def AREA_HIGHEST=$(LANE_UTILIZATION) \
 	    AREA_LOWEST=45 $(call router,$(PROJECT)/scripts/utilization.tcl) >$(PARTITION)/utilization.log 2>&1 \
 	    || { tail -5 $(PARTITION)/utilization.log; exit 1; }
 	grep '^utilization' $(PARTITION)/utilization.log

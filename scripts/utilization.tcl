@@ -44,10 +44,9 @@ puts [format "utilization: %.0f um2 in %d standard cells over %.0f um2 (core %.0
 puts [format "utilization: %.2f%% with %d spare cells of %.0f um2, %.2f%% without them" $utilization $spares \
     $spare_area [expr {100.0 * ($cell_area - $spare_area) / $free}]]
 
-set target $::env(AREA_TARGET)
-set highest [expr {$target + $::env(AREA_ABOVE)}]
+set highest $::env(AREA_HIGHEST)
 set lowest $::env(AREA_LOWEST)
 if {$utilization > $highest || $utilization < $lowest} {
-    error [format "utilization: %.2f%% lies outside %.1f%% to %.1f%% (target %.1f%%)" $utilization $lowest $highest $target]
+    error [format "utilization: %.2f%% lies outside %.2f%% to %.2f%%" $utilization $lowest $highest]
 }
-puts [format "utilization: %.2f%%, target %.1f%%, allowed %.1f%% to %.1f%%" $utilization $target $lowest $highest]
+puts [format "utilization: %.2f%%, allowed %.2f%% to %.2f%%" $utilization $lowest $highest]
