@@ -13,6 +13,17 @@ proc full_route {args} {
     regexp {GRT-9010} $text
 }
 
+# POWER RECOVERY
+# Where the level sets RECOVER_POWER_MARGIN, the setup slack beyond that
+# margin on the global routes goes back into smaller cells and fewer
+# buffers before the final route.
+if {[info exists ::env(RECOVER_POWER_MARGIN)]} {
+    estimate_parasitics -global_routing
+    repair_timing -recover_power 100 -setup_margin $::env(RECOVER_POWER_MARGIN)
+    detailed_placement
+    check_placement
+}
+
 puts "final global route"
 if {[full_route]} {
     puts "final global route without timing"
