@@ -99,7 +99,7 @@ LANE_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
 COMMON_INPUTS := Makefile tools/tools.mk flow/rc_corner.awk $(LAYER_RC_FILES) $(VERSIONS)
 FLOOR_INPUTS := $(LANE_CONFIG) $(wildcard flow/jrx_lane/*.tcl) flow/tracks.tcl flow/fastroute.tcl \
     flow/scan_swap.tcl flow/check_macros.tcl flow/check_supply.tcl
-PLACE_INPUTS := flow/scan_stitch.tcl flow/spares.tcl flow/port_cells.tcl flow/repair_place.tcl flow/write_views.tcl flow/check_constraints.tcl \
+PLACE_INPUTS := flow/scan_stitch.tcl flow/spares.tcl flow/tie_cells.tcl flow/port_cells.tcl flow/repair_place.tcl flow/write_views.tcl flow/check_constraints.tcl \
     flow/report_density.tcl flow/picture.tcl scripts/check_floorplan.tcl
 LANE_UTILIZATION := 52
 

@@ -74,6 +74,13 @@ export MAX_ROUTING_LAYER = Metal5
 # the bands over its target and every region must stay under 70%.
 export PLACE_DENSITY = 0.62
 
+# Once the SRAM pins shared their tie cells, the side columns came out of
+# global placement at 64% and the final global route left 32 vertical edges
+# in them one track over the adjusted capacity. The columns' partial
+# blockages (flow/jrx_lane/floorplan.tcl) hold them near 58% after placement
+# and 60% after routing, which routes clean and keeps every band under 70%.
+export LANE_COLUMN_DENSITY = 85
+
 # Each port but the clock meets one cell at its pin (flow/port_cells.tcl),
 # so the flow's own port buffering is off. The output buffer drives the
 # 20 fF that the constraints load each output with. The SerDes inputs, which
@@ -90,6 +97,16 @@ export PORT_DELAY_CELL = sg13g2_dlygate4sd3_1
 export PORT_DELAY_PORTS = sd_data* sd_ready
 export PORT_CELL_SKIP = core_clk
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/jrx_lane/post_global_place.tcl
+
+# The SRAM pins that the function ignores share tie cells, at most eight
+# within 30 um along the pin edge (flow/tie_cells.tcl): the test inputs, which
+# count only while the test enable is high, and the read port's write data
+# and byte masks, which count only while its write enable is high. This saves
+# about 750 of the 1,024 tie cells that placement repair gives the SRAM pins.
+export TIE_SHARED_PINS = ?_BIST_ADDR* ?_BIST_DIN* ?_BIST_BM* ?_BIST_WEN ?_BIST_REN ?_BIST_MEN B_DIN* B_BM*
+export TIE_FANOUT = 8
+export TIE_SPAN = 30
+export TIE_GAP = 16
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/repair_place.tcl
 
 # CLOCK TREE
@@ -120,6 +137,11 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/tools/final_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 export ROUTED_SETUP_MARGIN = 0.1
 export ROUTED_HOLD_MARGIN = 0.05
+
+# Before the final global route, the setup slack over the routed setup
+# margin is given back for power and area (tools/final_global_route.tcl).
+# The lane's sign-off setup slack was +0.32 ns without it.
+export RECOVER_POWER_MARGIN = $(ROUTED_SETUP_MARGIN)
 export POST_DETAIL_ROUTE_TCL = $(PROJECT)/tools/repair_routed.tcl
 
 # FILL

@@ -79,6 +79,18 @@ foreach inst $srams {
         [expr {[$box yMax] / double($dbu) + $top}]]
 }
 
+# SIDE COLUMNS
+# Beside the SRAMs the side columns carry the north-south buses on Metal2
+# and Metal4, and their own cells' nets compete for the same vertical
+# tracks. A partial blockage caps their density at LANE_COLUMN_DENSITY, so
+# the placer moves the rest of their logic into the bands.
+set column_bottom [expr {$sram3_y - [lindex $sram_halo 3]}]
+set column_top [expr {$sram0_y + $sram_height + [lindex $sram_halo 3]}]
+set column_inner [expr {$sram_x - [lindex $sram_halo 0]}]
+create_blockage -region [list $core_llx $column_bottom $column_inner $column_top] -max_density $::env(LANE_COLUMN_DENSITY)
+set column_inner [expr {$sram_x + $sram_width + [lindex $sram_halo 2]}]
+create_blockage -region [list $column_inner $column_bottom $core_urx $column_top] -max_density $::env(LANE_COLUMN_DENSITY)
+
 # PINS
 # Ports sit on Metal4 tracks at the die edge. The SerDes bus leaves the south
 # edge in bit order, and all other ports the north edge, with the sample bus

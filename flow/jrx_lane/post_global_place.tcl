@@ -1,3 +1,17 @@
+# SIDE COLUMNS
+# The column blockages have steered global placement. The detailed placer
+# takes any blockage as full, so they go before it.
+set column_blockages 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+        incr column_blockages
+    }
+}
+if {$column_blockages != 2} {
+    error "side columns: $column_blockages partial blockages, not 2"
+}
+
 # SCAN STITCH
 source [file join [file dirname [info script]] .. scan_stitch.tcl]
 
@@ -11,6 +25,9 @@ set ::spare_islands {
     read  {^u_read_control\.(read_address|read_released|running|overrun)}
 }
 source [file join [file dirname [info script]] .. spares.tcl]
+
+# TIE CELLS
+source [file join [file dirname [info script]] .. tie_cells.tcl]
 
 # PORT CELLS
 source [file join [file dirname [info script]] .. port_cells.tcl]
