@@ -13,14 +13,18 @@ These notes list what the chip team receives and how the block is hooked up.
 The outline and pin positions are those of the routed block in the hand-off;
 the partition's outline is 887.04 by 929.88 um.
 
-The hand-off is release 1.4, a full-layer revision of release 1.3. Both
-levels are laid out again from the RTL at the same outlines and pin
-positions. ``EVENT.SYSREF_SEEN``, which release 1.2 added in spare cells, is
-part of the RTL, and its flop is on a scan chain. Every port of the partition
-but ``core_clk`` meets one cell at its pin (*Zarasai-JRX specification*, Port
+The hand-off is release 1.5, a full-layer revision of release 1.4. Both
+levels are laid out again at the same outlines, pin positions and pin order,
+from the RTL of 1.4. The partition's standard cells take 51.26% of its core
+beside the SRAMs, where 1.4 took 53.04%, because the SRAM pins that the
+SRAMs ignore share tie cells, the side columns are held lighter in
+placement and slack over the routed margin is given back for power
+(*Zarasai-JRX specification*, Area). Every port of the partition but
+``core_clk`` meets one cell at its pin (*Zarasai-JRX specification*, Port
 cells), which makes the partition's timing views agree with flat timing
-(Timing model, below). A chip that placed release 1.3 takes 1.4 with new
-masks on every layer.
+(Timing model, below). The partition's LEF has the pins and obstructions of
+1.4; its antenna figures and timing views are new. A chip that placed
+release 1.4 takes 1.5 with new masks on every layer.
 
 Hand-off views
 --------------
@@ -30,8 +34,8 @@ folder for each level. It first brings the routed partition, its views and
 the routed top up to date (``lane-final``, ``lane-final-views`` and
 ``top-final``), so it can start from a clean checkout, and writes the block's
 LEF and timing views into ``build/jrx_top_views``. The partition's come from
-``make lane-final-views``. The change stage of release 1.2 builds from tag
-``1.2``.
+``make lane-final-views``. The change stage of release 1.2 builds from that
+release's commit, 0c534fa.
 
 .. list-table::
    :header-rows: 1
@@ -266,10 +270,10 @@ it leaves out a path that flat times. Paths that only the model times are
 listed. These are the partition's ``scan_out`` pins in ``func`` and
 ``rst_n`` in ``shift``, which flat holds constant through ``test_mode``.
 
-On release 1.4 the check passes in every session. The view is nowhere kinder
+On release 1.5 the check passes in every session. The view is nowhere kinder
 than flat and at most 6 ps more pessimistic, with its guard band of 2 ps
 included. The worst figures of the four instances in both modes, in ns of
-model slack less flat slack (runs/model-vs-flat-3.rst):
+model slack less flat slack (``make model-vs-flat`` in runs/signoff-6.rst):
 
 .. list-table::
    :header-rows: 1
@@ -282,33 +286,33 @@ model slack less flat slack (runs/model-vs-flat-3.rst):
    * - ``sd_`` inputs
      - -0.001 to -0.002
      - -0.001 to -0.003
-     - -0.001 to -0.003
-     - -0.001 to -0.003
+     - -0.001 to -0.002
+     - -0.001 to -0.002
    * - ``rel_run``, ``cfg_`` inputs
      - -0.001 to -0.002
+     - -0.002 to -0.003
      - -0.001 to -0.003
      - -0.001 to -0.002
-     - -0.001 to -0.003
    * - ``rst_n``
      - -0.003 to -0.004
      - -0.002
-     - -0.002 to -0.003
-     - -0.002 to -0.003
+     - -0.003
+     - -0.002
    * - ``scan_in``, ``scan_en``, ``test_mode``
      - -0.001 to -0.002
      - -0.002 to -0.003
      - -0.001 to -0.002
-     - -0.001 to -0.003
+     - -0.002
    * - ``out_data``, ``sts_``, ``sd_`` outputs
      - -0.001 to -0.004
      - -0.002 to -0.003
      - -0.002 to -0.003
-     - -0.001 to -0.003
+     - -0.002 to -0.003
    * - ``scan_out``
      - -0.002 to -0.006
      - -0.002 to -0.003
+     - -0.002 to -0.004
      - -0.002 to -0.003
-     - -0.001 to -0.002
 
 A chip flow that times the block on the partition's views needs no margin of
 its own for them. The figures hold for the layout of the hand-off, with the
@@ -462,8 +466,8 @@ the register block, through two-stage synchronizers. In shift mode both run at
 
 Each partition's tree has an insertion delay target of about 1.4 ns at the
 slow corner, from its ``core_clk`` pin through the lane's clock gate to the
-mean of its registers; the routed partition measures 1.36 ns slow and
-0.60 ns fast. The value used at the top is the one in the partition's timing
+mean of its registers; the routed partition measures 1.31 ns slow and
+0.59 ns fast. The value used at the top is the one in the partition's timing
 view. The top's tree delivers each partition's ``core_clk`` pin early by that
 amount, so that the registers of the partitions and of the top share one mean
 arrival:
@@ -496,10 +500,10 @@ pins are joined to VDD and ``VSS!`` to VSS inside the partitions.
   ends, the straps add about 10 mV at mid-die at the estimated current, which
   falls in the chip's budget.
 
-The sign-off power at the testbench's workload activity is 192.6 mW for the
+The sign-off power at the testbench's workload activity is 192.0 mW for the
 top level as its sign-off counts it and 38.6 mW for one partition alone, SRAMs
-included, and the sign-off's static drop is 0.16% in the partition and 0.79%
-at the top (release 1.4, runs/signoff-5.rst).
+included, and the sign-off's static drop is 0.19% in the partition and 0.79%
+at the top (release 1.5, runs/signoff-6.rst).
 
 Static IR drop is limited to 3% per rail inside the block, shared as 1.5% in
 each partition (from its TopMetal1 pins down) and 1.5% at the top (from the
@@ -570,10 +574,10 @@ routed database (global route from ``-start_incremental`` to
 which ``make`` rebuilds exactly from the release commit at the pinned six
 threads; the record of the release gives the checksums of the routed DEF.
 
-Release 1.4 places the spares afresh at their full count, 96 at each level.
-Release 1.2 had used seven of the top's for ``EVENT.SYSREF_SEEN``, which is
-now part of the RTL. The stage that made that change builds from tag
-``1.2``, and takes a change as a netlist of spare cell types bound to nets of
+Releases 1.4 and 1.5 place the spares afresh at their full count, 96 at each
+level. Release 1.2 had used seven of the top's for ``EVENT.SYSREF_SEEN``,
+which is now part of the RTL. The stage that made that change builds from
+release 1.2's commit 0c534fa, and takes a change as a netlist of spare cell types bound to nets of
 the routed database.
 
 Release latency measurement

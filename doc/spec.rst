@@ -976,6 +976,11 @@ beside SRAM 3, between the south region that feeds it and band B where the
 decoder takes its syndrome. No signal route crosses an SRAM, because the SRAMs
 block Metal1 to Metal4 and Metal5 over them carries the grid.
 
+In the layout the columns' own cells take the same vertical tracks on
+Metal2 and Metal4 as these buses, so global placement holds the columns
+beside the SRAMs near 58% density while the bands take about 63% (Area,
+below).
+
 Halos are about 10 um on the SRAM edges without pins, and none on the pin
 edges, so that the read and write registers sit at the pins. They are set in
 the floorplan script rather than left at the platform's 40 um.
@@ -1043,13 +1048,36 @@ project's own scripts as well.
 
 As routed (run top-route-4) the partition is 887.04 by 929.88 um. Routing,
 not cells, set the side columns at 82 um (at 66 um global routing overflowed
-625 edges), band B at 114.8 um and the south region at 98.4 um. In release
-1.4 the standard cells take 212,873 um2 of the 401,367 um2 left by the SRAMs,
-53.04% with the 1,575 um2 of spare cells and 52.64% without them, and every
-region stays under 70% after routing. The port cells (3,505 um2) took the
-place of the flow's port buffers (2,039 um2) in the same outline, which puts
-the partition 0.04 points over the project's bound of 53%
-(runs/port-cells-1.rst).
+625 edges), band B at 114.8 um and the south region at 98.4 um.
+
+Utilization is checked on the routed partition against the 52% of the
+targets, with the spare cells counted. It may not fall under 45% either,
+because at that point the cells would need an eighth less core than the
+outline gives, and the outline would be drawn again rather than left with
+empty rows. In release 1.4 the standard cells took 212,873 um2 of the
+401,367 um2 left by the SRAMs (53.04%). Release 1.5 takes 205,744 um2
+(51.26% with the 1,575 um2 of spare cells, 50.87% without them) in the same
+outline, and every region stays under 70% after routing (runs/area-1.rst,
+runs/area-recovery-1.rst). Three changes of the flow account for it:
+
+- Tie cells at the SRAMs. Each SRAM has 256 tied pins: the test inputs, the
+  read port's write data and byte masks, the write port's byte masks, the
+  enables of the unused directions and the delay selects. Placement repair
+  gave every one a tie cell of its own (1,024 cells, 7,434 um2). The pins
+  that the SRAM ignores while its test enable and the read port's write
+  enable are low (214 an SRAM) now share tie cells, at most eight neighbours
+  within 30 um along the pin edge, and a glitch coupled onto them changes
+  nothing. The test enables and clocks, the read enable of the write port,
+  the write enable of the read port, the delay selects and the write port's
+  byte masks keep a tie cell each. This leaves 276 tie cells at the SRAMs.
+- Density of the side columns. The columns carry the north-south buses on
+  Metal2 and Metal4, and their own cells' nets use the same vertical tracks.
+  A partial blockage over each column beside the SRAMs holds its density
+  near 58% in global placement (60% after routing), where it was 64%, and is
+  removed before detailed placement.
+- Power recovery. Before the final global route the setup slack over the
+  routed setup margin (0.1 ns) is given back, by smaller cells and fewer
+  buffers on paths that have it.
 
 Pins
 ~~~~
@@ -1304,7 +1332,8 @@ its flop is on a scan chain and the top is full scan again:
   wins over an edge at the same edge, an ignored edge that sets no bit, and a
   bit set by a SYSREF that is high from reset. The bench catches each.
 
-No other RTL changed. The figures that depend on the RTL and the layout:
+No other RTL changed. Release 1.5 changes no RTL, and takes the
+partition's area down by changes of the flow alone (Area, above). The figures that depend on the RTL and the layout:
 
 .. list-table::
    :header-rows: 1
@@ -1319,23 +1348,23 @@ No other RTL changed. The figures that depend on the RTL and the layout:
      - 38 cycles (``D`` budget 44)
      - lane smoke run
    * - Partition cells, synthesized / routed
-     - 9,251 / 12,264 with 96 spare cells and 288 port cells (estimate 14,000)
-     - signoff-5
+     - 9,251 / 11,491 with 96 spare cells and 288 port cells (estimate 14,000)
+     - signoff-6
    * - Top cells, synthesized / routed
-     - 21,526 / 28,712 with 96 spare cells and 556 output buffers (estimate 17,000)
-     - signoff-5
+     - 21,423 / 28,945 with 96 spare cells and 556 output buffers (estimate 17,000)
+     - signoff-6
    * - Partition standard-cell area, routed
-     - 212,873 um2
-     - signoff-5
+     - 205,744 um2
+     - signoff-6
    * - Partition insertion delay, slow / fast
-     - 1.36 / 0.60 ns (target about 1.3 ns)
-     - signoff-5
+     - 1.31 / 0.59 ns (target about 1.3 ns)
+     - signoff-6
 
 At 52% lane-route-2's standard cells need 208,233 / 0.52 = 400,448 um2
 beside the SRAMs' 385,067 um2, a core of 785,515 um2 and, with the core
 margins, a die of at most 826,000 um2; four such partitions in a row with
 40 um channels and the strip give the top at most 4,762,000 um2. These are the
 outline goals of the limits. The partition is 887.04 by 929.88 um
-(824,841 um2, core 786,434 um2, 53.04% utilization after routing with the
-spare and port cells in release 1.4), and the top
+(824,841 um2, core 786,434 um2, 51.26% utilization after routing with the
+spare and port cells in release 1.5), and the top
 that follows from it 3,728.16 by 1,273.86 um (4,749,154 um2).

@@ -290,3 +290,13 @@ router's markers. Area is standard-cell area in um2.
      - not run
      - 212,873
      - area-1.rst
+   * - area-recovery-1
+     - jrx_lane
+     - routed and extracted in experiment builds: the SRAM pins that the function ignores share 108 tie cells, the side columns capped by partial blockages (caps 55 to 95 laid out, 85 kept), and power recovery before the final global route; 205,744 um2 (51.26%) and 38.603 mW, where the ties alone left 32 edges over the adjusted capacity in the side columns
+     - +0.180 (flow)
+     - 0
+     - +0.103 (flow)
+     - 0
+     - 0
+     - 205,744
+     - area-recovery-1.rst

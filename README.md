@@ -12,79 +12,84 @@ valid every cycle. A 50 MHz request/acknowledge port reaches the registers.
 
 ![The routed top: four lane partitions along the south edge, the top logic in the strip above](doc/images/jrx_top_routed.png)
 
-**Status: release 1.4 = commit cc47f18 (tag `1.4`), a full-layer revision of
-1.3, not signed off whole: both levels pass their sign-off, and one project
-check is over its bound.** Release 1.4 lays both levels out again from the RTL
-at the locked outlines and pin positions. Every port of the partition but its
-clock now meets one cell at its pin (runs/port-cells-1.rst), so the
-partition's timing views agree with flat timing: never kinder, at most 6 ps
-more pessimistic, on every path between the top and a partition in all four
-instances, both modes and both corners, with a guard band of 2 ps written into
-each view (runs/model-vs-flat-3.rst). `EVENT.SYSREF_SEEN`, made in spare cells
-in 1.2, is part of the RTL and its flop is on a scan chain, so the top is full
-scan again; the three faults of 1.2 are sign-off faults of the top. The spares
-are placed afresh at their full count. One `make signoff` from a clean
-checkout of cc47f18 gave SIGNOFF PASS for `jrx_lane` (29 checks) and `jrx_top`
-(31), with every project check passing but the partition utilization, in 27.6
-minutes, and `make handoff` and `make handoff-flat` passed on that build
-(runs/signoff-5.rst). Its routed DEFs (lane dc27a50a, top 81d864c6) equal
-those of an earlier build of the same layout. The partition's utilization is
-53.04%, over the project's bound of the specification's 52% plus one point by
-0.04 points (below). Releases 1.3 (1f411b8), 1.2 (0c534fa), 1.1 (7c15b75) and
-1.0 (a7ae919) stay buildable from their tags; the tag 1.3 rebuilds its three
-routed DEFs byte-equal. The verdict lines are in `runs/signoff/`, written by
-`make signoff`, and the figures in `runs/signoff.csv`. The design tools are
-described in `tools/README.rst`.
+**Status: release 1.5, a full-layer revision of 1.4, signed off: `make signoff`
+gives SIGNOFF PASS at both levels and every project check passes.** Three items outside that run stay open (below).
+Release 1.5 takes the partition's standard cells from 53.04% to 51.26% of
+the core beside the SRAMs, under the specification's 52%, by changes of the
+flow alone, at the locked outlines and with the 1.4 pins, port cells, clock
+gates and spares (runs/area-1.rst, runs/area-recovery-1.rst). The RTL and the testbench are
+those of 1.4. The figures below come from the build of commit 94b5dcd, whose
+`make signoff` ran in 25.5 minutes with exit status 0; the routed DEFs of
+that build are lane 132dbbdf and top 822cfd9e. The verdict lines are in
+`runs/signoff/`, written by `make signoff`, and the figures in
+`runs/signoff.csv`. The design tools are described in `tools/README.rst`.
 
-| Target (specification) | Limit | 1.3 (1f411b8) | 1.4 (cc47f18) | Source |
+| Target (specification) | Limit | 1.4 (cc47f18) | 1.5 | Source |
 |---|---|---|---|---|
 | Sample bus throughput | 68.26 Gb/s | 68.267 Gb/s | 68.267 Gb/s | testbench `workload`, sign-off bench |
 | Release latency | at most 7 cycles, equal on every lane | 6 on every lane, spread 0 | 6 on every lane, spread 0 | sign-off bench, `doc/integration.rst` |
 | Latency change across resets and realignment | 0 cycles | 0 | 0 | sign-off goal |
-| Setup, slow corner, max RC, 5% OCV, both modes | at least 0 | lane +0.177 ns, top +0.665 ns | lane +0.239 ns, top +0.645 ns | sign-off slack |
-| Hold, fast corner, min RC, both modes | at least 0 | lane +0.071 ns, top +0.089 ns | lane +0.079 ns, top +0.111 ns | sign-off slack |
-| Flat timing, both corners and modes | at least 0 | setup +0.174 ns, hold +0.071 ns | setup +0.249 ns, hold +0.079 ns | `make flat-timing` |
-| Flow and flat timing against sign-off, 100 worst setup and hold endpoints, both modes and corners | within 20 ps or a listed cause (project check) | lane 3 ps, top 14 ps | lane 15 ps, top 19 ps; top port paths in flat 26 ps, listed | `make correlation` |
-| Partition views against flat, every path, four instances | never kinder, at most 30 ps more pessimistic (project check) | up to 0.028 ns kinder, 0.037 ns more pessimistic (fails) | never kinder, at most 0.006 ns more pessimistic | `make model-vs-flat` |
-| Partition port cells | one cell within 30 um of every port but the clock (project check) | 166 of 288 ports fail, up to 695 um | 288 ports, farthest 20.5 um | `make partition-checks` |
-| Partition budgets in all four instances | every pin | pass, smallest margin +0.115 ns | pass, smallest margin +0.106 ns; lane output loads at most 16.3 of 20 fF | `make instance-budgets` |
-| Port registers from the mean clock arrival | 3% or 500 ps with macros | lane 37 ps, top 42 ps | lane 46 ps, top 46 ps | sign-off clocks |
-| Partition clocks against the top's mean | 2% of the period (150 ps) | -33 to +46 ps | -82 to +30 ps | `make partition-checks` |
-| Partition utilization | 52% (project bound 53%) | 52.98% (52.6% without spare cells) | 53.04% (52.64% without spare cells), over the bound | `make partition-checks` |
+| Setup, slow corner, max RC, 5% OCV, both modes | at least 0 | lane +0.239 ns, top +0.645 ns | lane +0.271 ns, top +0.430 ns | sign-off slack |
+| Hold, fast corner, min RC, both modes | at least 0 | lane +0.079 ns, top +0.111 ns | lane +0.103 ns, top +0.096 ns | sign-off slack |
+| Flat timing, both corners and modes | at least 0 | setup +0.249 ns, hold +0.079 ns | setup +0.265 ns, hold +0.096 ns | `make flat-timing` |
+| Flow and flat timing against sign-off, 100 worst setup and hold endpoints, both modes and corners | within 20 ps or a listed cause (project check) | lane 15 ps, top 19 ps; top port paths in flat 26 ps, listed | lane 8 ps, top 18 ps | `make correlation` |
+| Partition views against flat, every path, four instances | never kinder, at most 30 ps more pessimistic (project check) | never kinder, at most 0.006 ns more pessimistic | never kinder, at most 0.006 ns more pessimistic | `make model-vs-flat` |
+| Partition port cells | one cell within 30 um of every port but the clock (project check) | 288 ports, farthest 20.5 um | 288 ports, farthest 20.5 um | `make partition-checks` |
+| Partition budgets in all four instances | every pin | pass, smallest margin +0.106 ns; lane output loads at most 16.3 of 20 fF | pass, smallest margin +0.122 ns; lane output loads at most 16.6 of 20 fF | `make instance-budgets` |
+| Port registers from the mean clock arrival | 3% or 500 ps with macros | lane 46 ps, top 46 ps | lane 33 ps, top 38 ps | sign-off clocks |
+| Partition clocks against the top's mean | 2% of the period (150 ps) | -82 to +30 ps | -56 to +25 ps | `make partition-checks` |
+| Partition utilization | at most 52% | 53.04% (52.64% without spare cells), over | 51.26% (50.87% without spare cells) | `make partition-checks` |
+| Partition cells and standard-cell area | | 12,264 cells, 212,873 um2 | 11,491 cells, 205,744 um2 | sign-off size, `make area-report` |
 | Outline goals | lane 826,000 um2, top 4,762,000 um2 | 887.04 x 929.88 um, 3,728.16 x 1,273.86 um | unchanged | sign-off goals |
 | Channels between partitions | at most 40 um | 39.84 um | 39.84 um | `make partition-checks` |
-| Static IR drop | 1.5% per rail at each level | lane 0.16%, top 1.01% | lane 0.16%, top 0.79% | sign-off ir |
-| Global route before detailed routing | no edge over capacity | the 1.2 layout | 0 at both levels | flow's global-route check |
-| Scan shift through every chain | every chain, every register but the spares on one | 20 chains at the top; the SYSREF_SEEN flop on none | 20 chains at the top, 4 in the partition; only the 16 spare flops of each level off the chains | `make checks` |
-| No unknown control output after reset | none | none, patched RTL and lane netlist | none, RTL and lane netlist | `make checks` |
+| Static IR drop | 1.5% per rail at each level | lane 0.16%, top 0.79% | lane 0.19%, top 0.79% | sign-off ir |
+| Global route before detailed routing | no edge over the adjusted capacity | 0 at both levels | 0 at both levels | flow's global-route check |
+| Scan shift through every chain | every chain, every register but the spares on one | 20 chains at the top, 4 in the partition | 20 chains at the top, 4 in the partition | `make checks` |
+| No unknown control output after reset | none | none, RTL and lane netlist | none, RTL and lane netlist | `make checks` |
 | Mutants, default draw | 26 of 30, 14 of 20 | lane 30/30, 20/20; top 28/30, 20/20 | lane 30/30, 20/20; top 28/30, 20/20 | sign-off mutants |
-| Line and branch coverage | 90% | 100% (696 lines, 278 branches) | 100% at both levels | sign-off coverage |
-| Cells, lane / top | about 14,000 / 17,000 | 12,326 / 28,747 placed | 12,264 / 28,712 placed, with 96 spare cells at each level | sign-off size |
-| Power at the workload, lane / top | | 38.3 / 192.0 mW | 38.6 / 192.6 mW | sign-off power |
+| Line and branch coverage | 90% | 100% at both levels | 100% at both levels | sign-off coverage |
+| Cells placed, lane / top | about 14,000 / 17,000 | 12,264 / 28,712, with 96 spare cells at each level | 11,491 / 28,945, with 96 spare cells at each level | sign-off size |
+| Power at the workload, lane / top | does not rise (release 1.5) | 38.622 / 192.57 mW | 38.603 / 192.04 mW | sign-off power |
 
-What moved from 1.3 to 1.4, and why (runs/port-cells-1.rst,
-runs/model-vs-flat-3.rst, runs/signoff-5.rst):
+What moved from 1.4 to 1.5, and why (runs/area-1.rst,
+runs/area-recovery-1.rst):
 
-- Each partition port meets one fixed cell at its pin: a
-  `sg13g2_dlygate4sd3_1` on the SerDes inputs, whose hold budget needs a
-  delay in front of their registers anyway, and a `sg13g2_buf_2` elsewhere.
-  These 288 cells (3,505 um2) replace the flow's 280 port buffers
-  (2,039 um2), and the SerDes inputs' hold delays shrank by 1,572 um2. The
-  partition's utilization rose from 52.98 to 53.04%.
-- The views come within 0.6 ps of flat timing with the port cells, and carry
-  a guard band of 2 ps, so the integration notes ask for no margin.
-- The top keeps its 556 buffers at the lane outputs: the partition's port
-  cells drive the 20 fF of its constraints, and the top's wires behind those
-  buffers load up to 174 fF on `out_data` and 419 fF on the status and scan
-  outputs.
-- Laid out afresh, the lane's setup slack rose from +0.177 to +0.239 ns and
-  the top's drop fell from 1.01 to 0.79%. The partitions' clocks land 5 to
-  82 ps before the top's registers at the slow corner (-33 to +46 ps in
-  1.3), which moves the flat design's mean clock arrival 24 ps from the top's
-  own; `make correlation` lists it as the cause of the top's port paths in
-  flat timing differing from sign-off by 26 ps.
-- The top gains the `SYSREF_SEEN` flop on a scan chain and no longer carries
-  the 1.2 change in its spares.
+- The area report of the 1.4 lane found 1,024 tie cells that each held one
+  SRAM pin (7,432 um2), more than the 4,162 um2 between the lane and 52%.
+  The 856 SRAM pins that the SRAM ignores while its test enable and the read
+  port's write enable are low now share 108 tie cells; enables, clocks,
+  delay selects and the write port's byte masks keep one each.
+- With the ties alone, the final global route left 32 edges one track over
+  the adjusted capacity, all vertical, in the side columns. Partial
+  blockages now hold the columns near 58% in global placement (64% before),
+  and the check passes.
+- Before the final global route the setup slack over the routed margin of
+  0.1 ns is given back by smaller cells and fewer buffers. The lane's power
+  then comes to 38.603 mW against 1.4's 38.622 mW. It varies by about
+  0.15 mW between layouts of the same netlist, mostly in the clock tree.
+- The top was laid out again. Its synthesis and layout read the lane's
+  placed abstract and routed views, whose timing arcs changed on every pin,
+  so `make` redoes the top from a clean checkout. The pins and obstructions
+  of the lane's LEF are those of 1.4, and flat timing of the 1.4 top with
+  the 1.5 lane also passes (setup +0.265, hold +0.103 ns), so the new
+  layout is not needed for timing.
+- No timing margin changed, and no RTL or test changed.
+
+## Releases
+
+A clone carries no tags, so each release is named by its commit. To build
+one, check out its commit in a clean clone and run the target below: every
+result is rebuilt from committed files, at the pinned six threads, to the
+same routed DEFs as the release record.
+
+| Release | Commit | What it is | Build | Record |
+|---|---|---|---|---|
+| 1.5 | (this release) | partition at 51.26% | `make signoff` | runs/area-recovery-1.rst |
+| 1.4 | cc47f18 | port cells at every partition pin, `SYSREF_SEEN` in the RTL | `make signoff`; `make top-final` for the DEFs | runs/signoff-5.rst |
+| 1.3 | 1f411b8 | partition views, hand-off SDC on the flat design | `make eco-final` for the DEFs | runs/signoff-4.rst |
+| 1.2 | 0c534fa | `EVENT.SYSREF_SEEN` as a metal-only change of the 1.1 top | `make eco-final` | runs/signoff-3.rst |
+| 1.1 | 7c15b75 | timing and budgets closed flat | `make top-final` | runs/signoff-2.rst |
+| 1.0 | a7ae919 | first release | `make top-final` | runs/signoff-1.rst |
 
 `XBAR_SLOTS` is 32, the nearer of 16 and 32 to the plan's 17,000 cells at the
 top; `make bench-xbar16` synthesizes the 16-slot crossbar and runs the
@@ -107,17 +112,16 @@ pin; partition views that are never kinder than flat; full scan at both
 levels but for the spares; spare cells at both levels; the hand-off set with
 SDC readable alone, the top's resolved on the flat design, views per RC
 corner, and flat timing from the hand-off alone; the elastic buffer's
-occupancy bound, proved for every constant E; `make correlation`; CI.
+occupancy bound, proved for every constant E; `make correlation`; the
+partition's utilization under the specification's 52%, with the area report
+that breaks it down (`make area-report`); CI.
 Of the mutant survivors, `make formal-mutants` proves lane 26, 98 and 100
 and top 25 of draw 3 equal to the design in both modes, and
 `bench-saturation` catches top 104 (runs/mutant-draws-2.rst).
 
-Open, each in `signoff/pending` with its figure on 1.4:
+Open, each in `signoff/pending` with its figure; the RTL and testbench of
+1.5 are those on which the figures were taken:
 
-- The partition's utilization is 53.04%, over the project's bound of 53% by
-  149 um2. The port cells add 1,466 um2 over the flow's port buffers in the
-  locked outline; of six port-cell choices laid out, this one gave the least
-  area (runs/port-cells-1.rst). The specification's 52% is unchanged.
 - Mutant draw 3 catches 25 of 30 at both levels, under the bar of 26, and
   the default draw leaves top survivors 12 and 23. Top 12 and lane 0 are
   proved equal to the design in functional mode only, since in shift mode a
@@ -148,6 +152,7 @@ Test command (what CI runs): `make ci`
 | `make top-final flat-timing` | top routed, GDS, and flat timing across both levels |
 | `make checks`, `make instance-budgets` | scan shift, four-state reset check, partition checks (utilization, channels, partition clocks, port cells); the budgets in all four instances |
 | `make handoff`, `make handoff-flat` | the hand-off set in `build/handoff/`; flat timing from it alone |
+| `make area-report` | the lane's standard-cell area by kind and module at synthesis and by what made each routed cell, with the slack each added group buys |
 | `make model-vs-flat`, `make metal-density`, `make correlation` | the lane's views against flat; metal density; the flow's final timing and flat timing against the last sign-offs of both levels |
 | `make signoff` | every level from a clean checkout to GDS, both sign-offs with their report lines in `runs/signoff/`, the project's own checks and the correlation |
 | `make bench-xbar16`, `make bench-saturation`, `make bench-occupancy` | the testbench on the 16-slot crossbar; counter saturation; the buffer occupancy checker in every run |
