@@ -151,8 +151,8 @@ The partition's SDC is written on its routed database. The top's is written
 on the flat design, with the partition's routed netlist and SPEF in each of
 the four instances, because flat timing counts the top's budgets from the
 mean of all the flops. The partitions' flops, four times as many as the
-top's, move that mean (2.0487 ns against 2.073 ns for the top's own flops
-at slow, 0.8936 against 0.883 ns at fast, in release 1.4), so the
+top's, move that mean (1.921 ns against 1.952 ns for the top's own flops
+at slow, 0.843 against 0.833 ns at fast, in release 1.5), so the
 project's SDC read on the top with the partition's views would count the
 budgets from another mean than flat timing. A chip team that times the
 block on the views must therefore use the hand-off SDC. The SPEF is read

@@ -300,3 +300,13 @@ router's markers. Area is standard-cell area in um2.
      - 0
      - 205,744
      - area-recovery-1.rst
+   * - signoff-6
+     - both
+     - make signoff from a clean checkout of 05d350e (release 1.5, partition at 51.26%), SIGNOFF PASS for the lane and the top and every project check passing, make handoff and make handoff-flat passing, routed DEFs equal to the development build of 94b5dcd, release 1.4 rebuilt byte-equal from cc47f18
+     - lane +0.271, top +0.430 (sign-off)
+     - 0
+     - lane +0.103, top +0.096 (sign-off)
+     - 0
+     - 0
+     - lane 205,744, top 395,136
+     - signoff-6.rst

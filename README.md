@@ -12,15 +12,19 @@ valid every cycle. A 50 MHz request/acknowledge port reaches the registers.
 
 ![The routed top: four lane partitions along the south edge, the top logic in the strip above](doc/images/jrx_top_routed.png)
 
-**Status: release 1.5, a full-layer revision of 1.4, signed off: `make signoff`
-gives SIGNOFF PASS at both levels and every project check passes.** Three items outside that run stay open (below).
-Release 1.5 takes the partition's standard cells from 53.04% to 51.26% of
-the core beside the SRAMs, under the specification's 52%, by changes of the
-flow alone, at the locked outlines and with the 1.4 pins, port cells, clock
-gates and spares (runs/area-1.rst, runs/area-recovery-1.rst). The RTL and the testbench are
-those of 1.4. The figures below come from the build of commit 94b5dcd, whose
-`make signoff` ran in 25.5 minutes with exit status 0; the routed DEFs of
-that build are lane 132dbbdf and top 822cfd9e. The verdict lines are in
+**Status: release 1.5 = commit 05d350e, a full-layer revision of 1.4,
+signed off: one `make signoff` from a clean checkout of 05d350e gave
+SIGNOFF PASS for `jrx_lane` (29 checks) and `jrx_top` (31) with every
+project check passing, in 26.6 minutes, and `make handoff` and `make
+handoff-flat` passed on that build (runs/signoff-6.rst).** Three items
+outside that run stay open (below). Release 1.5 takes the partition's
+standard cells from 53.04% to 51.26% of the core beside the SRAMs, under the
+specification's 52%, by changes of the flow alone, at the locked outlines
+and with the 1.4 pins, port cells, clock gates and spares (runs/area-1.rst,
+runs/area-recovery-1.rst). The RTL and the testbench are those of 1.4. The
+figures below come from that run. Its routed DEFs (lane 132dbbdf, top
+822cfd9e) equal those of the development build of 94b5dcd, and release 1.4
+rebuilt from its commit gives its DEFs byte-equal. The verdict lines are in
 `runs/signoff/`, written by `make signoff`, and the figures in
 `runs/signoff.csv`. The design tools are described in `tools/README.rst`.
 
@@ -84,7 +88,7 @@ same routed DEFs as the release record.
 
 | Release | Commit | What it is | Build | Record |
 |---|---|---|---|---|
-| 1.5 | (this release) | partition at 51.26% | `make signoff` | runs/area-recovery-1.rst |
+| 1.5 | 05d350e | partition at 51.26% | `make signoff`; `make top-final` for the DEFs | runs/signoff-6.rst |
 | 1.4 | cc47f18 | port cells at every partition pin, `SYSREF_SEEN` in the RTL | `make signoff`; `make top-final` for the DEFs | runs/signoff-5.rst |
 | 1.3 | 1f411b8 | partition views, hand-off SDC on the flat design | `make eco-final` for the DEFs | runs/signoff-4.rst |
 | 1.2 | 0c534fa | `EVENT.SYSREF_SEEN` as a metal-only change of the 1.1 top | `make eco-final` | runs/signoff-3.rst |
