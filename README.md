@@ -72,7 +72,7 @@ runs/area-recovery-1.rst):
   then comes to 38.603 mW against 1.4's 38.622 mW. It varies by about
   0.15 mW between layouts of the same netlist, mostly in the clock tree.
 - The top was laid out again. Its synthesis and layout read the lane's
-  placed abstract and routed views, whose timing arcs changed on every pin,
+  placed abstract and routed views, whose timing arcs changed,
   so `make` redoes the top from a clean checkout. The pins and obstructions
   of the lane's LEF are those of 1.4, and flat timing of the 1.4 top with
   the 1.5 lane also passes (setup +0.265, hold +0.103 ns), so the new
@@ -90,10 +90,10 @@ same routed DEFs as the release record.
 |---|---|---|---|---|
 | 1.5 | 05d350e | partition at 51.26% | `make signoff`; `make top-final` for the DEFs | runs/signoff-6.rst |
 | 1.4 | cc47f18 | port cells at every partition pin, `SYSREF_SEEN` in the RTL | `make signoff`; `make top-final` for the DEFs | runs/signoff-5.rst |
-| 1.3 | 1f411b8 | partition views, hand-off SDC on the flat design | `make eco-final` for the DEFs | runs/signoff-4.rst |
-| 1.2 | 0c534fa | `EVENT.SYSREF_SEEN` as a metal-only change of the 1.1 top | `make eco-final` | runs/signoff-3.rst |
-| 1.1 | 7c15b75 | timing and budgets closed flat | `make top-final` | runs/signoff-2.rst |
-| 1.0 | a7ae919 | first release | `make top-final` | runs/signoff-1.rst |
+| 1.3 | 1f411b8 | the 1.2 layout with a new final extraction, final views, hand-off SDC and sign-off Liberty | `make signoff`; `make eco-final` for the DEFs | runs/signoff-4.rst |
+| 1.2 | 0c534fa | `EVENT.SYSREF_SEEN` as a metal-only change of the 1.1 top | `make signoff`; `make eco-final` for the DEFs | runs/signoff-3.rst |
+| 1.1 | 7c15b75 | timing and budgets closed flat | `make signoff`; `make top-final` for the DEFs | runs/signoff-2.rst |
+| 1.0 | a7ae919 | first release | `make signoff`; `make top-final` for the DEFs | runs/signoff-1.rst |
 
 `XBAR_SLOTS` is 32, the nearer of 16 and 32 to the plan's 17,000 cells at the
 top; `make bench-xbar16` synthesizes the 16-slot crossbar and runs the
