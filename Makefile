@@ -8,6 +8,13 @@ BUILD := $(PROJECT)/build
 JOBS := 6
 export PROJECT JOBS
 
+# SPEED GRADE
+# The layout is closed at 150 MHz. SPEED_GRADE=133 times the same layout at
+# 133.33 MHz in the sessions that read the constraints, and rebuilds nothing.
+SPEED_GRADE := 150
+CORE_PERIOD := $(if $(filter 133,$(SPEED_GRADE)),7.5,6.667)
+export SPEED_GRADE
+
 include tools/tools.mk
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -99,7 +106,7 @@ LANE_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
 COMMON_INPUTS := Makefile tools/tools.mk flow/rc_corner.awk $(LAYER_RC_FILES) $(VERSIONS)
 FLOOR_INPUTS := $(LANE_CONFIG) $(wildcard flow/jrx_lane/*.tcl) flow/tracks.tcl flow/fastroute.tcl \
     flow/scan_swap.tcl flow/check_macros.tcl flow/check_supply.tcl
-PLACE_INPUTS := flow/scan_stitch.tcl flow/spares.tcl flow/tie_cells.tcl flow/port_cells.tcl flow/repair_place.tcl flow/write_views.tcl flow/check_constraints.tcl \
+PLACE_INPUTS := flow/scan_stitch.tcl flow/spares.tcl flow/tie_cells.tcl flow/port_cells.tcl flow/port_registers.tcl flow/repair_place.tcl flow/write_views.tcl flow/check_constraints.tcl \
     flow/report_density.tcl flow/picture.tcl scripts/check_floorplan.tcl
 LANE_UTILIZATION := 52
 
@@ -160,6 +167,7 @@ include flow/jrx_top/top.mk
 include ci.mk
 include scripts/checks.mk
 include scripts/area.mk
+include scripts/grade.mk
 include scripts/budgets.mk
 include tb/bench.mk
 include doc/pictures.mk

@@ -6,7 +6,18 @@ set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
-set period [dict get {func 7.5 shift 40.0 flow 7.5} $mode]
+
+# SPEED GRADE
+# One layout serves two grades of the core clock: 150 MHz (6.667 ns), which
+# the flow closes to and sign-off judges, and 133.33 MHz (7.5 ns). The
+# environment's SPEED_GRADE (150 or 133) picks one, 150 when unset. Only the
+# functional period moves. The port budgets are absolute times and stay.
+set grade 150
+if {[info exists ::env(SPEED_GRADE)]} {
+    set grade $::env(SPEED_GRADE)
+}
+set func_period [dict get {150 6.667 133 7.5} $grade]
+set period [dict get [list func $func_period shift 40.0 flow $func_period] $mode]
 
 # CORE CLOCK
 create_clock -name core_clk -period $period [get_ports core_clk]
@@ -27,7 +38,7 @@ if {$mode eq "func"} {
 }
 if {$mode eq "shift"} {
     # Shift holds both high. There is no at-speed capture, and a capture
-    # pulse at the shift clock is covered by the func mode at 7.5 ns.
+    # pulse at the shift clock is covered by the func mode.
     set_case_analysis 1 [get_ports {test_mode scan_en}]
 }
 

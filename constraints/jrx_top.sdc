@@ -6,7 +6,19 @@ set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
-set core_period [dict get {func 7.5 shift 40.0 flow 7.5} $mode]
+
+# SPEED GRADE
+# One layout serves two grades of the core clock: 150 MHz (6.667 ns), which
+# the flow closes to and sign-off judges, and 133.33 MHz (7.5 ns). The
+# environment's SPEED_GRADE (150 or 133) picks one, 150 when unset. Only the
+# functional core period and the bounds of one core period move. The port
+# budgets are absolute times and stay.
+set grade 150
+if {[info exists ::env(SPEED_GRADE)]} {
+    set grade $::env(SPEED_GRADE)
+}
+set core_func_period [dict get {150 6.667 133 7.5} $grade]
+set core_period [dict get [list func $core_func_period shift 40.0 flow $core_func_period] $mode]
 set reg_period [dict get {func 20.0 shift 40.0 flow 20.0} $mode]
 
 # CORE CLOCK
@@ -48,7 +60,7 @@ set_load 0.020 [all_outputs]
 # the request is up. Each crossing path is bounded to one core period, so a
 # level reaches its synchronizer within one core cycle whatever the tree
 # delays, and has no hold check between the unrelated clocks.
-set crossing_bound 7.5
+set crossing_bound $core_func_period
 set into_core_bound $crossing_bound
 if {$mode eq "flow"} {
     # The flow's timer keeps the capture clock's insertion in a bound that
@@ -73,7 +85,7 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set resets [get_ports {core_rst_n reg_rst_n}]
 set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 set_input_delay -clock reg_clk 0.0 [get_ports reg_rst_n]
-set_max_delay 7.5 -from $resets -ignore_clock_latency
+set_max_delay $crossing_bound -from $resets -ignore_clock_latency
 set_false_path -hold -from $resets
 
 # BUDGETS

@@ -171,7 +171,7 @@ do-partition-clocks:
 	$(call need,$(LANE_FINAL)/jrx_lane.v $(LANE_FINAL)/jrx_lane_max.spef $(LANE_FINAL)/jrx_lane_min.spef \
 	    $(TOP_FINAL)/jrx_top.v $(TOP_FINAL)/jrx_top_max.spef $(TOP_FINAL)/jrx_top_min.spef)
 	CLOCK_SLOW_LIBS="$(SLOW_LIBS)" CLOCK_FAST_LIBS="$(FAST_LIBS)" \
-	    CLOCK_NETLISTS="$(LANE_FINAL)/jrx_lane.v $(TOP_FINAL)/jrx_top.v" CLOCK_TOP=jrx_top CLOCK_PERIOD=7.5 \
+	    CLOCK_NETLISTS="$(LANE_FINAL)/jrx_lane.v $(TOP_FINAL)/jrx_top.v" CLOCK_TOP=jrx_top CLOCK_PERIOD=$(CORE_PERIOD) \
 	    CLOCK_PARTITIONS="u_lane0 u_lane1 u_lane2 u_lane3" \
 	    CLOCK_SPEF_slow=$(TOP_FINAL)/jrx_top_max.spef CLOCK_SPEF_fast=$(TOP_FINAL)/jrx_top_min.spef \
 	    CLOCK_PARTITION_SPEF_slow=$(LANE_FINAL)/jrx_lane_max.spef CLOCK_PARTITION_SPEF_fast=$(LANE_FINAL)/jrx_lane_min.spef \

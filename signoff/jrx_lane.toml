@@ -84,8 +84,8 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 5.5]
-output_ns = [0.0, 5.5]
+input_ns = [0.0, 4.6]
+output_ns = [0.0, 4.6]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
