@@ -96,6 +96,13 @@ export PORT_OUTPUT_CELL = sg13g2_buf_2
 export PORT_DELAY_CELL = sg13g2_dlygate4sd3_1
 export PORT_DELAY_PORTS = sd_data* sd_ready
 export PORT_CELL_SKIP = core_clk
+
+# At 6.667 ns the SerDes inputs leave the partition 1.2 ns for the port
+# cell, wire and register setup. Global placement put some of their
+# registers up to 680 um from the pins, and repair then buffered the wire and
+# added hold delay (runs/grade-150-1.rst). Each SerDes port register is moved
+# beside its port cell after global placement (flow/port_registers.tcl).
+export PORT_REGISTER_PORTS = sd_*
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/jrx_lane/post_global_place.tcl
 
 # The SRAM pins that the function ignores share tie cells, at most eight

@@ -31,3 +31,6 @@ source [file join [file dirname [info script]] .. tie_cells.tcl]
 
 # PORT CELLS
 source [file join [file dirname [info script]] .. port_cells.tcl]
+
+# PORT REGISTERS
+source [file join [file dirname [info script]] .. port_registers.tcl]
