@@ -8,13 +8,17 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # SPEED GRADE
-# One layout serves two grades of the core clock: 150 MHz (6.667 ns), which
-# the flow closes to and sign-off judges, and 133.33 MHz (7.5 ns). The
-# environment's SPEED_GRADE (150 or 133) picks one, 150 when unset. Only the
-# functional period moves. The port budgets are absolute times and stay.
+# One layout serves two grades of the core clock: 150 MHz (6.667 ns) and
+# 133.33 MHz (7.5 ns). The environment's SPEED_GRADE (150 or 133) picks the
+# functional period that a timer checks, 150 when unset. The flow's own mode
+# always closes the layout at 150 MHz. The port budgets are absolute times
+# and do not move with the grade.
 set grade 150
 if {[info exists ::env(SPEED_GRADE)]} {
     set grade $::env(SPEED_GRADE)
+}
+if {$mode eq "flow"} {
+    set grade 150
 }
 set func_period [dict get {150 6.667 133 7.5} $grade]
 set period [dict get [list func $func_period shift 40.0 flow $func_period] $mode]

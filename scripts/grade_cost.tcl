@@ -151,9 +151,8 @@ close $out
 # SUMMARY
 # A class's worst slack, and over its paths the largest cell count, delay
 # cells and fanout, the mean wire share and the most negative skew.
-puts [format "cost %s %s %s: period %.3f ns, mean clock arrival %.3f ns, %d failing endpoints, worst %.3f ns" \
-    $::env(COST_LEVEL) $::env(COST_MODE) $::env(COST_CORNER) $period $mean [llength $path_ends] \
-    [expr {[llength $path_ends] ? [get_property [lindex $path_ends 0] slack] : 0.0}]]
+puts [format "cost %s %s %s: period %.3f ns, mean clock arrival %.3f ns, %d failing endpoints, worst setup slack %.3f ns" \
+    $::env(COST_LEVEL) $::env(COST_MODE) $::env(COST_CORNER) $period $mean [llength $path_ends] [worst_slack -max]]
 foreach class [lsort [dict keys $summary]] {
     set rows [dict get $summary $class]
     set worst [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 0}]]
