@@ -1,6 +1,13 @@
 include = "signoff/jrx_lane.limits.toml"
 design = "designs/jrx_lane.json"
 
+# SPEED GRADE
+# Sign-off judges the 150 MHz grade. -D grade=133 -D period=7.5 times and
+# powers the same layout at 133.33 MHz, with the workload at that clock.
+[vars]
+grade = "150"
+period = "6.667"
+
 [files]
 synth = "build/jrx_lane/synth/jrx_lane.v"
 def = "build/jrx_lane/final/jrx_lane.def"
@@ -26,10 +33,15 @@ lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32
 [[mode]]
 name = "func"
 sdc = ["constraints/jrx_lane.sdc"]
+vars = { SPEED_GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/jrx_lane.sdc"]
+vars = { SPEED_GRADE = "$grade" }
+
+[power]
+workload = "test=workload +period_ns=$period"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
