@@ -170,6 +170,7 @@ do-handoff:
 	    if [ -z "$$changes" ]; then echo "# tree clean"; else \
 	        echo "# tree with $$(echo "$$changes" | wc -l) uncommitted changes:"; echo "$$changes" | sed 's/^/#   /'; fi; \
 	    echo "# made by make $(HANDOFF_GOALS) on $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
+	    echo "# speed grade $(SPEED_GRADE), core_clk $(CORE_PERIOD) ns"; \
 	    find . -type f ! -name MANIFEST -printf '%P\n' | LC_ALL=C sort | xargs sha256sum; } >MANIFEST
 	cd $(HANDOFF) && sha256sum --quiet --strict -c MANIFEST
 	cat $(HANDOFF)/signoff.txt
@@ -191,6 +192,7 @@ signoff: lane-final lane-views lane-final-views top-final
 	signoff run signoff/jrx_lane.toml --record | tee runs/signoff/jrx_lane.txt || status=1; \
 	signoff run signoff/jrx_top.toml --record | tee runs/signoff/jrx_top.txt || status=1; \
 	$(MAKE) --no-print-directory -k flat-timing checks instance-budgets instance-budgets-selftest || status=1; \
+	$(MAKE) --no-print-directory flat-timing SPEED_GRADE=133 || status=1; \
 	$(MAKE) --no-print-directory -k model-vs-flat model-vs-flat-selftest || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
 	exit $$status

@@ -231,6 +231,16 @@ if {$partition eq ""} {
 }
 lappend text "# make handoff-sdc writes it again."
 lappend text "#"
+set grade 150
+if {[info exists ::env(SPEED_GRADE)]} {
+    set grade $::env(SPEED_GRADE)
+}
+set grade_name [dict get {150 "150 MHz (core_clk 6.667 ns)" 133 "133.33 MHz (core_clk 7.5 ns)"} $grade]
+lappend text "# Speed grade $grade_name. The layout serves both grades, and only"
+lappend text "# the core clock's period and the bounds of one core period differ between"
+lappend text "# them. The environment's SPEED_GRADE picks the grade that make handoff"
+lappend text "# writes: 150 (the default) or 133."
+lappend text "#"
 lappend text "# The project's SDC counts each port budget from the mean clock arrival at"
 if {$partition eq ""} {
     lappend text "# this level's registers. Here each budget is a number against the clock"

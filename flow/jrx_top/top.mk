@@ -137,7 +137,7 @@ clean-top:
 .PHONY: top-cts top-grt top-route top-final flat-timing
 .PHONY: do-top-cts do-top-grt do-top-route do-top-final do-flat-timing
 
-TOP_BACKEND_STAMPS := $(addprefix $(TOP)/,cts.stamp grt.stamp route.stamp final.stamp flat.stamp)
+TOP_BACKEND_STAMPS := $(addprefix $(TOP)/,cts.stamp grt.stamp route.stamp final.stamp flat.stamp flat_133.stamp)
 TOP_FINAL := $(TOP)/final
 TOP_BACK_FLOW := $(TOP_ORFS) LANE_VIEW_DIR=$(LANE_VIEWS) LANE_GDS=$(LANE_FINAL)/jrx_lane.gds
 TOP_VIEW_LIBS_slow := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_VIEWS)/jrx_lane_slow.lib
@@ -213,7 +213,9 @@ do-top-final:
 # Both levels' routed netlists and extracted parasitics in one design, in
 # each mode and at each corner in a session of its own, slow with the
 # maximum-RC extraction and fast with the minimum.
-FLAT := $(TOP)/flat
+# The 133.33 MHz grade's flat timing of the same layout goes to a folder of
+# its own.
+FLAT := $(TOP)/flat$(if $(filter 133,$(SPEED_GRADE)),_133)
 FLAT_LIBS_slow := $(SLOW_LIBS)
 FLAT_LIBS_fast := $(FAST_LIBS)
 FLAT_RC_slow := max
@@ -229,7 +231,7 @@ flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(FLAT_LIBS_$(2))" \
     $(call router,$(PROJECT)/scripts/flat_timing.tcl) >$(FLAT)/$(1)_$(2).rpt 2>&1
 
 flat-timing: top-final lane-final
-	$(call staged,$(TOP)/flat.stamp,$(COMMON_INPUTS) flow/jrx_top/top.mk scripts/flat_timing.tcl $(TOP_SDC) \
+	$(call staged,$(FLAT).stamp,$(COMMON_INPUTS) flow/jrx_top/top.mk scripts/flat_timing.tcl $(TOP_SDC) \
 	    $(FLAT_INPUTS),do-flat-timing)
 
 do-flat-timing:
