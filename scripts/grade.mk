@@ -1,10 +1,12 @@
 # SPEED-GRADE COST
 # The routed lane, the routed top (with the lane's final timing views) and
 # the flat design, timed at the grade that SPEED_GRADE names, in each mode at
-# each corner. Each failing endpoint's worst path is classed by
-# scripts/grade_classes.txt and described by what sets its delay. Runs on the
-# routed files that are there and rebuilds nothing.
+# each corner. The worst path of each endpoint under COST_SLACK (0 unless
+# given) is classed by scripts/grade_classes.txt and described by what sets
+# its delay. Runs on the routed files that are there and rebuilds nothing.
 .PHONY: grade-cost do-grade-cost
+COST_SLACK := 0
+export COST_SLACK
 GRADE_COST := $(BUILD)/grade_cost_$(SPEED_GRADE)
 GRADE_CLASSES := scripts/grade_classes.txt
 GRADE_RC_slow := max

@@ -91,8 +91,27 @@ foreach port [get_ports *] {
 proc is_port {pin} {
     return [dict exists $::port_names [get_full_name $pin]]
 }
+proc readable_points {path_end} {
+    set points {}
+    foreach point [get_property $path_end points] {
+        if {![catch {get_property $point pin} pin] && ![catch {get_property $point arrival} arrival]} {
+            lappend points [list $pin $arrival]
+        }
+    }
+    return $points
+}
 proc describe {path_end} {
-    set points [get_property $path_end points]
+    # In the flat design the points of a path found among many can fail to
+    # read. The path is then found again on its own.
+    set points [readable_points $path_end]
+    if {![llength $points]} {
+        set end [get_property $path_end endpoint]
+        set path_end [lindex [find_timing_paths -path_delay max -to $end] 0]
+        set points [readable_points $path_end]
+    }
+    if {![llength $points]} {
+        fail "no readable point on the path to [get_full_name [get_property $path_end endpoint]]"
+    }
     set cells 0
     set delay_cells 0
     set wire 0.0
@@ -100,8 +119,7 @@ proc describe {path_end} {
     set previous ""
     set previous_arrival 0.0
     foreach point $points {
-        set pin [get_property $point pin]
-        set arrival [get_property $point arrival]
+        lassign $point pin arrival
         if {$previous ne ""} {
             set step [expr {$arrival - $previous_arrival}]
             if {[is_port $pin] || [get_property $pin direction] eq "input"} {
@@ -122,17 +140,25 @@ proc describe {path_end} {
         set previous $pin
         set previous_arrival $arrival
     }
-    set data [expr {$previous_arrival - [get_property [lindex $points 0] arrival]}]
+    lassign [lindex $points 0] first_pin first
+    set data [expr {$previous_arrival - $first}]
     set capture [expr {[$path_end target_clk_delay] * 1e9}]
-    if {[is_port [get_property [lindex $points 0] pin]]} {
+    if {[is_port $first_pin]} {
         set skew [expr {$capture - $::mean}]
     } else {
-        set skew [expr {$capture - [get_property [lindex $points 0] arrival]}]
+        set skew [expr {$capture - $first}]
     }
     return [list $cells $delay_cells [expr {$data > 0 ? $wire / $data : 0.0}] $fanout $skew $data]
 }
 
-set path_ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
+# Endpoints under COST_SLACK (0 unless set) are described, so that a class
+# that passes shows its worst path too.
+set limit 0.0
+if {[info exists ::env(COST_SLACK)]} {
+    set limit $::env(COST_SLACK)
+}
+set path_ends [find_timing_paths -path_delay max -slack_max $limit -group_path_count 1000000 -endpoint_path_count 1]
+set failing [llength [lsearch -all -inline -not [lmap path_end $path_ends {expr {[get_property $path_end slack] < 0}}] 0]]
 set out [open $::env(COST_OUT) w]
 puts $out "class\tslack_ns\tstart\tend\tcells\tdelay_cells\twire_share\tfanout\tskew_ns\tdata_ns"
 set summary {}
@@ -149,10 +175,11 @@ foreach path_end $path_ends {
 close $out
 
 # SUMMARY
-# A class's worst slack, and over its paths the largest cell count, delay
-# cells and fanout, the mean wire share and the most negative skew.
+# A class's failing endpoints and worst slack, and over its described paths
+# the largest cell count, delay cells and fanout, the mean wire share and the
+# most negative skew.
 puts [format "cost %s %s %s: period %.3f ns, mean clock arrival %.3f ns, %d failing endpoints, worst setup slack %.3f ns" \
-    $::env(COST_LEVEL) $::env(COST_MODE) $::env(COST_CORNER) $period $mean [llength $path_ends] [worst_slack -max]]
+    $::env(COST_LEVEL) $::env(COST_MODE) $::env(COST_CORNER) $period $mean $failing [worst_slack -max]]
 foreach class [lsort [dict keys $summary]] {
     set rows [dict get $summary $class]
     set worst [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 0}]]
@@ -161,6 +188,7 @@ foreach class [lsort [dict keys $summary]] {
     set share [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap row $rows {lindex $row 3}]]] / [llength $rows]}]
     set fanout [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 4}]]
     set skew [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 5}]]
-    puts [format "class %-22s %5d endpoints  worst %7.3f ns  cells <= %2d  delay cells <= %d  wire %3.0f%%  fanout <= %3d  skew >= %6.3f ns" \
-        $class [llength $rows] $worst $cells $delays [expr {100 * $share}] $fanout $skew]
+    set below [llength [lsearch -all [lmap row $rows {expr {[lindex $row 0] < 0}}] 1]]
+    puts [format "class %-22s %5d failing  worst %7.3f ns  cells <= %2d  delay cells <= %d  wire %3.0f%%  fanout <= %3d  skew >= %6.3f ns" \
+        $class $below $worst $cells $delays [expr {100 * $share}] $fanout $skew]
 }
