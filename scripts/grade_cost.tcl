@@ -100,6 +100,33 @@ proc readable_points {path_end} {
     }
     return $points
 }
+# Some flat paths give no readable point at all. Their delay cells and
+# fanout then come from the path's pins, which may hold the launch clock's
+# path as well, and their cell count, wire share, clock arrival and delay are
+# left out (a dash).
+proc describe_pins {path_end} {
+    set pins [[$path_end path] pins]
+    if {![llength $pins]} {
+        fail "no pin on the path to [get_full_name [get_property $path_end endpoint]]"
+    }
+    set cells 0
+    set delay_cells 0
+    set fanout 0
+    foreach pin [lrange $pins 1 end] {
+        if {[is_port $pin] || [get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} continue
+        incr cells
+        if {[string match *dly* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            incr delay_cells
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            set fanout [expr {max($fanout, [llength [get_pins -quiet -of_objects $net -filter "direction == input"]])}]
+        }
+    }
+    incr ::unread
+    return [list - $delay_cells - $fanout - -]
+}
+set ::unread 0
 proc describe {path_end} {
     # In the flat design the points of a path found among many can fail to
     # read. The path is then found again on its own.
@@ -110,7 +137,7 @@ proc describe {path_end} {
         set points [readable_points $path_end]
     }
     if {![llength $points]} {
-        fail "no readable point on the path to [get_full_name [get_property $path_end endpoint]]"
+        return [describe_pins $path_end]
     }
     set cells 0
     set delay_cells 0
@@ -168,8 +195,11 @@ foreach path_end $path_ends {
     set slack [get_property $path_end slack]
     set class [class_of "$start -> $end"]
     lassign [describe $path_end] cells delay_cells wire_share fanout skew data
-    puts $out [join [list $class [format %.3f $slack] $start $end $cells $delay_cells [format %.2f $wire_share] \
-        $fanout [format %.3f $skew] [format %.3f $data]] \t]
+    proc figure {format value} {
+        return [expr {$value eq "-" ? "-" : [format $format $value]}]
+    }
+    puts $out [join [list $class [format %.3f $slack] $start $end $cells $delay_cells [figure %.2f $wire_share] \
+        $fanout [figure %.3f $skew] [figure %.3f $data]] \t]
     dict lappend summary $class [list $slack $cells $delay_cells $wire_share $fanout $skew]
 }
 close $out
@@ -180,14 +210,19 @@ close $out
 # most negative skew.
 puts [format "cost %s %s %s: period %.3f ns, mean clock arrival %.3f ns, %d failing endpoints, worst setup slack %.3f ns" \
     $::env(COST_LEVEL) $::env(COST_MODE) $::env(COST_CORNER) $period $mean $failing [worst_slack -max]]
+if {$::unread} {
+    puts "cost: $::unread paths described from their pins alone, without cell count, wire share, clock arrival or delay"
+}
 foreach class [lsort [dict keys $summary]] {
     set rows [dict get $summary $class]
     set worst [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 0}]]
-    set cells [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 1}]]
+    set cells [tcl::mathfunc::max 0 {*}[lsearch -all -inline -not [lmap row $rows {lindex $row 1}] -]]
     set delays [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 2}]]
-    set share [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap row $rows {lindex $row 3}]]] / [llength $rows]}]
+    set shares [lsearch -all -inline -not [lmap row $rows {lindex $row 3}] -]
+    set share [expr {[llength $shares] ? [tcl::mathfunc::double [::tcl::mathop::+ {*}$shares]] / [llength $shares] : 0.0}]
     set fanout [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 4}]]
-    set skew [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 5}]]
+    set skews [lsearch -all -inline -not [lmap row $rows {lindex $row 5}] -]
+    set skew [expr {[llength $skews] ? [tcl::mathfunc::min {*}$skews] : 0.0}]
     set below [llength [lsearch -all [lmap row $rows {expr {[lindex $row 0] < 0}}] 1]]
     puts [format "class %-22s %5d failing  worst %7.3f ns  cells <= %2d  delay cells <= %d  wire %3.0f%%  fanout <= %3d  skew >= %6.3f ns" \
         $class $below $worst $cells $delays [expr {100 * $share}] $fanout $skew]
