@@ -5,7 +5,8 @@ Zarasai-JRX is handed to chip integration as one hard macro, ``jrx_top``,
 3,728.16 by 1,273.86 um in IHP SG13G2. Inside it the lane partition
 ``jrx_lane`` is placed four times along the south edge, and the top logic
 fills a strip along the north edge. The block runs on ``core_clk`` at
-133.33 MHz and ``reg_clk`` at 50 MHz, from one supply. Its function, ports and
+150 MHz or 133.33 MHz (two speed grades of the same layout) and ``reg_clk``
+at 50 MHz, from one supply. Its function, ports and
 registers are given in *Zarasai-JRX interface*, and its construction and the
 derivations behind the figures below in *Zarasai-JRX specification*.
 
@@ -13,18 +14,18 @@ These notes list what the chip team receives and how the block is hooked up.
 The outline and pin positions are those of the routed block in the hand-off;
 the partition's outline is 887.04 by 929.88 um.
 
-The hand-off is release 1.5, a full-layer revision of release 1.4. Both
-levels are laid out again at the same outlines, pin positions and pin order,
-from the RTL of 1.4. The partition's standard cells take 51.26% of its core
-beside the SRAMs, where 1.4 took 53.04%, because the SRAM pins that the
-SRAMs ignore share tie cells, the side columns are held lighter in
-placement and slack over the routed margin is given back for power
-(*Zarasai-JRX specification*, Area). Every port of the partition but
-``core_clk`` meets one cell at its pin (*Zarasai-JRX specification*, Port
-cells), which makes the partition's timing views agree with flat timing
-(Timing model, below). The partition's LEF has the pins and obstructions of
-1.4; its antenna figures and timing views are new. A chip that placed
-release 1.4 takes 1.5 with new masks on every layer.
+The hand-off is release 2.0, a full-layer revision of release 1.5 that
+closes the same die at 150 MHz (6.667 ns) for a 600 MS/s DAC, and still
+serves the 133.33 MHz grade. Both levels are laid out again at the same
+outlines, pin positions and pin order, from the RTL of 1.4 and 1.5. The
+flow closes at 150 MHz, and the SerDes port registers of the partition now
+stand beside their port cells (*Zarasai-JRX specification*, Speed grades).
+Every port of the partition but ``core_clk`` meets one cell at its pin
+(*Zarasai-JRX specification*, Port cells), which makes the partition's
+timing views agree with flat timing (Timing model, below). The partition's
+LEF has the pins and obstructions of 1.5; its antenna figures and timing
+views are new. A chip that placed release 1.5 takes 2.0 with new masks on
+every layer.
 
 Hand-off views
 --------------
@@ -151,8 +152,8 @@ The partition's SDC is written on its routed database. The top's is written
 on the flat design, with the partition's routed netlist and SPEF in each of
 the four instances, because flat timing counts the top's budgets from the
 mean of all the flops. The partitions' flops, four times as many as the
-top's, move that mean (1.921 ns against 1.952 ns for the top's own flops
-at slow, 0.843 against 0.833 ns at fast, in release 1.5), so the
+top's, move that mean (2.097 ns against 2.091 ns for the top's own flops
+at slow, 0.893 against 0.879 ns at fast, in release 2.0), so the
 project's SDC read on the top with the partition's views would count the
 budgets from another mean than flat timing. A chip team that times the
 block on the views must therefore use the hand-off SDC. The SPEF is read
@@ -169,6 +170,19 @@ the clock, the minimum and maximum delay in ns, the driving cell and the
 load in fF. A port without a delay, such as a clock, has a row of its own
 with dashes. Timing exceptions, such as the bounds on the resets, stand only
 in the SDC.
+
+Speed grade
+~~~~~~~~~~~
+
+The layout serves both grades, and the grade changes only what a timer
+checks: the core clock's period (6.667 or 7.5 ns) and the bounds of one core
+period on the register-port crossings and the resets. ``SPEED_GRADE`` in the
+environment picks the grade of every session that reads the project's SDC,
+150 when unset, and ``make handoff SPEED_GRADE=133`` writes the hand-off
+SDCs and budget tables for 133.33 MHz. Each hand-off SDC states its grade in
+its header, and ``MANIFEST`` names the grade of the set. The port budgets,
+the means and every other number are the same in the two sets. The views,
+GDS, netlists and SPEF do not depend on the grade.
 
 Pin orders
 ~~~~~~~~~~
@@ -270,10 +284,10 @@ it leaves out a path that flat times. Paths that only the model times are
 listed. These are the partition's ``scan_out`` pins in ``func`` and
 ``rst_n`` in ``shift``, which flat holds constant through ``test_mode``.
 
-On release 1.5 the check passes in every session. The view is nowhere kinder
-than flat and at most 6 ps more pessimistic, with its guard band of 2 ps
+On release 2.0 the check passes in every session. The view is nowhere kinder
+than flat and at most 4 ps more pessimistic, with its guard band of 2 ps
 included. The worst figures of the four instances in both modes, in ns of
-model slack less flat slack (``make model-vs-flat`` in runs/signoff-6.rst):
+model slack less flat slack (``make model-vs-flat`` in runs/signoff-7.rst):
 
 .. list-table::
    :header-rows: 1
@@ -284,35 +298,35 @@ model slack less flat slack (``make model-vs-flat`` in runs/signoff-6.rst):
      - Setup, fast
      - Hold, fast
    * - ``sd_`` inputs
-     - -0.001 to -0.002
-     - -0.001 to -0.003
-     - -0.001 to -0.002
+     - -0.001
+     - -0.002
+     - -0.001
      - -0.001 to -0.002
    * - ``rel_run``, ``cfg_`` inputs
      - -0.001 to -0.002
      - -0.002 to -0.003
-     - -0.001 to -0.003
      - -0.001 to -0.002
+     - -0.001 to -0.003
    * - ``rst_n``
      - -0.003 to -0.004
      - -0.002
      - -0.003
-     - -0.002
+     - -0.002 to -0.003
    * - ``scan_in``, ``scan_en``, ``test_mode``
      - -0.001 to -0.002
-     - -0.002 to -0.003
+     - -0.002
      - -0.001 to -0.002
      - -0.002
    * - ``out_data``, ``sts_``, ``sd_`` outputs
-     - -0.001 to -0.004
+     - -0.001 to -0.003
+     - -0.002
      - -0.002 to -0.003
-     - -0.002 to -0.003
-     - -0.002 to -0.003
+     - -0.001 to -0.002
    * - ``scan_out``
-     - -0.002 to -0.006
      - -0.002 to -0.003
-     - -0.002 to -0.004
-     - -0.002 to -0.003
+     - -0.002
+     - -0.002
+     - -0.002
 
 A chip flow that times the block on the partition's views needs no margin of
 its own for them. The figures hold for the layout of the hand-off, with the
@@ -466,7 +480,7 @@ the register block, through two-stage synchronizers. In shift mode both run at
 
 Each partition's tree has an insertion delay target of about 1.4 ns at the
 slow corner, from its ``core_clk`` pin through the lane's clock gate to the
-mean of its registers; the routed partition measures 1.31 ns slow and
+mean of its registers; the routed partition measures 1.35 ns slow and
 0.59 ns fast. The value used at the top is the one in the partition's timing
 view. The top's tree delivers each partition's ``core_clk`` pin early by that
 amount, so that the registers of the partitions and of the top share one mean
@@ -500,10 +514,12 @@ pins are joined to VDD and ``VSS!`` to VSS inside the partitions.
   ends, the straps add about 10 mV at mid-die at the estimated current, which
   falls in the chip's budget.
 
-The sign-off power at the testbench's workload activity is 192.0 mW for the
-top level as its sign-off counts it and 38.6 mW for one partition alone, SRAMs
-included, and the sign-off's static drop is 0.19% in the partition and 0.79%
-at the top (release 1.5, runs/signoff-6.rst).
+The sign-off power at the testbench's workload activity, with ``core_clk``
+at 150 MHz, is 209.8 mW for the top level as its sign-off counts it and
+41.9 mW for one partition alone, SRAMs included. At 133.33 MHz the partition
+takes 38.5 mW and the top about 192.1 mW (its own cells at 38.1 mW and four
+partitions at 38.5 mW). The sign-off's static drop is 0.23% in the partition
+and 0.89% at the top at 150 MHz (release 2.0, runs/signoff-7.rst).
 
 Static IR drop is limited to 3% per rail inside the block, shared as 1.5% in
 each partition (from its TopMetal1 pins down) and 1.5% at the top (from the
@@ -574,7 +590,7 @@ routed database (global route from ``-start_incremental`` to
 which ``make`` rebuilds exactly from the release commit at the pinned six
 threads; the record of the release gives the checksums of the routed DEF.
 
-Releases 1.4 and 1.5 place the spares afresh at their full count, 96 at each
+Releases 1.4 to 2.0 place the spares afresh at their full count, 96 at each
 level. Release 1.2 had used seven of the top's for ``EVENT.SYSREF_SEEN``,
 which is now part of the RTL. The stage that made that change builds from
 release 1.2's commit 0c534fa, and takes a change as a netlist of spare cell types bound to nets of

@@ -8,7 +8,9 @@ block and multiblock boundaries, corrects one burst per multiblock,
 descrambles, lines the four lanes up on SYSREF and drives a 512-bit sample bus
 with valid to the DAC cores every cycle, without stall (68.3 Gb/s). The core
 clock ``core_clk`` is 133.33 MHz (7.5 ns), the DAC clock divided by four. The
-register port has its own 50 MHz clock ``reg_clk``.
+same die is also sold for a 600 MS/s DAC, with ``core_clk`` at 150 MHz
+(6.667 ns), lanes at 19.8 Gb/s and the bus at 76.8 Gb/s (Speed grades,
+below). The register port has its own 50 MHz clock ``reg_clk``.
 
 The design has two levels. The lane partition ``jrx_lane`` is hardened once and
 placed four times, as ``u_lane0`` to ``u_lane3``. The top ``jrx_top`` holds the
@@ -717,7 +719,7 @@ Clocks and modes
      - Setup / hold uncertainty
      - Registers
    * - ``core_clk``
-     - 7.5 ns
+     - 6.667 ns (150 MHz grade) or 7.5 ns (133.33 MHz grade)
      - 40 ns
      - 0.25 / 0.05 ns
      - lanes, SYSREF, LEMC, release, crossbar, all registers
@@ -734,6 +736,35 @@ inside ``jrx_clock_gate``) at its root, with its test enable on ``scan_en``.
 Crossings between the clocks exist only in the register block, through the
 synchronizer wrappers.
 
+Speed grades
+~~~~~~~~~~~~
+
+One layout serves both grades. The flow closes it at 150 MHz, and the
+constraints take the grade from ``SPEED_GRADE`` in the environment (150, the
+default, or 133), so that a timer checks the same layout at either period.
+Only the core clock's functional period and the bounds of one core period
+(the register-port crossings and the asynchronous resets) follow the grade.
+The port budgets are absolute times from the mean clock arrival, and the
+SerDes retiming FIFO hands over at a fixed time, so they do not move. The
+uncertainties, derates, corners, the register port at 50 MHz and scan shift
+at 25 MHz are the same in both grades.
+
+At 150 MHz the SerDes inputs leave the partition 6.667 - 0.25 - 5.2 =
+1.217 ns for the port cell, the wire and the register's setup, against
+2.05 ns at 133.33 MHz. The port cell alone takes about 0.64 ns and the scan
+register's setup 0.34 ns, so the port register must stand at its port cell
+with nothing else in front: after global placement the flow moves each
+SerDes port register beside its port cell (Port cells, below). Every other
+path is closed at 150 MHz by synthesis and repair at that period
+(runs/grade-150-1.rst). Sign-off judges the 150 MHz grade, and flat timing
+of the same layout is also run at 7.5 ns.
+
+The testbench runs at 7.5 ns, its own period. Its runs ``realign`` and
+``remap`` place register requests a set number of core edges ahead of an
+event, by the 8-to-3 ratio of 7.5 ns to the 20 ns register clock. With
+``core_clk`` at 6.667 ns that placement misses, and both runs fail on their
+own scheduling (*Zarasai-JRX verification*, Speed grades).
+
 Clock insertion
 ~~~~~~~~~~~~~~~
 
@@ -749,8 +780,12 @@ buffers of about 0.17 ns each at the slow corner with their wire, and about
 the slow corner, from the partition's pin to the mean arrival at its
 registers. The routed partition measures 1.36 ns slow and 0.61 ns fast (run
 top-route-4); earlier layouts of the same outline came out between 1.18 and
-1.74 ns, by the depth of the tree that the builder chose. The value that the
-top uses is taken from the partition's own timing view of each corner.
+1.74 ns, by the depth of the tree that the builder chose. Release 2.0
+measures 1.35 ns slow and 0.59 ns fast. At 150 MHz the depth matters for
+``cfg_enable``, whose budget counts from the mean but which the clock gate
+checks at the tree's root: a layout with 1.85 ns of insertion missed that
+check by 0.23 ns (runs/grade-150-1.rst). The value that the top uses is
+taken from the partition's own timing view of each corner.
 
 The top's tree delivers each partition's ``core_clk`` pin 1.3 ns before the
 mean arrival at the top's own registers, so the flops of both levels share one
@@ -769,8 +804,10 @@ Given a register near the mean as a reference pin instead, a timer takes that
 register's early or late arrival, which lay up to 0.19 ns from the mean on
 the SerDes outputs (runs/correlation-1.rst). Port registers must sit within
 the sign-off skew limit of that mean (2% of the period or 300 ps, 3% or
-500 ps with macros). At 7.5 ns with 0.25 ns of setup
-uncertainty, 7.25 ns are shared between the two sides of each boundary.
+500 ps with macros). At 6.667 ns with 0.25 ns of setup
+uncertainty, 6.417 ns are shared between the two sides of each boundary
+(7.25 ns at 7.5 ns). The tables give the 150 MHz figures, and each side's
+share grows by 0.833 ns at 133.33 MHz.
 
 Top ports
 ~~~~~~~~~
@@ -784,15 +821,16 @@ Top ports
      - Consequence
    * - SerDes data in, control out
      - 4.9 ns
-     - 2.35 ns
-     - port registers in the partition at the south pins, one port cell in front
+     - 1.517 ns
+     - port registers in the partition beside the port cells at the south
+       pins, nothing else in front
    * - Converter bus out
      - 3.4 ns
-     - 3.85 ns
+     - 3.017 ns
      - output registers under the north pins
    * - SYSREF in
      - 3.0 ns
-     - 4.25 ns
+     - 3.417 ns
      - first SYSREF register at the west pin
    * - Register port in and out
      - 9 ns
@@ -816,23 +854,23 @@ the next edge.
      - Top's share
    * - ``sd_`` in
      - 5.2 ns input
-     - 2.05 ns, pin to port register
+     - 1.217 ns, pin to port register
      - 0.3 ns, port buffer and about 30 um of wire
    * - ``sd_`` out
      - 5.2 ns output
-     - 2.05 ns, clock to pin
+     - 1.217 ns, clock to pin
      - 0.3 ns, wire and port buffer
    * - ``out_``
      - 4.5 ns output
-     - 2.75 ns, band A to the north pins
+     - 1.917 ns, band A to the north pins
      - 4.5 ns, to the bus station over the lane's pins
    * - ``rel_``, ``cfg_``, ``rst_n``
      - 4.5 ns input
-     - 2.75 ns, north pins to the first register (recovery for ``rst_n``)
+     - 1.917 ns, north pins to the first register (recovery for ``rst_n``)
      - 4.5 ns from the top's register
    * - ``sts_``
      - 4.5 ns output
-     - 2.75 ns, clock to pin
+     - 1.917 ns, clock to pin
      - 4.5 ns to the release controller and register block
    * - ``scan_``, ``scan_en``, ``test_mode``
      - 20 ns in and out, ``shift`` only
@@ -840,7 +878,7 @@ the next edge.
      - half the shift period
 
 The ``sd_`` budget is the SerDes' 4.9 ns plus the top's 0.3 ns, and the
-partition keeps 7.25 - 5.2 = 2.05 ns. For ``out_``, 2.75 ns pays for the
+partition keeps 6.417 - 5.2 = 1.217 ns. For ``out_``, 1.917 ns pays for the
 clock-to-output of the band A register (about 0.45 ns) and a buffered route of
 about 0.6 mm across band A and up a side column. The top keeps 4.5 ns, about
 4.1 ns after the bus station's setup and the 5% derate, for up to 2.2 mm of
@@ -865,15 +903,16 @@ the late one 2 ps later. ``make model-vs-flat`` compares the two.
 Inside paths
 ~~~~~~~~~~~~
 
-- The SRAM read path has 7.25 - 5.32 = 1.93 ns after the access, about 1.5 ns
-  after setup and the 5% derate, so the read data register sits at the SRAM
-  pins with no logic in front.
+- The SRAM read path has 6.417 - 5.32 = 1.10 ns after the access, about
+  0.5 ns after setup and the 5% derate, so the read data register sits at the
+  SRAM pins with no logic in front. The registers of SRAMs 2 and 3 stand in
+  band A, and their wire takes most of that.
 - From the read data register to the output register, the mask XOR and the
   descrambler are three XOR levels (about 0.75 ns). From band B this path
   runs about 0.6 mm through a side column.
 - The crossbar cycle is a 32-to-1 multiplexer per output bit (two mux4 levels
   and a mux2, about 1.5 ns), the fanout of each input to 32 outputs, and up to
-  1.95 mm of wire to the output register, about 3.5 ns of 7.25.
+  1.95 mm of wire to the output register, about 3.5 ns of 6.417.
 
 Floorplan
 ---------
@@ -1058,7 +1097,9 @@ empty rows. In release 1.4 the standard cells took 212,873 um2 of the
 401,367 um2 left by the SRAMs (53.04%). Release 1.5 takes 205,744 um2
 (51.26% with the 1,575 um2 of spare cells, 50.87% without them) in the same
 outline, and every region stays under 70% after routing (runs/area-1.rst,
-runs/area-recovery-1.rst). Three changes of the flow account for it:
+runs/area-recovery-1.rst). Release 2.0, closed at 150 MHz, takes
+205,591 um2 (51.22%, 50.83% without the spares). Three changes of the flow
+account for the drop from 1.4:
 
 - Tie cells at the SRAMs. Each SRAM has 256 tied pins: the test inputs, the
   read port's write data and byte masks, the write port's byte masks, the
@@ -1127,6 +1168,14 @@ corner. The cells and the nets between them and the pins are kept from
 repair, so that hold delay and resizing go behind them. ``core_clk`` drives
 the partition's clock gate, which is fixed in the pin strip under the pin and
 is the root of the tree.
+
+The register behind each SerDes port cell (and the inverter in front of
+``sd_reset``) is moved beside the cell after global placement and legalized
+there. Placed by the placer alone, ``sd_polarity``'s register stood 680 um
+from its pin, and the inputs' registers far enough from theirs that repair
+buffered the wire and added hold delay, which 150 MHz cannot pay for. With
+the register at the cell, the port cell's delay covers the inputs' hold at
+the fast corner and no hold cell is added.
 
 The input or output pin of the cell must lie within 30 um of the port's pin,
 counted as horizontal plus vertical distance between the pin centres. The
@@ -1333,7 +1382,11 @@ its flop is on a scan chain and the top is full scan again:
   bit set by a SYSREF that is high from reset. The bench catches each.
 
 No other RTL changed. Release 1.5 changes no RTL, and takes the
-partition's area down by changes of the flow alone (Area, above). The figures that depend on the RTL and the layout:
+partition's area down by changes of the flow alone (Area, above). Release
+2.0 changes no RTL either: the 150 MHz grade is closed by the constraints,
+synthesis and repair at the new period and by the SerDes port registers'
+placement (Speed grades, above; runs/grade-150-1.rst). The figures that
+depend on the RTL and the layout:
 
 .. list-table::
    :header-rows: 1
@@ -1348,23 +1401,23 @@ partition's area down by changes of the flow alone (Area, above). The figures th
      - 38 cycles (``D`` budget 44)
      - lane smoke run
    * - Partition cells, synthesized / routed
-     - 9,251 / 11,491 with 96 spare cells and 288 port cells (estimate 14,000)
-     - signoff-6
+     - 9,191 / 11,389 with 96 spare cells and 288 port cells (estimate 14,000)
+     - signoff-7
    * - Top cells, synthesized / routed
-     - 21,423 / 28,945 with 96 spare cells and 556 output buffers (estimate 17,000)
-     - signoff-6
+     - 21,254 / 29,067 with 96 spare cells and 556 output buffers (estimate 17,000)
+     - signoff-7
    * - Partition standard-cell area, routed
-     - 205,744 um2
-     - signoff-6
+     - 205,591 um2
+     - signoff-7
    * - Partition insertion delay, slow / fast
-     - 1.31 / 0.59 ns (target about 1.3 ns)
-     - signoff-6
+     - 1.35 / 0.59 ns (target about 1.3 ns)
+     - signoff-7
 
 At 52% lane-route-2's standard cells need 208,233 / 0.52 = 400,448 um2
 beside the SRAMs' 385,067 um2, a core of 785,515 um2 and, with the core
 margins, a die of at most 826,000 um2; four such partitions in a row with
 40 um channels and the strip give the top at most 4,762,000 um2. These are the
 outline goals of the limits. The partition is 887.04 by 929.88 um
-(824,841 um2, core 786,434 um2, 51.26% utilization after routing with the
-spare and port cells in release 1.5), and the top
+(824,841 um2, core 786,434 um2, 51.22% utilization after routing with the
+spare and port cells in release 2.0), and the top
 that follows from it 3,728.16 by 1,273.86 um (4,749,154 um2).

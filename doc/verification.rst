@@ -642,6 +642,25 @@ and ``dac_data`` not zero while ``dac_valid`` was low for about 90 cycles) are
 not seen. The sign-off bench check runs from zeros. Its mutants check also
 runs from all ones, and its gate-level check from random states too.
 
+Speed grades
+~~~~~~~~~~~~
+
+The sign-off runs the bench at 7.5 ns, its own period, for both grades: the
+RTL has no period in it, and its crossings are specified in edges of each
+clock. The runs ``realign`` and ``remap`` aim register requests at chosen
+core edges, and the bench assumes that ``core_clk`` and ``reg_clk`` repeat
+their phases every 8 core edges (ALIGNED REQUESTS in ``tb/jrx_top_tb.sv``),
+which holds for 7.5 ns against 20 ns alone. With ``core_clk`` at 6.667 ns
+the phases drift by 1 ps every register cycle and the aimed requests land on
+other edges. In the sign-off of the 150 MHz build with the bench at 6.667 ns
+(runs/grade-150-1.rst) the ten other runs passed with a release latency of
+6 cycles on every lane and ``workload`` gave 76.785 Gb/s, while ``realign``
+failed first on the bench's own check (``testbench: the SYSREF edge agrees
+with the LEMC``) and ``remap`` on a commit whose request missed its aimed
+edge. The crossing cases that these two runs aim are therefore checked at
+the 133.33 MHz clock ratio only, and the 150 MHz ratio is open
+(``signoff/pending``, bench-period). The locked bench is not changed here.
+
 Mutants
 ~~~~~~~
 

@@ -146,7 +146,7 @@ and drew 38.648 mW at the workload, 0.026 mW over 1.4's 38.622 mW, most of it
 in the clock tree (2.974 to 3.043 mW) and in logic moved from the columns
 into the bands (wire length 931,770 to 937,120 um).
 
-- laypnr's routed repair with ``-recover`` undid its first round for too
+- Power recovery in the repair on the routed database undid its first round for too
   little gain, and the lane came out unchanged.
 - The flow's own ``RECOVER_POWER`` stopped at its power report, which names
   no corner while two are loaded.

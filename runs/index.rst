@@ -310,3 +310,13 @@ router's markers. Area is standard-cell area in um2.
      - 0
      - lane 205,744, top 395,136
      - signoff-6.rst
+   * - grade-150-1
+     - both
+     - the 1.5 layouts timed at 6.667 ns by path class (lane -0.568, top -0.403, flat -0.568 ns), then routed and extracted in experiment builds: the period alone (lane -0.234 ns, 15 endpoints), clock branches for the port registers and SRAMs (rejected, -0.944 ns after the tree, 5 edges over), and the SerDes port registers beside their port cells (lane +0.095, top and flat +0.183 ns); with the bench at 6.667 ns, realign and remap fail on their own scheduling
+     - lane +0.095, top +0.183 (sign-off)
+     - 0
+     - lane +0.061, top +0.094 (sign-off)
+     - 0
+     - 0
+     - lane 205,591, top 407,055
+     - grade-150-1.rst

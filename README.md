@@ -2,7 +2,8 @@
 
 Zarasai-JRX is the JESD204C receive link and transport layer of an
 8-channel, 16-bit RF DAC in IHP SG13G2. Four 17.6 Gb/s lanes arrive from
-their SerDes as two 66-bit blocks per 133.33 MHz cycle. Each lane partition
+their SerDes as two 66-bit blocks per 133.33 MHz cycle (19.8 Gb/s lanes at
+the 150 MHz speed grade of the same die). Each lane partition
 (`jrx_lane`, hardened once and placed four times) locks to the sync headers,
 aligns multiblocks, corrects bursts with the (2074,2048) FEC code, buffers
 512 blocks in four two-port SRAMs and descrambles. The top (`jrx_top`)
@@ -12,72 +13,75 @@ valid every cycle. A 50 MHz request/acknowledge port reaches the registers.
 
 ![The routed top: four lane partitions along the south edge, the top logic in the strip above](doc/images/jrx_top_routed.png)
 
-**Status: release 1.5 = commit 05d350e, a full-layer revision of 1.4,
-signed off: one `make signoff` from a clean checkout of 05d350e gave
-SIGNOFF PASS for `jrx_lane` (29 checks) and `jrx_top` (31) with every
-project check passing, in 26.6 minutes, and `make handoff` and `make
-handoff-flat` passed on that build (runs/signoff-6.rst).** Three items
-outside that run stay open (below). Release 1.5 takes the partition's
-standard cells from 53.04% to 51.26% of the core beside the SRAMs, under the
-specification's 52%, by changes of the flow alone, at the locked outlines
-and with the 1.4 pins, port cells, clock gates and spares (runs/area-1.rst,
-runs/area-recovery-1.rst). The RTL and the testbench are those of 1.4. The
-figures below come from that run. Its routed DEFs (lane 132dbbdf, top
-822cfd9e) equal those of the development build of 94b5dcd, and release 1.4
-rebuilt from its commit gives its DEFs byte-equal. The verdict lines are in
+**Status: release 2.0, the 150 MHz speed grade on the die of 1.5, a
+full-layer revision of 1.5. The figures below come from the development
+build of this tree, SIGNOFF PASS for `jrx_lane` (29 checks) and `jrx_top`
+(31) at 6.667 ns with every project check passing (runs/grade-150-1.rst).
+The release run of a clean checkout is recorded in runs/signoff-7.rst.**
+Release 2.0 closes `core_clk` at 150 MHz (6.667 ns, lanes at 19.8 Gb/s, bus
+at 76.8 Gb/s), and the same layout serves the specification's 133.33 MHz
+grade: flat timing passes at both periods. `SPEED_GRADE` (150, the default,
+or 133) picks the period that a timer checks; the flow always closes at
+150 MHz (`doc/spec.rst`, Speed grades). No RTL, testbench, budget, margin,
+outline, pin or port cell changed. Three items outside the sign-off stay
+open, and one more comes with the grade (below). The verdict lines are in
 `runs/signoff/`, written by `make signoff`, and the figures in
 `runs/signoff.csv`. The design tools are described in `tools/README.rst`.
 
-| Target (specification) | Limit | 1.4 (cc47f18) | 1.5 | Source |
+| Target (specification) | Limit | 1.5 (05d350e), 7.5 ns | 2.0, 6.667 ns | Source |
 |---|---|---|---|---|
-| Sample bus throughput | 68.26 Gb/s | 68.267 Gb/s | 68.267 Gb/s | testbench `workload`, sign-off bench |
-| Release latency | at most 7 cycles, equal on every lane | 6 on every lane, spread 0 | 6 on every lane, spread 0 | sign-off bench, `doc/integration.rst` |
+| Sample bus throughput | 68.26 Gb/s (76.8 Gb/s at 150 MHz) | 68.267 Gb/s | 68.267 Gb/s at the bench's 7.5 ns; 76.785 Gb/s with the bench at 6.667 ns | sign-off bench, `workload` |
+| Release latency | at most 7 cycles, equal on every lane | 6 on every lane, spread 0 | 6 on every lane, spread 0 (also in the ten runs that pass at 6.667 ns) | sign-off bench, `doc/integration.rst` |
 | Latency change across resets and realignment | 0 cycles | 0 | 0 | sign-off goal |
-| Setup, slow corner, max RC, 5% OCV, both modes | at least 0 | lane +0.239 ns, top +0.645 ns | lane +0.271 ns, top +0.430 ns | sign-off slack |
-| Hold, fast corner, min RC, both modes | at least 0 | lane +0.079 ns, top +0.111 ns | lane +0.103 ns, top +0.096 ns | sign-off slack |
-| Flat timing, both corners and modes | at least 0 | setup +0.249 ns, hold +0.079 ns | setup +0.265 ns, hold +0.096 ns | `make flat-timing` |
-| Flow and flat timing against sign-off, 100 worst setup and hold endpoints, both modes and corners | within 20 ps or a listed cause (project check) | lane 15 ps, top 19 ps; top port paths in flat 26 ps, listed | lane 8 ps, top 18 ps | `make correlation` |
-| Partition views against flat, every path, four instances | never kinder, at most 30 ps more pessimistic (project check) | never kinder, at most 0.006 ns more pessimistic | never kinder, at most 0.006 ns more pessimistic | `make model-vs-flat` |
+| Setup, slow corner, max RC, 5% OCV, both modes | at least 0 | lane +0.271 ns, top +0.430 ns | lane +0.095 ns, top +0.183 ns | sign-off slack |
+| Hold, fast corner, min RC, both modes | at least 0 | lane +0.103 ns, top +0.096 ns | lane +0.061 ns, top +0.094 ns | sign-off slack |
+| Flat timing at 6.667 ns, both corners and modes | at least 0 | setup -0.568 ns (not closed for it) | setup +0.183 ns, hold +0.082 ns | `make flat-timing` |
+| Flat timing at 7.5 ns, both corners and modes | at least 0 | setup +0.265 ns, hold +0.096 ns | setup +1.016 ns, hold +0.082 ns | `make flat-timing SPEED_GRADE=133` |
+| Flow and flat timing against sign-off, 100 worst setup and hold endpoints, both modes and corners | within 20 ps or a listed cause (project check) | lane 8 ps, top 18 ps | lane 3 ps, top 17 ps | `make correlation` |
+| Partition views against flat, every path, four instances | never kinder, at most 30 ps more pessimistic (project check) | never kinder, at most 0.006 ns more pessimistic | never kinder, at most 0.004 ns more pessimistic | `make model-vs-flat` |
 | Partition port cells | one cell within 30 um of every port but the clock (project check) | 288 ports, farthest 20.5 um | 288 ports, farthest 20.5 um | `make partition-checks` |
-| Partition budgets in all four instances | every pin | pass, smallest margin +0.106 ns; lane output loads at most 16.3 of 20 fF | pass, smallest margin +0.122 ns; lane output loads at most 16.6 of 20 fF | `make instance-budgets` |
-| Port registers from the mean clock arrival | 3% or 500 ps with macros | lane 46 ps, top 46 ps | lane 33 ps, top 38 ps | sign-off clocks |
-| Partition clocks against the top's mean | 2% of the period (150 ps) | -82 to +30 ps | -56 to +25 ps | `make partition-checks` |
-| Partition utilization | at most 52% | 53.04% (52.64% without spare cells), over | 51.26% (50.87% without spare cells) | `make partition-checks` |
-| Partition cells and standard-cell area | | 12,264 cells, 212,873 um2 | 11,491 cells, 205,744 um2 | sign-off size, `make area-report` |
+| Partition budgets in all four instances | every pin | pass, smallest margin +0.122 ns; lane output loads at most 16.6 of 20 fF | pass at 6.667 ns, smallest margin +0.103 ns; lane output loads at most 17.0 of 20 fF | `make instance-budgets` |
+| Port registers from the mean clock arrival | 3% or 500 ps with macros | lane 33 ps, top 38 ps | lane 84 ps, top 46 ps | sign-off clocks |
+| Partition clocks against the top's mean | 2% of the period (133 ps at 6.667 ns) | -56 to +25 ps | -58 to +40 ps | `make partition-checks` |
+| Partition utilization | at most 52% | 51.26% (50.87% without spare cells) | 51.22% (50.83% without spare cells) | `make partition-checks` |
+| Partition cells and standard-cell area | | 11,491 cells, 205,744 um2 | 11,389 cells, 205,591 um2 | sign-off size, `make area-report` |
+| Top cells and standard-cell area | | 28,945 cells, 395,136 um2 | 29,067 cells, 407,055 um2 | sign-off size |
 | Outline goals | lane 826,000 um2, top 4,762,000 um2 | 887.04 x 929.88 um, 3,728.16 x 1,273.86 um | unchanged | sign-off goals |
 | Channels between partitions | at most 40 um | 39.84 um | 39.84 um | `make partition-checks` |
-| Static IR drop | 1.5% per rail at each level | lane 0.16%, top 0.79% | lane 0.19%, top 0.79% | sign-off ir |
+| Static IR drop | 1.5% per rail at each level | lane 0.19%, top 0.79% | lane 0.23%, top 0.89% | sign-off ir |
 | Global route before detailed routing | no edge over the adjusted capacity | 0 at both levels | 0 at both levels | flow's global-route check |
 | Scan shift through every chain | every chain, every register but the spares on one | 20 chains at the top, 4 in the partition | 20 chains at the top, 4 in the partition | `make checks` |
 | No unknown control output after reset | none | none, RTL and lane netlist | none, RTL and lane netlist | `make checks` |
 | Mutants, default draw | 26 of 30, 14 of 20 | lane 30/30, 20/20; top 28/30, 20/20 | lane 30/30, 20/20; top 28/30, 20/20 | sign-off mutants |
 | Line and branch coverage | 90% | 100% at both levels | 100% at both levels | sign-off coverage |
-| Cells placed, lane / top | about 14,000 / 17,000 | 12,264 / 28,712, with 96 spare cells at each level | 11,491 / 28,945, with 96 spare cells at each level | sign-off size |
-| Power at the workload, lane / top | does not rise (release 1.5) | 38.622 / 192.57 mW | 38.603 / 192.04 mW | sign-off power |
+| Power at the workload, lane / top | | 38.603 / 192.04 mW at 133.33 MHz | 41.866 / 209.79 mW at 150 MHz; 38.488 / about 192.1 mW at 133.33 MHz | sign-off power; `-D grade=133 -D period=7.5` |
 
-What moved from 1.4 to 1.5, and why (runs/area-1.rst,
-runs/area-recovery-1.rst):
+The top's power at 133.33 MHz is its own cells timed at that clock
+(38.14 mW) with each partition at its own 133.33 MHz figure, since the
+sign-off counts each partition with the power of the partition's last whole
+run, which is the 150 MHz one.
 
-- The area report of the 1.4 lane found 1,024 tie cells that each held one
-  SRAM pin (7,432 um2), more than the 4,162 um2 between the lane and 52%.
-  The 856 SRAM pins that the SRAM ignores while its test enable and the read
-  port's write enable are low now share 108 tie cells; enables, clocks,
-  delay selects and the write port's byte masks keep one each.
-- With the ties alone, the final global route left 32 edges one track over
-  the adjusted capacity, all vertical, in the side columns. Partial
-  blockages now hold the columns near 58% in global placement (64% before),
-  and the check passes.
-- Before the final global route the setup slack over the routed margin of
-  0.1 ns is given back by smaller cells and fewer buffers. The lane's power
-  then comes to 38.603 mW against 1.4's 38.622 mW. It varies by about
-  0.15 mW between layouts of the same netlist, mostly in the clock tree.
-- The top was laid out again. Its synthesis and layout read the lane's
-  placed abstract and routed views, whose timing arcs changed,
-  so `make` redoes the top from a clean checkout. The pins and obstructions
-  of the lane's LEF are those of 1.4, and flat timing of the 1.4 top with
-  the 1.5 lane also passes (setup +0.265, hold +0.103 ns), so the new
-  layout is not needed for timing.
-- No timing margin changed, and no RTL or test changed.
+What moved from 1.5 to 2.0, and why (runs/grade-150-1.rst):
+
+- Timed at 6.667 ns, the 1.5 layouts failed on 514 lane endpoints
+  (-0.568 ns), 400 top endpoints and 783 flat ones. Most were paths that
+  1.5's power recovery had sized for 7.5 ns (the FEC mask at -0.568 ns),
+  the decoder's depth (-0.295 ns), the SRAM read into band A (-0.461 ns)
+  and the lane's reset recovery (-0.474 ns). Closing the flow at 6.667 ns
+  (synthesis, repair and power recovery at the new period) closed those.
+- The SerDes inputs (-0.498 ns) carried a hold cell after the port delay
+  cell, because some port registers stood away from their port cells, and
+  `sd_polarity`'s register stood 680 um from its pin. Each SerDes port
+  register is now moved beside its port cell after global placement, and
+  the lane meets 6.667 ns with the port cell alone in front of each input
+  register.
+- Branches of the clock tree of their own for the port registers and the
+  SRAMs were tried and taken out: the tree builder clocked them later, not
+  earlier.
+- The constraints, sign-off configurations, hand-off SDC and flat timing
+  take the grade; the hand-off SDC states it and `make handoff
+  SPEED_GRADE=133` writes the 133.33 MHz set.
+- No RTL, testbench, budget or margin changed.
 
 ## Releases
 
@@ -88,6 +92,7 @@ same routed DEFs as the release record.
 
 | Release | Commit | What it is | Build | Record |
 |---|---|---|---|---|
+| 2.0 | see runs/signoff-7.rst | the 150 MHz speed grade, 133.33 MHz served by the same layout | `make signoff`; `make top-final` for the DEFs | runs/signoff-7.rst |
 | 1.5 | 05d350e | partition at 51.26% | `make signoff`; `make top-final` for the DEFs | runs/signoff-6.rst |
 | 1.4 | cc47f18 | port cells at every partition pin, `SYSREF_SEEN` in the RTL | `make signoff`; `make top-final` for the DEFs | runs/signoff-5.rst |
 | 1.3 | 1f411b8 | the 1.2 layout with a new final extraction, final views, hand-off SDC and sign-off Liberty | `make signoff`; `make eco-final` for the DEFs | runs/signoff-4.rst |
@@ -118,13 +123,22 @@ SDC readable alone, the top's resolved on the flat design, views per RC
 corner, and flat timing from the hand-off alone; the elastic buffer's
 occupancy bound, proved for every constant E; `make correlation`; the
 partition's utilization under the specification's 52%, with the area report
-that breaks it down (`make area-report`); CI.
+that breaks it down (`make area-report`); the 150 MHz grade at both levels
+and flat, with the 133.33 MHz grade's flat timing on the same layout and the
+cost of the grade by path class (`make grade-cost`); CI.
 Of the mutant survivors, `make formal-mutants` proves lane 26, 98 and 100
 and top 25 of draw 3 equal to the design in both modes, and
 `bench-saturation` catches top 104 (runs/mutant-draws-2.rst).
 
 Open, each in `signoff/pending` with its figure; the RTL and testbench of
-1.5 are those on which the figures were taken:
+1.4 to 2.0 are those on which the figures were taken:
+
+- The testbench runs at its own 7.5 ns in the sign-off. With `core_clk` at
+  6.667 ns its runs `realign` and `remap` fail on their own scheduling,
+  since they aim register requests by the 8-to-3 edge ratio of 7.5 ns to the
+  20 ns register clock; the other ten pass with latency 6 and 76.785 Gb/s.
+  The crossing cases that those two runs aim are not checked at the 150 MHz
+  clock ratio (`doc/verification.rst`, Speed grades).
 
 - Mutant draw 3 catches 25 of 30 at both levels, under the bar of 26, and
   the default draw leaves top survivors 12 and 23. Top 12 and lane 0 are
@@ -138,6 +152,11 @@ Open, each in `signoff/pending` with its figure; the RTL and testbench of
   and a change of E rests on the written argument.
 - The block carries no metal fill; `make metal-density` gives each layer's
   density for the chip's fill.
+
+A risk that no check shows: at 150 MHz the lane's clock-gate enable
+`cfg_enable` is checked at the tree's root while its budget counts from the
+mean, so a partition tree 0.5 ns deeper than this one's 1.35 ns would miss
+it (runs/grade-150-1.rst).
 
 ## Use
 
@@ -157,8 +176,9 @@ Test command (what CI runs): `make ci`
 | `make checks`, `make instance-budgets` | scan shift, four-state reset check, partition checks (utilization, channels, partition clocks, port cells); the budgets in all four instances |
 | `make handoff`, `make handoff-flat` | the hand-off set in `build/handoff/`; flat timing from it alone |
 | `make area-report` | the lane's standard-cell area by kind and module at synthesis and by what made each routed cell, with the slack each added group buys |
+| `make grade-cost` | the routed levels and the flat design timed at `SPEED_GRADE`, every endpoint under `COST_SLACK` (0 unless given) in a class with what sets its delay |
 | `make model-vs-flat`, `make metal-density`, `make correlation` | the lane's views against flat; metal density; the flow's final timing and flat timing against the last sign-offs of both levels |
-| `make signoff` | every level from a clean checkout to GDS, both sign-offs with their report lines in `runs/signoff/`, the project's own checks and the correlation |
+| `make signoff` | every level from a clean checkout to GDS, both sign-offs with their report lines in `runs/signoff/`, the project's own checks, flat timing at both grades and the correlation |
 | `make bench-xbar16`, `make bench-saturation`, `make bench-occupancy` | the testbench on the 16-slot crossbar; counter saturation; the buffer occupancy checker in every run |
 | `make mutant-draws`, `make formal-occupancy` | mutant draws 2 and 3 at both levels; the occupancy proofs (outside CI, about 11 minutes each) |
 | `make pictures` | the layout pictures in `doc/images/` |
