@@ -320,3 +320,13 @@ router's markers. Area is standard-cell area in um2.
      - 0
      - lane 205,591, top 407,055
      - grade-150-1.rst
+   * - signoff-7
+     - both
+     - make signoff from a clean checkout of aaad57c (release 2.0, 150 MHz), SIGNOFF PASS for the lane and the top at 6.667 ns and every project check passing, flat timing at 6.667 and 7.5 ns, make handoff and make handoff-flat passing for both grades, routed DEFs equal to the development build, release 1.5 rebuilt byte-equal from 05d350e
+     - lane +0.095, top +0.183 (sign-off)
+     - 0
+     - lane +0.061, top +0.094 (sign-off)
+     - 0
+     - 0
+     - lane 205,591, top 407,055
+     - signoff-7.rst

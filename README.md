@@ -13,22 +13,25 @@ valid every cycle. A 50 MHz request/acknowledge port reaches the registers.
 
 ![The routed top: four lane partitions along the south edge, the top logic in the strip above](doc/images/jrx_top_routed.png)
 
-**Status: release 2.0, the 150 MHz speed grade on the die of 1.5, a
-full-layer revision of 1.5. The figures below come from the development
-build of this tree, SIGNOFF PASS for `jrx_lane` (29 checks) and `jrx_top`
-(31) at 6.667 ns with every project check passing (runs/grade-150-1.rst).
-The release run of a clean checkout is recorded in runs/signoff-7.rst.**
+**Status: release 2.0 = commit aaad57c, the 150 MHz speed grade on the die
+of 1.5, a full-layer revision of 1.5, signed off: one `make signoff` from a
+clean checkout of aaad57c gave SIGNOFF PASS for `jrx_lane` (29 checks) and
+`jrx_top` (31) at 6.667 ns with every project check passing, in 26.7
+minutes, and `make handoff` and `make handoff-flat` passed on that build for
+both grades (runs/signoff-7.rst).**
 Release 2.0 closes `core_clk` at 150 MHz (6.667 ns, lanes at 19.8 Gb/s, bus
 at 76.8 Gb/s), and the same layout serves the specification's 133.33 MHz
 grade: flat timing passes at both periods. `SPEED_GRADE` (150, the default,
 or 133) picks the period that a timer checks; the flow always closes at
 150 MHz (`doc/spec.rst`, Speed grades). No RTL, testbench, budget, margin,
 outline, pin or port cell changed. Three items outside the sign-off stay
-open, and one more comes with the grade (below). The verdict lines are in
-`runs/signoff/`, written by `make signoff`, and the figures in
+open, and one more comes with the grade (below). The figures below come from that run. Its routed DEFs (lane
+5d06f082, top cc8a379d) equal those of the development build, and release
+1.5 rebuilt from its commit gives its DEFs byte-equal. The verdict lines are
+in `runs/signoff/`, written by `make signoff`, and the figures in
 `runs/signoff.csv`. The design tools are described in `tools/README.rst`.
 
-| Target (specification) | Limit | 1.5 (05d350e), 7.5 ns | 2.0, 6.667 ns | Source |
+| Target (specification) | Limit | 1.5 (05d350e), 7.5 ns | 2.0 (aaad57c), 6.667 ns | Source |
 |---|---|---|---|---|
 | Sample bus throughput | 68.26 Gb/s (76.8 Gb/s at 150 MHz) | 68.267 Gb/s | 68.267 Gb/s at the bench's 7.5 ns; 76.785 Gb/s with the bench at 6.667 ns | sign-off bench, `workload` |
 | Release latency | at most 7 cycles, equal on every lane | 6 on every lane, spread 0 | 6 on every lane, spread 0 (also in the ten runs that pass at 6.667 ns) | sign-off bench, `doc/integration.rst` |
@@ -92,7 +95,7 @@ same routed DEFs as the release record.
 
 | Release | Commit | What it is | Build | Record |
 |---|---|---|---|---|
-| 2.0 | see runs/signoff-7.rst | the 150 MHz speed grade, 133.33 MHz served by the same layout | `make signoff`; `make top-final` for the DEFs | runs/signoff-7.rst |
+| 2.0 | aaad57c | the 150 MHz speed grade, 133.33 MHz served by the same layout | `make signoff`; `make top-final` for the DEFs | runs/signoff-7.rst |
 | 1.5 | 05d350e | partition at 51.26% | `make signoff`; `make top-final` for the DEFs | runs/signoff-6.rst |
 | 1.4 | cc47f18 | port cells at every partition pin, `SYSREF_SEEN` in the RTL | `make signoff`; `make top-final` for the DEFs | runs/signoff-5.rst |
 | 1.3 | 1f411b8 | the 1.2 layout with a new final extraction, final views, hand-off SDC and sign-off Liberty | `make signoff`; `make eco-final` for the DEFs | runs/signoff-4.rst |
