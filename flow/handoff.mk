@@ -178,6 +178,7 @@ do-handoff:
 # WHOLE SIGN-OFF
 # Every level to GDS, then each sign-off, one at a time, and the project's
 # own checks: flat timing, scan shift, the four-state reset check, the
+# bench at 7.5 ns, across reg_clk phases and its aim self-test, the
 # partition checks, the port cells, the budgets in all four instances, the
 # partition's views against flat with its self-test, and the correlation of
 # the flow's final timing and flat timing with the sign-offs. Every part
@@ -193,6 +194,7 @@ signoff: lane-final lane-views lane-final-views top-final
 	signoff run signoff/jrx_top.toml --record | tee runs/signoff/jrx_top.txt || status=1; \
 	$(MAKE) --no-print-directory -k flat-timing checks instance-budgets instance-budgets-selftest || status=1; \
 	$(MAKE) --no-print-directory flat-timing SPEED_GRADE=133 || status=1; \
+	$(MAKE) --no-print-directory -k bench-133 bench-phases bench-aim-selftest || status=1; \
 	$(MAKE) --no-print-directory -k model-vs-flat model-vs-flat-selftest || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
 	exit $$status

@@ -1,11 +1,14 @@
 include = "signoff/jrx_top.limits.toml"
-design = "designs/jrx_top.json"
+design = "$design"
 patience = 4
 
 # SPEED GRADE
-# Sign-off judges the 150 MHz grade. -D grade=133 -D period=7.5 times and
-# powers the same layout at 133.33 MHz, with the workload at that clock.
+# Sign-off judges the 150 MHz grade, and the design file runs the bench at
+# its 6.667 ns. -D grade=133 -D period=7.5 times and powers the same layout at
+# 133.33 MHz, with the workload at that clock. make bench-133 runs the bench
+# at 7.5 ns from a copy of the design file given with -D design.
 [vars]
+design = "designs/jrx_top.json"
 lane_views = "build/jrx_lane/final_views"
 grade = "150"
 period = "6.667"
