@@ -25,7 +25,10 @@ Every port of the partition but ``core_clk`` meets one cell at its pin
 timing views agree with flat timing (Timing model, below). The partition's
 LEF has the pins and obstructions of 1.5; its antenna figures and timing
 views are new. A chip that placed release 1.5 takes 2.0 with new masks on
-every layer.
+every layer. Release 2.1 hands over the same layout, views and budgets as
+2.0: it changes only the testbench, which now runs at both grades and with
+the register clock at any phase and frequency offset, and found no fault in
+the RTL (*Zarasai-JRX verification*, Speed grades).
 
 Hand-off views
 --------------
@@ -638,17 +641,17 @@ a lane that started from another word would show another latency.
      - lanes disabled and enabled with new skews
    * - ``window_e1``
      - 1
-     - 4, 4, 4, 4
+     - 6, 6, 6, 6
      - 6
      - core resets, offsets at both edges of the window
    * - ``window_e8``
      - 8
-     - 4, 4, 4, 4
+     - 6, 6, 6, 6
      - 6
      - core resets, offsets at both edges of the window
    * - ``core_reset``
      - 2
-     - 4, 4, 4, 4
+     - 5, 5, 5, 5
      - 6
      - core resets with one SYSREF pulse, SYSREF held high and periodic SYSREF
    * - ``reg_reset``
@@ -663,27 +666,29 @@ a lane that started from another word would show another latency.
      - both resets together, twice
    * - ``realign``
      - 2, 4
-     - 9, 9, 9, 9
+     - 16, 16, 16, 13
      - 6
      - SYSREF realignment by 5 cycles and back, changes of E
    * - ``remap``
      - 4
-     - 4, 4, 4, 4
+     - 5, 5, 5, 4
      - 6
      - crossbar commits, lane 3 disabled and enabled
    * - ``lanes``
      - 2
-     - 6, 5, 6, 5
+     - 7, 6, 7, 6
      - 6
      - lane enables, SerDes resets, ``sd_ready`` low on lane 2
    * - ``emb_error``
      - 4
-     - 7, 7, 7, 7
+     - 9, 9, 9, 9
      - 6
      - losses of lock
 
-The latency is 6 cycles on every lane at all 48 releases, within the
-specification's limit of 7 and equal on all lanes, with a lane spread of 0.
+The latency is 6 cycles on every lane at every release (64, 63, 64 and 59
+on lanes 0 to 3), with ``core_clk`` at 6.667 ns and again at 7.5 ns, within
+the specification's limit of 7 and equal on all lanes, with a lane spread of
+0.
 It does not change across core reset, register reset or SYSREF realignment.
 After a core reset each transmitted word also reaches the bus at the same
 edge as before (the transmitter-to-bus latency is equal), a register reset

@@ -759,11 +759,10 @@ path is closed at 150 MHz by synthesis and repair at that period
 (runs/grade-150-1.rst). Sign-off judges the 150 MHz grade, and flat timing
 of the same layout is also run at 7.5 ns.
 
-The testbench runs at 7.5 ns, its own period. Its runs ``realign`` and
-``remap`` place register requests a set number of core edges ahead of an
-event, by the 8-to-3 ratio of 7.5 ns to the 20 ns register clock. With
-``core_clk`` at 6.667 ns that placement misses, and both runs fail on their
-own scheduling (*Zarasai-JRX verification*, Speed grades).
+The testbench runs at each grade's period. Sign-off runs it at 6.667 ns,
+and ``make signoff`` runs it again at 7.5 ns and across phases and
+frequencies of the register clock (*Zarasai-JRX verification*, Speed
+grades).
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -1385,8 +1384,10 @@ No other RTL changed. Release 1.5 changes no RTL, and takes the
 partition's area down by changes of the flow alone (Area, above). Release
 2.0 changes no RTL either: the 150 MHz grade is closed by the constraints,
 synthesis and repair at the new period and by the SerDes port registers'
-placement (Speed grades, above; runs/grade-150-1.rst). The figures that
-depend on the RTL and the layout:
+placement (Speed grades, above; runs/grade-150-1.rst). Release 2.1 changes
+only the testbench, which runs at both grades and with the register clock at
+any phase, and found no fault of the RTL (runs/bench-phases-1.rst). The
+figures that depend on the RTL and the layout:
 
 .. list-table::
    :header-rows: 1

@@ -27,7 +27,8 @@ Steps).
 - ``jrx_top_tb`` holds the clocks and resets, the SYSREF generator, the LEMC
   prediction, a small SerDes model and the register mirror. The class
   ``test_sequencer`` inside it holds every timed step and the twelve runs.
-- ``tb/bench.mk`` holds two make targets that run outside CI (Running).
+- ``tb/bench.mk`` holds the make targets that run the bench outside CI
+  (Running).
 - ``tb/cells/sg13g2_slgcp_1.v`` is a functional model of the kit's clock gate
   (latch open while the clock is low, output the clock AND the latch). The
   kit's own model drives its function from timing-check signals, which a
@@ -43,7 +44,11 @@ Inputs change at the falling edge of their clock and outputs are sampled
 there, half a cycle after the edge that launched them. Edges of ``core_clk``
 are counted from the start, and every prediction is stated in those numbers.
 ``core_clk`` takes its period from ``+period_ns`` and ``reg_clk`` runs at
-20 ns, starting 3.3 ns later.
+20 ns with its first rising edge at 13.3 ns. Each clock runs in two half
+periods of whole picoseconds, the high one the longer, so that 6.667 ns is
+kept exactly. ``+reg_phase=K`` (0 to 7) puts reg_clk's first rising edge
+(K + 0.5)/8 of a core period after a ``core_clk`` edge, and ``+reg_ppm=N``
+runs it N ppm slow (negative: fast). The sign-off runs use neither.
 
 Transmitter
 -----------
@@ -183,7 +188,7 @@ by ``EVENT`` reads whose access edges lie between two release points.
        has set ``PHASE_VALID`` again, predicted from the phases moved by the
        load.
    * - A write that disables lane 3 at ``t - 1`` or ``t`` (``realign``, E = 4)
-     - An aligned request, with the offset chosen in the window so that ``t``
+     - An aimed request, with the offset chosen in the window so that ``t``
        falls on the access edge of the request.
      - At ``t - 1`` no release. At ``t`` a release of all four lanes that
        stops at ``t + 1``. In both cases the release of lanes 0 to 2 at
@@ -296,7 +301,7 @@ inside a cycle.
        Then 128 multiblocks in a row with random errors on every lane: a
        burst of 1 to 9 bits in five of eight, an uncorrectable error in one.
        Then lanes with skews of 0 to 7 cycles, one corrected multiblock at a
-       time, and an aligned read or write of its ``FEC_COUNT`` at 16
+       time, and an aimed read or write of its ``FEC_COUNT`` at 16
        consecutive edges around the count.
      - Corrected data equals sent data, the uncorrectable multiblocks pass
        uncorrected, exact ``FEC_COUNT`` values, ``CORRECTED`` and
@@ -373,7 +378,7 @@ inside a cycle.
      - New map in the shadow registers, commit just after an output boundary,
        one more shadow write before the boundary. Commit while stopped. Commit
        pending when the output stops. Then, with the offset chosen so that a
-       copy edge falls on an aligned access, a commit written at the copy
+       copy edge falls on an aimed access, a commit written at the copy
        edge of an earlier one, and a select written at a copy edge.
      - Map unchanged before the boundary, all 32 slots change on one word at
        the boundary, ``COMMIT`` reads 1 until then and 0 after. Commits while
@@ -422,14 +427,20 @@ inside a cycle.
        two extended multiblocks in a row. With the lanes enabled again: one
        invalid header in 60, the pilot left out of every fourth multiblock,
        an extra EoEMB in every other extended multiblock, then in every
-       third. Then E = 1 with EoEMB left out of every third multiblock, and
-       then sent in every one.
+       third. Twice, EoEMB left out until every lane holds multiblock lock,
+       then sent again, and an extra EoEMB in every other extended
+       multiblock from the first, and then from the second, after lock. Then
+       E = 1 with EoEMB left out of every third multiblock, and then sent in
+       every one.
      - Locks kept and release aligned after single errors. Loss of lock,
        ``LOCK_LOSS`` on every lane that lost it, new release with equal
        latency after repeated ones. No extended-multiblock lock within two
        extended multiblocks of a loss by EoEMB errors. No header lock, no
        multiblock lock and no extended-multiblock lock under the four
        patterns that forbid them, and lock under the others.
+       Extended-multiblock lock one extended multiblock after the two whole
+       ones that follow the first EoEMB seen, held through the extra EoEMB
+       soon after lock, with no event and an equal latency.
      - R2-6
 
 Figures
@@ -478,7 +489,7 @@ files in the order above::
     verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
         --x-initial unique --x-assign unique \
         --top-module jrx_top_tb -f FILES.f --Mdir build/bench/obj -o jrx_top_tb
-    build/bench/obj/jrx_top_tb +test=workload +period_ns=7.5
+    build/bench/obj/jrx_top_tb +test=workload +period_ns=6.667
 
 Building takes about 12 s on four threads, against about 6 s for the design
 with a bench that only toggles its inputs. Under the sign-off bench check the
@@ -486,8 +497,8 @@ twelve runs take about 3.1 s of processor time together (run mutant-draws-1), ag
 start state is selected at run time with ``+verilator+rand+reset+2
 +verilator+seed+N``, or all ones with ``+verilator+rand+reset+1``.
 
-Two make targets in ``tb/bench.mk`` run outside CI, in the four-state
-simulator:
+The make targets in ``tb/bench.mk`` run outside CI. All but ``bench-133``
+and ``survivor-phases`` use the four-state simulator:
 
 .. list-table::
    :header-rows: 1
@@ -508,6 +519,29 @@ simulator:
        1.05 million cycles). Counts one below and at 0xFFFF, held there with
        the event bits set again, and a write that clears both counts of its
        lane and no other, after which the count runs again.
+   * - ``bench-133``
+     - the sign-off's design, bench and coverage checks of both levels again
+       with ``core_clk`` at 7.5 ns, from copies of the design files given to
+       the sign-off with ``-D design``. Part of ``make signoff``.
+   * - ``bench-phases``
+     - the twelve runs at 6.667 and 7.5 ns, each with ``reg_clk`` as in the
+       sign-off, at ``+reg_phase=0`` to ``7`` and at ``+reg_ppm=500`` and
+       ``-500`` (264 runs). ``scripts/aimed_phases.tcl`` then counts, for
+       each aimed case, the requests and the distinct phases and eighths of
+       a core period at which they were sampled. It fails when a run fails,
+       a case is aimed in no run at a period, a line does not parse, or a
+       ppm run walks less than one core period. Part of ``make signoff``.
+   * - ``bench-aim-selftest``
+     - ``fec``, ``realign``, ``remap`` and ``lanes`` at both periods with
+       ``+aim_slip=1``, which raises every aimed request one ``reg_clk``
+       cycle later than planned. Each run must fail, on the bench's own
+       check of where the request was sampled. Part of ``make signoff``.
+   * - ``survivor-phases``
+     - every survivor of the default mutant draws (from ``make
+       ci-function``) and of ``make mutant-draws`` through the runs and
+       clockings of ``bench-phases``, in the mutants check's own build with
+       the mutant switched on and from all ones, as that check runs. The
+       design must pass every run first.
 
 Readings of the interface
 -------------------------
@@ -574,16 +608,24 @@ Where *Zarasai-JRX interface* leaves a point open, we read it as follows.
   single wrong EoEMB changes nothing once locked. At E = 1 with EoEMB left
   out of every third multiblock it must stay off, because every EoEMB seen is
   followed by one clean extended multiblock and then a wrong one.
+- A lane whose first EoEMB seen ends extended multiblock k locks at the end
+  of k + 2, after the two whole extended multiblocks that the contract asks
+  for, and an extra EoEMB in every other extended multiblock from k + 3 or
+  k + 4 on never puts two wrong ones in a row, so the lock must hold.
 - Every lane follows the same rules, so lanes that one write enables and that
   receive the same line words and ``sd_ready`` report the same lock bits in
   every ``STATUS`` read and the same decision phase, whatever a lane saw
   before it was disabled.
-- The register port takes the same number of edges from a request to its
-  access whatever the address and direction, as long as the request is made
-  at the same phase of the two clocks with the port idle. The testbench uses
-  this only to aim an access at an edge. The edge itself comes from an
-  outcome that the interface times: the stop at ``w + 1`` after a write that
-  changes ``LANE_EN`` or E at ``w``.
+- The register port takes a request at the ``reg_clk`` edge that samples
+  ``reg_req`` high, and performs the access a fixed number of edges after
+  the last ``core_clk`` edge before that one, whatever the address, the
+  direction and the phase of the two clocks, as long as the port is idle.
+  The testbench uses this only to aim an access at an edge, and aims only
+  with a ``reg_clk`` edge that lies 5% of a core period or more from every
+  ``core_clk`` edge, so that the first core edge after it is never in doubt.
+  The number of edges itself comes from an outcome that the interface times:
+  the stop at ``w + 1`` after a write that changes ``LANE_EN`` or E at
+  ``w``.
 - A read of ``FEC_COUNT`` performed at the edge of a count returns the count
   from before it, and a write there clears both counts and loses that
   increment. The edge of a count cannot be seen, so the testbench moves it
@@ -645,21 +687,110 @@ runs from all ones, and its gate-level check from random states too.
 Speed grades
 ~~~~~~~~~~~~
 
-The sign-off runs the bench at 7.5 ns, its own period, for both grades: the
-RTL has no period in it, and its crossings are specified in edges of each
-clock. The runs ``realign`` and ``remap`` aim register requests at chosen
-core edges, and the bench assumes that ``core_clk`` and ``reg_clk`` repeat
-their phases every 8 core edges (ALIGNED REQUESTS in ``tb/jrx_top_tb.sv``),
-which holds for 7.5 ns against 20 ns alone. With ``core_clk`` at 6.667 ns
-the phases drift by 1 ps every register cycle and the aimed requests land on
-other edges. In the sign-off of the 150 MHz build with the bench at 6.667 ns
-(runs/grade-150-1.rst) the ten other runs passed with a release latency of
-6 cycles on every lane and ``workload`` gave 76.785 Gb/s, while ``realign``
-failed first on the bench's own check (``testbench: the SYSREF edge agrees
-with the LEMC``) and ``remap`` on a commit whose request missed its aimed
-edge. The crossing cases that these two runs aim are therefore checked at
-the 133.33 MHz clock ratio only, and the 150 MHz ratio is open
-(``signoff/pending``, bench-period). The locked bench is not changed here.
+The RTL has no period in it, and its crossings are specified in edges of
+each clock, so one bench serves both grades. The design files give
+``core_clk`` 6.667 ns, so the sign-off's bench, coverage, mutants and
+gate-level checks run at the 150 MHz grade. ``make bench-133`` runs the
+design, bench and coverage checks of both levels again at 7.5 ns, and
+``make bench-phases`` runs the twelve runs at both periods across the phase
+and frequency of ``reg_clk``. Both are part of ``make signoff``.
+
+Aimed requests
+^^^^^^^^^^^^^^
+
+Until release 2.0 the bench aimed a register access at a chosen core edge by
+making the request at a core edge that was a multiple of 8, where 7.5 ns and
+20 ns repeat their phases. At 6.667 ns that repeat does not exist, and
+``realign`` and ``remap`` failed on their own scheduling (runs/grade-150-1.rst).
+The bench now records the time of every rising edge of both clocks and plans
+each aimed request from them (AIMED REQUESTS in ``tb/jrx_top_tb.sv``):
+
+- It picks the ``reg_clk`` edge P that will sample ``reg_req`` high, and
+  raises ``reg_req`` at the falling edge before P, with the port idle. The
+  request edge R is the last ``core_clk`` edge before P, and the access
+  falls a fixed number of edges after R (Readings of the interface).
+- A P that lies within 5% of a core period of a ``core_clk`` edge is never
+  used, so the first core edge after P is never in doubt.
+- A test that needs an exact position (a ``FEC_COUNT`` access against a
+  count, a write of E against a SYSREF edge, ``LANE_EN`` or a commit at a
+  release point or copy edge, the 33 ``STATUS`` reads of the ``sd_ready``
+  pattern) chooses among the request edges that exist: another multiblock,
+  another offset in the window, or the next request edge that meets the
+  condition.
+- After each aimed request the bench checks, from the recorded edge times,
+  that the ``reg_clk`` edge that first sampled ``reg_req`` high is the
+  planned P, that the last core edge before it is R and that both core edges
+  lie outside the 5% margin. A miss fails the run as ``testbench: aimed
+  request``. With ``+aim_slip=1`` every aimed request is raised one
+  ``reg_clk`` cycle late, and ``make bench-aim-selftest`` requires ``fec``,
+  ``realign``, ``remap`` and ``lanes`` to fail on that check at both
+  periods.
+
+The outcome checks of the aimed cases are unchanged, so an access on the
+wrong edge also fails on the design's outcome, as before. The delays that
+the runs learn are the same at both periods and every phase: an access 3
+edges after R for writes of E, ``LANE_EN`` and ``XBAR_COMMIT``, and
+``lane0_sd_reset`` falling 6 edges after R. Each clock now runs in half
+periods of whole picoseconds, so 6.667 ns is exact. With the rounded
+6.668 ns of earlier runs ``workload`` gave 76.785 Gb/s, and it now gives
+76.796 Gb/s, 512 bits each 6.667 ns.
+
+Register clock phases
+^^^^^^^^^^^^^^^^^^^^^
+
+The register port is asynchronous to the core, so ``bench-phases`` runs
+all twelve runs at each period with ``reg_clk`` as in the sign-off, with its
+first edge at (K + 0.5)/8 of a core period after a core edge for K = 0 to 7,
+and 500 ppm slow and fast. At 500 ppm the phase walks at least 1.6 core
+periods in the shortest run. Each aimed request prints its case and the
+position of P in its core period, and ``scripts/aimed_phases.tcl`` counts
+them. In ``make bench-phases`` on 33a8fc6, all 264 runs passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Aimed requests, 6.667 / 7.5 ns
+     - Distinct phases
+     - Eighths of the core period
+   * - ``fec_count``: ``FEC_COUNT`` read or write against a count
+     - 407 / 408
+     - 351 / 76
+     - 8 / 8
+   * - ``link_write``: write of E against a SYSREF edge
+     - 44 / 44
+     - 39 / 17
+     - 8 / 4
+   * - ``event_access``: ``EVENT`` read or write against ``SYSREF_SEEN``
+     - 44 / 44
+     - 43 / 17
+     - 8 / 4
+   * - ``lane_en_point``: ``LANE_EN`` written at a release point
+     - 22 / 22
+     - 22 / 18
+     - 8 / 8
+   * - ``commit_copy``: commit or select written at a copy edge
+     - 33 / 33
+     - 33 / 19
+     - 8 / 8
+   * - ``lane_enable``: lane enables, lane resets ended by register
+     - 77 / 77
+     - 73 / 32
+     - 8 / 6
+   * - ``status_read``: ``STATUS`` against ``sd_ready``
+     - 374 / 374
+     - 344 / 75
+     - 8 / 8
+
+Every case is reached in all eleven clockings at both periods. At 7.5 ns
+``link_write`` and ``event_access`` are hit at 4 of the 8 eighths and
+``lane_enable`` at 6, because each test takes the first usable request
+edge and 7.5 ns and 20 ns repeat their phases every three ``reg_clk``
+cycles, so the stepped start moves all three positions together.
+
+Transfers cut by resets (``core_reset``, ``reg_reset``, ``reset_cut``) are
+placed from the rise of ``reg_req`` and need no aim, and run in every
+clocking as well.
 
 Mutants
 ~~~~~~~
@@ -668,41 +799,68 @@ The sign-off mutants check draws 30 mutants over all modules and 20 more in
 control logic, and asks for 26 and 14 of them caught. Sign-off judges its
 default draw. ``make mutant-draws`` (``tb/bench.mk``) runs draws 2 and 3
 (``--seed 2`` and ``--seed 3``) at both levels outside CI and fails when a
-draw is under either bar. The run record *mutant-draws-2* holds the default
-draw and draw 3 at both levels on 066cb96, with ``EVENT.SYSREF_SEEN`` in the
-RTL, and draw 2 is from *mutant-draws-1*.
+draw is under either bar. Release 2.1 runs the bench at 6.667 ns, and the
+table gives the draws on 33a8fc6 with it beside those of 2.0, which ran the
+same RTL with the bench at 7.5 ns (the default draw and draw 3 from the run
+record *mutant-draws-2* on 066cb96, draw 2 from *mutant-draws-1* on
+605370d). ``make survivor-phases`` then runs every survivor through the
+twelve runs at both periods in every ``reg_clk`` clocking of
+``bench-phases``.
 
 .. list-table::
    :header-rows: 1
 
    * - Level and draw
-     - All modules
-     - Control logic
-     - Survivors
+     - 2.0, all / control
+     - 2.1, all / control
+     - Survivors in 2.1
    * - ``jrx_top``, default
-     - 28 of 30
-     - 20 of 20
+     - 28 / 20
+     - 28 / 20
      - 12, 23
-   * - ``jrx_top``, draw 2 (605370d)
-     - 28 of 30
-     - 19 of 20
+   * - ``jrx_top``, draw 2
+     - 28 / 19
+     - 28 / 19
      - 15, 21, 95
    * - ``jrx_top``, draw 3
-     - 25 of 30, under the bar of 26
-     - 19 of 20
+     - 25 / 19, under the bar of 26
+     - 25 / 19, under the bar of 26
      - 10, 17, 18, 22, 25, 104
    * - ``jrx_lane``, default
-     - 30 of 30
-     - 20 of 20
+     - 30 / 20
+     - 30 / 20
      -
-   * - ``jrx_lane``, draw 2 (605370d)
-     - 29 of 30
-     - 19 of 20
+   * - ``jrx_lane``, draw 2
+     - 29 / 19
+     - 29 / 19
      - 7, 90
    * - ``jrx_lane``, draw 3
-     - 25 of 30, under the bar of 26
-     - 17 of 20
+     - 25 / 17, under the bar of 26
+     - 25 / 17, under the bar of 26
      - 0, 2, 10, 11, 26, 98, 99, 100
+
+With the bench at 6.667 ns as it stood after the change of its aimed
+requests, the top's draw 2 lost two mutants that 2.0 caught, 9 (lane 0's
+``wrong`` set on entering extended-multiblock lock) and 105 (lane 1 looking
+for the pilot in stale bits after it moves its block phase), and fell to 27
+and 18. Neither escape was a matter of where a read fell:
+
+- 9 makes the first extended multiblock after lock count as wrong, so a
+  wrong EoEMB in the second one loses lock, where the contract keeps it. At
+  7.5 ns the switch of ``emb_error`` from an extra EoEMB in every other
+  extended multiblock to one in every third happened to leave that pattern
+  behind, and at 6.667 ns it did not. ``emb_error`` now has a step that puts
+  the extra EoEMB in every other extended multiblock from the first and from
+  the second after lock.
+- ``enable_at_pilot`` forced its first pilot and only then looked for a
+  request edge, which at 6.667 ns with the sign-off's ``reg_clk`` came about
+  9 us later, after the pilot. The pilot is now placed from the chosen
+  request edge, and the run fails if the lanes are enabled less than 8
+  multiblocks before it.
+
+Both are now caught in every clocking at both periods. No other survivor of
+these draws is caught by any of the 264 runs of ``survivor-phases``, so the
+rows of ``signoff/pending`` stay with the reasons below.
 
 The draw did not move with ``SYSREF_SEEN``. Each survivor of the default
 draw and of draw 3 is caught by a test, proved equal to the design at every
@@ -806,8 +964,8 @@ Three survivors of draws 2 and 3 had a port effect that no run reached. The
   28 edges after ``sd_ready`` rises, so a lane whose ``sd_ready`` is sampled
   high at 31 edges out of every 33 receives at most 62 headers in a row and
   never reaches header lock. With the fault every lane shows ``HEADER_LOCK``
-  for one cycle in each window. Aligned ``STATUS`` reads 40 edges apart meet
-  each of the 33 edges of the pattern once, and one of them sees it.
+  for one cycle in each window. Aimed ``STATUS`` reads meet each of the 33
+  edges of the pattern once, and one of them sees it.
 - Top 105 of draw 2 leaves out the hold after lane 1 moves its block phase
   (``hold`` in ``jrx_mb_align`` loads 0 instead of 4), so the lane looks for
   the pilot in stale stream bits for four cycles. The transmitter can now
@@ -1681,8 +1839,8 @@ read is named by the text that its failure prints.
      - "after core reset" finds the bit clear, where "the one SYSREF edge,
        which aligned the LEMC" found it set before the reset
 
-The aimed accesses of ``realign`` take the delay from an aligned request to
-its access edge from the stop at ``w + 1`` after an aligned write of E, which
+The aimed accesses of ``realign`` take the delay from an aimed request to
+its access edge from the stop at ``w + 1`` after an aimed write of E, which
 the run measures first. Each is paired with one at the edge after the set,
 which gives the opposite outcome, so an aim off by one edge either way fails
 one of the pair.
@@ -1702,7 +1860,7 @@ Readings
   the bit clear.
 - The interface does not name the edge at which ``SYSREF_MISMATCH`` is set,
   so the aimed reads do not judge it. The reads after them do.
-- The register port takes the same number of edges from an aligned request
+- The register port takes the same number of edges from an aimed request
   to its access for ``EVENT`` as for ``LINK``, as in Readings of the
   interface.
 
@@ -1788,7 +1946,7 @@ Limits
 ~~~~~~
 
 - The aimed accesses run once each, at E = 4 with ``REALIGN_EN`` at 0, and
-  the edge agrees or disagrees as the aligned request falls against the LEMC.
+  the edge agrees or disagrees as the aimed request falls against the LEMC.
 - The register resets of ``reg_reset`` run with SYSREF off, so no edge meets
   a register reset.
 - No transfer to ``EVENT`` is cut by a reset.
@@ -1821,9 +1979,12 @@ Limits
 - A commit or a select write aimed at a copy edge relies on the register
   port's delay, which the run measures from a stop. A delay one edge longer
   than measured would give the same outcomes for both cases.
-- No lock time is bounded, since the contract gives none. A lane that locks
-  more slowly than the design does now passes as long as the timeouts of the
-  bring-up (3,000 cycles and more) are met.
+- No lock time is bounded, since the contract gives none, but one: after
+  EoEMB returns to lanes that hold multiblock lock, ``emb_error`` requires
+  extended-multiblock lock one extended multiblock after the two whole ones
+  that the contract asks for. Elsewhere a lane that locks more slowly than
+  the design does now passes as long as the timeouts of the bring-up (3,000
+  cycles and more) are met.
 - Shift mode is not part of this bench. ``XBAR_SLOTS = 16`` runs only in
   ``bench-xbar16``, outside CI.
 - The SerDes model is ideal apart from ``sd_ready``, polarity and the line

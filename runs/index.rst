@@ -330,3 +330,13 @@ router's markers. Area is standard-cell area in um2.
      - 0
      - lane 205,591, top 407,055
      - signoff-7.rst
+   * - bench-phases-1
+     - both
+     - the testbench only, on the 2.0 layout: aimed register requests planned from both clocks' edge times, all twelve runs passing at 6.667 and 7.5 ns and at eight reg_clk phases and +-500 ppm (264 runs), the aim check failing on requests raised a cycle late, mutant draws as in 2.0 after two new steps, no survivor caught across the clockings
+     - not timed (layout of 2.0)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-phases-1.rst

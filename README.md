@@ -13,78 +13,82 @@ valid every cycle. A 50 MHz request/acknowledge port reaches the registers.
 
 ![The routed top: four lane partitions along the south edge, the top logic in the strip above](doc/images/jrx_top_routed.png)
 
-**Status: release 2.0 = commit aaad57c, the 150 MHz speed grade on the die
-of 1.5, a full-layer revision of 1.5, signed off: one `make signoff` from a
-clean checkout of aaad57c gave SIGNOFF PASS for `jrx_lane` (29 checks) and
-`jrx_top` (31) at 6.667 ns with every project check passing, in 26.7
-minutes, and `make handoff` and `make handoff-flat` passed on that build for
-both grades (runs/signoff-7.rst).**
+**Status: release 2.1, the testbench at both speed grades and across the
+register clock's phase, on the layout of release 2.0 (aaad57c), which it
+leaves unchanged. The layout figures below are those of the 2.0 release run
+(runs/signoff-7.rst), and the bench figures come from the development runs
+of this tree on 33a8fc6 (runs/bench-phases-1.rst). The release run of a
+clean checkout is recorded in runs/signoff-8.rst.**
 Release 2.0 closes `core_clk` at 150 MHz (6.667 ns, lanes at 19.8 Gb/s, bus
 at 76.8 Gb/s), and the same layout serves the specification's 133.33 MHz
 grade: flat timing passes at both periods. `SPEED_GRADE` (150, the default,
 or 133) picks the period that a timer checks; the flow always closes at
-150 MHz (`doc/spec.rst`, Speed grades). No RTL, testbench, budget, margin,
-outline, pin or port cell changed. Three items outside the sign-off stay
-open, and one more comes with the grade (below). The figures below come from that run. Its routed DEFs (lane
-5d06f082, top cc8a379d) equal those of the development build, and release
-1.5 rebuilt from its commit gives its DEFs byte-equal. The verdict lines are
-in `runs/signoff/`, written by `make signoff`, and the figures in
-`runs/signoff.csv`. The design tools are described in `tools/README.rst`.
+150 MHz (`doc/spec.rst`, Speed grades). Release 2.1 changes only the
+testbench: sign-off runs it at 6.667 ns, `make signoff` runs it again at
+7.5 ns and across eight phases and a 500 ppm offset of `reg_clk` at both
+periods, and it found no fault in the RTL. No RTL, constraint, flow script,
+budget, margin, outline, pin or limit changed. Three items outside the
+sign-off stay open (below). The verdict lines are in `runs/signoff/`,
+written by `make signoff`, and the figures in `runs/signoff.csv`. The design
+tools are described in `tools/README.rst`.
 
-| Target (specification) | Limit | 1.5 (05d350e), 7.5 ns | 2.0 (aaad57c), 6.667 ns | Source |
-|---|---|---|---|---|
-| Sample bus throughput | 68.26 Gb/s (76.8 Gb/s at 150 MHz) | 68.267 Gb/s | 68.267 Gb/s at the bench's 7.5 ns; 76.785 Gb/s with the bench at 6.667 ns | sign-off bench, `workload` |
-| Release latency | at most 7 cycles, equal on every lane | 6 on every lane, spread 0 | 6 on every lane, spread 0 (also in the ten runs that pass at 6.667 ns) | sign-off bench, `doc/integration.rst` |
-| Latency change across resets and realignment | 0 cycles | 0 | 0 | sign-off goal |
-| Setup, slow corner, max RC, 5% OCV, both modes | at least 0 | lane +0.271 ns, top +0.430 ns | lane +0.095 ns, top +0.183 ns | sign-off slack |
-| Hold, fast corner, min RC, both modes | at least 0 | lane +0.103 ns, top +0.096 ns | lane +0.061 ns, top +0.094 ns | sign-off slack |
-| Flat timing at 6.667 ns, both corners and modes | at least 0 | setup -0.568 ns (not closed for it) | setup +0.183 ns, hold +0.082 ns | `make flat-timing` |
-| Flat timing at 7.5 ns, both corners and modes | at least 0 | setup +0.265 ns, hold +0.096 ns | setup +1.016 ns, hold +0.082 ns | `make flat-timing SPEED_GRADE=133` |
-| Flow and flat timing against sign-off, 100 worst setup and hold endpoints, both modes and corners | within 20 ps or a listed cause (project check) | lane 8 ps, top 18 ps | lane 3 ps, top 17 ps | `make correlation` |
-| Partition views against flat, every path, four instances | never kinder, at most 30 ps more pessimistic (project check) | never kinder, at most 0.006 ns more pessimistic | never kinder, at most 0.004 ns more pessimistic | `make model-vs-flat` |
-| Partition port cells | one cell within 30 um of every port but the clock (project check) | 288 ports, farthest 20.5 um | 288 ports, farthest 20.5 um | `make partition-checks` |
-| Partition budgets in all four instances | every pin | pass, smallest margin +0.122 ns; lane output loads at most 16.6 of 20 fF | pass at 6.667 ns, smallest margin +0.103 ns; lane output loads at most 17.0 of 20 fF | `make instance-budgets` |
-| Port registers from the mean clock arrival | 3% or 500 ps with macros | lane 33 ps, top 38 ps | lane 84 ps, top 46 ps | sign-off clocks |
-| Partition clocks against the top's mean | 2% of the period (133 ps at 6.667 ns) | -56 to +25 ps | -58 to +40 ps | `make partition-checks` |
-| Partition utilization | at most 52% | 51.26% (50.87% without spare cells) | 51.22% (50.83% without spare cells) | `make partition-checks` |
-| Partition cells and standard-cell area | | 11,491 cells, 205,744 um2 | 11,389 cells, 205,591 um2 | sign-off size, `make area-report` |
-| Top cells and standard-cell area | | 28,945 cells, 395,136 um2 | 29,067 cells, 407,055 um2 | sign-off size |
-| Outline goals | lane 826,000 um2, top 4,762,000 um2 | 887.04 x 929.88 um, 3,728.16 x 1,273.86 um | unchanged | sign-off goals |
-| Channels between partitions | at most 40 um | 39.84 um | 39.84 um | `make partition-checks` |
-| Static IR drop | 1.5% per rail at each level | lane 0.19%, top 0.79% | lane 0.23%, top 0.89% | sign-off ir |
-| Global route before detailed routing | no edge over the adjusted capacity | 0 at both levels | 0 at both levels | flow's global-route check |
-| Scan shift through every chain | every chain, every register but the spares on one | 20 chains at the top, 4 in the partition | 20 chains at the top, 4 in the partition | `make checks` |
-| No unknown control output after reset | none | none, RTL and lane netlist | none, RTL and lane netlist | `make checks` |
-| Mutants, default draw | 26 of 30, 14 of 20 | lane 30/30, 20/20; top 28/30, 20/20 | lane 30/30, 20/20; top 28/30, 20/20 | sign-off mutants |
-| Line and branch coverage | 90% | 100% at both levels | 100% at both levels | sign-off coverage |
-| Power at the workload, lane / top | | 38.603 / 192.04 mW at 133.33 MHz | 41.866 / 209.79 mW at 150 MHz; 38.488 / about 192.1 mW at 133.33 MHz | sign-off power; `-D grade=133 -D period=7.5` |
+| Target (specification) | Limit | 2.0 (aaad57c), 6.667 ns | Source |
+|---|---|---|---|
+| Sample bus throughput | 68.26 Gb/s (76.8 Gb/s at 150 MHz) | 76.796 Gb/s at 6.667 ns, 68.267 Gb/s at 7.5 ns (bench of 2.1) | sign-off bench, `workload`; `make bench-133` |
+| Release latency | at most 7 cycles, equal on every lane | 6 on every lane, spread 0, at both periods (bench of 2.1) | sign-off bench, `doc/integration.rst` |
+| Latency change across resets and realignment | 0 cycles | 0 | sign-off goal |
+| Setup, slow corner, max RC, 5% OCV, both modes | at least 0 | lane +0.095 ns, top +0.183 ns | sign-off slack |
+| Hold, fast corner, min RC, both modes | at least 0 | lane +0.061 ns, top +0.094 ns | sign-off slack |
+| Flat timing at 6.667 ns, both corners and modes | at least 0 | setup +0.183 ns, hold +0.082 ns | `make flat-timing` |
+| Flat timing at 7.5 ns, both corners and modes | at least 0 | setup +1.016 ns, hold +0.082 ns | `make flat-timing SPEED_GRADE=133` |
+| Flow and flat timing against sign-off, 100 worst setup and hold endpoints, both modes and corners | within 20 ps or a listed cause (project check) | lane 3 ps, top 17 ps | `make correlation` |
+| Partition views against flat, every path, four instances | never kinder, at most 30 ps more pessimistic (project check) | never kinder, at most 0.004 ns more pessimistic | `make model-vs-flat` |
+| Partition port cells | one cell within 30 um of every port but the clock (project check) | 288 ports, farthest 20.5 um | `make partition-checks` |
+| Partition budgets in all four instances | every pin | pass at 6.667 ns, smallest margin +0.103 ns; lane output loads at most 17.0 of 20 fF | `make instance-budgets` |
+| Port registers from the mean clock arrival | 3% or 500 ps with macros | lane 84 ps, top 46 ps | sign-off clocks |
+| Partition clocks against the top's mean | 2% of the period (133 ps at 6.667 ns) | -58 to +40 ps | `make partition-checks` |
+| Partition utilization | at most 52% | 51.22% (50.83% without spare cells) | `make partition-checks` |
+| Partition cells and standard-cell area | | 11,389 cells, 205,591 um2 | sign-off size, `make area-report` |
+| Top cells and standard-cell area | | 29,067 cells, 407,055 um2 | sign-off size |
+| Outline goals | lane 826,000 um2, top 4,762,000 um2 | 887.04 x 929.88 um, 3,728.16 x 1,273.86 um | sign-off goals |
+| Channels between partitions | at most 40 um | 39.84 um | `make partition-checks` |
+| Static IR drop | 1.5% per rail at each level | lane 0.23%, top 0.89% | sign-off ir |
+| Global route before detailed routing | no edge over the adjusted capacity | 0 at both levels | flow's global-route check |
+| Scan shift through every chain | every chain, every register but the spares on one | 20 chains at the top, 4 in the partition | `make checks` |
+| No unknown control output after reset | none | none, RTL and lane netlist | `make checks` |
+| Power at the workload, lane / top | | 41.866 / 209.79 mW at 150 MHz; 38.488 / about 192.1 mW at 133.33 MHz | sign-off power; `-D grade=133 -D period=7.5` |
 
 The top's power at 133.33 MHz is its own cells timed at that clock
 (38.14 mW) with each partition at its own 133.33 MHz figure, since the
 sign-off counts each partition with the power of the partition's last whole
 run, which is the 150 MHz one.
 
-What moved from 1.5 to 2.0, and why (runs/grade-150-1.rst):
+The testbench, 2.0 against 2.1 (runs/bench-phases-1.rst):
 
-- Timed at 6.667 ns, the 1.5 layouts failed on 514 lane endpoints
-  (-0.568 ns), 400 top endpoints and 783 flat ones. Most were paths that
-  1.5's power recovery had sized for 7.5 ns (the FEC mask at -0.568 ns),
-  the decoder's depth (-0.295 ns), the SRAM read into band A (-0.461 ns)
-  and the lane's reset recovery (-0.474 ns). Closing the flow at 6.667 ns
-  (synthesis, repair and power recovery at the new period) closed those.
-- The SerDes inputs (-0.498 ns) carried a hold cell after the port delay
-  cell, because some port registers stood away from their port cells, and
-  `sd_polarity`'s register stood 680 um from its pin. Each SerDes port
-  register is now moved beside its port cell after global placement, and
-  the lane meets 6.667 ns with the port cell alone in front of each input
-  register.
-- Branches of the clock tree of their own for the port registers and the
-  SRAMs were tried and taken out: the tree builder clocked them later, not
-  earlier.
-- The constraints, sign-off configurations, hand-off SDC and flat timing
-  take the grade; the hand-off SDC states it and `make handoff
-  SPEED_GRADE=133` writes the 133.33 MHz set.
-- No RTL, testbench, budget or margin changed.
+| Bench figure | 2.0, bench at 7.5 ns | 2.0, bench at 6.667 ns | 2.1 at 6.667 ns (sign-off) | 2.1 at 7.5 ns (`make bench-133`) |
+|---|---|---|---|---|
+| Runs passing | 12 of 12 | 10 of 12 (`realign`, `remap` failed on their own scheduling) | 12 of 12 | 12 of 12 |
+| Throughput, `workload` | 68.267 Gb/s | 76.785 Gb/s (clock rounded to 6.668 ns) | 76.796 Gb/s | 68.267 Gb/s |
+| Release latency, lane spread | 6, 0 | 6, 0 in the ten runs | 6, 0 | 6, 0 |
+| Line and branch coverage, lane / top | 100% / 100% | not run | 100% / 100% | 100% / 100% |
+| Mutants, default draw, lane; top | 30/30, 20/20; 28/30, 20/20 | not run | 30/30, 20/20; 28/30, 20/20 | not run (the sign-off's draw runs at 6.667 ns) |
+| Mutant draws 2 and 3, lane; top | 29/30, 25/30; 28/30, 25/30 | not run | 29/30, 25/30; 28/30, 25/30 | not run |
+| `reg_clk` clockings, runs passing (`make bench-phases`) | one phase | one phase | 132 of 132: nominal, 8 phases, +-500 ppm | 132 of 132 |
+
+What changed in the bench, and why:
+
+- The aimed register requests of `fec`, `realign`, `remap` and `lanes` are
+  planned from the recorded edge times of both clocks, so they hold at any
+  period and phase, and each is checked against the edge that actually
+  sampled it (`make bench-aim-selftest` shows the check failing when every
+  request is raised a `reg_clk` cycle late).
+- Each clock runs in whole-picosecond half periods, so 6.667 ns is exact;
+  `+reg_phase` and `+reg_ppm` move `reg_clk`.
+- With the bench at 6.667 ns, the top's mutant draw 2 lost 9 and 105, which
+  2.0 caught at 7.5 ns. `emb_error` now puts an extra EoEMB in every other
+  extended multiblock right after lock, and the known first pilot of
+  `lanes` is placed from the enable's request edge; both are caught again
+  at every clocking.
 
 ## Releases
 
@@ -95,6 +99,7 @@ same routed DEFs as the release record.
 
 | Release | Commit | What it is | Build | Record |
 |---|---|---|---|---|
+| 2.1 | (this release) | the testbench at both grades and across the register clock's phase, on the 2.0 layout | `make signoff`; `make top-final` for the DEFs | runs/signoff-8.rst |
 | 2.0 | aaad57c | the 150 MHz speed grade, 133.33 MHz served by the same layout | `make signoff`; `make top-final` for the DEFs | runs/signoff-7.rst |
 | 1.5 | 05d350e | partition at 51.26% | `make signoff`; `make top-final` for the DEFs | runs/signoff-6.rst |
 | 1.4 | cc47f18 | port cells at every partition pin, `SYSREF_SEEN` in the RTL | `make signoff`; `make top-final` for the DEFs | runs/signoff-5.rst |
@@ -128,29 +133,26 @@ occupancy bound, proved for every constant E; `make correlation`; the
 partition's utilization under the specification's 52%, with the area report
 that breaks it down (`make area-report`); the 150 MHz grade at both levels
 and flat, with the 133.33 MHz grade's flat timing on the same layout and the
-cost of the grade by path class (`make grade-cost`); CI.
+cost of the grade by path class (`make grade-cost`); the testbench at both
+grades, with every aimed register request checked at eight phases and a
+500 ppm offset of the register clock (`make bench-phases`); CI.
 Of the mutant survivors, `make formal-mutants` proves lane 26, 98 and 100
 and top 25 of draw 3 equal to the design in both modes, and
 `bench-saturation` catches top 104 (runs/mutant-draws-2.rst).
 
-Open, each in `signoff/pending` with its figure; the RTL and testbench of
-1.4 to 2.0 are those on which the figures were taken:
-
-- The testbench runs at its own 7.5 ns in the sign-off. With `core_clk` at
-  6.667 ns its runs `realign` and `remap` fail on their own scheduling,
-  since they aim register requests by the 8-to-3 edge ratio of 7.5 ns to the
-  20 ns register clock; the other ten pass with latency 6 and 76.785 Gb/s.
-  The crossing cases that those two runs aim are not checked at the 150 MHz
-  clock ratio (`doc/verification.rst`, Speed grades).
+Open, each in `signoff/pending` with its figure; the figures were taken on
+the RTL of 1.4 to 2.1 with the testbench of 2.1 at 6.667 ns:
 
 - Mutant draw 3 catches 25 of 30 at both levels, under the bar of 26, and
-  the default draw leaves top survivors 12 and 23. Top 12 and lane 0 are
+  the default draw leaves top survivors 12 and 23. None of them is caught in
+  any run of `make survivor-phases` (both periods, eleven register clock
+  clockings). Top 12 and lane 0 are
   proved equal to the design in functional mode only, since in shift mode a
   disabled lane takes the release unchecked (`make formal-release-shift`
   fails); lane 99's proof ran out of its time; top 17 and 18 and lane 2 and
   10 change ports only where the interface allows or is silent, so no test
   from the specification catches them; top 10, 22 and 23 and lane 11 rest on
-  written arguments (runs/mutant-draws-2.rst).
+  written arguments (runs/mutant-draws-2.rst, runs/bench-phases-1.rst).
 - `EVENT.OVERRUN` is not exercised; its bound is proved for every constant E,
   and a change of E rests on the written argument.
 - The block carries no metal fill; `make metal-density` gives each layer's
@@ -181,9 +183,10 @@ Test command (what CI runs): `make ci`
 | `make area-report` | the lane's standard-cell area by kind and module at synthesis and by what made each routed cell, with the slack each added group buys |
 | `make grade-cost` | the routed levels and the flat design timed at `SPEED_GRADE`, every endpoint under `COST_SLACK` (0 unless given) in a class with what sets its delay |
 | `make model-vs-flat`, `make metal-density`, `make correlation` | the lane's views against flat; metal density; the flow's final timing and flat timing against the last sign-offs of both levels |
-| `make signoff` | every level from a clean checkout to GDS, both sign-offs with their report lines in `runs/signoff/`, the project's own checks, flat timing at both grades and the correlation |
+| `make signoff` | every level from a clean checkout to GDS, both sign-offs with their report lines in `runs/signoff/`, the project's own checks, flat timing at both grades, the bench at 7.5 ns and across the register clock, and the correlation |
+| `make bench-133`, `make bench-phases`, `make bench-aim-selftest` | the sign-off's design, bench and coverage checks at 7.5 ns; the twelve runs at both periods with `reg_clk` nominal, at eight phases and at +-500 ppm, with the phases at which each aimed case was hit; the aim check seen to fail on requests raised a cycle late |
 | `make bench-xbar16`, `make bench-saturation`, `make bench-occupancy` | the testbench on the 16-slot crossbar; counter saturation; the buffer occupancy checker in every run |
-| `make mutant-draws`, `make formal-occupancy` | mutant draws 2 and 3 at both levels; the occupancy proofs (outside CI, about 11 minutes each) |
+| `make mutant-draws`, `make survivor-phases`, `make formal-occupancy` | mutant draws 2 and 3 at both levels; every survivor of the default draws and draws 2 and 3 through the runs of `bench-phases`; the occupancy proofs (outside CI, about 11 minutes each) |
 | `make pictures` | the layout pictures in `doc/images/` |
 
 `build/` is a scratch folder and is never committed.
