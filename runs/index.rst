@@ -340,3 +340,13 @@ router's markers. Area is standard-cell area in um2.
      - 
      - 
      - bench-phases-1.rst
+   * - signoff-8
+     - both
+     - make signoff from a clean checkout of b6c84fd (release 2.1, the bench at 6.667 ns), SIGNOFF PASS for the lane and the top and every project check passing, the bench at 7.5 ns and across reg_clk phases passing, routed DEFs byte-equal to release 2.0
+     - lane +0.095, top +0.183 (sign-off)
+     - 0
+     - lane +0.061, top +0.094 (sign-off)
+     - 0
+     - 0
+     - lane 205,591, top 407,055
+     - signoff-8.rst

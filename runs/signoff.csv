@@ -5,7 +5,7 @@ jrx_lane,bench_release_latency_lane0_cycles,6
 jrx_lane,bench_release_latency_lane1_cycles,6
 jrx_lane,bench_release_latency_lane2_cycles,6
 jrx_lane,bench_release_latency_lane3_cycles,6
-jrx_lane,bench_throughput_gbps,68.267
+jrx_lane,bench_throughput_gbps,76.796
 jrx_lane,cell_area_um2,205591
 jrx_lane,core_area_um2,786434
 jrx_lane,die_area_um2,824841
@@ -13,7 +13,7 @@ jrx_lane,excepted_endpoints,0
 jrx_lane,exceptions,2
 jrx_lane,hold_slack_ns,0.060935
 jrx_lane,period_ns,6.667
-jrx_lane,power_mw,41.8656
+jrx_lane,power_mw,41.869
 jrx_lane,setup_slack_ns,0.094914
 jrx_lane,synth_cells,9191
 jrx_lane,timed_endpoints,8286
@@ -24,7 +24,7 @@ jrx_top,bench_release_latency_lane0_cycles,6
 jrx_top,bench_release_latency_lane1_cycles,6
 jrx_top,bench_release_latency_lane2_cycles,6
 jrx_top,bench_release_latency_lane3_cycles,6
-jrx_top,bench_throughput_gbps,68.267
+jrx_top,bench_throughput_gbps,76.796
 jrx_top,cell_area_um2,407055
 jrx_top,core_area_um2,4.70881e+06
 jrx_top,die_area_um2,4.74915e+06
@@ -33,7 +33,7 @@ jrx_top,exceptions,8
 jrx_top,hold_slack_ns,0.093714
 jrx_top,max_delays_ns,6.667
 jrx_top,period_ns,6.667
-jrx_top,power_mw,209.786
+jrx_top,power_mw,209.803
 jrx_top,release_latency_change_cycles,0
 jrx_top,setup_slack_ns,0.183424
 jrx_top,synth_cells,21254

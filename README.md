@@ -13,12 +13,15 @@ valid every cycle. A 50 MHz request/acknowledge port reaches the registers.
 
 ![The routed top: four lane partitions along the south edge, the top logic in the strip above](doc/images/jrx_top_routed.png)
 
-**Status: release 2.1, the testbench at both speed grades and across the
-register clock's phase, on the layout of release 2.0 (aaad57c), which it
-leaves unchanged. The layout figures below are those of the 2.0 release run
-(runs/signoff-7.rst), and the bench figures come from the development runs
-of this tree on 33a8fc6 (runs/bench-phases-1.rst). The release run of a
-clean checkout is recorded in runs/signoff-8.rst.**
+**Status: release 2.1 = commit b6c84fd, the testbench at both speed grades
+and across the register clock's phase, on the layout of release 2.0
+(aaad57c), which it leaves unchanged, signed off: one `make signoff` from a
+clean checkout of b6c84fd gave SIGNOFF PASS for `jrx_lane` (29 checks) and
+`jrx_top` (31) with the testbench at 6.667 ns, every project check passing,
+the bench at 7.5 ns and across the register clock passing, in 29.5 minutes,
+with routed DEFs byte-equal to 2.0's (runs/signoff-8.rst). The figures below
+come from that run; the mutant draws and survivor runs from the development
+runs on 33a8fc6 (runs/bench-phases-1.rst).**
 Release 2.0 closes `core_clk` at 150 MHz (6.667 ns, lanes at 19.8 Gb/s, bus
 at 76.8 Gb/s), and the same layout serves the specification's 133.33 MHz
 grade: flat timing passes at both periods. `SPEED_GRADE` (150, the default,
@@ -32,10 +35,10 @@ sign-off stay open (below). The verdict lines are in `runs/signoff/`,
 written by `make signoff`, and the figures in `runs/signoff.csv`. The design
 tools are described in `tools/README.rst`.
 
-| Target (specification) | Limit | 2.0 (aaad57c), 6.667 ns | Source |
+| Target (specification) | Limit | 2.1 (b6c84fd), layout of 2.0, 6.667 ns | Source |
 |---|---|---|---|
-| Sample bus throughput | 68.26 Gb/s (76.8 Gb/s at 150 MHz) | 76.796 Gb/s at 6.667 ns, 68.267 Gb/s at 7.5 ns (bench of 2.1) | sign-off bench, `workload`; `make bench-133` |
-| Release latency | at most 7 cycles, equal on every lane | 6 on every lane, spread 0, at both periods (bench of 2.1) | sign-off bench, `doc/integration.rst` |
+| Sample bus throughput | 68.26 Gb/s (76.8 Gb/s at 150 MHz) | 76.796 Gb/s at 6.667 ns, 68.267 Gb/s at 7.5 ns | sign-off bench, `workload`; `make bench-133` |
+| Release latency | at most 7 cycles, equal on every lane | 6 on every lane, spread 0, at both periods | sign-off bench, `doc/integration.rst` |
 | Latency change across resets and realignment | 0 cycles | 0 | sign-off goal |
 | Setup, slow corner, max RC, 5% OCV, both modes | at least 0 | lane +0.095 ns, top +0.183 ns | sign-off slack |
 | Hold, fast corner, min RC, both modes | at least 0 | lane +0.061 ns, top +0.094 ns | sign-off slack |
@@ -56,7 +59,7 @@ tools are described in `tools/README.rst`.
 | Global route before detailed routing | no edge over the adjusted capacity | 0 at both levels | flow's global-route check |
 | Scan shift through every chain | every chain, every register but the spares on one | 20 chains at the top, 4 in the partition | `make checks` |
 | No unknown control output after reset | none | none, RTL and lane netlist | `make checks` |
-| Power at the workload, lane / top | | 41.866 / 209.79 mW at 150 MHz; 38.488 / about 192.1 mW at 133.33 MHz | sign-off power; `-D grade=133 -D period=7.5` |
+| Power at the workload, lane / top | | 41.869 / 209.80 mW at 150 MHz; 38.488 / about 192.1 mW at 133.33 MHz (2.0's run) | sign-off power; `-D grade=133 -D period=7.5` |
 
 The top's power at 133.33 MHz is its own cells timed at that clock
 (38.14 mW) with each partition at its own 133.33 MHz figure, since the
@@ -65,7 +68,7 @@ run, which is the 150 MHz one.
 
 The testbench, 2.0 against 2.1 (runs/bench-phases-1.rst):
 
-| Bench figure | 2.0, bench at 7.5 ns | 2.0, bench at 6.667 ns | 2.1 at 6.667 ns (sign-off) | 2.1 at 7.5 ns (`make bench-133`) |
+| Bench figure | 2.0, bench at 7.5 ns | 2.0, bench at 6.667 ns | 2.1 at 6.667 ns (sign-off, signoff-8) | 2.1 at 7.5 ns (`make bench-133`, signoff-8) |
 |---|---|---|---|---|
 | Runs passing | 12 of 12 | 10 of 12 (`realign`, `remap` failed on their own scheduling) | 12 of 12 | 12 of 12 |
 | Throughput, `workload` | 68.267 Gb/s | 76.785 Gb/s (clock rounded to 6.668 ns) | 76.796 Gb/s | 68.267 Gb/s |
@@ -99,7 +102,7 @@ same routed DEFs as the release record.
 
 | Release | Commit | What it is | Build | Record |
 |---|---|---|---|---|
-| 2.1 | (this release) | the testbench at both grades and across the register clock's phase, on the 2.0 layout | `make signoff`; `make top-final` for the DEFs | runs/signoff-8.rst |
+| 2.1 | b6c84fd | the testbench at both grades and across the register clock's phase, on the 2.0 layout | `make signoff`; `make top-final` for the DEFs | runs/signoff-8.rst |
 | 2.0 | aaad57c | the 150 MHz speed grade, 133.33 MHz served by the same layout | `make signoff`; `make top-final` for the DEFs | runs/signoff-7.rst |
 | 1.5 | 05d350e | partition at 51.26% | `make signoff`; `make top-final` for the DEFs | runs/signoff-6.rst |
 | 1.4 | cc47f18 | port cells at every partition pin, `SYSREF_SEEN` in the RTL | `make signoff`; `make top-final` for the DEFs | runs/signoff-5.rst |
