@@ -10,7 +10,10 @@ module jrx_sram_2p_256x32 (
 );
 
     // The datasheet asks for DLY tied high. BIST is not used, so its
-    // multiplexers stay on the functional pins.
+    // multiplexers stay on the functional pins. A read is enabled by B_MEN
+    // alone with B_REN held high. The power check evaluates the macro's
+    // read energy from the duties of both pins as if they were independent,
+    // so with both on rd_en it would count a read as rd_en's duty squared.
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
         .A_MEN       (wr_en),
@@ -32,7 +35,7 @@ module jrx_sram_2p_256x32 (
         .B_CLK       (clk),
         .B_MEN       (rd_en),
         .B_WEN       (1'b0),
-        .B_REN       (rd_en),
+        .B_REN       (1'b1),
         .B_ADDR      (rd_addr),
         .B_DIN       (32'd0),
         .B_DLY       (1'b1),

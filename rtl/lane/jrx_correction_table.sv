@@ -52,6 +52,8 @@ module jrx_correction_table (
     logic        in_word;
     logic        in_previous_word;
     logic [127:0] mask_next;
+    logic        mask_live;               // the held mask can be non-zero
+    logic        mask_load;
 
     assign selected_valid = entry_valid[mask_slot];
     assign selected_top = entry_top[mask_slot];
@@ -79,11 +81,19 @@ module jrx_correction_table (
         end
     end
 
+    // The mask register loads only while the new or the held mask can be
+    // non-zero, so that it is clock-gated between corrections.
+    assign mask_load = in_word | in_previous_word | mask_live;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            mask <= 128'd0;
+            mask_live <= 1'b0;
+            mask      <= 128'd0;
         end else begin
-            mask <= mask_next;
+            mask_live <= in_word | in_previous_word;
+            if (mask_load) begin
+                mask <= mask_next;
+            end
         end
     end
 

@@ -69,6 +69,7 @@ module jrx_lane (
     logic [3:0]   start_slot_next;
 
     logic [7:0]   read_address;
+    logic         read_enable;
     logic [127:0] read_data;
     logic [3:0]   mask_slot;
     logic [3:0]   mask_word;
@@ -221,14 +222,12 @@ module jrx_lane (
 
     // ELASTIC BUFFER
     // SRAM k holds bits 32k+31 to 32k of the 128-bit entry at {slot, word}.
-    // Port B reads every cycle, because a stopped lane primes and a running
-    // lane advances.
     jrx_sram_2p_256x32 u_sram0 (
         .clk     (clk),
         .wr_en   (wr_valid),
         .wr_addr ({wr_slot, wr_word}),
         .wr_data (wr_data[31:0]),
-        .rd_en   (1'b1),
+        .rd_en   (read_enable),
         .rd_addr (read_address),
         .rd_data (read_data[31:0])
     );
@@ -238,7 +237,7 @@ module jrx_lane (
         .wr_en   (wr_valid),
         .wr_addr ({wr_slot, wr_word}),
         .wr_data (wr_data[63:32]),
-        .rd_en   (1'b1),
+        .rd_en   (read_enable),
         .rd_addr (read_address),
         .rd_data (read_data[63:32])
     );
@@ -248,7 +247,7 @@ module jrx_lane (
         .wr_en   (wr_valid),
         .wr_addr ({wr_slot, wr_word}),
         .wr_data (wr_data[95:64]),
-        .rd_en   (1'b1),
+        .rd_en   (read_enable),
         .rd_addr (read_address),
         .rd_data (read_data[95:64])
     );
@@ -258,7 +257,7 @@ module jrx_lane (
         .wr_en   (wr_valid),
         .wr_addr ({wr_slot, wr_word}),
         .wr_data (wr_data[127:96]),
-        .rd_en   (1'b1),
+        .rd_en   (read_enable),
         .rd_addr (read_address),
         .rd_data (read_data[127:96])
     );
@@ -274,6 +273,7 @@ module jrx_lane (
         .wr_slot         (wr_slot),
         .wr_word         (wr_word),
         .read_address    (read_address),
+        .read_enable     (read_enable),
         .mask_slot       (mask_slot),
         .mask_word       (mask_word),
         .read_released   (read_released),

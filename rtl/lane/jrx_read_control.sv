@@ -9,6 +9,7 @@ module jrx_read_control (
     input  logic [3:0] wr_slot,
     input  logic [3:0] wr_word,
     output logic [7:0] read_address,
+    output logic       read_enable,     // port B reads on this edge
     output logic [3:0] mask_slot,
     output logic [3:0] mask_word,
     output logic       read_released,   // the word in the read-data register was issued under rel_run
@@ -17,10 +18,13 @@ module jrx_read_control (
 
     logic running;                      // read_address holds a released read
     logic sampled;                      // the address that the SRAM took was released
+    logic [7:0] previous_address;       // the address that the SRAM took on the last edge
+    logic write_hit;                    // this edge writes the entry at read_address
+    logic previous_hit;                 // the last edge wrote it, or reset ended
 
     // READ ISSUE
     // The first edge that sees rel_run takes the start entry. While stopped
-    // the entry before it is read every cycle, so the descrambler holds the
+    // the read data holds the entry before it, so the descrambler holds the
     // right state when the release comes. The priming read follows the start
     // that this edge stores, so a decision on the release edge itself still
     // primes the start that the next edge takes.
@@ -38,6 +42,26 @@ module jrx_read_control (
                 read_address <= {start_slot_next - 4'd1, 4'hF};
         end
     end
+
+    // READ ENABLE
+    // A stopped lane reads the priming entry only when its address changes
+    // or the entry is written, because port B holds its data between reads.
+    // The read data is then the same on every edge as if port B read every
+    // cycle. rel_run stays out of the enable, since it arrives late at the
+    // partition's north edge.
+    assign write_hit = wr_valid & ({wr_slot, wr_word} == read_address);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            previous_address <= 8'd0;
+            previous_hit     <= 1'b1;
+        end else begin
+            previous_address <= read_address;
+            previous_hit     <= write_hit;
+        end
+    end
+
+    assign read_enable = running | (read_address != previous_address) | write_hit | previous_hit;
 
     // MASK FETCH AND READ TAGS
     always_ff @(posedge clk or negedge rst_n) begin

@@ -374,6 +374,7 @@ module jrx_top #(
     ) u_xbar (
         .clk        (core_clk),
         .rst_n      (core_rst_sync_n),
+        .scan_en    (scan_en),
         .lane_slots (station_data),
         .word_valid (word_valid),
         .emb_len    (emb_len),

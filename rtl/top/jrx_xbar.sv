@@ -4,6 +4,7 @@ module jrx_xbar #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
 
     // BUS STATIONS
     input  logic [511:0]     lane_slots,
@@ -29,6 +30,13 @@ module jrx_xbar #(
     logic [XBAR_SLOTS-1:0][SELECT_BITS-1:0] shadow;
     logic [XBAR_SLOTS-1:0][SELECT_BITS-1:0] active;
     logic [511:0]                           mapped;
+    logic                                   in_reset;
+    logic                                   shadow_clk;
+    logic                                   active_clk;
+    logic [7:0]                             converter_clk;
+    logic                                   slots_live;     // a lane slot is non-zero
+    logic                                   dac_live;       // dac_data can be non-zero
+    logic                                   dac_load;
 
     // Two converters per lane: output slot 4c+k takes lane slot
     // 8(c/2) + 2k + c mod 2. Paired selects name the even slot, halved.
@@ -71,10 +79,31 @@ module jrx_xbar #(
     end
 
     // SELECTS
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The selects load a few times per remap and hold otherwise, so each set
+    // takes its clock through a gate that opens only on a load. Every gate of
+    // the crossbar is also open while the reset is held. A simulator runs a
+    // process of an asynchronous reset only on an edge, and a reset that is
+    // low from time zero has none, so the gated registers take it from the
+    // clock.
+    assign in_reset = ~rst_n;
+
+    jrx_clock_gate u_shadow_gate (
+        .clk     (clk),
+        .enable  (|sel_write | in_reset),
+        .scan_en (scan_en),
+        .gclk    (shadow_clk)
+    );
+
+    jrx_clock_gate u_active_gate (
+        .clk     (clk),
+        .enable  (copy | in_reset),
+        .scan_en (scan_en),
+        .gclk    (active_clk)
+    );
+
+    always_ff @(posedge shadow_clk or negedge rst_n) begin
         if (!rst_n) begin
             shadow <= reset_map();
-            active <= reset_map();
         end else begin
             for (int c = 0; c < 8; c++) begin
                 for (int k = 0; k < 4; k++) begin
@@ -89,10 +118,14 @@ module jrx_xbar #(
                     end
                 end
             end
+        end
+    end
 
-            if (copy) begin
-                active <= shadow;
-            end
+    always_ff @(posedge active_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active <= reset_map();
+        end else if (copy) begin
+            active <= shadow;
         end
     end
 
@@ -126,12 +159,40 @@ module jrx_xbar #(
     end
 
     // CONVERTER OUTPUT REGISTER
+    // With every lane slot at zero the multiplexers give zero, so the
+    // register loads only while a slot or the register itself can be
+    // non-zero. Each converter's 64 bits take their clock through a gate of
+    // their own, placed under that converter's pins.
+    assign slots_live = |lane_slots;
+    assign dac_load = slots_live | dac_live;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            dac_data <= 512'd0;
+            dac_live <= 1'b0;
         end else begin
-            dac_data <= mapped;
+            dac_live <= slots_live;
         end
+    end
+
+    for (genvar c = 0; c < 8; c++) begin : g_converter
+        logic [63:0] data;
+
+        jrx_clock_gate u_gate (
+            .clk     (clk),
+            .enable  (dac_load | in_reset),
+            .scan_en (scan_en),
+            .gclk    (converter_clk[c])
+        );
+
+        always_ff @(posedge converter_clk[c] or negedge rst_n) begin
+            if (!rst_n) begin
+                data <= 64'd0;
+            end else begin
+                data <= mapped[64 * c +: 64];
+            end
+        end
+
+        assign dac_data[64 * c +: 64] = data;
     end
 
 endmodule
