@@ -156,7 +156,7 @@ lane-eq: lane-place
 	    $(LANE_RTL),do-lane-eq)
 
 do-lane-eq:
-	$(call equivalence,jrx_lane,$(LANE)/eq,$(LANE)/jrx_lane_placed_func.v,$(LANE)/synth/stages,core_clk,\
+	$(call equivalence,jrx_lane,$(LANE)/eq,$(LANE)/jrx_lane_placed_func.v,$(LANE)/synth/hints,core_clk,\
 	    $(addprefix $(PROJECT)/,$(LANE_RTL)))
 
 clean-lane:

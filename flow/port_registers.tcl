@@ -49,7 +49,8 @@ foreach port [$block getBTerms] {
     set port_cell [lindex $cells 0]
 
     # Input ports: the port cell drives the register. Output ports: the
-    # register drives the port cell, through one inverter at most.
+    # register drives the port cell, through three inverters or buffers at
+    # most, which placement's timing repair may have put in.
     set chain {}
     if {[$port getIoType] eq "INPUT"} {
         set next [other_cells [[$port_cell findITerm X] getNet] $port_cell]
@@ -60,7 +61,8 @@ foreach port [$block getBTerms] {
     } else {
         set driver [[[lindex [single_input $port_cell] 0] getNet] getFirstOutput]
         set inst [$driver getInst]
-        if {![is_register $inst]} {
+        while {![is_register $inst] && [llength $chain] < 3
+               && [regexp {^sg13g2_(inv|buf)_} [[$inst getMaster] getName]]} {
             lappend chain $inst
             set driver [[[lindex [single_input $inst] 0] getNet] getFirstOutput]
             set inst [$driver getInst]

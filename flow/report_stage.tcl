@@ -84,7 +84,8 @@ if {[llength $port_loads] != 1} {
     set root [[lindex $port_loads 0] getInst]
 }
 
-# From a clock pin's net back to the gate, through cells with one input.
+# From a clock pin's net back to the gate, through cells with one input and
+# through the clock gates behind it.
 set reached {}
 proc reaches_root {net root} {
     if {[dict exists $::reached $net]} {
@@ -102,6 +103,9 @@ proc reaches_root {net root} {
             if {[$pin isOutputSignal] || [[$pin getMTerm] getSigType] in {POWER GROUND}} continue
             set pin
         }]
+        if {[[$inst getMaster] getName] eq $::root_cell} {
+            set inputs [list [$inst findITerm CLK]]
+        }
         if {[llength $inputs] == 1 && [[lindex $inputs 0] getNet] ne "NULL"} {
             set found [reaches_root [[lindex $inputs 0] getNet] $root]
         }

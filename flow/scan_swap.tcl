@@ -49,6 +49,52 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# CLOCK GATES
+# Synthesis ties the test enable of the gates that it adds low. Each gate
+# takes scan_en instead, so that shift mode clocks every flop behind it. The
+# tie cells and buffers that fed only these pins are removed.
+proc remove_unloaded {net} {
+    if {$net eq "NULL" || [$net isSpecial]} return
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            return
+        }
+    }
+    if {$driver eq "NULL" || [llength [$net getBTerms]]} return
+    if {![regexp {^sg13g2_(buf_|tielo)} [[$driver getMaster] getName]]} return
+    set inputs [lmap iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        $iterm getNet
+    }]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        remove_unloaded $input
+    }
+}
+
+set gates 0
+set tied {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set test_enable [$inst findITerm SCE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    if {$net ne "NULL"} {
+        lappend tied [$net getName]
+    }
+    incr gates
+}
+foreach name [lsort -unique $tied] {
+    remove_unloaded [$block findNet $name]
+}
+puts "scan swap: $gates clock gates take scan_en"
+
 # Plain flops and latches have no place in a chain.
 set plain [lmap inst [$block getInsts] {
     if {![regexp {^sg13g2_(df|dlh|dll)} [[$inst getMaster] getName]]} continue

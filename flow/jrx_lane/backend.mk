@@ -26,7 +26,7 @@ report_stage = STAGE_DB=$(1) STAGE_PARASITICS=$(2) STAGE_SDC=$(PROJECT)/$(LANE_S
     grep -E '^(stage|setup|hold|clock|cells)' $(3)
 
 lane-cts: lane-place
-	$(call staged,$(LANE)/cts.stamp,$(LANE_STAGE_INPUTS) tools/clock_tree.tcl flow/repair_cts.tcl \
+	$(call staged,$(LANE)/cts.stamp,$(LANE_STAGE_INPUTS) tools/clock_tree.tcl flow/clock_gates.tcl flow/repair_cts.tcl \
 	    $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc,do-lane-cts)
 
 do-lane-cts:
@@ -128,5 +128,5 @@ do-lane-eq-routed:
 	mkdir -p $(LANE)/routed
 	VIEW_DB=$(LANE_RESULTS)/6_final.odb VIEW_DIR=$(LANE)/routed VIEW_NAME=jrx_lane_routed \
 	    $(call router,$(PROJECT)/flow/write_views.tcl) >$(LANE)/routed/views.log
-	$(call equivalence,jrx_lane,$(LANE)/eq_routed,$(LANE)/routed/jrx_lane_routed_func.v,$(LANE)/synth/stages,core_clk,\
+	$(call equivalence,jrx_lane,$(LANE)/eq_routed,$(LANE)/routed/jrx_lane_routed_func.v,$(LANE)/synth/hints,core_clk,\
 	    $(addprefix $(PROJECT)/,$(LANE_RTL)))

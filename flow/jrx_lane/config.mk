@@ -121,7 +121,11 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/repair_place.tcl
 # clusters of 8 keep the kit's fanout limit on clock nets too. The skew bound
 # stops the tree builder from spending skew on timing, which would move the
 # port registers away from the mean arrival that the budgets count from.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8
+# The gated branches come about 0.3 ns after the rest of the tree. Balanced
+# against them, the tree's insertion delay rose to 1.86 ns, and the root
+# gate's enable, which counts from the mean, missed setup by 0.41 ns, so no
+# tree waits for another.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -no_tree_balance
 export CTS_MAX_SKEW = 0.15
 export CLOCK_ROOT_CELL = sg13g2_slgcp_1
 export PRE_CTS_TCL = $(PROJECT)/tools/clock_tree.tcl

@@ -147,12 +147,13 @@ place_row $control_ports $control_x $control_pitch $die_ury $track
 # The lane's clock gate is the root of its tree. It is fixed in the top row
 # of the pin strip under core_clk, so that the port reaches it without
 # crossing SRAM 0.
-set gates [lmap inst [$block getInsts] {
+set gates [lmap iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+    set inst [$iterm getInst]
     if {[[$inst getMaster] getName] ne $::env(CLOCK_ROOT_CELL)} continue
     set inst
 }]
 if {[llength $gates] != 1} {
-    error "floorplan: expected one clock gate, found [llength $gates]"
+    error "floorplan: expected core_clk to drive one clock gate, found [llength $gates]"
 }
 set gate [lindex $gates 0]
 set top_row [lindex [lsort -integer -index 0 [lmap row [$block getRows] {

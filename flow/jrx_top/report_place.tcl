@@ -76,7 +76,7 @@ report_checks -path_delay max -group_path_count 1 -format end
 puts "worst paths into the bus stations, the converter output registers and the partitions"
 foreach {kind pins} [list \
         "lane bus" [get_pins -quiet {u_station*.out_data*/D}] \
-        "crossbar" [get_pins -quiet {u_xbar.dac_data*/D}] \
+        "crossbar" [get_pins -quiet {u_xbar.g_converter*.data*/D}] \
         "into partitions" [get_pins -quiet {u_lane*/rel_* u_lane*/cfg_* u_lane*/rst_n}]] {
     if {![llength $pins]} {
         error "placement report: no pins for the $kind"
