@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. flow clock_gates.tcl]
+
 # TOP CLOCK TREE OPTIONS
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it,
 # so the flow's CTS_MAX_SKEW is passed on as that bound. It takes each
