@@ -32,3 +32,25 @@ write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corne
 if {[info exists ::env(VIEW_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
 }
+
+# MEAN CLOCK ARRIVAL
+# The model gives the tree's earliest and latest arrival alone. The gated
+# registers come about 0.3 ns after the rest, so the midpoint of the two
+# lies some 0.15 ns after the mean arrival that the budgets count from. The
+# mean's distance from that midpoint goes beside the model, and the top
+# balances the partitions' clocks on the midpoint corrected by it.
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+    with_output_to_variable text {report_arrival -digits 4 $pin}
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "partition views: no rising arrival of core_clk at [get_full_name $pin]"
+    }
+    lappend arrivals [expr {($early + $late) / 2.0}]
+}
+set midpoint [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+set mean [mean_clock_arrival core_clk]
+set offset_file [open $::env(VIEW_DIR)/${name}_$corner.mean w]
+puts $offset_file [format "%.4f" [expr {$mean - $midpoint}]]
+close $offset_file
+puts [format "partition views: %s mean clock arrival %.4f ns, %+.4f ns from the midpoint of %d clock pins" \
+    $corner $mean [expr {$mean - $midpoint}] [llength $arrivals]]

@@ -1,9 +1,22 @@
 # LANE CLOCK ARRIVALS
 # A lane's flops see core_clk at its pin's arrival plus the insertion delay
 # of its own tree, which its timing view gives as min_clock_tree_path and
-# max_clock_tree_path tables over the pin's slew. The mean of the two, for
-# a rising edge, is taken as the lane's insertion delay.
+# max_clock_tree_path tables over the pin's slew. The midpoint of the two,
+# for a rising edge, moved by the mean's distance from it that the lane's
+# flow writes beside the view (NAME.mean), is taken as the lane's insertion
+# delay. Without that distance the gated registers, which come late, put
+# the lanes 0.15 ns early at the slow corner.
 proc lane_view_insertion {lib slew} {
+    set mean_file [file rootname $lib].mean
+    if {![file exists $mean_file]} {
+        error "lane clock: no mean arrival beside $lib"
+    }
+    set channel [open $mean_file]
+    set offset [string trim [read $channel]]
+    close $channel
+    if {![string is double -strict $offset]} {
+        error "lane clock: $mean_file holds no number"
+    }
     set channel [open $lib]
     set text [read $channel]
     close $channel
@@ -36,7 +49,7 @@ proc lane_view_insertion {lib slew} {
         }
         lappend values $value
     }
-    expr {([lindex $values 0] + [lindex $values 1]) / 2.0}
+    expr {([lindex $values 0] + [lindex $values 1]) / 2.0 + $offset}
 }
 
 # A pin's arrival is midway between its early and late arrival, so that the
