@@ -173,3 +173,4 @@ include tb/bench.mk
 include doc/pictures.mk
 include flow/handoff.mk
 include formal/formal.mk
+include formal/power.mk

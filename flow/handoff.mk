@@ -180,8 +180,9 @@ do-handoff:
 # own checks: flat timing, scan shift, the four-state reset check, the
 # bench at 7.5 ns, across reg_clk phases and its aim self-test, the
 # partition checks, the port cells, the budgets in all four instances, the
-# partition's views against flat with its self-test, and the correlation of
-# the flow's final timing and flat timing with the sign-offs. Every part
+# partition's views against flat with its self-test, the correlation of
+# the flow's final timing and flat timing with the sign-offs, and the proofs
+# that the power release's RTL equals that of 2.1. Every part
 # runs even when one before it fails, and the run
 # fails if any part did. Each sign-off writes its figures to
 # runs/signoff.csv and its report lines to runs/signoff/NAME.txt, both
@@ -197,4 +198,5 @@ signoff: lane-final lane-views lane-final-views top-final
 	$(MAKE) --no-print-directory -k bench-133 bench-phases bench-aim-selftest || status=1; \
 	$(MAKE) --no-print-directory -k model-vs-flat model-vs-flat-selftest || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
+	$(MAKE) --no-print-directory formal-power || status=1; \
 	exit $$status

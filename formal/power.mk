@@ -1,0 +1,65 @@
+# POWER RELEASE AGAINST 2.1
+# The correction table, the read path and the crossbar of the working RTL,
+# proved equal to those of release 2.1 at their outputs. Each proof must end
+# in PASS within its time limit, and each self-test, run on a copy of the
+# working RTL that sed breaks, must end in FAIL. It is not part of CI.
+PROJECT ?= $(CURDIR)
+BUILD ?= $(PROJECT)/build
+
+.PHONY: formal-power
+
+FORMAL_POWER_BASE := b6c84fd
+FORMAL_POWER := $(abspath $(BUILD))/formal/power
+FORMAL_POWER_SOURCES := rtl/lane/jrx_correction_table.sv rtl/lane/jrx_read_control.sv \
+    rtl/lane/jrx_descrambler.sv rtl/common/jrx_sram_2p_256x32.sv rtl/top/jrx_xbar.sv
+FORMAL_POWER_PROOFS := table read_path crossbar crossbar_pairs
+FORMAL_POWER_SELF_TESTS := table_differs read_path_differs crossbar_differs crossbar_pairs_differs
+
+# SOURCES
+# Every jrx_ name of release 2.1 gets _gold, so that both releases load into
+# one design. The broken copies are made anew on every run, and each must
+# differ from its source, because a sed that no longer matches would leave
+# the working RTL in place.
+.PHONY: formal-power-sources
+formal-power-sources:
+	rm -rf $(FORMAL_POWER)/gold $(FORMAL_POWER)/differs
+	mkdir -p $(FORMAL_POWER)/gold $(FORMAL_POWER)/differs
+	for source in $(FORMAL_POWER_SOURCES); do \
+	    git -C $(PROJECT) show $(FORMAL_POWER_BASE):$$source >$(FORMAL_POWER)/gold/$$(basename $$source) || exit 1; \
+	done
+	sed -i 's/\<jrx_[a-z0-9_]*/&_gold/g' $(addprefix $(FORMAL_POWER)/gold/,$(notdir $(FORMAL_POWER_SOURCES)))
+
+	sed 's/mask_load = in_word | in_previous_word | mask_live;/mask_load = in_word | in_previous_word;/' \
+	    $(PROJECT)/rtl/lane/jrx_correction_table.sv >$(FORMAL_POWER)/differs/jrx_correction_table.sv
+	! cmp -s $(PROJECT)/rtl/lane/jrx_correction_table.sv $(FORMAL_POWER)/differs/jrx_correction_table.sv
+
+	sed 's/ | previous_hit;/;/' $(PROJECT)/rtl/lane/jrx_read_control.sv >$(FORMAL_POWER)/differs/jrx_read_control.sv
+	! cmp -s $(PROJECT)/rtl/lane/jrx_read_control.sv $(FORMAL_POWER)/differs/jrx_read_control.sv
+
+	sed 's/dac_load = slots_live | dac_live;/dac_load = slots_live;/' \
+	    $(PROJECT)/rtl/top/jrx_xbar.sv >$(FORMAL_POWER)/differs/jrx_xbar.sv
+	! cmp -s $(PROJECT)/rtl/top/jrx_xbar.sv $(FORMAL_POWER)/differs/jrx_xbar.sv
+
+	sed 's/\.enable  (copy | in_reset)/.enable  (in_reset)/' \
+	    $(PROJECT)/rtl/top/jrx_xbar.sv >$(FORMAL_POWER)/differs/jrx_xbar_copy_gate.sv
+	! cmp -s $(PROJECT)/rtl/top/jrx_xbar.sv $(FORMAL_POWER)/differs/jrx_xbar_copy_gate.sv
+
+# RUNS
+# A proof passes with PASS and a self-test with FAIL. A time-out or an error
+# fails either.
+define power_run
+.PHONY: formal-power-$(1)
+formal-power-$(1): formal-power-sources
+	@cd $(PROJECT) && JRX_POWER=$(FORMAL_POWER) sby -f -d $(FORMAL_POWER)/$(1) formal/jrx_power_equivalence.sby $(1) \
+	    >$(FORMAL_POWER)/$(1).log 2>&1; status=$$$$?; \
+	    grep -E 'summary: (engine|Elapsed clock|  failed)|DONE' $(FORMAL_POWER)/$(1).log | sed 's/^SBY *[0-9:]* //'; \
+	    test $$$$status = 0 && grep -q 'DONE ($(2), rc=0)' $(FORMAL_POWER)/$(1).log \
+	    || { echo "formal-power $(1): did not end in $(2), see $(FORMAL_POWER)/$(1).log" >&2; exit 1; }
+endef
+
+$(foreach run,$(FORMAL_POWER_PROOFS),$(eval $(call power_run,$(run),PASS)))
+$(foreach run,$(FORMAL_POWER_SELF_TESTS),$(eval $(call power_run,$(run),FAIL)))
+
+formal-power: $(addprefix formal-power-,$(FORMAL_POWER_PROOFS) $(FORMAL_POWER_SELF_TESTS))
+	@echo "formal-power: $(words $(FORMAL_POWER_PROOFS)) proofs passed and" \
+	    "$(words $(FORMAL_POWER_SELF_TESTS)) self-tests failed as they must"
