@@ -167,6 +167,7 @@ include flow/jrx_top/top.mk
 include ci.mk
 include scripts/checks.mk
 include scripts/area.mk
+include scripts/power.mk
 include scripts/grade.mk
 include scripts/budgets.mk
 include tb/bench.mk
