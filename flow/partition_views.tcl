@@ -40,7 +40,7 @@ if {[info exists ::env(VIEW_LEF)]} {
 # mean's distance from that midpoint goes beside the model, and the top
 # balances the partitions' clocks on the midpoint corrected by it.
 set arrivals {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock core_clk -clock_pins] {
     with_output_to_variable text {report_arrival -digits 4 $pin}
     if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         error "partition views: no rising arrival of core_clk at [get_full_name $pin]"
