@@ -96,6 +96,7 @@ module jrx_top #(
     logic [3:0]        sts_overrun;
     logic [3:0][127:0] lane_data;
     logic [3:0][127:0] station_data;
+    logic [3:0]        station_live;
 
     logic [7:0]        sel_write;
     logic              commit_set;
@@ -347,25 +348,29 @@ module jrx_top #(
     jrx_bus_station u_station0 (
         .clk      (core_clk),
         .in_data  (lane_data[0]),
-        .out_data (station_data[0])
+        .out_data (station_data[0]),
+        .live     (station_live[0])
     );
 
     jrx_bus_station u_station1 (
         .clk      (core_clk),
         .in_data  (lane_data[1]),
-        .out_data (station_data[1])
+        .out_data (station_data[1]),
+        .live     (station_live[1])
     );
 
     jrx_bus_station u_station2 (
         .clk      (core_clk),
         .in_data  (lane_data[2]),
-        .out_data (station_data[2])
+        .out_data (station_data[2]),
+        .live     (station_live[2])
     );
 
     jrx_bus_station u_station3 (
         .clk      (core_clk),
         .in_data  (lane_data[3]),
-        .out_data (station_data[3])
+        .out_data (station_data[3]),
+        .live     (station_live[3])
     );
 
     // CROSSBAR
@@ -376,6 +381,7 @@ module jrx_top #(
         .rst_n      (core_rst_sync_n),
         .scan_en    (scan_en),
         .lane_slots (station_data),
+        .lane_live  (station_live),
         .word_valid (word_valid),
         .emb_len    (emb_len),
         .sel_write  (sel_write),

@@ -8,6 +8,7 @@ module jrx_xbar #(
 
     // BUS STATIONS
     input  logic [511:0]     lane_slots,
+    input  logic [3:0]       lane_live,     // lane word l has a bit set
     input  logic             word_valid,
     input  logic [2:0]       emb_len,
 
@@ -34,7 +35,7 @@ module jrx_xbar #(
     logic                                   shadow_clk;
     logic                                   active_clk;
     logic [7:0]                             converter_clk;
-    logic                                   slots_live;     // a lane slot is non-zero
+    logic                                   slots_live;     // a lane word is non-zero
     logic                                   dac_live;       // dac_data can be non-zero
     logic                                   dac_load;
 
@@ -163,7 +164,7 @@ module jrx_xbar #(
     // register loads only while a slot or the register itself can be
     // non-zero. Each converter's 64 bits take their clock through a gate of
     // their own, placed under that converter's pins.
-    assign slots_live = |lane_slots;
+    assign slots_live = |lane_live;
     assign dac_load = slots_live | dac_live;
 
     always_ff @(posedge clk or negedge rst_n) begin
