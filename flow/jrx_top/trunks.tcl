@@ -8,9 +8,7 @@
 # on to the next column. The repeaters join their column's region and are
 # kept from removal and resizing, since the placer strips every other
 # buffer. Loads that synthesis fed through an odd number of inverters get
-# one inverter of their own in the column. The crossbar's load enable, an OR
-# of every lane slot, reads each station bit outside the columns, and those
-# loads stay on the station register's own net.
+# one inverter of their own in the column.
 set trunk_cell sg13g2_buf_4
 set inverter_cell sg13g2_inv_2
 
@@ -48,8 +46,10 @@ proc leaves {net inverted} {
     list $found $passed
 }
 
+# The station's live flag feeds the converter gates' enable, not the
+# columns.
 set stations [lmap inst [$block getInsts] {
-    if {![string match u_station* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    if {![string match u_station*.out_data* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
     set inst
 }]
 # Column centres from the regions, west to east.
@@ -67,19 +67,13 @@ foreach station $stations {
     set source [[$station findITerm Q] getNet]
     lassign [leaves $source 0] loads passed
 
-    # Loads by column and polarity. A load in another region is an error,
-    # since the trunk would pass it by. Loads in no region are the load
-    # enable's.
+    # Loads by column and polarity. A load outside the columns is an error,
+    # since the trunk would pass it by.
     set by_column {}
-    set local {}
     foreach entry $loads {
         lassign $entry iterm inverted
         set group [[$iterm getInst] getGroup]
-        if {$group eq "NULL"} {
-            lappend local $entry
-            continue
-        }
-        if {![regexp {^crossbar_(\d)$} [$group getName] -> column]} {
+        if {$group eq "NULL" || ![regexp {^crossbar_(\d)$} [$group getName] -> column]} {
             error "trunks: [[$iterm getInst] getName] reads [$station getName] outside the crossbar columns"
         }
         dict lappend by_column $column [list $iterm $inverted]
@@ -90,25 +84,6 @@ foreach station $stations {
         if {$net ne "NULL" && $net ne $source} {
             odb::dbNet_destroy $net
         }
-    }
-
-    set inverted_net NULL
-    foreach entry $local {
-        lassign $entry iterm inverted
-        $iterm disconnect
-        if {!$inverted} {
-            $iterm connect $source
-            continue
-        }
-        if {$inverted_net eq "NULL"} {
-            set name "trunk_${lane}_${bit}_local"
-            set inverter [odb::dbInst_create $block $inverter_master ${name}_inverted]
-            set inverted_net [odb::dbNet_create $block ${name}_inverted_net]
-            [$inverter findITerm A] connect $source
-            [$inverter findITerm Y] connect $inverted_net
-            incr inverters
-        }
-        $iterm connect $inverted_net
     }
 
     # West and east chains from the lane pin that the station bit stands over.
