@@ -7,6 +7,7 @@
 # here while the lanes still ran early, it put 1,600 hold buffers on the
 # lane buses and the converter bus.
 source $::env(PROJECT)/flow/tree_constraints.tcl
+source [file join [file dirname [info script]] port_clock_gates.tcl]
 source [file join [file dirname [info script]] lane_clock.tcl]
 global_route -allow_congestion
 estimate_parasitics -global_routing

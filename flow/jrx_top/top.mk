@@ -158,7 +158,7 @@ top_report = $(foreach mode,$(MODES),STAGE_DB=$(1) STAGE_PARASITICS=$(2) STAGE_S
     || { tail -20 $(3)_$(mode).rpt; exit 1; }; grep -E '^(stage|setup|hold|clock|lane|cells)' $(3)_$(mode).rpt;)
 
 top-cts: top-place lane-views
-	$(call staged,$(TOP)/cts.stamp,$(TOP_STAGE_INPUTS) flow/jrx_top/pre_cts.tcl tools/clock_tree_top.tcl flow/clock_gates.tcl \
+	$(call staged,$(TOP)/cts.stamp,$(TOP_STAGE_INPUTS) flow/jrx_top/pre_cts.tcl tools/clock_tree_top.tcl flow/clock_gates.tcl flow/jrx_top/port_clock_gates.tcl \
 	    flow/jrx_top/post_cts.tcl $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc,do-top-cts)
 
 do-top-cts:
