@@ -61,6 +61,9 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/repair_place.tcl
 # keeps the tree builder from spending skew on timing.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8
 export CTS_MAX_SKEW = 0.15
+# The select registers' gates are copied until each copy's registers span
+# at most 500 um, about one crossbar column (flow/clock_gates.tcl).
+export CLOCK_GATE_SPAN = 500
 export PRE_CTS_TCL = $(PROJECT)/flow/jrx_top/pre_cts.tcl
 
 # Timing is repaired behind the tree against the budgets as they then stand,
