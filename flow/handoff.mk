@@ -141,9 +141,10 @@ SIGNOFF_ROOT := $(PROJECT)
 HANDOFF_RECORDS := jrx_lane jrx_top
 
 # level files: level, folder of its LEF and Liberty, folder of its routed files
+# Each corner's Liberty goes with its mean clock arrival (NAME_CORNER.mean).
 handoff_level = mkdir -p $(HANDOFF)/$(1) && \
     cp $(3)/$(1).gds $(3)/$(1).v $(foreach rc,max typ min,$(3)/$(1)_$(rc).spef) $(2)/$(1).lef $(HANDOFF)/$(1)/ && \
-    cp $(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/ && \
+    cp $(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).lib $(2)/$(1)_$(corner).mean) $(HANDOFF)/$(1)/ && \
     tclsh $(PROJECT)/flow/pin_order.tcl $(3)/$(1).def $(HANDOFF)/$(1)/$(1)_pins.txt && \
     $(call metal_density,$(1),$(3)/$(1).gds,$(HANDOFF)/$(1)/$(1)_density.txt)
 
