@@ -61,7 +61,8 @@ $(MUTANTS)/%/mutant.sv $(MUTANTS)/%/renamed.sv: tests/cases/mutants/%.patch $(MU
 define mutant_run
 .PHONY: formal-mutant-$(1)
 formal-mutant-$(1): $(MUTANTS)/gold.sv $(foreach patch,$(MUTANT_PATCHES),$(MUTANTS)/$(patch)/mutant.sv $(MUTANTS)/$(patch)/renamed.sv)
-	@sby -f -d $(MUTANTS)/run_$(1) formal/jrx_mutant_equivalence.sby $(1) >$(MUTANTS)/run_$(1).log 2>&1; status=$$$$?; \
+	@JRX_MUTANTS=$(abspath $(MUTANTS)) sby -f -d $(MUTANTS)/run_$(1) formal/jrx_mutant_equivalence.sby $(1) \
+	    >$(MUTANTS)/run_$(1).log 2>&1; status=$$$$?; \
 	    grep -E 'summary: (engine|Elapsed clock)|DONE' $(MUTANTS)/run_$(1).log | sed 's/^SBY [0-9:]* //'; \
 	    test $$$$status = 0 && grep -q 'DONE (\(PASS\|FAIL\), rc=0)' $(MUTANTS)/run_$(1).log \
 	    || { echo "mutant $(1): not settled, see $(MUTANTS)/run_$(1).log" >&2; exit 1; }

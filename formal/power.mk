@@ -1,8 +1,9 @@
 # POWER RELEASE AGAINST 2.1
-# The correction table, the read path and the crossbar of the working RTL,
-# proved equal to those of release 2.1 at their outputs. Each proof must end
-# in PASS within its time limit, and each self-test, run on a copy of the
-# working RTL that sed breaks, must end in FAIL. It is not part of CI.
+# The correction table, the read path and the bus stations with the
+# crossbar of the working RTL, proved equal to those of release 2.1 at their
+# outputs. Each proof must end in PASS within its time limit, and each
+# self-test, run on a copy of the working RTL that sed breaks, must end in
+# FAIL. It is not part of CI.
 PROJECT ?= $(CURDIR)
 BUILD ?= $(PROJECT)/build
 
@@ -11,7 +12,8 @@ BUILD ?= $(PROJECT)/build
 FORMAL_POWER_BASE := b6c84fd
 FORMAL_POWER := $(abspath $(BUILD))/formal/power
 FORMAL_POWER_SOURCES := rtl/lane/jrx_correction_table.sv rtl/lane/jrx_read_control.sv \
-    rtl/lane/jrx_descrambler.sv rtl/common/jrx_sram_2p_256x32.sv rtl/top/jrx_xbar.sv
+    rtl/lane/jrx_descrambler.sv rtl/common/jrx_sram_2p_256x32.sv rtl/top/jrx_xbar.sv \
+    rtl/top/jrx_bus_station.sv
 FORMAL_POWER_PROOFS := table read_path crossbar crossbar_pairs
 FORMAL_POWER_SELF_TESTS := table_differs read_path_differs crossbar_differs crossbar_pairs_differs
 
@@ -63,3 +65,46 @@ $(foreach run,$(FORMAL_POWER_SELF_TESTS),$(eval $(call power_run,$(run),FAIL)))
 formal-power: $(addprefix formal-power-,$(FORMAL_POWER_PROOFS) $(FORMAL_POWER_SELF_TESTS))
 	@echo "formal-power: $(words $(FORMAL_POWER_PROOFS)) proofs passed and" \
 	    "$(words $(FORMAL_POWER_SELF_TESTS)) self-tests failed as they must"
+
+# MUTANTS OF THE POWER UNITS
+# Survivors of the sign-off's mutant draws in the units that 2.2 changed.
+# Each is a patch in tests/cases/mutants, applied to a copy of rtl/, and its
+# unit takes the place of the working one in the harness above. A proof
+# passes with PASS.
+.PHONY: formal-power-mutants formal-power-mutants-differ formal-power-mutant-sources
+
+FORMAL_POWER_MUTANTS := lane_default_99 top_default_16 top_default_95
+FORMAL_POWER_MUTANTS_DIFFER := lane_default_107 lane_draw2_0
+
+formal-power-mutant-sources:
+	rm -rf $(FORMAL_POWER)/mutants
+	for mutant in $(FORMAL_POWER_MUTANTS) $(FORMAL_POWER_MUTANTS_DIFFER); do \
+	    mkdir -p $(FORMAL_POWER)/mutants/$$mutant && cp -r $(PROJECT)/rtl $(FORMAL_POWER)/mutants/$$mutant/ && \
+	    patch -s -p1 -d $(FORMAL_POWER)/mutants/$$mutant <$(PROJECT)/tests/cases/mutants/$$mutant.patch || exit 1; \
+	done
+
+$(foreach run,$(FORMAL_POWER_MUTANTS),$(eval $(call power_run,$(run),PASS)))
+$(foreach run,$(FORMAL_POWER_MUTANTS_DIFFER),$(eval $(call power_run,$(run),FAIL)))
+$(addprefix formal-power-,$(FORMAL_POWER_MUTANTS) $(FORMAL_POWER_MUTANTS_DIFFER)): formal-power-mutant-sources
+
+formal-power-mutants: $(addprefix formal-power-,$(FORMAL_POWER_MUTANTS))
+	@echo "formal-power-mutants: $(words $(FORMAL_POWER_MUTANTS)) mutants proved equal to 2.1"
+
+# The two below change the read path's output data, which the testbench
+# does not see. Each run must end in FAIL and leaves its counterexample in
+# engine_0/trace.vcd of its folder.
+#
+# lane_default_107 fails when the priming entry is written on the edge
+# before the release edge, or when rel_run is seen on the first edge after
+# reset. The entry is not read again, and the first released word is
+# descrambled against the read that met the write, or against the power-up
+# contents of the read data. The second case cannot occur in functional
+# mode, because the top releases no lane within two cycles of its reset
+# ending (jrx_release_reset_proof).
+#
+# lane_draw2_0 fails when the release stops with word 11 of the slot before
+# start_slot_next as its last read, and starts again before that slot's
+# word 15 is written or start_slot_next moves. Word 15 is then never read,
+# and the first released word is descrambled against word 11.
+formal-power-mutants-differ: $(addprefix formal-power-,$(FORMAL_POWER_MUTANTS_DIFFER))
+	@echo "formal-power-mutants-differ: $(words $(FORMAL_POWER_MUTANTS_DIFFER)) mutants differ from 2.1 as recorded"

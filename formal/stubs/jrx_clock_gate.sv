@@ -1,4 +1,4 @@
-// Open clock gate for the lane proof, which runs the lane on every core_clk edge.
+// Open clock gate for the lane and release proofs, which run every register on every core_clk edge.
 module jrx_clock_gate (
     input  logic clk,
     input  logic enable,
