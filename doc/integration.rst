@@ -30,6 +30,24 @@ every layer. Release 2.1 hands over the same layout, views and budgets as
 the register clock at any phase and frequency offset, and found no fault in
 the RTL (*Zarasai-JRX verification*, Speed grades).
 
+Release 2.2 is a full-layer revision of 2.1 for power, at the same outlines,
+pin positions, pin order, budgets and limits. The RTL adds clock gates and
+an SRAM read enable, with the function at the ports unchanged in both modes
+(*Zarasai-JRX specification*, RTL freeze). For the chip this means:
+
+- Both levels have more clock gates (``sg13g2_slgcp_1``), every one with its
+  test enable on ``scan_en``, so shift mode clocks every flop as before and
+  the chains, their lengths and their ports are unchanged.
+- The partition's registers no longer share one arrival: the gated ones come
+  about 0.3 ns after the rest. Its timing view's clock-tree arcs still give
+  the earliest and latest arrival, whose midpoint lies 0.15 ns after the mean
+  at the slow corner. Each view now comes with ``jrx_lane_CORNER.mean``, the
+  mean's distance from that midpoint in ns, and a chip that balances the
+  partition's clock pin on the view must move the midpoint by it, as the
+  top's flow does (*Zarasai-JRX specification*, Clock insertion).
+- The layout, views and SPEF are new, so the chip takes new masks on every
+  layer.
+
 Hand-off views
 --------------
 
@@ -206,10 +224,10 @@ and of the top, one after the other, and then the project's own checks: flat
 timing at both corners in both modes, scan shift through every chain, the
 four-state reset check, the partition checks (utilization, channels,
 partition clocks, port cells), the budgets in all four instances, the
-partition's views against flat with its self-test, and last
-``make correlation``, which holds the flow's final timing and flat timing of
-both levels to their sign-offs within 20 ps on the 100 worst setup and hold
-endpoints of each mode and corner, or to a listed cause. Each sign-off's
+partition's views against flat with its self-test, ``make correlation``,
+which holds the flow's final timing and flat timing of both levels to their
+sign-offs within 20 ps on the 100 worst setup and hold endpoints of each
+mode and corner, or to a listed cause, and last ``make formal-power``. Each sign-off's
 report lines go to ``runs/signoff/``. Every part runs even when one before it
 fails, and the run fails if any part did. It does not collect the hand-off
 set, which ``make handoff`` does from the same build.

@@ -255,6 +255,19 @@ the slot named by address bits 7 to 4. Bit ``w`` of word ``n`` is set when the
 slot is corrected and ``0 <= z - (128n + w) <= 8`` with that bit of ``B`` set.
 A burst touches at most two entries.
 
+Port B reads only on an edge on which the data that it would return can
+differ from what it holds, because the SRAM keeps its output between reads.
+That is every edge while the lane runs, and while it is stopped an edge on
+which the read address differs from the one that the SRAM took on the last
+edge, an edge that writes the entry at the read address, and the edge after
+such a write or after reset. The read data register therefore holds the same
+word on every edge as with a read on every cycle. ``rel_run`` stays out of
+the read enable, since it arrives late at the partition's north edge. The
+mask register loads only while the new mask or the one that it holds can be
+non-zero, that is while the word about to be read or the one before it lies
+in a corrected slot and on the edge after, so it holds at zero between
+corrections and its clock is gated.
+
 The corrected word goes through the descrambler ``d[k] = s[k] ^ s[k-39] ^
 s[k-58]``, with the last 58 corrected bits of the previous entry as history.
 The lane output register then holds the 8 samples of the word, with sample
@@ -507,6 +520,16 @@ copies all of them to the active selects on one cycle and then clears:
   is pending when the output stops is copied then, so a commit never waits on
   a release.
 
+The shadow selects, the active selects and each converter's 64 bits of the
+converter output register are clocked through gates of their own
+(``jrx_clock_gate``), which open on a select write, on the copy, and while a
+lane slot or the register itself can be non-zero, and which are open
+throughout a core reset. With every lane slot at zero the multiplexers give
+zero, so the converter register holds its zeros while no lane drives a word.
+Each bus station registers, beside its word, whether the word has a bit set,
+and the converter gates' enable is the OR of those four bits and of a flag
+that the converter register may hold a bit.
+
 Register block
 ~~~~~~~~~~~~~~
 
@@ -733,6 +756,11 @@ The two clocks are asynchronous to each other. The modes are ``func`` and
 ``shift`` (``scan_en`` = 1, ``test_mode`` = 1, both clocks at 25 MHz). There is
 no at-speed capture mode. Each lane has one clock gate (``sg13g2_slgcp_1``
 inside ``jrx_clock_gate``) at its root, with its test enable on ``scan_en``.
+Behind it, synthesis puts the lane's registers that have an enable, in groups
+of eight bits or more, behind 74 more gates of the same cell. At the top the
+crossbar has 10 gates in its RTL (above), and synthesis adds 7 on ``reg_clk``.
+The test enable of every gate is on ``scan_en``, so shift mode clocks every
+flop.
 Crossings between the clocks exist only in the register block, through the
 synchronizer wrappers.
 
@@ -785,6 +813,21 @@ measures 1.35 ns slow and 0.59 ns fast. At 150 MHz the depth matters for
 checks at the tree's root: a layout with 1.85 ns of insertion missed that
 check by 0.23 ns (runs/grade-150-1.rst). The value that the top uses is
 taken from the partition's own timing view of each corner.
+
+Release 2.2 adds clock gates behind the root gate. The tree is built on the
+root gate's output and on every gated net, and the builder is kept from
+balancing the gated branches against the rest: balanced, the tree came to
+1.86 ns, and the root gate's enable missed by 0.41 ns. Each gate is placed at
+the centre of its registers before the tree is built. A gated register then
+sees the clock after its gate and the gate's own buffer, about 0.3 ns after
+an ungated one. The routed partition measures a mean of 1.41 ns slow and
+0.62 ns fast over its flops, with the registers from 1.28 to 1.83 ns at the
+slow corner (the latest are the decoder's result registers, whose gate
+serves both band B and the south region). The timing view gives only the
+earliest and latest arrival, whose midpoint lies 0.15 ns after the mean at
+the slow corner and 0.06 ns at the fast one, so the flow writes the mean's
+distance from that midpoint beside each corner's view (``jrx_lane_CORNER.mean``)
+and the top balances the partitions' clock pins on the midpoint moved by it.
 
 The top's tree delivers each partition's ``core_clk`` pin 1.3 ns before the
 mean arrival at the top's own registers, so the flops of both levels share one
@@ -1386,8 +1429,39 @@ partition's area down by changes of the flow alone (Area, above). Release
 synthesis and repair at the new period and by the SerDes port registers'
 placement (Speed grades, above; runs/grade-150-1.rst). Release 2.1 changes
 only the testbench, which runs at both grades and with the register clock at
-any phase, and found no fault of the RTL (runs/bench-phases-1.rst). The
-figures that depend on the RTL and the layout:
+any phase, and found no fault of the RTL (runs/bench-phases-1.rst).
+
+Release 2.2 changes the RTL for power alone, each change with the power
+breakdown of release 2.1 as its reason (runs/power-1.rst). The function at
+the ports is unchanged in both modes, which ``make formal-power`` proves unit
+by unit against 2.1 (*Zarasai-JRX verification*, Power release):
+
+- ``jrx_read_control`` drives the SRAMs' read enable (Elastic buffer and read
+  path, above), where 2.1 tied it high. The four SRAMs were half of the
+  lane's 41.869 mW, and a read on every edge was a third of theirs.
+- ``jrx_sram_2p_256x32`` enables a read by ``B_MEN`` alone and ties
+  ``B_REN`` high. The sign-off's power check takes the two pins of the read
+  energy's condition as independent, so with both on the enable it would
+  count a read at the enable's duty squared.
+- ``jrx_correction_table`` loads its 128-bit mask only while it can be
+  non-zero, so that synthesis gates its clock. The mask held its value on
+  every edge of the workload and was the lane's largest group that holds
+  (0.82 mW with its clock leaves).
+- ``jrx_xbar`` clocks its selects and each converter's output register
+  through gates with the test enable on the new input ``scan_en``
+  (Crossbar, above). The selects held on every edge of the workload and the
+  converter register on 35% of them, 3.7 mW of the top's own 42.3 mW with
+  their clock leaves.
+- ``jrx_bus_station`` registers an OR of its lane's word beside the word
+  (``live``), which the crossbar's converter gates take as their enable. An
+  OR of all 512 station outputs, gathered across the 3.7 mm strip in the same
+  cycle, missed the gates' enable check by 0.22 ns at the top's final report.
+
+A gate on the descrambler's read data register, loaded only after a read,
+was tried and left out. Its 128 registers stand along the SRAM pins, 160 um
+to a gate of eight, and with them gated the mean arrival that the SerDes
+budgets count from moved about 0.1 ns later, so a development run of the
+lane missed setup on its SerDes inputs at sign-off by 0.002 ns. The figures that depend on the RTL and the layout:
 
 .. list-table::
    :header-rows: 1

@@ -792,6 +792,73 @@ Transfers cut by resets (``core_reset``, ``reg_reset``, ``reset_cut``) are
 placed from the rise of ``reg_req`` and need no aim, and run in every
 clocking as well.
 
+Power release
+~~~~~~~~~~~~~
+
+Release 2.2 changes the RTL for power alone (*Zarasai-JRX specification*,
+RTL freeze), and the bench of 2.1 runs on it unchanged. On 2371d6e the
+twelve runs pass in the sign-off at 6.667 ns and in ``make bench-133`` at
+7.5 ns, and all 264 runs of ``make bench-phases`` pass, with a release
+latency of 6 on every lane, a spread of 0 and 76.796 Gb/s at 6.667 ns.
+
+``make formal-power`` (``formal/power.mk``) proves each changed unit equal to
+its release 2.1 version (taken from b6c84fd) at all its outputs, on every
+step from any start state once a reset has been seen. Each proof has a
+self-test on a copy of the working RTL that ``sed`` breaks, which must fail.
+``make signoff`` runs it. The times are from a run on b2deee2 beside other
+jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Units
+     - Self-test
+     - Time
+   * - ``table``
+     - ``jrx_correction_table``
+     - the mask loaded without ``mask_live``
+     - 8 s, self-test 6 s
+   * - ``read_path``
+     - ``jrx_read_control``, the four ``jrx_sram_2p_256x32``, ``jrx_descrambler``,
+       wired as in each release's lane
+     - the read enable without ``previous_hit``
+     - 16 s, self-test 4 s
+   * - ``crossbar``
+     - the four ``jrx_bus_station`` and ``jrx_xbar`` at 32 slots, with the
+       crossbar's clock gates and ``scan_en`` free
+     - the converter gate's enable without ``dac_live``
+     - 367 s, self-test 163 s
+   * - ``crossbar_pairs``
+     - the same at 16 slots
+     - the copy gate opened by reset alone
+     - 195 s, self-test 152 s
+
+The proofs rest on these models and assumptions, each a limit of what they
+show:
+
+- The table and the read path run with one clock, and their asynchronous
+  resets act in the cycle in which ``rst_n`` is low, so recovery and removal
+  are not modelled. The crossbar runs with its clock as a free input, so
+  the gate latches see the same steps as the registers.
+- The SRAM is a stub whose read port loads one word that the proof cuts free
+  for each macro. The harness assumes that word holds while the read
+  address stays the same and neither this edge nor the last writes it,
+  which is what a memory does. Port A, ``DLY`` and BIST are not modelled, and
+  the stub asserts that port B never writes and BIST stays off.
+- The gate cell ``sg13g2_slgcp_1`` is the project's own model, a latch open
+  while the clock is low and an AND, without delays, so enable setup and
+  glitches are left to timing.
+- ``scan_en`` free covers shift mode only as far as the RTL goes: it opens
+  every gate with the functional data, and the chains are not in the RTL.
+- ``jrx_lane.sv`` and ``jrx_top.sv`` change only connections (the read
+  enable to the four SRAMs, ``scan_en`` and the stations' live flags to the
+  crossbar). The read-path
+  harness rebuilds the lane's wiring instead of instantiating the lane, so
+  those connections are held by the testbench and by the equivalence of each
+  netlist to its RTL, not by these proofs, and the crossbar harness holds
+  its own four stations, wired as in the top.
+
 Mutants
 ~~~~~~~
 
@@ -799,7 +866,12 @@ The sign-off mutants check draws 30 mutants over all modules and 20 more in
 control logic, and asks for 26 and 14 of them caught. Sign-off judges its
 default draw. ``make mutant-draws`` (``tb/bench.mk``) runs draws 2 and 3
 (``--seed 2`` and ``--seed 3``) at both levels outside CI and fails when a
-draw is under either bar. Release 2.1 runs the bench at 6.667 ns, and the
+draw is under either bar. Release 2.2's column comes from the sign-off's
+mutants check and ``make mutant-draws`` on 2371d6e, the power release's RTL,
+with the locked bench of 2.1. A draw is made over the RTL, so where the RTL
+gained lines the same change can carry another number (top draw 2's 15,
+21 and 95 are 16, 22 and 96 in 2.2, and lane draw 2's 7 is 8). Release 2.1
+runs the bench at 6.667 ns, and the
 table gives the draws on 33a8fc6 with it beside those of 2.0, which ran the
 same RTL with the bench at 7.5 ns (the default draw and draw 3 from the run
 record *mutant-draws-2* on 066cb96, draw 2 from *mutant-draws-1* on
@@ -814,28 +886,42 @@ twelve runs at both periods in every ``reg_clk`` clocking of
      - 2.0, all / control
      - 2.1, all / control
      - Survivors in 2.1
+     - 2.2, all / control
+     - Survivors in 2.2
    * - ``jrx_top``, default
      - 28 / 20
      - 28 / 20
      - 12, 23
+     - 27 / 19
+     - 12, 16, 23, 95
    * - ``jrx_top``, draw 2
      - 28 / 19
      - 28 / 19
      - 15, 21, 95
+     - 28 / 19
+     - 16, 22, 96
    * - ``jrx_top``, draw 3
      - 25 / 19, under the bar of 26
      - 25 / 19, under the bar of 26
      - 10, 17, 18, 22, 25, 104
+     - 24 / 19, under the bar of 26
+     - 10, 17, 18, 22, 23, 25, 104
    * - ``jrx_lane``, default
      - 30 / 20
      - 30 / 20
      -
+     - 30 / 18
+     - 99, 107
    * - ``jrx_lane``, draw 2
      - 29 / 19
      - 29 / 19
      - 7, 90
+     - 28 / 19
+     - 0, 8, 90
    * - ``jrx_lane``, draw 3
      - 25 / 17, under the bar of 26
+     - 25 / 17, under the bar of 26
+     - 0, 2, 10, 11, 26, 98, 99, 100
      - 25 / 17, under the bar of 26
      - 0, 2, 10, 11, 26, 98, 99, 100
 
@@ -921,6 +1007,50 @@ port in both modes, or left open with its reason:
    * - lane draw 3 100 (control)
      - ``stage1_failed`` inverted
      - proved equal in both modes
+   * - top default 16 (2.2)
+     - lane 3's write-hit compare with ``wr_word[0]`` stuck at 1
+     - proved equal to 2.1 at the read path's outputs
+       (``make formal-power-mutants``)
+   * - top default 95 (2.2, control)
+     - the mask loaded on every edge
+     - proved equal to 2.1 at the correction table's outputs
+   * - lane default 99 (2.2, control)
+     - the SRAM read enabled on every edge
+     - proved equal to 2.1 at the read path's outputs
+   * - lane default 107 (2.2, control)
+     - ``previous_hit`` inverted
+     - open: differs at the read path's output (``make
+       formal-power-mutants-differ``), below
+   * - lane draw 2 0 (2.2)
+     - bit 2 of ``previous_address`` stuck at 1
+     - open: differs at the read path's output, below
+   * - top draw 3 23 (2.2)
+     - station 0's live flag stuck at 0
+     - open: port effect that no run reaches, below
+
+Release 2.2's new logic left six survivors. Three restore 2.1's behaviour
+or add reads, and are proved equal to 2.1. The other three are misses of the
+locked bench, which ``make survivor-phases`` does not catch in any clocking:
+
+- Lane 107 skips the read on the edge after a write to the read address. The
+  proof's counterexample writes the priming entry, word 15 of the slot before
+  the start, on the edge before the release edge, so the first released word
+  is descrambled against the read that met the write. A second case, a
+  release on the first edge after reset, cannot occur, since the top
+  releases no lane within two cycles of its reset ending (release reset
+  proof). Whether the lane's write order allows the first case is argued
+  only: the start's own slot is written after that entry, and a start is
+  released only once its decision is made, about 60 cycles later.
+- Lane draw 2's 0 compares the read address with a previous address whose
+  bit 2 reads 1. A release that stops after reading word 11 of the slot
+  before the next start, and starts again before that slot's word 15 is
+  written or the start moves, skips the priming read of word 15. No run
+  stops a release there and restarts it within the same extended
+  multiblock.
+- Top draw 3's 23 keeps station 0's live flag at 0, so the converter
+  register holds while lane 0 alone carries a non-zero word. Every run of
+  the bench sends data on all enabled lanes at once, and none releases
+  lane 0 alone with the others stopped.
 
 Draw 3 stays under the all-modules bar at both levels, and no new test moves
 it. Of the open survivors, top 17 and 18 and lane 2 and 10 have port effects
