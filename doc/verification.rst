@@ -1436,7 +1436,9 @@ Lane 11 of draw 3 clears bit 0 of ``dec_slot`` in ``start_slot_next``
    cycle with ``decided``, and from the next edge on ``start_slot`` holds
    ``dec_slot`` in both.
 2. The descrambler history (``state``) loads from every word read, so a wrong
-   priming read is undone by the next one. Only the last priming read before
+   priming read is undone by the next one. Since 2.2 the SRAM reads only when
+   the address moves, and it moves back on the next edge, so that read
+   takes place as well. Only the last priming read before
    a release reaches the output: the address loaded at the release edge
    ``t``, from ``start_slot_next`` in the cycle before ``t``. At ``t + 1`` the
    reader takes ``{start_slot, 0}``.
