@@ -26,6 +26,10 @@ cp -r "$stages" "$work/in/stages"
 # stores its complement: polarity: either lets it pair, which needs paired
 # registers and plain controls. The stitched chains give every flop a reader
 # that the RTL lacks, which the control rule takes for a hazard, so it is off.
+# The clock gates that synthesis infers stand for the RTL's enables
+# (clock_gates: as_enables), and the copies that the top's flow makes of a
+# gate pair with its registers (cloned_gates: allow); without them eqcheck
+# left every inferred gate without a partner and gave no answer.
 clock_list=$(printf "'%s', " $clocks)
 cat >"$work/job.yaml" <<JOB
 input_paths:
@@ -38,6 +42,8 @@ registers: paired
 controls: plain
 polarity: either
 control_rule: off
+clock_gates: as_enables
+cloned_gates: allow
 golden_x: free
 coarse_cells: true
 clock: [${clock_list%, }]
