@@ -59,7 +59,11 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/repair_place.tcl
 # the top's flops and the lanes' flops share one mean arrival. Leaf
 # clusters of 8 keep the kit's fanout limit on clock nets. The skew bound
 # keeps the tree builder from spending skew on timing.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8
+# Once the crossbar had its gates, the tree builder drove the sink clusters
+# with sg13g2_buf_8 (283 of 361 cells, 5.58 mW of clock tree against
+# 3.68 mW before), where eight registers need no more than a sg13g2_buf_4
+# (4.29 mW).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -sink_clustering_buffer sg13g2_buf_4
 export CTS_MAX_SKEW = 0.15
 # The select registers' gates are copied until each copy's registers span
 # at most 500 um, about one crossbar column (flow/clock_gates.tcl).

@@ -347,7 +347,13 @@ foreach name $lanes {
     set lane_x [lindex [microns [[$block findInst $name] getBBox]] 0]
     set llx [snap [expr {$lane_x + $out_west - 2 * $row_height}]]
     set urx [snap [expr {$lane_x + $out_east + 2 * $row_height}]]
-    set members [concat [registers_like [list "u_station$index.*"]] [dict get $lane_registers $index]]
+    # The OR in front of the station's live flag reads every bit of the
+    # lane's word, so it stands in the station's band beside the station
+    # registers, where each lane net ends anyway. Left to the placer, it
+    # put the lanes' output buffers, which drive those nets, at 2.03 mW
+    # against 0.71 mW in release 2.1; in the band they take 1.47 mW.
+    lassign [fan_in [registers_like [list "u_station$index.live*"]]] live_logic -
+    set members [concat [registers_like [list "u_station$index.*"]] $live_logic [dict get $lane_registers $index]]
     set height [expr {[area $members] / $station_density / ($urx - $llx)}]
     set height [expr {max(2, ceil($height / $row_height)) * $row_height}]
     make_region station_$index [list $llx $strip_bottom $urx [expr {$strip_bottom + $height}]] $members
