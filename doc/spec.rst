@@ -1476,17 +1476,17 @@ lane missed setup on its SerDes inputs at sign-off by 0.002 ns. The figures that
      - 38 cycles (``D`` budget 44)
      - lane smoke run
    * - Partition cells, synthesized / routed
-     - 9,191 / 11,389 with 96 spare cells and 288 port cells (estimate 14,000)
-     - signoff-7
+     - 8,343 / 10,906 with 96 spare cells and 288 port cells (estimate 14,000)
+     - signoff-9
    * - Top cells, synthesized / routed
-     - 21,254 / 29,067 with 96 spare cells and 556 output buffers (estimate 17,000)
-     - signoff-7
+     - 21,712 / 29,241 with 96 spare cells and 556 output buffers (estimate 17,000)
+     - signoff-9
    * - Partition standard-cell area, routed
-     - 205,591 um2
-     - signoff-7
+     - 204,866 um2
+     - signoff-9
    * - Partition insertion delay, slow / fast
-     - 1.35 / 0.59 ns (target about 1.3 ns)
-     - signoff-7
+     - 1.41 / 0.62 ns (target about 1.3 ns)
+     - signoff-9
 
 At 52% lane-route-2's standard cells need 208,233 / 0.52 = 400,448 um2
 beside the SRAMs' 385,067 um2, a core of 785,515 um2 and, with the core
@@ -1494,5 +1494,5 @@ margins, a die of at most 826,000 um2; four such partitions in a row with
 40 um channels and the strip give the top at most 4,762,000 um2. These are the
 outline goals of the limits. The partition is 887.04 by 929.88 um
 (824,841 um2, core 786,434 um2, 51.22% utilization after routing with the
-spare and port cells in release 2.0), and the top
+spare and port cells in release 2.0 and 51.04% in release 2.2), and the top
 that follows from it 3,728.16 by 1,273.86 um (4,749,154 um2).

@@ -350,3 +350,33 @@ router's markers. Area is standard-cell area in um2.
      - 0
      - lane 205,591, top 407,055
      - signoff-8.rst
+   * - power-1
+     - both
+     - the sign-off's power on release 2.1 broken down by unit, class and register group on the workload, with the SRAM accesses counted on the RTL (make power-breakdown): lane 41.869 mW, of which the SRAMs 20.858, top 209.803 mW
+     - not timed (layout of 2.0)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power-1.rst
+   * - power-2
+     - both
+     - the power release's development runs: six lane clock trees with the gates (one passed sign-off's slack and clocks: listed gated nets, no balance, the read data register ungated), the top with the lanes balanced on their mean arrival, the stations' live flags, the reg_clk port's gates behind a buffer, the select gates copied per column, Metal3 at 15% (0 edges over), buf_4 sink clusters and the stations' ORs in their bands (top 191.45 to 189.34 mW)
+     - lane +0.012, top +0.038 (sign-off slack, development)
+     - 
+     - lane +0.049, top +0.090 (development)
+     - 0
+     - 
+     - lane 204,866
+     - power-2.rst
+   * - signoff-9
+     - both
+     - make signoff from a clean checkout of 2ffd751 (release 2.2, power recovery), SIGNOFF PASS for the lane and the top and every project check passing, flat timing at 6.667 and 7.5 ns, formal-power passing, lane 37.546 mW and top 189.34 mW at 150 MHz
+     - lane +0.012, top +0.038 (sign-off)
+     - 0
+     - lane +0.049, top +0.090 (sign-off)
+     - 0
+     - 0
+     - lane 204,866, top 405,912
+     - signoff-9.rst

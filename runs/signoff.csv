@@ -6,18 +6,18 @@ jrx_lane,bench_release_latency_lane1_cycles,6
 jrx_lane,bench_release_latency_lane2_cycles,6
 jrx_lane,bench_release_latency_lane3_cycles,6
 jrx_lane,bench_throughput_gbps,76.796
-jrx_lane,cell_area_um2,205591
+jrx_lane,cell_area_um2,204866
 jrx_lane,core_area_um2,786434
 jrx_lane,die_area_um2,824841
 jrx_lane,excepted_endpoints,0
 jrx_lane,exceptions,2
-jrx_lane,hold_slack_ns,0.060935
+jrx_lane,hold_slack_ns,0.049286
 jrx_lane,period_ns,6.667
-jrx_lane,power_mw,41.869
-jrx_lane,setup_slack_ns,0.094914
-jrx_lane,synth_cells,9191
-jrx_lane,timed_endpoints,8286
-jrx_lane,wire_length_um,935230
+jrx_lane,power_mw,37.5462
+jrx_lane,setup_slack_ns,0.01231
+jrx_lane,synth_cells,8343
+jrx_lane,timed_endpoints,8492
+jrx_lane,wire_length_um,919129
 jrx_top,bench_lane_latency_spread_cycles,0
 jrx_top,bench_release_latency_cycles,6
 jrx_top,bench_release_latency_lane0_cycles,6
@@ -25,17 +25,17 @@ jrx_top,bench_release_latency_lane1_cycles,6
 jrx_top,bench_release_latency_lane2_cycles,6
 jrx_top,bench_release_latency_lane3_cycles,6
 jrx_top,bench_throughput_gbps,76.796
-jrx_top,cell_area_um2,407055
+jrx_top,cell_area_um2,405912
 jrx_top,core_area_um2,4.70881e+06
 jrx_top,die_area_um2,4.74915e+06
-jrx_top,excepted_endpoints,1708
+jrx_top,excepted_endpoints,1740
 jrx_top,exceptions,8
-jrx_top,hold_slack_ns,0.093714
+jrx_top,hold_slack_ns,0.090023
 jrx_top,max_delays_ns,6.667
 jrx_top,period_ns,6.667
-jrx_top,power_mw,209.803
+jrx_top,power_mw,189.336
 jrx_top,release_latency_change_cycles,0
-jrx_top,setup_slack_ns,0.183424
-jrx_top,synth_cells,21254
-jrx_top,timed_endpoints,10466
-jrx_top,wire_length_um,3.32947e+06
+jrx_top,setup_slack_ns,0.03806
+jrx_top,synth_cells,21712
+jrx_top,timed_endpoints,10535
+jrx_top,wire_length_um,3.39653e+06

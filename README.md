@@ -13,85 +13,107 @@ valid every cycle. A 50 MHz request/acknowledge port reaches the registers.
 
 ![The routed top: four lane partitions along the south edge, the top logic in the strip above](doc/images/jrx_top_routed.png)
 
-**Status: release 2.1 = commit b6c84fd, the testbench at both speed grades
-and across the register clock's phase, on the layout of release 2.0
-(aaad57c), which it leaves unchanged, signed off: one `make signoff` from a
-clean checkout of b6c84fd gave SIGNOFF PASS for `jrx_lane` (29 checks) and
-`jrx_top` (31) with the testbench at 6.667 ns, every project check passing,
-the bench at 7.5 ns and across the register clock passing, in 29.5 minutes,
-with routed DEFs byte-equal to 2.0's (runs/signoff-8.rst). The figures below
-come from that run; the mutant draws and survivor runs from the development
-runs on 33a8fc6 (runs/bench-phases-1.rst).**
-Release 2.0 closes `core_clk` at 150 MHz (6.667 ns, lanes at 19.8 Gb/s, bus
-at 76.8 Gb/s), and the same layout serves the specification's 133.33 MHz
-grade: flat timing passes at both periods. `SPEED_GRADE` (150, the default,
-or 133) picks the period that a timer checks; the flow always closes at
-150 MHz (`doc/spec.rst`, Speed grades). Release 2.1 changes only the
-testbench: sign-off runs it at 6.667 ns, `make signoff` runs it again at
-7.5 ns and across eight phases and a 500 ppm offset of `reg_clk` at both
-periods, and it found no fault in the RTL. No RTL, constraint, flow script,
-budget, margin, outline, pin or limit changed. Three items outside the
-sign-off stay open (below). The verdict lines are in `runs/signoff/`,
-written by `make signoff`, and the figures in `runs/signoff.csv`. The design
-tools are described in `tools/README.rst`.
+**Status: release 2.2 = commit 2ffd751, power recovery at the workload by
+clock gating and an SRAM read enable, a full-layer revision of release 2.1
+(b6c84fd) at the same outlines, pins, budgets and limits, signed off: one
+`make signoff` from a clean checkout of 2ffd751 gave SIGNOFF PASS for
+`jrx_lane` (29 checks) and `jrx_top` (31) with the testbench at 6.667 ns,
+every project check passing, the bench at 7.5 ns and across the register
+clock passing and the power release proved equal to 2.1 unit by unit
+(runs/signoff-9.rst). The figures below come from that run unless a row
+names another; the mutant draws and survivor runs come from development
+runs on 2371d6e, the same RTL (runs/power-2.rst).** At 150 MHz the lane
+takes 37.546 mW against its target of 38.0 (41.869 in 2.1) and the top
+189.34 mW against 190.0 (209.80). Release 2.0 closed `core_clk` at 150 MHz
+(6.667 ns, lanes at 19.8 Gb/s, bus at 76.8 Gb/s), and the same layout
+serves the specification's 133.33 MHz grade: flat timing passes at both
+periods. `SPEED_GRADE` (150, the default, or 133) picks the period that a
+timer checks; the flow always closes at 150 MHz (`doc/spec.rst`, Speed
+grades). Release 2.2 changes the RTL for power only (`doc/spec.rst`, RTL
+freeze), and the testbench of 2.1 runs on it unchanged. Three items outside
+the sign-off stay open (below). The verdict lines are in `runs/signoff/`,
+written by `make signoff`, and the figures in `runs/signoff.csv`. The
+design tools are described in `tools/README.rst`.
 
-| Target (specification) | Limit | 2.1 (b6c84fd), layout of 2.0, 6.667 ns | Source |
-|---|---|---|---|
-| Sample bus throughput | 68.26 Gb/s (76.8 Gb/s at 150 MHz) | 76.796 Gb/s at 6.667 ns, 68.267 Gb/s at 7.5 ns | sign-off bench, `workload`; `make bench-133` |
-| Release latency | at most 7 cycles, equal on every lane | 6 on every lane, spread 0, at both periods | sign-off bench, `doc/integration.rst` |
-| Latency change across resets and realignment | 0 cycles | 0 | sign-off goal |
-| Setup, slow corner, max RC, 5% OCV, both modes | at least 0 | lane +0.095 ns, top +0.183 ns | sign-off slack |
-| Hold, fast corner, min RC, both modes | at least 0 | lane +0.061 ns, top +0.094 ns | sign-off slack |
-| Flat timing at 6.667 ns, both corners and modes | at least 0 | setup +0.183 ns, hold +0.082 ns | `make flat-timing` |
-| Flat timing at 7.5 ns, both corners and modes | at least 0 | setup +1.016 ns, hold +0.082 ns | `make flat-timing SPEED_GRADE=133` |
-| Flow and flat timing against sign-off, 100 worst setup and hold endpoints, both modes and corners | within 20 ps or a listed cause (project check) | lane 3 ps, top 17 ps | `make correlation` |
-| Partition views against flat, every path, four instances | never kinder, at most 30 ps more pessimistic (project check) | never kinder, at most 0.004 ns more pessimistic | `make model-vs-flat` |
-| Partition port cells | one cell within 30 um of every port but the clock (project check) | 288 ports, farthest 20.5 um | `make partition-checks` |
-| Partition budgets in all four instances | every pin | pass at 6.667 ns, smallest margin +0.103 ns; lane output loads at most 17.0 of 20 fF | `make instance-budgets` |
-| Port registers from the mean clock arrival | 3% or 500 ps with macros | lane 84 ps, top 46 ps | sign-off clocks |
-| Partition clocks against the top's mean | 2% of the period (133 ps at 6.667 ns) | -58 to +40 ps | `make partition-checks` |
-| Partition utilization | at most 52% | 51.22% (50.83% without spare cells) | `make partition-checks` |
-| Partition cells and standard-cell area | | 11,389 cells, 205,591 um2 | sign-off size, `make area-report` |
-| Top cells and standard-cell area | | 29,067 cells, 407,055 um2 | sign-off size |
-| Outline goals | lane 826,000 um2, top 4,762,000 um2 | 887.04 x 929.88 um, 3,728.16 x 1,273.86 um | sign-off goals |
-| Channels between partitions | at most 40 um | 39.84 um | `make partition-checks` |
-| Static IR drop | 1.5% per rail at each level | lane 0.23%, top 0.89% | sign-off ir |
-| Global route before detailed routing | no edge over the adjusted capacity | 0 at both levels | flow's global-route check |
-| Scan shift through every chain | every chain, every register but the spares on one | 20 chains at the top, 4 in the partition | `make checks` |
-| No unknown control output after reset | none | none, RTL and lane netlist | `make checks` |
-| Power at the workload, lane / top | | 41.869 / 209.80 mW at 150 MHz; 38.488 / about 192.1 mW at 133.33 MHz (2.0's run) | sign-off power; `-D grade=133 -D period=7.5` |
-
-The top's power at 133.33 MHz is its own cells timed at that clock
-(38.14 mW) with each partition at its own 133.33 MHz figure, since the
-sign-off counts each partition with the power of the partition's last whole
-run, which is the 150 MHz one.
-
-The testbench, 2.0 against 2.1 (runs/bench-phases-1.rst):
-
-| Bench figure | 2.0, bench at 7.5 ns | 2.0, bench at 6.667 ns | 2.1 at 6.667 ns (sign-off, signoff-8) | 2.1 at 7.5 ns (`make bench-133`, signoff-8) |
+| Target (specification) | Limit | 2.2 (2ffd751), 6.667 ns | 2.1 (b6c84fd) | Source |
 |---|---|---|---|---|
-| Runs passing | 12 of 12 | 10 of 12 (`realign`, `remap` failed on their own scheduling) | 12 of 12 | 12 of 12 |
-| Throughput, `workload` | 68.267 Gb/s | 76.785 Gb/s (clock rounded to 6.668 ns) | 76.796 Gb/s | 68.267 Gb/s |
-| Release latency, lane spread | 6, 0 | 6, 0 in the ten runs | 6, 0 | 6, 0 |
-| Line and branch coverage, lane / top | 100% / 100% | not run | 100% / 100% | 100% / 100% |
-| Mutants, default draw, lane; top | 30/30, 20/20; 28/30, 20/20 | not run | 30/30, 20/20; 28/30, 20/20 | not run (the sign-off's draw runs at 6.667 ns) |
-| Mutant draws 2 and 3, lane; top | 29/30, 25/30; 28/30, 25/30 | not run | 29/30, 25/30; 28/30, 25/30 | not run |
-| `reg_clk` clockings, runs passing (`make bench-phases`) | one phase | one phase | 132 of 132: nominal, 8 phases, +-500 ppm | 132 of 132 |
+| Sample bus throughput | 68.26 Gb/s (76.8 Gb/s at 150 MHz) | 76.796 Gb/s at 6.667 ns, 68.267 Gb/s at 7.5 ns | the same | sign-off bench, `workload`; `make bench-133` |
+| Release latency | at most 7 cycles, equal on every lane | 6 on every lane, spread 0, at both periods | the same | sign-off bench, `doc/integration.rst` |
+| Latency change across resets and realignment | 0 cycles | 0 | 0 | sign-off goal |
+| Setup, slow corner, max RC, 5% OCV, both modes | at least 0 | lane +0.012 ns, top +0.038 ns | lane +0.095 ns, top +0.183 ns | sign-off slack |
+| Hold, fast corner, min RC, both modes | at least 0 | lane +0.049 ns, top +0.090 ns | lane +0.061 ns, top +0.094 ns | sign-off slack |
+| Flat timing at 6.667 ns, both corners and modes | at least 0 | setup +0.074 ns, hold +0.049 ns | setup +0.183 ns, hold +0.082 ns | `make flat-timing` |
+| Flat timing at 7.5 ns, both corners and modes | at least 0 | setup +0.907 ns, hold +0.049 ns | setup +1.016 ns, hold +0.082 ns | `make flat-timing SPEED_GRADE=133` |
+| Flow and flat timing against sign-off, 100 worst setup and hold endpoints, both modes and corners | within 20 ps or a listed cause (project check) | lane 3 ps, top 18 ps | lane 3 ps, top 17 ps | `make correlation` |
+| Partition views against flat, every path, four instances | never kinder, at most 30 ps more pessimistic (project check) | never kinder, at most 0.007 ns more pessimistic | never kinder, at most 0.004 ns | `make model-vs-flat` |
+| Partition port cells | one cell within 30 um of every port but the clock (project check) | 288 ports, farthest 20.5 um | the same | `make partition-checks` |
+| Partition budgets in all four instances | every pin | pass at 6.667 ns, smallest margin +0.115 ns; lane output loads at most 15.8 of 20 fF | pass, +0.103 ns; 17.0 fF | `make instance-budgets` |
+| Port registers from the mean clock arrival | 3% or 500 ps with macros | lane 423 ps, top 67 ps | lane 84 ps, top 46 ps | sign-off clocks |
+| Partition clocks against the top's mean | 2% of the period (133 ps at 6.667 ns) | -105 to +27 ps | -58 to +40 ps | `make partition-checks` |
+| Partition utilization | at most 52% | 51.04% (50.65% without spare cells) | 51.22% (50.83%) | `make partition-checks` |
+| Partition cells and standard-cell area | | 10,906 cells, 204,866 um2 | 11,389 cells, 205,591 um2 | sign-off size, `make area-report` |
+| Top cells and standard-cell area | | 29,241 cells, 405,912 um2 | 29,067 cells, 407,055 um2 | sign-off size |
+| Outline goals | lane 826,000 um2, top 4,762,000 um2 | 887.04 x 929.88 um, 3,728.16 x 1,273.86 um | the same | sign-off goals |
+| Channels between partitions | at most 40 um | 39.84 um | 39.84 um | `make partition-checks` |
+| Static IR drop | 1.5% per rail at each level | lane 0.24%, top 0.88% | lane 0.23%, top 0.89% | sign-off ir |
+| Global route before detailed routing | no edge over the adjusted capacity | 0 at both levels | 0 | flow's global-route check |
+| Scan shift through every chain | every chain, every register but the spares on one | 20 chains at the top, 4 in the partition | the same | `make checks` |
+| No unknown control output after reset | none | none, RTL and lane netlist | none | `make checks` |
+| Power at the workload, lane / top, 150 MHz | lane 38.0 mW, top 190.0 mW (targets of the power release) | 37.546 / 189.34 mW | 41.869 / 209.80 mW | sign-off power |
+| Power at the workload, lane / top, 133.33 MHz | | 34.513 / 173.43 mW | 38.488 / 192.09 mW | `-D grade=133 -D period=7.5` |
 
-What changed in the bench, and why:
+The figures that moved have these causes (runs/power-2.rst): the gated
+registers see the clock about 0.3 ns after the rest of the lane's tree, so
+the mean that the SerDes budgets count from lies later and the lane's setup
+on its SerDes inputs fell to +0.012 ns, and the decoder's result registers,
+the latest, stand 423 ps from the mean (limit 500); the partitions' clock
+pins are balanced on the views' tree midpoint moved to the mean, which
+leaves lane 3 105 ps early at the slow corner (limit 133).
 
-- The aimed register requests of `fec`, `realign`, `remap` and `lanes` are
-  planned from the recorded edge times of both clocks, so they hold at any
-  period and phase, and each is checked against the edge that actually
-  sampled it (`make bench-aim-selftest` shows the check failing when every
-  request is raised a `reg_clk` cycle late).
-- Each clock runs in whole-picosecond half periods, so 6.667 ns is exact;
-  `+reg_phase` and `+reg_ppm` move `reg_clk`.
-- With the bench at 6.667 ns, the top's mutant draw 2 lost 9 and 105, which
-  2.0 caught at 7.5 ns. `emb_error` now puts an extra EoEMB in every other
-  extended multiblock right after lock, and the known first pilot of
-  `lanes` is placed from the enable's request edge; both are caught again
-  at every clocking.
+Power by class (mW), sign-off's power check on the locked workload at the
+typical corner; the 2.1 figures at 133.33 MHz come from the same check on a
+build of b6c84fd:
+
+| Level and class | 2.2, 150 MHz | 2.1, 150 MHz | 2.2, 133.33 MHz | 2.1, 133.33 MHz |
+|---|---|---|---|---|
+| Lane: SRAMs | 19.440 | 20.858 | 18.071 | 19.404 |
+| Lane: sequential | 10.882 | 13.504 | 9.877 | 12.262 |
+| Lane: clock tree | 2.870 | 3.357 | 2.610 | 3.053 |
+| Lane: combinational | 4.354 | 4.150 | 3.954 | 3.768 |
+| Lane | 37.546 | 41.869 | 34.513 | 38.488 |
+| Top's own cells: sequential | 11.113 | 13.947 | 10.005 | 12.492 |
+| Top's own cells: clock tree | 4.367 | 5.408 | 3.908 | 4.817 |
+| Top's own cells: combinational | 23.672 | 22.972 | 21.466 | 20.831 |
+| Top's own cells | 39.151 | 42.327 | 35.379 | 38.140 |
+| Top with its four lanes | 189.34 | 209.80 | 173.43 | 192.09 |
+
+The top's power at 133.33 MHz is its own cells timed at that clock with
+each partition at its own 133.33 MHz figure, since the sign-off counts each
+partition with the power of the partition's last whole run, which is the
+150 MHz one.
+
+The locked testbench of 2.1 on the RTL of 2.2 (runs/signoff-9.rst; the
+mutant draws from `make mutant-draws` on 2371d6e, runs/power-2.rst):
+
+| Bench figure | 2.2 at 6.667 ns (sign-off) | 2.2 at 7.5 ns (`make bench-133`) | 2.1 at 6.667 ns | 2.1 at 7.5 ns |
+|---|---|---|---|---|
+| Runs passing | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
+| Throughput, `workload` | 76.796 Gb/s | 68.267 Gb/s | 76.796 Gb/s | 68.267 Gb/s |
+| Release latency, lane spread | 6, 0 | 6, 0 | 6, 0 | 6, 0 |
+| Lines, lane / top | 434 of 434 / 716 of 716 | the same | 424 of 424 / 696 of 696 | 100% / 100% |
+| Branches, lane / top | 170 of 170 / 284 of 285 | the same | 166 of 166 / 278 of 278 | 100% / 100% |
+| Mutants, default draw, lane; top | 30/30, 18/20; 27/30, 19/20 | not run | 30/30, 20/20; 28/30, 20/20 | not run |
+| Mutant draws 2 and 3, lane; top | 28/30, 25/30; 28/30, 24/30 | not run | 29/30, 25/30; 28/30, 25/30 | not run |
+| `reg_clk` clockings, runs passing (`make bench-phases`) | 132 of 132 | 132 of 132 | 132 of 132 | 132 of 132 |
+
+The top's one branch not covered is the hold of the active selects behind
+their gate (`jrx_xbar.sv`, the `else` of the copy): the gate opens only for
+a copy or a reset in functional mode, so only shift mode takes it. Of the
+power release's new survivors, `make formal-power-mutants` proves top 16 and
+95 and lane 99 equal to 2.1; lane 107 and lane draw 2's 0 differ at the
+read path's output (`make formal-power-mutants-differ`) and top draw 3's 23
+holds the converter register while lane 0 alone carries a word, cases that
+no run of the locked bench reaches (`doc/verification.rst`, Mutants).
 
 ## Releases
 
@@ -102,6 +124,7 @@ same routed DEFs as the release record.
 
 | Release | Commit | What it is | Build | Record |
 |---|---|---|---|---|
+| 2.2 | 2ffd751 | power recovery: clock gates at both levels and an SRAM read enable, every level laid out again | `make signoff`; `make top-final` for the DEFs | runs/signoff-9.rst |
 | 2.1 | b6c84fd | the testbench at both grades and across the register clock's phase, on the 2.0 layout | `make signoff`; `make top-final` for the DEFs | runs/signoff-8.rst |
 | 2.0 | aaad57c | the 150 MHz speed grade, 133.33 MHz served by the same layout | `make signoff`; `make top-final` for the DEFs | runs/signoff-7.rst |
 | 1.5 | 05d350e | partition at 51.26% | `make signoff`; `make top-final` for the DEFs | runs/signoff-6.rst |
@@ -116,8 +139,9 @@ top; `make bench-xbar16` synthesizes the 16-slot crossbar and runs the
 testbench on it. The lane is below its estimate and the top above it;
 nothing was added or cut to reach a size. The RTL was frozen at d1a1fec; two
 changes followed before 1.1, each with the report that called for it (9ab235b,
-ef44af6), release 1.2 added `EVENT.SYSREF_SEEN` as an ECO, and release 1.4
-moved that change into the RTL.
+ef44af6), release 1.2 added `EVENT.SYSREF_SEEN` as an ECO, release 1.4
+moved that change into the RTL, and release 2.2 changed it for power with the
+function at the ports unchanged.
 
 ## Closed and open
 
@@ -138,18 +162,27 @@ that breaks it down (`make area-report`); the 150 MHz grade at both levels
 and flat, with the 133.33 MHz grade's flat timing on the same layout and the
 cost of the grade by path class (`make grade-cost`); the testbench at both
 grades, with every aimed register request checked at eight phases and a
-500 ppm offset of the register clock (`make bench-phases`); CI.
+500 ppm offset of the register clock (`make bench-phases`); the power
+release, with the lane at 37.546 mW and the top at 189.34 mW at 150 MHz,
+both under their targets, its RTL proved equal to 2.1's unit by unit in both
+modes (`make formal-power`), its breakdown of 2.1 (`make power-breakdown`,
+runs/power-1.rst) and the hand-off of both grades (`make handoff`,
+`make handoff-flat`); CI.
 Of the mutant survivors, `make formal-mutants` proves lane 26, 98 and 100
 and top 25 of draw 3 equal to the design in both modes, and
 `bench-saturation` catches top 104 (runs/mutant-draws-2.rst).
 
 Open, each in `signoff/pending` with its figure; the figures were taken on
-the RTL of 1.4 to 2.1 with the testbench of 2.1 at 6.667 ns:
+the RTL of 2.2 (2371d6e) with the testbench of 2.1 at 6.667 ns:
 
-- Mutant draw 3 catches 25 of 30 at both levels, under the bar of 26, and
-  the default draw leaves top survivors 12 and 23. None of them is caught in
-  any run of `make survivor-phases` (both periods, eleven register clock
-  clockings). Top 12 and lane 0 are
+- Mutant draw 3 catches 24 of 30 at the top and 25 of 30 at the lane, under
+  the bar of 26 (2.1: 25 and 25), and the default draw leaves top survivors
+  12, 16 and 23 and, in control logic, top 95 and lane 99 and 107. None of
+  them is caught in any run of `make survivor-phases` (both periods, eleven
+  register clock clockings). Top 16 and 95 and lane 99 are proved equal to
+  2.1 (`make formal-power-mutants`); lane 107, lane draw 2's 0 and top draw
+  3's 23 have port effects that no run of the locked bench reaches. Top 12
+  and lane 0 are
   proved equal to the design in functional mode only, since in shift mode a
   disabled lane takes the release unchecked (`make formal-release-shift`
   fails); lane 99's proof ran out of its time; top 17 and 18 and lane 2 and
@@ -163,8 +196,11 @@ the RTL of 1.4 to 2.1 with the testbench of 2.1 at 6.667 ns:
 
 A risk that no check shows: at 150 MHz the lane's clock-gate enable
 `cfg_enable` is checked at the tree's root while its budget counts from the
-mean, so a partition tree 0.5 ns deeper than this one's 1.35 ns would miss
-it (runs/grade-150-1.rst).
+mean, so a partition tree 0.2 ns deeper than this one's 1.41 ns would miss
+it (+0.203 ns at sign-off; runs/grade-150-1.rst, runs/power-2.rst). The
+gated registers made the lane's tree 0.06 ns deeper than 2.1's, and the
+SerDes inputs' setup, +0.012 ns at sign-off, has little left for a change
+of the lane.
 
 ## Use
 
@@ -186,7 +222,9 @@ Test command (what CI runs): `make ci`
 | `make area-report` | the lane's standard-cell area by kind and module at synthesis and by what made each routed cell, with the slack each added group buys |
 | `make grade-cost` | the routed levels and the flat design timed at `SPEED_GRADE`, every endpoint under `COST_SLACK` (0 unless given) in a class with what sets its delay |
 | `make model-vs-flat`, `make metal-density`, `make correlation` | the lane's views against flat; metal density; the flow's final timing and flat timing against the last sign-offs of both levels |
-| `make signoff` | every level from a clean checkout to GDS, both sign-offs with their report lines in `runs/signoff/`, the project's own checks, flat timing at both grades, the bench at 7.5 ns and across the register clock, and the correlation |
+| `make signoff` | every level from a clean checkout to GDS, both sign-offs with their report lines in `runs/signoff/`, the project's own checks, flat timing at both grades, the bench at 7.5 ns and across the register clock, the correlation and `formal-power` |
+| `make formal-power`, `make formal-power-mutants`, `make formal-power-mutants-differ` | the power release's units proved equal to 2.1's, each with a self-test that must fail; the survivors of its units proved equal, and the two that differ shown to |
+| `make power-breakdown` | the last sign-offs' power by unit, class and register group, with the SRAM accesses counted on the RTL (`POWER_LANE_DIR`, `POWER_TOP_DIR`, `POWER_SOURCE` name other runs) |
 | `make bench-133`, `make bench-phases`, `make bench-aim-selftest` | the sign-off's design, bench and coverage checks at 7.5 ns; the twelve runs at both periods with `reg_clk` nominal, at eight phases and at +-500 ppm, with the phases at which each aimed case was hit; the aim check seen to fail on requests raised a cycle late |
 | `make bench-xbar16`, `make bench-saturation`, `make bench-occupancy` | the testbench on the 16-slot crossbar; counter saturation; the buffer occupancy checker in every run |
 | `make mutant-draws`, `make survivor-phases`, `make formal-occupancy` | mutant draws 2 and 3 at both levels; every survivor of the default draws and draws 2 and 3 through the runs of `bench-phases`; the occupancy proofs (outside CI, about 11 minutes each) |
