@@ -759,8 +759,9 @@ inside ``jrx_clock_gate``) at its root, with its test enable on ``scan_en``.
 Behind it, synthesis puts the lane's registers that have an enable, in groups
 of eight bits or more, behind 74 more gates of the same cell. At the top the
 crossbar has 10 gates in its RTL (above), and synthesis adds 7 on ``reg_clk``.
-The test enable of every gate is on ``scan_en``, so shift mode clocks every
-flop.
+The layout copies each select gate until each copy's registers lie within
+500 um, one crossbar column, which gives 23 gates on ``core_clk``. The test
+enable of every gate is on ``scan_en``, so shift mode clocks every flop.
 Crossings between the clocks exist only in the register block, through the
 synchronizer wrappers.
 
@@ -828,6 +829,9 @@ earliest and latest arrival, whose midpoint lies 0.15 ns after the mean at
 the slow corner and 0.06 ns at the fast one, so the flow writes the mean's
 distance from that midpoint beside each corner's view (``jrx_lane_CORNER.mean``)
 and the top balances the partitions' clock pins on the midpoint moved by it.
+The top's tree drives its sink clusters with ``sg13g2_buf_4``, and puts the
+gates that it hangs on the ``reg_clk`` port behind one buffer, for the
+kit's fanout limit.
 
 The top's tree delivers each partition's ``core_clk`` pin 1.3 ns before the
 mean arrival at the top's own registers, so the flops of both levels share one
