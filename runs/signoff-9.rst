@@ -103,6 +103,9 @@ mutant proofs (``formal-mutants``, ``formal-power-mutants``), the power at
 After the run
 -------------
 
-On the same build: ``make handoff`` passed at 150 MHz (the hand-off at 133.33 MHz and ``make handoff-flat`` at both grades were still running when this record was written); the power check at 133.33 MHz (``-D grade=133 -D
+On the same build: ``make handoff`` and ``make handoff-flat`` passed at both
+grades (``SPEED_GRADE=133`` for the second of each), and flat timing from
+the hand-off alone gave the figures above (setup +0.074 ns and +0.907 ns,
+hold +0.049 ns); the power check at 133.33 MHz (``-D grade=133 -D
 period=7.5 --only power``) gave the lane 34.513 mW and the top's own cells
 35.379 mW, the top 173.43 mW with its lanes.
