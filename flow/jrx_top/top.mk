@@ -39,7 +39,8 @@ do-lane-abstract:
 
 # TOP LEVEL
 TOP := $(BUILD)/jrx_top
-TOP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+# The derivative's own top is not read here.
+TOP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(filter-out rtl/top/jrx_top_l2.sv,$(sort $(wildcard rtl/top/*.sv)))
 TOP_SDC := constraints/jrx_top.sdc
 TOP_CONFIG := flow/jrx_top/config.mk
 TOP_RESULTS := $(TOP)/results

@@ -13,7 +13,7 @@ module jrx_bus_station (
     end
 
     // The crossbar's load enable reads this beside the word, so that it need
-    // not gather all 512 station bits across the strip in one cycle.
+    // not gather all the station bits across the strip in one cycle.
     always_ff @(posedge clk) begin
         live <= |in_data;
     end

@@ -1,5 +1,7 @@
 // Register block in the core domain.
-module jrx_regs (
+module jrx_regs #(
+    parameter int LANES = 4
+) (
     input  logic             clk,
     input  logic             rst_n,
 
@@ -11,44 +13,45 @@ module jrx_regs (
     output logic [31:0]      rd_data,
 
     // CONFIGURATION
-    output logic [3:0]       lane_en,
+    output logic [LANES-1:0] lane_en,
     output logic             realign_en,
     output logic [2:0]       emb_len,
-    output logic [3:0][2:0]  emb_len_lane,    // copies of E, one for each lane
+    output logic [LANES-1:0][2:0] emb_len_lane,  // copies of E, one for each lane
     output logic [6:0]       offset,
     output logic [6:0]       ref_phase,
-    output logic [3:0]       polarity,
-    output logic [3:0]       sd_reset,
+    output logic [LANES-1:0] polarity,
+    output logic [LANES-1:0] sd_reset,
     output logic             emb_len_changed,
     output logic             config_changed,
 
     // STATUS
     input  logic             aligned,
     input  logic             running,
-    input  logic [3:0]       sts_header_lock,
-    input  logic [3:0]       sts_mb_lock,
-    input  logic [3:0]       emb_lock_q,
-    input  logic [3:0][6:0]  phase,
-    input  logic [3:0]       phase_valid,
+    input  logic [LANES-1:0] sts_header_lock,
+    input  logic [LANES-1:0] sts_mb_lock,
+    input  logic [LANES-1:0] emb_lock_q,
+    input  logic [LANES-1:0][6:0] phase,
+    input  logic [LANES-1:0] phase_valid,
 
     // EVENTS
     input  logic             align_err,
     input  logic             realign,
     input  logic             mismatch,
     input  logic             sysref_found,
-    input  logic [3:0]       overrun_q,
-    input  logic [3:0]       lock_loss,
-    input  logic [3:0]       sts_corrected,
-    input  logic [3:0]       sts_uncorrectable,
+    input  logic [LANES-1:0] overrun_q,
+    input  logic [LANES-1:0] lock_loss,
+    input  logic [LANES-1:0] sts_corrected,
+    input  logic [LANES-1:0] sts_uncorrectable,
 
     // CROSSBAR
-    output logic [7:0]       sel_write,
+    output logic [2*LANES-1:0] sel_write,
     output logic             commit_set,
     input  logic             commit,
-    input  logic [7:0][31:0] sel_word
+    input  logic [2*LANES-1:0][31:0] sel_word
 );
 
-    localparam logic [31:0] BLOCK_ID = 32'h4a525843;
+    // JRXC for the four-lane link, JRX2 for the two-lane derivative
+    localparam logic [31:0] BLOCK_ID = (LANES == 4) ? 32'h4a525843 : 32'h4a525832;
 
     // Word addresses, byte address bits 11 to 2
     localparam logic [9:0] ADDR_ID       = 10'h000;
@@ -58,10 +61,10 @@ module jrx_regs (
     localparam logic [9:0] ADDR_SERDES   = 10'h004;
     localparam logic [9:0] ADDR_STATUS   = 10'h005;
     localparam logic [9:0] ADDR_EVENT    = 10'h006;
-    localparam logic [9:0] ADDR_PHASE    = 10'h008;  // four registers
-    localparam logic [9:0] ADDR_FEC      = 10'h00c;  // four registers
+    localparam logic [9:0] ADDR_PHASE    = 10'h008;  // one register per lane
+    localparam logic [9:0] ADDR_FEC      = 10'h00c;  // one register per lane
     localparam logic [9:0] ADDR_COMMIT   = 10'h010;
-    localparam logic [9:0] ADDR_XBAR_SEL = 10'h020;  // eight registers
+    localparam logic [9:0] ADDR_XBAR_SEL = 10'h020;  // one register per converter
 
     logic        write;
     logic [9:0]  index;
@@ -70,21 +73,21 @@ module jrx_regs (
     logic        ctrl_change;
     logic        link_change;
     logic        write_event;
-    logic [3:0]  write_fec;
+    logic [LANES-1:0] write_fec;
 
-    logic [3:0]  header_lock_q;
-    logic [3:0]  mb_lock_q;
-    logic [3:0]  corrected_q;
-    logic [3:0]  uncorrectable_q;
+    logic [LANES-1:0] header_lock_q;
+    logic [LANES-1:0] mb_lock_q;
+    logic [LANES-1:0] corrected_q;
+    logic [LANES-1:0] uncorrectable_q;
 
     logic [2:0]  link_events;   // SYSREF_MISMATCH, REALIGNED, ALIGN_ERR
-    logic [15:0] lane_events;   // CORRECTED, UNCORRECTABLE, LOCK_LOSS, OVERRUN
+    logic [4*LANES-1:0] lane_events;  // CORRECTED, UNCORRECTABLE, LOCK_LOSS, OVERRUN
     logic [2:0]  link_set;
     logic        sysref_seen;
-    logic [15:0] lane_set;
+    logic [4*LANES-1:0] lane_set;
 
-    logic [3:0][15:0] corrected_count;
-    logic [3:0][15:0] uncorrectable_count;
+    logic [LANES-1:0][15:0] corrected_count;
+    logic [LANES-1:0][15:0] uncorrectable_count;
 
     // DECODE
     assign write = acc_valid & acc_write;
@@ -95,14 +98,14 @@ module jrx_regs (
     assign write_event = write && index == ADDR_EVENT;
     assign commit_set  = write && index == ADDR_COMMIT && acc_wdata[0];
 
-    assign ctrl_change = write_ctrl & (acc_wdata[3:0] != lane_en);
+    assign ctrl_change = write_ctrl & (acc_wdata[LANES-1:0] != lane_en);
     assign link_change = write_link & (acc_wdata[2:0] != emb_len);
 
     always_comb begin
-        for (int l = 0; l < 4; l++) begin
+        for (int l = 0; l < LANES; l++) begin
             write_fec[l] = write && index == ADDR_FEC + 10'(l);
         end
-        for (int c = 0; c < 8; c++) begin
+        for (int c = 0; c < 2 * LANES; c++) begin
             sel_write[c] = write && index == ADDR_XBAR_SEL + 10'(c);
         end
     end
@@ -110,16 +113,16 @@ module jrx_regs (
     // CONFIGURATION
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            lane_en    <= 4'd0;
+            lane_en    <= '0;
             realign_en <= 1'b0;
             emb_len    <= 3'd0;
             offset     <= 7'd0;
             ref_phase  <= 7'd0;
-            polarity   <= 4'd0;
-            sd_reset   <= 4'd0;
+            polarity   <= '0;
+            sd_reset   <= '0;
         end else if (write) begin
             if (index == ADDR_CTRL) begin
-                lane_en    <= acc_wdata[3:0];
+                lane_en    <= acc_wdata[LANES-1:0];
                 realign_en <= acc_wdata[8];
             end
             if (index == ADDR_LINK) begin
@@ -130,8 +133,8 @@ module jrx_regs (
                 ref_phase <= acc_wdata[22:16];
             end
             if (index == ADDR_SERDES) begin
-                polarity <= acc_wdata[3:0];
-                sd_reset <= acc_wdata[11:8];
+                polarity <= acc_wdata[LANES-1:0];
+                sd_reset <= acc_wdata[8 +: LANES];
             end
         end
     end
@@ -144,7 +147,7 @@ module jrx_regs (
         if (!rst_n) begin
             emb_len_lane <= '0;
         end else if (write && index == ADDR_LINK) begin
-            emb_len_lane <= {4{acc_wdata[2:0]}};
+            emb_len_lane <= {LANES{acc_wdata[2:0]}};
         end
     end
 
@@ -163,10 +166,10 @@ module jrx_regs (
     // LANE STATUS
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            header_lock_q   <= 4'd0;
-            mb_lock_q       <= 4'd0;
-            corrected_q     <= 4'd0;
-            uncorrectable_q <= 4'd0;
+            header_lock_q   <= '0;
+            mb_lock_q       <= '0;
+            corrected_q     <= '0;
+            uncorrectable_q <= '0;
         end else begin
             header_lock_q   <= sts_header_lock;
             mb_lock_q       <= sts_mb_lock;
@@ -183,10 +186,10 @@ module jrx_regs (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             link_events <= 3'd0;
-            lane_events <= 16'd0;
+            lane_events <= '0;
         end else if (write_event) begin
             link_events <= (link_events & ~acc_wdata[2:0]) | link_set;
-            lane_events <= (lane_events & ~acc_wdata[19:4]) | lane_set;
+            lane_events <= (lane_events & ~{acc_wdata[16 +: LANES], acc_wdata[12 +: LANES], acc_wdata[8 +: LANES], acc_wdata[4 +: LANES]}) | lane_set;
         end else begin
             link_events <= link_events | link_set;
             lane_events <= lane_events | lane_set;
@@ -210,7 +213,7 @@ module jrx_regs (
             corrected_count     <= '0;
             uncorrectable_count <= '0;
         end else begin
-            for (int l = 0; l < 4; l++) begin
+            for (int l = 0; l < LANES; l++) begin
                 if (write_fec[l]) begin
                     corrected_count[l]     <= 16'd0;
                     uncorrectable_count[l] <= 16'd0;
@@ -234,8 +237,8 @@ module jrx_regs (
                 rd_data = BLOCK_ID;
             end
             ADDR_CTRL: begin
-                rd_data[3:0] = lane_en;
-                rd_data[8]   = realign_en;
+                rd_data[LANES-1:0] = lane_en;
+                rd_data[8]         = realign_en;
             end
             ADDR_LINK: begin
                 rd_data[2:0] = emb_len;
@@ -245,26 +248,28 @@ module jrx_regs (
                 rd_data[22:16] = ref_phase;
             end
             ADDR_SERDES: begin
-                rd_data[3:0]  = polarity;
-                rd_data[11:8] = sd_reset;
+                rd_data[LANES-1:0] = polarity;
+                rd_data[8 +: LANES] = sd_reset;
             end
             ADDR_STATUS: begin
                 rd_data[0]     = aligned;
                 rd_data[1]     = running;
-                rd_data[7:4]   = header_lock_q;
-                rd_data[11:8]  = mb_lock_q;
-                rd_data[15:12] = emb_lock_q;
+                rd_data[4 +: LANES]  = header_lock_q;
+                rd_data[8 +: LANES]  = mb_lock_q;
+                rd_data[12 +: LANES] = emb_lock_q;
             end
             ADDR_EVENT: begin
-                rd_data[2:0]  = link_events;
-                rd_data[19:4] = lane_events;
-                rd_data[20]   = sysref_seen;
+                rd_data[2:0] = link_events;
+                for (int group = 0; group < 4; group++) begin
+                    rd_data[4 + 4 * group +: LANES] = lane_events[LANES * group +: LANES];
+                end
+                rd_data[20] = sysref_seen;
             end
             ADDR_COMMIT: begin
                 rd_data[0] = commit;
             end
             default: begin
-                for (int l = 0; l < 4; l++) begin
+                for (int l = 0; l < LANES; l++) begin
                     if (index == ADDR_PHASE + 10'(l)) begin
                         rd_data[6:0] = phase[l];
                         rd_data[31]  = phase_valid[l];
@@ -273,7 +278,7 @@ module jrx_regs (
                         rd_data = {uncorrectable_count[l], corrected_count[l]};
                     end
                 end
-                for (int c = 0; c < 8; c++) begin
+                for (int c = 0; c < 2 * LANES; c++) begin
                     if (index == ADDR_XBAR_SEL + 10'(c)) begin
                         rd_data = sel_word[c];
                     end

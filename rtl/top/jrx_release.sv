@@ -1,5 +1,7 @@
 // Release controller: decision phases, window check and the release register.
-module jrx_release (
+module jrx_release #(
+    parameter int LANES = 4
+) (
     input  logic             clk,
     input  logic             rst_n,
 
@@ -11,29 +13,29 @@ module jrx_release (
     input  logic             realign,
 
     // CONFIGURATION
-    input  logic [3:0]       lane_en,
+    input  logic [LANES-1:0] lane_en,
     input  logic [2:0]       emb_len,
     input  logic [6:0]       offset,
     input  logic [6:0]       ref_phase,
     input  logic             config_changed,  // LANE_EN or EMB_LEN written with a new value
 
     // LANE STATUS
-    input  logic [3:0]       sts_start,
-    input  logic [3:0]       sts_emb_lock,
-    input  logic [3:0]       sts_overrun,
+    input  logic [LANES-1:0] sts_start,
+    input  logic [LANES-1:0] sts_emb_lock,
+    input  logic [LANES-1:0] sts_overrun,
 
     // RELEASE
-    output logic [3:0]       rel_run,
+    output logic [LANES-1:0] rel_run,
     output logic             running,
     output logic             word_valid,      // a released word enters the bus stations
     output logic             dac_valid,
 
     // REGISTER BLOCK
-    output logic [3:0][6:0]  phase,
-    output logic [3:0]       phase_valid,
-    output logic [3:0]       emb_lock_q,
-    output logic [3:0]       overrun_q,
-    output logic [3:0]       lock_loss,
+    output logic [LANES-1:0][6:0] phase,
+    output logic [LANES-1:0] phase_valid,
+    output logic [LANES-1:0] emb_lock_q,
+    output logic [LANES-1:0] overrun_q,
+    output logic [LANES-1:0] lock_loss,
     output logic             align_err
 );
 
@@ -43,9 +45,9 @@ module jrx_release (
     logic [2:0] ref_high;
     logic [6:0] ref_mod;
     logic       offset_past_ref;
-    logic [3:0] phase_past_ref;
-    logic [3:0] lane_before;
-    logic [3:0] lane_after;
+    logic [LANES-1:0] phase_past_ref;
+    logic [LANES-1:0] lane_before;
+    logic [LANES-1:0] lane_after;
     logic       in_window;
     logic       all_valid;
     logic       point_q;         // the LEMC takes OFFSET at the next edge
@@ -60,8 +62,8 @@ module jrx_release (
     // LANE STATUS
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            emb_lock_q <= 4'd0;
-            overrun_q  <= 4'd0;
+            emb_lock_q <= '0;
+            overrun_q  <= '0;
         end else begin
             emb_lock_q <= sts_emb_lock;
             overrun_q  <= sts_overrun;
@@ -76,9 +78,9 @@ module jrx_release (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase       <= '0;
-            phase_valid <= 4'd0;
+            phase_valid <= '0;
         end else begin
-            for (int l = 0; l < 4; l++) begin
+            for (int l = 0; l < LANES; l++) begin
                 if (restart || !sts_emb_lock[l]) begin
                     phase_valid[l] <= 1'b0;
                 end else if (sts_start[l]) begin
@@ -105,7 +107,7 @@ module jrx_release (
     assign offset_past_ref = offset >= ref_mod;
 
     always_comb begin
-        for (int l = 0; l < 4; l++) begin
+        for (int l = 0; l < LANES; l++) begin
             phase_past_ref[l] = phase[l] >= ref_mod;
             if (offset_past_ref == phase_past_ref[l]) begin
                 lane_before[l] = phase[l] < offset;
@@ -122,7 +124,7 @@ module jrx_release (
 
     // CHECK CYCLE
     // The window is judged one cycle ahead and registered, because the phase
-    // compares and the wires to the four rel_run copies do not fit in one
+    // compares and the wires to the rel_run copies do not fit in one
     // cycle. Point, window and validity come from the same cycle.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -160,9 +162,9 @@ module jrx_release (
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rel_run <= 4'd0;
+            rel_run <= '0;
         end else begin
-            rel_run <= {4{running_next}};
+            rel_run <= {LANES{running_next}};
         end
     end
 

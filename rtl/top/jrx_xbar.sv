@@ -1,5 +1,6 @@
-// Sample crossbar from 32 lane slots to the converter output register.
+// Sample crossbar from the lane slots to the converter output register.
 module jrx_xbar #(
+    parameter int LANES      = 4,
     parameter int XBAR_SLOTS = 32
 ) (
     input  logic             clk,
@@ -7,42 +8,45 @@ module jrx_xbar #(
     input  logic             scan_en,
 
     // BUS STATIONS
-    input  logic [511:0]     lane_slots,
-    input  logic [3:0]       lane_live,     // lane word l has a bit set
+    input  logic [128*LANES-1:0] lane_slots,
+    input  logic [LANES-1:0] lane_live,     // lane word l has a bit set
     input  logic             word_valid,
     input  logic [2:0]       emb_len,
 
     // REGISTER BLOCK
-    input  logic [7:0]       sel_write,
+    input  logic [2*LANES-1:0] sel_write,
     input  logic [31:0]      sel_data,
     input  logic             commit_set,
     output logic             commit,
-    output logic [7:0][31:0] sel_word,
+    output logic [2*LANES-1:0][31:0] sel_word,
 
     // CONVERTER BUS
-    output logic [511:0]     dac_data
+    output logic [128*LANES-1:0] dac_data
 );
 
+    // XBAR_SLOTS = 16 is the four-lane link's converter-pair mode. Otherwise
+    // every output slot has a select of its own.
+    localparam int SELECTS     = (XBAR_SLOTS == 16) ? 16 : 8 * LANES;
     localparam int SELECT_BITS = (XBAR_SLOTS == 16) ? 4 : 5;
 
     logic [6:0]                             word_count;
     logic                                   word_start;
     logic                                   copy;
-    logic [XBAR_SLOTS-1:0][SELECT_BITS-1:0] shadow;
-    logic [XBAR_SLOTS-1:0][SELECT_BITS-1:0] active;
-    logic [511:0]                           mapped;
+    logic [SELECTS-1:0][SELECT_BITS-1:0]    shadow;
+    logic [SELECTS-1:0][SELECT_BITS-1:0]    active;
+    logic [128*LANES-1:0]                   mapped;
     logic                                   in_reset;
     logic                                   shadow_clk;
     logic                                   active_clk;
-    logic [7:0]                             converter_clk;
+    logic [2*LANES-1:0]                     converter_clk;
     logic                                   slots_live;     // a lane word is non-zero
     logic                                   dac_live;       // dac_data can be non-zero
     logic                                   dac_load;
 
     // Two converters per lane: output slot 4c+k takes lane slot
     // 8(c/2) + 2k + c mod 2. Paired selects name the even slot, halved.
-    function automatic logic [XBAR_SLOTS-1:0][SELECT_BITS-1:0] reset_map();
-        for (int index = 0; index < XBAR_SLOTS; index++) begin
+    function automatic logic [SELECTS-1:0][SELECT_BITS-1:0] reset_map();
+        for (int index = 0; index < SELECTS; index++) begin
             if (XBAR_SLOTS == 16) begin
                 reset_map[index] = SELECT_BITS'(index);
             end else begin
@@ -106,7 +110,7 @@ module jrx_xbar #(
         if (!rst_n) begin
             shadow <= reset_map();
         end else begin
-            for (int c = 0; c < 8; c++) begin
+            for (int c = 0; c < 2 * LANES; c++) begin
                 for (int k = 0; k < 4; k++) begin
                     if (XBAR_SLOTS == 16) begin
                         if (sel_write[c] && c % 2 == 0) begin
@@ -132,7 +136,7 @@ module jrx_xbar #(
 
     always_comb begin
         sel_word = '0;
-        for (int c = 0; c < 8; c++) begin
+        for (int c = 0; c < 2 * LANES; c++) begin
             for (int k = 0; k < 4; k++) begin
                 if (XBAR_SLOTS == 16) begin
                     if (c % 2 == 0) begin
@@ -147,12 +151,16 @@ module jrx_xbar #(
 
     // MULTIPLEXERS
     // Each output slot reads its lane slot by index, so that synthesis builds
-    // one balanced tree per output bit.
+    // one balanced tree per output bit. With fewer than 32 lane slots, a
+    // select that names a missing slot plays zeros, as a disabled lane's slot
+    // does.
     always_comb begin
-        for (int index = 0; index < XBAR_SLOTS; index++) begin
+        for (int index = 0; index < SELECTS; index++) begin
             if (XBAR_SLOTS == 16) begin
                 mapped[128 * (index / 4) + 16 * (index % 4) +: 16]      = lane_slots[32 * active[index] +: 16];
                 mapped[128 * (index / 4) + 16 * (index % 4) + 64 +: 16] = lane_slots[32 * active[index] + 16 +: 16];
+            end else if (8 * LANES < 32 && int'(active[index]) >= 8 * LANES) begin
+                mapped[16 * index +: 16] = 16'd0;
             end else begin
                 mapped[16 * index +: 16] = lane_slots[16 * active[index] +: 16];
             end
@@ -175,7 +183,7 @@ module jrx_xbar #(
         end
     end
 
-    for (genvar c = 0; c < 8; c++) begin : g_converter
+    for (genvar c = 0; c < 2 * LANES; c++) begin : g_converter
         logic [63:0] data;
 
         jrx_clock_gate u_gate (

@@ -1,0 +1,166 @@
+include = "signoff/jrx_top_l2.limits.toml"
+design = "$design"
+patience = 4
+
+# SPEED GRADE
+# Sign-off judges the 150 MHz grade, and the design file runs the bench at
+# its 6.667 ns. -D grade=133 -D period=7.5 times and powers the same layout at
+# 133.33 MHz, with the workload at that clock. make bench-133 runs the bench
+# at 7.5 ns from a copy of the design file given with -D design.
+[vars]
+design = "designs/jrx_top_l2.json"
+lane_views = "build/jrx_lane/final_views"
+grade = "150"
+period = "6.667"
+
+[files]
+synth = "build/jrx_top_l2/synth/jrx_top_l2.v"
+def = "build/jrx_top_l2/final/jrx_top_l2.def"
+gds = "build/jrx_top_l2/final/jrx_top_l2.gds"
+
+# CORNERS
+# The kit's own Liberty of the standard cells (revision 0.1.4), which
+# synthesis, the flow and flat timing read. The flow platform's copy, which
+# sign-off takes by default, is revision 0.1.3 and times the lane's worst
+# paths up to 0.19 ns faster (runs/correlation-1.rst).
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jrx_top_l2.sdc"]
+vars = { SPEED_GRADE = "$grade" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jrx_top_l2.sdc"]
+vars = { SPEED_GRADE = "$grade" }
+
+# THROUGHPUT
+# The locked minimum is the 133.33 MHz figure. At the 150 MHz grade that the
+# bench runs here, 256 bits every 6.667 ns cycle give 38.40 Gb/s, and a
+# release path that dropped one cycle in 16 would still pass 34.13.
+[[goal]]
+figure = "bench_throughput_gbps"
+min = 38.39
+
+[power]
+workload = "test=workload +period_ns=$period"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# The routed partition's views; CI's early run points lane_views at the
+# abstract of the placed partition.
+[[macro]]
+name = "jrx_lane"
+lef = "$lane_views/jrx_lane.lef"
+gds = "build/jrx_lane/final/jrx_lane.gds"
+lib = { slow = "$lane_views/jrx_lane_slow.lib", typical = "$lane_views/jrx_lane_typ.lib", fast = "$lane_views/jrx_lane_fast.lib" }
+
+# SHIFT MODE PORTS
+# The functional budgets of the specification, kept in shift mode.
+[[timing.port]]
+name = "lane*_sd_*"
+modes = ["shift"]
+input_ns = [0.0, 4.9]
+output_ns = [0.0, 4.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "dac_*"
+modes = ["shift"]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "sysref"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# SCAN PORTS
+# A quarter of the period on each side of the block.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets from outside, released through two-stage synchronizers in their own domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["sysref"]
+reason = "SYSREF is sampled on core_clk by two registers; the LEMC alignment allows its one-cycle uncertainty"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_level", "u_reg_port.ack_level"]
+reason = "request and acknowledge levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_we", "u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_reg_port.rd_hold"]
+reason = "holding registers, stable while the synchronized request or acknowledge level that qualifies them is up"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan; the RTL ties the scan outputs low"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[23]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register port ignores address bits 1 and 0, and no register has a writable field at data bits 23 or 29 to 31 (interface note, Registers)"
+
+# FAULTS
+# Each changes the SYSREF_SEEN logic of the RTL, and the bench must fail on
+# it.
+[[fault]]
+patch = "tests/cases/faults/sysref_seen_write_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/sysref_seen_ignored_edge.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/sysref_seen_high_at_reset.patch"
+fails = "bench"
