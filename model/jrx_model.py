@@ -484,15 +484,20 @@ class LaneReceiver:
 
 
 # CROSSBAR
-def reset_selects():
+# The two-lane derivative has 4 converters, 16 lane slots and 16 output
+# slots. Its selects keep five bits, so a select can name lane slot 16 to 31.
+def reset_selects(lanes=LANES):
     return [SLOTS_PER_LANE * (converter // 2) + 2 * sample + converter % 2
-            for converter in range(8) for sample in range(4)]
+            for converter in range(2 * lanes) for sample in range(4)]
 
 
 def active_selects(selects, xbar_slots=32):
-    # With 16 slots the odd converter of each pair follows the even one.
+    # With 16 slots the four-lane link's odd converter of each pair follows
+    # the even one.
     if xbar_slots == 32:
         return list(selects)
+    if len(selects) != 32:
+        raise ModelError("XBAR_SLOTS = 16 is a mode of the four-lane link only")
     paired = list(selects)
     for converter in range(0, 8, 2):
         for sample in range(4):
@@ -503,14 +508,61 @@ def active_selects(selects, xbar_slots=32):
 
 
 def crossbar(lane_words, selects):
-    # lane_words holds one payload word per lane, or None for a disabled lane
+    # lane_words holds one payload word per lane, or None for a disabled lane.
+    # A select past the last lane slot plays zeros, as a disabled lane does.
     lane_slots = []
     for word in lane_words:
         lane_slots += payload_to_samples(word) if word is not None else [0] * SLOTS_PER_LANE
     data = 0
     for output_slot, select in enumerate(selects):
-        data |= lane_slots[select] << (SAMPLE_BITS * output_slot)
+        if not 0 <= select < 32:
+            raise ModelError(f"select {select} of output slot {output_slot} has more than five bits")
+        sample = lane_slots[select] if select < len(lane_slots) else 0
+        data |= sample << (SAMPLE_BITS * output_slot)
     return data
+
+
+# REGISTER MAP
+# The bits that a write can set and a read returns, for each register that
+# reads back as written, and the identifier. The derivative keeps the full
+# link's addresses, and its fields of lanes 2 and 3 and of converters 4 to 7
+# read 0 and ignore writes.
+BLOCK_IDS = {4: 0x4A525843, 2: 0x4A525832}  # JRXC, JRX2
+
+
+def block_id(lanes=LANES):
+    return BLOCK_IDS[lanes]
+
+
+def lane_bits(lanes):
+    return (1 << lanes) - 1
+
+
+def writable_mask(address, lanes=LANES):
+    lane_mask = lane_bits(lanes)
+    if address == 0x004:
+        return lane_mask | 1 << 8  # LANE_EN, REALIGN_EN
+    if address == 0x008:
+        return 0x7
+    if address == 0x00C:
+        return 0x007F_007F
+    if address == 0x010:
+        return lane_mask | lane_mask << 8  # POLARITY, SD_RESET
+    if 0x080 <= address < 0x0A0:
+        return 0x1F1F_1F1F if (address - 0x080) // 4 < 2 * lanes else 0
+    return 0
+
+
+def status_mask(lanes=LANES):
+    # STATUS and the per-lane EVENT fields that a lane of this link can set
+    lane_mask = lane_bits(lanes)
+    return {"STATUS": 0x3 | lane_mask << 4 | lane_mask << 8 | lane_mask << 12,
+            "EVENT": 0x7 | lane_mask << 4 | lane_mask << 8 | lane_mask << 12 | lane_mask << 16 | 1 << 20}
+
+
+def lane_registers(lanes=LANES):
+    # PHASE l and FEC_COUNT l exist for l below the lane count; the others read 0
+    return [0x020 + 4 * lane for lane in range(lanes)] + [0x030 + 4 * lane for lane in range(lanes)]
 
 
 # TOP
@@ -520,9 +572,10 @@ class LinkConfig:
     release_offset: int = 0  # RELEASE.OFFSET
     ref_phase: int = 0  # RELEASE.REF_PHASE
     realign_enable: bool = False
-    lane_enable: int = 0xF
+    lane_enable: int = 0xF  # CTRL.LANE_EN as written; bits of missing lanes are ignored
     selects: list = field(default_factory=reset_selects)
     xbar_slots: int = 32
+    lanes: int = LANES  # 4, or 2 for the derivative
 
 
 @dataclass
@@ -569,8 +622,11 @@ def run_top(config, lanes, sysref, edges, writes=()):
     # from that edge on: RELEASE (offset, ref_phase), LINK E, CTRL the lane
     # enables, XBAR_SEL (output slot, select) and XBAR_COMMIT.
     result = TopResult()
+    count = config.lanes
+    if count not in BLOCK_IDS or len(lanes) != count or len(config.selects) != 8 * count:
+        raise ModelError(f"{len(lanes)} lanes and {len(config.selects)} selects for a link of {count} lanes")
     registers = {"RELEASE": (config.release_offset, config.ref_phase), "LINK": config.emb_length,
-                 "CTRL": config.lane_enable}
+                 "CTRL": config.lane_enable & lane_bits(count)}
     writes_at = {}
     for edge, name, value in writes:
         writes_at.setdefault(edge, []).append((name, value))
@@ -580,9 +636,9 @@ def run_top(config, lanes, sysref, edges, writes=()):
     aligned = False
     previous_sample = 1
     accept_edges = set()
-    phases = [None] * LANES
-    newest_start = [None] * LANES
-    was_locked = [False] * LANES
+    phases = [None] * count
+    newest_start = [None] * count
+    was_locked = [False] * count
     running = None  # (release edge, start words, E)
     segments = []  # (release edge, start words, E, stop edge)
     stop_edges = set()
@@ -602,7 +658,7 @@ def run_top(config, lanes, sysref, edges, writes=()):
 
     for edge in range(edges):
         period = 16 * registers["LINK"]
-        enabled = [(registers["CTRL"] >> lane) & 1 == 1 for lane in range(LANES)]
+        enabled = [(registers["CTRL"] >> lane) & 1 == 1 for lane in range(count)]
         aligned_before = aligned
         phases_before = list(phases)
 
@@ -620,15 +676,15 @@ def run_top(config, lanes, sysref, edges, writes=()):
         if emb_changed == edge - 1:
             following = 0
             aligned = False
-            phases = [None] * LANES
+            phases = [None] * count
         elif edge in accept_edges:
             if not aligned:
                 following = 0
                 aligned = True
-                phases = [None] * LANES
+                phases = [None] * count
             elif following != 0 and config.realign_enable:
                 following = 0
-                phases = [None] * LANES
+                phases = [None] * count
                 realigned = True
                 result.events.append((edge, "REALIGNED", None))
                 stop(edge)
@@ -648,7 +704,7 @@ def run_top(config, lanes, sysref, edges, writes=()):
         # lane lock and decision reports
         # A lane that loses lock shows it at this edge and stops the output at
         # the next. A locked lane repeats its phase, which the check relies on.
-        for lane in range(LANES):
+        for lane in range(count):
             if not enabled[lane]:
                 phases[lane] = None
                 newest_start[lane] = None
@@ -672,7 +728,7 @@ def run_top(config, lanes, sysref, edges, writes=()):
         # The writer about to write the first entry of the reader's multiblock
         # is found in one cycle and reported three edges later.
         if running is not None and edge > running[0]:
-            for lane in range(LANES):
+            for lane in range(count):
                 if enabled[lane]:
                     reading = running[1][lane] + edge - running[0] - 1
                     writing = lanes[lane].newest_arrived(edge) + 1
@@ -688,7 +744,7 @@ def run_top(config, lanes, sysref, edges, writes=()):
             check_phases, check_registers = check_cycle_state(history)
             offset, ref_phase = check_registers["RELEASE"]
             check_period = 16 * check_registers["LINK"]
-            check_lanes = [lane for lane in range(LANES) if (check_registers["CTRL"] >> lane) & 1]
+            check_lanes = [lane for lane in range(count) if (check_registers["CTRL"] >> lane) & 1]
             ready = (check_lanes and all(check_phases[lane] is not None and phases_before[lane] is not None
                                          for lane in check_lanes))
             if (lemc == offset and ready and aligned_before and running is None and last_stop != edge
@@ -701,6 +757,8 @@ def run_top(config, lanes, sysref, edges, writes=()):
 
         # register writes
         for name, value in writes_at.get(edge, ()):
+            if name == "CTRL":
+                value = value & lane_bits(count)
             if name in ("LINK", "CTRL") and registers[name] != value:
                 changed = edge
                 stop_edges.add(edge + 1)
@@ -722,7 +780,7 @@ def run_top(config, lanes, sysref, edges, writes=()):
         for edge in range(release_edge + RELEASE_LATENCY, min(stop_edge + RELEASE_LATENCY, edges)):
             index = edge - release_edge - RELEASE_LATENCY
             words = []
-            for lane in range(LANES):
+            for lane in range(count):
                 if starts[lane] is None:
                     words.append(None)
                     continue
@@ -753,7 +811,8 @@ def run_top(config, lanes, sysref, edges, writes=()):
         for name, value in writes_at.get(edge, ()):
             if name == "XBAR_SEL":
                 slot, select = value
-                shadow[slot] = select
+                if slot < len(shadow):
+                    shadow[slot] = select & 0x1F
             elif name == "XBAR_COMMIT":
                 pending = True
         result.commit.append(pending)

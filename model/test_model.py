@@ -229,6 +229,56 @@ def test_crossbar():
     return "reset map and 16-slot pairing"
 
 
+def test_crossbar_two_lanes():
+    lane_words = [model.payload_word(lane, 9) for lane in range(2)]
+
+    def slots(selects):
+        data = model.crossbar(lane_words, selects)
+        check(data >> 256 == 0, "two-lane bus wider than 256 bits")
+        return [(data >> (16 * slot)) & 0xFFFF for slot in range(16)]
+
+    def source(select):
+        return model.sample_value(select // 8, 9, select % 8) if select < 16 else 0
+
+    reset = model.reset_selects(2)
+    check(reset == model.reset_selects()[:16], "derivative reset map differs from the full link's first 16 slots")
+    identity = list(range(16))
+    permutation = [(7 * slot + 3) % 16 for slot in range(16)]
+    beyond = [select ^ 0x18 for select in reset]
+    mixed = [slot if slot % 2 == 0 else 16 + slot for slot in range(16)]
+    check(sorted(permutation) == identity, "the permutation repeats a slot")
+    check(all(select >= 16 for select in beyond), "default map XOR 0x18 names a lane slot below 16")
+    for name, selects in (("reset", reset), ("identity", identity), ("permutation", permutation),
+                          ("slots 16 to 31", beyond), ("mixed", mixed)):
+        got = slots(selects)
+        for slot, select in enumerate(selects):
+            check(got[slot] == source(select), f"{name} map, output slot {slot}: {got[slot]:#06x}")
+    check(slots(beyond) == [0] * 16, "selects of lane slots 16 to 31 do not play zeros")
+    try:
+        model.active_selects(reset, 16)
+    except model.ModelError:
+        pass
+    else:
+        check(False, "the two-lane map took the pair mode")
+    return "reset, identity, permutation and selects past lane slot 15 on 16 output slots"
+
+
+def test_register_map_two_lanes():
+    check(model.block_id(4) == 0x4A525843 and model.block_id(2) == 0x4A525832, "block identifiers")
+    expected = {0x004: 0x103, 0x008: 0x7, 0x00C: 0x007F_007F, 0x010: 0x303}
+    for address, mask in expected.items():
+        check(model.writable_mask(address, 2) == mask, f"register {address:#05x}: {model.writable_mask(address, 2):#x}")
+    check(model.writable_mask(0x010) == 0xF0F and model.writable_mask(0x004) == 0x10F, "full link's fields")
+    for converter in range(8):
+        mask = model.writable_mask(0x080 + 4 * converter, 2)
+        check(mask == (0x1F1F_1F1F if converter < 4 else 0), f"XBAR_SEL {converter} mask {mask:#x}")
+        check(model.writable_mask(0x080 + 4 * converter) == 0x1F1F_1F1F, f"full link's XBAR_SEL {converter}")
+    masks = model.status_mask(2)
+    check(masks["STATUS"] == 0x3333 and masks["EVENT"] == 0x13_3337, f"status masks {masks}")
+    check(model.lane_registers(2) == [0x020, 0x024, 0x030, 0x034], "lane registers of the derivative")
+    return "ID, RW fields, XBAR_SEL 4 to 7, STATUS and EVENT lane fields, PHASE and FEC_COUNT of two lanes"
+
+
 # END TO END
 EMB_LENGTH = 2
 PERIOD = 16 * EMB_LENGTH
@@ -253,7 +303,7 @@ def check_output(top, config, sysref_edges):
     # lane, start an extended multiblock and follow the release by 6 edges.
     period = 16 * config.emb_length
     selects = model.active_selects(config.selects, config.xbar_slots)
-    enabled = [(config.lane_enable >> lane) & 1 for lane in range(model.LANES)]
+    enabled = [(config.lane_enable >> lane) & 1 for lane in range(config.lanes)] + [0] * (4 - config.lanes)
     release_edges = [edge for edge, _ in top.releases]
     checked = 0
     previous = None
@@ -262,8 +312,9 @@ def check_output(top, config, sysref_edges):
             check(top.data[edge] == 0, f"dac_data not zero at edge {edge} while dac_valid is low")
             previous = None
             continue
-        slots = [(top.data[edge] >> (16 * slot)) & 0xFFFF for slot in range(32)]
-        word = next(slots[slot] & 0x7FF for slot in range(32) if enabled[selects[slot] // 8])
+        check(top.data[edge] >> (16 * len(selects)) == 0, f"edge {edge}: data past the last output slot")
+        slots = [(top.data[edge] >> (16 * slot)) & 0xFFFF for slot in range(len(selects))]
+        word = next(slots[slot] & 0x7FF for slot in range(len(selects)) if enabled[selects[slot] // 8])
         for slot, select in enumerate(selects):
             lane, lane_slot = divmod(select, 8)
             expected = model.sample_value(lane, word, lane_slot) if enabled[lane] else 0
@@ -336,6 +387,41 @@ def test_end_to_end():
         check(len(top.releases) == 1, f"lane enable {lane_enable:#x}: events {top.events}")
         check_output(top, config, [sysref_first])
     return f"phases {phases}, R {earliest}, {released} aligned words per run, corrections {counts}"
+
+
+def test_end_to_end_two_lanes():
+    # Lanes 0 and 1 of the full link's set-up on the derivative, with the
+    # reset map, a permutation, and lane 1 disabled with CTRL written 0xF.
+    edges = 520
+    lanes = link_lanes(36)[:2]
+    sysref_first = 40
+    sysref = model.sysref_pulses(edges, [(sysref_first, 4)])
+    probe = model.run_top(model.LinkConfig(EMB_LENGTH, release_offset=PERIOD, lane_enable=0x3, lanes=2,
+                                           selects=model.reset_selects(2)), lanes, sysref, edges)
+    check(all(phase is not None for phase in probe.phases), f"lanes report no decision phase: {probe.phases}")
+    earliest = model.earliest_phase(probe.phases, PERIOD)
+    latest = max((phase - earliest) % PERIOD for phase in probe.phases)
+    permutation = [(7 * slot + 3) % 16 for slot in range(16)]
+    words = 0
+    for lane_enable, selects in ((0x3, model.reset_selects(2)), (0xF, permutation), (0xD, permutation)):
+        config = model.LinkConfig(EMB_LENGTH, release_offset=(earliest + latest + 2) % PERIOD, ref_phase=earliest,
+                                  lane_enable=lane_enable, selects=selects, lanes=2)
+        top = model.run_top(config, lanes, sysref, edges)
+        check(len(top.releases) == 1, f"lane enable {lane_enable:#x}: events {top.events}")
+        check(top.releases[0][1][1] is None if lane_enable == 0xD else None not in top.releases[0][1],
+              f"lane enable {lane_enable:#x}: start words {top.releases[0][1]}")
+        config.lane_enable &= 0x3
+        words = check_output(top, config, [sysref_first])
+        first = top.valid.index(1)
+        check(first - top.releases[0][0] == model.RELEASE_LATENCY, f"latency {first - top.releases[0][0]}")
+        check(all(top.valid[first:]), "a cycle without dac_valid after the release")
+    try:
+        model.run_top(model.LinkConfig(EMB_LENGTH, lanes=2), lanes, sysref, edges)
+    except model.ModelError:
+        pass
+    else:
+        check(False, "32 selects accepted on two lanes")
+    return f"phases {probe.phases}, latency 6, {words} words without a gap, lane 1 disabled by CTRL = 0xD"
 
 
 def test_realignment():
@@ -678,6 +764,8 @@ TESTS = [
     test_field_tables,
     test_scrambler,
     test_crossbar,
+    test_crossbar_two_lanes,
+    test_register_map_two_lanes,
     test_burst_round_trip,
     test_uncorrectable_counted,
     test_shortened_check,
@@ -685,6 +773,7 @@ TESTS = [
     test_transmitter_vectors,
     test_clean_syndrome,
     test_end_to_end,
+    test_end_to_end_two_lanes,
     test_realignment,
     test_other_lengths,
     test_lock_rules,
