@@ -4,6 +4,8 @@
 # simulate: file list, top module, log, plusargs
 simulate = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps --threads $(JOBS) $(4) >$(3) 2>&1 \
     || { tail -20 $(3); exit 1; }
+# The same run for a self-test, whose failure the caller expects and reads.
+simulate_case = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps --threads $(JOBS) $(4) >$(3) 2>&1
 
 # CELL MODELS
 # Zero-delay models of the kit's cells from their Liberty. Registers update
