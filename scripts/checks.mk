@@ -222,3 +222,190 @@ do-correlation:
 	$(foreach level,jrx_lane jrx_top,tclsh scripts/timing_correlation.tcl $(level) $(CORRELATION_SIGNOFF_$(level)) \
 	    $(CORRELATION)/flow $(TOP)/flat $(CORRELATION_CAUSES) $(CORRELATION)/$(level) || status=1;) \
 	exit $$status
+
+# TWO-LANE TOP
+# jrx_top_l2 places the released lane twice. Its checks read the files of
+# its own flow, brought up to date by l2-final, and the lane's as above.
+.PHONY: l2-checks l2-scan-shift l2-xcheck l2-partition-checks
+.PHONY: do-l2-scan-shift do-l2-scan-shift-selftest do-l2-xcheck do-l2-xcheck-selftest do-l2-partition-checks
+.PHONY: do-l2-partition-channels do-l2-partition-clocks do-l2-partition-selftest
+
+DERIVATIVE := $(BUILD)/jrx_top_l2
+DERIVATIVE_FINAL := $(DERIVATIVE)/final
+DERIVATIVE_RESULTS := $(DERIVATIVE)/results
+DERIVATIVE_SDC := constraints/jrx_top_l2.sdc
+DERIVATIVE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(filter-out rtl/top/jrx_top.sv,$(sort $(wildcard rtl/top/*.sv)))
+DERIVATIVE_PARTITIONS := u_lane0 u_lane1
+DERIVATIVE_CHECK_RUNS := $(addprefix do-l2-,scan-shift scan-shift-selftest xcheck xcheck-selftest partition-checks \
+    partition-channels partition-clocks partition-selftest)
+$(DERIVATIVE_CHECK_RUNS): JOBS := 4
+
+l2-checks: l2-scan-shift l2-xcheck l2-partition-checks
+
+# SCAN SHIFT OF THE TWO-LANE TOP
+# Chains 0 to 7 run through the lanes, 8 and 9 hold the top's core_clk
+# flops and 10 its reg_clk flops. The trace also holds each chain to its
+# clock.
+SCAN_L2 := $(CHECKS)/scan_shift_l2
+SCAN_L2_CLOCKS := core_clk {0 1 2 3 4 5 6 7 8 9} reg_clk {10}
+SCAN_L2_FILES := $(SIM_MODELS) $(CELL_MODELS) $(LANE_FINAL)/jrx_lane.v $(DERIVATIVE_FINAL)/jrx_top_l2.v \
+    $(addprefix $(PROJECT)/scripts/,scan_shift_check.sv scan_shift_l2_tb.sv)
+
+l2-scan-shift: lane-views l2-final
+	@$(MAKE) --no-print-directory -k do-l2-scan-shift do-l2-scan-shift-selftest
+
+do-l2-scan-shift: $(CELL_MODELS)
+	$(call need,$(LANE_FINAL)/jrx_lane.def $(LANE_FINAL)/jrx_lane.v $(LANE_VIEW_LEF) \
+	    $(DERIVATIVE_FINAL)/jrx_top_l2.def $(DERIVATIVE_FINAL)/jrx_top_l2.v)
+	rm -rf $(SCAN_L2)
+	mkdir -p $(SCAN_L2)
+	$(call trace_chains,$(LEFS),$(LANE_FINAL)/jrx_lane.def,,$(SCAN_L2)/lane_chains.txt)
+	CHAIN_CLOCKS="$(SCAN_L2_CLOCKS)" \
+	    $(call trace_chains,$(TOP_CHECK_LEFS),$(DERIVATIVE_FINAL)/jrx_top_l2.def,$(SCAN_L2)/lane_chains.txt,$(SCAN_L2)/chains.txt)
+	printf '%s\n' $(SCAN_L2_FILES) >$(SCAN_L2)/files.f
+	$(call simulate,$(SCAN_L2)/files.f,scan_shift_l2_tb,$(SCAN_L2)/shift.log,+chains=$(SCAN_L2)/chains.txt)
+	cat $(SCAN_L2)/shift.log
+	$(call passed,$(SCAN_L2)/shift.log,^SCAN SHIFT PASS)
+
+# Bad inputs: chain 9 given to reg_clk and chain 10 to core_clk must fail
+# the trace on both, and a length table with chain 10 one flop longer must
+# fail the shift on that chain alone.
+SCAN_L2_SELFTEST := $(CHECKS)/scan_shift_l2_selftest
+
+do-l2-scan-shift-selftest: $(CELL_MODELS)
+	$(call need,$(LANE_FINAL)/jrx_lane.def $(LANE_FINAL)/jrx_lane.v $(LANE_VIEW_LEF) \
+	    $(DERIVATIVE_FINAL)/jrx_top_l2.def $(DERIVATIVE_FINAL)/jrx_top_l2.v)
+	rm -rf $(SCAN_L2_SELFTEST)
+	mkdir -p $(SCAN_L2_SELFTEST)
+	$(call trace_chains,$(LEFS),$(LANE_FINAL)/jrx_lane.def,,$(SCAN_L2_SELFTEST)/lane_chains.txt)
+	if CHAIN_CLOCKS="core_clk {0 1 2 3 4 5 6 7 8 10} reg_clk {9}" CHAIN_LEFS="$(TOP_CHECK_LEFS)" \
+	    CHAIN_DEF=$(DERIVATIVE_FINAL)/jrx_top_l2.def CHAIN_BLOCK_LENGTHS=$(SCAN_L2_SELFTEST)/lane_chains.txt \
+	    CHAIN_OUT=$(SCAN_L2_SELFTEST)/swapped.txt CHAIN_OFF_CHAIN="$(CHAIN_OFF_CHAIN)" \
+	    $(call router,$(PROJECT)/scripts/scan_chains.tcl) >$(SCAN_L2_SELFTEST)/swapped.log 2>&1; then \
+	    echo "$@: chains on the wrong clock passed" >&2; exit 1; fi
+	grep -E '^FAIL chain 9: [0-9]+ on .core_clk. of its [0-9]+ flops, not on reg_clk$$' $(SCAN_L2_SELFTEST)/swapped.log
+	grep -E '^FAIL chain 10: [0-9]+ on .reg_clk. of its [0-9]+ flops, not on core_clk$$' $(SCAN_L2_SELFTEST)/swapped.log
+	test "$$(grep -c '^FAIL' $(SCAN_L2_SELFTEST)/swapped.log)" = 2
+	$(call trace_chains,$(TOP_CHECK_LEFS),$(DERIVATIVE_FINAL)/jrx_top_l2.def,$(SCAN_L2_SELFTEST)/lane_chains.txt,\
+	    $(SCAN_L2_SELFTEST)/chains.txt)
+	awk '$$2 == 10 { $$3 = $$3 + 1 } 1' $(SCAN_L2_SELFTEST)/chains.txt >$(SCAN_L2_SELFTEST)/longer.txt
+	printf '%s\n' $(SCAN_L2_FILES) >$(SCAN_L2_SELFTEST)/files.f
+	if $(call simulate_case,$(SCAN_L2_SELFTEST)/files.f,scan_shift_l2_tb,$(SCAN_L2_SELFTEST)/longer.log,\
+	    +chains=$(SCAN_L2_SELFTEST)/longer.txt); then echo "$@: a chain one flop longer passed" >&2; exit 1; fi
+	grep -E '^SCAN SHIFT FAIL: 1 of 11 chains' $(SCAN_L2_SELFTEST)/longer.log
+	grep -E '^chain 10: +([0-9]+) flops in the layout, +([0-9]+) shift cycles' $(SCAN_L2_SELFTEST)/longer.log \
+	    | awk '{ if ($$3 != $$8 + 1) exit 1 }'
+	@echo "scan shift selftest: PASS, swapped clocks fail the trace and a longer chain fails the shift"
+
+# FOUR-STATE RUN OF THE TWO-LANE TOP
+# The RTL, the RTL top with the synthesized lane, and the routed top with
+# the routed lane. After the reset every select names one of lane slots 16
+# to 31, which the derivative lacks, and the crossbar must play zeros there
+# (design review, DR-14).
+XCHECK_L2 := $(CHECKS)/xcheck_l2
+XCHECK_L2_TOP_RTL := $(addprefix $(PROJECT)/,$(DERIVATIVE_RTL))
+XCHECK_L2_LANE_RTL := $(addprefix $(PROJECT)/,$(filter-out $(DERIVATIVE_RTL),$(LANE_RTL)))
+XCHECK_L2_BENCH := $(PROJECT)/scripts/xcheck_l2_tb.sv
+
+l2-xcheck: lane-synth lane-final l2-final
+	@$(MAKE) --no-print-directory -k do-l2-xcheck do-l2-xcheck-selftest
+
+do-l2-xcheck: $(CELL_MODELS)
+	$(call need,$(LANE_NETLIST) $(LANE_FINAL)/jrx_lane.v $(DERIVATIVE_FINAL)/jrx_top_l2.v)
+	rm -rf $(XCHECK_L2)
+	mkdir -p $(XCHECK_L2)
+	printf '%s\n' $(SIM_MODELS) $(XCHECK_L2_TOP_RTL) $(XCHECK_L2_LANE_RTL) $(XCHECK_L2_BENCH) >$(XCHECK_L2)/rtl.f
+	printf '%s\n' $(SIM_MODELS) $(CELL_MODELS) $(LANE_NETLIST) $(XCHECK_L2_TOP_RTL) $(XCHECK_L2_BENCH) \
+	    >$(XCHECK_L2)/lane_netlist.f
+	printf '%s\n' $(SIM_MODELS) $(CELL_MODELS) $(LANE_FINAL)/jrx_lane.v $(DERIVATIVE_FINAL)/jrx_top_l2.v \
+	    $(XCHECK_L2_BENCH) >$(XCHECK_L2)/routed.f
+	status=0; \
+	for run in rtl lane_netlist routed; do \
+	    $(call simulate_case,$(XCHECK_L2)/$$run.f,xcheck_l2_tb,$(XCHECK_L2)/$$run.log) || status=1; \
+	    echo "$$run:"; grep -E 'XCHECK|dac_data|selects' $(XCHECK_L2)/$$run.log || tail -5 $(XCHECK_L2)/$$run.log; \
+	    grep -q '^XCHECK PASS' $(XCHECK_L2)/$$run.log || status=1; \
+	done; \
+	exit $$status
+
+# The crossbar without its rule for missing slots must fail on the RTL.
+XCHECK_L2_SELFTEST := $(CHECKS)/xcheck_l2_selftest
+XCHECK_L2_CASE := tests/cases/xcheck/xbar_missing_slots.patch
+
+do-l2-xcheck-selftest:
+	rm -rf $(XCHECK_L2_SELFTEST)
+	mkdir -p $(XCHECK_L2_SELFTEST)
+	cp rtl/top/jrx_xbar.sv $(XCHECK_L2_SELFTEST)/jrx_xbar.sv
+	patch -s $(XCHECK_L2_SELFTEST)/jrx_xbar.sv $(XCHECK_L2_CASE)
+	printf '%s\n' $(SIM_MODELS) $(filter-out %/jrx_xbar.sv,$(XCHECK_L2_TOP_RTL)) $(XCHECK_L2_SELFTEST)/jrx_xbar.sv \
+	    $(XCHECK_L2_LANE_RTL) $(XCHECK_L2_BENCH) >$(XCHECK_L2_SELFTEST)/rtl.f
+	if $(call simulate_case,$(XCHECK_L2_SELFTEST)/rtl.f,xcheck_l2_tb,$(XCHECK_L2_SELFTEST)/rtl.log); then \
+	    echo "$@: $(XCHECK_L2_CASE) passed" >&2; exit 1; fi
+	grep -E '^selects of lane slots 16 to 31: dac_data differs' $(XCHECK_L2_SELFTEST)/rtl.log
+	grep -qE '^[0-9.]+ ns: dac_data has [0-9]+ unknown bits' $(XCHECK_L2_SELFTEST)/rtl.log
+	grep -E '^identity selects: dac_data as expected' $(XCHECK_L2_SELFTEST)/rtl.log
+	@echo "xcheck selftest: PASS, the crossbar without its rule for missing slots gives unknown bits"
+
+# PARTITION CHECKS OF THE TWO-LANE TOP
+# One channel of at most the specification's 40 um, and each lane's mean
+# clock arrival within the full link's limit of the top's mean.
+PARTITION_L2 := $(CHECKS)/partition_l2
+DERIVATIVE_SPEFS = $(foreach rc,max min,$(DERIVATIVE_FINAL)/jrx_top_l2_$(rc).spef)
+
+l2-partition-checks: lane-views l2-final
+	@$(MAKE) --no-print-directory do-l2-partition-checks
+
+do-l2-partition-checks:
+	rm -rf $(PARTITION_L2)
+	mkdir -p $(PARTITION_L2)
+	$(MAKE) --no-print-directory -k do-l2-partition-channels do-l2-partition-clocks do-l2-partition-selftest
+
+# channel check: DEF, log
+l2_channels = CHANNEL_LEFS="$(TOP_CHECK_LEFS)" CHANNEL_DEF=$(1) CHANNEL_MASTER=jrx_lane \
+    CHANNEL_COUNT=$(words $(DERIVATIVE_PARTITIONS)) CHANNEL_WIDEST=40 \
+    $(call router,$(PROJECT)/scripts/channels.tcl) >$(2) 2>&1
+
+# partition clocks: top SPEF at the slow corner, log
+l2_clocks = CLOCK_SLOW_LIBS="$(SLOW_LIBS)" CLOCK_FAST_LIBS="$(FAST_LIBS)" \
+    CLOCK_NETLISTS="$(LANE_FINAL)/jrx_lane.v $(DERIVATIVE_FINAL)/jrx_top_l2.v" CLOCK_TOP=jrx_top_l2 \
+    CLOCK_PERIOD=$(CORE_PERIOD) CLOCK_PARTITIONS="$(DERIVATIVE_PARTITIONS)" \
+    CLOCK_SPEF_slow=$(1) CLOCK_SPEF_fast=$(DERIVATIVE_FINAL)/jrx_top_l2_min.spef \
+    CLOCK_PARTITION_SPEF_slow=$(LANE_FINAL)/jrx_lane_max.spef CLOCK_PARTITION_SPEF_fast=$(LANE_FINAL)/jrx_lane_min.spef \
+    $(call router,$(PROJECT)/scripts/clock_levels.tcl) >$(2) 2>&1
+
+do-l2-partition-channels:
+	mkdir -p $(PARTITION_L2)
+	$(call need,$(DERIVATIVE_FINAL)/jrx_top_l2.def $(LANE_VIEW_LEF))
+	$(call l2_channels,$(DERIVATIVE_FINAL)/jrx_top_l2.def,$(PARTITION_L2)/channels.log) \
+	    || { grep -E '^(FAIL|Error)' $(PARTITION_L2)/channels.log || tail -5 $(PARTITION_L2)/channels.log; exit 1; }
+	grep '^channel' $(PARTITION_L2)/channels.log
+
+do-l2-partition-clocks:
+	mkdir -p $(PARTITION_L2)
+	$(call need,$(LANE_FINAL)/jrx_lane.v $(LANE_FINAL)/jrx_lane_max.spef $(LANE_FINAL)/jrx_lane_min.spef \
+	    $(DERIVATIVE_FINAL)/jrx_top_l2.v $(DERIVATIVE_SPEFS))
+	$(call l2_clocks,$(DERIVATIVE_FINAL)/jrx_top_l2_max.spef,$(PARTITION_L2)/clocks.log) \
+	    || { grep -E '^(FAIL|clock |Error)' $(PARTITION_L2)/clocks.log || tail -5 $(PARTITION_L2)/clocks.log; exit 1; }
+	grep '^clock' $(PARTITION_L2)/clocks.log
+
+# Bad inputs: the DEF with lane 1 moved 41 um east, over the widest
+# channel, and the slow SPEF without the core_clk port's net, which leaves
+# the root of the tree without parasitics.
+do-l2-partition-selftest:
+	mkdir -p $(PARTITION_L2)/selftest
+	$(call need,$(DERIVATIVE_FINAL)/jrx_top_l2.def $(LANE_VIEW_LEF) $(DERIVATIVE_FINAL)/jrx_top_l2.v $(DERIVATIVE_SPEFS))
+	awk '/^ *- u_lane1 jrx_lane / && match($$0, /\( -?[0-9]+ /) { \
+	    x = substr($$0, RSTART + 2, RLENGTH - 3); $$0 = substr($$0, 1, RSTART + 1) (x + 41000) substr($$0, RSTART + RLENGTH - 1); \
+	    moved++ } 1; END { if (moved != 1) exit 1 }' $(DERIVATIVE_FINAL)/jrx_top_l2.def >$(PARTITION_L2)/selftest/wide.def
+	if $(call l2_channels,$(PARTITION_L2)/selftest/wide.def,$(PARTITION_L2)/selftest/wide.log); then \
+	    echo "$@: a channel 41 um wider passed" >&2; exit 1; fi
+	grep -E '^FAIL channel u_lane0 to u_lane1: [0-9.]+ um, allowed 0 to 40 um' $(PARTITION_L2)/selftest/wide.log
+	awk '/^\*NAME_MAP/ { names = 1 } /^\*PORTS|^\*D_NET/ { names = 0 } names && $$2 == "core_clk" { root = $$1 } \
+	    /^\*D_NET / { skip = ($$2 == "core_clk" || $$2 == root) } !skip' $(DERIVATIVE_FINAL)/jrx_top_l2_max.spef \
+	    >$(PARTITION_L2)/selftest/bare_root.spef
+	test "$$(grep -c '^\*D_NET' $(PARTITION_L2)/selftest/bare_root.spef)" -lt \
+	    "$$(grep -c '^\*D_NET' $(DERIVATIVE_FINAL)/jrx_top_l2_max.spef)"
+	if $(call l2_clocks,$(PARTITION_L2)/selftest/bare_root.spef,$(PARTITION_L2)/selftest/bare_root.log); then \
+	    echo "$@: a clock net without parasitics passed" >&2; exit 1; fi
+	grep -E '^FAIL the clock net driven by core_clk lacks parasitics' $(PARTITION_L2)/selftest/bare_root.log
+	rm $(PARTITION_L2)/selftest/bare_root.spef
+	@echo "partition selftest: PASS, a wide channel and a bare clock root both fail"

@@ -65,6 +65,69 @@ proc successors {net} {
     return $found
 }
 
+# CLOCK DOMAINS
+# With CHAIN_CLOCKS (clock port, then the chain numbers of its domain, as
+# the flow's SCAN_CHAINS gives them), every flop of a chain, and the clock
+# pin of every block that a chain runs through, must trace back to that
+# port. The trace runs through buffers, inverters and clock gates.
+set clock_of_chain {}
+if {[info exists ::env(CHAIN_CLOCKS)] && $::env(CHAIN_CLOCKS) ne ""} {
+    dict for {port numbers} $::env(CHAIN_CLOCKS) {
+        foreach number $numbers {
+            if {[dict exists $clock_of_chain $number]} {
+                error "scan chains: chain $number has two clocks in CHAIN_CLOCKS"
+            }
+            dict set clock_of_chain $number $port
+        }
+    }
+}
+set block_clock_pin [expr {[info exists ::env(CHAIN_BLOCK_CLOCK)] ? $::env(CHAIN_BLOCK_CLOCK) : "core_clk"}]
+set clock_ports {}
+proc clock_port {net} {
+    set start [$net getName]
+    if {[dict exists $::clock_ports $start]} {
+        return [dict get $::clock_ports $start]
+    }
+    set port ""
+    set seen {}
+    while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
+        dict set seen [$net getName] 1
+        set inputs [lmap bterm [$net getBTerms] {
+            if {[$bterm getIoType] ne "INPUT"} continue
+            $bterm getName
+        }]
+        if {[llength $inputs]} {
+            set port [lindex $inputs 0]
+            break
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            set input [$inst findITerm CLK]
+        } elseif {[regexp {^sg13g2_(buf_|inv_|dlygate)} [[$inst getMaster] getName]]} {
+            set input [$inst findITerm A]
+        } else {
+            break
+        }
+        set net [$input getNet]
+    }
+    dict set ::clock_ports $start $port
+    return $port
+}
+proc pin_clock {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return ""
+    }
+    clock_port [$iterm getNet]
+}
+
 # TRACE
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -90,6 +153,7 @@ foreach number $numbers {
     set inside 0
     set inverting 0
     set end ""
+    set clocks {}
     while {$end eq ""} {
         set next [successors $net]
         if {[llength $next] != 1} {
@@ -110,6 +174,9 @@ foreach number $numbers {
                 }
                 dict set on_chain [$inst getName] $number
                 incr flops
+                if {[dict size $clock_of_chain]} {
+                    dict incr clocks [pin_clock $inst CLK]
+                }
                 set net [[$inst findITerm Q] getNet]
                 if {$net eq "NULL"} {
                     set end "[$inst getName] has no Q net"
@@ -123,6 +190,9 @@ foreach number $numbers {
                 }
                 lassign [dict get $block_lengths $index] length block_inverting
                 incr inside $length
+                if {[dict size $clock_of_chain]} {
+                    dict incr clocks [pin_clock $inst $block_clock_pin] $length
+                }
                 set inverting [expr {$inverting ^ $block_inverting}]
                 set net [[$inst findITerm "scan_out\[$index\]"] getNet]
                 if {$net eq "NULL"} {
@@ -140,9 +210,34 @@ foreach number $numbers {
         continue
     }
     set length [expr {$flops + $inside}]
-    puts [format "chain %2d: %4d flops (%d in this layout, %d inside blocks)%s" $number $length $flops $inside \
-        [expr {$inverting ? ", inverting" : ""}]]
+    set domain ""
+    if {[dict size $clock_of_chain]} {
+        if {![dict exists $clock_of_chain $number]} {
+            puts "FAIL chain $number: no clock for it in CHAIN_CLOCKS"
+            incr faults
+            continue
+        }
+        set expected [dict get $clock_of_chain $number]
+        set others [dict remove $clocks $expected]
+        if {[dict size $others]} {
+            set found [lmap {port count} $others {format "%d on '%s'" $count $port}]
+            puts "FAIL chain $number: [join $found {, }] of its $length flops, not on $expected"
+            incr faults
+            continue
+        }
+        set domain ", $expected"
+    }
+    puts [format "chain %2d: %4d flops (%d in this layout, %d inside blocks)%s%s" $number $length $flops $inside \
+        [expr {$inverting ? ", inverting" : ""}] $domain]
     puts $report "chain $number $length $inverting"
+}
+if {[dict size $clock_of_chain]} {
+    foreach number [dict keys $clock_of_chain] {
+        if {$number ni $numbers} {
+            puts "FAIL chain $number of CHAIN_CLOCKS has no scan_in port"
+            incr faults
+        }
+    }
 }
 close $report
 
