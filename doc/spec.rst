@@ -15,7 +15,9 @@ below). The register port has its own 50 MHz clock ``reg_clk``.
 The design has two levels. The lane partition ``jrx_lane`` is hardened once and
 placed four times, as ``u_lane0`` to ``u_lane3``. The top ``jrx_top`` holds the
 partitions, SYSREF capture, the local extended-multiblock counter (LEMC), the
-release controller, the crossbar and the register block. What is seen at the
+release controller, the crossbar and the register block. A two-lane
+derivative, ``jrx_top_l2``, places the same partition twice (Two-lane
+derivative, below). What is seen at the
 ports and in the registers is defined in *Zarasai-JRX interface*, and this note
 does not repeat it. Here we say how the block is built and derive its main
 sizes and margins.
@@ -1401,6 +1403,177 @@ Release 1.4 lays both levels out again and places the spares afresh at
 their full count. Release 1.2 had used seven of the top's spares for
 ``EVENT.SYSREF_SEEN``, which is now part of the RTL (RTL freeze, below).
 
+Two-lane derivative
+-------------------
+
+A 4-channel DAC of the same family takes a link of two lanes (L = 2, M = 4).
+Its top level ``jrx_top_l2`` places two copies of the released lane
+partition, ``u_lane0`` and ``u_lane1``. They are the routed ``jrx_lane`` of
+release 2.2 with its GDS, abstract and timing views, and the partition is not
+built again for them. The top's units are those of ``jrx_top``, built with
+the lane-count parameter ``LANES`` at 2 (RTL freeze, below). What is seen at
+the derivative's ports and in its registers is given in *Zarasai-JRX
+interface* (Two-lane derivative). Its level, clock, mode and port names are
+fixed, because its locked limits use them.
+
+Function
+~~~~~~~~
+
+SYSREF capture, the LEMC, the release controller and the register block work
+as in the full link, over two lanes. The release controller checks the window
+against the phases of the two lanes and drives two copies of ``rel_run``. The
+sample bus is ``dac_data[255:0]`` with ``dac_valid``, one word every cycle
+without stall from a release to the next stop. That is 34.13 Gb/s at 7.5 ns
+and 38.40 Gb/s at 6.667 ns.
+
+Crossbar
+~~~~~~~~
+
+The crossbar maps the 16 lane slots of the two bus stations (lane ``l``,
+sample ``s`` is slot ``8l + s``) to 16 output slots (converter ``c`` of 4,
+sample ``k`` is slot ``4c + k`` on ``dac_data[64c + 16k +: 16]``) in one
+registered cycle. Every lane slot fans out to all 16 outputs. Each output
+slot has a 5-bit select of its own, in shadow and active copies, and the
+commit bit works as in the full link (Crossbar). The derivative is therefore
+not the full link's ``XBAR_SLOTS = 16``, which switches converter pairs
+together and keeps that meaning. ``jrx_top_l2`` builds ``jrx_xbar`` with
+``LANES = 2`` and ``XBAR_SLOTS`` at its default of 32.
+
+A select keeps all five bits, so a value of 16 to 31 names a lane slot that
+the derivative does not have. The multiplexer gives zeros for it, as the full
+link does for a slot of a disabled lane. Indexing past the 256-bit lane bus
+instead would give an unknown value in simulation and an arbitrary one in
+the netlist. The reset map follows the full link's formula: output slot
+``4c + k`` takes lane slot ``8 (c / 2) + 2k + (c mod 2)``, so lane 0 carries
+converters 0 and 1 and lane 1 carries converters 2 and 3.
+
+The crossbar cycle is shorter than the full link's in every part (Inside
+paths): a 16-to-1 multiplexer per output bit (two mux4 levels), a fanout of
+16 outputs per lane slot, and trunks of at most about 1.8 mm. The crossbar
+has 6 clock gates in its RTL, one each for the shadow and active selects and
+one per converter.
+
+Registers
+~~~~~~~~~
+
+The register block keeps the full link's map at the same addresses, so one
+driver serves both products. ``ID`` reads 0x4A525832 (``JRX2``), where the
+full link reads 0x4A525843 (``JRXC``). Fields and registers of lanes 2 and 3
+and of converters 4 to 7 read 0 and ignore writes. *Zarasai-JRX interface*
+(Two-lane derivative) gives the map and every difference.
+
+Release latency
+~~~~~~~~~~~~~~~
+
+The release path is the full link's six registers (Release latency), with
+each bus station over its lane's ``out_`` pins and the converter output
+register along the north edge. Both lanes are one layout, so the latency is
+6 cycles on both, and one release offset serves both products. The limit is
+7 cycles, equal on both lanes.
+
+Floorplan
+~~~~~~~~~
+
+The outline follows from the partition and the full link's margins:
+
+- Width: two partitions of 887.04 um, one channel of 39.84 um and 30.24 um
+  at each end, 2 x 887.04 + 39.84 + 2 x 30.24 = 1,874.40 um.
+- Height: the limits allow a die of at most 2,330,000 um2, which is
+  1,243.06 um at that width, or 328 whole rows of 3.78 um (1,239.84 um). A
+  329th row would make 2,331,041 um2. The south band, the partitions and the
+  channel above them take 970.86 um, as in the full link (1,273.86 um less
+  its 303 um strip), which leaves a strip of at most 268.98 um.
+
+At 1,874.40 by 1,239.84 um the die is 2,323,956 um2.
+
+The two partitions stand along the south edge in lane order, lane 0 at the
+west, each under its own SerDes pins. Each lane's bus station takes a band at
+the foot of the strip over that lane's ``out_`` pins. The crossbar is one
+column per converter under its own pins, four in all, and each station bit
+drives one trunk east and one west through the columns, as in the full link
+(Top floorplan). The converter output registers lie along the north edge
+under their pins, and the register block and the SYSREF logic at the west
+end next to their pins.
+
+The strip's height has three lower bounds, and the area limit caps it at
+269 um:
+
+- Tracks. Every trunk runs the width of the crossbar, so all 256 trunks cross
+  any north-south cut through the columns, on Metal3 and Metal5 only. At the
+  0.48 um pitch that Top floorplan counts, a strip of h um has 2h / 0.48
+  east-west tracks. The full link routes clean with 512 trunks in 1,262
+  tracks (303 um) and, at the estimate of 25 to 213 tracks of local wiring,
+  43 to 57% of its tracks in use. With the same local wiring the derivative
+  needs 256 + 213 = 469 tracks, which at 57% is 817 tracks, or h = 196 um.
+  At 269 um the trunks take 23% of 1,120 tracks.
+- Cells. The derivative's own cells are estimated at 9,000 (Budgets and size, below).
+  Release 2.2's top took 18.7 um2 of routed standard-cell area for every
+  synthesized cell (405,912 um2 for 21,712 cells, signoff-9), with its trunk
+  repeaters, output buffers, clock tree and spares, so the derivative needs
+  about 168,000 um2. That is 33% of a 269 um strip (504,180 um2), where the
+  full link's strip holds about 36%. At 50%, the density at which the floorplan
+  sizes the register block and the release region, it needs 180 um.
+- West pins. The west edge carries 107 pins (*Zarasai-JRX integration
+  notes*, Two-lane derivative). At the full link's pitch of 2.10 um, five
+  tracks of 0.42 um, they take 225 um. On a lower strip the rest stand beside
+  lane 0, with their wires in the 30.24 um margin west of the partition.
+
+The strip can therefore lie between about 196 um, set by its tracks, and
+269 um, set by the area, and it holds every west pin from 225 um up. The
+height as laid out, its placed density and the global route's overflow are
+not yet measured.
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` and ``reg_clk`` have the full link's periods and uncertainties
+in ``func`` and ``shift``, at both speed grades (Clocks and modes), and the
+resets, their minimum lengths and their effects are the full link's
+(Resets).
+
+The top's tree balances each partition's ``core_clk`` pin on the view's
+midpoint moved by ``jrx_lane_CORNER.mean``, as in the full link (Clock
+insertion). The top's registers reach about 0.93 mm east and west of the
+clock pin, half the full link's 1.95 mm, but the partition pins must still
+see the clock 1.41 ns (the partition's mean at the slow corner in
+signoff-9) before the mean arrival at the top's registers. The partition
+pins lie about 0.7 mm of route from the clock pin, so the top's own mean
+cannot come earlier than that route's delay plus 1.41 ns, even where a tree
+of the top's smaller spread would be shallower.
+
+Scan is full. Each lane keeps its four chains, lane 0 on ``scan_in[3:0]``
+and ``scan_out[3:0]`` and lane 1 on ``[7:4]``. The top's own ``core_clk``
+flops form two chains on ``[9:8]`` and its ``reg_clk`` flops one chain on
+``[10]``. The count follows from the west edge's pins and the chain length.
+The top's ``core_clk`` flops are estimated at 880 (the full link's 1,670 less
+half the stations, the converter register and the selects, and the
+registers of two lanes), so two chains of about 440 stay under the lanes'
+449 or 450 and a load takes about 450 shift cycles, as in the full link. A
+third core chain would add two west pins and shorten no load.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the full link's (Power grid). TopMetal2 straps run over the whole
+die and join the partitions' TopMetal1 pins, and the top has its own rails
+and straps in the strip. Signals route up to TopMetal1, and the top's share
+of the static IR drop is 1.5%.
+
+Budgets and size
+~~~~~~~~~~~~~~~~
+
+The partition's one set of port budgets holds in both positions, as in all
+four of the full link (Partition ports), and the top's port budgets are the
+full link's (Top ports). The longest ``rel_`` and ``cfg_`` runs, from the
+release region and the register block to lane 1's north pins, are about
+1.4 mm, against 3.4 mm in the full link. Flat timing across both levels with
+extracted parasitics is the final judge, at both grades.
+
+The derivative's own cells are estimated at 9,000: a quarter of the full
+crossbar, half its bus stations and converter output register, and the same
+register block and SYSREF logic. The limits allow 18,000. The synthesized
+and routed counts are not yet measured.
+
 RTL freeze
 ----------
 
@@ -1500,3 +1673,28 @@ outline goals of the limits. The partition is 887.04 by 929.88 um
 (824,841 um2, core 786,434 um2, 51.22% utilization after routing with the
 spare and port cells in release 2.0 and 51.04% in release 2.2), and the top
 that follows from it 3,728.16 by 1,273.86 um (4,749,154 um2).
+
+After release 2.2 the RTL changes for the two-lane derivative alone
+(3b96577), so that both tops build from one source while the full link
+keeps the synthesized netlist of 2.2:
+
+- ``jrx_lane_reset``, ``jrx_regs``, ``jrx_release`` and ``jrx_xbar`` take a
+  lane-count parameter ``LANES`` (4 or 2, 4 by default). The widths that
+  were fixed at four lanes (``lane_en[3:0]``, ``rel_run[3:0]``, the 512-bit
+  lane slot bus) follow it, written so that the four-lane build elaborates
+  to the same names as 2.2.
+- In ``jrx_xbar`` the parameter is separate from ``XBAR_SLOTS``, which keeps
+  its meaning, so each output slot of the derivative has a select of its
+  own. A select that names a lane slot the build lacks plays zeros, because
+  an index past the lane bus is unknown in simulation and arbitrary in the
+  netlist.
+- ``jrx_regs`` reads ``ID`` as 0x4A525832 with two lanes and keeps every
+  address of the full link, so that one driver serves both products.
+- ``jrx_top_l2`` is the derivative's top, with two partitions, two bus
+  stations, 11 scan chains in all and the units above at ``LANES = 2``. The full
+  link's synthesis reads every unit of ``rtl/top`` but this one.
+
+``make top-synth`` on 3b96577 writes a ``jrx_top`` netlist byte-equal to
+release 2.2's (sha256 a28fdb20). The comparison of the routed DEF with
+2.2's (db8306a5, runs/signoff-9.rst), which ``make top-final`` gives, is
+not yet recorded.
