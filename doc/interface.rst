@@ -692,3 +692,217 @@ Test mode
 In shift mode (``scan_en`` = 1, ``test_mode`` = 1, both clocks at 25 MHz) the
 resets are held inactive inside the block and every flip-flop shifts. Scan
 outputs are low in functional mode.
+
+Two-lane derivative
+-------------------
+
+``jrx_top_l2`` receives a link of two lanes (L = 2) for a 4-channel DAC
+(M = 4), with two lane partitions behind the same register map. Everything in
+this note holds for it with two lanes in place of four, except what this
+section lists.
+
+Ports of ``jrx_top_l2``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``core_clk``, ``core_rst_n``, ``reg_clk``, ``reg_rst_n``
+     - in
+     -
+     - clocks and resets, as on ``jrx_top``
+   * - ``laneN_sd_data[131:0]``, ``laneN_sd_ready``
+     - in
+     - core
+     - SerDes word and ready of lane N (N = 0 or 1)
+   * - ``laneN_sd_reset``, ``laneN_sd_polarity``
+     - out
+     - core
+     - SerDes requests of lane N (N = 0 or 1)
+   * - ``sysref``
+     - in
+     - core
+     - SYSREF, sampled on ``core_clk``
+   * - ``dac_data[255:0]``
+     - out
+     - core
+     - converter bus; converter ``c`` (0 to 3), sample ``k`` is
+       ``dac_data[64c + 16k +: 16]``
+   * - ``dac_valid``
+     - out
+     - core
+     - ``dac_data`` carries released samples
+   * - ``reg_req``, ``reg_we``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``,
+       ``reg_ack``, ``reg_rdata[31:0]``
+     - in, out
+     - reg
+     - register port, as on ``jrx_top``
+   * - ``scan_en``, ``test_mode``
+     - in
+     -
+     - scan shift enable and test mode; both 0 in functional mode
+   * - ``scan_in[10:0]``, ``scan_out[10:0]``
+     - in, out
+     -
+     - scan chains: 4l to 4l+3 in lane l, 8 and 9 on ``core_clk`` at the
+       top, 10 on ``reg_clk``
+
+Outputs are driven from registers, and ``dac_data`` is zero in every cycle
+in which ``dac_valid`` is low.
+
+Samples and selects
+~~~~~~~~~~~~~~~~~~~
+
+The lane slots are ``8l + s`` for lanes 0 and 1, 16 in all, and the output
+slots are ``4c + k`` for converters 0 to 3, 16 in all. Every output slot has
+a 5-bit select of its own in ``XBAR_SEL``. A select of 0 to 15 names the
+lane slot that its output slot carries. A select of 16 to 31 is kept and
+reads back as written, and its output slot carries 0 in every cycle, with
+``dac_valid`` as for every other slot. The reset map is the formula of
+Samples, so lane 0 carries converters 0 and 1 and lane 1 carries converters
+2 and 3. There is no build that switches converter pairs together.
+
+A commit copies the 16 shadow selects to the active ones, at the copy edge
+of Crossbar commit.
+
+Register map
+~~~~~~~~~~~~
+
+The addresses are those of ``jrx_top``. Each field has the access, reset
+value and function given in Registers, for the lanes and converters that the
+derivative has. Bits not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Fields
+     - Reset
+   * - 0x000
+     - ``ID``
+     - [31:0]
+     - 0x4A525832
+   * - 0x004
+     - ``CTRL``
+     - [1:0] ``LANE_EN``, [8] ``REALIGN_EN``
+     - 0
+   * - 0x008
+     - ``LINK``
+     - [2:0] ``EMB_LEN``
+     - 0
+   * - 0x00C
+     - ``RELEASE``
+     - [6:0] ``OFFSET``, [22:16] ``REF_PHASE``
+     - 0
+   * - 0x010
+     - ``SERDES``
+     - [1:0] ``POLARITY``, [9:8] ``SD_RESET``
+     - 0
+   * - 0x014
+     - ``STATUS``
+     - [0] ``LEMC_ALIGNED``, [1] ``RUNNING``, [5:4] ``HEADER_LOCK``,
+       [9:8] ``MB_LOCK``, [13:12] ``EMB_LOCK``
+     - 0
+   * - 0x018
+     - ``EVENT``
+     - [0] ``ALIGN_ERR``, [1] ``REALIGNED``, [2] ``SYSREF_MISMATCH``,
+       [5:4] ``OVERRUN``, [9:8] ``LOCK_LOSS``, [13:12] ``UNCORRECTABLE``,
+       [17:16] ``CORRECTED``, [20] ``SYSREF_SEEN``
+     - 0
+   * - 0x020, 0x024
+     - ``PHASE`` 0 and 1
+     - [6:0] ``PHASE``, [31] ``PHASE_VALID``
+     - 0
+   * - 0x030, 0x034
+     - ``FEC_COUNT`` 0 and 1
+     - [15:0] ``CORRECTED``, [31:16] ``UNCORRECTABLE``
+     - 0
+   * - 0x040
+     - ``XBAR_COMMIT``
+     - [0] ``COMMIT``
+     - 0
+   * - 0x080
+     - ``XBAR_SEL`` 0
+     - [8k + 4 : 8k], select of output slot ``k``
+     - 0x06040200
+   * - 0x084
+     - ``XBAR_SEL`` 1
+     - [8k + 4 : 8k], select of output slot ``4 + k``
+     - 0x07050301
+   * - 0x088
+     - ``XBAR_SEL`` 2
+     - [8k + 4 : 8k], select of output slot ``8 + k``
+     - 0x0E0C0A08
+   * - 0x08C
+     - ``XBAR_SEL`` 3
+     - [8k + 4 : 8k], select of output slot ``12 + k``
+     - 0x0F0D0B09
+
+Differences from ``jrx_top``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``jrx_top``
+     - ``jrx_top_l2``
+   * - ``ID``
+     - 0x4A525843 (``JRXC``)
+     - 0x4A525832 (``JRX2``)
+   * - Lane ports
+     - ``lane0_sd_*`` to ``lane3_sd_*``
+     - ``lane0_sd_*`` and ``lane1_sd_*``
+   * - Converter bus
+     - ``dac_data[511:0]``, converters 0 to 7, 512 bits a cycle
+     - ``dac_data[255:0]``, converters 0 to 3, 256 bits a cycle
+   * - Scan ports
+     - ``[19:0]``, lanes on 0 to 15, top on 16 to 19
+     - ``[10:0]``, lanes on 0 to 7, top on 8 to 10
+   * - ``CTRL.LANE_EN``
+     - [3:0]
+     - [1:0]. Bits 3 and 2 read 0 and ignore writes. A write that differs
+       from ``LANE_EN`` only there changes no lane enable, so it neither
+       stops the output nor arms a release.
+   * - ``SERDES``
+     - ``POLARITY`` [3:0], ``SD_RESET`` [11:8]
+     - [1:0] and [9:8]. Bits 3, 2, 11 and 10 read 0 and ignore writes.
+   * - ``STATUS``
+     - ``HEADER_LOCK`` [7:4], ``MB_LOCK`` [11:8], ``EMB_LOCK`` [15:12]
+     - [5:4], [9:8] and [13:12]. Bits 7, 6, 11, 10, 15 and 14 read 0.
+   * - ``EVENT``
+     - ``OVERRUN`` [7:4], ``LOCK_LOSS`` [11:8], ``UNCORRECTABLE`` [15:12],
+       ``CORRECTED`` [19:16]
+     - [5:4], [9:8], [13:12] and [17:16]. Bits 7, 6, 11, 10, 15, 14, 19 and
+       18 read 0, and a write of 1 there does nothing.
+   * - ``PHASE`` 2 and 3 (0x028, 0x02C)
+     - decision phases of lanes 2 and 3
+     - read 0
+   * - ``FEC_COUNT`` 2 and 3 (0x038, 0x03C)
+     - counts of lanes 2 and 3, cleared by any write
+     - read 0 and ignore writes
+   * - ``XBAR_SEL`` 4 to 7 (0x090 to 0x09C)
+     - selects of converters 4 to 7
+     - read 0 and ignore writes
+   * - Select values
+     - 0 to 31, each a lane slot
+     - 0 to 15 name a lane slot. 16 to 31 read back as written and play 0.
+   * - Converter pairs
+     - switched together in the ``XBAR_SLOTS = 16`` build
+     - never; every output slot has a select of its own
+   * - Commit
+     - copies 32 selects
+     - copies 16 selects
+   * - Release
+     - issued to the enabled lanes among four
+     - issued to the enabled lanes among two, with at least one of lanes 0
+       and 1 enabled
+
+The release latency (6 cycles on every lane), the timing of the lane stream,
+SYSREF and the LEMC, the register port, the rules where requests meet, the
+resets and test mode are those of ``jrx_top``.
