@@ -401,14 +401,15 @@ Top
    * - North
      - ``dac_data[0]`` to ``dac_data[255]``, ``dac_valid``, ``core_clk``,
        ``dac_data[256]`` to ``dac_data[511]``, west to east
-     - evenly over the edge, about 7.5 um apart, so converter c sits over
-       about x = 480c to 480c + 480 um
+     - evenly over the edge, 7.20 um apart, so the pins of converter c span
+       about x = 14 + 461c to 468 + 461c um for c = 0 to 3, and 14 um further
+       east for c = 4 to 7
    * - West
      - north to south: ``core_rst_n``, ``sysref``, ``reg_clk``, ``reg_rst_n``,
        ``reg_req``, ``reg_we``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``,
        ``reg_ack``, ``reg_rdata[31:0]``, ``scan_en``, ``test_mode``,
        ``scan_in[19:0]``, ``scan_out[19:0]``
-     - within the strip (the northern 303 um), about 2.4 um apart
+     - within the strip (the northern 303 um), 2.10 um apart
    * - East
      - none
      -
