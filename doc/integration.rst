@@ -719,3 +719,142 @@ SYSREF move of 5 cycles and back.
 Each run's log prints its ``FIGURE release_latency_laneN_cycles`` lines and,
 for each lane, a ``NOTE`` with its number of releases and its smallest and
 largest latency.
+
+Two-lane derivative
+-------------------
+
+``jrx_top_l2`` is a hard macro of its own, at most 1,874.40 by 1,239.84 um,
+for a 4-channel DAC. Two instances of the released partition stand along its
+south edge, the ``jrx_lane`` of release 2.2 with its GDS, LEF and timing
+views unchanged, and the top logic fills a strip of at most 269 um along the
+north edge. It runs on the clocks, supply, resets and scan mode of
+``jrx_top``. Its ports and registers are given in *Zarasai-JRX interface*
+(Two-lane derivative), and its outline and strip are derived in
+*Zarasai-JRX specification* (Two-lane derivative). The derivative is not yet
+laid out, so the hand-off holds no views of it. The pin order and budgets
+below are the ones that its layout must hold.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Placement
+   * - South
+     - for lane N = 0 and 1, west to east: ``laneN_sd_data[0]`` to
+       ``laneN_sd_data[131]``, ``laneN_sd_ready``, ``laneN_sd_reset``,
+       ``laneN_sd_polarity``
+     - each group directly under the south pins of partition N, which spans
+       x = 30.24 + 926.88N to 917.28 + 926.88N um
+   * - North
+     - ``dac_data[0]`` to ``dac_data[127]``, ``dac_valid``, ``core_clk``,
+       ``dac_data[128]`` to ``dac_data[255]``, west to east
+     - evenly over the edge in channel order, with ``core_clk`` at the centre
+       between converters 1 and 2
+   * - West
+     - north to south: ``core_rst_n``, ``sysref``, ``reg_clk``, ``reg_rst_n``,
+       ``reg_req``, ``reg_we``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``,
+       ``reg_ack``, ``reg_rdata[31:0]``, ``scan_en``, ``test_mode``,
+       ``scan_in[10:0]``, ``scan_out[10:0]``
+     - 107 pins from the top of the strip down. At the full link's 2.10 um
+       they take 225 um, and on a lower strip the last of them stand beside
+       lane 0
+   * - East
+     - none
+     -
+
+Budgets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks and the top's port budgets are those of ``jrx_top``, and the
+partition budgets hold in both instances as in all four of the full link
+(Partition budgets). Every budget counts from the mean clock arrival at the
+level's registers, and port registers sit within the skew limit of that
+mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func`` period
+     - ``shift`` period
+     - Setup / hold uncertainty
+   * - ``core_clk``
+     - 6.667 ns (150 MHz) or 7.5 ns (133.33 MHz)
+     - 40 ns
+     - 0.25 / 0.05 ns
+   * - ``reg_clk``
+     - 20 ns
+     - 40 ns
+     - 0.6 / 0.05 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay
+     - Left inside, 150 / 133.33 MHz
+   * - ``lane0_sd_*``, ``lane1_sd_*``
+     - ``core_clk``
+     - 4.9 ns input and output
+     - 1.517 / 2.35 ns
+   * - ``dac_data``, ``dac_valid``
+     - ``core_clk``
+     - 3.4 ns output
+     - 3.017 / 3.85 ns
+   * - ``sysref``
+     - ``core_clk``
+     - 3.0 ns input
+     - 3.417 / 4.25 ns
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` in, ``reg_ack``,
+       ``reg_rdata`` out
+     - ``reg_clk``
+     - 9 ns input and output
+     - 10.4 ns
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - 10 ns in ``shift``, 1.0 ns in ``func``, where the chains carry no data
+     - 29.75 ns (``core_clk``) or 29.4 ns (``reg_clk``) in ``shift``
+
+Every minimum delay is 0. Each port is driven by a ``sg13g2_buf_4``, and
+each output is loaded with 20 fF. The sign-off of the derivative times the
+same budgets in ``shift`` as in ``func``, apart from the scan ports.
+
+Release latency of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's release latency is measured as the full link's (Release
+latency measurement), by the top-level testbench built with ``JRX_LANES=2``,
+whose transmitters, reference model and scoreboard then cover two lanes. It
+runs the full link's twelve runs on two lanes. Each lane's latency runs from
+the release edge, which the testbench predicts from the SYSREF edges that it
+drove and the programmed offset, to the edge at which the lane's first
+released word, traced back to the transmitted word, is on ``dac_data`` with
+``dac_valid`` high.
+
+Each run prints these lines:
+
+- ``FIGURE release_latency_cycles``, the largest latency over both lanes and
+  every release,
+- ``FIGURE lane_latency_spread_cycles``, the largest difference between the
+  two lanes at one release,
+- ``FIGURE release_latency_lane0_cycles`` and
+  ``FIGURE release_latency_lane1_cycles``, each with a ``NOTE`` that gives the
+  lane's number of releases and its smallest and largest latency,
+- ``FIGURE throughput_gbps``, from the ``workload`` run.
+
+The bench must also fail a run on any cycle without ``dac_valid`` between a
+release and the next stop, so that a stall cannot pass on the strength of the
+throughput figure. ``signoff run signoff/jrx_top_l2.toml --only bench`` runs the bench
+at 6.667 ns and holds its figures to the derivative's limits: a latency of at
+most 7 cycles, a spread of 0, no change of latency across resets and SYSREF
+realignment, and at least 38.39 Gb/s (256 bits every 6.667 ns). The locked
+minimum of 34.13 Gb/s is the figure at 7.5 ns, for the bench run at that
+period.
+
+The derivative's bench has not run yet, so these notes give no figures for
+it.
