@@ -28,6 +28,12 @@ at b4208cc, from a zero start. Release 1.4 makes that change part of the RTL
 and changes no architecture. Every run named here passes in its sign-off
 bench and gate-level checks (runs/signoff-5.rst).
 
+DR-10 to DR-14 come from a review of the two-lane derivative ``jrx_top_l2``
+against the released design, by a reader who had no part in its plan and
+hunted faults of all three kinds. Of their tests only the four-lane
+synthesis of DR-13 has run. The other rows name the bench run or layout run
+that will cover them, and none of those has run yet.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 38 8 30 16
@@ -278,3 +284,75 @@ bench and gate-level checks (runs/signoff-5.rst).
      - Core reset clears the bit with every other register.
      - ``core_reset``: the bit read set before a core reset in mid-traffic is
        clear after it
+   * - DR-10
+     - "16 slots" read as the full link's ``XBAR_SLOTS = 16``, its
+       converter-pair mode. An identity write of 0x03020100 to ``XBAR_SEL`` 0
+       then reads back 0x02020000, converter 0 sample 1 plays lane slot 0,
+       and writes to ``XBAR_SEL`` 1 are lost.
+     - high
+     - The shared units take a lane-count parameter apart from
+       ``XBAR_SLOTS``, which keeps its meaning, and every output slot of the
+       derivative has a select of its own.
+     - The derivative's bench (``signoff run signoff/jrx_top_l2.toml --only
+       bench``): a ``remap`` run with the identity map and a full permutation
+       of the 16 output slots, read back and checked on ``dac_data``. The
+       full link's pair mode in ``make bench-xbar16``. Not run yet.
+   * - DR-11
+     - The locked throughput minimum of 34.13 Gb/s is the 7.5 ns figure, and
+       sign-off runs the bench at 6.667 ns. A release path that dropped one
+       cycle in 16 would give 36.0 Gb/s and pass.
+     - medium
+     - The bench fails a run on any cycle without ``dac_valid`` between a
+       release and the next stop. The derivative's sign-off holds the
+       throughput to 38.39 Gb/s at 6.667 ns, and the bench at 7.5 ns to
+       34.13 Gb/s.
+     - A planted stall of one cycle that the derivative's bench must fail
+       (a fault of its sign-off, ``--only faults``), and ``workload`` at
+       6.667 ns and at 7.5 ns. Not run yet.
+   * - DR-12
+     - About 1,875 by 1,243 um is 2,330,625 um2, over the locked 2,330,000.
+       On 3.78 um rows the die is at most 1,239.84 um high, so the strip is
+       at most 269 um (the full link's is 303 um). The west pins were not
+       counted: at the full link's 2.10 um its 125 pins with 20 chains need
+       262.5 um, which leaves the strip no room to come down to what its
+       tracks need.
+     - medium
+     - An outline of at most 1,874.40 by 1,239.84 um and a strip of at most
+       269 um. The west pins and their pitch are counted, the top's chains
+       follow from them (three, 107 west pins), and pins may stand beside
+       lane 0. The crossbar is one column per converter under its pins, as
+       R3-2 has it for the full link.
+     - The derivative's floorplan and global route (``flow/jrx_top_l2/``),
+       recorded in runs/ with the outline, strip height, west pin pitch,
+       placed density and no gcell edge over its capacity, and the sign-off
+       goal ``die_area_um2``. Not run yet.
+   * - DR-13
+     - ``jrx_top`` could not stay as released once the units that fixed
+       four lanes (``lane_en[3:0]``, ``rel_run[3:0]``, ``lane_slots[511:0]``)
+       took a parameter. Unless synthesis gave the same netlist, 2.2's
+       routed DEF no longer followed from the RTL, and a new layout had to
+       hold top setup at +0.038 ns, the partition clocks at -105 ps against
+       133 and 189.34 mW against 190.
+     - high
+     - The parameter is written so that the four-lane build elaborates to
+       the same names. ``jrx_top`` is built first and compared with 2.2. If
+       it differs, its RTL is proved equal to 2.2's at the ports in both
+       modes and the top is laid out again with every figure of 2.2 held.
+     - ``make top-synth`` on 3b96577: the ``jrx_top`` netlist is byte-equal
+       to 2.2's (sha256 a28fdb20). The routed DEF against 2.2's db8306a5
+       (runs/signoff-9.rst) from ``make top-final``: not recorded yet.
+   * - DR-14
+     - A select that names lane slot 16 to 31 was undefined on the
+       derivative. If its fifth bit read 0, the full link's remap test (the
+       reset map XOR 0x18) made converter 0 play converter 2's samples,
+       where the full link with lanes 2 and 3 disabled plays zeros. A 5-bit
+       index into the 256-bit lane bus gives X in the RTL and arbitrary
+       values in the netlist.
+     - medium
+     - A select keeps its five bits and reads back as written, and one that
+       names slot 16 to 31 plays zeros, as a disabled lane's slot does in
+       the full link. *Zarasai-JRX interface* (Two-lane derivative), the
+       reference model and the RTL (3b96577) say so.
+     - The derivative's bench with selects naming slots 16 to 31 (zeros on
+       ``dac_data``, read back as written), and the four-state reset check
+       of the derivative with such selects. Not run yet.
