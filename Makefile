@@ -164,6 +164,7 @@ clean-lane:
 
 include flow/jrx_lane/backend.mk
 include flow/jrx_top/top.mk
+include flow/jrx_top_l2/top.mk
 include ci.mk
 include scripts/checks.mk
 include scripts/area.mk

@@ -1,0 +1,18 @@
+# REPAIR BEHIND THE TREE
+# The constraints are read again, so that the budgets count from the mean
+# arrival behind the tree, and the lanes' clock pins are checked against
+# the top's flops on global routes (lane_clock.tcl). Setup is then repaired
+# at both corners on the same estimates, and the new cells legalized. Hold
+# is repaired once, behind the global route, on the balanced tree: repaired
+# here while the lanes still ran early, it put 1,600 hold buffers on the
+# lane buses and the converter bus.
+source $::env(PROJECT)/flow/tree_constraints.tcl
+source [file join [file dirname [info script]] port_clock_loads.tcl]
+source [file join [file dirname [info script]] .. jrx_top lane_clock.tcl]
+global_route -allow_congestion
+estimate_parasitics -global_routing
+balance_lane_clocks
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+detailed_placement
+check_placement -verbose
