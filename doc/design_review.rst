@@ -354,5 +354,6 @@ that will cover them, and none of those has run yet.
        the full link. *Zarasai-JRX interface* (Two-lane derivative), the
        reference model and the RTL (3b96577) say so.
      - The derivative's bench with selects naming slots 16 to 31 (zeros on
-       ``dac_data``, read back as written), and the four-state reset check
-       of the derivative with such selects. Not run yet.
+       ``dac_data``, read back as written), and the four-state run of
+       ``make l2-xcheck`` on the RTL and the netlists with every select at
+       such a slot after the reset. Not run yet.
