@@ -894,7 +894,7 @@ Differences from ``jrx_top``
      - 0 to 15 name a lane slot. 16 to 31 read back as written and play 0.
    * - Converter pairs
      - switched together in the ``XBAR_SLOTS = 16`` build
-     - never; every output slot has a select of its own
+     - never, since every output slot has a select of its own
    * - Commit
      - copies 32 selects
      - copies 16 selects
