@@ -82,7 +82,7 @@ export HOLD_SLACK_MARGIN = 0.03
 # edge over capacity, and timing is repaired once more on the extracted
 # wires at the sign-off's RC corners, with 0.15 ns of setup and 0.05 ns of
 # hold kept in hand.
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/jrx_top/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/jrx_top_l2/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/tools/final_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 export ROUTED_SETUP_MARGIN = 0.15

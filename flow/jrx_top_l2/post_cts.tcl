@@ -12,6 +12,8 @@ source [file join [file dirname [info script]] .. jrx_top lane_clock.tcl]
 global_route -allow_congestion
 estimate_parasitics -global_routing
 balance_lane_clocks
+source [file join [file dirname [info script]] lane_clock_slow.tcl]
+balance_lane_clocks_slow
 estimate_parasitics -global_routing
 repair_timing_helper -setup
 detailed_placement

@@ -121,6 +121,7 @@ l2_report = $(foreach mode,$(MODES),STAGE_DB=$(1) STAGE_PARASITICS=$(2) STAGE_SD
 l2-cts: l2-place lane-views
 	$(call staged,$(L2)/cts.stamp,$(L2_STAGE_INPUTS) flow/jrx_top_l2/pre_cts.tcl tools/clock_tree_top.tcl \
 	    flow/clock_gates.tcl flow/jrx_top_l2/port_clock_loads.tcl flow/jrx_top_l2/post_cts.tcl \
+	    flow/jrx_top_l2/lane_clock_slow.tcl \
 	    $(L2_RESULTS)/3_place.odb $(L2_RESULTS)/3_place.sdc,do-l2-cts)
 
 do-l2-cts:
@@ -130,6 +131,7 @@ do-l2-cts:
 
 l2-grt: l2-cts
 	$(call staged,$(L2)/grt.stamp,$(L2_STAGE_INPUTS) flow/jrx_top/fastroute.tcl flow/jrx_top/pre_global_route.tcl \
+	    flow/jrx_top_l2/pre_global_route.tcl flow/jrx_top_l2/lane_clock_slow.tcl \
 	    tools/final_global_route.tcl $(L2_RESULTS)/4_cts.odb $(L2_RESULTS)/4_cts.sdc,do-l2-grt)
 
 do-l2-grt:
