@@ -3,14 +3,17 @@
 # within 0.02 ns of the top's mean at the fast corner. Here that left both
 # lanes 0.14 ns early at the slow corner, and the SerDes inputs, whose nets
 # are held and whose budget counts from the mean, missed setup at the
-# lanes' sd_data pins by 0.10 ns on the global routes. So a lane more than
-# 0.05 ns early at the slow corner gets one more buffer in front of its
-# core_clk pin, one at a time, as long as its flops stay within 0.05 ns late
-# at the fast corner, where the lane's inputs take their hold.
+# lanes' sd_data pins by 0.10 ns on the global routes. With one buffer
+# each, lane 0 stayed 0.032 ns early and its sd_data inputs missed by
+# 0.02 ns on the extracted wires. So a lane more than 0.01 ns early at the
+# slow corner gets one more buffer in front of its core_clk pin, one at a
+# time, as long as its flops stay within 0.1 ns late at the fast corner.
+# The lane's inputs held at least 0.145 ns at the fast corner in that
+# layout, so they can take that much.
 proc balance_lane_clocks_slow {} {
     set delay_cell sg13g2_buf_2
-    set slow_target -0.05   ;# ns
-    set fast_limit 0.05     ;# ns
+    set slow_target -0.01   ;# ns
+    set fast_limit 0.1      ;# ns
     set ::lane_libs [dict create \
         slow [lsearch -inline -glob $::env(SLOW_LIB_FILES) */jrx_lane_slow.lib] \
         fast [lsearch -inline -glob $::env(FAST_LIB_FILES) */jrx_lane_fast.lib]]
