@@ -286,13 +286,13 @@ do-l2-scan-shift-selftest: $(CELL_MODELS)
 	grep -E '^FAIL chain 9: [0-9]+ on .core_clk. of its [0-9]+ flops, not on reg_clk$$' $(SCAN_L2_SELFTEST)/swapped.log
 	grep -E '^FAIL chain 10: [0-9]+ on .reg_clk. of its [0-9]+ flops, not on core_clk$$' $(SCAN_L2_SELFTEST)/swapped.log
 	test "$$(grep -c '^FAIL' $(SCAN_L2_SELFTEST)/swapped.log)" = 2
-	$(call trace_chains,$(TOP_CHECK_LEFS),$(DERIVATIVE_FINAL)/jrx_top_l2.def,$(SCAN_L2_SELFTEST)/lane_chains.txt,\
-	    $(SCAN_L2_SELFTEST)/chains.txt)
+	$(call trace_chains,$(TOP_CHECK_LEFS),$(DERIVATIVE_FINAL)/jrx_top_l2.def,$(SCAN_L2_SELFTEST)/lane_chains.txt,$(strip \
+	    $(SCAN_L2_SELFTEST)/chains.txt))
 	awk '$$2 == 10 { $$3 = $$3 + 1 } 1' $(SCAN_L2_SELFTEST)/chains.txt >$(SCAN_L2_SELFTEST)/longer.txt
 	printf '%s\n' $(SCAN_L2_FILES) >$(SCAN_L2_SELFTEST)/files.f
 	if $(call simulate_case,$(SCAN_L2_SELFTEST)/files.f,scan_shift_l2_tb,$(SCAN_L2_SELFTEST)/longer.log,\
 	    +chains=$(SCAN_L2_SELFTEST)/longer.txt); then echo "$@: a chain one flop longer passed" >&2; exit 1; fi
-	grep -E '^SCAN SHIFT FAIL: 1 of 11 chains' $(SCAN_L2_SELFTEST)/longer.log
+	grep -E 'SCAN SHIFT FAIL: 1 of 11 chains' $(SCAN_L2_SELFTEST)/longer.log
 	grep -E '^chain 10: +([0-9]+) flops in the layout, +([0-9]+) shift cycles' $(SCAN_L2_SELFTEST)/longer.log \
 	    | awk '{ if ($$3 != $$8 + 1) exit 1 }'
 	@echo "scan shift selftest: PASS, swapped clocks fail the trace and a longer chain fails the shift"
@@ -409,3 +409,47 @@ do-l2-partition-selftest:
 	grep -E '^FAIL the clock net driven by core_clk lacks parasitics' $(PARTITION_L2)/selftest/bare_root.log
 	rm $(PARTITION_L2)/selftest/bare_root.spef
 	@echo "partition selftest: PASS, a wide channel and a bare clock root both fail"
+
+# TIMING CORRELATION OF THE TWO-LANE TOP
+# As for the full link, against the last whole sign-off of jrx_top_l2. The
+# selftest gives the comparison flat slacks 50 ps below this build's at
+# every setup endpoint, which no listed cause covers.
+.PHONY: l2-correlation do-l2-correlation do-l2-correlation-selftest
+CORRELATION_LIBS_jrx_top_l2 = $(CORRELATION_LIBS_jrx_top)
+CORRELATION_DB_jrx_top_l2 = $(DERIVATIVE_RESULTS)/6_final.odb
+CORRELATION_SPEF_jrx_top_l2 = $(DERIVATIVE_FINAL)/jrx_top_l2_$(CORRELATION_RC_$(1)).spef
+CORRELATION_SDC_jrx_top_l2 = $(DERIVATIVE_SDC)
+CORRELATION_SIGNOFF_jrx_top_l2 = $(BUILD)/signoff/jrx_top_l2
+DERIVATIVE_FLAT := $(DERIVATIVE)/flat
+DERIVATIVE_FLAT_ENDPOINTS = $(foreach mode,$(MODES),$(foreach corner,slow fast,$(DERIVATIVE_FLAT)/$(mode)_$(corner)_endpoints.tsv))
+
+l2-correlation: lane-final lane-final-views l2-final
+	$(MAKE) --no-print-directory do-l2-flat-timing
+	$(MAKE) --no-print-directory -k do-l2-correlation do-l2-correlation-selftest
+
+do-l2-correlation do-l2-correlation-selftest: JOBS := 4
+do-l2-correlation: CORRELATION := $(BUILD)/correlation_l2
+do-l2-correlation:
+	$(call need,$(CORRELATION_SIGNOFF_jrx_top_l2)/report.json $(DERIVATIVE_FLAT_ENDPOINTS))
+	rm -rf $(CORRELATION)
+	mkdir -p $(CORRELATION)/flow
+	$(foreach mode,$(MODES),$(foreach corner,slow fast,$(call final_timing,jrx_top_l2,$(mode),$(corner));))
+	tclsh scripts/timing_correlation.tcl jrx_top_l2 $(CORRELATION_SIGNOFF_jrx_top_l2) $(CORRELATION)/flow \
+	    $(DERIVATIVE_FLAT) $(CORRELATION_CAUSES) $(CORRELATION)/jrx_top_l2
+
+do-l2-correlation-selftest: CORRELATION_SELFTEST := $(BUILD)/correlation_l2_selftest
+do-l2-correlation-selftest:
+	$(call need,$(CORRELATION_SIGNOFF_jrx_top_l2)/report.json $(DERIVATIVE_FLAT_ENDPOINTS) \
+	    $(foreach mode,$(MODES),$(foreach corner,slow fast,$(BUILD)/correlation_l2/flow/jrx_top_l2_$(mode)_$(corner).tsv)))
+	rm -rf $(CORRELATION_SELFTEST)
+	mkdir -p $(CORRELATION_SELFTEST)/flat
+	for file in $(DERIVATIVE_FLAT_ENDPOINTS); do \
+	    awk -F'\t' -v OFS='\t' 'NR > 1 && $$2 != "INF" && $$2 + 0 == $$2 { $$2 = sprintf("%.4f", $$2 - 0.05) } 1' \
+	        $$file >$(CORRELATION_SELFTEST)/flat/$$(basename $$file); done
+	if tclsh scripts/timing_correlation.tcl jrx_top_l2 $(CORRELATION_SIGNOFF_jrx_top_l2) $(BUILD)/correlation_l2/flow \
+	    $(CORRELATION_SELFTEST)/flat $(CORRELATION_CAUSES) $(CORRELATION_SELFTEST)/jrx_top_l2 \
+	    >$(CORRELATION_SELFTEST)/correlation.log 2>&1; then \
+	    echo "$@: flat slacks 50 ps lower passed" >&2; exit 1; fi
+	grep -E '^correlation jrx_top_l2: FAIL, [0-9]+ differences over 20 ps without a cause' \
+	    $(CORRELATION_SELFTEST)/correlation.log
+	@echo "correlation selftest: PASS, flat setup slacks 50 ps lower fail without a cause"
