@@ -1,16 +1,38 @@
 # PARTITION BUDGETS
-# The lane's port budgets held in each of its four instances of the flat
-# design, the flat sign-off from the hand-off set alone, and the lane's
-# timing model against flat. Each target brings its inputs up to date first,
-# and its do- target runs on the files that are there.
+# The lane's port budgets held in each of its instances of the flat design,
+# the flat sign-off from the hand-off set alone, and the lane's timing model
+# against flat. Each target brings its inputs up to date first, and its do-
+# target runs on the files that are there. The l2- targets run the same
+# recipes on the two-lane top.
 .PHONY: instance-budgets instance-budgets-selftest handoff-flat model-vs-flat model-vs-flat-selftest
 .PHONY: do-instance-budgets do-instance-budgets-selftest do-handoff-flat do-model-vs-flat
 .PHONY: do-model-vs-flat-selftest
+.PHONY: l2-instance-budgets l2-instance-budgets-selftest l2-handoff-flat l2-model-vs-flat l2-model-vs-flat-selftest
+.PHONY: do-l2-instance-budgets do-l2-instance-budgets-selftest do-l2-handoff-flat do-l2-model-vs-flat
+.PHONY: do-l2-model-vs-flat-selftest
 
 BUDGETS = $(BUILD)/budgets
 BUDGET_RUNS := do-instance-budgets do-instance-budgets-selftest do-handoff-flat do-model-vs-flat \
     do-model-vs-flat-selftest
-$(BUDGET_RUNS): JOBS := 2
+$(BUDGET_RUNS) $(subst do-,do-l2-,$(BUDGET_RUNS)): JOBS := 2
+
+# TOP OF THE FLAT DESIGN
+# The full link by default. Each do-l2- target sets BUDGET_TOP to the
+# two-lane top, whose results go to folders ending in _l2.
+BUDGET_TOP := jrx_top
+$(subst do-,do-l2-,$(BUDGET_RUNS)): BUDGET_TOP := jrx_top_l2
+BUDGET_FINAL_jrx_top = $(TOP_FINAL)
+BUDGET_FINAL_jrx_top_l2 = $(DERIVATIVE_FINAL)
+BUDGET_PARTITIONS_jrx_top := u_lane0 u_lane1 u_lane2 u_lane3
+BUDGET_PARTITIONS_jrx_top_l2 = $(DERIVATIVE_PARTITIONS)
+BUDGET_SUFFIX_jrx_top :=
+BUDGET_SUFFIX_jrx_top_l2 := _l2
+BUDGET_TOP_FINAL = $(BUDGET_FINAL_$(BUDGET_TOP))
+BUDGET_TOP_SDC = constraints/$(BUDGET_TOP).sdc
+BUDGET_SUFFIX = $(BUDGET_SUFFIX_$(BUDGET_TOP))
+# Flat timing of each top is the script that its flat-timing target runs.
+BUDGET_FLAT_SCRIPT_jrx_top := scripts/flat_timing.tcl
+BUDGET_FLAT_SCRIPT_jrx_top_l2 := flow/jrx_top_l2/flat_timing.tcl
 
 # Setup and hold at both corners, slow with the maximum and fast with the
 # minimum extraction.
@@ -22,11 +44,13 @@ BUDGET_RC_fast := min
 
 # flat inputs: mode, corner, top netlist, top SPEF, lane netlist, lane SPEF, SDC
 flat_inputs = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(BUDGET_LIBS_$(2))" FLAT_TOP=$(strip $(3)) \
-    FLAT_TOP_SPEF=$(strip $(4)) FLAT_LANE=$(strip $(5)) FLAT_LANE_SPEF=$(strip $(6)) FLAT_SDC=$(strip $(7))
+    FLAT_TOP_SPEF=$(strip $(4)) FLAT_LANE=$(strip $(5)) FLAT_LANE_SPEF=$(strip $(6)) FLAT_SDC=$(strip $(7)) \
+    FLAT_DESIGN=$(BUDGET_TOP) FLAT_PARTITIONS="$(BUDGET_PARTITIONS_$(BUDGET_TOP))"
 
 # The routed levels of this build: mode, corner
-built_inputs = $(call flat_inputs,$(1),$(2),$(TOP_FINAL)/jrx_top.v,$(TOP_FINAL)/jrx_top_$(BUDGET_RC_$(2)).spef,\
-    $(LANE_FINAL)/jrx_lane.v,$(LANE_FINAL)/jrx_lane_$(BUDGET_RC_$(2)).spef,$(PROJECT)/$(TOP_SDC))
+built_inputs = $(call flat_inputs,$(1),$(2),$(BUDGET_TOP_FINAL)/$(BUDGET_TOP).v,\
+    $(BUDGET_TOP_FINAL)/$(BUDGET_TOP)_$(BUDGET_RC_$(2)).spef,\
+    $(LANE_FINAL)/jrx_lane.v,$(LANE_FINAL)/jrx_lane_$(BUDGET_RC_$(2)).spef,$(PROJECT)/$(BUDGET_TOP_SDC))
 
 # budget session: flat inputs, budget table, output without suffix
 instance_budget = $(1) BUDGET_TABLE=$(strip $(2)) BUDGET_OUT=$(strip $(3)).txt \
@@ -41,14 +65,17 @@ lane_budget_table = BUDGET_MODE=$(1) BUDGET_LIBS="$(SLOW_LIBS)" BUDGET_DB=$(LANE
 budget_rows = awk 'FNR > 1 || NR == 1' $(1)
 
 # BUDGETS PER INSTANCE
-INSTANCE_BUDGETS = $(BUDGETS)/instances
-BUILT_FILES = $(TOP_FINAL)/jrx_top.v $(TOP_FINAL)/jrx_top_max.spef $(TOP_FINAL)/jrx_top_min.spef \
+INSTANCE_BUDGETS = $(BUDGETS)/instances$(BUDGET_SUFFIX)
+BUILT_FILES = $(foreach file,.v _max.spef _min.spef,$(BUDGET_TOP_FINAL)/$(BUDGET_TOP)$(file)) \
     $(LANE_FINAL)/jrx_lane.v $(LANE_FINAL)/jrx_lane_max.spef $(LANE_FINAL)/jrx_lane_min.spef
 
 instance-budgets: top-final lane-final
 	@$(MAKE) --no-print-directory do-instance-budgets
 
-do-instance-budgets:
+l2-instance-budgets: l2-final lane-final
+	@$(MAKE) --no-print-directory do-l2-instance-budgets
+
+do-instance-budgets do-l2-instance-budgets:
 	$(call need,$(BUILT_FILES) $(LANE_RESULTS)/6_final.odb)
 	rm -rf $(INSTANCE_BUDGETS)
 	mkdir -p $(INSTANCE_BUDGETS)
@@ -72,13 +99,16 @@ do-instance-budgets:
 # exceed, and without the sd_reset load; the top's constraints with an
 # arrival on reg_clk at lane 0's sd_ready; and the top's SPEF with its first
 # net renamed. The last two read the table of this build.
-BUDGET_SELFTEST = $(BUDGETS)/selftest
+BUDGET_SELFTEST = $(BUDGETS)/selftest$(BUDGET_SUFFIX)
 BUDGET_CASES := $(PROJECT)/tests/cases/budgets
 
 instance-budgets-selftest: top-final lane-final
 	@$(MAKE) --no-print-directory do-instance-budgets-selftest
 
-do-instance-budgets-selftest:
+l2-instance-budgets-selftest: l2-final lane-final
+	@$(MAKE) --no-print-directory do-l2-instance-budgets-selftest
+
+do-instance-budgets-selftest do-l2-instance-budgets-selftest:
 	$(call need,$(BUILT_FILES) $(LANE_RESULTS)/6_final.odb)
 	rm -rf $(BUDGET_SELFTEST)
 	mkdir -p $(BUDGET_SELFTEST)
@@ -96,17 +126,19 @@ do-instance-budgets-selftest:
 	if $(call instance_budget,$(call built_inputs,func,slow),$(BUDGET_CASES)/sd_load_missing.txt,\
 	    $(BUDGET_SELFTEST)/load_missing); then echo "$@: an output without a load passed" >&2; exit 1; fi
 	grep -E '^FAIL .*: the output sd_reset has no load' $(BUDGET_SELFTEST)/load_missing.log
-	cat $(PROJECT)/$(TOP_SDC) $(BUDGET_CASES)/reg_clk_at_lane.sdc >$(BUDGET_SELFTEST)/reg_clk_at_lane.sdc
-	if $(call instance_budget,$(call flat_inputs,func,slow,$(TOP_FINAL)/jrx_top.v,$(TOP_FINAL)/jrx_top_max.spef,\
+	cat $(PROJECT)/$(BUDGET_TOP_SDC) $(BUDGET_CASES)/reg_clk_at_lane.sdc >$(BUDGET_SELFTEST)/reg_clk_at_lane.sdc
+	if $(call instance_budget,$(call flat_inputs,func,slow,$(BUDGET_TOP_FINAL)/$(BUDGET_TOP).v,\
+	    $(BUDGET_TOP_FINAL)/$(BUDGET_TOP)_max.spef,\
 	    $(LANE_FINAL)/jrx_lane.v,$(LANE_FINAL)/jrx_lane_max.spef,$(BUDGET_SELFTEST)/reg_clk_at_lane.sdc),\
 	    $(BUDGET_SELFTEST)/jrx_lane_budgets_func.txt,$(BUDGET_SELFTEST)/reg_clk); then \
 	    echo "$@: an arrival on reg_clk at a lane pin passed" >&2; exit 1; fi
 	grep -E '^FAIL u_lane0/sd_ready is timed from reg_clk, for which the lane has no budget' \
 	    $(BUDGET_SELFTEST)/reg_clk.log
 	awk '!renamed && /^\*D_NET / { $$2 = "renamed_net"; renamed = 1 } 1' \
-	    $(TOP_FINAL)/jrx_top_max.spef >$(BUDGET_SELFTEST)/renamed_net.spef
-	if $(call instance_budget,$(call flat_inputs,func,slow,$(TOP_FINAL)/jrx_top.v,$(BUDGET_SELFTEST)/renamed_net.spef,\
-	    $(LANE_FINAL)/jrx_lane.v,$(LANE_FINAL)/jrx_lane_max.spef,$(PROJECT)/$(TOP_SDC)),\
+	    $(BUDGET_TOP_FINAL)/$(BUDGET_TOP)_max.spef >$(BUDGET_SELFTEST)/renamed_net.spef
+	if $(call instance_budget,$(call flat_inputs,func,slow,$(BUDGET_TOP_FINAL)/$(BUDGET_TOP).v,\
+	    $(BUDGET_SELFTEST)/renamed_net.spef,$(LANE_FINAL)/jrx_lane.v,$(LANE_FINAL)/jrx_lane_max.spef,\
+	    $(PROJECT)/$(BUDGET_TOP_SDC)),\
 	    $(BUDGET_SELFTEST)/jrx_lane_budgets_func.txt,$(BUDGET_SELFTEST)/renamed); then \
 	    echo "$@: a SPEF net that the design lacks passed" >&2; exit 1; fi
 	grep -E '^FAIL \S+ names 1 objects that the design lacks, such as net renamed_net$$' \
@@ -117,14 +149,14 @@ do-instance-budgets-selftest:
 # FLAT SIGN-OFF FROM THE HAND-OFF
 # Only the hand-off set and the kit's libraries are read: flat timing and the
 # budgets per instance, both modes at both corners.
-HANDOFF_FLAT = $(BUDGETS)/handoff_flat
-FLAT_HANDOFF_TOP = $(HANDOFF)/jrx_top/jrx_top.v
-FLAT_HANDOFF_TOP_SPEF_slow = $(HANDOFF)/jrx_top/jrx_top_max.spef
-FLAT_HANDOFF_TOP_SPEF_fast = $(HANDOFF)/jrx_top/jrx_top_min.spef
+HANDOFF_FLAT = $(BUDGETS)/handoff_flat$(BUDGET_SUFFIX)
+FLAT_HANDOFF_TOP = $(HANDOFF)/$(BUDGET_TOP)/$(BUDGET_TOP).v
+FLAT_HANDOFF_TOP_SPEF_slow = $(HANDOFF)/$(BUDGET_TOP)/$(BUDGET_TOP)_max.spef
+FLAT_HANDOFF_TOP_SPEF_fast = $(HANDOFF)/$(BUDGET_TOP)/$(BUDGET_TOP)_min.spef
 FLAT_HANDOFF_LANE = $(HANDOFF)/jrx_lane/jrx_lane.v
 FLAT_HANDOFF_LANE_SPEF_slow = $(HANDOFF)/jrx_lane/jrx_lane_max.spef
 FLAT_HANDOFF_LANE_SPEF_fast = $(HANDOFF)/jrx_lane/jrx_lane_min.spef
-flat_handoff_sdc = $(HANDOFF)/jrx_top/jrx_top_$(1)_$(2).sdc
+flat_handoff_sdc = $(HANDOFF)/$(BUDGET_TOP)/$(BUDGET_TOP)_$(1)_$(2).sdc
 flat_handoff_table = $(HANDOFF)/jrx_lane/jrx_lane_budgets_$(1).txt
 FLAT_HANDOFF_FILES = $(FLAT_HANDOFF_TOP) $(FLAT_HANDOFF_LANE) \
     $(foreach corner,$(BUDGET_CORNERS),$(FLAT_HANDOFF_TOP_SPEF_$(corner)) $(FLAT_HANDOFF_LANE_SPEF_$(corner))) \
@@ -136,15 +168,18 @@ flat_handoff_inputs = $(call flat_inputs,$(1),$(2),$(FLAT_HANDOFF_TOP),$(FLAT_HA
     $(FLAT_HANDOFF_LANE),$(FLAT_HANDOFF_LANE_SPEF_$(2)),$(call flat_handoff_sdc,$(1),$(2)))
 
 handoff-flat: handoff
-	@$(MAKE) --no-print-directory do-handoff-flat
+	@$(MAKE) --no-print-directory -k do-handoff-flat do-l2-handoff-flat
 
-do-handoff-flat:
+l2-handoff-flat: handoff
+	@$(MAKE) --no-print-directory do-l2-handoff-flat
+
+do-handoff-flat do-l2-handoff-flat:
 	$(call need,$(FLAT_HANDOFF_FILES))
 	rm -rf $(HANDOFF_FLAT)
 	mkdir -p $(HANDOFF_FLAT)
 	status=0; \
 	$(foreach mode,$(MODES),$(foreach corner,$(BUDGET_CORNERS),\
-	    $(call flat_handoff_inputs,$(mode),$(corner)) $(call router,$(PROJECT)/scripts/flat_timing.tcl) \
+	    $(call flat_handoff_inputs,$(mode),$(corner)) $(call router,$(PROJECT)/$(BUDGET_FLAT_SCRIPT_$(BUDGET_TOP))) \
 	    >$(HANDOFF_FLAT)/flat_$(mode)_$(corner).rpt 2>&1 || status=1; \
 	    grep -E '^(flat|FAIL)' $(HANDOFF_FLAT)/flat_$(mode)_$(corner).rpt \
 	    || tail -5 $(HANDOFF_FLAT)/flat_$(mode)_$(corner).rpt; \
@@ -166,11 +201,11 @@ do-handoff-flat:
 # corner's view, which must be kinder than flat. MODEL_VIEWS names the views
 # to judge: the final views by default, the layout views with
 # MODEL_VIEWS=$(LANE_VIEWS).
-MODEL_VS_FLAT = $(BUDGETS)/model_vs_flat
-MODEL_SELFTEST = $(BUDGETS)/model_selftest
+MODEL_VS_FLAT = $(BUDGETS)/model_vs_flat$(BUDGET_SUFFIX)
+MODEL_SELFTEST = $(BUDGETS)/model_selftest$(BUDGET_SUFFIX)
 MODEL_VIEWS = $(LANE_FINAL_VIEWS)
 model_view = $(MODEL_VIEWS)/jrx_lane_$(1).lib
-model_sdc = $(HANDOFF)/jrx_top/jrx_top_$(1)_$(2).sdc
+model_sdc = $(HANDOFF)/$(BUDGET_TOP)/$(BUDGET_TOP)_$(1)_$(2).sdc
 MODEL_FILES = $(BUILT_FILES) $(foreach corner,$(BUDGET_CORNERS),$(call model_view,$(corner)) \
     $(foreach mode,$(MODES),$(call model_sdc,$(mode),$(corner))))
 
@@ -187,7 +222,10 @@ model_vs_flat = for side in model flat; do \
 model-vs-flat: top-final lane-final lane-final-views handoff-sdc
 	@$(MAKE) --no-print-directory do-model-vs-flat
 
-do-model-vs-flat:
+l2-model-vs-flat: l2-final lane-final lane-final-views handoff-sdc
+	@$(MAKE) --no-print-directory do-l2-model-vs-flat
+
+do-model-vs-flat do-l2-model-vs-flat:
 	$(call need,$(MODEL_FILES))
 	rm -rf $(MODEL_VS_FLAT)
 	mkdir -p $(MODEL_VS_FLAT)
@@ -213,7 +251,10 @@ SELFTEST_HARSH_fast := out output setup
 model-vs-flat-selftest: top-final lane-final lane-final-views handoff-sdc
 	@$(MAKE) --no-print-directory do-model-vs-flat-selftest
 
-do-model-vs-flat-selftest:
+l2-model-vs-flat-selftest: l2-final lane-final lane-final-views handoff-sdc
+	@$(MAKE) --no-print-directory do-l2-model-vs-flat-selftest
+
+do-model-vs-flat-selftest do-l2-model-vs-flat-selftest:
 	$(call need,$(MODEL_FILES))
 	rm -rf $(MODEL_SELFTEST)
 	mkdir -p $(MODEL_SELFTEST)

@@ -1,5 +1,5 @@
 # PARTITION BUDGETS PER INSTANCE
-# Every lane port of the four instances is timed in the flat design, in one
+# Every lane port of each instance is timed in the flat design, in one
 # mode (FLAT_MODE) at one corner (FLAT_CORNER), and held to the lane's budget
 # from its budget table, counted from the mean clock arrival at that
 # instance's own flops, and every lane output's load in the top is held to
@@ -37,7 +37,10 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
-set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+# The full link unless FLAT_DESIGN and FLAT_PARTITIONS name another top
+# and its lane instances.
+set design [expr {[info exists ::env(FLAT_DESIGN)] ? $::env(FLAT_DESIGN) : "jrx_top"}]
+set lanes [expr {[info exists ::env(FLAT_PARTITIONS)] ? $::env(FLAT_PARTITIONS) : {u_lane0 u_lane1 u_lane2 u_lane3}}]
 
 # PORT GROUPS
 # The first pattern that matches a port names its group.
@@ -130,7 +133,7 @@ set top_netlist [input_file FLAT_TOP]
 set lane_netlist [input_file FLAT_LANE]
 step "reading $top_netlist" {read_verilog $top_netlist}
 step "reading $lane_netlist" {read_verilog $lane_netlist}
-step "linking jrx_top" {link_design jrx_top}
+step "linking $design" {link_design $design}
 set instances [lsort [lmap cell [get_cells *] {
     if {[get_property $cell ref_name] ne "jrx_lane"} continue
     get_full_name $cell

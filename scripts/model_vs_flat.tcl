@@ -38,7 +38,10 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
-set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+# The full link unless FLAT_DESIGN and FLAT_PARTITIONS name another top
+# and its lane instances.
+set design [expr {[info exists ::env(FLAT_DESIGN)] ? $::env(FLAT_DESIGN) : "jrx_top"}]
+set lanes [expr {[info exists ::env(FLAT_PARTITIONS)] ? $::env(FLAT_PARTITIONS) : {u_lane0 u_lane1 u_lane2 u_lane3}}]
 set output $::env(MODEL_OUT)
 if {$side ni {model flat}} {
     fault "MODEL_SIDE is '$side', not model or flat"
@@ -63,7 +66,7 @@ if {$side eq "flat"} {
     set lane_netlist [input_file FLAT_LANE]
     step "reading $lane_netlist" {read_verilog $lane_netlist}
 }
-step "linking jrx_top" {link_design jrx_top}
+step "linking $design" {link_design $design}
 foreach lane $lanes {
     if {[get_cells -quiet $lane] eq "" || [get_property [get_cells $lane] ref_name] ne "jrx_lane"} {
         fault "$lane is not an instance of jrx_lane"
