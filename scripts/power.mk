@@ -59,3 +59,52 @@ power-breakdown:
 	    --lane-target $(POWER_LANE_TARGET) --top-target $(POWER_TOP_TARGET) >$(POWER)/register_hold.txt
 	cat $(POWER)/jrx_lane.txt $(POWER)/jrx_top.txt
 	sed -n '/^SRAM ACCESSES/,$$p' $(POWER)/register_hold.txt
+
+# POWER OF THE TWO-LANE TOP AT BOTH GRADES
+# Sign-off's power check on the locked workload, at each grade's clock, for
+# the lane and for jrx_top_l2, each in a folder of its own, and each broken
+# down by class. A breakdown must add up to its check's figures. The top's
+# breakdown takes the lane's whole sign-off, which the top's check counts.
+# It must fail on a copy of the top's folder that lacks one cell's row. It is
+# not part of CI.
+.PHONY: l2-power do-l2-power
+
+POWER_L2 := $(BUILD)/power_l2
+POWER_GRADES := 150 133
+POWER_PERIOD_150 := 6.667
+POWER_PERIOD_133 := 7.5
+POWER_LANE_RUN := $(BUILD)/signoff/jrx_lane/report.json
+
+# power check: configuration, grade, folder
+power_check = signoff run $(1) --only power -j 4 -D grade=$(2) -D period=$(POWER_PERIOD_$(2)) --out $(3) \
+    >$(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+
+l2-power: lane-final l2-final
+	@$(MAKE) --no-print-directory do-l2-power
+
+do-l2-power:
+	$(call need,$(POWER_LANE_RUN))
+	rm -rf $(POWER_L2)
+	mkdir -p $(POWER_L2)
+	$(foreach grade,$(POWER_GRADES),\
+	    $(call power_check,signoff/jrx_lane.toml,$(grade),$(POWER_L2)/jrx_lane_$(grade)); \
+	    $(call power_check,signoff/jrx_top_l2.toml,$(grade),$(POWER_L2)/jrx_top_l2_$(grade)); \
+	    python3 $(POWER_SCRIPTS)/power_breakdown.py $(POWER_L2)/jrx_lane_$(grade) \
+	        --json $(POWER_L2)/jrx_lane_$(grade).json >$(POWER_L2)/jrx_lane_$(grade).txt; \
+	    python3 $(POWER_SCRIPTS)/power_breakdown.py $(POWER_L2)/jrx_top_l2_$(grade) --block jrx_lane=$(POWER_LANE_RUN) \
+	        --json $(POWER_L2)/jrx_top_l2_$(grade).json >$(POWER_L2)/jrx_top_l2_$(grade).txt;)
+
+	mkdir -p $(POWER_L2)/broken/power $(POWER_L2)/broken/layout
+	ln -s $(POWER_L2)/jrx_top_l2_150/report.json $(POWER_L2)/broken/report.json
+	ln -s $(POWER_L2)/jrx_top_l2_150/layout/final.v $(POWER_L2)/broken/layout/final.v
+	ln -s $(POWER_L2)/jrx_top_l2_150/power/* $(POWER_L2)/broken/power/
+	rm $(POWER_L2)/broken/power/instances.tsv
+	awk -F'\t' 'NR > 1 && !dropped && $$2 !~ /_fill_/ { dropped = 1; next } { print }' \
+	    $(POWER_L2)/jrx_top_l2_150/power/instances.tsv >$(POWER_L2)/broken/power/instances.tsv
+	! python3 $(POWER_SCRIPTS)/power_breakdown.py $(POWER_L2)/broken --block jrx_lane=$(POWER_LANE_RUN) \
+	    >/dev/null 2>$(POWER_L2)/broken_row.log
+	grep 'instances of the netlist without power' $(POWER_L2)/broken_row.log
+
+	python3 $(POWER_SCRIPTS)/power_grades.py --top jrx_top_l2 --lanes 2 $(foreach grade,$(POWER_GRADES),\
+	    --grade $(grade) $(POWER_L2)/jrx_lane_$(grade).json $(POWER_L2)/jrx_top_l2_$(grade).json) \
+	    | tee $(POWER_L2)/power_by_class.txt
