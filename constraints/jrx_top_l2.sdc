@@ -69,10 +69,9 @@ if {$mode eq "flow"} {
     # The flow's timer keeps the capture clock's insertion in a bound that
     # sign-off takes without it, which gave the full link's register-port
     # read crossing (hold_addr to rd_hold) 1.6 ns of credit in the flow that
-    # sign-off did not give. The flow's own mode takes 2.0 ns, the full
-    # link's insertion at the slow corner, off the bound into core_clk. The
-    # two-lane strip is half as wide and its tree no deeper, so the bound
-    # stays on the safe side.
+    # sign-off did not give. The flow's own mode takes the top's insertion at
+    # the slow corner, about 2.0 ns (2.06 ns at the two-lane top's final
+    # stage), off the bound into core_clk.
     set into_core_bound [expr {$crossing_bound - 2.0}]
 }
 set_max_delay $crossing_bound -from [get_clocks core_clk] -to [get_clocks reg_clk] -ignore_clock_latency

@@ -147,8 +147,8 @@ reason = "scan flops and chains are inserted after the floorplan; the RTL ties t
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[23]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "the register port ignores address bits 1 and 0, and no register has a writable field at data bits 23 or 29 to 31 (interface note, Registers)"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[7]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[23]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register port ignores address bits 1 and 0, and no register has a writable field at data bits 23 or 29 to 31 (interface note, Registers); bits 7, 14 and 15 are written only in the EVENT fields of lanes 2 and 3, which the two-lane top does not have (interface note, Two-lane derivative)"
 
 # FAULTS
 # Each changes the SYSREF_SEEN logic of the RTL, and the bench must fail on

@@ -83,7 +83,7 @@ foreach port $north_ports {
 }
 
 # West: within the strip, from its top down. The 107 ports take five
-# horizontal tracks each over the strip's 265 um, so none has to stand
+# horizontal tracks each, 225 um of the strip's 227 um, so none has to stand
 # beside lane 0.
 set west_ports [concat core_rst_n sysref reg_clk reg_rst_n reg_req reg_we [downward reg_addr 12] \
     [downward reg_wdata 32] reg_ack [downward reg_rdata 32] scan_en test_mode [downward scan_in 11] \

@@ -1,15 +1,13 @@
 # OUTLINE
 # The die follows from the partition's LEF. Two partitions stand in a row
 # along the south edge with the full link's edge margins, one channel, the
-# band of SerDes port buffers under them and the top's strip above. The
-# strip is the largest that the die's limit of 2,330,000 um2 leaves on whole
-# rows (269 um), because the cells of the placed top need less than half of
-# it and its tracks at the crossbar's centre line are the binding figure.
+# band of SerDes port buffers under them and the top's strip above, whose
+# height the make include sets (OUTLINE_STRIP).
 set edge_margin 30.0
 set channel 40.0        ;# at most, between the partitions
 set south_band 20.0
 set strip_channel 20.0  ;# between the partitions and the strip
-set strip 269.0
+set strip $::env(OUTLINE_STRIP)
 set die_limit 2330000.0 ;# um2
 set core_inset_sites 10
 set core_inset_rows 1

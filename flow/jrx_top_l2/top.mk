@@ -7,16 +7,22 @@
 .PHONY: do-l2-synth do-l2-floorplan do-l2-place do-l2-cts do-l2-grt do-l2-route do-l2-final do-l2-flat-timing \
     do-l2-views
 
-L2 := $(BUILD)/jrx_top_l2
+L2_DIR := $(BUILD)/jrx_top_l2
 L2_RTL := $(sort $(wildcard rtl/common/*.sv)) $(filter-out rtl/top/jrx_top.sv,$(sort $(wildcard rtl/top/*.sv)))
 L2_SDC := constraints/jrx_top_l2.sdc
 L2_CONFIG := flow/jrx_top_l2/config.mk
-L2_RESULTS := $(L2)/results
-L2_NETLIST := $(L2)/synth/jrx_top_l2.v
-L2_OUTLINE := $(L2)/outline.mk
+L2_RESULTS := $(L2_DIR)/results
+L2_NETLIST := $(L2_DIR)/synth/jrx_top_l2.v
+L2_OUTLINE := $(L2_DIR)/outline.mk
+# The strip above the partitions, um. At 230 um the 107 west ports keep the
+# full link's pitch of five tracks within the strip, and the placed cells
+# and the crossings at the crossbar's centre line fill it about as much as
+# they fill the full link's (runs/floorplan-l2-1.rst). The die's limit
+# would allow 269 um.
+L2_STRIP := 230
 L2_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/$(L2_CONFIG) \
-    WORK_HOME=$(L2) RESULTS_DIR=$(L2_RESULTS) LOG_DIR=$(L2)/logs REPORTS_DIR=$(L2)/reports \
-    OBJECTS_DIR=$(L2)/objects NUM_CORES=$(JOBS) NETLIST=$(L2_NETLIST) OUTLINE=$(L2_OUTLINE) $(RC_ENV) $(ORFS_TOOLS)
+    WORK_HOME=$(L2_DIR) RESULTS_DIR=$(L2_RESULTS) LOG_DIR=$(L2_DIR)/logs REPORTS_DIR=$(L2_DIR)/reports \
+    OBJECTS_DIR=$(L2_DIR)/objects NUM_CORES=$(JOBS) NETLIST=$(L2_NETLIST) OUTLINE=$(L2_OUTLINE) $(RC_ENV) $(ORFS_TOOLS)
 L2_FLOW := $(L2_ORFS) LANE_VIEW_DIR=$(LANE_ABSTRACT)
 L2_BACK_FLOW := $(L2_ORFS) LANE_VIEW_DIR=$(LANE_VIEWS) LANE_GDS=$(LANE_FINAL)/jrx_lane.gds
 L2_FULL_LINK_SCRIPTS := $(addprefix flow/jrx_top/,rows.tcl serdes_ports.tcl pdn.tcl post_pdn.tcl lane_outputs.tcl \
@@ -39,73 +45,73 @@ l2_check_constraints = CHECK_DESIGN=$(1) CHECK_TOP=jrx_top_l2 CHECK_SDC=$(PROJEC
 
 # SYNTHESIS
 l2-synth: lane-abstract
-	$(call staged,$(L2)/synth.stamp,$(COMMON_INPUTS) flow/jrx_top_l2/top.mk tools/top.mk tools/synth_top.tcl \
+	$(call staged,$(L2_DIR)/synth.stamp,$(COMMON_INPUTS) flow/jrx_top_l2/top.mk tools/top.mk tools/synth_top.tcl \
 	    $(L2_RTL) $(L2_SDC) $(TOP_SLOW_LIBS) $(TOP_LEFS) flow/check_constraints.tcl \
 	    flow/top_check_constraints.tcl flow/jrx_top_l2/report_cells.tcl,do-l2-synth)
 
 do-l2-synth:
-	rm -rf $(L2)/synth
-	mkdir -p $(L2)/synth
-	$(call synthesize_top,jrx_top_l2,$(L2)/synth,$(PROJECT)/$(L2_SDC),$(LANE_ABSTRACT)/jrx_lane_slow.lib,\
-	    $(LANE_LEF),$(addprefix $(PROJECT)/,$(L2_RTL))) 2>&1 | tee $(L2)/synth/synth.log
+	rm -rf $(L2_DIR)/synth
+	mkdir -p $(L2_DIR)/synth
+	$(call synthesize_top,jrx_top_l2,$(L2_DIR)/synth,$(PROJECT)/$(L2_SDC),$(LANE_ABSTRACT)/jrx_lane_slow.lib,\
+	    $(LANE_LEF),$(addprefix $(PROJECT)/,$(L2_RTL))) 2>&1 | tee $(L2_DIR)/synth/synth.log
 	$(foreach mode,flow $(MODES),$(call l2_check_constraints,$(L2_NETLIST),$(filter-out flow,$(mode)),\
-	    $(L2)/synth/check_$(mode).log);)
+	    $(L2_DIR)/synth/check_$(mode).log);)
 	REPORT_DESIGN=$(L2_NETLIST) REPORT_TOP=jrx_top_l2 REPORT_LIBS="$(TOP_SLOW_LIBS)" REPORT_LEFS="$(TOP_LEFS)" \
-	    $(call router,$(PROJECT)/flow/jrx_top_l2/report_cells.tcl) | tee $(L2)/synth/own_cells.rpt
+	    $(call router,$(PROJECT)/flow/jrx_top_l2/report_cells.tcl) | tee $(L2_DIR)/synth/own_cells.rpt
 
 # FLOORPLAN
 l2-floorplan: l2-synth
-	$(call staged,$(L2)/floorplan.stamp,$(COMMON_INPUTS) flow/jrx_top_l2/top.mk $(L2_CONFIG) \
+	$(call staged,$(L2_DIR)/floorplan.stamp,$(COMMON_INPUTS) flow/jrx_top_l2/top.mk $(L2_CONFIG) \
 	    $(addprefix flow/jrx_top_l2/,outline.tcl floorplan.tcl trunks.tcl) $(L2_FULL_LINK_SCRIPTS) \
 	    flow/tracks.tcl flow/scan_swap.tcl flow/check_macros.tcl flow/check_supply.tcl \
 	    $(L2_NETLIST) $(L2_SDC) $(LANE_LEF) $(LANE_ABSTRACT)/jrx_lane_slow.lib $(LANE_ABSTRACT)/jrx_lane_fast.lib,\
 	    do-l2-floorplan)
 
 do-l2-floorplan:
-	rm -rf $(L2)/results $(L2)/logs $(L2)/reports $(L2)/objects $(L2_BACKEND_STAMPS) $(L2)/place.stamp
+	rm -rf $(L2_DIR)/results $(L2_DIR)/logs $(L2_DIR)/reports $(L2_DIR)/objects $(L2_BACKEND_STAMPS) $(L2_DIR)/place.stamp
 	mkdir -p $(L2_RESULTS)
 	OUTLINE_TECH_LEF=$(PLATFORM)/lef/sg13g2_tech.lef OUTLINE_CELL_LEF=$(PLATFORM)/lef/sg13g2_stdcell.lef \
-	    OUTLINE_LANE_LEF=$(LANE_LEF) OUTLINE_MK=$(L2_OUTLINE) \
-	    $(call router,$(PROJECT)/flow/jrx_top_l2/outline.tcl) >$(L2)/outline.log 2>&1 || { tail $(L2)/outline.log; exit 1; }
-	tail -1 $(L2)/outline.log
+	    OUTLINE_LANE_LEF=$(LANE_LEF) OUTLINE_MK=$(L2_OUTLINE) OUTLINE_STRIP=$(L2_STRIP) \
+	    $(call router,$(PROJECT)/flow/jrx_top_l2/outline.tcl) >$(L2_DIR)/outline.log 2>&1 || { tail $(L2_DIR)/outline.log; exit 1; }
+	tail -1 $(L2_DIR)/outline.log
 	cp $(L2_NETLIST) $(L2_RESULTS)/1_2_yosys.v
 	cp $(L2_NETLIST) $(L2_RESULTS)/1_synth.v
 	cp $(L2_SDC) $(L2_RESULTS)/1_2_yosys.sdc
 	$(L2_FLOW) do-1_synth do-floorplan
-	grep -h '^\(floorplan\|serdes ports\|trunks\|rows\|lane outputs\|strap keep-outs\):' $(L2)/logs/2_*.log
+	grep -h '^\(floorplan\|serdes ports\|trunks\|rows\|lane outputs\|strap keep-outs\):' $(L2_DIR)/logs/2_*.log
 
 # PLACEMENT
 l2-place: l2-floorplan
-	$(call staged,$(L2)/place.stamp,$(COMMON_INPUTS) flow/jrx_top_l2/top.mk $(L2_CONFIG) $(L2_FULL_LINK_SCRIPTS) \
+	$(call staged,$(L2_DIR)/place.stamp,$(COMMON_INPUTS) flow/jrx_top_l2/top.mk $(L2_CONFIG) $(L2_FULL_LINK_SCRIPTS) \
 	    flow/scan_stitch.tcl flow/spares.tcl flow/repair_place.tcl flow/write_views.tcl flow/check_constraints.tcl \
 	    flow/top_check_constraints.tcl flow/jrx_top_l2/post_global_place.tcl flow/jrx_top_l2/check_floorplan.tcl $(L2_SDC) \
 	    $(L2_RESULTS)/2_floorplan.odb $(L2_RESULTS)/2_floorplan.sdc,do-l2-place)
 
 do-l2-place:
-	rm -f $(L2_RESULTS)/3_* $(L2)/jrx_top_l2_placed* $(L2_BACKEND_STAMPS)
+	rm -f $(L2_RESULTS)/3_* $(L2_DIR)/jrx_top_l2_placed* $(L2_BACKEND_STAMPS)
 	$(L2_FLOW) do-place
-	VIEW_DB=$(L2_RESULTS)/3_place.odb VIEW_DIR=$(L2) VIEW_NAME=jrx_top_l2_placed \
-	    $(call router,$(PROJECT)/flow/write_views.tcl) >$(L2)/views.log
+	VIEW_DB=$(L2_RESULTS)/3_place.odb VIEW_DIR=$(L2_DIR) VIEW_NAME=jrx_top_l2_placed \
+	    $(call router,$(PROJECT)/flow/write_views.tcl) >$(L2_DIR)/views.log
 	$(foreach mode,flow $(MODES),$(call l2_check_constraints,$(L2_RESULTS)/3_place.odb,$(filter-out flow,$(mode)),\
-	    $(L2)/check_$(mode).log);)
+	    $(L2_DIR)/check_$(mode).log);)
 	REPORT_DB=$(L2_RESULTS)/3_place.odb REPORT_SDC=$(L2_RESULTS)/3_place.sdc REPORT_LIBS="$(TOP_SLOW_LIBS)" \
 	    REPORT_RC=$(LAYER_RC) REPORT_FASTROUTE=$(PROJECT)/flow/jrx_top/fastroute.tcl \
 	    MIN_ROUTING_LAYER=$(call l2_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call l2_setting,MAX_ROUTING_LAYER) \
-	    REPORT_CONGESTION=$(L2)/congestion.rpt \
-	    $(call router,$(PROJECT)/flow/jrx_top/report_place.tcl) | tee $(L2)/placement.rpt
-	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(L2)/jrx_top_l2_placed.def PICTURE_PNG=$(L2)/jrx_top_l2_placed.png \
-	    PICTURE_RESOLUTION=1.0 $(call viewer,$(PROJECT)/flow/jrx_top/picture.tcl) >$(L2)/picture.log
-	tclsh flow/jrx_top_l2/check_floorplan.tcl $(L2)/jrx_top_l2_placed.def $(LANE_LEF)
+	    REPORT_CONGESTION=$(L2_DIR)/congestion.rpt \
+	    $(call router,$(PROJECT)/flow/jrx_top/report_place.tcl) | tee $(L2_DIR)/placement.rpt
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(L2_DIR)/jrx_top_l2_placed.def PICTURE_PNG=$(L2_DIR)/jrx_top_l2_placed.png \
+	    PICTURE_RESOLUTION=1.0 $(call viewer,$(PROJECT)/flow/jrx_top/picture.tcl) >$(L2_DIR)/picture.log
+	tclsh flow/jrx_top_l2/check_floorplan.tcl $(L2_DIR)/jrx_top_l2_placed.def $(LANE_LEF)
 
 clean-l2:
-	rm -rf $(L2) $(L2_BLOCK_VIEWS)
+	rm -rf $(L2_DIR) $(L2_BLOCK_VIEWS)
 
 # BACKEND
 # From the clock tree on, the partitions are timed by the routed lane's
 # views and drawn from its LEF and GDS. A stage deletes the databases of the
 # stages after it, so it clears their stamps too.
-L2_BACKEND_STAMPS := $(addprefix $(L2)/,cts.stamp grt.stamp route.stamp final.stamp flat.stamp flat_133.stamp)
-L2_FINAL := $(L2)/final
+L2_BACKEND_STAMPS := $(addprefix $(L2_DIR)/,cts.stamp grt.stamp route.stamp final.stamp flat.stamp flat_133.stamp)
+L2_FINAL := $(L2_DIR)/final
 L2_STAGE_INPUTS := $(COMMON_INPUTS) flow/jrx_top_l2/top.mk $(L2_CONFIG) $(L2_SDC) $(TOP_VIEWS) $(RC_FILES) \
     flow/jrx_top/report_stage.tcl flow/jrx_top/lane_clock.tcl flow/tree_constraints.tcl tools/estimate_rules.tcl
 
@@ -119,7 +125,7 @@ l2_report = $(foreach mode,$(MODES),STAGE_DB=$(1) STAGE_PARASITICS=$(2) STAGE_SD
     || { tail -20 $(3)_$(mode).rpt; exit 1; }; grep -E '^(stage|setup|hold|clock|lane|cells)' $(3)_$(mode).rpt;)
 
 l2-cts: l2-place lane-views
-	$(call staged,$(L2)/cts.stamp,$(L2_STAGE_INPUTS) flow/jrx_top_l2/pre_cts.tcl tools/clock_tree_top.tcl \
+	$(call staged,$(L2_DIR)/cts.stamp,$(L2_STAGE_INPUTS) flow/jrx_top_l2/pre_cts.tcl tools/clock_tree_top.tcl \
 	    flow/clock_gates.tcl flow/jrx_top_l2/port_clock_loads.tcl flow/jrx_top_l2/post_cts.tcl \
 	    flow/jrx_top_l2/lane_clock_slow.tcl \
 	    $(L2_RESULTS)/3_place.odb $(L2_RESULTS)/3_place.sdc,do-l2-cts)
@@ -127,39 +133,49 @@ l2-cts: l2-place lane-views
 do-l2-cts:
 	rm -f $(L2_RESULTS)/4_* $(wordlist 2,9,$(L2_BACKEND_STAMPS))
 	$(L2_BACK_FLOW) do-cts
-	$(call l2_report,$(L2_RESULTS)/4_cts.odb,placement,$(L2)/cts)
+	$(call l2_report,$(L2_RESULTS)/4_cts.odb,placement,$(L2_DIR)/cts)
 
 l2-grt: l2-cts
-	$(call staged,$(L2)/grt.stamp,$(L2_STAGE_INPUTS) flow/jrx_top/fastroute.tcl flow/jrx_top/pre_global_route.tcl \
-	    flow/jrx_top_l2/pre_global_route.tcl flow/jrx_top_l2/lane_clock_slow.tcl \
+	$(call staged,$(L2_DIR)/grt.stamp,$(L2_STAGE_INPUTS) flow/jrx_top/fastroute.tcl flow/jrx_top/pre_global_route.tcl \
+	    flow/jrx_top_l2/pre_global_route.tcl flow/jrx_top_l2/lane_clock_slow.tcl flow/write_views.tcl \
+	    flow/jrx_top_l2/congestion_picture.tcl \
 	    tools/final_global_route.tcl $(L2_RESULTS)/4_cts.odb $(L2_RESULTS)/4_cts.sdc,do-l2-grt)
 
 do-l2-grt:
 	rm -f $(L2_RESULTS)/5_* $(L2_RESULTS)/route.guide $(wordlist 3,9,$(L2_BACKEND_STAMPS))
 	$(L2_BACK_FLOW) do-5_1_grt
-	$(call global_route_excerpt,$(L2)/logs/5_1_grt.log)
-	$(call global_route_check,$(L2)/logs/5_1_grt.log)
-	$(call l2_report,$(L2_RESULTS)/5_1_grt.odb,global_routing,$(L2)/grt)
+	$(call global_route_excerpt,$(L2_DIR)/logs/5_1_grt.log)
+	$(call global_route_check,$(L2_DIR)/logs/5_1_grt.log)
+	$(call l2_report,$(L2_RESULTS)/5_1_grt.odb,global_routing,$(L2_DIR)/grt)
+	VIEW_DB=$(L2_RESULTS)/5_1_grt.odb VIEW_DIR=$(L2_DIR) VIEW_NAME=jrx_top_l2_grt \
+	    $(call router,$(PROJECT)/flow/write_views.tcl) >$(L2_DIR)/grt_views.log
+	PICTURE_LEFS="$(TOP_EXTRACT_LEFS)" PICTURE_DEF=$(L2_DIR)/jrx_top_l2_grt.def PICTURE_FASTROUTE=$(PROJECT)/flow/jrx_top/fastroute.tcl \
+	    MIN_ROUTING_LAYER=$(call l2_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call l2_setting,MAX_ROUTING_LAYER) \
+	    PICTURE_TABLE=$(L2_DIR)/congestion.csv PICTURE_PPM=$(L2_DIR)/congestion.ppm \
+	    $(call gui_viewer,$(PROJECT)/flow/jrx_top_l2/congestion_picture.tcl) >$(L2_DIR)/congestion_picture.log 2>&1 \
+	    || { tail -5 $(L2_DIR)/congestion_picture.log; exit 1; }
+	tail -1 $(L2_DIR)/congestion_picture.log
+	convert $(L2_DIR)/congestion.ppm $(L2_DIR)/jrx_top_l2_congestion.png
 
 l2-route: l2-grt
-	$(call staged,$(L2)/route.stamp,$(COMMON_INPUTS) flow/jrx_top_l2/top.mk $(L2_CONFIG) tools/repair_routed.tcl \
+	$(call staged,$(L2_DIR)/route.stamp,$(COMMON_INPUTS) flow/jrx_top_l2/top.mk $(L2_CONFIG) tools/repair_routed.tcl \
 	    $(RC_FILES) $(L2_RESULTS)/5_1_grt.odb $(L2_RESULTS)/5_1_grt.sdc,do-l2-route)
 
 do-l2-route:
 	rm -f $(L2_RESULTS)/5_2_* $(L2_RESULTS)/5_3_* $(L2_RESULTS)/5_route.* $(wordlist 4,9,$(L2_BACKEND_STAMPS))
 	$(L2_BACK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(call detailed_route_excerpt,$(L2)/logs/5_2_route.log)
+	$(call detailed_route_excerpt,$(L2_DIR)/logs/5_2_route.log)
 
 # FINAL
 # Fill, the final report and the GDS merge on the routed and repaired
 # database, then the extraction at the three RC corners, the stage report
 # on it, the floorplan check on the final DEF and the routed picture.
 l2-final: l2-route lane-final
-	$(call staged,$(L2)/final.stamp,$(L2_STAGE_INPUTS) flow/jrx_top_l2/check_floorplan.tcl flow/extract_corners.tcl \
+	$(call staged,$(L2_DIR)/final.stamp,$(L2_STAGE_INPUTS) flow/jrx_top_l2/check_floorplan.tcl flow/extract_corners.tcl \
 	    $(LANE_FINAL)/jrx_lane.gds $(L2_RESULTS)/5_route.odb $(L2_RESULTS)/5_route.sdc,do-l2-final)
 
 do-l2-final:
-	rm -rf $(L2_FINAL) $(L2_RESULTS)/6_* $(L2)/jrx_top_l2_routed.png $(wordlist 5,9,$(L2_BACKEND_STAMPS))
+	rm -rf $(L2_FINAL) $(L2_RESULTS)/6_* $(L2_DIR)/jrx_top_l2_routed.png $(wordlist 5,9,$(L2_BACKEND_STAMPS))
 	$(L2_BACK_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(L2_BACK_FLOW) do-gds
 	mkdir -p $(L2_FINAL)
@@ -167,19 +183,19 @@ do-l2-final:
 	cp $(L2_RESULTS)/6_final.gds $(L2_FINAL)/jrx_top_l2.gds
 	cp $(L2_RESULTS)/6_final.v $(L2_FINAL)/jrx_top_l2.v
 	$(call extract_corners,$(L2_FINAL)/jrx_top_l2.def,$(TOP_EXTRACT_LEFS),$(L2_FINAL)/jrx_top_l2,$(L2_FINAL)/extract.log)
-	$(call l2_report,$(L2_RESULTS)/6_final.odb,extracted,$(L2)/final)
+	$(call l2_report,$(L2_RESULTS)/6_final.odb,extracted,$(L2_DIR)/final)
 	tclsh flow/jrx_top_l2/check_floorplan.tcl $(L2_FINAL)/jrx_top_l2.def $(LANE_VIEWS)/jrx_lane.lef \
-	    >$(L2)/check_final.log 2>&1 || { tail -20 $(L2)/check_final.log; exit 1; }
-	tail -1 $(L2)/check_final.log
-	PICTURE_LEFS="$(TOP_EXTRACT_LEFS)" PICTURE_DEF=$(L2_FINAL)/jrx_top_l2.def PICTURE_PNG=$(L2)/jrx_top_l2_routed.png \
-	    PICTURE_RESOLUTION=1.0 $(call viewer,$(PROJECT)/flow/jrx_top/picture.tcl) >$(L2)/picture_routed.log
+	    >$(L2_DIR)/check_final.log 2>&1 || { tail -20 $(L2_DIR)/check_final.log; exit 1; }
+	tail -1 $(L2_DIR)/check_final.log
+	PICTURE_LEFS="$(TOP_EXTRACT_LEFS)" PICTURE_DEF=$(L2_FINAL)/jrx_top_l2.def PICTURE_PNG=$(L2_DIR)/jrx_top_l2_routed.png \
+	    PICTURE_RESOLUTION=1.0 $(call viewer,$(PROJECT)/flow/jrx_top/picture.tcl) >$(L2_DIR)/picture_routed.log
 
 # FLAT TIMING
 # Both levels' routed netlists and extracted parasitics in one design, in
 # each mode and at each corner in a session of its own, slow with the
 # maximum-RC extraction and fast with the minimum. SPEED_GRADE=133 times the
 # same layout at 7.5 ns in a folder of its own.
-L2_FLAT := $(L2)/flat$(if $(filter 133,$(SPEED_GRADE)),_133)
+L2_FLAT := $(L2_DIR)/flat$(if $(filter 133,$(SPEED_GRADE)),_133)
 L2_FLAT_INPUTS := $(L2_FINAL)/jrx_top_l2.v $(LANE_FINAL)/jrx_lane.v \
     $(foreach corner,max min,$(L2_FINAL)/jrx_top_l2_$(corner).spef $(LANE_FINAL)/jrx_lane_$(corner).spef)
 
@@ -227,3 +243,13 @@ do-l2-views:
 	$(call l2_block_view,typ)
 	$(call l2_block_view,fast)
 	grep '^top_views' $(L2_BLOCK_VIEWS)/slow.log
+
+# PICTURES
+# The derivative's layout and congestion pictures in doc/images, scaled
+# down as make pictures does the full link's.
+.PHONY: l2-pictures
+l2-pictures:
+	mkdir -p $(IMAGES)
+	$(call shrink,$(L2_DIR)/jrx_top_l2_routed.png,900,$(IMAGES)/jrx_top_l2.png)
+	$(call shrink,$(L2_DIR)/jrx_top_l2_placed.png,900,$(IMAGES)/jrx_top_l2_placed.png)
+	$(call shrink,$(L2_DIR)/jrx_top_l2_congestion.png,900,$(IMAGES)/jrx_top_l2_congestion.png)
