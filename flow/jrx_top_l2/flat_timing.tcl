@@ -1,9 +1,9 @@
 # FLAT TIMING
 # The routed two-lane top (FLAT_DESIGN) and the routed lane are linked as
 # one design, each level with its own extracted parasitics, and timed in one
-# mode (FLAT_MODE) at one corner (FLAT_CORNER). The session ends with exit status 1 when an
-# input is missing or fails to read, when any driver lacks parasitics, or
-# on negative setup or hold slack.
+# mode (FLAT_MODE) at one corner (FLAT_CORNER). The session ends with exit
+# status 1 when an input is missing or fails to read, when any driver lacks
+# parasitics, or on negative setup or hold slack.
 set faults {}
 proc fault {text} {
     lappend ::faults $text
