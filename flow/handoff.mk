@@ -1,6 +1,6 @@
 # HAND-OFF AND WHOLE SIGN-OFF
-.PHONY: top-views handoff handoff-sdc handoff-sdc-check metal-density signoff
-.PHONY: do-top-views do-handoff do-handoff-sdc do-handoff-sdc-check do-metal-density
+.PHONY: top-views handoff handoff-sdc handoff-sdc-check metal-density l2-metal-density signoff
+.PHONY: do-top-views do-handoff do-handoff-sdc do-handoff-sdc-check do-metal-density do-l2-metal-density
 
 HANDOFF_STAGES := top-views do-top-views handoff do-handoff
 $(HANDOFF_STAGES): JOBS := 4
@@ -36,6 +36,9 @@ do-top-views:
 	$(call block_view,fast)
 	grep '^top_views' $(BLOCK_VIEWS)/slow.log
 
+# The two-lane top's views come from its own flow (l2-views).
+DERIVATIVE_VIEWS := $(BUILD)/jrx_top_l2_views
+
 # HAND-OFF CONSTRAINTS
 # One SDC for each level, mode and corner that a timer reads alone, written
 # from the project's SDC on the routed design with the corner's SPEF. The
@@ -49,19 +52,24 @@ do-top-views:
 # 1 ps.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LOGS := $(BUILD)/handoff_logs
-HANDOFF_LEVELS := jrx_lane jrx_top
+HANDOFF_LEVELS := jrx_lane jrx_top jrx_top_l2
 HANDOFF_MODES := func shift
 LEVEL_DB_jrx_lane = $(LANE_RESULTS)/6_final.odb
 LEVEL_DB_jrx_top = $(TOP_RESULTS)/6_final.odb
+LEVEL_DB_jrx_top_l2 = $(DERIVATIVE_RESULTS)/6_final.odb
 LEVEL_FINAL_jrx_lane = $(LANE_FINAL)
 LEVEL_FINAL_jrx_top = $(TOP_FINAL)
+LEVEL_FINAL_jrx_top_l2 = $(DERIVATIVE_FINAL)
 LEVEL_LIBS_jrx_lane = $(CORNER_LIBS_$(1))
 LEVEL_LIBS_jrx_top = $(CORNER_LIBS_$(1))
+LEVEL_LIBS_jrx_top_l2 = $(CORNER_LIBS_$(1))
 level_spef = $(LEVEL_FINAL_$(1))/$(1)_$(VIEW_RC_$(2)).spef
 
 # flat design of a level: prefix of the settings, corner
 LEVEL_FLAT_jrx_lane =
 LEVEL_FLAT_jrx_top = $(1)_NETLIST=$(TOP_FINAL)/jrx_top.v $(1)_PARTITION=jrx_lane \
+    $(1)_PARTITION_NETLIST=$(LANE_FINAL)/jrx_lane.v $(1)_PARTITION_SPEF=$(LANE_FINAL)/jrx_lane_$(VIEW_RC_$(2)).spef
+LEVEL_FLAT_jrx_top_l2 = $(1)_NETLIST=$(DERIVATIVE_FINAL)/jrx_top_l2.v $(1)_PARTITION=jrx_lane \
     $(1)_PARTITION_NETLIST=$(LANE_FINAL)/jrx_lane.v $(1)_PARTITION_SPEF=$(LANE_FINAL)/jrx_lane_$(VIEW_RC_$(2)).spef
 
 # hand-off SDC: level, mode, corner
@@ -85,7 +93,7 @@ sdc_compare = $(call sdc_session,$(1),$(2),$(3),$(PROJECT)/constraints/$(1).sdc,
     $(HANDOFF_LOGS)/check/$(1)_$(2)_$(3)_project.txt) && \
     grep '^sdc_compare .*largest' $(HANDOFF_LOGS)/check/$(1)_$(2)_$(3).log
 
-handoff-sdc: lane-final top-final
+handoff-sdc: lane-final top-final l2-final
 	@$(MAKE) --no-print-directory do-handoff-sdc
 
 do-handoff-sdc:
@@ -111,6 +119,7 @@ do-handoff-sdc-check:
 DENSITY := $(BUILD)/density
 DENSITY_LAYERS_jrx_lane := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 DENSITY_LAYERS_jrx_top := $(DENSITY_LAYERS_jrx_lane) TopMetal2
+DENSITY_LAYERS_jrx_top_l2 := $(DENSITY_LAYERS_jrx_top)
 
 # density table: level, its GDS, table
 metal_density = $(or $(PYTHON_EXE),$(error PYTHON_EXE must name a Python with the klayout module)) \
@@ -126,6 +135,14 @@ do-metal-density:
 	$(call metal_density,jrx_top,$(TOP_FINAL)/jrx_top.gds,$(DENSITY)/jrx_top_density.txt)
 	cat $(DENSITY)/jrx_lane_density.txt $(DENSITY)/jrx_top_density.txt
 
+l2-metal-density: l2-final
+	@$(MAKE) --no-print-directory do-l2-metal-density
+
+do-l2-metal-density:
+	mkdir -p $(DENSITY)
+	$(call metal_density,jrx_top_l2,$(DERIVATIVE_FINAL)/jrx_top_l2.gds,$(DENSITY)/jrx_top_l2_density.txt)
+	cat $(DENSITY)/jrx_top_l2_density.txt
+
 # HAND-OFF SET
 # What chip integration receives, for each level: GDS, LEF, Liberty per
 # corner, routed netlist, SPEF at each RC corner and the hand-off SDC of each
@@ -138,7 +155,7 @@ HANDOFF_GOALS = $(MAKECMDGOALS)
 TOP_BUDGET_LIBS = $(call BLOCK_VIEW_LIBS,slow)
 SIGNOFF_ROOT := $(PROJECT)
 # the sign-off reports whose bench figures the set carries
-HANDOFF_RECORDS := jrx_lane jrx_top
+HANDOFF_RECORDS := jrx_lane jrx_top jrx_top_l2
 
 # level files: level, folder of its LEF and Liberty, folder of its routed files
 # Each corner's Liberty goes with its mean clock arrival (NAME_CORNER.mean).
@@ -153,7 +170,7 @@ handoff_budgets = BUDGET_MODE=$(4) BUDGET_LIBS="$(2)" BUDGET_DB=$(3) BUDGET_SDC=
     BUDGET_OUT=$(HANDOFF)/$(1)/$(1)_budgets_$(4).txt $(call router,$(PROJECT)/flow/budgets.tcl) \
     >$(HANDOFF_LOGS)/budgets_$(1)_$(4).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/budgets_$(1)_$(4).log; exit 1; }
 
-handoff: lane-final lane-final-views top-final top-views
+handoff: lane-final lane-final-views top-final top-views l2-final l2-views
 	@$(MAKE) --no-print-directory do-handoff HANDOFF_GOALS="$(MAKECMDGOALS)"
 
 do-handoff:
@@ -161,9 +178,12 @@ do-handoff:
 	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
 	$(call handoff_level,jrx_lane,$(LANE_FINAL_VIEWS),$(LANE_FINAL))
 	$(call handoff_level,jrx_top,$(BLOCK_VIEWS),$(TOP_FINAL))
+	$(call handoff_level,jrx_top_l2,$(DERIVATIVE_VIEWS),$(DERIVATIVE_FINAL))
 	@$(MAKE) --no-print-directory do-handoff-sdc do-handoff-sdc-check
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_budgets,jrx_lane,$(SLOW_LIBS),$(LANE_RESULTS)/6_final.odb,$(mode));)
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_budgets,jrx_top,$(TOP_BUDGET_LIBS),$(TOP_RESULTS)/6_final.odb,$(mode));)
+	$(foreach mode,$(HANDOFF_MODES),\
+	    $(call handoff_budgets,jrx_top_l2,$(TOP_BUDGET_LIBS),$(DERIVATIVE_RESULTS)/6_final.odb,$(mode));)
 	tclsh $(PROJECT)/flow/signoff_record.tcl $(SIGNOFF_ROOT) $(HANDOFF)/signoff.txt $(HANDOFF_RECORDS)
 	cd $(HANDOFF) && { \
 	    changes=$$(git -C $(PROJECT) --no-optional-locks status --porcelain); \
@@ -183,21 +203,35 @@ do-handoff:
 # partition checks, the port cells, the budgets in all four instances, the
 # partition's views against flat with its self-test, the correlation of
 # the flow's final timing and flat timing with the sign-offs, and the proofs
-# that the power release's RTL equals that of 2.1. Every part
-# runs even when one before it fails, and the run
-# fails if any part did. Each sign-off writes its figures to
-# runs/signoff.csv and its report lines to runs/signoff/NAME.txt, both
-# committed with the record of the run, so neither can stay behind the last
-# whole run.
-signoff: lane-final lane-views lane-final-views top-final
+# that the power release's RTL equals that of 2.1. The two-lane top follows
+# with its own checks, flat timing at both grades, its bench targets, its
+# correlation and its power by class at both grades. Every part runs even
+# when one before it fails, and the run fails if any part did. Each
+# sign-off writes its figures to runs/signoff.csv and its report lines to
+# runs/signoff/NAME.txt, both committed with the record of the run, so
+# neither can stay behind the last whole run.
+# The two-lane top's bench targets of tb/bench.mk, as bench-133 and
+# bench-phases are the full link's. While none is named here, the sign-off
+# fails.
+DERIVATIVE_BENCH := l2-bench-133 l2-bench-phases
+
+signoff: lane-final lane-views lane-final-views top-final l2-final
 	mkdir -p runs/signoff
 	status=0; \
 	signoff run signoff/jrx_lane.toml --record | tee runs/signoff/jrx_lane.txt || status=1; \
 	signoff run signoff/jrx_top.toml --record | tee runs/signoff/jrx_top.txt || status=1; \
+	signoff run signoff/jrx_top_l2.toml --record | tee runs/signoff/jrx_top_l2.txt || status=1; \
 	$(MAKE) --no-print-directory -k flat-timing checks instance-budgets instance-budgets-selftest || status=1; \
 	$(MAKE) --no-print-directory flat-timing SPEED_GRADE=133 || status=1; \
 	$(MAKE) --no-print-directory -k bench-133 bench-phases bench-aim-selftest || status=1; \
 	$(MAKE) --no-print-directory -k model-vs-flat model-vs-flat-selftest || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
 	$(MAKE) --no-print-directory formal-power || status=1; \
+	$(MAKE) --no-print-directory -k l2-flat-timing l2-checks l2-instance-budgets l2-instance-budgets-selftest || status=1; \
+	$(MAKE) --no-print-directory l2-flat-timing SPEED_GRADE=133 || status=1; \
+	$(if $(strip $(DERIVATIVE_BENCH)),$(MAKE) --no-print-directory -k $(DERIVATIVE_BENCH) || status=1;,\
+	    echo "signoff: no bench targets of jrx_top_l2 are named (DERIVATIVE_BENCH)" >&2; status=1;) \
+	$(MAKE) --no-print-directory -k l2-model-vs-flat l2-model-vs-flat-selftest || status=1; \
+	$(MAKE) --no-print-directory l2-correlation || status=1; \
+	$(MAKE) --no-print-directory l2-power || status=1; \
 	exit $$status
