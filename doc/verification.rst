@@ -7,7 +7,8 @@ transmitters, drives SYSREF and the register port, and compares the converter
 bus with what it sent on every cycle. It never looks inside the design, so
 every release, stop and crossbar change is predicted from what the testbench
 itself drove and programmed. The lane partition is tested where it stands in
-the top, by the same runs.
+the top, by the same runs. With ``JRX_LANES=2`` defined, the same bench checks
+the two-lane derivative ``jrx_top_l2`` (Two-lane derivative).
 
 Structure
 ---------
@@ -16,8 +17,8 @@ The bench is plain SystemVerilog with classes, and runs in Verilator
 (``--binary --timing``) and in the team's four-state simulator (*Tools*,
 Steps).
 
-- ``jrx_tb_pkg`` holds the register map, the sample values, the crossbar's
-  reset map, the FEC arithmetic, error counting and the bench's own random
+- ``jrx_tb_pkg`` holds the lane count, the register map, the sample values,
+  the crossbar's reset map, the FEC arithmetic, error counting and the bench's own random
   number generator, so that every simulator draws the same values for a seed.
 - ``jrx_tb_transmitter_pkg`` is the transmitter of one lane.
 - ``jrx_tb_scoreboard_pkg`` checks the converter bus.
@@ -213,14 +214,16 @@ The scoreboard checks ``dac_valid`` and ``dac_data`` on every cycle.
 - The transmitter-to-bus latency (the edge of a word on the bus less the edge
   that sampled it at a lane without skew) is kept for each release and
   compared across resets, realignments and lane changes.
-- A fall of ``dac_valid`` is allowed only after a cause that the test created
+- From a release on, ``dac_valid`` must be high in every cycle until a stop
+  that the test has a cause for, so a single cycle without it fails the run
+  however the output resumes. A cause counts only when the test created it
   after the release that the fall ends. After a realignment at edge ``t``,
   ``dac_valid`` must be high in the cycle before edge ``t + 6`` and low after
   it. Where the test predicts that a release stops at once, the fall must
   come exactly 6 edges after the predicted stop.
 - A crossbar commit written while the output runs must take effect at the
   first word released at an edge where the LEMC takes ``OFFSET`` after the
-  write, on all 32 slots at once. A commit while the output is stopped takes
+  write, on every output slot at once. A commit while the output is stopped takes
   effect at the next release. Where a run aims a commit at a copy edge, the
   map must change on the bus at the predicted edge.
 - Every release edge is counted to the edge at which each enabled lane's slots
@@ -454,8 +457,9 @@ Figures
      - Meaning
    * - ``FIGURE throughput_gbps``
      - ``workload``
-     - 512 bits for every cycle with ``dac_valid`` high over the time from the
-       first to the last such cycle of the traffic phase, in Gb/s
+     - the bus width (512 bits, 256 on the derivative) for every cycle with
+       ``dac_valid`` high over the time from the first to the last such cycle
+       of the traffic phase, in Gb/s
    * - ``FIGURE release_latency_cycles``
      - every run that releases
      - the largest release latency measured, in cycles. The run fails if the
@@ -497,8 +501,9 @@ twelve runs take about 3.1 s of processor time together (run mutant-draws-1), ag
 start state is selected at run time with ``+verilator+rand+reset+2
 +verilator+seed+N``, or all ones with ``+verilator+rand+reset+1``.
 
-The make targets in ``tb/bench.mk`` run outside CI. All but ``bench-133``
-and ``survivor-phases`` use the four-state simulator:
+The make targets in ``tb/bench.mk`` run outside CI. All but ``bench-133``,
+``survivor-phases`` and the derivative's sign-off targets use the four-state
+simulator:
 
 .. list-table::
    :header-rows: 1
@@ -542,6 +547,18 @@ and ``survivor-phases`` use the four-state simulator:
        clockings of ``bench-phases``, in the mutants check's own build with
        the mutant switched on and from all ones, as that check runs. The
        design must pass every run first.
+   * - ``l2-bench-133``
+     - the design, bench and coverage checks of ``jrx_top_l2`` at 7.5 ns, and
+       the throughput of ``workload`` held to the locked minimum of
+       ``signoff/jrx_top_l2.limits.toml`` (34.13 Gb/s), which the sign-off
+       goal does not judge at that period.
+   * - ``l2-bench-phases``
+     - ``bench-phases`` on ``designs/jrx_top_l2.json``, with the bench's
+       define taken from it.
+   * - ``l2-function``, ``l2-mutant-draws``, ``l2-survivor-phases``
+     - the derivative's design, bench, coverage and mutants checks, its
+       mutant draws 2 and 3, and every survivor of those through the runs and
+       clockings of ``bench-phases``.
 
 Readings of the interface
 -------------------------
@@ -2083,6 +2100,166 @@ Limits
   a register reset.
 - No transfer to ``EVENT`` is cut by a reset.
 - The bench has not been run on the 1.2 netlists (gate-level check).
+
+Two-lane derivative
+-------------------
+
+``jrx_top_l2`` places two lane partitions under the full link's top logic,
+with four converters, a 256-bit bus and a crossbar from 16 lane slots to 16
+output slots. The bench checks it with ``JRX_LANES=2`` defined, which
+``designs/jrx_top_l2.json`` gives the bench, and runs the same twelve tests
+on its two lanes. Without the define the bench is the full link's, and its
+twelve runs print the same lines as before the change (run ``top-2`` against
+``base-top``, every line but the simulator's own).
+
+The lane count sets the bus width, the output slots and the converters that
+the scoreboard checks, and the loops over lanes. Lane tests name their lanes
+by role: the lane left out at bring-up and disabled at a release point is the
+last one (lane 3, or lane 1), the lane whose SerDes drops ``sd_ready`` is the
+one before it (lane 2, or lane 0), and the lane disabled and enabled again
+while the others run is lane 1, or lane 0. Errors that ``fec`` places on lanes
+2 and 3 go to lanes 0 and 1 one multiblock later, and ``counts_against_accesses``
+takes four sets of two skews instead of two sets of four, so that skews 0 to
+7 are all met. Registers of converters 4 to 7 are written and read wherever
+the full link's are, and must read 0.
+
+The register map differences are checked as follows:
+
+- ``ID`` reads 0x4A525832 in ``workload``, ``reg_reset`` and ``reset_cut``.
+- Writes of ones to ``CTRL`` and ``SERDES`` read back 0x103 and 0x303, and
+  every write of 0xF to ``LANE_EN`` leaves it at 0x3 without a stop.
+- ``PHASE`` and ``FEC_COUNT`` of lanes 2 and 3 read 0 after reset and after
+  writes of ones, and ``XBAR_SEL`` 4 to 7 read 0 after every map written.
+- Every read of ``STATUS`` and ``EVENT`` takes the full link's mask, so the
+  lock and event bits of lanes 2 and 3 must read 0 throughout.
+
+``remap`` covers DR-10 and DR-14 on ``dac_data``. Its first map swaps the two
+lanes on the even output slots and names lane slots 16 to 31 on the odd ones.
+The derivative then commits, while the output runs, the identity map (an
+identity write of 0x03020100 to ``XBAR_SEL`` 0 reads back as written), the
+reset map with every select moved past lane slot 15, and the identity map
+with every odd output slot past it. Each map must reach the bus at the first
+boundary after its commit, with zeros on every slot past lane slot 15. The
+full permutation ``(7j + 3) mod 16`` of the 16 outputs follows, committed
+while the output is stopped.
+
+Stalls
+~~~~~~
+
+The rule of DR-11 holds on both products: once ``dac_valid`` has risen, a
+cycle without it fails the run unless the test has a cause for a stop. The
+fault ``tests/cases/faults/release_valid_stall.patch`` stops the release path
+for the cycle before every release point while the output runs. The lanes
+then re-arm and release again on the next cycle, so the output resumes on the
+first word of an extended multiblock with a latency of 6, the same as a real
+release. Only the stall rule can see it, and the bench fails every run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault (``tests/cases/faults/``)
+     - Product
+     - Runs failing
+     - First failure
+   * - ``release_valid_stall.patch``
+     - both
+     - 12 of 12
+     - ``dac_valid`` low with no cause for a stop, 63 cycles after it rose
+       (``workload``)
+   * - ``xbar_missing_slot_wraps.patch``
+     - derivative
+     - ``remap``
+     - the committed map is not in use at the first boundary after the write
+   * - ``xbar_select_low_bit_lost.patch``
+     - derivative
+     - 4 of 12
+     - ``XBAR_SEL`` 2 reads 0x1E1E1E1E, expected 0x1F1F1F1F (``workload``)
+   * - ``regs_l2_full_link_id.patch``
+     - derivative
+     - 3 of 12
+     - ``ID`` reads 0x4A525843 (``workload``)
+
+These come from the sign-off's faults check on uncommitted copies of the
+sign-off configurations with the patches as ``[[fault]]`` entries (runs
+``l2-neg`` and ``top-faults``), and the three SYSREF_SEEN faults failed the
+derivative's bench as well.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``jrx_top_l2``
+     - ``jrx_top``
+     - Run
+   * - Runs passing at 6.667 ns
+     - 12 of 12
+     - 12 of 12
+     - ``l2-2``, ``top-2`` (sign-off bench)
+   * - Throughput, ``workload``, 6.667 ns
+     - 38.398 Gb/s
+     - 76.796 Gb/s
+     - the same
+   * - Runs passing and throughput at 7.5 ns
+     - 12 of 12, 34.133 Gb/s
+     - 12 of 12, 68.267 Gb/s (lane 12 of 12)
+     - ``l2-bench-133``, ``bench-133``
+   * - ``reg_clk`` clockings, both periods (four-state simulator)
+     - 264 of 264
+     - 264 of 264
+     - ``l2-bench-phases``, ``bench-phases``
+   * - Release latency, lane spread
+     - 6 on both lanes, 0
+     - 6 on every lane, 0
+     - all of the above
+   * - Lines, top
+     - 719 of 719
+     - 717 of 717
+     - ``l2-function``, ``top-function``
+   * - Branches, top
+     - 285 of 286
+     - 284 of 285
+     - the same
+   * - Lines and branches, lane
+     - not counted apart
+     - 434 of 434, 170 of 170
+     - ``lane-function``
+   * - Mutants, default draw, all; control
+     - not judged (below)
+     - 27 of 30, 19 of 20 (lane 30 of 30, 18 of 20)
+     - ``l2-function``, ``top-function``, ``lane-function``
+
+The branch not covered at either top is the hold of the active selects
+behind their gate (Mutants). The full link's top counts 717 lines against
+716 in release 2.2, from the lane-count parameter of the crossbar. Its
+default draw leaves survivors 12, 16, 23 and 95, as on 2.2.
+
+Misses
+~~~~~~
+
+- The derivative's mutants check does not run. With no mutant switched on,
+  ``reset_cut`` fails on the RTL as the mutants check reads it: a write or read
+  cut by a core reset just before ``core_clk`` edges 8 to 10 of the transfer
+  is acknowledged during the reset, and the write is lost or the read
+  returns the register's old value (12 errors, ``l2-function``). The same run
+  passes on the RTL in the sign-off's bench check, and the full link's passes
+  in both. It points at the register port's acknowledge against a core reset
+  in the derivative as synthesis reads it, and is left to the RTL.
+- As a diagnostic only, the mutants check with the eleven other runs gave 28
+  of 30 and 18 of 20 for the derivative (run ``l2-function-11``, from a copy
+  of the design file without ``reset_cut``). Its survivors are 24 (the lane
+  clock enable's reset term, as survivor 23 of the full link), 30 (one bit of
+  the decoder's logarithm table), 93 (the mask load of lane 1's correction
+  table, as 95 of the full link) and 107 (lane 1 losing header lock at 15
+  instead of 16 invalid headers). None of them has a better test yet.
+- ``l2-mutant-draws`` and ``l2-survivor-phases`` were not run, since they
+  need a mutants check that runs. The full link's mutant draws 2 and 3,
+  ``survivor-phases``, ``bench-aim-selftest`` and the gate-level check were
+  not run again after the change.
+- The lane partition is judged in the full link's bench alone. The
+  derivative's bench has no ``instance`` entry for it.
 
 Limits
 ------
