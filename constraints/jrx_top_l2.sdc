@@ -70,7 +70,7 @@ if {$mode eq "flow"} {
     # sign-off takes without it, which gave the full link's register-port
     # read crossing (hold_addr to rd_hold) 1.6 ns of credit in the flow that
     # sign-off did not give. The flow's own mode takes the top's insertion at
-    # the slow corner, about 2.0 ns (2.06 ns at the two-lane top's final
+    # the slow corner, about 2.0 ns (1.92 ns at the two-lane top's final
     # stage), off the bound into core_clk.
     set into_core_bound [expr {$crossing_bound - 2.0}]
 }

@@ -172,6 +172,7 @@ do-l2-route:
 # on it, the floorplan check on the final DEF and the routed picture.
 l2-final: l2-route lane-final
 	$(call staged,$(L2_DIR)/final.stamp,$(L2_STAGE_INPUTS) flow/jrx_top_l2/check_floorplan.tcl flow/extract_corners.tcl \
+	    flow/jrx_top/picture.tcl \
 	    $(LANE_FINAL)/jrx_lane.gds $(L2_RESULTS)/5_route.odb $(L2_RESULTS)/5_route.sdc,do-l2-final)
 
 do-l2-final:
