@@ -260,9 +260,38 @@ the strip's 7,800 gcells 51 are at full use: 27 in column 1, 17 around the
 release region over the channel and 7 in column 2. The layout
 picture is ``doc/images/jrx_top_l2.png``.
 
+Sign-off
+--------
+
+``signoff run signoff/jrx_top_l2.toml --only timing,logic,layout,decks``
+with ``-D lane_views=build/jrx_lane/views`` passed all 22 checks of those
+groups on this layout, and ``--only levels,lock,rebuilt`` passed ``levels``
+and ``lock`` against the lane's own passing sign-off. Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup, slow corner, func / shift
+     - +0.246 / +2.308 ns
+   * - Hold, fast corner, func / shift
+     - +0.102 / +0.102 ns
+   * - Clock skew, port registers from the mean
+     - 0.088 ns, 0.029 ns
+   * - Static IR drop
+     - 0.886% (10.6 mV), limit 1.5%
+   * - Router markers, DRC, LVS
+     - 0, passed, passed
+   * - Power at the workload, 150 MHz
+     - 88.55 mW, of which 75.09 mW the two partitions' estimate
+
 Not checked
 -----------
 
 - The lane's final views have not been built, so the flow and the sign-off
-  groups ran with its layout views (``build/jrx_lane/views``).
-- LVS needs the lane's own sign-off on its GDS first, and that has not run.
+  groups ran with its layout views (``build/jrx_lane/views``). The
+  configuration names the final views, as the full link's does.
+- The bench part of sign-off (design, bench, coverage, mutants, gatesim) and
+  the goals, faults and record checks, which take the bench's figures, were
+  not run here.
