@@ -143,8 +143,10 @@ names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[23]", "reg_wdata[29]", "reg_wd
 reason = "the register port ignores address bits 1 and 0, and no register has a writable field at data bits 23 or 29 to 31 (interface note, Registers)"
 
 # FAULTS
-# Each changes the SYSREF_SEEN logic of the RTL, and the bench must fail on
-# it.
+# Each changes the RTL, and the bench must fail on it: three in the
+# SYSREF_SEEN logic and a one-cycle stall of the release path that resumes
+# like a release, which only the bench's rule against a cycle without
+# dac_valid catches.
 [[fault]]
 patch = "tests/cases/faults/sysref_seen_write_wins.patch"
 fails = "bench"
@@ -155,4 +157,8 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/sysref_seen_high_at_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/release_valid_stall.patch"
 fails = "bench"

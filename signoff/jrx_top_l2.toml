@@ -151,8 +151,10 @@ names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[7]", "reg_wdata[14]", "reg_wda
 reason = "the register port ignores address bits 1 and 0, and no register has a writable field at data bits 23 or 29 to 31 (interface note, Registers); bits 7, 14 and 15 are written only in the EVENT fields of lanes 2 and 3, which the two-lane top does not have (interface note, Two-lane derivative)"
 
 # FAULTS
-# Each changes the SYSREF_SEEN logic of the RTL, and the bench must fail on
-# it.
+# Each changes the RTL, and the bench must fail on it: three in the
+# SYSREF_SEEN logic, a one-cycle stall of the release path that resumes like
+# a release (only the bench's rule against a cycle without dac_valid catches
+# it), two in the crossbar's selects past lane slot 15 and the full link's ID.
 [[fault]]
 patch = "tests/cases/faults/sysref_seen_write_wins.patch"
 fails = "bench"
@@ -164,3 +166,33 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/sysref_seen_high_at_reset.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/release_valid_stall.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/xbar_missing_slot_wraps.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/xbar_select_low_bit_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/regs_l2_full_link_id.patch"
+fails = "bench"
+
+# MUTANTS
+# In the mutants check's model, the asynchronous reset of the second stage of
+# a reset synchronizer reaches its flop through the OR that the check inserts
+# for a lost reset, and the simulator does not run the flop's reset process
+# on that OR's falling edge: with no mutant on, a core reset between reg_clk
+# edges leaves core_ready high until the next edge, the register port
+# acknowledges during the reset and reset_cut fails (a trace of the model
+# shows the OR falling at the reset and the flop falling one reg_clk edge
+# later). The synchronizers are therefore simulated as written, with no
+# mutant inside.
+[[mutants.keep]]
+module = "jrx_reset_sync"
+reason = "the mutants model's instrumented asynchronous reset of the synchronizer's second stage is not simulated on its edge, so a clean run of reset_cut fails; simulated as written"
