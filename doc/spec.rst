@@ -1493,7 +1493,11 @@ column per converter under its own pins, four in all, and each station bit
 drives one trunk east and one west through the columns, as in the full link
 (Top floorplan). The converter output registers lie along the north edge
 under their pins, and the register block and the SYSREF logic at the west
-end next to their pins.
+end next to their pins. Each reset synchronizer takes one row at the west edge
+level with its pin, with both stages side by side at most 46 um from it, and
+the synchronized core reset reaches the lanes through the lane reset
+registers. The release region stands over the west end of lane 1, inside
+column 2.
 
 The strip's height has three lower bounds, and the area limit caps it at
 269 um:
@@ -1519,9 +1523,39 @@ The strip's height has three lower bounds, and the area limit caps it at
   lane 0, with their wires in the 30.24 um margin west of the partition.
 
 The strip can therefore lie between about 196 um, set by its tracks, and
-269 um, set by the area, and it holds every west pin from 225 um up. The
-height as laid out, its placed density and the global route's overflow are
-not yet measured.
+269 um, set by the area, and it holds every west pin from 225 um up.
+
+We laid the strip out at 230 um, the least height that keeps all 107 west
+pins at 2.10 um inside it. Its rows start at y = 971.46 um, the pins run
+from 1,197.42 um down to 974.82 um, and one row less (below 228.4 um) would
+cut them to four tracks each or put some beside lane 0. The die is then 318
+rows high, 1,874.40 by 1,202.04 um (2,253,104 um2). Layouts at 269, 230 and
+220 um were compared at placement and global route (runs/floorplan-l2-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - 269 um
+     - 230 um (laid out)
+     - 220 um
+   * - Strip rows filled after placement
+     - 27.5%
+     - 31.9%
+     - 33.6%
+   * - Metal3 / Metal5 tracks used at the crossbar's centre line
+     - 33% / 39%
+     - 38% / 44%
+     - 42% / 47%
+   * - Final global route
+     - 0 edges over
+     - 0 edges over
+     - 0 edges over
+
+At 230 um the strip is filled about as the full link's (32.4%), and 215
+nets cross the centre line on Metal3 and 247 on Metal5, against 559 tracks
+on each. The 256 trunks are about half of those crossings, the rest being
+the columns' local wiring and that of the release region.
 
 Clocks, resets and scan
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1541,15 +1575,24 @@ pins lie about 0.7 mm of route from the clock pin, so the top's own mean
 cannot come earlier than that route's delay plus 1.41 ns, even where a tree
 of the top's smaller spread would be shallower.
 
+The full link's balance left both lanes about 0.14 ns early at the slow
+corner here, and the SerDes inputs, whose nets are held, missed setup by
+0.10 ns on the global routes. A second balance at the slow corner adds
+buffers in front of a lane's ``core_clk`` pin while it is more than 0.01 ns
+early there and its fast corner stays within 0.1 ns late. Each buffer moves
+the clock by about 0.1 ns, so the lanes' flops end 0.103 and 0.089 ns after
+the top's mean at the slow corner (final stage, runs/floorplan-l2-1), within
+the 133 ps that the partition clocks check allows.
+
 Scan is full. Each lane keeps its four chains, lane 0 on ``scan_in[3:0]``
 and ``scan_out[3:0]`` and lane 1 on ``[7:4]``. The top's own ``core_clk``
 flops form two chains on ``[9:8]`` and its ``reg_clk`` flops one chain on
 ``[10]``. The count follows from the west edge's pins and the chain length.
-The top's ``core_clk`` flops are estimated at 880 (the full link's 1,670 less
-half the stations, the converter register and the selects, and the
-registers of two lanes), so two chains of about 440 stay under the lanes'
-449 or 450 and a load takes about 450 shift cycles, as in the full link. A
-third core chain would add two west pins and shorten no load.
+The flow stitches 441 and 442 of the top's ``core_clk`` flops into its two
+chains and 76 ``reg_clk`` flops into the third, so the top's chains are no
+longer than a lane's (about 456) and a load takes as many shift cycles as
+the lanes need. A third core chain would add two west pins and shorten no
+load.
 
 Power grid
 ~~~~~~~~~~
@@ -1569,10 +1612,14 @@ release region and the register block to lane 1's north pins, are about
 1.4 mm, against 3.4 mm in the full link. Flat timing across both levels with
 extracted parasitics is the final judge, at both grades.
 
-The derivative's own cells are estimated at 9,000: a quarter of the full
-crossbar, half its bus stations and converter output register, and the same
-register block and SYSREF logic. The limits allow 18,000. The synthesized
-and routed counts are not yet measured.
+The plan estimated the derivative's own cells at 9,000: a quarter of the
+full crossbar, half its bus stations and converter output register, and the
+same register block and SYSREF logic. The first synthesis gives 6,834 (959
+registers, 104,286 um2), so the estimate was 32% high and the planned size
+is about 6,800 synthesized cells. The layout adds 1,024 trunk repeaters and
+548 port and lane output buffers before placement, and the routed top holds
+10,479 cells (156,289 um2). The locked limit of 18,000 stays twice the
+plan's figure.
 
 RTL freeze
 ----------
