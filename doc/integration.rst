@@ -723,16 +723,17 @@ largest latency.
 Two-lane derivative
 -------------------
 
-``jrx_top_l2`` is a hard macro of its own, at most 1,874.40 by 1,239.84 um,
-for a 4-channel DAC. Two instances of the released partition stand along its
-south edge, the ``jrx_lane`` of release 2.2 with its GDS, LEF and timing
-views unchanged, and the top logic fills a strip of at most 269 um along the
-north edge. It runs on the clocks, supply, resets and scan mode of
+``jrx_top_l2`` is a hard macro of its own, 1,874.40 by 1,202.04 um (the
+limit is 1,874.40 by 1,239.84 um), for a 4-channel DAC. Two instances of the
+released partition stand along its south edge, the ``jrx_lane`` of release
+2.2 with its GDS, LEF and timing views unchanged, and the top logic fills a
+strip of 230 um along the north edge. It runs on the clocks, supply, resets and scan mode of
 ``jrx_top``. Its ports and registers are given in *Zarasai-JRX interface*
 (Two-lane derivative), and its outline and strip are derived in
-*Zarasai-JRX specification* (Two-lane derivative). The derivative is not yet
-laid out, so the hand-off holds no views of it. The pin order and budgets
-below are the ones that its layout must hold.
+*Zarasai-JRX specification* (Two-lane derivative). ``make handoff`` writes
+its views to ``build/handoff/jrx_top_l2/`` beside the full link's, the same
+set of files with its own hand-off SDC and check, and ``make handoff-flat``
+times it from the hand-off alone at the grade that ``SPEED_GRADE`` gives.
 
 Pins of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -752,16 +753,15 @@ Pins of the derivative
    * - North
      - ``dac_data[0]`` to ``dac_data[127]``, ``dac_valid``, ``core_clk``,
        ``dac_data[128]`` to ``dac_data[255]``, west to east
-     - evenly over the edge in channel order, with ``core_clk`` at the centre
+     - 7.20 um apart in channel order, with ``core_clk`` at the centre
        between converters 1 and 2
    * - West
      - north to south: ``core_rst_n``, ``sysref``, ``reg_clk``, ``reg_rst_n``,
        ``reg_req``, ``reg_we``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``,
        ``reg_ack``, ``reg_rdata[31:0]``, ``scan_en``, ``test_mode``,
        ``scan_in[10:0]``, ``scan_out[10:0]``
-     - 107 pins from the top of the strip down. At the full link's 2.10 um
-       they take 225 um, and on a lower strip the last of them stand beside
-       lane 0
+     - 107 pins at the full link's 2.10 um, from y = 1,197.42 um down to
+       974.82 um, all beside the strip
    * - East
      - none
      -
@@ -847,7 +847,7 @@ Each run prints these lines:
   lane's number of releases and its smallest and largest latency,
 - ``FIGURE throughput_gbps``, from the ``workload`` run.
 
-The bench must also fail a run on any cycle without ``dac_valid`` between a
+The bench also fails a run on any cycle without ``dac_valid`` between a
 release and the next stop, so that a stall cannot pass on the strength of the
 throughput figure. ``signoff run signoff/jrx_top_l2.toml --only bench`` runs the bench
 at 6.667 ns and holds its figures to the derivative's limits: a latency of at
@@ -856,5 +856,8 @@ realignment, and at least 38.39 Gb/s (256 bits every 6.667 ns). The locked
 minimum of 34.13 Gb/s is the figure at 7.5 ns, for the bench run at that
 period.
 
-The derivative's bench has not run yet, so these notes give no figures for
-it.
+On the release build the derivative's latency is 6 cycles on both lanes in
+every run, with a spread of 0, at both periods, and its throughput is
+38.398 Gb/s at 6.667 ns and 34.133 Gb/s at 7.5 ns (``make l2-bench-133``).
+The full link's is 6 cycles on every lane, so one release offset serves both
+products.

@@ -2261,6 +2261,49 @@ Misses
 - The lane partition is judged in the full link's bench alone. The
   derivative's bench has no ``instance`` entry for it.
 
+Project checks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The full link's project checks run on the derivative as ``l2-`` targets, each
+with a bad input that must make it fail:
+
+- ``make l2-scan-shift`` traces the chains in the routed DEF, with each
+  lane's chains counted inside its partition. Each chain must end on its own
+  scan-out port, every register but the spares must be on a chain, and the
+  trace follows each flop's clock through buffers and gates back to its port:
+  chains 0 to 9 must reach ``core_clk`` and chain 10 ``reg_clk``. A
+  simulation of the routed netlists must then measure each chain's length as
+  its shift delay. The self-test swaps the clocks of chains 9 and 10, which
+  must fail the trace, and gives chain 10 one flop more in the length table,
+  which must fail the shift of that chain alone.
+- ``make l2-xcheck`` runs on the RTL, on the RTL top with the synthesized
+  lane, and on the routed top with the routed lane. Every output must be
+  known from two core cycles into the reset to the end of the run. After the
+  reset every select names one of lane slots 16 to 31, the selects must read
+  back as written, and with words forced at the lane ports ``dac_data`` must
+  stay all zeros, after which the identity map must show the forced words
+  (DR-14). The self-test removes the crossbar's rule for missing slots, which
+  must give unknown bits on ``dac_data``.
+- ``make l2-partition-checks`` holds the one channel to 40 um and each lane's
+  mean clock arrival within 2% of the period of the top's own flops at both
+  corners. The self-test moves lane 1 41 um east, which must fail the
+  channel, and drops the ``core_clk`` net from the slow SPEF, which must fail
+  the clock check.
+- ``make l2-instance-budgets``, ``l2-model-vs-flat``, their self-tests and
+  ``l2-handoff-flat`` are the full link's recipes and bad inputs, run on
+  ``u_lane0`` and ``u_lane1``.
+- ``make l2-correlation`` compares the derivative's final timing and flat
+  timing with its last whole sign-off, and flat setup slacks lowered by 50 ps
+  must fail it.
+- ``make l2-power`` runs the sign-off's power check at 150 and 133.33 MHz for
+  the lane and for the derivative and breaks each down by class. The top's
+  total at a grade is its own cells plus two lanes at the lane's figure for
+  that grade, and a power folder missing one cell's row must fail.
+
+The forced lane ports of ``l2-xcheck`` are needed because idle lanes give the
+crossbar nothing to select, and the identity map's phase shows that the
+forced words reach the bus.
+
 Limits
 ------
 

@@ -380,3 +380,13 @@ router's markers. Area is standard-cell area in um2.
      - 0
      - lane 204,866, top 405,912
      - signoff-9.rst
+   * - floorplan-l2-1
+     - jrx_top_l2
+     - the two-lane top from synthesis to its routed layout, strips of 269, 230 (kept) and 220 um compared at placement and global route, die 1,874.40 x 1,202.04 um, the lanes' clocks balanced at the slow corner too, sign-off groups timing, logic, layout and decks passing on the lane's layout views
+     - +0.128 (flow's final stage), +0.246 (sign-off slack)
+     - 0
+     - +0.095 (flow), +0.102 (sign-off)
+     - 0
+     - 0
+     - 156,289
+     - floorplan-l2-1.rst

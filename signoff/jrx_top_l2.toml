@@ -192,7 +192,12 @@ fails = "bench"
 # acknowledges during the reset and reset_cut fails (a trace of the model
 # shows the OR falling at the reset and the flop falling one reg_clk edge
 # later). The synchronizers are therefore simulated as written, with no
-# mutant inside.
+# mutant inside, and the fault below plants that lost reset in the RTL, where
+# the bench's simulator runs the reset on its edge.
+[[fault]]
+patch = "tests/cases/faults/reset_sync_stage2_not_reset.patch"
+fails = "bench"
+
 [[mutants.keep]]
 module = "jrx_reset_sync"
 reason = "the mutants model's instrumented asynchronous reset of the synchronizer's second stage is not simulated on its edge, so a clean run of reset_cut fails; simulated as written"
