@@ -30,9 +30,8 @@ bench and gate-level checks (runs/signoff-5.rst).
 
 DR-10 to DR-14 come from a review of the two-lane derivative ``jrx_top_l2``
 against the released design, by a reader who had no part in its plan and
-hunted faults of all three kinds. Of their tests only the four-lane
-synthesis of DR-13 has run. The other rows name the bench run or layout run
-that will cover them, and none of those has run yet.
+hunted faults of all three kinds. Every test named for them ran in the
+release 3.0 sign-off (runs/signoff-10.rst).
 
 .. list-table::
    :header-rows: 1
@@ -295,8 +294,10 @@ that will cover them, and none of those has run yet.
        derivative has a select of its own.
      - The derivative's bench (``signoff run signoff/jrx_top_l2.toml --only
        bench``): a ``remap`` run with the identity map and a full permutation
-       of the 16 output slots, read back and checked on ``dac_data``. The
-       full link's pair mode in ``make bench-xbar16``. Not run yet.
+       of the 16 output slots, read back and checked on ``dac_data``, passes
+       at 6.667 and 7.5 ns (runs/signoff-10.rst), and the patch
+       ``xbar_select_low_bit_lost.patch`` fails it. The full link's pair
+       mode stays in ``make bench-xbar16``.
    * - DR-11
      - The locked throughput minimum of 34.13 Gb/s is the 7.5 ns figure, and
        sign-off runs the bench at 6.667 ns. A release path that dropped one
@@ -306,9 +307,9 @@ that will cover them, and none of those has run yet.
        release and the next stop. The derivative's sign-off holds the
        throughput to 38.39 Gb/s at 6.667 ns, and the bench at 7.5 ns to
        34.13 Gb/s.
-     - A planted stall of one cycle that the derivative's bench must fail
-       (a fault of its sign-off, ``--only faults``), and ``workload`` at
-       6.667 ns and at 7.5 ns. Not run yet.
+     - The planted stall ``release_valid_stall.patch`` fails all twelve runs
+       of both products (sign-off faults), and ``workload`` gives 38.398 Gb/s
+       at 6.667 ns and 34.133 Gb/s at 7.5 ns (runs/signoff-10.rst).
    * - DR-12
      - About 1,875 by 1,243 um is 2,330,625 um2, over the locked 2,330,000.
        On 3.78 um rows the die is at most 1,239.84 um high, so the strip is
@@ -322,10 +323,11 @@ that will cover them, and none of those has run yet.
        follow from them (three, 107 west pins), and pins may stand beside
        lane 0. The crossbar is one column per converter under its pins, as
        R3-2 has it for the full link.
-     - The derivative's floorplan and global route (``flow/jrx_top_l2/``),
-       recorded in runs/ with the outline, strip height, west pin pitch,
-       placed density and no gcell edge over its capacity, and the sign-off
-       goal ``die_area_um2``. Not run yet.
+     - runs/floorplan-l2-1.rst: 1,874.40 by 1,202.04 um (2,253,104 um2),
+       a strip of 230 um that keeps the 107 west pins at 2.10 um, the strip
+       31.9% filled after placement and no gcell edge over its capacity at
+       the final global route; the sign-off goal ``die_area_um2`` passes
+       (runs/signoff-10.rst).
    * - DR-13
      - ``jrx_top`` could not stay as released once the units that fixed
        four lanes (``lane_en[3:0]``, ``rel_run[3:0]``, ``lane_slots[511:0]``)
@@ -339,8 +341,10 @@ that will cover them, and none of those has run yet.
        it differs, its RTL is proved equal to 2.2's at the ports in both
        modes and the top is laid out again with every figure of 2.2 held.
      - ``make top-synth`` on 3b96577: the ``jrx_top`` netlist is byte-equal
-       to 2.2's (sha256 a28fdb20). The routed DEF against 2.2's db8306a5
-       (runs/signoff-9.rst) from ``make top-final``: not recorded yet.
+       to 2.2's (sha256 a28fdb20). ``make signoff`` on a clean checkout of
+       3abefe6 routes the lane and the full link to 2.2's DEFs, sha256
+       5415ab07 and db8306a5 (runs/signoff-10.rst), so no proof or new
+       layout is needed.
    * - DR-14
      - A select that names lane slot 16 to 31 was undefined on the
        derivative. If its fifth bit read 0, the full link's remap test (the
@@ -356,4 +360,5 @@ that will cover them, and none of those has run yet.
      - The derivative's bench with selects naming slots 16 to 31 (zeros on
        ``dac_data``, read back as written), and the four-state run of
        ``make l2-xcheck`` on the RTL and the netlists with every select at
-       such a slot after the reset. Not run yet.
+       such a slot after the reset, both passing (runs/signoff-10.rst); the
+       patch ``xbar_missing_slot_wraps.patch`` fails the bench.

@@ -2227,9 +2227,13 @@ Results
      - 434 of 434, 170 of 170
      - ``lane-function``
    * - Mutants, default draw, all; control
-     - not judged (below)
+     - 29 of 30, 18 of 20
      - 27 of 30, 19 of 20 (lane 30 of 30, 18 of 20)
-     - ``l2-function``, ``top-function``, ``lane-function``
+     - ``make l2-function``, ``make ci-function``
+   * - Mutant draws 2 and 3, all; control
+     - 28 of 30, 19 of 20 in both
+     - top 28 of 30 and 24 of 30, lane 28 of 30 and 25 of 30
+     - ``make l2-mutant-draws``, ``make mutant-draws``
 
 The branch not covered at either top is the hold of the active selects
 behind their gate (Mutants). The full link's top counts 717 lines against
@@ -2239,25 +2243,37 @@ default draw leaves survivors 12, 16, 23 and 95, as on 2.2.
 Misses
 ~~~~~~
 
-- The derivative's mutants check does not run. With no mutant switched on,
-  ``reset_cut`` fails on the RTL as the mutants check reads it: a write or read
-  cut by a core reset just before ``core_clk`` edges 8 to 10 of the transfer
-  is acknowledged during the reset, and the write is lost or the read
-  returns the register's old value (12 errors, ``l2-function``). The same run
-  passes on the RTL in the sign-off's bench check, and the full link's passes
-  in both. It points at the register port's acknowledge against a core reset
-  in the derivative as synthesis reads it, and is left to the RTL.
-- As a diagnostic only, the mutants check with the eleven other runs gave 28
-  of 30 and 18 of 20 for the derivative (run ``l2-function-11``, from a copy
-  of the design file without ``reset_cut``). Its survivors are 24 (the lane
-  clock enable's reset term, as survivor 23 of the full link), 30 (one bit of
-  the decoder's logarithm table), 93 (the mask load of lane 1's correction
-  table, as 95 of the full link) and 107 (lane 1 losing header lock at 15
-  instead of 16 invalid headers). None of them has a better test yet.
-- ``l2-mutant-draws`` and ``l2-survivor-phases`` were not run, since they
-  need a mutants check that runs. The full link's mutant draws 2 and 3,
-  ``survivor-phases``, ``bench-aim-selftest`` and the gate-level check were
-  not run again after the change.
+- With no mutant switched on, ``reset_cut`` failed on the derivative's
+  mutants model, though it passes on the RTL in the sign-off's bench check:
+  a write or read cut by a core reset just before ``core_clk`` edges 8 to 10
+  of the transfer was acknowledged during the reset. A trace of that model
+  (Verilator with ``--trace-underscore``, seed 1) shows the cause. The check
+  had drawn a lost reset of the second stage of ``u_reg_port.u_core_ready``
+  and placed an OR of ``core_rst_n`` and the mutant's select in front of the
+  stage's asynchronous reset. At the core reset the OR fell at once, and the
+  simulator ran the stage's reset only at the next ``reg_clk`` edge, 18 ns
+  later, so ``core_ready`` stayed high for that edge and the port
+  acknowledged. The derivative's configuration therefore keeps
+  ``jrx_reset_sync`` out of its mutants (simulated as written), and the fault
+  ``reset_sync_stage2_not_reset.patch`` plants the same lost reset in the
+  RTL, where the bench fails on it. It stays open as a ``tool:`` row in
+  ``signoff/pending``. The full link's draws also hold mutants inside
+  ``jrx_reset_sync`` (its default draw inverts the first stage of
+  ``u_core_ready``, draws 2 and 3 drop the reset of the register reset
+  synchronizer's second stage) and pass their clean runs.
+- The derivative's default draw leaves 29 (one constant bit of lane 1's
+  decoder logarithm table), and in control logic 93 (the mask load of lane
+  1's correction table, as survivor 95 of the full link's default draw on
+  2.2) and 107 (lane 1 loses header lock at 15 instead of 16 invalid
+  headers). Draw 2 leaves 15 and 22 (the acknowledge synchronizer's first
+  stage without reset, and ``core_clk`` inverted at the core reset
+  synchronizer) and 95 (a saturation compare of ``FEC_COUNT``); draw 3 leaves
+  15 and 17 (lane 0's ``wr_slot`` and the request synchronizer's first stage
+  without reset) and 109 (one bit of lane 1's multiblock hold count).
+  ``make l2-survivor-phases`` catches none of them at either period or at
+  any ``reg_clk`` clocking. None of them has a better test yet.
+- The full link's draws on the new bench give the figures of 2.2: draw 3
+  stays under the bar at both levels (``signoff/pending``).
 - The lane partition is judged in the full link's bench alone. The
   derivative's bench has no ``instance`` entry for it.
 

@@ -390,3 +390,13 @@ router's markers. Area is standard-cell area in um2.
      - 0
      - 156,289
      - floorplan-l2-1.rst
+   * - signoff-10
+     - all three
+     - make signoff from a clean checkout of 3abefe6 (release 3.0, the two-lane derivative), SIGNOFF PASS for the lane, the full link and jrx_top_l2, every project check of both products passing, the lane's and the full link's DEFs equal to 2.2's, jrx_top_l2 at 88.55 mW at 150 MHz
+     - lane +0.012, top +0.038, jrx_top_l2 +0.242 (sign-off)
+     - 0
+     - lane +0.049, top +0.090, jrx_top_l2 +0.102 (sign-off)
+     - 0
+     - 0
+     - lane 204,866, top 405,912, jrx_top_l2 156,289
+     - signoff-10.rst

@@ -10,32 +10,75 @@ aligns multiblocks, corrects bursts with the (2074,2048) FEC code, buffers
 captures SYSREF, releases all lanes on one cycle, maps 32 lane slots to the
 converters through a registered crossbar and drives a 512-bit sample bus with
 valid every cycle. A 50 MHz request/acknowledge port reaches the registers.
+A two-lane derivative for a 4-channel DAC of the same family,
+`jrx_top_l2`, places two copies of the same released partition under a top
+of its own with a 16-slot crossbar and a 256-bit bus.
 
 ![The routed top: four lane partitions along the south edge, the top logic in the strip above](doc/images/jrx_top_routed.png)
 
-**Status: release 2.2 = commit 2ffd751, power recovery at the workload by
-clock gating and an SRAM read enable, a full-layer revision of release 2.1
-(b6c84fd) at the same outlines, pins, budgets and limits, signed off: one
-`make signoff` from a clean checkout of 2ffd751 gave SIGNOFF PASS for
-`jrx_lane` (29 checks) and `jrx_top` (31) with the testbench at 6.667 ns,
-every project check passing, the bench at 7.5 ns and across the register
-clock passing and the power release proved equal to 2.1 unit by unit
-(runs/signoff-9.rst). The figures below come from that run unless a row
-names another; the mutant draws and survivor runs come from development
-runs on 2371d6e, the same RTL (runs/power-2.rst).** At 150 MHz the lane
-takes 37.546 mW against its target of 38.0 (41.869 in 2.1) and the top
-189.34 mW against 190.0 (209.80). Release 2.0 closed `core_clk` at 150 MHz
-(6.667 ns, lanes at 19.8 Gb/s, bus at 76.8 Gb/s), and the same layout
-serves the specification's 133.33 MHz grade: flat timing passes at both
-periods. `SPEED_GRADE` (150, the default, or 133) picks the period that a
-timer checks; the flow always closes at 150 MHz (`doc/spec.rst`, Speed
-grades). Release 2.2 changes the RTL for power only (`doc/spec.rst`, RTL
-freeze), and the testbench of 2.1 runs on it unchanged. Three items outside
-the sign-off stay open (below). The verdict lines are in `runs/signoff/`,
-written by `make signoff`, and the figures in `runs/signoff.csv`. The
-design tools are described in `tools/README.rst`.
+![The routed two-lane derivative: two lane partitions along the south edge, the top logic in a 230 um strip above](doc/images/jrx_top_l2.png)
 
-| Target (specification) | Limit | 2.2 (2ffd751), 6.667 ns | 2.1 (b6c84fd) | Source |
+**Status: release 3.0 = commit 3abefe6, the two-lane derivative
+`jrx_top_l2` on the released lane partition beside the full link `jrx_top`,
+signed off: one `make signoff` from a clean checkout of 3abefe6 gave
+SIGNOFF PASS for `jrx_lane`, `jrx_top` and `jrx_top_l2` with every project
+check of both products passing (runs/signoff-10.rst).** The lane and the full
+link are release 2.2's layouts: the shared units take a lane-count
+parameter, and the four-lane build synthesizes to 2.2's netlist byte for
+byte and routes to 2.2's DEFs (lane 5415ab07, top db8306a5), so every
+layout figure of the full link below is 2.2's. The bench takes the lane
+count, fails a run on any cycle without `dac_valid` between a release and
+the next stop, and runs the twelve tests on both products. The derivative's
+figures come from the same run unless a row names another. `SPEED_GRADE`
+(150, the default, or 133) picks the period that a timer checks; the flow
+always closes at 150 MHz (`doc/spec.rst`, Speed grades). The verdict lines
+are in `runs/signoff/`, written by `make signoff`, and the figures in
+`runs/signoff.csv`. The design tools are described in `tools/README.rst`.
+
+### Two-lane derivative `jrx_top_l2`
+
+| Target (specification) | Limit | 3.0, 6.667 ns | Source |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | `make signoff` |
+| Sample bus throughput | 34.13 Gb/s at 7.5 ns (38.39 at 6.667 ns, the derivative's own goal) | 38.398 Gb/s at 6.667 ns, 34.133 Gb/s at 7.5 ns | sign-off bench, `workload`; `make l2-bench-133` |
+| Release latency | at most 7 cycles, equal on both lanes | 6 on both lanes, spread 0, at both periods | sign-off bench; `make l2-bench-133` |
+| Latency change across resets and realignment | 0 cycles | 0 | sign-off goal |
+| Cycles without `dac_valid` between a release and its stop | none | none in any run; a one-cycle stall fails all twelve | sign-off bench and faults |
+| Setup, slow corner, max RC, 5% OCV, both modes | at least 0 | +0.242 ns (func), +2.308 ns (shift) | sign-off slack |
+| Hold, fast corner, min RC, both modes | at least 0 | +0.102 ns | sign-off slack |
+| Flat timing at 6.667 ns, both corners and modes | at least 0 | setup +0.074 ns, hold +0.049 ns | `make l2-flat-timing` |
+| Flat timing at 7.5 ns, both corners and modes | at least 0 | setup +0.907 ns, hold +0.049 ns | `make l2-flat-timing SPEED_GRADE=133` |
+| Die area | at most 2,330,000 um2 (1,874.40 x 1,239.84 um) | 2,253,104 um2, 1,874.40 x 1,202.04 um, strip 230 um | sign-off goals |
+| Channel between the partitions | one, at most 40 um | 39.84 um | `make l2-partition-checks` |
+| Static IR drop at the top | 1.5% | 0.88% | sign-off ir |
+| Partition budgets in both instances | every pin | pass, smallest margin +0.074 ns; lane output loads at most 14.69 of 20 fF | `make l2-instance-budgets` |
+| Partition clocks against the top's mean | 2% of the period (133 ps) | +63 to +92 ps | `make l2-partition-checks` |
+| Partition views against flat, both instances | never kinder, at most 30 ps more pessimistic | never kinder, at most 0.006 ns | `make l2-model-vs-flat` |
+| Flow and flat timing against sign-off | within 20 ps or a listed cause | 17 ps | `make l2-correlation` |
+| Global route before detailed routing | no edge over the adjusted capacity | 0 (first route 1,550) | runs/floorplan-l2-1.rst |
+| Top cells | under 18,000 (locked) | 10,479 routed, 156,289 um2; 6,834 at synthesis against the plan's 9,000 | sign-off size, runs/floorplan-l2-1.rst |
+| Scan shift through every chain | every register but the spares | 11 chains (8 in the lanes, 3 at the top) | `make l2-checks` |
+| No unknown output, selects at lane slots 16 to 31 | none, zeros on `dac_data` | none, zeros | `make l2-checks` |
+| Coverage, lines and branches of the top | 90% | 719 of 719, 285 of 286 | sign-off coverage |
+| Mutants, default draw, all; control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants |
+| Mutant draws 2 and 3 | the same bars | 28 of 30 and 19 of 20, both draws | `make l2-mutant-draws` |
+| Power at the workload, 150 / 133.33 MHz | | 88.55 / 81.27 mW (top's own cells 13.46 / 12.25) | `make l2-power` |
+
+The worst paths of the derivative: at sign-off's timing with the lane's
+views, setup is set by the SerDes inputs into lane 1 (`lane1_sd_data[10]`
++0.242 ns, lane 0's +0.256 ns), whose nets the flow holds from port cell
+to pin, and by the register-port crossing in shift mode (+2.308 ns); hold by a
+scan hop between converter registers (+0.102 ns). Flat, setup and hold are
+set inside the lanes (+0.074 and +0.049 ns), the paths that set the full
+link's. The lanes' clock pins were balanced at the slow corner too: the full
+link's balance left them 0.14 ns early there, which cost the SerDes inputs
+0.10 ns (runs/floorplan-l2-1.rst). Each reset synchronizer stands beside its
+west-edge pin with its two stages side by side, so `core_rst_n` reaches the
+core synchronizer in 0.24 ns.
+
+### Full link `jrx_top` (layouts of release 2.2)
+
+| Target (specification) | Limit | 3.0 and 2.2 (one layout), 6.667 ns | 2.1 (b6c84fd) | Source |
 |---|---|---|---|---|
 | Sample bus throughput | 68.26 Gb/s (76.8 Gb/s at 150 MHz) | 76.796 Gb/s at 6.667 ns, 68.267 Gb/s at 7.5 ns | the same | sign-off bench, `workload`; `make bench-133` |
 | Release latency | at most 7 cycles, equal on every lane | 6 on every lane, spread 0, at both periods | the same | sign-off bench, `doc/integration.rst` |
@@ -92,20 +135,24 @@ each partition at its own 133.33 MHz figure, since the sign-off counts each
 partition with the power of the partition's last whole run, which is the
 150 MHz one.
 
-The locked testbench of 2.1 on the RTL of 2.2 (runs/signoff-9.rst; the
-mutant draws from `make mutant-draws` on 2371d6e, runs/power-2.rst):
+The testbench of 3.0 on the full link (runs/signoff-10.rst; the mutant
+draws from `make mutant-draws` on 3abefe6), beside the locked testbench of
+2.1 on the same RTL of 2.2 (runs/signoff-9.rst, runs/power-2.rst). The
+derivative's figures are in its own table above:
 
-| Bench figure | 2.2 at 6.667 ns (sign-off) | 2.2 at 7.5 ns (`make bench-133`) | 2.1 at 6.667 ns | 2.1 at 7.5 ns |
+| Bench figure | 3.0 at 6.667 ns (sign-off) | 3.0 at 7.5 ns (`make bench-133`) | 2.2 at 6.667 ns | 2.2 at 7.5 ns |
 |---|---|---|---|---|
 | Runs passing | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
 | Throughput, `workload` | 76.796 Gb/s | 68.267 Gb/s | 76.796 Gb/s | 68.267 Gb/s |
 | Release latency, lane spread | 6, 0 | 6, 0 | 6, 0 | 6, 0 |
-| Lines, lane / top | 434 of 434 / 716 of 716 | the same | 424 of 424 / 696 of 696 | 100% / 100% |
-| Branches, lane / top | 170 of 170 / 284 of 285 | the same | 166 of 166 / 278 of 278 | 100% / 100% |
-| Mutants, default draw, lane; top | 30/30, 18/20; 27/30, 19/20 | not run | 30/30, 20/20; 28/30, 20/20 | not run |
-| Mutant draws 2 and 3, lane; top | 28/30, 25/30; 28/30, 24/30 | not run | 29/30, 25/30; 28/30, 25/30 | not run |
+| Cycles without `dac_valid` between a release and its stop | none; a one-cycle stall fails all twelve | none | not checked | not checked |
+| Lines, lane / top | 434 of 434 / 717 of 717 | the same | 434 of 434 / 716 of 716 | the same |
+| Branches, lane / top | 170 of 170 / 284 of 285 | the same | 170 of 170 / 284 of 285 | the same |
+| Mutants, default draw, lane; top | 30/30, 18/20; 27/30, 19/20 | not run | 30/30, 18/20; 27/30, 19/20 | not run |
+| Mutant draws 2 and 3, lane; top | 28/30, 25/30; 28/30, 24/30 | not run | 28/30, 25/30; 28/30, 24/30 | not run |
 | `reg_clk` clockings, runs passing (`make bench-phases`) | 132 of 132 | 132 of 132 | 132 of 132 | 132 of 132 |
 
+The top's one more line comes with the crossbar's lane-count parameter.
 The top's one branch not covered is the hold of the active selects behind
 their gate (`jrx_xbar.sv`, the `else` of the copy): the gate opens only for
 a copy or a reset in functional mode, so only shift mode takes it. Of the
@@ -124,6 +171,7 @@ same routed DEFs as the release record.
 
 | Release | Commit | What it is | Build | Record |
 |---|---|---|---|---|
+| 3.0 | 3abefe6 | the two-lane derivative `jrx_top_l2` on the released partition, the shared units with a lane-count parameter, the full link at 2.2's layouts | `make signoff`; `make top-final l2-final` for the DEFs | runs/signoff-10.rst |
 | 2.2 | 2ffd751 | power recovery: clock gates at both levels and an SRAM read enable, every level laid out again | `make signoff`; `make top-final` for the DEFs | runs/signoff-9.rst |
 | 2.1 | b6c84fd | the testbench at both grades and across the register clock's phase, on the 2.0 layout | `make signoff`; `make top-final` for the DEFs | runs/signoff-8.rst |
 | 2.0 | aaad57c | the 150 MHz speed grade, 133.33 MHz served by the same layout | `make signoff`; `make top-final` for the DEFs | runs/signoff-7.rst |
@@ -167,13 +215,19 @@ release, with the lane at 37.546 mW and the top at 189.34 mW at 150 MHz,
 both under their targets, its RTL proved equal to 2.1's unit by unit in both
 modes (`make formal-power`), its breakdown of 2.1 (`make power-breakdown`,
 runs/power-1.rst) and the hand-off of both grades (`make handoff`,
-`make handoff-flat`); CI.
+`make handoff-flat`); the two-lane derivative `jrx_top_l2`, with the shared
+units' lane-count parameter (the full link rebuilt to 2.2's netlist and
+DEFs), its bench on two lanes with the crossbar maps of DR-10 and DR-14 and
+the stall rule of DR-11 on both products, its layout with SIGNOFF PASS, its
+project checks, flat timing at both grades, budgets in both instances,
+hand-off at both grades and power by class; CI on all three levels.
 Of the mutant survivors, `make formal-mutants` proves lane 26, 98 and 100
 and top 25 of draw 3 equal to the design in both modes, and
 `bench-saturation` catches top 104 (runs/mutant-draws-2.rst).
 
-Open, each in `signoff/pending` with its figure; the figures were taken on
-the RTL of 2.2 (2371d6e) with the testbench of 2.1 at 6.667 ns:
+Open, each in `signoff/pending` with its figure; the full link's figures
+were taken on release 3.0's RTL and bench (3abefe6) and equal those of 2.2's
+RTL with the testbench of 2.1 (2371d6e):
 
 - Mutant draw 3 catches 24 of 30 at the top and 25 of 30 at the lane, under
   the bar of 26 (2.1: 25 and 25), and the default draw leaves top survivors
@@ -189,10 +243,39 @@ the RTL of 2.2 (2371d6e) with the testbench of 2.1 at 6.667 ns:
   10 change ports only where the interface allows or is silent, so no test
   from the specification catches them; top 10, 22 and 23 and lane 11 rest on
   written arguments (runs/mutant-draws-2.rst, runs/bench-phases-1.rst).
+- The derivative's default draw leaves 29, 93 and 107 (29 of 30, 18 of
+  20), and its draws 2 and 3 (28 of 30, 19 of 20 each) leave 15, 22 and 95
+  and 15, 17 and 109; `make l2-survivor-phases` catches none of them.
+- A `tool:` row: the mutants check's model of the derivative mis-simulates
+  the asynchronous reset that it instruments for a lost-reset mutant of a
+  reset synchronizer's second stage (the flop resets one `reg_clk` edge
+  late), so a clean run of `reset_cut` failed. The derivative keeps
+  `jrx_reset_sync` out of its mutants, and a planted lost reset of that
+  stage in the RTL, which the bench fails, stands in
+  (`doc/verification.rst`, Two-lane derivative).
 - `EVENT.OVERRUN` is not exercised; its bound is proved for every constant E,
   and a change of E rests on the written argument.
 - The block carries no metal fill; `make metal-density` gives each layer's
   density for the chip's fill.
+
+Weaknesses found and not mended:
+
+- The full link keeps 2.2's layout, so its core reset synchronizer still
+  stands at the east end of the die, 3.4 mm from `core_rst_n` at the west
+  edge, with its two stages about 100 um apart: the asynchronous reset runs
+  5.34 ns through 37 buffers, +1.08 ns against its maximum delay of one
+  period (the flow's final shift-mode report). In the derivative every
+  synchronizer stands beside its pin with its stages side by side
+  (0.24 ns from `core_rst_n`).
+- In the bench, a stall inside the window of a stop cause whose timing the
+  bench cannot predict (the lock-loss steps) is read as that stop. On the
+  derivative, `offsets` and the window tests use lanes 0 and 1 of each of
+  the full link's lane sets, and its bench has no entry for the partition,
+  which is judged in the full link's bench alone.
+- The tools' version record that every stage hashes (`build/versions.txt`)
+  holds only the timer's version, because the other three tools print
+  theirs outside the captured output, so a change of those tools alone does
+  not redo the stages.
 
 A risk that no check shows: at 150 MHz the lane's clock-gate enable
 `cfg_enable` is checked at the tree's root while its budget counts from the
@@ -217,12 +300,15 @@ Test command (what CI runs): `make ci`
 | `make lane-place`, `make lane-eq` | lane through placement into `build/jrx_lane/`, and its equivalence proof |
 | `make lane-final lane-views lane-final-views` | lane routed, GDS, SPEF at three RC corners; the layout views that the top is laid out against; the final views of the hand-off, each with its guard band |
 | `make top-final flat-timing` | top routed, GDS, and flat timing across both levels |
+| `make l2-final l2-flat-timing`, `make l2-views`, `make l2-pictures` | the two-lane derivative routed, GDS, flat timing across both levels; its hand-off views; its pictures |
+| `make l2-checks`, `make l2-instance-budgets`, `make l2-model-vs-flat`, `make l2-correlation`, `make l2-power` | the derivative's scan shift, four-state check with selects past lane slot 15, channel and partition clocks; budgets in both instances; views against flat; correlation; power by class at both grades, each with its self-test |
+| `make l2-bench-133`, `make l2-bench-phases`, `make l2-function`, `make l2-mutant-draws`, `make l2-survivor-phases` | the derivative's bench at 7.5 ns and across the register clock; its function checks; its mutant draws 2 and 3 and every survivor retried |
 | `make checks`, `make instance-budgets` | scan shift, four-state reset check, partition checks (utilization, channels, partition clocks, port cells); the budgets in all four instances |
 | `make handoff`, `make handoff-flat` | the hand-off set in `build/handoff/`; flat timing from it alone |
 | `make area-report` | the lane's standard-cell area by kind and module at synthesis and by what made each routed cell, with the slack each added group buys |
 | `make grade-cost` | the routed levels and the flat design timed at `SPEED_GRADE`, every endpoint under `COST_SLACK` (0 unless given) in a class with what sets its delay |
 | `make model-vs-flat`, `make metal-density`, `make correlation` | the lane's views against flat; metal density; the flow's final timing and flat timing against the last sign-offs of both levels |
-| `make signoff` | every level from a clean checkout to GDS, both sign-offs with their report lines in `runs/signoff/`, the project's own checks, flat timing at both grades, the bench at 7.5 ns and across the register clock, the correlation and `formal-power` |
+| `make signoff` | every level from a clean checkout to GDS, the three sign-offs with their report lines in `runs/signoff/`, the project's own checks of both products, flat timing at both grades, the benches at 7.5 ns and across the register clock, the correlations, `formal-power` and the derivative's power at both grades |
 | `make formal-power`, `make formal-power-mutants`, `make formal-power-mutants-differ` | the power release's units proved equal to 2.1's, each with a self-test that must fail; the survivors of its units proved equal, and the two that differ shown to |
 | `make power-breakdown` | the last sign-offs' power by unit, class and register group, with the SRAM accesses counted on the RTL (`POWER_LANE_DIR`, `POWER_TOP_DIR`, `POWER_SOURCE` name other runs) |
 | `make bench-133`, `make bench-phases`, `make bench-aim-selftest` | the sign-off's design, bench and coverage checks at 7.5 ns; the twelve runs at both periods with `reg_clk` nominal, at eight phases and at +-500 ppm, with the phases at which each aimed case was hit; the aim check seen to fail on requests raised a cycle late |
@@ -238,9 +324,9 @@ Test command (what CI runs): `make ci`
 |---|---|
 | `doc/` | specification, interface, integration notes, design review, verification plan |
 | `rtl/` | SystemVerilog: `common/` wrappers, `lane/`, `top/` |
-| `tb/` | the top-level testbench |
+| `tb/` | the top-level testbench of both products (`JRX_LANES=2` for the derivative) |
 | `model/` | the Python reference model and the generator of `tests/cases/` |
-| `constraints/` | SDC of both levels |
+| `constraints/` | SDC of the lane and both tops |
 | `flow/` | floorplan, power grid, scan, clock, routing, extraction and view scripts |
 | `scripts/` | the project's own checks, the timing correlation and the path trace |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
