@@ -179,3 +179,15 @@ none of the survivors at either period or any ``reg_clk`` clocking. The
 derivative's mutants check keeps ``jrx_reset_sync`` out of its draw, for
 the reason in *Zarasai-JRX testbench* (Two-lane derivative), and the
 planted fault ``reset_sync_stage2_not_reset.patch`` stands in.
+
+After the run
+-------------
+
+On the same build, ``make handoff`` and ``make handoff-flat`` passed at both
+grades (``SPEED_GRADE=133`` for the second of each, 28.9 minutes in all).
+The hand-off holds ``jrx_top_l2`` beside the lane and the full link, 22
+files with its manifest entries, and its hand-off SDC times every mode and
+corner as the project's SDC does (largest difference 0.0000 ns). Flat timing
+from the hand-off alone gave the figures above for both products: the
+derivative at +0.074 ns setup and +0.049 ns hold at 6.667 ns, and +0.907 ns
+and +0.049 ns at 7.5 ns.

@@ -105,7 +105,7 @@ core synchronizer in 0.24 ns.
 | Power at the workload, lane / top, 150 MHz | lane 38.0 mW, top 190.0 mW (targets of the power release) | 37.546 / 189.34 mW | 41.869 / 209.80 mW | sign-off power |
 | Power at the workload, lane / top, 133.33 MHz | | 34.513 / 173.43 mW | 38.488 / 192.09 mW | `-D grade=133 -D period=7.5` |
 
-The figures that moved have these causes (runs/power-2.rst): the gated
+The figures that moved from 2.1 to 2.2 have these causes (runs/power-2.rst): the gated
 registers see the clock about 0.3 ns after the rest of the lane's tree, so
 the mean that the SerDes budgets count from lies later and the lane's setup
 on its SerDes inputs fell to +0.012 ns, and the decoder's result registers,
