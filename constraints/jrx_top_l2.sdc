@@ -81,11 +81,13 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 
 # RESETS
 # Both resets are asserted asynchronously and released through a two-stage
-# synchronizer in their own domain, so the inputs carry no port budget. Their
-# paths are bounded to one core period and have no hold check. The zero
-# input delays only name each reset's own clock, so that the ports count as
-# constrained, and the bound above them covers core_rst_n into the register
-# side's view of the core reset on reg_clk as well.
+# synchronizer in their own domain, so the inputs carry no port budget. The
+# register side samples core_rst_n through a two-stage synchronizer on
+# reg_clk. Every reset path is bounded to one core period and has no hold
+# check. The bound keeps the register side's first sample of a core reset
+# within one reg_clk cycle of the port, which the interface's window for an
+# acknowledge at a core reset counts on. The zero input delays only name
+# each reset's own clock, so that the ports count as constrained.
 set resets [get_ports {core_rst_n reg_rst_n}]
 set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 set_input_delay -clock reg_clk 0.0 [get_ports reg_rst_n]

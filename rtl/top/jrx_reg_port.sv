@@ -14,7 +14,6 @@ module jrx_reg_port (
     input  logic        core_clk,
     input  logic        core_rst_n,  // synchronized core reset
     input  logic        core_rst_in_n,  // core_rst_n from the port
-    input  logic        test_mode,
     output logic        acc_valid,
     output logic        acc_write,
     output logic [11:2] acc_addr,
@@ -38,14 +37,17 @@ module jrx_reg_port (
     logic [31:0] rd_hold;
 
     // CROSSINGS
-    // core_ready falls as soon as core_rst_n does, so that an acknowledge
-    // from before a core reset is never passed on. After a register reset
-    // the core side counts as busy until its acknowledge is seen low.
-    jrx_reset_sync u_core_ready (
-        .clk       (reg_clk),
-        .rst_in_n  (core_rst_in_n),
-        .test_mode (test_mode),
-        .rst_out_n (core_ready)
+    // The register side sees the core reset only through a synchronizer, so
+    // that its acknowledge, read data and request level decide on one
+    // sampled value at every edge. After a register reset the core side
+    // counts as busy until its acknowledge is seen low.
+    jrx_sync_2ff #(
+        .RESET_VALUE (1'b0)
+    ) u_core_ready (
+        .clk   (reg_clk),
+        .rst_n (reg_rst_n),
+        .d     (core_rst_in_n),
+        .q     (core_ready)
     );
 
     jrx_sync_2ff #(

@@ -135,7 +135,6 @@ module jrx_top_l2 (
         .core_clk      (core_clk),
         .core_rst_n    (core_rst_sync_n),
         .core_rst_in_n (core_rst_n),
-        .test_mode     (test_mode),
         .acc_valid     (acc_valid),
         .acc_write     (acc_write),
         .acc_addr      (acc_addr),

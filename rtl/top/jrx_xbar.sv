@@ -29,6 +29,7 @@ module jrx_xbar #(
     localparam int SELECTS     = (XBAR_SLOTS == 16) ? 16 : 8 * LANES;
     localparam int SELECT_BITS = (XBAR_SLOTS == 16) ? 4 : 5;
 
+    logic [2:0]                             output_emb_len; // E of the running output
     logic [6:0]                             word_count;
     logic                                   word_start;
     logic                                   copy;
@@ -57,11 +58,21 @@ module jrx_xbar #(
 
     // OUTPUT EXTENDED MULTIBLOCKS
     // Released words enter the stations without a gap until the output stops,
-    // and a new release always follows at least one empty cycle.
+    // and a new release always follows at least one empty cycle. A write of
+    // E stops the output while its last words are still on their way, so the
+    // words are counted with a copy of E that loads only between outputs.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            output_emb_len <= 3'd0;
+        end else if (!word_valid) begin
+            output_emb_len <= emb_len;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word_count <= 7'd0;
-        end else if (!word_valid || word_count == {emb_len, 4'hf}) begin
+        end else if (!word_valid || word_count == {output_emb_len, 4'hf}) begin
             word_count <= 7'd0;
         end else begin
             word_count <= word_count + 7'd1;
