@@ -19,7 +19,9 @@ FORMAL_POWER_SELF_TESTS := table_differs read_path_differs crossbar_differs cros
 
 # SOURCES
 # Every jrx_ name of release 2.1 gets _gold, so that both releases load into
-# one design. The broken copies are made anew on every run, and each must
+# one design. The 2.1 crossbar takes the later mend of its output word count
+# (the E of the running output), so that the proof compares the clock gates
+# alone. The broken copies are made anew on every run, and each must
 # differ from its source, because a sed that no longer matches would leave
 # the working RTL in place.
 .PHONY: formal-power-sources
@@ -30,6 +32,7 @@ formal-power-sources:
 	    git -C $(PROJECT) show $(FORMAL_POWER_BASE):$$source >$(FORMAL_POWER)/gold/$$(basename $$source) || exit 1; \
 	done
 	sed -i 's/\<jrx_[a-z0-9_]*/&_gold/g' $(addprefix $(FORMAL_POWER)/gold/,$(notdir $(FORMAL_POWER_SOURCES)))
+	patch -s -p1 -d $(FORMAL_POWER) <$(PROJECT)/formal/gold_xbar_output_emb_len.patch
 
 	sed 's/mask_load = in_word | in_previous_word | mask_live;/mask_load = in_word | in_previous_word;/' \
 	    $(PROJECT)/rtl/lane/jrx_correction_table.sv >$(FORMAL_POWER)/differs/jrx_correction_table.sv
