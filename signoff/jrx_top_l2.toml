@@ -118,10 +118,18 @@ load_ff = 20
 
 # CROSSINGS
 [[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_reg_port.u_core_ready.*"]
+modes = ["func"]
+reason = "the register side samples the core reset as a level through a two-stage synchronizer on reg_clk, and its acknowledge, read data and request level decide on that synchronizer's output alone (interface note, Resets)"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
+to = ["u_core_reset.*", "u_reg_reset.*"]
 modes = ["func"]
-reason = "asynchronous resets from outside, released through two-stage synchronizers in their own domains"
+reason = "asynchronous resets from outside, asserted at the reset pins of the two-stage reset synchronizer of their own domain and released through it"
 
 [[crossing]]
 scheme = "synchroniser"
