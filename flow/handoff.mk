@@ -200,7 +200,7 @@ do-handoff:
 # Every level to GDS, then each sign-off, one at a time, and the project's
 # own checks: flat timing, scan shift, the four-state reset check, the
 # bench at 7.5 ns, across reg_clk phases and its aim self-test, the
-# partition checks, the port cells, the budgets in all four instances, the
+# register port's own bench and its self-test, the partition checks, the port cells, the budgets in all four instances, the
 # partition's views against flat with its self-test, the correlation of
 # the flow's final timing and flat timing with the sign-offs, and the proofs
 # that the power release's RTL equals that of 2.1. The two-lane top follows
@@ -223,7 +223,7 @@ signoff: lane-final lane-views lane-final-views top-final l2-final
 	signoff run signoff/jrx_top_l2.toml --record | tee runs/signoff/jrx_top_l2.txt || status=1; \
 	$(MAKE) --no-print-directory -k flat-timing checks instance-budgets instance-budgets-selftest || status=1; \
 	$(MAKE) --no-print-directory flat-timing SPEED_GRADE=133 || status=1; \
-	$(MAKE) --no-print-directory -k bench-133 bench-phases bench-aim-selftest || status=1; \
+	$(MAKE) --no-print-directory -k bench-133 bench-phases bench-aim-selftest reg-port-bench reg-port-bench-selftest || status=1; \
 	$(MAKE) --no-print-directory -k model-vs-flat model-vs-flat-selftest || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
 	$(MAKE) --no-print-directory formal-power || status=1; \
