@@ -170,3 +170,21 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/release_valid_stall.patch"
 fails = "bench"
+
+# MUTANTS
+# In the mutants check's model, the asynchronous reset of a reset
+# synchronizer's stages reaches its flops through the OR that the check
+# inserts for a lost reset, and with no mutant on the model acts on a core
+# reset later than the RTL: window_e8 then sees dac_valid and the lanes'
+# sd_reset outputs still at their running values during the reset, while the
+# same run passes on the RTL in the sign-off's bench check. The
+# synchronizers are therefore simulated as written, with no mutant inside,
+# and the fault below plants a lost reset of their second stage in the RTL,
+# where the bench's simulator runs the reset on its edge.
+[[fault]]
+patch = "tests/cases/faults/reset_sync_stage2_not_reset.patch"
+fails = "bench"
+
+[[mutants.keep]]
+module = "jrx_reset_sync"
+reason = "the mutants model's instrumented asynchronous reset of the synchronizer is not simulated on its edge, so a clean run of window_e8 fails; simulated as written"
