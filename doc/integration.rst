@@ -558,7 +558,11 @@ and they may be asserted in any order and may overlap. Each must stay low for
 at least 60 ns in functional mode (three ``reg_clk`` and eight ``core_clk``
 cycles) and 120 ns in shift mode. The block's reaction to each reset alone,
 and to a register transfer that a reset cuts, is given in *Zarasai-JRX
-interface* (Resets).
+interface* (Resets). A driver that resets the core while a transfer can be in
+flight must take an acknowledge that rises within three ``reg_clk`` edges of
+``core_rst_n`` falling as possibly undone by the reset. That window rests on
+the SDC's bound of one core period from ``core_rst_n`` to the register side's
+synchronizer, which the hand-off SDC keeps.
 
 A core reset disables all lanes and clears the LEMC alignment, so after it
 software enables the lanes again and a SYSREF edge is needed before the

@@ -167,8 +167,11 @@ Lane stream, timing
 
 A lane reaches header lock after 64 consecutive valid headers. While it is
 not locked it slips by one bit after each invalid header. A locked lane loses
-header lock when 16 of 64 consecutive headers are invalid, and while
-``laneN_sd_ready`` is low it is held out of lock.
+header lock when 16 of the last 64 headers are invalid, counted at the end of
+each word (two headers a cycle), and while ``laneN_sd_ready`` is low it is held
+out of lock. If edge ``r`` is the first edge that samples ``laneN_sd_ready``
+low, the lane's three ``STATUS`` lock bits and its ``PHASE_VALID`` fall at
+edge ``r + 3``.
 
 Multiblock lock needs the pilot in 4 consecutive multiblocks at 32-block
 spacing, counted at the final block phase: a lane whose first pilot ends in
@@ -179,7 +182,9 @@ between, for two whole extended multiblocks after the first one seen. It is
 lost after two consecutive extended multiblocks in which EoEMB was not where
 the lock expects it, or was also elsewhere. A single wrong EoEMB bit changes
 nothing. A lane is locked when it holds all three locks, and loses lock when
-it loses any of them.
+it loses any of them. Losing header lock also clears multiblock and
+extended-multiblock lock, and losing multiblock lock clears extended-multiblock
+lock.
 
 Only a locked lane reports an extended-multiblock start. The start is the
 multiblock that follows one with EoEMB set.
@@ -214,10 +219,12 @@ SYSREF and the LEMC
 
 ``sysref`` is sampled on every edge. A SYSREF edge is a 0 sample followed by
 a 1 sample. After a core reset the block takes ``sysref`` as having been 1, so
-SYSREF must be sampled low before its next rising edge counts. If edge ``n``
-is the first edge that samples ``sysref`` high, the edge is accepted at edge
-``n + 2``, which is the edge at which the local extended-multiblock counter
-(LEMC) takes the value 0 when the edge loads it. The LEMC counts 0 to
+SYSREF must be sampled low before its next rising edge counts. The core leaves
+reset at the second ``core_clk`` edge after ``core_rst_n`` rises (the third if
+it rises close to an edge), and samples ``sysref`` from the next edge on. If
+edge ``n`` is the first edge that samples ``sysref`` high, the edge is accepted
+at edge ``n + 2``, which is the edge at which the local extended-multiblock
+counter (LEMC) takes the value 0 when the edge loads it. The LEMC counts 0 to
 16E - 1, one step per edge, and wraps.
 
 An accepted SYSREF edge agrees with the LEMC when the LEMC takes 0 at that
@@ -228,7 +235,8 @@ edge anyway.
 - While it is 1, an edge that disagrees loads the LEMC if ``REALIGN_EN`` is
   1, sets ``EVENT.REALIGNED``, stops the output and arms a new release. With
   ``REALIGN_EN`` at 0 it only sets ``EVENT.SYSREF_MISMATCH``. Either bit is
-  set at the edge at which the SYSREF edge is accepted.
+  set at the edge at which the SYSREF edge is accepted, and the choice uses
+  ``REALIGN_EN`` as it reads before that edge.
 - Core reset and any write that changes ``LINK.EMB_LEN`` clear
   ``LEMC_ALIGNED``. A write of E stops the output and arms a new release.
 
@@ -252,23 +260,27 @@ Release
 ~~~~~~~
 
 Each enabled and locked lane keeps the newest extended-multiblock start in its
-buffer whose FEC decision is made, and reports when a newer one is made. The
-LEMC value in the cycle of that report is the lane's decision phase. ``PHASE``
-takes it, and ``PHASE_VALID`` is set, at the edge that ends that cycle. A
-locked lane reports once every 16E cycles at the same LEMC value, so a valid
-phase never changes. A phase becomes invalid whenever SYSREF loads the LEMC
+buffer whose FEC decision is made, and reports when a newer one is made. If
+edge ``p`` samples the last bit of the start's first two blocks, the report
+comes in the cycle from edge ``p + 38`` to edge ``p + 39``, for every bit
+position of the block boundary. The LEMC value in that cycle, which the LEMC
+takes at edge ``p + 38``, is the lane's decision phase. ``PHASE`` takes it,
+and ``PHASE_VALID`` is set, at the edge that ends that cycle. A locked lane
+reports once every 16E cycles at the same LEMC value, so a valid phase never
+changes. A phase becomes invalid whenever SYSREF loads the LEMC
 (the first alignment as well as a realignment), on a change of E and when its
 lane loses lock, so that no phase measured against an earlier LEMC count is
 ever checked.
 
 All phases are measured from the programmed reference phase ``R``
 (``RELEASE.REF_PHASE``): lane ``l`` has ``d_l = (phase_l - R) mod 16E`` and
-the offset ``O`` (``RELEASE.OFFSET``) has ``o = (O - R) mod 16E``. ``R`` must
-lie after the latest lane's previous decision and at or before the earliest
-lane's decision, which is how software tells which lane is early. The offset
-is in the window when ``o`` is greater than every ``d_l`` or smaller than
-every ``d_l``. That is, the release lies after the latest lane's decision and
-before the earliest lane's next one.
+the offset ``O`` (``RELEASE.OFFSET``) has ``o = (O - R) mod 16E``, so an
+``R`` of 16E or more acts as ``R mod 16E``. ``R`` must lie after the latest
+lane's previous decision and at or before the earliest lane's decision, which
+is how software tells which lane is early. The offset is in the window when
+``o`` is greater than every ``d_l`` or smaller than every ``d_l``. That is,
+the release lies after the latest lane's decision and before the earliest
+lane's next one.
 
 A release point is an edge ``t`` at which the LEMC takes the value ``O``. An
 ``O`` of 16E or more is never reached. The release is decided in the check
@@ -353,9 +365,12 @@ before its release point, so it comes at edge ``u + 1`` at the earliest.
    * - a write that changes ``CTRL.LANE_EN`` or ``LINK.EMB_LEN`` at edge ``w``
      - edge ``w + 1``
 
-A disabled lane is held in reset with its clock stopped. Its slots read zero,
-it drives ``laneN_sd_reset`` high, and when it is enabled again it starts
-without old lock or buffer state.
+A disabled lane is held in reset with its clock stopped. It drives
+``laneN_sd_reset`` high and ``laneN_sd_polarity`` low, and when it is enabled
+again it starts without old lock or buffer state. A lane's slots read zero in
+every word that was not released from it. After a write that disables a lane
+while the output runs, its slots may read its words or zero until
+``dac_valid`` falls.
 
 Buffer overrun
 ~~~~~~~~~~~~~~
@@ -393,8 +408,10 @@ are copied to the active selects at once, at the copy edge ``x``. The copy
 edge is the first edge after ``w`` for which the word that reaches
 ``dac_data`` at edge ``x + 1`` is either not valid or the first word of an
 extended multiblock of the output (the word released at an LEMC value of
-``O`` and every 16E words after it). That word is the first that the new
-selects map, and ``COMMIT`` reads 0 from edge ``x`` on.
+``O`` and every 16E words after it). E is the value with which the output was
+released, also in the words still on their way after a write of E stops it.
+That word is the first that the new selects map, and ``COMMIT`` reads 0 from
+edge ``x`` on.
 
 - While the output runs, the copy waits for the next extended multiblock of
   the output.
@@ -422,10 +439,14 @@ rising edge. A transfer is a four-phase level handshake:
 4. The block lowers ``reg_ack``. The host raises ``reg_req`` again only
    after ``reg_ack`` is low.
 
-``reg_ack`` rises within 6 ``reg_clk`` plus 4 ``core_clk`` cycles of
-``reg_req``, and falls within the same time after ``reg_req`` falls.
-Addresses are byte addresses. Bits 1 and 0 of ``reg_addr`` are ignored. An
-unmapped address reads 0, ignores writes and is acknowledged.
+Outside the resets (Resets), the request is taken at the first ``reg_clk``
+edge that samples ``reg_req`` high while ``reg_ack`` is low, and the access is
+performed at the third ``core_clk`` edge after it (the fourth if a
+``core_clk`` edge falls close to it). ``reg_ack`` rises within 6 ``reg_clk``
+plus 4 ``core_clk`` cycles of ``reg_req``, and falls within the same time
+after ``reg_req`` falls. Addresses are byte addresses. Bits 1 and 0 of
+``reg_addr`` are ignored. An unmapped address reads 0, ignores writes and is
+acknowledged.
 
 Registers
 ---------
@@ -573,7 +594,7 @@ reset. RW fields read back as written. Bits not listed read 0.
      - [6:0] ``PHASE``
      - RO
      - 0
-     - decision phase of lane l
+     - decision phase of lane l, free while ``PHASE_VALID`` is 0
    * -
      -
      - [31] ``PHASE_VALID``
@@ -615,10 +636,13 @@ FEC counts
 
 Each multiblock that a lane decodes as corrected adds one to its
 ``FEC_COUNT.CORRECTED`` and sets ``EVENT.CORRECTED`` of the lane at the same
-edge, and an uncorrectable one does the same for ``UNCORRECTABLE``. A count
-that has reached 0xFFFF stays there, while the event bit is still set by
-every such multiblock. A write of any value to ``FEC_COUNT`` l clears both
-counts of lane l and no other. A read never changes a count.
+edge, and an uncorrectable one does the same for ``UNCORRECTABLE``. If edge
+``p`` samples the last bit of the multiblock's first two blocks, that edge is
+``p + 40``, one edge after the edge at which ``PHASE`` would take a start
+decided with it (Release). A count that has reached 0xFFFF stays there, while
+the event bit is still set by every such multiblock. A write of any value to
+``FEC_COUNT`` l clears both counts of lane l and no other. A read never
+changes a count.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -671,9 +695,21 @@ asserted. SRAM contents are not reset. The register side accepts no request
 while the core is in reset, and holds one that arrives until the core reset
 has ended.
 
-A transfer that the core reset cuts is performed after the core reset ends
-and then acknowledged: a write takes effect on the reset state, whether or not
-it also took effect before, and a read returns a value from after the reset.
+A transfer whose ``reg_ack`` rose before ``core_rst_n`` fell is complete. The
+reset undoes what it wrote, and ``reg_ack`` falls after ``reg_req`` falls, as
+usual. The register side samples ``core_rst_n`` through a two-stage
+synchronizer on ``reg_clk``, so an acknowledge that rises at one of the first
+three ``reg_clk`` edges after ``core_rst_n`` falls can also belong to a
+transfer that the core performed before the reset. Such a transfer is
+complete as well: a read returns the value from before the reset, and a write
+is either undone by the reset or performed again after it. From the fourth
+``reg_clk`` edge after ``core_rst_n`` falls, every acknowledge that rises
+belongs to a transfer performed after the core reset ends.
+
+Every other transfer that the core reset cuts is performed after the core
+reset ends and then acknowledged: a write takes effect on the reset state,
+whether or not it also took effect before, and a read returns a value from
+after the reset.
 
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~

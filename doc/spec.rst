@@ -455,8 +455,9 @@ lane's ``rst_n`` from a register that is low while core reset is asserted or
 the lane's ``LANE_EN`` bit is 0. When a lane is enabled, ``cfg_enable`` opens
 its clock gate first and ``rst_n`` rises two cycles later, so the lane sees
 clock edges under reset and starts with no lock or buffer state. A disable
-asserts ``rst_n`` on the next edge. A disabled lane's slots read zero, and it
-drives ``laneN_sd_reset`` high.
+asserts ``rst_n`` on the next edge. A disabled lane's slots read zero, and its
+SerDes port registers hold their reset values, so it drives ``laneN_sd_reset``
+high and ``laneN_sd_polarity`` low.
 
 Every change of a lane enable stops the output and arms a new release. This
 keeps a newly enabled lane from running unreleased while ``dac_valid`` is high,
@@ -517,7 +518,10 @@ copies all of them to the active selects on one cycle and then clears:
 - While the output runs, the active selects change at the edge at which the
   bus stations take the first word of the next extended multiblock of the
   output, so that word is the first that the new selects map. The crossbar
-  counts output words modulo 16E from the release.
+  counts output words modulo 16E from the release, with a copy of E that
+  loads only while no word enters the stations, so the words still on their
+  way after a write of E stops the output are counted with the E of their
+  release.
 - While the output is stopped, the copy happens within 2 cycles. A commit that
   is pending when the output stops is copied then, so a commit never waits on
   a release.
@@ -550,9 +554,9 @@ handshake:
 
 The holding registers never change while the other side can sample them, and
 a reset of either domain alone never changes them. The register side learns of
-a core reset through a ``jrx_reset_sync`` on ``reg_clk`` fed by ``core_rst_n``,
-which asserts at once. While it is asserted the register side completes no
-transfer and raises no new request level. Its acknowledge synchronizer is
+a core reset through ``core_ready``, a ``jrx_sync_2ff`` on ``reg_clk`` fed by
+``core_rst_n`` (Core reset alone). While it is low the register side completes
+no transfer and raises no new request level. Its acknowledge synchronizer is
 reset only by the register reset, to 1, so that after a register reset the
 core counts as busy until its acknowledge is seen low.
 
@@ -666,12 +670,29 @@ The LEMC restarts and its aligned flag clears. The SYSREF registers go to 1.
 The release stops, ``dac_valid`` and ``dac_data`` go to 0, and the crossbar
 takes its reset map.
 
-The register side holds a request that is in flight or that arrives during the
-reset, and forwards it once the core is out of reset. The access is then
-performed on the reset state and acknowledged, and a read returns a value from
-after the reset. A write that was performed before the reset is performed
-again. The core's acknowledge level drops when the reset asserts, and a reset
-of the minimum length lasts until that low has passed the register side's
+The register side sees the core reset only through a ``jrx_sync_2ff`` on
+``reg_clk`` (``core_ready``), so its acknowledge, read data and request level
+all decide on the same sampled value at every edge, and none of them samples
+the reset's asynchronous edge. The reset path into that synchronizer is
+bounded to one core period, so its first stage samples the reset at the first
+or second ``reg_clk`` edge after ``core_rst_n`` falls, and ``core_ready`` is
+low at the third edge at the latest.
+
+Until then the register side can still acknowledge a transfer that the core
+performed before the reset, whose acknowledge was already in the acknowledge
+synchronizer. That acknowledge rises at one of the first three ``reg_clk``
+edges after ``core_rst_n`` falls. The reset undoes such a write, unless the
+request level is still high when the core leaves reset, in which case the
+core performs the write again. A read acknowledged in this way returns the
+value from before the reset, because ``rd_hold`` has no reset and takes no
+access during the reset.
+
+Every other request that is in flight or that arrives during the reset is held
+and forwarded once the core is out of reset. The access is then performed on
+the reset state and acknowledged, and a read returns a value from after the
+reset. A write that was performed before the reset is performed again. The
+core's acknowledge level drops when the reset asserts, and a reset of the
+minimum length lasts until that low has passed the register side's
 acknowledge synchronizer. An acknowledge from before the reset is therefore
 never taken for the new one.
 
@@ -697,12 +718,13 @@ of its own domain resets them. The length is set by the crossings:
 
 - Core reset. The core's acknowledge level drops at once, but the register
   side's acknowledge synchronizer keeps its contents. A stale acknowledge must
-  leave both stages before the register side's view of the core reset
-  releases. Flushing takes up to three ``reg_clk`` edges after assertion (two
-  stages and one for a first stage that goes metastable on the edge at which
-  the level changes), and the release comes at least one ``reg_clk`` period
-  after ``core_rst_n`` rises. The reset must therefore last at least two
-  ``reg_clk`` periods.
+  leave both stages before ``core_ready`` rises again. Flushing takes up to
+  three ``reg_clk`` edges after assertion (two stages and one for a first
+  stage that goes metastable on the edge at which the level changes).
+  ``core_ready`` passes through the same two stages, so it rises no earlier
+  than the second ``reg_clk`` edge after ``core_rst_n`` rises, and its first
+  stage must sample the reset low at least once. The reset must therefore
+  last at least two ``reg_clk`` periods.
 - Register reset. The request level drops at once, and the core must sample it
   low to finish or drop a cut transfer, which takes three ``core_clk`` edges.
   The register side then waits for a fresh idle acknowledge, which comes only
@@ -728,9 +750,9 @@ resets, which keeps one period of margin over the core reset's need:
      - 120 ns (3 x 40 ns)
      - 3 (40 ns)
 
-In shift mode the resets, the register side's view of the core reset
-included, are held inactive inside the block. The shift figure matters only
-for a reset applied with ``test_mode`` low at the shift clock rate.
+In shift mode the resets are held inactive inside the block, and
+``core_ready`` shifts with the register side's chain. The shift figure matters
+only for a reset applied with ``test_mode`` low at the shift clock rate.
 
 Clocks and modes
 ----------------
@@ -1696,9 +1718,11 @@ lane missed setup on its SerDes inputs at sign-off by 0.002 ns. The figures that
    * - ``L_dec``, the FEC datapath
      - 6 cycles from word 12 of the next multiblock to the decision
      - unit run of the FEC datapath
-   * - Start report after the start's first word
-     - 38 cycles (``D`` budget 44)
-     - lane smoke run
+   * - Start report after the edge that samples the last bit of the start's
+       first two blocks
+     - 38 cycles (``D`` budget 44), as in *Zarasai-JRX interface* (Release)
+     - a trace of the report path through the RTL, edge by edge, checked by a
+       simulation at five bit offsets that is not kept in the repository
    * - Partition cells, synthesized / routed
      - 8,343 / 10,906 with 96 spare cells and 288 port cells (estimate 14,000)
      - signoff-9

@@ -30,6 +30,9 @@ Steps).
   ``test_sequencer`` inside it holds every timed step and the twelve runs.
 - ``tb/bench.mk`` holds the make targets that run the bench outside CI
   (Running).
+- ``jrx_reg_port_tb`` and its core side ``jrx_tb_reg_model`` are the
+  register port's own testbench, outside the sign-off bench (Register port
+  bench).
 - ``tb/cells/sg13g2_slgcp_1.v`` is a functional model of the kit's clock gate
   (latch open while the clock is low, output the clock AND the latch). The
   kit's own model drives its function from timing-check signals, which a
@@ -223,7 +226,9 @@ The scoreboard checks ``dac_valid`` and ``dac_data`` on every cycle.
   come exactly 6 edges after the predicted stop.
 - A crossbar commit written while the output runs must take effect at the
   first word released at an edge where the LEMC takes ``OFFSET`` after the
-  write, on every output slot at once. A commit while the output is stopped takes
+  write, on every output slot at once. The words count in extended
+  multiblocks of the E of their release, also the last ones after a write of
+  E has stopped the output. A commit while the output is stopped takes
   effect at the next release. Where a run aims a commit at a copy edge, the
   map must change on the bus at the predicted edge.
 - Every release edge is counted to the edge at which each enabled lane's slots
@@ -349,14 +354,19 @@ inside a cycle.
        configuration unchanged.
      - DR-5
    * - ``reset_cut``
-     - Core reset alone at the minimum length, asserted before each
-       ``core_clk`` edge of a write and of a read, from the edge before the
-       request rises to the one after the acknowledge falls (29 edges), and
-       a read in the first cycle after it. Then both resets together at the
-       minimum length from random points in traffic, with reads on the port.
-     - A cut write is performed on the reset state, a cut read returns the
-       value after the reset, and every cut transfer is acknowledged, after
-       the reset ends. Equal latency after both resets.
+     - Core reset alone at the minimum length and at 110 ns, asserted before
+       each ``core_clk`` edge of a write and of a read, from the edge before
+       the request rises to the one after the acknowledge falls (32 edges at
+       6.667 ns), and a read in the first cycle after it. Then both resets
+       together at the minimum length from random points in traffic, with
+       reads on the port.
+     - Every cut transfer is acknowledged. One acknowledged before the fall
+       is undone by the reset. One acknowledged at the first three
+       ``reg_clk`` edges after the fall returns the value from before the
+       reset, or is a write that is undone or performed again. Any later
+       acknowledge comes after the reset ends, with a cut write performed on
+       the reset state and a cut read returning the value after the reset.
+       Equal latency after both resets.
      - DR-5
    * - ``realign``
      - With ``REALIGN_EN`` set, SYSREF moved by 5 cycles and back, then
@@ -382,14 +392,18 @@ inside a cycle.
        one more shadow write before the boundary. Commit while stopped. Commit
        pending when the output stops. Then, with the offset chosen so that a
        copy edge falls on an aimed access, a commit written at the copy
-       edge of an earlier one, and a select written at a copy edge.
+       edge of an earlier one, and a select written at a copy edge. Then,
+       with a commit pending, ten aimed writes of E from 4, five to a lower
+       and five to a higher E, each 0 to 4 edges after a boundary.
      - Map unchanged before the boundary, all 32 slots change on one word at
        the boundary, ``COMMIT`` reads 1 until then and 0 after. Commits while
        stopped read 0 at once and hold at the next release. The commit at
        the copy edge: first copy at that edge, ``COMMIT`` still 1, second
        copy one extended multiblock later. The select written at the copy
        edge is not in that copy, reads back, and is copied by the next
-       commit.
+       commit. After each write of E, the new map from the boundary's first
+       word on, the fall of ``dac_valid`` 7 edges after the write, and
+       ``COMMIT`` at 0 (Commit at a write of E).
      - DR-4, R2-5
    * - ``lanes``
      - Lanes 2 and 3 with swapped pins and ``POLARITY`` set. Lane 3 disabled,
@@ -559,6 +573,11 @@ simulator:
      - the derivative's design, bench, coverage and mutants checks, its
        mutant draws 2 and 3, and every survivor of those through the runs and
        clockings of ``bench-phases``.
+   * - ``reg-port-bench``, ``reg-port-bench-selftest``
+     - the register port's own testbench in ten runs on the RTL, and the same
+       runs on a copy of the RTL with ``tests/cases/reg_port/async_core_ready.patch``
+       applied, each of which must fail on the bench's sampling check
+       (Register port bench).
 
 Readings of the interface
 -------------------------
@@ -572,7 +591,10 @@ Where *Zarasai-JRX interface* leaves a point open, we read it as follows.
   transfer after a register reset may take twice the limit, once for the
   register side to return to idle and once for the transfer.
 - A transfer counts as cut by a core reset when the reset asserts before the
-  ``reg_clk`` edge on which ``reg_ack`` rises.
+  ``reg_clk`` edge on which ``reg_ack`` rises. For the window of *Zarasai-JRX
+  interface* (Core reset alone), the ``reg_clk`` edges are counted from the
+  first one after ``core_rst_n`` falls, and the edge on which ``reg_ack``
+  rises is the one that counts.
 - The host is reset with the register side, so it lowers ``reg_req`` when
   ``reg_rst_n`` falls and abandons the transfer.
 - A disabled lane drives ``laneN_sd_polarity`` low, as a lane held in reset.
@@ -1505,7 +1527,9 @@ Faults seen to fail
 Each check was seen to fail on a bad input. Port-level faults were placed
 between the bench and a copy of the design kept outside the repository. The
 faults of the release check, of the lanes' copies of E, of header and
-extended-multiblock lock and of the burst degree were made in copies of the RTL files, also kept outside. The
+extended-multiblock lock, of the burst degree, of the register side's
+synchronizers and of the crossbar's word count were made in copies of the RTL
+files, also kept outside. The
 testbench as it stood before the runs placed events at release points passed
 every run on each of the five faults of the release check.
 
@@ -1566,15 +1590,24 @@ every run on each of the five faults of the release check.
    * - ``reg_ack`` left out of the register reset
      - ``reg_reset``, ``reset_cut``
      - ``reg_ack`` high with no transfer in progress
-   * - acknowledge passed on during a core reset
+   * - acknowledge passed on at the fourth ``reg_clk`` edge of a core
+       reset (the register side's ``core_ready`` and acknowledge
+       synchronizers two stages longer)
      - ``reset_cut``
-     - transfer cut by core reset acknowledged during the reset
+     - acknowledge later than the limit, and in the 110 ns resets
+       transfer cut by core reset before core_clk edge 11 acknowledged
+       during the reset, at reg_clk edge 4
    * - a SYSREF edge at the edge after a write of E taken as disagreeing
      - ``realign``
      - ``SYSREF_MISMATCH`` for the edge accepted 1 edge after the write
    * - a commit at the copy edge of an earlier one cleared by that copy
      - ``remap``
      - committed map not in use at the first boundary after the write
+   * - the crossbar's words counted with the live E (``jrx_xbar.sv`` as it
+       was before the copy of E of the running output)
+     - ``remap``
+     - ``edge 7055: the committed map is not in use at the first boundary
+       after the write``, in 8 of the 10 writes of E
    * - an increment winning over a write of ``FEC_COUNT``
      - ``fec``
      - ``FEC_COUNT`` reads 2 after a write
@@ -2101,6 +2134,170 @@ Limits
 - No transfer to ``EVENT`` is cut by a reset.
 - The bench has not been run on the 1.2 netlists (gate-level check).
 
+Commit at a write of E
+----------------------
+
+The crossbar copies a pending commit onto the first word of an extended
+multiblock of the output. *Zarasai-JRX interface* (Crossbar commit) counts
+those words in the E with which the output was released, also in the last
+words that are still on their way after a write of E has stopped the output.
+A crossbar that counts them with the live E moves the wrap of its count at
+the write, and the copy then comes only after the last valid word, for every
+E below 8 (the second row of the table below).
+
+The step ``commits_at_emb_writes`` at the end of ``remap`` covers this on
+both products. It runs at E = 4 and takes the delay from an aimed request to
+its access from the stop of the ``LANE_EN`` write that ``commits_at_copy_edges``
+measures. A boundary b is an edge at which the LEMC takes ``OFFSET``, and its
+first word reaches ``dac_data`` at b + 6. Each of the ten writes goes as
+follows:
+
+- A new map is written to the shadow selects, and a commit after the copy
+  edge of the boundary before b, so that the commit is pending at b.
+- An aimed write of E lands at w = b + k, with k from 0 to 4. The output
+  stops at w + 1, while the first word of b is one of the five words still
+  on their way.
+- The scoreboard requires the new map on that word and on every word after
+  it. The run also requires the change on the bus at b + 6, the fall of
+  ``dac_valid`` at w + 7 and ``COMMIT`` at 0 afterwards.
+- The lanes are brought up again at E = 4, with the next offset chosen in
+  the window so that the next write can be aimed. The transmitter keeps
+  E = 4, so no lane locks at the lengths in between.
+
+Five writes lower E to 1, 2 or 3 and five raise it to 5 to 8, one of each
+at every k. The reference model gives the same copy edge b + 5 for k = 0
+to 4, lowered and raised (a probe of ``run_top`` with the write of ``LINK``
+at b + k, not kept). The scoreboard already counted the words of an output
+in the E of its release, so it needed no change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossbar
+     - ``jrx_top``
+     - ``jrx_top_l2``
+   * - as in the RTL (3400022)
+     - ``remap`` passes, 10 of 10 writes
+     - ``remap`` passes, 10 of 10 writes
+   * - ``jrx_xbar.sv`` from 86ebc12, before the copy of E
+     - 8 of 10 writes fail (k = 0 to 3), ``BENCH FAIL: 39 errors in test
+       remap`` at 6.667 ns
+     - 8 of 10 writes fail (k = 0 to 3), ``BENCH FAIL: 39 errors in test
+       remap`` at 6.667 ns
+
+Every failing write prints ``the committed map is not in use at the first
+boundary after the write`` at b + 6, followed by the mismatching slots. The
+old crossbar gives the right map at k = 4, where the write lands after its
+count has wrapped. Both rows hold at 6.667 and 7.5 ns, in Verilator built as
+the sign-off builds the bench. The new step also passes at both periods in
+every ``reg_clk`` clocking of ``bench-phases`` in Verilator, in the
+four-state simulator at both periods, and with ``XBAR_SLOTS = 16`` and
+``+xbar_slots=16`` on the RTL.
+
+The step takes ``remap`` from 43 to 135 us of simulated time. In the
+sign-off's design and bench checks on the working tree over 3400022, the
+twelve runs took 5.71 s of simulation on ``jrx_top`` and 2.75 s on
+``jrx_top_l2``, against the check's 40 s. With the bench as it was before,
+whose ``reset_cut`` fails on this RTL, they took 4.61 s and 2.50 s.
+
+Register port bench
+-------------------
+
+The register side samples ``core_rst_n`` through a two-stage synchronizer
+on ``reg_clk`` (``core_ready``). A port whose ``core_ready`` is cleared by a
+reset synchronizer as soon as ``core_rst_n`` falls lets the next values of
+``reg_ack``, ``reg_rdata`` and ``req_level`` follow that asynchronous edge
+between ``reg_clk`` edges. The sign-off bench cannot see this at the ports,
+so ``tb/jrx_reg_port_tb.sv`` tests the port alone and looks inside it.
+
+Set-up:
+
+- ``jrx_reg_port`` with its ``jrx_sync_2ff`` stages, a ``jrx_reset_sync`` on
+  each clock as in the top, and ``jrx_tb_reg_model``, one register at 0x0A4
+  with the reset value 0x5A0FC3A5, written on ``acc_valid`` and
+  ``acc_write`` and read through ``rd_data``.
+- ``core_rst_n`` reaches ``core_rst_in_n`` through a transport delay d of 0,
+  0.3, 0.6, 2.0 or 6.5 ns (``+delay_ps``), within the one core period that
+  the constraints allow for that path.
+- ``core_clk`` runs at 6.667 ns. ``reg_clk`` runs 500 ppm slow from 13.3 ns
+  or 500 ppm fast from 16.6 ns, so that its phase walks about 17 core
+  periods in a run.
+- The host is synchronous to ``reg_clk`` and drives in the time step of the
+  rising edge. The port is connected by name (``.*``), so the bench also
+  builds against the version with a ``test_mode`` input.
+
+Each run cuts a write and a read with a core reset that falls 0.1, 0.5, 1,
+3, 10 or 19.5 ns before each ``reg_clk`` edge of the transfer, from the one
+that raises ``reg_req`` to the one after ``reg_ack`` is seen low, and lasts
+60 or 130 ns. That makes 264 cut transfers a run, each after a clean write
+of a value that neither the reset nor the cut transfer gives. The checks:
+
+- The terms ``done``, ``take``, ``core_ready`` and ``ack_keep`` change only in
+  the time step of a ``reg_clk`` rising edge or of the register reset, and
+  ``rd_hold`` never changes while ``done`` selects it.
+- Every access is recorded at the ``core_clk`` edge that performs it, and the
+  last one before ``reg_ack`` rose is taken as the acknowledge's own. An
+  acknowledge before the fall needs an access before it, and the register
+  holds the reset value afterwards. One at ``reg_clk`` edge 1 to 3 after the
+  fall may belong to an access before the reset. A read then returns the old
+  value, and a write leaves the reset value, or the new one if it was
+  performed again. Every other acknowledge needs an access after the reset
+  ends, a read then returns the reset value and a write holds.
+- ``reg_rdata`` is 0 whenever ``reg_ack`` is low and in the acknowledge of a
+  write, and holds while the acknowledge of a read is high.
+- Every transfer is acknowledged within the interface's limit, counted from
+  three ``reg_clk`` cycles after the reset ends, and the register is read
+  back through the port after each.
+
+``make reg-port-bench`` runs the ten runs in the four-state simulator with
+one thread, and ``make reg-port-bench-selftest`` runs them again on a copy
+of the RTL with ``tests/cases/reg_port/async_core_ready.patch``, which turns
+``jrx_reg_port.sv`` back into its version before the synchronizer. Every run
+must end in ``BENCH PASS`` on the RTL, and every run must fail on the copy
+with the sampling check's ``changed at ... between reg_clk edges``. Both
+targets together took 1.1 s on the working tree over 3400022, where every
+run gave the same counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome of a cut transfer
+     - Each of the ten runs
+   * - acknowledged before ``core_rst_n`` fell
+     - 144
+   * - read acknowledged at ``reg_clk`` edge 1 or 2 after the fall, old value
+     - 24
+   * - write acknowledged at ``reg_clk`` edge 1 or 2, undone by the reset
+     - 24
+   * - write acknowledged at edges 1 to 3 and performed again
+     - 0
+   * - any acknowledge at ``reg_clk`` edge 3
+     - 0
+   * - performed after the reset and then acknowledged
+     - 72
+
+On the version before the synchronizer all ten runs fail, with one sampling
+error for every cut transfer (288 or 289 errors, the first ``core_ready
+changed at 5.000 ns`` at power-on for d = 2 ns). Its outcomes stay within the
+interface, so only the sampling check sees it. A copy of the RTL with both
+synchronizers of the register side two stages longer was also run once. It
+acknowledges at edge 3, which passes, and at edge 4 from the access before
+the reset, which fails as ``acknowledged at reg_clk edge 4 after the fall,
+during the reset`` and as a read of the old value after the reset.
+
+Limits of this bench:
+
+- No acknowledge at the third edge is reached. The acknowledge synchronizer
+  samples ``ack_level``, which the core reset clears at the fall, so an
+  acknowledge from before the reset comes at edge 1 or 2 whatever d is. A
+  port that passed it one edge later would still pass.
+- No write is performed again. With a reset of 60 ns or more the register
+  side lowers ``req_level`` before the core leaves reset.
+- The delay moves the whole reset by d. A fall that one synchronizer stage
+  sees and the next does not is not modelled, since the simulator resolves
+  every sample at once.
+- Register resets happen only at power-on.
+
 Two-lane derivative
 -------------------
 
@@ -2243,24 +2440,22 @@ default draw leaves survivors 12, 16, 23 and 95, as on 2.2.
 Misses
 ~~~~~~
 
-- With no mutant switched on, ``reset_cut`` failed on the derivative's
-  mutants model, though it passes on the RTL in the sign-off's bench check:
-  a write or read cut by a core reset just before ``core_clk`` edges 8 to 10
-  of the transfer was acknowledged during the reset. A trace of that model
-  (Verilator with ``--trace-underscore``, seed 1) shows the cause. The check
-  had drawn a lost reset of the second stage of ``u_reg_port.u_core_ready``
-  and placed an OR of ``core_rst_n`` and the mutant's select in front of the
-  stage's asynchronous reset. At the core reset the OR fell at once, and the
-  simulator ran the stage's reset only at the next ``reg_clk`` edge, 18 ns
-  later, so ``core_ready`` stayed high for that edge and the port
-  acknowledged. The derivative's configuration therefore keeps
-  ``jrx_reset_sync`` out of its mutants (simulated as written), and the fault
-  ``reset_sync_stage2_not_reset.patch`` plants the same lost reset in the
-  RTL, where the bench fails on it. It stays open as a ``tool:`` row in
-  ``signoff/pending``. The full link's draws also hold mutants inside
-  ``jrx_reset_sync`` (its default draw inverts the first stage of
-  ``u_core_ready``, draws 2 and 3 drop the reset of the register reset
-  synchronizer's second stage) and pass their clean runs.
+- With no mutant switched on, a run fails on the mutants model of either
+  top, though it passes on the RTL in the sign-off's bench check. The check
+  draws a lost reset of a reset synchronizer's second stage and places an OR
+  of the reset and the mutant's select in front of the stage's asynchronous
+  reset (``core_rst_n | select`` for ``u_core_reset.stage2``), and the model
+  acts on the reset only at a later clock edge. On the derivative of release
+  3.0 this made the register port acknowledge during a core reset in
+  ``reset_cut`` (a trace of the model, Verilator with ``--trace-underscore``,
+  showed the stage falling 18 ns after the OR). With the register side's
+  ``core_ready`` on a ``jrx_sync_2ff``, the draws of both tops hold the lost
+  reset of ``u_core_reset.stage2``, and ``window_e8`` sees ``dac_valid`` and
+  the lanes' ``sd_reset`` still at their running values during a core reset.
+  Both configurations therefore keep ``jrx_reset_sync`` out of their mutants
+  (simulated as written), and the fault ``reset_sync_stage2_not_reset.patch``
+  plants the same lost reset in the RTL, where the bench fails on it (both
+  products). It stays open as a ``tool:`` row in ``signoff/pending``.
 - The derivative's default draw leaves 29 (one constant bit of lane 1's
   decoder logarithm table), and in control logic 93 (the mask load of lane
   1's correction table, as survivor 95 of the full link's default draw on
@@ -2361,4 +2556,6 @@ Limits
 - Core reset cuts are tried before each ``core_clk`` edge of a transfer at
   one random point in the half cycle before it, and register reset cuts
   likewise before each ``reg_clk`` edge. Other points in those half cycles,
-  and the phase of the two clocks against each other, are not swept.
+  and the phase of the two clocks against each other, are not swept here.
+  For a core reset they are swept at the register port alone (Register port
+  bench).
