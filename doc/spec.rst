@@ -1707,7 +1707,15 @@ A gate on the descrambler's read data register, loaded only after a read,
 was tried and left out. Its 128 registers stand along the SRAM pins, 160 um
 to a gate of eight, and with them gated the mean arrival that the SerDes
 budgets count from moved about 0.1 ns later, so a development run of the
-lane missed setup on its SerDes inputs at sign-off by 0.002 ns. The figures that depend on the RTL and the layout:
+lane missed setup on its SerDes inputs at sign-off by 0.002 ns.
+
+Release 3.1 mends two units that both tops share, and leaves the lane's RTL
+unchanged. ``jrx_xbar`` counts the output's words with a copy of E that
+loads only while no word enters the stations (Crossbar), and
+``jrx_reg_port`` takes ``core_rst_n`` through a ``jrx_sync_2ff`` (Core reset
+alone). Both tops are synthesized and laid out again (runs/signoff-11.rst).
+
+The figures that depend on the RTL and the layout:
 
 .. list-table::
    :header-rows: 1
@@ -1727,8 +1735,8 @@ lane missed setup on its SerDes inputs at sign-off by 0.002 ns. The figures that
      - 8,343 / 10,906 with 96 spare cells and 288 port cells (estimate 14,000)
      - signoff-9
    * - Top cells, synthesized / routed
-     - 21,712 / 29,241 with 96 spare cells and 556 output buffers (estimate 17,000)
-     - signoff-9
+     - 21,600 / 29,692 (estimate 17,000)
+     - signoff-11
    * - Partition standard-cell area, routed
      - 204,866 um2
      - signoff-9
@@ -1766,6 +1774,5 @@ keeps the synthesized netlist of 2.2:
   link's synthesis reads every unit of ``rtl/top`` but this one.
 
 ``make top-synth`` on 3b96577 writes a ``jrx_top`` netlist byte-equal to
-release 2.2's (sha256 a28fdb20). The comparison of the routed DEF with
-2.2's (db8306a5, runs/signoff-9.rst), which ``make top-final`` gives, is
-not yet recorded.
+release 2.2's (sha256 a28fdb20), and ``make top-final`` routes it to 2.2's
+DEF (db8306a5, runs/signoff-10.rst).

@@ -2384,6 +2384,10 @@ derivative's bench as well.
 Results
 ~~~~~~~
 
+The figures of release 3.1 (e071adb), from ``make signoff`` on a clean
+checkout (runs/signoff-11.rst) and, for the mutant draws, ``make
+mutant-draws`` and ``make l2-mutant-draws`` on the same commit:
+
 .. list-table::
    :header-rows: 1
 
@@ -2394,7 +2398,7 @@ Results
    * - Runs passing at 6.667 ns
      - 12 of 12
      - 12 of 12
-     - ``l2-2``, ``top-2`` (sign-off bench)
+     - sign-off bench
    * - Throughput, ``workload``, 6.667 ns
      - 38.398 Gb/s
      - 76.796 Gb/s
@@ -2412,30 +2416,30 @@ Results
      - 6 on every lane, 0
      - all of the above
    * - Lines, top
-     - 719 of 719
-     - 717 of 717
-     - ``l2-function``, ``top-function``
+     - 724 of 724
+     - 722 of 722
+     - sign-off coverage
    * - Branches, top
-     - 285 of 286
-     - 284 of 285
+     - 288 of 289
+     - 287 of 288
      - the same
    * - Lines and branches, lane
      - not counted apart
      - 434 of 434, 170 of 170
-     - ``lane-function``
+     - the lane's sign-off coverage
    * - Mutants, default draw, all; control
      - 29 of 30, 18 of 20
-     - 27 of 30, 19 of 20 (lane 30 of 30, 18 of 20)
-     - ``make l2-function``, ``make ci-function``
+     - 28 of 30, 19 of 20 (lane 30 of 30, 18 of 20)
+     - sign-off mutants
    * - Mutant draws 2 and 3, all; control
      - 28 of 30, 19 of 20 in both
-     - top 28 of 30 and 24 of 30, lane 28 of 30 and 25 of 30
+     - top 29 of 30 and 25 of 30, lane 28 of 30 and 25 of 30
      - ``make l2-mutant-draws``, ``make mutant-draws``
 
 The branch not covered at either top is the hold of the active selects
-behind their gate (Mutants). The full link's top counts 717 lines against
-716 in release 2.2, from the lane-count parameter of the crossbar. Its
-default draw leaves survivors 12, 16, 23 and 95, as on 2.2.
+behind their gate (Mutants). The tops' lines and branches grew with the
+crossbar's copy of E. The full link's default draw leaves survivors 12, 16
+and 95, and 3.0's 23 is caught.
 
 Misses
 ~~~~~~
@@ -2462,13 +2466,14 @@ Misses
   2.2) and 107 (lane 1 loses header lock at 15 instead of 16 invalid
   headers). Draw 2 leaves 15 and 22 (the acknowledge synchronizer's first
   stage without reset, and ``core_clk`` inverted at the core reset
-  synchronizer) and 95 (a saturation compare of ``FEC_COUNT``); draw 3 leaves
+  synchronizer) and 94 (a saturation compare of ``FEC_COUNT``); draw 3 leaves
   15 and 17 (lane 0's ``wr_slot`` and the request synchronizer's first stage
   without reset) and 109 (one bit of lane 1's multiblock hold count).
-  ``make l2-survivor-phases`` catches none of them at either period or at
-  any ``reg_clk`` clocking. None of them has a better test yet.
-- The full link's draws on the new bench give the figures of 2.2: draw 3
-  stays under the bar at both levels (``signoff/pending``).
+  On 3abefe6 ``make l2-survivor-phases`` caught none of them at either
+  period or at any ``reg_clk`` clocking, and it was not run again on the
+  bench of 3.1. None of them has a better test yet.
+- The full link's draw 3 stays under the bar at both levels (top 25 of 30,
+  lane 25 of 30, ``signoff/pending``).
 - The lane partition is judged in the full link's bench alone. The
   derivative's bench has no ``instance`` entry for it.
 

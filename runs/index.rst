@@ -400,3 +400,13 @@ router's markers. Area is standard-cell area in um2.
      - 0
      - lane 204,866, top 405,912, jrx_top_l2 156,289
      - signoff-10.rst
+   * - signoff-11
+     - all three
+     - make signoff from a clean checkout of e071adb (release 3.1, the crossbar's word count in the E of the output's release and the register side's synchronizer of the core reset), both tops laid out again, SIGNOFF PASS for the lane, the full link and jrx_top_l2, every project check of both products passing, the full link at 189.84 mW at 150 MHz
+     - lane +0.012, top +0.077, jrx_top_l2 +0.172 (sign-off)
+     - 0
+     - lane +0.049, top +0.089, jrx_top_l2 +0.103 (sign-off)
+     - 0
+     - 0
+     - lane 204,866, top 409,869, jrx_top_l2 155,211
+     - signoff-11.rst

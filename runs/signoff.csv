@@ -25,36 +25,36 @@ jrx_top,bench_release_latency_lane1_cycles,6
 jrx_top,bench_release_latency_lane2_cycles,6
 jrx_top,bench_release_latency_lane3_cycles,6
 jrx_top,bench_throughput_gbps,76.796
-jrx_top,cell_area_um2,405912
+jrx_top,cell_area_um2,409869
 jrx_top,core_area_um2,4.70881e+06
 jrx_top,die_area_um2,4.74915e+06
-jrx_top,excepted_endpoints,1740
+jrx_top,excepted_endpoints,1732
 jrx_top,exceptions,8
-jrx_top,hold_slack_ns,0.090023
+jrx_top,hold_slack_ns,0.089385
 jrx_top,max_delays_ns,6.667
 jrx_top,period_ns,6.667
-jrx_top,power_mw,189.336
+jrx_top,power_mw,189.844
 jrx_top,release_latency_change_cycles,0
-jrx_top,setup_slack_ns,0.03806
-jrx_top,synth_cells,21712
-jrx_top,timed_endpoints,10535
-jrx_top,wire_length_um,3.39653e+06
+jrx_top,setup_slack_ns,0.077445
+jrx_top,synth_cells,21600
+jrx_top,timed_endpoints,10564
+jrx_top,wire_length_um,3.46824e+06
 jrx_top_l2,bench_lane_latency_spread_cycles,0
 jrx_top_l2,bench_release_latency_cycles,6
 jrx_top_l2,bench_release_latency_lane0_cycles,6
 jrx_top_l2,bench_release_latency_lane1_cycles,6
 jrx_top_l2,bench_throughput_gbps,38.398
-jrx_top_l2,cell_area_um2,156289
+jrx_top_l2,cell_area_um2,155211
 jrx_top_l2,core_area_um2,2.22747e+06
 jrx_top_l2,die_area_um2,2.2531e+06
-jrx_top_l2,excepted_endpoints,1068
+jrx_top_l2,excepted_endpoints,1060
 jrx_top_l2,exceptions,8
-jrx_top_l2,hold_slack_ns,0.10222
+jrx_top_l2,hold_slack_ns,0.103238
 jrx_top_l2,max_delays_ns,6.667
 jrx_top_l2,period_ns,6.667
-jrx_top_l2,power_mw,88.5493
+jrx_top_l2,power_mw,88.6254
 jrx_top_l2,release_latency_change_cycles,0
-jrx_top_l2,setup_slack_ns,0.242026
-jrx_top_l2,synth_cells,6834
-jrx_top_l2,timed_endpoints,5680
-jrx_top_l2,wire_length_um,1.00133e+06
+jrx_top_l2,setup_slack_ns,0.171919
+jrx_top_l2,synth_cells,6825
+jrx_top_l2,timed_endpoints,5695
+jrx_top_l2,wire_length_um,1.013e+06

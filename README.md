@@ -18,149 +18,160 @@ of its own with a 16-slot crossbar and a 256-bit bus.
 
 ![The routed two-lane derivative: two lane partitions along the south edge, the top logic in a 230 um strip above](doc/images/jrx_top_l2.png)
 
-**Status: release 3.0 = commit 3abefe6, the two-lane derivative
-`jrx_top_l2` on the released lane partition beside the full link `jrx_top`,
-signed off: one `make signoff` from a clean checkout of 3abefe6 gave
-SIGNOFF PASS for `jrx_lane`, `jrx_top` and `jrx_top_l2` with every project
-check of both products passing (runs/signoff-10.rst).** The lane and the full
-link are release 2.2's layouts: the shared units take a lane-count
-parameter, and the four-lane build synthesizes to 2.2's netlist byte for
-byte and routes to 2.2's DEFs (lane 5415ab07, top db8306a5), so every
-layout figure of the full link below is 2.2's. The bench takes the lane
-count, fails a run on any cycle without `dac_valid` between a release and
-the next stop, and runs the twelve tests on both products. The derivative's
-figures come from the same run unless a row names another. `SPEED_GRADE`
-(150, the default, or 133) picks the period that a timer checks; the flow
-always closes at 150 MHz (`doc/spec.rst`, Speed grades). The verdict lines
-are in `runs/signoff/`, written by `make signoff`, and the figures in
+**Status: release 3.1 = commit e071adb, both tops with two mends of their
+shared RTL and laid out again, signed off: one `make signoff` from a clean
+checkout of e071adb gave SIGNOFF PASS for `jrx_lane`, `jrx_top` and
+`jrx_top_l2` with every project check of both products passing
+(runs/signoff-11.rst).** The crossbar counts the output's words with the E
+of their release, so a commit pending when a write of E stops the output
+lands on the first word of an extended multiblock among the words still on
+their way. The register side sees `core_rst_n` only through a two-stage
+synchronizer on `reg_clk`, so `reg_ack`, `reg_rdata` and the request level
+decide on one sampled value at every edge. *Zarasai-JRX interface* (Resets)
+states the window this leaves: an acknowledge at one of the first three
+`reg_clk` edges after `core_rst_n` falls can belong to a transfer performed
+before the reset. The lane is release 2.2's layout (DEF 5415ab07), so its
+figures are 2.2's. Both tops were synthesized and routed again from the
+mended RTL (DEFs: top 70882c41, derivative 9513c6bf), and every top-level
+figure below is 3.1's unless a column names another release. The bench
+fails a run on any cycle without `dac_valid` between a release and the next
+stop, and runs the twelve tests on both products. `SPEED_GRADE` (150, the
+default, or 133) picks the period that a timer checks; the flow always
+closes at 150 MHz (`doc/spec.rst`, Speed grades). The verdict lines are in
+`runs/signoff/`, written by `make signoff`, and the figures in
 `runs/signoff.csv`. The design tools are described in `tools/README.rst`.
 
 ### Two-lane derivative `jrx_top_l2`
 
-| Target (specification) | Limit | 3.0, 6.667 ns | Source |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | `make signoff` |
-| Sample bus throughput | 34.13 Gb/s at 7.5 ns (38.39 at 6.667 ns, the derivative's own goal) | 38.398 Gb/s at 6.667 ns, 34.133 Gb/s at 7.5 ns | sign-off bench, `workload`; `make l2-bench-133` |
-| Release latency | at most 7 cycles, equal on both lanes | 6 on both lanes, spread 0, at both periods | sign-off bench; `make l2-bench-133` |
-| Latency change across resets and realignment | 0 cycles | 0 | sign-off goal |
-| Cycles without `dac_valid` between a release and its stop | none | none in any run; a one-cycle stall fails all twelve | sign-off bench and faults |
-| Setup, slow corner, max RC, 5% OCV, both modes | at least 0 | +0.242 ns (func), +2.308 ns (shift) | sign-off slack |
-| Hold, fast corner, min RC, both modes | at least 0 | +0.102 ns | sign-off slack |
-| Flat timing at 6.667 ns, both corners and modes | at least 0 | setup +0.074 ns, hold +0.049 ns | `make l2-flat-timing` |
-| Flat timing at 7.5 ns, both corners and modes | at least 0 | setup +0.907 ns, hold +0.049 ns | `make l2-flat-timing SPEED_GRADE=133` |
-| Die area | at most 2,330,000 um2 (1,874.40 x 1,239.84 um) | 2,253,104 um2, 1,874.40 x 1,202.04 um, strip 230 um | sign-off goals |
-| Channel between the partitions | one, at most 40 um | 39.84 um | `make l2-partition-checks` |
-| Static IR drop at the top | 1.5% | 0.88% | sign-off ir |
-| Partition budgets in both instances | every pin | pass, smallest margin +0.074 ns; lane output loads at most 14.69 of 20 fF | `make l2-instance-budgets` |
-| Partition clocks against the top's mean | 2% of the period (133 ps) | +63 to +92 ps | `make l2-partition-checks` |
-| Partition views against flat, both instances | never kinder, at most 30 ps more pessimistic | never kinder, at most 0.006 ns | `make l2-model-vs-flat` |
-| Flow and flat timing against sign-off | within 20 ps or a listed cause | 17 ps | `make l2-correlation` |
-| Global route before detailed routing | no edge over the adjusted capacity | 0 (first route 1,550) | runs/floorplan-l2-1.rst |
-| Top cells | under 18,000 (locked) | 10,479 routed, 156,289 um2; 6,834 at synthesis against the plan's 9,000 | sign-off size, runs/floorplan-l2-1.rst |
-| Scan shift through every chain | every register but the spares | 11 chains (8 in the lanes, 3 at the top) | `make l2-checks` |
-| No unknown output, selects at lane slots 16 to 31 | none, zeros on `dac_data` | none, zeros | `make l2-checks` |
-| Coverage, lines and branches of the top | 90% | 719 of 719, 285 of 286 | sign-off coverage |
-| Mutants, default draw, all; control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants |
-| Mutant draws 2 and 3 | the same bars | 28 of 30 and 19 of 20, both draws | `make l2-mutant-draws` |
-| Power at the workload, 150 / 133.33 MHz | | 88.55 / 81.27 mW (top's own cells 13.46 / 12.25) | `make l2-power` |
+| Target (specification) | Limit | 3.1, 6.667 ns | 3.0 (3abefe6) | Source |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | the same | `make signoff` |
+| Sample bus throughput | 34.13 Gb/s at 7.5 ns (38.39 at 6.667 ns, the derivative's own goal) | 38.398 Gb/s at 6.667 ns, 34.133 Gb/s at 7.5 ns | the same | sign-off bench, `workload`; `make l2-bench-133` |
+| Release latency | at most 7 cycles, equal on both lanes | 6 on both lanes, spread 0, at both periods | the same | sign-off bench; `make l2-bench-133` |
+| Latency change across resets and realignment | 0 cycles | 0 | 0 | sign-off goal |
+| Cycles without `dac_valid` between a release and its stop | none | none in any run; a one-cycle stall fails all twelve | the same | sign-off bench and faults |
+| Setup, slow corner, max RC, 5% OCV, both modes | at least 0 | +0.172 ns (func), +2.267 ns (shift) | +0.242 ns, +2.308 ns | sign-off slack |
+| Hold, fast corner, min RC, both modes | at least 0 | +0.103 ns | +0.102 ns | sign-off slack |
+| Flat timing at 6.667 ns, both corners and modes | at least 0 | setup +0.074 ns, hold +0.049 ns | the same | `make l2-flat-timing` |
+| Flat timing at 7.5 ns, both corners and modes | at least 0 | setup +0.907 ns, hold +0.049 ns | the same | `make l2-flat-timing SPEED_GRADE=133` |
+| Die area | at most 2,330,000 um2 (1,874.40 x 1,239.84 um) | 2,253,104 um2, 1,874.40 x 1,202.04 um, strip 230 um | the same | sign-off goals |
+| Channel between the partitions | one, at most 40 um | 39.84 um | the same | `make l2-partition-checks` |
+| Static IR drop at the top | 1.5% | 0.88% | 0.88% | sign-off ir |
+| Partition budgets in both instances | every pin | pass, smallest margin +0.055 ns; lane output loads at most 14.93 of 20 fF | +0.074 ns; 14.69 fF | `make l2-instance-budgets` |
+| Partition clocks against the top's mean | 2% of the period (133 ps) | +8 to +78 ps | +63 to +92 ps | `make l2-partition-checks` |
+| Partition views against flat, both instances | never kinder, at most 30 ps more pessimistic | never kinder, at most 0.006 ns | the same | `make l2-model-vs-flat` |
+| Flow and flat timing against sign-off | within 20 ps or a listed cause | 17 ps | 17 ps | `make l2-correlation` |
+| Global route before detailed routing | no edge over the adjusted capacity | 0 | 0 (first route 1,550) | flow's global-route check; runs/floorplan-l2-1.rst |
+| Top cells | under 18,000 (locked) | 10,389 routed, 155,211 um2; 6,825 at synthesis | 10,479, 156,289 um2; 6,834 | sign-off size |
+| Scan shift through every chain | every register but the spares | 11 chains (8 in the lanes, 3 at the top), 612 shift cycles | the same | `make l2-checks` |
+| No unknown output, selects at lane slots 16 to 31 | none, zeros on `dac_data` | none, zeros | the same | `make l2-checks` |
+| Coverage, lines and branches of the top | 90% | 724 of 724, 288 of 289 | 719 of 719, 285 of 286 | sign-off coverage |
+| Mutants, default draw, all; control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | the same | sign-off mutants |
+| Mutant draws 2 and 3 | the same bars | 28 of 30 and 19 of 20, both draws | the same | `make l2-mutant-draws` |
+| Power at the workload, 150 / 133.33 MHz | | 88.63 / 81.34 mW (top's own cells 13.53 / 12.32) | 88.55 / 81.27 mW (13.46 / 12.25) | `make l2-power` |
 
 The worst paths of the derivative: at sign-off's timing with the lane's
-views, setup is set by the SerDes inputs into lane 1 (`lane1_sd_data[10]`
-+0.242 ns, lane 0's +0.256 ns), whose nets the flow holds from port cell
-to pin, and by the register-port crossing in shift mode (+2.308 ns); hold by a
-scan hop between converter registers (+0.102 ns). Flat, setup and hold are
-set inside the lanes (+0.074 and +0.049 ns), the paths that set the full
-link's. The lanes' clock pins were balanced at the slow corner too: the full
-link's balance left them 0.14 ns early there, which cost the SerDes inputs
-0.10 ns (runs/floorplan-l2-1.rst). Each reset synchronizer stands beside its
-west-edge pin with its two stages side by side, so `core_rst_n` reaches the
-core synchronizer in 0.24 ns.
+views, setup is set by the SerDes inputs into lane 0 (`lane0_sd_data[10]`
++0.172 ns), whose nets the flow holds from port cell to pin, and by the
+register-port read crossing in shift mode (+2.267 ns); hold by a scan hop
+into the register reset synchronizer (+0.103 ns). Lane 0's flops sit 8 ps
+after the top's mean at the slow corner (3.0: 92 ps), so its SerDes inputs
+are captured earlier than in 3.0 and have 0.07 ns less margin. Flat, setup
+and hold are set inside the lanes (+0.074 and +0.049 ns), the paths that set
+the full link's. Each reset synchronizer stands beside its west-edge pin with
+its two stages side by side, and so does the register side's synchronizer of
+`core_rst_n` (`u_reg_port.u_core_ready`).
 
-### Full link `jrx_top` (layouts of release 2.2)
+### Full link `jrx_top`
 
-| Target (specification) | Limit | 3.0 and 2.2 (one layout), 6.667 ns | 2.1 (b6c84fd) | Source |
+| Target (specification) | Limit | 3.1, 6.667 ns | 3.0 and 2.2 (2.2's layouts) | Source |
 |---|---|---|---|---|
 | Sample bus throughput | 68.26 Gb/s (76.8 Gb/s at 150 MHz) | 76.796 Gb/s at 6.667 ns, 68.267 Gb/s at 7.5 ns | the same | sign-off bench, `workload`; `make bench-133` |
 | Release latency | at most 7 cycles, equal on every lane | 6 on every lane, spread 0, at both periods | the same | sign-off bench, `doc/integration.rst` |
 | Latency change across resets and realignment | 0 cycles | 0 | 0 | sign-off goal |
-| Setup, slow corner, max RC, 5% OCV, both modes | at least 0 | lane +0.012 ns, top +0.038 ns | lane +0.095 ns, top +0.183 ns | sign-off slack |
-| Hold, fast corner, min RC, both modes | at least 0 | lane +0.049 ns, top +0.090 ns | lane +0.061 ns, top +0.094 ns | sign-off slack |
-| Flat timing at 6.667 ns, both corners and modes | at least 0 | setup +0.074 ns, hold +0.049 ns | setup +0.183 ns, hold +0.082 ns | `make flat-timing` |
-| Flat timing at 7.5 ns, both corners and modes | at least 0 | setup +0.907 ns, hold +0.049 ns | setup +1.016 ns, hold +0.082 ns | `make flat-timing SPEED_GRADE=133` |
-| Flow and flat timing against sign-off, 100 worst setup and hold endpoints, both modes and corners | within 20 ps or a listed cause (project check) | lane 3 ps, top 18 ps | lane 3 ps, top 17 ps | `make correlation` |
-| Partition views against flat, every path, four instances | never kinder, at most 30 ps more pessimistic (project check) | never kinder, at most 0.007 ns more pessimistic | never kinder, at most 0.004 ns | `make model-vs-flat` |
+| Setup, slow corner, max RC, 5% OCV, both modes | at least 0 | lane +0.012 ns, top +0.077 ns | lane +0.012 ns, top +0.038 ns | sign-off slack |
+| Hold, fast corner, min RC, both modes | at least 0 | lane +0.049 ns, top +0.089 ns | lane +0.049 ns, top +0.090 ns | sign-off slack |
+| Flat timing at 6.667 ns, both corners and modes | at least 0 | setup +0.074 ns, hold +0.049 ns | the same | `make flat-timing` |
+| Flat timing at 7.5 ns, both corners and modes | at least 0 | setup +0.907 ns, hold +0.049 ns | the same | `make flat-timing SPEED_GRADE=133` |
+| Flow and flat timing against sign-off, 100 worst setup and hold endpoints, both modes and corners | within 20 ps or a listed cause (project check) | lane 3 ps, top 19 ps | lane 3 ps, top 18 ps | `make correlation` |
+| Partition views against flat, every path, four instances | never kinder, at most 30 ps more pessimistic (project check) | never kinder, at most 0.006 ns more pessimistic | never kinder, at most 0.007 ns | `make model-vs-flat` |
 | Partition port cells | one cell within 30 um of every port but the clock (project check) | 288 ports, farthest 20.5 um | the same | `make partition-checks` |
-| Partition budgets in all four instances | every pin | pass at 6.667 ns, smallest margin +0.115 ns; lane output loads at most 15.8 of 20 fF | pass, +0.103 ns; 17.0 fF | `make instance-budgets` |
-| Port registers from the mean clock arrival | 3% or 500 ps with macros | lane 423 ps, top 67 ps | lane 84 ps, top 46 ps | sign-off clocks |
-| Partition clocks against the top's mean | 2% of the period (133 ps at 6.667 ns) | -105 to +27 ps | -58 to +40 ps | `make partition-checks` |
-| Partition utilization | at most 52% | 51.04% (50.65% without spare cells) | 51.22% (50.83%) | `make partition-checks` |
-| Partition cells and standard-cell area | | 10,906 cells, 204,866 um2 | 11,389 cells, 205,591 um2 | sign-off size, `make area-report` |
-| Top cells and standard-cell area | | 29,241 cells, 405,912 um2 | 29,067 cells, 407,055 um2 | sign-off size |
+| Partition budgets in all four instances | every pin | pass at 6.667 ns, smallest margin +0.124 ns; lane output loads at most 16.0 of 20 fF | +0.115 ns; 15.8 fF | `make instance-budgets` |
+| Port registers from the mean clock arrival | 3% or 500 ps with macros | lane 423 ps, top 42 ps | lane 423 ps, top 67 ps | sign-off clocks |
+| Partition clocks against the top's mean | 2% of the period (133 ps at 6.667 ns) | -61 to +27 ps | -105 to +27 ps | `make partition-checks` |
+| Partition utilization | at most 52% | 51.04% (50.65% without spare cells) | the same | `make partition-checks` |
+| Partition cells and standard-cell area | | 10,906 cells, 204,866 um2 | the same | sign-off size, `make area-report` |
+| Top cells and standard-cell area | | 29,692 cells, 409,869 um2; 21,600 at synthesis | 29,241 cells, 405,912 um2; 21,712 | sign-off size |
 | Outline goals | lane 826,000 um2, top 4,762,000 um2 | 887.04 x 929.88 um, 3,728.16 x 1,273.86 um | the same | sign-off goals |
 | Channels between partitions | at most 40 um | 39.84 um | 39.84 um | `make partition-checks` |
-| Static IR drop | 1.5% per rail at each level | lane 0.24%, top 0.88% | lane 0.23%, top 0.89% | sign-off ir |
+| Static IR drop | 1.5% per rail at each level | lane 0.24%, top 0.88% | lane 0.24%, top 0.88% | sign-off ir |
 | Global route before detailed routing | no edge over the adjusted capacity | 0 at both levels | 0 | flow's global-route check |
 | Scan shift through every chain | every chain, every register but the spares on one | 20 chains at the top, 4 in the partition | the same | `make checks` |
 | No unknown control output after reset | none | none, RTL and lane netlist | none | `make checks` |
-| Power at the workload, lane / top, 150 MHz | lane 38.0 mW, top 190.0 mW (targets of the power release) | 37.546 / 189.34 mW | 41.869 / 209.80 mW | sign-off power |
-| Power at the workload, lane / top, 133.33 MHz | | 34.513 / 173.43 mW | 38.488 / 192.09 mW | `-D grade=133 -D period=7.5` |
+| Power at the workload, lane / top, 150 MHz | lane 38.0 mW, top 190.0 mW (targets of the power release) | 37.546 / 189.84 mW | 37.546 / 189.34 mW | sign-off power |
+| Power at the workload, lane / top, 133.33 MHz | | 34.513 / 173.88 mW | 34.513 / 173.43 mW | `-D grade=133 -D period=7.5` |
 
-The figures that moved from 2.1 to 2.2 have these causes (runs/power-2.rst): the gated
-registers see the clock about 0.3 ns after the rest of the lane's tree, so
-the mean that the SerDes budgets count from lies later and the lane's setup
-on its SerDes inputs fell to +0.012 ns, and the decoder's result registers,
-the latest, stand 423 ps from the mean (limit 500); the partitions' clock
-pins are balanced on the views' tree midpoint moved to the mean, which
-leaves lane 3 105 ps early at the slow corner (limit 133).
+The worst paths of the full link: at sign-off's timing, the top's setup is
+set by the SerDes inputs into lane 1 (`lane1_sd_data[10]`, +0.077 ns) and
+in shift mode by the register-port read crossing (+2.030 ns), its hold by
+the register clock's scan input into `reg_rdata[31]` (+0.089 ns). The
+partitions' clock pins came out nearer the top's mean than in 2.2 (-61 ps
+for the earliest against -105 ps), and the SerDes inputs, captured at those
+pins, gained 0.04 ns with them. The top's own cells take 0.51 mW more than in 2.2 (39.66 against
+39.15 mW), most of it combinational, and the top stays under its 190 mW
+target by 0.16 mW. The lane's figures, its setup of +0.012 ns on the
+SerDes inputs and its decoder's result registers 423 ps from the mean among
+them, are 2.2's, with the causes in runs/power-2.rst.
 
 Power by class (mW), sign-off's power check on the locked workload at the
-typical corner; the 2.1 figures at 133.33 MHz come from the same check on a
-build of b6c84fd:
+typical corner; the 2.2 figures come from the same check on release 2.2's
+layout:
 
-| Level and class | 2.2, 150 MHz | 2.1, 150 MHz | 2.2, 133.33 MHz | 2.1, 133.33 MHz |
+| Level and class | 3.1, 150 MHz | 2.2, 150 MHz | 3.1, 133.33 MHz | 2.2, 133.33 MHz |
 |---|---|---|---|---|
-| Lane: SRAMs | 19.440 | 20.858 | 18.071 | 19.404 |
-| Lane: sequential | 10.882 | 13.504 | 9.877 | 12.262 |
-| Lane: clock tree | 2.870 | 3.357 | 2.610 | 3.053 |
-| Lane: combinational | 4.354 | 4.150 | 3.954 | 3.768 |
-| Lane | 37.546 | 41.869 | 34.513 | 38.488 |
-| Top's own cells: sequential | 11.113 | 13.947 | 10.005 | 12.492 |
-| Top's own cells: clock tree | 4.367 | 5.408 | 3.908 | 4.817 |
-| Top's own cells: combinational | 23.672 | 22.972 | 21.466 | 20.831 |
-| Top's own cells | 39.151 | 42.327 | 35.379 | 38.140 |
-| Top with its four lanes | 189.34 | 209.80 | 173.43 | 192.09 |
+| Lane: SRAMs | 19.440 | 19.440 | 18.071 | 18.071 |
+| Lane: sequential | 10.882 | 10.882 | 9.877 | 9.877 |
+| Lane: clock tree | 2.870 | 2.870 | 2.610 | 2.610 |
+| Lane: combinational | 4.354 | 4.354 | 3.954 | 3.954 |
+| Lane | 37.546 | 37.546 | 34.513 | 34.513 |
+| Top's own cells: sequential | 11.024 | 11.113 | 9.917 | 10.005 |
+| Top's own cells: clock tree | 4.495 | 4.367 | 4.021 | 3.908 |
+| Top's own cells: combinational | 24.140 | 23.672 | 21.891 | 21.466 |
+| Top's own cells | 39.659 | 39.151 | 35.829 | 35.379 |
+| Top with its four lanes | 189.84 | 189.34 | 173.88 | 173.43 |
 
 The top's power at 133.33 MHz is its own cells timed at that clock with
 each partition at its own 133.33 MHz figure, since the sign-off counts each
 partition with the power of the partition's last whole run, which is the
 150 MHz one.
 
-The testbench of 3.0 on the full link (runs/signoff-10.rst; the mutant
-draws from `make mutant-draws` on 3abefe6), beside the locked testbench of
-2.1 on the same RTL of 2.2 (runs/signoff-9.rst, runs/power-2.rst). The
-derivative's figures are in its own table above:
+The testbench of 3.1 on the full link (runs/signoff-11.rst; the mutant
+draws from `make mutant-draws` on e071adb), beside 3.0's on 2.2's RTL
+(runs/signoff-10.rst). The derivative's figures are in its own table above:
 
-| Bench figure | 3.0 at 6.667 ns (sign-off) | 3.0 at 7.5 ns (`make bench-133`) | 2.2 at 6.667 ns | 2.2 at 7.5 ns |
+| Bench figure | 3.1 at 6.667 ns (sign-off) | 3.1 at 7.5 ns (`make bench-133`) | 3.0 at 6.667 ns | 3.0 at 7.5 ns |
 |---|---|---|---|---|
 | Runs passing | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
 | Throughput, `workload` | 76.796 Gb/s | 68.267 Gb/s | 76.796 Gb/s | 68.267 Gb/s |
 | Release latency, lane spread | 6, 0 | 6, 0 | 6, 0 | 6, 0 |
-| Cycles without `dac_valid` between a release and its stop | none; a one-cycle stall fails all twelve | none | not checked | not checked |
-| Lines, lane / top | 434 of 434 / 717 of 717 | the same | 434 of 434 / 716 of 716 | the same |
-| Branches, lane / top | 170 of 170 / 284 of 285 | the same | 170 of 170 / 284 of 285 | the same |
-| Mutants, default draw, lane; top | 30/30, 18/20; 27/30, 19/20 | not run | 30/30, 18/20; 27/30, 19/20 | not run |
-| Mutant draws 2 and 3, lane; top | 28/30, 25/30; 28/30, 24/30 | not run | 28/30, 25/30; 28/30, 24/30 | not run |
+| Cycles without `dac_valid` between a release and its stop | none; a one-cycle stall fails all twelve | none | the same | none |
+| Lines, lane / top | 434 of 434 / 722 of 722 | the same | 434 of 434 / 717 of 717 | the same |
+| Branches, lane / top | 170 of 170 / 287 of 288 | the same | 170 of 170 / 284 of 285 | the same |
+| Mutants, default draw, lane; top | 30/30, 18/20; 28/30, 19/20 | not run | 30/30, 18/20; 27/30, 19/20 | not run |
+| Mutant draws 2 and 3, lane; top | 28/30, 25/30; 29/30, 25/30 | not run | 28/30, 25/30; 28/30, 24/30 | not run |
 | `reg_clk` clockings, runs passing (`make bench-phases`) | 132 of 132 | 132 of 132 | 132 of 132 | 132 of 132 |
+| Register port's own bench (`make reg-port-bench`) | 10 of 10, and 10 of 10 failing on the port before its synchronizer | | not present | |
 
-The top's one more line comes with the crossbar's lane-count parameter.
-The top's one branch not covered is the hold of the active selects behind
-their gate (`jrx_xbar.sv`, the `else` of the copy): the gate opens only for
-a copy or a reset in functional mode, so only shift mode takes it. Of the
-power release's new survivors, `make formal-power-mutants` proves top 16 and
-95 and lane 99 equal to 2.1; lane 107 and lane draw 2's 0 differ at the
-read path's output (`make formal-power-mutants-differ`) and top draw 3's 23
-holds the converter register while lane 0 alone carries a word, cases that
-no run of the locked bench reaches (`doc/verification.rst`, Mutants).
+The top's lines and branches grew with the new `remap` step's paths and the
+crossbar's copy of E. The top's one branch not covered is the hold of the
+active selects behind their gate (`jrx_xbar.sv`, the `else` of the copy):
+the gate opens only for a copy or a reset in functional mode, so only shift
+mode takes it. Of the power release's survivors, `make formal-power-mutants`
+proves top 16 and 95 and lane 99 equal to 2.1; lane 107 and lane draw 2's 0
+differ at the read path's output (`make formal-power-mutants-differ`) and
+top draw 3's 22 (station 0's live flag stuck at 0) holds the converter
+register while lane 0 alone carries a word, cases that no run of the bench
+reaches (`doc/verification.rst`, Mutants).
 
 ## Releases
 
@@ -171,6 +182,7 @@ same routed DEFs as the release record.
 
 | Release | Commit | What it is | Build | Record |
 |---|---|---|---|---|
+| 3.1 | e071adb | both tops with the crossbar's word count in the E of the output's release and the register side's synchronizer of the core reset, laid out again; the lane at 2.2's layout | `make signoff`; `make top-final l2-final` for the DEFs | runs/signoff-11.rst |
 | 3.0 | 3abefe6 | the two-lane derivative `jrx_top_l2` on the released partition, the shared units with a lane-count parameter, the full link at 2.2's layouts | `make signoff`; `make top-final l2-final` for the DEFs | runs/signoff-10.rst |
 | 2.2 | 2ffd751 | power recovery: clock gates at both levels and an SRAM read enable, every level laid out again | `make signoff`; `make top-final` for the DEFs | runs/signoff-9.rst |
 | 2.1 | b6c84fd | the testbench at both grades and across the register clock's phase, on the 2.0 layout | `make signoff`; `make top-final` for the DEFs | runs/signoff-8.rst |
@@ -188,8 +200,10 @@ testbench on it. The lane is below its estimate and the top above it;
 nothing was added or cut to reach a size. The RTL was frozen at d1a1fec; two
 changes followed before 1.1, each with the report that called for it (9ab235b,
 ef44af6), release 1.2 added `EVENT.SYSREF_SEEN` as an ECO, release 1.4
-moved that change into the RTL, and release 2.2 changed it for power with the
-function at the ports unchanged.
+moved that change into the RTL, release 2.2 changed it for power with the
+function at the ports unchanged, and release 3.1 mended the crossbar's word
+count and the register side's view of the core reset in the tops' shared
+units, with the lane's RTL unchanged.
 
 ## Closed and open
 
@@ -220,38 +234,44 @@ units' lane-count parameter (the full link rebuilt to 2.2's netlist and
 DEFs), its bench on two lanes with the crossbar maps of DR-10 and DR-14 and
 the stall rule of DR-11 on both products, its layout with SIGNOFF PASS, its
 project checks, flat timing at both grades, budgets in both instances,
-hand-off at both grades and power by class; CI on all three levels.
+hand-off at both grades and power by class; the crossbar's copy edge after
+a write of E and the register side's synchronized view of the core reset,
+with the acknowledge window that it leaves stated in the interface, a
+`remap` step and a `reset_cut` check on both products and the register
+port's own bench with its delayed reset view and its self-test; the
+interface's timings of the start report, lock loss, the FEC count, the
+first `sysref` sample, the register access and the reset cases a driver
+needs; CI on all three levels.
 Of the mutant survivors, `make formal-mutants` proves lane 26, 98 and 100
 and top 25 of draw 3 equal to the design in both modes, and
 `bench-saturation` catches top 104 (runs/mutant-draws-2.rst).
 
-Open, each in `signoff/pending` with its figure; the full link's figures
-were taken on release 3.0's RTL and bench (3abefe6) and equal those of 2.2's
-RTL with the testbench of 2.1 (2371d6e):
+Open, each in `signoff/pending` with its figure, taken on release 3.1's RTL
+and bench (e071adb):
 
-- Mutant draw 3 catches 24 of 30 at the top and 25 of 30 at the lane, under
-  the bar of 26 (2.1: 25 and 25), and the default draw leaves top survivors
-  12, 16 and 23 and, in control logic, top 95 and lane 99 and 107. None of
-  them is caught in any run of `make survivor-phases` (both periods, eleven
-  register clock clockings). Top 16 and 95 and lane 99 are proved equal to
+- Mutant draw 3 catches 25 of 30 at the top and 25 of 30 at the lane, under
+  the bar of 26 (3.0: 24 and 25), and the default draw leaves top survivors
+  12 and 16 and, in control logic, top 95 and lane 99 and 107 (3.0's 23 is
+  caught). `make survivor-phases` caught none of 3.0's survivors and was not
+  run again on this bench. Top 16 and 95 and lane 99 are proved equal to
   2.1 (`make formal-power-mutants`); lane 107, lane draw 2's 0 and top draw
-  3's 23 have port effects that no run of the locked bench reaches. Top 12
-  and lane 0 are
+  3's 22 have port effects that no run reaches. Top 12 and lane 0 are
   proved equal to the design in functional mode only, since in shift mode a
   disabled lane takes the release unchecked (`make formal-release-shift`
   fails); lane 99's proof ran out of its time; top 17 and 18 and lane 2 and
   10 change ports only where the interface allows or is silent, so no test
-  from the specification catches them; top 10, 22 and 23 and lane 11 rest on
+  from the specification catches them; top 10 and 22 and lane 11 rest on
   written arguments (runs/mutant-draws-2.rst, runs/bench-phases-1.rst).
 - The derivative's default draw leaves 29, 93 and 107 (29 of 30, 18 of
-  20), and its draws 2 and 3 (28 of 30, 19 of 20 each) leave 15, 22 and 95
-  and 15, 17 and 109; `make l2-survivor-phases` catches none of them.
-- A `tool:` row: the mutants check's model of the derivative mis-simulates
-  the asynchronous reset that it instruments for a lost-reset mutant of a
-  reset synchronizer's second stage (the flop resets one `reg_clk` edge
-  late), so a clean run of `reset_cut` failed. The derivative keeps
-  `jrx_reset_sync` out of its mutants, and a planted lost reset of that
-  stage in the RTL, which the bench fails, stands in
+  20), and its draws 2 and 3 (28 of 30, 19 of 20 each) leave 15, 22 and 94
+  and 15, 17 and 109; `make l2-survivor-phases` caught none of 3.0's and was
+  not run again.
+- A `tool:` row: the mutants check's model of either top mis-simulates the
+  asynchronous reset that it instruments for a lost-reset mutant of a reset
+  synchronizer's second stage, so a clean run fails where the RTL passes
+  (3.0's derivative in `reset_cut`, both tops of 3.1 in `window_e8`). Both
+  tops keep `jrx_reset_sync` out of their mutants, and a planted lost reset
+  of that stage in the RTL, which both benches fail, stands in
   (`doc/verification.rst`, Two-lane derivative).
 - `EVENT.OVERRUN` is not exercised; its bound is proved for every constant E,
   and a change of E rests on the written argument.
@@ -260,13 +280,21 @@ RTL with the testbench of 2.1 (2371d6e):
 
 Weaknesses found and not mended:
 
-- The full link keeps 2.2's layout, so its core reset synchronizer still
-  stands at the east end of the die, 3.4 mm from `core_rst_n` at the west
-  edge, with its two stages about 100 um apart: the asynchronous reset runs
-  5.34 ns through 37 buffers, +1.08 ns against its maximum delay of one
-  period (the flow's final shift-mode report). In the derivative every
-  synchronizer stands beside its pin with its stages side by side
-  (0.24 ns from `core_rst_n`).
+- The full link's core reset synchronizer stands at the east end of the
+  die, 2.8 to 3.1 mm from `core_rst_n` at the west edge, with its two stages
+  246 um apart: the asynchronous reset runs 3.28 ns through 20 buffers,
+  +3.17 ns against its maximum delay of one period (the flow's final
+  shift-mode report). The register side's synchronizer of the same port
+  stands beside the pin. In the derivative every synchronizer stands beside
+  its pin with its stages side by side.
+- The register port's own bench reaches no acknowledge at the third
+  `reg_clk` edge of the window and no write performed again after a core
+  reset, both of which the interface allows, and it models a late reset
+  view as a delay of the whole reset, not as one stage seeing the edge and
+  the next not.
+- The `remap` step for a write of E starts from E = 4 only. Other starting
+  values (6 to 3, 5 to 6) were checked only against the reference model, in
+  a probe that is not kept.
 - In the bench, a stall inside the window of a stop cause whose timing the
   bench cannot predict (the lock-loss steps) is read as that stop. On the
   derivative, `offsets` and the window tests use lanes 0 and 1 of each of
@@ -308,10 +336,11 @@ Test command (what CI runs): `make ci`
 | `make area-report` | the lane's standard-cell area by kind and module at synthesis and by what made each routed cell, with the slack each added group buys |
 | `make grade-cost` | the routed levels and the flat design timed at `SPEED_GRADE`, every endpoint under `COST_SLACK` (0 unless given) in a class with what sets its delay |
 | `make model-vs-flat`, `make metal-density`, `make correlation` | the lane's views against flat; metal density; the flow's final timing and flat timing against the last sign-offs of both levels |
-| `make signoff` | every level from a clean checkout to GDS, the three sign-offs with their report lines in `runs/signoff/`, the project's own checks of both products, flat timing at both grades, the benches at 7.5 ns and across the register clock, the correlations, `formal-power` and the derivative's power at both grades |
+| `make signoff` | every level from a clean checkout to GDS, the three sign-offs with their report lines in `runs/signoff/`, the project's own checks of both products, flat timing at both grades, the benches at 7.5 ns and across the register clock, the register port's own bench, the correlations, `formal-power` and the derivative's power at both grades |
 | `make formal-power`, `make formal-power-mutants`, `make formal-power-mutants-differ` | the power release's units proved equal to 2.1's, each with a self-test that must fail; the survivors of its units proved equal, and the two that differ shown to |
 | `make power-breakdown` | the last sign-offs' power by unit, class and register group, with the SRAM accesses counted on the RTL (`POWER_LANE_DIR`, `POWER_TOP_DIR`, `POWER_SOURCE` name other runs) |
 | `make bench-133`, `make bench-phases`, `make bench-aim-selftest` | the sign-off's design, bench and coverage checks at 7.5 ns; the twelve runs at both periods with `reg_clk` nominal, at eight phases and at +-500 ppm, with the phases at which each aimed case was hit; the aim check seen to fail on requests raised a cycle late |
+| `make reg-port-bench`, `make reg-port-bench-selftest` | the register port alone with its view of `core_rst_n` delayed by 0 to 6.5 ns, every acknowledge checked against the interface's window and every decision term against the `reg_clk` edges; the same runs failing on the port before its synchronizer |
 | `make bench-xbar16`, `make bench-saturation`, `make bench-occupancy` | the testbench on the 16-slot crossbar; counter saturation; the buffer occupancy checker in every run |
 | `make mutant-draws`, `make survivor-phases`, `make formal-occupancy` | mutant draws 2 and 3 at both levels; every survivor of the default draws and draws 2 and 3 through the runs of `bench-phases`; the occupancy proofs (outside CI, about 11 minutes each) |
 | `make pictures` | the layout pictures in `doc/images/` |
