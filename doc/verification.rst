@@ -2469,11 +2469,13 @@ Misses
   synchronizer) and 94 (a saturation compare of ``FEC_COUNT``); draw 3 leaves
   15 and 17 (lane 0's ``wr_slot`` and the request synchronizer's first stage
   without reset) and 109 (one bit of lane 1's multiblock hold count).
-  On 3abefe6 ``make l2-survivor-phases`` caught none of them at either
-  period or at any ``reg_clk`` clocking, and it was not run again on the
-  bench of 3.1. None of them has a better test yet.
+  The survivor runs of e071adb (the script of ``make l2-survivor-phases``) catch none of
+  them at either period or at any ``reg_clk`` clocking. None of them has a
+  better test yet.
 - The full link's draw 3 stays under the bar at both levels (top 25 of 30,
-  lane 25 of 30, ``signoff/pending``).
+  lane 25 of 30, ``signoff/pending``). The survivor runs of
+  e071adb (the script of ``make survivor-phases``) catch top 31 in ``fec`` at 7.5 ns
+  only, and none of the other survivors.
 - The lane partition is judged in the full link's bench alone. The
   derivative's bench has no ``instance`` entry for it.
 

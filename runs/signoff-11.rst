@@ -200,9 +200,23 @@ stays.
      - 25/30, 19/20 (under the bar)
      - 28/30, 19/20
 
-Not run
--------
+Survivors and hand-off
+----------------------
 
-``make survivor-phases`` and ``make l2-survivor-phases`` were not run on
-this bench; a start was stopped to free the machine for the release run.
-The hand-off of both grades follows below.
+``scripts/survivor_phases.sh`` (the script of ``make survivor-phases`` and
+``make l2-survivor-phases``) ran every survivor of the default draws and of
+draws 2 and 3 of the same commit through the twelve runs at both periods and
+eleven ``reg_clk`` clockings. Of the full link's 24 survivors it catches one,
+top draw 3's 31 (bit 5 of the decoder's ``pattern_found | rotated[8:0]``
+stuck at 1 in lane 3), in 12 runs, first in ``fec`` at 7.5 ns with
+``reg_clk`` nominal. The sign-off's mutants check runs the bench at
+6.667 ns only, so draw 3 still counts it as a survivor. None of the
+derivative's 9 survivors is caught.
+
+On the release build, ``make handoff`` and ``make handoff-flat`` passed at
+both grades (``SPEED_GRADE=133`` for the second of each), in about
+13 minutes in all. The hand-off SDC of every level times every mode and
+corner as the project's SDC does (largest difference 0.0000 ns), and flat
+timing from the hand-off alone gave the figures above for both products:
++0.074 ns setup and +0.049 ns hold at 6.667 ns, and +0.907 ns and
++0.049 ns at 7.5 ns.

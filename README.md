@@ -252,8 +252,9 @@ and bench (e071adb):
 - Mutant draw 3 catches 25 of 30 at the top and 25 of 30 at the lane, under
   the bar of 26 (3.0: 24 and 25), and the default draw leaves top survivors
   12 and 16 and, in control logic, top 95 and lane 99 and 107 (3.0's 23 is
-  caught). `make survivor-phases` caught none of 3.0's survivors and was not
-  run again on this bench. Top 16 and 95 and lane 99 are proved equal to
+  caught). The survivor runs through every period and `reg_clk` clocking
+  catch only top draw 3's 31, in `fec` at 7.5 ns, which the check at
+  6.667 ns does not see. Top 16 and 95 and lane 99 are proved equal to
   2.1 (`make formal-power-mutants`); lane 107, lane draw 2's 0 and top draw
   3's 22 have port effects that no run reaches. Top 12 and lane 0 are
   proved equal to the design in functional mode only, since in shift mode a
@@ -264,8 +265,7 @@ and bench (e071adb):
   written arguments (runs/mutant-draws-2.rst, runs/bench-phases-1.rst).
 - The derivative's default draw leaves 29, 93 and 107 (29 of 30, 18 of
   20), and its draws 2 and 3 (28 of 30, 19 of 20 each) leave 15, 22 and 94
-  and 15, 17 and 109; `make l2-survivor-phases` caught none of 3.0's and was
-  not run again.
+  and 15, 17 and 109; the survivor runs catch none of them.
 - A `tool:` row: the mutants check's model of either top mis-simulates the
   asynchronous reset that it instruments for a lost-reset mutant of a reset
   synchronizer's second stage, so a clean run fails where the RTL passes
