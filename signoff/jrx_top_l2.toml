@@ -144,7 +144,7 @@ reason = "request and acknowledge levels of the four-phase register handshake"
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.hold_we", "u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_reg_port.rd_hold"]
-reason = "holding registers, stable while the synchronized request or acknowledge level that qualifies them is up"
+reason = "holding registers: hold_we, hold_addr and hold_wdata are stable while the synchronized request level is up; rd_hold loads only at a core-side access, whose term a core reset can clear but never raise, so it holds while the acknowledge level that qualifies it is up and, after a core reset, until the first access after the reset ends, later than the third reg_clk edge after the fall, the last at which the register side takes it"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

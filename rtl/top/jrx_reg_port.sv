@@ -34,6 +34,7 @@ module jrx_reg_port (
 
     logic        req_seen;
     logic        ack_level;
+    logic        acc_armed;   // ~ack_level, but cleared by a core reset
     logic [31:0] rd_hold;
 
     // CROSSINGS
@@ -109,16 +110,26 @@ module jrx_reg_port (
 
     // CORE SIDE
     // A request still up after a core reset is performed again from the
-    // reset state.
+    // reset state. The access term is built only from flops that the core
+    // reset clears, so the reset's assertion can end an access but never
+    // start one, whatever order it reaches them in. The acknowledge rises
+    // only with an access, so it never stands for a read that rd_hold did
+    // not take.
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             ack_level <= 1'b0;
+            acc_armed <= 1'b0;
         end else begin
-            ack_level <= req_seen;
+            if (ack_level) begin
+                ack_level <= req_seen;
+            end else begin
+                ack_level <= acc_valid;
+            end
+            acc_armed <= ~req_seen;
         end
     end
 
-    assign acc_valid = req_seen & ~ack_level;
+    assign acc_valid = req_seen & acc_armed;
     assign acc_write = hold_we;
     assign acc_addr  = hold_addr;
     assign acc_wdata = hold_wdata;
