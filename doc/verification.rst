@@ -574,10 +574,13 @@ simulator:
        mutant draws 2 and 3, and every survivor of those through the runs and
        clockings of ``bench-phases``.
    * - ``reg-port-bench``, ``reg-port-bench-selftest``
-     - the register port's own testbench in ten runs on the RTL, and the same
-       runs on a copy of the RTL with ``tests/cases/reg_port/async_core_ready.patch``
-       applied, each of which must fail on the bench's sampling check
-       (Register port bench).
+     - the register port's own testbench in ten runs on the RTL, each with
+       cut transfers and with the core reset skewed between ``u_req_sync``
+       and the rest of the core side, and the same runs on a copy of the RTL
+       for each case in ``tests/cases/reg_port/``. Every run must fail on
+       ``async_core_ready.patch`` with the bench's sampling check and on
+       ``reset_skew_access.patch`` with the check of a read acknowledged
+       just after the fall (Register port bench).
 
 Readings of the interface
 -------------------------
@@ -2210,6 +2213,19 @@ reset synchronizer as soon as ``core_rst_n`` falls lets the next values of
 between ``reg_clk`` edges. The sign-off bench cannot see this at the ports,
 so ``tb/jrx_reg_port_tb.sv`` tests the port alone and looks inside it.
 
+On the core side the synchronized core reset clears ``u_req_sync``,
+``ack_level`` and ``acc_armed`` asynchronously, and the reset tree can reach
+them a few hundred picoseconds apart. The access term is ``req_seen &
+acc_armed``, and the reset clears both, so whichever it reaches first the
+term can only fall. The case ``reset_skew_access.patch`` makes the term
+``req_seen & ~ack_level``. After a read has been performed, a reset that
+reaches ``ack_level`` first then raises the term until it reaches
+``u_req_sync``, and a ``core_clk`` edge in that gap loads ``rd_hold`` with
+the register's reset value. An acknowledge already in the register side's
+synchronizer rises after the fall with that value, where the interface asks
+for the value from before the reset. The bench's skew trials are aimed at
+this.
+
 Set-up:
 
 - ``jrx_reg_port`` with its ``jrx_sync_2ff`` stages, a ``jrx_reset_sync`` on
@@ -2219,30 +2235,60 @@ Set-up:
 - ``core_rst_n`` reaches ``core_rst_in_n`` through a transport delay d of 0,
   0.3, 0.6, 2.0 or 6.5 ns (``+delay_ps``), within the one core period that
   the constraints allow for that path.
+- The synchronized core reset reaches the port's ``core_rst_n`` and the
+  register model through one transport delay, and ``u_req_sync`` through
+  another. Both are 0 except in a skew trial, where one of them is the skew.
 - ``core_clk`` runs at 6.667 ns. ``reg_clk`` runs 500 ppm slow from 13.3 ns
-  or 500 ppm fast from 16.6 ns, so that its phase walks about 17 core
+  or 500 ppm fast from 16.6 ns, so that its phase walks about 41 core
   periods in a run.
 - The host is synchronous to ``reg_clk`` and drives in the time step of the
   rising edge. The port is connected by name (``.*``), so the bench also
   builds against the version with a ``test_mode`` input.
 
+The simulator joins a child's input port to the parent's net. In a small
+test a force on a child's input port also moved the parent's net and a
+sibling's input, so a force on ``dut.u_req_sync.rst_n`` would reset the
+whole core side at once. The bench instead keeps a copy of ``u_req_sync``
+on ``core_clk``, with the port's request level as its input and the second
+delayed reset as its reset. From the fall until the reset has reached both
+stages through the port as well, a skew trial forces the port's ``stage1``
+and ``stage2`` to the copy's. The stages are compared with the copy before
+each force. Both names exist in the port with ``acc_armed`` and in the one
+before it, so the bench builds against either.
+
 Each run cuts a write and a read with a core reset that falls 0.1, 0.5, 1,
 3, 10 or 19.5 ns before each ``reg_clk`` edge of the transfer, from the one
 that raises ``reg_req`` to the one after ``reg_ack`` is seen low, and lasts
 60 or 130 ns. That makes 264 cut transfers a run, each after a clean write
-of a value that neither the reset nor the cut transfer gives. The checks:
+of a value that neither the reset nor the cut transfer gives.
+
+Each run then repeats a write and a read with skewed resets. The reset
+lasts 60 ns, the interface's minimum, and falls 0.1, 0.5, 0.9 or 3 ns before
+each of ``core_clk`` edges 2 to 12 after the request level rises. The access
+is at edge 3, so the reset can cut it, and at edges 4 to 12 it follows the
+access while the acknowledge crosses the register side's synchronizer and
+``reg_ack`` rises. The reset reaches ``u_req_sync`` 0.3 or 1 ns before or
+after the rest of the core side, or together with it, which makes 440 skew
+trials a run. An offset below the skew puts that ``core_clk`` edge between
+the two arrivals (a gap edge). The release is not skewed.
+
+The checks:
 
 - The terms ``done``, ``take``, ``core_ready`` and ``ack_keep`` change only in
   the time step of a ``reg_clk`` rising edge or of the register reset, and
   ``rd_hold`` never changes while ``done`` selects it.
-- Every access is recorded at the ``core_clk`` edge that performs it, and the
-  last one before ``reg_ack`` rose is taken as the acknowledge's own. An
-  acknowledge before the fall needs an access before it, and the register
+- Every access is recorded at the ``core_clk`` edge that performs it, and an
+  access at an edge where either arrival of the core reset is low fails.
+- The last access before ``reg_ack`` rose is taken as the acknowledge's own.
+  An acknowledge before the fall needs an access before it, and the register
   holds the reset value afterwards. One at ``reg_clk`` edge 1 to 3 after the
   fall may belong to an access before the reset. A read then returns the old
   value, and a write leaves the reset value, or the new one if it was
   performed again. Every other acknowledge needs an access after the reset
-  ends, a read then returns the reset value and a write holds.
+  ends, a read then returns the reset value and a write holds. In a skew
+  trial, a read at edges 1 to 3 that returns another value fails with its
+  own message, ``acknowledged at reg_clk edge N after the fall, the read
+  returned ..., not ... from before the reset``.
 - ``reg_rdata`` is 0 whenever ``reg_ack`` is low and in the acknowledge of a
   write, and holds while the acknowledge of a read is high.
 - Every transfer is acknowledged within the interface's limit, counted from
@@ -2250,13 +2296,29 @@ of a value that neither the reset nor the cut transfer gives. The checks:
   back through the port after each.
 
 ``make reg-port-bench`` runs the ten runs in the four-state simulator with
-one thread, and ``make reg-port-bench-selftest`` runs them again on a copy
-of the RTL with ``tests/cases/reg_port/async_core_ready.patch``, which turns
-``jrx_reg_port.sv`` back into its version before the synchronizer. Every run
-must end in ``BENCH PASS`` on the RTL, and every run must fail on the copy
-with the sampling check's ``changed at ... between reg_clk edges``. Both
-targets together took 1.1 s on the working tree over 3400022, where every
-run gave the same counts:
+one thread, and every run must end in ``BENCH PASS``. ``make
+reg-port-bench-selftest`` runs them again on one copy of the RTL for each
+case in ``tests/cases/reg_port/``, and every run must fail there with the
+message of the check that the case is made for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Port that it gives
+     - Message every run must fail with
+   * - ``async_core_ready.patch``
+     - ``jrx_reg_port.sv`` before the ``core_ready`` synchronizer
+     - ``changed at ... between reg_clk edges``
+   * - ``reset_skew_access.patch``
+     - ``jrx_reg_port.sv`` before ``acc_armed``, with the access term
+       ``req_seen & ~ack_level``
+     - ``u_req_sync late, ...: acknowledged at reg_clk edge 1 to 3 after
+       the fall, the read returned``
+
+Both targets together took 4.4 s on the working tree over cab39ed. In
+``make reg-port-bench`` every run gave the same counts of cut transfers as
+before the skew trials were added:
 
 .. list-table::
    :header-rows: 1
@@ -2276,26 +2338,122 @@ run gave the same counts:
    * - performed after the reset and then acknowledged
      - 72
 
+The skew trials gave the following counts, as the lowest and highest of the
+ten runs of ``make reg-port-bench``. Each row has 88 trials. The reads at
+edges 1 to 3 with a gap edge are the trials in which the port before
+``acc_armed`` can load ``rd_hold`` under the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Skew, ``u_req_sync``
+     - Trials with a gap edge
+     - Reads at edges 1 to 3 (with a gap edge)
+     - Writes at edges 1 to 3, undone
+     - At edge 1 / 2 / 3
+     - Before the fall
+     - After the reset
+   * - 0
+     - 0
+     - 23 to 25 (0)
+     - 24 to 27
+     - 22 to 27 / 25 / 0
+     - 20 to 24
+     - 16 to 17
+   * - 0.3 ns, early
+     - 22
+     - 23 to 25 (6)
+     - 21 to 24
+     - 21 to 24 / 23 to 25 / 0 to 2
+     - 22 to 24
+     - 17 to 20
+   * - 0.3 ns, late
+     - 22
+     - 24 to 25 (6)
+     - 23 to 25
+     - 24 to 25 / 23 to 25 / 0
+     - 22 to 23
+     - 16 to 18
+   * - 1 ns, early
+     - 66
+     - 23 to 24 (18)
+     - 22 to 25
+     - 22 to 23 / 23 to 25 / 0 to 1
+     - 23 to 24
+     - 16 to 19
+   * - 1 ns, late
+     - 66
+     - 24 to 25 (18 to 19)
+     - 23 to 24
+     - 23 to 24 / 23 to 26 / 0
+     - 23
+     - 16 to 18
+
+No write was performed again. Acknowledges at edge 3 come only with
+``u_req_sync`` early, one to three a run in seven runs, all with d of 0.3 ns
+or more. There the first ``reg_clk`` edge after the fall lands in the gap and
+samples ``ack_level`` before the reset reaches it, and ``core_ready`` is
+still high at the third edge.
+
 On the version before the synchronizer all ten runs fail, with one sampling
-error for every cut transfer (288 or 289 errors, the first ``core_ready
-changed at 5.000 ns`` at power-on for d = 2 ns). Its outcomes stay within the
+error for every cut transfer and skew trial (829 to 851 errors, against 288
+or 289 without the skew trials). In every run the 40 errors printed are the
+same as those of the bench without the skew trials, the first one ``core_ready
+changed at 5.000 ns`` at power-on for d = 2 ns. Its outcomes stay within the
 interface, so only the sampling check sees it. A copy of the RTL with both
-synchronizers of the register side two stages longer was also run once. It
-acknowledges at edge 3, which passes, and at edge 4 from the access before
-the reset, which fails as ``acknowledged at reg_clk edge 4 after the fall,
-during the reset`` and as a read of the old value after the reset.
+synchronizers of the register side two stages longer was also run once,
+before the skew trials. It acknowledges at edge 3, which passes, and at edge
+4 from the access before the reset, which fails as ``acknowledged at reg_clk
+edge 4 after the fall, during the reset`` and as a read of the old value
+after the reset.
+
+On the port before ``acc_armed`` all ten runs fail with 116 errors, all of
+them in the skew trials with ``u_req_sync`` late. Two runs with those trials
+left out passed, because with ``u_req_sync`` early the reset lowers
+``req_seen`` first. The first errors of run ``0_slow`` (d = 0, ``reg_clk``
+slow) are these. The first is the access of edge 3 performed in the gap,
+which is then performed again after the reset::
+
+   ERROR at 356307.814 ns: access at 356307.814 ns while the core is in reset
+   ERROR at 359754.653 ns: access at 359754.653 ns while the core is in reset
+   ERROR at 360013.210 ns: read at skew 0.3 ns, u_req_sync late, with core_rst_n falling 0.1 ns before core_clk edge 4 of the request: acknowledged at reg_clk edge 2 after the fall, the read returned 5a0fc3a5, not e655cd53 from before the reset
+   ERROR at 362781.471 ns: access at 362781.471 ns while the core is in reset
+   ERROR at 363034.720 ns: read at skew 0.3 ns, u_req_sync late, with core_rst_n falling 0.1 ns before core_clk edge 5 of the request: acknowledged at reg_clk edge 2 after the fall, the read returned 5a0fc3a5, not c295d981 from before the reset
+
+With the limit of 40 printed errors lifted in a copy of ``jrx_tb_pkg``, every
+run listed the same 116: 24 reads that returned 0x5A0FC3A5 (6 at 0.3 ns and
+18 at 1 ns, 12 at edge 1 and 12 at edge 2), 80 accesses while the core was
+in reset and 12 changes of ``rd_hold`` while ``done`` selected it.
 
 Limits of this bench:
 
-- No acknowledge at the third edge is reached. The acknowledge synchronizer
-  samples ``ack_level``, which the core reset clears at the fall, so an
-  acknowledge from before the reset comes at edge 1 or 2 whatever d is. A
-  port that passed it one edge later would still pass.
+- The cut transfers reach no acknowledge at the third edge. The acknowledge
+  synchronizer samples ``ack_level``, which the core reset clears at the
+  fall, so an acknowledge from before the reset comes at edge 1 or 2
+  whatever d is. The skew trials reach edge 3 in seven runs, one to three
+  times each, so a port that passed the acknowledge one edge later would
+  still pass most trials.
 - No write is performed again. With a reset of 60 ns or more the register
   side lowers ``req_level`` before the core leaves reset.
 - The delay moves the whole reset by d. A fall that one synchronizer stage
   sees and the next does not is not modelled, since the simulator resolves
-  every sample at once.
+  every sample at once. Likewise no flop is made metastable by a reset
+  that arrives at its clock edge. The offsets keep both arrivals of a
+  skewed reset at least 0.1 ns from a ``core_clk`` edge.
+- Only ``u_req_sync`` is skewed against the rest. ``ack_level``,
+  ``acc_armed`` and the register model share one arrival, so a reset that
+  reaches the register file at another time than the port's flops is not
+  tested, and neither is a skew between the two stages of ``u_req_sync``.
+- The release of a skewed reset is not skewed. Every part leaves reset in
+  the same time step.
+- During the skew the port's ``u_req_sync`` is replaced by the bench's copy
+  of it. The comparison before each force catches a copy that has drifted
+  from the port, but a port whose synchronizer had another depth or reset
+  value would be tested with the copy's behaviour in the gap.
+- The skew trials aim at ``core_clk`` edges counted from the rise of the
+  request level and at the access at edge 3. They do not check where the
+  access was, so a port that performed it at another edge is still judged
+  but at other points of the handshake.
 - Register resets happen only at power-on.
 
 Two-lane derivative

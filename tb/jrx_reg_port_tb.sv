@@ -6,11 +6,15 @@ module jrx_reg_port_tb;
 
     import jrx_tb_pkg::*;
 
-    localparam bit [11:0] ADDRESS     = 12'h0A4;
-    localparam bit [31:0] RESET_VALUE = 32'h5A0F_C3A5;
-    localparam int        ACK_LIMIT   = 100;        // reg_clk cycles before a transfer counts as lost
-    localparam int        OFFSETS     = 6;
-    localparam int        LENGTHS     = 2;
+    localparam bit [11:0] ADDRESS       = 12'h0A4;
+    localparam bit [31:0] RESET_VALUE   = 32'h5A0F_C3A5;
+    localparam int        ACK_LIMIT     = 100;      // reg_clk cycles before a transfer counts as lost
+    localparam int        OFFSETS       = 6;
+    localparam int        LENGTHS       = 2;
+    localparam int        SKEWS         = 5;
+    localparam int        SKEW_EDGES    = 11;       // core_clk edges 2 to 12 after the request level rises
+    localparam int        SKEW_OFFSETS  = 4;
+    localparam real       SKEW_RESET_NS = 60.0;     // the interface's minimum
 
     // Outcomes of a cut transfer, counted per run
     localparam int BEFORE       = 0;                // acknowledged before core_rst_n fell
@@ -37,10 +41,15 @@ module jrx_reg_port_tb;
     logic        core_rst_seen_n;
     logic        reg_rst_n;
     logic        core_rst_sync_n;
+    logic        core_rst_port_n;   // as it reaches ack_level and the register model
+    logic        core_rst_req_n;    // as it reaches u_req_sync
+    real         port_lag_ns;
+    real         req_lag_ns;
     logic        reg_rst_sync_n;
     logic        test_mode;
     longint      reg_edges;
     real         reg_edge_ns;       // time of the last rising edge of reg_clk
+    real         core_edge_ns;      // time of the last rising edge of core_clk
     real         reg_reset_ns;      // time of the last fall of reg_rst_n
 
     // PORTS
@@ -60,7 +69,7 @@ module jrx_reg_port_tb;
     // input takes the bench's test_mode and one without ignores it.
     jrx_reg_port dut (
         .reg_rst_n     (reg_rst_sync_n),
-        .core_rst_n    (core_rst_sync_n),
+        .core_rst_n    (core_rst_port_n),
         .core_rst_in_n (core_rst_seen_n),
         .*
     );
@@ -84,7 +93,7 @@ module jrx_reg_port_tb;
         .RESET_VALUE (RESET_VALUE)
     ) u_model (
         .clk       (core_clk),
-        .rst_n     (core_rst_sync_n),
+        .rst_n     (core_rst_port_n),
         .acc_valid (acc_valid),
         .acc_write (acc_write),
         .acc_addr  (acc_addr),
@@ -97,11 +106,45 @@ module jrx_reg_port_tb;
     always @(core_rst_n)
         core_rst_seen_n <= #(delay_ns) core_rst_n;
 
+    // RESET SKEW
+    // The synchronized core reset reaches the port's core side and the
+    // register model through core_rst_port_n, and u_req_sync as
+    // core_rst_req_n. Outside the skew trials both lags are 0.
+    always @(core_rst_sync_n) begin
+        core_rst_port_n <= #(port_lag_ns) core_rst_sync_n;
+        core_rst_req_n <= #(req_lag_ns) core_rst_sync_n;
+    end
+
+    // The simulator joins a child's input port to the parent's net, so a
+    // force on dut.u_req_sync.rst_n would move core_rst_n for the whole port.
+    // A skew trial forces the two stages of u_req_sync to this copy instead,
+    // whose reset is core_rst_req_n.
+    logic req_stage1;
+    logic req_stage2;
+
+    always @(posedge core_clk or negedge core_rst_req_n) begin
+        if (!core_rst_req_n) begin
+            req_stage1 <= 1'b0;
+            req_stage2 <= 1'b0;
+        end else begin
+            req_stage1 <= dut.u_req_sync.d;
+            req_stage2 <= req_stage1;
+        end
+    end
+
+    bit gap_open;                   // between the two arrivals of a skewed reset
+    int gap_edges;
+
+    always @(posedge core_clk)
+        if (gap_open)
+            gap_edges++;
+
     initial begin
         core_clk = 1'b0;
         wait (clocks_set);
         forever begin
             #(real'(core_low_ps) / 1000.0);
+            core_edge_ns = $realtime;
             core_clk = 1'b1;
             #(real'(core_high_ps) / 1000.0);
             core_clk = 1'b0;
@@ -156,13 +199,14 @@ module jrx_reg_port_tb;
             fail($sformatf("rd_hold changed at %0.3f ns while done selects it", $realtime));
 
     // CORE-SIDE ACCESSES
-    // Each access is recorded at the core_clk edge that performs it.
+    // Each access is recorded at the core_clk edge that performs it. The core
+    // side is in reset from the first arrival of a skewed reset.
     real accesses_ns [$];
     bit  access_writes [$];
 
     always @(posedge core_clk) begin
         if (acc_valid === 1'b1) begin
-            if (core_rst_sync_n !== 1'b1) begin
+            if (core_rst_port_n !== 1'b1 || core_rst_req_n !== 1'b1) begin
                 fail($sformatf("access at %0.3f ns while the core is in reset", $realtime));
             end else begin
                 accesses_ns.push_back($realtime);
@@ -316,8 +360,7 @@ module jrx_reg_port_tb;
         real         rise_ns;
         longint      fall_edge;
         longint      rise;
-        int          owner;
-        bit          owner_before;
+        int          outcome;
         logic [31:0] expected;
         string       what;
         what = $sformatf("%s with core_rst_n falling %0.1f ns before reg_clk edge %0d of the transfer for %0.0f ns",
@@ -350,6 +393,31 @@ module jrx_reg_port_tb;
             end
         join
 
+        judge_cut(write, what, acked, old_value, new_value, fall_ns, fall_edge, rise_ns, outcome, rise, expected,
+                  value);
+        if (outcome < 0)
+            return;
+        outcomes[outcome]++;
+        if (outcome != BEFORE && outcome != AFTER)
+            early_edges[rise]++;
+        if (!write && read_data !== expected)
+            fail($sformatf("%s: read returned %h, expected %h", what, read_data, expected));
+        read_back(what, value);
+    endtask
+
+    // Outcome of a cut transfer, from the accesses recorded and the reg_clk
+    // edge at which reg_ack rose. A read's data is left to the caller, which
+    // compares it with expected.
+    task automatic judge_cut(input bit write, input string what, input bit acked, input logic [31:0] old_value,
+                             input logic [31:0] new_value, input real fall_ns, input longint fall_edge,
+                             input real rise_ns, output int outcome, output longint rise,
+                             output logic [31:0] expected, output logic [31:0] value);
+        int owner;
+        bit owner_before;
+        outcome = -1;
+        rise = 0;
+        expected = 'x;
+
         // Until the core side is idle again and a write performed again
         // after the reset has landed
         repeat (8)
@@ -371,19 +439,18 @@ module jrx_reg_port_tb;
             expected = old_value;
             if (value !== RESET_VALUE)
                 fail($sformatf("%s: acknowledged before the reset, register holds %h after it", what, value));
-            outcomes[BEFORE]++;
+            outcome = BEFORE;
         end else if (rise >= 1 && rise <= 3 && owner_before) begin
             // The access before the reset, seen through the synchronizer
             expected = old_value;
             if (write && value !== (writes_after(rise_ns) > 0 ? new_value : RESET_VALUE))
                 fail($sformatf("%s: acknowledged at reg_clk edge %0d after the fall, register holds %h", what, rise, value));
-            early_edges[rise]++;
             if (!write)
-                outcomes[EARLY_READ]++;
+                outcome = EARLY_READ;
             else if (value === new_value)
-                outcomes[EARLY_AGAIN]++;
+                outcome = EARLY_AGAIN;
             else
-                outcomes[EARLY_UNDONE]++;
+                outcome = EARLY_UNDONE;
         end else begin
             // Performed after the reset ends
             if (owner < 0 || accesses_ns[owner] < rise_ns)
@@ -392,15 +459,151 @@ module jrx_reg_port_tb;
             expected = RESET_VALUE;
             if (write && value !== new_value)
                 fail($sformatf("%s: performed after the reset, register holds %h", what, value));
-            outcomes[AFTER]++;
+            outcome = AFTER;
         end
-        if (!write && read_data !== expected)
-            fail($sformatf("%s: read returned %h, expected %h", what, read_data, expected));
+    endtask
 
-        // First read through the port after it all
+    // First read through the port after it all
+    task automatic read_back(input string what, input logic [31:0] value);
+        bit          acked;
+        logic [31:0] read_data;
         transfer(1'b0, 32'd0, acked, read_data);
         if (!acked || read_data !== value)
             fail($sformatf("%s: the read after it returned %h, the register holds %h", what, read_data, value));
+    endtask
+
+    // SKEWED CORE RESETS
+    // Skew 0, then u_req_sync 0.3 ns early and late, then 1 ns early and late
+    int skew_trials [SKEWS];
+    int skew_gap_trials [SKEWS];    // trials with a core_clk edge between the two arrivals
+    int skew_outcomes [SKEWS][5];
+    int skew_gap_reads [SKEWS];     // reads at reg_clk edges 1 to 3 whose trial had a gap edge
+    int skew_early_edges [SKEWS][4];
+
+    function automatic real skew_ns(input int skew);
+        return (skew == 0) ? 0.0 : (skew <= 2) ? 0.3 : 1.0;
+    endfunction
+
+    function automatic bit req_sync_late(input int skew);
+        return skew == 2 || skew == 4;
+    endfunction
+
+    function automatic string skew_name(input int skew);
+        if (skew == 0)
+            return "skew 0";
+        return $sformatf("skew %0.1f ns, u_req_sync %s", skew_ns(skew), req_sync_late(skew) ? "late" : "early");
+    endfunction
+
+    function automatic real skew_before_ns(input int index);
+        case (index)
+            0:       return 0.1;
+            1:       return 0.5;
+            2:       return 0.9;
+            default: return 3.0;
+        endcase
+    endfunction
+
+    // A write or read with core_rst_n falling before_ns ahead of core_clk
+    // edge core_edge after the request level rises. The access is normally
+    // at edge 3. The reset reaches u_req_sync and the rest of the core side
+    // the skew apart.
+    task automatic skew_trial(input bit write, input int skew, input int core_edge, input real before_ns);
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] read_data;
+        logic [31:0] value;
+        logic [31:0] expected;
+        bit          acked;
+        bit          ended;
+        bit          cut;
+        real         fall_ns;
+        real         rise_ns;
+        longint      fall_edge;
+        longint      rise;
+        int          outcome;
+        string       what;
+        what = $sformatf("%s at %s, with core_rst_n falling %0.1f ns before core_clk edge %0d of the request",
+                         write ? "write" : "read", skew_name(skew), before_ns, core_edge);
+
+        old_value = random_word();
+        if (old_value == RESET_VALUE || old_value == ~RESET_VALUE)
+            old_value = old_value ^ 32'h0001_0000;
+        new_value = ~old_value;
+        transfer(1'b1, old_value, acked, read_data);
+        if (!acked || u_model.value !== old_value)
+            fail($sformatf("%s: the write before it left %h", what, u_model.value));
+        accesses_ns.delete();
+        access_writes.delete();
+        port_lag_ns = req_sync_late(skew) ? 0.0 : skew_ns(skew);
+        req_lag_ns = req_sync_late(skew) ? skew_ns(skew) : 0.0;
+        gap_edges = 0;
+        ended = 1'b0;
+        cut = 1'b0;
+
+        fork
+            begin
+                transfer(write, new_value, acked, read_data);
+                ended = 1'b1;
+            end
+            begin
+                wait (dut.u_req_sync.d === 1'b1 || ended);
+                if (ended) begin
+                    fail($sformatf("%s: the request level never rose", what));
+                end else begin
+                    #(core_edge_ns + real'(core_edge) * core_period_ns - before_ns - $realtime);
+                    if (skew > 0) begin
+                        if (req_stage1 !== dut.u_req_sync.stage1 || req_stage2 !== dut.u_req_sync.stage2)
+                            fail($sformatf("%s: the copy of u_req_sync holds %b%b, the port's holds %b%b", what,
+                                           req_stage1, req_stage2, dut.u_req_sync.stage1, dut.u_req_sync.stage2));
+                        force dut.u_req_sync.stage1 = req_stage1;
+                        force dut.u_req_sync.stage2 = req_stage2;
+                    end
+                    fall_ns = $realtime;
+                    fall_edge = reg_edges;
+                    cut = 1'b1;
+                    gap_open = skew > 0;
+                    core_rst_n = 1'b0;
+                    #(skew_ns(skew));
+                    gap_open = 1'b0;
+
+                    // Released once the reset has reached both stages through
+                    // the port as well, so that they keep the reset value.
+                    #(0.05);
+                    if (skew > 0) begin
+                        release dut.u_req_sync.stage1;
+                        release dut.u_req_sync.stage2;
+                    end
+                    #(SKEW_RESET_NS - skew_ns(skew) - 0.05);
+                    rise_ns = $realtime;
+                    core_rst_n = 1'b1;
+                end
+            end
+        join
+        if (!cut)
+            return;
+
+        judge_cut(write, what, acked, old_value, new_value, fall_ns, fall_edge, rise_ns, outcome, rise, expected,
+                  value);
+        port_lag_ns = 0.0;
+        req_lag_ns = 0.0;
+        if (outcome < 0)
+            return;
+        skew_trials[skew]++;
+        if (gap_edges > 0)
+            skew_gap_trials[skew]++;
+        skew_outcomes[skew][outcome]++;
+        if (outcome != BEFORE && outcome != AFTER)
+            skew_early_edges[skew][rise]++;
+        if (outcome == EARLY_READ && gap_edges > 0)
+            skew_gap_reads[skew]++;
+        if (!write && read_data !== expected) begin
+            if (outcome == EARLY_READ)
+                fail($sformatf({"%s: acknowledged at reg_clk edge %0d after the fall, the read returned %h, ",
+                                "not %h from before the reset"}, what, rise, read_data, expected));
+            else
+                fail($sformatf("%s: read returned %h, expected %h", what, read_data, expected));
+        end
+        read_back(what, value);
     endtask
 
     // WATCHDOG
@@ -415,6 +618,15 @@ module jrx_reg_port_tb;
         $display("NOTE  acknowledged at reg_clk edges 1 to 3 after the fall: %0d reads, %0d writes undone, %0d written again",
                  outcomes[EARLY_READ], outcomes[EARLY_UNDONE], outcomes[EARLY_AGAIN]);
         $display("NOTE  of these at edge 1: %0d, edge 2: %0d, edge 3: %0d", early_edges[1], early_edges[2], early_edges[3]);
+        for (int skew = 0; skew < SKEWS; skew++) begin
+            $display("NOTE  %s: %0d trials, %0d with a core_clk edge in the gap, %0d acknowledged before the fall, %0d after the reset",
+                     skew_name(skew), skew_trials[skew], skew_gap_trials[skew], skew_outcomes[skew][BEFORE],
+                     skew_outcomes[skew][AFTER]);
+            $display("NOTE  %s: at reg_clk edges 1/2/3 %0d/%0d/%0d, %0d reads (%0d with a gap edge), %0d writes undone, %0d written again",
+                     skew_name(skew), skew_early_edges[skew][1], skew_early_edges[skew][2], skew_early_edges[skew][3],
+                     skew_outcomes[skew][EARLY_READ], skew_gap_reads[skew], skew_outcomes[skew][EARLY_UNDONE],
+                     skew_outcomes[skew][EARLY_AGAIN]);
+        end
         if (reg_ppm != 0)
             $display("NOTE  reg_clk phase walked %0.1f core periods", real'(reg_edges) * real'(reg_ppm < 0 ? 20000 - reg_period_ps
                      : reg_period_ps - 20000) / (1000.0 * core_period_ns));
@@ -458,6 +670,19 @@ module jrx_reg_port_tb;
             outcomes[n] = 0;
         for (int n = 0; n < 4; n++)
             early_edges[n] = 0;
+        for (int skew = 0; skew < SKEWS; skew++) begin
+            skew_trials[skew] = 0;
+            skew_gap_trials[skew] = 0;
+            skew_gap_reads[skew] = 0;
+            for (int n = 0; n < 5; n++)
+                skew_outcomes[skew][n] = 0;
+            for (int n = 0; n < 4; n++)
+                skew_early_edges[skew][n] = 0;
+        end
+        port_lag_ns = 0.0;
+        req_lag_ns = 0.0;
+        gap_open = 1'b0;
+        gap_edges = 0;
         test_mode = 1'b0;
         reg_req = 1'b0;
         reg_we = 1'b0;
@@ -500,6 +725,13 @@ module jrx_reg_port_tb;
                 for (int offset = 0; offset < OFFSETS; offset++)
                     for (int reset = 0; reset < LENGTHS; reset++)
                         cut_trial(kind == 0, cycle, cut_before_ns(offset), reset_length_ns(reset));
+
+        // Skewed resets around the access
+        for (int skew = 0; skew < SKEWS; skew++)
+            for (int kind = 0; kind < 2; kind++)
+                for (int core_edge = 2; core_edge < 2 + SKEW_EDGES; core_edge++)
+                    for (int offset = 0; offset < SKEW_OFFSETS; offset++)
+                        skew_trial(kind == 1, skew, core_edge, skew_before_ns(offset));
         finish_run();
     end
 
