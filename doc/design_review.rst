@@ -95,7 +95,10 @@ release 3.0 sign-off (runs/signoff-10.rst).
      - The holding registers have no reset. The specification states what each
        reset does to a transfer that it cuts, and the register side accepts no
        request while the core is in reset.
-     - ``reset_cut``, ``core_reset``, ``reg_reset``
+     - ``reset_cut``, ``core_reset``, ``reg_reset``; the register port's own
+       bench (``make reg-port-bench``), with the core reset reaching the
+       register side late and reaching ``u_req_sync`` before or after the
+       rest of the core side
    * - DR-6
      - The priming read of the entry before the start needed a command at
        cycle -2 that the lane never received. Priming at cycle 1 instead made

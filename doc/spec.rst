@@ -684,8 +684,12 @@ synchronizer. That acknowledge rises at one of the first three ``reg_clk``
 edges after ``core_rst_n`` falls. The reset undoes such a write, unless the
 request level is still high when the core leaves reset, in which case the
 core performs the write again. A read acknowledged in this way returns the
-value from before the reset, because ``rd_hold`` has no reset and takes no
-access during the reset.
+value from before the reset, because ``rd_hold`` has no reset and loads only
+on an access. The core side's access term is the AND of the synchronized
+request and ``acc_armed``, a flop that loads the request's complement, and
+the reset clears both. Its assertion can therefore end an access but never
+start one, in whatever order it reaches the two, and the acknowledge level
+rises only at the edge of an access.
 
 Every other request that is in flight or that arrives during the reset is held
 and forwarded once the core is out of reset. The access is then performed on
@@ -1708,12 +1712,6 @@ was tried and left out. Its 128 registers stand along the SRAM pins, 160 um
 to a gate of eight, and with them gated the mean arrival that the SerDes
 budgets count from moved about 0.1 ns later, so a development run of the
 lane missed setup on its SerDes inputs at sign-off by 0.002 ns.
-
-Release 3.1 mends two units that both tops share, and leaves the lane's RTL
-unchanged. ``jrx_xbar`` counts the output's words with a copy of E that
-loads only while no word enters the stations (Crossbar), and
-``jrx_reg_port`` takes ``core_rst_n`` through a ``jrx_sync_2ff`` (Core reset
-alone). Both tops are synthesized and laid out again (runs/signoff-11.rst).
 
 The figures that depend on the RTL and the layout:
 

@@ -238,8 +238,12 @@ hand-off at both grades and power by class; the crossbar's copy edge after
 a write of E and the register side's synchronized view of the core reset,
 with the acknowledge window that it leaves stated in the interface, a
 `remap` step and a `reset_cut` check on both products and the register
-port's own bench with its delayed reset view and its self-test; the
-interface's timings of the start report, lock loss, the FEC count, the
+port's own bench with its delayed reset view and its self-test; a core-side
+access term that a core reset can end but never raise, so that a read
+acknowledged in the window after the reset returns the value from before it
+in whatever order the reset reaches the port's core-side flops, with the
+register port bench's skew trials and their self-test; the interface's
+timings of the start report, lock loss, the FEC count, the
 first `sysref` sample, the register access and the reset cases a driver
 needs; CI on all three levels.
 Of the mutant survivors, `make formal-mutants` proves lane 26, 98 and 100
@@ -287,11 +291,21 @@ Weaknesses found and not mended:
   shift-mode report). The register side's synchronizer of the same port
   stands beside the pin. In the derivative every synchronizer stands beside
   its pin with its stages side by side.
-- The register port's own bench reaches no acknowledge at the third
-  `reg_clk` edge of the window and no write performed again after a core
-  reset, both of which the interface allows, and it models a late reset
-  view as a delay of the whole reset, not as one stage seeing the edge and
-  the next not.
+- The register port's own bench reaches an acknowledge at the third
+  `reg_clk` edge of the window only in its skew trials, one to three times
+  in seven of its ten runs, and no write performed again after a core
+  reset, both of which the interface allows. It models a late reset view as
+  a delay of the whole reset, not as one stage seeing the edge and the next
+  not, skews only `u_req_sync` against the rest of the core side, and makes
+  no flop metastable.
+- A read whose access falls on a `core_clk` edge that the core reset's
+  assertion reaches inside the reset tree's skew is not covered by the
+  port's access term. If the reset reaches the register that is read before
+  that edge and the port's core-side flops after it, `rd_hold` takes the
+  reset value and the acknowledge level rises until the reset reaches it, a
+  pulse shorter than the skew that the register side can sample. If it
+  reaches `u_req_sync` or `acc_armed` at the edge itself, the load enable
+  can be metastable. No bench models either case.
 - The `remap` step for a write of E starts from E = 4 only. Other starting
   values (6 to 3, 5 to 6) were checked only against the reference model, in
   a probe that is not kept.
@@ -340,7 +354,7 @@ Test command (what CI runs): `make ci`
 | `make formal-power`, `make formal-power-mutants`, `make formal-power-mutants-differ` | the power release's units proved equal to 2.1's, each with a self-test that must fail; the survivors of its units proved equal, and the two that differ shown to |
 | `make power-breakdown` | the last sign-offs' power by unit, class and register group, with the SRAM accesses counted on the RTL (`POWER_LANE_DIR`, `POWER_TOP_DIR`, `POWER_SOURCE` name other runs) |
 | `make bench-133`, `make bench-phases`, `make bench-aim-selftest` | the sign-off's design, bench and coverage checks at 7.5 ns; the twelve runs at both periods with `reg_clk` nominal, at eight phases and at +-500 ppm, with the phases at which each aimed case was hit; the aim check seen to fail on requests raised a cycle late |
-| `make reg-port-bench`, `make reg-port-bench-selftest` | the register port alone with its view of `core_rst_n` delayed by 0 to 6.5 ns, every acknowledge checked against the interface's window and every decision term against the `reg_clk` edges; the same runs failing on the port before its synchronizer |
+| `make reg-port-bench`, `make reg-port-bench-selftest` | the register port alone with its view of `core_rst_n` delayed by 0 to 6.5 ns and the core reset reaching `u_req_sync` up to 1 ns before or after the rest of the core side, every acknowledge checked against the interface's window and every decision term against the `reg_clk` edges; the same runs failing on each case in `tests/cases/reg_port/` |
 | `make bench-xbar16`, `make bench-saturation`, `make bench-occupancy` | the testbench on the 16-slot crossbar; counter saturation; the buffer occupancy checker in every run |
 | `make mutant-draws`, `make survivor-phases`, `make formal-occupancy` | mutant draws 2 and 3 at both levels; every survivor of the default draws and draws 2 and 3 through the runs of `bench-phases`; the occupancy proofs (outside CI, about 11 minutes each) |
 | `make pictures` | the layout pictures in `doc/images/` |
