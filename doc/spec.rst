@@ -1733,8 +1733,8 @@ The figures that depend on the RTL and the layout:
      - 8,343 / 10,906 with 96 spare cells and 288 port cells (estimate 14,000)
      - signoff-9
    * - Top cells, synthesized / routed
-     - 21,600 / 29,692 (estimate 17,000)
-     - signoff-11
+     - 21,612 / 29,156 (estimate 17,000)
+     - signoff-12
    * - Partition standard-cell area, routed
      - 204,866 um2
      - signoff-9

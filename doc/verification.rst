@@ -2542,8 +2542,8 @@ derivative's bench as well.
 Results
 ~~~~~~~
 
-The figures of release 3.1 (e071adb), from ``make signoff`` on a clean
-checkout (runs/signoff-11.rst) and, for the mutant draws, ``make
+The figures of release 3.2 (cf6e5b0), from ``make signoff`` on a clean
+checkout (runs/signoff-12.rst) and, for the mutant draws, ``make
 mutant-draws`` and ``make l2-mutant-draws`` on the same commit:
 
 .. list-table::
@@ -2574,12 +2574,12 @@ mutant-draws`` and ``make l2-mutant-draws`` on the same commit:
      - 6 on every lane, 0
      - all of the above
    * - Lines, top
-     - 724 of 724
-     - 722 of 722
+     - 729 of 729
+     - 727 of 727
      - sign-off coverage
    * - Branches, top
-     - 288 of 289
-     - 287 of 288
+     - 290 of 291
+     - 289 of 290
      - the same
    * - Lines and branches, lane
      - not counted apart
@@ -2596,8 +2596,9 @@ mutant-draws`` and ``make l2-mutant-draws`` on the same commit:
 
 The branch not covered at either top is the hold of the active selects
 behind their gate (Mutants). The tops' lines and branches grew with the
-crossbar's copy of E. The full link's default draw leaves survivors 12, 16
-and 95, and 3.0's 23 is caught.
+register port's access term by five and two. The full link's default draw
+leaves survivors 12, 16 and 95, and 3.0's 23 is caught. Every draw and
+survivor run gave the same on release 3.1 (e071adb).
 
 Misses
 ~~~~~~
@@ -2627,12 +2628,12 @@ Misses
   synchronizer) and 94 (a saturation compare of ``FEC_COUNT``); draw 3 leaves
   15 and 17 (lane 0's ``wr_slot`` and the request synchronizer's first stage
   without reset) and 109 (one bit of lane 1's multiblock hold count).
-  The survivor runs of e071adb (the script of ``make l2-survivor-phases``) catch none of
+  The survivor runs of cf6e5b0 (the script of ``make l2-survivor-phases``) catch none of
   them at either period or at any ``reg_clk`` clocking. None of them has a
   better test yet.
 - The full link's draw 3 stays under the bar at both levels (top 25 of 30,
   lane 25 of 30, ``signoff/pending``). The survivor runs of
-  e071adb (the script of ``make survivor-phases``) catch top 31 in ``fec`` at 7.5 ns
+  cf6e5b0 (the script of ``make survivor-phases``) catch top 31 in ``fec`` at 7.5 ns
   only, and none of the other survivors.
 - The lane partition is judged in the full link's bench alone. The
   derivative's bench has no ``instance`` entry for it.

@@ -410,3 +410,13 @@ router's markers. Area is standard-cell area in um2.
      - 0
      - lane 204,866, top 409,869, jrx_top_l2 155,211
      - signoff-11.rst
+   * - signoff-12
+     - all three
+     - make signoff from a clean checkout of cf6e5b0 (release 3.2, the register port's access term that a core reset can end but never raise), both tops laid out again, SIGNOFF PASS for the lane, the full link and jrx_top_l2, every project check of both products passing, the full link at 189.28 mW at 150 MHz
+     - lane +0.012, top +0.066, jrx_top_l2 +0.200 (sign-off)
+     - 0
+     - lane +0.049, top +0.112, jrx_top_l2 +0.109 (sign-off)
+     - 0
+     - 0
+     - lane 204,866, top 405,908, jrx_top_l2 154,917
+     - signoff-12.rst

@@ -18,22 +18,23 @@ of its own with a 16-slot crossbar and a 256-bit bus.
 
 ![The routed two-lane derivative: two lane partitions along the south edge, the top logic in a 230 um strip above](doc/images/jrx_top_l2.png)
 
-**Status: release 3.1 = commit e071adb, both tops with two mends of their
-shared RTL and laid out again, signed off: one `make signoff` from a clean
-checkout of e071adb gave SIGNOFF PASS for `jrx_lane`, `jrx_top` and
-`jrx_top_l2` with every project check of both products passing
-(runs/signoff-11.rst).** The crossbar counts the output's words with the E
-of their release, so a commit pending when a write of E stops the output
-lands on the first word of an extended multiblock among the words still on
-their way. The register side sees `core_rst_n` only through a two-stage
-synchronizer on `reg_clk`, so `reg_ack`, `reg_rdata` and the request level
-decide on one sampled value at every edge. *Zarasai-JRX interface* (Resets)
-states the window this leaves: an acknowledge at one of the first three
-`reg_clk` edges after `core_rst_n` falls can belong to a transfer performed
-before the reset. The lane is release 2.2's layout (DEF 5415ab07), so its
+**Status: release 3.2 = commit cf6e5b0, both tops with a mend of their
+shared register port and laid out again, signed off: one `make signoff`
+from a clean checkout of cf6e5b0 gave SIGNOFF PASS for `jrx_lane`,
+`jrx_top` and `jrx_top_l2` with every project check of both products
+passing (runs/signoff-12.rst).** The register side sees `core_rst_n` only
+through a two-stage synchronizer on `reg_clk`, and *Zarasai-JRX interface*
+(Resets) states the window this leaves: an acknowledge at one of the first
+three `reg_clk` edges after `core_rst_n` falls can belong to a transfer
+performed before the reset. The core side's access term is built from
+flops that the core reset clears, so the reset can end an access but never
+start one, and a read acknowledged in that window returns the value from
+before the reset in whatever order the reset reaches `u_req_sync` and the
+acknowledge level. The crossbar counts the output's words with the E of
+their release. The lane is release 2.2's layout (DEF 5415ab07), so its
 figures are 2.2's. Both tops were synthesized and routed again from the
-mended RTL (DEFs: top 70882c41, derivative 9513c6bf), and every top-level
-figure below is 3.1's unless a column names another release. The bench
+mended RTL (DEFs: top 2d138a2f, derivative 6646c458), and every top-level
+figure below is 3.2's unless a column names another release. The bench
 fails a run on any cycle without `dac_valid` between a release and the next
 stop, and runs the twelve tests on both products. `SPEED_GRADE` (150, the
 default, or 133) picks the period that a timer checks; the flow always
@@ -43,40 +44,41 @@ closes at 150 MHz (`doc/spec.rst`, Speed grades). The verdict lines are in
 
 ### Two-lane derivative `jrx_top_l2`
 
-| Target (specification) | Limit | 3.1, 6.667 ns | 3.0 (3abefe6) | Source |
+| Target (specification) | Limit | 3.2, 6.667 ns | 3.1 (e071adb) | Source |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | the same | `make signoff` |
 | Sample bus throughput | 34.13 Gb/s at 7.5 ns (38.39 at 6.667 ns, the derivative's own goal) | 38.398 Gb/s at 6.667 ns, 34.133 Gb/s at 7.5 ns | the same | sign-off bench, `workload`; `make l2-bench-133` |
 | Release latency | at most 7 cycles, equal on both lanes | 6 on both lanes, spread 0, at both periods | the same | sign-off bench; `make l2-bench-133` |
 | Latency change across resets and realignment | 0 cycles | 0 | 0 | sign-off goal |
 | Cycles without `dac_valid` between a release and its stop | none | none in any run; a one-cycle stall fails all twelve | the same | sign-off bench and faults |
-| Setup, slow corner, max RC, 5% OCV, both modes | at least 0 | +0.172 ns (func), +2.267 ns (shift) | +0.242 ns, +2.308 ns | sign-off slack |
-| Hold, fast corner, min RC, both modes | at least 0 | +0.103 ns | +0.102 ns | sign-off slack |
+| Setup, slow corner, max RC, 5% OCV, both modes | at least 0 | +0.200 ns (func), +2.145 ns (shift) | +0.172 ns, +2.267 ns | sign-off slack |
+| Hold, fast corner, min RC, both modes | at least 0 | +0.109 ns | +0.103 ns | sign-off slack |
 | Flat timing at 6.667 ns, both corners and modes | at least 0 | setup +0.074 ns, hold +0.049 ns | the same | `make l2-flat-timing` |
 | Flat timing at 7.5 ns, both corners and modes | at least 0 | setup +0.907 ns, hold +0.049 ns | the same | `make l2-flat-timing SPEED_GRADE=133` |
 | Die area | at most 2,330,000 um2 (1,874.40 x 1,239.84 um) | 2,253,104 um2, 1,874.40 x 1,202.04 um, strip 230 um | the same | sign-off goals |
 | Channel between the partitions | one, at most 40 um | 39.84 um | the same | `make l2-partition-checks` |
-| Static IR drop at the top | 1.5% | 0.88% | 0.88% | sign-off ir |
-| Partition budgets in both instances | every pin | pass, smallest margin +0.055 ns; lane output loads at most 14.93 of 20 fF | +0.074 ns; 14.69 fF | `make l2-instance-budgets` |
-| Partition clocks against the top's mean | 2% of the period (133 ps) | +8 to +78 ps | +63 to +92 ps | `make l2-partition-checks` |
+| Static IR drop at the top | 1.5% | 0.88% | the same | sign-off ir |
+| Partition budgets in both instances | every pin | pass, smallest margin +0.073 ns; lane output loads at most 14.06 of 20 fF | +0.055 ns; 14.93 fF | `make l2-instance-budgets` |
+| Partition clocks against the top's mean | 2% of the period (133 ps) | +43 to +79 ps | +8 to +78 ps | `make l2-partition-checks` |
 | Partition views against flat, both instances | never kinder, at most 30 ps more pessimistic | never kinder, at most 0.006 ns | the same | `make l2-model-vs-flat` |
-| Flow and flat timing against sign-off | within 20 ps or a listed cause | 17 ps | 17 ps | `make l2-correlation` |
-| Global route before detailed routing | no edge over the adjusted capacity | 0 | 0 (first route 1,550) | flow's global-route check; runs/floorplan-l2-1.rst |
-| Top cells | under 18,000 (locked) | 10,389 routed, 155,211 um2; 6,825 at synthesis | 10,479, 156,289 um2; 6,834 | sign-off size |
+| Flow and flat timing against sign-off | within 20 ps or a listed cause | 16 ps | 17 ps | `make l2-correlation` |
+| Global route before detailed routing | no edge over the adjusted capacity | 0 | 0 | flow's global-route check; runs/floorplan-l2-1.rst |
+| Top cells | under 18,000 (locked) | 10,346 routed, 154,917 um2; 6,768 at synthesis | 10,389, 155,211 um2; 6,825 | sign-off size |
 | Scan shift through every chain | every register but the spares | 11 chains (8 in the lanes, 3 at the top), 612 shift cycles | the same | `make l2-checks` |
 | No unknown output, selects at lane slots 16 to 31 | none, zeros on `dac_data` | none, zeros | the same | `make l2-checks` |
-| Coverage, lines and branches of the top | 90% | 724 of 724, 288 of 289 | 719 of 719, 285 of 286 | sign-off coverage |
+| Coverage, lines and branches of the top | 90% | 729 of 729, 290 of 291 | 724 of 724, 288 of 289 | sign-off coverage |
 | Mutants, default draw, all; control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | the same | sign-off mutants |
 | Mutant draws 2 and 3 | the same bars | 28 of 30 and 19 of 20, both draws | the same | `make l2-mutant-draws` |
-| Power at the workload, 150 / 133.33 MHz | | 88.63 / 81.34 mW (top's own cells 13.53 / 12.32) | 88.55 / 81.27 mW (13.46 / 12.25) | `make l2-power` |
+| Power at the workload, 150 / 133.33 MHz | | 88.56 / 81.28 mW (top's own cells 13.47 / 12.26) | 88.63 / 81.34 mW (13.53 / 12.32) | `make l2-power` |
 
 The worst paths of the derivative: at sign-off's timing with the lane's
 views, setup is set by the SerDes inputs into lane 0 (`lane0_sd_data[10]`
-+0.172 ns), whose nets the flow holds from port cell to pin, and by the
-register-port read crossing in shift mode (+2.267 ns); hold by a scan hop
-into the register reset synchronizer (+0.103 ns). Lane 0's flops sit 8 ps
-after the top's mean at the slow corner (3.0: 92 ps), so its SerDes inputs
-are captured earlier than in 3.0 and have 0.07 ns less margin. Flat, setup
++0.200 ns), whose nets the flow holds from port cell to pin, and by the
+register-port read crossing in shift mode (+2.145 ns); hold by a scan hop
+between two converter registers of the crossbar (+0.109 ns). Lane 0's flops
+sit 47 ps after the top's mean at the slow corner (3.1: 8 ps), so its
+SerDes inputs are captured later than in 3.1 and have 0.03 ns more margin.
+Flat, setup
 and hold are set inside the lanes (+0.074 and +0.049 ns), the paths that set
 the full link's. Each reset synchronizer stands beside its west-edge pin with
 its two stages side by side, and so does the register side's synchronizer of
@@ -84,86 +86,87 @@ its two stages side by side, and so does the register side's synchronizer of
 
 ### Full link `jrx_top`
 
-| Target (specification) | Limit | 3.1, 6.667 ns | 3.0 and 2.2 (2.2's layouts) | Source |
+| Target (specification) | Limit | 3.2, 6.667 ns | 3.1 (e071adb) | Source |
 |---|---|---|---|---|
 | Sample bus throughput | 68.26 Gb/s (76.8 Gb/s at 150 MHz) | 76.796 Gb/s at 6.667 ns, 68.267 Gb/s at 7.5 ns | the same | sign-off bench, `workload`; `make bench-133` |
 | Release latency | at most 7 cycles, equal on every lane | 6 on every lane, spread 0, at both periods | the same | sign-off bench, `doc/integration.rst` |
 | Latency change across resets and realignment | 0 cycles | 0 | 0 | sign-off goal |
-| Setup, slow corner, max RC, 5% OCV, both modes | at least 0 | lane +0.012 ns, top +0.077 ns | lane +0.012 ns, top +0.038 ns | sign-off slack |
-| Hold, fast corner, min RC, both modes | at least 0 | lane +0.049 ns, top +0.089 ns | lane +0.049 ns, top +0.090 ns | sign-off slack |
+| Setup, slow corner, max RC, 5% OCV, both modes | at least 0 | lane +0.012 ns, top +0.066 ns | lane +0.012 ns, top +0.077 ns | sign-off slack |
+| Hold, fast corner, min RC, both modes | at least 0 | lane +0.049 ns, top +0.112 ns | lane +0.049 ns, top +0.089 ns | sign-off slack |
 | Flat timing at 6.667 ns, both corners and modes | at least 0 | setup +0.074 ns, hold +0.049 ns | the same | `make flat-timing` |
 | Flat timing at 7.5 ns, both corners and modes | at least 0 | setup +0.907 ns, hold +0.049 ns | the same | `make flat-timing SPEED_GRADE=133` |
-| Flow and flat timing against sign-off, 100 worst setup and hold endpoints, both modes and corners | within 20 ps or a listed cause (project check) | lane 3 ps, top 19 ps | lane 3 ps, top 18 ps | `make correlation` |
-| Partition views against flat, every path, four instances | never kinder, at most 30 ps more pessimistic (project check) | never kinder, at most 0.006 ns more pessimistic | never kinder, at most 0.007 ns | `make model-vs-flat` |
+| Flow and flat timing against sign-off, 100 worst setup and hold endpoints, both modes and corners | within 20 ps or a listed cause (project check) | lane 3 ps, top 17 ps | lane 3 ps, top 19 ps | `make correlation` |
+| Partition views against flat, every path, four instances | never kinder, at most 30 ps more pessimistic (project check) | never kinder, at most 0.006 ns more pessimistic | the same | `make model-vs-flat` |
 | Partition port cells | one cell within 30 um of every port but the clock (project check) | 288 ports, farthest 20.5 um | the same | `make partition-checks` |
-| Partition budgets in all four instances | every pin | pass at 6.667 ns, smallest margin +0.124 ns; lane output loads at most 16.0 of 20 fF | +0.115 ns; 15.8 fF | `make instance-budgets` |
-| Port registers from the mean clock arrival | 3% or 500 ps with macros | lane 423 ps, top 42 ps | lane 423 ps, top 67 ps | sign-off clocks |
-| Partition clocks against the top's mean | 2% of the period (133 ps at 6.667 ns) | -61 to +27 ps | -105 to +27 ps | `make partition-checks` |
+| Partition budgets in all four instances | every pin | pass at 6.667 ns, smallest margin +0.128 ns; lane output loads at most 15.4 of 20 fF | +0.124 ns; 16.0 fF | `make instance-budgets` |
+| Port registers from the mean clock arrival | 3% or 500 ps with macros | lane 423 ps, top 50 ps | lane 423 ps, top 42 ps | sign-off clocks |
+| Partition clocks against the top's mean | 2% of the period (133 ps at 6.667 ns) | -76 to +17 ps | -61 to +27 ps | `make partition-checks` |
 | Partition utilization | at most 52% | 51.04% (50.65% without spare cells) | the same | `make partition-checks` |
 | Partition cells and standard-cell area | | 10,906 cells, 204,866 um2 | the same | sign-off size, `make area-report` |
-| Top cells and standard-cell area | | 29,692 cells, 409,869 um2; 21,600 at synthesis | 29,241 cells, 405,912 um2; 21,712 | sign-off size |
+| Top cells and standard-cell area | | 29,156 cells, 405,908 um2; 21,612 at synthesis | 29,692 cells, 409,869 um2; 21,600 | sign-off size |
 | Outline goals | lane 826,000 um2, top 4,762,000 um2 | 887.04 x 929.88 um, 3,728.16 x 1,273.86 um | the same | sign-off goals |
 | Channels between partitions | at most 40 um | 39.84 um | 39.84 um | `make partition-checks` |
-| Static IR drop | 1.5% per rail at each level | lane 0.24%, top 0.88% | lane 0.24%, top 0.88% | sign-off ir |
+| Static IR drop | 1.5% per rail at each level | lane 0.24%, top 0.88% | the same | sign-off ir |
 | Global route before detailed routing | no edge over the adjusted capacity | 0 at both levels | 0 | flow's global-route check |
 | Scan shift through every chain | every chain, every register but the spares on one | 20 chains at the top, 4 in the partition | the same | `make checks` |
 | No unknown control output after reset | none | none, RTL and lane netlist | none | `make checks` |
-| Power at the workload, lane / top, 150 MHz | lane 38.0 mW, top 190.0 mW (targets of the power release) | 37.546 / 189.84 mW | 37.546 / 189.34 mW | sign-off power |
-| Power at the workload, lane / top, 133.33 MHz | | 34.513 / 173.88 mW | 34.513 / 173.43 mW | `-D grade=133 -D period=7.5` |
+| Power at the workload, lane / top, 150 MHz | lane 38.0 mW, top 190.0 mW (targets of the power release) | 37.546 / 189.28 mW | 37.546 / 189.84 mW | sign-off power |
+| Power at the workload, lane / top, 133.33 MHz | | 34.513 / 173.39 mW | 34.513 / 173.88 mW | `-D grade=133 -D period=7.5` |
 
 The worst paths of the full link: at sign-off's timing, the top's setup is
-set by the SerDes inputs into lane 1 (`lane1_sd_data[10]`, +0.077 ns) and
-in shift mode by the register-port read crossing (+2.030 ns), its hold by
-the register clock's scan input into `reg_rdata[31]` (+0.089 ns). The
-partitions' clock pins came out nearer the top's mean than in 2.2 (-61 ps
-for the earliest against -105 ps), and the SerDes inputs, captured at those
-pins, gained 0.04 ns with them. The top's own cells take 0.51 mW more than in 2.2 (39.66 against
-39.15 mW), most of it combinational, and the top stays under its 190 mW
-target by 0.16 mW. The lane's figures, its setup of +0.012 ns on the
+set by the SerDes inputs into lane 1 (`lane1_sd_data[10]`, +0.066 ns) and
+in shift mode by the register-port read crossing (+1.676 ns), its hold by
+a scan input into the register side's synchronizer of `core_rst_n`
+(`u_reg_port.u_core_ready`, +0.112 ns). The partitions' clock pins came out
+between -76 and +17 ps of the top's mean (3.1: -61 to +27 ps), and lane 1,
+the earliest, captures its SerDes inputs 0.011 ns sooner than in 3.1. The
+top's own cells take 0.56 mW less than in 3.1 (39.10 against 39.66 mW),
+in the combinational cells and the clock tree, and the top stays under its
+190 mW target by 0.72 mW. The lane's figures, its setup of +0.012 ns on the
 SerDes inputs and its decoder's result registers 423 ps from the mean among
 them, are 2.2's, with the causes in runs/power-2.rst.
 
 Power by class (mW), sign-off's power check on the locked workload at the
-typical corner; the 2.2 figures come from the same check on release 2.2's
+typical corner; the 3.1 figures come from the same check on release 3.1's
 layout:
 
-| Level and class | 3.1, 150 MHz | 2.2, 150 MHz | 3.1, 133.33 MHz | 2.2, 133.33 MHz |
+| Level and class | 3.2, 150 MHz | 3.1, 150 MHz | 3.2, 133.33 MHz | 3.1, 133.33 MHz |
 |---|---|---|---|---|
 | Lane: SRAMs | 19.440 | 19.440 | 18.071 | 18.071 |
 | Lane: sequential | 10.882 | 10.882 | 9.877 | 9.877 |
 | Lane: clock tree | 2.870 | 2.870 | 2.610 | 2.610 |
 | Lane: combinational | 4.354 | 4.354 | 3.954 | 3.954 |
 | Lane | 37.546 | 37.546 | 34.513 | 34.513 |
-| Top's own cells: sequential | 11.024 | 11.113 | 9.917 | 10.005 |
-| Top's own cells: clock tree | 4.495 | 4.367 | 4.021 | 3.908 |
-| Top's own cells: combinational | 24.140 | 23.672 | 21.891 | 21.466 |
-| Top's own cells | 39.659 | 39.151 | 35.829 | 35.379 |
-| Top with its four lanes | 189.84 | 189.34 | 173.88 | 173.43 |
+| Top's own cells: sequential | 11.083 | 11.024 | 9.978 | 9.917 |
+| Top's own cells: clock tree | 4.257 | 4.495 | 3.812 | 4.021 |
+| Top's own cells: combinational | 23.759 | 24.140 | 21.544 | 21.891 |
+| Top's own cells | 39.099 | 39.659 | 35.334 | 35.829 |
+| Top with its four lanes | 189.28 | 189.84 | 173.39 | 173.88 |
 
 The top's power at 133.33 MHz is its own cells timed at that clock with
 each partition at its own 133.33 MHz figure, since the sign-off counts each
 partition with the power of the partition's last whole run, which is the
 150 MHz one.
 
-The testbench of 3.1 on the full link (runs/signoff-11.rst; the mutant
-draws from `make mutant-draws` on e071adb), beside 3.0's on 2.2's RTL
-(runs/signoff-10.rst). The derivative's figures are in its own table above:
+The testbench of 3.2 on the full link (runs/signoff-12.rst; the mutant
+draws from `make mutant-draws` on cf6e5b0), beside 3.1's
+(runs/signoff-11.rst). The derivative's figures are in its own table above:
 
-| Bench figure | 3.1 at 6.667 ns (sign-off) | 3.1 at 7.5 ns (`make bench-133`) | 3.0 at 6.667 ns | 3.0 at 7.5 ns |
+| Bench figure | 3.2 at 6.667 ns (sign-off) | 3.2 at 7.5 ns (`make bench-133`) | 3.1 at 6.667 ns | 3.1 at 7.5 ns |
 |---|---|---|---|---|
 | Runs passing | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
 | Throughput, `workload` | 76.796 Gb/s | 68.267 Gb/s | 76.796 Gb/s | 68.267 Gb/s |
 | Release latency, lane spread | 6, 0 | 6, 0 | 6, 0 | 6, 0 |
 | Cycles without `dac_valid` between a release and its stop | none; a one-cycle stall fails all twelve | none | the same | none |
-| Lines, lane / top | 434 of 434 / 722 of 722 | the same | 434 of 434 / 717 of 717 | the same |
-| Branches, lane / top | 170 of 170 / 287 of 288 | the same | 170 of 170 / 284 of 285 | the same |
-| Mutants, default draw, lane; top | 30/30, 18/20; 28/30, 19/20 | not run | 30/30, 18/20; 27/30, 19/20 | not run |
-| Mutant draws 2 and 3, lane; top | 28/30, 25/30; 29/30, 25/30 | not run | 28/30, 25/30; 28/30, 24/30 | not run |
+| Lines, lane / top | 434 of 434 / 727 of 727 | the same | 434 of 434 / 722 of 722 | the same |
+| Branches, lane / top | 170 of 170 / 289 of 290 | the same | 170 of 170 / 287 of 288 | the same |
+| Mutants, default draw, lane; top | 30/30, 18/20; 28/30, 19/20 | not run | the same | not run |
+| Mutant draws 2 and 3, lane; top | 28/30, 25/30; 29/30, 25/30 | not run | the same | not run |
 | `reg_clk` clockings, runs passing (`make bench-phases`) | 132 of 132 | 132 of 132 | 132 of 132 | 132 of 132 |
-| Register port's own bench (`make reg-port-bench`) | 10 of 10, and 10 of 10 failing on the port before its synchronizer | | not present | |
+| Register port's own bench (`make reg-port-bench`) | 10 of 10 with 440 skew trials each, and 10 of 10 failing on each of its two cases | | 10 of 10 without skew trials, one case | |
 
-The top's lines and branches grew with the new `remap` step's paths and the
-crossbar's copy of E. The top's one branch not covered is the hold of the
+The top's lines and branches grew by five and two with the register port's
+new access term. The top's one branch not covered is the hold of the
 active selects behind their gate (`jrx_xbar.sv`, the `else` of the copy):
 the gate opens only for a copy or a reset in functional mode, so only shift
 mode takes it. Of the power release's survivors, `make formal-power-mutants`
@@ -182,6 +185,7 @@ same routed DEFs as the release record.
 
 | Release | Commit | What it is | Build | Record |
 |---|---|---|---|---|
+| 3.2 | cf6e5b0 | both tops with the register port's access term that a core reset can end but never raise, laid out again; the lane at 2.2's layout | `make signoff`; `make top-final l2-final` for the DEFs | runs/signoff-12.rst |
 | 3.1 | e071adb | both tops with the crossbar's word count in the E of the output's release and the register side's synchronizer of the core reset, laid out again; the lane at 2.2's layout | `make signoff`; `make top-final l2-final` for the DEFs | runs/signoff-11.rst |
 | 3.0 | 3abefe6 | the two-lane derivative `jrx_top_l2` on the released partition, the shared units with a lane-count parameter, the full link at 2.2's layouts | `make signoff`; `make top-final l2-final` for the DEFs | runs/signoff-10.rst |
 | 2.2 | 2ffd751 | power recovery: clock gates at both levels and an SRAM read enable, every level laid out again | `make signoff`; `make top-final` for the DEFs | runs/signoff-9.rst |
@@ -201,9 +205,10 @@ nothing was added or cut to reach a size. The RTL was frozen at d1a1fec; two
 changes followed before 1.1, each with the report that called for it (9ab235b,
 ef44af6), release 1.2 added `EVENT.SYSREF_SEEN` as an ECO, release 1.4
 moved that change into the RTL, release 2.2 changed it for power with the
-function at the ports unchanged, and release 3.1 mended the crossbar's word
+function at the ports unchanged, release 3.1 mended the crossbar's word
 count and the register side's view of the core reset in the tops' shared
-units, with the lane's RTL unchanged.
+units, and release 3.2 the register port's core-side access term, with the
+lane's RTL unchanged.
 
 ## Closed and open
 
@@ -241,8 +246,8 @@ with the acknowledge window that it leaves stated in the interface, a
 port's own bench with its delayed reset view and its self-test; a core-side
 access term that a core reset can end but never raise, so that a read
 acknowledged in the window after the reset returns the value from before it
-in whatever order the reset reaches the port's core-side flops, with the
-register port bench's skew trials and their self-test; the interface's
+in whatever order the reset reaches `u_req_sync` and the acknowledge
+level, with the register port bench's skew trials and their self-test; the interface's
 timings of the start report, lock loss, the FEC count, the
 first `sysref` sample, the register access and the reset cases a driver
 needs; CI on all three levels.
@@ -250,8 +255,9 @@ Of the mutant survivors, `make formal-mutants` proves lane 26, 98 and 100
 and top 25 of draw 3 equal to the design in both modes, and
 `bench-saturation` catches top 104 (runs/mutant-draws-2.rst).
 
-Open, each in `signoff/pending` with its figure, taken on release 3.1's RTL
-and bench (e071adb):
+Open, each in `signoff/pending` with its figure, taken on release 3.2's RTL
+and bench (cf6e5b0), where every mutant draw and survivor run gave what it
+gave on 3.1's (e071adb):
 
 - Mutant draw 3 catches 25 of 30 at the top and 25 of 30 at the lane, under
   the bar of 26 (3.0: 24 and 25), and the default draw leaves top survivors
@@ -284,11 +290,11 @@ and bench (e071adb):
 
 Weaknesses found and not mended:
 
-- The full link's core reset synchronizer stands at the east end of the
-  die, 2.8 to 3.1 mm from `core_rst_n` at the west edge, with its two stages
-  246 um apart: the asynchronous reset runs 3.28 ns through 20 buffers,
-  +3.17 ns against its maximum delay of one period (the flow's final
-  shift-mode report). The register side's synchronizer of the same port
+- The full link's core reset synchronizer stands in the middle of the die,
+  1.6 to 2.2 mm from `core_rst_n` at the west edge, with its two stages
+  538 um apart (3.1: 2.8 to 3.1 mm, 246 um): the asynchronous reset runs
+  3.70 ns through 24 buffers, +2.76 ns against its maximum delay of one
+  period (the flow's final shift-mode report of signoff-12). The register side's synchronizer of the same port
   stands beside the pin. In the derivative every synchronizer stands beside
   its pin with its stages side by side.
 - The register port's own bench reaches an acknowledge at the third
