@@ -35,6 +35,7 @@ module jrx_reg_port (
     logic        req_seen;
     logic        ack_level;
     logic        acc_armed;   // ~ack_level, but cleared by a core reset
+    logic        acc_done;    // access at the last edge
     logic [31:0] rd_hold;
 
     // CROSSINGS
@@ -112,20 +113,26 @@ module jrx_reg_port (
     // A request still up after a core reset is performed again from the
     // reset state. The access term is built only from flops that the core
     // reset clears, so the reset's assertion can end an access but never
-    // start one, whatever order it reaches them in. The acknowledge rises
-    // only with an access, so it never stands for a read that rd_hold did
-    // not take.
+    // start one, whatever order it reaches them in.
+    //
+    // The acknowledge rises one edge after the access, and only if the reset
+    // has not reached acc_done and ack_level by then. No core flop sees the
+    // reset before its synchronizer's output falls, and the tree from there
+    // reaches these two within one period, so an access that read a
+    // register already in reset is never acknowledged.
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             ack_level <= 1'b0;
             acc_armed <= 1'b0;
+            acc_done  <= 1'b0;
         end else begin
             if (ack_level) begin
                 ack_level <= req_seen;
             end else begin
-                ack_level <= acc_valid;
+                ack_level <= acc_done;
             end
             acc_armed <= ~req_seen;
+            acc_done  <= acc_valid;
         end
     end
 
