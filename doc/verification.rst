@@ -389,14 +389,17 @@ inside a cycle.
      - DR-6, R2-1
    * - ``remap``
      - New map in the shadow registers, commit just after an output boundary,
-       one more shadow write before the boundary. Commit while stopped. Commit
-       pending when the output stops. Then, with the offset chosen so that a
+       one more shadow write before the copy edge (Commit while running). The
+       reset map committed again while running, with a read of ``COMMIT``
+       right after the commit. Commit while stopped. Commit pending when the
+       output stops. Then, with the offset chosen so that a
        copy edge falls on an aimed access, a commit written at the copy
        edge of an earlier one, and a select written at a copy edge. Then,
        with a commit pending, ten aimed writes of E from 4, five to a lower
        and five to a higher E, each 0 to 4 edges after a boundary.
      - Map unchanged before the boundary, all 32 slots change on one word at
-       the boundary, ``COMMIT`` reads 1 until then and 0 after. Commits while
+       the boundary, ``COMMIT`` reads 1 until then and 0 after, and 1 on the
+       read right after each commit while running. Commits while
        stopped read 0 at once and hold at the next release. The commit at
        the copy edge: first copy at that edge, ``COMMIT`` still 1, second
        copy one extended multiblock later. The select written at the copy
@@ -576,11 +579,13 @@ simulator:
    * - ``reg-port-bench``, ``reg-port-bench-selftest``
      - the register port's own testbench in ten runs on the RTL, each with
        cut transfers and with the core reset skewed between ``u_req_sync``
-       and the rest of the core side, and the same runs on a copy of the RTL
-       for each case in ``tests/cases/reg_port/``. Every run must fail on
+       and the rest of the core side, or between the register model and the
+       port, and the same runs on a copy of the RTL for each case in
+       ``tests/cases/reg_port/``. Every run must fail on
        ``async_core_ready.patch`` with the bench's sampling check and on
-       ``reset_skew_access.patch`` with the check of a read acknowledged
-       just after the fall (Register port bench).
+       ``reset_skew_access.patch`` and ``ack_at_access.patch`` with the
+       check of a read acknowledged just after the fall (Register port
+       bench).
 
 Readings of the interface
 -------------------------
@@ -2137,6 +2142,76 @@ Limits
 - No transfer to ``EVENT`` is cut by a reset.
 - The bench has not been run on the 1.2 netlists (gate-level check).
 
+Commit while running
+--------------------
+
+The first step of ``remap`` commits a map while the output runs, writes one
+more shadow select while the commit waits, and reads ``COMMIT`` until the
+copy. Let b be the boundary just passed, the edge at which the LEMC takes
+``OFFSET``, with E = 4. The commit must land at b + 5, the copy edge of b, or
+later, so that it waits for the next boundary b + 64. The shadow write must
+land before that boundary's copy edge b + 69 to join the copy
+(*Zarasai-JRX interface*, Crossbar commit). We place both from the interface
+and not from the port's own latency.
+
+- The access is the third ``core_clk`` edge after the ``reg_clk`` edge that
+  samples ``reg_req``, or the fourth (*Zarasai-JRX interface*, Register
+  port). The commit is submitted at the falling core edge after b + 1. The
+  driver raises ``reg_req`` at a later falling ``reg_clk`` edge, and the
+  sampling edge follows half a ``reg_clk`` cycle after that, past edge b + 2,
+  so the commit lands at b + 5 or later.
+- Each acknowledge may rise and fall at the driver's limit, 8 ``reg_clk``
+  cycles after the sampling edge at both periods (Readings of the
+  interface). The shadow write is then sampled at most 20.5 ``reg_clk``
+  cycles after the commit is submitted, and lands by b + 66 at 6.667 ns and
+  by b + 60 at 7.5 ns.
+
+The testbench checks each placement at the sampling edge, before the
+acknowledge, and fails with a ``testbench:`` error when the access can fall
+outside its edges. The scoreboard takes the shadow write into the pending map
+before the write, since at the limit the write is acknowledged after the
+copy. A read of ``COMMIT`` is judged by the same rule: 1 when it lands before
+the copy edge, 0 when it lands at or after it, and not judged when it can
+fall on either side. Each later map committed while running (the reset map
+on both products and the derivative's three maps) is followed at once by a
+read, which lands before the copy edge for the same reason and must return 1.
+
+The write of ``CTRL`` that stops the output with a commit pending follows a
+commit submitted after b + 2 and must land by b + 62, so that the last word
+leaves before the first word of the next boundary would. At the driver's
+limit it can land at b + 67 at 6.667 ns, and at some ``reg_clk`` phases no
+commit that waits for the next boundary leaves room for it. That step
+therefore fails its own check on a port that uses the whole limit at
+6.667 ns. With the limit counted from the rise of ``reg_req`` instead (6
+``reg_clk`` cycles after the sampling edge at 6.667 ns, 7 at 7.5 ns), the
+write lands by b + 55.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Must land
+     - Latest at the driver's limit, 6.667 / 7.5 ns
+     - Seen
+   * - commit
+     - from b + 5
+     - b + 5 at the earliest
+     - b + 5 to b + 9
+   * - shadow write, read after a commit
+     - before b + 69
+     - b + 66 / b + 60
+     - b + 32 to b + 39
+   * - write of ``CTRL`` with a commit pending
+     - by b + 62
+     - b + 67 / b + 61
+     - b + 33 to b + 40
+
+The last column comes from the 44 ``remap`` runs of ``bench-phases`` and
+``l2-bench-phases`` on the working tree before release 3.3, with a probe that
+printed each placement (not kept). The first read of ``COMMIT`` lands before
+the copy edge in 34 of the 44 runs, and the read after each later commit in
+all of them.
+
 Commit at a write of E
 ----------------------
 
@@ -2226,6 +2301,17 @@ synchronizer rises after the fall with that value, where the interface asks
 for the value from before the reset. The bench's skew trials are aimed at
 this.
 
+The reset can also reach the register that is read before or after the
+port's own flops. The case ``ack_at_access.patch`` gives the port before
+``acc_done``, in which ``ack_level`` rises at the access edge itself. There a
+reset that reaches the register first lets the access edge load ``rd_hold``
+with the register's reset value and raise ``ack_level`` until the reset
+reaches the port. A ``reg_clk`` edge inside that pulse, while the register
+side's view of the reset is still high, gives ``reg_ack`` at the third edge
+after the fall with the reset value. A zero-delay simulation cannot show
+this, so the bench's register skew trials model the skew and steer the
+``reg_clk`` phase.
+
 Set-up:
 
 - ``jrx_reg_port`` with its ``jrx_sync_2ff`` stages, a ``jrx_reset_sync`` on
@@ -2235,11 +2321,11 @@ Set-up:
 - ``core_rst_n`` reaches ``core_rst_in_n`` through a transport delay d of 0,
   0.3, 0.6, 2.0 or 6.5 ns (``+delay_ps``), within the one core period that
   the constraints allow for that path.
-- The synchronized core reset reaches the port's ``core_rst_n`` and the
-  register model through one transport delay, and ``u_req_sync`` through
-  another. Both are 0 except in a skew trial, where one of them is the skew.
+- The synchronized core reset reaches the port's ``core_rst_n``,
+  ``u_req_sync`` and the register model through three transport delays. All
+  are 0 except in a skew trial, where one or two of them are the skew.
 - ``core_clk`` runs at 6.667 ns. ``reg_clk`` runs 500 ppm slow from 13.3 ns
-  or 500 ppm fast from 16.6 ns, so that its phase walks about 41 core
+  or 500 ppm fast from 16.6 ns, so that its phase walks about 74 core
   periods in a run.
 - The host is synchronous to ``reg_clk`` and drives in the time step of the
   rising edge. The port is connected by name (``.*``), so the bench also
@@ -2259,8 +2345,9 @@ before it, so the bench builds against either.
 Each run cuts a write and a read with a core reset that falls 0.1, 0.5, 1,
 3, 10 or 19.5 ns before each ``reg_clk`` edge of the transfer, from the one
 that raises ``reg_req`` to the one after ``reg_ack`` is seen low, and lasts
-60 or 130 ns. That makes 264 cut transfers a run, each after a clean write
-of a value that neither the reset nor the cut transfer gives.
+60 or 130 ns. A read takes 10 ``reg_clk`` cycles, so that makes 288 cut
+transfers a run, each after a clean write of a value that neither the reset
+nor the cut transfer gives.
 
 Each run then repeats a write and a read with skewed resets. The reset
 lasts 60 ns, the interface's minimum, and falls 0.1, 0.5, 0.9 or 3 ns before
@@ -2270,7 +2357,31 @@ access while the acknowledge crosses the register side's synchronizer and
 ``reg_ack`` rises. The reset reaches ``u_req_sync`` 0.3 or 1 ns before or
 after the rest of the core side, or together with it, which makes 440 skew
 trials a run. An offset below the skew puts that ``core_clk`` edge between
-the two arrivals (a gap edge). The release is not skewed.
+the two arrivals (a gap edge). The release is delayed by the same lags as
+the fall.
+
+Each run ends with register skew trials, a write and a read for each of the
+following:
+
+- The reset reaches the register model 0.3 or 1 ns before the port's
+  ``core_rst_n`` and ``u_req_sync``, or that much after them.
+- ``core_rst_n`` falls 0.05, 0.1 or 0.2 ns before or after the access edge,
+  or by the skew before it, so that the later arrival lands on the edge
+  itself. The access edge is the third ``core_clk`` edge after the
+  ``reg_clk`` edge that takes the request. The reset lasts 60 ns.
+- The first ``reg_clk`` edge after the access edge comes 0.02, 0.07, 0.13,
+  0.27, 0.44, 0.67 or 1.17 ns after it. Before the request the bench
+  stretches one low phase of ``reg_clk`` by less than one core period, so
+  that the edge that takes the request lands at the right distance after a
+  ``core_clk`` edge. A longer cycle is legal for the asynchronous clock, and
+  every run reaches the same phases, whatever its ppm.
+- The register side's view of ``core_rst_n`` comes after both arrivals, at d
+  or at the skew plus 0.08 ns, whichever is later (0.38 to 6.5 ns after the
+  pin).
+
+That makes 392 trials a run. The phases and offsets are chosen so that no
+``reg_clk`` edge shares a time step with an arrival or with the register
+side's view of the fall.
 
 The checks:
 
@@ -2278,7 +2389,9 @@ The checks:
   the time step of a ``reg_clk`` rising edge or of the register reset, and
   ``rd_hold`` never changes while ``done`` selects it.
 - Every access is recorded at the ``core_clk`` edge that performs it, and an
-  access at an edge where either arrival of the core reset is low fails.
+  access at an edge where the reset has reached the port's ``core_rst_n``
+  or ``u_req_sync`` fails. An access to the register model alone in reset
+  passes, because the port cannot see that reset.
 - The last access before ``reg_ack`` rose is taken as the acknowledge's own.
   An acknowledge before the fall needs an access before it, and the register
   holds the reset value afterwards. One at ``reg_clk`` edge 1 to 3 after the
@@ -2288,7 +2401,13 @@ The checks:
   ends, a read then returns the reset value and a write holds. In a skew
   trial, a read at edges 1 to 3 that returns another value fails with its
   own message, ``acknowledged at reg_clk edge N after the fall, the read
-  returned ..., not ... from before the reset``.
+  returned ..., not ... from before the reset``. A register skew trial gives
+  the same message for any read acknowledged at edges 1 to 3 with another
+  value than the one from before the reset, whatever access it belongs to.
+  Its messages name the skew, the fall against the access edge, the
+  ``reg_clk`` phase and the register side's delay.
+- In a register skew trial the access term must be up 0.01 ns before the
+  access edge, so that the trial is known to aim at the access.
 - ``reg_rdata`` is 0 whenever ``reg_ack`` is low and in the acknowledge of a
   write, and holds while the acknowledge of a read is high.
 - Every transfer is acknowledged within the interface's limit, counted from
@@ -2311,14 +2430,19 @@ message of the check that the case is made for:
      - ``jrx_reg_port.sv`` before the ``core_ready`` synchronizer
      - ``changed at ... between reg_clk edges``
    * - ``reset_skew_access.patch``
-     - ``jrx_reg_port.sv`` before ``acc_armed``, with the access term
-       ``req_seen & ~ack_level``
+     - ``jrx_reg_port.sv`` before ``acc_armed`` and ``acc_done``, with the
+       access term ``req_seen & ~ack_level``
      - ``u_req_sync late, ...: acknowledged at reg_clk edge 1 to 3 after
        the fall, the read returned``
+   * - ``ack_at_access.patch``
+     - ``jrx_reg_port.sv`` before ``acc_done``, made with ``git diff -R``
+       of that change
+     - ``register reset ... ns early, ...: acknowledged at reg_clk edge 1
+       to 3 after the fall, the read returned``
 
-Both targets together took 4.4 s on the working tree over cab39ed. In
-``make reg-port-bench`` every run gave the same counts of cut transfers as
-before the skew trials were added:
+Both targets together took 8.1 s on the working tree over 53a81ac, with
+the three cases. In ``make reg-port-bench`` every run gave the same counts
+of cut transfers:
 
 .. list-table::
    :header-rows: 1
@@ -2336,7 +2460,7 @@ before the skew trials were added:
    * - any acknowledge at ``reg_clk`` edge 3
      - 0
    * - performed after the reset and then acknowledged
-     - 72
+     - 96
 
 The skew trials gave the following counts, as the lowest and highest of the
 ten runs of ``make reg-port-bench``. Each row has 88 trials. The reads at
@@ -2355,50 +2479,74 @@ edges 1 to 3 with a gap edge are the trials in which the port before
      - After the reset
    * - 0
      - 0
-     - 23 to 25 (0)
-     - 24 to 27
-     - 22 to 27 / 25 / 0
-     - 20 to 24
-     - 16 to 17
+     - 22 to 24 (0)
+     - 21 to 23
+     - 22 to 24 / 19 to 25 / 0
+     - 0
+     - 41 to 45
    * - 0.3 ns, early
      - 22
-     - 23 to 25 (6)
-     - 21 to 24
-     - 21 to 24 / 23 to 25 / 0 to 2
-     - 22 to 24
-     - 17 to 20
+     - 23 to 24 (6)
+     - 23
+     - 21 to 23 / 24 to 25 / 0
+     - 0
+     - 41 to 42
    * - 0.3 ns, late
      - 22
-     - 24 to 25 (6)
-     - 23 to 25
-     - 24 to 25 / 23 to 25 / 0
-     - 22 to 23
-     - 16 to 18
+     - 23 to 24 (6)
+     - 23
+     - 18 to 22 / 25 to 28 / 0
+     - 0
+     - 41 to 42
    * - 1 ns, early
      - 66
-     - 23 to 24 (18)
-     - 22 to 25
-     - 22 to 23 / 23 to 25 / 0 to 1
+     - 24 (18)
      - 23 to 24
-     - 16 to 19
+     - 22 / 25 to 26 / 0
+     - 0
+     - 40 to 41
    * - 1 ns, late
      - 66
-     - 24 to 25 (18 to 19)
+     - 24 (18)
      - 23 to 24
-     - 23 to 24 / 23 to 26 / 0
-     - 23
-     - 16 to 18
+     - 22 / 25 to 26 / 0
+     - 0
+     - 40 to 41
 
-No write was performed again. Acknowledges at edge 3 come only with
-``u_req_sync`` early, one to three a run in seven runs, all with d of 0.3 ns
-or more. There the first ``reg_clk`` edge after the fall lands in the gap and
-samples ``ack_level`` before the reset reaches it, and ``core_ready`` is
-still high at the third edge.
+No write was performed again, and no skew trial was acknowledged at edge 3
+or before the fall.
 
-On the version before the synchronizer all ten runs fail, with one sampling
-error for every cut transfer and skew trial (829 to 851 errors, against 288
-or 289 without the skew trials). In every run the 40 errors printed are the
-same as those of the bench without the skew trials, the first one ``core_ready
+The register skew trials gave the same counts in all ten runs. Each row
+has 98 trials, 42 of them with a ``core_clk`` edge in the gap (the access
+edge, for the three offsets below the skew). Every trial was performed
+again after the reset and then acknowledged, none at edges 1 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register model
+     - Trials with a ``reg_clk`` edge in the gap
+     - Acknowledged at edges 1 to 3
+     - Performed after the reset
+   * - 0.3 ns early
+     - 30
+     - 0
+     - 98
+   * - 0.3 ns late
+     - 30
+     - 0
+     - 98
+   * - 1 ns early
+     - 62
+     - 0
+     - 98
+   * - 1 ns late
+     - 62
+     - 0
+     - 98
+
+On the version before the synchronizer all ten runs fail with 1258 to 1267
+errors, every one of them from the sampling check. The first is ``core_ready
 changed at 5.000 ns`` at power-on for d = 2 ns. Its outcomes stay within the
 interface, so only the sampling check sees it. A copy of the RTL with both
 synchronizers of the register side two stages longer was also run once,
@@ -2407,12 +2555,14 @@ before the skew trials. It acknowledges at edge 3, which passes, and at edge
 edge 4 after the fall, during the reset`` and as a read of the old value
 after the reset.
 
-On the port before ``acc_armed`` all ten runs fail with 116 errors, all of
-them in the skew trials with ``u_req_sync`` late. Two runs with those trials
-left out passed, because with ``u_req_sync`` early the reset lowers
-``req_seen`` first. The first errors of run ``0_slow`` (d = 0, ``reg_clk``
-slow) are these. The first is the access of edge 3 performed in the gap,
-which is then performed again after the reset::
+On the port before ``acc_armed`` all ten runs fail with 220 errors. 116 of
+them are in the skew trials with ``u_req_sync`` late, and the other 104 are
+the register skew trials' errors listed below for ``ack_at_access.patch``.
+Two runs with the ``u_req_sync`` late trials left out passed, before the
+register skew trials were added, because with ``u_req_sync`` early the reset
+lowers ``req_seen`` first. The first errors of run ``0_slow`` (d = 0,
+``reg_clk`` slow) are these. The first is the access of edge 3 performed in
+the gap, which is then performed again after the reset::
 
    ERROR at 356307.814 ns: access at 356307.814 ns while the core is in reset
    ERROR at 359754.653 ns: access at 359754.653 ns while the core is in reset
@@ -2425,27 +2575,92 @@ run listed the same 116: 24 reads that returned 0x5A0FC3A5 (6 at 0.3 ns and
 18 at 1 ns, 12 at edge 1 and 12 at edge 2), 80 accesses while the core was
 in reset and 12 changes of ``rd_hold`` while ``done`` selected it.
 
+On the port before ``acc_done`` all ten runs fail with 104 errors, all in
+the register skew trials with the register model early, and the other
+trials pass. With the printing limit lifted, every run listed the same
+errors:
+
+- 26 reads acknowledged at ``reg_clk`` edge 3 after the fall with
+  0x5A0FC3A5 (8 with the register 0.3 ns early, 18 with it 1 ns early). Each
+  fails twice, as acknowledged during the reset and on its value.
+- 26 writes acknowledged at edge 3, each failing as acknowledged during the
+  reset and as not holding the new value after it.
+
+These are the trials with the fall 0.05 to 0.2 ns before the access edge
+and the first ``reg_clk`` edge inside the gap. The first errors of run
+``0_slow`` are these::
+
+   ERROR at 557911.364 ns: read with the register reset 0.3 ns early, core_rst_n falling 0.20 ns before the access edge, reg_clk edge 0.02 ns after it, core_rst_in_n 0.38 ns late: acknowledged at reg_clk edge 3 after the fall, during the reset
+   ERROR at 557911.364 ns: read with the register reset 0.3 ns early, core_rst_n falling 0.20 ns before the access edge, reg_clk edge 0.02 ns after it, core_rst_in_n 0.38 ns late: acknowledged at reg_clk edge 3 after the fall, the read returned 5a0fc3a5, not 78343bf3 from before the reset
+
+Its register skew trials gave these counts in every run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register model
+     - At edge 1 / 2 / 3
+     - Reads at edges 1 to 3 (with a ``reg_clk`` gap edge)
+     - Failing reads
+     - Failing writes
+   * - 0.3 ns early
+     - 0 / 12 / 30
+     - 21 (15)
+     - 8
+     - 8
+   * - 0.3 ns late
+     - 0 / 12 / 0
+     - 6 (0)
+     - 0
+     - 0
+   * - 1 ns early
+     - 0 / 12 / 62
+     - 37 (31)
+     - 18
+     - 18
+   * - 1 ns late
+     - 0 / 12 / 0
+     - 6 (0)
+     - 0
+     - 0
+
+The other acknowledges at edges 2 and 3 belong to reads and writes
+performed at the access edge before a fall after it, and pass.
+
 Limits of this bench:
 
-- The cut transfers reach no acknowledge at the third edge. The acknowledge
-  synchronizer samples ``ack_level``, which the core reset clears at the
-  fall, so an acknowledge from before the reset comes at edge 1 or 2
-  whatever d is. The skew trials reach edge 3 in seven runs, one to three
-  times each, so a port that passed the acknowledge one edge later would
+- On the working tree no trial is acknowledged at the third edge. The
+  acknowledge synchronizer samples ``ack_level``, which the core reset clears
+  at the fall, so an acknowledge from before the reset comes at edge 1 or 2
+  whatever d is. A port that passed the acknowledge one edge later would
   still pass most trials.
+- No register skew trial is acknowledged at edges 1 to 3 on the working
+  tree, so their check of the value from before the reset is exercised only
+  on the case ports.
 - No write is performed again. With a reset of 60 ns or more the register
   side lowers ``req_level`` before the core leaves reset.
 - The delay moves the whole reset by d. A fall that one synchronizer stage
   sees and the next does not is not modelled, since the simulator resolves
   every sample at once. Likewise no flop is made metastable by a reset
-  that arrives at its clock edge. The offsets keep both arrivals of a
-  skewed reset at least 0.1 ns from a ``core_clk`` edge.
-- Only ``u_req_sync`` is skewed against the rest. ``ack_level``,
-  ``acc_armed`` and the register model share one arrival, so a reset that
-  reaches the register file at another time than the port's flops is not
-  tested, and neither is a skew between the two stages of ``u_req_sync``.
-- The release of a skewed reset is not skewed. Every part leaves reset in
-  the same time step.
+  that arrives at its clock edge. The skew trials' offsets keep both
+  arrivals at least 0.1 ns from a ``core_clk`` edge. In the register skew
+  trials the offset equal to the skew puts the later arrival in the time
+  step of the access edge, where the simulator takes the edge first.
+- A trial skews either ``u_req_sync`` or the register model against the
+  rest, never both. ``ack_level``, ``acc_armed`` and ``acc_done`` share one
+  arrival, and so do the two stages of ``u_req_sync``.
+- The release is delayed by the same lags as the fall, so the parts leave
+  reset up to 1 ns apart, after the ``core_clk`` edge that releases them.
+  A release that reaches the port and the register model on either side of
+  a ``core_clk`` edge is not tested.
+- In the register skew trials the register side's view of the reset comes
+  after both arrivals, the order in which the port before ``acc_done``
+  fails, and d is used only where it is later than the skew plus 0.08 ns. A
+  view that arrives between the two arrivals is not tested.
+- A failing write in the register skew trials is seen only through the
+  access times that the bench records. At the ports the register holds the
+  reset value, which the interface also allows for a write performed before
+  the reset.
 - During the skew the port's ``u_req_sync`` is replaced by the bench's copy
   of it. The comparison before each force catches a copy that has drifted
   from the port, but a port whose synchronizer had another depth or reset
@@ -2453,7 +2668,8 @@ Limits of this bench:
 - The skew trials aim at ``core_clk`` edges counted from the rise of the
   request level and at the access at edge 3. They do not check where the
   access was, so a port that performed it at another edge is still judged
-  but at other points of the handshake.
+  but at other points of the handshake. The register skew trials check only
+  that the access term is up just before their access edge.
 - Register resets happen only at power-on.
 
 Two-lane derivative

@@ -15,6 +15,9 @@ module jrx_reg_port_tb;
     localparam int        SKEW_EDGES    = 11;       // core_clk edges 2 to 12 after the request level rises
     localparam int        SKEW_OFFSETS  = 4;
     localparam real       SKEW_RESET_NS = 60.0;     // the interface's minimum
+    localparam int        REGISTER_SKEWS = 4;
+    localparam int        FALL_OFFSETS   = 7;
+    localparam int        PHASES         = 7;
 
     // Outcomes of a cut transfer, counted per run
     localparam int BEFORE       = 0;                // acknowledged before core_rst_n fell
@@ -41,13 +44,16 @@ module jrx_reg_port_tb;
     logic        core_rst_seen_n;
     logic        reg_rst_n;
     logic        core_rst_sync_n;
-    logic        core_rst_port_n;   // as it reaches ack_level and the register model
+    logic        core_rst_port_n;   // as it reaches the port's core side
     logic        core_rst_req_n;    // as it reaches u_req_sync
+    logic        core_rst_model_n;  // as it reaches the register model
     real         port_lag_ns;
     real         req_lag_ns;
+    real         model_lag_ns;
     logic        reg_rst_sync_n;
     logic        test_mode;
     longint      reg_edges;
+    longint      reg_stretch_ps;    // added once to the next low phase of reg_clk
     real         reg_edge_ns;       // time of the last rising edge of reg_clk
     real         core_edge_ns;      // time of the last rising edge of core_clk
     real         reg_reset_ns;      // time of the last fall of reg_rst_n
@@ -93,7 +99,7 @@ module jrx_reg_port_tb;
         .RESET_VALUE (RESET_VALUE)
     ) u_model (
         .clk       (core_clk),
-        .rst_n     (core_rst_port_n),
+        .rst_n     (core_rst_model_n),
         .acc_valid (acc_valid),
         .acc_write (acc_write),
         .acc_addr  (acc_addr),
@@ -107,12 +113,13 @@ module jrx_reg_port_tb;
         core_rst_seen_n <= #(delay_ns) core_rst_n;
 
     // RESET SKEW
-    // The synchronized core reset reaches the port's core side and the
-    // register model through core_rst_port_n, and u_req_sync as
-    // core_rst_req_n. Outside the skew trials both lags are 0.
+    // The synchronized core reset reaches the port's core side as
+    // core_rst_port_n, u_req_sync as core_rst_req_n and the register model
+    // as core_rst_model_n. Outside the skew trials all three lags are 0.
     always @(core_rst_sync_n) begin
         core_rst_port_n <= #(port_lag_ns) core_rst_sync_n;
         core_rst_req_n <= #(req_lag_ns) core_rst_sync_n;
+        core_rst_model_n <= #(model_lag_ns) core_rst_sync_n;
     end
 
     // The simulator joins a child's input port to the parent's net, so a
@@ -134,10 +141,15 @@ module jrx_reg_port_tb;
 
     bit gap_open;                   // between the two arrivals of a skewed reset
     int gap_edges;
+    int reg_gap_edges;
 
     always @(posedge core_clk)
         if (gap_open)
             gap_edges++;
+
+    always @(posedge reg_clk)
+        if (gap_open)
+            reg_gap_edges++;
 
     initial begin
         core_clk = 1'b0;
@@ -163,7 +175,8 @@ module jrx_reg_port_tb;
             reg_clk = 1'b1;
             #(real'(reg_high_ps) / 1000.0);
             reg_clk = 1'b0;
-            #(real'(reg_low_ps) / 1000.0);
+            #(real'(reg_low_ps + reg_stretch_ps) / 1000.0);
+            reg_stretch_ps = 0;
         end
     end
 
@@ -536,6 +549,7 @@ module jrx_reg_port_tb;
         access_writes.delete();
         port_lag_ns = req_sync_late(skew) ? 0.0 : skew_ns(skew);
         req_lag_ns = req_sync_late(skew) ? skew_ns(skew) : 0.0;
+        model_lag_ns = port_lag_ns;
         gap_edges = 0;
         ended = 1'b0;
         cut = 1'b0;
@@ -586,6 +600,7 @@ module jrx_reg_port_tb;
                   value);
         port_lag_ns = 0.0;
         req_lag_ns = 0.0;
+        model_lag_ns = 0.0;
         if (outcome < 0)
             return;
         skew_trials[skew]++;
@@ -603,6 +618,176 @@ module jrx_reg_port_tb;
             else
                 fail($sformatf("%s: read returned %h, expected %h", what, read_data, expected));
         end
+        read_back(what, value);
+    endtask
+
+    // RESET SKEW AT THE REGISTER
+    // The reset reaches the register model 0.3 or 1 ns before or after the
+    // port's core side and u_req_sync, and the register side's view of
+    // core_rst_n after both. reg_clk is steered so that its first edge after
+    // the access edge lands a chosen phase after it.
+    int register_trials [REGISTER_SKEWS];
+    int register_gap_trials [REGISTER_SKEWS];       // trials with a reg_clk edge between the two arrivals
+    int register_core_gap_trials [REGISTER_SKEWS];  // trials with a core_clk edge between them
+    int register_outcomes [REGISTER_SKEWS][5];
+    int register_early_reads [REGISTER_SKEWS];      // reads acknowledged at reg_clk edges 1 to 3
+    int register_gap_reads [REGISTER_SKEWS];        // of these, trials with a reg_clk gap edge
+    int register_early_edges [REGISTER_SKEWS][4];
+
+    function automatic real register_skew_ns(input int skew);
+        return (skew < 2) ? 0.3 : 1.0;
+    endfunction
+
+    function automatic bit register_late(input int skew);
+        return skew % 2 == 1;
+    endfunction
+
+    function automatic string register_skew_name(input int skew);
+        return $sformatf("register reset %0.1f ns %s", register_skew_ns(skew), register_late(skew) ? "late" : "early");
+    endfunction
+
+    // Fall of core_rst_n before the access edge, negative after it. The first
+    // puts the later arrival on the edge itself.
+    function automatic real fall_before_ns(input int skew, input int index);
+        case (index)
+            0:       return register_skew_ns(skew);
+            1:       return 0.2;
+            2:       return 0.1;
+            3:       return 0.05;
+            4:       return -0.05;
+            5:       return -0.1;
+            default: return -0.2;
+        endcase
+    endfunction
+
+    // Odd values keep the reg_clk edge off both arrivals and off the
+    // register side's view of the fall, so that no two events share a time
+    // step.
+    function automatic real phase_ns(input int index);
+        case (index)
+            0:       return 0.02;
+            1:       return 0.07;
+            2:       return 0.13;
+            3:       return 0.27;
+            4:       return 0.44;
+            5:       return 0.67;
+            default: return 1.17;
+        endcase
+    endfunction
+
+    // A write or read with core_rst_n falling before_ns ahead of the access
+    // edge, the third core_clk edge after the edge that takes the request.
+    task automatic register_skew_trial(input bit write, input int skew, input real before_ns, input real phase);
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] read_data;
+        logic [31:0] value;
+        logic [31:0] expected;
+        bit          acked;
+        real         fall_ns;
+        real         rise_ns;
+        real         view_ns;
+        real         run_delay_ns;
+        real         access_edge_ns;
+        real         check_ns;
+        longint      fall_edge;
+        longint      rise;
+        longint      now_ps;
+        longint      core_ps;
+        longint      lead_ps;
+        longint      first_ps;
+        longint      core_edge_ps;
+        int          outcome;
+        string       what;
+
+        view_ns = register_skew_ns(skew) + 0.08;
+        if (delay_ns > view_ns)
+            view_ns = delay_ns;
+        what = $sformatf({"%s with the %s, core_rst_n falling %0.2f ns %s the access edge, ",
+                          "reg_clk edge %0.2f ns after it, core_rst_in_n %0.2f ns late"},
+                         write ? "write" : "read", register_skew_name(skew), before_ns < 0.0 ? -before_ns : before_ns,
+                         before_ns < 0.0 ? "after" : "before", phase, view_ns);
+
+        old_value = random_word();
+        if (old_value == RESET_VALUE || old_value == ~RESET_VALUE)
+            old_value = old_value ^ 32'h0001_0000;
+        new_value = ~old_value;
+        transfer(1'b1, old_value, acked, read_data);
+        if (!acked || u_model.value !== old_value)
+            fail($sformatf("%s: the write before it left %h", what, u_model.value));
+        accesses_ns.delete();
+        access_writes.delete();
+        model_lag_ns = register_late(skew) ? register_skew_ns(skew) : 0.0;
+        port_lag_ns = register_late(skew) ? 0.0 : register_skew_ns(skew);
+        req_lag_ns = port_lag_ns;
+        run_delay_ns = delay_ns;
+        delay_ns = view_ns;
+        gap_edges = 0;
+        reg_gap_edges = 0;
+
+        // Steer reg_clk. The request is driven at the next edge and taken
+        // at the one after it, which must land lead_ps after a core_clk edge
+        // so that the edge after that is the phase past the access edge.
+        @(posedge reg_clk);
+        now_ps = longint'($realtime * 1000.0);
+        core_ps = core_high_ps + core_low_ps;
+        lead_ps = 3 * core_ps + longint'(phase * 1000.0) - reg_period_ps;
+        first_ps = now_ps + 2 * reg_period_ps - lead_ps;
+        core_edge_ps = longint'(core_edge_ns * 1000.0);
+        core_edge_ps += (first_ps - core_edge_ps + core_ps - 1) / core_ps * core_ps;
+        reg_stretch_ps = core_edge_ps + lead_ps - 2 * reg_period_ps - now_ps;
+        access_edge_ns = real'(core_edge_ps + 3 * core_ps) / 1000.0;
+
+        fork
+            transfer(write, new_value, acked, read_data);
+            begin
+                check_ns = access_edge_ns - ((before_ns > 0.01) ? before_ns : 0.01);
+                #(check_ns - $realtime);
+                if (acc_valid !== 1'b1)
+                    fail($sformatf("%s: the access term is %b %0.2f ns before the access edge at %0.3f ns", what,
+                                   acc_valid, access_edge_ns - $realtime, access_edge_ns));
+                #(access_edge_ns - before_ns - $realtime);
+                fall_ns = $realtime;
+                fall_edge = reg_edges;
+                gap_open = 1'b1;
+                core_rst_n = 1'b0;
+                #(register_skew_ns(skew));
+                gap_open = 1'b0;
+                #(SKEW_RESET_NS - register_skew_ns(skew));
+                rise_ns = $realtime;
+                core_rst_n = 1'b1;
+            end
+        join
+
+        judge_cut(write, what, acked, old_value, new_value, fall_ns, fall_edge, rise_ns, outcome, rise, expected,
+                  value);
+        model_lag_ns = 0.0;
+        port_lag_ns = 0.0;
+        req_lag_ns = 0.0;
+        delay_ns = run_delay_ns;
+        if (outcome < 0)
+            return;
+        register_trials[skew]++;
+        if (reg_gap_edges > 0)
+            register_gap_trials[skew]++;
+        if (gap_edges > 0)
+            register_core_gap_trials[skew]++;
+        register_outcomes[skew][outcome]++;
+        if (ack_rise_ns >= fall_ns && rise >= 1 && rise <= 3) begin
+            register_early_edges[skew][rise]++;
+            if (!write)
+                register_early_reads[skew]++;
+            if (!write && reg_gap_edges > 0)
+                register_gap_reads[skew]++;
+        end
+
+        // An acknowledge at edges 1 to 3 is judged on its data as well, so
+        // that a read of the register in reset fails on its value.
+        if (!write && ack_rise_ns >= fall_ns && rise >= 1 && rise <= 3 && read_data !== old_value)
+            fail($sformatf({"%s: acknowledged at reg_clk edge %0d after the fall, the read returned %h, ",
+                            "not %h from before the reset"}, what, rise, read_data, old_value));
+        else if (!write && read_data !== expected)
+            fail($sformatf("%s: read returned %h, expected %h", what, read_data, expected));
         read_back(what, value);
     endtask
 
@@ -626,6 +811,15 @@ module jrx_reg_port_tb;
                      skew_name(skew), skew_early_edges[skew][1], skew_early_edges[skew][2], skew_early_edges[skew][3],
                      skew_outcomes[skew][EARLY_READ], skew_gap_reads[skew], skew_outcomes[skew][EARLY_UNDONE],
                      skew_outcomes[skew][EARLY_AGAIN]);
+        end
+        for (int skew = 0; skew < REGISTER_SKEWS; skew++) begin
+            $display("NOTE  %s: %0d trials, %0d with a reg_clk edge in the gap, %0d with a core_clk edge in the gap, %0d acknowledged before the fall, %0d after the reset",
+                     register_skew_name(skew), register_trials[skew], register_gap_trials[skew],
+                     register_core_gap_trials[skew], register_outcomes[skew][BEFORE], register_outcomes[skew][AFTER]);
+            $display("NOTE  %s: at reg_clk edges 1/2/3 %0d/%0d/%0d, %0d reads (%0d with a reg_clk gap edge), %0d writes undone, %0d written again",
+                     register_skew_name(skew), register_early_edges[skew][1], register_early_edges[skew][2],
+                     register_early_edges[skew][3], register_early_reads[skew], register_gap_reads[skew],
+                     register_outcomes[skew][EARLY_UNDONE], register_outcomes[skew][EARLY_AGAIN]);
         end
         if (reg_ppm != 0)
             $display("NOTE  reg_clk phase walked %0.1f core periods", real'(reg_edges) * real'(reg_ppm < 0 ? 20000 - reg_period_ps
@@ -679,10 +873,24 @@ module jrx_reg_port_tb;
             for (int n = 0; n < 4; n++)
                 skew_early_edges[skew][n] = 0;
         end
+        for (int skew = 0; skew < REGISTER_SKEWS; skew++) begin
+            register_trials[skew] = 0;
+            register_gap_trials[skew] = 0;
+            register_core_gap_trials[skew] = 0;
+            register_early_reads[skew] = 0;
+            register_gap_reads[skew] = 0;
+            for (int n = 0; n < 5; n++)
+                register_outcomes[skew][n] = 0;
+            for (int n = 0; n < 4; n++)
+                register_early_edges[skew][n] = 0;
+        end
         port_lag_ns = 0.0;
         req_lag_ns = 0.0;
+        model_lag_ns = 0.0;
+        reg_stretch_ps = 0;
         gap_open = 1'b0;
         gap_edges = 0;
+        reg_gap_edges = 0;
         test_mode = 1'b0;
         reg_req = 1'b0;
         reg_we = 1'b0;
@@ -732,6 +940,13 @@ module jrx_reg_port_tb;
                 for (int core_edge = 2; core_edge < 2 + SKEW_EDGES; core_edge++)
                     for (int offset = 0; offset < SKEW_OFFSETS; offset++)
                         skew_trial(kind == 1, skew, core_edge, skew_before_ns(offset));
+
+        // Reset reaching the read register before or after the port
+        for (int skew = 0; skew < REGISTER_SKEWS; skew++)
+            for (int kind = 0; kind < 2; kind++)
+                for (int offset = 0; offset < FALL_OFFSETS; offset++)
+                    for (int phase = 0; phase < PHASES; phase++)
+                        register_skew_trial(kind == 1, skew, fall_before_ns(skew, offset), phase_ns(phase));
         finish_run();
     end
 
