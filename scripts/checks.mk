@@ -4,7 +4,7 @@ include tools/checks.mk
 # Each target brings the lane's own stages up to date first, and its do-
 # target runs on the files that are there. The top's routed files come from
 # the top's flow, which these targets do not start.
-.PHONY: checks scan-shift-lane scan-shift-top xcheck partition-checks
+.PHONY: checks scan-shift-lane scan-shift-top xcheck partition-checks reset-reach
 .PHONY: do-scan-shift-lane do-scan-shift-top do-xcheck do-partition-checks
 .PHONY: do-partition-utilization do-partition-channels do-partition-clocks do-partition-port-cells
 .PHONY: do-port-cells-selftest
@@ -23,7 +23,7 @@ need = @for file in $(1); do test -s $$file || { echo "$@: $$file is missing" >&
 # passed: log, the line that a passing run prints
 passed = grep -qE '$(2)' $(1) || { echo "$@: no '$(2)' in $(1)" >&2; exit 1; }
 
-checks: scan-shift-lane scan-shift-top xcheck partition-checks
+checks: scan-shift-lane scan-shift-top xcheck partition-checks reset-reach
 
 # SIMULATION MODELS
 # The SRAMs' own models, the testbench's clock-gate model and the cells'
@@ -226,7 +226,7 @@ do-correlation:
 # TWO-LANE TOP
 # jrx_top_l2 places the released lane twice. Its checks read the files of
 # its own flow, brought up to date by l2-final, and the lane's as above.
-.PHONY: l2-checks l2-scan-shift l2-xcheck l2-partition-checks
+.PHONY: l2-checks l2-scan-shift l2-xcheck l2-partition-checks l2-reset-reach
 .PHONY: do-l2-scan-shift do-l2-scan-shift-selftest do-l2-xcheck do-l2-xcheck-selftest do-l2-partition-checks
 .PHONY: do-l2-partition-channels do-l2-partition-clocks do-l2-partition-selftest
 
@@ -240,7 +240,7 @@ DERIVATIVE_CHECK_RUNS := $(addprefix do-l2-,scan-shift scan-shift-selftest xchec
     partition-channels partition-clocks partition-selftest)
 $(DERIVATIVE_CHECK_RUNS): JOBS := 4
 
-l2-checks: l2-scan-shift l2-xcheck l2-partition-checks
+l2-checks: l2-scan-shift l2-xcheck l2-partition-checks l2-reset-reach
 
 # SCAN SHIFT OF THE TWO-LANE TOP
 # Chains 0 to 7 run through the lanes, 8 and 9 hold the top's core_clk
@@ -453,3 +453,51 @@ do-l2-correlation-selftest:
 	grep -E '^correlation jrx_top_l2: FAIL, [0-9]+ differences over 20 ps without a cause' \
 	    $(CORRELATION_SELFTEST)/correlation.log
 	@echo "correlation selftest: PASS, flat setup slacks 50 ps lower fail without a cause"
+
+# CORE RESET REACH
+# The register port acknowledges an access only if the core reset has not
+# reached acc_done and ack_level by the next core_clk edge. That stands for
+# every register the access can read while the reset's assertion reaches
+# both flops within one core period of u_core_reset's output, less 0.5 ns
+# for their recovery window (specification, Core reset alone). Both tops are
+# measured on their routed netlists and parasitics at both corners. The
+# self-test asks for a reach of at most 0 ns, which every routed design
+# must fail.
+.PHONY: do-reset-reach do-l2-reset-reach
+RESET_REACH := $(CHECKS)/reset_reach
+RESET_REACH_MARGIN := 0.5
+RESET_REACH_RUNS := do-reset-reach do-l2-reset-reach
+$(RESET_REACH_RUNS): JOBS := 2
+
+# reset reach: top, netlist, SPEF prefix, partitions, margin, log
+reset_reach = REACH_SLOW_LIBS="$(SLOW_LIBS)" REACH_FAST_LIBS="$(FAST_LIBS)" \
+    REACH_NETLISTS="$(LANE_FINAL)/jrx_lane.v $(2)" REACH_TOP=$(1) REACH_PERIOD=$(CORE_PERIOD) \
+    REACH_SPEF_slow=$(3)_max.spef REACH_SPEF_fast=$(3)_min.spef REACH_PARTITIONS="$(4)" \
+    REACH_PARTITION_SPEF_slow=$(LANE_FINAL)/jrx_lane_max.spef REACH_PARTITION_SPEF_fast=$(LANE_FINAL)/jrx_lane_min.spef \
+    REACH_MARGIN=$(5) $(call router,$(PROJECT)/scripts/reset_reach.tcl) >$(6) 2>&1
+
+# reset reach run: top, netlist, SPEF prefix, partitions, log name
+define reset_reach_run
+	mkdir -p $(RESET_REACH)
+	$(call need,$(LANE_FINAL)/jrx_lane.v $(LANE_FINAL)/jrx_lane_max.spef $(LANE_FINAL)/jrx_lane_min.spef \
+	    $(2) $(3)_max.spef $(3)_min.spef)
+	$(call reset_reach,$(1),$(2),$(3),$(4),$(RESET_REACH_MARGIN),$(RESET_REACH)/$(5).log) \
+	    || { grep -E '^(FAIL|Error|reset reach)' $(RESET_REACH)/$(5).log || tail -5 $(RESET_REACH)/$(5).log; exit 1; }
+	grep '^reset reach' $(RESET_REACH)/$(5).log
+	if $(call reset_reach,$(1),$(2),$(3),$(4),$(CORE_PERIOD),$(RESET_REACH)/$(5)_selftest.log); then \
+	    echo "$@: a limit of 0 ns passed" >&2; exit 1; fi
+	test "$$(grep -c '^FAIL reset reach' $(RESET_REACH)/$(5)_selftest.log)" = 4
+	@echo "reset reach selftest: PASS, a limit of 0 ns fails at both flops and both corners"
+endef
+
+reset-reach: lane-final
+	@$(MAKE) --no-print-directory do-reset-reach
+
+do-reset-reach:
+	$(call reset_reach_run,jrx_top,$(TOP_FINAL)/jrx_top.v,$(TOP_FINAL)/jrx_top,u_lane0 u_lane1 u_lane2 u_lane3,jrx_top)
+
+l2-reset-reach: lane-final
+	@$(MAKE) --no-print-directory do-l2-reset-reach
+
+do-l2-reset-reach:
+	$(call reset_reach_run,jrx_top_l2,$(DERIVATIVE_FINAL)/jrx_top_l2.v,$(DERIVATIVE_FINAL)/jrx_top_l2,$(DERIVATIVE_PARTITIONS),jrx_top_l2)

@@ -144,7 +144,7 @@ reason = "request and acknowledge levels of the four-phase register handshake"
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.hold_we", "u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_reg_port.rd_hold"]
-reason = "holding registers: hold_we, hold_addr and hold_wdata are stable while the synchronized request level is up; rd_hold loads only at a core-side access, whose term a core reset can clear but never raise, so it holds while the acknowledge level that qualifies it is up and, after a core reset, until the first access after the reset ends, later than the third reg_clk edge after the fall, the last at which the register side takes it"
+reason = "holding registers: hold_we, hold_addr and hold_wdata are stable while the synchronized request level is up; rd_hold loads only at a core-side access, whose term a core reset can clear but never raise, so it holds while the acknowledge level that qualifies it is up and, after a core reset, until the first access after the reset ends, later than the third reg_clk edge after the fall, the last at which the register side takes it; the acknowledge level rises one core_clk edge after the access and only if the core reset has not reached acc_done and ack_level by then, which it does within one core period of u_core_reset's output (make reset-reach), so an acknowledged read never took a register already in reset"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
