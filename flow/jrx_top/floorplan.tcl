@@ -190,6 +190,8 @@ foreach bterm [$block getBTerms] {
         error "floorplan: [$bterm getName] is not driven by a register"
     }
     lappend converter_registers $inst
+    lassign [microns [$bterm getBBox]] pin_llx - pin_urx
+    dict set register_pin [$inst getName] [expr {($pin_llx + $pin_urx) / 2.0}]
     if {$bit ne ""} {
         dict lappend converter_outputs [expr {$bit / 64}] $inst
     }
@@ -370,7 +372,34 @@ for {set converter 0} {$converter < 8} {incr converter} {
     set urx [expr {$converter == 7 ? $core_urx : [snap [expr {$register_block_east + ($converter + 1) * $pitch}]]}]
     make_region crossbar_$converter [list $llx $station_top $urx $band_bottom] [dict get $columns $converter]
 }
-make_region converter_registers [list $core_llx $band_bottom $core_urx $core_ury] $converter_registers
+
+# Each converter's output registers take the band under its own pins, which
+# ends halfway to the next converter's pins, and dac_valid's register the
+# band that holds its pin. With one band along the whole edge, the placer
+# left converter 6's bit 1 500 um west of its pin among converter 4's
+# registers, and the gate of converter 6 was copied six times to reach it.
+set edges [list $core_llx]
+for {set converter 1} {$converter < 8} {incr converter} {
+    set west [lindex [microns [[$block findBTerm "dac_data\[[expr {64 * $converter - 1}]\]"] getBBox]] 0]
+    set east [lindex [microns [[$block findBTerm "dac_data\[[expr {64 * $converter}]\]"] getBBox]] 0]
+    lappend edges [snap [expr {($west + $east) / 2.0}]]
+}
+lappend edges $core_urx
+set banded 0
+for {set converter 0} {$converter < 8} {incr converter} {
+    set llx [lindex $edges $converter]
+    set urx [lindex $edges [expr {$converter + 1}]]
+    set members [lmap inst $converter_registers {
+        set x [dict get $register_pin [$inst getName]]
+        if {$x < $llx || $x >= $urx} continue
+        set inst
+    }]
+    make_region converter_registers_$converter [list $llx $band_bottom $urx $core_ury] $members
+    incr banded [llength $members]
+}
+if {$banded != [llength $converter_registers]} {
+    error "floorplan: $banded of [llength $converter_registers] converter registers in a band"
+}
 
 # The release region is square, at the region density, in the middle of the
 # strip beside the die's centre line. It starts over the west edge of lane 2,
