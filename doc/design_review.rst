@@ -97,8 +97,9 @@ release 3.0 sign-off (runs/signoff-10.rst).
        request while the core is in reset.
      - ``reset_cut``, ``core_reset``, ``reg_reset``; the register port's own
        bench (``make reg-port-bench``), with the core reset reaching the
-       register side late and reaching ``u_req_sync`` before or after the
-       rest of the core side
+       register side late and reaching ``u_req_sync`` or the register that
+       is read before or after the rest of the core side; the reset reach of
+       both routed tops (``make reset-reach``, ``make l2-reset-reach``)
    * - DR-6
      - The priming read of the entry before the start needed a command at
        cycle -2 that the lane never received. Priming at cycle 1 instead made

@@ -546,9 +546,9 @@ handshake:
 
 - The register side holds address, write enable and write data in registers
   without reset, and raises its request level.
-- The core side sees the level through a ``jrx_sync_2ff``, performs the access
-  on the next edge, loads read data into a holding register without reset, and
-  raises its acknowledge level.
+- The core side sees the level through a ``jrx_sync_2ff`` and performs the
+  access on the next edge, where read data loads into a holding register
+  without reset. It raises its acknowledge level one edge after the access.
 - The acknowledge crosses back through a ``jrx_sync_2ff``, and the register
   side raises ``reg_ack``. The levels fall in the same order.
 
@@ -684,12 +684,33 @@ synchronizer. That acknowledge rises at one of the first three ``reg_clk``
 edges after ``core_rst_n`` falls. The reset undoes such a write, unless the
 request level is still high when the core leaves reset, in which case the
 core performs the write again. A read acknowledged in this way returns the
-value from before the reset, because ``rd_hold`` has no reset and loads only
-on an access. The core side's access term is the AND of the synchronized
-request and ``acc_armed``, a flop that loads the request's complement, and
-the reset clears both. Its assertion can therefore end an access but never
-start one, in whatever order it reaches the two, and the acknowledge level
-rises only at the edge of an access.
+value from before the reset, for three reasons:
+
+- ``rd_hold`` has no reset and loads only on an access. The core side's
+  access term is the AND of the synchronized request and ``acc_armed``, a
+  flop that loads the request's complement, and the reset clears both. Its
+  assertion can therefore end an access but never start one, in whatever
+  order it reaches the two.
+- The acknowledge level rises one edge after the access, from ``acc_done``,
+  and only if the reset has reached neither ``acc_done`` nor ``ack_level`` by
+  then.
+- No core flop sees the reset before the output of ``u_core_reset`` falls,
+  and from there the reset tree reaches ``acc_done`` and ``ack_level`` within
+  one core period less 0.5 ns, a margin for their recovery window. An
+  acknowledged access therefore came before the reset reached any register
+  that it could read, whatever order the reset reaches those registers, the
+  port's flops and the register side's view in. ``make reset-reach`` and
+  ``make l2-reset-reach`` measure the bound on the routed tops at both
+  corners.
+
+Outside a reset the acknowledge comes one ``core_clk`` cycle later than at
+the access edge, and ``reg_ack`` still rises within the interface's 6
+``reg_clk`` plus 4 ``core_clk`` cycles: at most one ``reg_clk`` cycle to
+sample ``reg_req``, four ``core_clk`` cycles to the access edge (the fourth
+edge if the first sample of the request level goes metastable), one more to
+the acknowledge level, and four ``reg_clk`` cycles through the acknowledge
+synchronizer to ``reg_ack``, which is 5 ``reg_clk`` plus 5 ``core_clk``
+cycles.
 
 Every other request that is in flight or that arrives during the reset is held
 and forwarded once the core is out of reset. The access is then performed on
@@ -1004,8 +1025,9 @@ The top is about 3,900 by 1,370 um (2.85:1):
 The partitions stand along the south edge in lane order, lane 0 at the west,
 each under its own SerDes pins. The strip above them holds the top logic. The
 bus stations and the crossbar sit in the middle of the strip, the converter
-output registers along the north edge under their pins, and the register block
-and the SYSREF logic at the west end next to their pins. The outer lanes'
+output registers along the north edge, each converter's in a band of its own
+under its pins, and the register block and the SYSREF logic at the west end
+next to their pins. The outer lanes'
 128-bit buses run along the strip to the centre and never cross a partition.
 
 At the crossbar's centre line at least 512 nets cross from east to west, on

@@ -247,7 +247,13 @@ port's own bench with its delayed reset view and its self-test; a core-side
 access term that a core reset can end but never raise, so that a read
 acknowledged in the window after the reset returns the value from before it
 in whatever order the reset reaches `u_req_sync` and the acknowledge
-level, with the register port bench's skew trials and their self-test; the interface's
+level, with the register port bench's skew trials and their self-test; an
+acknowledge one `core_clk` edge after the access, which a core reset that
+has reached the port by then withholds, so that the read also returns the
+value from before the reset whatever order the reset reaches the register
+that is read, the port's flops and the register side's view in, with the
+bench's register skew trials, their self-test and the reset reach of both
+routed tops (`make reset-reach`, `make l2-reset-reach`); the interface's
 timings of the start report, lock loss, the FEC count, the
 first `sysref` sample, the register access and the reset cases a driver
 needs; CI on all three levels.
@@ -297,21 +303,21 @@ Weaknesses found and not mended:
   period (the flow's final shift-mode report of signoff-12). The register side's synchronizer of the same port
   stands beside the pin. In the derivative every synchronizer stands beside
   its pin with its stages side by side.
-- The register port's own bench reaches an acknowledge at the third
-  `reg_clk` edge of the window only in its skew trials, one to three times
-  in seven of its ten runs, and no write performed again after a core
-  reset, both of which the interface allows. It models a late reset view as
-  a delay of the whole reset, not as one stage seeing the edge and the next
-  not, skews only `u_req_sync` against the rest of the core side, and makes
-  no flop metastable.
-- A read whose access falls on a `core_clk` edge that the core reset's
-  assertion reaches inside the reset tree's skew is not covered by the
-  port's access term. If the reset reaches the register that is read before
-  that edge and the port's core-side flops after it, `rd_hold` takes the
-  reset value and the acknowledge level rises until the reset reaches it, a
-  pulse shorter than the skew that the register side can sample. If it
-  reaches `u_req_sync` or `acc_armed` at the edge itself, the load enable
-  can be metastable. No bench models either case.
+- The register port's own bench reaches no acknowledge at the third
+  `reg_clk` edge of the window and no write performed again after a core
+  reset, both of which the interface allows, and none of its register skew
+  trials is acknowledged in the window, so their check of the value from
+  before the reset runs only on its case ports. It models a late reset view
+  as a delay of the whole reset, not as one stage seeing the edge and the
+  next not, skews either `u_req_sync` or the register model against the
+  rest of the core side, never both and never the port's other flops among
+  themselves, and makes no flop metastable.
+- The `remap` step's write of `CTRL` that stops the output with a commit
+  pending must land two edges before the output boundary. Counted from the
+  edge that samples `reg_req`, as the bench's acknowledge check counts, a
+  port that used the whole acknowledge limit at 6.667 ns could miss that at
+  some `reg_clk` phases; counted from the rise of `reg_req`, as the
+  interface says, it cannot.
 - The `remap` step for a write of E starts from E = 4 only. Other starting
   values (6 to 3, 5 to 6) were checked only against the reference model, in
   a probe that is not kept.
