@@ -703,14 +703,14 @@ value from before the reset, for three reasons:
   ``make l2-reset-reach`` measure the bound on the routed tops at both
   corners.
 
-Outside a reset the acknowledge comes one ``core_clk`` cycle later than at
-the access edge, and ``reg_ack`` still rises within the interface's 6
-``reg_clk`` plus 4 ``core_clk`` cycles: at most one ``reg_clk`` cycle to
+Because the acknowledge level waits one ``core_clk`` cycle after the access
+edge, the worst case from ``reg_req`` to ``reg_ack`` is: at most one ``reg_clk`` cycle to
 sample ``reg_req``, four ``core_clk`` cycles to the access edge (the fourth
 edge if the first sample of the request level goes metastable), one more to
 the acknowledge level, and four ``reg_clk`` cycles through the acknowledge
-synchronizer to ``reg_ack``, which is 5 ``reg_clk`` plus 5 ``core_clk``
-cycles.
+synchronizer to ``reg_ack``. That is 5 ``reg_clk`` plus 5 ``core_clk``
+cycles, within the interface's 6 ``reg_clk`` plus 4 ``core_clk`` cycles
+because a ``core_clk`` cycle is shorter than a ``reg_clk`` cycle.
 
 Every other request that is in flight or that arrives during the reset is held
 and forwarded once the core is out of reset. The access is then performed on
@@ -1755,8 +1755,8 @@ The figures that depend on the RTL and the layout:
      - 8,343 / 10,906 with 96 spare cells and 288 port cells (estimate 14,000)
      - signoff-9
    * - Top cells, synthesized / routed
-     - 21,612 / 29,156 (estimate 17,000)
-     - signoff-12
+     - 21,527 / 29,293 (estimate 17,000)
+     - signoff-13
    * - Partition standard-cell area, routed
      - 204,866 um2
      - signoff-9

@@ -2758,8 +2758,8 @@ derivative's bench as well.
 Results
 ~~~~~~~
 
-The figures of release 3.2 (cf6e5b0), from ``make signoff`` on a clean
-checkout (runs/signoff-12.rst) and, for the mutant draws, ``make
+The figures of release 3.3 (30b7684), from ``make signoff`` on a clean
+checkout (runs/signoff-13.rst) and, for the mutant draws, ``make
 mutant-draws`` and ``make l2-mutant-draws`` on the same commit:
 
 .. list-table::
@@ -2790,8 +2790,8 @@ mutant-draws`` and ``make l2-mutant-draws`` on the same commit:
      - 6 on every lane, 0
      - all of the above
    * - Lines, top
+     - 731 of 731
      - 729 of 729
-     - 727 of 727
      - sign-off coverage
    * - Branches, top
      - 290 of 291
@@ -2807,14 +2807,15 @@ mutant-draws`` and ``make l2-mutant-draws`` on the same commit:
      - sign-off mutants
    * - Mutant draws 2 and 3, all; control
      - 28 of 30, 19 of 20 in both
-     - top 29 of 30 and 25 of 30, lane 28 of 30 and 25 of 30
+     - top 29 of 30 and 26 of 30, lane 28 of 30 and 25 of 30
      - ``make l2-mutant-draws``, ``make mutant-draws``
 
 The branch not covered at either top is the hold of the active selects
-behind their gate (Mutants). The tops' lines and branches grew with the
-register port's access term by five and two. The full link's default draw
-leaves survivors 12, 16 and 95, and 3.0's 23 is caught. Every draw and
-survivor run gave the same on release 3.1 (e071adb).
+behind their gate (Mutants). The tops' lines grew by two with the register
+port's ``acc_done``. The full link's default draw leaves survivors 12, 16
+and 95, and 3.0's 23 is caught. The top's draw 3 catches its survivor 31 of
+release 3.2 in ``fec`` at 6.667 ns and meets the bar; every other draw gave
+the same survivors as on release 3.2 (cf6e5b0).
 
 Misses
 ~~~~~~
@@ -2844,13 +2845,14 @@ Misses
   synchronizer) and 94 (a saturation compare of ``FEC_COUNT``); draw 3 leaves
   15 and 17 (lane 0's ``wr_slot`` and the request synchronizer's first stage
   without reset) and 109 (one bit of lane 1's multiblock hold count).
-  The survivor runs of cf6e5b0 (the script of ``make l2-survivor-phases``) catch none of
+  The survivor runs of 30b7684 (the script of ``make l2-survivor-phases``) catch none of
   them at either period or at any ``reg_clk`` clocking. None of them has a
   better test yet.
-- The full link's draw 3 stays under the bar at both levels (top 25 of 30,
-  lane 25 of 30, ``signoff/pending``). The survivor runs of
-  cf6e5b0 (the script of ``make survivor-phases``) catch top 31 in ``fec`` at 7.5 ns
-  only, and none of the other survivors.
+- The full link's draw 3 stays under the bar at the lane (25 of 30,
+  ``signoff/pending``), and the top's meets it (26 of 30). The survivor runs
+  of 30b7684 (the script of ``make survivor-phases``) catch the lane's draw 2
+  survivor 0 in one run (``remap`` at 6.667 ns, ``reg_clk`` 500 ppm slow),
+  and none of the other survivors.
 - The lane partition is judged in the full link's bench alone. The
   derivative's bench has no ``instance`` entry for it.
 

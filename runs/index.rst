@@ -420,3 +420,23 @@ router's markers. Area is standard-cell area in um2.
      - 0
      - lane 204,866, top 405,908, jrx_top_l2 154,917
      - signoff-12.rst
+   * - top-3.3-first
+     - jrx_top
+     - routed, the first layout of release 3.3's register port with one band of converter registers along the north edge: converter 6's bit 1 register 500 um from its pin, its gate copied six times, the top's own cells at 40.47 mW, over the 190 mW target with the lanes
+     - +0.122 (sign-off)
+     - 0
+     - +0.077 (sign-off)
+     - 0
+     - 0
+     - 408,779
+     - signoff-13.rst
+   * - signoff-13
+     - all three
+     - make signoff from a clean checkout of 30b7684 (release 3.3, the register port's acknowledge one core_clk edge after the access, the converter registers in a band per converter), both tops laid out again, SIGNOFF PASS for the lane, the full link and jrx_top_l2, every project check of both products passing, the full link at 186.03 mW at 150 MHz on a workload 3% longer
+     - lane +0.012, top +0.085, jrx_top_l2 +0.224 (sign-off)
+     - 0
+     - lane +0.049, top +0.111, jrx_top_l2 +0.064 (sign-off)
+     - 0
+     - 0
+     - lane 204,866, top 407,394, jrx_top_l2 154,591
+     - signoff-13.rst

@@ -18,67 +18,76 @@ of its own with a 16-slot crossbar and a 256-bit bus.
 
 ![The routed two-lane derivative: two lane partitions along the south edge, the top logic in a 230 um strip above](doc/images/jrx_top_l2.png)
 
-**Status: release 3.2 = commit cf6e5b0, both tops with a mend of their
-shared register port and laid out again, signed off: one `make signoff`
-from a clean checkout of cf6e5b0 gave SIGNOFF PASS for `jrx_lane`,
-`jrx_top` and `jrx_top_l2` with every project check of both products
-passing (runs/signoff-12.rst).** The register side sees `core_rst_n` only
-through a two-stage synchronizer on `reg_clk`, and *Zarasai-JRX interface*
-(Resets) states the window this leaves: an acknowledge at one of the first
-three `reg_clk` edges after `core_rst_n` falls can belong to a transfer
-performed before the reset. The core side's access term is built from
-flops that the core reset clears, so the reset can end an access but never
-start one, and a read acknowledged in that window returns the value from
-before the reset in whatever order the reset reaches `u_req_sync` and the
-acknowledge level. The crossbar counts the output's words with the E of
-their release. The lane is release 2.2's layout (DEF 5415ab07), so its
+**Status: release 3.3 = commit 30b7684, both tops with a second mend of
+their shared register port and laid out again, signed off: one
+`make signoff` from a clean checkout of 30b7684 gave SIGNOFF PASS for
+`jrx_lane`, `jrx_top` and `jrx_top_l2` with every project check of both
+products passing (runs/signoff-13.rst).** The register side sees
+`core_rst_n` only through a two-stage synchronizer on `reg_clk`, and
+*Zarasai-JRX interface* (Resets) states the window this leaves: an
+acknowledge at one of the first three `reg_clk` edges after `core_rst_n`
+falls can belong to a transfer performed before the reset. The core side's
+access term is built from flops that the core reset clears, and its
+acknowledge rises one `core_clk` edge after the access, only if the reset
+has not reached the port by then. The reset tree reaches the port within
+one period of its synchronizer (`make reset-reach`), so a read acknowledged
+in the window returns the value from before the reset, whatever order the
+reset reaches the register that is read, the port's flops and the register
+side's view in. The crossbar counts the output's words with the E of their
+release. The lane is release 2.2's layout (DEF 5415ab07), so its timing
 figures are 2.2's. Both tops were synthesized and routed again from the
-mended RTL (DEFs: top 2d138a2f, derivative 6646c458), and every top-level
-figure below is 3.2's unless a column names another release. The bench
-fails a run on any cycle without `dac_valid` between a release and the next
-stop, and runs the twelve tests on both products. `SPEED_GRADE` (150, the
+mended RTL (DEFs: top 186ab398, derivative e1364c2d), and every figure
+below is 3.3's unless a column names another release. The bench fails a
+run on any cycle without `dac_valid` between a release and the next stop,
+and runs the twelve tests on both products. `SPEED_GRADE` (150, the
 default, or 133) picks the period that a timer checks; the flow always
 closes at 150 MHz (`doc/spec.rst`, Speed grades). The verdict lines are in
 `runs/signoff/`, written by `make signoff`, and the figures in
 `runs/signoff.csv`. The design tools are described in `tools/README.rst`.
 
+The register set-up of the power workload is acknowledged later with the
+mend, so the workload lasts 3% longer than in 3.2 and every level's average
+power falls with it. The energy of the workload rose 0.4% in the lane and
+1.3% in the full link, whose average of 186.03 mW meets the 190 mW target
+as sign-off measures it. Spread over 3.2's workload length, the same energy
+would average at most 191.7 mW (runs/signoff-13.rst).
+
 ### Two-lane derivative `jrx_top_l2`
 
-| Target (specification) | Limit | 3.2, 6.667 ns | 3.1 (e071adb) | Source |
+| Target (specification) | Limit | 3.3, 6.667 ns | 3.2 (cf6e5b0) | Source |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | the same | `make signoff` |
 | Sample bus throughput | 34.13 Gb/s at 7.5 ns (38.39 at 6.667 ns, the derivative's own goal) | 38.398 Gb/s at 6.667 ns, 34.133 Gb/s at 7.5 ns | the same | sign-off bench, `workload`; `make l2-bench-133` |
 | Release latency | at most 7 cycles, equal on both lanes | 6 on both lanes, spread 0, at both periods | the same | sign-off bench; `make l2-bench-133` |
 | Latency change across resets and realignment | 0 cycles | 0 | 0 | sign-off goal |
 | Cycles without `dac_valid` between a release and its stop | none | none in any run; a one-cycle stall fails all twelve | the same | sign-off bench and faults |
-| Setup, slow corner, max RC, 5% OCV, both modes | at least 0 | +0.200 ns (func), +2.145 ns (shift) | +0.172 ns, +2.267 ns | sign-off slack |
-| Hold, fast corner, min RC, both modes | at least 0 | +0.109 ns | +0.103 ns | sign-off slack |
+| Setup, slow corner, max RC, 5% OCV, both modes | at least 0 | +0.224 ns (func), +2.268 ns (shift) | +0.200 ns, +2.145 ns | sign-off slack |
+| Hold, fast corner, min RC, both modes | at least 0 | +0.064 ns | +0.109 ns | sign-off slack |
 | Flat timing at 6.667 ns, both corners and modes | at least 0 | setup +0.074 ns, hold +0.049 ns | the same | `make l2-flat-timing` |
 | Flat timing at 7.5 ns, both corners and modes | at least 0 | setup +0.907 ns, hold +0.049 ns | the same | `make l2-flat-timing SPEED_GRADE=133` |
 | Die area | at most 2,330,000 um2 (1,874.40 x 1,239.84 um) | 2,253,104 um2, 1,874.40 x 1,202.04 um, strip 230 um | the same | sign-off goals |
 | Channel between the partitions | one, at most 40 um | 39.84 um | the same | `make l2-partition-checks` |
 | Static IR drop at the top | 1.5% | 0.88% | the same | sign-off ir |
-| Partition budgets in both instances | every pin | pass, smallest margin +0.073 ns; lane output loads at most 14.06 of 20 fF | +0.055 ns; 14.93 fF | `make l2-instance-budgets` |
-| Partition clocks against the top's mean | 2% of the period (133 ps) | +43 to +79 ps | +8 to +78 ps | `make l2-partition-checks` |
+| Partition budgets in both instances | every pin | pass, smallest margin +0.054 ns; lane output loads at most 14.24 of 20 fF | +0.073 ns; 14.06 fF | `make l2-instance-budgets` |
+| Partition clocks against the top's mean | 2% of the period (133 ps) | +34 to +78 ps | +43 to +79 ps | `make l2-partition-checks` |
+| Core reset at the register port's acknowledge flops | within one core period less 0.5 ns (6.167 ns) of `u_core_reset` (project check) | 1.170 ns slow, 0.468 ns fast | not measured | `make l2-reset-reach` |
 | Partition views against flat, both instances | never kinder, at most 30 ps more pessimistic | never kinder, at most 0.006 ns | the same | `make l2-model-vs-flat` |
-| Flow and flat timing against sign-off | within 20 ps or a listed cause | 16 ps | 17 ps | `make l2-correlation` |
+| Flow and flat timing against sign-off | within 20 ps or a listed cause | 17 ps | 16 ps | `make l2-correlation` |
 | Global route before detailed routing | no edge over the adjusted capacity | 0 | 0 | flow's global-route check; runs/floorplan-l2-1.rst |
-| Top cells | under 18,000 (locked) | 10,346 routed, 154,917 um2; 6,768 at synthesis | 10,389, 155,211 um2; 6,825 | sign-off size |
+| Top cells | under 18,000 (locked) | 10,259 routed, 154,591 um2; 6,804 at synthesis | 10,346, 154,917 um2; 6,768 | sign-off size |
 | Scan shift through every chain | every register but the spares | 11 chains (8 in the lanes, 3 at the top), 612 shift cycles | the same | `make l2-checks` |
 | No unknown output, selects at lane slots 16 to 31 | none, zeros on `dac_data` | none, zeros | the same | `make l2-checks` |
-| Coverage, lines and branches of the top | 90% | 729 of 729, 290 of 291 | 724 of 724, 288 of 289 | sign-off coverage |
+| Coverage, lines and branches of the top | 90% | 731 of 731, 290 of 291 | 729 of 729, 290 of 291 | sign-off coverage |
 | Mutants, default draw, all; control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | the same | sign-off mutants |
 | Mutant draws 2 and 3 | the same bars | 28 of 30 and 19 of 20, both draws | the same | `make l2-mutant-draws` |
-| Power at the workload, 150 / 133.33 MHz | | 88.56 / 81.28 mW (top's own cells 13.47 / 12.26) | 88.63 / 81.34 mW (13.53 / 12.32) | `make l2-power` |
+| Power at the workload, 150 / 133.33 MHz | | 86.47 / 77.96 mW (top's own cells 13.31 / 11.96), workload 55.70 us | 88.56 / 81.28 mW (13.47 / 12.26), 53.32 us | `make l2-power` |
 
 The worst paths of the derivative: at sign-off's timing with the lane's
-views, setup is set by the SerDes inputs into lane 0 (`lane0_sd_data[10]`
-+0.200 ns), whose nets the flow holds from port cell to pin, and by the
-register-port read crossing in shift mode (+2.145 ns); hold by a scan hop
-between two converter registers of the crossbar (+0.109 ns). Lane 0's flops
-sit 47 ps after the top's mean at the slow corner (3.1: 8 ps), so its
-SerDes inputs are captured later than in 3.1 and have 0.03 ns more margin.
-Flat, setup
+views, setup is set by the SerDes inputs into lane 1 (`lane1_sd_data[10]`
++0.224 ns), whose nets the flow holds from port cell to pin, and by the
+register-port read crossing in shift mode (+2.268 ns); hold by a scan hop
+between two converter registers of the crossbar (+0.064 ns). The lanes'
+flops sit 59 and 78 ps after the top's mean at the slow corner. Flat, setup
 and hold are set inside the lanes (+0.074 and +0.049 ns), the paths that set
 the full link's. Each reset synchronizer stands beside its west-edge pin with
 its two stages side by side, and so does the register side's synchronizer of
@@ -86,95 +95,102 @@ its two stages side by side, and so does the register side's synchronizer of
 
 ### Full link `jrx_top`
 
-| Target (specification) | Limit | 3.2, 6.667 ns | 3.1 (e071adb) | Source |
+| Target (specification) | Limit | 3.3, 6.667 ns | 3.2 (cf6e5b0) | Source |
 |---|---|---|---|---|
 | Sample bus throughput | 68.26 Gb/s (76.8 Gb/s at 150 MHz) | 76.796 Gb/s at 6.667 ns, 68.267 Gb/s at 7.5 ns | the same | sign-off bench, `workload`; `make bench-133` |
 | Release latency | at most 7 cycles, equal on every lane | 6 on every lane, spread 0, at both periods | the same | sign-off bench, `doc/integration.rst` |
 | Latency change across resets and realignment | 0 cycles | 0 | 0 | sign-off goal |
-| Setup, slow corner, max RC, 5% OCV, both modes | at least 0 | lane +0.012 ns, top +0.066 ns | lane +0.012 ns, top +0.077 ns | sign-off slack |
-| Hold, fast corner, min RC, both modes | at least 0 | lane +0.049 ns, top +0.112 ns | lane +0.049 ns, top +0.089 ns | sign-off slack |
+| Setup, slow corner, max RC, 5% OCV, both modes | at least 0 | lane +0.012 ns, top +0.085 ns | lane +0.012 ns, top +0.066 ns | sign-off slack |
+| Hold, fast corner, min RC, both modes | at least 0 | lane +0.049 ns, top +0.111 ns | lane +0.049 ns, top +0.112 ns | sign-off slack |
 | Flat timing at 6.667 ns, both corners and modes | at least 0 | setup +0.074 ns, hold +0.049 ns | the same | `make flat-timing` |
 | Flat timing at 7.5 ns, both corners and modes | at least 0 | setup +0.907 ns, hold +0.049 ns | the same | `make flat-timing SPEED_GRADE=133` |
-| Flow and flat timing against sign-off, 100 worst setup and hold endpoints, both modes and corners | within 20 ps or a listed cause (project check) | lane 3 ps, top 17 ps | lane 3 ps, top 19 ps | `make correlation` |
+| Flow and flat timing against sign-off, 100 worst setup and hold endpoints, both modes and corners | within 20 ps or a listed cause (project check) | lane 3 ps, top 17 ps | the same | `make correlation` |
 | Partition views against flat, every path, four instances | never kinder, at most 30 ps more pessimistic (project check) | never kinder, at most 0.006 ns more pessimistic | the same | `make model-vs-flat` |
 | Partition port cells | one cell within 30 um of every port but the clock (project check) | 288 ports, farthest 20.5 um | the same | `make partition-checks` |
-| Partition budgets in all four instances | every pin | pass at 6.667 ns, smallest margin +0.128 ns; lane output loads at most 15.4 of 20 fF | +0.124 ns; 16.0 fF | `make instance-budgets` |
-| Port registers from the mean clock arrival | 3% or 500 ps with macros | lane 423 ps, top 50 ps | lane 423 ps, top 42 ps | sign-off clocks |
-| Partition clocks against the top's mean | 2% of the period (133 ps at 6.667 ns) | -76 to +17 ps | -61 to +27 ps | `make partition-checks` |
+| Partition budgets in all four instances | every pin | pass at 6.667 ns, smallest margin +0.118 ns; lane output loads at most 16.4 of 20 fF | +0.128 ns; 15.4 fF | `make instance-budgets` |
+| Port registers from the mean clock arrival | 3% or 500 ps with macros | lane 423 ps; top 69 ps on `core_clk`, 133 ps on `reg_clk` | lane 423 ps, top 50 ps | sign-off clocks |
+| Partition clocks against the top's mean | 2% of the period (133 ps at 6.667 ns) | -65 to +16 ps | -76 to +17 ps | `make partition-checks` |
+| Core reset at the register port's acknowledge flops | within one core period less 0.5 ns (6.167 ns) of `u_core_reset` (project check) | 2.873 ns slow, 1.201 ns fast | not measured | `make reset-reach` |
 | Partition utilization | at most 52% | 51.04% (50.65% without spare cells) | the same | `make partition-checks` |
 | Partition cells and standard-cell area | | 10,906 cells, 204,866 um2 | the same | sign-off size, `make area-report` |
-| Top cells and standard-cell area | | 29,156 cells, 405,908 um2; 21,612 at synthesis | 29,692 cells, 409,869 um2; 21,600 | sign-off size |
+| Top cells and standard-cell area | | 29,293 cells, 407,394 um2; 21,527 at synthesis | 29,156 cells, 405,908 um2; 21,612 | sign-off size |
 | Outline goals | lane 826,000 um2, top 4,762,000 um2 | 887.04 x 929.88 um, 3,728.16 x 1,273.86 um | the same | sign-off goals |
 | Channels between partitions | at most 40 um | 39.84 um | 39.84 um | `make partition-checks` |
 | Static IR drop | 1.5% per rail at each level | lane 0.24%, top 0.88% | the same | sign-off ir |
 | Global route before detailed routing | no edge over the adjusted capacity | 0 at both levels | 0 | flow's global-route check |
 | Scan shift through every chain | every chain, every register but the spares on one | 20 chains at the top, 4 in the partition | the same | `make checks` |
 | No unknown control output after reset | none | none, RTL and lane netlist | none | `make checks` |
-| Power at the workload, lane / top, 150 MHz | lane 38.0 mW, top 190.0 mW (targets of the power release) | 37.546 / 189.28 mW | 37.546 / 189.84 mW | sign-off power |
-| Power at the workload, lane / top, 133.33 MHz | | 34.513 / 173.39 mW | 34.513 / 173.88 mW | `-D grade=133 -D period=7.5` |
+| Power at the workload, lane / top, 150 MHz | lane 38.0 mW, top 190.0 mW (targets of the power release) | 36.580 / 186.03 mW, workload 51.44 us | 37.546 / 189.28 mW, 49.92 us | sign-off power |
+| Power at the workload, lane / top, 133.33 MHz | | 32.997 / 167.33 mW, workload 56.62 us | 34.513 / 173.39 mW, 54.24 us | `-D grade=133 -D period=7.5` |
 
 The worst paths of the full link: at sign-off's timing, the top's setup is
-set by the SerDes inputs into lane 1 (`lane1_sd_data[10]`, +0.066 ns) and
-in shift mode by the register-port read crossing (+1.676 ns), its hold by
-a scan input into the register side's synchronizer of `core_rst_n`
-(`u_reg_port.u_core_ready`, +0.112 ns). The partitions' clock pins came out
-between -76 and +17 ps of the top's mean (3.1: -61 to +27 ps), and lane 1,
-the earliest, captures its SerDes inputs 0.011 ns sooner than in 3.1. The
-top's own cells take 0.56 mW less than in 3.1 (39.10 against 39.66 mW),
-in the combinational cells and the clock tree, and the top stays under its
-190 mW target by 0.72 mW. The lane's figures, its setup of +0.012 ns on the
-SerDes inputs and its decoder's result registers 423 ps from the mean among
-them, are 2.2's, with the causes in runs/power-2.rst.
+set by the SerDes inputs into lane 0 (`lane0_sd_data[10]`, +0.085 ns) and
+in shift mode by the register-port read crossing (+1.239 ns), its hold by
+a scan hop between two bits of bus station 3 (+0.111 ns). The partitions'
+clock pins came out between -65 and +16 ps of the top's mean. Synthesis now
+puts the register side's holding registers behind seven `reg_clk` gates,
+as in release 2.2, so those port registers sit 133 ps after the `reg_clk`
+mean. Each converter's output registers take a band under their own pins;
+with one band along the edge, the first layout of 3.3 left one register
+500 um from its pin and took 0.76 mW more in the top's own cells
+(runs/signoff-13.rst). The top's own cells take 4.6% more energy over the
+workload than in 3.2, most of it in the crossbar's trunk buffers, whose
+routed nets carry 4.9% more capacitance at the same placed length. The
+lane's timing figures, its setup of +0.012 ns on the SerDes inputs and its
+decoder's result registers 423 ps from the mean among them, are 2.2's, with
+the causes in runs/power-2.rst.
 
 Power by class (mW), sign-off's power check on the locked workload at the
-typical corner; the 3.1 figures come from the same check on release 3.1's
+typical corner; the 3.2 figures come from the same check on release 3.2's
 layout:
 
-| Level and class | 3.2, 150 MHz | 3.1, 150 MHz | 3.2, 133.33 MHz | 3.1, 133.33 MHz |
+| Level and class | 3.3, 150 MHz | 3.2, 150 MHz | 3.3, 133.33 MHz | 3.2, 133.33 MHz |
 |---|---|---|---|---|
-| Lane: SRAMs | 19.440 | 19.440 | 18.071 | 18.071 |
-| Lane: sequential | 10.882 | 10.882 | 9.877 | 9.877 |
-| Lane: clock tree | 2.870 | 2.870 | 2.610 | 2.610 |
-| Lane: combinational | 4.354 | 4.354 | 3.954 | 3.954 |
-| Lane | 37.546 | 37.546 | 34.513 | 34.513 |
-| Top's own cells: sequential | 11.083 | 11.024 | 9.978 | 9.917 |
-| Top's own cells: clock tree | 4.257 | 4.495 | 3.812 | 4.021 |
-| Top's own cells: combinational | 23.759 | 24.140 | 21.544 | 21.891 |
-| Top's own cells | 39.099 | 39.659 | 35.334 | 35.829 |
-| Top with its four lanes | 189.28 | 189.84 | 173.39 | 173.88 |
+| Lane: SRAMs | 18.818 | 19.440 | 17.025 | 18.071 |
+| Lane: sequential | 10.677 | 10.882 | 9.600 | 9.877 |
+| Lane: clock tree | 2.805 | 2.870 | 2.531 | 2.610 |
+| Lane: combinational | 4.279 | 4.354 | 3.841 | 3.954 |
+| Lane | 36.580 | 37.546 | 32.997 | 34.513 |
+| Top's own cells: sequential | 11.014 | 11.083 | 9.808 | 9.978 |
+| Top's own cells: clock tree | 4.280 | 4.257 | 3.813 | 3.812 |
+| Top's own cells: combinational | 24.414 | 23.759 | 21.726 | 21.544 |
+| Top's own cells | 39.708 | 39.099 | 35.346 | 35.334 |
+| Top with its four lanes | 186.03 | 189.28 | 167.33 | 173.39 |
+| Workload (us) | 51.44 | 49.92 | 56.62 | 54.24 |
 
 The top's power at 133.33 MHz is its own cells timed at that clock with
 each partition at its own 133.33 MHz figure, since the sign-off counts each
 partition with the power of the partition's last whole run, which is the
 150 MHz one.
 
-The testbench of 3.2 on the full link (runs/signoff-12.rst; the mutant
-draws from `make mutant-draws` on cf6e5b0), beside 3.1's
-(runs/signoff-11.rst). The derivative's figures are in its own table above:
+The testbench of 3.3 on the full link (runs/signoff-13.rst; the mutant
+draws from `make mutant-draws` on 30b7684), beside 3.2's
+(runs/signoff-12.rst). The derivative's figures are in its own table above:
 
-| Bench figure | 3.2 at 6.667 ns (sign-off) | 3.2 at 7.5 ns (`make bench-133`) | 3.1 at 6.667 ns | 3.1 at 7.5 ns |
+| Bench figure | 3.3 at 6.667 ns (sign-off) | 3.3 at 7.5 ns (`make bench-133`) | 3.2 at 6.667 ns | 3.2 at 7.5 ns |
 |---|---|---|---|---|
 | Runs passing | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
 | Throughput, `workload` | 76.796 Gb/s | 68.267 Gb/s | 76.796 Gb/s | 68.267 Gb/s |
 | Release latency, lane spread | 6, 0 | 6, 0 | 6, 0 | 6, 0 |
 | Cycles without `dac_valid` between a release and its stop | none; a one-cycle stall fails all twelve | none | the same | none |
-| Lines, lane / top | 434 of 434 / 727 of 727 | the same | 434 of 434 / 722 of 722 | the same |
-| Branches, lane / top | 170 of 170 / 289 of 290 | the same | 170 of 170 / 287 of 288 | the same |
+| Lines, lane / top | 434 of 434 / 729 of 729 | the same | 434 of 434 / 727 of 727 | the same |
+| Branches, lane / top | 170 of 170 / 289 of 290 | the same | 170 of 170 / 289 of 290 | the same |
 | Mutants, default draw, lane; top | 30/30, 18/20; 28/30, 19/20 | not run | the same | not run |
-| Mutant draws 2 and 3, lane; top | 28/30, 25/30; 29/30, 25/30 | not run | the same | not run |
+| Mutant draws 2 and 3, lane; top | 28/30, 25/30; 29/30, 26/30 | not run | 28/30, 25/30; 29/30, 25/30 | not run |
 | `reg_clk` clockings, runs passing (`make bench-phases`) | 132 of 132 | 132 of 132 | 132 of 132 | 132 of 132 |
-| Register port's own bench (`make reg-port-bench`) | 10 of 10 with 440 skew trials each, and 10 of 10 failing on each of its two cases | | 10 of 10 without skew trials, one case | |
+| Register port's own bench (`make reg-port-bench`) | 10 of 10 with 440 skew trials and 392 register skew trials each, and 10 of 10 failing on each of its three cases | | 10 of 10 with 440 skew trials each, two cases | |
 
-The top's lines and branches grew by five and two with the register port's
-new access term. The top's one branch not covered is the hold of the
+The top's lines grew by two with the register port's `acc_done`. The top's one branch not covered is the hold of the
 active selects behind their gate (`jrx_xbar.sv`, the `else` of the copy):
 the gate opens only for a copy or a reset in functional mode, so only shift
 mode takes it. Of the power release's survivors, `make formal-power-mutants`
 proves top 16 and 95 and lane 99 equal to 2.1; lane 107 and lane draw 2's 0
-differ at the read path's output (`make formal-power-mutants-differ`) and
-top draw 3's 22 (station 0's live flag stuck at 0) holds the converter
-register while lane 0 alone carries a word, cases that no run of the bench
-reaches (`doc/verification.rst`, Mutants).
+differ at the read path's output (`make formal-power-mutants-differ`), and
+of the two only lane draw 2's 0 is caught, in one of the survivor runs
+(`remap` at 6.667 ns, `reg_clk` 500 ppm slow); top draw 3's 22 (station 0's
+live flag stuck at 0) holds the converter register while lane 0 alone
+carries a word, a case that no run of the bench reaches
+(`doc/verification.rst`, Mutants).
 
 ## Releases
 
@@ -185,6 +201,7 @@ same routed DEFs as the release record.
 
 | Release | Commit | What it is | Build | Record |
 |---|---|---|---|---|
+| 3.3 | 30b7684 | both tops with the register port's acknowledge one `core_clk` edge after the access and the converter registers in a band per converter, laid out again; the lane at 2.2's layout | `make signoff`; `make top-final l2-final` for the DEFs | runs/signoff-13.rst |
 | 3.2 | cf6e5b0 | both tops with the register port's access term that a core reset can end but never raise, laid out again; the lane at 2.2's layout | `make signoff`; `make top-final l2-final` for the DEFs | runs/signoff-12.rst |
 | 3.1 | e071adb | both tops with the crossbar's word count in the E of the output's release and the register side's synchronizer of the core reset, laid out again; the lane at 2.2's layout | `make signoff`; `make top-final l2-final` for the DEFs | runs/signoff-11.rst |
 | 3.0 | 3abefe6 | the two-lane derivative `jrx_top_l2` on the released partition, the shared units with a lane-count parameter, the full link at 2.2's layouts | `make signoff`; `make top-final l2-final` for the DEFs | runs/signoff-10.rst |
@@ -207,8 +224,8 @@ ef44af6), release 1.2 added `EVENT.SYSREF_SEEN` as an ECO, release 1.4
 moved that change into the RTL, release 2.2 changed it for power with the
 function at the ports unchanged, release 3.1 mended the crossbar's word
 count and the register side's view of the core reset in the tops' shared
-units, and release 3.2 the register port's core-side access term, with the
-lane's RTL unchanged.
+units, release 3.2 the register port's core-side access term, and release
+3.3 its acknowledge, with the lane's RTL unchanged.
 
 ## Closed and open
 
@@ -261,32 +278,31 @@ Of the mutant survivors, `make formal-mutants` proves lane 26, 98 and 100
 and top 25 of draw 3 equal to the design in both modes, and
 `bench-saturation` catches top 104 (runs/mutant-draws-2.rst).
 
-Open, each in `signoff/pending` with its figure, taken on release 3.2's RTL
-and bench (cf6e5b0), where every mutant draw and survivor run gave what it
-gave on 3.1's (e071adb):
+Open, each in `signoff/pending` with its figure, taken on release 3.3's RTL
+and bench (30b7684):
 
-- Mutant draw 3 catches 25 of 30 at the top and 25 of 30 at the lane, under
-  the bar of 26 (3.0: 24 and 25), and the default draw leaves top survivors
-  12 and 16 and, in control logic, top 95 and lane 99 and 107 (3.0's 23 is
-  caught). The survivor runs through every period and `reg_clk` clocking
-  catch only top draw 3's 31, in `fec` at 7.5 ns, which the check at
-  6.667 ns does not see. Top 16 and 95 and lane 99 are proved equal to
-  2.1 (`make formal-power-mutants`); lane 107, lane draw 2's 0 and top draw
-  3's 22 have port effects that no run reaches. Top 12 and lane 0 are
-  proved equal to the design in functional mode only, since in shift mode a
-  disabled lane takes the release unchecked (`make formal-release-shift`
-  fails); lane 99's proof ran out of its time; top 17 and 18 and lane 2 and
-  10 change ports only where the interface allows or is silent, so no test
-  from the specification catches them; top 10 and 22 and lane 11 rest on
-  written arguments (runs/mutant-draws-2.rst, runs/bench-phases-1.rst).
+- Mutant draw 3 catches 25 of 30 at the lane, under the bar of 26, and 26
+  of 30 at the top, at the bar (3.2: 25, its survivor 31 now caught in
+  `fec`). The default draw leaves top survivors 12 and 16 and, in control
+  logic, top 95 and lane 99 and 107. The survivor runs through every period
+  and `reg_clk` clocking catch only lane draw 2's 0, in one run. Top 16 and
+  95 and lane 99 are proved equal to 2.1 (`make formal-power-mutants`);
+  lane 107 and top draw 3's 22 have port effects that no run reaches. Top
+  12 and lane 0 are proved equal to the design in functional mode only,
+  since in shift mode a disabled lane takes the release unchecked
+  (`make formal-release-shift` fails); lane 99's proof ran out of its time;
+  top 17 and 18 and lane 2 and 10 change ports only where the interface
+  allows or is silent, so no test from the specification catches them; top
+  10 and 22 and lane 11 rest on written arguments (runs/mutant-draws-2.rst,
+  runs/bench-phases-1.rst, runs/signoff-13.rst).
 - The derivative's default draw leaves 29, 93 and 107 (29 of 30, 18 of
   20), and its draws 2 and 3 (28 of 30, 19 of 20 each) leave 15, 22 and 94
   and 15, 17 and 109; the survivor runs catch none of them.
 - A `tool:` row: the mutants check's model of either top mis-simulates the
   asynchronous reset that it instruments for a lost-reset mutant of a reset
   synchronizer's second stage, so a clean run fails where the RTL passes
-  (3.0's derivative in `reset_cut`, both tops of 3.1 in `window_e8`). Both
-  tops keep `jrx_reset_sync` out of their mutants, and a planted lost reset
+  (3.0's derivative in `reset_cut`, both tops of 3.1 in `window_e8`, and
+  the full link again on 3.3 with sign-off 1.6d). Both tops keep `jrx_reset_sync` out of their mutants, and a planted lost reset
   of that stage in the RTL, which both benches fail, stands in
   (`doc/verification.rst`, Two-lane derivative).
 - `EVENT.OVERRUN` is not exercised; its bound is proved for every constant E,
@@ -296,13 +312,18 @@ gave on 3.1's (e071adb):
 
 Weaknesses found and not mended:
 
-- The full link's core reset synchronizer stands in the middle of the die,
-  1.6 to 2.2 mm from `core_rst_n` at the west edge, with its two stages
-  538 um apart (3.1: 2.8 to 3.1 mm, 246 um): the asynchronous reset runs
-  3.70 ns through 24 buffers, +2.76 ns against its maximum delay of one
-  period (the flow's final shift-mode report of signoff-12). The register side's synchronizer of the same port
+- The full link's core reset synchronizer is placed by the placer, 1.8 and
+  2.2 mm east of `core_rst_n` at the west edge with its two stages 340 um
+  apart: the asynchronous reset reaches the second stage in 2.15 ns, +4.32 ns
+  against its maximum delay of one period (the flow's final shift-mode
+  report of signoff-13). The register side's synchronizer of the same port
   stands beside the pin. In the derivative every synchronizer stands beside
   its pin with its stages side by side.
+- The power target of 190 mW is met on the workload as sign-off measures it
+  (186.03 mW), but that workload now lasts 3% longer than in 3.2, and the
+  full link takes 1.3% more energy over it. At equal work the margin to the
+  target is not shown: the same energy over 3.2's workload length would
+  average at most 191.7 mW.
 - The register port's own bench reaches no acknowledge at the third
   `reg_clk` edge of the window and no write performed again after a core
   reset, both of which the interface allows, and none of its register skew
@@ -355,9 +376,9 @@ Test command (what CI runs): `make ci`
 | `make lane-final lane-views lane-final-views` | lane routed, GDS, SPEF at three RC corners; the layout views that the top is laid out against; the final views of the hand-off, each with its guard band |
 | `make top-final flat-timing` | top routed, GDS, and flat timing across both levels |
 | `make l2-final l2-flat-timing`, `make l2-views`, `make l2-pictures` | the two-lane derivative routed, GDS, flat timing across both levels; its hand-off views; its pictures |
-| `make l2-checks`, `make l2-instance-budgets`, `make l2-model-vs-flat`, `make l2-correlation`, `make l2-power` | the derivative's scan shift, four-state check with selects past lane slot 15, channel and partition clocks; budgets in both instances; views against flat; correlation; power by class at both grades, each with its self-test |
+| `make l2-checks`, `make l2-instance-budgets`, `make l2-model-vs-flat`, `make l2-correlation`, `make l2-power` | the derivative's scan shift, four-state check with selects past lane slot 15, channel and partition clocks, reset reach; budgets in both instances; views against flat; correlation; power by class at both grades, each with its self-test |
 | `make l2-bench-133`, `make l2-bench-phases`, `make l2-function`, `make l2-mutant-draws`, `make l2-survivor-phases` | the derivative's bench at 7.5 ns and across the register clock; its function checks; its mutant draws 2 and 3 and every survivor retried |
-| `make checks`, `make instance-budgets` | scan shift, four-state reset check, partition checks (utilization, channels, partition clocks, port cells); the budgets in all four instances |
+| `make checks`, `make instance-budgets` | scan shift, four-state reset check, partition checks (utilization, channels, partition clocks, port cells), the core reset's reach to the register port's acknowledge flops (`make reset-reach`); the budgets in all four instances |
 | `make handoff`, `make handoff-flat` | the hand-off set in `build/handoff/`; flat timing from it alone |
 | `make area-report` | the lane's standard-cell area by kind and module at synthesis and by what made each routed cell, with the slack each added group buys |
 | `make grade-cost` | the routed levels and the flat design timed at `SPEED_GRADE`, every endpoint under `COST_SLACK` (0 unless given) in a class with what sets its delay |
